@@ -1,0 +1,1055 @@
+========================
+Kladno-ACQ specification
+========================
+
+Kladno-ACQ reacquires GPS C/A signals close to a predicted code phase and
+Doppler. A navigation processor loads, over SPI, a prediction and a 2x2
+delay-Doppler covariance for each of 16 channels, and the covariance of the
+shared receiver clock. The chip keeps the last 2 ms of 2-bit complex samples
+and replays the newest complete millisecond to a bank of correlator lanes, 16
+samples per core cycle. Each lane correlates one delay-Doppler cell per pass of
+1,200 cycles. The scheduler hands cells to the lanes in order of increasing
+Mahalanobis distance from each prediction and never beyond 3 sigma. Energies
+are summed per cell over a dwell of 1 to 20 ms. A cell above the threshold is
+searched again in a confirm dwell, and the confirmed peak is reported over SPI
+with an interrupt. Each confirmed peak also drives a Kalman update of the clock
+bias and drift, which recentres and shrinks the ellipses of the other channels.
+
+The chip, ``kladno_chip``, is a ring of 50 pads around one flat core,
+``kladno_core``, in IHP SG13G2, clocked at 115.2 MHz. Ports, registers, table
+words and the SPI protocol are specified in the interface description.
+
+
+Data flow
+=========
+
+::
+
+   sample_i, sample_q
+        |  clk_sample
+   sample_capture: 16 samples -> 64-bit word, toggle into clk_core
+        |  one word per 96 cycles
+   sample_buffer: 2,400-word ring in five 512x64 SRAMs
+        |  replay, one word per cycle (pin register, 5:1 mux, root register)
+   lane_bank: root -> four quadrant registers -> lane input registers
+        |                                       ^
+        |  I, Q per cell                        |  next cell, loaded one pass ahead
+   energy_unit: three 512x32 SRAMs        scheduler: 64x64 table SRAM, shell walk
+        |  candidate and peak records ------>  table
+        |  confirmed peak
+   clock_update: correction and P  ------>  scheduler (walk centres and ellipses)
+
+   spi_slave <-> reg_file <-> table, energies, clock state, BIST, control
+
+A pass replays the newest complete block of the ring to every lane at once.
+During that pass the scheduler loads each lane with the cell it will correlate
+in the next pass. At the end of a pass every lane moves its I and Q sums to
+holding registers and starts its next cell in the same cycle. The energy unit
+then takes one lane per cycle, adds the cell's energy to its running sum in
+SRAM and tests it against the threshold.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - sample capture
+     - ``sample_capture``
+     - clk_sample
+     - registers I and Q beside the west pads, packs 16 samples into a word,
+       holds it for 16 sample clocks while a toggle crosses into clk_core
+   * - sample buffer
+     - ``sample_buffer``
+     - clk_core
+     - 2,400-word ring, one write per 96 cycles, replay of one word per cycle
+   * - lane bank
+     - ``lane_bank``
+     - clk_core
+     - replay fanout, per-lane clock gates, cell loading, result collection
+   * - correlator lane
+     - ``lane``, ``carrier_nco``, ``code_nco``, ``gold_code``, ``mix_tree``
+     - clk_core
+     - carrier NCO and wipe-off, C/A code generator with code NCO, 16-sample
+       mix and adder tree, 20-bit I and Q accumulators
+   * - energy accumulator
+     - ``energy_unit``
+     - clk_core
+     - cell energies in three 512x32 SRAMs, threshold test, candidates and
+       confirm dwells
+   * - ellipse scheduler
+     - ``scheduler``
+     - clk_core
+     - channel table in one 64x64 SRAM and its arbiter, shell walk, code
+       generator jump-ahead, lane assignment
+   * - clock update
+     - ``clock_update``
+     - clk_core
+     - two-state fixed-point Kalman update
+   * - SPI and registers
+     - ``spi_slave``, ``reg_file``
+     - clk_spi, clk_core
+     - SPI frames, registers, interrupt
+   * - memory BIST
+     - ``mbist``, ``mbist_collar``
+     - clk_core
+     - March C- on all nine SRAMs at once
+
+SRAMs, clock gates, synchronizers and pads sit behind wrappers
+(``sram_512x64``, ``sram_512x32``, ``sram_64x64``, ``clock_gate``,
+``sync_2ff``, ``reset_sync``). The lane count is the parameter ``LANES``
+(12 to 16, default 16). The figures in this document assume 16 lanes.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - pad
+     - period
+     - setup uncertainty
+     - drives
+   * - clk_core
+     - clk_core
+     - 8.6806 ns (115.2 MHz)
+     - 0.2604 ns
+     - everything not listed below
+   * - clk_sample
+     - clk_sample
+     - 52.0833 ns (19.2 MHz)
+     - 1.5625 ns
+     - sample capture and word assembly
+   * - clk_spi
+     - spi_sck
+     - 100 ns (10 MHz) or longer
+     - 3.0 ns
+     - SPI frame logic and hold registers
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of
+each period and hold uncertainty is 50 ps. Timing is signed off at
+slow_1p08V_125C (maximum RC) and fast_1p32V_m40C (minimum RC) with 5% OCV.
+
+The ratio of clk_core to clk_sample is nominally 6. The specification covers
+ratios within 0.1% of 6 in either direction. Nothing in the design needs the
+ratio to be exact, because a pass lasts 1,200 clk_core cycles whatever the
+sample rate and a block ends wherever the sample clock puts it (see Repeated
+and skipped blocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - func
+     - all three as above
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - each clock at 40 ns (25 MHz) on its own pad
+     - test_mode = 1, scan_en = 1, rst_n = 1
+   * - bist
+     - all three as above
+     - test_mode = 0, scan_en = 0, BIST port selected in all nine SRAMs
+
+clk_sample is defined in bist, because the front end forwards it regardless
+and the capture registers keep running. Outside shift, scan_in is held by case
+analysis.
+
+In test_mode every asynchronous reset comes straight from the rst_n pad, through
+a mux after each reset synchronizer and on both SPI resets. The search reset is
+gated off and every clock gate is open (test enable = test_mode), so shifting
+never resets or stops a chain.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - reset
+     - source
+     - reaches
+     - minimum length
+   * - chip reset
+     - rst_n low
+     - every register: clk_core and clk_sample through their own
+       ``reset_sync``, the SPI hold registers with the core reset, the SPI
+       frame logic through ``spi_ready``
+     - 105 ns with clk_core and clk_sample running (two clk_sample periods,
+       so every domain sees at least one whole clock cycle in reset)
+   * - search reset
+     - CONTROL.soft_reset
+     - scheduler, lane bank and lanes, energy unit, clock update
+       (``rst_search_n``)
+     - 4 clk_core cycles, generated by the register file
+   * - SPI frame reset
+     - spi_cs_n high, or ``spi_ready`` low
+     - bit counter, command, address and shift registers
+     - 100 ns of spi_cs_n high between frames
+
+Chip reset
+----------
+
+rst_n asserts asynchronously, and every register with a reset clears as it
+falls. The register file returns to its reset values, the ring is emptied
+(ring_ready = 0, block count restarts at 0), the search stops, FOUND and the
+clock state are cleared and BIST is idle. SRAM contents are not cleared. In
+particular the channel table keeps whatever it held, which at power-up is
+random, so every channel's prediction word must be written (with enable 0
+where unused), or BIST run, before the first search.
+
+The clk_core domain leaves reset on the second or third clk_core rise after
+rst_n rises, and the clk_sample domain on the second or third clk_sample rise.
+The SPI frame logic leaves reset only when ``spi_ready`` is set. ``spi_ready``
+is a clk_core register that is cleared by the core reset and set once the core
+is out of reset and has seen spi_cs_n high through a two-flop synchronizer. A
+frame in progress when rst_n rises is therefore ignored to its end. The SPI
+hold registers (write request toggle, held address and data, read request
+toggle) are reset only by the core reset, never by spi_cs_n.
+
+Search reset
+------------
+
+Writing 1 to CONTROL.soft_reset holds ``rst_search_n`` low for exactly 4
+clk_core cycles. Every register of the search engine clears on assertion, and
+the four cycles let the engine's clock-gate latches close before release. The
+search state, candidates, confirming channels, FOUND (and so irq), FLAGS and
+the whole clock state (CLK_BIAS to CLK_NOISE) return to 0.
+
+The register file, SPI, sample capture, sample buffer and BIST are not reset,
+and no SRAM is cleared. A replay in progress may run to its last word (strobe 1
+can toggle once for it) but writes no energies. If search_enable is still set,
+a new dwell starts from shell 0 once the scheduler has its first cells. Table
+or ENERGY_DATA requests that arrive during the reset wait in the register file
+and are served when it ends.
+
+One domain alone
+----------------
+
+The clk_sample domain leaves reset only after its synchronizer has seen two
+clk_sample rises, so a missing sample clock keeps it in reset while the core
+runs. The ring then stays empty, ring_ready stays 0 and a search cannot start.
+SPI, registers and BIST work as usual. When the sample domain leaves reset
+after the core, its first word reaches the core 16 sample clocks later, so no
+word is lost or doubled at release.
+
+The clk_core domain has no reset of its own apart from the chip reset. Its
+search engine alone is reset by the search reset above.
+
+The SPI frame logic alone is reset by spi_cs_n. A write committed on the 48th
+SCK rise is held in the hold registers and reaches the core exactly once, even
+if spi_cs_n rises on the following SCK fall.
+
+
+Pinout
+======
+
+clk_core sits in the middle of the west side. The order of the other pads
+along each side is left to the pad placement. Instances are named
+``u_pad_<port>``, with the bit index as a suffix (``u_pad_sample_i0``).
+
+.. list-table:: Signal pads
+   :header-rows: 1
+
+   * - port
+     - direction
+     - pad cell
+     - side
+   * - clk_core
+     - in
+     - sg13g2_IOPadIn
+     - west
+   * - clk_sample
+     - in
+     - sg13g2_IOPadIn
+     - west
+   * - sample_i[1:0], sample_q[1:0]
+     - in
+     - sg13g2_IOPadIn
+     - west
+   * - spi_sck, spi_cs_n, spi_mosi, rst_n
+     - in
+     - sg13g2_IOPadIn
+     - east
+   * - spi_miso
+     - out, tri-state
+     - sg13g2_IOPadTriOut16mA
+     - east
+   * - irq
+     - out
+     - sg13g2_IOPadOut4mA
+     - east
+   * - scan_in[7:0], scan_en
+     - in
+     - sg13g2_IOPadIn
+     - north
+   * - scan_out[7:0]
+     - out
+     - sg13g2_IOPadOut4mA
+     - south
+   * - test_mode
+     - in
+     - sg13g2_IOPadIn
+     - south
+
+.. list-table:: Supply pads
+   :header-rows: 1
+
+   * - side
+     - pads
+     - instances
+   * - west
+     - VDD, VDD, VSS, IOVDD, IOVSS
+     - u_pad_vdd_w0, u_pad_vdd_w1, u_pad_vss_w0, u_pad_iovdd_w, u_pad_iovss_w
+   * - east
+     - VDD, VSS, VSS, IOVDD, IOVSS
+     - u_pad_vdd_e0, u_pad_vss_e0, u_pad_vss_e1, u_pad_iovdd_e, u_pad_iovss_e
+   * - north
+     - VDD, VDD, VSS, IOVDD, IOVSS
+     - u_pad_vdd_n0, u_pad_vdd_n1, u_pad_vss_n0, u_pad_iovdd_n, u_pad_iovss_n
+   * - south
+     - VDD, VSS, VSS, IOVDD, IOVSS
+     - u_pad_vdd_s0, u_pad_vss_s0, u_pad_vss_s1, u_pad_iovdd_s, u_pad_iovss_s
+
+Core supplies use sg13g2_IOPadVdd and sg13g2_IOPadVss, pad supplies
+sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. The supply pads carry ``(* keep *)``
+in ``kladno_chip``, which holds only the pads and ``u_core``. In all there are
+30 signal pads and 20 supply pads.
+
+
+Correlation
+===========
+
+Sample ring
+-----------
+
+A word holds 16 consecutive samples. Sample k (k = 0 oldest) has I in bits
+[4k+1:4k] and Q in bits [4k+3:4k+2]. The word index w counts words since the
+ring was last emptied (chip reset or the end of BIST). Block m is words 1,200m
+to 1,200m + 1,199, so one block is exactly 1 ms of samples (19,200 samples). A
+block is complete when its 1,200th word is written. The block index is 16 bits
+and wraps.
+
+Word w is stored at ring position r = w mod 2,400, in bank r mod 5 and row
+r div 5 (rows 0 to 479). The ring holds two blocks, so a pass can replay block
+m while block m + 1 is written. Rotating the banks word by word lets the
+replay read a different bank every cycle, and a write waits at most one cycle
+for a bank that the replay is not reading. The replay runs 96 times faster
+than the writer, so the writer never overtakes a pass in progress.
+
+Lane arithmetic
+---------------
+
+Each lane is one correlator finger in the sense of a Rake receiver ("UWB Using
+Programmable Logic", Faculdade de Engenharia da Universidade do Porto, sections
+2.2.3 and 3.2.2), correlating the replayed samples against one code and
+frequency hypothesis. The code is the GPS C/A Gold code, built from two 10-bit
+maximal-length registers (same source, section 2.2.2 on Gold codes). The rules
+below are bit-exact, and the reference model follows them.
+
+For each cell the lane receives the G1 and G2 states (10 bits each), the two
+G2 output taps (1 to 10), the code fraction (13 bits, 0 to 6,399) and the
+carrier step (24 bits, two's complement). Bit k-1 of a register holds stage k.
+
+* G1 steps with new stage 1 = s3 xor s10, G2 with new stage 1 = s2 xor s3 xor
+  s6 xor s8 xor s9 xor s10, and every other stage takes the one before it.
+* The chip is G1.s10 xor G2.s[tap_a] xor G2.s[tap_b]. Logic 0 is +1 and
+  logic 1 is -1.
+* The code rate is 341/6400 chip per sample, exactly 1.023 MHz at 19.2 Msps.
+  Within a word with fraction f, sample j (0 to 15) uses the chip of the next
+  register state if f + 341j >= 6400, else the chip of the current state.
+  After the word f increases by 5,456, and if it then reaches 6,400 it drops
+  by 6,400 and both registers step once. A word spans 0.8525 chip, so a lane
+  never needs more than one step per word.
+* The carrier accumulator is 24 bits and starts at 0 for every cell. A word
+  uses the phase p = acc[23:21], and after the word acc increases by the step
+  (mod 2^24). Below 150 kHz the phase moves at most one of its eight steps per
+  word.
+* Each sample value is multiplied by the chip sign, and the products are
+  summed over the word: SI from I, SQ from Q (each -48 to 48).
+* The wipe-off uses cosq[p] = {2, 1, -1, -2, -2, -1, 1, 2} and
+  sinq[p] = {1, 2, 2, 1, -1, -2, -2, -1}:
+  I_w = cosq*SI + sinq*SQ and Q_w = cosq*SQ - sinq*SI.
+* res_i and res_q are the sums of I_w and Q_w over the 1,200 words of the
+  pass, 20 bits signed. Their magnitude is at most 1,200 x 144 = 172,800, so
+  they never overflow.
+
+A cell with code phase C (1/16 chip, 0 to 16,367) starts at chip index
+n = C >> 4 with fraction (C & 15) x 400. Its G1 and G2 states are the all-ones
+state stepped n times. The PRN selects only the G2 taps, so both states depend
+on n alone, and the scheduler computes them by jump-ahead with ten constant
+matrices A^(2^i) over GF(2) for each register. The code phase of a cell is
+therefore the chip position of the local code at the first sample of the
+replayed block, chip 0 being the chip produced by the all-ones states. At the
+nominal rate one block is 1,200 x 5,456 / 6,400 = 1,023 chips, exactly one
+code period.
+
+The carrier step for a Doppler of d units (31.25 Hz) is (d x 27,962) >>> 6,
+an arithmetic shift, taken mod 2^24. This is 436.9 steps per unit, the phase
+advance of one word (16 samples at 19.2 Msps) in a 24-bit accumulator.
+
+.. list-table:: C/A code taps and first ten chips (octal, 1 = logic 1), from IS-GPS-200, Table 3-Ia
+   :header-rows: 1
+
+   * - PRN
+     - taps
+     - chips
+     - PRN
+     - taps
+     - chips
+   * - 1
+     - 2, 6
+     - 1440
+     - 17
+     - 1, 4
+     - 1156
+   * - 2
+     - 3, 7
+     - 1620
+     - 18
+     - 2, 5
+     - 1467
+   * - 3
+     - 4, 8
+     - 1710
+     - 19
+     - 3, 6
+     - 1633
+   * - 4
+     - 5, 9
+     - 1744
+     - 20
+     - 4, 7
+     - 1715
+   * - 5
+     - 1, 9
+     - 1133
+     - 21
+     - 5, 8
+     - 1746
+   * - 6
+     - 2, 10
+     - 1455
+     - 22
+     - 6, 9
+     - 1763
+   * - 7
+     - 1, 8
+     - 1131
+     - 23
+     - 1, 3
+     - 1063
+   * - 8
+     - 2, 9
+     - 1454
+     - 24
+     - 4, 6
+     - 1706
+   * - 9
+     - 3, 10
+     - 1626
+     - 25
+     - 5, 7
+     - 1743
+   * - 10
+     - 2, 3
+     - 1504
+     - 26
+     - 6, 8
+     - 1761
+   * - 11
+     - 3, 4
+     - 1642
+     - 27
+     - 7, 9
+     - 1770
+   * - 12
+     - 5, 6
+     - 1750
+     - 28
+     - 8, 10
+     - 1774
+   * - 13
+     - 6, 7
+     - 1764
+     - 29
+     - 1, 6
+     - 1127
+   * - 14
+     - 7, 8
+     - 1772
+     - 30
+     - 2, 7
+     - 1453
+   * - 15
+     - 8, 9
+     - 1775
+     - 31
+     - 3, 8
+     - 1625
+   * - 16
+     - 9, 10
+     - 1776
+     - 32
+     - 4, 9
+     - 1712
+
+Energy
+------
+
+The energy unit rounds the pass sums to Ir = res_i >>> 4 and Qr = res_q >>> 4
+and forms e_step = Ir^2 + Qr^2. The stored energy becomes
+e_new = min((first ? 0 : e_old) + e_step, 2^32 - 1), and the cell is above
+the threshold when e_new >= THRESHOLD. Cell index c = slot x LANES + lane
+(slot 0 to 95) is stored in energy bank c mod 3, row c div 3. Consecutive
+lanes therefore fall in consecutive banks.
+
+For white noise with a mean square sample value sigma^2 (between 1 and 9 for
+the 2-bit levels), each of Ir and Qr has a variance of 1,200 x 80 x sigma^2 /
+256 = 375 sigma^2. A noise cell summed over N steps is then 375 sigma^2 times a
+chi-square variable with 2N degrees of freedom, which sets the threshold for a
+wanted false-alarm rate per cell.
+
+The I and Q sums of one word have a combined magnitude of at most
+sqrt(5 x (48^2 + 48^2)) = 151.8, so e_step stays below 1.30 x 10^8 and a
+20-step sum below 2.6 x 10^9. Saturation at 2^32 - 1 is kept as a guard but
+cannot be reached with N <= 20.
+
+
+Search
+======
+
+Passes, steps and dwells
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - words per block
+     - 19,200 samples per ms / 16 samples per word
+     - 1,200
+   * - cycles per pass
+     - one word per clk_core cycle
+     - 1,200 (10.42 us)
+   * - passes per ms
+     - 115,200 cycles per ms / 1,200
+     - 96
+   * - cycles between buffer writes
+     - 16 sample clocks x 6
+     - 96
+   * - cells per dwell step
+     - 96 slots x 16 lanes
+     - 1,536 (= 3 x 512 energy words)
+   * - dwell step
+     - 96 passes
+     - 115,200 cycles, 1 ms
+   * - dwell
+     - N steps, N = CONTROL.dwell
+     - 1 to 20 ms
+
+A pass replays the newest block that is complete at its start and records that
+block's index. Passes run back to back while the search runs. Ninety-six
+passes, slots 0 to 95, form one dwell step, and N steps form a dwell. The
+first step of a dwell writes each cell's energy, and later steps add to it.
+
+Each pass needs its cells loaded during the pass before it. If a slot's cells
+are not ready when its pass is due, the pass start waits, and the gap shows as
+a longer interval between toggles of strobe 0. The workload must run without a
+gap.
+
+Slot mapping
+------------
+
+The number of lanes in use is Lu = CONTROL.lane_limit when that is 1 to
+LANES, else LANES. The mapping is count-based and the same in every step of a
+dwell: slot s holds walk cells s x Lu to (s + 1) x Lu - 1 of the dwell, in
+lanes 0 to Lu - 1. When the walk has fewer cells, the remaining lanes and
+slots stay idle with their clocks gated.
+
+Slots 0 to 15 first reserve lanes 0 to 8 for the confirm group of channel s
+when that channel is confirming. The slot's walk cells then take the other
+lanes in lane order. Confirm groups ignore lane_limit. With Lu larger than
+LANES - 9 (7 at 16 lanes), a slot holding a confirm group has room for only
+LANES - 9 of its walk cells, and the others are not searched until the walk
+next reaches them.
+
+Search limits and the shell walk
+--------------------------------
+
+All arithmetic uses the table units: code in 1/16 chip, Doppler in 31.25 Hz,
+covariance in their products. At the start of a dwell the scheduler takes the
+reference block R, the newest complete block, and computes for each channel
+the centre of its search::
+
+   code_c = pred_code + round(corr_bias / 256) + prop(R - pred_block, pred_dopp)   (mod 16,368)
+   dopp_c = pred_dopp + round(corr_drift / 256)
+   prop(dm, d) = (dm x d x 21,789) >>> 26
+
+Here dm is the signed 16-bit block difference and d a Doppler in units.
+The constant 21,789 / 2^26 is the code drift in code units per block per
+Doppler unit (a Doppler of f Hz moves the code by f / 1,540 chip per
+second). round(x / 256) is
+floor((x + 128) / 256).
+
+The channel's ellipse uses its covariance plus the clock covariance:
+a = a_ch + P11, b = b_ch + P12, c = c_ch + P22 and D = ac - b^2. A channel
+with D <= 0 is skipped and flagged in FLAGS. For cell (i, j) at dt = 8i and
+df = 16j from the centre::
+
+   q = c dt^2 - 2 b dt df + a df^2        (d^2 = q / D)
+
+Shell k (k = 0 to 8) holds the cells with kD <= q < (k + 1)D, and shell 8 also
+those with q = 9D. A cell with q > 9D is never searched. The walk visits shells
+in ascending order, channels 0 to 15 within a shell (enabled, not found, not
+confirming and D > 0, as seen at the dwell start), and within a channel j from
+-15 to +15 and, for each j, i from -31 to +31. The grid is half a chip by
+500 Hz.
+
+These are the search limits the scheduler is sized for: ``|i| <= 31`` and
+``|j| <= 15``, which is +/-15.5 chips and +/-7.5 kHz around the centre, 1,953
+positions per channel and 31,248 for 16 channels. Cells beyond them are never
+searched. The box holds the whole 3-sigma ellipse when 3 sqrt(a) <= 248 and
+3 sqrt(c) <= 240 (about 5.2 chips and 2.5 kHz of standard deviation). A
+3-sigma ellipse holds about 9 pi sqrt(D) / 128 = 0.22 sqrt(D) cells.
+
+Each pass needs at most 16 new walk cells in the 1,200 cycles of the pass
+before, and the scheduler evaluates one grid position per cycle. It can
+therefore pass over about 75 positions for every cell it issues before a pass
+has to wait.
+
+A walk continues across dwells, each dwell taking the next 96 x Lu cells. A
+dwell that reaches the end of the walk leaves its remaining slots idle, and
+the next dwell starts the walk again from shell 0.
+
+The cell loaded into a lane for a step has::
+
+   code = code_c + 8i + prop(B_load - R, dopp_c + 16j)     (mod 16,368)
+   dopp = dopp_c + 16j
+
+where B_load is the newest complete block when the cell is loaded (during pass
+s - 1 or earlier). If a block completes between the load and the pass start,
+the pass replays a block one newer than the cell assumed. The code error is
+then the code drift of one block, ``|f| / 1,540`` chip per second for 1 ms
+(0.003 chip at 5 kHz).
+
+Repeated and skipped blocks
+---------------------------
+
+At the nominal clock ratio a block completes at the same point of every step,
+so each slot replays a new block every step. With a frequency offset of x
+(relative), that point moves by 115,200x cycles per step. It crosses a slot
+boundary every 1 / (96x) steps (about 10 steps at 0.1%), and the slot at the
+boundary then replays one block twice or skips one.
+
+* A search slot counts every pass. A repeated block is accumulated again and a
+  skipped block is harmless. Either way the dwell is N passes per cell.
+* A confirm pass counts only when its block is newer than the channel's last
+  counted block (initially the candidate's block). Newer means
+  (block - last) mod 2^16 lies in 1 to 32,767.
+
+Candidates and confirmation
+---------------------------
+
+In the final step of a search dwell every walk cell with e_new >= THRESHOLD
+is a detection. Per channel the strongest detection becomes the candidate,
+and of equal energies the first in slot and lane order wins. The candidate is
+written to the channel's table words 2 and 3 with its code, Doppler, energy
+and the block its pass replayed. A dwell that ends early (next section)
+records no candidates.
+
+At the next dwell start every channel with a candidate becomes confirming and
+leaves the walk. Its confirm group is the candidate and its eight neighbours
+(+/-8 code units, +/-16 Doppler units), in lanes 0 to 8 of slot ch, lane
+3(j' + 1) + (i' + 1) for the neighbour at code offset i' and Doppler offset
+j' (each -1, 0 or +1). A neighbour with q > 9D against the channel's current
+centre is left out and its lane stays idle, so a confirm group never searches
+outside the 3-sigma ellipse. Candidates are kept in absolute code phase and
+Doppler, and the group runs every step in slot ch whatever the walk does.
+
+The first counted confirm step writes the group's energies, and later ones
+add. After N counted steps the strongest group cell with e >= THRESHOLD (the
+lowest lane of equal energies) is the confirmed peak. The channel is then
+found: its FOUND bit is set, words 2 and 3 hold the peak record with the found
+flag, strobe 4 toggles and the clock update starts. The record's block is the
+block of the pass that completed the count. If no group cell is above the
+threshold, the channel returns to the walk at the next dwell.
+
+A found channel stays out of the walk, so a satellite gives one record, one
+interrupt and one update. Clearing its FOUND bit returns it to the walk from
+the next dwell. Each confirming channel has its own slot, so confirmations
+are at least one pass apart and no update waits for another.
+
+Ending a dwell early
+--------------------
+
+A clock update, or an SPI write to word 0 or 1 of any channel while the
+search runs, ends the dwell in progress with its current step. The next dwell
+starts at the next slot 0 from shell 0, with the updated centres and
+ellipses. If the current step is the dwell's final step, the dwell completes
+normally. Confirm groups keep counting across the restart.
+
+Predictions and the clock correction
+------------------------------------
+
+The stored prediction is the loaded value less the correction in force when
+the word is written: code - round(corr_bias / 256) mod 16,368 and
+Doppler - round(corr_drift / 256). The centre formula adds the correction
+back, so a prediction loaded after an update is searched on its loaded value,
+and a prediction loaded before it moves with every later update.
+
+The correction is held at its value at CLK_BLOCK and not carried forward, and
+the centre moves with the stored Doppler. The remaining centre error is
+therefore the drift correction times the time since the clock state's block,
+corr_drift / 256 x k x (R - CLK_BLOCK) code units with k = 21,789 / 2^26.
+For a drift correction of 250 Hz this is 0.16 chip after 1,000 blocks. The
+clock covariance in the ellipses is likewise the one at CLK_BLOCK, grown only
+when the next update propagates it.
+
+Kalman update
+-------------
+
+The clock state is the correction (corr_bias in 1/4096 chip, corr_drift in
+31.25/256 Hz), the covariance P (P11, P12, P22 in table covariance units), the
+block clock_block at which it holds, and the process noise QB and QD per
+block. On a confirmed peak of channel j at block m, with peak code C_p and
+peak Doppler F_p, and with code_j, dopp_j and block_j the channel's stored
+prediction and (a_j, b_j, c_j) its covariance:
+
+1. Propagate to m, with n = m - clock_block (16 bits signed) and t = k x n::
+
+      corr_bias = corr_bias + t x corr_drift
+      P11 = P11 + 2 t P12 + t^2 P22 + n QB
+      P12 = P12 + t P22
+      P22 = P22 + n QD
+
+2. Measure::
+
+      z_code = C_p - (code_j + prop(m - block_j, dopp_j))   wrapped into -8,184 .. 8,183
+      z_dopp = F_p - dopp_j
+      y = z - (corr_bias / 256, corr_drift / 256)
+
+3. Update, with S = C_j + P + R, C_j = [[a_j, b_j], [b_j, c_j]] and
+   R = diag(21, 85), the variance of an error spread evenly over one grid
+   step either side (8^2 / 3 and 16^2 / 3)::
+
+      K = P S^-1
+      (corr_bias, corr_drift) = (corr_bias, corr_drift) + 256 K y
+      P = (I - K) P
+      clock_block = m
+
+P11 and P22 saturate at 2^20 - 1, and P12 at -2^19 and 2^19 - 1. The update
+uses one shared multiplier and a serial divider and ends (strobe 5) within
+1,200 cycles of the confirmed peak. The result must lie within 1/16 chip of
+bias and one Doppler unit of drift of the exact real-valued update from the
+same inputs, with each P element within 1% + 1 LSB. The processor must not set
+CLK_BLOCK newer than the newest complete block. The update for a negative n
+is not specified.
+
+
+Budgets and margins
+===================
+
+Energy window
+-------------
+
+From the last replay word of a pass entering the replay root register
+(strobe 1) to the last energy write of that pass (strobe 2) is at most 48
+clk_core cycles. The fanout takes two of them (root register to quadrant
+register to lane input register, one cycle each), and the energy unit takes
+one lane per cycle, so the last lane starts 15 cycles after the first. That
+leaves 31 cycles for the lane pipeline, the move to the holding registers and
+the read, add and write of one energy word. Because consecutive lanes use
+consecutive banks, a read-to-write distance that is not a multiple of three
+cycles keeps reads and writes out of each other's bank.
+
+Update latency
+--------------
+
+From a confirmed peak (strobe 4) to the update done (strobe 5) is at most
+1,200 cycles, one pass, so every other channel's ellipse is updated before
+the next confirmation can arrive.
+
+SRAM timing
+-----------
+
+Clock to DOUT of the 512x64 macro is 6.42 ns at the slow corner, 6.74 ns with
+5% OCV. The period less the setup uncertainty and this delay leaves
+8.681 - 0.260 - 6.74 = 1.68 ns, and a capture flop's setup leaves about 1.4 ns
+for wire and for any lead of the macro clock over the capture flop clock.
+Every DOUT bit is therefore captured within 50 um of its pin, and no SRAM
+clock pin may arrive later than its capture flops.
+
+Input hold at the macro pins is 0.85 ns (address) to 1.05 ns (data and bit
+mask) at the slow corner, so launching flops beside a macro need delay cells
+or a later clock. A_DLY is tied to 1 and A_BM and A_BIST_BM are tied high,
+because every write is a whole word. BIST data comes from one registered
+background bit per macro and is compared by a collar beside the macro, so only
+address and control are broadcast.
+
+
+Floorplan
+=========
+
+Utilization is the area of standard cells (clock and repair buffers included,
+fill, decap and taps excluded) plus macros, over the core area, on the routed
+layout. The target is 52%. The figures below are planning estimates, and the
+outline is fixed at RTL freeze from the routed cell area of the first full
+pass.
+
+.. list-table:: Die and core
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - macros
+     - 5 x 784.48 x 191.34 + 3 x 416.64 x 191.34 + 784.48 x 64.36 um^2
+     - 1.040 mm^2
+   * - standard cells, synthesized
+     - about 31,000 cells
+     - 0.75 mm^2
+   * - standard cells, routed
+     - clock tree, repair and SRAM hold cells add 15 to 20%
+     - 0.86 to 0.90 mm^2
+   * - core area
+     - (0.90 + 1.040) / 0.52
+     - 3.73 mm^2, 1.932 mm square, rounded to 1.94 mm
+   * - die
+     - core + 2 x 310 um (180 um pads, seal ring, core supply ring)
+     - 2.56 mm square
+   * - pads per side
+     - 2,560 - 2 x 180 um of corners leaves 2,200 um
+     - north and south 14 pads (1,120 um), east and west 11 (880 um)
+
+Outside the macros the standard cells fill about a third of the core
+(0.90 / (3.76 - 1.04)), which leaves room to route around the macros.
+
+::
+
+                           north pads: scan_in[7:0], scan_en
+      +---------------------------------------------------------------+
+      |  lanes 0-3        [ table  R0, pins down ]   scheduler, update  |
+      |  (quadrant 0)     ---- channel C --------    lanes 8-11         |
+      |                   [ buf4   MX, pins up   ]   (quadrant 2)       |
+      |  sample           [ buf3   R0, pins down ]                      |
+   W  |  capture          ---- channel B: replay root --- quadrant regs | E
+      |  clk root ----->  [ buf2   MX, pins up   ]                      |  SPI,
+      |  lanes 4-7        [ buf1   R0, pins down ]   lanes 12-15        |  registers
+      |  (quadrant 1)     ---- channel A --------    (quadrant 3)       |
+      |                   [ buf0   MX, pins up   ]                      |
+      |                       energy unit                               |
+      |           [ eng0 MX ][ eng1 MX ][ eng2 MX ]  pins up            |
+      +---------------------------------------------------------------+
+                           south pads: scan_out[7:0], test_mode
+
+The five buffer SRAMs form a vertical spine in the middle of the core. Pairs
+face each other across pin channels: buf0 and buf1 across channel A, buf2 and
+buf3 across channel B, and buf4 and the table across channel C. Macros are
+placed R0 or MX only. Channel B, in the middle, holds the replay root, so the
+four quadrant registers are equally far from it. The lanes fill the two
+flanks, four lanes to a quadrant. The energy SRAMs form a row on the south
+edge facing north, under the energy unit. The table sits on the north edge
+beside the scheduler and clock update. Sample capture is beside the west pads
+and SPI beside the east pads.
+
+.. list-table:: Spine and channels
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - pin channel width
+     - two facing 50 um capture zones
+     - 100 um
+   * - macro heights in the spine
+     - 6 x 191.34 (energy row and five buffers) + 64.36 (table)
+     - 1,212.4 um
+   * - spine with channels A, B and C
+     - 1,212.4 + 3 x 100
+     - 1,512.4 um
+   * - left for the energy unit band, gaps and edges
+     - 1,940 - 1,512.4
+     - 427.6 um
+   * - flank width
+     - (1,940 - 784.48) / 2
+     - 577.8 um
+   * - energy row width
+     - 3 x 416.64
+     - 1,249.9 um, 233 um into each flank
+
+The placer is kept out of the channels' mouths by soft blockages. Signals
+route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry the power grid.
+
+
+Clock tree and gating
+=====================
+
+The clk_core pad is in the middle of the west side. A trunk runs from it to
+the root at the west mouth of channel B. The first level of the tree holds one
+gate per lane at its quadrant's branch point, and one each for the replay
+path, the energy unit, the scheduler, the clock update and the BIST. Gates are
+sg13g2_slgcp_1 behind ``clock_gate``, with test_mode on the test enable.
+
+Enable registers are ordinary leaf flops. Their path to a gate near the root
+has the period less the gate's advance on the leaves, about 5.5 ns, which is
+ample for a registered enable. Clocking the enable registers at the branch
+point instead would put them 0.7 to 0.9 ns ahead of the flops they exchange
+data with and break the skew target.
+
+Insertion delay is at most 3.5 ns from the clk_core pad at the slow corner
+(the pad itself takes 0.13 to 0.37 ns), and skew is at most 0.6 ns over every
+clk_core sink, SRAM clock pins included. clk_sample has a small tree beside the
+west pads, short enough that the 2 ns minimum input delay still meets hold at
+the fast corner. clk_spi has a small tree beside the east pads.
+
+At least 90% of all flops sit behind gates. The ungated remainder is the
+sample capture, the SPI logic, the register file, the sample buffer writer and
+the gate enables. While the search is stopped the lane, energy, scheduler and
+update gates are closed, the buffer SRAMs are enabled only for writes and the
+energy SRAMs never. Within the lane bank each quadrant's register is gated by
+its own lanes, so a partial load in one quadrant leaves the other three
+quadrants' fanout still.
+
+
+Power grid
+==========
+
+Metal1 rails (horizontal) join vertical TopMetal1 straps through via stacks,
+and horizontal TopMetal2 straps run over the whole core, SRAMs included. A
+TopMetal1 and TopMetal2 core ring is fed by the twelve core supply pads. Over
+each SRAM a macro grid of horizontal Metal5 straps crosses its upright Metal4
+pins VDD!, VDDARRAY! and VSS! and joins TopMetal1. VDDARRAY! covers only the
+upper 146 um of a macro placed R0 and the lower part of one placed MX, so the
+straps' positions follow each instance's orientation. Elsewhere Metal5 is left
+to signals.
+
+Static IR drop is at most 2% per rail at 1.25 times full-load power, which is
+1.6% (17.3 mV at 1.08 V) at the full-load workload, with the pads as the only
+sources, at the slow corner. The chip is one level, so the whole limit is its
+own.
+
+
+Power targets
+=============
+
+Power is standard-cell power at the slow corner, on the final netlist with
+parasitics and the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - definition
+     - limit
+   * - full load
+     - all 16 lanes searching (lane_limit = 0)
+     - reference
+   * - partial load
+     - lane_limit = 4 (lanes 0 to 3, one quadrant)
+     - 40% of full load
+   * - idle
+     - search stopped, buffer filling, SPI polling
+     - 15% of full load
+
+If the lanes draw a fraction L of full-load power and the rest does not change
+with the load, partial load is 1 - 0.75L of full load. Meeting 40% needs
+L >= 0.8. The estimate is about 0.85, a thin margin, which is why partial load
+uses one whole quadrant and the other quadrants' fanout is gated.
+
+
+Test
+====
+
+Scan
+----
+
+Eight scan chains of muxed-D flops are stitched by placement, from scan_in[k]
+to scan_out[k]. No chain crosses a clock domain: six chains hold clk_core
+flops, balanced within 5%, one holds clk_sample flops and one clk_spi flops.
+No chain ends on the first stage of a synchronizer. In shift each domain's own
+pad carries 25 MHz. Shift is verified on the final netlist with 0011,
+all-ones and all-zeros patterns through every chain.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all nine SRAMs in parallel at 115.2 MHz, over 512
+addresses: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0).
+The 64x64 wrapper ignores addresses 64 and above. Data is a solid background
+per operation (A_BIST_DIN = the background bit in every position). That is
+5,120 operations, about 45 us. A_MEN and A_BIST_MEN are held low for one cycle
+before and after every change of A_BIST_EN, as the SRAM datasheet requires.
+
+BIST starts only with the search stopped. It holds the buffer writer and
+refuses SPI table access while it runs. March C- overwrites every word, so
+afterwards the ring counts as empty (block count from 0), and the table holds
+zeros, which leaves every channel unloaded.
+
+Verification
+------------
+
+The reference model follows this specification bit-exactly. The
+self-checking testbench drives only the pins and times the chip from the event
+strobes. It prints FIGURE pass_cycles, energy_cycles and update_cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run or script
+     - covers
+   * - workload
+     - full load, sustained, satellites in noise, pass and energy figures,
+       activity for full-load power
+   * - partial
+     - partial load, activity for partial-load power
+   * - idle
+     - search stopped, buffer filling, SPI polling, activity for idle power
+   * - spi
+     - every register and table word, frame edge cases, collisions at the
+       table SRAM
+   * - resets
+     - each reset alone and together, at minimum length, in mid-traffic and
+       in each cycle of a clock crossing, with an access in the first cycle
+       after each reset
+   * - bist
+     - BIST at every phase of the buffer write and against SPI table access
+   * - ellipse
+     - walk order, shells, search limits, degenerate channels, confirm
+       neighbourhoods at the ellipse edge
+   * - update
+     - confirmations, records, Kalman results, update figure, dwell
+       restart
+   * - clock ratio
+     - clock ratios at both ends of the specified range, repeated and
+       skipped blocks
+   * - scan shift script
+     - every chain on the final netlist
+   * - four-state reset script
+     - no control output unknown after reset (Icarus)
+   * - skew script
+     - clk_core insertion and skew at the slow corner
+   * - utilization script
+     - routed utilization against 52%
+   * - gated flops script
+     - share of flops behind gates
+   * - power ratios script
+     - idle and partial-load power against full load
+
+
+References
+==========
+
+* IS-GPS-200, Table 3-Ia, C/A code phase assignments.
+* "UWB Using Programmable Logic", Faculdade de Engenharia da Universidade do
+  Porto, section 2.2.2 (Gold codes), section 2.2.3 (Rake receiver topology)
+  and section 3.2.2 (receiver module architecture).

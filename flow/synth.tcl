@@ -1,0 +1,120 @@
+yosys -import
+source [file join [file dirname [info script]] common.tcl]
+file mkdir $build_dir
+
+set cell_lib [lindex [corner_libs slow] 0]
+# Delay cells are kept for hold repair and never serve as logic.
+set dont_use {}
+foreach pattern [concat $cell_dont_use sg13g2_dlygate*] { lappend dont_use -dont_use $pattern }
+
+# kit cells, pads and SRAMs as black boxes
+foreach lib [corner_libs slow] {
+    read_liberty -lib -ignore_miss_func $lib
+}
+
+# design
+set rtl_files [lsort [glob rtl/*.v]]
+if {[info exists ::env(RTL_FILES)]} {
+    set rtl_files $::env(RTL_FILES)
+}
+foreach file $rtl_files {
+    if {[string match *tb* [file tail $file]]} continue
+    read_verilog -defer -sv $file
+}
+hierarchy -check -top $top
+yosys proc
+
+# Synchronizer stages and any register declared (* keep *) stay separate flops.
+# Without this opt_merge folds equal registers, such as the per-lane input
+# registers of the replay fanout or two synchronizers of one signal.
+setattr -set keep 1 sync_2ff/t:\$*dff* reset_sync/t:\$*dff*
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
+
+# The synchronizer flops are named inside their module, so that flattening
+# leaves <instance>.sync_stage1 and <instance>.sync_stage2 rather than the
+# name of the parent's wire.
+opt_clean sync_2ff reset_sync
+yosys rename -wire sync_2ff/t:\$*dff* reset_sync/t:\$*dff*
+design -save elaborated
+
+# flat netlist
+# Carry chains map to the platform's Kogge-Stone lookahead; the default ripple
+# carry left 14 ns paths in the walk and clock update arithmetic.
+set adder_map [list -extra-map $platform_dir/../common/lcu_kogge_stone.v]
+synth -top $top -flatten {*}$adder_map
+opt -purge
+yosys rename -wire t:\$_*DFF*
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+
+set constraints $build_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 6.0"
+close $handle
+
+# Map for delay, then size. The target leaves about 1.7 ns of the clk_core
+# period for clock-to-output, setup, uncertainty and wires. ABC's buffering is
+# left out: it doubled the cell count here, and placement buffers the wires
+# it can see.
+setundef -zero
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D 7000 \
+    -script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+tee -o $build_dir/synth_check.txt check
+check -assert -mapped
+tee -o $build_dir/synth_stat.txt stat -liberty $cell_lib
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+
+# scan readiness: every flop must have a scan twin in the library
+set scan_twin {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set handle [open $build_dir/synth_flops.txt w]
+foreach {plain twin} $scan_twin {
+    regexp {(\d+) objects} [tee -q -s result.string select -count t:$plain] -> count
+    puts $handle [format "%-20s %6d  scan twin %s" $plain $count $twin]
+}
+close $handle
+regexp {(\d+) objects} [tee -q -s result.string select -count t:sg13g2_dlh* t:sg13g2_dll* t:sg13g2_sdfbbp*] -> other
+if {$other > 0} {
+    error "$other storage cells have no scan twin"
+}
+
+# cells per unit, from a second mapping of the same source that keeps each
+# unit whole and flattens the wrappers into it
+design -load elaborated
+setattr -mod -set keep_hierarchy 1 *sample_capture* *sample_buffer* *lane_bank* =lane \
+    *energy_unit* *scheduler* clock_update spi_slave reg_file mbist
+synth -top $top -flatten {*}$adder_map
+dfflibmap -liberty $cell_lib {*}$dont_use
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D 7000 \
+    -script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+opt_clean -purge
+tee -q -o $build_dir/synth_units_stat.txt stat -liberty $cell_lib -top $top
+
+set handle [open $build_dir/synth_units.txt w]
+puts $handle [format "%-16s %9s %8s %8s" unit instances cells total]
+set sum 0
+foreach module [split [string trim [tee -q -s result.string select -list-mod *]] "\n"] {
+    regexp {(\d+) objects} [tee -q -s result.string select -count "$module/t:sg13g2_*"] -> count
+    regexp {(\d+) objects} [tee -q -s result.string select -count "$module/t:sg13g2_IOPad*"] -> pads
+    set count [expr {$count - $pads}]
+    regexp {(\d+) objects} [tee -q -s result.string select -count "*/t:$module"] -> instances
+    set unit [lindex [split [string map {\\ " "} $module] " "] end-1]
+    if {$module eq $top} {
+        set unit "top and core"
+        set instances 1
+    } elseif {![string match {$paramod*} $module]} {
+        set unit $module
+    }
+    puts $handle [format "%-16s %9d %8d %8d" $unit $instances $count [expr {$instances * $count}]]
+    incr sum [expr {$instances * $count}]
+}
+puts $handle [format "%-16s %9s %8s %8d" total "" "" $sum]
+close $handle

@@ -1,0 +1,19 @@
+`default_nettype none
+
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gclk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,1158 @@
+`default_nettype none
+
+module clock_update (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        test_mode,
+
+    input  wire        peak_valid,
+    input  wire [3:0]  peak_channel,
+    input  wire [15:0] peak_code,
+    input  wire [15:0] peak_dopp,
+    input  wire [15:0] peak_block,
+
+    output reg         tupd_req,
+    output reg  [5:0]  tupd_addr,
+    input  wire        tupd_ack,
+    input  wire [63:0] tupd_rdata,
+
+    input  wire        reg_wr,
+    input  wire [3:0]  reg_addr,
+    input  wire [31:0] reg_wdata,
+
+    output reg  [31:0] corr_bias,
+    output reg  [31:0] corr_drift,
+    output wire [19:0] p11,
+    output wire [19:0] p12,
+    output wire [19:0] p22,
+    output reg  [15:0] clock_block,
+    output reg  [31:0] noise,
+
+    output reg         update_done,
+    output wire        busy
+);
+
+    // operations
+    localparam OP_LOAD      = 4'd0;
+    localparam OP_MAC       = 4'd1;
+    localparam OP_DIVIDE    = 4'd2;
+    localparam OP_STORE     = 4'd3;
+    localparam OP_NORMALIZE = 4'd4;
+    localparam OP_ALIGN     = 4'd5;
+    localparam OP_ABSOLUTE  = 4'd6;
+    localparam OP_SIGN      = 4'd7;
+    localparam OP_COMPARE   = 4'd8;
+    localparam OP_READ      = 4'd9;
+    localparam OP_ELAPSED   = 4'd10;
+    localparam OP_SOLVABLE  = 4'd11;
+    localparam OP_FINISH    = 4'd12;
+
+    // operand bus sources
+    localparam BUS_ZERO        = 5'd0;
+    localparam BUS_IMMEDIATE   = 5'd1;
+    localparam BUS_BIAS        = 5'd2;
+    localparam BUS_DRIFT       = 5'd3;
+    localparam BUS_P11         = 5'd4;
+    localparam BUS_P12         = 5'd5;
+    localparam BUS_P22         = 5'd6;
+    localparam BUS_P12_NEXT    = 5'd7;
+    localparam BUS_QB          = 5'd8;
+    localparam BUS_QD          = 5'd9;
+    localparam BUS_RATE        = 5'd10;
+    localparam BUS_DIFFERENCE  = 5'd11;
+    localparam BUS_PRED_DOPP   = 5'd12;
+    localparam BUS_COVARIANCE  = 5'd13;
+    localparam BUS_Y1          = 5'd14;
+    localparam BUS_Y2          = 5'd15;
+    localparam BUS_GAIN_A      = 5'd16;
+    localparam BUS_GAIN_B      = 5'd17;
+    localparam BUS_DET         = 5'd18;
+    localparam BUS_QUOTIENT    = 5'd19;
+
+    // block, code and Doppler differences against the peak
+    localparam DIFF_CLOCK      = 2'd0;
+    localparam DIFF_PREDICTION = 2'd1;
+    localparam DIFF_CODE       = 2'd2;
+    localparam DIFF_DOPP       = 2'd3;
+
+    // covariance terms of S = C + P + R and Q = C + R
+    localparam COV_S11         = 3'd0;
+    localparam COV_S12         = 3'd1;
+    localparam COV_S22         = 3'd2;
+    localparam COV_GAIN_Q      = 3'd3;
+    localparam COV_GAIN_S      = 3'd4;
+    localparam COV_GAIN_Q_CROSS = 3'd5;
+
+    // store targets
+    localparam STORE_RATE       = 4'd0;
+    localparam STORE_BIAS       = 4'd1;
+    localparam STORE_P12_NEXT   = 4'd2;
+    localparam STORE_P11        = 4'd3;
+    localparam STORE_P22        = 4'd4;
+    localparam STORE_Y1         = 4'd5;
+    localparam STORE_Y2         = 4'd6;
+    localparam STORE_DET        = 4'd7;
+    localparam STORE_GAIN       = 4'd8;
+    localparam STORE_CORRECTION = 4'd9;
+    localparam STORE_PAIR       = 4'd10;
+
+    // load and store shifts
+    localparam SHIFT_0  = 2'd0;
+    localparam SHIFT_24 = 2'd1;
+    localparam SHIFT_26 = 2'd2;
+
+    localparam STEP_PROPAGATED = 7'd30;
+    localparam STEP_MEASURE    = 7'd31;
+    localparam STEP_COVARIANCE = 7'd65;
+    localparam STEP_GAIN       = 7'd75;
+    localparam STEP_COMMIT     = 7'd116;
+    localparam STEP_FINISH     = 7'd117;
+
+    localparam [33:0] GAIN_LIMIT = {1'b0, {33{1'b1}}};
+
+    // sequencer
+    reg        active;
+    reg        peak_waiting;
+    reg [6:0]  step;
+    reg [5:0]  count;
+    reg        row;
+    reg [1:0]  gain_index;
+
+    // datapath
+    reg [31:0] accumulator_high;
+    reg [31:0] accumulator_low;
+    reg        carry;
+    reg [63:0] multiplicand;
+    reg [33:0] multiplier;
+    reg        booth_previous;
+    reg        negative;
+    reg        overflow;
+
+    // P with four fraction bits
+    reg [23:0] p11_state;
+    reg [23:0] p12_state;
+    reg [23:0] p22_state;
+
+    // working values
+    reg [3:0]  channel;
+    reg [15:0] measured_code;
+    reg [15:0] measured_dopp;
+    reg [15:0] measured_block;
+    reg [59:0] table_word;
+    reg [30:0] rate;
+    reg [23:0] p11_next;
+    reg [23:0] p12_next;
+    reg [25:0] y1;
+    reg [25:0] y2;
+    reg [33:0] gain_a;
+    reg [33:0] gain_b;
+    reg [30:0] det;
+    reg [4:0]  det_shift;
+
+    // decoded step
+    reg [3:0]  op;
+    reg [4:0]  bus_source;
+    reg [33:0] immediate;
+    reg [1:0]  difference_select;
+    reg [2:0]  covariance_select;
+    reg        load_multiplicand;
+    reg        load_multiplier;
+    reg        load_accumulator;
+    reg        clear_accumulator;
+    reg [1:0]  load_shift;
+    reg        load_round;
+    reg        load_fill;
+    reg [5:0]  steps;
+    reg        subtract;
+    reg [3:0]  store_target;
+    reg [1:0]  store_shift;
+
+    always @* begin
+        op = OP_LOAD;
+        bus_source = BUS_ZERO;
+        immediate = 34'd0;
+        difference_select = DIFF_CLOCK;
+        covariance_select = COV_S11;
+        load_multiplicand = 1'b0;
+        load_multiplier = 1'b0;
+        load_accumulator = 1'b0;
+        clear_accumulator = 1'b0;
+        load_shift = SHIFT_0;
+        load_round = 1'b0;
+        load_fill = 1'b0;
+        steps = 6'd0;
+        subtract = 1'b0;
+        store_target = STORE_RATE;
+        store_shift = SHIFT_0;
+        case (step)
+            // propagation to the peak block, skipped unless the peak is newer
+            7'd0:  begin op = OP_ELAPSED; end
+            7'd1: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd21789;
+                load_multiplicand = 1'b1;
+                clear_accumulator = 1'b1;
+            end
+            7'd2: begin
+                bus_source = BUS_DIFFERENCE;
+                difference_select = DIFF_CLOCK;
+                load_multiplier = 1'b1;
+            end
+            7'd3: begin
+                op = OP_MAC;
+                steps = 6'd8;
+            end
+            7'd4: begin
+                op = OP_STORE;
+                store_target = STORE_RATE;
+            end
+
+            7'd5: begin
+                bus_source = BUS_BIAS;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_26;
+                load_round = 1'b1;
+            end
+            7'd6: begin
+                bus_source = BUS_RATE;
+                load_multiplicand = 1'b1;
+            end
+            7'd7: begin
+                bus_source = BUS_DRIFT;
+                load_multiplier = 1'b1;
+            end
+            7'd8: begin
+                op = OP_MAC;
+                steps = 6'd16;
+            end
+            7'd9: begin
+                op = OP_STORE;
+                store_target = STORE_BIAS;
+                store_shift = SHIFT_26;
+            end
+
+            7'd10: begin
+                bus_source = BUS_P12;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_26;
+                load_round = 1'b1;
+            end
+            7'd11: begin
+                bus_source = BUS_RATE;
+                load_multiplicand = 1'b1;
+            end
+            7'd12: begin
+                bus_source = BUS_P22;
+                load_multiplier = 1'b1;
+            end
+            7'd13: begin
+                op = OP_MAC;
+                steps = 6'd13;
+            end
+            7'd14: begin
+                op = OP_STORE;
+                store_target = STORE_P12_NEXT;
+                store_shift = SHIFT_26;
+            end
+
+            // P11 grows by k dm (P12 + P12 next) + dm QB
+            7'd15: begin
+                bus_source = BUS_P11;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_26;
+                load_round = 1'b1;
+            end
+            7'd16: begin
+                bus_source = BUS_RATE;
+                load_multiplicand = 1'b1;
+            end
+            7'd17: begin
+                bus_source = BUS_P12;
+                load_multiplier = 1'b1;
+            end
+            7'd18: begin
+                op = OP_MAC;
+                steps = 6'd13;
+            end
+            7'd19: begin
+                bus_source = BUS_RATE;
+                load_multiplicand = 1'b1;
+            end
+            7'd20: begin
+                bus_source = BUS_P12_NEXT;
+                load_multiplier = 1'b1;
+            end
+            7'd21: begin
+                op = OP_MAC;
+                steps = 6'd13;
+            end
+            7'd22: begin
+                bus_source = BUS_QB;
+                load_multiplicand = 1'b1;
+                load_shift = SHIFT_26;
+            end
+            7'd23: begin
+                bus_source = BUS_DIFFERENCE;
+                difference_select = DIFF_CLOCK;
+                load_multiplier = 1'b1;
+            end
+            7'd24: begin
+                op = OP_MAC;
+                steps = 6'd8;
+            end
+            7'd25: begin
+                op = OP_STORE;
+                store_target = STORE_P11;
+                store_shift = SHIFT_26;
+            end
+
+            7'd26: begin
+                bus_source = BUS_P22;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_26;
+                load_round = 1'b1;
+            end
+            7'd27: begin
+                bus_source = BUS_QD;
+                load_multiplicand = 1'b1;
+                load_shift = SHIFT_26;
+            end
+            7'd28: begin
+                bus_source = BUS_DIFFERENCE;
+                difference_select = DIFF_CLOCK;
+                load_multiplier = 1'b1;
+            end
+            7'd29: begin
+                op = OP_MAC;
+                steps = 6'd8;
+            end
+            7'd30: begin
+                op = OP_STORE;
+                store_target = STORE_P22;
+                store_shift = SHIFT_26;
+            end
+
+            // code error modulo 16368, prop rounded down
+            7'd31: begin op = OP_READ; end
+            7'd32: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd21789;
+                load_multiplicand = 1'b1;
+                clear_accumulator = 1'b1;
+            end
+            7'd33: begin
+                bus_source = BUS_DIFFERENCE;
+                difference_select = DIFF_PREDICTION;
+                load_multiplier = 1'b1;
+            end
+            7'd34: begin
+                op = OP_MAC;
+                steps = 6'd8;
+            end
+            7'd35: begin
+                op = OP_STORE;
+                store_target = STORE_RATE;
+            end
+            7'd36: begin
+                bus_source = BUS_DIFFERENCE;
+                difference_select = DIFF_CODE;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_26;
+                load_fill = 1'b1;
+            end
+            7'd37: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd16368;
+                load_multiplicand = 1'b1;
+                load_shift = SHIFT_26;
+            end
+            7'd38: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd32;
+                load_multiplier = 1'b1;
+            end
+            7'd39: begin
+                op = OP_MAC;
+                steps = 6'd4;
+            end
+            7'd40: begin
+                bus_source = BUS_RATE;
+                load_multiplicand = 1'b1;
+            end
+            7'd41: begin
+                bus_source = BUS_PRED_DOPP;
+                load_multiplier = 1'b1;
+            end
+            7'd42: begin
+                op = OP_MAC;
+                steps = 6'd8;
+                subtract = 1'b1;
+            end
+            7'd43: begin
+                op = OP_STORE;
+                store_target = STORE_Y1;
+                store_shift = SHIFT_26;
+            end
+            7'd44: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd16368;
+                load_multiplicand = 1'b1;
+                clear_accumulator = 1'b1;
+            end
+            7'd45: begin
+                bus_source = BUS_Y1;
+                load_multiplier = 1'b1;
+            end
+            7'd46: begin
+                op = OP_DIVIDE;
+                steps = 6'd34;
+            end
+            7'd47: begin
+                op = OP_STORE;
+                store_target = STORE_Y1;
+            end
+
+            // innovation in 1/256 units
+            7'd48: begin
+                bus_source = BUS_Y1;
+                load_multiplicand = 1'b1;
+                clear_accumulator = 1'b1;
+            end
+            7'd49: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd256;
+                load_multiplier = 1'b1;
+            end
+            7'd50: begin
+                op = OP_MAC;
+                steps = 6'd5;
+            end
+            7'd51: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd16368;
+                load_multiplicand = 1'b1;
+            end
+            7'd52: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = (y1 >= 26'd8184) ? -34'sd256 : 34'd0;
+                load_multiplier = 1'b1;
+            end
+            7'd53: begin
+                op = OP_MAC;
+                steps = 6'd5;
+            end
+            7'd54: begin
+                bus_source = BUS_BIAS;
+                load_multiplicand = 1'b1;
+            end
+            7'd55: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = {34{1'b1}};
+                load_multiplier = 1'b1;
+            end
+            7'd56: begin
+                op = OP_MAC;
+                steps = 6'd1;
+            end
+            7'd57: begin
+                op = OP_STORE;
+                store_target = STORE_Y1;
+            end
+            7'd58: begin
+                bus_source = BUS_DIFFERENCE;
+                difference_select = DIFF_DOPP;
+                load_multiplicand = 1'b1;
+                clear_accumulator = 1'b1;
+            end
+            7'd59: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd256;
+                load_multiplier = 1'b1;
+            end
+            7'd60: begin
+                op = OP_MAC;
+                steps = 6'd5;
+            end
+            7'd61: begin
+                bus_source = BUS_DRIFT;
+                load_multiplicand = 1'b1;
+            end
+            7'd62: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = {34{1'b1}};
+                load_multiplier = 1'b1;
+            end
+            7'd63: begin
+                op = OP_MAC;
+                steps = 6'd1;
+            end
+            7'd64: begin
+                op = OP_STORE;
+                store_target = STORE_Y2;
+            end
+
+            // det S, normalized below 2^31
+            7'd65: begin op = OP_READ; end
+            7'd66: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_S11;
+                load_multiplicand = 1'b1;
+                clear_accumulator = 1'b1;
+            end
+            7'd67: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_S22;
+                load_multiplier = 1'b1;
+            end
+            7'd68: begin
+                op = OP_MAC;
+                steps = 6'd14;
+            end
+            7'd69: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_S12;
+                load_multiplicand = 1'b1;
+            end
+            7'd70: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_S12;
+                load_multiplier = 1'b1;
+            end
+            7'd71: begin
+                op = OP_MAC;
+                steps = 6'd13;
+                subtract = 1'b1;
+            end
+            7'd72: begin op = OP_SOLVABLE; end
+            7'd73: begin op = OP_NORMALIZE; end
+            7'd74: begin
+                op = OP_STORE;
+                store_target = STORE_DET;
+            end
+
+            // gain row entry Y = (Q adj S) / det with 24 fraction bits
+            7'd75: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_GAIN_Q;
+                load_multiplicand = 1'b1;
+                clear_accumulator = 1'b1;
+            end
+            7'd76: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_GAIN_S;
+                load_multiplier = 1'b1;
+            end
+            7'd77: begin
+                op = OP_MAC;
+                steps = 6'd14;
+            end
+            7'd78: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_GAIN_Q_CROSS;
+                load_multiplicand = 1'b1;
+            end
+            7'd79: begin
+                bus_source = BUS_COVARIANCE;
+                covariance_select = COV_S12;
+                load_multiplier = 1'b1;
+            end
+            7'd80: begin
+                op = OP_MAC;
+                steps = 6'd13;
+                subtract = 1'b1;
+            end
+            7'd81: begin op = OP_ABSOLUTE; end
+            7'd82: begin
+                bus_source = BUS_ZERO;
+                load_multiplier = 1'b1;
+            end
+            7'd83: begin op = OP_ALIGN; end
+            7'd84: begin
+                bus_source = BUS_DET;
+                load_multiplicand = 1'b1;
+            end
+            7'd85: begin op = OP_COMPARE; end
+            7'd86: begin
+                op = OP_DIVIDE;
+                steps = 6'd34;
+            end
+            7'd87: begin
+                bus_source = BUS_QUOTIENT;
+                load_accumulator = 1'b1;
+            end
+            7'd88: begin op = OP_SIGN; end
+            7'd89: begin
+                op = OP_STORE;
+                store_target = STORE_GAIN;
+            end
+
+            // correction plus y - Y y
+            7'd90: begin
+                bus_source = row ? BUS_DRIFT : BUS_BIAS;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_24;
+                load_round = 1'b1;
+            end
+            7'd91: begin
+                bus_source = row ? BUS_Y2 : BUS_Y1;
+                load_multiplicand = 1'b1;
+                load_shift = SHIFT_24;
+            end
+            7'd92: begin
+                bus_source = BUS_IMMEDIATE;
+                immediate = 34'd1;
+                load_multiplier = 1'b1;
+            end
+            7'd93: begin
+                op = OP_MAC;
+                steps = 6'd1;
+            end
+            7'd94: begin
+                bus_source = BUS_GAIN_A;
+                load_multiplicand = 1'b1;
+            end
+            7'd95: begin
+                bus_source = BUS_Y1;
+                load_multiplier = 1'b1;
+            end
+            7'd96: begin
+                op = OP_MAC;
+                steps = 6'd13;
+                subtract = 1'b1;
+            end
+            7'd97: begin
+                bus_source = BUS_GAIN_B;
+                load_multiplicand = 1'b1;
+            end
+            7'd98: begin
+                bus_source = BUS_Y2;
+                load_multiplier = 1'b1;
+            end
+            7'd99: begin
+                op = OP_MAC;
+                steps = 6'd13;
+                subtract = 1'b1;
+            end
+            7'd100: begin
+                op = OP_STORE;
+                store_target = STORE_CORRECTION;
+                store_shift = SHIFT_24;
+            end
+
+            // first column of Y P
+            7'd101: begin
+                bus_source = BUS_ZERO;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_24;
+                load_round = 1'b1;
+            end
+            7'd102: begin
+                bus_source = BUS_GAIN_A;
+                load_multiplicand = 1'b1;
+            end
+            7'd103: begin
+                bus_source = BUS_P11;
+                load_multiplier = 1'b1;
+            end
+            7'd104: begin
+                op = OP_MAC;
+                steps = 6'd13;
+            end
+            7'd105: begin
+                bus_source = BUS_GAIN_B;
+                load_multiplicand = 1'b1;
+            end
+            7'd106: begin
+                bus_source = BUS_P12;
+                load_multiplier = 1'b1;
+            end
+            7'd107: begin
+                op = OP_MAC;
+                steps = 6'd13;
+            end
+            7'd108: begin
+                op = OP_STORE;
+                store_target = STORE_PAIR;
+                store_shift = SHIFT_24;
+            end
+
+            // P22 from Y P, the last use of the old P
+            7'd109: begin
+                bus_source = BUS_ZERO;
+                load_accumulator = 1'b1;
+                load_shift = SHIFT_24;
+                load_round = 1'b1;
+            end
+            7'd110: begin
+                bus_source = BUS_GAIN_A;
+                load_multiplicand = 1'b1;
+            end
+            7'd111: begin
+                bus_source = BUS_P12;
+                load_multiplier = 1'b1;
+            end
+            7'd112: begin
+                op = OP_MAC;
+                steps = 6'd13;
+            end
+            7'd113: begin
+                bus_source = BUS_GAIN_B;
+                load_multiplicand = 1'b1;
+            end
+            7'd114: begin
+                bus_source = BUS_P22;
+                load_multiplier = 1'b1;
+            end
+            7'd115: begin
+                op = OP_MAC;
+                steps = 6'd13;
+            end
+            7'd116: begin
+                op = OP_STORE;
+                store_target = STORE_P22;
+                store_shift = SHIFT_24;
+            end
+            default: begin op = OP_FINISH; end
+        endcase
+    end
+
+    // differences against the peak
+    reg [16:0] difference;
+
+    always @* begin
+        case (difference_select)
+            DIFF_CLOCK:      difference = {1'b0, measured_block - clock_block};
+            DIFF_PREDICTION: difference = {1'b0, measured_block - table_word[47:32]};
+            DIFF_CODE:       difference = {1'b0, measured_code} - {1'b0, table_word[15:0]};
+            default:         difference = {measured_dopp[15], measured_dopp} - {table_word[31], table_word[31:16]};
+        endcase
+        // block differences are 16-bit signed
+        if (difference_select == DIFF_CLOCK || difference_select == DIFF_PREDICTION)
+            difference[16] = difference[15];
+    end
+
+    // covariance terms from the channel word and the clock P
+    wire [19:0] channel_a = table_word[19:0];
+    wire [19:0] channel_b = table_word[39:20];
+    wire [19:0] channel_c = table_word[59:40];
+    reg  [1:0]  term;
+    reg         term_with_p;
+
+    always @* begin
+        // term 0 is (1,1), 1 is (1,2), 2 is (2,2)
+        case (covariance_select)
+            COV_S11: begin
+                term = 2'd0;
+                term_with_p = 1'b1;
+            end
+            COV_S12: begin
+                term = 2'd1;
+                term_with_p = 1'b1;
+            end
+            COV_S22: begin
+                term = 2'd2;
+                term_with_p = 1'b1;
+            end
+            COV_GAIN_Q: begin
+                term = (gain_index == 2'd0) ? 2'd0 : (gain_index == 2'd3) ? 2'd2 : 2'd1;
+                term_with_p = 1'b0;
+            end
+            COV_GAIN_S: begin
+                term = gain_index[0] ? 2'd0 : 2'd2;
+                term_with_p = 1'b1;
+            end
+            default: begin
+                term = (gain_index == 2'd1) ? 2'd0 : (gain_index == 2'd2) ? 2'd2 : 2'd1;
+                term_with_p = 1'b0;
+            end
+        endcase
+    end
+
+    // in sixteenths, R = diag(21, 85)
+    reg [26:0] covariance_field;
+    reg [26:0] covariance_p;
+
+    always @* begin
+        case (term)
+            2'd0: begin
+                covariance_field = {3'd0, channel_a, 4'd0} + 27'd336;
+                covariance_p = {3'd0, p11_state};
+            end
+            2'd2: begin
+                covariance_field = {3'd0, channel_c, 4'd0} + 27'd1360;
+                covariance_p = {3'd0, p22_state};
+            end
+            default: begin
+                covariance_field = {{3{channel_b[19]}}, channel_b, 4'd0};
+                covariance_p = {{3{p12_state[23]}}, p12_state};
+            end
+        endcase
+    end
+
+    wire [26:0] covariance = covariance_field + (term_with_p ? covariance_p : 27'd0);
+
+    // operand bus
+    reg [33:0] bus;
+
+    always @* begin
+        case (bus_source)
+            BUS_IMMEDIATE:  bus = immediate;
+            BUS_BIAS:       bus = {{2{corr_bias[31]}}, corr_bias};
+            BUS_DRIFT:      bus = {{2{corr_drift[31]}}, corr_drift};
+            BUS_P11:        bus = {10'd0, p11_state};
+            BUS_P12:        bus = {{10{p12_state[23]}}, p12_state};
+            BUS_P22:        bus = {10'd0, p22_state};
+            BUS_P12_NEXT:   bus = {{10{p12_next[23]}}, p12_next};
+            BUS_QB:         bus = {14'd0, noise[15:0], 4'd0};
+            BUS_QD:         bus = {14'd0, noise[31:16], 4'd0};
+            BUS_RATE:       bus = {{3{rate[30]}}, rate};
+            BUS_DIFFERENCE: bus = {{17{difference[16]}}, difference};
+            BUS_PRED_DOPP:  bus = {{18{table_word[31]}}, table_word[31:16]};
+            BUS_COVARIANCE: bus = {{7{covariance[26]}}, covariance};
+            BUS_Y1:         bus = {{8{y1[25]}}, y1};
+            BUS_Y2:         bus = {{8{y2[25]}}, y2};
+            BUS_GAIN_A:     bus = gain_a;
+            BUS_GAIN_B:     bus = gain_b;
+            BUS_DET:        bus = {3'd0, det};
+            BUS_QUOTIENT:   bus = (overflow || multiplier[33]) ? GAIN_LIMIT : multiplier;
+            default:        bus = 34'd0;
+        endcase
+    end
+
+    wire [63:0] bus_wide = {{30{bus[33]}}, bus};
+    reg  [63:0] bus_shifted;
+
+    always @* begin
+        case (load_shift)
+            SHIFT_24: bus_shifted = {bus_wide[39:0], 24'd0} | (load_round ? 64'h80_0000 : 64'd0);
+            SHIFT_26: bus_shifted = {bus_wide[37:0], 26'd0} | (load_round ? 64'h200_0000 : 64'd0) |
+                                    (load_fill ? 64'h3FF_FFFF : 64'd0);
+            default:  bus_shifted = bus_wide;
+        endcase
+    end
+
+    // radix-4 Booth digit of the multiplier
+    wire [2:0]  booth_bits = {multiplier[1:0], booth_previous};
+    wire        booth_double = booth_bits == 3'b011 || booth_bits == 3'b100;
+    wire        booth_single = booth_bits == 3'b001 || booth_bits == 3'b010 || booth_bits == 3'b101 ||
+                               booth_bits == 3'b110;
+    wire        booth_minus = (booth_double || booth_single) && (booth_bits[2] ^ subtract);
+    wire [63:0] booth_magnitude = booth_double ? {multiplicand[62:0], 1'b0} :
+                                  booth_single ? multiplicand : 64'd0;
+
+    // The carry between the two 32-bit halves is held for one cycle to keep the add short.
+    // Every run of additions therefore ends with a flush cycle before the accumulator is read.
+    wire        mac_cycle = op == OP_MAC && count != steps;
+    wire        negate_cycle = (op == OP_ABSOLUTE || op == OP_SIGN) && count == 6'd0;
+    wire [63:0] adder_a = negate_cycle ? ~{accumulator_high, accumulator_low} : {accumulator_high, accumulator_low};
+    wire [63:0] adder_b = mac_cycle ? (booth_minus ? ~booth_magnitude : booth_magnitude) : 64'd0;
+    wire        adder_in = (mac_cycle && booth_minus) || negate_cycle;
+    wire [32:0] sum_low = {1'b0, adder_a[31:0]} + {1'b0, adder_b[31:0]} + {32'd0, adder_in};
+    wire [31:0] sum_high = adder_a[63:32] + adder_b[63:32] + {31'd0, carry};
+
+    // restoring division step on the low half
+    wire [31:0] remainder_shifted = {accumulator_low[30:0], multiplier[33]};
+    wire [32:0] trial = {1'b0, remainder_shifted} + {1'b0, ~multiplicand[31:0]} + 33'd1;
+    wire        fits = trial[32];
+
+    // stored values
+    wire [63:0] accumulator = {accumulator_high, accumulator_low};
+    reg  [63:0] result;
+
+    always @* begin
+        case (store_shift)
+            SHIFT_24: result = {{24{accumulator[63]}}, accumulator[63:24]};
+            SHIFT_26: result = {{26{accumulator[63]}}, accumulator[63:26]};
+            default:  result = accumulator;
+        endcase
+    end
+
+    wire        result_fits24 = &result[63:23] || ~|result[63:23];
+    wire        result_fits26 = &result[63:25] || ~|result[63:25];
+    wire        result_fits32 = &result[63:31] || ~|result[63:31];
+    wire        result_negative = result[63];
+    wire [23:0] result_signed24 = result_fits24 ? result[23:0] : {result_negative, {23{!result_negative}}};
+    wire [23:0] result_unsigned24 = result_negative ? 24'd0 : (|result[62:24]) ? 24'hFFFFFF : result[23:0];
+    wire [25:0] result_signed26 = result_fits26 ? result[25:0] : {result_negative, {25{!result_negative}}};
+    wire [31:0] result_signed32 = result_fits32 ? result[31:0] : {result_negative, {31{!result_negative}}};
+
+    wire        step_forward_block = difference[15:0] != 16'd0 && !difference[15];
+    wire        det_positive = !accumulator[63] && accumulator != 64'd0;
+    wire        det_large = accumulator_high != 32'd0 || accumulator_low[31];
+    wire [5:0]  align_steps = {1'b0, det_shift} + 6'd10;
+    wire        peak_fields_free = !active || step > STEP_GAIN;
+
+    // unit clock gate
+    // update_done is in the enable because the pulse needs one more edge to fall after the update ends.
+    wire unit_enable = peak_valid || reg_wr || active || peak_waiting || update_done;
+    wire gated_clk;
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (test_mode),
+        .gclk        (gated_clk)
+    );
+
+    // sequencer and datapath
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            peak_waiting <= 1'b0;
+            step <= 7'd0;
+            count <= 6'd0;
+            row <= 1'b0;
+            gain_index <= 2'd0;
+            accumulator_high <= 32'd0;
+            accumulator_low <= 32'd0;
+            carry <= 1'b0;
+            multiplicand <= 64'd0;
+            multiplier <= 34'd0;
+            booth_previous <= 1'b0;
+            negative <= 1'b0;
+            overflow <= 1'b0;
+            channel <= 4'd0;
+            measured_code <= 16'd0;
+            measured_dopp <= 16'd0;
+            measured_block <= 16'd0;
+            table_word <= 60'd0;
+            rate <= 31'd0;
+            p11_next <= 24'd0;
+            p12_next <= 24'd0;
+            y1 <= 26'd0;
+            y2 <= 26'd0;
+            gain_a <= 34'd0;
+            gain_b <= 34'd0;
+            det <= 31'd0;
+            det_shift <= 5'd0;
+            tupd_req <= 1'b0;
+            tupd_addr <= 6'd0;
+            corr_bias <= 32'd0;
+            corr_drift <= 32'd0;
+            p11_state <= 24'd0;
+            p12_state <= 24'd0;
+            p22_state <= 24'd0;
+            clock_block <= 16'd0;
+            noise <= 32'd0;
+            update_done <= 1'b0;
+        end else begin
+            update_done <= 1'b0;
+
+            // register writes are ignored while an update runs
+            if (reg_wr && !active) begin
+                case (reg_addr)
+                    4'd0: corr_bias <= reg_wdata;
+                    4'd1: corr_drift <= reg_wdata;
+                    4'd2: p11_state <= {reg_wdata[19:0], 4'd0};
+                    4'd3: p12_state <= {reg_wdata[19:0], 4'd0};
+                    4'd4: p22_state <= {reg_wdata[19:0], 4'd0};
+                    4'd5: clock_block <= reg_wdata[15:0];
+                    4'd6: noise <= reg_wdata;
+                    default: ;
+                endcase
+            end
+
+            // A second peak is taken only once the measurement is formed, because its fields are in use until then.
+            if (peak_valid && peak_fields_free) begin
+                channel <= peak_channel;
+                measured_code <= peak_code;
+                measured_dopp <= peak_dopp;
+                measured_block <= peak_block;
+                if (active)
+                    peak_waiting <= 1'b1;
+            end
+            if (!active && (peak_valid || peak_waiting)) begin
+                active <= 1'b1;
+                peak_waiting <= 1'b0;
+                step <= 7'd0;
+                count <= 6'd0;
+                row <= 1'b0;
+                gain_index <= 2'd0;
+                det_shift <= 5'd0;
+            end
+
+            if (active) begin
+                // bus loads
+                if (op == OP_LOAD) begin
+                    if (load_multiplicand)
+                        multiplicand <= bus_shifted;
+                    if (load_multiplier) begin
+                        multiplier <= bus;
+                        booth_previous <= 1'b0;
+                    end
+                    if (load_accumulator) begin
+                        accumulator_high <= bus_shifted[63:32];
+                        accumulator_low <= bus_shifted[31:0];
+                    end
+                    if (clear_accumulator) begin
+                        accumulator_high <= 32'd0;
+                        accumulator_low <= 32'd0;
+                    end
+                    step <= step + 7'd1;
+                end
+
+                // multiply and accumulate, then flush the held carry
+                if (op == OP_MAC) begin
+                    accumulator_high <= sum_high;
+                    accumulator_low <= sum_low[31:0];
+                    carry <= sum_low[32];
+                    if (count != steps) begin
+                        multiplicand <= {multiplicand[61:0], 2'b00};
+                        multiplier <= {{2{multiplier[33]}}, multiplier[33:2]};
+                        booth_previous <= multiplier[1];
+                        count <= count + 6'd1;
+                    end else begin
+                        count <= 6'd0;
+                        step <= step + 7'd1;
+                    end
+                end
+
+                if (op == OP_DIVIDE) begin
+                    if (fits)
+                        accumulator_low <= trial[31:0];
+                    else
+                        accumulator_low <= remainder_shifted;
+                    multiplier <= {multiplier[32:0], fits};
+                    if (count == steps - 6'd1) begin
+                        count <= 6'd0;
+                        step <= step + 7'd1;
+                    end else begin
+                        count <= count + 6'd1;
+                    end
+                end
+
+                if (op == OP_STORE) begin
+                    case (store_target)
+                        STORE_RATE:       rate <= accumulator[30:0];
+                        STORE_BIAS:       corr_bias <= result_signed32;
+                        STORE_P12_NEXT:   p12_next <= result_signed24;
+                        STORE_P11:        p11_state <= result_unsigned24;
+                        STORE_Y1:         y1 <= result_signed26;
+                        STORE_Y2:         y2 <= result_signed26;
+                        STORE_DET:        det <= accumulator[30:0];
+                        STORE_GAIN: begin
+                            if (gain_index[0])
+                                gain_b <= accumulator[33:0];
+                            else
+                                gain_a <= accumulator[33:0];
+                        end
+                        STORE_CORRECTION: begin
+                            if (row)
+                                corr_drift <= result_signed32;
+                            else
+                                corr_bias <= result_signed32;
+                        end
+                        STORE_PAIR: begin
+                            if (row)
+                                p12_next <= result_signed24;
+                            else
+                                p11_next <= result_unsigned24;
+                        end
+                        STORE_P22:        p22_state <= result_unsigned24;
+                        default: ;
+                    endcase
+                    step <= step + 7'd1;
+
+                    // end of propagation
+                    if (step == STEP_PROPAGATED) begin
+                        p12_state <= p12_next;
+                        clock_block <= measured_block;
+                    end
+
+                    // gain rows loop for their second entry and for the second row
+                    if (store_target == STORE_GAIN) begin
+                        gain_index <= gain_index + 2'd1;
+                        if (!gain_index[0])
+                            step <= STEP_GAIN;
+                    end
+                    if (store_target == STORE_PAIR && !row) begin
+                        row <= 1'b1;
+                        step <= STEP_GAIN;
+                    end
+                    if (step == STEP_COMMIT) begin
+                        p11_state <= p11_next;
+                        p12_state <= p12_next;
+                    end
+                end
+
+                if (op == OP_ELAPSED)
+                    step <= step_forward_block ? 7'd1 : STEP_MEASURE;
+
+                if (op == OP_SOLVABLE)
+                    step <= det_positive ? step + 7'd1 : STEP_FINISH;
+
+                if (op == OP_NORMALIZE) begin
+                    if (det_large) begin
+                        accumulator_high <= {1'b0, accumulator_high[31:1]};
+                        accumulator_low <= {accumulator_high[0], accumulator_low[31:1]};
+                        det_shift <= det_shift + 5'd1;
+                    end else begin
+                        step <= step + 7'd1;
+                    end
+                end
+
+                // dividend |N| 2^24 / 2^det_shift, split into remainder and 34 multiplier bits
+                if (op == OP_ALIGN) begin
+                    accumulator_high <= {1'b0, accumulator_high[31:1]};
+                    accumulator_low <= {accumulator_high[0], accumulator_low[31:1]};
+                    multiplier <= {accumulator_low[0], multiplier[33:1]};
+                    if (count == align_steps - 6'd1) begin
+                        count <= 6'd0;
+                        step <= step + 7'd1;
+                    end else begin
+                        count <= count + 6'd1;
+                    end
+                end
+
+                if (op == OP_ABSOLUTE || op == OP_SIGN) begin
+                    if (count == 6'd0) begin
+                        if (op == OP_ABSOLUTE)
+                            negative <= accumulator_high[31];
+                        if (op == OP_ABSOLUTE ? accumulator_high[31] : negative) begin
+                            accumulator_high <= sum_high;
+                            accumulator_low <= sum_low[31:0];
+                            carry <= sum_low[32];
+                            count <= 6'd1;
+                        end else begin
+                            step <= step + 7'd1;
+                        end
+                    end else begin
+                        accumulator_high <= sum_high;
+                        carry <= 1'b0;
+                        count <= 6'd0;
+                        step <= step + 7'd1;
+                    end
+                end
+
+                // A remainder at or above the divisor sets the top quotient bit, which saturates the gain as well.
+                if (op == OP_COMPARE) begin
+                    overflow <= accumulator_high != 32'd0 || accumulator_low[31];
+                    step <= step + 7'd1;
+                end
+
+                if (op == OP_READ) begin
+                    if (!tupd_req) begin
+                        tupd_req <= 1'b1;
+                        tupd_addr <= {channel, 1'b0, step == STEP_COVARIANCE};
+                    end else if (tupd_ack) begin
+                        tupd_req <= 1'b0;
+                        table_word <= tupd_rdata[59:0];
+                        step <= step + 7'd1;
+                    end
+                end
+
+                if (op == OP_FINISH) begin
+                    active <= 1'b0;
+                    update_done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ports rounded to whole units
+    assign p11 = (p11_state[23:4] == 20'hFFFFF) ? 20'hFFFFF : p11_state[23:4] + {19'd0, p11_state[3]};
+    assign p12 = (p12_state[23:4] == 20'h7FFFF) ? 20'h7FFFF : p12_state[23:4] + {19'd0, p12_state[3]};
+    assign p22 = (p22_state[23:4] == 20'hFFFFF) ? 20'hFFFFF : p22_state[23:4] + {19'd0, p22_state[3]};
+    assign busy = active || peak_waiting;
+
+endmodule

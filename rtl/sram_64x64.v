@@ -1,0 +1,68 @@
+`default_nettype none
+
+module sram_64x64 (
+    input  wire        clk,
+    input  wire        men,
+    input  wire        wen,
+    input  wire        ren,
+    input  wire [5:0]  addr,
+    input  wire [63:0] din,
+    output wire [63:0] dout,
+    input  wire        bist_en,
+    input  wire        bist_men,
+    input  wire        bist_wen,
+    input  wire        bist_ren,
+    input  wire [8:0]  bist_addr,
+    input  wire        bist_bg,
+    input  wire        bist_cmp,
+    input  wire        bist_clear,
+    output wire        bist_fail
+);
+
+    // the march runs over 512 addresses, this macro only has the first 64
+    wire bist_in_range = (bist_addr[8:6] == 3'd0);
+
+    // compare qualifier for the read of the previous cycle
+    reg read_in_range;
+
+    always @(posedge clk) begin
+        read_in_range <= bist_in_range;
+    end
+
+    wire [63:0] bist_din;
+
+    RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men & bist_in_range),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr[5:0]),
+        .A_BIST_DIN  (bist_din),
+        .A_BIST_BM   ({64{1'b1}})
+    );
+
+    mbist_collar #(
+        .WIDTH (64)
+    ) u_collar (
+        .clk        (clk),
+        .dout       (dout),
+        .bist_bg    (bist_bg),
+        .bist_cmp   (bist_cmp & read_in_range),
+        .bist_clear (bist_clear),
+        .bist_din   (bist_din),
+        .bist_fail  (bist_fail)
+    );
+
+endmodule
+
+`default_nettype wire

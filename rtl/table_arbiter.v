@@ -1,0 +1,121 @@
+`default_nettype none
+
+module table_arbiter (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        hold,
+
+    input  wire        walk_req,
+    input  wire [5:0]  walk_addr,
+    output wire        walk_ack,
+
+    input  wire        spi_req,
+    input  wire        spi_we,
+    input  wire [5:0]  spi_addr,
+    input  wire [63:0] spi_wdata,
+    output wire        spi_ack,
+
+    input  wire        upd_req,
+    input  wire [5:0]  upd_addr,
+    output wire        upd_ack,
+
+    input  wire        eng_req,
+    input  wire        eng_we,
+    input  wire [5:0]  eng_addr,
+    input  wire [63:0] eng_wdata,
+    output wire        eng_ack,
+
+    output reg  [63:0] read_data,
+    output reg         spi_channel_write,
+    output wire        busy,
+
+    output reg         ram_men,
+    output reg         ram_wen,
+    output reg         ram_ren,
+    output reg  [5:0]  ram_addr,
+    output wire [63:0] ram_din,
+    input  wire [63:0] ram_dout
+);
+
+    // ports in priority order walk, SPI, clock update, energy unit. The ack comes three
+    // cycles after the grant with read_data, and write data comes straight from the
+    // requester, which holds it until the ack.
+    reg [3:0] in_flight;
+    reg [3:0] stage_command;
+    reg [3:0] stage_output;
+    reg [3:0] stage_capture;
+    reg       read_pending;
+
+    wire [3:0] requests = {eng_req, upd_req, spi_req, walk_req};
+    wire [3:0] eligible = requests & ~in_flight & {4{~hold}};
+
+    wire [3:0] grant;
+    assign grant[0] = eligible[0];
+    assign grant[1] = eligible[1] & ~eligible[0];
+    assign grant[2] = eligible[2] & ~|eligible[1:0];
+    assign grant[3] = eligible[3] & ~|eligible[2:0];
+
+    wire granted = |grant;
+
+    reg       grant_write;
+    reg [5:0] grant_addr;
+
+    always @(*) begin
+        grant_write = 1'b0;
+        grant_addr  = walk_addr;
+        if (grant[1]) begin
+            grant_write = spi_we;
+            grant_addr  = spi_addr;
+        end else if (grant[2]) begin
+            grant_addr  = upd_addr;
+        end else if (grant[3]) begin
+            grant_write = eng_we;
+            grant_addr  = eng_addr;
+        end
+    end
+
+    assign ram_din = stage_command[3] ? eng_wdata : spi_wdata;
+
+    assign walk_ack = stage_capture[0];
+    assign spi_ack  = stage_capture[1];
+    assign upd_ack  = stage_capture[2];
+    assign eng_ack  = stage_capture[3];
+
+    assign busy = |in_flight;
+
+    // grant pipeline
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_flight         <= 4'd0;
+            stage_command     <= 4'd0;
+            stage_output      <= 4'd0;
+            stage_capture     <= 4'd0;
+            read_pending      <= 1'b0;
+            spi_channel_write <= 1'b0;
+            ram_men           <= 1'b0;
+            ram_wen           <= 1'b0;
+            ram_ren           <= 1'b0;
+        end else begin
+            in_flight         <= (in_flight | grant) & ~stage_capture;
+            stage_command     <= grant;
+            stage_output      <= stage_command;
+            stage_capture     <= stage_output;
+            read_pending      <= ram_men & ram_ren;
+            spi_channel_write <= grant[1] & spi_we & ~spi_addr[1];
+            ram_men           <= granted;
+            ram_wen           <= granted & grant_write;
+            ram_ren           <= granted & ~grant_write;
+        end
+    end
+
+    // SRAM-side address and capture registers
+    always @(posedge clk) begin
+        if (granted)
+            ram_addr <= grant_addr;
+        if (read_pending)
+            read_data <= ram_dout;
+    end
+
+endmodule
+
+`default_nettype wire

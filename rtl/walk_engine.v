@@ -1,0 +1,1065 @@
+`default_nettype none
+
+module walk_engine (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        enable,
+    input  wire        dwell_begin,
+    input  wire        restart,
+    input  wire        step_begin,
+    input  wire [4:0]  lanes_in_use,
+    input  wire [15:0] reference_block,
+    input  wire [31:0] corr_bias,
+    input  wire [31:0] corr_drift,
+    input  wire [19:0] p11,
+    input  wire [19:0] p12,
+    input  wire [19:0] p22,
+    input  wire [15:0] found_mask,
+    input  wire [15:0] confirming_mask,
+    output reg  [15:0] degenerate_mask,
+
+    output reg         table_req,
+    output reg  [5:0]  table_addr,
+    input  wire        table_ack,
+    input  wire [63:0] table_rdata,
+
+    output reg         cell_valid,
+    output reg         cell_end,
+    output reg  [3:0]  cell_lane,
+    output reg         cell_kind,
+    output reg  [3:0]  cell_channel,
+    output reg  [13:0] cell_code,
+    output reg  [15:0] cell_dopp,
+    output reg  [4:0]  cell_prn,
+    input  wire        cell_taken,
+    output wire        busy
+);
+
+    // dwell and step control
+    localparam [5:0] S_IDLE          = 6'd0;
+    localparam [5:0] S_DWELL_LATCH   = 6'd1;
+    localparam [5:0] S_DWELL_MASKS   = 6'd2;
+    localparam [5:0] S_BIAS_WAIT     = 6'd3;
+    localparam [5:0] S_STEP_START    = 6'd4;
+    localparam [5:0] S_SLOT_START    = 6'd5;
+    localparam [5:0] S_SLOT_WALK     = 6'd6;
+    localparam [5:0] S_END_TOKEN     = 6'd7;
+    localparam [5:0] S_STEP_END      = 6'd8;
+    localparam [5:0] S_SCAN_NEXT     = 6'd9;
+
+    // channel setup
+    localparam [5:0] S_READ0         = 6'd10;
+    localparam [5:0] S_READ1         = 6'd11;
+    localparam [5:0] S_MUL_D         = 6'd12;
+    localparam [5:0] S_MUL_SCALE     = 6'd13;
+    localparam [5:0] S_MUL_PROP      = 6'd14;
+    localparam [5:0] S_MUL_ROW       = 6'd15;
+    localparam [5:0] S_MUL_OFFSET    = 6'd16;
+
+    // shell walk of one channel
+    localparam [5:0] S_EVAL_CLEAR    = 6'd17;
+    localparam [5:0] S_NAV_UP        = 6'd18;
+    localparam [5:0] S_NAV_DOWN      = 6'd19;
+    localparam [5:0] S_ROW_START     = 6'd20;
+    localparam [5:0] S_SEEK_CLAMP    = 6'd21;
+    localparam [5:0] S_SEEK_DECIDE   = 6'd22;
+    localparam [5:0] S_SEEK_RIGHT    = 6'd23;
+    localparam [5:0] S_SEEK_LEFT_OUT = 6'd24;
+    localparam [5:0] S_SEEK_LEFT     = 6'd25;
+    localparam [5:0] S_SEEK_BACK     = 6'd26;
+    localparam [5:0] S_SCAN          = 6'd27;
+    localparam [5:0] S_SKIP          = 6'd28;
+    localparam [5:0] S_SKIP_BACK     = 6'd29;
+    localparam [5:0] S_SKIP_FORWARD  = 6'd30;
+    localparam [5:0] S_RESUME        = 6'd31;
+    localparam [5:0] S_ROW_UP        = 6'd32;
+    localparam [5:0] S_NEXT_CHANNEL  = 6'd33;
+
+    // confirm group
+    localparam [5:0] S_MUL_NINE      = 6'd34;
+    localparam [5:0] S_READ2         = 6'd35;
+    localparam [5:0] S_GROUP_DIFF    = 6'd36;
+    localparam [5:0] S_GROUP_WRAP    = 6'd37;
+    localparam [5:0] S_GROUP_START   = 6'd38;
+    localparam [5:0] S_GROUP_U       = 6'd39;
+    localparam [5:0] S_GROUP_W       = 6'd40;
+    localparam [5:0] S_GROUP_Q       = 6'd41;
+    localparam [5:0] S_GROUP_TEST    = 6'd42;
+    localparam [5:0] S_GROUP_MOVE    = 6'd43;
+
+    localparam [1:0] PURPOSE_SCAN  = 2'd0;
+    localparam [1:0] PURPOSE_VISIT = 2'd1;
+    localparam [1:0] PURPOSE_GROUP = 2'd2;
+
+    localparam [3:0] MUL_D      = 4'd0;
+    localparam [3:0] MUL_SCALE  = 4'd1;
+    localparam [3:0] MUL_PROP   = 4'd2;
+    localparam [3:0] MUL_ROW    = 4'd3;
+    localparam [3:0] MUL_OFFSET = 4'd4;
+    localparam [3:0] MUL_NINE   = 4'd5;
+    localparam [3:0] MUL_U      = 4'd6;
+    localparam [3:0] MUL_W      = 4'd7;
+    localparam [3:0] MUL_Q      = 4'd8;
+
+    localparam [2:0] OP_CLEAR   = 3'd0;
+    localparam [2:0] OP_LOAD_GX = 3'd1;
+    localparam [2:0] OP_LOAD_GY = 3'd2;
+    localparam [2:0] OP_COLUMN  = 3'd3;
+    localparam [2:0] OP_ROW     = 3'd4;
+    localparam [2:0] OP_JUMP    = 3'd5;
+
+    localparam [14:0] MODULUS      = 15'd16368;
+    localparam [24:0] MODULUS_32   = 25'd523776;
+    localparam [24:0] MODULUS_1024 = 25'd16760832;
+
+    // walk position {shell, channel, row, first column}
+    localparam [19:0] WALK_START = {4'd0, 4'd0, 5'b10001, 7'b1100001};
+
+    // a cell more than 4344 code or Doppler units from the centre is outside every ellipse,
+    // because q <= 9D needs dt^2 <= 9a and a is below 2^21. A nearer candidate keeps all
+    // nine cells within 4360 and 4376 units, where q fits the 49-bit form.
+    localparam signed [14:0] GROUP_CODE_REACH = 15'sd4352;
+    localparam signed [16:0] GROUP_DOPP_REACH = 17'sd4360;
+
+    reg [5:0]  state;
+    reg [1:0]  purpose;
+    reg        group_mode;
+    reg        scan_pending;
+
+    // dwell values
+    reg [19:0] p11_dwell;
+    reg [19:0] p12_dwell;
+    reg [19:0] p22_dwell;
+    reg [15:0] drift_dopp;
+    reg [19:0] bias_offset;
+    reg [15:0] found_dwell;
+    reg [15:0] confirming_dwell;
+    reg [15:0] walk_channels;
+    reg [19:0] dwell_position;
+    reg [19:0] next_position;
+    reg        next_restart;
+
+    // channel values
+    reg [20:0]        coef_a;
+    reg signed [20:0] coef_b;
+    reg [20:0]        coef_c;
+    reg [45:0]        d_value;
+    reg [7:0]         row_limit;
+    reg [15:0]        code_centre;
+    reg [15:0]        dopp_centre;
+    reg [4:0]         prn;
+    reg [30:0]        scale;
+
+    // walk position
+    reg [3:0]        shell;
+    reg [3:0]        channel;
+    reg signed [4:0] row;
+    reg signed [5:0] column;
+    reg signed [4:0] visit_row;
+    reg signed [6:0] visit_column;
+    reg              live;
+    reg              exhausted;
+    reg              emitted_any;
+    reg [6:0]        slot;
+    reg [4:0]        lane;
+    reg [3:0]        scan_channel;
+
+    // confirm group
+    reg [15:0]       group_code;
+    reg [15:0]       group_dopp;
+    reg signed [1:0] group_row;
+    reg signed [1:0] group_column;
+    reg signed [14:0] offset_code;
+    reg signed [16:0] offset_dopp;
+
+    reg        mul_start;
+    reg [3:0]  mul_op;
+
+    assign busy = (state != S_IDLE) | cell_valid;
+
+    wire scan_now = scan_pending & (((slot == 7'd1) & ~scan_channel[3]) | ((slot == 7'd2) & scan_channel[3]));
+
+    wire [3:0] target = (purpose == PURPOSE_SCAN)  ? scan_channel
+                      : (purpose == PURPOSE_GROUP) ? slot[3:0] : channel;
+
+    // cell fields around the centre or the candidate, the three sums of the code wrap side by side
+    wire [15:0]        base_code     = group_mode ? group_code : {2'd0, code_centre[13:0]};
+    wire [15:0]        base_dopp     = group_mode ? group_dopp : dopp_centre;
+    wire signed [5:0]  step_column   = group_mode ? {{4{group_column[1]}}, group_column} : column;
+    wire signed [4:0]  step_row      = group_mode ? {{3{group_row[1]}}, group_row} : row;
+    wire signed [16:0] code_step     = {{8{step_column[5]}}, step_column, 3'd0};
+    wire signed [16:0] code_sum      = $signed({1'b0, base_code}) + code_step;
+    wire signed [16:0] code_above    = $signed({1'b0, base_code}) + (code_step - $signed({2'd0, MODULUS}));
+    wire signed [16:0] code_below    = $signed({1'b0, base_code}) + (code_step + $signed({2'd0, MODULUS}));
+    wire [13:0]        cell_code_now = code_sum[16] ? code_below[13:0] : ~code_above[16] ? code_above[13:0] : code_sum[13:0];
+    wire [15:0]        cell_dopp_now = base_dopp + {{7{step_row[4]}}, step_row, 4'd0};
+
+    wire               group_row_wraps = (group_row == 2'sd1) ? (~group_dopp[15] & cell_dopp_now[15])
+                                       : (group_row == -2'sd1) ? (group_dopp[15] & ~cell_dopp_now[15]) : 1'b0;
+    wire [3:0]         group_lane      = {group_row[1], group_row, 1'b0} + {{2{group_row[1]}}, group_row}
+                                       + {{2{group_column[1]}}, group_column} + 4'd4;
+
+    // candidate offset from the centre, registered in two steps
+    wire signed [14:0] offset_code_raw = $signed({1'b0, group_code[13:0]}) - $signed({1'b0, code_centre[13:0]});
+    wire signed [16:0] offset_dopp_raw = $signed({group_dopp[15], group_dopp}) - $signed({dopp_centre[15], dopp_centre});
+    wire signed [14:0] offset_wrapped  = (offset_code >= 15'sd8184) ? (offset_code - $signed(MODULUS))
+                                       : (offset_code < -15'sd8184) ? (offset_code + $signed(MODULUS))
+                                       : offset_code;
+    wire               group_near      = (offset_code >= -GROUP_CODE_REACH) & (offset_code <= GROUP_CODE_REACH)
+                                       & (offset_dopp >= -GROUP_DOPP_REACH) & (offset_dopp <= GROUP_DOPP_REACH);
+
+    // first group cell, 8 code and 16 Doppler units below the candidate
+    wire signed [14:0] corner_code      = offset_code - 15'sd8;
+    wire signed [16:0] corner_dopp      = offset_dopp - 17'sd16;
+    wire signed [16:0] corner_dopp_back = 17'sd0 - corner_dopp;
+
+    // group rows in serpentine order
+    wire heading_right = (group_row != 2'sd0);
+    wire row_finished  = heading_right ? (group_column == 2'sd1) : (group_column == -2'sd1);
+    wire group_done    = row_finished & (group_row == 2'sd1);
+
+    // products in the form register
+    reg [21:0]        mul_x;
+    reg [21:0]        mul_y;
+    reg [4:0]         mul_length;
+    reg signed [42:0] mul_mx;
+    reg signed [42:0] mul_my;
+
+    wire signed [48:0] form;
+    wire signed [39:0] gx;
+    wire signed [39:0] gy;
+    wire               mul_busy;
+    wire               mul_idle = ~mul_busy & ~mul_start;
+
+    wire [4:0] shell_plus_one = {1'b0, shell} + 5'd1;
+    wire [4:0] shell_negated  = 5'd0 - {1'b0, shell};
+
+    always @(*) begin
+        mul_y      = 22'd0;
+        mul_my     = {{22{coef_b[20]}}, coef_b};
+        mul_length = 5'd14;
+        case (mul_op)
+            MUL_D: begin
+                mul_x      = {1'b0, coef_c};
+                mul_y      = {coef_b[20], coef_b};
+                mul_length = 5'd22;
+                mul_mx     = {22'd0, coef_a};
+            end
+            MUL_SCALE: begin
+                mul_x      = {scale[15:0], 6'd0};
+                mul_length = 5'd16;
+                mul_mx     = 43'sd21789;
+            end
+            MUL_PROP: begin
+                mul_x      = {dopp_centre, 6'd0};
+                mul_length = 5'd16;
+                mul_mx     = {{12{scale[30]}}, scale};
+            end
+            MUL_ROW: begin
+                mul_x      = {shell_plus_one, 17'd0};
+                mul_length = 5'd5;
+                mul_mx     = {22'd0, coef_c};
+            end
+            MUL_OFFSET: begin
+                mul_x      = {shell_negated, 17'd0};
+                mul_length = 5'd5;
+                mul_mx     = {1'b0, d_value[41:0]};
+            end
+            MUL_NINE: begin
+                mul_x      = {5'd9, 17'd0};
+                mul_length = 5'd5;
+                mul_mx     = {1'b0, d_value[41:0]};
+            end
+            MUL_U: begin
+                mul_x      = {corner_code[13:0], 8'd0};
+                mul_y      = {corner_dopp[13:0], 8'd0};
+                mul_mx     = {22'd0, coef_c};
+            end
+            MUL_W: begin
+                mul_x      = {corner_dopp[13:0], 8'd0};
+                mul_y      = {corner_code[13:0], 8'd0};
+                mul_mx     = {22'd0, coef_a};
+            end
+            default: begin
+                mul_x      = {corner_code[13:0], 8'd0};
+                mul_y      = {corner_dopp_back[13:0], 8'd0};
+                mul_mx     = {{7{gx[39]}}, gx[39:4]};
+                mul_my     = {{8{gy[39]}}, gy[39:5]};
+            end
+        endcase
+    end
+
+    wire form_positive = ~form[48] & (form != 49'sd0);
+
+    // round(x / 256) = floor((x + 128) / 256) = (x >>> 8) + x[7]
+    wire [24:0] bias_value;
+    wire [24:0] centre_value;
+
+    prefix_adder #(
+        .WIDTH (25)
+    ) u_bias_adder (
+        .a         ({corr_bias[31], corr_bias[31:8]}),
+        .b         (MODULUS_1024),
+        .carry_in  (corr_bias[7]),
+        .sum       (bias_value),
+        .carry_out ()
+    );
+
+    // prop + code + round(corr_bias / 256) + 32 x 16368 stays positive and below 64 x 16368
+    wire [24:0] centre_prop    = {{2{form[48]}}, form[48:26]};
+    wire [24:0] centre_code_term  = {9'd0, code_centre};
+    wire [24:0] centre_bias    = {5'd0, bias_offset};
+    wire [24:0] centre_partial = centre_prop ^ centre_code_term ^ centre_bias;
+    wire [24:0] centre_carries = (centre_prop & centre_code_term) | (centre_prop & centre_bias) | (centre_code_term & centre_bias);
+
+    prefix_adder #(
+        .WIDTH (25)
+    ) u_centre_adder (
+        .a         (centre_partial),
+        .b         ({centre_carries[23:0], 1'b0}),
+        .carry_in  (1'b0),
+        .sum       (centre_value),
+        .carry_out ()
+    );
+
+    wire        reduce_start = (state == S_DWELL_LATCH) | ((state == S_MUL_PROP) & mul_idle);
+    wire [13:0] reduced;
+    wire        reduce_busy;
+
+    code_reducer #(
+        .VALUE_WIDTH (25),
+        .TOP_SHIFT   (10)
+    ) u_reducer (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .start     (reduce_start),
+        .value     ((state == S_DWELL_LATCH) ? bias_value : centre_value),
+        .remainder (reduced),
+        .busy      (reduce_busy)
+    );
+
+    wire [15:0] drift_rounded = corr_drift[23:8] + {15'd0, corr_drift[7]};
+
+    // quadratic form
+    reg  [2:0] eval_op;
+    reg        eval_advance;
+    reg        eval_back;
+    wire       in_ellipse;
+    wire       emit;
+    wire       descend_right;
+    wire       descend_left;
+
+    quadratic_form u_form (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .start            (mul_start),
+        .length           (mul_length),
+        .multiplier_x     (mul_x),
+        .multiplier_y     (mul_y),
+        .multiplicand_x   (mul_mx),
+        .multiplicand_y   (mul_my),
+        .busy             (mul_busy),
+        .operation        (eval_op),
+        .advance          (eval_advance),
+        .step_back        (eval_back),
+        .coef_a           (coef_a),
+        .coef_b           (coef_b),
+        .coef_c           (coef_c),
+        .limit            (d_value),
+        .limit_inclusive  (group_mode | (shell == 4'd8)),
+        .form             (form),
+        .gx               (gx),
+        .gy               (gy),
+        .in_ellipse       (in_ellipse),
+        .at_or_above_zero (emit),
+        .descend_right    (descend_right),
+        .descend_left     (descend_left)
+    );
+
+    // row bounds: a row j can hold a cell of shell k only if 256 j^2 <= (k + 1) c
+    wire [4:0] row_magnitude  = row[4] ? (5'd0 - row) : row;
+    wire [4:0] row_outward    = row_magnitude + 5'd1;
+    wire [9:0] outward_square = row_outward * row_outward;
+    wire       outward_fits   = (outward_square <= {2'd0, row_limit});
+    wire       up_possible    = row[4] | outward_fits;
+
+    wire signed [6:0] first_column = (row == visit_row) ? visit_column : -7'sd31;
+    wire signed [6:0] column_wide  = {column[5], column};
+    wire              left_open    = (column_wide > first_column);
+    wire              right_open   = (column != 6'sd31);
+    wire              left_leap    = (column_wide >= first_column + 7'sd8);
+    wire              right_leap   = (column <= 6'sd23);
+    wire              inner        = in_ellipse & ~emit;
+
+    wire [5:0] row_exit_state = ((row == 5'sd15) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
+    wire       slot_fills     = ((lane + 5'd1) == lanes_in_use);
+
+    // channels out of the walk for this dwell are skipped without a table read
+    wire [15:0] channels_above = walk_channels & ~((16'd2 << channel) - 16'd1);
+    wire [15:0] next_choices   = (channels_above != 16'd0) ? channels_above : walk_channels;
+    reg  [3:0]  next_channel;
+    integer     choice;
+
+    always @(*) begin
+        next_channel = 4'd0;
+        for (choice = 15; choice >= 0; choice = choice - 1)
+            if (next_choices[choice])
+                next_channel = choice[3:0];
+    end
+
+    // evaluator control from the current flags
+    always @(*) begin
+        eval_op      = OP_COLUMN;
+        eval_advance = 1'b0;
+        eval_back    = 1'b0;
+        case (state)
+            S_EVAL_CLEAR: begin
+                eval_op      = OP_CLEAR;
+                eval_advance = 1'b1;
+            end
+            S_NAV_UP: begin
+                eval_op      = OP_ROW;
+                eval_advance = (row != visit_row) & up_possible;
+            end
+            S_NAV_DOWN: begin
+                eval_op      = OP_ROW;
+                eval_back    = 1'b1;
+                eval_advance = (row != visit_row) & outward_fits;
+            end
+            S_SEEK_CLAMP: begin
+                eval_advance = (column_wide < first_column);
+            end
+            S_SEEK_RIGHT: begin
+                eval_advance = ~in_ellipse & descend_right & right_open;
+            end
+            S_SEEK_LEFT_OUT: begin
+                eval_back    = 1'b1;
+                eval_advance = ~in_ellipse & descend_left & left_open;
+            end
+            S_SEEK_LEFT: begin
+                eval_op      = left_leap ? OP_JUMP : OP_COLUMN;
+                eval_back    = 1'b1;
+                eval_advance = in_ellipse & left_open;
+            end
+            S_SEEK_BACK: begin
+                eval_advance = ~in_ellipse;
+            end
+            S_SCAN: begin
+                eval_op      = (~emit & right_leap) ? OP_JUMP : OP_COLUMN;
+                eval_advance = in_ellipse & ~(emit & cell_valid) & ~(emit & slot_fills) & right_open;
+            end
+            S_SKIP: begin
+                eval_op      = OP_JUMP;
+                eval_advance = inner & right_leap;
+            end
+            S_SKIP_BACK: begin
+                eval_back    = 1'b1;
+                eval_advance = ~inner;
+            end
+            S_SKIP_FORWARD: begin
+                eval_advance = 1'b1;
+            end
+            S_RESUME: begin
+                eval_advance = right_open;
+            end
+            S_ROW_UP: begin
+                eval_op      = OP_ROW;
+                eval_advance = 1'b1;
+            end
+            S_GROUP_U: begin
+                eval_op      = OP_LOAD_GX;
+                eval_advance = mul_idle;
+            end
+            S_GROUP_W: begin
+                eval_op      = OP_LOAD_GY;
+                eval_advance = mul_idle;
+            end
+            S_GROUP_MOVE: begin
+                eval_op      = row_finished ? OP_ROW : OP_COLUMN;
+                eval_back    = ~row_finished & ~heading_right;
+                eval_advance = ~group_done;
+            end
+            default: begin
+                eval_op      = OP_COLUMN;
+            end
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state            <= S_IDLE;
+            purpose          <= PURPOSE_SCAN;
+            group_mode       <= 1'b0;
+            scan_pending     <= 1'b0;
+            p11_dwell        <= 20'd0;
+            p12_dwell        <= 20'd0;
+            p22_dwell        <= 20'd0;
+            drift_dopp       <= 16'd0;
+            bias_offset      <= 20'd0;
+            found_dwell      <= 16'd0;
+            confirming_dwell <= 16'd0;
+            walk_channels    <= 16'd0;
+            dwell_position   <= WALK_START;
+            next_position    <= WALK_START;
+            next_restart     <= 1'b1;
+            degenerate_mask  <= 16'd0;
+            coef_a           <= 21'd0;
+            coef_b           <= 21'sd0;
+            coef_c           <= 21'd0;
+            d_value          <= 46'd0;
+            row_limit        <= 8'd0;
+            code_centre      <= 16'd0;
+            dopp_centre      <= 16'd0;
+            prn              <= 5'd0;
+            scale            <= 31'd0;
+            shell            <= 4'd0;
+            channel          <= 4'd0;
+            row              <= 5'sd0;
+            column           <= 6'sd0;
+            visit_row        <= 5'sd0;
+            visit_column     <= 7'sd0;
+            live             <= 1'b0;
+            exhausted        <= 1'b0;
+            emitted_any      <= 1'b0;
+            slot             <= 7'd0;
+            lane             <= 5'd0;
+            scan_channel     <= 4'd0;
+            group_code       <= 16'd0;
+            group_dopp       <= 16'd0;
+            group_row        <= 2'sd0;
+            group_column     <= 2'sd0;
+            offset_code      <= 15'sd0;
+            offset_dopp      <= 17'sd0;
+            mul_start        <= 1'b0;
+            mul_op           <= MUL_D;
+            table_req        <= 1'b0;
+            table_addr       <= 6'd0;
+            cell_valid       <= 1'b0;
+            cell_end         <= 1'b0;
+            cell_lane        <= 4'd0;
+            cell_kind        <= 1'b0;
+            cell_channel     <= 4'd0;
+            cell_code        <= 14'd0;
+            cell_dopp        <= 16'd0;
+            cell_prn         <= 5'd0;
+        end else begin
+            mul_start <= 1'b0;
+            if (cell_taken)
+                cell_valid <= 1'b0;
+
+            if (!enable) begin
+                state      <= S_IDLE;
+                table_req  <= 1'b0;
+                cell_valid <= 1'b0;
+                group_mode <= 1'b0;
+            end else begin
+                case (state)
+                    S_IDLE: begin
+                        if (dwell_begin) begin
+                            dwell_position <= (restart | next_restart) ? WALK_START : next_position;
+                            state          <= S_DWELL_LATCH;
+                        end else if (step_begin) begin
+                            state <= S_STEP_START;
+                        end
+                    end
+
+                    // bias reduction starts here, from the correction latched with P
+                    S_DWELL_LATCH: begin
+                        p11_dwell  <= p11;
+                        p12_dwell  <= p12;
+                        p22_dwell  <= p22;
+                        drift_dopp <= drift_rounded;
+                        state      <= S_DWELL_MASKS;
+                    end
+
+                    S_DWELL_MASKS: begin
+                        found_dwell      <= found_mask;
+                        confirming_dwell <= confirming_mask;
+                        walk_channels    <= ~found_mask & ~confirming_mask;
+                        scan_pending     <= 1'b1;
+                        scan_channel     <= 4'd0;
+                        state            <= S_BIAS_WAIT;
+                    end
+
+                    S_BIAS_WAIT: begin
+                        if (!reduce_busy) begin
+                            bias_offset <= {6'd0, reduced} + MODULUS_32[19:0];
+                            state       <= S_STEP_START;
+                        end
+                    end
+
+                    S_STEP_START: begin
+                        shell        <= dwell_position[19:16];
+                        channel      <= dwell_position[15:12];
+                        visit_row    <= dwell_position[11:7];
+                        visit_column <= dwell_position[6:0];
+                        slot         <= 7'd0;
+                        live         <= 1'b0;
+                        exhausted    <= 1'b0;
+                        emitted_any  <= 1'b0;
+                        state        <= S_SLOT_START;
+                    end
+
+                    // the FLAGS scan runs once per dwell, half before slot 1 and half before
+                    // slot 2, so that it never delays the first slot
+                    S_SLOT_START: begin
+                        if (live && (scan_now || ((slot < 7'd16) && confirming_dwell[slot[3:0]]))) begin
+                            visit_row    <= row;
+                            visit_column <= column_wide + 7'sd1;
+                            live         <= 1'b0;
+                        end
+                        if (scan_now) begin
+                            purpose <= PURPOSE_SCAN;
+                            state   <= S_READ0;
+                        end else if ((slot < 7'd16) && confirming_dwell[slot[3:0]]) begin
+                            lane       <= 5'd9;
+                            purpose    <= PURPOSE_GROUP;
+                            group_mode <= 1'b1;
+                            state      <= S_READ0;
+                        end else begin
+                            lane  <= 5'd0;
+                            state <= S_SLOT_WALK;
+                        end
+                    end
+
+                    S_SCAN_NEXT: begin
+                        scan_channel <= scan_channel + 4'd1;
+                        if (scan_channel == 4'd15)
+                            scan_pending <= 1'b0;
+                        if (scan_channel[2:0] == 3'd7)
+                            state <= S_SLOT_START;
+                        else
+                            state <= S_READ0;
+                    end
+
+                    S_SLOT_WALK: begin
+                        if ((lane >= lanes_in_use) || exhausted) begin
+                            state <= S_END_TOKEN;
+                        end else if (live) begin
+                            state <= S_RESUME;
+                        end else if (!walk_channels[channel]) begin
+                            state <= S_NEXT_CHANNEL;
+                        end else begin
+                            purpose <= PURPOSE_VISIT;
+                            state   <= S_READ0;
+                        end
+                    end
+
+                    S_END_TOKEN: begin
+                        if (!cell_valid) begin
+                            cell_valid <= 1'b1;
+                            cell_end   <= 1'b1;
+                            if (slot == 7'd95) begin
+                                state <= S_STEP_END;
+                            end else begin
+                                slot  <= slot + 7'd1;
+                                state <= S_SLOT_START;
+                            end
+                        end
+                    end
+
+                    S_STEP_END: begin
+                        if (live)
+                            next_position <= {shell, channel, row, column_wide + 7'sd1};
+                        else
+                            next_position <= {shell, channel, visit_row, visit_column};
+                        next_restart <= exhausted;
+                        state        <= S_IDLE;
+                    end
+
+                    S_READ0: begin
+                        if (!table_req && !table_ack) begin
+                            table_req  <= 1'b1;
+                            table_addr <= {target, 2'd0};
+                        end
+                        if (table_ack) begin
+                            table_req   <= 1'b0;
+                            code_centre <= table_rdata[15:0];
+                            dopp_centre <= table_rdata[31:16];
+                            prn         <= table_rdata[52:48];
+                            scale       <= {15'd0, reference_block - table_rdata[47:32]};
+                            if ((purpose == PURPOSE_GROUP)
+                                || (table_rdata[63] && !found_dwell[target] && !confirming_dwell[target])) begin
+                                state <= S_READ1;
+                            end else if (purpose == PURPOSE_SCAN) begin
+                                degenerate_mask[target] <= 1'b0;
+                                walk_channels[target]   <= 1'b0;
+                                state                   <= S_SCAN_NEXT;
+                            end else begin
+                                walk_channels[target] <= 1'b0;
+                                state                 <= S_NEXT_CHANNEL;
+                            end
+                        end
+                    end
+
+                    S_READ1: begin
+                        if (!table_req && !table_ack) begin
+                            table_req  <= 1'b1;
+                            table_addr <= {target, 2'd1};
+                        end
+                        if (table_ack) begin
+                            table_req <= 1'b0;
+                            coef_a    <= {1'b0, table_rdata[19:0]} + {1'b0, p11_dwell};
+                            coef_b    <= $signed({table_rdata[39], table_rdata[39:20]}) + $signed({p12_dwell[19], p12_dwell});
+                            coef_c    <= {1'b0, table_rdata[59:40]} + {1'b0, p22_dwell};
+                            mul_op    <= MUL_D;
+                            mul_start <= 1'b1;
+                            state     <= S_MUL_D;
+                        end
+                    end
+
+                    S_MUL_D: begin
+                        if (mul_idle) begin
+                            d_value <= form[45:0];
+                            if (purpose == PURPOSE_SCAN) begin
+                                degenerate_mask[target] <= ~form_positive;
+                                walk_channels[target]   <= form_positive;
+                                state                   <= S_SCAN_NEXT;
+                            end else if (!form_positive) begin
+                                group_mode <= 1'b0;
+                                if (purpose == PURPOSE_GROUP) begin
+                                    state <= S_SLOT_WALK;
+                                end else begin
+                                    walk_channels[target] <= 1'b0;
+                                    state                 <= S_NEXT_CHANNEL;
+                                end
+                            end else begin
+                                mul_op    <= MUL_SCALE;
+                                mul_start <= 1'b1;
+                                state     <= S_MUL_SCALE;
+                            end
+                        end
+                    end
+
+                    S_MUL_SCALE: begin
+                        if (mul_idle) begin
+                            scale     <= form[30:0];
+                            mul_op    <= MUL_PROP;
+                            mul_start <= 1'b1;
+                            state     <= S_MUL_PROP;
+                        end
+                    end
+
+                    // centre reduction starts here from the product
+                    S_MUL_PROP: begin
+                        if (mul_idle) begin
+                            dopp_centre <= dopp_centre + drift_dopp;
+                            mul_start   <= 1'b1;
+                            if (group_mode) begin
+                                mul_op <= MUL_NINE;
+                                state  <= S_MUL_NINE;
+                            end else begin
+                                mul_op <= MUL_ROW;
+                                state  <= S_MUL_ROW;
+                            end
+                        end
+                    end
+
+                    S_MUL_ROW: begin
+                        if (mul_idle) begin
+                            row_limit <= (form[48:16] != 33'd0) ? 8'hff : form[15:8];
+                            mul_op    <= MUL_OFFSET;
+                            mul_start <= 1'b1;
+                            state     <= S_MUL_OFFSET;
+                        end
+                    end
+
+                    // the form now holds -kD at the centre, so the shell test is against 0 and D
+                    S_MUL_OFFSET: begin
+                        if (mul_idle && !reduce_busy) begin
+                            code_centre <= {2'd0, reduced};
+                            state       <= S_EVAL_CLEAR;
+                        end
+                    end
+
+                    S_EVAL_CLEAR: begin
+                        row    <= 5'sd0;
+                        column <= 6'sd0;
+                        if (visit_row > 5'sd0)
+                            state <= S_NAV_UP;
+                        else if (visit_row < 5'sd0)
+                            state <= S_NAV_DOWN;
+                        else
+                            state <= S_ROW_START;
+                    end
+
+                    S_NAV_UP: begin
+                        if (row == visit_row)
+                            state <= S_ROW_START;
+                        else if (up_possible)
+                            row <= row + 5'sd1;
+                        else
+                            state <= S_NEXT_CHANNEL;
+                    end
+
+                    S_NAV_DOWN: begin
+                        if (row == visit_row)
+                            state <= S_ROW_START;
+                        else if (outward_fits)
+                            row <= row - 5'sd1;
+                        else
+                            state <= S_ROW_START;
+                    end
+
+                    S_ROW_START: begin
+                        if (first_column == 7'sd32)
+                            state <= row_exit_state;
+                        else if (column_wide < first_column)
+                            state <= S_SEEK_CLAMP;
+                        else
+                            state <= S_SEEK_DECIDE;
+                    end
+
+                    S_SEEK_CLAMP: begin
+                        if (column_wide < first_column)
+                            column <= column + 6'sd1;
+                        else
+                            state <= S_SEEK_DECIDE;
+                    end
+
+                    S_SEEK_DECIDE: begin
+                        if (in_ellipse)
+                            state <= left_open ? S_SEEK_LEFT : S_SCAN;
+                        else if (descend_right && right_open)
+                            state <= S_SEEK_RIGHT;
+                        else if (descend_left && left_open)
+                            state <= S_SEEK_LEFT_OUT;
+                        else
+                            state <= row_exit_state;
+                    end
+
+                    S_SEEK_RIGHT: begin
+                        if (in_ellipse)
+                            state <= S_SCAN;
+                        else if (descend_right && right_open)
+                            column <= column + 6'sd1;
+                        else
+                            state <= row_exit_state;
+                    end
+
+                    S_SEEK_LEFT_OUT: begin
+                        if (in_ellipse)
+                            state <= S_SEEK_LEFT;
+                        else if (descend_left && left_open)
+                            column <= column - 6'sd1;
+                        else
+                            state <= row_exit_state;
+                    end
+
+                    // leap left while inside, then step back to the first inside column
+                    S_SEEK_LEFT: begin
+                        if (!in_ellipse)
+                            state <= S_SEEK_BACK;
+                        else if (left_leap)
+                            column <= column - 6'sd8;
+                        else if (left_open)
+                            column <= column - 6'sd1;
+                        else
+                            state <= S_SCAN;
+                    end
+
+                    S_SEEK_BACK: begin
+                        if (in_ellipse)
+                            state <= S_SCAN;
+                        else
+                            column <= column + 6'sd1;
+                    end
+
+                    // leap over the inner ellipse
+                    S_SCAN: begin
+                        if (!in_ellipse) begin
+                            state <= row_exit_state;
+                        end else if (!emit) begin
+                            if (right_leap) begin
+                                column <= column + 6'sd8;
+                                state  <= S_SKIP;
+                            end else if (right_open) begin
+                                column <= column + 6'sd1;
+                            end else begin
+                                state <= row_exit_state;
+                            end
+                        end else if (!cell_valid) begin
+                            cell_valid   <= 1'b1;
+                            cell_end     <= 1'b0;
+                            cell_lane    <= lane[3:0];
+                            cell_kind    <= 1'b0;
+                            cell_channel <= channel;
+                            cell_code    <= cell_code_now;
+                            cell_dopp    <= cell_dopp_now;
+                            cell_prn     <= prn;
+                            lane         <= lane + 5'd1;
+                            emitted_any  <= 1'b1;
+                            if (slot_fills) begin
+                                live  <= 1'b1;
+                                state <= S_END_TOKEN;
+                            end else if (right_open) begin
+                                column <= column + 6'sd1;
+                            end else begin
+                                state <= row_exit_state;
+                            end
+                        end
+                    end
+
+                    S_SKIP: begin
+                        if (!inner)
+                            state <= S_SKIP_BACK;
+                        else if (right_leap)
+                            column <= column + 6'sd8;
+                        else
+                            state <= S_SCAN;
+                    end
+
+                    // the inner ellipse ends within the last leap
+                    S_SKIP_BACK: begin
+                        if (inner)
+                            state <= S_SKIP_FORWARD;
+                        else
+                            column <= column - 6'sd1;
+                    end
+
+                    S_SKIP_FORWARD: begin
+                        column <= column + 6'sd1;
+                        state  <= S_SCAN;
+                    end
+
+                    S_RESUME: begin
+                        live <= 1'b0;
+                        if (right_open) begin
+                            column <= column + 6'sd1;
+                            state  <= S_SCAN;
+                        end else begin
+                            state <= row_exit_state;
+                        end
+                    end
+
+                    S_ROW_UP: begin
+                        row   <= row + 5'sd1;
+                        state <= S_SEEK_DECIDE;
+                    end
+
+                    S_NEXT_CHANNEL: begin
+                        live         <= 1'b0;
+                        visit_row    <= -5'sd15;
+                        visit_column <= -7'sd31;
+                        state        <= S_SLOT_WALK;
+                        channel      <= next_channel;
+                        if (channels_above == 16'd0) begin
+                            if ((shell != 4'd8) && (walk_channels != 16'd0)) begin
+                                shell <= shell + 4'd1;
+                            end else if (!emitted_any && (dwell_position != WALK_START)) begin
+                                // nothing left past the saved position, begin at shell 0
+                                dwell_position <= WALK_START;
+                                shell          <= 4'd0;
+                                channel        <= 4'd0;
+                            end else begin
+                                exhausted <= 1'b1;
+                            end
+                        end
+                    end
+
+                    // 9D, the group limit
+                    S_MUL_NINE: begin
+                        if (mul_idle && !reduce_busy) begin
+                            d_value     <= form[45:0];
+                            code_centre <= {2'd0, reduced};
+                            state       <= S_READ2;
+                        end
+                    end
+
+                    S_READ2: begin
+                        if (!table_req && !table_ack) begin
+                            table_req  <= 1'b1;
+                            table_addr <= {slot[3:0], 2'd2};
+                        end
+                        if (table_ack) begin
+                            table_req    <= 1'b0;
+                            group_code   <= table_rdata[15:0];
+                            group_dopp   <= table_rdata[31:16];
+                            group_row    <= -2'sd1;
+                            group_column <= -2'sd1;
+                            state        <= S_GROUP_DIFF;
+                        end
+                    end
+
+                    S_GROUP_DIFF: begin
+                        offset_code <= offset_code_raw;
+                        offset_dopp <= offset_dopp_raw;
+                        state       <= S_GROUP_WRAP;
+                    end
+
+                    S_GROUP_WRAP: begin
+                        offset_code <= offset_wrapped;
+                        state       <= S_GROUP_START;
+                    end
+
+                    // q and its differences at the corner cell
+                    S_GROUP_START: begin
+                        if (group_near) begin
+                            mul_op    <= MUL_U;
+                            mul_start <= 1'b1;
+                            state     <= S_GROUP_U;
+                        end else begin
+                            group_mode <= 1'b0;
+                            state      <= S_SLOT_WALK;
+                        end
+                    end
+
+                    S_GROUP_U: begin
+                        if (mul_idle) begin
+                            mul_op    <= MUL_W;
+                            mul_start <= 1'b1;
+                            state     <= S_GROUP_W;
+                        end
+                    end
+
+                    S_GROUP_W: begin
+                        if (mul_idle) begin
+                            mul_op    <= MUL_Q;
+                            mul_start <= 1'b1;
+                            state     <= S_GROUP_Q;
+                        end
+                    end
+
+                    S_GROUP_Q: begin
+                        if (mul_idle)
+                            state <= S_GROUP_TEST;
+                    end
+
+                    S_GROUP_TEST: begin
+                        if (!in_ellipse || group_row_wraps) begin
+                            state <= S_GROUP_MOVE;
+                        end else if (!cell_valid) begin
+                            cell_valid   <= 1'b1;
+                            cell_end     <= 1'b0;
+                            cell_lane    <= group_lane;
+                            cell_kind    <= 1'b1;
+                            cell_channel <= slot[3:0];
+                            cell_code    <= cell_code_now;
+                            cell_dopp    <= cell_dopp_now;
+                            cell_prn     <= prn;
+                            state        <= S_GROUP_MOVE;
+                        end
+                    end
+
+                    S_GROUP_MOVE: begin
+                        if (group_done) begin
+                            group_mode <= 1'b0;
+                            state      <= S_SLOT_WALK;
+                        end else if (row_finished) begin
+                            group_row <= group_row + 2'sd1;
+                            state     <= S_GROUP_TEST;
+                        end else begin
+                            group_column <= heading_right ? (group_column + 2'sd1) : (group_column - 2'sd1);
+                            state        <= S_GROUP_TEST;
+                        end
+                    end
+
+                    default: state <= S_IDLE;
+                endcase
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,2457 @@
+`timescale 1ns/1ps
+
+import kladno_model::*;
+
+interface kladno_pins;
+  logic clk_core;
+  logic clk_sample;
+  logic [1:0] sample_i;
+  logic [1:0] sample_q;
+  logic rst_n;
+  logic spi_sck;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic spi_miso;
+  logic irq;
+  logic [7:0] scan_in;
+  logic scan_en;
+  logic [7:0] scan_out;
+  logic test_mode;
+
+  // clock periods in ps, so that the core to sample ratio is exact
+  longint core_half_ps = 4340;
+  longint sample_half_ps = 26040;
+  bit shift_clocks = 1'b0;
+  bit sample_clock_on = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    clk_core = 1'b0;
+    forever begin
+      #(real'(core_half_ps) / 1000.0);
+      if (!shift_clocks)
+        clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_sample = 1'b0;
+    forever begin
+      #(real'(sample_half_ps) / 1000.0);
+      if (!shift_clocks && sample_clock_on)
+        clk_sample = ~clk_sample;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle++;
+endinterface
+
+class kladno_bench;
+  virtual kladno_pins vif;
+
+  // register map
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_STATUS = 8'h01;
+  localparam bit [7:0] REG_CONTROL = 8'h02;
+  localparam bit [7:0] REG_THRESHOLD = 8'h03;
+  localparam bit [7:0] REG_FOUND = 8'h04;
+  localparam bit [7:0] REG_IRQ_MASK = 8'h05;
+  localparam bit [7:0] REG_FLAGS = 8'h06;
+  localparam bit [7:0] REG_CLK_BIAS = 8'h07;
+  localparam bit [7:0] REG_CLK_DRIFT = 8'h08;
+  localparam bit [7:0] REG_CLK_P11 = 8'h09;
+  localparam bit [7:0] REG_CLK_P12 = 8'h0A;
+  localparam bit [7:0] REG_CLK_P22 = 8'h0B;
+  localparam bit [7:0] REG_CLK_BLOCK = 8'h0C;
+  localparam bit [7:0] REG_CLK_NOISE = 8'h0D;
+  localparam bit [7:0] REG_BIST_RESULT = 8'h0E;
+  localparam bit [7:0] REG_ENERGY_INDEX = 8'h0F;
+  localparam bit [7:0] REG_ENERGY_DATA = 8'h10;
+  localparam bit [7:0] REG_TABLE = 8'h80;
+  localparam bit [31:0] ID_VALUE = 32'h4B51_0001;
+
+  localparam int STATUS_RUNNING = 0;
+  localparam int STATUS_BIST_BUSY = 1;
+  localparam int STATUS_BIST_DONE = 2;
+  localparam int STATUS_BIST_PASS = 3;
+  localparam int STATUS_RING_READY = 4;
+  localparam int STATUS_UPDATE_BUSY = 5;
+
+  localparam bit [31:0] CONTROL_ENABLE = 32'h0000_0001;
+  localparam bit [31:0] CONTROL_SOFT_RESET = 32'h0000_0002;
+  localparam bit [31:0] CONTROL_BIST = 32'h0000_0004;
+
+  // event strobes on scan_out
+  localparam int EV_PASS = 0;
+  localparam int EV_LAST_WORD = 1;
+  localparam int EV_ENERGY = 2;
+  localparam int EV_CANDIDATE = 3;
+  localparam int EV_PEAK = 4;
+  localparam int EV_UPDATE = 5;
+  localparam int EV_BIST = 6;
+  localparam int EV_STEP = 7;
+
+  localparam int PASS_CYCLES = 1200;
+  localparam int STEP_CYCLES = PASS_CYCLES * SLOTS;
+  localparam int ENERGY_LIMIT = 48;
+  localparam int UPDATE_LIMIT = 1200;
+  localparam real SPI_HALF = 50.0;
+
+  // reset lengths of the specification
+  localparam real RESET_MIN_NS = 200.0;
+  localparam real CS_HIGH_MIN_NS = 100.0;
+
+  // register reset values
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_0100;
+  localparam bit [31:0] THRESHOLD_RESET = 32'h0000_0000;
+
+  string test_name;
+  int errors;
+  int notes;
+  real period_ns;
+
+  task set_sample_ratio(real ratio);
+    vif.sample_half_ps = longint'(real'(vif.core_half_ps) * ratio + 0.5);
+  endtask
+
+  // sample stream
+  sample_pattern stream;
+  longint stream_base;
+  sample_pattern next_stream;
+  longint next_base;
+  longint switch_edge;
+  longint sample_edges;
+  random_source filler;
+
+  function void drive_sample(longint index);
+    int position;
+    if (switch_edge >= 0 && index >= switch_edge) begin
+      stream = next_stream;
+      stream_base = next_base;
+      switch_edge = -1;
+    end
+    if (stream == null) begin
+      vif.sample_i = 2'b00;
+      vif.sample_q = 2'b00;
+      return;
+    end
+    position = int'((index - stream_base) % SAMPLES);
+    if (position < 0)
+      position += SAMPLES;
+    vif.sample_i = stream.code_i[position];
+    vif.sample_q = stream.code_q[position];
+  endfunction
+
+  task drive_samples();
+    forever begin
+      @(posedge vif.clk_sample);
+      if (!vif.shift_clocks) begin
+        sample_edges++;
+        #(real'(vif.sample_half_ps) / 2000.0);
+        drive_sample(sample_edges + 1);
+      end
+    end
+  endtask
+
+  // event strobes
+  logic [7:0] strobe_seen;
+  longint toggles [8];
+  longint stamp [8];
+  bit strobe_guard;
+  bit pass_watch;
+  longint pass_last;
+  longint pass_min;
+  longint pass_max;
+  longint pass_intervals;
+  longint last_word_stamp;
+  bit last_word_open;
+  longint energy_max;
+  longint energy_intervals;
+  longint peak_queue [$];
+  longint update_max;
+  longint update_intervals;
+  int strobe_reports;
+
+  task watch_strobes();
+    forever begin
+      logic [7:0] changed;
+      @(negedge vif.clk_core);
+      changed = vif.scan_out ^ strobe_seen;
+      strobe_seen = vif.scan_out;
+      if (!vif.test_mode && !vif.shift_clocks && vif.rst_n === 1'b1 && !strobe_guard) begin
+        for (int k = 0; k < 8; k++)
+          if (changed[k]) begin
+            toggles[k]++;
+            stamp[k] = vif.cycle;
+          end
+
+        if (changed[EV_PASS] && pass_watch) begin
+          if (pass_last >= 0) begin
+            longint interval;
+            interval = vif.cycle - pass_last;
+            if (pass_intervals == 0 || interval < pass_min)
+              pass_min = interval;
+            if (interval > pass_max)
+              pass_max = interval;
+            pass_intervals++;
+            if (interval != PASS_CYCLES)
+              strobe_error($sformatf("pass start %0d cycles after the previous one, expected %0d", interval, PASS_CYCLES));
+          end
+          pass_last = vif.cycle;
+        end
+
+        if (changed[EV_LAST_WORD]) begin
+          last_word_stamp = vif.cycle;
+          last_word_open = 1'b1;
+        end
+        if (changed[EV_ENERGY]) begin
+          if (!last_word_open)
+            strobe_error("energies-written strobe with no replayed pass before it");
+          else begin
+            longint interval;
+            interval = vif.cycle - last_word_stamp;
+            if (interval > energy_max)
+              energy_max = interval;
+            energy_intervals++;
+            if (interval > ENERGY_LIMIT)
+              strobe_error($sformatf("energies written %0d cycles after the last replay word", interval));
+          end
+          last_word_open = 1'b0;
+        end
+
+        if (changed[EV_PEAK])
+          peak_queue.push_back(vif.cycle);
+        if (changed[EV_UPDATE]) begin
+          if (peak_queue.size() == 0)
+            strobe_error("clock update done with no confirmed peak before it");
+          else begin
+            longint interval;
+            interval = vif.cycle - peak_queue.pop_front();
+            if (interval > update_max)
+              update_max = interval;
+            update_intervals++;
+            if (interval > UPDATE_LIMIT)
+              strobe_error($sformatf("clock update done %0d cycles after its confirmed peak", interval));
+          end
+        end
+      end
+    end
+  endtask
+
+  function void strobe_error(string text);
+    errors++;
+    if (strobe_reports < 10)
+      $display("ERROR %0t ns cycle %0d: %s", $realtime, vif.cycle, text);
+    strobe_reports++;
+  endfunction
+
+  task clear_strobe_state();
+    pass_last = -1;
+    last_word_open = 1'b0;
+    peak_queue.delete();
+  endtask
+
+  // reporting
+  function void fail(string text);
+    errors++;
+    $display("ERROR %0t ns: %s", $realtime, text);
+  endfunction
+
+  function void note(string text);
+    notes++;
+    $display("NOTE %0t ns: %s", $realtime, text);
+  endfunction
+
+  function void check(bit condition, string text);
+    if (!condition)
+      fail(text);
+  endfunction
+
+  task wait_cycles(longint count);
+    repeat (count) @(posedge vif.clk_core);
+  endtask
+
+  task wait_event(int index, longint timeout, output bit seen);
+    longint start;
+    longint limit;
+    start = toggles[index];
+    limit = vif.cycle + timeout;
+    while (toggles[index] == start && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    seen = toggles[index] != start;
+  endtask
+
+  task wait_sample_edge(longint index);
+    while (sample_edges < index)
+      @(posedge vif.clk_sample);
+  endtask
+
+  // SPI master, mode 0
+  real spi_gap;
+
+  task spi_transfer(input bit [7:0] tx [$], ref bit [7:0] rx [$], input real release_ns, input int total_bits);
+    int bits;
+    bit [7:0] current;
+    bits = (total_bits >= 0) ? total_bits : tx.size() * 8;
+    rx.delete();
+    current = '0;
+    vif.spi_sck = 1'b0;
+    vif.spi_cs_n = 1'b0;
+    for (int n = 0; n < bits; n++) begin
+      int bit_index;
+      bit_index = 7 - n % 8;
+      vif.spi_mosi = tx[n / 8][bit_index];
+      #(SPI_HALF - 1.0);
+      current[bit_index] = (vif.spi_miso === 1'b1);
+      if (bit_index == 0 || n == bits - 1) begin
+        rx.push_back(current);
+        current = '0;
+      end
+      #(1.0);
+      vif.spi_sck = 1'b1;
+      if (n == bits - 1 && release_ns >= 0.0) begin
+        if (release_ns < SPI_HALF) begin
+          #(release_ns);
+          vif.spi_cs_n = 1'b1;
+          #(SPI_HALF - release_ns);
+          vif.spi_sck = 1'b0;
+        end else begin
+          #(SPI_HALF);
+          vif.spi_sck = 1'b0;
+          #(release_ns - SPI_HALF);
+          vif.spi_cs_n = 1'b1;
+        end
+      end else begin
+        #(SPI_HALF);
+        vif.spi_sck = 1'b0;
+      end
+    end
+    if (!vif.spi_cs_n) begin
+      #(SPI_HALF);
+      vif.spi_cs_n = 1'b1;
+    end
+    vif.spi_mosi = 1'b0;
+    #(spi_gap);
+  endtask
+
+  task spi_write(input bit [7:0] address, input bit [31:0] data, output bit [7:0] status,
+                           input real release_ns = -1.0);
+    bit [7:0] tx [$];
+    bit [7:0] rx [$];
+    tx = {8'h02, address, data[31:24], data[23:16], data[15:8], data[7:0]};
+    spi_transfer(tx, rx, release_ns, -1);
+    status = rx[0];
+  endtask
+
+  task spi_read(input bit [7:0] address, output bit [31:0] data, output bit [7:0] status);
+    bit [7:0] tx [$];
+    bit [7:0] rx [$];
+    tx = {8'h03, address, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    spi_transfer(tx, rx, -1.0, -1);
+    status = rx[0];
+    data = {rx[3], rx[4], rx[5], rx[6]};
+    if (rx[2] != 8'h00)
+      fail($sformatf("read of 0x%02h: dummy byte 0x%02h, expected 0x00", address, rx[2]));
+  endtask
+
+  task write_reg(bit [7:0] address, bit [31:0] data);
+    bit [7:0] status;
+    spi_write(address, data, status);
+    if (status != 8'h80)
+      fail($sformatf("write of 0x%02h: status 0x%02h, expected 0x80", address, status));
+  endtask
+
+  task read_reg(input bit [7:0] address, output bit [31:0] data);
+    bit [7:0] status;
+    spi_read(address, data, status);
+    if (status != 8'h80)
+      fail($sformatf("read of 0x%02h: status 0x%02h, expected 0x80", address, status));
+  endtask
+
+  task expect_reg(bit [7:0] address, bit [31:0] mask, bit [31:0] expected, string what);
+    bit [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     what, address, data, expected, mask));
+  endtask
+
+  task table_write(int word, bit [63:0] value);
+    write_reg(REG_TABLE + 8'(2 * word), value[31:0]);
+    write_reg(REG_TABLE + 8'(2 * word + 1), value[63:32]);
+  endtask
+
+  task table_read(input int word, output bit [63:0] value);
+    bit [31:0] low;
+    bit [31:0] high;
+    read_reg(REG_TABLE + 8'(2 * word), low);
+    read_reg(REG_TABLE + 8'(2 * word + 1), high);
+    value = {high, low};
+  endtask
+
+  task read_energy(input int index, output longint value);
+    bit [31:0] data;
+    write_reg(REG_ENERGY_INDEX, 32'(index));
+    read_reg(REG_ENERGY_DATA, data);
+    value = longint'(data);
+  endtask
+
+  task read_status(output bit [31:0] status);
+    read_reg(REG_STATUS, status);
+  endtask
+
+  // resets
+  longint release_edge;
+  longint release_cycle;
+
+  task pulse_reset(real low_ns);
+    vif.rst_n = 1'b0;
+    #(low_ns);
+    vif.rst_n = 1'b1;
+    release_edge = sample_edges;
+    release_cycle = vif.cycle;
+    clear_strobe_state();
+  endtask
+
+  task power_up(real ratio);
+    set_sample_ratio(ratio);
+    vif.test_mode = 1'b0;
+    vif.scan_en = 1'b0;
+    vif.scan_in = '0;
+    vif.spi_cs_n = 1'b1;
+    vif.spi_sck = 1'b0;
+    vif.spi_mosi = 1'b0;
+    vif.rst_n = 1'b0;
+    strobe_guard = 1'b1;
+    #(real'(vif.sample_half_ps) * 0.008 + 3.0 * RESET_MIN_NS);
+    pulse_reset(RESET_MIN_NS);
+    wait_cycles(8);
+    strobe_seen = vif.scan_out;
+    strobe_guard = 1'b0;
+  endtask
+
+  task soft_reset();
+    bit [31:0] control;
+    read_reg(REG_CONTROL, control);
+    strobe_guard = 1'b1;
+    write_reg(REG_CONTROL, (control & ~CONTROL_ENABLE) | CONTROL_SOFT_RESET);
+    wait_cycles(16);
+    strobe_seen = vif.scan_out;
+    clear_strobe_state();
+    strobe_guard = 1'b0;
+  endtask
+
+  // channel table
+  channel_t loaded [CHANNELS];
+  channel_t stored [CHANNELS];
+  clock_regs_t clock_regs;
+  longint clock_block;
+  longint noise_bias;
+  longint noise_drift;
+
+  function bit [63:0] prediction_word(channel_t ch);
+    bit [4:0] prn_field;
+    prn_field = 5'(ch.prn - 1);
+    return {ch.enable, 10'd0, prn_field, 16'(ch.block), 16'(ch.doppler), 16'(ch.code)};
+  endfunction
+
+  function bit [63:0] covariance_word(channel_t ch);
+    return {4'd0, 20'(ch.c), 20'(ch.b), 20'(ch.a)};
+  endfunction
+
+  function channel_t stored_form(channel_t ch, clock_regs_t regs);
+    channel_t result;
+    result = ch;
+    result.code = code_wrap(longint'(ch.code) - round256(signed32(regs.bias)));
+    result.doppler = signed16(longint'(ch.doppler) - round256(signed32(regs.drift)));
+    return result;
+  endfunction
+
+  task load_channel(int index, channel_t ch);
+    loaded[index] = ch;
+    stored[index] = stored_form(ch, clock_regs);
+    table_write(4 * index + 1, covariance_word(ch));
+    table_write(4 * index, prediction_word(ch));
+  endtask
+
+  task unload_all();
+    channel_t empty;
+    empty = blank_channel();
+    empty.prn = 1;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      loaded[ch] = empty;
+      stored[ch] = empty;
+      table_write(4 * ch, prediction_word(empty));
+    end
+  endtask
+
+  task write_clock(clock_regs_t regs, longint block, longint qb, longint qd);
+    clock_regs = regs;
+    clock_block = block & 16'hffff;
+    noise_bias = qb;
+    noise_drift = qd;
+    write_reg(REG_CLK_BIAS, 32'(regs.bias));
+    write_reg(REG_CLK_DRIFT, 32'(regs.drift));
+    write_reg(REG_CLK_P11, 32'(regs.p11));
+    write_reg(REG_CLK_P12, 32'(regs.p12) & 32'h000f_ffff);
+    write_reg(REG_CLK_P22, 32'(regs.p22));
+    write_reg(REG_CLK_BLOCK, 32'(block) & 32'h0000_ffff);
+    write_reg(REG_CLK_NOISE, {16'(qd), 16'(qb)});
+  endtask
+
+  task read_clock(output clock_regs_t regs, output longint block);
+    bit [31:0] data;
+    read_reg(REG_CLK_BIAS, data);
+    regs.bias = signed32(longint'(data));
+    read_reg(REG_CLK_DRIFT, data);
+    regs.drift = signed32(longint'(data));
+    read_reg(REG_CLK_P11, data);
+    regs.p11 = longint'(data[19:0]);
+    read_reg(REG_CLK_P12, data);
+    regs.p12 = signed20(longint'(data[19:0]));
+    read_reg(REG_CLK_P22, data);
+    regs.p22 = longint'(data[19:0]);
+    read_reg(REG_CLK_BLOCK, data);
+    block = longint'(data[15:0]);
+  endtask
+
+  function bit [31:0] control_word(bit enable, int dwell, int lane_limit);
+    return {11'd0, 5'(lane_limit), 3'd0, 5'(dwell), 7'd0, enable};
+  endfunction
+
+  int dwell_n;
+  int lane_limit;
+
+  task start_search();
+    clear_strobe_state();
+    write_reg(REG_CONTROL, control_word(1'b1, dwell_n, lane_limit));
+    pass_last = -1;
+    pass_watch = 1'b1;
+  endtask
+
+  task stop_search();
+    pass_watch = 1'b0;
+    write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit));
+    wait_cycles(PASS_CYCLES + 200);
+  endtask
+
+  task wait_ring_ready(longint timeout, output bit ready);
+    bit [31:0] status;
+    longint limit;
+    limit = vif.cycle + timeout;
+    ready = 1'b0;
+    while (!ready && vif.cycle < limit) begin
+      read_status(status);
+      ready = status[STATUS_RING_READY];
+      if (!ready)
+        wait_cycles(1500);
+    end
+    if (!ready)
+      fail("ring never became ready");
+  endtask
+
+  // chip-frame alignment of the sample stream
+  int alignment;
+  bit aligned;
+  localparam int CAL_PRN = 31;
+  localparam int CAL_CODE = 5000;
+
+  function longint newest_block_at(longint edges);
+    return (edges - longint'(alignment)) / SAMPLES - 1;
+  endfunction
+
+  function void use_stream_block();
+    int first;
+    first = int'((longint'(alignment) - stream_base) % SAMPLES);
+    if (first < 0)
+      first += SAMPLES;
+    stream.load_block(first);
+  endfunction
+
+  // one cell in slot 0, lane 0 fixes which stream sample the chip stores as word 0, sample 0
+  task calibrate();
+    channel_t ch;
+    bit seen;
+    longint energy;
+    int hits;
+    clock_regs_t zero_clock;
+    zero_clock = blank_clock();
+    write_clock(zero_clock, 0, 0, 0);
+    ch = blank_channel();
+    ch.enable = 1'b1;
+    ch.prn = CAL_PRN;
+    ch.code = CAL_CODE;
+    ch.doppler = 0;
+    ch.block = 0;
+    ch.a = 1;
+    ch.b = 0;
+    ch.c = 1;
+    load_channel(0, ch);
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+    dwell_n = 1;
+    lane_limit = 0;
+    start_search();
+    wait_event(EV_ENERGY, 4 * PASS_CYCLES, seen);
+    stop_search();
+    if (!seen) begin
+      fail("calibration pass never wrote its energies");
+      aligned = 1'b0;
+      return;
+    end
+    read_energy(0, energy);
+    hits = 0;
+    for (longint offset = release_edge - 8; offset <= release_edge + 96; offset++) begin
+      int first;
+      first = int'((offset - stream_base) % SAMPLES);
+      if (first < 0)
+        first += SAMPLES;
+      stream.load_block(first);
+      if (cell_energy(CAL_PRN, CAL_CODE, 0) == energy) begin
+        if (hits == 0)
+          alignment = int'(offset);
+        hits++;
+      end
+    end
+    aligned = hits > 0;
+    if (hits == 0)
+      fail($sformatf("calibration: energy %0d of the single cell matches no sample alignment within 96 samples of reset release",
+                     energy));
+    else if (hits > 1)
+      note($sformatf("calibration: %0d alignments give energy %0d, first taken", hits, energy));
+    else
+      $display("calibration: word 0 starts %0d samples after reset release", alignment - release_edge);
+    if (aligned)
+      use_stream_block();
+    ch.enable = 1'b0;
+    load_channel(0, ch);
+    soft_reset();
+  endtask
+
+  // code phases a cell can take in a step: dwell reference R and the block at load differ from
+  // the estimate by at most one
+  function void code_options(channel_t ch, clock_regs_t regs, int reference, int i, int doppler,
+                                       int steps_before, ref int options[$]);
+    options.delete();
+    for (int r = reference - 1; r <= reference + 1; r++)
+      for (int late = 0; late <= 1; late++) begin
+        int code;
+        bit known;
+        code = code_wrap(longint'(centre_code(ch, regs, r)) + 8 * i + prop(steps_before + late, doppler));
+        known = 1'b0;
+        foreach (options[n])
+          if (options[n] == code)
+            known = 1'b1;
+        if (!known)
+          options.push_back(code);
+      end
+  endfunction
+
+  function bit energy_matches(channel_t ch, clock_regs_t regs, int reference, cell_t entry,
+                                        longint value, output longint expected);
+    int options [$];
+    code_options(ch, regs, reference, entry.i, entry.doppler, 0, options);
+    expected = -1;
+    foreach (options[n]) begin
+      longint energy;
+      energy = cell_energy(ch.prn, options[n], entry.doppler);
+      if (n == 0)
+        expected = energy;
+      if (energy == value) begin
+        expected = energy;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function longint expected_reference();
+    return newest_block_at(sample_edges);
+  endfunction
+
+  // satellites, code in chip-frame units at word 0 of a block
+  satellite_t satellites [$];
+  int satellite_channel [$];
+
+  function real chip_frame_code(real bench_code);
+    real code;
+    int first;
+    first = int'((longint'(alignment) - stream_base) % SAMPLES);
+    if (first < 0)
+      first += SAMPLES;
+    code = bench_code + real'(first) * 16368.0 / 19200.0;
+    while (code >= 16368.0)
+      code -= 16368.0;
+    return code;
+  endfunction
+
+  // replace the stream at the next chip-frame block boundary and wait for that block to complete
+  task switch_stream(sample_pattern pattern, output bit done);
+    longint boundary;
+    bit [31:0] status;
+    longint limit;
+    boundary = longint'(alignment) + ((sample_edges - longint'(alignment)) / SAMPLES + 1) * SAMPLES;
+    next_stream = pattern;
+    next_base = boundary;
+    switch_edge = boundary;
+    wait_sample_edge(boundary + SAMPLES + 64);
+    limit = vif.cycle + 4000;
+    done = 1'b0;
+    while (!done && vif.cycle < limit) begin
+      read_status(status);
+      done = longint'(status[31:16]) >= (boundary - longint'(alignment)) / SAMPLES;
+    end
+    if (!done)
+      fail("newest block did not advance past the stream change");
+    stream_base = boundary;
+    stream.load_block(0);
+  endtask
+
+  // search scenarios
+  typedef struct {
+    bit valid;
+    bit found;
+    bit candidate_seen;
+    int candidate_code;
+    int candidate_doppler;
+    longint candidate_energy;
+    int candidate_block;
+    int peak_code;
+    int peak_doppler;
+    longint peak_energy;
+    int peak_block;
+  } channel_result_t;
+
+  channel_result_t results [CHANNELS];
+
+  function channel_result_t blank_result();
+    channel_result_t result;
+    result.valid = 1'b0;
+    result.found = 1'b0;
+    result.candidate_seen = 1'b0;
+    result.candidate_code = 0;
+    result.candidate_doppler = 0;
+    result.candidate_energy = 0;
+    result.candidate_block = 0;
+    result.peak_code = 0;
+    result.peak_doppler = 0;
+    result.peak_energy = 0;
+    result.peak_block = 0;
+    return result;
+  endfunction
+  cell_t first_dwell [SLOTS][LANES];
+  longint first_energy [SLOTS][LANES];
+  int first_reference;
+  clock_regs_t first_regs;
+  bit [15:0] expected_candidates;
+  int expected_code [CHANNELS];
+  int expected_doppler [CHANNELS];
+  longint expected_energy [CHANNELS];
+  longint threshold;
+  bit [15:0] irq_mask;
+  bit [15:0] found_seen;
+  int updates_checked;
+
+  function longint steps_energy(longint single);
+    longint total;
+    total = 0;
+    for (int n = 0; n < dwell_n; n++)
+      total = saturate32(total + single);
+    return total;
+  endfunction
+
+  // model of the first dwell: cells, energies and the candidates they give
+  task predict_first_dwell(int reference);
+    cell_t walk [$];
+    bit [15:0] degenerate;
+    longint best [CHANNELS];
+    first_reference = reference;
+    first_regs = clock_regs;
+    build_walk(stored, clock_regs, '0, reference, walk, degenerate);
+    void'(map_dwell(walk, 0, lane_limit, '0, first_dwell));
+    expected_candidates = '0;
+    foreach (best[ch])
+      best[ch] = -1;
+    for (int s = 0; s < SLOTS; s++)
+      for (int l = 0; l < LANES; l++) begin
+        cell_t entry;
+        entry = first_dwell[s][l];
+        first_energy[s][l] = -1;
+        if (!entry.valid)
+          continue;
+        first_energy[s][l] = steps_energy(cell_energy(stored[entry.channel].prn, entry.code, entry.doppler));
+        if (first_energy[s][l] >= threshold && first_energy[s][l] > best[entry.channel]) begin
+          best[entry.channel] = first_energy[s][l];
+          expected_candidates[entry.channel] = 1'b1;
+          expected_code[entry.channel] = entry.code;
+          expected_doppler[entry.channel] = entry.doppler;
+          expected_energy[entry.channel] = first_energy[s][l];
+        end
+      end
+    $display("model: first dwell holds %0d walk cells, candidates expected on channels 0x%04h",
+             walk.size() < SLOTS * lanes_in_use(lane_limit) ? walk.size() : SLOTS * lanes_in_use(lane_limit),
+             expected_candidates);
+  endtask
+
+  // candidate record of a confirming channel
+  task check_candidate(int ch);
+    bit [63:0] record;
+    bit [63:0] block_word;
+    int code;
+    int doppler;
+    longint energy;
+    table_read(4 * ch + 3, block_word);
+    if (block_word[16]) begin
+      note($sformatf("channel %0d was found before its candidate could be read", ch));
+      return;
+    end
+    table_read(4 * ch + 2, record);
+    code = int'(record[15:0]);
+    doppler = signed16(longint'(record[31:16]));
+    energy = longint'(record[63:32]);
+    results[ch].candidate_seen = 1'b1;
+    results[ch].candidate_code = code;
+    results[ch].candidate_doppler = doppler;
+    results[ch].candidate_energy = energy;
+    results[ch].candidate_block = int'(block_word[15:0]);
+    check(energy >= threshold, $sformatf("channel %0d candidate energy %0d below the threshold %0d", ch, energy, threshold));
+    check(energy == steps_energy(cell_energy(stored[ch].prn, code, doppler)),
+          $sformatf("channel %0d candidate at code %0d Doppler %0d has energy %0d, model %0d",
+                    ch, code, doppler, energy, steps_energy(cell_energy(stored[ch].prn, code, doppler))));
+    if (expected_candidates[ch])
+      check(code == expected_code[ch] && doppler == expected_doppler[ch] && energy == expected_energy[ch],
+            $sformatf("channel %0d candidate (code %0d, Doppler %0d, energy %0d), model (code %0d, Doppler %0d, energy %0d)",
+                      ch, code, doppler, energy, expected_code[ch], expected_doppler[ch], expected_energy[ch]));
+  endtask
+
+  // peak record, clock registers and irq after one update
+  task check_update();
+    bit [31:0] found;
+    bit [15:0] fresh;
+    int ch;
+    clock_regs_t prior;
+    clock_regs_t after;
+    longint prior_block;
+    longint after_block;
+    clock_state_t model_state;
+    bit [63:0] record;
+    bit [63:0] block_word;
+    real tolerance;
+    prior = clock_regs;
+    prior_block = clock_block;
+    read_reg(REG_FOUND, found);
+    read_clock(after, after_block);
+    fresh = found[15:0] & ~found_seen;
+    if (fresh == 0) begin
+      fail($sformatf("clock update done but FOUND 0x%04h shows no new channel", found[15:0]));
+      return;
+    end
+    if ($countones(fresh) > 1) begin
+      fail($sformatf("two channels found (0x%04h) before the registers of the first update could be read", fresh));
+      found_seen |= fresh;
+      clock_regs = after;
+      clock_block = after_block;
+      return;
+    end
+    ch = 0;
+    while (!fresh[ch])
+      ch++;
+    found_seen |= fresh;
+    check(vif.irq === |(found[15:0] & irq_mask),
+          $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", vif.irq, found[15:0], irq_mask));
+
+    table_read(4 * ch + 2, record);
+    table_read(4 * ch + 3, block_word);
+    results[ch].found = 1'b1;
+    results[ch].peak_code = int'(record[15:0]);
+    results[ch].peak_doppler = signed16(longint'(record[31:16]));
+    results[ch].peak_energy = longint'(record[63:32]);
+    results[ch].peak_block = int'(block_word[15:0]);
+    check(block_word[16], $sformatf("channel %0d peak record lacks the found flag", ch));
+    check(longint'(block_word[15:0]) == after_block,
+          $sformatf("channel %0d peak block %0d but CLK_BLOCK %0d", ch, block_word[15:0], after_block));
+    check_peak(ch);
+
+    // model update from the registers as they stood before it
+    model_state = kalman_update(clock_from_regs(prior, int'(prior_block)), real'(noise_bias), real'(noise_drift),
+                                stored[ch], results[ch].peak_code, results[ch].peak_doppler, results[ch].peak_block);
+    check(abs_real(real'(after.bias) / 256.0 - model_state.bias) <= 1.0,
+          $sformatf("channel %0d update: bias %.3f code units, model %.3f", ch, real'(after.bias) / 256.0, model_state.bias));
+    check(abs_real(real'(after.drift) / 256.0 - model_state.drift) <= 1.0,
+          $sformatf("channel %0d update: drift %.3f Doppler units, model %.3f", ch, real'(after.drift) / 256.0, model_state.drift));
+    tolerance = 0.01 * abs_real(model_state.p11) + 1.0;
+    check(abs_real(real'(after.p11) - model_state.p11) <= tolerance,
+          $sformatf("channel %0d update: P11 %0d, model %.2f", ch, after.p11, model_state.p11));
+    tolerance = 0.01 * abs_real(model_state.p12) + 1.0;
+    check(abs_real(real'(after.p12) - model_state.p12) <= tolerance,
+          $sformatf("channel %0d update: P12 %0d, model %.2f", ch, after.p12, model_state.p12));
+    tolerance = 0.01 * abs_real(model_state.p22) + 1.0;
+    check(abs_real(real'(after.p22) - model_state.p22) <= tolerance,
+          $sformatf("channel %0d update: P22 %0d, model %.2f", ch, after.p22, model_state.p22));
+    $display("update %0d: channel %0d peak code %0d Doppler %0d block %0d; bias %.3f (model %.3f) drift %.3f (model %.3f) P %0d %0d %0d (model %.1f %.1f %.1f)",
+             updates_checked, ch, results[ch].peak_code, results[ch].peak_doppler, results[ch].peak_block,
+             real'(after.bias) / 256.0, model_state.bias, real'(after.drift) / 256.0, model_state.drift,
+             after.p11, after.p12, after.p22, model_state.p11, model_state.p12, model_state.p22);
+    updates_checked++;
+    clock_regs = after;
+    clock_block = after_block;
+  endtask
+
+  function real abs_real(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // peak: strongest cell of the confirm group around the candidate, above the threshold
+  task check_peak(int ch);
+    longint energy;
+    longint model_energy;
+    energy = results[ch].peak_energy;
+    model_energy = steps_energy(cell_energy(stored[ch].prn, results[ch].peak_code, results[ch].peak_doppler));
+    check(energy == model_energy,
+          $sformatf("channel %0d peak at code %0d Doppler %0d has energy %0d, model %0d",
+                    ch, results[ch].peak_code, results[ch].peak_doppler, energy, model_energy));
+    check(energy >= threshold, $sformatf("channel %0d peak energy %0d below the threshold", ch, energy));
+    if (results[ch].candidate_seen) begin
+      int code_step;
+      int doppler_step;
+      longint best;
+      int best_code;
+      int best_doppler;
+      code_step = code_wrap(results[ch].peak_code - results[ch].candidate_code + 8);
+      doppler_step = results[ch].peak_doppler - results[ch].candidate_doppler;
+      check(code_step <= 16 && (code_step % 8) == 0 && doppler_step >= -16 && doppler_step <= 16 && (doppler_step % 16) == 0,
+            $sformatf("channel %0d peak (code %0d, Doppler %0d) is not a neighbour of its candidate (code %0d, Doppler %0d)",
+                      ch, results[ch].peak_code, results[ch].peak_doppler, results[ch].candidate_code, results[ch].candidate_doppler));
+      check(signed16(results[ch].peak_block - results[ch].candidate_block) > 0,
+            $sformatf("channel %0d confirmed on block %0d, not newer than its candidate block %0d",
+                      ch, results[ch].peak_block, results[ch].candidate_block));
+      best = -1;
+      best_code = 0;
+      best_doppler = 0;
+      for (int dj = -1; dj <= 1; dj++)
+        for (int di = -1; di <= 1; di++) begin
+          int code;
+          int doppler;
+          longint value;
+          code = code_wrap(results[ch].candidate_code + 8 * di);
+          doppler = results[ch].candidate_doppler + 16 * dj;
+          value = steps_energy(cell_energy(stored[ch].prn, code, doppler));
+          if (value > best) begin
+            best = value;
+            best_code = code;
+            best_doppler = doppler;
+          end
+        end
+      check(best_code == results[ch].peak_code && best_doppler == results[ch].peak_doppler,
+            $sformatf("channel %0d peak (code %0d, Doppler %0d), model strongest neighbour (code %0d, Doppler %0d, energy %0d)",
+                      ch, results[ch].peak_code, results[ch].peak_doppler, best_code, best_doppler, best));
+    end
+  endtask
+
+  // runs the search until every expected satellite is found, reading candidates at each dwell end
+  // and the clock registers after each update
+  task search_until_found(bit [15:0] expected, longint timeout_steps);
+    longint last_step;
+    longint last_update;
+    longint limit;
+    bit [15:0] flags_seen;
+    last_step = toggles[EV_STEP];
+    last_update = toggles[EV_UPDATE];
+    limit = vif.cycle + timeout_steps * STEP_CYCLES;
+    flags_seen = '0;
+    while (vif.cycle < limit && (found_seen & expected) != expected) begin
+      @(posedge vif.clk_core);
+      if (toggles[EV_UPDATE] != last_update) begin
+        if (toggles[EV_UPDATE] - last_update > 1)
+          fail("two clock updates before the first could be read");
+        last_update = toggles[EV_UPDATE];
+        wait_cycles(8);
+        check_update();
+      end
+      if (toggles[EV_STEP] != last_step) begin
+        bit [31:0] flags;
+        bit [15:0] confirming;
+        last_step = toggles[EV_STEP];
+        if (((last_step) % dwell_n) != 0)
+          continue;
+
+        // final pass of the dwell written, candidates settled
+        wait_cycles(PASS_CYCLES + 80);
+        read_reg(REG_FLAGS, flags);
+        confirming = flags[31:16] & ~found_seen & ~flags_seen;
+        if (last_step == dwell_n)
+          check((flags[31:16] & ~found_seen) == expected_candidates,
+                $sformatf("after the first dwell channels 0x%04h are confirming, model 0x%04h", flags[31:16], expected_candidates));
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (confirming[ch] && !results[ch].candidate_seen) begin
+            check_candidate(ch);
+            if (toggles[EV_UPDATE] != last_update) begin
+              last_update = toggles[EV_UPDATE];
+              wait_cycles(8);
+              check_update();
+            end
+          end
+        flags_seen |= confirming;
+      end
+    end
+    if ((found_seen & expected) != expected)
+      fail($sformatf("channels 0x%04h found, expected 0x%04h", found_seen, expected));
+  endtask
+
+  task final_found_checks(bit [15:0] expected, int satellites_expected);
+    bit [31:0] found;
+    read_reg(REG_FOUND, found);
+    check(found[15:0] == expected, $sformatf("FOUND 0x%04h, expected 0x%04h", found[15:0], expected));
+    check(toggles[EV_PEAK] == satellites_expected,
+          $sformatf("%0d confirmed-peak strobes, expected one per satellite (%0d)", toggles[EV_PEAK], satellites_expected));
+    check(toggles[EV_UPDATE] == satellites_expected,
+          $sformatf("%0d clock updates, expected one per satellite (%0d)", toggles[EV_UPDATE], satellites_expected));
+    check(vif.irq === |(found[15:0] & irq_mask), $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", vif.irq, found[15:0], irq_mask));
+  endtask
+
+  // irq mask and W1C of FOUND
+  task check_found_clear(int ch);
+    bit [31:0] found;
+    read_reg(REG_FOUND, found);
+    write_reg(REG_IRQ_MASK, 32'h0000_ffff);
+    wait_cycles(4);
+    check(vif.irq === (found[15:0] != 0), "irq does not follow FOUND with every channel unmasked");
+    write_reg(REG_IRQ_MASK, 32'h0000_0000);
+    wait_cycles(4);
+    check(vif.irq === 1'b0, "irq stays high with IRQ_MASK 0");
+    write_reg(REG_FOUND, 32'(1) << ch);
+    expect_reg(REG_FOUND, 32'h0000_ffff, found & ~(32'(1) << ch), $sformatf("FOUND after clearing channel %0d", ch));
+    write_reg(REG_IRQ_MASK, 32'(1) << ch);
+    wait_cycles(4);
+    check(vif.irq === 1'b0, "irq high for a cleared channel");
+    irq_mask = '0;
+    write_reg(REG_IRQ_MASK, 0);
+  endtask
+
+  // scenario: channels around satellites, loaded in the chip frame
+  task configure_common(longint thr, bit [15:0] mask);
+    threshold = thr;
+    irq_mask = mask;
+    found_seen = '0;
+    updates_checked = 0;
+    foreach (results[ch])
+      results[ch] = blank_result();
+    write_reg(REG_THRESHOLD, 32'(thr));
+    write_reg(REG_IRQ_MASK, 32'(mask));
+  endtask
+
+  function sample_pattern make_stream(longint unsigned seed);
+    sample_pattern pattern;
+    pattern = new();
+    pattern.generate_stream(satellites, seed, 1.0, 1.0);
+    return pattern;
+  endfunction
+
+  // noise-free check of the reference model against the table of IS-GPS-200
+  task model_self_check();
+    int mismatches;
+    mismatches = build_codes();
+    if (mismatches != 0)
+      fail($sformatf("model Gold codes disagree with the first-chip table for %0d PRNs", mismatches));
+  endtask
+
+  // full load: sixteen channels, three satellites in noise, every lane busy
+  task run_workload();
+    satellite_t sat;
+    int sat_channels [3];
+    int sat_prns [3];
+    real sat_bench_code [3];
+    int sat_doppler [3];
+    int code_error [3];
+    int doppler_error [3];
+    int noise_prns [13];
+    clock_regs_t regs;
+    bit ready;
+    bit [15:0] expected;
+    longint start_ns;
+    longint reference;
+
+    sat_channels = '{3, 9, 15};
+    sat_prns = '{8, 21, 30};
+    sat_bench_code = '{2101.0, 7777.3, 13020.6};
+    sat_doppler = '{72, 99, 131};
+    code_error = '{5, -9, 13};
+    doppler_error = '{3, -2, 0};
+    noise_prns = '{1, 2, 4, 5, 6, 9, 11, 13, 16, 18, 23, 26, 29};
+    satellites.delete();
+    for (int n = 0; n < 3; n++) begin
+      sat.prn = sat_prns[n];
+      sat.code = sat_bench_code[n];
+      sat.doppler_hz = 31.25 * real'(sat_doppler[n]);
+      sat.phase = 0.7 * real'(n + 1);
+      sat.amplitude = 0.15;
+      satellites.push_back(sat);
+    end
+    stream = make_stream(64'd101);
+
+    power_up(6.0);
+    unload_all();
+    wait_ring_ready(3 * STEP_CYCLES / 2, ready);
+    if (!ready)
+      return;
+    calibrate();
+    if (!aligned)
+      return;
+
+    // clock state and channels
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.p11 = 1024;
+    regs.p12 = 32;
+    regs.p22 = 64;
+    write_clock(regs, reference - 1, 2, 1);
+    configure_common(70000, 16'(1) << sat_channels[1]);
+    expected = '0;
+    begin
+      int noise_index;
+      noise_index = 0;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        channel_t entry;
+        int sat_index;
+        sat_index = -1;
+        for (int n = 0; n < 3; n++)
+          if (sat_channels[n] == ch)
+            sat_index = n;
+        entry = blank_channel();
+        entry.enable = 1'b1;
+        entry.block = int'(reference - 1);
+        entry.a = 1024;
+        entry.b = 0;
+        entry.c = 256;
+        if (sat_index >= 0) begin
+          real truth;
+          truth = chip_frame_code(sat_bench_code[sat_index]);
+          entry.prn = sat_prns[sat_index];
+          entry.code = code_wrap(longint'($floor(truth + 0.5)) - 24 - code_error[sat_index]);
+          entry.doppler = sat_doppler[sat_index] - 6 - doppler_error[sat_index];
+          expected[ch] = 1'b1;
+        end else begin
+          entry.prn = noise_prns[noise_index];
+          entry.code = code_wrap(1000 * ch + 333);
+          entry.doppler = 24 * ch - 180;
+          noise_index++;
+        end
+        load_channel(ch, entry);
+      end
+    end
+    dwell_n = 1;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+    check(expected_candidates == expected,
+          $sformatf("scenario: model candidates 0x%04h differ from the satellite channels 0x%04h", expected_candidates, expected));
+
+    start_ns = longint'($realtime);
+    $display("FIGURE full_load_start_ns %0d", start_ns);
+    start_search();
+    search_until_found(expected, 5);
+    $display("FIGURE full_load_end_ns %0d", longint'($realtime));
+    stop_search();
+    final_found_checks(expected, 3);
+    check_found_clear(sat_channels[0]);
+
+    $display("FIGURE pass_cycles %0d", pass_max);
+    $display("FIGURE energy_cycles %0d", energy_max);
+    $display("FIGURE update_cycles %0d", update_max);
+    check(pass_intervals > 0 && pass_min == PASS_CYCLES && pass_max == PASS_CYCLES,
+          $sformatf("pass interval from %0d to %0d cycles over %0d passes, expected %0d", pass_min, pass_max, pass_intervals, PASS_CYCLES));
+    check(energy_intervals > 0 && energy_max <= ENERGY_LIMIT,
+          $sformatf("energy latency %0d cycles over %0d passes, limit %0d", energy_max, energy_intervals, ENERGY_LIMIT));
+    check(update_intervals == 3 && update_max <= UPDATE_LIMIT,
+          $sformatf("update latency %0d cycles over %0d updates, limit %0d", update_max, update_intervals, UPDATE_LIMIT));
+  endtask
+
+  // a quarter of the lanes
+  task run_partial();
+    satellite_t sat;
+    clock_regs_t regs;
+    bit ready;
+    longint reference;
+    int sample_slots [3];
+    int idle_slot [4];
+    int idle_lane [4];
+    longint idle_before [4];
+    longint pass_base;
+    real truth;
+
+    satellites.delete();
+    sat.prn = 20;
+    sat.code = 4321.4;
+    sat.doppler_hz = 31.25 * 90.0;
+    sat.phase = 1.1;
+    sat.amplitude = 0.15;
+    satellites.push_back(sat);
+    stream = make_stream(64'd202);
+
+    power_up(1.5);
+    unload_all();
+    wait_ring_ready(STEP_CYCLES, ready);
+    if (!ready)
+      return;
+    set_sample_ratio(6.0);
+    calibrate();
+    if (!aligned)
+      return;
+
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.p11 = 256;
+    regs.p22 = 16;
+    write_clock(regs, reference - 1, 0, 0);
+    configure_common(70000, 16'h0010);
+    truth = chip_frame_code(sat.code);
+    for (int ch = 0; ch < 8; ch++) begin
+      channel_t entry;
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = (ch == 4) ? 20 : 2 * ch + 1;
+      entry.block = int'(reference - 1);
+      entry.a = 768;
+      entry.b = 0;
+      entry.c = 48;
+      entry.code = (ch == 4) ? code_wrap(longint'($floor(truth + 0.5)) - 11) : code_wrap(1500 * ch + 77);
+      entry.doppler = (ch == 4) ? 88 : 40 * ch - 150;
+      load_channel(ch, entry);
+    end
+    dwell_n = 1;
+    lane_limit = 4;
+    write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit));
+
+    // lanes beyond the limit keep their contents
+    idle_slot = '{2, 2, 50, 90};
+    idle_lane = '{4, 15, 9, 5};
+    for (int n = 0; n < 4; n++)
+      read_energy(idle_slot[n] * LANES + idle_lane[n], idle_before[n]);
+
+    predict_first_dwell(int'(expected_reference()));
+    check(expected_candidates == 16'h0010, $sformatf("scenario: model candidates 0x%04h, expected channel 4", expected_candidates));
+    $display("FIGURE partial_start_ns %0d", longint'($realtime));
+    pass_base = toggles[EV_PASS];
+    start_search();
+
+    // cells of three slots, read while the first dwell runs
+    sample_slots = '{1, 30, 60};
+    foreach (sample_slots[n]) begin
+      int slot;
+      longint limit;
+      slot = sample_slots[n];
+      limit = vif.cycle + (slot + 4) * PASS_CYCLES;
+      while (toggles[EV_PASS] - pass_base < slot + 2 && vif.cycle < limit)
+        @(posedge vif.clk_core);
+      wait_cycles(100);
+      for (int l = 0; l < LANES; l++) begin
+        cell_t entry;
+        longint value;
+        longint model_value;
+        entry = first_dwell[slot][l];
+        if (l >= 4) begin
+          check(!entry.valid, $sformatf("model placed a cell in lane %0d beyond the lane limit", l));
+          continue;
+        end
+        read_energy(slot * LANES + l, value);
+        if (!entry.valid) begin
+          fail($sformatf("model has no cell for slot %0d lane %0d", slot, l));
+          continue;
+        end
+        if (!energy_matches(stored[entry.channel], first_regs, first_reference, entry, value, model_value))
+          fail($sformatf("slot %0d lane %0d: energy %0d, model %0d for channel %0d cell (%0d, %0d)",
+                         slot, l, value, model_value, entry.channel, entry.i, entry.j));
+      end
+    end
+
+    search_until_found(16'h0010, 4);
+    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+    stop_search();
+    final_found_checks(16'h0010, 1);
+    for (int n = 0; n < 4; n++) begin
+      longint value;
+      read_energy(idle_slot[n] * LANES + idle_lane[n], value);
+      check(value == idle_before[n], $sformatf("slot %0d lane %0d beyond the lane limit changed from %0d to %0d",
+                                               idle_slot[n], idle_lane[n], idle_before[n], value));
+    end
+    check(pass_intervals > 0 && pass_min == PASS_CYCLES && pass_max == PASS_CYCLES,
+          $sformatf("pass interval from %0d to %0d cycles, expected %0d", pass_min, pass_max, PASS_CYCLES));
+  endtask
+
+  // ring filling, SPI polling, search stopped
+  task run_idle();
+    longint base [8];
+    bit [31:0] status;
+    bit [31:0] data;
+    longint end_edge;
+    bit ready_seen;
+    satellites.delete();
+    stream = make_stream(64'd303);
+    power_up(6.0);
+    foreach (base[k])
+      base[k] = toggles[k];
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    end_edge = release_edge + SAMPLES + 2400;
+    ready_seen = 1'b0;
+    while (sample_edges < end_edge) begin
+      longint edges_start;
+      longint edges_end;
+      edges_start = sample_edges;
+      vif.scan_in = 8'(filler.next());
+      read_status(status);
+      edges_end = sample_edges;
+      check(!status[STATUS_RUNNING], "STATUS shows the search running while it is stopped");
+      check(!status[STATUS_BIST_BUSY], "STATUS shows BIST busy");
+      if (edges_end < release_edge + SAMPLES - 16)
+        check(!status[STATUS_RING_READY], $sformatf("ring ready after %0d samples, before the first block is complete",
+                                                    edges_end - release_edge));
+      if (edges_start > release_edge + SAMPLES + 400) begin
+        check(status[STATUS_RING_READY], $sformatf("ring not ready %0d samples after reset release", edges_start - release_edge));
+        check(status[31:16] == 16'd0, $sformatf("newest block %0d, expected 0", status[31:16]));
+      end
+      ready_seen |= status[STATUS_RING_READY];
+      wait_cycles(900);
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    check(ready_seen, "ring never became ready");
+    for (int k = 0; k < 8; k++)
+      check(toggles[k] == base[k], $sformatf("strobe %0d toggled %0d times while idle", k, toggles[k] - base[k]));
+    check(vif.irq === 1'b0, "irq high while idle");
+    read_reg(REG_ID, data);
+    check(data == ID_VALUE, $sformatf("ID 0x%08h", data));
+  endtask
+
+  // register access
+  task run_spi();
+    bit [31:0] data;
+    bit [7:0] status;
+    bit [7:0] rx [$];
+    bit [7:0] tx [$];
+    bit [7:0] unmapped [6];
+    bit [7:0] rw_address [9];
+    bit [31:0] rw_mask [9];
+    bit [31:0] rw_value [9];
+    channel_t entry;
+    clock_regs_t regs;
+    longint base;
+    bit seen;
+    bit ready;
+
+    satellites.delete();
+    stream = make_stream(64'd404);
+    power_up(1.5);
+
+    // reset values
+    expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
+    expect_reg(REG_STATUS, 32'h0000_003f, 32'h0, "STATUS after reset");
+    expect_reg(REG_CONTROL, 32'hffff_ffff, CONTROL_RESET, "CONTROL after reset");
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, THRESHOLD_RESET, "THRESHOLD after reset");
+    expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, "FOUND after reset");
+    expect_reg(REG_IRQ_MASK, 32'hffff_ffff, 32'h0, "IRQ_MASK after reset");
+    expect_reg(REG_FLAGS, 32'hffff_ffff, 32'h0, "FLAGS after reset");
+    for (bit [7:0] address = REG_CLK_BIAS; address <= REG_CLK_NOISE; address++)
+      expect_reg(address, 32'hffff_ffff, 32'h0, "clock register after reset");
+    expect_reg(REG_BIST_RESULT, 32'hffff_ffff, 32'h0, "BIST_RESULT after reset");
+    expect_reg(REG_ENERGY_INDEX, 32'hffff_ffff, 32'h0, "ENERGY_INDEX after reset");
+
+    // read-write registers
+    rw_address = '{REG_THRESHOLD, REG_IRQ_MASK, REG_CLK_BIAS, REG_CLK_DRIFT, REG_CLK_P11, REG_CLK_P12, REG_CLK_P22,
+                   REG_CLK_BLOCK, REG_CLK_NOISE};
+    rw_mask = '{32'hffff_ffff, 32'h0000_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h000f_ffff, 32'h000f_ffff,
+                32'h000f_ffff, 32'h0000_ffff, 32'hffff_ffff};
+    for (int pattern = 0; pattern < 3; pattern++)
+      for (int n = 0; n < 9; n++) begin
+        rw_value[n] = (pattern == 0) ? 32'ha5c3_5a3c : (pattern == 1) ? 32'h5a3c_a5c3 : 32'(filler.next());
+        write_reg(rw_address[n], rw_value[n]);
+        expect_reg(rw_address[n], rw_mask[n], rw_value[n], "read-write register");
+      end
+    write_reg(REG_ENERGY_INDEX, 32'hffff_fabc);
+    expect_reg(REG_ENERGY_INDEX, 32'h0000_07ff, 32'h0000_02bc, "ENERGY_INDEX");
+
+    // CONTROL fields
+    write_reg(REG_CONTROL, control_word(1'b0, 0, 0));
+    expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 1, 0), "dwell written as 0");
+    write_reg(REG_CONTROL, control_word(1'b0, 25, 31));
+    expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 20, 31), "dwell written as 25");
+    write_reg(REG_CONTROL, control_word(1'b0, 7, 4));
+    expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 7, 4), "dwell 7, lane limit 4");
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0));
+
+    // read-only registers ignore writes
+    write_reg(REG_ID, 32'h0);
+    write_reg(REG_STATUS, 32'hffff_ffff);
+    write_reg(REG_FLAGS, 32'hffff_ffff);
+    write_reg(REG_BIST_RESULT, 32'hffff_ffff);
+    write_reg(REG_FOUND, 32'hffff_ffff);
+    expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+    expect_reg(REG_FLAGS, 32'hffff_ffff, 32'h0, "FLAGS after a write");
+    expect_reg(REG_BIST_RESULT, 32'hffff_ffff, 32'h0, "BIST_RESULT after a write");
+    expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, "FOUND after writing ones");
+    expect_reg(REG_STATUS, 32'h0000_000f, 32'h0, "STATUS after a write");
+
+    // unmapped addresses
+    write_reg(REG_THRESHOLD, 32'h1357_9bdf);
+    write_reg(REG_IRQ_MASK, 32'h0000_2468);
+    unmapped = '{8'h11, 8'h12, 8'h20, 8'h3f, 8'h40, 8'h7f};
+    foreach (unmapped[n]) begin
+      write_reg(unmapped[n], 32'hffff_ffff);
+      expect_reg(unmapped[n], 32'hffff_ffff, 32'h0, "unmapped address");
+    end
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h1357_9bdf, "THRESHOLD after unmapped writes");
+    expect_reg(REG_IRQ_MASK, 32'h0000_ffff, 32'h0000_2468, "IRQ_MASK after unmapped writes");
+    expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 1, 0), "CONTROL after unmapped writes");
+
+    // table window: the low half is staged until the high half is written
+    write_reg(REG_CLK_BIAS, 0);
+    write_reg(REG_CLK_DRIFT, 0);
+    for (int word = 0; word < 64; word += 7) begin
+      bit [63:0] value;
+      bit [63:0] back;
+      value = (word % 4 == 0) ? {1'b0, 10'd0, 5'(word), 16'(word * 3), 16'(word * 5), 16'(word * 100)} : {filler.next()};
+      table_write(word, value);
+      table_read(word, back);
+      check(back == value, $sformatf("table word %0d reads 0x%016h, written 0x%016h", word, back, value));
+      write_reg(REG_TABLE + 8'(2 * word), ~value[31:0]);
+      table_read(word, back);
+      check(back == value, $sformatf("table word %0d changed to 0x%016h by a low-half write alone", word, back));
+      write_reg(REG_TABLE + 8'(2 * word + 1), value[63:32]);
+      table_read(word, back);
+      check(back == {value[63:32], ~value[31:0]},
+            $sformatf("table word %0d reads 0x%016h after the high half, expected 0x%016h", word, back, {value[63:32], ~value[31:0]}));
+    end
+
+    // prediction writes remove the current correction
+    begin
+      longint bias_values [4];
+      longint drift_values [4];
+      int codes [4];
+      bias_values = '{10816, -10944, 10944, -1344};
+      drift_values = '{-1344, 1216, -704, 64};
+      codes = '{20, 16360, 8000, 3};
+      for (int n = 0; n < 4; n++) begin
+        bit [63:0] back;
+        channel_t expected_entry;
+        regs = blank_clock();
+        regs.bias = bias_values[n];
+        regs.drift = drift_values[n];
+        write_reg(REG_CLK_BIAS, 32'(regs.bias));
+        write_reg(REG_CLK_DRIFT, 32'(regs.drift));
+        clock_regs = regs;
+        entry = blank_channel();
+        entry.prn = 5 + n;
+        entry.code = codes[n];
+        entry.doppler = 100 - 70 * n;
+        entry.block = 16'h1234 + n;
+        load_channel(2 + n, entry);
+        expected_entry = stored_form(entry, regs);
+        table_read(4 * (2 + n), back);
+        check(back == prediction_word(expected_entry),
+              $sformatf("prediction with correction (%0d, %0d)/256: reads 0x%016h, expected 0x%016h",
+                        regs.bias, regs.drift, back, prediction_word(expected_entry)));
+      end
+      write_reg(REG_CLK_BIAS, 0);
+      write_reg(REG_CLK_DRIFT, 0);
+      clock_regs = blank_clock();
+    end
+
+    // chip select rising 5 ns and 60 ns after the last SCK rise: exactly one effect
+    spi_write(REG_THRESHOLD, 32'h0bad_cafe, status, 5.0);
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h0bad_cafe, "write ended 5 ns after the last SCK rise");
+    spi_write(REG_THRESHOLD, 32'h1bad_cafe, status, 60.0);
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h1bad_cafe, "write ended 60 ns after the last SCK rise");
+    foreach (unmapped[n]) begin
+      real release_ns;
+      if (n > 1)
+        break;
+      release_ns = (n == 0) ? 5.0 : 60.0;
+      base = toggles[EV_BIST];
+      spi_write(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_BIST, status, release_ns);
+      wait_event(EV_BIST, 60000, seen);
+      wait_cycles(30000);
+      check(toggles[EV_BIST] - base == 1,
+            $sformatf("BIST start ended %.0f ns after the last SCK rise ran %0d times", release_ns, toggles[EV_BIST] - base));
+    end
+
+    // a write cut before its last bit, and extra bytes after a write
+    write_reg(REG_THRESHOLD, 32'h0000_1111);
+    tx = {8'h02, REG_THRESHOLD, 8'h22, 8'h22, 8'h22, 8'h22};
+    spi_transfer(tx, rx, -1.0, 47);
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h0000_1111, "write cut after 47 bits");
+    tx = {8'h02, REG_THRESHOLD, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88};
+    spi_transfer(tx, rx, -1.0, -1);
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h3344_5566, "write with two extra bytes");
+
+    // table reads while the search runs
+    wait_ring_ready(STEP_CYCLES, ready);
+    set_sample_ratio(6.0);
+    unload_all();
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+    for (int ch = 0; ch < 4; ch++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = 3 + ch;
+      entry.code = 2000 * ch + 100;
+      entry.doppler = 30 * ch - 40;
+      entry.block = ch;
+      entry.a = 256 + 64 * ch;
+      entry.b = 16 * ch - 20;
+      entry.c = 256;
+      load_channel(ch, entry);
+    end
+    dwell_n = 1;
+    lane_limit = 0;
+    start_search();
+    for (int n = 0; n < 24; n++) begin
+      bit [63:0] back;
+      int ch;
+      ch = n % 4;
+      table_read(4 * ch + (n / 4) % 2, back);
+      check(back == (((n / 4) % 2) ? covariance_word(stored[ch]) : prediction_word(stored[ch])),
+            $sformatf("table word %0d read during the search: 0x%016h", 4 * ch + (n / 4) % 2, back));
+    end
+    read_status(data);
+    check(data[STATUS_RUNNING], "STATUS does not show the search running");
+    stop_search();
+    read_status(data);
+    check(!data[STATUS_RUNNING], "STATUS shows the search running after it was stopped");
+  endtask
+
+  // resets alone, in traffic, at the minimum length and together
+  task reset_at_edge(int edge_index, real delay_ns, real length_ns);
+    repeat (edge_index + 1)
+      @(vif.spi_sck);
+    #(delay_ns);
+    pulse_reset(length_ns);
+  endtask
+
+  task run_resets();
+    bit [31:0] data;
+    bit [7:0] status;
+    bit [7:0] rx [$];
+    bit [7:0] tx [$];
+    bit [31:0] value;
+    int spread [$];
+    channel_t entry;
+    bit seen;
+    bit ready;
+
+    satellites.delete();
+    stream = make_stream(64'd505);
+    power_up(1.5);
+
+    // transfers while the core is held in reset
+    vif.rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    spi_write(REG_THRESHOLD, 32'h1234_5678, status);
+    check(status == 8'h00, $sformatf("write during reset: status 0x%02h, expected 0x00", status));
+    spi_read(REG_ID, data, status);
+    check(status == 8'h00 && data == 0, $sformatf("read during reset: status 0x%02h data 0x%08h, expected zeros", status, data));
+    pulse_reset(10.0);
+    wait_cycles(20);
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, THRESHOLD_RESET, "THRESHOLD after a write during reset");
+
+    // rst_n at every SCK edge of a write
+    for (int edge_index = 0; edge_index < 96; edge_index++) begin
+      write_reg(REG_THRESHOLD, 32'h0000_0000);
+      value = 32'h5a00_0000 | 32'(edge_index);
+      fork
+        spi_write(REG_THRESHOLD, value, status);
+        reset_at_edge(edge_index, 10.0, RESET_MIN_NS);
+      join
+      spi_read(REG_THRESHOLD, data, status);
+      if (status != 8'h80 || data != THRESHOLD_RESET)
+        fail($sformatf("rst_n after SCK edge %0d of a write: next read status 0x%02h THRESHOLD 0x%08h", edge_index, status, data));
+    end
+
+    // rst_n at SCK edges of a read: bits after the reset read zero
+    for (int edge_index = 0; edge_index < 112; edge_index += 3) begin
+      bit [55:0] expected;
+      bit [55:0] got;
+      tx = {8'h03, REG_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+      fork
+        spi_transfer(tx, rx, -1.0, -1);
+        reset_at_edge(edge_index, 10.0, RESET_MIN_NS);
+      join
+      expected = {8'h80, 8'h00, 8'h00, ID_VALUE};
+      for (int n = 0; n < 56; n++)
+        if (2 * n > edge_index)
+          expected[55 - n] = 1'b0;
+      got = {rx[0], rx[1], rx[2], rx[3], rx[4], rx[5], rx[6]};
+      check(got == expected, $sformatf("rst_n after SCK edge %0d of a read: MISO 0x%014h, expected 0x%014h", edge_index, got, expected));
+      expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "first read after a reset in a read");
+    end
+
+    // an access starting 0 to 15 core cycles after rst_n rises
+    for (int delay = 0; delay < 16; delay++) begin
+      vif.rst_n = 1'b0;
+      #(RESET_MIN_NS);
+      @(negedge vif.clk_core);
+      vif.rst_n = 1'b1;
+      release_edge = sample_edges;
+      wait_cycles(delay);
+      value = 32'hc0de_0000 | 32'(delay);
+      spi_write(REG_THRESHOLD, value, status);
+      read_reg(REG_THRESHOLD, data);
+      if (status == 8'h80)
+        check(data == value, $sformatf("write %0d cycles after reset release accepted but THRESHOLD 0x%08h", delay, data));
+      else if (status == 8'h00)
+        check(data == THRESHOLD_RESET, $sformatf("write %0d cycles after reset release refused but THRESHOLD 0x%08h", delay, data));
+      else
+        fail($sformatf("write %0d cycles after reset release: status 0x%02h", delay, status));
+      if (delay >= 12)
+        check(status == 8'h80, $sformatf("write %0d cycles after reset release refused", delay));
+    end
+
+    // rst_n around the crossing of a write into the core clock
+    for (int offset = -2; offset <= 8; offset++) begin
+      write_reg(REG_THRESHOLD, 32'h0);
+      fork
+        spi_write(REG_THRESHOLD, 32'h7777_0000 | 32'(offset + 2), status);
+        begin
+          repeat (95)
+            @(vif.spi_sck);
+          @(posedge vif.clk_core);
+          if (offset < 0)
+            #(real'(vif.core_half_ps) * real'(2 * offset) / 1000.0 + 80.0);
+          else
+            repeat (offset)
+              @(posedge vif.clk_core);
+          pulse_reset(RESET_MIN_NS);
+        end
+      join
+      expect_reg(REG_THRESHOLD, 32'hffff_ffff, THRESHOLD_RESET,
+                 $sformatf("THRESHOLD after rst_n %0d core cycles from the last SCK rise of its write", offset));
+    end
+
+    // soft reset during the search, and the first accesses after it
+    wait_ring_ready(STEP_CYCLES, ready);
+    set_sample_ratio(6.0);
+    unload_all();
+    for (int ch = 0; ch < 3; ch++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = 10 + ch;
+      entry.code = 4000 * ch + 17;
+      entry.doppler = 20 * ch;
+      entry.a = 400;
+      entry.c = 300;
+      load_channel(ch, entry);
+    end
+    begin
+      clock_regs_t regs;
+      regs = blank_clock();
+      regs.bias = 3 << 8;
+      regs.drift = -2 << 8;
+      regs.p11 = 100;
+      regs.p22 = 50;
+      write_clock(regs, 7, 1, 1);
+    end
+    write_reg(REG_THRESHOLD, 32'h7fff_ffff);
+    write_reg(REG_IRQ_MASK, 32'h0000_00ff);
+    dwell_n = 2;
+    lane_limit = 0;
+    start_search();
+    wait_cycles(5 * PASS_CYCLES + 321);
+    pass_watch = 1'b0;
+    strobe_guard = 1'b1;
+    write_reg(REG_CONTROL, control_word(1'b1, dwell_n, lane_limit) | CONTROL_SOFT_RESET);
+    begin
+      bit [63:0] back;
+      table_read(1, back);
+      check(back == covariance_word(stored[0]), $sformatf("table word 1 after a soft reset: 0x%016h", back));
+    end
+    strobe_seen = vif.scan_out;
+    clear_strobe_state();
+    strobe_guard = 1'b0;
+    pass_watch = 1'b1;
+    expect_reg(REG_CLK_BIAS, 32'hffff_ffff, 32'h0, "CLK_BIAS after a soft reset");
+    expect_reg(REG_CLK_P11, 32'h000f_ffff, 32'h0, "CLK_P11 after a soft reset");
+    expect_reg(REG_FLAGS, 32'hffff_ffff, 32'h0, "FLAGS after a soft reset");
+    expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, "FOUND after a soft reset");
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h7fff_ffff, "THRESHOLD kept by a soft reset");
+    expect_reg(REG_IRQ_MASK, 32'h0000_ffff, 32'h0000_00ff, "IRQ_MASK kept by a soft reset");
+    expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b1, dwell_n, lane_limit), "CONTROL after a soft reset");
+    read_status(data);
+    check(data[STATUS_RING_READY], "soft reset emptied the ring");
+    wait_cycles(4 * PASS_CYCLES);
+    check(pass_intervals > 0 && pass_min == PASS_CYCLES && pass_max == PASS_CYCLES,
+          $sformatf("passes after a soft reset from %0d to %0d cycles apart", pass_min, pass_max));
+
+    // both resets together at their minimum length, from the state of a running search
+    pass_watch = 1'b0;
+    fork
+      spi_write(REG_CONTROL, control_word(1'b1, dwell_n, lane_limit) | CONTROL_SOFT_RESET, status, 5.0);
+      begin
+        repeat (95)
+          @(vif.spi_sck);
+        repeat (3)
+          @(posedge vif.clk_core);
+        pulse_reset(RESET_MIN_NS);
+      end
+    join
+    wait_cycles(4);
+    check_reset_values("rst_n during a soft reset");
+
+    // from random states: random traffic, then rst_n at a random moment
+    for (int trial = 0; trial < 3; trial++) begin
+      int moves;
+      moves = 3 + filler.below(6);
+      for (int n = 0; n < moves; n++) begin
+        case (filler.below(5))
+          0: write_reg(REG_THRESHOLD, 32'(filler.next()));
+          1: write_reg(REG_CONTROL, control_word(1'b1, 1 + filler.below(3), filler.below(17)));
+          2: write_reg(8'(REG_CLK_BIAS + filler.below(7)), 32'(filler.next()));
+          3: write_reg(REG_TABLE + 8'(filler.below(128)), 32'(filler.next()));
+          default: write_reg(REG_IRQ_MASK, 32'(filler.next()));
+        endcase
+      end
+      fork
+        spi_write(8'(REG_CLK_BIAS + filler.below(7)), 32'(filler.next()), status);
+        begin
+          #(real'(filler.below(6000)));
+          pulse_reset(RESET_MIN_NS);
+        end
+      join
+      wait_cycles(4);
+      check_reset_values($sformatf("rst_n at a random moment, trial %0d", trial));
+      unload_all();
+    end
+
+    // rst_n at each phase of the sample word crossing: the first block must complete after
+    // exactly 1,200 words, so the first pass starts at the same sample count every time
+    set_sample_ratio(1.5);
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = CAL_PRN;
+    entry.code = CAL_CODE;
+    entry.a = 1;
+    entry.c = 1;
+    spread.delete();
+    for (int phase = 0; phase < 8; phase++) begin
+      longint target;
+      longint first_pass;
+      target = sample_edges + 32 + (2 * phase - (sample_edges % 16) + 32) % 16;
+      wait_sample_edge(target);
+      #(real'(vif.sample_half_ps) * 0.0006 * real'(phase % 3));
+      pulse_reset(RESET_MIN_NS);
+      wait_cycles(16);
+      clock_regs = blank_clock();
+      load_channel(0, entry);
+      dwell_n = 1;
+      lane_limit = 0;
+      write_reg(REG_THRESHOLD, 32'hffff_ffff);
+      start_search();
+      pass_watch = 1'b0;
+      wait_event(EV_PASS, 2 * SAMPLES * 2, seen);
+      first_pass = sample_edges - release_edge;
+      write_reg(REG_CONTROL, control_word(1'b0, 1, 0));
+      if (!seen)
+        fail($sformatf("no pass after rst_n at word phase %0d", phase));
+      else
+        spread.push_back(int'(first_pass));
+    end
+    if (spread.size() > 0) begin
+      int low;
+      int high;
+      low = spread[0];
+      high = spread[0];
+      foreach (spread[n]) begin
+        low = spread[n] < low ? spread[n] : low;
+        high = spread[n] > high ? spread[n] : high;
+      end
+      $display("first pass after reset: %0d to %0d samples after release", low, high);
+      check(high - low <= 4, $sformatf("first pass after reset between %0d and %0d samples: a word was gained or lost", low, high));
+      check(low >= SAMPLES, $sformatf("first pass %0d samples after reset, before 1,200 words could be stored", low));
+    end
+  endtask
+
+  task check_reset_values(string context_text);
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, THRESHOLD_RESET, {"THRESHOLD, ", context_text});
+    expect_reg(REG_CONTROL, 32'hffff_ffff, CONTROL_RESET, {"CONTROL, ", context_text});
+    expect_reg(REG_IRQ_MASK, 32'hffff_ffff, 32'h0, {"IRQ_MASK, ", context_text});
+    expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, {"FOUND, ", context_text});
+    expect_reg(REG_FLAGS, 32'hffff_ffff, 32'h0, {"FLAGS, ", context_text});
+    expect_reg(REG_STATUS, 32'h0000_003f, 32'h0, {"STATUS, ", context_text});
+    for (bit [7:0] address = REG_CLK_BIAS; address <= REG_CLK_NOISE; address++)
+      expect_reg(address, 32'hffff_ffff, 32'h0, {"clock register, ", context_text});
+    expect_reg(REG_ENERGY_INDEX, 32'hffff_ffff, 32'h0, {"ENERGY_INDEX, ", context_text});
+    check(vif.irq === 1'b0, {"irq, ", context_text});
+  endtask
+
+  // memory BIST
+  task run_bist();
+    bit [31:0] data;
+    bit [7:0] status;
+    bit [63:0] back;
+    channel_t entry;
+    longint base;
+    bit seen;
+    bit ready;
+
+    satellites.delete();
+    stream = make_stream(64'd606);
+    power_up(1.5);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      entry = blank_channel();
+      entry.enable = ch < 4;
+      entry.prn = ch + 1;
+      entry.code = 1000 * ch + 5;
+      entry.doppler = 10 * ch;
+      entry.a = 300;
+      entry.c = 300;
+      load_channel(ch, entry);
+    end
+    wait_ring_ready(STEP_CYCLES, ready);
+    set_sample_ratio(6.0);
+
+    // refused while the search runs
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+    dwell_n = 1;
+    lane_limit = 0;
+    start_search();
+    wait_cycles(3 * PASS_CYCLES);
+    base = toggles[EV_BIST];
+    write_reg(REG_CONTROL, control_word(1'b1, 1, 0) | CONTROL_BIST);
+    read_status(data);
+    check(!data[STATUS_BIST_BUSY], "BIST accepted while the search runs");
+    wait_cycles(20000);
+    check(toggles[EV_BIST] == base, "BIST ran while the search runs");
+    read_status(data);
+    check(!data[STATUS_BIST_DONE] && data[STATUS_RING_READY], $sformatf("STATUS 0x%08h after a refused BIST", data));
+    table_read(4, back);
+    check(back == prediction_word(stored[1]), "table changed by a refused BIST");
+    stop_search();
+
+    // BIST at eight phases of the buffer write
+    for (int phase = 0; phase < 8; phase++) begin
+      longint target;
+      target = sample_edges + 16 + (2 * phase - (sample_edges % 16) + 16) % 16;
+      wait_sample_edge(target);
+      base = toggles[EV_BIST];
+      write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_BIST);
+      read_status(data);
+      check(data[STATUS_BIST_BUSY], $sformatf("BIST not busy after its start, phase %0d", phase));
+      if (phase == 0) begin
+        // table access is refused while BIST runs and must not hang the interface
+        spi_read(REG_TABLE + 8'd9, data, status);
+        check(status == 8'h80, $sformatf("status 0x%02h for a table read during BIST", status));
+        write_reg(REG_TABLE + 8'd8, 32'h1111_2222);
+        write_reg(REG_TABLE + 8'd9, 32'h3333_4444);
+      end
+      wait_event(EV_BIST, 200000, seen);
+      check(seen, $sformatf("no BIST done strobe, phase %0d", phase));
+      check(toggles[EV_BIST] - base == 1, $sformatf("%0d BIST done strobes, phase %0d", toggles[EV_BIST] - base, phase));
+      wait_cycles(8);
+      read_status(data);
+      check(!data[STATUS_BIST_BUSY] && data[STATUS_BIST_DONE] && data[STATUS_BIST_PASS],
+            $sformatf("STATUS 0x%08h after BIST, phase %0d", data, phase));
+      if (phase == 0)
+        check(!data[STATUS_RING_READY], "ring still ready after BIST");
+      expect_reg(REG_BIST_RESULT, 32'hffff_ffff, 32'h0, $sformatf("BIST_RESULT, phase %0d", phase));
+    end
+
+    // the table is empty afterwards
+    foreach (loaded[ch])
+      if (ch % 5 == 0)
+        for (int word = 0; word < 4; word++) begin
+          table_read(4 * ch + word, back);
+          check(back == 0, $sformatf("table word %0d is 0x%016h after BIST", 4 * ch + word, back));
+        end
+
+    // a search without reload searches nothing
+    set_sample_ratio(1.5);
+    wait_ring_ready(STEP_CYCLES, ready);
+    set_sample_ratio(6.0);
+    write_reg(REG_THRESHOLD, 32'h0);
+    base = toggles[EV_CANDIDATE];
+    start_search();
+    wait_cycles(10 * PASS_CYCLES);
+    read_reg(REG_FLAGS, data);
+    check(data == 0, $sformatf("FLAGS 0x%08h in a search after BIST", data));
+    stop_search();
+    for (int index = 0; index < 10 * LANES; index += 37) begin
+      longint value;
+      read_energy(index, value);
+      check(value == 0, $sformatf("energy %0d of cell %0d after a search without reload", value, index));
+    end
+    check(toggles[EV_CANDIDATE] == base, "candidate recorded in a search without reload");
+    expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, "FOUND after a search without reload");
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+  endtask
+
+  // walk order, ellipse limits and the confirm neighbourhood
+  task run_ellipse();
+    satellite_t sat;
+    clock_regs_t regs;
+    channel_t entry;
+    cell_t walk [$];
+    cell_t slots [SLOTS][LANES];
+    bit [15:0] degenerate;
+    longint reference;
+    int last_slot;
+    int cells;
+    bit ready;
+    bit seen;
+    longint value;
+    longint pass_base;
+    longint idle_before [$];
+    int idle_index [$];
+    bit [31:0] data;
+    real truth;
+
+    satellites.delete();
+    sat.prn = 14;
+    sat.code = 9100.0;
+    sat.doppler_hz = 31.25 * 40.0;
+    sat.phase = 0.4;
+    sat.amplitude = 0.15;
+    satellites.push_back(sat);
+    stream = make_stream(64'd707);
+
+    power_up(1.5);
+    unload_all();
+    wait_ring_ready(STEP_CYCLES, ready);
+    if (!ready)
+      return;
+    set_sample_ratio(6.0);
+    calibrate();
+    if (!aligned)
+      return;
+
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.p11 = 32;
+    regs.p12 = 8;
+    regs.p22 = 4;
+    write_clock(regs, reference - 1, 0, 0);
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+    truth = chip_frame_code(sat.code);
+
+    // round, tilted, degenerate, disabled, stretched, clipped by the box, and the satellite's channel
+    for (int ch = 0; ch < 8; ch++) begin
+      entry = blank_channel();
+      entry.enable = ch != 3;
+      entry.prn = ch + 1;
+      entry.block = int'(reference - 1);
+      entry.code = 2000 * ch + 123;
+      entry.doppler = 37 * ch - 100;
+      case (ch)
+        0: begin entry.a = 32; entry.b = -8; entry.c = 252; end
+        1: begin entry.a = 192; entry.b = 160; entry.c = 252; entry.doppler = -80; end
+        2: begin entry.a = 68; entry.b = 92; entry.c = 96; end
+        3: begin entry.a = 64; entry.b = 0; entry.c = 256; end
+        4: begin entry.a = 68; entry.b = 142; entry.c = 96; end
+        5: begin entry.a = 16; entry.b = -8; entry.c = 1020; entry.doppler = 20; end
+        6: begin entry.a = 9184; entry.b = -8; entry.c = 12; entry.doppler = 60; end
+        default: begin
+          entry.prn = 14;
+          entry.a = 32;
+          entry.b = -8;
+          entry.c = 12;
+          entry.doppler = 40;
+          entry.code = code_wrap(longint'($floor(truth + 0.5)) - 30);
+        end
+      endcase
+      load_channel(ch, entry);
+    end
+    dwell_n = 1;
+    lane_limit = 0;
+    write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit));
+
+    // model walk of the first dwell
+    reference = expected_reference();
+    build_walk(stored, clock_regs, '0, int'(reference), walk, degenerate);
+    void'(map_dwell(walk, 0, 0, '0, slots));
+    cells = walk.size();
+    last_slot = (cells + LANES - 1) / LANES - 1;
+    $display("model: %0d cells in slots 0 to %0d, degenerate channels 0x%04h", cells, last_slot, degenerate);
+    foreach (walk[n])
+      check(walk[n].i >= -SEARCH_I && walk[n].i <= SEARCH_I && walk[n].j >= -SEARCH_J && walk[n].j <= SEARCH_J,
+            "model walk leaves the search box");
+
+    // lanes the walk leaves idle keep their contents
+    for (int index = (last_slot + 1) * LANES - 1; index >= 0 && index >= (last_slot + 1) * LANES - 4; index--)
+      if (!slots[index / LANES][index % LANES].valid)
+        idle_index.push_back(index);
+    idle_index.push_back((last_slot + 1) * LANES);
+    idle_index.push_back((last_slot + 1) * LANES + 9);
+    idle_index.push_back(95 * LANES + 15);
+    foreach (idle_index[n]) begin
+      read_energy(idle_index[n], value);
+      idle_before.push_back(value);
+    end
+
+    pass_base = toggles[EV_PASS];
+    start_search();
+    while (toggles[EV_PASS] - pass_base < last_slot + 2 && vif.cycle < release_cycle + 40 * STEP_CYCLES)
+      @(posedge vif.clk_core);
+    wait_cycles(200);
+    read_reg(REG_FLAGS, data);
+    check(data[15:0] == degenerate, $sformatf("FLAGS degenerate channels 0x%04h, model 0x%04h", data[15:0], degenerate));
+    stop_search();
+
+    for (int s = 0; s <= last_slot; s++)
+      for (int l = 0; l < LANES; l++) begin
+        longint model_value;
+        cell_t cell_entry;
+        cell_entry = slots[s][l];
+        if (!cell_entry.valid)
+          continue;
+        read_energy(s * LANES + l, value);
+        if (!energy_matches(stored[cell_entry.channel], clock_regs, int'(reference), cell_entry, value, model_value))
+          fail($sformatf("slot %0d lane %0d: energy %0d, model %0d for channel %0d cell (%0d, %0d)",
+                         s, l, value, model_value, cell_entry.channel, cell_entry.i, cell_entry.j));
+      end
+    foreach (idle_index[n]) begin
+      read_energy(idle_index[n], value);
+      check(value == idle_before[n], $sformatf("idle cell %0d changed from %0d to %0d", idle_index[n], idle_before[n], value));
+    end
+
+    // confirm group of channel 7 at the edge of its ellipse
+    begin
+      cell_t group [$];
+      longint best;
+      int best_code;
+      longint group_energy [9];
+      int group_size;
+      int candidate_code;
+      bit [63:0] record;
+      bit [63:0] block_word;
+      longint base_peak;
+      candidate_code = code_wrap(stored[7].code + 24);
+      build_confirm(stored[7], clock_regs, int'(reference), 7, candidate_code, stored[7].doppler, group);
+      group_size = group.size();
+      best = -1;
+      best_code = 0;
+      foreach (group[n]) begin
+        group_energy[n] = cell_energy(14, group[n].code, group[n].doppler);
+        if (group_energy[n] > best) begin
+          best = group_energy[n];
+          best_code = group[n].code;
+        end
+      end
+      check(cell_energy(14, code_wrap(candidate_code + 8), stored[7].doppler) > best,
+            "scenario: the cell beyond the ellipse is not the strongest of the neighbourhood");
+      $display("model: confirm group of channel 7 keeps %0d of 9 cells", group_size);
+
+      soft_reset();
+      write_clock(regs, reference - 1, 0, 0);
+      configure_common(60000, 16'h0080);
+      base_peak = toggles[EV_PEAK];
+      start_search();
+      wait_event(EV_PEAK, 4 * STEP_CYCLES, seen);
+      stop_search();
+      check(seen, "channel 7 never confirmed");
+      if (!seen)
+        return;
+      table_read(4 * 7 + 2, record);
+      table_read(4 * 7 + 3, block_word);
+      check(block_word[16] && record[15:0] == 16'(best_code) && record[63:32] == 32'(best),
+            $sformatf("channel 7 peak code %0d energy %0d, model code %0d energy %0d", record[15:0], record[63:32], best_code, best));
+      for (int l = 0; l < 9; l++) begin
+        bit known;
+        read_energy(7 * LANES + l, value);
+        known = 1'b0;
+        foreach (group[n])
+          if (value == group_energy[n])
+            known = 1'b1;
+        for (int dj = -1; dj <= 1; dj++)
+          for (int di = -1; di <= 1; di++) begin
+            bit kept;
+            kept = 1'b0;
+            foreach (group[n])
+              if (group[n].i == di && group[n].j == dj)
+                kept = 1'b1;
+            if (!kept && value == cell_energy(14, code_wrap(candidate_code + 8 * di), stored[7].doppler + 16 * dj))
+              fail($sformatf("confirm lane %0d holds the energy of cell (%0d, %0d) beyond the ellipse", l, di, dj));
+          end
+      end
+      foreach (group[n]) begin
+        bit present;
+        present = 1'b0;
+        for (int l = 0; l < 9; l++) begin
+          read_energy(7 * LANES + l, value);
+          if (value == group_energy[n])
+            present = 1'b1;
+        end
+        check(present, $sformatf("confirm cell (%0d, %0d) of channel 7 not found in lanes 0 to 8 of slot 7", group[n].i, group[n].j));
+      end
+      read_reg(REG_FOUND, data);
+      check(data[15:0] == 16'h0080, $sformatf("FOUND 0x%04h, expected channel 7 only", data[15:0]));
+    end
+  endtask
+
+  // clock update: one satellite on a grid point, one a quarter chip and 250 Hz off
+  task run_update();
+    satellite_t sat;
+    sample_pattern exact;
+    clock_regs_t regs;
+    channel_t entry;
+    bit ready;
+    bit done;
+    longint reference;
+    int centre_code [2];
+    int centre_doppler [2];
+    int channels [2];
+    int prns [2];
+
+    satellites.delete();
+    stream = make_stream(64'd808);
+    power_up(1.5);
+    unload_all();
+    wait_ring_ready(STEP_CYCLES, ready);
+    if (!ready)
+      return;
+    set_sample_ratio(6.0);
+    calibrate();
+    if (!aligned)
+      return;
+
+    // satellites placed exactly in the chip frame from the next block on
+    channels = '{6, 14};
+    prns = '{11, 24};
+    centre_code = '{3000, 9000};
+    centre_doppler = '{80, 100};
+    sat.prn = prns[0];
+    sat.code = real'(centre_code[0] + 8);
+    sat.doppler_hz = 31.25 * real'(centre_doppler[0] + 16);
+    sat.phase = 0.25;
+    sat.amplitude = 0.15;
+    satellites.push_back(sat);
+    sat.prn = prns[1];
+    sat.code = real'(centre_code[1] - 8 + 4);
+    sat.doppler_hz = 31.25 * real'(centre_doppler[1] + 8);
+    sat.phase = 2.0;
+    satellites.push_back(sat);
+    exact = make_stream(64'd809);
+    set_sample_ratio(1.5);
+    switch_stream(exact, done);
+    set_sample_ratio(6.0);
+    if (!done)
+      return;
+
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.bias = 10 * 256 + 64;
+    regs.drift = -(256 + 64);
+    regs.p11 = 400;
+    regs.p12 = 40;
+    regs.p22 = 100;
+    write_clock(regs, reference - 1, 3, 2);
+    configure_common(70000, 16'(1) << channels[1]);
+    for (int n = 0; n < 2; n++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = prns[n];
+      entry.block = int'(reference - 1);
+      entry.code = centre_code[n];
+      entry.doppler = centre_doppler[n];
+      entry.a = 256;
+      entry.b = 64;
+      entry.c = 256;
+      load_channel(channels[n], entry);
+    end
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = 2;
+    entry.block = int'(reference - 1);
+    entry.code = 12000;
+    entry.doppler = -60;
+    entry.a = 256;
+    entry.c = 256;
+    load_channel(1, entry);
+
+    predict_first_dwell(int'(expected_reference()));
+    check(expected_candidates == 16'h4040, $sformatf("scenario: model candidates 0x%04h", expected_candidates));
+    start_search();
+    search_until_found(16'h4040, 6 * dwell_n);
+    stop_search();
+    final_found_checks(16'h4040, 2);
+    if (results[6].found)
+      check(results[6].peak_code == centre_code[0] + 8 && results[6].peak_doppler == centre_doppler[0] + 16,
+            $sformatf("satellite on a grid point: peak (code %0d, Doppler %0d), expected (%0d, %0d)",
+                      results[6].peak_code, results[6].peak_doppler, centre_code[0] + 8, centre_doppler[0] + 16));
+    check(updates_checked == 2, $sformatf("%0d updates compared with the model, expected 2", updates_checked));
+    check_found_clear(6);
+    check(update_intervals == 2 && update_max <= UPDATE_LIMIT, $sformatf("update latency %0d cycles", update_max));
+  endtask
+
+  // core and sample clocks slightly off their 6:1 ratio
+  task run_ratio();
+    satellite_t sat;
+    clock_regs_t regs;
+    channel_t entry;
+    real ratio;
+    bit ready;
+    longint reference;
+    longint checks;
+    int channels [2];
+    int prns [2];
+    real codes [2];
+    int dopplers [2];
+
+    if (!$value$plusargs("ratio=%f", ratio))
+      ratio = 6.01;
+    channels = '{2, 10};
+    prns = '{7, 19};
+    codes = '{1234.5, 11111.1};
+    dopplers = '{70, 120};
+    satellites.delete();
+    for (int n = 0; n < 2; n++) begin
+      sat.prn = prns[n];
+      sat.code = codes[n];
+      sat.doppler_hz = 31.25 * real'(dopplers[n]);
+      sat.phase = 1.0 + real'(n);
+      sat.amplitude = 0.15;
+      satellites.push_back(sat);
+    end
+    stream = make_stream(64'd909);
+    power_up(1.5);
+    unload_all();
+    wait_ring_ready(STEP_CYCLES, ready);
+    if (!ready)
+      return;
+    set_sample_ratio(6.0);
+    calibrate();
+    if (!aligned)
+      return;
+    set_sample_ratio(ratio);
+    $display("core to sample clock ratio %.4f", real'(vif.sample_half_ps) / real'(vif.core_half_ps));
+
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.p11 = 300;
+    regs.p22 = 60;
+    write_clock(regs, reference - 1, 1, 1);
+    configure_common(70000, 16'h0404);
+    for (int n = 0; n < 2; n++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = prns[n];
+      entry.block = int'(reference - 1);
+      entry.code = code_wrap(longint'($floor(chip_frame_code(codes[n]) + 0.5)) + 7 - 5 * n);
+      entry.doppler = dopplers[n] - 3 + 5 * n;
+      entry.a = 300;
+      entry.c = 200;
+      load_channel(channels[n], entry);
+    end
+    dwell_n = 1;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+    start_search();
+    search_until_found(16'h0404, 5);
+
+    // the block count follows the samples: no word lost or written twice
+    checks = 0;
+    for (int n = 0; n < 6; n++) begin
+      bit [31:0] status;
+      longint edges_start;
+      longint edges_end;
+      longint phase;
+      phase = (sample_edges - longint'(alignment)) % SAMPLES;
+      if (phase < 600 || phase > SAMPLES - 600) begin
+        wait_cycles(800);
+        continue;
+      end
+      edges_start = sample_edges;
+      read_status(status);
+      edges_end = sample_edges;
+      if (newest_block_at(edges_start) == newest_block_at(edges_end)) begin
+        check(longint'(status[31:16]) == (newest_block_at(edges_start) & 16'hffff),
+              $sformatf("newest block %0d, %0d blocks of samples delivered", status[31:16], newest_block_at(edges_start)));
+        checks++;
+      end
+      wait_cycles(20000);
+    end
+    check(checks > 0, "block count never compared with the sample count");
+    stop_search();
+    final_found_checks(16'h0404, 2);
+    check(pass_intervals > 0 && pass_min == PASS_CYCLES && pass_max == PASS_CYCLES,
+          $sformatf("pass interval from %0d to %0d cycles at clock ratio %.2f", pass_min, pass_max, ratio));
+  endtask
+
+  // scan shift through all eight chains, then back to functional mode
+  task run_scan();
+    bit [63:0] pattern [8];
+    bit [7:0] seen_out [$];
+    int shift_cycles;
+    bit [31:0] data;
+
+    satellites.delete();
+    stream = make_stream(64'd1010);
+    power_up(6.0);
+    read_reg(REG_ID, data);
+    check(data == ID_VALUE, "ID edges_start scan");
+
+    // shift: every clock at 25 MHz on its own pad, rst_n held high
+    for (int k = 0; k < 8; k++)
+      pattern[k] = filler.next();
+    shift_cycles = 4200;
+    vif.test_mode = 1'b1;
+    vif.scan_en = 1'b1;
+    vif.rst_n = 1'b1;
+    vif.spi_cs_n = 1'b1;
+    strobe_guard = 1'b1;
+    vif.shift_clocks = 1'b1;
+    vif.clk_core = 1'b0;
+    vif.clk_sample = 1'b0;
+    vif.spi_sck = 1'b0;
+    #(40.0);
+    for (int n = 0; n < shift_cycles; n++) begin
+      for (int k = 0; k < 8; k++)
+        vif.scan_in[k] = (n < 64) ? pattern[k][63 - n] : 1'b0;
+      #(19.0);
+      seen_out.push_back(vif.scan_out);
+      #(1.0);
+      vif.clk_core = 1'b1;
+      vif.clk_sample = 1'b1;
+      vif.spi_sck = 1'b1;
+      #(20.0);
+      vif.clk_core = 1'b0;
+      vif.clk_sample = 1'b0;
+      vif.spi_sck = 1'b0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      int delay;
+      delay = -1;
+      for (int start = 0; start + 64 <= shift_cycles && delay < 0; start++) begin
+        bit match;
+        match = 1'b1;
+        for (int n = 0; n < 64 && match; n++)
+          if (seen_out[start + n][k] != pattern[k][63 - n])
+            match = 1'b0;
+        if (match)
+          delay = start;
+      end
+      if (delay < 0)
+        fail($sformatf("scan chain %0d: pattern never reached scan_out[%0d] within %0d shifts", k, k, shift_cycles));
+      else
+        $display("scan chain %0d: %0d flops", k, delay);
+    end
+
+    // back to functional mode
+    vif.shift_clocks = 1'b0;
+    vif.test_mode = 1'b0;
+    vif.scan_en = 1'b0;
+    vif.scan_in = '0;
+    power_up(6.0);
+    read_reg(REG_ID, data);
+    check(data == ID_VALUE, "ID after scan");
+    check_reset_values("after scan shift");
+  endtask
+
+  // run selection
+  task main();
+    errors = 0;
+    notes = 0;
+    spi_gap = CS_HIGH_MIN_NS + 20.0;
+    vif.rst_n = 1'b0;
+    vif.spi_cs_n = 1'b1;
+    vif.spi_sck = 1'b0;
+    vif.spi_mosi = 1'b0;
+    vif.test_mode = 1'b0;
+    vif.scan_en = 1'b0;
+    vif.scan_in = '0;
+    vif.sample_i = 2'b00;
+    vif.sample_q = 2'b00;
+    dwell_n = 1;
+    lane_limit = 0;
+    sample_edges = 0;
+    switch_edge = -1;
+    stream_base = 0;
+    strobe_seen = '0;
+    strobe_guard = 1'b1;
+    pass_watch = 1'b0;
+    pass_last = -1;
+    foreach (toggles[k]) begin
+      toggles[k] = 0;
+      stamp[k] = 0;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.6806;
+    vif.core_half_ps = longint'(period_ns * 500.0 + 0.5);
+    set_sample_ratio(6.0);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("dwell=%d", dwell_n))
+      dwell_n = 1;
+    filler = new(64'd7);
+    model_self_check();
+    $display("run %s, core clock %.4f ns", test_name, real'(vif.core_half_ps) * 2.0 / 1000.0);
+    fork
+      drive_samples();
+      watch_strobes();
+      watchdog();
+    join_none
+    case (test_name)
+      "workload": run_workload();
+      "partial": run_partial();
+      "idle": run_idle();
+      "spi": run_spi();
+      "resets": run_resets();
+      "bist": run_bist();
+      "ellipse": run_ellipse();
+      "update": run_update();
+      "ratio": run_ratio();
+      "scan": run_scan();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  endtask
+
+  task watchdog();
+    real limit_ms;
+    if (!$value$plusargs("watchdog_ms=%f", limit_ms))
+      limit_ms = 12.0;
+    #(limit_ms * 1.0e6);
+    fail($sformatf("watchdog: run %s still going after %.1f ms", test_name, limit_ms));
+    finish_run();
+  endtask
+
+  task finish_run();
+    $display("run %s: %0d errors, %0d notes, %0d core cycles", test_name, errors, notes, vif.cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function new(virtual kladno_pins pins);
+    vif = pins;
+  endfunction
+
+endclass
+
+module kladno_tb;
+  kladno_pins pins ();
+  wire spi_miso;
+  wire irq;
+  wire [7:0] scan_out;
+
+  assign pins.spi_miso = spi_miso;
+  assign pins.irq = irq;
+  assign pins.scan_out = scan_out;
+
+  kladno_chip dut (
+    .clk_core(pins.clk_core),
+    .clk_sample(pins.clk_sample),
+    .sample_i(pins.sample_i),
+    .sample_q(pins.sample_q),
+    .rst_n(pins.rst_n),
+    .spi_sck(pins.spi_sck),
+    .spi_cs_n(pins.spi_cs_n),
+    .spi_mosi(pins.spi_mosi),
+    .spi_miso(spi_miso),
+    .irq(irq),
+    .scan_in(pins.scan_in),
+    .scan_en(pins.scan_en),
+    .scan_out(scan_out),
+    .test_mode(pins.test_mode)
+  );
+
+  initial begin
+    kladno_bench bench;
+    bench = new(pins);
+    bench.main();
+  end
+endmodule
