@@ -55,3 +55,16 @@ $(BUILD)/timing_placed_%.summary: $(BUILD)/placed.odb flow/timing.tcl $(SDC)
 ci-flow: $(BUILD)/placed.odb timing
 	$(call stage,check_floorplan,openroad -no_init -exit scripts/check_floorplan.tcl)
 	@cat $(BUILD)/check_floorplan.log | grep -E '^(ok|FAIL)'
+
+# functional checks: specification lock, design description and testbench
+SIGNOFF_CONFIG := signoff/kladno_chip.toml
+
+.PHONY: bench early ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb
+
+ci: bench ci-flow early

@@ -24,8 +24,9 @@ set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
 
-# Read data, its acknowledge toggle and the core reset and ready level reach
-# the SPI registers asynchronously; the protocol samples them only after the
-# acknowledge has crossed.
+# Read data and its acknowledge toggle cross into clk_spi, and the data is
+# sampled only after the acknowledge has passed its synchronizer. The core
+# reset and the ready level reach SPI registers through their asynchronous
+# resets.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]

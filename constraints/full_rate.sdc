@@ -20,8 +20,9 @@ set sample_ports [get_ports {sample_i[*] sample_q[*]}]
 set_input_delay -clock clk_sample -min 2.0 $sample_ports
 set_input_delay -clock clk_sample -max 24.0 $sample_ports
 
-# SPI, mode 0: the processor samples spi_miso on the rising edge, and the
-# chip launches it from registers on the falling edge.
+# SPI in mode 0
+# The processor samples spi_miso on the rising edge of SCK, and the chip
+# launches it from registers on the falling edge.
 set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock clk_spi -max 40.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]

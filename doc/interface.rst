@@ -74,6 +74,9 @@ A sample bit 1 is the sign (1 = negative) and bit 0 the magnitude (1 = 3,
 0 = 1), so a sample value is -3, -1, +1 or +3.
 
 irq is registered in clk_core and follows FOUND and IRQ_MASK one cycle later.
+
+The port budgets assume the board conditions below. Every output pad drives
+10 pF, and every input arrives with a 1 ns transition.
 In shift, scan_out[k] is the output of scan chain k.
 
 

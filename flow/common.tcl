@@ -28,7 +28,6 @@ proc sram_view {master folder suffix} {
     error "no $folder view of $master"
 }
 
-set corners {slow typ fast}
 set cell_corner(slow) slow_1p08V_125C
 set cell_corner(typ) typ_1p20V_25C
 set cell_corner(fast) fast_1p32V_m40C
@@ -59,20 +58,23 @@ proc macro_lefs {} {
 # grow by 0.17 mm2 when the 11,850 flops become scan flops and by a further
 # 18% with the clock tree, repair and hold cells: 2.51 mm2 at 52% needs a
 # core of 2.2 mm square.
+set target_utilization 0.52
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {4583 * $site_width}]
 set core_height [expr {582 * $row_height}]
-set pad_depth 180.0
-set bondpad_size 70.0
+
+# Seal ring, bond pad and pad cell stack up from the die edge, then a gap
+# holds the core ring. The core corner sits on a common multiple of the site
+# width and the row height.
 set sealring_offset 70.0
+set bondpad_size 70.0
+set pad_depth 180.0
 set ring_space 35.0
 set io_offset [expr {$sealring_offset + $bondpad_size}]
-# The core corner sits on a common multiple of the site width and row height.
 set core_margin [expr {ceil(($io_offset + $pad_depth + $ring_space) / 30.24) * 30.24}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set target_utilization 0.52
 
 # floorplan rules
 set channel_height 100.0

@@ -188,10 +188,7 @@ foreach channel $channels {
     create_blockage -soft -region [list [expr {$spine_x1 - $mouth_depth}] $bottom [expr {$spine_x1 + $mouth_depth}] $top]
 }
 
-# netlist clean-up
-# The ABC buffers are removed before placement, where repair sizes the
-# wires it can see.
-remove_buffers
+# one tie cell per load, placed beside it
 foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 5 $library/$cell/$port

@@ -4,12 +4,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# klayout -zz -r flow/layout_image.py -rd def=FILE -rd image=FILE -rd lefs="A B C" [-rd box=x0,y0,x1,y1]
 def_file = globals().get("def")
 image_file = globals().get("image")
 lef_files = globals().get("lefs", "").split()
 if not def_file or not image_file:
-    sys.exit("layout_image.py needs -rd def=... and -rd image=...")
+    sys.exit("usage: klayout -zz -r flow/layout_image.py -rd def=DEF -rd image=PNG -rd lefs='LEF ...'")
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
@@ -29,9 +28,5 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("inst-visible", "false")
 
-box = globals().get("box")
-if box:
-    view.zoom_box(db.DBox(*[float(value) for value in box.split(",")]))
-else:
-    view.zoom_fit()
+view.zoom_fit()
 view.save_image(image_file, 1600, 1600)

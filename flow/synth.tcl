@@ -13,12 +13,7 @@ foreach lib [corner_libs slow] {
 }
 
 # design
-set rtl_files [lsort [glob rtl/*.v]]
-if {[info exists ::env(RTL_FILES)]} {
-    set rtl_files $::env(RTL_FILES)
-}
-foreach file $rtl_files {
-    if {[string match *tb* [file tail $file]]} continue
+foreach file [lsort [glob rtl/*.v]] {
     read_verilog -defer -sv $file
 }
 hierarchy -check -top $top
@@ -30,20 +25,18 @@ yosys proc
 setattr -set keep 1 sync_2ff/t:\$*dff* reset_sync/t:\$*dff*
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
 
-# The synchronizer flops are named inside their module, so that flattening
-# leaves <instance>.sync_stage1 and <instance>.sync_stage2 rather than the
-# name of the parent's wire.
-opt_clean sync_2ff reset_sync
-yosys rename -wire sync_2ff/t:\$*dff* reset_sync/t:\$*dff*
 design -save elaborated
 
 # flat netlist
-# Carry chains map to the platform's Kogge-Stone lookahead; the default ripple
-# carry left 14 ns paths in the walk and clock update arithmetic.
+# carry chains as Kogge-Stone lookahead
 set adder_map [list -extra-map $platform_dir/../common/lcu_kogge_stone.v]
 synth -top $top -flatten {*}$adder_map
-opt -purge
+
+# Flops take the names of the registers they drive. This runs before the
+# purge, which would leave a synchronizer's second stage with the name of the
+# parent's wire instead of <instance>.sync_stage2.
 yosys rename -wire t:\$_*DFF*
+opt -purge
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 
@@ -57,9 +50,9 @@ close $handle
 # period for clock-to-output, setup, uncertainty and wires. ABC's buffering is
 # left out: it doubled the cell count here, and placement buffers the wires
 # it can see.
+set abc_script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
 setundef -zero
-abc -liberty $cell_lib {*}$dont_use -constr $constraints -D 7000 \
-    -script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D 7000 -script $abc_script
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
@@ -93,8 +86,7 @@ setattr -mod -set keep_hierarchy 1 *sample_capture* *sample_buffer* *lane_bank* 
     *energy_unit* *scheduler* clock_update spi_slave reg_file mbist
 synth -top $top -flatten {*}$adder_map
 dfflibmap -liberty $cell_lib {*}$dont_use
-abc -liberty $cell_lib {*}$dont_use -constr $constraints -D 7000 \
-    -script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+abc -liberty $cell_lib {*}$dont_use -constr $constraints -D 7000 -script $abc_script
 opt_clean -purge
 tee -q -o $build_dir/synth_units_stat.txt stat -liberty $cell_lib -top $top
 

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package kladno_model;
 
   localparam int LANES = 16;
@@ -15,8 +17,8 @@ package kladno_model;
   localparam real GRID_CODE_VARIANCE = 21.0;
   localparam real GRID_DOPPLER_VARIANCE = 85.0;
 
-  // C/A code phase assignments, IS-GPS-200, Table 3-Ia (Code Phase Assignments),
-  // section 3.2.1.3: G2 output taps for PRN 1 to 32 and the first ten chips in octal
+  // G2 output taps and first ten chips (octal) of PRN 1 to 32, typed in from IS-GPS-200,
+  // Table 3-Ia (Code Phase Assignments), section 3.2.1.3 (C/A-Code)
   localparam int G2_TAP_A [32] = '{2, 3, 4, 5, 1, 2, 1, 2, 3, 2, 3, 5, 6, 7, 8, 9,
                                    1, 2, 3, 4, 5, 6, 1, 4, 5, 6, 7, 8, 1, 2, 3, 4};
   localparam int G2_TAP_B [32] = '{6, 7, 8, 9, 9, 10, 8, 9, 10, 3, 4, 6, 7, 8, 9, 10,
@@ -28,13 +30,6 @@ package kladno_model;
 
   localparam int COS_TABLE [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
   localparam int SIN_TABLE [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
-
-  // chips in logic levels, one sequence per PRN, chip n = output after n steps from all ones
-  bit ca_chip [32][CHIPS];
-
-  // samples of one block in the order the chip stores them (word w, sample k at 16w+k)
-  byte block_i [SAMPLES];
-  byte block_q [SAMPLES];
 
   typedef struct {
     bit enable;
@@ -57,7 +52,6 @@ package kladno_model;
 
   typedef struct {
     bit valid;
-    bit confirm;
     int channel;
     int i;
     int j;
@@ -101,7 +95,6 @@ package kladno_model;
   function automatic cell_t blank_cell();
     cell_t entry;
     entry.valid = 1'b0;
-    entry.confirm = 1'b0;
     entry.channel = -1;
     entry.i = 0;
     entry.j = 0;
@@ -126,30 +119,6 @@ package kladno_model;
 
   function automatic bit gold_chip(bit [9:0] g1, bit [9:0] g2, int prn);
     return g1[9] ^ g2[G2_TAP_A[prn - 1] - 1] ^ g2[G2_TAP_B[prn - 1] - 1];
-  endfunction
-
-  // returns the number of PRNs whose first ten chips differ from the table
-  function automatic int build_codes();
-    int mismatches;
-    mismatches = 0;
-    for (int prn = 1; prn <= 32; prn++) begin
-      bit [9:0] g1;
-      bit [9:0] g2;
-      int first;
-      g1 = '1;
-      g2 = '1;
-      first = 0;
-      for (int n = 0; n < CHIPS; n++) begin
-        ca_chip[prn - 1][n] = gold_chip(g1, g2, prn);
-        if (n < 10)
-          first = (first << 1) | int'(ca_chip[prn - 1][n]);
-        g1 = g1_step(g1);
-        g2 = g2_step(g2);
-      end
-      if (g1 != 10'h3ff || g2 != 10'h3ff || first != FIRST_CHIPS[prn - 1])
-        mismatches++;
-    end
-    return mismatches;
   endfunction
 
   // integer helpers
@@ -198,59 +167,6 @@ package kladno_model;
     return step[23:0];
   endfunction
 
-  // one lane over one replayed block
-  function automatic void correlate(int prn, int code, int doppler, output int res_i, output int res_q);
-    int index;
-    int frac;
-    bit [23:0] acc;
-    bit [23:0] step;
-    int sum_i;
-    int sum_q;
-    index = code >> 4;
-    frac = (code & 15) * 400;
-    acc = '0;
-    step = carrier_step(doppler);
-    sum_i = 0;
-    sum_q = 0;
-    for (int w = 0; w < WORDS; w++) begin
-      int next_index;
-      bit chip_now;
-      bit chip_next;
-      int mix_i;
-      int mix_q;
-      int phase;
-      next_index = (index == CHIPS - 1) ? 0 : index + 1;
-      chip_now = ca_chip[prn - 1][index];
-      chip_next = ca_chip[prn - 1][next_index];
-      mix_i = 0;
-      mix_q = 0;
-      for (int k = 0; k < 16; k++) begin
-        bit chip;
-        int position;
-        chip = (frac + 341 * k >= 6400) ? chip_next : chip_now;
-        position = 16 * w + k;
-        if (chip) begin
-          mix_i -= block_i[position];
-          mix_q -= block_q[position];
-        end else begin
-          mix_i += block_i[position];
-          mix_q += block_q[position];
-        end
-      end
-      phase = int'(acc[23:21]);
-      sum_i += COS_TABLE[phase] * mix_i + SIN_TABLE[phase] * mix_q;
-      sum_q += COS_TABLE[phase] * mix_q - SIN_TABLE[phase] * mix_i;
-      acc = acc + step;
-      frac += 5456;
-      if (frac >= 6400) begin
-        frac -= 6400;
-        index = next_index;
-      end
-    end
-    res_i = sum_i;
-    res_q = sum_q;
-  endfunction
-
   function automatic longint energy_of(int res_i, int res_q);
     longint ir;
     longint qr;
@@ -259,23 +175,8 @@ package kladno_model;
     return ir * ir + qr * qr;
   endfunction
 
-  function automatic longint cell_energy(int prn, int code, int doppler);
-    int res_i;
-    int res_q;
-    correlate(prn, code, doppler, res_i, res_q);
-    return energy_of(res_i, res_q);
-  endfunction
-
   function automatic longint saturate32(longint value);
     return (value > 64'hFFFF_FFFF) ? 64'hFFFF_FFFF : value;
-  endfunction
-
-  function automatic longint accumulate(longint steps[$]);
-    longint total;
-    total = 0;
-    foreach (steps[n])
-      total = saturate32(total + steps[n]);
-    return total;
   endfunction
 
   // ellipse geometry
@@ -316,108 +217,128 @@ package kladno_model;
     return signed16(longint'(ch.doppler) + round256(clk.drift));
   endfunction
 
-  // walk order of one dwell start; cells hold the code at the reference block
-  function automatic void build_walk(channel_t channels[CHANNELS], clock_regs_t clk, bit [15:0] excluded,
-                                     int reference, ref cell_t walk[$], output bit [15:0] degenerate);
-    longint a [CHANNELS];
-    longint b [CHANNELS];
-    longint c [CHANNELS];
-    longint det [CHANNELS];
-    bit eligible [CHANNELS];
-    walk.delete();
-    degenerate = '0;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      effective_covariance(channels[ch], clk, a[ch], b[ch], c[ch], det[ch]);
-      eligible[ch] = channels[ch].enable && !excluded[ch] && det[ch] > 0;
-      if (channels[ch].enable && !excluded[ch] && det[ch] <= 0)
-        degenerate[ch] = 1'b1;
-    end
-    for (int k = 0; k <= 8; k++)
-      for (int ch = 0; ch < CHANNELS; ch++) begin
-        int code;
-        int doppler;
-        if (!eligible[ch])
-          continue;
-        code = centre_code(channels[ch], clk, reference);
-        doppler = centre_doppler(channels[ch], clk);
-        for (int j = -SEARCH_J; j <= SEARCH_J; j++)
-          for (int i = -SEARCH_I; i <= SEARCH_I; i++) begin
-            cell_t entry;
-            if (shell_of(quad_form(a[ch], b[ch], c[ch], i, j), det[ch]) != k)
-              continue;
-            entry.valid = 1'b1;
-            entry.confirm = 1'b0;
-            entry.channel = ch;
-            entry.i = i;
-            entry.j = j;
-            entry.code = code_wrap(code + 8 * i);
-            entry.doppler = signed16(doppler + 16 * j);
-            entry.shell = k;
-            walk.push_back(entry);
-          end
-      end
-  endfunction
-
-  // confirm group around a candidate, cells beyond the ellipse of the current centre dropped
-  function automatic void build_confirm(channel_t ch, clock_regs_t clk, int reference, int channel,
-                                        int cand_code, int cand_doppler, ref cell_t group[$]);
-    longint a;
-    longint b;
-    longint c;
-    longint det;
-    int code;
-    int doppler;
-    group.delete();
-    effective_covariance(ch, clk, a, b, c, det);
-    code = centre_code(ch, clk, reference);
-    doppler = centre_doppler(ch, clk);
-    for (int dj = -1; dj <= 1; dj++)
-      for (int di = -1; di <= 1; di++) begin
-        cell_t entry;
-        longint dt;
-        longint df;
-        longint q;
-        entry.code = code_wrap(cand_code + 8 * di);
-        entry.doppler = signed16(cand_doppler + 16 * dj);
-        dt = longint'(code_wrap(entry.code - code + CODE_MODULUS / 2)) - CODE_MODULUS / 2;
-        df = entry.doppler - doppler;
-        q = c * dt * dt - 2 * b * dt * df + a * df * df;
-        entry.valid = (det > 0) && (q <= 9 * det);
-        entry.confirm = 1'b1;
-        entry.channel = channel;
-        entry.i = di;
-        entry.j = dj;
-        entry.shell = -1;
-        if (entry.valid)
-          group.push_back(entry);
-      end
-  endfunction
-
-  // slot and lane of every walk cell of one dwell
+  // lanes the walk uses
   function automatic int lanes_in_use(int lane_limit);
     return (lane_limit >= 1 && lane_limit <= LANES) ? lane_limit : LANES;
   endfunction
 
-  function automatic int map_dwell(ref cell_t walk[$], input int first, input int lane_limit,
-                                   input bit [15:0] confirming, ref cell_t slots[SLOTS][LANES]);
-    int used;
-    int position;
-    used = lanes_in_use(lane_limit);
-    position = first;
-    for (int s = 0; s < SLOTS; s++)
-      for (int l = 0; l < LANES; l++) begin
-        slots[s][l] = blank_cell();
-        if (l >= used)
-          continue;
-        if (s < CHANNELS && confirming[s] && l < 9)
-          continue;
-        if (position < walk.size()) begin
-          slots[s][l] = walk[position];
-          position++;
+  // walk order, confirm groups and slot mapping. The limits are members rather than constants
+  // because Verilator unrolls nested loops with constant bounds and runs out of memory on the walk.
+  class walk_model;
+    int channel_count;
+    int slot_count;
+    int lane_count;
+    int box_i;
+    int box_j;
+
+    function new();
+      channel_count = CHANNELS;
+      slot_count = SLOTS;
+      lane_count = LANES;
+      box_i = SEARCH_I;
+      box_j = SEARCH_J;
+    endfunction
+
+    // walk order of one dwell start; cells hold the code at the reference block
+    function void build_walk(channel_t channels[CHANNELS], clock_regs_t clk, bit [15:0] excluded,
+                             int reference, ref cell_t walk[$], output bit [15:0] degenerate);
+      longint a [CHANNELS];
+      longint b [CHANNELS];
+      longint c [CHANNELS];
+      longint det [CHANNELS];
+      bit eligible [CHANNELS];
+      walk.delete();
+      degenerate = '0;
+      for (int ch = 0; ch < channel_count; ch++) begin
+        effective_covariance(channels[ch], clk, a[ch], b[ch], c[ch], det[ch]);
+        eligible[ch] = channels[ch].enable && !excluded[ch] && det[ch] > 0;
+        if (channels[ch].enable && !excluded[ch] && det[ch] <= 0)
+          degenerate[ch] = 1'b1;
+      end
+      for (int k = 0; k <= 8; k++)
+        for (int ch = 0; ch < channel_count; ch++) begin
+          int code;
+          int doppler;
+          if (!eligible[ch])
+            continue;
+          code = centre_code(channels[ch], clk, reference);
+          doppler = centre_doppler(channels[ch], clk);
+          for (int j = -box_j; j <= box_j; j++)
+            for (int i = -box_i; i <= box_i; i++) begin
+              cell_t entry;
+              if (shell_of(quad_form(a[ch], b[ch], c[ch], i, j), det[ch]) != k)
+                continue;
+              entry.valid = 1'b1;
+              entry.channel = ch;
+              entry.i = i;
+              entry.j = j;
+              entry.code = code_wrap(code + 8 * i);
+              entry.doppler = signed16(doppler + 16 * j);
+              entry.shell = k;
+              walk.push_back(entry);
+            end
+        end
+    endfunction
+
+    // confirm group around a candidate, cells beyond the ellipse of the current centre dropped
+    function void build_confirm(channel_t ch, clock_regs_t clk, int reference, int channel,
+                                int cand_code, int cand_doppler, ref cell_t group[$]);
+      longint a;
+      longint b;
+      longint c;
+      longint det;
+      int code;
+      int doppler;
+      group.delete();
+      effective_covariance(ch, clk, a, b, c, det);
+      code = centre_code(ch, clk, reference);
+      doppler = centre_doppler(ch, clk);
+      for (int dj = -1; dj <= 1; dj++)
+        for (int di = -1; di <= 1; di++) begin
+          cell_t entry;
+          longint dt;
+          longint df;
+          longint q;
+          entry.code = code_wrap(cand_code + 8 * di);
+          entry.doppler = signed16(cand_doppler + 16 * dj);
+          dt = longint'(code_wrap(entry.code - code + CODE_MODULUS / 2)) - CODE_MODULUS / 2;
+          df = entry.doppler - doppler;
+          q = c * dt * dt - 2 * b * dt * df + a * df * df;
+          entry.valid = (det > 0) && (q <= 9 * det);
+          entry.channel = channel;
+          entry.i = di;
+          entry.j = dj;
+          entry.shell = -1;
+          if (entry.valid)
+            group.push_back(entry);
+        end
+    endfunction
+
+    // slot s holds walk cells s*Lu to (s+1)*Lu-1; a slot with a confirm group keeps lanes 0 to 8
+    // for it and gives its first LANES-9 walk cells the other lanes
+    function int map_dwell(ref cell_t walk[$], input int first, input int lane_limit,
+                           input bit [15:0] confirming, ref cell_t slots[SLOTS][LANES]);
+      int used;
+      used = lanes_in_use(lane_limit);
+      for (int s = 0; s < slot_count; s++) begin
+        bit reserved;
+        int lane;
+        reserved = s < CHANNELS && confirming[s];
+        for (int l = 0; l < lane_count; l++)
+          slots[s][l] = blank_cell();
+        lane = reserved ? 9 : 0;
+        for (int n = 0; n < used; n++) begin
+          int position;
+          position = first + s * used + n;
+          if (position >= walk.size() || lane >= lane_count)
+            break;
+          slots[s][lane] = walk[position];
+          lane++;
         end
       end
-    return position;
-  endfunction
+      return first + slot_count * used;
+    endfunction
+  endclass
 
   // Kalman update of the shared clock state, in double precision
   function automatic clock_state_t clock_from_regs(clock_regs_t regs, int block);
@@ -431,12 +352,15 @@ package kladno_model;
     return state;
   endfunction
 
+  function automatic real clamp(real value, real low, real high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
   function automatic clock_state_t kalman_update(clock_state_t prior, real noise_bias, real noise_drift,
                                                  channel_t ch, int peak_code, int peak_doppler, int peak_block);
     clock_state_t state;
-    int elapsed;
-    real k;
-    real predicted_code;
+    real n;
+    real t;
     real z0;
     real z1;
     real y0;
@@ -456,27 +380,18 @@ package kladno_model;
     real p12;
     real p22;
     state = prior;
-    k = CODE_PER_DOPPLER_BLOCK;
 
     // propagate to the block of the peak
-    elapsed = signed16(peak_block - prior.block);
-    for (int n = 0; n < elapsed; n++) begin
-      state.bias += k * state.drift;
-      p11 = state.p11 + 2.0 * k * state.p12 + k * k * state.p22 + noise_bias;
-      p12 = state.p12 + k * state.p22;
-      p22 = state.p22 + noise_drift;
-      state.p11 = p11;
-      state.p12 = p12;
-      state.p22 = p22;
-    end
+    n = real'(signed16(peak_block - prior.block));
+    t = CODE_PER_DOPPLER_BLOCK * n;
+    state.bias = prior.bias + t * prior.drift;
+    state.p11 = prior.p11 + 2.0 * t * prior.p12 + t * t * prior.p22 + n * noise_bias;
+    state.p12 = prior.p12 + t * prior.p22;
+    state.p22 = prior.p22 + n * noise_drift;
 
-    // innovation against the channel prediction at that block
-    predicted_code = real'(ch.code) + k * real'(signed16(peak_block - ch.block)) * real'(ch.doppler);
-    z0 = real'(peak_code) - predicted_code;
-    while (z0 > CODE_MODULUS / 2)
-      z0 -= CODE_MODULUS;
-    while (z0 <= -CODE_MODULUS / 2)
-      z0 += CODE_MODULUS;
+    // innovation against the stored prediction at that block
+    z0 = real'(code_wrap(longint'(peak_code) - ch.code - prop(peak_block - ch.block, ch.doppler) + CODE_MODULUS / 2)
+               - CODE_MODULUS / 2);
     z1 = real'(signed16(peak_doppler - ch.doppler));
     y0 = z0 - state.bias;
     y1 = z1 - state.drift;
@@ -494,15 +409,15 @@ package kladno_model;
     k21 = state.p12 * i11 + state.p22 * i12;
     k22 = state.p12 * i12 + state.p22 * i22;
 
-    // state and covariance
+    // correction and covariance
     state.bias += k11 * y0 + k12 * y1;
     state.drift += k21 * y0 + k22 * y1;
     p11 = (1.0 - k11) * state.p11 - k12 * state.p12;
-    p12 = 0.5 * (((1.0 - k11) * state.p12 - k12 * state.p22) + (-k21 * state.p11 + (1.0 - k22) * state.p12));
+    p12 = (1.0 - k11) * state.p12 - k12 * state.p22;
     p22 = -k21 * state.p12 + (1.0 - k22) * state.p22;
-    state.p11 = p11;
-    state.p12 = p12;
-    state.p22 = p22;
+    state.p11 = clamp(p11, 0.0, 1048575.0);
+    state.p12 = clamp(p12, -524288.0, 524287.0);
+    state.p22 = clamp(p22, 0.0, 1048575.0);
     state.block = peak_block & 16'hffff;
     return state;
   endfunction
@@ -565,12 +480,15 @@ package kladno_model;
     return code[1] ? -magnitude : magnitude;
   endfunction
 
+  typedef class lane_model;
+
   // one period of the sample stream, sample k at k / 19.2 MHz, in 2-bit codes
   class sample_pattern;
     bit [1:0] code_i [SAMPLES];
     bit [1:0] code_q [SAMPLES];
 
-    function void generate_stream(satellite_t satellites[$], longint unsigned seed, real noise, real level);
+    function void generate_stream(lane_model codes, satellite_t satellites[$], longint unsigned seed,
+                                  real noise, real level);
       random_source source;
       source = new(seed);
       for (int k = 0; k < SAMPLES; k++) begin
@@ -587,7 +505,7 @@ package kladno_model;
           index = int'($floor(chips)) % CHIPS;
           if (index < 0)
             index += CHIPS;
-          sign = ca_chip[satellites[s].prn - 1][index] ? -1.0 : 1.0;
+          sign = codes.ca_chip[satellites[s].prn - 1][index] ? -1.0 : 1.0;
           angle = 6.283185307179586 * satellites[s].doppler_hz * real'(k) / 19.2e6 + satellites[s].phase;
           x += satellites[s].amplitude * sign * $cos(angle);
           y += satellites[s].amplitude * sign * $sin(angle);
@@ -596,14 +514,108 @@ package kladno_model;
         code_q[k] = quantize(y, level);
       end
     endfunction
+  endclass
 
-    // the block as the chip stores it when sample k of the stream is word 0, sample 0
-    function void load_block(int first);
+  // lane arithmetic over one replayed block
+  class lane_model;
+    // chips in logic levels, one sequence per PRN, chip n = output after n steps from all ones
+    bit ca_chip [32][CHIPS];
+
+    // samples of one block in the order the chip stores them (word w, sample k at 16w+k)
+    byte block_i [SAMPLES];
+    byte block_q [SAMPLES];
+
+    // returns the number of PRNs whose first ten chips differ from the table
+    function int build_codes();
+      int mismatches;
+      mismatches = 0;
+      for (int prn = 1; prn <= 32; prn++) begin
+        bit [9:0] g1;
+        bit [9:0] g2;
+        int first;
+        g1 = '1;
+        g2 = '1;
+        first = 0;
+        for (int n = 0; n < CHIPS; n++) begin
+          ca_chip[prn - 1][n] = gold_chip(g1, g2, prn);
+          if (n < 10)
+            first = (first << 1) | int'(ca_chip[prn - 1][n]);
+          g1 = g1_step(g1);
+          g2 = g2_step(g2);
+        end
+        if (g1 != 10'h3ff || g2 != 10'h3ff || first != FIRST_CHIPS[prn - 1])
+          mismatches++;
+      end
+      return mismatches;
+    endfunction
+
+    // one lane over one replayed block
+    function void correlate(int prn, int code, int doppler, output int res_i, output int res_q);
+      int index;
+      int frac;
+      bit [23:0] acc;
+      bit [23:0] step;
+      int sum_i;
+      int sum_q;
+      index = code >> 4;
+      frac = (code & 15) * 400;
+      acc = '0;
+      step = carrier_step(doppler);
+      sum_i = 0;
+      sum_q = 0;
+      for (int w = 0; w < WORDS; w++) begin
+        int next_index;
+        bit chip_now;
+        bit chip_next;
+        int mix_i;
+        int mix_q;
+        int phase;
+        next_index = (index == CHIPS - 1) ? 0 : index + 1;
+        chip_now = ca_chip[prn - 1][index];
+        chip_next = ca_chip[prn - 1][next_index];
+        mix_i = 0;
+        mix_q = 0;
+        for (int k = 0; k < 16; k++) begin
+          bit chip;
+          int position;
+          chip = (frac + 341 * k >= 6400) ? chip_next : chip_now;
+          position = 16 * w + k;
+          if (chip) begin
+            mix_i -= block_i[position];
+            mix_q -= block_q[position];
+          end else begin
+            mix_i += block_i[position];
+            mix_q += block_q[position];
+          end
+        end
+        phase = int'(acc[23:21]);
+        sum_i += COS_TABLE[phase] * mix_i + SIN_TABLE[phase] * mix_q;
+        sum_q += COS_TABLE[phase] * mix_q - SIN_TABLE[phase] * mix_i;
+        acc = acc + step;
+        frac += 5456;
+        if (frac >= 6400) begin
+          frac -= 6400;
+          index = next_index;
+        end
+      end
+      res_i = sum_i;
+      res_q = sum_q;
+    endfunction
+
+    function longint cell_energy(int prn, int code, int doppler);
+      int res_i;
+      int res_q;
+      correlate(prn, code, doppler, res_i, res_q);
+      return energy_of(res_i, res_q);
+    endfunction
+
+    // the block as the chip stores it when sample first of the stream is word 0, sample 0
+    function void load_block(sample_pattern pattern, int first);
       for (int k = 0; k < SAMPLES; k++) begin
         int source_index;
         source_index = (first + k) % SAMPLES;
-        block_i[k] = sample_value(code_i[source_index]);
-        block_q[k] = sample_value(code_q[source_index]);
+        block_i[k] = sample_value(pattern.code_i[source_index]);
+        block_q[k] = sample_value(pattern.code_q[source_index]);
       end
     endfunction
   endclass

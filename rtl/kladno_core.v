@@ -343,6 +343,7 @@ module kladno_core #(
         .load_lane    (load_lane),
         .load_cell    (load_cell),
         .load_tag     (load_tag),
+        .search_running (running),
         .res_ready    (res_ready),
         .res_info     (res_info),
         .res_block    (res_block),

@@ -8,6 +8,7 @@ module lane (
     input  wire        first,
     input  wire        last,
     input  wire        load_en,
+    input  wire        drop,
     input  wire [64:0] load_cell,
     input  wire [37:0] load_tag,
     output wire [19:0] res_i,
@@ -43,7 +44,7 @@ module lane (
             loaded <= 1'b0;
         else if (load_en)
             loaded <= 1'b1;
-        else if (start)
+        else if (start | drop)
             loaded <= 1'b0;
     end
 

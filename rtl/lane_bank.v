@@ -16,6 +16,7 @@ module lane_bank #(
     input  wire [3:0]       load_lane,
     input  wire [64:0]      load_cell,
     input  wire [37:0]      load_tag,
+    input  wire             search_running,
     output wire             res_ready,
     output reg  [13:0]      res_info,
     output reg  [15:0]      res_block,
@@ -47,11 +48,22 @@ module lane_bank #(
             staged_cell  <= 65'd0;
             staged_tag   <= 38'd0;
         end else begin
-            staged_valid <= load_valid;
+            staged_valid <= load_valid & search_running;
             staged_lane  <= load_lane;
             staged_cell  <= load_cell;
             staged_tag   <= load_tag;
         end
+    end
+
+    // stop
+    // cells loaded for a pass that never starts are dropped, so a later start cannot run them
+    reg search_stopped;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            search_stopped <= 1'b1;
+        else
+            search_stopped <= ~search_running;
     end
 
     // word flags for the lanes
@@ -121,7 +133,7 @@ module lane_bank #(
             wire [19:0] lane_res_q;
             wire [37:0] lane_res_tag;
 
-            wire load_hit   = load_valid & (load_lane == index);
+            wire load_hit   = load_valid & search_running & (load_lane == index);
             wire staged_hit = staged_valid & (staged_lane == index);
             wire pending    = lane_loaded[index] | staged_hit;
 
@@ -130,7 +142,8 @@ module lane_bank #(
             assign lane_enable_next[index] = lane_busy[index]
                                            | load_hit
                                            | (pending & (root_start | quadrant_start))
-                                           | (root_finish & res_valid[index]);
+                                           | (root_finish & res_valid[index])
+                                           | (~search_running & lane_loaded[index]);
 
             assign lane_demand[index] = lane_busy[index] | pending | load_hit;
 
@@ -151,6 +164,7 @@ module lane_bank #(
                 .load_en   (staged_hit),
                 .load_cell (staged_cell),
                 .load_tag  (staged_tag),
+                .drop      (search_stopped),
                 .res_i     (lane_res_i),
                 .res_q     (lane_res_q),
                 .res_tag   (lane_res_tag),

@@ -21,9 +21,9 @@ module quadratic_form (
     input  wire [45:0]        limit,
     input  wire               limit_inclusive,
 
-    output reg  signed [48:0] form,
-    output reg  signed [39:0] gx,
-    output reg  signed [39:0] gy,
+    output wire signed [48:0] form,
+    output wire signed [39:0] gx,
+    output wire signed [39:0] gy,
     output wire               in_ellipse,
     output wire               at_or_above_zero,
     output wire               descend_right,
@@ -57,148 +57,293 @@ module quadratic_form (
     wire               take_x = bits_x[21];
     wire               take_y = bits_y[21];
 
-    wire is_row    = (operation == OP_ROW);
-    wire is_jump   = (operation == OP_JUMP);
+    wire is_row  = (operation == OP_ROW);
+    wire is_jump = (operation == OP_JUMP);
+    wire is_move = (operation != OP_CLEAR) & (operation != OP_LOAD_GX) & (operation != OP_LOAD_GY);
 
-    // form adder
+    wire idle    = ~start & ~busy;
+    wire moving  = idle & advance & is_move;
+    wire clear   = idle & advance & (operation == OP_CLEAR);
+    wire load_gx = idle & advance & (operation == OP_LOAD_GX);
+    wire load_gy = idle & advance & (operation == OP_LOAD_GY);
+
+    // move terms
+    wire signed [48:0] move_slope  = is_jump ? (gx <<< 3) : is_row ? gy : gx;
+    wire signed [48:0] move_first  = move_slope ^ {49{step_back}};
+    wire signed [48:0] move_second = is_jump ? (cell_c <<< 6) : is_row ? cell_a : cell_c;
+
+    wire signed [39:0] gx_term     = is_jump ? (cell_c <<< 4) : is_row ? (cell_b <<< 1) : (cell_c <<< 1);
+    wire signed [39:0] gy_term     = is_jump ? (cell_b <<< 4) : is_row ? (cell_a <<< 1) : (cell_b <<< 1);
+    wire               gx_subtract = step_back ^ is_row;
+    wire               gy_subtract = step_back ^ ~is_row;
+    wire signed [39:0] gx_step     = gx_term ^ {40{gx_subtract}};
+    wire signed [39:0] gy_step     = gy_term ^ {40{gy_subtract}};
+
+    // form
     reg [48:0] form_base;
     reg [48:0] form_first;
     reg [48:0] form_second;
     reg        form_carry;
 
     always @(*) begin
+        form_base   = 49'd0;
+        form_first  = 49'd0;
+        form_second = 49'd0;
+        form_carry  = 1'b0;
         if (busy) begin
             form_base   = {form[47:0], take_x & sign_step};
             form_first  = take_x ? (sign_step ? ~wide_x : wide_x) : 49'd0;
             form_second = take_y ? (sign_step ? wide_y : ~wide_y) : 49'd0;
             form_carry  = take_y & ~sign_step;
-        end else begin
+        end else if (!start) begin
             form_base   = form;
-            form_first  = is_jump ? (gx <<< 3) : is_row ? gy : gx;
-            form_first  = form_first ^ {49{step_back}};
-            form_second = is_jump ? (cell_c <<< 6) : is_row ? cell_a : cell_c;
+            form_first  = move_first;
+            form_second = move_second;
             form_carry  = step_back;
         end
     end
 
-    // carry-save level and prefix adder
-    wire [48:0] form_partial = form_base ^ form_first ^ form_second;
-    wire [48:0] form_carries = (form_base & form_first) | (form_base & form_second) | (form_first & form_second);
-    wire [48:0] form_next;
-
-    prefix_adder #(
+    split_accumulator #(
         .WIDTH (49)
-    ) u_form_adder (
-        .a         (form_partial),
-        .b         ({form_carries[47:0], form_carry}),
-        .carry_in  (1'b0),
-        .sum       (form_next),
-        .carry_out ()
+    ) u_form (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (start | busy | moving),
+        .base     (form_base),
+        .first    (form_first),
+        .second   (form_second),
+        .carry_in (form_carry),
+        .value    (form)
     );
 
-    // difference adders
-    wire signed [39:0] gx_term     = is_jump ? (cell_c <<< 4) : is_row ? (cell_b <<< 1) : (cell_c <<< 1);
-    wire signed [39:0] gy_term     = is_jump ? (cell_b <<< 4) : is_row ? (cell_a <<< 1) : (cell_b <<< 1);
-    wire               gx_subtract = step_back ^ is_row;
-    wire               gy_subtract = step_back ^ ~is_row;
-    wire [39:0]        gx_next;
-    wire [39:0]        gy_next;
+    // The shell test compares q with the limit and the slope test compares GX with C, and
+    // a comparison after each move would put two carry chains in one cycle. The differences
+    // q - limit, GX + C and GX - C - 1 are therefore kept beside q and GX and take the same
+    // terms, so that each flag is a sign bit. Between moves the first is recomputed from
+    // the form, and a clear sets the other two, which the group walk does not use.
+    wire [49:0] excess;
 
-    prefix_adder #(
+    split_accumulator #(
+        .WIDTH (50)
+    ) u_excess (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (1'b1),
+        .base     (moving ? excess : {form[48], form}),
+        .first    (moving ? {move_first[48], move_first} : ~{4'd0, limit}),
+        .second   (moving ? {move_second[48], move_second} : 50'd0),
+        .carry_in (moving ? step_back : ~limit_inclusive),
+        .value    (excess)
+    );
+
+    // differences
+    split_accumulator #(
         .WIDTH (40)
-    ) u_gx_adder (
-        .a         (gx),
-        .b         (gx_term ^ {40{gx_subtract}}),
-        .carry_in  (gx_subtract),
-        .sum       (gx_next),
-        .carry_out ()
+    ) u_gx (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (clear | load_gx | moving),
+        .base     (clear ? 40'd0 : load_gx ? {form[35:0], 4'd0} : gx),
+        .first    (moving ? gx_step : 40'd0),
+        .second   (40'd0),
+        .carry_in (moving & gx_subtract),
+        .value    (gx)
     );
 
-    prefix_adder #(
+    split_accumulator #(
         .WIDTH (40)
-    ) u_gy_adder (
-        .a         (gy),
-        .b         (gy_term ^ {40{gy_subtract}}),
-        .carry_in  (gy_subtract),
-        .sum       (gy_next),
-        .carry_out ()
+    ) u_gy (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (clear | load_gy | moving),
+        .base     (clear ? 40'd0 : load_gy ? {form[34:0], 5'd0} : gy),
+        .first    (moving ? gy_step : 40'd0),
+        .second   (40'd0),
+        .carry_in (moving & gy_subtract),
+        .value    (gy)
     );
 
+    wire signed [40:0] cell_c_wide = cell_c;
+    wire signed [40:0] gx_step_wide = gx_step;
+    wire [40:0]        gx_plus_c;
+    wire [40:0]        gx_minus_c;
+
+    split_accumulator #(
+        .WIDTH (41)
+    ) u_gx_plus_c (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (clear | moving),
+        .base     (clear ? cell_c_wide : gx_plus_c),
+        .first    (clear ? 41'd0 : gx_step_wide),
+        .second   (41'd0),
+        .carry_in (~clear & gx_subtract),
+        .value    (gx_plus_c)
+    );
+
+    split_accumulator #(
+        .WIDTH (41)
+    ) u_gx_minus_c (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .enable   (clear | moving),
+        .base     (clear ? ~cell_c_wide : gx_minus_c),
+        .first    (clear ? 41'd0 : gx_step_wide),
+        .second   (41'd0),
+        .carry_in (~clear & gx_subtract),
+        .value    (gx_minus_c)
+    );
+
+    // serial product control
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            form      <= 49'sd0;
-            gx        <= 40'sd0;
-            gy        <= 40'sd0;
             bits_x    <= 22'd0;
             bits_y    <= 22'd0;
             remaining <= 5'd0;
             sign_step <= 1'b0;
         end else if (start) begin
-            form      <= 49'sd0;
             bits_x    <= multiplier_x;
             bits_y    <= multiplier_y;
             remaining <= length;
             sign_step <= 1'b1;
         end else if (busy) begin
-            form      <= form_next;
             bits_x    <= {bits_x[20:0], 1'b0};
             bits_y    <= {bits_y[20:0], 1'b0};
             remaining <= remaining - 5'd1;
             sign_step <= 1'b0;
-        end else if (advance) begin
-            case (operation)
-                OP_CLEAR: begin
-                    gx <= 40'sd0;
-                    gy <= 40'sd0;
-                end
-                OP_LOAD_GX: begin
-                    gx <= {form[35:0], 4'd0};
-                end
-                OP_LOAD_GY: begin
-                    gy <= {form[34:0], 5'd0};
-                end
-                default: begin
-                    form <= form_next;
-                    gx   <= gx_next;
-                    gy   <= gy_next;
-                end
-            endcase
         end
     end
 
-    // shell flags
-    wire [49:0] margin;
-
-    prefix_adder #(
-        .WIDTH (50)
-    ) u_limit_compare (
-        .a         ({form[48], form}),
-        .b         (~{4'd0, limit}),
-        .carry_in  (~limit_inclusive),
-        .sum       (margin),
-        .carry_out ()
-    );
-
-    assign in_ellipse       = margin[49];
+    // shell and slope flags
+    assign in_ellipse       = excess[49];
     assign at_or_above_zero = ~form[48];
 
-    // q falls to the right when GX < -C and to the left when GX > C, so the sign of GX picks the side
-    wire               slope_negative = gx[39];
-    wire signed [40:0] slope_term     = slope_negative ? cell_c : ~cell_c;
-    wire [40:0]        slope;
+    // q falls to the right when GX < -C and to the left when GX > C
+    assign descend_right = gx[39] & gx_plus_c[40];
+    assign descend_left  = ~gx[39] & ~gx_minus_c[40];
+
+endmodule
+
+// A sum kept in three parts: the low part with its carry out, and the middle and high parts
+// each for both carries in, with their own carries out. Each addition then has a third of the
+// carry chain, and the selection by the registered carries moves to the reader.
+module split_accumulator #(
+    parameter WIDTH = 49
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             enable,
+    input  wire [WIDTH-1:0] base,
+    input  wire [WIDTH-1:0] first,
+    input  wire [WIDTH-1:0] second,
+    input  wire             carry_in,
+    output wire [WIDTH-1:0] value
+);
+
+    localparam LOW    = (WIDTH + 2) / 3;
+    localparam MIDDLE = (WIDTH - LOW) / 2;
+    localparam HIGH   = WIDTH - LOW - MIDDLE;
+    localparam UPPER  = LOW + MIDDLE;
+
+    reg [LOW-1:0]    low;
+    reg              low_carry;
+    reg [MIDDLE-1:0] middle;
+    reg [MIDDLE-1:0] middle_plus_one;
+    reg              middle_carry;
+    reg              middle_plus_one_carry;
+    reg [HIGH-1:0]   high;
+    reg [HIGH-1:0]   high_plus_one;
+
+    wire high_carry = low_carry ? middle_plus_one_carry : middle_carry;
+
+    assign value = {high_carry ? high_plus_one : high, low_carry ? middle_plus_one : middle, low};
+
+    // carry-save level
+    wire [WIDTH-1:0] partial = base ^ first ^ second;
+    wire [WIDTH-1:0] carries = (base & first) | (base & second) | (first & second);
+    wire [WIDTH-1:0] shifted = {carries[WIDTH-2:0], carry_in};
+
+    // parts
+    wire [LOW-1:0]    low_next;
+    wire              low_carry_next;
+    wire [MIDDLE-1:0] middle_next;
+    wire [MIDDLE-1:0] middle_plus_one_next;
+    wire              middle_carry_next;
+    wire              middle_plus_one_carry_next;
+    wire [HIGH-1:0]   high_next;
+    wire [HIGH-1:0]   high_plus_one_next;
 
     prefix_adder #(
-        .WIDTH (41)
-    ) u_slope (
-        .a         ({gx[39], gx}),
-        .b         (slope_term),
-        .carry_in  (~slope_negative),
-        .sum       (slope),
+        .WIDTH (LOW)
+    ) u_low (
+        .a         (partial[LOW-1:0]),
+        .b         (shifted[LOW-1:0]),
+        .carry_in  (1'b0),
+        .sum       (low_next),
+        .carry_out (low_carry_next)
+    );
+
+    prefix_adder #(
+        .WIDTH (MIDDLE)
+    ) u_middle (
+        .a         (partial[UPPER-1:LOW]),
+        .b         (shifted[UPPER-1:LOW]),
+        .carry_in  (1'b0),
+        .sum       (middle_next),
+        .carry_out (middle_carry_next)
+    );
+
+    prefix_adder #(
+        .WIDTH (MIDDLE)
+    ) u_middle_plus_one (
+        .a         (partial[UPPER-1:LOW]),
+        .b         (shifted[UPPER-1:LOW]),
+        .carry_in  (1'b1),
+        .sum       (middle_plus_one_next),
+        .carry_out (middle_plus_one_carry_next)
+    );
+
+    prefix_adder #(
+        .WIDTH (HIGH)
+    ) u_high (
+        .a         (partial[WIDTH-1:UPPER]),
+        .b         (shifted[WIDTH-1:UPPER]),
+        .carry_in  (1'b0),
+        .sum       (high_next),
         .carry_out ()
     );
 
-    assign descend_right = slope_negative & slope[40];
-    assign descend_left  = ~slope_negative & ~slope[40] & (slope != 41'd0);
+    prefix_adder #(
+        .WIDTH (HIGH)
+    ) u_high_plus_one (
+        .a         (partial[WIDTH-1:UPPER]),
+        .b         (shifted[WIDTH-1:UPPER]),
+        .carry_in  (1'b1),
+        .sum       (high_plus_one_next),
+        .carry_out ()
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low                   <= {LOW{1'b0}};
+            low_carry             <= 1'b0;
+            middle                <= {MIDDLE{1'b0}};
+            middle_plus_one       <= {MIDDLE{1'b0}};
+            middle_carry          <= 1'b0;
+            middle_plus_one_carry <= 1'b0;
+            high                  <= {HIGH{1'b0}};
+            high_plus_one         <= {HIGH{1'b0}};
+        end else if (enable) begin
+            low                   <= low_next;
+            low_carry             <= low_carry_next;
+            middle                <= middle_next;
+            middle_plus_one       <= middle_plus_one_next;
+            middle_carry          <= middle_carry_next;
+            middle_plus_one_carry <= middle_plus_one_carry_next;
+            high                  <= high_next;
+            high_plus_one         <= high_plus_one_next;
+        end
+    end
 
 endmodule
 

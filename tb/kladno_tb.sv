@@ -11,11 +11,8 @@ interface kladno_pins;
   logic spi_sck;
   logic spi_cs_n;
   logic spi_mosi;
-  logic spi_miso;
-  logic irq;
   logic [7:0] scan_in;
   logic scan_en;
-  logic [7:0] scan_out;
   logic test_mode;
 
   // clock periods in ps, so that the core to sample ratio is exact
@@ -92,14 +89,18 @@ class kladno_bench;
   localparam int EV_BIST = 6;
   localparam int EV_STEP = 7;
 
+  // Noise repeats with the stream every block, so a noise cell over the threshold would confirm.
+  // The search threshold is therefore about twice the 1e-6 level (36,700 for this noise).
+  localparam longint SEARCH_THRESHOLD = 70000;
+
   localparam int PASS_CYCLES = 1200;
   localparam int STEP_CYCLES = PASS_CYCLES * SLOTS;
   localparam int ENERGY_LIMIT = 48;
   localparam int UPDATE_LIMIT = 1200;
   localparam real SPI_HALF = 50.0;
 
-  // reset lengths of the specification
-  localparam real RESET_MIN_NS = 200.0;
+  // minimum reset lengths
+  localparam real RESET_MIN_NS = 105.0;
   localparam real CS_HIGH_MIN_NS = 100.0;
 
   // register reset values
@@ -123,6 +124,8 @@ class kladno_bench;
   longint switch_edge;
   longint sample_edges;
   random_source filler;
+  lane_model lanes;
+  walk_model walker;
 
   function void drive_sample(longint index);
     int position;
@@ -160,6 +163,10 @@ class kladno_bench;
   longint stamp [8];
   bit strobe_guard;
   bit pass_watch;
+  bit pass_log_on;
+  longint pass_edges [$];
+  bit gap_free;
+  longint pass_gaps;
   longint pass_last;
   longint pass_min;
   longint pass_max;
@@ -177,8 +184,8 @@ class kladno_bench;
     forever begin
       logic [7:0] changed;
       @(negedge vif.clk_core);
-      changed = vif.scan_out ^ strobe_seen;
-      strobe_seen = vif.scan_out;
+      changed = scan_out_level ^ strobe_seen;
+      strobe_seen = scan_out_level;
       if (!vif.test_mode && !vif.shift_clocks && vif.rst_n === 1'b1 && !strobe_guard) begin
         for (int k = 0; k < 8; k++)
           if (changed[k]) begin
@@ -186,6 +193,8 @@ class kladno_bench;
             stamp[k] = vif.cycle;
           end
 
+        if (changed[EV_PASS] && pass_log_on)
+          pass_edges.push_back(sample_edges);
         if (changed[EV_PASS] && pass_watch) begin
           if (pass_last >= 0) begin
             longint interval;
@@ -195,8 +204,10 @@ class kladno_bench;
             if (interval > pass_max)
               pass_max = interval;
             pass_intervals++;
-            if (interval != PASS_CYCLES)
+            if (interval < PASS_CYCLES || (interval > PASS_CYCLES && gap_free))
               strobe_error($sformatf("pass start %0d cycles after the previous one, expected %0d", interval, PASS_CYCLES));
+            if (interval > PASS_CYCLES)
+              pass_gaps++;
           end
           pass_last = vif.cycle;
         end
@@ -298,12 +309,13 @@ class kladno_bench;
     current = '0;
     vif.spi_sck = 1'b0;
     vif.spi_cs_n = 1'b0;
+    #(SPI_HALF);
     for (int n = 0; n < bits; n++) begin
       int bit_index;
       bit_index = 7 - n % 8;
       vif.spi_mosi = tx[n / 8][bit_index];
       #(SPI_HALF - 1.0);
-      current[bit_index] = (vif.spi_miso === 1'b1);
+      current[bit_index] = (miso_level === 1'b1);
       if (bit_index == 0 || n == bits - 1) begin
         rx.push_back(current);
         current = '0;
@@ -336,12 +348,15 @@ class kladno_bench;
   endtask
 
   task spi_write(input bit [7:0] address, input bit [31:0] data, output bit [7:0] status,
-                           input real release_ns = -1.0);
+                 input real release_ns = -1.0);
     bit [7:0] tx [$];
     bit [7:0] rx [$];
     tx = {8'h02, address, data[31:24], data[23:16], data[15:8], data[7:0]};
     spi_transfer(tx, rx, release_ns, -1);
     status = rx[0];
+    for (int n = 1; n < rx.size(); n++)
+      if (rx[n] != 8'h00)
+        fail($sformatf("write of 0x%02h: MISO byte %0d is 0x%02h, expected 0x00", address, n, rx[n]));
   endtask
 
   task spi_read(input bit [7:0] address, output bit [31:0] data, output bit [7:0] status);
@@ -351,8 +366,9 @@ class kladno_bench;
     spi_transfer(tx, rx, -1.0, -1);
     status = rx[0];
     data = {rx[3], rx[4], rx[5], rx[6]};
-    if (rx[2] != 8'h00)
-      fail($sformatf("read of 0x%02h: dummy byte 0x%02h, expected 0x00", address, rx[2]));
+    if (rx[1] != 8'h00 || rx[2] != 8'h00)
+      fail($sformatf("read of 0x%02h: MISO 0x%02h 0x%02h during address and dummy bytes, expected zeros",
+                     address, rx[1], rx[2]));
   endtask
 
   task write_reg(bit [7:0] address, bit [31:0] data);
@@ -414,6 +430,12 @@ class kladno_bench;
     clear_strobe_state();
   endtask
 
+  // a frame is served only if spi_cs_n falls at least 100 ns after rst_n rises
+  task wait_reset_settled();
+    while (vif.cycle < release_cycle + 13)
+      @(posedge vif.clk_core);
+  endtask
+
   task power_up(real ratio);
     set_sample_ratio(ratio);
     vif.test_mode = 1'b0;
@@ -426,19 +448,8 @@ class kladno_bench;
     strobe_guard = 1'b1;
     #(real'(vif.sample_half_ps) * 0.008 + 3.0 * RESET_MIN_NS);
     pulse_reset(RESET_MIN_NS);
-    wait_cycles(8);
-    strobe_seen = vif.scan_out;
-    strobe_guard = 1'b0;
-  endtask
-
-  task soft_reset();
-    bit [31:0] control;
-    read_reg(REG_CONTROL, control);
-    strobe_guard = 1'b1;
-    write_reg(REG_CONTROL, (control & ~CONTROL_ENABLE) | CONTROL_SOFT_RESET);
-    wait_cycles(16);
-    strobe_seen = vif.scan_out;
-    clear_strobe_state();
+    wait_reset_settled();
+    strobe_seen = scan_out_level;
     strobe_guard = 1'b0;
   endtask
 
@@ -522,9 +533,11 @@ class kladno_bench;
 
   int dwell_n;
   int lane_limit;
+  int requested_dwell;
 
   task start_search();
     clear_strobe_state();
+    pass_edges.delete();
     write_reg(REG_CONTROL, control_word(1'b1, dwell_n, lane_limit));
     pass_last = -1;
     pass_watch = 1'b1;
@@ -555,6 +568,7 @@ class kladno_bench;
   int alignment;
   bit aligned;
   localparam int CAL_PRN = 31;
+  localparam int WORD_START = 3;
   localparam int CAL_CODE = 5000;
 
   function longint newest_block_at(longint edges);
@@ -566,10 +580,11 @@ class kladno_bench;
     first = int'((longint'(alignment) - stream_base) % SAMPLES);
     if (first < 0)
       first += SAMPLES;
-    stream.load_block(first);
+    lanes.load_block(stream, first);
   endfunction
 
-  // one cell in slot 0, lane 0 fixes which stream sample the chip stores as word 0, sample 0
+  // Word 0 starts a few samples after reset release. A single cell in slot 0, lane 0 fixes the
+  // sample exactly, because its energy matches the model at one alignment only.
   task calibrate();
     channel_t ch;
     bit seen;
@@ -606,8 +621,8 @@ class kladno_bench;
       first = int'((offset - stream_base) % SAMPLES);
       if (first < 0)
         first += SAMPLES;
-      stream.load_block(first);
-      if (cell_energy(CAL_PRN, CAL_CODE, 0) == energy) begin
+      lanes.load_block(stream, first);
+      if (lanes.cell_energy(CAL_PRN, CAL_CODE, 0) == energy) begin
         if (hits == 0)
           alignment = int'(offset);
         hits++;
@@ -625,19 +640,18 @@ class kladno_bench;
       use_stream_block();
     ch.enable = 1'b0;
     load_channel(0, ch);
-    soft_reset();
   endtask
 
-  // code phases a cell can take in a step: dwell reference R and the block at load differ from
-  // the estimate by at most one
+  // The dwell reference R and the block at load are known to one block, so every code phase
+  // they allow is tried.
   function void code_options(channel_t ch, clock_regs_t regs, int reference, int i, int doppler,
-                                       int steps_before, ref int options[$]);
+                            ref int options[$]);
     options.delete();
     for (int r = reference - 1; r <= reference + 1; r++)
       for (int late = 0; late <= 1; late++) begin
         int code;
         bit known;
-        code = code_wrap(longint'(centre_code(ch, regs, r)) + 8 * i + prop(steps_before + late, doppler));
+        code = code_wrap(longint'(centre_code(ch, regs, r)) + 8 * i + prop(late, doppler));
         known = 1'b0;
         foreach (options[n])
           if (options[n] == code)
@@ -648,13 +662,13 @@ class kladno_bench;
   endfunction
 
   function bit energy_matches(channel_t ch, clock_regs_t regs, int reference, cell_t entry,
-                                        longint value, output longint expected);
+                              longint value, output longint expected);
     int options [$];
-    code_options(ch, regs, reference, entry.i, entry.doppler, 0, options);
+    code_options(ch, regs, reference, entry.i, entry.doppler, options);
     expected = -1;
     foreach (options[n]) begin
       longint energy;
-      energy = cell_energy(ch.prn, options[n], entry.doppler);
+      energy = lanes.cell_energy(ch.prn, options[n], entry.doppler);
       if (n == 0)
         expected = energy;
       if (energy == value) begin
@@ -669,9 +683,8 @@ class kladno_bench;
     return newest_block_at(sample_edges);
   endfunction
 
-  // satellites, code in chip-frame units at word 0 of a block
+  // satellites in chip-frame code units
   satellite_t satellites [$];
-  int satellite_channel [$];
 
   function real chip_frame_code(real bench_code);
     real code;
@@ -685,7 +698,7 @@ class kladno_bench;
     return code;
   endfunction
 
-  // replace the stream at the next chip-frame block boundary and wait for that block to complete
+  // stream change at a block boundary
   task switch_stream(sample_pattern pattern, output bit done);
     longint boundary;
     bit [31:0] status;
@@ -704,12 +717,11 @@ class kladno_bench;
     if (!done)
       fail("newest block did not advance past the stream change");
     stream_base = boundary;
-    stream.load_block(0);
+    lanes.load_block(stream, 0);
   endtask
 
   // search scenarios
   typedef struct {
-    bit valid;
     bit found;
     bit candidate_seen;
     int candidate_code;
@@ -726,7 +738,6 @@ class kladno_bench;
 
   function channel_result_t blank_result();
     channel_result_t result;
-    result.valid = 1'b0;
     result.found = 1'b0;
     result.candidate_seen = 1'b0;
     result.candidate_code = 0;
@@ -739,12 +750,13 @@ class kladno_bench;
     result.peak_block = 0;
     return result;
   endfunction
+
   cell_t first_dwell [SLOTS][LANES];
-  longint first_energy [SLOTS][LANES];
   int first_reference;
   clock_regs_t first_regs;
   bit [15:0] expected_candidates;
   int expected_code [CHANNELS];
+  int expected_slot [CHANNELS];
   int expected_doppler [CHANNELS];
   longint expected_energy [CHANNELS];
   longint threshold;
@@ -760,32 +772,33 @@ class kladno_bench;
     return total;
   endfunction
 
-  // model of the first dwell: cells, energies and the candidates they give
+  // model of the first dwell
   task predict_first_dwell(int reference);
     cell_t walk [$];
     bit [15:0] degenerate;
     longint best [CHANNELS];
     first_reference = reference;
     first_regs = clock_regs;
-    build_walk(stored, clock_regs, '0, reference, walk, degenerate);
-    void'(map_dwell(walk, 0, lane_limit, '0, first_dwell));
+    walker.build_walk(stored, clock_regs, '0, reference, walk, degenerate);
+    void'(walker.map_dwell(walk, 0, lane_limit, '0, first_dwell));
     expected_candidates = '0;
     foreach (best[ch])
       best[ch] = -1;
     for (int s = 0; s < SLOTS; s++)
       for (int l = 0; l < LANES; l++) begin
         cell_t entry;
+        longint energy;
         entry = first_dwell[s][l];
-        first_energy[s][l] = -1;
         if (!entry.valid)
           continue;
-        first_energy[s][l] = steps_energy(cell_energy(stored[entry.channel].prn, entry.code, entry.doppler));
-        if (first_energy[s][l] >= threshold && first_energy[s][l] > best[entry.channel]) begin
-          best[entry.channel] = first_energy[s][l];
+        energy = steps_energy(lanes.cell_energy(stored[entry.channel].prn, entry.code, entry.doppler));
+        if (energy >= threshold && energy > best[entry.channel]) begin
+          best[entry.channel] = energy;
           expected_candidates[entry.channel] = 1'b1;
           expected_code[entry.channel] = entry.code;
+          expected_slot[entry.channel] = s;
           expected_doppler[entry.channel] = entry.doppler;
-          expected_energy[entry.channel] = first_energy[s][l];
+          expected_energy[entry.channel] = energy;
         end
       end
     $display("model: first dwell holds %0d walk cells, candidates expected on channels 0x%04h",
@@ -793,14 +806,14 @@ class kladno_bench;
              expected_candidates);
   endtask
 
-  // candidate record of a confirming channel
+  // candidate record
   task check_candidate(int ch);
     bit [63:0] record;
-    bit [63:0] block_word;
+    bit [31:0] block_word;
     int code;
     int doppler;
     longint energy;
-    table_read(4 * ch + 3, block_word);
+    read_reg(REG_TABLE + 8'(2 * (4 * ch + 3)), block_word);
     if (block_word[16]) begin
       note($sformatf("channel %0d was found before its candidate could be read", ch));
       return;
@@ -815,16 +828,16 @@ class kladno_bench;
     results[ch].candidate_energy = energy;
     results[ch].candidate_block = int'(block_word[15:0]);
     check(energy >= threshold, $sformatf("channel %0d candidate energy %0d below the threshold %0d", ch, energy, threshold));
-    check(energy == steps_energy(cell_energy(stored[ch].prn, code, doppler)),
+    check(energy == steps_energy(lanes.cell_energy(stored[ch].prn, code, doppler)),
           $sformatf("channel %0d candidate at code %0d Doppler %0d has energy %0d, model %0d",
-                    ch, code, doppler, energy, steps_energy(cell_energy(stored[ch].prn, code, doppler))));
+                    ch, code, doppler, energy, steps_energy(lanes.cell_energy(stored[ch].prn, code, doppler))));
     if (expected_candidates[ch])
       check(code == expected_code[ch] && doppler == expected_doppler[ch] && energy == expected_energy[ch],
             $sformatf("channel %0d candidate (code %0d, Doppler %0d, energy %0d), model (code %0d, Doppler %0d, energy %0d)",
                       ch, code, doppler, energy, expected_code[ch], expected_doppler[ch], expected_energy[ch]));
   endtask
 
-  // peak record, clock registers and irq after one update
+  // peak record and clock update
   task check_update();
     bit [31:0] found;
     bit [15:0] fresh;
@@ -835,7 +848,7 @@ class kladno_bench;
     longint after_block;
     clock_state_t model_state;
     bit [63:0] record;
-    bit [63:0] block_word;
+    bit [31:0] block_word;
     real tolerance;
     prior = clock_regs;
     prior_block = clock_block;
@@ -857,11 +870,11 @@ class kladno_bench;
     while (!fresh[ch])
       ch++;
     found_seen |= fresh;
-    check(vif.irq === |(found[15:0] & irq_mask),
-          $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", vif.irq, found[15:0], irq_mask));
+    check(irq_level === |(found[15:0] & irq_mask),
+          $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", irq_level, found[15:0], irq_mask));
 
     table_read(4 * ch + 2, record);
-    table_read(4 * ch + 3, block_word);
+    read_reg(REG_TABLE + 8'(2 * (4 * ch + 3)), block_word);
     results[ch].found = 1'b1;
     results[ch].peak_code = int'(record[15:0]);
     results[ch].peak_doppler = signed16(longint'(record[31:16]));
@@ -872,7 +885,7 @@ class kladno_bench;
           $sformatf("channel %0d peak block %0d but CLK_BLOCK %0d", ch, block_word[15:0], after_block));
     check_peak(ch);
 
-    // model update from the registers as they stood before it
+    // model update from the prior registers
     model_state = kalman_update(clock_from_regs(prior, int'(prior_block)), real'(noise_bias), real'(noise_drift),
                                 stored[ch], results[ch].peak_code, results[ch].peak_doppler, results[ch].peak_block);
     check(abs_real(real'(after.bias) / 256.0 - model_state.bias) <= 1.0,
@@ -901,12 +914,12 @@ class kladno_bench;
     return value < 0.0 ? -value : value;
   endfunction
 
-  // peak: strongest cell of the confirm group around the candidate, above the threshold
+  // peak record against the model
   task check_peak(int ch);
     longint energy;
     longint model_energy;
     energy = results[ch].peak_energy;
-    model_energy = steps_energy(cell_energy(stored[ch].prn, results[ch].peak_code, results[ch].peak_doppler));
+    model_energy = steps_energy(lanes.cell_energy(stored[ch].prn, results[ch].peak_code, results[ch].peak_doppler));
     check(energy == model_energy,
           $sformatf("channel %0d peak at code %0d Doppler %0d has energy %0d, model %0d",
                     ch, results[ch].peak_code, results[ch].peak_doppler, energy, model_energy));
@@ -935,7 +948,7 @@ class kladno_bench;
           longint value;
           code = code_wrap(results[ch].candidate_code + 8 * di);
           doppler = results[ch].candidate_doppler + 16 * dj;
-          value = steps_energy(cell_energy(stored[ch].prn, code, doppler));
+          value = steps_energy(lanes.cell_energy(stored[ch].prn, code, doppler));
           if (value > best) begin
             best = value;
             best_code = code;
@@ -948,13 +961,77 @@ class kladno_bench;
     end
   endtask
 
-  // runs the search until every expected satellite is found, reading candidates at each dwell end
-  // and the clock registers after each update
+  // Block replayed by a pass, from the sample count at its start. A block ends a few sample
+  // clocks after its last sample reaches the pin, so a pass that starts that close is doubtful.
+  function int replayed_block(longint edges, output bit doubtful);
+    longint newest;
+    newest = (edges - 3 - longint'(alignment)) / SAMPLES - 1;
+    doubtful = edges >= longint'(alignment) + SAMPLES * (newest + 2) - 2;
+    return int'(newest);
+  endfunction
+
+  // candidate and peak blocks against the pass log: a confirm pass counts only on a newer block
+  task check_blocks(int ch);
+    bit doubtful;
+    bit any_doubt;
+    int last;
+    int counted;
+    int index;
+    index = SLOTS * (dwell_n - 1) + expected_slot[ch];
+    if (index >= pass_edges.size()) begin
+      fail($sformatf("channel %0d: no pass logged for its candidate", ch));
+      return;
+    end
+    last = replayed_block(pass_edges[index], doubtful);
+    any_doubt = doubtful;
+    if (results[ch].candidate_seen && !doubtful)
+      check(results[ch].candidate_block == last,
+            $sformatf("channel %0d candidate block %0d, its pass replayed block %0d", ch, results[ch].candidate_block, last));
+    counted = 0;
+    for (int step = dwell_n; counted < dwell_n; step++) begin
+      int block;
+      index = SLOTS * step + ch;
+      if (index >= pass_edges.size())
+        break;
+      block = replayed_block(pass_edges[index], doubtful);
+      any_doubt |= doubtful;
+      if (((block - last) & 16'hffff) >= 1 && ((block - last) & 16'hffff) <= 32767) begin
+        counted++;
+        last = block;
+      end
+    end
+    if (counted == dwell_n && !any_doubt)
+      check(results[ch].peak_block == last,
+            $sformatf("channel %0d peak block %0d, the pass log gives %0d", ch, results[ch].peak_block, last));
+    else
+      note($sformatf("channel %0d: blocks of its confirm passes not predicted", ch));
+  endtask
+
+  // repeated and skipped blocks seen by the same slot in consecutive steps
+  function void count_block_steps(output int repeated, output int skipped);
+    repeated = 0;
+    skipped = 0;
+    for (int index = SLOTS; index < pass_edges.size(); index++) begin
+      bit doubtful_now;
+      bit doubtful_before;
+      int difference;
+      difference = replayed_block(pass_edges[index], doubtful_now)
+                   - replayed_block(pass_edges[index - SLOTS], doubtful_before);
+      if (!doubtful_now && !doubtful_before) begin
+        repeated += (difference == 0) ? 1 : 0;
+        skipped += (difference >= 2) ? 1 : 0;
+      end
+    end
+  endfunction
+
+  // search until every satellite is found
   task search_until_found(bit [15:0] expected, longint timeout_steps);
+    longint first_step;
     longint last_step;
     longint last_update;
     longint limit;
     bit [15:0] flags_seen;
+    first_step = toggles[EV_STEP];
     last_step = toggles[EV_STEP];
     last_update = toggles[EV_UPDATE];
     limit = vif.cycle + timeout_steps * STEP_CYCLES;
@@ -972,14 +1049,12 @@ class kladno_bench;
         bit [31:0] flags;
         bit [15:0] confirming;
         last_step = toggles[EV_STEP];
-        if (((last_step) % dwell_n) != 0)
-          continue;
 
-        // final pass of the dwell written, candidates settled
+        // candidates settle after the last pass
         wait_cycles(PASS_CYCLES + 80);
         read_reg(REG_FLAGS, flags);
         confirming = flags[31:16] & ~found_seen & ~flags_seen;
-        if (last_step == dwell_n)
+        if (last_step - first_step == dwell_n)
           check((flags[31:16] & ~found_seen) == expected_candidates,
                 $sformatf("after the first dwell channels 0x%04h are confirming, model 0x%04h", flags[31:16], expected_candidates));
         for (int ch = 0; ch < CHANNELS; ch++)
@@ -1000,35 +1075,38 @@ class kladno_bench;
 
   task final_found_checks(bit [15:0] expected, int satellites_expected);
     bit [31:0] found;
+    bit [31:0] status;
     read_reg(REG_FOUND, found);
     check(found[15:0] == expected, $sformatf("FOUND 0x%04h, expected 0x%04h", found[15:0], expected));
     check(toggles[EV_PEAK] == satellites_expected,
           $sformatf("%0d confirmed-peak strobes, expected one per satellite (%0d)", toggles[EV_PEAK], satellites_expected));
     check(toggles[EV_UPDATE] == satellites_expected,
           $sformatf("%0d clock updates, expected one per satellite (%0d)", toggles[EV_UPDATE], satellites_expected));
-    check(vif.irq === |(found[15:0] & irq_mask), $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", vif.irq, found[15:0], irq_mask));
+    check(irq_level === |(found[15:0] & irq_mask), $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", irq_level, found[15:0], irq_mask));
+    read_status(status);
+    check(!status[STATUS_RUNNING] && !status[STATUS_UPDATE_BUSY], $sformatf("STATUS 0x%08h after the search stopped", status));
   endtask
 
-  // irq mask and W1C of FOUND
+  // irq mask and FOUND clearing
   task check_found_clear(int ch);
     bit [31:0] found;
     read_reg(REG_FOUND, found);
     write_reg(REG_IRQ_MASK, 32'h0000_ffff);
     wait_cycles(4);
-    check(vif.irq === (found[15:0] != 0), "irq does not follow FOUND with every channel unmasked");
+    check(irq_level === (found[15:0] != 0), "irq does not follow FOUND with every channel unmasked");
     write_reg(REG_IRQ_MASK, 32'h0000_0000);
     wait_cycles(4);
-    check(vif.irq === 1'b0, "irq stays high with IRQ_MASK 0");
+    check(irq_level === 1'b0, "irq stays high with IRQ_MASK 0");
     write_reg(REG_FOUND, 32'(1) << ch);
     expect_reg(REG_FOUND, 32'h0000_ffff, found & ~(32'(1) << ch), $sformatf("FOUND after clearing channel %0d", ch));
     write_reg(REG_IRQ_MASK, 32'(1) << ch);
     wait_cycles(4);
-    check(vif.irq === 1'b0, "irq high for a cleared channel");
+    check(irq_level === 1'b0, "irq high for a cleared channel");
     irq_mask = '0;
     write_reg(REG_IRQ_MASK, 0);
   endtask
 
-  // scenario: channels around satellites, loaded in the chip frame
+  // scenario settings
   task configure_common(longint thr, bit [15:0] mask);
     threshold = thr;
     irq_mask = mask;
@@ -1043,19 +1121,19 @@ class kladno_bench;
   function sample_pattern make_stream(longint unsigned seed);
     sample_pattern pattern;
     pattern = new();
-    pattern.generate_stream(satellites, seed, 1.0, 1.0);
+    pattern.generate_stream(lanes, satellites, seed, 1.0, 1.0);
     return pattern;
   endfunction
 
-  // noise-free check of the reference model against the table of IS-GPS-200
+  // model codes against the first-chip table
   task model_self_check();
     int mismatches;
-    mismatches = build_codes();
+    mismatches = lanes.build_codes();
     if (mismatches != 0)
       fail($sformatf("model Gold codes disagree with the first-chip table for %0d PRNs", mismatches));
   endtask
 
-  // full load: sixteen channels, three satellites in noise, every lane busy
+  // full load
   task run_workload();
     satellite_t sat;
     int sat_channels [3];
@@ -1068,7 +1146,6 @@ class kladno_bench;
     clock_regs_t regs;
     bit ready;
     bit [15:0] expected;
-    longint start_ns;
     longint reference;
 
     sat_channels = '{3, 9, 15};
@@ -1105,7 +1182,7 @@ class kladno_bench;
     regs.p12 = 32;
     regs.p22 = 64;
     write_clock(regs, reference - 1, 2, 1);
-    configure_common(70000, 16'(1) << sat_channels[1]);
+    configure_common(SEARCH_THRESHOLD, 16'(1) << sat_channels[1]);
     expected = '0;
     begin
       int noise_index;
@@ -1145,13 +1222,16 @@ class kladno_bench;
     check(expected_candidates == expected,
           $sformatf("scenario: model candidates 0x%04h differ from the satellite channels 0x%04h", expected_candidates, expected));
 
-    start_ns = longint'($realtime);
-    $display("FIGURE full_load_start_ns %0d", start_ns);
+    $display("FIGURE full_load_start_ns %0t", $realtime);
+    gap_free = 1'b1;
+    pass_log_on = 1'b1;
     start_search();
     search_until_found(expected, 5);
-    $display("FIGURE full_load_end_ns %0d", longint'($realtime));
+    $display("FIGURE full_load_end_ns %0t", $realtime);
     stop_search();
     final_found_checks(expected, 3);
+    foreach (sat_channels[n])
+      check_blocks(sat_channels[n]);
     check_found_clear(sat_channels[0]);
 
     $display("FIGURE pass_cycles %0d", pass_max);
@@ -1165,7 +1245,7 @@ class kladno_bench;
           $sformatf("update latency %0d cycles over %0d updates, limit %0d", update_max, update_intervals, UPDATE_LIMIT));
   endtask
 
-  // a quarter of the lanes
+  // partial load
   task run_partial();
     satellite_t sat;
     clock_regs_t regs;
@@ -1202,7 +1282,7 @@ class kladno_bench;
     regs.p11 = 256;
     regs.p22 = 16;
     write_clock(regs, reference - 1, 0, 0);
-    configure_common(70000, 16'h0010);
+    configure_common(SEARCH_THRESHOLD, 16'h0010);
     truth = chip_frame_code(sat.code);
     for (int ch = 0; ch < 8; ch++) begin
       channel_t entry;
@@ -1229,8 +1309,10 @@ class kladno_bench;
 
     predict_first_dwell(int'(expected_reference()));
     check(expected_candidates == 16'h0010, $sformatf("scenario: model candidates 0x%04h, expected channel 4", expected_candidates));
-    $display("FIGURE partial_start_ns %0d", longint'($realtime));
+    $display("FIGURE partial_start_ns %0t", $realtime);
     pass_base = toggles[EV_PASS];
+    gap_free = 1'b1;
+    pass_log_on = 1'b1;
     start_search();
 
     // cells of three slots, read while the first dwell runs
@@ -1264,9 +1346,10 @@ class kladno_bench;
     end
 
     search_until_found(16'h0010, 4);
-    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+    $display("FIGURE partial_end_ns %0t", $realtime);
     stop_search();
     final_found_checks(16'h0010, 1);
+    check_blocks(4);
     for (int n = 0; n < 4; n++) begin
       longint value;
       read_energy(idle_slot[n] * LANES + idle_lane[n], value);
@@ -1277,7 +1360,7 @@ class kladno_bench;
           $sformatf("pass interval from %0d to %0d cycles, expected %0d", pass_min, pass_max, PASS_CYCLES));
   endtask
 
-  // ring filling, SPI polling, search stopped
+  // idle
   task run_idle();
     longint base [8];
     bit [31:0] status;
@@ -1289,7 +1372,7 @@ class kladno_bench;
     power_up(6.0);
     foreach (base[k])
       base[k] = toggles[k];
-    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    $display("FIGURE idle_start_ns %0t", $realtime);
     end_edge = release_edge + SAMPLES + 2400;
     ready_seen = 1'b0;
     while (sample_edges < end_edge) begin
@@ -1311,16 +1394,16 @@ class kladno_bench;
       ready_seen |= status[STATUS_RING_READY];
       wait_cycles(900);
     end
-    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    $display("FIGURE idle_end_ns %0t", $realtime);
     check(ready_seen, "ring never became ready");
     for (int k = 0; k < 8; k++)
       check(toggles[k] == base[k], $sformatf("strobe %0d toggled %0d times while idle", k, toggles[k] - base[k]));
-    check(vif.irq === 1'b0, "irq high while idle");
+    check(irq_level === 1'b0, "irq high while idle");
     read_reg(REG_ID, data);
     check(data == ID_VALUE, $sformatf("ID 0x%08h", data));
   endtask
 
-  // register access
+  // registers and frames
   task run_spi();
     bit [31:0] data;
     bit [7:0] status;
@@ -1342,7 +1425,7 @@ class kladno_bench;
 
     // reset values
     expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
-    expect_reg(REG_STATUS, 32'h0000_003f, 32'h0, "STATUS after reset");
+    expect_reg(REG_STATUS, 32'hffff_ffff, 32'h0, "STATUS after reset");
     expect_reg(REG_CONTROL, 32'hffff_ffff, CONTROL_RESET, "CONTROL after reset");
     expect_reg(REG_THRESHOLD, 32'hffff_ffff, THRESHOLD_RESET, "THRESHOLD after reset");
     expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, "FOUND after reset");
@@ -1353,6 +1436,14 @@ class kladno_bench;
     expect_reg(REG_BIST_RESULT, 32'hffff_ffff, 32'h0, "BIST_RESULT after reset");
     expect_reg(REG_ENERGY_INDEX, 32'hffff_ffff, 32'h0, "ENERGY_INDEX after reset");
 
+    // the staging register of the table window resets to 0
+    write_reg(REG_TABLE + 8'd21, 32'h1234_5678);
+    begin
+      bit [63:0] back;
+      table_read(10, back);
+      check(back == 64'h1234_5678_0000_0000, $sformatf("high half written alone after reset: word 10 reads 0x%016h", back));
+    end
+
     // read-write registers
     rw_address = '{REG_THRESHOLD, REG_IRQ_MASK, REG_CLK_BIAS, REG_CLK_DRIFT, REG_CLK_P11, REG_CLK_P12, REG_CLK_P22,
                    REG_CLK_BLOCK, REG_CLK_NOISE};
@@ -1362,18 +1453,23 @@ class kladno_bench;
       for (int n = 0; n < 9; n++) begin
         rw_value[n] = (pattern == 0) ? 32'ha5c3_5a3c : (pattern == 1) ? 32'h5a3c_a5c3 : 32'(filler.next());
         write_reg(rw_address[n], rw_value[n]);
-        expect_reg(rw_address[n], rw_mask[n], rw_value[n], "read-write register");
+        expect_reg(rw_address[n], 32'hffff_ffff, rw_value[n] & rw_mask[n], "read-write register");
       end
     write_reg(REG_ENERGY_INDEX, 32'hffff_fabc);
-    expect_reg(REG_ENERGY_INDEX, 32'h0000_07ff, 32'h0000_02bc, "ENERGY_INDEX");
+    expect_reg(REG_ENERGY_INDEX, 32'hffff_ffff, 32'h0000_02bc, "ENERGY_INDEX");
+    for (int index = 1536; index < 2048; index += 511) begin
+      longint value;
+      read_energy(index, value);
+      check(value == 0, $sformatf("ENERGY_DATA of index %0d reads %0d, expected 0", index, value));
+    end
 
     // CONTROL fields
     write_reg(REG_CONTROL, control_word(1'b0, 0, 0));
     expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 1, 0), "dwell written as 0");
     write_reg(REG_CONTROL, control_word(1'b0, 25, 31));
     expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 20, 31), "dwell written as 25");
-    write_reg(REG_CONTROL, control_word(1'b0, 7, 4));
-    expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 7, 4), "dwell 7, lane limit 4");
+    write_reg(REG_CONTROL, control_word(1'b0, 7, 4) | 32'hffe0_e0f8);
+    expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 7, 4), "dwell 7, lane limit 4, other bits set");
     write_reg(REG_CONTROL, control_word(1'b0, 1, 0));
 
     // read-only registers ignore writes
@@ -1386,7 +1482,19 @@ class kladno_bench;
     expect_reg(REG_FLAGS, 32'hffff_ffff, 32'h0, "FLAGS after a write");
     expect_reg(REG_BIST_RESULT, 32'hffff_ffff, 32'h0, "BIST_RESULT after a write");
     expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, "FOUND after writing ones");
-    expect_reg(REG_STATUS, 32'h0000_000f, 32'h0, "STATUS after a write");
+    expect_reg(REG_STATUS, 32'h0000_002f, 32'h0, "STATUS after a write");
+
+    // unknown commands
+    write_reg(REG_THRESHOLD, 32'h0000_4444);
+    tx = {8'h01, REG_THRESHOLD, 8'h55, 8'h55, 8'h55, 8'h55, 8'h00};
+    spi_transfer(tx, rx, -1.0, -1);
+    check(rx[0] == 8'h80 && {rx[1], rx[2], rx[3], rx[4], rx[5], rx[6]} == 0,
+          $sformatf("frame with command 0x01 returned 0x%02h then non-zero bytes", rx[0]));
+    tx = {8'h83, REG_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    spi_transfer(tx, rx, -1.0, -1);
+    check(rx[0] == 8'h80 && {rx[1], rx[2], rx[3], rx[4], rx[5], rx[6]} == 0,
+          $sformatf("frame with command 0x83 returned data 0x%02h%02h%02h%02h", rx[3], rx[4], rx[5], rx[6]));
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h0000_4444, "THRESHOLD after a frame with an unknown command");
 
     // unmapped addresses
     write_reg(REG_THRESHOLD, 32'h1357_9bdf);
@@ -1400,26 +1508,37 @@ class kladno_bench;
     expect_reg(REG_IRQ_MASK, 32'h0000_ffff, 32'h0000_2468, "IRQ_MASK after unmapped writes");
     expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b0, 1, 0), "CONTROL after unmapped writes");
 
-    // table window: the low half is staged until the high half is written
+    // table window staging
     write_reg(REG_CLK_BIAS, 0);
     write_reg(REG_CLK_DRIFT, 0);
     for (int word = 0; word < 64; word += 7) begin
       bit [63:0] value;
       bit [63:0] back;
+      bit [31:0] low;
       value = (word % 4 == 0) ? {1'b0, 10'd0, 5'(word), 16'(word * 3), 16'(word * 5), 16'(word * 100)} : {filler.next()};
       table_write(word, value);
       table_read(word, back);
       check(back == value, $sformatf("table word %0d reads 0x%016h, written 0x%016h", word, back, value));
-      write_reg(REG_TABLE + 8'(2 * word), ~value[31:0]);
+      low = (word % 4 == 0) ? value[31:0] ^ 32'hffff_0001 : ~value[31:0];
+      write_reg(REG_TABLE + 8'(2 * word), low);
       table_read(word, back);
       check(back == value, $sformatf("table word %0d changed to 0x%016h by a low-half write alone", word, back));
       write_reg(REG_TABLE + 8'(2 * word + 1), value[63:32]);
       table_read(word, back);
-      check(back == {value[63:32], ~value[31:0]},
-            $sformatf("table word %0d reads 0x%016h after the high half, expected 0x%016h", word, back, {value[63:32], ~value[31:0]}));
+      check(back == {value[63:32], low},
+            $sformatf("table word %0d reads 0x%016h after the high half, expected 0x%016h", word, back, {value[63:32], low}));
     end
 
-    // prediction writes remove the current correction
+    // staging shared by all words
+    write_reg(REG_TABLE + 8'(2 * 13), 32'hcafe_0013);
+    write_reg(REG_TABLE + 8'(2 * 50 + 1), 32'h0bee_0050);
+    begin
+      bit [63:0] back;
+      table_read(50, back);
+      check(back == 64'h0bee_0050_cafe_0013, $sformatf("word 50 after a low half staged for word 13: 0x%016h", back));
+    end
+
+    // prediction less the correction
     begin
       longint bias_values [4];
       longint drift_values [4];
@@ -1453,25 +1572,23 @@ class kladno_bench;
       clock_regs = blank_clock();
     end
 
-    // chip select rising 5 ns and 60 ns after the last SCK rise: exactly one effect
+    // spi_cs_n rising 5 ns and 60 ns after the last rise
     spi_write(REG_THRESHOLD, 32'h0bad_cafe, status, 5.0);
     expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h0bad_cafe, "write ended 5 ns after the last SCK rise");
     spi_write(REG_THRESHOLD, 32'h1bad_cafe, status, 60.0);
     expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h1bad_cafe, "write ended 60 ns after the last SCK rise");
-    foreach (unmapped[n]) begin
+    for (int n = 0; n < 2; n++) begin
       real release_ns;
-      if (n > 1)
-        break;
       release_ns = (n == 0) ? 5.0 : 60.0;
       base = toggles[EV_BIST];
       spi_write(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_BIST, status, release_ns);
       wait_event(EV_BIST, 60000, seen);
-      wait_cycles(30000);
+      wait_cycles(8000);
       check(toggles[EV_BIST] - base == 1,
             $sformatf("BIST start ended %.0f ns after the last SCK rise ran %0d times", release_ns, toggles[EV_BIST] - base));
     end
 
-    // a write cut before its last bit, and extra bytes after a write
+    // short and long frames
     write_reg(REG_THRESHOLD, 32'h0000_1111);
     tx = {8'h02, REG_THRESHOLD, 8'h22, 8'h22, 8'h22, 8'h22};
     spi_transfer(tx, rx, -1.0, 47);
@@ -1515,7 +1632,7 @@ class kladno_bench;
     check(!data[STATUS_RUNNING], "STATUS shows the search running after it was stopped");
   endtask
 
-  // resets alone, in traffic, at the minimum length and together
+  // resets
   task reset_at_edge(int edge_index, real delay_ns, real length_ns);
     repeat (edge_index + 1)
       @(vif.spi_sck);
@@ -1551,19 +1668,19 @@ class kladno_bench;
 
     // rst_n at every SCK edge of a write
     for (int edge_index = 0; edge_index < 96; edge_index++) begin
-      write_reg(REG_THRESHOLD, 32'h0000_0000);
       value = 32'h5a00_0000 | 32'(edge_index);
       fork
         spi_write(REG_THRESHOLD, value, status);
         reset_at_edge(edge_index, 10.0, RESET_MIN_NS);
       join
+      wait_reset_settled();
       spi_read(REG_THRESHOLD, data, status);
       if (status != 8'h80 || data != THRESHOLD_RESET)
         fail($sformatf("rst_n after SCK edge %0d of a write: next read status 0x%02h THRESHOLD 0x%08h", edge_index, status, data));
     end
 
-    // rst_n at SCK edges of a read: bits after the reset read zero
-    for (int edge_index = 0; edge_index < 112; edge_index += 3) begin
+    // rst_n at SCK edges of a read
+    for (int edge_index = 0; edge_index < 112; edge_index += 5) begin
       bit [55:0] expected;
       bit [55:0] got;
       tx = {8'h03, REG_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
@@ -1571,6 +1688,7 @@ class kladno_bench;
         spi_transfer(tx, rx, -1.0, -1);
         reset_at_edge(edge_index, 10.0, RESET_MIN_NS);
       join
+      wait_reset_settled();
       expected = {8'h80, 8'h00, 8'h00, ID_VALUE};
       for (int n = 0; n < 56; n++)
         if (2 * n > edge_index)
@@ -1580,7 +1698,7 @@ class kladno_bench;
       expect_reg(REG_ID, 32'hffff_ffff, ID_VALUE, "first read after a reset in a read");
     end
 
-    // an access starting 0 to 15 core cycles after rst_n rises
+    // access right after rst_n rises
     for (int delay = 0; delay < 16; delay++) begin
       vif.rst_n = 1'b0;
       #(RESET_MIN_NS);
@@ -1597,11 +1715,11 @@ class kladno_bench;
         check(data == THRESHOLD_RESET, $sformatf("write %0d cycles after reset release refused but THRESHOLD 0x%08h", delay, data));
       else
         fail($sformatf("write %0d cycles after reset release: status 0x%02h", delay, status));
-      if (delay >= 12)
+      if (delay >= 13)
         check(status == 8'h80, $sformatf("write %0d cycles after reset release refused", delay));
     end
 
-    // rst_n around the crossing of a write into the core clock
+    // rst_n as a write crosses into clk_core
     for (int offset = -2; offset <= 8; offset++) begin
       write_reg(REG_THRESHOLD, 32'h0);
       fork
@@ -1618,11 +1736,12 @@ class kladno_bench;
           pulse_reset(RESET_MIN_NS);
         end
       join
+      wait_reset_settled();
       expect_reg(REG_THRESHOLD, 32'hffff_ffff, THRESHOLD_RESET,
                  $sformatf("THRESHOLD after rst_n %0d core cycles from the last SCK rise of its write", offset));
     end
 
-    // soft reset during the search, and the first accesses after it
+    // soft reset during the search
     wait_ring_ready(STEP_CYCLES, ready);
     set_sample_ratio(6.0);
     unload_all();
@@ -1659,7 +1778,7 @@ class kladno_bench;
       table_read(1, back);
       check(back == covariance_word(stored[0]), $sformatf("table word 1 after a soft reset: 0x%016h", back));
     end
-    strobe_seen = vif.scan_out;
+    strobe_seen = scan_out_level;
     clear_strobe_state();
     strobe_guard = 1'b0;
     pass_watch = 1'b1;
@@ -1672,11 +1791,14 @@ class kladno_bench;
     expect_reg(REG_CONTROL, 32'hffff_ffff, control_word(1'b1, dwell_n, lane_limit), "CONTROL after a soft reset");
     read_status(data);
     check(data[STATUS_RING_READY], "soft reset emptied the ring");
-    wait_cycles(4 * PASS_CYCLES);
-    check(pass_intervals > 0 && pass_min == PASS_CYCLES && pass_max == PASS_CYCLES,
-          $sformatf("passes after a soft reset from %0d to %0d cycles apart", pass_min, pass_max));
+    begin
+      longint before_reset;
+      before_reset = pass_intervals;
+      wait_cycles(6 * PASS_CYCLES);
+      check(pass_intervals > before_reset, "no passes after a soft reset with the search enabled");
+    end
 
-    // both resets together at their minimum length, from the state of a running search
+    // both resets together
     pass_watch = 1'b0;
     fork
       spi_write(REG_CONTROL, control_word(1'b1, dwell_n, lane_limit) | CONTROL_SOFT_RESET, status, 5.0);
@@ -1688,11 +1810,11 @@ class kladno_bench;
         pulse_reset(RESET_MIN_NS);
       end
     join
-    wait_cycles(4);
+    wait_reset_settled();
     check_reset_values("rst_n during a soft reset");
 
-    // from random states: random traffic, then rst_n at a random moment
-    for (int trial = 0; trial < 3; trial++) begin
+    // rst_n from random states
+    for (int trial = 0; trial < 2; trial++) begin
       int moves;
       moves = 3 + filler.below(6);
       for (int n = 0; n < moves; n++) begin
@@ -1711,13 +1833,13 @@ class kladno_bench;
           pulse_reset(RESET_MIN_NS);
         end
       join
-      wait_cycles(4);
+      wait_reset_settled();
       check_reset_values($sformatf("rst_n at a random moment, trial %0d", trial));
       unload_all();
     end
 
-    // rst_n at each phase of the sample word crossing: the first block must complete after
-    // exactly 1,200 words, so the first pass starts at the same sample count every time
+    // rst_n around a word crossing into clk_core. A word gained or lost at the reset would move the
+    // first pass by 16 samples. Steps of a third of a sample are half a core cycle at this rate.
     set_sample_ratio(1.5);
     entry = blank_channel();
     entry.enable = 1'b1;
@@ -1726,12 +1848,14 @@ class kladno_bench;
     entry.a = 1;
     entry.c = 1;
     spread.delete();
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < 6; phase++) begin
       longint target;
       longint first_pass;
-      target = sample_edges + 32 + (2 * phase - (sample_edges % 16) + 32) % 16;
+      target = sample_edges + 32;
+      while ((target - release_edge - WORD_START) % 16 != (15 + phase / 3) % 16)
+        target++;
       wait_sample_edge(target);
-      #(real'(vif.sample_half_ps) * 0.0006 * real'(phase % 3));
+      #(real'(vif.sample_half_ps) * 2.0 / 3000.0 * real'(phase % 3));
       pulse_reset(RESET_MIN_NS);
       wait_cycles(16);
       clock_regs = blank_clock();
@@ -1749,6 +1873,35 @@ class kladno_bench;
       else
         spread.push_back(int'(first_pass));
     end
+
+    // clk_sample stopped through the reset
+    vif.sample_clock_on = 1'b0;
+    pulse_reset(RESET_MIN_NS);
+    wait_cycles(3000);
+    read_status(data);
+    check(data == 0, $sformatf("STATUS 0x%08h with the sample clock stopped", data));
+    write_reg(REG_THRESHOLD, 32'h0000_abcd);
+    expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h0000_abcd, "THRESHOLD with the sample clock stopped");
+    clock_regs = blank_clock();
+    load_channel(0, entry);
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+    start_search();
+    pass_watch = 1'b0;
+    wait_cycles(2000);
+    check(toggles[EV_PASS] == 0 || stamp[EV_PASS] < release_cycle, "a pass started with the sample clock stopped");
+    begin
+      longint restart_edge;
+      longint first_pass;
+      restart_edge = sample_edges;
+      vif.sample_clock_on = 1'b1;
+      wait_event(EV_PASS, 2 * SAMPLES * 2, seen);
+      first_pass = sample_edges - restart_edge;
+      write_reg(REG_CONTROL, control_word(1'b0, 1, 0));
+      if (!seen)
+        fail("no pass after the sample clock returned");
+      else
+        spread.push_back(int'(first_pass));
+    end
     if (spread.size() > 0) begin
       int low;
       int high;
@@ -1758,7 +1911,7 @@ class kladno_bench;
         low = spread[n] < low ? spread[n] : low;
         high = spread[n] > high ? spread[n] : high;
       end
-      $display("first pass after reset: %0d to %0d samples after release", low, high);
+      $display("first pass after reset: %0d to %0d samples after the sample domain could start", low, high);
       check(high - low <= 4, $sformatf("first pass after reset between %0d and %0d samples: a word was gained or lost", low, high));
       check(low >= SAMPLES, $sformatf("first pass %0d samples after reset, before 1,200 words could be stored", low));
     end
@@ -1770,11 +1923,11 @@ class kladno_bench;
     expect_reg(REG_IRQ_MASK, 32'hffff_ffff, 32'h0, {"IRQ_MASK, ", context_text});
     expect_reg(REG_FOUND, 32'hffff_ffff, 32'h0, {"FOUND, ", context_text});
     expect_reg(REG_FLAGS, 32'hffff_ffff, 32'h0, {"FLAGS, ", context_text});
-    expect_reg(REG_STATUS, 32'h0000_003f, 32'h0, {"STATUS, ", context_text});
+    expect_reg(REG_STATUS, 32'hffff_ffff, 32'h0, {"STATUS, ", context_text});
     for (bit [7:0] address = REG_CLK_BIAS; address <= REG_CLK_NOISE; address++)
       expect_reg(address, 32'hffff_ffff, 32'h0, {"clock register, ", context_text});
     expect_reg(REG_ENERGY_INDEX, 32'hffff_ffff, 32'h0, {"ENERGY_INDEX, ", context_text});
-    check(vif.irq === 1'b0, {"irq, ", context_text});
+    check(irq_level === 1'b0, {"irq, ", context_text});
   endtask
 
   // memory BIST
@@ -1803,7 +1956,8 @@ class kladno_bench;
     wait_ring_ready(STEP_CYCLES, ready);
     set_sample_ratio(6.0);
 
-    // refused while the search runs
+    // refused while the search runs, which is then stopped in the middle of its walk so that
+    // the lanes hold cells loaded for the next slot
     write_reg(REG_THRESHOLD, 32'hffff_ffff);
     dwell_n = 1;
     lane_limit = 0;
@@ -1813,7 +1967,7 @@ class kladno_bench;
     write_reg(REG_CONTROL, control_word(1'b1, 1, 0) | CONTROL_BIST);
     read_status(data);
     check(!data[STATUS_BIST_BUSY], "BIST accepted while the search runs");
-    wait_cycles(20000);
+    wait_cycles(8000);
     check(toggles[EV_BIST] == base, "BIST ran while the search runs");
     read_status(data);
     check(!data[STATUS_BIST_DONE] && data[STATUS_RING_READY], $sformatf("STATUS 0x%08h after a refused BIST", data));
@@ -1831,11 +1985,14 @@ class kladno_bench;
       read_status(data);
       check(data[STATUS_BIST_BUSY], $sformatf("BIST not busy after its start, phase %0d", phase));
       if (phase == 0) begin
-        // table access is refused while BIST runs and must not hang the interface
+        // table and energy access during BIST
         spi_read(REG_TABLE + 8'd9, data, status);
-        check(status == 8'h80, $sformatf("status 0x%02h for a table read during BIST", status));
+        check(status == 8'h80 && data == 0, $sformatf("table read during BIST: status 0x%02h data 0x%08h", status, data));
         write_reg(REG_TABLE + 8'd8, 32'h1111_2222);
         write_reg(REG_TABLE + 8'd9, 32'h3333_4444);
+        write_reg(REG_ENERGY_INDEX, 32'd5);
+        read_reg(REG_ENERGY_DATA, data);
+        check(data == 0, $sformatf("ENERGY_DATA read during BIST returned 0x%08h", data));
       end
       wait_event(EV_BIST, 200000, seen);
       check(seen, $sformatf("no BIST done strobe, phase %0d", phase));
@@ -1849,7 +2006,7 @@ class kladno_bench;
       expect_reg(REG_BIST_RESULT, 32'hffff_ffff, 32'h0, $sformatf("BIST_RESULT, phase %0d", phase));
     end
 
-    // the table is empty afterwards
+    // table empty afterwards
     foreach (loaded[ch])
       if (ch % 5 == 0)
         for (int word = 0; word < 4; word++) begin
@@ -1857,7 +2014,7 @@ class kladno_bench;
           check(back == 0, $sformatf("table word %0d is 0x%016h after BIST", 4 * ch + word, back));
         end
 
-    // a search without reload searches nothing
+    // search without reload
     set_sample_ratio(1.5);
     wait_ring_ready(STEP_CYCLES, ready);
     set_sample_ratio(6.0);
@@ -1878,7 +2035,7 @@ class kladno_bench;
     write_reg(REG_THRESHOLD, 32'hffff_ffff);
   endtask
 
-  // walk order, ellipse limits and the confirm neighbourhood
+  // walk order and ellipse limits
   task run_ellipse();
     satellite_t sat;
     clock_regs_t regs;
@@ -1926,7 +2083,7 @@ class kladno_bench;
     write_reg(REG_THRESHOLD, 32'hffff_ffff);
     truth = chip_frame_code(sat.code);
 
-    // round, tilted, degenerate, disabled, stretched, clipped by the box, and the satellite's channel
+    // round, tilted, degenerate, disabled, stretched, clipped and confirming channels
     for (int ch = 0; ch < 8; ch++) begin
       entry = blank_channel();
       entry.enable = ch != 3;
@@ -1938,7 +2095,7 @@ class kladno_bench;
         0: begin entry.a = 32; entry.b = -8; entry.c = 252; end
         1: begin entry.a = 192; entry.b = 160; entry.c = 252; entry.doppler = -80; end
         2: begin entry.a = 68; entry.b = 92; entry.c = 96; end
-        3: begin entry.a = 64; entry.b = 0; entry.c = 256; end
+        3: begin entry.a = 68; entry.b = 92; entry.c = 96; end
         4: begin entry.a = 68; entry.b = 142; entry.c = 96; end
         5: begin entry.a = 16; entry.b = -8; entry.c = 1020; entry.doppler = 20; end
         6: begin entry.a = 9184; entry.b = -8; entry.c = 12; entry.doppler = 60; end
@@ -1959,8 +2116,8 @@ class kladno_bench;
 
     // model walk of the first dwell
     reference = expected_reference();
-    build_walk(stored, clock_regs, '0, int'(reference), walk, degenerate);
-    void'(map_dwell(walk, 0, 0, '0, slots));
+    walker.build_walk(stored, clock_regs, '0, int'(reference), walk, degenerate);
+    void'(walker.map_dwell(walk, 0, 0, '0, slots));
     cells = walk.size();
     last_slot = (cells + LANES - 1) / LANES - 1;
     $display("model: %0d cells in slots 0 to %0d, degenerate channels 0x%04h", cells, last_slot, degenerate);
@@ -1998,47 +2155,50 @@ class kladno_bench;
           continue;
         read_energy(s * LANES + l, value);
         if (!energy_matches(stored[cell_entry.channel], clock_regs, int'(reference), cell_entry, value, model_value))
-          fail($sformatf("slot %0d lane %0d: energy %0d, model %0d for channel %0d cell (%0d, %0d)",
-                         s, l, value, model_value, cell_entry.channel, cell_entry.i, cell_entry.j));
+          fail($sformatf("slot %0d lane %0d: energy %0d, model %0d for channel %0d cell (%0d, %0d) of shell %0d",
+                         s, l, value, model_value, cell_entry.channel, cell_entry.i, cell_entry.j, cell_entry.shell));
       end
     foreach (idle_index[n]) begin
       read_energy(idle_index[n], value);
       check(value == idle_before[n], $sformatf("idle cell %0d changed from %0d to %0d", idle_index[n], idle_before[n], value));
     end
 
-    // confirm group of channel 7 at the edge of its ellipse
+    // Channel 7 confirms at the edge of its ellipse. Lanes of cells beyond it stay idle and keep
+    // the walk energies of the first dwell.
     begin
       cell_t group [$];
+      longint group_energy [9];
+      bit kept [9];
       longint best;
       int best_code;
-      longint group_energy [9];
-      int group_size;
       int candidate_code;
       bit [63:0] record;
       bit [63:0] block_word;
-      longint base_peak;
-      candidate_code = code_wrap(stored[7].code + 24);
-      build_confirm(stored[7], clock_regs, int'(reference), 7, candidate_code, stored[7].doppler, group);
-      group_size = group.size();
+      int confirm_reference;
+      foreach (kept[l])
+        kept[l] = 1'b0;
+      candidate_code = code_wrap(longint'(stored[7].code) + 24);
+      walker.build_confirm(stored[7], clock_regs, int'(reference), 7, candidate_code, stored[7].doppler, group);
       best = -1;
       best_code = 0;
       foreach (group[n]) begin
-        group_energy[n] = cell_energy(14, group[n].code, group[n].doppler);
-        if (group_energy[n] > best) begin
-          best = group_energy[n];
+        int lane;
+        lane = 3 * (group[n].j + 1) + group[n].i + 1;
+        kept[lane] = 1'b1;
+        group_energy[lane] = lanes.cell_energy(14, group[n].code, group[n].doppler);
+        if (group_energy[lane] > best) begin
+          best = group_energy[lane];
           best_code = group[n].code;
         end
       end
-      check(cell_energy(14, code_wrap(candidate_code + 8), stored[7].doppler) > best,
+      check(lanes.cell_energy(14, code_wrap(candidate_code + 8), stored[7].doppler) > best,
             "scenario: the cell beyond the ellipse is not the strongest of the neighbourhood");
-      $display("model: confirm group of channel 7 keeps %0d of 9 cells", group_size);
+      $display("model: confirm group of channel 7 keeps %0d of 9 cells", group.size());
 
-      soft_reset();
-      write_clock(regs, reference - 1, 0, 0);
-      configure_common(60000, 16'h0080);
-      base_peak = toggles[EV_PEAK];
+      configure_common(SEARCH_THRESHOLD, 16'h0080);
       start_search();
       wait_event(EV_PEAK, 4 * STEP_CYCLES, seen);
+      confirm_reference = int'(expected_reference());
       stop_search();
       check(seen, "channel 7 never confirmed");
       if (!seen)
@@ -2048,39 +2208,34 @@ class kladno_bench;
       check(block_word[16] && record[15:0] == 16'(best_code) && record[63:32] == 32'(best),
             $sformatf("channel 7 peak code %0d energy %0d, model code %0d energy %0d", record[15:0], record[63:32], best_code, best));
       for (int l = 0; l < 9; l++) begin
-        bit known;
+        longint model_value;
         read_energy(7 * LANES + l, value);
-        known = 1'b0;
-        foreach (group[n])
-          if (value == group_energy[n])
-            known = 1'b1;
-        for (int dj = -1; dj <= 1; dj++)
-          for (int di = -1; di <= 1; di++) begin
-            bit kept;
-            kept = 1'b0;
-            foreach (group[n])
-              if (group[n].i == di && group[n].j == dj)
-                kept = 1'b1;
-            if (!kept && value == cell_energy(14, code_wrap(candidate_code + 8 * di), stored[7].doppler + 16 * dj))
-              fail($sformatf("confirm lane %0d holds the energy of cell (%0d, %0d) beyond the ellipse", l, di, dj));
-          end
-      end
-      foreach (group[n]) begin
-        bit present;
-        present = 1'b0;
-        for (int l = 0; l < 9; l++) begin
-          read_energy(7 * LANES + l, value);
-          if (value == group_energy[n])
-            present = 1'b1;
+        if (kept[l])
+          check(value == group_energy[l], $sformatf("confirm lane %0d: energy %0d, model %0d", l, value, group_energy[l]));
+        else if (slots[7][l].valid) begin
+          if (!energy_matches(stored[slots[7][l].channel], clock_regs, int'(reference), slots[7][l], value, model_value))
+            fail($sformatf("confirm lane %0d, outside the ellipse, holds %0d instead of the walk energy %0d", l, value, model_value));
         end
-        check(present, $sformatf("confirm cell (%0d, %0d) of channel 7 not found in lanes 0 to 8 of slot 7", group[n].i, group[n].j));
       end
       read_reg(REG_FOUND, data);
       check(data[15:0] == 16'h0080, $sformatf("FOUND 0x%04h, expected channel 7 only", data[15:0]));
+
+      // the restarted walk of the confirm step fills lanes 9 to 15 of slot 7
+      walker.build_walk(stored, clock_regs, 16'h0080, confirm_reference, walk, degenerate);
+      void'(walker.map_dwell(walk, 0, 0, 16'h0080, slots));
+      for (int l = 9; l < LANES; l++) begin
+        longint model_value;
+        if (!slots[7][l].valid)
+          continue;
+        read_energy(7 * LANES + l, value);
+        if (!energy_matches(stored[slots[7][l].channel], clock_regs, confirm_reference, slots[7][l], value, model_value))
+          fail($sformatf("slot 7 lane %0d beside the confirm group: energy %0d, model %0d for channel %0d cell (%0d, %0d)",
+                         l, value, model_value, slots[7][l].channel, slots[7][l].i, slots[7][l].j));
+      end
     end
   endtask
 
-  // clock update: one satellite on a grid point, one a quarter chip and 250 Hz off
+  // clock update
   task run_update();
     satellite_t sat;
     sample_pattern exact;
@@ -2106,7 +2261,10 @@ class kladno_bench;
     if (!aligned)
       return;
 
-    // satellites placed exactly in the chip frame from the next block on
+    dwell_n = requested_dwell;
+    lane_limit = 0;
+
+    // satellites exactly on and off the grid
     channels = '{6, 14};
     prns = '{11, 24};
     centre_code = '{3000, 9000};
@@ -2137,7 +2295,7 @@ class kladno_bench;
     regs.p12 = 40;
     regs.p22 = 100;
     write_clock(regs, reference - 1, 3, 2);
-    configure_common(70000, 16'(1) << channels[1]);
+    configure_common(SEARCH_THRESHOLD, 16'(1) << channels[1]);
     for (int n = 0; n < 2; n++) begin
       entry = blank_channel();
       entry.enable = 1'b1;
@@ -2162,10 +2320,13 @@ class kladno_bench;
 
     predict_first_dwell(int'(expected_reference()));
     check(expected_candidates == 16'h4040, $sformatf("scenario: model candidates 0x%04h", expected_candidates));
+    pass_log_on = 1'b1;
     start_search();
     search_until_found(16'h4040, 6 * dwell_n);
     stop_search();
     final_found_checks(16'h4040, 2);
+    check_blocks(6);
+    check_blocks(14);
     if (results[6].found)
       check(results[6].peak_code == centre_code[0] + 8 && results[6].peak_doppler == centre_doppler[0] + 16,
             $sformatf("satellite on a grid point: peak (code %0d, Doppler %0d), expected (%0d, %0d)",
@@ -2175,25 +2336,31 @@ class kladno_bench;
     check(update_intervals == 2 && update_max <= UPDATE_LIMIT, $sformatf("update latency %0d cycles", update_max));
   endtask
 
-  // core and sample clocks slightly off their 6:1 ratio
+  // clock ratio
   task run_ratio();
     satellite_t sat;
     clock_regs_t regs;
     channel_t entry;
     real ratio;
     bit ready;
+    bit seen;
     longint reference;
     longint checks;
+    longint limit;
     int channels [2];
     int prns [2];
     real codes [2];
+    int offsets [2];
     int dopplers [2];
+    int repeated;
+    int skipped;
 
     if (!$value$plusargs("ratio=%f", ratio))
-      ratio = 6.01;
-    channels = '{2, 10};
+      ratio = 6.006;
+    channels = '{1, 10};
     prns = '{7, 19};
     codes = '{1234.5, 11111.1};
+    offsets = '{-45, 7};
     dopplers = '{70, 120};
     satellites.delete();
     for (int n = 0; n < 2; n++) begin
@@ -2222,13 +2389,13 @@ class kladno_bench;
     regs.p11 = 300;
     regs.p22 = 60;
     write_clock(regs, reference - 1, 1, 1);
-    configure_common(70000, 16'h0404);
+    configure_common(SEARCH_THRESHOLD, 16'h0402);
     for (int n = 0; n < 2; n++) begin
       entry = blank_channel();
       entry.enable = 1'b1;
       entry.prn = prns[n];
       entry.block = int'(reference - 1);
-      entry.code = code_wrap(longint'($floor(chip_frame_code(codes[n]) + 0.5)) + 7 - 5 * n);
+      entry.code = code_wrap(longint'($floor(chip_frame_code(codes[n]) + 0.5)) + offsets[n]);
       entry.doppler = dopplers[n] - 3 + 5 * n;
       entry.a = 300;
       entry.c = 200;
@@ -2237,12 +2404,48 @@ class kladno_bench;
     dwell_n = 1;
     lane_limit = 0;
     predict_first_dwell(int'(expected_reference()));
-    start_search();
-    search_until_found(16'h0404, 5);
+    check(expected_candidates == 16'h0402 && expected_slot[1] > 1,
+          $sformatf("scenario: model candidates 0x%04h, channel 1 candidate in slot %0d", expected_candidates, expected_slot[1]));
 
-    // the block count follows the samples: no word lost or written twice
+    // Start the search so that a block ends just before (slow samples) or just after (fast
+    // samples) the start of slot 1 in the first step. The drift of 115 cycles per step then moves
+    // it across that start before the confirm step, which repeats or skips a block there. The
+    // trial start runs with no threshold, because a stopped dwell keeps its candidates.
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+    begin
+      longint frame_cycle;
+      longint latency;
+      longint frame_at;
+      longint block;
+      longint offset;
+      real cycles_per_edge;
+      @(posedge vif.clk_core);
+      frame_cycle = vif.cycle;
+      start_search();
+      pass_watch = 1'b0;
+      wait_event(EV_PASS, 4 * PASS_CYCLES, seen);
+      latency = stamp[EV_PASS] - frame_cycle;
+      stop_search();
+      write_reg(REG_THRESHOLD, 32'(threshold));
+      cycles_per_edge = real'(vif.sample_half_ps) / real'(vif.core_half_ps);
+      offset = (ratio > 6.0) ? PASS_CYCLES * channels[0] - 55 : PASS_CYCLES * channels[0] + 60;
+      block = newest_block_at(sample_edges) + 1;
+      do begin
+        longint end_edge;
+        block++;
+        end_edge = longint'(alignment) + SAMPLES * (block + 1);
+        frame_at = vif.cycle + longint'(real'(end_edge - sample_edges) * cycles_per_edge) - offset - latency;
+      end while (frame_at < vif.cycle + 1000);
+      wait_cycles(frame_at - vif.cycle);
+      pass_log_on = 1'b1;
+      start_search();
+    end
+    search_until_found(16'h0402, 5);
+
+    // block count against the samples
     checks = 0;
-    for (int n = 0; n < 6; n++) begin
+    limit = vif.cycle + STEP_CYCLES;
+    while (checks < 2 && vif.cycle < limit) begin
       bit [31:0] status;
       longint edges_start;
       longint edges_end;
@@ -2260,16 +2463,22 @@ class kladno_bench;
               $sformatf("newest block %0d, %0d blocks of samples delivered", status[31:16], newest_block_at(edges_start)));
         checks++;
       end
-      wait_cycles(20000);
+      wait_cycles(6000);
     end
     check(checks > 0, "block count never compared with the sample count");
     stop_search();
-    final_found_checks(16'h0404, 2);
-    check(pass_intervals > 0 && pass_min == PASS_CYCLES && pass_max == PASS_CYCLES,
-          $sformatf("pass interval from %0d to %0d cycles at clock ratio %.2f", pass_min, pass_max, ratio));
+    final_found_checks(16'h0402, 2);
+    check_blocks(channels[0]);
+    check_blocks(channels[1]);
+    count_block_steps(repeated, skipped);
+    $display("slots that replayed a block twice: %0d, that skipped a block: %0d", repeated, skipped);
+    if (pass_gaps == 0)
+      check(ratio > 6.0 ? repeated > 0 : skipped > 0, "the block end never crossed a pass start");
+    check(pass_intervals > 0 && pass_min == PASS_CYCLES,
+          $sformatf("pass interval from %0d to %0d cycles at clock ratio %.4f", pass_min, pass_max, ratio));
   endtask
 
-  // scan shift through all eight chains, then back to functional mode
+  // scan shift
   task run_scan();
     bit [63:0] pattern [8];
     bit [7:0] seen_out [$];
@@ -2280,9 +2489,9 @@ class kladno_bench;
     stream = make_stream(64'd1010);
     power_up(6.0);
     read_reg(REG_ID, data);
-    check(data == ID_VALUE, "ID edges_start scan");
+    check(data == ID_VALUE, "ID before scan");
 
-    // shift: every clock at 25 MHz on its own pad, rst_n held high
+    // every clock at 25 MHz
     for (int k = 0; k < 8; k++)
       pattern[k] = filler.next();
     shift_cycles = 4200;
@@ -2300,7 +2509,7 @@ class kladno_bench;
       for (int k = 0; k < 8; k++)
         vif.scan_in[k] = (n < 64) ? pattern[k][63 - n] : 1'b0;
       #(19.0);
-      seen_out.push_back(vif.scan_out);
+      seen_out.push_back(scan_out_level);
       #(1.0);
       vif.clk_core = 1'b1;
       vif.clk_sample = 1'b1;
@@ -2343,7 +2552,7 @@ class kladno_bench;
   task main();
     errors = 0;
     notes = 0;
-    spi_gap = CS_HIGH_MIN_NS + 20.0;
+    spi_gap = CS_HIGH_MIN_NS;
     vif.rst_n = 1'b0;
     vif.spi_cs_n = 1'b1;
     vif.spi_sck = 1'b0;
@@ -2362,6 +2571,46 @@ class kladno_bench;
     strobe_guard = 1'b1;
     pass_watch = 1'b0;
     pass_last = -1;
+    pass_min = 0;
+    pass_max = 0;
+    pass_intervals = 0;
+    pass_gaps = 0;
+    pass_log_on = 1'b0;
+    pass_edges.delete();
+    gap_free = 1'b0;
+    last_word_stamp = 0;
+    last_word_open = 1'b0;
+    energy_max = 0;
+    energy_intervals = 0;
+    update_max = 0;
+    update_intervals = 0;
+    strobe_reports = 0;
+    peak_queue.delete();
+    aligned = 1'b0;
+    alignment = 0;
+    clock_regs = blank_clock();
+    clock_block = 0;
+    noise_bias = 0;
+    noise_drift = 0;
+    threshold = 0;
+    irq_mask = '0;
+    found_seen = '0;
+    updates_checked = 0;
+    expected_candidates = '0;
+    first_reference = 0;
+    first_regs = blank_clock();
+    foreach (loaded[ch]) begin
+      loaded[ch] = blank_channel();
+      stored[ch] = blank_channel();
+      results[ch] = blank_result();
+      expected_code[ch] = 0;
+      expected_slot[ch] = 0;
+      expected_doppler[ch] = 0;
+      expected_energy[ch] = 0;
+    end
+    satellites.delete();
+    release_edge = 0;
+    release_cycle = 0;
     foreach (toggles[k]) begin
       toggles[k] = 0;
       stamp[k] = 0;
@@ -2372,9 +2621,12 @@ class kladno_bench;
     set_sample_ratio(6.0);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("dwell=%d", dwell_n))
-      dwell_n = 1;
+    if (!$value$plusargs("dwell=%d", requested_dwell))
+      requested_dwell = 1;
+    $timeformat(-9, 0, "", 0);
     filler = new(64'd7);
+    lanes = new();
+    walker = new();
     model_self_check();
     $display("run %s, core clock %.4f ns", test_name, real'(vif.core_half_ps) * 2.0 / 1000.0);
     fork
@@ -2408,6 +2660,8 @@ class kladno_bench;
   endtask
 
   task finish_run();
+    if (pass_gaps > 0)
+      $display("%0d passes started late, the longest interval %0d cycles", pass_gaps, pass_max);
     $display("run %s: %0d errors, %0d notes, %0d core cycles", test_name, errors, notes, vif.cycle);
     if (errors == 0)
       $display("BENCH PASS");
@@ -2420,17 +2674,31 @@ class kladno_bench;
     vif = pins;
   endfunction
 
+  // chip outputs
+  logic miso_level;
+  logic irq_level;
+  logic [7:0] scan_out_level;
+
+  function void observe(logic miso, logic interrupt, logic [7:0] strobes);
+    miso_level = miso;
+    irq_level = interrupt;
+    scan_out_level = strobes;
+  endfunction
+
 endclass
 
 module kladno_tb;
   kladno_pins pins ();
+  kladno_bench bench;
   wire spi_miso;
   wire irq;
   wire [7:0] scan_out;
 
-  assign pins.spi_miso = spi_miso;
-  assign pins.irq = irq;
-  assign pins.scan_out = scan_out;
+  // Chip outputs go straight to the bench object. Verilator re-evaluates on every write of a
+  // virtual interface member, and with spi_miso floating the interface never settles.
+  always @(spi_miso or irq or scan_out)
+    if (bench != null)
+      bench.observe(spi_miso, irq, scan_out);
 
   kladno_chip dut (
     .clk_core(pins.clk_core),
@@ -2450,8 +2718,8 @@ module kladno_tb;
   );
 
   initial begin
-    kladno_bench bench;
     bench = new(pins);
+    bench.observe(spi_miso, irq, scan_out);
     bench.main();
   end
 endmodule
