@@ -59,7 +59,7 @@ Reset sequence
 2. Release rst_n with spi_cs_n high, and keep spi_cs_n high for at least
    100 ns. A frame started earlier may be answered not ready, and then has no
    effect.
-3. Read ID. The status byte 0x80 and the value 0x4B51_0001 show that the chip
+3. Read ID. The status byte 0x80 and the value 0x4B51_0C01 show that the chip
    is ready.
 4. Load the table before any search. Reset does not clear it, and at power-up
    its contents are random.
@@ -203,11 +203,11 @@ The power targets of the specification are set for three modes.
    * - full load
      - search running, lane_limit = 0
    * - partial load
-     - search running, lane_limit = 4
+     - search running, lane_limit = 3
    * - idle
      - search stopped, sample buffer filling, SPI polling
 
-With lane_limit = 4 the walk uses lanes 0 to 3, one quadrant of the lane bank,
+With lane_limit = 3 the walk uses lanes 0 to 2, one quadrant of the lane bank,
 and the other quadrants stay gated. Confirm groups always use lanes 0 to 8,
 so partial load rises while a channel confirms. The chip has no sleep mode.
 Its clocks keep running while idle and only the gated units stop.

@@ -234,7 +234,7 @@ ignore writes. Bits outside the listed fields read 0 and ignore writes, and
    * - 0x00
      - ID
      - R
-     - 0x4B51_0001
+     - 0x4B51_0C01 (bits 15:8 give LANES, 12)
      - chip identifier
    * - 0x01
      - STATUS

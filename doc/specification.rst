@@ -100,7 +100,10 @@ SRAM and tests it against the threshold.
 SRAMs, clock gates, synchronizers and pads sit behind wrappers
 (``sram_512x64``, ``sram_512x32``, ``sram_64x64``, ``clock_gate``,
 ``sync_2ff``, ``reset_sync``). The lane count is the parameter ``LANES``
-(12 to 16, default 16). The figures in this document assume 16 lanes.
+(12 to 16). It is 12 in this chip: the first full synthesis gave about 2,400
+cells per lane and 27,000 in the other units, and 12 is the value within the
+range that comes nearest the planned 31,000 cells. The figures in this
+document assume 12 lanes.
 
 
 Clocks and modes
@@ -548,8 +551,8 @@ Passes, steps and dwells
      - 16 sample clocks x 6
      - 96
    * - cells per dwell step
-     - 96 slots x 16 lanes
-     - 1,536 (= 3 x 512 energy words)
+     - 96 slots x 12 lanes
+     - 1,152 (the 3 x 512 energy words hold up to 16 lanes)
    * - dwell step
      - 96 passes
      - 115,200 cycles, 1 ms
@@ -579,7 +582,7 @@ slots stay idle with their clocks gated.
 Slots 0 to 15 first reserve lanes 0 to 8 for the confirm group of channel s
 when that channel is confirming. The slot's walk cells then take the other
 lanes in lane order. Confirm groups ignore lane_limit. With Lu larger than
-LANES - 9 (7 at 16 lanes), a slot holding a confirm group has room for only
+LANES - 9 (3 at 12 lanes), a slot holding a confirm group has room for only
 LANES - 9 of its walk cells, and the others are not searched until the walk
 next reaches them.
 
@@ -838,13 +841,13 @@ Outside the macros the standard cells fill about a third of the core
 
                            north pads: scan_in[7:0], scan_en
       +---------------------------------------------------------------+
-      |  lanes 0-3        [ table  R0, pins down ]   scheduler, update  |
-      |  (quadrant 0)     ---- channel C --------    lanes 8-11         |
+      |  lanes 0-2        [ table  R0, pins down ]   scheduler, update  |
+      |  (quadrant 0)     ---- channel C --------    lanes 6-8          |
       |                   [ buf4   MX, pins up   ]   (quadrant 2)       |
       |  sample           [ buf3   R0, pins down ]                      |
    W  |  capture          ---- channel B: replay root --- quadrant regs | E
       |  clk root ----->  [ buf2   MX, pins up   ]                      |  SPI,
-      |  lanes 4-7        [ buf1   R0, pins down ]   lanes 12-15        |  registers
+      |  lanes 3-5        [ buf1   R0, pins down ]   lanes 9-11         |  registers
       |  (quadrant 1)     ---- channel A --------    (quadrant 3)       |
       |                   [ buf0   MX, pins up   ]                      |
       |                       energy unit                               |
@@ -857,7 +860,7 @@ face each other across pin channels: buf0 and buf1 across channel A, buf2 and
 buf3 across channel B, and buf4 and the table across channel C. Macros are
 placed R0 or MX only. Channel B, in the middle, holds the replay root, so the
 four quadrant registers are equally far from it. The lanes fill the two
-flanks, four lanes to a quadrant. The energy SRAMs form a row on the south
+flanks, three lanes to a quadrant. The energy SRAMs form a row on the south
 edge facing north, under the energy unit. The table sits on the north edge
 beside the scheduler and clock update. Sample capture is beside the west pads
 and SPI beside the east pads.
@@ -952,10 +955,10 @@ parasitics and the workload's activity.
      - definition
      - limit
    * - full load
-     - all 16 lanes searching (lane_limit = 0)
+     - all 12 lanes searching (lane_limit = 0)
      - reference
    * - partial load
-     - lane_limit = 4 (lanes 0 to 3, one quadrant)
+     - lane_limit = 3 (lanes 0 to 2, one quadrant)
      - 40% of full load
    * - idle
      - search stopped, buffer filling, SPI polling

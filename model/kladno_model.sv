@@ -2,7 +2,8 @@
 
 package kladno_model;
 
-  localparam int LANES = 16;
+  localparam int LANES = 12;
+  localparam int GROUP_LANES = 9;
   localparam int SLOTS = 96;
   localparam int WORDS = 1200;
   localparam int SAMPLES = 19200;
@@ -326,7 +327,7 @@ package kladno_model;
         reserved = s < CHANNELS && confirming[s];
         for (int l = 0; l < lane_count; l++)
           slots[s][l] = blank_cell();
-        lane = reserved ? 9 : 0;
+        lane = reserved ? GROUP_LANES : 0;
         for (int n = 0; n < used; n++) begin
           int position;
           position = first + s * used + n;

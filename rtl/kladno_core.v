@@ -1,7 +1,7 @@
 `default_nettype none
 
 module kladno_core #(
-    parameter LANES = 16
+    parameter LANES = 12
 ) (
     input  wire       clk_core,
     input  wire       clk_sample,
@@ -178,7 +178,9 @@ module kladno_core #(
         .rsp_data    (rsp_data)
     );
 
-    reg_file u_regs (
+    reg_file #(
+        .LANES (LANES)
+    ) u_regs (
         .clk             (clk_core),
         .rst_n           (rst_core_n),
         .req_valid       (req_valid),

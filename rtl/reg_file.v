@@ -1,6 +1,8 @@
 `default_nettype none
 
-module reg_file (
+module reg_file #(
+    parameter LANES = 12
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -75,7 +77,8 @@ module reg_file (
     localparam [7:0] ADDR_ENERGY_INDEX = 8'h0F;
     localparam [7:0] ADDR_ENERGY_DATA  = 8'h10;
 
-    localparam [31:0] CHIP_ID = 32'h4B51_0001;
+    localparam [7:0]  LANE_COUNT = LANES;
+    localparam [31:0] CHIP_ID    = {16'h4B51, LANE_COUNT, 8'h01};
 
     // request decode
     wire read_request  = req_valid && !req_write;

@@ -66,7 +66,7 @@ class kladno_bench;
   localparam bit [7:0] REG_ENERGY_INDEX = 8'h0F;
   localparam bit [7:0] REG_ENERGY_DATA = 8'h10;
   localparam bit [7:0] REG_TABLE = 8'h80;
-  localparam bit [31:0] ID_VALUE = 32'h4B51_0001;
+  localparam bit [31:0] ID_VALUE = {16'h4B51, 8'(LANES), 8'h01};
 
   localparam int STATUS_RUNNING = 0;
   localparam int STATUS_BIST_BUSY = 1;
@@ -1298,12 +1298,12 @@ class kladno_bench;
       load_channel(ch, entry);
     end
     dwell_n = 1;
-    lane_limit = 4;
+    lane_limit = LANES / 4;
     write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit));
 
-    // lanes beyond the limit keep their contents
+    // lanes beyond the limit keep their contents, one or two in each idle quadrant
     idle_slot = '{2, 2, 50, 90};
-    idle_lane = '{4, 15, 9, 5};
+    idle_lane = '{lane_limit, LANES - 1, 2 * lane_limit + 1, lane_limit + 1};
     for (int n = 0; n < 4; n++)
       read_energy(idle_slot[n] * LANES + idle_lane[n], idle_before[n]);
 
@@ -1330,7 +1330,7 @@ class kladno_bench;
         longint value;
         longint model_value;
         entry = first_dwell[slot][l];
-        if (l >= 4) begin
+        if (l >= lane_limit) begin
           check(!entry.valid, $sformatf("model placed a cell in lane %0d beyond the lane limit", l));
           continue;
         end
@@ -2130,8 +2130,8 @@ class kladno_bench;
       if (!slots[index / LANES][index % LANES].valid)
         idle_index.push_back(index);
     idle_index.push_back((last_slot + 1) * LANES);
-    idle_index.push_back((last_slot + 1) * LANES + 9);
-    idle_index.push_back(95 * LANES + 15);
+    idle_index.push_back((last_slot + 1) * LANES + GROUP_LANES);
+    idle_index.push_back(SLOTS * LANES - 1);
     foreach (idle_index[n]) begin
       read_energy(idle_index[n], value);
       idle_before.push_back(value);
@@ -2167,8 +2167,8 @@ class kladno_bench;
     // the walk energies of the first dwell.
     begin
       cell_t group [$];
-      longint group_energy [9];
-      bit kept [9];
+      longint group_energy [GROUP_LANES];
+      bit kept [GROUP_LANES];
       longint best;
       int best_code;
       int candidate_code;
@@ -2207,7 +2207,7 @@ class kladno_bench;
       table_read(4 * 7 + 3, block_word);
       check(block_word[16] && record[15:0] == 16'(best_code) && record[63:32] == 32'(best),
             $sformatf("channel 7 peak code %0d energy %0d, model code %0d energy %0d", record[15:0], record[63:32], best_code, best));
-      for (int l = 0; l < 9; l++) begin
+      for (int l = 0; l < GROUP_LANES; l++) begin
         longint model_value;
         read_energy(7 * LANES + l, value);
         if (kept[l])
@@ -2220,13 +2220,15 @@ class kladno_bench;
       read_reg(REG_FOUND, data);
       check(data[15:0] == 16'h0080, $sformatf("FOUND 0x%04h, expected channel 7 only", data[15:0]));
 
-      // the restarted walk of the confirm step fills lanes 9 to 15 of slot 7
+      // the restarted walk of the confirm step fills the lanes of slot 7 above the group
       walker.build_walk(stored, clock_regs, 16'h0080, confirm_reference, walk, degenerate);
       void'(walker.map_dwell(walk, 0, 0, 16'h0080, slots));
-      for (int l = 9; l < LANES; l++) begin
+      for (int l = GROUP_LANES; l < LANES; l++) begin
         longint model_value;
-        if (!slots[7][l].valid)
+        if (!slots[7][l].valid) begin
+          fail($sformatf("scenario: the restarted walk leaves slot 7 lane %0d idle beside the confirm group", l));
           continue;
+        end
         read_energy(7 * LANES + l, value);
         if (!energy_matches(stored[slots[7][l].channel], clock_regs, confirm_reference, slots[7][l], value, model_value))
           fail($sformatf("slot 7 lane %0d beside the confirm group: energy %0d, model %0d for channel %0d cell (%0d, %0d)",
