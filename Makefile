@@ -4,7 +4,8 @@ export PDK_ROOT ?= /opt/pdk
 
 BUILD := build/flow
 export BUILD_DIR := $(BUILD)
-THREADS ?= 4
+# placement results depend on the thread count, so it is fixed
+THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 MODES := func bist shift
 
@@ -20,34 +21,53 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt
 endef
 
-.PHONY: synth floorplan pdn place timing ci-flow
+.PHONY: synth floorplan pdn place timing ci-flow FORCE
+
+# A stamp holds the digest of a stage's source files and is rewritten only when
+# their content changes, so a fresh checkout over an old build folder redoes
+# only the stages whose sources differ.
+STAMPS := $(BUILD)/stamps
+
+define source_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call source_stamp,synth,$(RTL) flow/synth.tcl $(COMMON)))
+$(eval $(call source_stamp,floorplan,flow/floorplan.tcl $(SDC) $(COMMON)))
+$(eval $(call source_stamp,pdn,flow/pdn.tcl $(COMMON)))
+$(eval $(call source_stamp,place,flow/place.tcl $(SDC) $(COMMON)))
+$(eval $(call source_stamp,image,flow/layout_image.py))
+$(eval $(call source_stamp,timing,flow/timing.tcl $(SDC)))
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb $(BUILD)/placed.png timing
 
-$(BUILD)/synth.v: $(RTL) flow/synth.tcl $(COMMON)
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
 	$(call stage,synth,yosys -c flow/synth.tcl)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl $(SDC) $(COMMON)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMPS)/floorplan.sha
 	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl $(COMMON)
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.sha
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/placed.odb: $(BUILD)/pdn.odb flow/place.tcl $(SDC) $(COMMON)
+$(BUILD)/placed.odb: $(BUILD)/pdn.odb $(STAMPS)/place.sha
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
 LEFS = $(shell echo 'source $(COMMON); puts [concat $$tech_lef $$cell_lef $$pad_lefs [macro_lefs]]' | tclsh)
 
-$(BUILD)/placed.png: $(BUILD)/placed.odb flow/layout_image.py
+$(BUILD)/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha
 	$(call stage,image,klayout -zz -r flow/layout_image.py -rd def=$(BUILD)/placed.def -rd image=$@ -rd lefs="$(LEFS)")
 
 # timing of the placed design in every mode, with the constraint checks
 timing: $(foreach mode,$(MODES),$(BUILD)/timing_placed_$(mode).summary)
 
-$(BUILD)/timing_placed_%.summary: $(BUILD)/placed.odb flow/timing.tcl $(SDC)
+$(BUILD)/timing_placed_%.summary: $(BUILD)/placed.odb $(STAMPS)/timing.sha
 	$(call stage,timing_$*,MODE=$* STAGE=placed $(OPENROAD) flow/timing.tcl)
 
 # CI: the flow through placement, then the gates on constraints, macros,
@@ -59,12 +79,15 @@ ci-flow: $(BUILD)/placed.odb timing
 # functional checks: specification lock, design description and testbench
 SIGNOFF_CONFIG := signoff/kladno_chip.toml
 
-.PHONY: bench early ci
+.PHONY: bench verify early ci
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+verify:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/verify
 
 early: $(BUILD)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb --out build/signoff/early
 
-ci: bench ci-flow early
+ci: verify ci-flow early

@@ -626,7 +626,7 @@ searched. The box holds the whole 3-sigma ellipse when 3 sqrt(a) <= 248 and
 3-sigma ellipse holds about 9 pi sqrt(D) / 128 = 0.22 sqrt(D) cells.
 
 Each pass needs at most 16 new walk cells in the 1,200 cycles of the pass
-before, and the scheduler evaluates one grid position per cycle. It can
+before, and the scheduler evaluates about one grid position every two cycles. It can
 therefore pass over about 75 positions for every cell it issues before a pass
 has to wait.
 

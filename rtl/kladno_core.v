@@ -362,6 +362,7 @@ module kladno_core #(
     ) u_energy (
         .clk              (clk_core),
         .rst_n            (rst_search_n),
+        .test_mode        (test_mode),
         .res_ready        (res_ready),
         .res_info         (res_info),
         .res_block        (res_block),
@@ -409,6 +410,7 @@ module kladno_core #(
     clock_update u_update (
         .clk          (clk_core),
         .rst_n        (rst_search_n),
+        .test_mode    (test_mode),
         .peak_valid   (peak_valid),
         .peak_channel (peak_channel),
         .peak_code    (peak_code),

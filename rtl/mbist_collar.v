@@ -12,7 +12,7 @@ module mbist_collar #(
     output wire             bist_fail
 );
 
-    localparam GROUPS = WIDTH / 8;
+    localparam GROUPS = WIDTH / 4;
 
     // no reset on these memory-side registers, mbist clears the sticky
     // flag with bist_clear before every run and reads it only at the end
@@ -30,13 +30,13 @@ module mbist_collar #(
 
     assign bist_din = {WIDTH{background}};
 
-    // dout arrives late in the cycle, so only an 8-bit reduction sits
+    // dout arrives late in the cycle, so only a 4-bit reduction sits
     // between the macro pins and the first register
     genvar group;
     generate
         for (group = 0; group < GROUPS; group = group + 1) begin : g_group
             always @(posedge clk) begin
-                group_mismatch[group] <= |(dout[8*group+7:8*group] ^ {8{expected}});
+                group_mismatch[group] <= |(dout[4*group+3:4*group] ^ {4{expected}});
             end
         end
     endgenerate

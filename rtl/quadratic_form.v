@@ -15,6 +15,8 @@ module quadratic_form (
     input  wire [2:0]         operation,
     input  wire               advance,
     input  wire               step_back,
+    output wire               pending,
+    output wire               slope_pending,
     input  wire [20:0]        coef_a,
     input  wire signed [20:0] coef_b,
     input  wire [20:0]        coef_c,
@@ -44,38 +46,159 @@ module quadratic_form (
     wire signed [29:0] cell_b = {{2{coef_b[20]}}, coef_b, 7'd0};
     wire signed [29:0] cell_c = {3'd0, coef_c, 6'd0};
 
-    // between moves the form register accumulates serial products x * Mx - y * My, sign bit first
-    reg [21:0] bits_x;
-    reg [21:0] bits_y;
-    reg [4:0]  remaining;
-    reg        sign_step;
+    // between moves the form register accumulates serial products x * Mx - y * My, sign bit
+    // first, with the multiplicands held from the start
+    reg [21:0]        bits_x;
+    reg [21:0]        bits_y;
+    reg [4:0]         remaining;
+    reg               active;
+    reg signed [42:0] held_x;
+    reg signed [42:0] held_y;
 
-    assign busy = (remaining != 5'd0);
+    // step state copied per operand, kept apart like the command registers below
+    (* keep *) reg multiply_form;
+    (* keep *) reg multiply_first;
+    (* keep *) reg multiply_second;
+    (* keep *) reg sign_x;
+    (* keep *) reg sign_y;
 
-    wire signed [48:0] wide_x = multiplicand_x;
-    wire signed [48:0] wide_y = multiplicand_y;
+    assign busy = active;
+
+    wire signed [48:0] wide_x = held_x;
+    wire signed [48:0] wide_y = held_y;
     wire               take_x = bits_x[21];
     wire               take_y = bits_y[21];
 
-    wire is_row  = (operation == OP_ROW);
-    wire is_jump = (operation == OP_JUMP);
-    wire is_move = (operation != OP_CLEAR) & (operation != OP_LOAD_GX) & (operation != OP_LOAD_GY);
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bits_x          <= 22'd0;
+            bits_y          <= 22'd0;
+            remaining       <= 5'd0;
+            active          <= 1'b0;
+            multiply_form   <= 1'b0;
+            multiply_first  <= 1'b0;
+            multiply_second <= 1'b0;
+            sign_x          <= 1'b0;
+            sign_y          <= 1'b0;
+            held_x          <= 43'sd0;
+            held_y          <= 43'sd0;
+        end else if (start) begin
+            bits_x          <= multiplier_x;
+            bits_y          <= multiplier_y;
+            remaining       <= length;
+            active          <= (length != 5'd0);
+            multiply_form   <= (length != 5'd0);
+            multiply_first  <= (length != 5'd0);
+            multiply_second <= (length != 5'd0);
+            sign_x          <= 1'b1;
+            sign_y          <= 1'b1;
+            held_x          <= multiplicand_x;
+            held_y          <= multiplicand_y;
+        end else if (active) begin
+            bits_x          <= {bits_x[20:0], 1'b0};
+            bits_y          <= {bits_y[20:0], 1'b0};
+            remaining       <= remaining - 5'd1;
+            active          <= (remaining != 5'd1);
+            multiply_form   <= (remaining != 5'd1);
+            multiply_first  <= (remaining != 5'd1);
+            multiply_second <= (remaining != 5'd1);
+            sign_x          <= 1'b0;
+            sign_y          <= 1'b0;
+        end
+    end
 
-    wire idle    = ~start & ~busy;
-    wire moving  = idle & advance & is_move;
-    wire clear   = idle & advance & (operation == OP_CLEAR);
-    wire load_gx = idle & advance & (operation == OP_LOAD_GX);
-    wire load_gy = idle & advance & (operation == OP_LOAD_GY);
+    // Clears and loads act whenever the product is idle and ignore advance. The walk
+    // presents them only in states that advance exactly then, so the load decision does
+    // not pass through the move logic.
+    wire idle     = ~start & ~active;
+    wire load_gx  = idle & (operation == OP_LOAD_GX);
+    wire load_gy  = idle & (operation == OP_LOAD_GY);
+    wire clearing = idle & (operation == OP_CLEAR);
+    wire moving   = idle & advance & (operation != OP_CLEAR) & (operation != OP_LOAD_GX)
+                  & (operation != OP_LOAD_GY);
+
+    // The walk decides a move from the flags of the present cell, and the wide additions
+    // would follow in the same cycle behind a decision that fans out to every register bit.
+    // A move or clear is therefore registered and applied in the next cycle, and pending
+    // tells the walk that the flags do not yet show it. The loads of GX and GY stay
+    // immediate, because the product that follows them takes its multiplicand at its start.
+    // Each group of sums has its own copy of the command registers, kept apart by synthesis,
+    // so that no copy drives more than about a hundred inputs before placement buffers it.
+    (* keep *) reg move_form;
+    (* keep *) reg row_form_first;
+    (* keep *) reg row_form_second;
+    (* keep *) reg jump_form_first;
+    (* keep *) reg jump_form_second;
+    (* keep *) reg back_form;
+    (* keep *) reg move_excess_base;
+    (* keep *) reg move_excess_first;
+    (* keep *) reg move_excess_second;
+    (* keep *) reg move_gx;
+    (* keep *) reg row_gx;
+    (* keep *) reg jump_gx;
+    (* keep *) reg back_gx;
+    (* keep *) reg clear_gx;
+    (* keep *) reg move_gy;
+    (* keep *) reg row_gy;
+    (* keep *) reg jump_gy;
+    (* keep *) reg back_gy;
+    (* keep *) reg clear_gy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            move_form          <= 1'b0;
+            row_form_first     <= 1'b0;
+            row_form_second    <= 1'b0;
+            jump_form_first    <= 1'b0;
+            jump_form_second   <= 1'b0;
+            back_form          <= 1'b0;
+            move_excess_base   <= 1'b0;
+            move_excess_first  <= 1'b0;
+            move_excess_second <= 1'b0;
+            move_gx            <= 1'b0;
+            row_gx             <= 1'b0;
+            jump_gx            <= 1'b0;
+            back_gx            <= 1'b0;
+            clear_gx           <= 1'b0;
+            move_gy            <= 1'b0;
+            row_gy             <= 1'b0;
+            jump_gy            <= 1'b0;
+            back_gy            <= 1'b0;
+            clear_gy           <= 1'b0;
+        end else begin
+            move_form          <= moving;
+            row_form_first     <= (operation == OP_ROW);
+            row_form_second    <= (operation == OP_ROW);
+            jump_form_first    <= (operation == OP_JUMP);
+            jump_form_second   <= (operation == OP_JUMP);
+            back_form          <= step_back;
+            move_excess_base   <= moving;
+            move_excess_first  <= moving;
+            move_excess_second <= moving;
+            move_gx            <= moving;
+            row_gx             <= (operation == OP_ROW);
+            jump_gx            <= (operation == OP_JUMP);
+            back_gx            <= step_back;
+            clear_gx           <= clearing;
+            move_gy            <= moving;
+            row_gy             <= (operation == OP_ROW);
+            jump_gy            <= (operation == OP_JUMP);
+            back_gy            <= step_back;
+            clear_gy           <= clearing;
+        end
+    end
+
+    assign pending = move_form | clear_gx;
 
     // move terms
-    wire signed [48:0] move_slope  = is_jump ? (gx <<< 3) : is_row ? gy : gx;
-    wire signed [48:0] move_first  = move_slope ^ {49{step_back}};
-    wire signed [48:0] move_second = is_jump ? (cell_c <<< 6) : is_row ? cell_a : cell_c;
+    wire signed [48:0] move_slope  = jump_form_first ? (gx <<< 3) : row_form_first ? gy : gx;
+    wire signed [48:0] move_first  = move_slope ^ {49{back_form}};
+    wire signed [48:0] move_second = jump_form_second ? (cell_c <<< 6) : row_form_second ? cell_a : cell_c;
 
-    wire signed [39:0] gx_term     = is_jump ? (cell_c <<< 4) : is_row ? (cell_b <<< 1) : (cell_c <<< 1);
-    wire signed [39:0] gy_term     = is_jump ? (cell_b <<< 4) : is_row ? (cell_a <<< 1) : (cell_b <<< 1);
-    wire               gx_subtract = step_back ^ is_row;
-    wire               gy_subtract = step_back ^ ~is_row;
+    wire signed [39:0] gx_term     = jump_gx ? (cell_c <<< 4) : row_gx ? (cell_b <<< 1) : (cell_c <<< 1);
+    wire signed [39:0] gy_term     = jump_gy ? (cell_b <<< 4) : row_gy ? (cell_a <<< 1) : (cell_b <<< 1);
+    wire               gx_subtract = back_gx ^ row_gx;
+    wire               gy_subtract = back_gy ^ ~row_gy;
     wire signed [39:0] gx_step     = gx_term ^ {40{gx_subtract}};
     wire signed [39:0] gy_step     = gy_term ^ {40{gy_subtract}};
 
@@ -86,152 +209,146 @@ module quadratic_form (
     reg        form_carry;
 
     always @(*) begin
-        form_base   = 49'd0;
-        form_first  = 49'd0;
-        form_second = 49'd0;
-        form_carry  = 1'b0;
-        if (busy) begin
-            form_base   = {form[47:0], take_x & sign_step};
-            form_first  = take_x ? (sign_step ? ~wide_x : wide_x) : 49'd0;
-            form_second = take_y ? (sign_step ? wide_y : ~wide_y) : 49'd0;
-            form_carry  = take_y & ~sign_step;
-        end else if (!start) begin
-            form_base   = form;
-            form_first  = move_first;
-            form_second = move_second;
-            form_carry  = step_back;
-        end
+        form_base   = multiply_form ? {form[47:0], take_x & sign_x} : form;
+        form_first  = !multiply_first ? move_first : take_x ? (sign_x ? ~wide_x : wide_x) : 49'd0;
+        form_second = !multiply_second ? move_second : take_y ? (sign_y ? wide_y : ~wide_y) : 49'd0;
+        form_carry  = multiply_form ? (take_y & ~sign_y) : back_form;
     end
 
     split_accumulator #(
         .WIDTH (49)
     ) u_form (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .enable   (start | busy | moving),
-        .base     (form_base),
-        .first    (form_first),
-        .second   (form_second),
-        .carry_in (form_carry),
-        .value    (form)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (start),
+        .load_value (49'd0),
+        .enable     (multiply_form | move_form),
+        .base       (form_base),
+        .first      (form_first),
+        .second     (form_second),
+        .carry_in   (form_carry),
+        .value      (form)
     );
 
-    // The shell test compares q with the limit and the slope test compares GX with C, and
-    // a comparison after each move would put two carry chains in one cycle. The differences
-    // q - limit, GX + C and GX - C - 1 are therefore kept beside q and GX and take the same
-    // terms, so that each flag is a sign bit. Between moves the first is recomputed from
-    // the form, and a clear sets the other two, which the group walk does not use.
+    // The shell test is read after every move, so the difference q - limit is kept beside
+    // q and takes the same terms, and the flag is its sign bit as soon as the move lands.
+    // Between moves the difference is recomputed from the form. It matches a comparison of
+    // the form only while q fits 49 bits, which the search limits and the group reach
+    // guarantee.
     wire [49:0] excess;
 
     split_accumulator #(
         .WIDTH (50)
     ) u_excess (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .enable   (1'b1),
-        .base     (moving ? excess : {form[48], form}),
-        .first    (moving ? {move_first[48], move_first} : ~{4'd0, limit}),
-        .second   (moving ? {move_second[48], move_second} : 50'd0),
-        .carry_in (moving ? step_back : ~limit_inclusive),
-        .value    (excess)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (1'b0),
+        .load_value (50'd0),
+        .enable     (1'b1),
+        .base       (move_excess_base ? excess : {form[48], form}),
+        .first      (move_excess_first ? {move_first[48], move_first} : ~{4'd0, limit}),
+        .second     (move_excess_second ? {move_second[48], move_second} : 50'd0),
+        .carry_in   (move_excess_base ? back_form : ~limit_inclusive),
+        .value      (excess)
     );
 
     // differences
     split_accumulator #(
         .WIDTH (40)
     ) u_gx (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .enable   (clear | load_gx | moving),
-        .base     (clear ? 40'd0 : load_gx ? {form[35:0], 4'd0} : gx),
-        .first    (moving ? gx_step : 40'd0),
-        .second   (40'd0),
-        .carry_in (moving & gx_subtract),
-        .value    (gx)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (clear_gx | load_gx),
+        .load_value (load_gx ? {form[35:0], 4'd0} : 40'd0),
+        .enable     (move_gx),
+        .base       (gx),
+        .first      (gx_step),
+        .second     (40'd0),
+        .carry_in   (gx_subtract),
+        .value      (gx)
     );
 
     split_accumulator #(
         .WIDTH (40)
     ) u_gy (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .enable   (clear | load_gy | moving),
-        .base     (clear ? 40'd0 : load_gy ? {form[34:0], 5'd0} : gy),
-        .first    (moving ? gy_step : 40'd0),
-        .second   (40'd0),
-        .carry_in (moving & gy_subtract),
-        .value    (gy)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .load       (clear_gy | load_gy),
+        .load_value (load_gy ? {form[34:0], 5'd0} : 40'd0),
+        .enable     (move_gy),
+        .base       (gy),
+        .first      (gy_step),
+        .second     (40'd0),
+        .carry_in   (gy_subtract),
+        .value      (gy)
     );
 
+    // The slope flags compare GX with C one cycle after GX settles, so after a move they
+    // follow a cycle later than the shell flags, and slope_pending covers that cycle.
+    wire signed [40:0] gx_wide     = gx;
     wire signed [40:0] cell_c_wide = cell_c;
-    wire signed [40:0] gx_step_wide = gx_step;
     wire [40:0]        gx_plus_c;
-    wire [40:0]        gx_minus_c;
+    wire [40:0]        c_minus_gx;
 
-    split_accumulator #(
+    prefix_adder #(
         .WIDTH (41)
     ) u_gx_plus_c (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .enable   (clear | moving),
-        .base     (clear ? cell_c_wide : gx_plus_c),
-        .first    (clear ? 41'd0 : gx_step_wide),
-        .second   (41'd0),
-        .carry_in (~clear & gx_subtract),
-        .value    (gx_plus_c)
+        .a         (gx_wide),
+        .b         (cell_c_wide),
+        .carry_in  (1'b0),
+        .sum       (gx_plus_c),
+        .carry_out ()
     );
 
-    split_accumulator #(
+    prefix_adder #(
         .WIDTH (41)
-    ) u_gx_minus_c (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .enable   (clear | moving),
-        .base     (clear ? ~cell_c_wide : gx_minus_c),
-        .first    (clear ? 41'd0 : gx_step_wide),
-        .second   (41'd0),
-        .carry_in (~clear & gx_subtract),
-        .value    (gx_minus_c)
+    ) u_c_minus_gx (
+        .a         (cell_c_wide),
+        .b         (~gx_wide),
+        .carry_in  (1'b1),
+        .sum       (c_minus_gx),
+        .carry_out ()
     );
 
-    // serial product control
+    reg slope_right;
+    reg slope_left;
+    reg slope_settling;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bits_x    <= 22'd0;
-            bits_y    <= 22'd0;
-            remaining <= 5'd0;
-            sign_step <= 1'b0;
-        end else if (start) begin
-            bits_x    <= multiplier_x;
-            bits_y    <= multiplier_y;
-            remaining <= length;
-            sign_step <= 1'b1;
-        end else if (busy) begin
-            bits_x    <= {bits_x[20:0], 1'b0};
-            bits_y    <= {bits_y[20:0], 1'b0};
-            remaining <= remaining - 5'd1;
-            sign_step <= 1'b0;
+            slope_right    <= 1'b0;
+            slope_left     <= 1'b0;
+            slope_settling <= 1'b0;
+        end else begin
+            slope_right    <= gx[39] & gx_plus_c[40];
+            slope_left     <= ~gx[39] & c_minus_gx[40];
+            slope_settling <= move_gx | clear_gx;
         end
     end
+
+    assign slope_pending = move_gx | clear_gx | slope_settling;
 
     // shell and slope flags
     assign in_ellipse       = excess[49];
     assign at_or_above_zero = ~form[48];
 
     // q falls to the right when GX < -C and to the left when GX > C
-    assign descend_right = gx[39] & gx_plus_c[40];
-    assign descend_left  = ~gx[39] & ~gx_minus_c[40];
+    assign descend_right = slope_right;
+    assign descend_left  = slope_left;
 
 endmodule
 
 // A sum kept in three parts: the low part with its carry out, and the middle and high parts
 // each for both carries in, with their own carries out. Each addition then has a third of the
-// carry chain, and the selection by the registered carries moves to the reader.
+// carry chain, and the selection by the registered carries moves to the reader. A load
+// writes a plain value with the carries clear and bypasses the adders.
 module split_accumulator #(
     parameter WIDTH = 49
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             load,
+    input  wire [WIDTH-1:0] load_value,
     input  wire             enable,
     input  wire [WIDTH-1:0] base,
     input  wire [WIDTH-1:0] first,
@@ -333,6 +450,15 @@ module split_accumulator #(
             middle_plus_one_carry <= 1'b0;
             high                  <= {HIGH{1'b0}};
             high_plus_one         <= {HIGH{1'b0}};
+        end else if (load) begin
+            low                   <= load_value[LOW-1:0];
+            low_carry             <= 1'b0;
+            middle                <= load_value[UPPER-1:LOW];
+            middle_plus_one       <= load_value[UPPER-1:LOW];
+            middle_carry          <= 1'b0;
+            middle_plus_one_carry <= 1'b0;
+            high                  <= load_value[WIDTH-1:UPPER];
+            high_plus_one         <= load_value[WIDTH-1:UPPER];
         end else if (enable) begin
             low                   <= low_next;
             low_carry             <= low_carry_next;

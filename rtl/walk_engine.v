@@ -132,6 +132,7 @@ module walk_engine (
     reg [19:0] p22_dwell;
     reg [15:0] drift_dopp;
     reg [19:0] bias_offset;
+    reg [24:0] bias_latched;
     reg [15:0] found_dwell;
     reg [15:0] confirming_dwell;
     reg [15:0] walk_channels;
@@ -175,6 +176,11 @@ module walk_engine (
     reg        mul_start;
     reg [3:0]  mul_op;
 
+    // table words are taken into a local register beside the walk, one cycle after the ack,
+    // because the read register sits at the SRAM and also feeds the other requesters
+    reg        table_ready;
+    reg [63:0] table_word;
+
     assign busy = (state != S_IDLE) | cell_valid;
 
     wire scan_now = scan_pending & (((slot == 7'd1) & ~scan_channel[3]) | ((slot == 7'd2) & scan_channel[3]));
@@ -194,8 +200,9 @@ module walk_engine (
     wire [13:0]        cell_code_now = code_sum[16] ? code_below[13:0] : ~code_above[16] ? code_above[13:0] : code_sum[13:0];
     wire [15:0]        cell_dopp_now = base_dopp + {{7{step_row[4]}}, step_row, 4'd0};
 
-    wire               group_row_wraps = (group_row == 2'sd1) ? (~group_dopp[15] & cell_dopp_now[15])
-                                       : (group_row == -2'sd1) ? (group_dopp[15] & ~cell_dopp_now[15]) : 1'b0;
+    // a group row wraps in Doppler when the candidate is within one row of the end of the range
+    wire               group_row_wraps = (group_row == 2'sd1) ? (group_dopp[15:4] == 12'h7ff)
+                                       : (group_row == -2'sd1) ? (group_dopp[15:4] == 12'h800) : 1'b0;
     wire [3:0]         group_lane      = {group_row[1], group_row, 1'b0} + {{2{group_row[1]}}, group_row}
                                        + {{2{group_column[1]}}, group_column} + 4'd4;
 
@@ -291,22 +298,27 @@ module walk_engine (
 
     wire form_positive = ~form[48] & (form != 49'sd0);
 
-    // round(x / 256) = floor((x + 128) / 256) = (x >>> 8) + x[7]
+    // round(x / 256) = floor((x + 128) / 256) = (x >>> 8) + x[7], from the correction
+    // latched with P so that the adder starts at a register
     wire [24:0] bias_value;
     wire [24:0] centre_value;
 
     prefix_adder #(
         .WIDTH (25)
     ) u_bias_adder (
-        .a         ({corr_bias[31], corr_bias[31:8]}),
+        .a         ({bias_latched[24], bias_latched[24:1]}),
         .b         (MODULUS_1024),
-        .carry_in  (corr_bias[7]),
+        .carry_in  (bias_latched[0]),
         .sum       (bias_value),
         .carry_out ()
     );
 
-    // prop + code + round(corr_bias / 256) + 32 x 16368 stays positive and below 64 x 16368
-    wire [24:0] centre_prop    = {{2{form[48]}}, form[48:26]};
+    // prop + code + round(corr_bias / 256) + 32 x 16368 stays positive and below 64 x 16368,
+    // with the product taken into a register first and the reduction started a cycle later
+    reg  [22:0] prop_latched;
+    reg         centre_ready;
+
+    wire [24:0] centre_prop    = {{2{prop_latched[22]}}, prop_latched};
     wire [24:0] centre_code_term  = {9'd0, code_centre};
     wire [24:0] centre_bias    = {5'd0, bias_offset};
     wire [24:0] centre_partial = centre_prop ^ centre_code_term ^ centre_bias;
@@ -322,7 +334,7 @@ module walk_engine (
         .carry_out ()
     );
 
-    wire        reduce_start = (state == S_DWELL_LATCH) | ((state == S_MUL_PROP) & mul_idle);
+    wire        reduce_start = (state == S_DWELL_MASKS) | centre_ready;
     wire [13:0] reduced;
     wire        reduce_busy;
 
@@ -333,7 +345,7 @@ module walk_engine (
         .clk       (clk),
         .rst_n     (rst_n),
         .start     (reduce_start),
-        .value     ((state == S_DWELL_LATCH) ? bias_value : centre_value),
+        .value     ((state == S_DWELL_MASKS) ? bias_value : centre_value),
         .remainder (reduced),
         .busy      (reduce_busy)
     );
@@ -344,6 +356,8 @@ module walk_engine (
     reg  [2:0] eval_op;
     reg        eval_advance;
     reg        eval_back;
+    wire       eval_pending;
+    wire       slope_pending;
     wire       in_ellipse;
     wire       emit;
     wire       descend_right;
@@ -362,6 +376,8 @@ module walk_engine (
         .operation        (eval_op),
         .advance          (eval_advance),
         .step_back        (eval_back),
+        .pending          (eval_pending),
+        .slope_pending    (slope_pending),
         .coef_a           (coef_a),
         .coef_b           (coef_b),
         .coef_c           (coef_c),
@@ -406,6 +422,12 @@ module walk_engine (
             if (next_choices[choice])
                 next_channel = choice[3:0];
     end
+
+    // a state that reads the flags waits until they show the last command
+    wire reads_slope = (state == S_SEEK_DECIDE) | (state == S_SEEK_RIGHT) | (state == S_SEEK_LEFT_OUT);
+    wire reads_flags = reads_slope | (state == S_SEEK_LEFT) | (state == S_SEEK_BACK) | (state == S_SCAN)
+                     | (state == S_SKIP) | (state == S_SKIP_BACK) | (state == S_GROUP_TEST);
+    wire waiting     = (reads_flags & eval_pending) | (reads_slope & slope_pending);
 
     // evaluator control from the current flags
     always @(*) begin
@@ -483,6 +505,8 @@ module walk_engine (
                 eval_op      = OP_COLUMN;
             end
         endcase
+        if (waiting)
+            eval_advance = 1'b0;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -496,6 +520,9 @@ module walk_engine (
             p22_dwell        <= 20'd0;
             drift_dopp       <= 16'd0;
             bias_offset      <= 20'd0;
+            bias_latched     <= 25'd0;
+            prop_latched     <= 23'd0;
+            centre_ready     <= 1'b0;
             found_dwell      <= 16'd0;
             confirming_dwell <= 16'd0;
             walk_channels    <= 16'd0;
@@ -534,6 +561,8 @@ module walk_engine (
             mul_op           <= MUL_D;
             table_req        <= 1'b0;
             table_addr       <= 6'd0;
+            table_ready      <= 1'b0;
+            table_word       <= 64'd0;
             cell_valid       <= 1'b0;
             cell_end         <= 1'b0;
             cell_lane        <= 4'd0;
@@ -543,7 +572,11 @@ module walk_engine (
             cell_dopp        <= 16'd0;
             cell_prn         <= 5'd0;
         end else begin
-            mul_start <= 1'b0;
+            mul_start    <= 1'b0;
+            centre_ready <= 1'b0;
+            table_ready  <= table_ack;
+            if (table_ack)
+                table_word <= table_rdata;
             if (cell_taken)
                 cell_valid <= 1'b0;
 
@@ -552,7 +585,7 @@ module walk_engine (
                 table_req  <= 1'b0;
                 cell_valid <= 1'b0;
                 group_mode <= 1'b0;
-            end else begin
+            end else if (!waiting) begin
                 case (state)
                     S_IDLE: begin
                         if (dwell_begin) begin
@@ -563,15 +596,16 @@ module walk_engine (
                         end
                     end
 
-                    // bias reduction starts here, from the correction latched with P
                     S_DWELL_LATCH: begin
-                        p11_dwell  <= p11;
-                        p12_dwell  <= p12;
-                        p22_dwell  <= p22;
-                        drift_dopp <= drift_rounded;
-                        state      <= S_DWELL_MASKS;
+                        p11_dwell    <= p11;
+                        p12_dwell    <= p12;
+                        p22_dwell    <= p22;
+                        drift_dopp   <= drift_rounded;
+                        bias_latched <= corr_bias[31:7];
+                        state        <= S_DWELL_MASKS;
                     end
 
+                    // bias reduction starts here
                     S_DWELL_MASKS: begin
                         found_dwell      <= found_mask;
                         confirming_dwell <= confirming_mask;
@@ -668,18 +702,19 @@ module walk_engine (
                     end
 
                     S_READ0: begin
-                        if (!table_req && !table_ack) begin
+                        if (!table_req && !table_ack && !table_ready) begin
                             table_req  <= 1'b1;
                             table_addr <= {target, 2'd0};
                         end
-                        if (table_ack) begin
-                            table_req   <= 1'b0;
-                            code_centre <= table_rdata[15:0];
-                            dopp_centre <= table_rdata[31:16];
-                            prn         <= table_rdata[52:48];
-                            scale       <= {15'd0, reference_block - table_rdata[47:32]};
+                        if (table_ack)
+                            table_req <= 1'b0;
+                        if (table_ready) begin
+                            code_centre <= table_word[15:0];
+                            dopp_centre <= table_word[31:16];
+                            prn         <= table_word[52:48];
+                            scale       <= {15'd0, reference_block - table_word[47:32]};
                             if ((purpose == PURPOSE_GROUP)
-                                || (table_rdata[63] && !found_dwell[target] && !confirming_dwell[target])) begin
+                                || (table_word[63] && !found_dwell[target] && !confirming_dwell[target])) begin
                                 state <= S_READ1;
                             end else if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= 1'b0;
@@ -693,15 +728,16 @@ module walk_engine (
                     end
 
                     S_READ1: begin
-                        if (!table_req && !table_ack) begin
+                        if (!table_req && !table_ack && !table_ready) begin
                             table_req  <= 1'b1;
                             table_addr <= {target, 2'd1};
                         end
-                        if (table_ack) begin
+                        if (table_ack)
                             table_req <= 1'b0;
-                            coef_a    <= {1'b0, table_rdata[19:0]} + {1'b0, p11_dwell};
-                            coef_b    <= $signed({table_rdata[39], table_rdata[39:20]}) + $signed({p12_dwell[19], p12_dwell});
-                            coef_c    <= {1'b0, table_rdata[59:40]} + {1'b0, p22_dwell};
+                        if (table_ready) begin
+                            coef_a    <= {1'b0, table_word[19:0]} + {1'b0, p11_dwell};
+                            coef_b    <= $signed({table_word[39], table_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
+                            coef_c    <= {1'b0, table_word[59:40]} + {1'b0, p22_dwell};
                             mul_op    <= MUL_D;
                             mul_start <= 1'b1;
                             state     <= S_MUL_D;
@@ -740,11 +776,13 @@ module walk_engine (
                         end
                     end
 
-                    // centre reduction starts here from the product
+                    // centre reduction starts from the product
                     S_MUL_PROP: begin
                         if (mul_idle) begin
-                            dopp_centre <= dopp_centre + drift_dopp;
-                            mul_start   <= 1'b1;
+                            prop_latched <= form[48:26];
+                            centre_ready <= 1'b1;
+                            dopp_centre  <= dopp_centre + drift_dopp;
+                            mul_start    <= 1'b1;
                             if (group_mode) begin
                                 mul_op <= MUL_NINE;
                                 state  <= S_MUL_NINE;
@@ -967,14 +1005,15 @@ module walk_engine (
                     end
 
                     S_READ2: begin
-                        if (!table_req && !table_ack) begin
+                        if (!table_req && !table_ack && !table_ready) begin
                             table_req  <= 1'b1;
                             table_addr <= {slot[3:0], 2'd2};
                         end
-                        if (table_ack) begin
-                            table_req    <= 1'b0;
-                            group_code   <= table_rdata[15:0];
-                            group_dopp   <= table_rdata[31:16];
+                        if (table_ack)
+                            table_req <= 1'b0;
+                        if (table_ready) begin
+                            group_code   <= table_word[15:0];
+                            group_dopp   <= table_word[31:16];
                             group_row    <= -2'sd1;
                             group_column <= -2'sd1;
                             state        <= S_GROUP_DIFF;

@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow on the full chip. Timing is at the slow corner
+(slow_1p08V_125C) with 5% OCV and the specification's setup uncertainty, func
+mode unless stated. Runs that decided something have a record beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - WNS func / bist (ns)
+     - TNS func (ns)
+     - hold
+     - overflow
+     - DRC
+     - synth cells
+     - core (um), utilization
+     - record
+   * - r01
+     - 16
+     - detailed placement
+     - -4.298 / -4.298
+     - -321.08
+     - not timed
+     - not routed
+     - not run
+     - 65,761
+     - 2199.8 x 2200.0, 45.6%
+     - r01_first_placement.rst
+   * - r02
+     - 12
+     - detailed placement
+     - -1.193 / -1.193
+     - -77.95
+     - not timed
+     - not routed
+     - not run
+     - 59,005
+     - 2199.8 x 2200.0
+     - r02_twelve_lanes.rst

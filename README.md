@@ -1,0 +1,67 @@
+# Kladno-ACQ
+
+Kladno-ACQ is a GNSS reacquisition correlator in IHP SG13G2. It keeps the last
+2 ms of 2-bit I/Q samples from the RF front end in five SRAMs and replays the
+newest millisecond, 16 samples per core cycle, to 12 correlator lanes at
+115.2 MHz. An ellipse scheduler hands the lanes delay-Doppler cells in order of
+increasing Mahalanobis distance inside each channel's 3-sigma ellipse, the
+energy unit accumulates and confirms peaks, and a clock update recentres every
+other channel's ellipse after each confirmed peak. A navigation processor runs
+it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
+
+![placed layout](runs/r02_placed.png)
+
+The design is **not signed off**. It has been taken through placement on the
+designed floorplan. The clock tree, routing, GDS and the full sign-off run are
+the next stages, and every open item is listed in `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| pass length | 1,200 cycles, no gap | 1,200 | bench workload (signoff bench) |
+| last replay word to energies written and tested | at most 48 cycles | 37 | bench workload |
+| confirmed peak to every ellipse updated | at most 1,200 cycles | 779 | bench workload |
+| clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 after routing | not routed yet | |
+| placed WNS within 5% of the period | >= -0.43 ns | -1.193 func and bist, +6.436 shift (missed) | r02 |
+| cells | about 31,000 (ceiling 62,000) | 59,005 synthesized | r02 |
+| utilization | 52% | 45.6% after placement (routed figure not yet) | r01 check |
+| idle and partial power | 15% and 40% of full load | not measured yet | |
+| flops behind clock gates | at least 90% | not measured yet | |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | no clock tree yet | |
+| static IR drop | 2% at 1.25x full load | not measured yet | |
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| `rtl/` | Verilog, one module per file; top `kladno_chip` (pads) and `kladno_core` |
+| `tb/`, `model/` | self-checking testbench and its reference model |
+| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `bist.sdc` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `scripts/` | project checks (floorplan and scan settings) |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table and records |
+
+## Tools
+
+The project needs the installed `signoff` command (the project's sign-off; only
+its SIGNOFF PASS counts), Yosys, OpenROAD, Verilator, KLayout and the IHP
+SG13G2 PDK with its SRAM and I/O libraries (`PDK_ROOT`, default `/opt/pdk`),
+and the ORFS IHP platform files (`FLOW_HOME`, default `/opt/orfs/flow`).
+
+## Use
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run signoff/kladno_chip.toml --only lock,design,bench`, the
+flow through detailed placement with its checks for unconstrained endpoints,
+unmatched constraints, illegal macros and unconnected supplies, the floorplan
+and scan-settings check, and `signoff run --early` on the placed database.
+`make place` builds the placed database and its picture. Results go to
+`build/`, which is best made a link to a cache folder.
+
+RTL freeze has not been declared.
