@@ -627,7 +627,7 @@ searched. The box holds the whole 3-sigma ellipse when 3 sqrt(a) <= 248 and
 
 Each pass needs at most 16 new walk cells in the 1,200 cycles of the pass
 before, and the scheduler evaluates about one grid position every two cycles. It can
-therefore pass over about 75 positions for every cell it issues before a pass
+therefore pass over about 37 positions for every cell it issues before a pass
 has to wait.
 
 A walk continues across dwells, each dwell taking the next 96 x Lu cells. A
