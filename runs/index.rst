@@ -40,5 +40,5 @@ table.
      - not routed
      - not run
      - 59,005
-     - 2199.8 x 2200.0
+     - 2199.8 x 2200.0, 42.7%
      - r02_twelve_lanes.rst

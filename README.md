@@ -25,7 +25,7 @@ the next stages, and every open item is listed in `signoff/pending`.
 | clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 after routing | not routed yet | |
 | placed WNS within 5% of the period | >= -0.43 ns | -1.193 func and bist, +6.436 shift (missed) | r02 |
 | cells | about 31,000 (ceiling 62,000) | 59,005 synthesized | r02 |
-| utilization | 52% | 45.6% after placement (routed figure not yet) | r01 check |
+| utilization | 52% | 42.7% after placement (routed figure not yet) | r02, check_floorplan |
 | idle and partial power | 15% and 40% of full load | not measured yet | |
 | flops behind clock gates | at least 90% | not measured yet | |
 | clk_core insertion, skew | 3.5 ns, 0.6 ns | no clock tree yet | |
