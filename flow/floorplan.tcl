@@ -8,8 +8,50 @@ foreach lef [macro_lefs] { read_lef $lef }
 foreach lib [corner_libs slow] { read_liberty $lib }
 read_verilog $build_dir/synth.v
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc constraints/flow.sdc
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# scan flops
+# Every flop becomes its muxed-D scan twin before placement, so the placer
+# sees the final sizes. The scan enable reaches every SCE pin now, and SCD is
+# stitched by location after global placement.
+set scan_twin {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable [$block findNet core_scan_en]
+if {$scan_enable eq "NULL"} {
+    error "no scan enable net core_scan_en"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_twin $master_name]} continue
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twin $master_name]] $name]
+    foreach {pin net} $connections {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $scan_enable
+    incr swapped
+}
+foreach register [all_registers -cells] {
+    set cell_name [get_property $register ref_name]
+    if {[string match sg13g2_* $cell_name] && ![string match sg13g2_sdf* $cell_name] && ![string match sg13g2_slgcp* $cell_name]} {
+        error "[get_full_name $register] ($cell_name) has no scan twin"
+    }
+}
+puts "scan flops: $swapped"
 
 # die and core
 set core_x0 $core_margin

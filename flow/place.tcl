@@ -6,7 +6,8 @@ foreach lef $pad_lefs { read_lef $lef }
 foreach lef [macro_lefs] { read_lef $lef }
 foreach lib [corner_libs slow] { read_liberty $lib }
 read_db $build_dir/pdn.odb
-read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+read_sdc constraints/flow.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
@@ -20,6 +21,132 @@ set start [clock seconds]
 global_placement -timing_driven -routability_driven -density 0.60 \
     -pad_left 1 -pad_right 1
 puts "global placement: [expr {[clock seconds] - $start}] s"
+
+# scan chains
+# Flops are stitched by their global placement. Chains 0 to 5 share the
+# clk_core flops in six vertical strips of equal count, chain 6 holds clk_sample
+# and chain 7 clk_spi, whose falling-edge flops come first so that every flop
+# shifts once per cycle. Each chain runs north to south in bands that
+# alternate in direction, from its scan_in pad to its scan_out mux.
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {round(40.0 * $dbu)}]
+
+proc scan_flops {args} {
+    set flops {}
+    foreach cell [all_registers -edge_triggered -cells {*}$args] {
+        if {[string match sg13g2_sdf* [get_property $cell ref_name]]} {
+            lappend flops $cell
+        }
+    }
+    return $flops
+}
+
+proc flop_record {cell} {
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    return [list $inst $x $y]
+}
+
+proc serpentine {records} {
+    set rows {}
+    foreach record $records {
+        dict lappend rows [expr {-([lindex $record 2] / $::band)}] $record
+    }
+    set order {}
+    set forward 1
+    foreach key [lsort -integer [dict keys $rows]] {
+        set sorted [lsort -integer -index 1 [dict get $rows $key]]
+        if {!$forward} {
+            set sorted [lreverse $sorted]
+        }
+        set order [concat $order $sorted]
+        set forward [expr {!$forward}]
+    }
+    return $order
+}
+
+set core_flops {}
+foreach cell [scan_flops -rise_clock clk_core] {
+    lappend core_flops [flop_record $cell]
+}
+set core_flops [lsort -integer -index 1 $core_flops]
+set chains {}
+set count [llength $core_flops]
+for {set chain 0} {$chain < 6} {incr chain} {
+    set first [expr {$chain * $count / 6}]
+    set last [expr {($chain + 1) * $count / 6 - 1}]
+    lappend chains clk_core [serpentine [lrange $core_flops $first $last]]
+}
+set sample_flops {}
+foreach cell [scan_flops -rise_clock clk_sample] {
+    lappend sample_flops [flop_record $cell]
+}
+lappend chains clk_sample [serpentine $sample_flops]
+set falling {}
+foreach cell [scan_flops -fall_clock clk_spi] {
+    lappend falling [flop_record $cell]
+}
+set rising {}
+foreach cell [scan_flops -rise_clock clk_spi] {
+    lappend rising [flop_record $cell]
+}
+lappend chains clk_spi [concat [serpentine $falling] [serpentine $rising]]
+
+set stitched 0
+foreach {clock records} $chains {
+    incr stitched [llength $records]
+}
+set registers [llength [scan_flops]]
+if {$stitched != $registers} {
+    error "$stitched flops in chains, $registers in the design"
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+set handle [open $build_dir/scan_chains.txt w]
+set chain 0
+foreach {clock records} $chains {
+    set flops [lmap record $records {lindex $record 0}]
+
+    # A chain never ends on a synchronizer's first stage.
+    if {[regexp {(sync|release)_stage1} [[lindex $flops end] getName]]} {
+        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    }
+
+    set scan_input [[[$block findInst u_pad_scan_in$chain] findITerm p2c] getNet]
+    if {$scan_input eq "NULL"} {
+        error "scan_in$chain pad drives no net"
+    }
+    set tail_net [output_net [lindex $flops end]]
+    foreach iterm [$scan_input getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $tail_net
+        }
+    }
+    set previous $scan_input
+    foreach flop $flops {
+        [$flop findITerm SCD] connect $previous
+        set previous [output_net $flop]
+    }
+
+    puts $handle "chain $chain clock $clock length [llength $flops]"
+    foreach flop $flops {
+        puts $handle "    [$flop getName]"
+    }
+    puts "scan chain $chain: $clock, [llength $flops] flops"
+    incr chain
+}
+close $handle
+
 estimate_parasitics -placement
 write_db $build_dir/global_place.odb
 

@@ -150,11 +150,580 @@ module clock_update (
     reg [4:0]  det_shift;
 
     // decoded step
+    reg [3:0]  decoded_op;
+    reg [4:0]  decoded_bus_source;
+    reg [33:0] decoded_immediate;
+    reg [1:0]  decoded_difference_select;
+    reg [2:0]  decoded_covariance_select;
+    reg        decoded_load_multiplicand;
+    reg        decoded_load_multiplier;
+    reg        decoded_load_accumulator;
+    reg        decoded_clear_accumulator;
+    reg [1:0]  decoded_load_shift;
+    reg        decoded_load_round;
+    reg        decoded_load_fill;
+    reg [5:0]  decoded_steps;
+    reg        decoded_subtract;
+    reg [3:0]  decoded_store_target;
+    reg [1:0]  decoded_store_shift;
+
+    always @* begin
+        decoded_op = OP_LOAD;
+        decoded_bus_source = BUS_ZERO;
+        decoded_immediate = 34'd0;
+        decoded_difference_select = DIFF_CLOCK;
+        decoded_covariance_select = COV_S11;
+        decoded_load_multiplicand = 1'b0;
+        decoded_load_multiplier = 1'b0;
+        decoded_load_accumulator = 1'b0;
+        decoded_clear_accumulator = 1'b0;
+        decoded_load_shift = SHIFT_0;
+        decoded_load_round = 1'b0;
+        decoded_load_fill = 1'b0;
+        decoded_steps = 6'd0;
+        decoded_subtract = 1'b0;
+        decoded_store_target = STORE_RATE;
+        decoded_store_shift = SHIFT_0;
+        case (step)
+            // propagation to the peak block, skipped unless the peak is newer
+            7'd0:  begin decoded_op = OP_ELAPSED; end
+            7'd1: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd21789;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd2: begin
+                decoded_bus_source = BUS_DIFFERENCE;
+                decoded_difference_select = DIFF_CLOCK;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd3: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd8;
+            end
+            7'd4: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_RATE;
+            end
+
+            7'd5: begin
+                decoded_bus_source = BUS_BIAS;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_26;
+                decoded_load_round = 1'b1;
+            end
+            7'd6: begin
+                decoded_bus_source = BUS_RATE;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd7: begin
+                decoded_bus_source = BUS_DRIFT;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd8: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd16;
+            end
+            7'd9: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_BIAS;
+                decoded_store_shift = SHIFT_26;
+            end
+
+            7'd10: begin
+                decoded_bus_source = BUS_P12;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_26;
+                decoded_load_round = 1'b1;
+            end
+            7'd11: begin
+                decoded_bus_source = BUS_RATE;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd12: begin
+                decoded_bus_source = BUS_P22;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd13: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd14: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_P12_NEXT;
+                decoded_store_shift = SHIFT_26;
+            end
+
+            // P11 grows by k dm (P12 + P12 next) + dm QB
+            7'd15: begin
+                decoded_bus_source = BUS_P11;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_26;
+                decoded_load_round = 1'b1;
+            end
+            7'd16: begin
+                decoded_bus_source = BUS_RATE;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd17: begin
+                decoded_bus_source = BUS_P12;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd18: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd19: begin
+                decoded_bus_source = BUS_RATE;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd20: begin
+                decoded_bus_source = BUS_P12_NEXT;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd21: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd22: begin
+                decoded_bus_source = BUS_QB;
+                decoded_load_multiplicand = 1'b1;
+                decoded_load_shift = SHIFT_26;
+            end
+            7'd23: begin
+                decoded_bus_source = BUS_DIFFERENCE;
+                decoded_difference_select = DIFF_CLOCK;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd24: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd8;
+            end
+            7'd25: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_P11;
+                decoded_store_shift = SHIFT_26;
+            end
+
+            7'd26: begin
+                decoded_bus_source = BUS_P22;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_26;
+                decoded_load_round = 1'b1;
+            end
+            7'd27: begin
+                decoded_bus_source = BUS_QD;
+                decoded_load_multiplicand = 1'b1;
+                decoded_load_shift = SHIFT_26;
+            end
+            7'd28: begin
+                decoded_bus_source = BUS_DIFFERENCE;
+                decoded_difference_select = DIFF_CLOCK;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd29: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd8;
+            end
+            7'd30: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_P22;
+                decoded_store_shift = SHIFT_26;
+            end
+
+            // code error modulo 16368, prop rounded down
+            7'd31: begin decoded_op = OP_READ; end
+            7'd32: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd21789;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd33: begin
+                decoded_bus_source = BUS_DIFFERENCE;
+                decoded_difference_select = DIFF_PREDICTION;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd34: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd8;
+            end
+            7'd35: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_RATE;
+            end
+            7'd36: begin
+                decoded_bus_source = BUS_DIFFERENCE;
+                decoded_difference_select = DIFF_CODE;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_26;
+                decoded_load_fill = 1'b1;
+            end
+            7'd37: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd16368;
+                decoded_load_multiplicand = 1'b1;
+                decoded_load_shift = SHIFT_26;
+            end
+            7'd38: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd32;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd39: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd4;
+            end
+            7'd40: begin
+                decoded_bus_source = BUS_RATE;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd41: begin
+                decoded_bus_source = BUS_PRED_DOPP;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd42: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd8;
+                decoded_subtract = 1'b1;
+            end
+            7'd43: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_Y1;
+                decoded_store_shift = SHIFT_26;
+            end
+            7'd44: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd16368;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd45: begin
+                decoded_bus_source = BUS_Y1;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd46: begin
+                decoded_op = OP_DIVIDE;
+                decoded_steps = 6'd34;
+            end
+            7'd47: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_Y1;
+            end
+
+            // innovation in 1/256 units
+            7'd48: begin
+                decoded_bus_source = BUS_Y1;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd49: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd256;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd50: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd5;
+            end
+            7'd51: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd16368;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd52: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = (y1 >= 26'd8184) ? -34'sd256 : 34'd0;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd53: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd5;
+            end
+            7'd54: begin
+                decoded_bus_source = BUS_BIAS;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd55: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = {34{1'b1}};
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd56: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd1;
+            end
+            7'd57: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_Y1;
+            end
+            7'd58: begin
+                decoded_bus_source = BUS_DIFFERENCE;
+                decoded_difference_select = DIFF_DOPP;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd59: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd256;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd60: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd5;
+            end
+            7'd61: begin
+                decoded_bus_source = BUS_DRIFT;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd62: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = {34{1'b1}};
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd63: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd1;
+            end
+            7'd64: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_Y2;
+            end
+
+            // det S, normalized below 2^31
+            7'd65: begin decoded_op = OP_READ; end
+            7'd66: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_S11;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd67: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_S22;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd68: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd14;
+            end
+            7'd69: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_S12;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd70: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_S12;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd71: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+                decoded_subtract = 1'b1;
+            end
+            7'd72: begin decoded_op = OP_SOLVABLE; end
+            7'd73: begin decoded_op = OP_NORMALIZE; end
+            7'd74: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_DET;
+            end
+
+            // gain row entry Y = (Q adj S) / det with 24 fraction bits
+            7'd75: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_GAIN_Q;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd76: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_GAIN_S;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd77: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd14;
+            end
+            7'd78: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_GAIN_Q_CROSS;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd79: begin
+                decoded_bus_source = BUS_COVARIANCE;
+                decoded_covariance_select = COV_S12;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd80: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+                decoded_subtract = 1'b1;
+            end
+            7'd81: begin decoded_op = OP_ABSOLUTE; end
+            7'd82: begin
+                decoded_bus_source = BUS_ZERO;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd83: begin decoded_op = OP_ALIGN; end
+            7'd84: begin
+                decoded_bus_source = BUS_DET;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd85: begin decoded_op = OP_COMPARE; end
+            7'd86: begin
+                decoded_op = OP_DIVIDE;
+                decoded_steps = 6'd34;
+            end
+            7'd87: begin
+                decoded_bus_source = BUS_QUOTIENT;
+                decoded_load_accumulator = 1'b1;
+            end
+            7'd88: begin decoded_op = OP_SIGN; end
+            7'd89: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_GAIN;
+            end
+
+            // correction plus y - Y y
+            7'd90: begin
+                decoded_bus_source = row ? BUS_DRIFT : BUS_BIAS;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_24;
+                decoded_load_round = 1'b1;
+            end
+            7'd91: begin
+                decoded_bus_source = row ? BUS_Y2 : BUS_Y1;
+                decoded_load_multiplicand = 1'b1;
+                decoded_load_shift = SHIFT_24;
+            end
+            7'd92: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd1;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd93: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd1;
+            end
+            7'd94: begin
+                decoded_bus_source = BUS_GAIN_A;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd95: begin
+                decoded_bus_source = BUS_Y1;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd96: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+                decoded_subtract = 1'b1;
+            end
+            7'd97: begin
+                decoded_bus_source = BUS_GAIN_B;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd98: begin
+                decoded_bus_source = BUS_Y2;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd99: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+                decoded_subtract = 1'b1;
+            end
+            7'd100: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_CORRECTION;
+                decoded_store_shift = SHIFT_24;
+            end
+
+            // first column of Y P
+            7'd101: begin
+                decoded_bus_source = BUS_ZERO;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_24;
+                decoded_load_round = 1'b1;
+            end
+            7'd102: begin
+                decoded_bus_source = BUS_GAIN_A;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd103: begin
+                decoded_bus_source = BUS_P11;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd104: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd105: begin
+                decoded_bus_source = BUS_GAIN_B;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd106: begin
+                decoded_bus_source = BUS_P12;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd107: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd108: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_PAIR;
+                decoded_store_shift = SHIFT_24;
+            end
+
+            // P22 from Y P, the last use of the old P
+            7'd109: begin
+                decoded_bus_source = BUS_ZERO;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_24;
+                decoded_load_round = 1'b1;
+            end
+            7'd110: begin
+                decoded_bus_source = BUS_GAIN_A;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd111: begin
+                decoded_bus_source = BUS_P12;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd112: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd113: begin
+                decoded_bus_source = BUS_GAIN_B;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd114: begin
+                decoded_bus_source = BUS_P22;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd115: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd116: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_P22;
+                decoded_store_shift = SHIFT_24;
+            end
+            default: begin decoded_op = OP_FINISH; end
+        endcase
+    end
+
+    // registered decode
+    // The decode is registered to keep it out of the adder and accumulator
+    // paths. Each step therefore spends its first cycle idle, with
+    // decoded_step still behind step.
     reg [3:0]  op;
     reg [4:0]  bus_source;
     reg [33:0] immediate;
     reg [1:0]  difference_select;
-    reg [2:0]  covariance_select;
     reg        load_multiplicand;
     reg        load_multiplier;
     reg        load_accumulator;
@@ -166,555 +735,47 @@ module clock_update (
     reg        subtract;
     reg [3:0]  store_target;
     reg [1:0]  store_shift;
+    reg [6:0]  decoded_step;
 
-    always @* begin
-        op = OP_LOAD;
-        bus_source = BUS_ZERO;
-        immediate = 34'd0;
-        difference_select = DIFF_CLOCK;
-        covariance_select = COV_S11;
-        load_multiplicand = 1'b0;
-        load_multiplier = 1'b0;
-        load_accumulator = 1'b0;
-        clear_accumulator = 1'b0;
-        load_shift = SHIFT_0;
-        load_round = 1'b0;
-        load_fill = 1'b0;
-        steps = 6'd0;
-        subtract = 1'b0;
-        store_target = STORE_RATE;
-        store_shift = SHIFT_0;
-        case (step)
-            // propagation to the peak block, skipped unless the peak is newer
-            7'd0:  begin op = OP_ELAPSED; end
-            7'd1: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd21789;
-                load_multiplicand = 1'b1;
-                clear_accumulator = 1'b1;
-            end
-            7'd2: begin
-                bus_source = BUS_DIFFERENCE;
-                difference_select = DIFF_CLOCK;
-                load_multiplier = 1'b1;
-            end
-            7'd3: begin
-                op = OP_MAC;
-                steps = 6'd8;
-            end
-            7'd4: begin
-                op = OP_STORE;
-                store_target = STORE_RATE;
-            end
-
-            7'd5: begin
-                bus_source = BUS_BIAS;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_26;
-                load_round = 1'b1;
-            end
-            7'd6: begin
-                bus_source = BUS_RATE;
-                load_multiplicand = 1'b1;
-            end
-            7'd7: begin
-                bus_source = BUS_DRIFT;
-                load_multiplier = 1'b1;
-            end
-            7'd8: begin
-                op = OP_MAC;
-                steps = 6'd16;
-            end
-            7'd9: begin
-                op = OP_STORE;
-                store_target = STORE_BIAS;
-                store_shift = SHIFT_26;
-            end
-
-            7'd10: begin
-                bus_source = BUS_P12;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_26;
-                load_round = 1'b1;
-            end
-            7'd11: begin
-                bus_source = BUS_RATE;
-                load_multiplicand = 1'b1;
-            end
-            7'd12: begin
-                bus_source = BUS_P22;
-                load_multiplier = 1'b1;
-            end
-            7'd13: begin
-                op = OP_MAC;
-                steps = 6'd13;
-            end
-            7'd14: begin
-                op = OP_STORE;
-                store_target = STORE_P12_NEXT;
-                store_shift = SHIFT_26;
-            end
-
-            // P11 grows by k dm (P12 + P12 next) + dm QB
-            7'd15: begin
-                bus_source = BUS_P11;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_26;
-                load_round = 1'b1;
-            end
-            7'd16: begin
-                bus_source = BUS_RATE;
-                load_multiplicand = 1'b1;
-            end
-            7'd17: begin
-                bus_source = BUS_P12;
-                load_multiplier = 1'b1;
-            end
-            7'd18: begin
-                op = OP_MAC;
-                steps = 6'd13;
-            end
-            7'd19: begin
-                bus_source = BUS_RATE;
-                load_multiplicand = 1'b1;
-            end
-            7'd20: begin
-                bus_source = BUS_P12_NEXT;
-                load_multiplier = 1'b1;
-            end
-            7'd21: begin
-                op = OP_MAC;
-                steps = 6'd13;
-            end
-            7'd22: begin
-                bus_source = BUS_QB;
-                load_multiplicand = 1'b1;
-                load_shift = SHIFT_26;
-            end
-            7'd23: begin
-                bus_source = BUS_DIFFERENCE;
-                difference_select = DIFF_CLOCK;
-                load_multiplier = 1'b1;
-            end
-            7'd24: begin
-                op = OP_MAC;
-                steps = 6'd8;
-            end
-            7'd25: begin
-                op = OP_STORE;
-                store_target = STORE_P11;
-                store_shift = SHIFT_26;
-            end
-
-            7'd26: begin
-                bus_source = BUS_P22;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_26;
-                load_round = 1'b1;
-            end
-            7'd27: begin
-                bus_source = BUS_QD;
-                load_multiplicand = 1'b1;
-                load_shift = SHIFT_26;
-            end
-            7'd28: begin
-                bus_source = BUS_DIFFERENCE;
-                difference_select = DIFF_CLOCK;
-                load_multiplier = 1'b1;
-            end
-            7'd29: begin
-                op = OP_MAC;
-                steps = 6'd8;
-            end
-            7'd30: begin
-                op = OP_STORE;
-                store_target = STORE_P22;
-                store_shift = SHIFT_26;
-            end
-
-            // code error modulo 16368, prop rounded down
-            7'd31: begin op = OP_READ; end
-            7'd32: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd21789;
-                load_multiplicand = 1'b1;
-                clear_accumulator = 1'b1;
-            end
-            7'd33: begin
-                bus_source = BUS_DIFFERENCE;
-                difference_select = DIFF_PREDICTION;
-                load_multiplier = 1'b1;
-            end
-            7'd34: begin
-                op = OP_MAC;
-                steps = 6'd8;
-            end
-            7'd35: begin
-                op = OP_STORE;
-                store_target = STORE_RATE;
-            end
-            7'd36: begin
-                bus_source = BUS_DIFFERENCE;
-                difference_select = DIFF_CODE;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_26;
-                load_fill = 1'b1;
-            end
-            7'd37: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd16368;
-                load_multiplicand = 1'b1;
-                load_shift = SHIFT_26;
-            end
-            7'd38: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd32;
-                load_multiplier = 1'b1;
-            end
-            7'd39: begin
-                op = OP_MAC;
-                steps = 6'd4;
-            end
-            7'd40: begin
-                bus_source = BUS_RATE;
-                load_multiplicand = 1'b1;
-            end
-            7'd41: begin
-                bus_source = BUS_PRED_DOPP;
-                load_multiplier = 1'b1;
-            end
-            7'd42: begin
-                op = OP_MAC;
-                steps = 6'd8;
-                subtract = 1'b1;
-            end
-            7'd43: begin
-                op = OP_STORE;
-                store_target = STORE_Y1;
-                store_shift = SHIFT_26;
-            end
-            7'd44: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd16368;
-                load_multiplicand = 1'b1;
-                clear_accumulator = 1'b1;
-            end
-            7'd45: begin
-                bus_source = BUS_Y1;
-                load_multiplier = 1'b1;
-            end
-            7'd46: begin
-                op = OP_DIVIDE;
-                steps = 6'd34;
-            end
-            7'd47: begin
-                op = OP_STORE;
-                store_target = STORE_Y1;
-            end
-
-            // innovation in 1/256 units
-            7'd48: begin
-                bus_source = BUS_Y1;
-                load_multiplicand = 1'b1;
-                clear_accumulator = 1'b1;
-            end
-            7'd49: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd256;
-                load_multiplier = 1'b1;
-            end
-            7'd50: begin
-                op = OP_MAC;
-                steps = 6'd5;
-            end
-            7'd51: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd16368;
-                load_multiplicand = 1'b1;
-            end
-            7'd52: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = (y1 >= 26'd8184) ? -34'sd256 : 34'd0;
-                load_multiplier = 1'b1;
-            end
-            7'd53: begin
-                op = OP_MAC;
-                steps = 6'd5;
-            end
-            7'd54: begin
-                bus_source = BUS_BIAS;
-                load_multiplicand = 1'b1;
-            end
-            7'd55: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = {34{1'b1}};
-                load_multiplier = 1'b1;
-            end
-            7'd56: begin
-                op = OP_MAC;
-                steps = 6'd1;
-            end
-            7'd57: begin
-                op = OP_STORE;
-                store_target = STORE_Y1;
-            end
-            7'd58: begin
-                bus_source = BUS_DIFFERENCE;
-                difference_select = DIFF_DOPP;
-                load_multiplicand = 1'b1;
-                clear_accumulator = 1'b1;
-            end
-            7'd59: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd256;
-                load_multiplier = 1'b1;
-            end
-            7'd60: begin
-                op = OP_MAC;
-                steps = 6'd5;
-            end
-            7'd61: begin
-                bus_source = BUS_DRIFT;
-                load_multiplicand = 1'b1;
-            end
-            7'd62: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = {34{1'b1}};
-                load_multiplier = 1'b1;
-            end
-            7'd63: begin
-                op = OP_MAC;
-                steps = 6'd1;
-            end
-            7'd64: begin
-                op = OP_STORE;
-                store_target = STORE_Y2;
-            end
-
-            // det S, normalized below 2^31
-            7'd65: begin op = OP_READ; end
-            7'd66: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_S11;
-                load_multiplicand = 1'b1;
-                clear_accumulator = 1'b1;
-            end
-            7'd67: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_S22;
-                load_multiplier = 1'b1;
-            end
-            7'd68: begin
-                op = OP_MAC;
-                steps = 6'd14;
-            end
-            7'd69: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_S12;
-                load_multiplicand = 1'b1;
-            end
-            7'd70: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_S12;
-                load_multiplier = 1'b1;
-            end
-            7'd71: begin
-                op = OP_MAC;
-                steps = 6'd13;
-                subtract = 1'b1;
-            end
-            7'd72: begin op = OP_SOLVABLE; end
-            7'd73: begin op = OP_NORMALIZE; end
-            7'd74: begin
-                op = OP_STORE;
-                store_target = STORE_DET;
-            end
-
-            // gain row entry Y = (Q adj S) / det with 24 fraction bits
-            7'd75: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_GAIN_Q;
-                load_multiplicand = 1'b1;
-                clear_accumulator = 1'b1;
-            end
-            7'd76: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_GAIN_S;
-                load_multiplier = 1'b1;
-            end
-            7'd77: begin
-                op = OP_MAC;
-                steps = 6'd14;
-            end
-            7'd78: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_GAIN_Q_CROSS;
-                load_multiplicand = 1'b1;
-            end
-            7'd79: begin
-                bus_source = BUS_COVARIANCE;
-                covariance_select = COV_S12;
-                load_multiplier = 1'b1;
-            end
-            7'd80: begin
-                op = OP_MAC;
-                steps = 6'd13;
-                subtract = 1'b1;
-            end
-            7'd81: begin op = OP_ABSOLUTE; end
-            7'd82: begin
-                bus_source = BUS_ZERO;
-                load_multiplier = 1'b1;
-            end
-            7'd83: begin op = OP_ALIGN; end
-            7'd84: begin
-                bus_source = BUS_DET;
-                load_multiplicand = 1'b1;
-            end
-            7'd85: begin op = OP_COMPARE; end
-            7'd86: begin
-                op = OP_DIVIDE;
-                steps = 6'd34;
-            end
-            7'd87: begin
-                bus_source = BUS_QUOTIENT;
-                load_accumulator = 1'b1;
-            end
-            7'd88: begin op = OP_SIGN; end
-            7'd89: begin
-                op = OP_STORE;
-                store_target = STORE_GAIN;
-            end
-
-            // correction plus y - Y y
-            7'd90: begin
-                bus_source = row ? BUS_DRIFT : BUS_BIAS;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_24;
-                load_round = 1'b1;
-            end
-            7'd91: begin
-                bus_source = row ? BUS_Y2 : BUS_Y1;
-                load_multiplicand = 1'b1;
-                load_shift = SHIFT_24;
-            end
-            7'd92: begin
-                bus_source = BUS_IMMEDIATE;
-                immediate = 34'd1;
-                load_multiplier = 1'b1;
-            end
-            7'd93: begin
-                op = OP_MAC;
-                steps = 6'd1;
-            end
-            7'd94: begin
-                bus_source = BUS_GAIN_A;
-                load_multiplicand = 1'b1;
-            end
-            7'd95: begin
-                bus_source = BUS_Y1;
-                load_multiplier = 1'b1;
-            end
-            7'd96: begin
-                op = OP_MAC;
-                steps = 6'd13;
-                subtract = 1'b1;
-            end
-            7'd97: begin
-                bus_source = BUS_GAIN_B;
-                load_multiplicand = 1'b1;
-            end
-            7'd98: begin
-                bus_source = BUS_Y2;
-                load_multiplier = 1'b1;
-            end
-            7'd99: begin
-                op = OP_MAC;
-                steps = 6'd13;
-                subtract = 1'b1;
-            end
-            7'd100: begin
-                op = OP_STORE;
-                store_target = STORE_CORRECTION;
-                store_shift = SHIFT_24;
-            end
-
-            // first column of Y P
-            7'd101: begin
-                bus_source = BUS_ZERO;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_24;
-                load_round = 1'b1;
-            end
-            7'd102: begin
-                bus_source = BUS_GAIN_A;
-                load_multiplicand = 1'b1;
-            end
-            7'd103: begin
-                bus_source = BUS_P11;
-                load_multiplier = 1'b1;
-            end
-            7'd104: begin
-                op = OP_MAC;
-                steps = 6'd13;
-            end
-            7'd105: begin
-                bus_source = BUS_GAIN_B;
-                load_multiplicand = 1'b1;
-            end
-            7'd106: begin
-                bus_source = BUS_P12;
-                load_multiplier = 1'b1;
-            end
-            7'd107: begin
-                op = OP_MAC;
-                steps = 6'd13;
-            end
-            7'd108: begin
-                op = OP_STORE;
-                store_target = STORE_PAIR;
-                store_shift = SHIFT_24;
-            end
-
-            // P22 from Y P, the last use of the old P
-            7'd109: begin
-                bus_source = BUS_ZERO;
-                load_accumulator = 1'b1;
-                load_shift = SHIFT_24;
-                load_round = 1'b1;
-            end
-            7'd110: begin
-                bus_source = BUS_GAIN_A;
-                load_multiplicand = 1'b1;
-            end
-            7'd111: begin
-                bus_source = BUS_P12;
-                load_multiplier = 1'b1;
-            end
-            7'd112: begin
-                op = OP_MAC;
-                steps = 6'd13;
-            end
-            7'd113: begin
-                bus_source = BUS_GAIN_B;
-                load_multiplicand = 1'b1;
-            end
-            7'd114: begin
-                bus_source = BUS_P22;
-                load_multiplier = 1'b1;
-            end
-            7'd115: begin
-                op = OP_MAC;
-                steps = 6'd13;
-            end
-            7'd116: begin
-                op = OP_STORE;
-                store_target = STORE_P22;
-                store_shift = SHIFT_24;
-            end
-            default: begin op = OP_FINISH; end
-        endcase
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decoded_step <= 7'h7F;
+            op <= 4'd0;
+            bus_source <= 5'd0;
+            immediate <= 34'd0;
+            difference_select <= 2'd0;
+            load_multiplicand <= 1'd0;
+            load_multiplier <= 1'd0;
+            load_accumulator <= 1'd0;
+            clear_accumulator <= 1'd0;
+            load_shift <= 2'd0;
+            load_round <= 1'd0;
+            load_fill <= 1'd0;
+            steps <= 6'd0;
+            subtract <= 1'd0;
+            store_target <= 4'd0;
+            store_shift <= 2'd0;
+        end else begin
+            decoded_step <= step;
+            op <= decoded_op;
+            bus_source <= decoded_bus_source;
+            immediate <= decoded_immediate;
+            difference_select <= decoded_difference_select;
+            load_multiplicand <= decoded_load_multiplicand;
+            load_multiplier <= decoded_load_multiplier;
+            load_accumulator <= decoded_load_accumulator;
+            clear_accumulator <= decoded_clear_accumulator;
+            load_shift <= decoded_load_shift;
+            load_round <= decoded_load_round;
+            load_fill <= decoded_load_fill;
+            steps <= decoded_steps;
+            subtract <= decoded_subtract;
+            store_target <= decoded_store_target;
+            store_shift <= decoded_store_shift;
+        end
     end
+
+    wire       step_ready = decoded_step == step;
 
     // differences against the peak
     reg [16:0] difference;
@@ -740,7 +801,7 @@ module clock_update (
 
     always @* begin
         // term 0 is (1,1), 1 is (1,2), 2 is (2,2)
-        case (covariance_select)
+        case (decoded_covariance_select)
             COV_S11: begin
                 term = 2'd0;
                 term_with_p = 1'b1;
@@ -791,6 +852,18 @@ module clock_update (
 
     wire [26:0] covariance = covariance_field + (term_with_p ? covariance_p : 27'd0);
 
+    // The sum is taken in the idle first cycle of each step, from the
+    // unregistered decode, because its two adds do not fit in front of the
+    // operand bus. Its inputs change only together with step.
+    reg  [26:0] covariance_held;
+
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n)
+            covariance_held <= 27'd0;
+        else
+            covariance_held <= covariance;
+    end
+
     // operand bus
     reg [33:0] bus;
 
@@ -808,7 +881,7 @@ module clock_update (
             BUS_RATE:       bus = {{3{rate[30]}}, rate};
             BUS_DIFFERENCE: bus = {{17{difference[16]}}, difference};
             BUS_PRED_DOPP:  bus = {{18{table_word[31]}}, table_word[31:16]};
-            BUS_COVARIANCE: bus = {{7{covariance[26]}}, covariance};
+            BUS_COVARIANCE: bus = {{7{covariance_held[26]}}, covariance_held};
             BUS_Y1:         bus = {{8{y1[25]}}, y1};
             BUS_Y2:         bus = {{8{y2[25]}}, y2};
             BUS_GAIN_A:     bus = gain_a;
@@ -971,7 +1044,7 @@ module clock_update (
                 det_shift <= 5'd0;
             end
 
-            if (active) begin
+            if (active && step_ready) begin
                 // bus loads
                 if (op == OP_LOAD) begin
                     if (load_multiplicand)

@@ -290,5 +290,124 @@ set strangers [lsort -unique $strangers]
 verdict scan [expr {![llength $missing] && ![llength $strangers]}] \
     "$flops flops, all scan-ready, 8 chain ports[expr {[llength $missing] ? ", missing $missing" : ""}][expr {[llength $strangers] ? ", no scan twin: $strangers" : ""}]"
 
+# chains: traced from each scan_in pad through SCD pins, past repair buffers
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc next_scan_flops {net} {
+    set found {}
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[is_buffer $inst]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set source [$driver getInst]
+        if {[[$source getMaster] isPad]} { return [$source getName] }
+        set input ""
+        foreach pin {A CLK} {
+            if {[set iterm [$source findITerm $pin]] ne "NULL"} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set chain_faults {}
+set core_lengths {}
+set chained 0
+set pad_clock {u_pad_clk_core clk_core u_pad_clk_sample clk_sample u_pad_spi_sck clk_spi}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set pad [$block findInst u_pad_scan_in$chain]
+    set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
+    set flops {}
+    set clocks {}
+    while {$net ne "NULL"} {
+        set next [next_scan_flops $net]
+        if {[llength $next] > 1} {
+            lappend chain_faults "chain $chain forks at [[lindex $next 0] getName]"
+            break
+        }
+        if {![llength $next]} break
+        set flop [lindex $next 0]
+        lappend flops $flop
+        set source [clock_source $flop]
+        dict set clocks [expr {[dict exists $pad_clock $source] ? [dict get $pad_clock $source] : "unknown"}] 1
+        set net [[$flop findITerm Q] getNet]
+        if {[llength $flops] > 20000} {
+            lappend chain_faults "chain $chain loops"
+            break
+        }
+    }
+    incr chained [llength $flops]
+    if {![llength $flops]} {
+        lappend chain_faults "chain $chain is empty"
+        continue
+    }
+    set wanted [expr {$chain < 6 ? "clk_core" : $chain == 6 ? "clk_sample" : "clk_spi"}]
+    if {[dict keys $clocks] ne [list $wanted]} {
+        lappend chain_faults "chain $chain holds [dict keys $clocks], not $wanted alone"
+    }
+    if {[regexp {(sync|release)_stage1} [[lindex $flops end] getName]]} {
+        lappend chain_faults "chain $chain ends on [[lindex $flops end] getName]"
+    }
+    if {$chain < 6} { lappend core_lengths [llength $flops] }
+    set out [$block findInst u_pad_scan_out$chain]
+    set tail_net [[[lindex $flops end] findITerm Q] getNet]
+    set reached 0
+    set nets [list [[$out findITerm c2p] getNet]]
+    for {set depth 0} {$depth < 6 && !$reached} {incr depth} {
+        set inputs {}
+        foreach current $nets {
+            if {$current eq $tail_net} { set reached 1 }
+            set driver [$current getFirstOutput]
+            if {$driver eq "NULL"} continue
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+            }
+        }
+        set nets $inputs
+    }
+    if {!$reached} {
+        lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
+    }
+}
+set spread 1.0
+if {[llength $core_lengths] == 6} {
+    set longest [tcl::mathfunc::max {*}$core_lengths]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    set spread [expr {double($longest - $shortest) / $longest}]
+}
+if {$chained != $flops} {
+    lappend chain_faults "$chained of $flops flops in chains"
+}
+verdict chains [expr {![llength $chain_faults] && $spread <= 0.05}] \
+    [format "8 chains, %d flops, clk_core chains %s (spread %.1f%%, at most 5%%)%s" $chained [join $core_lengths /] \
+        [expr {100 * $spread}] [expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 9] {; }]" : ""}]]
+
 puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
 exit [expr {$failures ? 1 : 0}]
