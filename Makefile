@@ -21,7 +21,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt
 endef
 
-.PHONY: synth floorplan pdn place timing ci-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route final timing ci-flow FORCE
 
 # A stamp holds the digest of a stage's source files and is rewritten only when
 # their content changes, so a fresh checkout over an old build folder redoes
@@ -41,6 +41,10 @@ $(eval $(call source_stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call source_stamp,place,flow/place.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,image,flow/layout_image.py))
 $(eval $(call source_stamp,timing,flow/timing.tcl $(SDC)))
+$(eval $(call source_stamp,cts,flow/cts.tcl $(SDC) $(COMMON)))
+$(eval $(call source_stamp,grt,flow/grt.tcl $(SDC) $(COMMON)))
+$(eval $(call source_stamp,route,flow/route.tcl $(COMMON)))
+$(eval $(call source_stamp,final,flow/final.tcl $(SDC) $(COMMON)))
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -58,6 +62,23 @@ $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMPS)/pdn.sha
 
 $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(STAMPS)/place.sha
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
+
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb
+
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(STAMPS)/grt.sha
+	$(call stage,grt,$(OPENROAD) flow/grt.tcl)
+
+$(BUILD)/routed.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
+	$(call stage,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/routed.odb $(STAMPS)/final.sha
+	$(call stage,final,$(OPENROAD) flow/final.tcl)
 
 LEFS = $(shell echo 'source $(COMMON); puts [concat $$tech_lef $$cell_lef $$pad_lefs [macro_lefs]]' | tclsh)
 

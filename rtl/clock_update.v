@@ -723,7 +723,6 @@ module clock_update (
     reg [3:0]  op;
     reg [4:0]  bus_source;
     reg [33:0] immediate;
-    reg [1:0]  difference_select;
     reg        load_multiplicand;
     reg        load_multiplier;
     reg        load_accumulator;
@@ -736,6 +735,7 @@ module clock_update (
     reg [3:0]  store_target;
     reg [1:0]  store_shift;
     reg [6:0]  decoded_step;
+    wire       update_start = !active && (peak_valid || peak_waiting);
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -743,7 +743,6 @@ module clock_update (
             op <= 4'd0;
             bus_source <= 5'd0;
             immediate <= 34'd0;
-            difference_select <= 2'd0;
             load_multiplicand <= 1'd0;
             load_multiplier <= 1'd0;
             load_accumulator <= 1'd0;
@@ -756,11 +755,10 @@ module clock_update (
             store_target <= 4'd0;
             store_shift <= 2'd0;
         end else begin
-            decoded_step <= step;
+            decoded_step <= update_start ? 7'h7F : step;
             op <= decoded_op;
             bus_source <= decoded_bus_source;
             immediate <= decoded_immediate;
-            difference_select <= decoded_difference_select;
             load_multiplicand <= decoded_load_multiplicand;
             load_multiplier <= decoded_load_multiplier;
             load_accumulator <= decoded_load_accumulator;
@@ -781,14 +779,14 @@ module clock_update (
     reg [16:0] difference;
 
     always @* begin
-        case (difference_select)
+        case (decoded_difference_select)
             DIFF_CLOCK:      difference = {1'b0, measured_block - clock_block};
             DIFF_PREDICTION: difference = {1'b0, measured_block - table_word[47:32]};
             DIFF_CODE:       difference = {1'b0, measured_code} - {1'b0, table_word[15:0]};
             default:         difference = {measured_dopp[15], measured_dopp} - {table_word[31], table_word[31:16]};
         endcase
         // block differences are 16-bit signed
-        if (difference_select == DIFF_CLOCK || difference_select == DIFF_PREDICTION)
+        if (decoded_difference_select == DIFF_CLOCK || decoded_difference_select == DIFF_PREDICTION)
             difference[16] = difference[15];
     end
 
@@ -852,16 +850,21 @@ module clock_update (
 
     wire [26:0] covariance = covariance_field + (term_with_p ? covariance_p : 27'd0);
 
-    // The sum is taken in the idle first cycle of each step, from the
-    // unregistered decode, because its two adds do not fit in front of the
-    // operand bus. Its inputs change only together with step.
+    // The covariance sum and the differences are taken in the idle first
+    // cycle of each step, from the unregistered decode, because their adds do
+    // not fit in front of the operand bus. Their inputs change only together
+    // with step.
     reg  [26:0] covariance_held;
+    reg  [16:0] difference_held;
 
     always @(posedge gated_clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             covariance_held <= 27'd0;
-        else
+            difference_held <= 17'd0;
+        end else begin
             covariance_held <= covariance;
+            difference_held <= difference;
+        end
     end
 
     // operand bus
@@ -879,7 +882,7 @@ module clock_update (
             BUS_QB:         bus = {14'd0, noise[15:0], 4'd0};
             BUS_QD:         bus = {14'd0, noise[31:16], 4'd0};
             BUS_RATE:       bus = {{3{rate[30]}}, rate};
-            BUS_DIFFERENCE: bus = {{17{difference[16]}}, difference};
+            BUS_DIFFERENCE: bus = {{17{difference_held[16]}}, difference_held};
             BUS_PRED_DOPP:  bus = {{18{table_word[31]}}, table_word[31:16]};
             BUS_COVARIANCE: bus = {{7{covariance_held[26]}}, covariance_held};
             BUS_Y1:         bus = {{8{y1[25]}}, y1};
@@ -915,8 +918,8 @@ module clock_update (
 
     // The carry between the two 32-bit halves is held for one cycle to keep the add short.
     // Every run of additions therefore ends with a flush cycle before the accumulator is read.
-    wire        mac_cycle = op == OP_MAC && count != steps;
-    wire        negate_cycle = (op == OP_ABSOLUTE || op == OP_SIGN) && count == 6'd0;
+    reg         mac_cycle;
+    reg         negate_cycle;
     wire [63:0] adder_a = negate_cycle ? ~{accumulator_high, accumulator_low} : {accumulator_high, accumulator_low};
     wire [63:0] adder_b = mac_cycle ? (booth_minus ? ~booth_magnitude : booth_magnitude) : 64'd0;
     wire        adder_in = (mac_cycle && booth_minus) || negate_cycle;
@@ -949,7 +952,7 @@ module clock_update (
     wire [25:0] result_signed26 = result_fits26 ? result[25:0] : {result_negative, {25{!result_negative}}};
     wire [31:0] result_signed32 = result_fits32 ? result[31:0] : {result_negative, {31{!result_negative}}};
 
-    wire        step_forward_block = difference[15:0] != 16'd0 && !difference[15];
+    wire        step_forward_block = difference_held[15:0] != 16'd0 && !difference_held[15];
     wire        det_positive = !accumulator[63] && accumulator != 64'd0;
     wire        det_large = accumulator_high != 32'd0 || accumulator_low[31];
     wire [5:0]  align_steps = {1'b0, det_shift} + 6'd10;
@@ -1008,8 +1011,20 @@ module clock_update (
             clock_block <= 16'd0;
             noise <= 32'd0;
             update_done <= 1'b0;
+            mac_cycle <= 1'b0;
+            negate_cycle <= 1'b0;
         end else begin
             update_done <= 1'b0;
+
+            // adder controls, set one cycle ahead
+            if (!step_ready) begin
+                mac_cycle <= decoded_op == OP_MAC && count != decoded_steps;
+                negate_cycle <= decoded_op == OP_ABSOLUTE || decoded_op == OP_SIGN;
+            end else begin
+                if (mac_cycle)
+                    mac_cycle <= count + 6'd1 != steps;
+                negate_cycle <= 1'b0;
+            end
 
             // register writes are ignored while an update runs
             if (reg_wr && !active) begin
@@ -1034,7 +1049,7 @@ module clock_update (
                 if (active)
                     peak_waiting <= 1'b1;
             end
-            if (!active && (peak_valid || peak_waiting)) begin
+            if (update_start) begin
                 active <= 1'b1;
                 peak_waiting <= 1'b0;
                 step <= 7'd0;
@@ -1069,7 +1084,7 @@ module clock_update (
                     accumulator_high <= sum_high;
                     accumulator_low <= sum_low[31:0];
                     carry <= sum_low[32];
-                    if (count != steps) begin
+                    if (mac_cycle) begin
                         multiplicand <= {multiplicand[61:0], 2'b00};
                         multiplier <= {{2{multiplier[33]}}, multiplier[33:2]};
                         booth_previous <= multiplier[1];
