@@ -42,3 +42,36 @@ table.
      - 59,005
      - 2199.8 x 2200.0, 42.7%
      - r02_twelve_lanes.rst
+   * - r03
+     - 12
+     - detailed placement
+     - -0.601 / -0.601
+     - -12.90
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - 2199.8 x 2200.0, not measured
+     - r03_scan_flops.rst
+   * - r04
+     - 12
+     - detailed placement
+     - -2.148 / -2.148
+     - -45.62
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - 2199.8 x 2200.0, 46.5%
+     - r04_update_adder_control.rst
+   * - r05
+     - 12
+     - detailed placement
+     - -0.245 / -0.245
+     - -1.55
+     - not timed
+     - not routed
+     - not run
+     - 59,216
+     - 2199.8 x 2200.0, 46.2%
+     - r05_adder_controls.rst

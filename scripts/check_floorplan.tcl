@@ -344,7 +344,7 @@ set pad_clock {u_pad_clk_core clk_core u_pad_clk_sample clk_sample u_pad_spi_sck
 for {set chain 0} {$chain < 8} {incr chain} {
     set pad [$block findInst u_pad_scan_in$chain]
     set net [expr {$pad eq "NULL" ? "NULL" : [[$pad findITerm p2c] getNet]}]
-    set flops {}
+    set chain_flops {}
     set clocks {}
     while {$net ne "NULL"} {
         set next [next_scan_flops $net]
@@ -354,17 +354,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         if {![llength $next]} break
         set flop [lindex $next 0]
-        lappend flops $flop
+        lappend chain_flops $flop
         set source [clock_source $flop]
         dict set clocks [expr {[dict exists $pad_clock $source] ? [dict get $pad_clock $source] : "unknown"}] 1
         set net [[$flop findITerm Q] getNet]
-        if {[llength $flops] > 20000} {
+        if {[llength $chain_flops] > 20000} {
             lappend chain_faults "chain $chain loops"
             break
         }
     }
-    incr chained [llength $flops]
-    if {![llength $flops]} {
+    incr chained [llength $chain_flops]
+    if {![llength $chain_flops]} {
         lappend chain_faults "chain $chain is empty"
         continue
     }
@@ -372,12 +372,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[dict keys $clocks] ne [list $wanted]} {
         lappend chain_faults "chain $chain holds [dict keys $clocks], not $wanted alone"
     }
-    if {[regexp {(sync|release)_stage1} [[lindex $flops end] getName]]} {
-        lappend chain_faults "chain $chain ends on [[lindex $flops end] getName]"
+    if {[regexp {(sync|release)_stage1} [[lindex $chain_flops end] getName]]} {
+        lappend chain_faults "chain $chain ends on [[lindex $chain_flops end] getName]"
     }
-    if {$chain < 6} { lappend core_lengths [llength $flops] }
+    if {$chain < 6} { lappend core_lengths [llength $chain_flops] }
     set out [$block findInst u_pad_scan_out$chain]
-    set tail_net [[[lindex $flops end] findITerm Q] getNet]
+    set tail_net [[[lindex $chain_flops end] findITerm Q] getNet]
     set reached 0
     set nets [list [[$out findITerm c2p] getNet]]
     for {set depth 0} {$depth < 6 && !$reached} {incr depth} {

@@ -9,7 +9,7 @@ energy unit accumulates and confirms peaks, and a clock update recentres every
 other channel's ellipse after each confirmed peak. A navigation processor runs
 it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
-![placed layout](runs/r02_placed.png)
+![placed layout](runs/r05_placed.png)
 
 The design is **not signed off**. It has been taken through placement on the
 designed floorplan. The clock tree, routing, GDS and the full sign-off run are
@@ -21,11 +21,11 @@ the next stages, and every open item is listed in `signoff/pending`.
 |---|---|---|---|
 | pass length | 1,200 cycles, no gap | 1,200 | bench workload (signoff bench) |
 | last replay word to energies written and tested | at most 48 cycles | 37 | bench workload |
-| confirmed peak to every ellipse updated | at most 1,200 cycles | 779 | bench workload |
+| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | bench workload |
 | clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 after routing | not routed yet | |
-| placed WNS within 5% of the period | >= -0.43 ns | -1.193 func and bist, +6.436 shift (missed) | r02 |
-| cells | about 31,000 (ceiling 62,000) | 59,005 synthesized | r02 |
-| utilization | 52% | 42.7% after placement (routed figure not yet) | r02, check_floorplan |
+| placed WNS within 5% of the period | >= -0.43 ns | -0.245 func and bist (TNS -1.55), +6.798 shift | r05 |
+| cells | about 31,000 (ceiling 62,000) | 59,216 synthesized | r05 |
+| utilization | 52% | 46.2% after placement (routed figure not yet) | r05, check_floorplan |
 | idle and partial power | 15% and 40% of full load | not measured yet | |
 | flops behind clock gates | at least 90% | not measured yet | |
 | clk_core insertion, skew | 3.5 ns, 0.6 ns | no clock tree yet | |
@@ -37,7 +37,7 @@ the next stages, and every open item is listed in `signoff/pending`.
 |---|---|
 | `rtl/` | Verilog, one module per file; top `kladno_chip` (pads) and `kladno_core` |
 | `tb/`, `model/` | self-checking testbench and its reference model |
-| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `bist.sdc` |
+| `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `bist.sdc`, and `flow.sdc` for the flow's repair |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | project checks (floorplan and scan settings) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
