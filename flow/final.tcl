@@ -29,12 +29,9 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/final.spef
 }
 report_design_area
-foreach corner {slow fast} {
-    puts "corner $corner"
-    report_wns -corner $corner
-    report_tns -corner $corner
-    report_worst_slack -min -corner $corner
-}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $build_dir/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $build_dir/final_hold.rpt

@@ -30,12 +30,8 @@ puts "global route: [expr {[clock seconds] - $start}] s"
 write_db $build_dir/grt_first.odb
 
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    puts "corner $corner before repair"
-    report_wns -corner $corner
-    report_tns -corner $corner
-    report_worst_slack -min -corner $corner
-}
+report_worst_slack -max
+report_worst_slack -min
 
 # repair on the routed estimate
 set start [clock seconds]
@@ -53,12 +49,9 @@ check_placement
 
 estimate_parasitics -global_routing
 report_design_area
-foreach corner {slow fast} {
-    puts "corner $corner"
-    report_wns -corner $corner
-    report_tns -corner $corner
-    report_worst_slack -min -corner $corner
-}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $build_dir/grt_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $build_dir/grt_hold.rpt
