@@ -716,6 +716,18 @@ module clock_update (
         endcase
     end
 
+    // unit clock gate
+    // update_done is in the enable because the pulse needs one more edge to fall after the update ends.
+    wire unit_enable = peak_valid || reg_wr || active || peak_waiting || update_done;
+    wire gated_clk;
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (test_mode),
+        .gclk        (gated_clk)
+    );
+
     // registered decode
     // The decode is registered to keep it out of the adder and accumulator
     // paths. Each step therefore spends its first cycle idle, with
@@ -957,18 +969,6 @@ module clock_update (
     wire        det_large = accumulator_high != 32'd0 || accumulator_low[31];
     wire [5:0]  align_steps = {1'b0, det_shift} + 6'd10;
     wire        peak_fields_free = !active || step > STEP_GAIN;
-
-    // unit clock gate
-    // update_done is in the enable because the pulse needs one more edge to fall after the update ends.
-    wire unit_enable = peak_valid || reg_wr || active || peak_waiting || update_done;
-    wire gated_clk;
-
-    clock_gate u_unit_gate (
-        .clk         (clk),
-        .enable      (unit_enable),
-        .test_enable (test_mode),
-        .gclk        (gated_clk)
-    );
 
     // sequencer and datapath
     always @(posedge gated_clk or negedge rst_n) begin

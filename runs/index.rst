@@ -75,3 +75,14 @@ table.
      - 59,216
      - 2199.8 x 2200.0, 46.2%
      - r05_adder_controls.rst
+   * - r06
+     - 12
+     - clock tree, repair
+     - +0.10 (all modes of the flow constraints, placement parasitics)
+     - 0.00
+     - +0.06 (both corners)
+     - not routed
+     - not run
+     - 59,216
+     - 2199.8 x 2200.0, 50% (placed cells, tree and repair)
+     - r06_clock_tree.rst
