@@ -112,3 +112,25 @@ early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.odb --out build/signoff/early
 
 ci: verify ci-flow early
+
+# the project's own checks on the final layout and netlist
+FINAL := $(BUILD)/final
+.PHONY: checks signoff
+
+checks: $(BUILD)/final.odb
+	@failed=0; \
+	python3 scripts/scan_shift.py $(FINAL).v $(BUILD)/scan_chains.txt || failed=1; \
+	python3 scripts/reset_four_state.py netlist $(FINAL).v || failed=1; \
+	python3 scripts/reset_four_state.py rtl $(RTL) || failed=1; \
+	ODB=$(FINAL).odb SPEF=$(FINAL).spef openroad -no_init -threads 4 -exit scripts/clock_tree.tcl || failed=1; \
+	ODB=$(FINAL).odb MAX_UTILIZATION=52 openroad -no_init -exit scripts/utilization.tcl || failed=1; \
+	ODB=$(FINAL).odb openroad -no_init -exit scripts/gated_flops.tcl || failed=1; \
+	exit $$failed
+
+# the whole rebuild, the sign-off command and the project's checks
+signoff: $(BUILD)/final.odb
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed=1; \
+	$(MAKE) checks || failed=1; \
+	exit $$failed
+
