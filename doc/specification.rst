@@ -780,7 +780,10 @@ Update latency
 
 From a confirmed peak (strobe 4) to the update done (strobe 5) is at most
 1,200 cycles, one pass, so every other channel's ellipse is updated before
-the next confirmation can arrive.
+the next confirmation can arrive. The update's sequencer registers its step
+decode, so every step spends its first cycle idle while the decoded fields,
+the covariance sum and the differences are formed. An update takes 961
+cycles in the workload run.
 
 SRAM timing
 -----------
@@ -908,6 +911,12 @@ has the period less the gate's advance on the leaves, about 5.5 ns, which is
 ample for a registered enable. Clocking the enable registers at the branch
 point instead would put them 0.7 to 0.9 ns ahead of the flops they exchange
 data with and break the skew target.
+
+The first tree (run r06) leaves the gates where placement puts them, beside
+their branches, because moving them to the root did not shorten the latest
+branch. It misses both targets below: the SRAM clock pins arrive first,
+because the tree builder balances them against the gates' inputs rather than
+the flops below the gates, and the scheduler's gated branch is the deepest.
 
 Insertion delay is at most 3.5 ns from the clk_core pad at the slow corner
 (the pad itself takes 0.13 to 0.37 ns), and skew is at most 0.6 ns over every
