@@ -989,7 +989,17 @@ Eight scan chains of muxed-D flops are stitched by placement, from scan_in[k]
 to scan_out[k]. No chain crosses a clock domain: six chains hold clk_core
 flops, balanced within 5%, one holds clk_sample flops and one clk_spi flops.
 No chain ends on the first stage of a synchronizer. In shift each domain's own
-pad carries 25 MHz. Shift is verified on the final netlist with 0011,
+pad carries 25 MHz.
+
+Every flop becomes its scan twin (sg13g2_sdfrbpq_1) at the floorplan, with
+scan_en on every SCE pin. After global placement the clk_core flops are split
+into six vertical strips of equal count, west to east for chains 0 to 5, and
+each chain runs from north to south in 40 um bands of alternating direction.
+The clk_spi chain holds the falling-edge flops of the MISO shift first, so
+every flop shifts exactly once per SCK period. The flow writes each chain's
+order to scan_chains.txt in its build folder, and the scan_out mux takes the
+last flop of each chain. The six clk_core chains hold 1,726 or 1,727 flops,
+the clk_sample chain 137 and the clk_spi chain 116 (run r05). Shift is verified on the final netlist with 0011,
 all-ones and all-zeros patterns through every chain.
 
 Memory BIST
