@@ -564,9 +564,10 @@ class kladno_bench;
       fail("ring never became ready");
   endtask
 
-  // chip-frame alignment of the sample stream
+  // chip-frame alignment of the sample stream, and cycles from a start write to the first pass
   int alignment;
   bit aligned;
+  longint start_latency;
   localparam int CAL_PRN = 31;
   localparam int WORD_START = 3;
   localparam int CAL_CODE = 5000;
@@ -590,6 +591,7 @@ class kladno_bench;
     bit seen;
     longint energy;
     int hits;
+    longint start_cycle;
     clock_regs_t zero_clock;
     zero_clock = blank_clock();
     write_clock(zero_clock, 0, 0, 0);
@@ -606,7 +608,10 @@ class kladno_bench;
     write_reg(REG_THRESHOLD, 32'hffff_ffff);
     dwell_n = 1;
     lane_limit = 0;
+    start_cycle = vif.cycle;
     start_search();
+    wait_event(EV_PASS, 3 * PASS_CYCLES, seen);
+    start_latency = stamp[EV_PASS] - start_cycle;
     wait_event(EV_ENERGY, 4 * PASS_CYCLES, seen);
     stop_search();
     if (!seen) begin
@@ -763,6 +768,9 @@ class kladno_bench;
   bit [15:0] irq_mask;
   bit [15:0] found_seen;
   int updates_checked;
+  longint found_cycle [CHANNELS];
+  clock_regs_t found_regs [CHANNELS];
+  int found_reference [CHANNELS];
 
   function longint steps_energy(longint single);
     longint total;
@@ -870,6 +878,9 @@ class kladno_bench;
     while (!fresh[ch])
       ch++;
     found_seen |= fresh;
+    found_cycle[ch] = vif.cycle;
+    found_regs[ch] = prior;
+    found_reference[ch] = int'(expected_reference());
     check(irq_level === |(found[15:0] & irq_mask),
           $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", irq_level, found[15:0], irq_mask));
 
@@ -913,6 +924,35 @@ class kladno_bench;
   function real abs_real(real value);
     return value < 0.0 ? -value : value;
   endfunction
+
+  // Confirm group energies of a found channel. They hold only until the channel's slot runs
+  // again in the next step, so a group is checked only when the search stopped soon enough.
+  task check_group(int ch, longint stop_cycle, output int checked);
+    cell_t group [$];
+    checked = 0;
+    if (!results[ch].found || !results[ch].candidate_seen) begin
+      note($sformatf("channel %0d: confirm group not checked, no candidate was read", ch));
+      return;
+    end
+    if (stop_cycle - found_cycle[ch] > (SLOTS - 8) * PASS_CYCLES) begin
+      note($sformatf("channel %0d: confirm group not checked, its slot may have run again", ch));
+      return;
+    end
+    walker.build_confirm(stored[ch], found_regs[ch], found_reference[ch], ch,
+                         results[ch].candidate_code, results[ch].candidate_doppler, group);
+    foreach (group[n]) begin
+      int lane;
+      longint value;
+      longint model_value;
+      lane = 3 * (group[n].j + 1) + group[n].i + 1;
+      read_energy(ch * LANES + lane, value);
+      model_value = steps_energy(lanes.cell_energy(stored[ch].prn, group[n].code, group[n].doppler));
+      check(value == model_value,
+            $sformatf("channel %0d confirm lane %0d (code %0d, Doppler %0d): energy %0d, model %0d",
+                      ch, lane, group[n].code, group[n].doppler, value, model_value));
+      checked++;
+    end
+  endtask
 
   // peak record against the model
   task check_peak(int ch);
@@ -1540,13 +1580,13 @@ class kladno_bench;
 
     // prediction less the correction
     begin
-      longint bias_values [4];
-      longint drift_values [4];
-      int codes [4];
-      bias_values = '{10816, -10944, 10944, -1344};
-      drift_values = '{-1344, 1216, -704, 64};
-      codes = '{20, 16360, 8000, 3};
-      for (int n = 0; n < 4; n++) begin
+      longint bias_values [5];
+      longint drift_values [5];
+      int codes [5];
+      bias_values = '{10816, -10944, 10944, -1344, -2048};
+      drift_values = '{-1344, 1216, -704, 64, 192};
+      codes = '{20, 16360, 8000, 3, 16360};
+      for (int n = 0; n < 5; n++) begin
         bit [63:0] back;
         channel_t expected_entry;
         regs = blank_clock();
@@ -2092,7 +2132,17 @@ class kladno_bench;
       entry.code = 2000 * ch + 123;
       entry.doppler = 37 * ch - 100;
       case (ch)
-        0: begin entry.a = 32; entry.b = -8; entry.c = 252; end
+        // Channel 0 leans against the others, so its lowest rows start left of the ellipse.
+        // Its prediction is 600 blocks old and centred one cell above code 0, so the stale
+        // propagation moves the centre, the walk wraps below code 0, and cells at code 0
+        // wrap again when they are loaded.
+        0: begin
+          entry.a = 32;
+          entry.b = -100;
+          entry.c = 252;
+          entry.block = int'(reference) - 600;
+          entry.code = code_wrap(8 - prop(600, entry.doppler));
+        end
         1: begin entry.a = 192; entry.b = 160; entry.c = 252; entry.doppler = -80; end
         2: begin entry.a = 68; entry.b = 92; entry.c = 96; end
         3: begin entry.a = 68; entry.b = 92; entry.c = 96; end
@@ -2124,6 +2174,14 @@ class kladno_bench;
     foreach (walk[n])
       check(walk[n].i >= -SEARCH_I && walk[n].i <= SEARCH_I && walk[n].j >= -SEARCH_J && walk[n].j <= SEARCH_J,
             "model walk leaves the search box");
+    begin
+      int wrapping;
+      wrapping = 0;
+      for (int n = 3 * LANES; n < walk.size(); n++)
+        if (walk[n].channel == 0 && walk[n].code == 0 && walk[n].doppler < 0)
+          wrapping++;
+      check(wrapping > 0, "scenario: no cell of channel 0 at code 0 with a negative Doppler after slot 2");
+    end
 
     // lanes the walk leaves idle keep their contents
     for (int index = (last_slot + 1) * LANES - 1; index >= 0 && index >= (last_slot + 1) * LANES - 4; index--)
@@ -2137,10 +2195,36 @@ class kladno_bench;
       idle_before.push_back(value);
     end
 
+    // Start so that a block completes while slot 1 runs. Cells of the later slots are then
+    // loaded one block after the reference, which at a negative Doppler moves them by -1.
+    begin
+      longint cycles_per_edge;
+      longint end_edge;
+      longint start_at;
+      cycles_per_edge = vif.sample_half_ps / vif.core_half_ps;
+      end_edge = longint'(alignment) + SAMPLES * (newest_block_at(sample_edges) + 2);
+      start_at = vif.cycle + cycles_per_edge * (end_edge - sample_edges) - start_latency - 3 * PASS_CYCLES / 2;
+      if (start_at < vif.cycle + 100)
+        start_at += cycles_per_edge * SAMPLES;
+      wait_cycles(start_at - vif.cycle);
+    end
+    reference = expected_reference();
+    walker.build_walk(stored, clock_regs, '0, int'(reference), walk, degenerate);
+    void'(walker.map_dwell(walk, 0, 0, '0, slots));
+
     pass_base = toggles[EV_PASS];
+    pass_log_on = 1'b1;
     start_search();
     while (toggles[EV_PASS] - pass_base < last_slot + 2 && vif.cycle < release_cycle + 40 * STEP_CYCLES)
       @(posedge vif.clk_core);
+    pass_log_on = 1'b0;
+    begin
+      bit doubtful;
+      int block;
+      block = (pass_edges.size() > 2) ? replayed_block(pass_edges[2], doubtful) : -1;
+      check(block == int'(reference) + 1 && !doubtful,
+            $sformatf("scenario: slot 2 replayed block %0d, expected the block after the reference %0d", block, reference));
+    end
     wait_cycles(200);
     read_reg(REG_FLAGS, data);
     check(data[15:0] == degenerate, $sformatf("FLAGS degenerate channels 0x%04h, model 0x%04h", data[15:0], degenerate));
@@ -2250,6 +2334,7 @@ class kladno_bench;
     int centre_doppler [2];
     int channels [2];
     int prns [2];
+    longint stop_cycle;
 
     satellites.delete();
     stream = make_stream(64'd808);
@@ -2266,19 +2351,19 @@ class kladno_bench;
     dwell_n = requested_dwell;
     lane_limit = 0;
 
-    // satellites exactly on and off the grid
+    // satellites exactly on and off the grid, on either side of the code wrap
     channels = '{6, 14};
     prns = '{11, 24};
-    centre_code = '{3000, 9000};
+    centre_code = '{16360, 4};
     centre_doppler = '{80, 100};
     sat.prn = prns[0];
-    sat.code = real'(centre_code[0] + 8);
+    sat.code = real'(code_wrap(centre_code[0] + 8));
     sat.doppler_hz = 31.25 * real'(centre_doppler[0] + 16);
     sat.phase = 0.25;
     sat.amplitude = 0.15;
     satellites.push_back(sat);
     sat.prn = prns[1];
-    sat.code = real'(centre_code[1] - 8 + 4);
+    sat.code = real'(code_wrap(centre_code[1] - 8 + 3));
     sat.doppler_hz = 31.25 * real'(centre_doppler[1] + 8);
     sat.phase = 2.0;
     satellites.push_back(sat);
@@ -2325,14 +2410,25 @@ class kladno_bench;
     pass_log_on = 1'b1;
     start_search();
     search_until_found(16'h4040, 6 * dwell_n);
+    stop_cycle = vif.cycle;
     stop_search();
     final_found_checks(16'h4040, 2);
     check_blocks(6);
     check_blocks(14);
+    begin
+      int checked;
+      int whole;
+      whole = 0;
+      foreach (channels[n]) begin
+        check_group(channels[n], stop_cycle, checked);
+        whole += (checked == GROUP_LANES) ? 1 : 0;
+      end
+      check(whole > 0, "no confirm group of nine cells was compared with the model");
+    end
     if (results[6].found)
-      check(results[6].peak_code == centre_code[0] + 8 && results[6].peak_doppler == centre_doppler[0] + 16,
+      check(results[6].peak_code == code_wrap(centre_code[0] + 8) && results[6].peak_doppler == centre_doppler[0] + 16,
             $sformatf("satellite on a grid point: peak (code %0d, Doppler %0d), expected (%0d, %0d)",
-                      results[6].peak_code, results[6].peak_doppler, centre_code[0] + 8, centre_doppler[0] + 16));
+                      results[6].peak_code, results[6].peak_doppler, code_wrap(centre_code[0] + 8), centre_doppler[0] + 16));
     check(updates_checked == 2, $sformatf("%0d updates compared with the model, expected 2", updates_checked));
     check_found_clear(6);
     check(update_intervals == 2 && update_max <= UPDATE_LIMIT, $sformatf("update latency %0d cycles", update_max));
@@ -2590,6 +2686,7 @@ class kladno_bench;
     peak_queue.delete();
     aligned = 1'b0;
     alignment = 0;
+    start_latency = 0;
     clock_regs = blank_clock();
     clock_block = 0;
     noise_bias = 0;
