@@ -1067,6 +1067,42 @@ strobes. It prints FIGURE pass_cycles, energy_cycles and update_cycles.
    * - power ratios script
      - idle and partial-load power against full load
 
+Mutation testing draws 30 mutants over all modules and 20 from the control
+logic. The bench catches 27 of 30 and 18 of 20 at 12 lanes. The mutants below
+survive because their effect cannot be seen at the pins within this
+specification. They are weaknesses of the bench, listed here rather than
+hidden:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why the pins cannot show it
+   * - spi_slave write_seen
+     - A write is lost only if its toggle crosses while the request port is
+       busy, which lasts at most about 48 core cycles, while no frame can
+       commit a write sooner than 48 SCK periods after the last request at
+       10 MHz.
+   * - lane_bank load_hit held at 1 for lane 4
+     - It keeps quadrant 1's word register clocked longer. It costs power
+       only, because a lane reads the quadrant word only while its demand
+       already holds the clock.
+   * - mbist_collar background held at 1 (buf_ram4)
+     - BIST then writes and expects all ones, so a fault-free macro still
+       passes. A defective macro is needed to see it.
+   * - lane active held by a stuck word_valid (lane 10)
+     - Only the lane's clock enable changes, because no valid word arrives
+       between a pass's last word and the next start.
+   * - lane word_last without reset
+     - word_last is read only together with valid flags that are reset, and
+       the first lane clock overwrites it.
+
+Coverage of the RTL by the twelve runs is 98.78% of lines and 97.77% of
+branches. The rest is unreachable defaults, saturations that need long
+strong-signal dwells, the clock update's limits on P and the gain, a defective
+SRAM, and walk corner cases (a confirming channel with D <= 0, a saturated row
+limit, a candidate more than 4,352 units from the centre).
+
 
 References
 ==========
