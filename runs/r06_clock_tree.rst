@@ -32,6 +32,18 @@ parasitics at the slow corner, from the clk_core pad to every clk_core sink.
      - 4.01
      - 0.81 (buf_ram2 A_CLK)
      - 3.21
+   * - 4 (tree only, no repair)
+     - beside their branches
+     - 400 um
+     - 3.60
+     - 0.77 (buf_ram2 A_CLK)
+     - 2.83
+   * - 5 (tree only, no repair)
+     - beside their branches
+     - 800 um
+     - 3.48
+     - 0.78 (buf_ram2 A_CLK)
+     - 2.71
 
 The latest sinks are the scheduler's flops. The tree builder gave the
 scheduler's gated net (1,538 sinks) an H-tree with a buffer every wire
@@ -55,6 +67,11 @@ After the third try, timing repair at both corners gave a setup WNS of
 +0.10 ns and a hold WNS of +0.06 ns on placement parasitics, with 2,316 hold
 buffers, most on scan paths between gated branches. Utilization including
 the tree and repair cells is 50%.
+
+Tries 4 and 5 built the tree alone on the same placement, without the
+repair, to see how far longer unbuffered segments shorten the scheduler's
+branch. The flow still uses try 3, which the global route of this run
+started from.
 
 Insertion (target 3.5 ns) and skew (target 0.6 ns) both miss. The SRAM clock
 pins need a delay that brings them to their capture flops' arrival, and the
