@@ -86,3 +86,14 @@ table.
      - 59,216
      - 2199.8 x 2200.0, 50% (placed cells, tree and repair)
      - r06_clock_tree.rst
+   * - r07
+     - 12
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - not removed in 50+ iterations, no figure
+     - not run
+     - 59,216
+     - 2199.8 x 2200.0
+     - r07_global_route.rst

@@ -12,9 +12,9 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 ![placed layout](runs/r05_placed.png)
 
 The design is **not signed off**. It has been taken through placement with
-scan chains, a first clock tree with timing repair at both corners, and a
-first global route. Detailed routing, the GDS and the whole sign-off run are
-the next stages. Every open item is listed in `signoff/pending`. Timing is
+scan chains and a first clock tree with timing repair at both corners. The
+first global route did not remove its overflow and was stopped (run r07).
+Routing, the GDS and the whole sign-off run are the next stages. Every open item is listed in `signoff/pending`. Timing is
 flat, because the chip is one level with no hardened partitions.
 
 ## Targets and results
