@@ -92,7 +92,7 @@ table.
      - not timed
      - not timed
      - not timed
-     - not removed in 50+ iterations, no figure
+     - 27,019 (one iteration), not removed in 50
      - not run
      - 59,216
      - 2199.8 x 2200.0

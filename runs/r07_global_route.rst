@@ -20,10 +20,31 @@ round after 24 minutes with iterations slowing to several minutes each, and
 was stopped as well. Neither wrote an overflow figure or a database, so this
 run has no routed timing, overflow count or congestion map.
 
-The likely cause is local density rather than the total: utilization after
-the tree is 50%, but the global placer packs cells to its target density of
-0.60 around the spine and in the south half of the core (see the r05
-picture), and Metal2 keeps only a third of its tracks. The next run should
-route one iteration with congestion allowed to get the map, then spread the
-placement (a lower target density) or give Metal2 and Metal3 more tracks,
-judging each at global route.
+A third try with one extra iteration and congestion allowed finished in
+7 seconds of routing and gave the figures::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          492325        160148           32.53%             1 /  3 / 7474
+   Metal3          857802        253835           29.59%             6 /  1 / 3849
+   Metal4         1211731        170119           14.04%             1 /  4 / 13818
+   Metal5         1461702        107371            7.35%             7 /  0 / 1878
+   Total          4023560        691473           17.19%            15 /  8 / 27019
+
+Usage is low everywhere, so the overflow is local. Of the 24,472 units of
+overflow in the congestion report, 21,872 lie in gcells of zero capacity, and
+the 200 um bins with the most overflow all lie over the SRAM spine (x 1000 to
+1800 um, y 1200 to 2400 um), mostly in the vertical direction. The 512x64
+macros obstruct Metal2 completely and Metal4 in 201 places, so nothing runs
+north to south across the spine. The placer puts logic inside the pin
+channels A, B and C, and nets between two channels, or between a channel and
+the table or energy row, have no vertical path except around the spine's
+ends. The router then routes them straight over the macros and cannot remove
+the overflow in its extra iterations, which is why the earlier tries did not
+converge.
+
+The fix belongs to the floorplan: keep cells in the channels to those that
+connect to the facing SRAM pins (the DOUT registers and the address and
+control drivers), so that every other net leaves by the channel mouths,
+and check that the flanks beside the spine carry the vertical demand. It
+will be judged at global route with one iteration and congestion allowed
+before a full run.
