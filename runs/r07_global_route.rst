@@ -48,3 +48,9 @@ control drivers), so that every other net leaves by the channel mouths,
 and check that the flanks beside the spine carry the vertical demand. It
 will be judged at global route with one iteration and congestion allowed
 before a full run.
+
+A first try of that fix held the channel interiors to 25% density with
+partial placement blockages. Detailed placement then failed (DPL-0036): the
+repair buffers on the SRAM pin nets and the DOUT logic did not fit in the
+channels at that density. The change was not kept, and the next try must
+leave the channels room for the pin-side cells and move only the rest.
