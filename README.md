@@ -25,6 +25,7 @@ flat, because the chip is one level with no hardened partitions.
 | last replay word to energies written and tested | at most 48 cycles | 37 | bench workload |
 | confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | bench workload |
 | clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 after routing | not routed yet; +0.10 ns setup, +0.06 ns hold after the tree on placement estimates | r06 |
+| global route overflow | 0 | 27,019 after one extra iteration, over the SRAM spine (missed) | r07 |
 | placed WNS within 5% of the period | >= -0.43 ns | -0.245 func and bist (TNS -1.55), +6.798 shift | r05 |
 | cells | about 31,000 (ceiling 62,000) | 59,216 synthesized | r05 |
 | utilization | 52% | 46.2% after placement, 50.0% after the tree (routed figure not yet) | r05, r06 |
