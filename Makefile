@@ -125,6 +125,7 @@ checks: $(BUILD)/final.odb
 	ODB=$(FINAL).odb SPEF=$(FINAL).spef openroad -no_init -threads 4 -exit scripts/clock_tree.tcl || failed=1; \
 	ODB=$(FINAL).odb MAX_UTILIZATION=52 openroad -no_init -exit scripts/utilization.tcl || failed=1; \
 	ODB=$(FINAL).odb openroad -no_init -exit scripts/gated_flops.tcl || failed=1; \
+	python3 scripts/power_ratios.py --netlist $(FINAL).v --spef $(FINAL).spef --work build/power/final || failed=1; \
 	exit $$failed
 
 # the whole rebuild, the sign-off command and the project's checks

@@ -933,6 +933,57 @@ its own lanes, so a partial load in one quadrant leaves the other three
 quadrants' fanout still.
 
 
+Idle and partial-load power
+---------------------------
+
+Idle and partial-load power are measured by ``scripts/power_ratios.py`` on the
+chip netlist, at the slow corner, with the activity of the testbench's idle,
+partial and workload runs. The netlist is simulated in Verilator with cell
+models that Yosys writes from the standard-cell Liberty, a latch model of
+sg13g2_slgcp_1, and the kit's pad and SRAM models. Each run window, as the run
+prints it, is simulated in four parts whose SAIF files are summed, so the
+whole window counts and the gated clocks carry their simulated activity.
+OpenSTA reads the Liberty of cells, pads and SRAMs, the netlist, its SPEF and
+``constraints/func.sdc``, and sums the power of the standard cells alone.
+Pads, SRAMs and the nets they drive are left out. The clocks are removed
+after the constraints are read, because OpenSTA would otherwise give clock
+pins that no clock gate reaches the full clock rate. SRAM outputs are cut,
+because activity is not propagated through a macro. The check fails if any
+standard-cell pin has no simulated activity. A monitor on every SRAM counts
+enabled clock edges in the idle window. The energy SRAMs must never be
+enabled, and the buffer SRAMs only for writes.
+
+The first figures come from the placed netlist of run r05, without a clock
+tree or parasitics, so they are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - placed netlist
+   * - idle standard-cell power
+     -
+     - 4.164 mW
+   * - partial-load power
+     -
+     - 22.625 mW
+   * - full-load power
+     -
+     - 50.715 mW
+   * - idle over full load
+     - at most 0.15
+     - 0.082
+   * - partial over full load
+     - at most 0.40
+     - 0.446 (missed)
+   * - energy SRAM enables in idle
+     - 0
+     - 0
+   * - buffer SRAM reads in idle
+     - 0
+     - 0
+
 Power grid
 ==========
 
