@@ -35,7 +35,8 @@ flat, because the chip is one level with no hardened partitions.
 | no control output unknown after reset | four-state simulation | passes on the RTL and the placed netlist | r04, scripts/reset_four_state.py |
 | mutants | 85% of all, 70% of control | 27 of 30 (90%), 18 of 20 (90%) | signoff mutants |
 | coverage | 90% of lines and branches | 98.78% of lines, 97.77% of branches | signoff coverage |
-| idle and partial power | 15% and 40% of full load | not measured yet | |
+| idle and partial power | 15% and 40% of full load | 8.2% and 44.6% (partial missed) on the placed netlist, estimate without tree or parasitics | r05, scripts/power_ratios.py |
+| idle SRAM enables | energy never, buffer only on writes | met on the placed netlist | r05, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load | not measured yet | |
 
 The placement figures (r05) come from commit `78e4544`, the clock tree and its
@@ -50,7 +51,7 @@ r06 databases, and the mutation and coverage figures from `3403aa0`.
 | `tb/`, `model/` | self-checking testbench and its reference model |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `bist.sdc`, and `flow.sdc` for the flow's repair |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | project checks: floorplan and scan settings, scan shift, four-state reset, clock tree, utilization, gated flops |
+| `scripts/` | project checks: floorplan and scan settings, scan shift, four-state reset, clock tree, utilization, gated flops, power ratios |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
