@@ -113,6 +113,25 @@ early: $(BUILD)/placed.odb
 
 ci: verify ci-flow early
 
+# GDS: stream-out with the kit's seal ring and metal and active fill
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE = $(shell echo 'source $(COMMON); puts [format "%.3f %.3f" $$die_width $$die_height]' | tclsh)
+MACRO_GDS = $(shell echo 'source $(COMMON); puts [concat $$io_dir/gds/sg13g2_io.gds $$platform_dir/gds/bondpad_70x70.gds [lmap master $$sram_masters {sram_view $$master gds .gds}]]' | tclsh)
+
+$(eval $(call source_stamp,sealring,$(COMMON)))
+$(eval $(call source_stamp,gds,flow/gds.py $(COMMON)))
+
+.PHONY: gds
+gds: $(BUILD)/final.gds
+
+# The kit's seal ring cell lays its width along y, so it gets the die height as width.
+$(BUILD)/sealring.gds: $(STAMPS)/sealring.sha
+	$(call stage,sealring,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(word 2,$(DIE)) -rd height=$(word 1,$(DIE)) -rd output=$(abspath $@))
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/sealring.gds $(STAMPS)/gds.sha
+	$(call stage,gds,klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(LEFS)" -rd cells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds -rd macros="$(MACRO_GDS)" -rd seal=$(BUILD)/sealring.gds -rd out=$@)
+
 # the project's own checks on the final layout and netlist
 FINAL := $(BUILD)/final
 .PHONY: checks signoff
@@ -129,7 +148,7 @@ checks: $(BUILD)/final.odb
 	exit $$failed
 
 # the whole rebuild, the sign-off command and the project's checks
-signoff: $(BUILD)/final.odb
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed=1; \
 	$(MAKE) checks || failed=1; \
