@@ -40,7 +40,11 @@ report_clock_latency -clock clk_core > $build_dir/cts_latency.rpt
 
 # repair at both corners
 set start [clock seconds]
+# test_mode is held at 0 by case analysis, which hides its own net from
+# repair: free it while slew, capacitance and fanout are repaired.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.10
 puts "repair after the tree: [expr {[clock seconds] - $start}] s"

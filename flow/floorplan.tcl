@@ -220,21 +220,17 @@ foreach index {0 1 2} {
 # rows, with a halo around every macro
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Soft blockages at the west and east mouths of channels A, B and C keep the
-# global placer from packing cells where the pin wiring leaves the channels.
-# Later buffering and the clock tree may still use them.
+# Soft blockages over channels A, B and C and their mouths keep the global
+# placer's logic out of them. Every other net then reaches the SRAM pins
+# through the mouths, and no net is left with pins in two channels and no
+# path between them but over the macros (run r07). Ties, antenna diodes,
+# repair and hold buffers and the clock tree may still use the channels.
 set spine_x1 [expr {$spine_x + $spine_width}]
 foreach channel $channels {
     lassign $channel bottom top
-    create_blockage -soft -region [list [expr {$spine_x - $mouth_depth}] $bottom [expr {$spine_x + $mouth_depth}] $top]
-    create_blockage -soft -region [list [expr {$spine_x1 - $mouth_depth}] $bottom [expr {$spine_x1 + $mouth_depth}] $top]
+    create_blockage -soft -region [list [expr {$spine_x - $mouth_depth}] $bottom [expr {$spine_x1 + $mouth_depth}] $top]
 }
 
-# one tie cell per load, placed beside it
-foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
-    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-    repair_tie_fanout -separation 5 $library/$cell/$port
-}
 global_connect
 
 # flops per clock domain, for the scan chain split

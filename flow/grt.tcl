@@ -9,12 +9,71 @@ foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
 read_db $build_dir/cts.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $cell_dont_use
+
+# antenna diodes at the SRAM edges
+# The SRAM abstracts carry no antenna values, so the router cannot see a
+# long wire that reaches an SRAM input, or a gate driven by an SRAM output,
+# on a higher metal first. One sg13g2_antennanp goes beside every SRAM input
+# pin whose net is not driven by a tie cell, and beside every cell input that
+# an SRAM output drives.
+set db [ord::get_db]
+set diode_master [$db findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diode {net x y} {
+    global block diode_master diode_count
+    set diode [odb::dbInst_create $block $diode_master "antenna_sram_$diode_count"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diode_count
+}
+proc driven_by_tie {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_box [$inst getBBox]
+    set mid_y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$iterm isInputSignal]} {
+            if {[driven_by_tie $net]} continue
+            set pin_box [$iterm getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            # pins lie on the bottom edge in R0 and the top edge in MX
+            if {[$pin_box yMin] < $mid_y} {
+                set y [expr {[$macro_box yMin] - round(($macro_halo + 4.0) * $dbu)}]
+            } else {
+                set y [expr {[$macro_box yMax] + round(($macro_halo + 1.0) * $dbu)}]
+            }
+            add_diode $net $x $y
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net $x $y
+            }
+        }
+    }
+}
+puts "antenna diodes at the SRAMs: $diode_count"
+detailed_placement
+check_placement -verbose
+global_connect
 
 # global route
 # Metal2 carries the cell pins and the SRAM pin escapes, so it keeps most
@@ -34,10 +93,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the routed estimate
+# Setup is not repaired here: global-route parasitics read setup about
+# 0.6 ns worse than extraction does, and a setup repair at this stage strung
+# 50 rebuffer cells on one lane path that detailed placement then spread
+# (-1.18 ns). Setup left after extraction is repaired on the routed layout.
 set start [clock seconds]
 global_route -start_incremental
+# test_mode is held at 0 by case analysis, which hides its own net from
+# repair: free it while slew, capacitance and fanout are repaired.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt

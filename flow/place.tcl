@@ -22,6 +22,16 @@ global_placement -timing_driven -routability_driven -density 0.60 \
     -pad_left 1 -pad_right 1
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+# one tie cell per load, placed beside it
+# Ties come after global placement, so that the ties of the SRAMs' A_BM
+# and A_BIST_BM pins stay beside their pins inside the channels, which the
+# global placer keeps free of logic.
+foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 5 $library/$cell/$port
+}
+global_connect
+
 # scan chains
 # Flops are stitched by their global placement. Chains 0 to 5 share the
 # clk_core flops in six vertical strips of equal count, chain 6 holds clk_sample
@@ -154,7 +164,11 @@ write_db $build_dir/global_place.odb
 # Slew, capacitance and the fanout limit of 8 are fixed on the placed wires
 # before legalisation, so the buffers land next to their loads.
 set start [clock seconds]
+# test_mode is held at 0 by case analysis, which hides its own net from
+# repair: free it while slew, capacitance and fanout are repaired.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 
 # detailed placement
