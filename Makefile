@@ -21,7 +21,7 @@ define stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtimes.txt
 endef
 
-.PHONY: synth floorplan pdn place cts grt route final timing ci-flow FORCE
+.PHONY: synth floorplan pdn place cts grt route eco final timing ci-flow FORCE
 
 # A stamp holds the digest of a stage's source files and is rewritten only when
 # their content changes, so a fresh checkout over an old build folder redoes
@@ -41,9 +41,10 @@ $(eval $(call source_stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call source_stamp,place,flow/place.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,image,flow/layout_image.py))
 $(eval $(call source_stamp,timing,flow/timing.tcl $(SDC)))
-$(eval $(call source_stamp,cts,flow/cts.tcl $(SDC) $(COMMON)))
+$(eval $(call source_stamp,cts,flow/cts.tcl flow/clock_balance.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,grt,flow/grt.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,route,flow/route.tcl $(COMMON)))
+$(eval $(call source_stamp,eco,flow/eco.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,final,flow/final.tcl $(SDC) $(COMMON)))
 
 synth: $(BUILD)/synth.v
@@ -66,6 +67,7 @@ $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(STAMPS)/place.sha
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
@@ -77,7 +79,10 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(STAMPS)/grt.sha
 $(BUILD)/routed.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/routed.odb $(STAMPS)/final.sha
+$(BUILD)/eco.odb: $(BUILD)/routed.odb $(STAMPS)/eco.sha
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.sha
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 
 LEFS = $(shell echo 'source $(COMMON); puts [concat $$tech_lef $$cell_lef $$pad_lefs [macro_lefs]]' | tclsh)

@@ -18,8 +18,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 set_dont_use $cell_dont_use
 
 # clock tree
-# The kit's fanout limit of 8 binds the leaf clusters. Gated branches are
-# balanced against the free ones through the gates' own insertion delay.
+# The kit's fanout limit of 8 binds the leaf clusters. The tree does not
+# balance gated branches against free ones, which clock_balance.tcl does.
 set start [clock seconds]
 clock_tree_synthesis -root_buf sg13g2_buf_16 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -34,6 +34,9 @@ write_db $build_dir/cts_tree.odb
 # constraints with the built tree
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -clock clk_core > $build_dir/cts_latency.rpt

@@ -12,6 +12,7 @@ read_db $build_dir/grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # fill cells
 # Fill goes in before detailed routing, so the router sees its pins and
@@ -22,7 +23,7 @@ check_placement
 
 # detailed route
 set start [clock seconds]
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+detailed_route \
     -output_drc $build_dir/route_drc.rpt -verbose 1
 puts "detailed route: [expr {[clock seconds] - $start}] s"
 write_db $build_dir/routed_first.odb
@@ -33,7 +34,7 @@ set violations [ant::antenna_violation_count]
 puts "antenna violations after routing: $violations"
 if {$violations > 0} {
     repair_antennas -iterations 5 -ratio_margin 10
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    detailed_route \
         -output_drc $build_dir/route_drc.rpt -verbose 1
     check_antennas -report_file $build_dir/route_antenna.rpt
 }
