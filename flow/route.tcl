@@ -33,7 +33,17 @@ check_antennas -report_file $build_dir/route_antenna.rpt
 set violations [ant::antenna_violation_count]
 puts "antenna violations after routing: $violations"
 if {$violations > 0} {
+    # the diodes need the sites that fill cells hold
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
     repair_antennas -iterations 5 -ratio_margin 10
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
     detailed_route \
         -output_drc $build_dir/route_drc.rpt -verbose 1
     check_antennas -report_file $build_dir/route_antenna.rpt

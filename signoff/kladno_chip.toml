@@ -67,3 +67,78 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_irq/pad", "u_pad_scan_out*/pad", "u_pad_spi_miso/pad"]
 reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit (0.66 pF, 2.2 pF) but inside their delay tables"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset.release_stage1", "u_core.u_core_reset.release_stage2", "u_core.u_sample_reset.release_stage1", "u_core.u_sample_reset.release_stage2"]
+reason = "the chip reset pin asserts asynchronously and is released through a reset_sync in clk_core and in clk_sample"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_cs_sync.sync_stage1"]
+reason = "clk_core sees spi_cs_n high through a sync_2ff before it sets spi_ready"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.hold_toggle", "u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle", "u_core.u_spi.ack_toggle"]
+reason = "request and acknowledge toggles, each through its own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.hold_word"]
+to = ["u_core.u_capture.word"]
+reason = "the sample word is held for 16 clk_sample periods, and its clk_core copy is clocked by a gate that opens on the synchronised hold_toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.hold_address", "u_core.u_spi.write_data"]
+to = ["u_core.u_spi.req_addr", "u_core.u_spi.req_wdata"]
+reason = "the held address and write data are copied into clk_core only on the edge of the synchronised write or read toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.read_data"]
+to = ["u_core.u_spi.shift_out"]
+reason = "read data is loaded into the MISO shift register only when the synchronised acknowledge toggle matches the read request"
+
+# reset and ready levels reach the SPI domain only through asynchronous resets
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_core_reset.release_stage2"]
+to = ["u_core.u_spi.hold_address", "u_core.u_spi.write_data", "u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle", "u_core.u_spi.u_ack_sync.sync_stage1", "u_core.u_spi.u_ack_sync.sync_stage2"]
+reason = "the core reset clears the SPI hold registers and acknowledge synchroniser; at its release the frame logic is still held by spi_ready, so every D input equals its reset value and no SCK edge can change them"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.spi_ready"]
+to = ["u_core.u_spi.bit_count", "u_core.u_spi.is_read", "u_core.u_spi.is_write", "u_core.u_spi.shift_in", "u_core.u_spi.shift_out", "u_core.u_spi.started", "spi_miso"]
+reason = "spi_ready is a level that rises once after the core reset, when spi_cs_n has been seen high, and falls only with the core reset; it releases the SPI frame reset and gates the MISO status bit, whose pad path is bounded in the SDC"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+modes = ["func", "bist"]
+reason = "strapped low in the application and during BIST"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in"]
+stage = "layout"
+reason = "the floorplan swaps every flop for its scan twin with scan_en on SCE, and placement stitches the chains from the scan_in pads to the scan_out muxes"
+
+# power and drop
+# Only the east and west supply pads meet the core ring: pdngen ran no stubs
+# from the north and south ring sides to their pads. Each source is the ring
+# stub beside its pad.
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+mode = "func"
+corner = "slow_1p08V_125C"
+sources.VDD = [["TopMetal2", 311.44, 1120.495], ["TopMetal2", 311.44, 1711.495], ["TopMetal2", 2613.86, 1514.495]]
+sources.VSS = [["TopMetal2", 328.44, 1271.655], ["TopMetal2", 2596.86, 1074.655], ["TopMetal2", 2596.86, 1862.655]]
