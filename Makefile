@@ -128,7 +128,10 @@ $(eval $(call source_stamp,sealring,$(COMMON)))
 $(eval $(call source_stamp,gds,flow/gds.py $(COMMON)))
 
 .PHONY: gds
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.odb $(STAMPS)/image.sha
+	$(call stage,final_image,klayout -zz -r flow/layout_image.py -rd def=$(BUILD)/final.def -rd image=$@ -rd lefs="$(LEFS)")
 
 # The kit's seal ring cell lays its width along y, so it gets the die height as width.
 $(BUILD)/sealring.gds: $(STAMPS)/sealring.sha
