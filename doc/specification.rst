@@ -893,8 +893,15 @@ and SPI beside the east pads.
      - 3 x 416.64
      - 1,249.9 um, 233 um into each flank
 
-The placer is kept out of the channels' mouths by soft blockages. Signals
-route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry the power grid.
+Soft blockages cover the three channels and their mouths, so the global
+placer puts no logic into them. With logic in the channels (runs r06 and r07)
+nets joined two channels with no path between them but over the macros, and
+global routing could not remove its overflow. Ties, antenna diodes, repair
+and hold buffers and the clock tree may still use the channels. The DOUT
+capture registers and the replay root therefore sit at the channel mouths
+rather than inside, which the DOUT paths can afford (6.74 ns of clock to DOUT
+in a period of 8.68 ns). Signals route on Metal2 to Metal5, and TopMetal1 and
+TopMetal2 carry the power grid.
 
 
 Clock tree and gating
@@ -912,11 +919,22 @@ ample for a registered enable. Clocking the enable registers at the branch
 point instead would put them 0.7 to 0.9 ns ahead of the flops they exchange
 data with and break the skew target.
 
-The first tree (run r06) leaves the gates where placement puts them, beside
-their branches, because moving them to the root did not shorten the latest
-branch. It misses both targets below: the SRAM clock pins arrive first,
-because the tree builder balances them against the gates' inputs rather than
-the flops below the gates, and the scheduler's gated branch is the deepest.
+The tree builder leaves the gates where placement puts them, beside their
+branches, because moving them to the root did not shorten the latest branch.
+It balances each gated branch on its own, and the SRAM clock pins against the
+gates' inputs rather than the flops below the gates, so on its own it misses
+both targets below (run r08: 3.705 ns insertion, 2.158 ns skew, with the SRAM
+clock pins first at 1.55 ns and the scheduler's gated flops last).
+
+A balancing step after the tree (flow/clock_balance.tcl) puts a buffer beside
+the clk_core pad to drive the roots, which the pad's own output reached with
+0.72 ns of slew. It then measures the median arrival of each group of sinks
+(the flops below each gate, the flops of the ungated root, and each SRAM
+clock pin alone), delays every group to the latest group with a chain of
+buffers ahead of the gate, root or pin, and finally lifts single leaves that
+still come early. Leaves on long wires inside a group come up to 0.5 ns late
+and cannot be hurried, so they set both the insertion delay and the skew
+that remain.
 
 Insertion delay is at most 3.5 ns from the clk_core pad at the slow corner
 (the pad itself takes 0.13 to 0.37 ns), and skew is at most 0.6 ns over every

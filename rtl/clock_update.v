@@ -935,12 +935,44 @@ module clock_update (
     wire [63:0] adder_a = negate_cycle ? ~{accumulator_high, accumulator_low} : {accumulator_high, accumulator_low};
     wire [63:0] adder_b = mac_cycle ? (booth_minus ? ~booth_magnitude : booth_magnitude) : 64'd0;
     wire        adder_in = (mac_cycle && booth_minus) || negate_cycle;
-    wire [32:0] sum_low = {1'b0, adder_a[31:0]} + {1'b0, adder_b[31:0]} + {32'd0, adder_in};
-    wire [31:0] sum_high = adder_a[63:32] + adder_b[63:32] + {31'd0, carry};
+    wire [32:0] sum_low;
+    wire [31:0] sum_high;
+
+    // Prefix adders, because the mapped ripple carry of the low half missed
+    // the period by 1.2 ns at global route.
+    prefix_adder #(
+        .WIDTH(32)
+    ) u_sum_low (
+        .a(adder_a[31:0]),
+        .b(adder_b[31:0]),
+        .carry_in(adder_in),
+        .sum(sum_low[31:0]),
+        .carry_out(sum_low[32])
+    );
+
+    prefix_adder #(
+        .WIDTH(32)
+    ) u_sum_high (
+        .a(adder_a[63:32]),
+        .b(adder_b[63:32]),
+        .carry_in(carry),
+        .sum(sum_high),
+        .carry_out()
+    );
 
     // restoring division step on the low half
     wire [31:0] remainder_shifted = {accumulator_low[30:0], multiplier[33]};
-    wire [32:0] trial = {1'b0, remainder_shifted} + {1'b0, ~multiplicand[31:0]} + 33'd1;
+    wire [32:0] trial;
+
+    prefix_adder #(
+        .WIDTH(32)
+    ) u_trial (
+        .a(remainder_shifted),
+        .b(~multiplicand[31:0]),
+        .carry_in(1'b1),
+        .sum(trial[31:0]),
+        .carry_out(trial[32])
+    );
     wire        fits = trial[32];
 
     // stored values
