@@ -11,7 +11,7 @@
 # 2. Every group of sinks is delayed to the latest group: the sinks below
 #    each clock gate (delay ahead of the gate's CLK pin), the sinks of each
 #    root that drives no gate (delay ahead of the root) and each SRAM clock
-#    pin on its own (delay ahead of the pin). A group's arrival is its
+#    pin on its own (delay ahead of the pin, to a set advance on the rest). A group's arrival is its
 #    median sink; the chains are buffers, sized from the measured delay of
 #    one buffer, in two passes.
 # 3. Leaves that still come early get chains of their own.
@@ -20,6 +20,13 @@ set balance_clock clk_core
 set balance_buffer sg13g2_buf_2
 set balance_trunk_buffer sg13g2_buf_16
 set balance_count 0
+
+# The SRAM clock pins stay this far ahead of the flops. Clock to DOUT is
+# 6.74 ns of the 8.68 ns period, and with the capture registers at the
+# channel mouths the DOUT paths missed by 0.46 ns once the pins were level
+# with the flops (run r09). An early SRAM clock also eases the SRAM input
+# hold, and the address and data inputs have several ns to spare.
+set balance_sram_advance 0.8
 
 proc clock_arrival {pin} {
     sta::redirect_string_begin
@@ -192,6 +199,9 @@ foreach pass {1 2} {
             continue
         }
         set gap [expr {$target - $arrival}]
+        if {[lindex $key 0] eq "sram"} {
+            set gap [expr {$gap - $balance_sram_advance}]
+        }
         set per_buffer [expr {$buffer_delay eq "" ? 0.12 : $buffer_delay}]
         set count [expr {int(floor($gap / $per_buffer + 0.5))}]
         if {$count < 1} continue

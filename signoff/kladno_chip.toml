@@ -109,13 +109,13 @@ reason = "read data is loaded into the MISO shift register only when the synchro
 scheme = "other"
 from = ["u_core.u_core_reset.release_stage2"]
 to = ["u_core.u_spi.hold_address", "u_core.u_spi.write_data", "u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle", "u_core.u_spi.u_ack_sync.sync_stage1", "u_core.u_spi.u_ack_sync.sync_stage2"]
-reason = "the core reset clears the SPI hold registers and acknowledge synchroniser; at its release the frame logic is still held by spi_ready, so every D input equals its reset value and no SCK edge can change them"
+reason = "the core reset clears the SPI hold registers and the acknowledge synchroniser. At its release spi_ready still holds the frame logic in reset, so every D input equals its reset value and no SCK edge can change them"
 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_spi.spi_ready"]
 to = ["u_core.u_spi.bit_count", "u_core.u_spi.is_read", "u_core.u_spi.is_write", "u_core.u_spi.shift_in", "u_core.u_spi.shift_out", "u_core.u_spi.started", "spi_miso"]
-reason = "spi_ready is a level that rises once after the core reset, when spi_cs_n has been seen high, and falls only with the core reset; it releases the SPI frame reset and gates the MISO status bit, whose pad path is bounded in the SDC"
+reason = "spi_ready is a level that rises once after the core reset, when spi_cs_n has been seen high, and falls only with the core reset. It releases the SPI frame reset and gates the MISO status bit, whose pad path is bounded in the SDC"
 
 [[crossing]]
 scheme = "static"
