@@ -45,6 +45,13 @@ set setup_slack [worst_slack_of -max]
 set hold_slack [worst_slack_of -min]
 
 if {$setup_slack < 0 || $hold_slack < 0} {
+    # cells as routed, to find the nets whose pins the ECO moves or changes
+    set routed_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+        dict set routed_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+
     set fillers 0
     foreach inst [$block getInsts] {
         if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -62,6 +69,30 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     check_placement -verbose
     global_route -end_incremental
     puts "ECO repair: [expr {[clock seconds] - $start}] s"
+
+    # The router cannot reuse a wire whose pin has moved (DRT-1010), so every
+    # net on a new, moved or resized cell is routed again from scratch.
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+        if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set unrouted 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    puts "nets routed again after the ECO: $unrouted"
 
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
