@@ -20,8 +20,7 @@ set_dont_use $cell_dont_use
 # timing ECO on the routed layout
 # The routed nets are extracted with the kit's rules, and setup and hold are
 # repaired on those parasitics at both corners. Fill cells make way for the
-# new cells and come back afterwards; the router then redoes only what
-# changed.
+# new cells and come back afterwards, and the layout is routed again.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/eco_input.spef
@@ -45,13 +44,6 @@ set setup_slack [worst_slack_of -max]
 set hold_slack [worst_slack_of -min]
 
 if {$setup_slack < 0 || $hold_slack < 0} {
-    # cells as routed, to find the nets whose pins the ECO moves or changes
-    set routed_cells {}
-    foreach inst [$block getInsts] {
-        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
-        dict set routed_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-    }
-
     set fillers 0
     foreach inst [$block getInsts] {
         if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -62,37 +54,28 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "fill cells removed: $fillers"
 
     set start [clock seconds]
-    global_route -start_incremental
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
     repair_timing -hold -hold_margin 0.02
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental
     puts "ECO repair: [expr {[clock seconds] - $start}] s"
 
-    # The router cannot reuse a wire whose pin has moved (DRT-1010), so every
-    # net on a new, moved or resized cell is routed again from scratch.
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-        if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    set unrouted 0
-    dict for {name net} $touched {
+    # Routed again from a new global route: an incremental detailed route over
+    # the old wires stopped on the router's own off-grid SRAM and pad pin
+    # accesses (DRT-1010), and with those nets unrouted it left 700,000
+    # violations after two iterations (run r09).
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr unrouted
         }
     }
-    puts "nets routed again after the ECO: $unrouted"
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -congestion_iterations 50
 
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
@@ -103,7 +86,21 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "ECO detailed route: [expr {[clock seconds] - $start}] s"
 
     check_antennas -report_file $build_dir/eco_antenna.rpt
-    puts "antenna violations after the ECO: [ant::antenna_violation_count]"
+    set violations [ant::antenna_violation_count]
+    puts "antenna violations after the ECO: $violations"
+    if {$violations > 0} {
+        foreach inst [$block getInsts] {
+            if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        repair_antennas -iterations 5 -ratio_margin 10
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        global_connect
+        check_placement
+        detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+        check_antennas -report_file $build_dir/eco_antenna.rpt
+    }
 } else {
     puts "no setup or hold violation: the routed layout passes unchanged"
 }
