@@ -106,6 +106,12 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "fill cells removed: $fillers"
 
     set start [clock seconds]
+    # the resizer's buffering reads the global router, which must be live
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -start_incremental
     # the timing repair after the tree left 397 of its 450 rebuffer cells in
     # such chains (run r10, -1.26 ns to -0.84 ns on removal)
     set chains [rebuffer_chains $block]
@@ -121,6 +127,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     repair_timing -hold -hold_margin 0.02
     detailed_placement
     check_placement -verbose
+    global_route -end_incremental
     puts "ECO repair: [expr {[clock seconds] - $start}] s"
 
     # Routed again from a new global route: an incremental detailed route over
@@ -134,10 +141,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
             odb::dbWire_destroy $wire
         }
     }
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
     global_route -congestion_iterations 50
 
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
