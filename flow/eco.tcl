@@ -106,28 +106,36 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "fill cells removed: $fillers"
 
     set start [clock seconds]
+    # the timing repair after the tree left 397 of its 450 rebuffer cells in
+    # such chains (run r10, -1.26 ns to -0.84 ns on removal); they go before
+    # the global router starts, which cannot follow a removal (GRT-0703)
+    set chains [rebuffer_chains $block]
+    puts "rebuffer cells in chains removed: [llength $chains]"
+    if {[llength $chains]} { remove_buffers {*}$chains }
+
     # the resizer's buffering reads the global router, which must be live
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
     global_route -start_incremental
-    # the timing repair after the tree left 397 of its 450 rebuffer cells in
-    # such chains (run r10, -1.26 ns to -0.84 ns on removal)
-    set chains [rebuffer_chains $block]
-    puts "rebuffer cells in chains removed: [llength $chains]"
-    if {[llength $chains]} { remove_buffers {*}$chains }
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
-    set chains [rebuffer_chains $block]
-    puts "rebuffer cells in chains removed after the repair: [llength $chains]"
-    if {[llength $chains]} {
-        remove_buffers {*}$chains
-        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffering
-    }
     repair_timing -hold -hold_margin 0.02
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
+
+    # chains that the repair strung again are removed, and sizing alone
+    # makes up for them
+    set chains [rebuffer_chains $block]
+    puts "rebuffer cells in chains removed after the repair: [llength $chains]"
+    if {[llength $chains]} {
+        remove_buffers {*}$chains
+        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 \
+            -skip_buffering -skip_buffer_removal -skip_gate_cloning
+        detailed_placement
+        check_placement -verbose
+    }
     puts "ECO repair: [expr {[clock seconds] - $start}] s"
 
     # Routed again from a new global route: an incremental detailed route over
