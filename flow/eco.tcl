@@ -40,58 +40,6 @@ proc worst_slack_of {kind} {
     }
     return $slack
 }
-# rebuffer chains
-# repair_timing can string dozens of rebuffer cells in series on one path,
-# which legalization then spreads. Chains of four or more are removed
-# before the repair on extracted parasitics.
-proc rebuffer_chains {block} {
-    set chained {}
-    foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]]} continue
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} continue
-        set net [$input getNet]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        # count the run of rebuffer cells ahead of this one
-        set length 1
-        while {$driver ne "" && [string match rebuffer* [$driver getName]] && $length < 1000} {
-            incr length
-            set upstream [[$driver findITerm A] getNet]
-            set next ""
-            foreach iterm [$upstream getITerms] {
-                if {[$iterm isOutputSignal]} { set next [$iterm getInst] }
-            }
-            set driver $next
-        }
-        dict set chained [$inst getName] $length
-    }
-    # a cell belongs to a long chain if the run that ends at or after it is long
-    set names {}
-    dict for {name length} $chained {
-        if {$length >= 4} { lappend names $name }
-    }
-    # the first three of each long chain are counted from their own end, so
-    # take them too
-    set extra {}
-    foreach name $names {
-        set inst [$block findInst $name]
-        set driver [[$inst findITerm A] getNet]
-        for {set k 0} {$k < 3} {incr k} {
-            set up ""
-            foreach iterm [$driver getITerms] {
-                if {[$iterm isOutputSignal]} { set up [$iterm getInst] }
-            }
-            if {$up eq "" || ![string match rebuffer* [$up getName]]} break
-            lappend extra [$up getName]
-            set driver [[$up findITerm A] getNet]
-        }
-    }
-    return [lsort -unique [concat $names $extra]]
-}
-
 set setup_slack [worst_slack_of -max]
 set hold_slack [worst_slack_of -min]
 
@@ -106,14 +54,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     puts "fill cells removed: $fillers"
 
     set start [clock seconds]
-    # the timing repair after the tree left 397 of its 450 rebuffer cells in
-    # such chains (run r10, -1.26 ns to -0.84 ns on removal); they go before
-    # the global router starts, which cannot follow a removal (GRT-0703)
-    set chains [rebuffer_chains $block]
-    puts "rebuffer cells in chains removed: [llength $chains]"
-    if {[llength $chains]} { remove_buffers {*}$chains }
-
-    # the resizer's buffering reads the global router, which must be live
+    # The resizer's buffering reads the global router, which must be live.
+    # Its buffer removal also takes apart the rebuffer chains that the repair
+    # after the tree leaves (397 of 450 rebuffer cells in run r10); removing
+    # them beforehand stopped the router (GRT-0703) or the resizer (RSZ-0074).
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4 0.15
@@ -124,18 +68,6 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     detailed_placement
     check_placement -verbose
     global_route -end_incremental
-
-    # chains that the repair strung again are removed, and sizing alone
-    # makes up for them
-    set chains [rebuffer_chains $block]
-    puts "rebuffer cells in chains removed after the repair: [llength $chains]"
-    if {[llength $chains]} {
-        remove_buffers {*}$chains
-        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 \
-            -skip_buffering -skip_buffer_removal -skip_gate_cloning
-        detailed_placement
-        check_placement -verbose
-    }
     puts "ECO repair: [expr {[clock seconds] - $start}] s"
 
     # Routed again from a new global route: an incremental detailed route over
