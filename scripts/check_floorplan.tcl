@@ -87,6 +87,7 @@ proc pin_edge {inst} {
     return [expr {[$inst getOrient] eq "R0" ? $y0 : $y1}]
 }
 set facing {}
+set channel_boxes {}
 foreach {lower upper channel} {u_buf_ram0 u_buf_ram1 A u_buf_ram2 u_buf_ram3 B u_buf_ram4 u_table_ram C} {
     set below [find_macro "${lower}\\y"]
     set above [find_macro "${upper}\\y"]
@@ -95,6 +96,9 @@ foreach {lower upper channel} {u_buf_ram0 u_buf_ram1 A u_buf_ram2 u_buf_ram3 B u
         continue
     }
     set gap [microns [expr {[pin_edge $above] - [pin_edge $below]}]]
+    set mouth [expr {round($mouth_depth * $dbu)}]
+    lappend channel_boxes $channel [list [expr {[lindex [box $below] 0] - $mouth}] [pin_edge $below] \
+        [expr {[lindex [box $below] 2] + $mouth}] [pin_edge $above]]
     if {[$below getOrient] ne "MX" || [$above getOrient] ne "R0" || abs($gap - $channel_height) > 10.0} {
         lappend facing [format "channel %s: %s %s below %s %s, %.1f um" $channel \
             [$below getName] [$below getOrient] [$above getName] [$above getOrient] $gap]
@@ -109,7 +113,7 @@ foreach index {0 1 2} {
 verdict channels [expr {![llength $facing]}] \
     "pins face across $channel_height um channels[expr {[llength $facing] ? ": [join $facing {; }]" : ""}]"
 
-# keep-outs: no cell inside a macro halo, soft blockages at the six channel mouths
+# keep-outs: no cell inside a macro halo, each channel and its mouths under a soft blockage
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0
 foreach inst $macros {
@@ -119,12 +123,21 @@ foreach inst $macros {
         if {[$cell isPlaced] && [overlaps $keepout [box $cell]]} { incr intruders }
     }
 }
-set soft 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} { incr soft }
+set open_channels {}
+foreach {channel wanted} $channel_boxes {
+    lassign $wanted wx0 wy0 wx1 wy1
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        set area [$blockage getBBox]
+        if {[$area xMin] <= $wx0 && [$area yMin] <= $wy0 && [$area xMax] >= $wx1 && [$area yMax] >= $wy1} {
+            set covered 1
+        }
+    }
+    if {!$covered} { lappend open_channels $channel }
 }
-verdict keep-outs [expr {$intruders == 0 && $soft == 6}] \
-    "$intruders cells inside a $macro_halo um macro halo, $soft soft blockages at channel mouths (6 wanted)"
+verdict keep-outs [expr {$intruders == 0 && [llength $channel_boxes] == 6 && ![llength $open_channels]}] \
+    "$intruders cells inside a $macro_halo um macro halo, channels without a soft blockage over them and their mouths: [expr {[llength $open_channels] ? [join $open_channels {, }] : "none"}]"
 
 # pad sides
 set signal_side {
