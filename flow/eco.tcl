@@ -40,10 +40,65 @@ proc worst_slack_of {kind} {
     }
     return $slack
 }
+# rebuffer cells in runs of four or more
+proc rebuffer_chains {block} {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} continue
+        set net [$input getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        # count the run of rebuffer cells ahead of this one
+        set length 1
+        while {$driver ne "" && [string match rebuffer* [$driver getName]] && $length < 1000} {
+            incr length
+            set upstream [[$driver findITerm A] getNet]
+            set next ""
+            foreach iterm [$upstream getITerms] {
+                if {[$iterm isOutputSignal]} { set next [$iterm getInst] }
+            }
+            set driver $next
+        }
+        dict set chained [$inst getName] $length
+    }
+    # a cell belongs to a long chain if the run that ends at or after it is long
+    set names {}
+    dict for {name length} $chained {
+        if {$length >= 4} { lappend names $name }
+    }
+    # the first three of each long chain are counted from their own end, so
+    # take them too
+    set extra {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        set driver [[$inst findITerm A] getNet]
+        for {set k 0} {$k < 3} {incr k} {
+            set up ""
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isOutputSignal]} { set up [$iterm getInst] }
+            }
+            if {$up eq "" || ![string match rebuffer* [$up getName]]} break
+            lappend extra [$up getName]
+            set driver [[$up findITerm A] getNet]
+        }
+    }
+    return [lsort -unique [concat $names $extra]]
+}
+
 set setup_slack [worst_slack_of -max]
 set hold_slack [worst_slack_of -min]
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# ECO_REPAIR=0 hands the routed layout on unchanged, for a sign-off run
+# that cannot wait for the repair and the second route.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+
+if {!$eco_repair} {
+    puts "ECO repair switched off (ECO_REPAIR=0): the routed layout passes unchanged"
+} elseif {$setup_slack < 0 || $hold_slack < 0} {
     set fillers 0
     foreach inst [$block getInsts] {
         if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
@@ -53,21 +108,29 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     }
     puts "fill cells removed: $fillers"
 
+    # The repair runs on placement parasitics, which read within 0.03 ns of
+    # extraction here (run r10: -1.22 against -1.25 ns). With extracted
+    # parasitics and a live incremental global route the resizer stopped on
+    # nets that had no global route (RSZ-0074, runs r09 and r10).
     set start [clock seconds]
-    # The resizer's buffering reads the global router, which must be live.
-    # Its buffer removal also takes apart the rebuffer chains that the repair
-    # after the tree leaves (397 of 450 rebuffer cells in run r10); removing
-    # them beforehand stopped the router (GRT-0703) or the resizer (RSZ-0074).
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
-    global_route -start_incremental
+    estimate_parasitics -placement
+
+    # repair_timing can string dozens of rebuffer cells in series on one
+    # path (397 of 450 rebuffer cells in run r10), and removing chains of
+    # four or more moved the worst slack from -1.26 to -0.84 ns
+    set chains [rebuffer_chains $block]
+    puts "rebuffer cells in chains removed: [llength $chains]"
+    if {[llength $chains]} { remove_buffers {*}$chains }
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
+    set chains [rebuffer_chains $block]
+    puts "rebuffer cells in chains removed after the repair: [llength $chains]"
+    if {[llength $chains]} {
+        remove_buffers {*}$chains
+        repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffering
+    }
     repair_timing -hold -hold_margin 0.02
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental
     puts "ECO repair: [expr {[clock seconds] - $start}] s"
 
     # Routed again from a new global route: an incremental detailed route over
@@ -81,6 +144,10 @@ if {$setup_slack < 0 || $hold_slack < 0} {
             odb::dbWire_destroy $wire
         }
     }
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
     global_route -congestion_iterations 50
 
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
