@@ -92,12 +92,15 @@ proc rebuffer_chains {block} {
 set setup_slack [worst_slack_of -max]
 set hold_slack [worst_slack_of -min]
 
-# ECO_REPAIR=0 hands the routed layout on unchanged, for a sign-off run
-# that cannot wait for the repair and the second route.
-set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+# The repair runs only with ECO_REPAIR=1. On the routed database of runs r09
+# and r10 this OpenROAD's resizer stopped (RSZ-0074) or crashed in its
+# buffering (makeBufferedNetGroute), with extracted and with placement
+# parasitics alike, so by default the routed layout is handed on unchanged
+# and the violations stay listed.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
 
 if {!$eco_repair} {
-    puts "ECO repair switched off (ECO_REPAIR=0): the routed layout passes unchanged"
+    puts "ECO repair not run (ECO_REPAIR=1 runs it): the routed layout passes unchanged"
 } elseif {$setup_slack < 0 || $hold_slack < 0} {
     set fillers 0
     foreach inst [$block getInsts] {

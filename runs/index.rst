@@ -97,3 +97,25 @@ table.
      - 59,216
      - 2199.8 x 2200.0
      - r07_global_route.rst
+   * - r08
+     - 12
+     - detailed route, stopped at antenna repair
+     - -1.21 at global route (no setup repair there)
+     - not timed
+     - +0.02 at global route
+     - 0 (13 iterations)
+     - 0 routing violations, 19 antenna violations left
+     - 59,216
+     - 2199.8 x 2200.0, 51% at global route
+     - r08_channel_blockages.rst
+   * - r09
+     - 12
+     - routed, ECO stopped
+     - -0.63 extracted, -0.458 after the ECO's repair (flow constraints)
+     - -5.31 extracted
+     - -0.14 extracted, +0.022 after the ECO's repair
+     - 0
+     - 0 routing violations, 0 antenna violations; no GDS
+     - 59,216
+     - 2199.8 x 2200.0, 51% at global route
+     - r09_clock_balance.rst
