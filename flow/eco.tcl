@@ -99,6 +99,7 @@ set hold_slack [worst_slack_of -min]
 # and the violations stay listed.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
 
+set repaired 0
 if {!$eco_repair} {
     puts "ECO repair not run (ECO_REPAIR=1 runs it): the routed layout passes unchanged"
 } elseif {$setup_slack < 0 || $hold_slack < 0} {
@@ -177,7 +178,15 @@ if {!$eco_repair} {
         detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
         check_antennas -report_file $build_dir/eco_antenna.rpt
     }
+    write_db $build_dir/eco.odb
+    set repaired 1
 } else {
     puts "no setup or hold violation: the routed layout passes unchanged"
 }
-write_db $build_dir/eco.odb
+
+# An unchanged layout is copied, not written again: extract_parasitics drops
+# the router's patches, and the copy written after it broke the minimum area
+# rule in 19,000 places (run r10).
+if {!$repaired} {
+    file copy -force $build_dir/routed.odb $build_dir/eco.odb
+}
