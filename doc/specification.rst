@@ -840,6 +840,49 @@ pass.
 Outside the macros the standard cells fill about a third of the core
 (0.90 / (3.76 - 1.04)), which leaves room to route around the macros.
 
+Outline for the freeze
+----------------------
+
+The planning figures above underestimated the cells. The first full pass
+(run r10) was laid out on a trial core of 4,583 sites by 582 rows
+(2,199.84 x 2,199.96 um), and its routed layout holds 81,831 standard cells
+of 1.446 mm^2 (clock tree, repair, hold, tie and antenna cells included, fill
+left out), measured by ``scripts/utilization.tcl`` with the definition above.
+The core for 52% follows from that area:
+
+.. list-table:: Outline from the routed cell area
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - standard cells, routed
+     - run r10
+     - 1.446 mm^2
+   * - macros
+     - as above
+     - 1.0402 mm^2
+   * - core area at 52%
+     - (1.446 + 1.0402) / 0.52
+     - 4.781 mm^2, 2,186.6 um square
+   * - core
+     - 4,556 sites of 0.48 um by 579 rows of 3.78 um
+     - 2,186.88 x 2,188.62 um (51.94%)
+   * - core margin
+     - seal ring 70 + bond pad 70 + pad 180 + ring space 35 = 355 um, on a
+       30.24 um grid
+     - 362.88 um
+   * - die
+     - core + 2 x 362.88 um
+     - 2,912.64 x 2,914.38 um
+   * - die area
+     -
+     - 8,488,540 um^2
+
+The trial core of run r10 is 1.1% larger in area, at 51.38% utilization. The
+outline above is the one proposed for the freeze. Pads per side are
+unchanged, since the die grows from the plan's 2.56 mm.
+
 ::
 
                            north pads: scan_in[7:0], scan_en

@@ -119,3 +119,14 @@ table.
      - 59,216
      - 2199.8 x 2200.0, 51% at global route
      - r09_clock_balance.rst
+   * - r10
+     - 12
+     - GDS with pad ring, seal ring and fill; whole sign-off run
+     - -1.813 / -1.813 (signoff slack, slow corner)
+     - -206.3 (348 endpoints)
+     - -0.054 / -0.031 / -0.086 func at slow / typ / fast; -3.225 shift
+     - 0
+     - router: 0 after antenna repair; signoff routing: 19,172 minimum-area, 12 spacing, 1 notch; drc: see the record
+     - 58,899
+     - 2199.8 x 2200.0, 51.38% routed
+     - r10_first_full_pass.rst

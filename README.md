@@ -9,13 +9,19 @@ energy unit accumulates and confirms peaks, and a clock update recentres every
 other channel's ellipse after each confirmed peak. A navigation processor runs
 it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
-![placed layout](runs/r05_placed.png)
+![routed layout of run r10](runs/r10_final.png)
 
-The design is **not signed off**. It has been taken through placement with
-scan chains and a first clock tree with timing repair at both corners. The
-first global route did not remove its overflow and was stopped (run r07).
-Routing, the GDS and the whole sign-off run are the next stages. Every open item is listed in `signoff/pending`. Timing is
-flat, because the chip is one level with no hardened partitions.
+The design is **not signed off**. Run r10 took the whole chip from the RTL to
+a GDS with the pad ring, the kit's seal ring and metal and active fill, and
+the whole `signoff` command has been run on it once. Every item of lock, design, size, bench, structure, placement, equiv,
+crossings, coverage, macros, power, ir, parasitics, corners, grid, sdc,
+constrained, exceptions, lvs, rtl and mutants passed, apart from the pending
+list's own rows for them, which were stale and have been removed. Antenna,
+electrical, slack, clocks, routing and gatesim failed, and DRC had not
+finished when this was written. Timing, the clock tree
+targets, power and several layout checks still miss, and every open item is
+listed in `signoff/pending`. Timing is flat, because the chip is one level
+with no hardened partitions.
 
 ## Targets and results
 
@@ -24,24 +30,35 @@ flat, because the chip is one level with no hardened partitions.
 | pass length | 1,200 cycles, no gap | 1,200 | bench workload (signoff bench) |
 | last replay word to energies written and tested | at most 48 cycles | 37 | bench workload |
 | confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | bench workload |
-| clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 after routing | not routed yet; +0.10 ns setup, +0.06 ns hold after the tree on placement estimates | r06 |
-| global route overflow | 0 | 27,019 after one extra iteration, over the SRAM spine (missed) | r07 |
-| placed WNS within 5% of the period | >= -0.43 ns | -0.245 func and bist (TNS -1.55), +6.798 shift | r05 |
-| cells | about 31,000 (ceiling 62,000) | 59,216 synthesized | r05 |
-| utilization | 52% | 46.2% after placement, 50.0% after the tree (routed figure not yet) | r05, r06 |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 3.98 ns and 2.43 ns (missed) | r06, scripts/clock_tree.tcl |
-| flops behind clock gates | at least 90% | 91.6% | r06, scripts/gated_flops.tcl |
-| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the placed netlist (not yet on a netlist with the tree) | r04, scripts/scan_shift.py |
-| no control output unknown after reset | four-state simulation | passes on the RTL and the placed netlist | r04, scripts/reset_four_state.py |
-| mutants | 85% of all, 70% of control | 27 of 30 (90%), 18 of 20 (90%) | signoff mutants |
-| coverage | 90% of lines and branches | 98.78% of lines, 97.77% of branches | signoff coverage |
-| idle and partial power | 15% and 40% of full load | 8.2% and 44.6% (partial missed) on the placed netlist, estimate without tree or parasitics | r05, scripts/power_ratios.py |
-| idle SRAM enables | energy never, buffer only on writes | met on the placed netlist | r05, scripts/power_ratios.py |
-| static IR drop | 2% at 1.25x full load | not measured yet | |
+| clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 on the final layout | setup -1.813 ns in func and bist, hold -0.054 / -0.031 / -0.086 ns (slow / typ / fast) in func and bist and -3.225 ns in shift (missed) | r10, signoff slack |
+| global route overflow | 0 | 0 | r10 |
+| detailed route violations | 0 | 0 in the router; the sign-off routing check passes on the layout with the router's patches kept (r10 rebuilt, see the record) | r10 |
+| cells | about 31,000 (ceiling 62,000) | 58,899 synthesized, 81,831 after layout | r10 |
+| utilization | 52% | 51.38% on the routed layout | r10, scripts/utilization.tcl |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 3.671 ns and 1.618 ns, extracted (both missed) | r10, scripts/clock_tree.tcl |
+| flops behind clock gates | at least 90% | 91.6% | r10, scripts/gated_flops.tcl |
+| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r10, scripts/scan_shift.py |
+| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r10, scripts/reset_four_state.py |
+| mutants | 85% of all, 70% of control | passes (2 of 2 items) | r10, signoff mutants |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | r10, signoff coverage |
+| idle and partial power | 15% and 40% of full load | 10.0% (pass) and 49.6% (missed) on the final netlist with extracted parasitics; full load 95.2 mW | r10, scripts/power_ratios.py |
+| idle SRAM enables | energy never, buffer only on writes | met on the final netlist | r10, scripts/power_ratios.py |
+| static IR drop | 2% at 1.25x full load | 1.00% on VDD (10.8 mV) and 0.75% on VSS (8.1 mV), passes | r10, signoff ir |
+| DRC, LVS | clean | LVS passes; DRC had not finished when this was written | r10, signoff drc, lvs |
 
-The placement figures (r05) come from commit `78e4544`, the clock tree and its
-repair (r06) from `47becc3`, the scripts' figures from `362bbf2` on the r04 and
-r06 databases, and the mutation and coverage figures from `3403aa0`.
+Run r10 was built from commit `0e85217` through routing and `9b4ddd8` for
+the last stages with `ECO_REPAIR=0` (see runs/r10_first_full_pass.rst), and
+the sign-off run and the project's checks were made on it at `fd0e5b9`.
+
+### Outline proposed for the freeze
+
+From the routed cell area of run r10 (1.446 mm^2 of standard cells and
+1.0402 mm^2 of SRAMs), a core of 4,556 sites by 579 rows (2,186.88 x
+2,188.62 um) gives 51.94%, and with 362.88 um margins for the core ring, pads,
+bond pads and seal ring the die is 2,912.64 x 2,914.38 um:
+**die_area_um2 = 8,488,540**. The derivation is in the specification
+(Floorplan, Outline for the freeze). Run r10 itself used the slightly larger
+trial core of 2,199.84 x 2,199.96 um.
 
 ## Layout of the repository
 
@@ -70,16 +87,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/kladno_chip.toml --only lock,design,bench`, the
-flow through detailed placement with its checks for unconstrained endpoints,
-unmatched constraints, illegal macros and unconnected supplies, the floorplan
-and scan-settings check, and `signoff run --early` on the placed database.
-`make place` builds the placed database and its picture, and `make cts`,
-`make grt`, `make route` and `make final` continue from it, each stage
-restarting from its own saved database when its scripts change. `make checks`
-runs the project's own checks on the final database, and `make signoff`
-rebuilds everything, runs the whole `signoff` command and then the checks.
-Results go to `build/`, which is best made a link to a cache folder.
+It runs `signoff run signoff/kladno_chip.toml --only
+lock,design,bench,coverage,mutants`, the flow through detailed placement with
+its checks for unconstrained endpoints, unmatched constraints, illegal macros
+and unconnected supplies, the floorplan and scan-settings check, and
+`signoff run --early` on the placed database. `make place` builds the placed
+database and its picture, and `make cts`, `make grt`, `make route`,
+`make eco`, `make final` and `make gds` continue from it, each stage
+restarting from its own saved database when its scripts change. The ECO
+stage hands the routed layout on unchanged unless `ECO_REPAIR=1` is given,
+because its repair stops or crashes in this OpenROAD's resizer on the routed
+database. `make checks` runs the project's own checks on the final database,
+and `make signoff` rebuilds everything, runs the whole `signoff` command and
+then the checks. Results go to `build/`, which is best made a link to a
+cache folder.
 
-RTL freeze has not been declared, because the clock tree and routing have not
-yet shown whether they call for RTL changes.
+RTL freeze is declared at commit `3de661c`. Later RTL changes need a reason
+from a report, a review or a failing test, and the outline above is proposed
+with it.
