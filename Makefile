@@ -44,7 +44,7 @@ $(eval $(call source_stamp,timing,flow/timing.tcl $(SDC)))
 $(eval $(call source_stamp,cts,flow/cts.tcl flow/clock_balance.tcl flow/rebuffer_chains.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,grt,flow/grt.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,route,flow/route.tcl $(COMMON)))
-$(eval $(call source_stamp,eco,flow/eco.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
+$(eval $(call source_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 $(eval $(call source_stamp,final,flow/final.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 
 synth: $(BUILD)/synth.v

@@ -24,10 +24,9 @@ set_dont_use $cell_dont_use
 # extraction is read over them, so every untouched net keeps its extracted
 # parasitics and each net that the repair changes is estimated from
 # placement.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/eco_input.spef
-set scale_spef [file join [file dirname [info script]] scale_spef.py]
+set flow_dir [file dirname [info script]]
+exec openroad -no_init -threads 4 -exit [file join $flow_dir eco_extract.tcl] >@ stdout 2>@ stderr
+set scale_spef [file join $flow_dir scale_spef.py]
 exec python3 $scale_spef $build_dir/eco_input.spef $build_dir/eco_slow.spef 1.12
 exec python3 $scale_spef $build_dir/eco_input.spef $build_dir/eco_fast.spef 0.88
 
@@ -79,6 +78,27 @@ puts "slew, capacitance and fanout violators: $violators"
 # and cloning took run r10's routed layout from -1.25 to -0.19 ns.
 set repaired 0
 if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
+    # The layout before the repair: each cell's master, place and orientation,
+    # and each net's pins.
+    set cells_before {}
+    foreach inst [$block getInsts] {
+        lassign [$inst getLocation] x y
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    proc net_pins {net} {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        return [lsort $pins]
+    }
+    set nets_before {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+
     set start [clock seconds]
     set chains [rebuffer_chains $block]
     puts "rebuffer cells in chains removed: [llength $chains]"
@@ -91,25 +111,61 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffering
     repair_timing -hold -hold_margin 0.05
+
+    # Only new and resized cells are legalised: every other placed cell is
+    # locked, so that its nets keep their wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name]} continue
+        if {[[$inst getMaster] getName] ne [lindex [dict get $cells_before $name] 0]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
     detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
     puts "ECO repair: [expr {[clock seconds] - $start}] s"
     report_tns
     report_worst_slack -max
     report_worst_slack -min
 
-    # Routed again from a new global route: an incremental detailed route over
-    # the old wires stopped on the router's own off-grid SRAM and pad pin
-    # accesses (DRT-1010), and with those nets unrouted it left 700,000
-    # violations after two iterations (run r09). An incremental global route
-    # on the routed database finds no segments at the pins (GRT-0703).
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    # A net is routed again when its pins changed, or a cell on it is new,
+    # resized or moved. Nets on SRAM and pad pins are routed again as well:
+    # an incremental detailed route over their old wires stopped on the
+    # router's own off-grid pin accesses there (DRT-1010, run r09).
+    set changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+            dict set changed_cells $name 1
         }
     }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set name [$net getName]
+        set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$dirty} break
+            set inst [$iterm getInst]
+            if {[dict exists $changed_cells [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
+                set dirty 1
+            }
+        }
+        if {!$dirty} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr rerouted
+    }
+    puts "cells new, resized or moved: [dict size $changed_cells]; nets routed again: $rerouted"
+    # The global route is made anew for every net; the detailed router keeps
+    # the wires that are left. An incremental global route (global_route
+    # -start_incremental before the repair) stopped in repair_timing on a net
+    # whose guides miss one of its pins (GRT-0703, run r12's routed layout).
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4 0.15
@@ -125,10 +181,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
     detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
     puts "ECO detailed route: [expr {[clock seconds] - $start}] s"
 
+    # Antenna repair in up to three rounds: after one round, 2 of the 22 nets
+    # that the ECO's route left on run r12's routed layout still broke the
+    # rule.
     check_antennas -report_file $build_dir/eco_antenna.rpt
     set violations [ant::antenna_violation_count]
     puts "antenna violations after the ECO: $violations"
-    if {$violations > 0} {
+    for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
         foreach inst [$block getInsts] {
             if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
                 odb::dbInst_destroy $inst
@@ -140,6 +199,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
         check_placement
         detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
         check_antennas -report_file $build_dir/eco_antenna.rpt
+        set violations [ant::antenna_violation_count]
+        puts "antenna violations after repair round $round: $violations"
     }
     write_db $build_dir/eco.odb
     set repaired 1
