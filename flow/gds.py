@@ -300,16 +300,30 @@ fill(zone - keepout, passes, [("Activ", ACTIV, (1, FILL)), ("GatPoly", GATPOLY, 
 # Metal2, Metal3 and Metal5 under the 25% window minimum over the core and
 # Metal2 at 28.7% of the die (run r10b), because the gaps between routes
 # run along the layer's preferred direction. A last pass puts bars of the
-# minimum fill width of 1 um into those gaps.
+# minimum fill width of 1 um into those gaps. Metal2, which carries most of
+# the cells' pin access, was drawn at 13.4% and filled to 32.6% of the die
+# (run r12, 35% needed, M2.j): its coarse squares stand 1 um apart (69% where
+# they fill), since its densest 400 um tile was at 53%.
+# The SRAMs obstruct Metal1 to Metal4 only, so Metal5 fill also goes over
+# them, clear of their own shapes and the grid's straps like all other metal:
+# with the SRAMs kept out, two windows over the spine stayed under 25% (run
+# r12, M5Fil.h).
 VERTICAL = {"Metal2", "Metal4"}
+COARSE_PITCH = {"Metal2": 6.0}
+OVER_MACROS = {"Metal5"}
 for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]:
     number = METALS[name]
     drawn = flat([(number, DRAWING)]).merged()
-    keepout = (drawn + flat([(number, PIN)])).sized(round(0.42 * um)) + macros.sized(round(0.42 * um))
+    keepout = (drawn + flat([(number, PIN)])).sized(round(0.42 * um))
+    if name in OVER_MACROS:
+        keepout += db.Region(top.begin_shapes_rec(index(number, DRAWING))).sized(round(0.42 * um))
+    else:
+        keepout += macros.sized(round(0.42 * um))
     keepout += flat([TRANS]).sized(um) + flat([(number, NOFILL)])
     step(f"{name} keep-out")
     passes = [(f"{name.lower()}_{size}", [((number, FILL), (0, 0, edge, edge))], (edge, edge), (pitch, pitch), 0.42)
-              for size, edge, pitch in [("coarse", 5.0, 7.0), ("medium", 2.0, 2.42), ("fine", 1.2, 1.62)]]
+              for size, edge, pitch in [("coarse", 5.0, COARSE_PITCH.get(name, 7.0)), ("medium", 2.0, 2.42),
+                                        ("fine", 1.2, 1.62)]]
     bar = (1.0, 3.0) if name in VERTICAL else (3.0, 1.0)
     passes.append((f"{name.lower()}_bar", [((number, FILL), (0, 0, *bar))], bar, (bar[0] + 0.42, bar[1] + 0.42), 0.42))
     fill(zone - keepout, passes, [(name, (number, DRAWING), (number, FILL))], 0.45, 0.35, {(number, DRAWING): drawn},
