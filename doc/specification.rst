@@ -926,15 +926,25 @@ and SPI beside the east pads.
    * - spine with channels A, B and C
      - 1,212.4 + 3 x 100
      - 1,512.4 um
+   * - gaps between SRAM backs (buf1 and buf2, buf3 and buf4)
+     - 2 x 5
+     - 10 um
    * - left for the energy unit band, gaps and edges
-     - 1,940 - 1,512.4
-     - 427.6 um
+     - 1,940 - 1,512.4 - 10
+     - 417.6 um
    * - flank width
      - (1,940 - 784.48) / 2
      - 577.8 um
    * - energy row width
-     - 3 x 416.64
-     - 1,249.9 um, 233 um into each flank
+     - 3 x 416.64 + 2 x 5 (gaps)
+     - 1,259.9 um, 238 um into each flank
+
+No two SRAMs abut. Back to back or side by side, two macros' edge shapes
+read as one layout in the kit's DRC decks: run r10b's layout, with buf1 on
+buf2, buf3 on buf4 and the energy SRAMs touching, had 2,576 Metal2 and 402
+Metal1 spacing errors along the shared edges and 520 NW.b1 errors where the
+macros' NWells met. A 5 um gap, inside both macros' halos and so free of cell
+rows, parts them.
 
 Soft blockages cover the three channels and their mouths, so the global
 placer puts no logic into them. With logic in the channels (runs r06 and r07)

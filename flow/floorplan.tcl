@@ -156,8 +156,15 @@ global_connect
 # The five buffer SRAMs stack into a spine in the middle of the core. Each
 # pair faces its pins across a channel (buf0 and buf1 across A, buf2 and
 # buf3 across B), buf4 faces the table across C, and the backs of buf1 and
-# buf2, and of buf3 and buf4, abut. Pins sit on the bottom edge in R0 and on
-# the top edge in MX.
+# buf2, and of buf3 and buf4, stand macro_gap apart. Pins sit on the bottom
+# edge in R0 and on the top edge in MX.
+#
+# SRAMs never abut: where they did (run r10b), the kit's DRC decks read the
+# two macros' edge shapes as one layout and found 2,576 Metal2 and 402 Metal1
+# spacing errors (M2.b, M1.b) along the shared edges, and 520 NW.b1 errors
+# where the NWells of buf1 and buf2, and of buf3 and buf4, met across the
+# edge. The gap lies inside both macros' halos, so it holds no cell rows.
+set macro_gap 5.0
 proc find_macro {pattern} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
@@ -193,19 +200,22 @@ place_at $table $spine_x $table_y R0
 # from the top of the spine down: channel C, buf4, buf3, channel B, buf2, buf1, channel A, buf0
 set y [expr {$table_y - $channel_height}]
 set channels {}
-foreach {index orient gap_below} {4 MX 0 3 R0 1 2 MX 0 1 R0 1 0 MX 0} {
+foreach {index orient below} {4 MX back 3 R0 channel 2 MX back 1 R0 channel 0 MX none} {
     set y [expr {$y - $buffer_height}]
     place_at [find_macro "u_buf_ram${index}\\y"] $spine_x $y $orient
-    if {$gap_below} {
+    if {$below eq "channel"} {
         lappend channels [list [expr {$y - $channel_height}] $y]
         set y [expr {$y - $channel_height}]
+    } elseif {$below eq "back"} {
+        set y [expr {$y - $macro_gap}]
     }
 }
 lappend channels [list [expr {$table_y - $channel_height}] $table_y]
 set spine_bottom $y
 
-# Energy SRAMs sit in a row on the south edge, pins up towards the energy unit.
-set energy_width 0
+# Energy SRAMs sit in a row on the south edge, pins up towards the energy
+# unit, macro_gap apart.
+set energy_width [expr {2 * $macro_gap}]
 foreach index {0 1 2} {
     lassign [macro_size [find_macro "u_energy_ram${index}\\y"]] width energy_height
     set energy_width [expr {$energy_width + $width}]
@@ -214,7 +224,7 @@ set x [expr {$core_x0 + ($core_width - $energy_width) / 2}]
 foreach index {0 1 2} {
     set inst [find_macro "u_energy_ram${index}\\y"]
     place_at $inst $x $core_y0 MX
-    set x [expr {$x + [lindex [macro_size $inst] 0]}]
+    set x [expr {$x + [lindex [macro_size $inst] 0] + $macro_gap}]
 }
 
 # rows, with a halo around every macro
