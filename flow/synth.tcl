@@ -23,6 +23,13 @@ yosys proc
 # Without this opt_merge folds equal registers, such as the per-lane input
 # registers of the replay fanout or two synchronizers of one signal.
 setattr -set keep 1 sync_2ff/t:\$*dff* reset_sync/t:\$*dff*
+# The SRAM collars' background, expected and compare registers are equal in
+# all nine collars. Merged, one flop drove the BIST data pins of every SRAM
+# from the table on the north edge to the energy row on the south edge,
+# through 24 fanout buffers in series (setup -1.93 ns at global route, run
+# r13); each collar keeps its own, beside its SRAM. The collar is elaborated
+# once for each width, as $paramod\mbist_collar\WIDTH=..., hence the pattern.
+setattr -set keep 1 *mbist_collar*/t:\$*dff*
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
 
 design -save elaborated
