@@ -110,7 +110,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffering
-    repair_timing -hold -hold_margin 0.05
+    # Routing after this repair moves hold: on run r12's routed layout the
+    # worst hold went from +0.05 ns after it to -0.06 ns in the final report,
+    # the fast corner's worst at a buf_ram2 pin, hence a margin of 0.1 ns.
+    repair_timing -hold -hold_margin 0.10
 
     # Only new and resized cells are legalised: every other placed cell is
     # locked, so that its nets keep their wires.
