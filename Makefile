@@ -45,6 +45,7 @@ $(eval $(call source_stamp,cts,flow/cts.tcl flow/clock_balance.tcl flow/rebuffer
 $(eval $(call source_stamp,grt,flow/grt.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,route,flow/route.tcl $(COMMON)))
 $(eval $(call source_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
+$(eval $(call source_stamp,eco2,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 $(eval $(call source_stamp,final,flow/final.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 
 synth: $(BUILD)/synth.v
@@ -67,7 +68,7 @@ $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(STAMPS)/place.sha
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco2.odb
 final: $(BUILD)/final.odb
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
@@ -80,9 +81,13 @@ $(BUILD)/routed.odb: $(BUILD)/grt.odb $(STAMPS)/route.sha
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 
 $(BUILD)/eco.odb: $(BUILD)/routed.odb $(STAMPS)/eco.sha
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,ECO_ROUND=1 $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMPS)/final.sha
+# a second round repairs what the first round's routing moved
+$(BUILD)/eco2.odb: $(BUILD)/eco.odb $(STAMPS)/eco2.sha
+	$(call stage,eco2,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/eco2.odb $(STAMPS)/final.sha
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 
 LEFS = $(shell echo 'source $(COMMON); puts [concat $$tech_lef $$cell_lef $$pad_lefs [macro_lefs]]' | tclsh)

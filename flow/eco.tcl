@@ -8,7 +8,20 @@ define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/routed.odb
+# Two rounds: the first repairs the routed layout (routed.odb to eco.odb),
+# the second repairs what the first round's routing moved (eco.odb to
+# eco2.odb). ECO_ROUND picks the round; each round's files carry its name.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round == 1} {
+    set eco_from routed
+    set eco_name eco
+} elseif {$eco_round == 2} {
+    set eco_from eco
+    set eco_name eco2
+} else {
+    error "ECO_ROUND must be 1 or 2, not $eco_round"
+}
+read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -25,10 +38,10 @@ set_dont_use $cell_dont_use
 # parasitics and each net that the repair changes is estimated from
 # placement.
 set flow_dir [file dirname [info script]]
-exec openroad -no_init -threads 4 -exit [file join $flow_dir eco_extract.tcl] >@ stdout 2>@ stderr
+exec env ECO_FROM=$eco_from ECO_NAME=$eco_name openroad -no_init -threads 4 -exit [file join $flow_dir eco_extract.tcl] >@ stdout 2>@ stderr
 set scale_spef [file join $flow_dir scale_spef.py]
-exec python3 $scale_spef $build_dir/eco_input.spef $build_dir/eco_slow.spef 1.12
-exec python3 $scale_spef $build_dir/eco_input.spef $build_dir/eco_fast.spef 0.88
+exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_slow.spef 1.12
+exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_fast.spef 0.88
 
 # Fill cells make way for new cells and come back after the repair. They go
 # before the estimate, whose state breaks on cells removed after it
@@ -43,7 +56,7 @@ foreach inst [$block getInsts] {
 puts "fill cells removed: $fillers"
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_$corner.spef
+    read_spef -corner $corner $build_dir/${eco_name}_$corner.spef
 }
 puts "before the ECO:"
 report_tns
@@ -71,13 +84,42 @@ set hold_slack [worst_slack_of -min]
 set violators [violator_count]
 puts "slew, capacitance and fanout violators: $violators"
 
+# SRAM clock pins
+# The last balancing buffer ahead of an SRAM clock pin is an sg13g2_buf_2,
+# and on the long wire to the middle of the macro's edge buf_ram0's A_CLK
+# had 0.67 ns of slew at the slow corner (run r14, extracted), which delays
+# A_DOUT by about 0.15 ns and left its collar 0.09 ns short of setup. Such
+# drivers of SRAM clock pins over 0.3 ns become sg13g2_buf_8.
+set sram_clock_drivers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name ni {A_CLK A_BIST_CLK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set slew [get_property [get_pins [$inst getName]/$pin_name] slew_max]
+        if {$slew <= 0.3} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set cell [$driver getInst]
+            if {[[$cell getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+                puts [format "SRAM clock pin %s/%s: slew %.3f ns, driver %s (%s)" [$inst getName] $pin_name \
+                    $slew [$cell getName] [[$cell getMaster] getName]]
+                lappend sram_clock_drivers [$cell getName]
+            }
+        }
+    }
+}
+set sram_clock_drivers [lsort -unique $sram_clock_drivers]
+
 # The repair skips rebuffering: with the router's wires in place, this
 # OpenROAD's rebuffering stopped (RSZ-0074) or crashed in
 # makeBufferedNetGroute on the databases of runs r09 and r10, and on the
 # placement estimate it strung rebuffer cells in chains. Sizing, pin swaps
 # and cloning took run r10's routed layout from -1.25 to -0.19 ns.
 set repaired 0
-if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [llength $sram_clock_drivers] > 0} {
     # The layout before the repair: each cell's master, place and orientation,
     # and each net's pins.
     set cells_before {}
@@ -100,6 +142,16 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
     }
 
     set start [clock seconds]
+    foreach name $sram_clock_drivers { replace_cell $name sg13g2_buf_8 }
+    puts "SRAM clock drivers made sg13g2_buf_8: [llength $sram_clock_drivers]"
+    # the estimate is made again after the swap, which else stops the
+    # repair (EST-0104), and the extraction read over it again
+    if {[llength $sram_clock_drivers]} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build_dir/${eco_name}_$corner.spef
+        }
+    }
     set chains [rebuffer_chains $block]
     puts "rebuffer cells in chains removed: [llength $chains]"
     if {[llength $chains]} { remove_buffers {*}$chains }
@@ -174,20 +226,20 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
     global_route -congestion_iterations 50 \
-        -congestion_report_file $build_dir/eco_congestion.rpt
+        -congestion_report_file $build_dir/${eco_name}_congestion.rpt
 
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement
 
     set start [clock seconds]
-    detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
     puts "ECO detailed route: [expr {[clock seconds] - $start}] s"
 
     # Antenna repair in up to three rounds: after one round, 2 of the 22 nets
     # that the ECO's route left on run r12's routed layout still broke the
     # rule.
-    check_antennas -report_file $build_dir/eco_antenna.rpt
+    check_antennas -report_file $build_dir/${eco_name}_antenna.rpt
     set violations [ant::antenna_violation_count]
     puts "antenna violations after the ECO: $violations"
     for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
@@ -200,12 +252,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         check_placement
-        detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
-        check_antennas -report_file $build_dir/eco_antenna.rpt
+        detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
+        check_antennas -report_file $build_dir/${eco_name}_antenna.rpt
         set violations [ant::antenna_violation_count]
         puts "antenna violations after repair round $round: $violations"
     }
-    write_db $build_dir/eco.odb
+    write_db $build_dir/$eco_name.odb
     set repaired 1
 } else {
     puts "no violation: the routed layout passes unchanged"
@@ -215,5 +267,5 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0} {
 # the router's patches, and the copy written after it broke the minimum area
 # rule in 19,000 places (run r10).
 if {!$repaired} {
-    file copy -force $build_dir/routed.odb $build_dir/eco.odb
+    file copy -force $build_dir/$eco_from.odb $build_dir/$eco_name.odb
 }

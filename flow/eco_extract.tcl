@@ -8,7 +8,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $pad_lefs { read_lef $lef }
 foreach lef [macro_lefs] { read_lef $lef }
-read_db $build_dir/routed.odb
+read_db $build_dir/$::env(ECO_FROM).odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/eco_input.spef
+write_spef $build_dir/$::env(ECO_NAME)_input.spef
