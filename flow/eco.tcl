@@ -161,7 +161,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [llength $sram_cloc
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10
     set_case_analysis 0 [get_ports test_mode]
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -skip_buffering
+    # The second round repairs setup to a margin of 0.05 ns: its own routing
+    # moved setup from 0.00 to -0.04 ns in run r15.
+    set setup_margin [expr {$eco_round == 2 ? 0.05 : 0.0}]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
     # Routing after this repair moves hold: on run r12's routed layout the
     # worst hold went from +0.05 ns after it to -0.06 ns in the final report,
     # the fast corner's worst at a buf_ram2 pin, hence a margin of 0.1 ns.
