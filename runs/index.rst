@@ -152,3 +152,47 @@ table.
      - 58,899
      - 2199.8 x 2200.0, 49.32% routed
      - r12_clock_power_and_eco.rst
+   * - r13
+     - 12
+     - global route; stopped at the start of detailed routing
+     - -1.93 at global route (the merged collar register)
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - 58,899
+     - 2199.8 x 2200.0
+     - r14_sram_gaps_and_incremental_eco.rst
+   * - r14
+     - 12
+     - GDS; whole sign-off run (DRC decks still running when recorded)
+     - -0.090 / -0.090 (signoff slack, slow corner)
+     - -0.47 (14 endpoints)
+     - -0.085 / -0.011 / -0.0002 func at slow / typ / fast, one endpoint each; the same in shift
+     - 0
+     - router: 0; signoff routing passes; kit's metaln table and density deck: nothing
+     - 58,955
+     - 2199.8 x 2200.0, 49.16% routed
+     - r14_sram_gaps_and_incremental_eco.rst
+   * - r15
+     - 12
+     - r14's routed layout through the two-round ECO; GDS; sign-off checks of the layout but drc, lvs and clocks
+     - -0.037 / -0.037 (signoff slack, slow corner)
+     - -0.043 (2 endpoints)
+     - passes at every corner and mode
+     - 0
+     - router: 0; signoff routing passes; drc not run
+     - 58,955
+     - 2199.8 x 2200.0, 49.18% routed
+     - r14_sram_gaps_and_incremental_eco.rst
+   * - r16
+     - 12
+     - r15's first ECO round through the second round with a setup margin; GDS; sign-off checks of the layout but drc
+     - every slack item passes (signoff --only)
+     - 0
+     - passes at every corner and mode
+     - 0
+     - router: 0; signoff routing passes; drc not run
+     - 58,955
+     - 2199.8 x 2200.0, 49.18% routed
+     - r14_sram_gaps_and_incremental_eco.rst

@@ -9,19 +9,23 @@ energy unit accumulates and confirms peaks, and a clock update recentres every
 other channel's ellipse after each confirmed peak. A navigation processor runs
 it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
-![routed layout of run r12](runs/r12_final.png)
+![routed layout of run r16](runs/r16_final.png)
 
-The design is **not signed off**. Runs r10 and r12 took the whole chip from
-the RTL to a GDS with the pad ring, the kit's seal ring and metal and active
-fill. The whole `signoff` command was run on run r10's layout (rebuilt as
-r10b), and every check but DRC reported; the run was then killed by the
-out-of-memory killer while its DRC decks still ran, so it wrote no verdict
-and no `runs/signoff.csv`. The decks ran to their end and their reports are
-read in runs/r10_first_full_pass.rst. The layout checks were run on run
-r12, which the present flow builds. Timing, the clock tree targets, the
-partial-load power ratio, DRC and several electrical checks still miss, and
-every open item is listed in `signoff/pending`. Timing is flat, because the
-chip is one level with no hardened partitions.
+The design is **not signed off**. Runs r10, r12 and r14 to r16 took the whole
+chip from the RTL to a GDS with the pad ring, the kit's seal ring and metal
+and active fill. The present flow parts the SRAMs that abutted, keeps each
+SRAM collar's registers apart, and repairs the routed layout in two ECO
+rounds that route again only the nets they change. The whole `signoff`
+command has been started three times and has not yet ended: on r10b and on
+r12 the kernel's out-of-memory killer ended it while its DRC decks still
+ran (beside other work), each time after every other check had reported;
+the whole run on r14 was still in its DRC decks when this was written, so
+there is no `runs/signoff.csv` yet. On r16 every timing item of the
+sign-off slack check passes in every mode and corner; the clock tree targets, a clock pin slew,
+the clk_spi port skew, the partial-load power ratio, DRC, several
+electrical checks and the bench's scan run on the final netlist still miss,
+and every open item is listed in `signoff/pending`. Timing is flat, because
+the chip is one level with no hardened partitions.
 
 ## Targets and results
 
@@ -30,26 +34,29 @@ chip is one level with no hardened partitions.
 | pass length | 1,200 cycles, no gap | 1,200 | bench workload (signoff bench) |
 | last replay word to energies written and tested | at most 48 cycles | 37 | bench workload |
 | confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | bench workload |
-| clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 on the final layout | setup -0.828 ns in func and bist (56 endpoints, TNS -10.1 ns); hold -0.339 / -0.207 / -0.159 ns (slow / typ / fast) in func and bist and -0.339 ns in shift; removal -0.071 ns; spi_miso -0.170 ns (missed) | r12, signoff slack (r10: setup -1.813 ns, shift hold -3.225 ns) |
-| global route overflow | 0 | 0 | r12 |
-| detailed route violations | 0 | 0 in the router; the sign-off routing check passes (6 of 6 items) | r12, signoff routing |
-| cells | about 31,000 (ceiling 62,000) | 58,899 synthesized, 79,607 after layout | r12 |
-| utilization | 52% | 49.32% on the routed layout | r12, scripts/utilization.tcl |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 4.772 ns and 1.808 ns, extracted (both missed; r10 with the heavier tree 3.671 and 1.618 ns) | r12, scripts/clock_tree.tcl |
-| flops behind clock gates | at least 90% | 91.6% | r12, scripts/gated_flops.tcl |
-| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r12, scripts/scan_shift.py |
-| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r12, scripts/reset_four_state.py |
-| mutants | 85% of all, 70% of control | passes (2 of 2 items) | r10b whole run, signoff mutants |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | r10b whole run, signoff coverage |
-| idle and partial power | 15% and 40% of full load | 9.9% (pass) and 49.1% (missed) on the final netlist with extracted parasitics; full load 71.4 mW | r12, scripts/power_ratios.py |
+| clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 on the final layout | r16: every setup, hold, recovery, removal and port item passes in func, shift and bist at the slow, typical and fast corners. r15: setup -0.037 ns on 2 endpoints. r14 (whole run): setup -0.090 ns (14 endpoints, TNS -0.47 ns), hold -0.085 / -0.011 / -0.0002 ns at slow / typ / fast | r16 and r15, signoff slack with --only; r14, whole signoff run (r12: setup -0.828 ns, hold -0.339 ns) |
+| global route overflow | 0 | 0 | r14 |
+| detailed route violations | 0 | 0 in the router after each ECO round; the sign-off routing check passes (6 of 6 items) | r16, signoff routing |
+| cells | about 31,000 (ceiling 62,000) | 58,955 synthesized, 79,170 after layout | r16 |
+| utilization | 52% | 49.18% on the routed layout | r16, scripts/utilization.tcl |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | 4.349 ns and 1.846 ns, extracted (both missed; r12 4.772 and 1.808 ns; r10 with the heavier tree 3.671 and 1.618 ns) | r16, scripts/clock_tree.tcl |
+| flops behind clock gates | at least 90% | 91.4% | r16, scripts/gated_flops.tcl |
+| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r16, scripts/scan_shift.py |
+| no control output unknown after reset | four-state simulation | passes on the RTL (r12) and the final netlist (r16) | r16, scripts/reset_four_state.py |
+| mutants | 85% of all, 70% of control | passes (2 of 2 items) | r14 whole run, signoff mutants |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | r14 whole run, signoff coverage |
+| idle and partial power | 15% and 40% of full load | 9.9% (pass) and 49.1% (missed) on the final netlist with extracted parasitics; full load 71.4 mW; not run on r14 to r16 | r12, scripts/power_ratios.py |
 | idle SRAM enables | energy never, buffer only on writes | met on the final netlist | r12, scripts/power_ratios.py |
-| static IR drop | 2% at 1.25x full load | 0.78% on VDD (8.4 mV) and 0.57% on VSS (6.2 mV), passes | r12, signoff ir |
-| DRC, LVS | clean | LVS passes (27 of 27 items). DRC fails: 2,576 Metal2 and 402 Metal1 spacing errors where SRAMs abut, 520 NW.b1 along two SRAM pin edges, 653 recommended pad exit lengths, Metal2 at 32.6% of the die (35% needed) and 2 Metal5 density windows under 25% on r12; on r10b every deck ended, with 4,180 items | r12 and r10b, signoff drc (deck reports) and lvs |
+| static IR drop | 2% at 1.25x full load | 0.76% on VDD (8.3 mV) and 0.57% on VSS (6.1 mV), passes | r16, signoff ir |
+| DRC, LVS | clean | LVS passes on r14 (whole run) and r16 (27 of 27 items each). DRC: the sign-off decks on r14 had not ended when this was written. On r14's GDS the kit's metaln table and density deck, run directly, find nothing (on r12 the same table finds the 2,576 M2.b of the abutting SRAMs); r10b, every deck ended: 4,180 items, among them 653 recommended pad exit lengths (Pad.fR), which the parted SRAMs and new fill do not touch | r14 and r16, signoff lvs; kit decks on r14; r10b, signoff drc |
 
-Run r12 was built with the flow of commit `d4cb88b`, and its GDS was made
-again with the spaced fill of `e9c9138` (see runs/r12_clock_power_and_eco.rst).
-Its checks were run with the sign-off configuration of `8eff2db`. The whole sign-off run was made on run r10's layout,
-rebuilt as r10b with the router's patches kept, at commit `08efa25`.
+Run r14 was built with the flow of commit `7bb7356`; run r15 is r14's
+routed layout through the two-round ECO of `06ac972`, and run r16 is r15's
+first ECO round through the second round of `b725107`, which the present
+flow builds (see runs/r14_sram_gaps_and_incremental_eco.rst). The whole
+sign-off run on r14 and the `--only` runs on r15 and r16 used the sign-off
+configuration of this commit. Figures of r12 and earlier are in
+runs/r12_clock_power_and_eco.rst and runs/r10_first_full_pass.rst.
 
 ### Outline proposed for the freeze
 
@@ -98,8 +105,9 @@ database and its picture, and `make cts`, `make grt`, `make route`,
 restarting from its own saved database when its scripts change. The ECO
 stage repairs slew, capacitance, setup and hold on the extracted routed
 layout by sizing, pin swaps, cloning and hold buffers, without rebuffering,
-which stops or crashes in this OpenROAD's resizer on a routed database, and
-routes the layout again. `make checks` runs the project's own checks on the
+which stops or crashes in this OpenROAD's resizer on a routed database; it
+legalises only the new and resized cells and routes again only the nets
+that changed and those on SRAM and pad pins. `make checks` runs the project's own checks on the
 final database, and `make signoff` rebuilds everything, runs the whole
 `signoff` command and then the checks. Results go to `build/flow`, or to
 another folder given as `make BUILD=build/NAME`, and `signoff run ... -D
