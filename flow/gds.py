@@ -304,13 +304,15 @@ fill(zone - keepout, passes, [("Activ", ACTIV, (1, FILL)), ("GatPoly", GATPOLY, 
 # the cells' pin access, was drawn at 13.4% and filled to 32.6% of the die
 # (run r12, 35% needed, M2.j): its coarse squares stand 1 um apart (69% where
 # they fill), since its densest 400 um tile was at 53%.
-# The SRAMs obstruct Metal1 to Metal4 only, so Metal5 fill also goes over
-# them, clear of their own shapes and the grid's straps like all other metal:
-# with the SRAMs kept out, two windows over the spine stayed under 25% (run
-# r12, M5Fil.h).
+# Metal5 fill over the SRAMs, which obstruct only Metal1 to Metal4, lifted
+# the two windows over the spine that stayed under 25% (run r12, M5Fil.h),
+# but put 83,392 of its squares off the 5 nm grid (333,568 off-grid edges in
+# sign-off's DRC of run r14; on r16, 18,064 of them over the SRAMs and 64,750
+# elsewhere). With the SRAMs kept out of all metal fill, every fill square of
+# r16's layout lies on the grid, so they stay out.
 VERTICAL = {"Metal2", "Metal4"}
 COARSE_PITCH = {"Metal2": 6.0}
-OVER_MACROS = {"Metal5"}
+OVER_MACROS = set()
 for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]:
     number = METALS[name]
     drawn = flat([(number, DRAWING)]).merged()
