@@ -149,6 +149,24 @@ kernel's out-of-memory killer ended it: the four flat kit-table probes
 above held 6 to 9 GB each beside its 15 GB. It wrote no verdict and no
 runs/signoff.csv.
 
+Sign-off's DRC decks on r14
+---------------------------
+
+When this record was written the whole run on r14 had not ended, but eight
+of its ten DRC decks had (back, wells, front, density, extra1, extra2,
+extra3 and extra5), and their reports were read directly: no M2.b, M1.b or
+NW.b1 item (the SRAMs no longer abut), no density item, the 653
+recommended pad exit lengths (Pad.fR) of r10b, and 333,568 off-grid edges
+of Metal5 fill (metal5_filler_Offgrid, 83,392 squares). Those came with
+letting Metal5 fill go over the SRAMs: a KLayout count on r16's GDS puts
+18,064 of the off-grid squares over the SRAMs and 64,750 elsewhere, and the
+fill stage run again on r16's final layout with the SRAMs kept out (commit
+``32e5141``) puts every fill square of Metal1 to TopMetal1 on the 5 nm grid,
+with Metal5 at 49.2% of the die and 16.1% in its sparsest 400 um tile. That
+GDS was made in a folder of its own; r14's, r15's and r16's GDS carry the
+off-grid fill. extra0 (the flat deck of maximal rules) and extra4 had not
+ended.
+
 Sign-off on runs r14 and r15
 ----------------------------
 

@@ -48,7 +48,7 @@ the chip is one level with no hardened partitions.
 | idle and partial power | 15% and 40% of full load | 9.9% (pass) and 49.1% (missed) on the final netlist with extracted parasitics; full load 71.4 mW; not run on r14 to r16 | r12, scripts/power_ratios.py |
 | idle SRAM enables | energy never, buffer only on writes | met on the final netlist | r12, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load | 0.76% on VDD (8.3 mV) and 0.57% on VSS (6.1 mV), passes | r16, signoff ir |
-| DRC, LVS | clean | LVS passes on r14 (whole run) and r16 (27 of 27 items each). DRC: the sign-off decks on r14 had not ended when this was written. On r14's GDS the kit's metaln table and density deck, run directly, find nothing (on r12 the same table finds the 2,576 M2.b of the abutting SRAMs); r10b, every deck ended: 4,180 items, among them 653 recommended pad exit lengths (Pad.fR), which the parted SRAMs and new fill do not touch | r14 and r16, signoff lvs; kit decks on r14; r10b, signoff drc |
+| DRC, LVS | clean | LVS passes on r14 (whole run) and r16 (27 of 27 items each). DRC on r14, the 8 of 10 sign-off decks that had ended: no SRAM spacing, NW.b1 or density item (r10b had 3,498 at the abutting SRAMs and 27 density items), 653 recommended pad exit lengths (Pad.fR) and 333,568 off-grid Metal5 fill edges; the fill that caused them is undone in the present flow, whose fill stage on r16 puts every fill square on the grid (a KLayout count); the flat deck of maximal rules had not ended | r14, signoff drc deck reports; r16, signoff lvs |
 
 Run r14 was built with the flow of commit `7bb7356`; run r15 is r14's
 routed layout through the two-round ECO of `06ac972`, and run r16 is r15's
