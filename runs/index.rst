@@ -165,7 +165,7 @@ table.
      - r14_sram_gaps_and_incremental_eco.rst
    * - r14
      - 12
-     - GDS; whole sign-off run (DRC decks still running when recorded)
+     - GDS; whole sign-off run, stopped while two DRC decks still ran
      - -0.090 / -0.090 (signoff slack, slow corner)
      - -0.47 (14 endpoints)
      - -0.085 / -0.011 / -0.0002 func at slow / typ / fast, one endpoint each; the same in shift

@@ -152,8 +152,8 @@ runs/signoff.csv.
 Sign-off's DRC decks on r14
 ---------------------------
 
-When this record was written the whole run on r14 had not ended, but eight
-of its ten DRC decks had (back, wells, front, density, extra1, extra2,
+Before the whole run on r14 was stopped, eight of its ten DRC decks had
+ended (back, wells, front, density, extra1, extra2,
 extra3 and extra5), and their reports were read directly: no M2.b, M1.b or
 NW.b1 item (the SRAMs no longer abut), no density item, the 653
 recommended pad exit lengths (Pad.fR) of r10b, and 333,568 off-grid edges
@@ -172,8 +172,10 @@ Sign-off on runs r14 and r15
 
 The whole run was then started again on run r14,
 ``signoff run signoff/kladno_chip.toml -D build=build/r14 -j 8 --record``.
-Its checks other than drc had reported when this record was written; its
-flat DRC decks take about four hours.
+Its checks other than drc reported; it was stopped before the session's end,
+about three hours in, while extra0 (the flat deck of maximal rules, about
+four hours) and extra4 still ran, so it wrote no verdict and no
+runs/signoff.csv.
 
 Run r15 is run r14's routed layout through the ECO in two rounds (below),
 judged by ``signoff run ... -D build=build/r15 -j 2 --only

@@ -19,8 +19,9 @@ rounds that route again only the nets they change. The whole `signoff`
 command has been started three times and has not yet ended: on r10b and on
 r12 the kernel's out-of-memory killer ended it while its DRC decks still
 ran (beside other work), each time after every other check had reported;
-the whole run on r14 was still in its DRC decks when this was written, so
-there is no `runs/signoff.csv` yet. On r16 every timing item of the
+the whole run on r14 was stopped before the session's end, after about three
+hours, while two of its DRC decks (the flat deck of maximal rules takes
+about four hours) still ran, so there is no `runs/signoff.csv` yet. On r16 every timing item of the
 sign-off slack check passes in every mode and corner; the clock tree targets, a clock pin slew,
 the clk_spi port skew, the partial-load power ratio, DRC, several
 electrical checks and the bench's scan run on the final netlist still miss,
