@@ -2603,10 +2603,12 @@ class kladno_bench;
     vif.clk_sample = 1'b0;
     vif.spi_sck = 1'b0;
     #(40.0);
+    // scan_in moves 5 ns after the falling edge, which clocks the first SPI flops
     for (int n = 0; n < shift_cycles; n++) begin
+      #(5.0);
       for (int k = 0; k < 8; k++)
         vif.scan_in[k] = (n < 64) ? pattern[k][63 - n] : 1'b0;
-      #(19.0);
+      #(14.0);
       seen_out.push_back(scan_out_level);
       #(1.0);
       vif.clk_core = 1'b1;
@@ -2799,21 +2801,91 @@ module kladno_tb;
     if (bench != null)
       bench.observe(spi_miso, irq, scan_out);
 
+  // Inputs reach the chip through processes of this module. Verilator evaluated
+  // netlist logic fed only by interface members, which the bench class writes,
+  // once at start-up, so the test-mode reset of the SPI block stayed asserted.
+  logic clk_core_pin;
+  logic clk_sample_pin;
+  logic [1:0] sample_i_pin;
+  logic [1:0] sample_q_pin;
+  logic rst_n_pin;
+  logic spi_sck_pin;
+  logic spi_cs_n_pin;
+  logic spi_mosi_pin;
+  logic [7:0] scan_in_pin;
+  logic scan_en_pin;
+  logic test_mode_pin;
+
+  always begin
+    clk_core_pin = pins.clk_core;
+    @(pins.clk_core);
+  end
+
+  always begin
+    clk_sample_pin = pins.clk_sample;
+    @(pins.clk_sample);
+  end
+
+  always begin
+    sample_i_pin = pins.sample_i;
+    @(pins.sample_i);
+  end
+
+  always begin
+    sample_q_pin = pins.sample_q;
+    @(pins.sample_q);
+  end
+
+  always begin
+    rst_n_pin = pins.rst_n;
+    @(pins.rst_n);
+  end
+
+  always begin
+    spi_sck_pin = pins.spi_sck;
+    @(pins.spi_sck);
+  end
+
+  always begin
+    spi_cs_n_pin = pins.spi_cs_n;
+    @(pins.spi_cs_n);
+  end
+
+  always begin
+    spi_mosi_pin = pins.spi_mosi;
+    @(pins.spi_mosi);
+  end
+
+  always begin
+    scan_in_pin = pins.scan_in;
+    @(pins.scan_in);
+  end
+
+  always begin
+    scan_en_pin = pins.scan_en;
+    @(pins.scan_en);
+  end
+
+  always begin
+    test_mode_pin = pins.test_mode;
+    @(pins.test_mode);
+  end
+
   kladno_chip dut (
-    .clk_core(pins.clk_core),
-    .clk_sample(pins.clk_sample),
-    .sample_i(pins.sample_i),
-    .sample_q(pins.sample_q),
-    .rst_n(pins.rst_n),
-    .spi_sck(pins.spi_sck),
-    .spi_cs_n(pins.spi_cs_n),
-    .spi_mosi(pins.spi_mosi),
+    .clk_core(clk_core_pin),
+    .clk_sample(clk_sample_pin),
+    .sample_i(sample_i_pin),
+    .sample_q(sample_q_pin),
+    .rst_n(rst_n_pin),
+    .spi_sck(spi_sck_pin),
+    .spi_cs_n(spi_cs_n_pin),
+    .spi_mosi(spi_mosi_pin),
     .spi_miso(spi_miso),
     .irq(irq),
-    .scan_in(pins.scan_in),
-    .scan_en(pins.scan_en),
+    .scan_in(scan_in_pin),
+    .scan_en(scan_en_pin),
     .scan_out(scan_out),
-    .test_mode(pins.test_mode)
+    .test_mode(test_mode_pin)
   );
 
   initial begin
