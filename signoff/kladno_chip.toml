@@ -6,6 +6,12 @@ patience = 6
 [vars]
 build = "build/flow"
 
+# The kit's extra rule deck runs on one core and took about four hours on this
+# die, so whole runs leave it out, as a release does. It is run on its own with
+# signoff/kladno_chip_extra_rules.toml.
+[decks]
+extra_rules = false
+
 [files]
 synth = "$build/synth.v"
 odb = "$build/final.odb"
