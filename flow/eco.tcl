@@ -89,7 +89,13 @@ puts "slew, capacitance and fanout violators: $violators"
 # and on the long wire to the middle of the macro's edge buf_ram0's A_CLK
 # had 0.67 ns of slew at the slow corner (run r14, extracted), which delays
 # A_DOUT by about 0.15 ns and left its collar 0.09 ns short of setup. Such
-# drivers of SRAM clock pins over 0.3 ns become sg13g2_buf_8.
+# drivers of SRAM clock pins over 0.3 ns become sg13g2_buf_8. The second
+# round takes the limit down to 0.18 ns, near sign-off's 0.15 ns for clock
+# pins at the typical corner, and makes an sg13g2_buf_8 there an
+# sg13g2_buf_16.
+set sram_slew_limit [expr {$eco_round == 2 ? 0.18 : 0.3}]
+set sizes [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8]
+if {$eco_round == 2} { dict set sizes sg13g2_buf_8 sg13g2_buf_16 }
 set sram_clock_drivers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -99,19 +105,51 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
         set slew [get_property [get_pins [$inst getName]/$pin_name] slew_max]
-        if {$slew <= 0.3} continue
+        if {$slew <= $sram_slew_limit} continue
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
             set cell [$driver getInst]
-            if {[[$cell getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            set master [[$cell getMaster] getName]
+            if {[dict exists $sizes $master]} {
                 puts [format "SRAM clock pin %s/%s: slew %.3f ns, driver %s (%s)" [$inst getName] $pin_name \
-                    $slew [$cell getName] [[$cell getMaster] getName]]
-                lappend sram_clock_drivers [$cell getName]
+                    $slew [$cell getName] $master]
+                dict set sram_clock_drivers [$cell getName] [dict get $sizes $master]
             }
         }
     }
 }
-set sram_clock_drivers [lsort -unique $sram_clock_drivers]
+
+# register clock pins on trunk nets
+# The tree builder hangs a few registers straight on the nets between its
+# levels, whose wires run far: on run r17 pin_words[21] had 0.33 ns of slew
+# at the typical corner, against sign-off's 0.15 ns for clock pins, and
+# 0.42 ns at the slow corner. In the second round each register clock pin
+# over 0.18 ns at the slow corner gets a buffer beside it, as its siblings on
+# leaf nets have. Pins of one net within 40 um of each other share a buffer.
+set clock_pin_groups {}
+if {$eco_round == 2} {
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= 0.18} continue
+        set net [get_full_name [get_nets -of_objects $pin]]
+        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        set placed 0
+        set groups [expr {[dict exists $clock_pin_groups $net] ? [dict get $clock_pin_groups $net] : {}}]
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] gx gy pins
+            if {abs($gx - $x) + abs($gy - $y) <= 40000} {
+                lset groups $index [list $gx $gy [concat $pins [list [get_full_name $pin]]]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} { lappend groups [list $x $y [list [get_full_name $pin]]] }
+        dict set clock_pin_groups $net $groups
+        puts [format "register clock pin %s: slew %.3f ns on %s" [get_full_name $pin] $slew $net]
+    }
+}
 
 # The repair skips rebuffering: with the router's wires in place, this
 # OpenROAD's rebuffering stopped (RSZ-0074) or crashed in
@@ -119,7 +157,8 @@ set sram_clock_drivers [lsort -unique $sram_clock_drivers]
 # placement estimate it strung rebuffer cells in chains. Sizing, pin swaps
 # and cloning took run r10's routed layout from -1.25 to -0.19 ns.
 set repaired 0
-if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [llength $sram_clock_drivers] > 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_clock_drivers] > 0
+    || [dict size $clock_pin_groups] > 0} {
     # The layout before the repair: each cell's master, place and orientation,
     # and each net's pins.
     set cells_before {}
@@ -142,11 +181,23 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [llength $sram_cloc
     }
 
     set start [clock seconds]
-    foreach name $sram_clock_drivers { replace_cell $name sg13g2_buf_8 }
-    puts "SRAM clock drivers made sg13g2_buf_8: [llength $sram_clock_drivers]"
+    dict for {name master} $sram_clock_drivers { replace_cell $name $master }
+    puts "SRAM clock drivers sized up: [dict size $sram_clock_drivers]"
+    set clock_pin_buffers 0
+    dict for {net groups} $clock_pin_groups {
+        foreach group $groups {
+            lassign $group x y pins
+            incr clock_pin_buffers
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] -load_pins [get_pins $pins] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name clock_pin_buffer -net_name clock_pin_net]
+            [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        }
+    }
+    puts "clock pin buffers inserted: $clock_pin_buffers"
     # the estimate is made again after the swap, which else stops the
     # repair (EST-0104), and the extraction read over it again
-    if {[llength $sram_clock_drivers]} {
+    if {[dict size $sram_clock_drivers] || $clock_pin_buffers} {
         estimate_parasitics -placement
         foreach corner {slow fast} {
             read_spef -corner $corner $build_dir/${eco_name}_$corner.spef
