@@ -100,6 +100,7 @@ step(f"seal ring {seal.dbbox()}")
 # Fill keeps 6 um inside the seal ring (Seal.b asks 4.9 um for Activ), and out
 # of every pad, bond pad and SRAM.
 um = round(1 / layout.dbu)
+GRID = round(0.005 * um)
 zone = db.Region(seal.begin_shapes_rec(layout.layer(*EDGESEAL))).merged().holes().sized(-6 * um)
 
 macros, cells = db.Region(), db.Region()
@@ -211,6 +212,20 @@ def drop_close_fill(fill_index, margin):
     step(f"{len(doomed)} fill shapes closer than {margin} um to another dropped")
 
 
+def drop_off_grid(fill_index):
+    """Take out fill squares off the manufacturing grid.
+
+    fill_region places fill in a polygon with slanted edges (the pad ring's corners) on a grid
+    of that polygon's own, which need not be the layout's.
+    """
+    shapes = top.shapes(fill_index)
+    doomed = [shape for shape in shapes.each()
+              if any(value % GRID for value in (shape.bbox().left, shape.bbox().bottom, shape.bbox().right, shape.bbox().top))]
+    for shape in doomed:
+        shapes.erase(shape)
+    step(f"{len(doomed)} fill shapes off the 5 nm grid dropped")
+
+
 def fill(region, passes, layers, target, floor, drawn, aligned=True):
     """Fill the region pass by pass, the first of layers steering the passes.
 
@@ -267,6 +282,7 @@ def fill(region, passes, layers, target, floor, drawn, aligned=True):
             region = remaining.sized(-half).sized(half)
     if not aligned:
         drop_close_fill(index(*fill_layer), passes[0][4])
+        drop_off_grid(index(*fill_layer))
     for name, layer, fill_layer in layers:
         if layer != layers[0][1]:
             base = drawn_tiles(drawn[layer].merged(), layer)
@@ -308,17 +324,20 @@ fill(zone - keepout, passes, [("Activ", ACTIV, (1, FILL)), ("GatPoly", GATPOLY, 
 # the two windows over the spine that stayed under 25% (run r12, M5Fil.h),
 # but put 83,392 of its squares off the 5 nm grid (333,568 off-grid edges in
 # sign-off's DRC of run r14; on r16, 18,064 of them over the SRAMs and 64,750
-# elsewhere). With the SRAMs kept out of all metal fill, every fill square of
-# r16's layout lies on the grid, so they stay out.
+# elsewhere), since fill that is not aligned takes each polygon's own grid.
+# With the SRAMs kept out, run r17 had two 800 um windows of Metal5 under 25%
+# (M5Fil.h). Metal5 fill now goes over the SRAMs again, and its region is
+# snapped to the 5 nm grid, after a keep-out 5 nm wider than the rule.
 VERTICAL = {"Metal2", "Metal4"}
 COARSE_PITCH = {"Metal2": 6.0}
-OVER_MACROS = set()
+OVER_MACROS = {"Metal5"}
 for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]:
     number = METALS[name]
     drawn = flat([(number, DRAWING)]).merged()
-    keepout = (drawn + flat([(number, PIN)])).sized(round(0.42 * um))
+    clearance = 0.425 if name in OVER_MACROS else 0.42
+    keepout = (drawn + flat([(number, PIN)])).sized(round(clearance * um))
     if name in OVER_MACROS:
-        keepout += db.Region(top.begin_shapes_rec(index(number, DRAWING))).sized(round(0.42 * um))
+        keepout += db.Region(top.begin_shapes_rec(index(number, DRAWING))).sized(round(clearance * um))
     else:
         keepout += macros.sized(round(0.42 * um))
     keepout += flat([TRANS]).sized(um) + flat([(number, NOFILL)])
@@ -328,7 +347,10 @@ for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]:
                                         ("fine", 1.2, 1.62)]]
     bar = (1.0, 3.0) if name in VERTICAL else (3.0, 1.0)
     passes.append((f"{name.lower()}_bar", [((number, FILL), (0, 0, *bar))], bar, (bar[0] + 0.42, bar[1] + 0.42), 0.42))
-    fill(zone - keepout, passes, [(name, (number, DRAWING), (number, FILL))], 0.45, 0.35, {(number, DRAWING): drawn},
+    region = zone - keepout
+    if name in OVER_MACROS:
+        region = region.snapped(GRID, GRID)
+    fill(region, passes, [(name, (number, DRAWING), (number, FILL))], 0.45, 0.35, {(number, DRAWING): drawn},
          aligned=False)
 
 # TopMetal1 and TopMetal2 take squares of 10 and 5 um, 3 um apart and 3 um
