@@ -180,29 +180,32 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
         dict set nets_before [$net getName] [net_pins $net]
     }
 
+    # The estimate is made again after each kind of edit, which else stops
+    # the next edit or the repair (EST-0104), and the extraction is read over
+    # it again.
+    proc estimate_again {eco_name} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::build_dir/${eco_name}_$corner.spef
+        }
+    }
     set start [clock seconds]
     dict for {name master} $sram_clock_drivers { replace_cell $name $master }
     puts "SRAM clock drivers sized up: [dict size $sram_clock_drivers]"
+    if {[dict size $sram_clock_drivers]} { estimate_again $eco_name }
     set clock_pin_buffers 0
     dict for {net groups} $clock_pin_groups {
         foreach group $groups {
             lassign $group x y pins
             incr clock_pin_buffers
             set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] -load_pins [get_pins $pins] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name clock_pin_buffer -net_name clock_pin_net]
             [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
         }
     }
     puts "clock pin buffers inserted: $clock_pin_buffers"
-    # the estimate is made again after the swap, which else stops the
-    # repair (EST-0104), and the extraction read over it again
-    if {[dict size $sram_clock_drivers] || $clock_pin_buffers} {
-        estimate_parasitics -placement
-        foreach corner {slow fast} {
-            read_spef -corner $corner $build_dir/${eco_name}_$corner.spef
-        }
-    }
+    if {$clock_pin_buffers} { estimate_again $eco_name }
     set chains [rebuffer_chains $block]
     puts "rebuffer cells in chains removed: [llength $chains]"
     if {[llength $chains]} { remove_buffers {*}$chains }
