@@ -196,3 +196,25 @@ table.
      - 58,955
      - 2199.8 x 2200.0, 49.18% routed
      - r14_sram_gaps_and_incremental_eco.rst
+   * - r17
+     - 12
+     - the flow of r16 from an empty build folder; GDS; whole sign-off run (SIGNOFF OPEN: drc, clocks, electrical)
+     - +0.028 / +0.028 (signoff slack, slow corner)
+     - 0
+     - +0.169 / +0.112 / +0.074 at slow / typ / fast
+     - 0
+     - router: 0; signoff drc 2 (M5Fil.h), the kit's extra rules not run
+     - 58,955
+     - 2199.8 x 2200.0, 49.18% routed
+     - r17_rebuild_and_whole_signoff.rst
+   * - r18
+     - 12
+     - r17's first ECO round through the second round with clock pin buffers; Metal5 fill over the SRAMs; GDS; sign-off checks of the layout with --only
+     - every slack item passes (signoff --only)
+     - 0
+     - passes at every corner and mode
+     - 0
+     - router: 0; signoff drc: no item (main deck and density), the kit's extra rules not run
+     - 58,955
+     - 2199.8 x 2200.0, 49.19% routed
+     - r17_rebuild_and_whole_signoff.rst

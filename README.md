@@ -9,24 +9,23 @@ energy unit accumulates and confirms peaks, and a clock update recentres every
 other channel's ellipse after each confirmed peak. A navigation processor runs
 it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
-![routed layout of run r16](runs/r16_final.png)
+![routed layout of run r18](runs/r18_final.png)
 
-The design is **not signed off**. Runs r10, r12 and r14 to r16 took the whole
-chip from the RTL to a GDS with the pad ring, the kit's seal ring and metal
-and active fill. The present flow parts the SRAMs that abutted, keeps each
-SRAM collar's registers apart, and repairs the routed layout in two ECO
-rounds that route again only the nets they change. The whole `signoff`
-command has been started three times and has not yet ended: on r10b and on
-r12 the kernel's out-of-memory killer ended it while its DRC decks still
-ran (beside other work), each time after every other check had reported;
-the whole run on r14 was stopped before the session's end, after about three
-hours, while two of its DRC decks (the flat deck of maximal rules takes
-about four hours) still ran, so there is no `runs/signoff.csv` yet. On r16 every timing item of the
-sign-off slack check passes in every mode and corner; the clock tree targets, a clock pin slew,
-the clk_spi port skew, the partial-load power ratio, DRC, several
-electrical checks and the bench's scan run on the final netlist still miss,
-and every open item is listed in `signoff/pending`. Timing is flat, because
-the chip is one level with no hardened partitions.
+The design is **not signed off**. Run r17 took the whole chip from the RTL
+to a GDS with the pad ring, the kit's seal ring and metal and active fill,
+and the whole `signoff` command on it ended with SIGNOFF OPEN (recorded in
+`runs/signoff.csv`): every check passed but drc, electrical and clocks, whose
+misses were on the pending list. Run r18, which the present flow builds, is
+r17's layout through a second ECO round that buffers the register clock
+pins that the tree left on its trunk nets, with Metal5 fill over the SRAMs
+again. Judged with `signoff run --only` on its layout checks, r18 has no DRC
+item and no clock pin over the slew limit, and passes every slack item.
+Whole runs leave out the kit's extra DRC rules, which take about four hours
+on one core on this die (a release leaves them out as well), and those were
+not run on r17 or r18. The clk_spi port skew in shift mode, several
+electrical checks, the clock tree targets and the partial-load power ratio
+still miss, and every open item is listed in `signoff/pending`. Timing is
+flat, because the chip is one level with no hardened partitions.
 
 ## Targets and results
 
@@ -35,29 +34,31 @@ the chip is one level with no hardened partitions.
 | pass length | 1,200 cycles, no gap | 1,200 | bench workload (signoff bench) |
 | last replay word to energies written and tested | at most 48 cycles | 37 | bench workload |
 | confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | bench workload |
-| clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 on the final layout | r16: every setup, hold, recovery, removal and port item passes in func, shift and bist at the slow, typical and fast corners. r15: setup -0.037 ns on 2 endpoints. r14 (whole run): setup -0.090 ns (14 endpoints, TNS -0.47 ns), hold -0.085 / -0.011 / -0.0002 ns at slow / typ / fast | r16 and r15, signoff slack with --only; r14, whole signoff run (r12: setup -0.828 ns, hold -0.339 ns) |
-| global route overflow | 0 | 0 | r14 |
-| detailed route violations | 0 | 0 in the router after each ECO round; the sign-off routing check passes (6 of 6 items) | r16, signoff routing |
-| cells | about 31,000 (ceiling 62,000) | 58,955 synthesized, 79,170 after layout | r16 |
-| utilization | 52% | 49.18% on the routed layout | r16, scripts/utilization.tcl |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | 4.349 ns and 1.846 ns, extracted (both missed; r12 4.772 and 1.808 ns; r10 with the heavier tree 3.671 and 1.618 ns) | r16, scripts/clock_tree.tcl |
-| flops behind clock gates | at least 90% | 91.4% | r16, scripts/gated_flops.tcl |
-| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r16, scripts/scan_shift.py |
-| no control output unknown after reset | four-state simulation | passes on the RTL (r12) and the final netlist (r16) | r16, scripts/reset_four_state.py |
-| mutants | 85% of all, 70% of control | passes (2 of 2 items) | r14 whole run, signoff mutants |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | r14 whole run, signoff coverage |
-| idle and partial power | 15% and 40% of full load | 9.9% (pass) and 49.1% (missed) on the final netlist with extracted parasitics; full load 71.4 mW; not run on r14 to r16 | r12, scripts/power_ratios.py |
-| idle SRAM enables | energy never, buffer only on writes | met on the final netlist | r12, scripts/power_ratios.py |
-| static IR drop | 2% at 1.25x full load | 0.76% on VDD (8.3 mV) and 0.57% on VSS (6.1 mV), passes | r16, signoff ir |
-| DRC, LVS | clean | LVS passes on r14 (whole run) and r16 (27 of 27 items each). DRC on r14, the 8 of 10 sign-off decks that had ended: no SRAM spacing, NW.b1 or density item (r10b had 3,498 at the abutting SRAMs and 27 density items), 653 recommended pad exit lengths (Pad.fR) and 333,568 off-grid Metal5 fill edges; the fill that caused them is undone in the present flow, whose fill stage on r16 puts every fill square on the grid (a KLayout count); the flat deck of maximal rules had not ended | r14, signoff drc deck reports; r16, signoff lvs |
+| clk_core 8.6806 ns, timing closed in every mode | WNS >= 0 on the final layout | every setup, hold, recovery, removal and port item passes in func, shift and bist at the slow, typical and fast corners: setup +0.028 ns at slow, hold +0.169 / +0.112 / +0.074 ns at slow / typ / fast; r18 passes as well (setup +0.017 ns, hold +0.056 ns worst) | r17, whole signoff run; r18, signoff slack with --only |
+| global route overflow | 0 | 0 | r17 |
+| detailed route violations | 0 | 0 in the router after each ECO round; the sign-off routing check passes (6 of 6 items) | r17, whole signoff run |
+| cells | about 31,000 (ceiling 62,000) | 58,926 synthesized (sign-off's count), 79,170 after layout | r17 |
+| utilization | 52% | 49.19% on the routed layout (r17: 49.18%) | r18, scripts/utilization.tcl |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | r18: 4.192 ns and 1.789 ns, extracted (both missed; r17 4.349 and 1.846 ns; r10 with the heavier tree 3.671 and 1.618 ns) | r18 and r17, scripts/clock_tree.tcl |
+| clock pin slew | 150 ps at the typical corner | r17: 333 ps on 17 of 10,633 register clock pins (missed); r18: 98 ps worst, passes in every mode, after the second ECO round buffered those pins | r17, whole signoff run; r18, signoff clocks with --only |
+| flops behind clock gates | at least 90% | 91.4% | r18 and r17, scripts/gated_flops.tcl |
+| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist; the bench's scan run also passes in sign-off's gate simulation | r18 and r17, scripts/scan_shift.py; r17, signoff gatesim |
+| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r18 and r17, scripts/reset_four_state.py |
+| mutants | 85% of all, 70% of control | 90% and 90% (27 of 30, 18 of 20); five survivors still need better tests | r17, whole signoff run |
+| coverage | 90% of lines and branches | 98.8% of lines, 97.8% of branches | r17, whole signoff run |
+| idle and partial power | 15% and 40% of full load | 10.2% (pass) and 48.5% (missed) on the final netlist with extracted parasitics; full load 70.3 mW (r17: 10.1%, 48.5%, 70.2 mW) | r18 and r17, scripts/power_ratios.py |
+| idle SRAM enables | energy never, buffer only on writes | met on the final netlist | r18 and r17, scripts/power_ratios.py |
+| static IR drop | 2% at 1.25x full load | 0.76% on VDD (8.26 mV) and 0.57% on VSS (6.11 mV), passes | r17, whole signoff run |
+| DRC, LVS | clean | LVS passes on r17 and r18 (27 of 27 items each). DRC on r18, with Metal5 fill over the SRAMs: no item (main deck and density). DRC on r17: 2 Metal5 windows of 800 um under 25% (M5Fil.h), nothing else. The kit's extra rules were not run on either | r17, whole signoff run; r18, signoff drc and lvs with --only |
 
-Run r14 was built with the flow of commit `7bb7356`; run r15 is r14's
-routed layout through the two-round ECO of `06ac972`, and run r16 is r15's
-first ECO round through the second round of `b725107`, which the present
-flow builds (see runs/r14_sram_gaps_and_incremental_eco.rst). The whole
-sign-off run on r14 and the `--only` runs on r15 and r16 used the sign-off
-configuration of this commit. Figures of r12 and earlier are in
-runs/r12_clock_power_and_eco.rst and runs/r10_first_full_pass.rst.
+Run r17 was built with the flow of commit `a8ecf3a`, the same flow as
+run r16, from an empty build folder, and the whole sign-off run used the
+configuration of commit `5e8011d` with the testbench of `08f624f`. Run r18
+is r17's first ECO round through the second round of commit `5a0a9c1`, with
+the fill of `3667b43`, which the present flow builds (see
+runs/r17_rebuild_and_whole_signoff.rst). Figures of r16 and earlier are in
+runs/r14_sram_gaps_and_incremental_eco.rst, runs/r12_clock_power_and_eco.rst
+and runs/r10_first_full_pass.rst.
 
 ### Outline proposed for the freeze
 
@@ -108,9 +109,15 @@ stage repairs slew, capacitance, setup and hold on the extracted routed
 layout by sizing, pin swaps, cloning and hold buffers, without rebuffering,
 which stops or crashes in this OpenROAD's resizer on a routed database; it
 legalises only the new and resized cells and routes again only the nets
-that changed and those on SRAM and pad pins. `make checks` runs the project's own checks on the
+that changed and those on SRAM and pad pins. Its second round also gives a
+buffer of its own to each register clock pin that the tree left on a trunk
+net with too much slew. `make checks` runs the project's own checks on the
 final database, and `make signoff` rebuilds everything, runs the whole
-`signoff` command and then the checks. Results go to `build/flow`, or to
+`signoff` command and then the checks. Whole runs leave out the kit's extra
+DRC rules (`decks.extra_rules = false`), whose deck runs on one core for
+about four hours on this die; `signoff run
+signoff/kladno_chip_extra_rules.toml --only drc -D build=build/NAME` runs
+them on their own. Results go to `build/flow`, or to
 another folder given as `make BUILD=build/NAME`, and `signoff run ... -D
 build=build/NAME` judges that folder. `build/` is best made a link to a
 cache folder.
