@@ -15,6 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 HERE = ROOT / "scripts" / "power"
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "scripts" / "sim"))
+sys.path.insert(0, str(HERE))
+import breakdown  # noqa: E402
 import kit_models  # noqa: E402
 
 IDLE_LIMIT = 0.15
@@ -91,7 +93,7 @@ def model_files(work, libraries):
     return [require(name, "model") for name in files]
 
 
-def build(work, netlist, libraries):
+def build(work, netlist, libraries, jobs):
     sources = model_files(work, libraries) + [netlist] + bench_files()
     harness = [HERE / "activity.vlt", HERE / "activity_main.cpp"]
     digest = hashlib.sha1()
@@ -106,7 +108,7 @@ def build(work, netlist, libraries):
 
     shutil.rmtree(work / "obj", ignore_errors=True)
     command = [
-        "verilator", "--cc", "--exe", "--build", "-j", "4",
+        "verilator", "--cc", "--exe", "--build", "-j", str(jobs),
         "--timing", "--timescale", "1ns/1ps",
         "--trace-saif", "--trace-underscore",
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
@@ -285,16 +287,19 @@ def macro_counts(parts):
 def power(work, name, netlist, spef, sdc, saif):
     env = dict(os.environ)
     env.update(POWER_NETLIST=str(netlist), POWER_SPEF=str(spef or ""), POWER_SDC=str(sdc),
-               POWER_SAIF=str(saif), POWER_SCOPE=SCOPE, POWER_REPORT=str(work / f"{name}.power.rpt"))
+               POWER_SAIF=str(saif), POWER_SCOPE=SCOPE, POWER_REPORT=str(work / f"{name}.power.rpt"),
+               POWER_INSTANCES=str(work / f"{name}.instances"))
     code, text = run(["sta", "-no_init", "-exit", str(HERE / "power.tcl")], work / f"{name}.sta.log", env=env)
     found = re.search(r"(?m)^POWER standard_cell_w (\S+)$", text)
     check = re.search(r"(?m)^POWER cells (\d+) pins (\d+) unannotated (\d+) unmodelled (\d+)$", text)
-    if code != 0 or not found or not check:
+    parts = re.search(r"(?m)^POWER internal_w (\S+) switching_w (\S+) leakage_w (\S+)$", text)
+    listed = re.search(r"(?m)^POWER instances written$", text)
+    if code != 0 or not found or not check or not parts or not listed:
         raise Unmeasurable(f"power of the {name} window not computed, see {work / (name + '.sta.log')}")
     if int(check.group(3)) or int(check.group(4)):
         raise Unmeasurable(f"{name}: {check.group(3)} standard-cell pins without simulated activity and "
                            f"{check.group(4)} instances without a model, see {work / (name + '.sta.log')}")
-    return float(found.group(1)), int(check.group(1)), int(check.group(2))
+    return float(found.group(1)), int(check.group(1)), int(check.group(2)), [float(value) for value in parts.groups()]
 
 
 def trace_window(work, name, parts, reference):
@@ -337,7 +342,7 @@ def measure(args, jobs, problems):
         log("note: without parasitics net capacitance is pin capacitance alone, and a netlist "
             "without a clock tree drives each clock net from its pad")
 
-    binary = build(work, netlist, libraries)
+    binary = build(work, netlist, libraries, jobs)
 
     # windows
     windows = {}
@@ -397,13 +402,35 @@ def measure(args, jobs, problems):
         futures = {name: pool.submit(power, work, name, netlist, spef, sdc, saif) for name, saif in saifs.items()}
         for name, future in futures.items():
             try:
-                watts, cells, pins = future.result()
+                watts, cells, pins, parts = future.result()
             except Unmeasurable as error:
                 problems.append(str(error))
                 continue
             results[name] = watts
-            log(f"note: {name} {watts * 1e3:.3f} mW over {cells} standard cells, {pins} pins annotated")
+            log(f"note: {name} {watts * 1e3:.3f} mW over {cells} standard cells, {pins} pins annotated; "
+                f"internal {parts[0] * 1e3:.3f}, switching {parts[1] * 1e3:.3f}, leakage {parts[2] * 1e3:.3f} mW")
+
+    # breakdown by unit and clock-tree part
+    measured = [name for name, _, _ in WINDOWS if name in results]
+    if measured:
+        try:
+            title = f"netlist {args.netlist}" + (f", parasitics {args.spef}" if spef else ", no parasitics")
+            table = write_breakdown(work, netlist, libraries, {name: results[name] for name in measured}, title)
+            log(table)
+            log(f"note: breakdown written to {work / 'breakdown.txt'}")
+        except (breakdown.BreakdownError, Unmeasurable, OSError) as error:
+            problems.append(f"breakdown: {error}")
     return results
+
+
+def write_breakdown(work, netlist, libraries, totals, title):
+    listing = breakdown.Netlist(netlist, libraries)
+    log(f"note: breakdown over {listing.summary}")
+    windows = {}
+    for name, total in totals.items():
+        windows[name] = listing.window(require(work / f"{name}.instances", "instance power listing"))
+        breakdown.check_total(name, windows[name], total)
+    return breakdown.write_tables(windows, work / "breakdown.txt", totals, title)
 
 
 def main():

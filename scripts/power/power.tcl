@@ -97,6 +97,28 @@ foreach instance $standard_instances {
 
 report_power > $::env(POWER_REPORT)
 
+# power of each instance, for the breakdown by unit and clock-tree part
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+    set listing [open $::env(POWER_INSTANCES) w]
+    foreach instance [get_cells *] {
+        set master [get_property $instance ref_name]
+        if {[info exists standard_cell($master)]} {
+            set kind standard
+        } elseif {[info exists other_cell($master)]} {
+            set kind other
+        } else {
+            continue
+        }
+        lassign [sta::instance_power $instance $scene] instance_internal instance_switching instance_leakage
+        if {$instance_internal == 0.0 && $instance_switching == 0.0 && $instance_leakage == 0.0} {
+            continue
+        }
+        puts $listing "$kind [get_full_name $instance] $master $instance_internal $instance_switching $instance_leakage"
+    }
+    close $listing
+    puts "POWER instances written"
+}
+
 puts "POWER cells [llength $standard_instances] pins $annotated unannotated $missing unmodelled $unmodelled"
 puts "POWER internal_w $internal switching_w $switching leakage_w $leakage"
 puts "POWER standard_cell_w [expr {$internal + $switching + $leakage}]"

@@ -37,3 +37,27 @@ are for comparison only.
 | `lane_gates_open` | `idle_ratio 0.6995 (35.468 mW, limit 0.15) FAIL` |
 | none | `idle_energy_sram_enables 0 (enabled for 0 ns, limit 0) pass` |
 | `energy_ram_enabled` | `idle_energy_sram_enables 130144 (enabled for 1129915 ns, limit 0) FAIL` |
+
+## Breakdown by unit
+
+`scripts/power/breakdown.py` shares out each window's standard-cell power by
+unit and clock-tree part. `power_ratios.py` fails when the breakdown cannot be
+made. The folder `breakdown` holds a small netlist and two power listings of
+the form that `scripts/power/power.tcl` writes. In `unknown_instance.instances`
+one cell is renamed, so it names no instance of the netlist.
+
+```
+LIBS=$(echo 'source flow/common.tcl; puts [corner_libs slow]' | tclsh)
+python3 scripts/power/breakdown.py tests/cases/power_ratios/breakdown/chip.v build/power/cases/good.txt \
+    --liberty $LIBS --window idle tests/cases/power_ratios/breakdown/good.instances 0.000541114
+python3 scripts/power/breakdown.py tests/cases/power_ratios/breakdown/chip.v build/power/cases/bad.txt \
+    --liberty $LIBS --window idle tests/cases/power_ratios/breakdown/unknown_instance.instances 0.000541114
+```
+
+| listing | exit | last line |
+|---|---|---|
+| `good.instances` | 0 | the tables, with 0.541 mW in total |
+| `unknown_instance.instances` | 1 | `BREAKDOWN FAIL instance _00002_ of the power listing is not in the netlist` |
+
+A total that differs from the sum of the listing by more than 0.01% also
+fails, with `BREAKDOWN FAIL idle: the units sum to ...`.
