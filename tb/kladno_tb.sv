@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 import kladno_model::*;
 
@@ -15,9 +15,10 @@ interface kladno_pins;
   logic scan_en;
   logic test_mode;
 
-  // clock periods in ps, so that the core to sample ratio is exact
-  longint core_half_ps = 4340;
-  longint sample_half_ps = 26040;
+  // Half periods are kept in fs and the bench runs at a 100 fs precision, so that
+  // clk_core runs at exactly 8.6806 ns and the core to sample ratio is exact.
+  longint core_half_fs = 4340300;
+  longint sample_half_fs = 26041800;
   bit shift_clocks = 1'b0;
   bit sample_clock_on = 1'b1;
   longint cycle = 0;
@@ -25,7 +26,7 @@ interface kladno_pins;
   initial begin
     clk_core = 1'b0;
     forever begin
-      #(real'(core_half_ps) / 1000.0);
+      #(real'(core_half_fs) / 1.0e6);
       if (!shift_clocks)
         clk_core = ~clk_core;
     end
@@ -34,7 +35,7 @@ interface kladno_pins;
   initial begin
     clk_sample = 1'b0;
     forever begin
-      #(real'(sample_half_ps) / 1000.0);
+      #(real'(sample_half_fs) / 1.0e6);
       if (!shift_clocks && sample_clock_on)
         clk_sample = ~clk_sample;
     end
@@ -113,7 +114,7 @@ class kladno_bench;
   real period_ns;
 
   task set_sample_ratio(real ratio);
-    vif.sample_half_ps = longint'(real'(vif.core_half_ps) * ratio + 0.5);
+    vif.sample_half_fs = 100 * longint'(real'(vif.core_half_fs) * ratio / 100.0);
   endtask
 
   // sample stream
@@ -151,7 +152,7 @@ class kladno_bench;
       @(posedge vif.clk_sample);
       if (!vif.shift_clocks) begin
         sample_edges++;
-        #(real'(vif.sample_half_ps) / 2000.0);
+        #(real'(vif.sample_half_fs) / 2.0e6);
         drive_sample(sample_edges + 1);
       end
     end
@@ -446,7 +447,7 @@ class kladno_bench;
     vif.spi_mosi = 1'b0;
     vif.rst_n = 1'b0;
     strobe_guard = 1'b1;
-    #(real'(vif.sample_half_ps) * 0.008 + 3.0 * RESET_MIN_NS);
+    #(real'(vif.sample_half_fs) * 8.0e-6 + 3.0 * RESET_MIN_NS);
     pulse_reset(RESET_MIN_NS);
     wait_reset_settled();
     strobe_seen = scan_out_level;
@@ -1769,7 +1770,7 @@ class kladno_bench;
             @(vif.spi_sck);
           @(posedge vif.clk_core);
           if (offset < 0)
-            #(real'(vif.core_half_ps) * real'(2 * offset) / 1000.0 + 80.0);
+            #(real'(vif.core_half_fs) * real'(2 * offset) / 1.0e6 + 80.0);
           else
             repeat (offset)
               @(posedge vif.clk_core);
@@ -1895,7 +1896,7 @@ class kladno_bench;
       while ((target - release_edge - WORD_START) % 16 != (15 + phase / 3) % 16)
         target++;
       wait_sample_edge(target);
-      #(real'(vif.sample_half_ps) * 2.0 / 3000.0 * real'(phase % 3));
+      #(real'(vif.sample_half_fs) * 2.0 / 3.0e6 * real'(phase % 3));
       pulse_reset(RESET_MIN_NS);
       wait_cycles(16);
       clock_regs = blank_clock();
@@ -2201,7 +2202,7 @@ class kladno_bench;
       longint cycles_per_edge;
       longint end_edge;
       longint start_at;
-      cycles_per_edge = vif.sample_half_ps / vif.core_half_ps;
+      cycles_per_edge = vif.sample_half_fs / vif.core_half_fs;
       end_edge = longint'(alignment) + SAMPLES * (newest_block_at(sample_edges) + 2);
       start_at = vif.cycle + cycles_per_edge * (end_edge - sample_edges) - start_latency - 3 * PASS_CYCLES / 2;
       if (start_at < vif.cycle + 100)
@@ -2480,7 +2481,7 @@ class kladno_bench;
     if (!aligned)
       return;
     set_sample_ratio(ratio);
-    $display("core to sample clock ratio %.4f", real'(vif.sample_half_ps) / real'(vif.core_half_ps));
+    $display("core to sample clock ratio %.4f", real'(vif.sample_half_fs) / real'(vif.core_half_fs));
 
     reference = expected_reference();
     regs = blank_clock();
@@ -2525,7 +2526,7 @@ class kladno_bench;
       latency = stamp[EV_PASS] - frame_cycle;
       stop_search();
       write_reg(REG_THRESHOLD, 32'(threshold));
-      cycles_per_edge = real'(vif.sample_half_ps) / real'(vif.core_half_ps);
+      cycles_per_edge = real'(vif.sample_half_fs) / real'(vif.core_half_fs);
       offset = (ratio > 6.0) ? PASS_CYCLES * channels[0] - 55 : PASS_CYCLES * channels[0] + 60;
       block = newest_block_at(sample_edges) + 1;
       do begin
@@ -2718,7 +2719,7 @@ class kladno_bench;
     end
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.6806;
-    vif.core_half_ps = longint'(period_ns * 500.0 + 0.5);
+    vif.core_half_fs = 100 * longint'(period_ns * 5000.0);
     set_sample_ratio(6.0);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2729,7 +2730,7 @@ class kladno_bench;
     lanes = new();
     walker = new();
     model_self_check();
-    $display("run %s, core clock %.4f ns", test_name, real'(vif.core_half_ps) * 2.0 / 1000.0);
+    $display("run %s, core clock %.4f ns", test_name, real'(vif.core_half_fs) * 2.0 / 1.0e6);
     fork
       drive_samples();
       watch_strobes();
