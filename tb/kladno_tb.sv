@@ -181,6 +181,16 @@ class kladno_bench;
   longint update_intervals;
   int strobe_reports;
 
+  // The walk latches the clock state and the reference block when a dwell starts, at the
+  // pass start of slot 95 that ends the previous dwell. Each confirmed peak keeps the dwell
+  // it was confirmed in, so that its confirm group is judged on that state.
+  int dwell_steps_done;
+  longint dwell_updates;
+  int dwell_reference;
+  bit dwell_cut;
+  longint peak_dwell_updates [$];
+  int peak_dwell_reference [$];
+
   task watch_strobes();
     forever begin
       logic [7:0] changed;
@@ -232,8 +242,16 @@ class kladno_bench;
           last_word_open = 1'b0;
         end
 
-        if (changed[EV_PEAK])
+        if (changed[EV_PEAK]) begin
           peak_queue.push_back(vif.cycle);
+          peak_dwell_updates.push_back(dwell_updates);
+          peak_dwell_reference.push_back(dwell_reference);
+        end
+        if (changed[EV_STEP]) begin
+          dwell_steps_done++;
+          if (dwell_steps_done >= dwell_n || dwell_cut || toggles[EV_UPDATE] != dwell_updates)
+            begin_dwell();
+        end
         if (changed[EV_UPDATE]) begin
           if (peak_queue.size() == 0)
             strobe_error("clock update done with no confirmed peak before it");
@@ -251,6 +269,19 @@ class kladno_bench;
     end
   endtask
 
+  // The reference is known to one block near a block end, and the later block is then
+  // kept negative, so that a group check can try both.
+  function void begin_dwell();
+    int early;
+    int late;
+    dwell_steps_done = 0;
+    dwell_cut = 1'b0;
+    dwell_updates = toggles[EV_UPDATE];
+    early = int'(newest_block_at(sample_edges - 8));
+    late = int'(newest_block_at(sample_edges + 8));
+    dwell_reference = (early == late) ? early : -late;
+  endfunction
+
   function void strobe_error(string text);
     errors++;
     if (strobe_reports < 10)
@@ -262,6 +293,8 @@ class kladno_bench;
     pass_last = -1;
     last_word_open = 1'b0;
     peak_queue.delete();
+    peak_dwell_updates.delete();
+    peak_dwell_reference.delete();
   endtask
 
   // reporting
@@ -397,6 +430,8 @@ class kladno_bench;
   task table_write(int word, bit [63:0] value);
     write_reg(REG_TABLE + 8'(2 * word), value[31:0]);
     write_reg(REG_TABLE + 8'(2 * word + 1), value[63:32]);
+    if (word % 4 < 2)
+      dwell_cut = 1'b1;
   endtask
 
   task table_read(input int word, output bit [63:0] value);
@@ -498,8 +533,14 @@ class kladno_bench;
     end
   endtask
 
+  // clock registers after each update since the last write, from update count history_base on
+  clock_regs_t clock_history [$];
+  longint history_base;
+
   task write_clock(clock_regs_t regs, longint block, longint qb, longint qd);
     clock_regs = regs;
+    clock_history = '{regs};
+    history_base = toggles[EV_UPDATE];
     clock_block = block & 16'hffff;
     noise_bias = qb;
     noise_drift = qd;
@@ -540,6 +581,7 @@ class kladno_bench;
     clear_strobe_state();
     pass_edges.delete();
     write_reg(REG_CONTROL, control_word(1'b1, dwell_n, lane_limit));
+    begin_dwell();
     pass_last = -1;
     pass_watch = 1'b1;
   endtask
@@ -882,6 +924,16 @@ class kladno_bench;
     found_cycle[ch] = vif.cycle;
     found_regs[ch] = prior;
     found_reference[ch] = int'(expected_reference());
+    if (peak_dwell_updates.size() > 0) begin
+      longint used;
+      used = peak_dwell_updates.pop_front() - history_base;
+      found_reference[ch] = peak_dwell_reference.pop_front();
+      if (used >= 0 && used < clock_history.size())
+        found_regs[ch] = clock_history[used];
+      else
+        fail($sformatf("channel %0d: clock state of its confirm dwell unknown (%0d updates in)", ch, used));
+    end else
+      fail($sformatf("channel %0d: no confirmed-peak strobe before its update", ch));
     check(irq_level === |(found[15:0] & irq_mask),
           $sformatf("irq %b with FOUND 0x%04h and IRQ_MASK 0x%04h", irq_level, found[15:0], irq_mask));
 
@@ -920,16 +972,21 @@ class kladno_bench;
     updates_checked++;
     clock_regs = after;
     clock_block = after_block;
+    clock_history.push_back(after);
   endtask
 
   function real abs_real(real value);
     return value < 0.0 ? -value : value;
   endfunction
 
-  // Confirm group energies of a found channel. They hold only until the channel's slot runs
-  // again in the next step, so a group is checked only when the search stopped soon enough.
+  // Confirm group energies of a found channel, on the clock state and reference of the dwell
+  // it was confirmed in. They hold only until the channel's slot runs again in the next step,
+  // so a group is checked only when the search stopped soon enough.
   task check_group(int ch, longint stop_cycle, output int checked);
     cell_t group [$];
+    longint value [GROUP_LANES];
+    int references [$];
+    string misses [$];
     checked = 0;
     if (!results[ch].found || !results[ch].candidate_seen) begin
       note($sformatf("channel %0d: confirm group not checked, no candidate was read", ch));
@@ -939,20 +996,36 @@ class kladno_bench;
       note($sformatf("channel %0d: confirm group not checked, its slot may have run again", ch));
       return;
     end
-    walker.build_confirm(stored[ch], found_regs[ch], found_reference[ch], ch,
-                         results[ch].candidate_code, results[ch].candidate_doppler, group);
-    foreach (group[n]) begin
-      int lane;
-      longint value;
-      longint model_value;
-      lane = 3 * (group[n].j + 1) + group[n].i + 1;
-      read_energy(ch * LANES + lane, value);
-      model_value = steps_energy(lanes.cell_energy(stored[ch].prn, group[n].code, group[n].doppler));
-      check(value == model_value,
-            $sformatf("channel %0d confirm lane %0d (code %0d, Doppler %0d): energy %0d, model %0d",
-                      ch, lane, group[n].code, group[n].doppler, value, model_value));
-      checked++;
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      read_energy(ch * LANES + lane, value[lane]);
+    if (found_reference[ch] >= 0)
+      references = '{found_reference[ch]};
+    else
+      references = '{-found_reference[ch] - 1, -found_reference[ch]};
+
+    // a lane left out keeps an older energy, so a wrong membership shows in the lanes compared
+    foreach (references[r]) begin
+      string text [$];
+      walker.build_confirm(stored[ch], found_regs[ch], references[r], ch,
+                           results[ch].candidate_code, results[ch].candidate_doppler, group);
+      foreach (group[n]) begin
+        int lane;
+        longint model_value;
+        lane = 3 * (group[n].j + 1) + group[n].i + 1;
+        model_value = steps_energy(lanes.cell_energy(stored[ch].prn, group[n].code, group[n].doppler));
+        if (value[lane] != model_value)
+          text.push_back($sformatf("channel %0d confirm lane %0d (code %0d, Doppler %0d): energy %0d, model %0d",
+                                   ch, lane, group[n].code, group[n].doppler, value[lane], model_value));
+      end
+      if (text.size() == 0) begin
+        checked = group.size();
+        return;
+      end
+      if (r == 0)
+        misses = text;
     end
+    foreach (misses[n])
+      fail(misses[n]);
   endtask
 
   // peak record against the model
