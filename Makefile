@@ -167,3 +167,48 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	$(MAKE) checks || failed=1; \
 	exit $$failed
 
+
+# hand-off views, power reports and pinout
+# These take the build folder as it stands and never rebuild it, so the
+# layout's files are not prerequisites. The Liberty models are written one
+# corner per session, because with several corners loaded every model takes
+# the slow corner's delays. Their constraints leave out the board's input
+# transition and load, which would shift every arc (a setup arc by 0.6 ns).
+VIEWS_DIR = $(BUILD)/views
+POWER_DIR = $(BUILD)/power
+SIGNOFF_OUT = build/signoff/full
+VIEW_OPENROAD := openroad -no_init -threads 2 -exit
+VIEW_TOP = $(VIEWS_DIR)/kladno_chip
+
+.PHONY: views power pinout
+
+views:
+	@mkdir -p $(VIEWS_DIR)
+	@for file in final.odb final.gds final.v final_pg.v; do \
+		test -f $(BUILD)/$$file || { echo "FAIL no $(BUILD)/$$file"; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(VIEW_TOP).gds
+	cp $(BUILD)/final.v $(VIEW_TOP).v
+	cp $(BUILD)/final_pg.v $(VIEW_TOP)_pg.v
+	ODB=$(BUILD)/final.odb LEF=$(VIEW_TOP).lef $(VIEW_OPENROAD) scripts/views/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1
+	for mode in $(MODES); do tclsh scripts/views/resolve_sdc.tcl constraints/$$mode.sdc $(VIEW_TOP)_$$mode.sdc || exit 1; done
+	tclsh scripts/views/resolve_sdc.tcl constraints/func.sdc $(VIEWS_DIR)/model_func.sdc -no_board
+	for corner in slow typ fast; do \
+		python3 scripts/views/signoff_spef.py --signoff $(SIGNOFF_OUT) --odb $(BUILD)/final.odb \
+			--corner $$corner --out $(VIEW_TOP)_$$corner.spef || exit 1; \
+		CORNER=$$corner NETLIST=$(VIEW_TOP).v SPEF=$(VIEW_TOP)_$$corner.spef SDC=$(VIEWS_DIR)/model_func.sdc \
+			LIB=$(VIEW_TOP)_$$corner.lib $(VIEW_OPENROAD) scripts/views/timing_model.tcl \
+			> $(VIEWS_DIR)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/views/check_views.py --views $(VIEWS_DIR) --log $(VIEWS_DIR)/readback.log | tee $(VIEWS_DIR)/readback.txt; \
+		exit $${PIPESTATUS[0]}
+
+# idle, partial and full-load power from the testbench's runs on the netlist
+power:
+	@mkdir -p $(POWER_DIR)
+	@set -o pipefail; failed=0; \
+	python3 scripts/power_ratios.py --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef \
+		--work $(POWER_DIR)/work --jobs 2 | tee $(POWER_DIR)/power_ratios.log || failed=1; \
+	python3 scripts/views/power_summary.py --work $(POWER_DIR)/work --log $(POWER_DIR)/power_ratios.log \
+		--out $(POWER_DIR) || failed=1; \
+	exit $$failed
