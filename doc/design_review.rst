@@ -187,11 +187,11 @@ Second reading
        satellite at +3.25 chips and +250 Hz (d^2 = 1) has no searched cell
        near it and is never found.
      - major
-     - Still open. The walk uses the fixed grid. A finer Doppler step and
-       rows centred on the ellipse's chord for such channels would fix it,
-       and neither is built.
-     - ellipse run with this covariance, checking that exactly these three
-       cells are searched (planned)
+     - Fixed. Each channel's rows start at the chord centre rounded to a
+       code unit, and a tilted ellipse gets a Doppler step of 8 to 1 units,
+       so every point of the ellipse lies within 8 + s code and h + 4
+       Doppler units of a searched cell, as the coverage sweep confirms.
+     - ellipse run, thin tilted case (planned), and the coverage sweep
    * - S2
      - The shared clock correction was also added to predictions loaded
        after it was made, which moved their search by the correction.
@@ -215,11 +215,11 @@ Second reading
      - Reloading one channel ends every channel's dwell, so regular reloads
        stop all detection.
      - major
-     - Still open. The dwell ends on any prediction or covariance write while
-       the search runs, so a processor must not reload channels more often
-       than once per dwell and confirm time.
-     - spi run with a reload in mid-dwell, checking that the dwell ends with
-       its step and the walk restarts (planned)
+     - Fixed. A write to word 0 or 1 takes only its own channel out of the
+       dwell, with its cells idle in their slots, and the channel rejoins
+       the walk at the next dwell start while the other channels' dwells go
+       on.
+     - spi run, reload case (planned)
    * - S5
      - Releasing rst_n during an SPI frame made the rest of the frame decode
        as a new command.

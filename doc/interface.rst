@@ -460,7 +460,15 @@ cycles. Every 64-bit word is read or written in one access.
      - outcome
    * - SPI access and walk reads in the same cycle
      - the walk goes first, and the SPI access follows within 16 cycles
-   * - SPI write to word 0 or 1 of any channel while running = 1
+   * - SPI write to word 0 or 1 of a channel while running = 1
+     - the word is stored and only that channel leaves the dwell in
+       progress. Its cells issued after the write stay idle in their slots
+       and lanes, the other channels' search and confirm dwells go on, and
+       the channel rejoins the walk at the next dwell start. The table
+       arbiter reads the old word before the write, so such a write takes
+       two table accesses.
+   * - SPI write to word 1 of a second channel within one dwell, both
+       neither found nor confirming at the dwell start
      - the word is stored and the dwell in progress ends with its current
        step. The rest of that step may search cells of the new walk. Unless
        that step is the dwell's final one, the dwell records no candidates.
@@ -545,10 +553,13 @@ Resets during transfers
 Rules for the processor
 -----------------------
 
-* Between writes to prediction or covariance words while the search runs,
-  leave at least one dwell and confirm time, 2N ms. Writes within one dwell
-  step count as one. Each such write restarts the walk from shell 0, so a walk
-  that spans several dwells needs that much longer.
+* A prediction or covariance write while the search runs restarts only its
+  own channel, which is searched again from the next dwell start. Between
+  writes to one channel leave at least one dwell and confirm time, 2N ms, or
+  that channel is never confirmed.
+* While the search runs, write the covariance of at most one channel in the
+  walk per dwell. A second one ends the dwell of every channel, as a clock
+  update does.
 * Write the clock registers before the predictions, because a prediction
   write removes the correction in force.
 * Write the clock registers only while running = 0 and update_busy = 0. A

@@ -606,29 +606,130 @@ floor((x + 128) / 256).
 
 The channel's ellipse uses its covariance plus the clock covariance:
 a = a_ch + P11, b = b_ch + P12, c = c_ch + P22 and D = ac - b^2. A channel
-with D <= 0 is skipped and flagged in FLAGS. For cell (i, j) at dt = 8i and
-df = 16j from the centre::
+with D <= 0 is skipped and flagged in FLAGS.
 
-   q = c dt^2 - 2 b dt df + a df^2        (d^2 = q / D)
+The cells of a channel lie in rows of equal Doppler. The rows are h Doppler
+units apart, and h is chosen per channel at every dwell start as the largest
+step for which the chord centre moves by at most 4 code units from one row to
+the next:
 
-Shell k (k = 0 to 8) holds the cells with kD <= q < (k + 1)D, and shell 8 also
-those with q = 9D. A cell with q > 9D is never searched. The walk visits shells
-in ascending order, channels 0 to 15 within a shell (enabled, not found, not
-confirming and D > 0, as seen at the dwell start), and within a channel j from
--15 to +15 and, for each j, i from -31 to +31. The grid is half a chip by
-500 Hz.
+.. list-table::
+   :header-rows: 1
 
-These are the search limits the scheduler is sized for: ``|i| <= 31`` and
-``|j| <= 15``, which is +/-15.5 chips and +/-7.5 kHz around the centre, 1,953
-positions per channel and 31,248 for 16 channels. Cells beyond them are never
-searched. The box holds the whole 3-sigma ellipse when 3 sqrt(a) <= 248 and
-3 sqrt(c) <= 240 (about 5.2 chips and 2.5 kHz of standard deviation). A
-3-sigma ellipse holds about 9 pi sqrt(D) / 128 = 0.22 sqrt(D) cells.
+   * - condition
+     - Doppler step h
+     - row limit J = 240 / h
+   * - 4 abs(b) <= c
+     - 16 (500 Hz)
+     - 15
+   * - else 2 abs(b) <= c
+     - 8
+     - 30
+   * - else abs(b) <= c
+     - 4
+     - 60
+   * - else abs(b) <= 2c
+     - 2
+     - 120
+   * - otherwise
+     - 1 (31.25 Hz)
+     - 240
+
+Row j (abs(j) <= J) lies at df = hj from the centre. Its cells are half a chip
+apart and start from the row's anchor, the code offset nearest the chord
+centre b df / c of the ellipse at that Doppler, with halves rounded up. For
+cell (i, j), with abs(i) <= 31::
+
+   o_j = floor((2 b h j + c) / (2c))
+   dt  = o_j + 8i
+   df  = hj
+   q   = c dt^2 - 2 b dt df + a df^2        (d^2 = q / D)
+
+With b = 0 every anchor is 0 and h = 16, which is the plain half-chip by
+500 Hz grid. Shell k (k = 0 to 8) holds the cells with kD <= q < (k + 1)D,
+and shell 8 also those with q = 9D. A cell with q > 9D is never searched. The
+walk visits shells in ascending order, channels 0 to 15 within a shell
+(enabled, not found, not confirming and D > 0, as seen at the dwell start),
+and within a channel j from -J to +J and, for each j, i from -31 to +31.
+
+These are the search limits the scheduler is sized for: ``abs(j) <= J``, which
+is +/-7.5 kHz whatever the step, and ``abs(i) <= 31``, which is +/-15.5 chips
+around each row's anchor. A channel has 63 (2J + 1) positions, 1,953 at
+h = 16 and 30,303 at h = 1. Cells beyond them are never searched. The limits
+hold the whole 3-sigma ellipse when 3 sqrt(c) <= 240 and
+3 sqrt(D / c) <= 247, the chord's half length plus the half unit by which an
+anchor can miss the chord centre. Because the rows follow the chord, the code
+extent 3 sqrt(a) of a tilted ellipse may exceed 15.5 chips. Every searched
+cell still has abs(dt) <= 3 sqrt(a), which is below 4,344. A 3-sigma ellipse
+holds about 9 pi sqrt(D) / (8h) cells, 0.22 sqrt(D) at h = 16 and 3.5 sqrt(D)
+at h = 1.
+
+Coverage of the ellipse
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With s = abs(b) h / c, the shift of the chord centre from one row to the
+next, every point of a channel's 3-sigma ellipse lies less than 8 + s code
+units and less than h + 4 Doppler units from the centre of a searched cell.
+The bound holds for every channel with D >= c (a code standard deviation of
+at least 1/16 chip at a fixed Doppler), 3 sqrt(a) <= 248 and
+3 sqrt(c) <= 240. The table rule keeps s at or below 4 for h > 1, so the code
+error stays below 12 units (0.75 chip) unless h = 1. Note that near the edge
+of the ellipse no grid can keep within half a step: with a = 400, b = 0 and
+c = 1,600 the point (14.1, 28.3) has its nearest searched cells at (8, 32) and
+(16, 16), 6.1 code and 12.3 Doppler units away.
+
+The bound follows in the coordinates u = dt - b df / c and df, where the
+ellipse is c u^2 + D df^2 / c <= 9D. Its chord at Doppler df is
+abs(u) <= w(df) = sqrt(D / c) sqrt(9 - df^2 / c), which shortens away from
+df = 0, and the cells of row j lie on that chord at u = e_j + 8i with
+abs(e_j) <= 1/2.
+
+* For a point p = (u_p, df_p), take the row next to p on the side of the
+  centre, so abs(df_p - df_j) < h. Its chord is at least as long as p's and
+  contains u_p.
+* If that row holds a cell, a cell of the row lies within 8 of u_p, because
+  the lattice point beyond the outermost cell lies outside the chord and so
+  beyond u_p. Going back from u to dt adds (b / c)(df_p - df_j), less than s
+  in size. The errors are then below 8 + s and h.
+* A row holds its anchor cell when its chord is at least one unit long
+  (w >= 1/2). Only the ends of the ellipse lack that, within
+  z < c^1.5 / (23 D) units of the extreme Doppler, and z < 3.5 when D >= c
+  and 3 sqrt(c) <= 240. A point there has abs(u_p) < 1/2 and is less than
+  h + z Doppler units from the nearest row on the side of the centre that
+  holds a cell, whose anchor cell has abs(u) <= 1/2. Its code error is below
+  1 + s + (abs(b) / c) z, and (abs(b) / c) z < sqrt(a) / 23 < 3.6, so it
+  stays below 8 + s.
+
+``scripts/search_coverage.py`` checks the bound on the 1,576 covariances of
+its sweep that lie in the domain (code standard deviations of 1 to 82.6
+units, Doppler standard deviations of 1 to 80 units, correlations of 0 to
+0.999999 of either sign, and named cases). Each ellipse is sampled at 24,160
+points, 20,160 on seven concentric ellipses from the boundary inwards and
+4,000 drawn at random. No point lies outside the bound, and the largest
+error is 0.976 of it, at a = 6,823, b = 0 and c = 1. A tighter code bound of
+8 + s/2 does not hold (1.008 of it at a = 890, b = -59, c = 4). Run with
+``--walk present`` on the fixed half-chip by 500 Hz grid, the same sweep
+finds points outside the bound for 921 of the 1,576 covariances, the thin
+tilted case below among them.
+
+The thin tilted ellipse a = 2,701, b = 415 and c = 64 (10.55 chip^2,
+811 chip Hz and 62,500 Hz^2, D = 639) gets h = 1 and s = 6.5. Its 99 cells
+lie in rows -23 to +23. A satellite at +3.25 chips and +250 Hz (dt = 52,
+df = 8, d^2 = 1.0) sits on the anchor cell of row 8, where
+o_8 = floor(6,704 / 128) = 52. The fixed grid searched only the centre, its
+two code neighbours at d^2 = 6.4 and the cells at +/-(6.5 chips, 500 Hz) at
+d^2 = 4.0.
+
+Walk throughput
+~~~~~~~~~~~~~~~
 
 Each pass needs at most 16 new walk cells in the 1,200 cycles of the pass
-before, and the scheduler evaluates about one grid position every two cycles. It can
-therefore pass over about 37 positions for every cell it issues before a pass
-has to wait.
+before, and the scheduler evaluates about one grid position every two cycles.
+It can therefore pass over about 37 positions for every cell it issues before
+a pass has to wait. A move to the next row also moves the code to the new
+anchor in single code units, one for every unit that o_j changes, which is at
+most 5 moves for h > 1. Rows are visited only as far as j^2 h^2 <= (k + 1) c,
+because a row beyond holds no cell of shell k.
 
 A walk continues across dwells, each dwell taking the next 96 x Lu cells. A
 dwell that reaches the end of the walk leaves its remaining slots idle, and
@@ -636,13 +737,13 @@ the next dwell starts the walk again from shell 0.
 
 The cell loaded into a lane for a step has::
 
-   code = code_c + 8i + prop(B_load - R, dopp_c + 16j)     (mod 16,368)
-   dopp = dopp_c + 16j
+   code = code_c + dt + prop(B_load - R, dopp_c + df)     (mod 16,368)
+   dopp = dopp_c + df
 
 where B_load is the newest complete block when the cell is loaded (during pass
 s - 1 or earlier). If a block completes between the load and the pass start,
 the pass replays a block one newer than the cell assumed. The code error is
-then the code drift of one block, ``|f| / 1,540`` chip per second for 1 ms
+then the code drift of one block, ``abs(f) / 1,540`` chip per second for 1 ms
 (0.003 chip at 5 kHz).
 
 Repeated and skipped blocks
@@ -667,14 +768,17 @@ In the final step of a search dwell every walk cell with e_new >= THRESHOLD
 is a detection. Per channel the strongest detection becomes the candidate,
 and of equal energies the first in slot and lane order wins. The candidate is
 written to the channel's table words 2 and 3 with its code, Doppler, energy
-and the block its pass replayed. A dwell that ends early (next section)
-records no candidates.
+and the block its pass replayed. A dwell that ends early (see Ending a dwell
+early) records no candidates.
 
 At the next dwell start every channel with a candidate becomes confirming and
 leaves the walk. Its confirm group is the candidate and its eight neighbours
-(+/-8 code units, +/-16 Doppler units), in lanes 0 to 8 of slot ch, lane
-3(j' + 1) + (i' + 1) for the neighbour at code offset i' and Doppler offset
-j' (each -1, 0 or +1). A neighbour with q > 9D against the channel's current
+at +/-8 code units and +/-h Doppler units, where h is the channel's Doppler
+step at the current dwell start, in lanes 0 to 8 of slot ch, lane
+3(j' + 1) + (i' + 1) for the neighbour at code offset 8i' and Doppler offset
+hj' (i' and j' each -1, 0 or +1). The neighbours follow the step so that a
+thin tilted ellipse, whose chord moves by s code units per row, keeps its
+Doppler neighbours near the chord. They are not shifted by the row anchors. A neighbour with q > 9D against the channel's current
 centre is left out and its lane stays idle, so a confirm group never searches
 outside the 3-sigma ellipse. Candidates are kept in absolute code phase and
 Doppler, and the group runs every step in slot ch whatever the walk does.
@@ -692,14 +796,61 @@ interrupt and one update. Clearing its FOUND bit returns it to the walk from
 the next dwell. Each confirming channel has its own slot, so confirmations
 are at least one pass apart and no update waits for another.
 
+Table writes during a dwell
+---------------------------
+
+An SPI write to word 0 or 1 of channel w while the search runs stores the
+word and restarts channel w alone. Channel w leaves the dwell in progress.
+Every cell of w that the walk issues after the write keeps its slot and lane
+for the rest of the dwell, and that lane stays idle with its clock gated. The
+slot mapping of the other channels is unchanged, so their search steps and
+confirm groups go on and their dwells end as planned. At the next dwell start
+w rejoins the walk with its new words, at the walk's position like any other
+channel. Shells that the walk has already passed are searched for w when the
+walk next starts from shell 0.
+
+The walk rebuilds the slot mapping at every step, so for the rest of the
+dwell it counts w's cells from the words as they stood at the dwell start.
+Before storing the word, the table arbiter reads the old one. The scheduler
+keeps the old enable bit of every written channel, and the old covariance
+word of one channel per dwell, the first whose word 1 is written while it is
+neither found nor confirming at the dwell start. FLAGS likewise reports the
+dwell start's words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - write while running = 1
+     - outcome
+   * - word 0 or 1 of a channel in the walk
+     - The word is stored. The channel's cells issued after the write are
+       idle for the rest of the dwell. Cells loaded before it (the slot in
+       progress and at most the next one) still search the old cells. A
+       candidate found before the write, in the dwell's final step, is kept
+       and confirmed against the new words.
+   * - word 0 or 1 of a found or confirming channel, or one out of the walk
+       (disabled or D <= 0)
+     - The word is stored and the dwell goes on. A confirm group is rebuilt
+       at every step from the channel's current words, so after a write a
+       neighbour can leave or join its group and then sums fewer steps.
+   * - word 1 of a second channel that is neither found nor confirming at
+       the dwell start, in the same dwell
+     - The word is stored and the dwell in progress ends as on a clock update
+       (next section).
+   * - further writes to a channel already written in this dwell
+     - stored, with no further effect on the dwell
+   * - word 2 or 3
+     - stored, and the search goes on
+
 Ending a dwell early
 --------------------
 
-A clock update, or an SPI write to word 0 or 1 of any channel while the
-search runs, ends the dwell in progress with its current step. The next dwell
-starts at the next slot 0 from shell 0, with the updated centres and
-ellipses. If the current step is the dwell's final step, the dwell completes
-normally. Confirm groups keep counting across the restart.
+A clock update, or a covariance write that the scheduler cannot keep (above),
+ends the dwell in progress with its current step. The next dwell starts at the
+next slot 0 from shell 0, with the updated centres and ellipses. If the
+current step is the dwell's final step, the dwell completes normally. Confirm
+groups keep counting across the restart.
 
 Predictions and the clock correction
 ------------------------------------
