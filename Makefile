@@ -212,3 +212,7 @@ power:
 	python3 scripts/views/power_summary.py --work $(POWER_DIR)/work --log $(POWER_DIR)/power_ratios.log \
 		--out $(POWER_DIR) || failed=1; \
 	exit $$failed
+
+# the pinout document, from the layout database and the pad functions
+pinout:
+	python3 scripts/pinout.py --odb $(BUILD)/final.odb --out doc/pinout.rst
