@@ -315,6 +315,61 @@ package kladno_model;
         end
     endfunction
 
+    // Coverage of one channel's ellipse by its walk cells, on a grid of one code unit by one
+    // Doppler unit. A point inside the 3-sigma ellipse is covered when a cell centre lies
+    // within code_bound and doppler_bound of it. Cells beyond the ellipse are counted apart.
+    function void coverage(channel_t ch, clock_regs_t clk, int reference, int channel, ref cell_t walk[$],
+                           input int code_bound, input int doppler_bound,
+                           output int points, output int uncovered, output int outside);
+      longint a;
+      longint b;
+      longint c;
+      longint det;
+      int code;
+      int doppler;
+      int span_code;
+      int span_doppler;
+      int cell_dt [$];
+      int cell_df [$];
+      points = 0;
+      uncovered = 0;
+      outside = 0;
+      effective_covariance(ch, clk, a, b, c, det);
+      if (det <= 0)
+        return;
+      code = centre_code(ch, clk, reference);
+      doppler = centre_doppler(ch, clk);
+      foreach (walk[n])
+        if (walk[n].valid && walk[n].channel == channel) begin
+          int dt;
+          int df;
+          dt = code_wrap(walk[n].code - code + CODE_MODULUS / 2) - CODE_MODULUS / 2;
+          df = walk[n].doppler - doppler;
+          if (c * dt * dt - 2 * b * dt * df + a * df * df > 9 * det)
+            outside++;
+          cell_dt.push_back(dt);
+          cell_df.push_back(df);
+        end
+
+      // the ellipse spans 3 sqrt(a) in code and 3 sqrt(c) in Doppler
+      span_code = int'($sqrt(real'(a))) * 3 + 2;
+      span_doppler = int'($sqrt(real'(c))) * 3 + 2;
+      for (int df = -span_doppler; df <= span_doppler; df++)
+        for (int dt = -span_code; dt <= span_code; dt++) begin
+          bit near;
+          if (c * dt * dt - 2 * b * dt * df + a * df * df > 9 * det)
+            continue;
+          points++;
+          near = 1'b0;
+          foreach (cell_dt[n])
+            if (cell_dt[n] - dt <= code_bound && dt - cell_dt[n] <= code_bound &&
+                cell_df[n] - df <= doppler_bound && df - cell_df[n] <= doppler_bound)
+              near = 1'b1;
+          if (!near)
+            uncovered++;
+        end
+    endfunction
+
     // slot s holds walk cells s*Lu to (s+1)*Lu-1; a slot with a confirm group keeps lanes 0 to 8
     // for it and gives its first LANES-9 walk cells the other lanes
     function int map_dwell(ref cell_t walk[$], input int first, input int lane_limit,

@@ -2393,6 +2393,116 @@ class kladno_bench;
                          l, value, model_value, slots[7][l].channel, slots[7][l].i, slots[7][l].j));
       end
     end
+
+    check_thin_ellipse();
+  endtask
+
+  // Thin tilted ellipse of the design review: a = 10.52 chip^2, b = 810.5 chip Hz and
+  // c = 62,500 Hz^2 (2694, 415 and 64 in table units, D = 191), the nearest integers to the
+  // review's values that keep D > 0. Its major axis runs 6.5 chips per 500 Hz, so a
+  // satellite 3.25 chips and 250 Hz from the centre lies at d^2 = 1 between the grid rows.
+  localparam int THIN_CHANNEL = 8;
+  localparam int THIN_PRN = 9;
+  localparam int THIN_CODE_OFFSET = 52;
+  localparam int THIN_DOPPLER_OFFSET = 8;
+  localparam int THIN_DOPPLER = 40;
+  localparam int COVER_CODE_BOUND = 4;
+  localparam int COVER_DOPPLER_BOUND = 8;
+
+  task check_thin_ellipse();
+    satellite_t sat;
+    sample_pattern pattern;
+    clock_regs_t regs;
+    channel_t entry;
+    cell_t walk [$];
+    cell_t slots [SLOTS][LANES];
+    bit [15:0] degenerate;
+    bit done;
+    bit seen;
+    longint reference;
+    longint value;
+    real truth;
+    int points;
+    int uncovered;
+    int outside;
+    int cells;
+    bit [31:0] data;
+    bit [63:0] record;
+
+    satellites.delete();
+    sat.prn = THIN_PRN;
+    sat.code = 6100.0;
+    sat.doppler_hz = 31.25 * real'(THIN_DOPPLER + THIN_DOPPLER_OFFSET);
+    sat.phase = 0.9;
+    sat.amplitude = 0.2;
+    satellites.push_back(sat);
+    pattern = make_stream(64'd708);
+    unload_all();
+    write_reg(REG_FOUND, 32'h0000_ffff);
+    set_sample_ratio(1.5);
+    switch_stream(pattern, done);
+    set_sample_ratio(6.0);
+    if (!done)
+      return;
+
+    reference = expected_reference();
+    regs = blank_clock();
+    write_clock(regs, reference - 1, 0, 0);
+    truth = chip_frame_code(sat.code);
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = THIN_PRN;
+    entry.block = int'(reference - 1);
+    entry.code = code_wrap(longint'($floor(truth + 0.5)) - THIN_CODE_OFFSET);
+    entry.doppler = THIN_DOPPLER;
+    entry.a = 2694;
+    entry.b = 415;
+    entry.c = 64;
+    load_channel(THIN_CHANNEL, entry);
+
+    // the walk must cover the ellipse, not only keep to it
+    reference = expected_reference();
+    walker.build_walk(stored, clock_regs, '0, int'(reference), walk, degenerate);
+    void'(walker.map_dwell(walk, 0, 0, '0, slots));
+    cells = walk.size();
+    walker.coverage(stored[THIN_CHANNEL], clock_regs, int'(reference), THIN_CHANNEL, walk,
+                    COVER_CODE_BOUND, COVER_DOPPLER_BOUND, points, uncovered, outside);
+    $display("model: thin ellipse walked in %0d cells, %0d of its %0d points further than %0d code and %0d Doppler units from a cell, %0d cells outside",
+             cells, uncovered, points, COVER_CODE_BOUND, COVER_DOPPLER_BOUND, outside);
+    check(uncovered == 0, $sformatf("thin ellipse: %0d of %0d points inside it are not covered by a searched cell", uncovered, points));
+    check(outside == 0, $sformatf("thin ellipse: %0d searched cells lie outside it", outside));
+
+    configure_common(SEARCH_THRESHOLD, 16'(1) << THIN_CHANNEL);
+    dwell_n = 1;
+    lane_limit = 0;
+    start_search();
+    wait_event(EV_PEAK, 4 * STEP_CYCLES, seen);
+    stop_search();
+
+    // walk energies of the last dwell against the model
+    for (int s = 0; s < SLOTS && s * LANES < cells; s++)
+      for (int l = 0; l < LANES; l++) begin
+        longint model_value;
+        if (!slots[s][l].valid)
+          continue;
+        read_energy(s * LANES + l, value);
+        if (!energy_matches(stored[slots[s][l].channel], clock_regs, int'(reference), slots[s][l], value, model_value))
+          fail($sformatf("thin ellipse slot %0d lane %0d: energy %0d, model %0d for cell (%0d, %0d)",
+                         s, l, value, model_value, slots[s][l].i, slots[s][l].j));
+      end
+
+    check(seen, "thin ellipse: the satellite at d^2 = 1 was never confirmed");
+    read_reg(REG_FOUND, data);
+    check(data[15:0] == 16'(1) << THIN_CHANNEL, $sformatf("thin ellipse: FOUND 0x%04h", data[15:0]));
+    if (seen) begin
+      int code_error;
+      table_read(4 * THIN_CHANNEL + 2, record);
+      code_error = code_wrap(longint'(record[15:0]) - longint'($floor(truth + 0.5)) + CODE_MODULUS / 2) - CODE_MODULUS / 2;
+      check(code_error >= -8 && code_error <= 8 && signed16(longint'(record[31:16])) - (THIN_DOPPLER + THIN_DOPPLER_OFFSET) >= -16 &&
+            signed16(longint'(record[31:16])) - (THIN_DOPPLER + THIN_DOPPLER_OFFSET) <= 16,
+            $sformatf("thin ellipse: peak at code %0d Doppler %0d, satellite at code %.1f Doppler %0d",
+                      record[15:0], signed16(longint'(record[31:16])), truth, THIN_DOPPLER + THIN_DOPPLER_OFFSET));
+    end
   endtask
 
   // clock update
