@@ -1744,6 +1744,119 @@ class kladno_bench;
     stop_search();
     read_status(data);
     check(!data[STATUS_RUNNING], "STATUS shows the search running after it was stopped");
+
+    check_reload_dwell();
+  endtask
+
+  // Design review case: a 20 ms dwell, a strong satellite on channel 3 and channel 7
+  // reloaded every 15 ms. Channel 3 must be confirmed within its search and confirm dwells.
+  localparam int RELOAD_DWELL = 20;
+  localparam int RELOAD_STEPS = 15;
+  localparam int RELOAD_PRN = 17;
+
+  task check_reload_dwell();
+    satellite_t sat;
+    sample_pattern pattern;
+    channel_t entry;
+    channel_t reloaded;
+    bit done;
+    bit seen;
+    real truth;
+    longint start_cycle;
+    longint next_reload;
+    longint deadline;
+    int reloads;
+    bit [31:0] data;
+    bit [63:0] record;
+    bit ready;
+    string outcome;
+
+    // BIST above emptied the ring, so the word alignment is found again from a chip reset
+    power_up(1.5);
+    unload_all();
+    wait_ring_ready(STEP_CYCLES, ready);
+    if (!ready)
+      return;
+    set_sample_ratio(6.0);
+    calibrate();
+    if (!aligned)
+      return;
+    satellites.delete();
+    sat.prn = RELOAD_PRN;
+    sat.code = 3333.0;
+    sat.doppler_hz = 31.25 * 64.0;
+    sat.phase = 0.3;
+    sat.amplitude = 0.2;
+    satellites.push_back(sat);
+    pattern = make_stream(64'd405);
+    set_sample_ratio(1.5);
+    switch_stream(pattern, done);
+    set_sample_ratio(6.0);
+    if (!done)
+      return;
+
+    unload_all();
+    write_clock(blank_clock(), expected_reference() - 1, 0, 0);
+    truth = chip_frame_code(sat.code);
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = RELOAD_PRN;
+    entry.block = int'(expected_reference() - 1);
+    entry.code = code_wrap(longint'($floor(truth + 0.5)) - 8);
+    entry.doppler = 64;
+    entry.a = 64;
+    entry.c = 16;
+    load_channel(3, entry);
+    reloaded = entry;
+    reloaded.prn = 22;
+    reloaded.code = 12000;
+    reloaded.doppler = -50;
+    load_channel(7, reloaded);
+
+    dwell_n = RELOAD_DWELL;
+    lane_limit = 0;
+    configure_common(longint'(RELOAD_DWELL) * SEARCH_THRESHOLD, 16'h0008);
+    start_search();
+    start_cycle = vif.cycle;
+    next_reload = start_cycle + RELOAD_STEPS * STEP_CYCLES;
+    deadline = start_cycle + (2 * RELOAD_DWELL + 2) * STEP_CYCLES;
+    reloads = 0;
+    seen = 1'b0;
+    while (!seen && vif.cycle < deadline) begin
+      longint base;
+      base = toggles[EV_PEAK];
+      while (toggles[EV_PEAK] == base && vif.cycle < next_reload && vif.cycle < deadline)
+        @(posedge vif.clk_core);
+      seen = toggles[EV_PEAK] != base;
+      if (!seen && vif.cycle >= next_reload) begin
+        load_channel(7, reloaded);
+        reloads++;
+        next_reload += RELOAD_STEPS * STEP_CYCLES;
+      end
+    end
+    stop_search();
+    outcome = seen ? "confirmed" : "not confirmed";
+    $display("reloads of channel 7: %0d, channel 3 %s after %0d steps", reloads, outcome, (vif.cycle - start_cycle) / STEP_CYCLES);
+    check(reloads >= 2, $sformatf("scenario: channel 7 reloaded %0d times before channel 3 was confirmed", reloads));
+    check(seen, $sformatf("channel 3 not confirmed within %0d steps of a %0d ms dwell while channel 7 is reloaded every %0d ms",
+                          2 * RELOAD_DWELL + 2, RELOAD_DWELL, RELOAD_STEPS));
+    read_reg(REG_FOUND, data);
+    check(data[15:0] == 16'h0008, $sformatf("FOUND 0x%04h with channel 7 reloaded, expected channel 3", data[15:0]));
+    if (seen) begin
+      int code;
+      int doppler;
+      longint energy;
+      table_read(4 * 3 + 2, record);
+      code = int'(record[15:0]);
+      doppler = signed16(longint'(record[31:16]));
+      energy = longint'(record[63:32]);
+      check(energy == steps_energy(lanes.cell_energy(RELOAD_PRN, code, doppler)),
+            $sformatf("channel 3 peak at code %0d Doppler %0d has energy %0d, model %0d for %0d steps",
+                      code, doppler, energy, steps_energy(lanes.cell_energy(RELOAD_PRN, code, doppler)), dwell_n));
+      check(code_wrap(code - longint'($floor(truth + 0.5)) + 8) <= 16 && doppler == 64,
+            $sformatf("channel 3 peak at code %0d Doppler %0d, satellite at code %.1f Doppler 64", code, doppler, truth));
+    end
+    dwell_n = 1;
   endtask
 
   // resets
@@ -2938,7 +3051,7 @@ class kladno_bench;
   task watchdog();
     real limit_ms;
     if (!$value$plusargs("watchdog_ms=%f", limit_ms))
-      limit_ms = 12.0;
+      limit_ms = (test_name == "spi") ? 60.0 : 12.0;
     #(limit_ms * 1.0e6);
     fail($sformatf("watchdog: run %s still going after %.1f ms", test_name, limit_ms));
     finish_run();
