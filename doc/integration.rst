@@ -5,7 +5,8 @@ Integration notes
 Kladno-ACQ sits between the RF front end, which supplies 2-bit I and Q samples
 with their clock, and the navigation processor, which runs it over SPI. These
 notes cover what a board and its software need to bring the chip up and use
-it. The pinout is in the specification and every register in the interface
+it. Each pad's position and its function in every mode are in the Pinout,
+which is generated from the layout, and every register is in the interface
 description.
 
 
@@ -16,14 +17,97 @@ The core runs from VDD at 1.2 V (1.08 to 1.32 V) and the pad ring from IOVDD
 at 3.3 V (3.0 to 3.6 V). These are the ranges the chip is timed over. Signal
 levels at every pad are those of IOVDD. All 20 supply pads must be connected:
 six VDD and six VSS for the core, spread over the four sides, and one IOVDD and
-one IOVSS per side for the pad ring. The static IR drop of the core grid is
-sized with the pads as its only sources, so a missing core supply pad is not
-covered.
+one IOVSS per side for the pad ring.
+
+The core ring is joined to the core supply pads of the east and west sides
+only. The north and south VDD and VSS pads reach the core through the pad
+ring inside the pad cells, so the static IR drop is analysed with the three
+east and west VDD pads and the three east and west VSS pads as its sources. A
+missing east or west core supply pad is not covered.
+
+.. list-table:: Static IR drop of the core grid
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - limit
+     - run
+   * - VDD
+     - 0.76% (8.26 mV)
+     - 1.6%
+     - r17, whole sign-off run
+   * - VSS
+     - 0.57% (6.11 mV)
+     - 1.6%
+     - r17, whole sign-off run
+
+The drop is computed at the slow corner with the power of the full-load
+workload. The limit of 1.6% is the specification's 2% at 1.25 times full load.
+It was not analysed again on r18. The layout holds no decoupling cells, since
+the gaps between cells are filled with sg13g2_fill_1 and sg13g2_fill_2 alone,
+so the core's supply current steps must be met by decoupling on the board or
+in the package, close to the VDD and VSS pads.
 
 spi_miso is a tri-state 16 mA output that drives only while spi_cs_n is low,
 so the chip can share an SPI bus. irq and scan_out are 4 mA outputs. In the
 application test_mode, scan_en and scan_in[7:0] are tied low, and scan_out
 may be left open or used to time the chip.
+
+
+Board conditions
+================
+
+The constraints time every mode under the board conditions below. There is no
+driving cell on any input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - value
+     - constraint
+   * - transition at every input pad
+     - 1 ns
+     - set_input_transition 1.0
+   * - load on every output pad
+     - 10 pF
+     - set_load 10.0
+   * - on-chip variation
+     - 5%
+     - set_timing_derate 0.95 and 1.05
+
+The delay tables of the output pads are indexed by the total capacitance on
+the pad pin, which is the board load plus the pad's own pin capacitance. For
+spi_miso (sg13g2_IOPadTriOut16mA) the kit's Liberty gives the values below.
+
+.. list-table:: sg13g2_IOPadTriOut16mA pad pin
+   :header-rows: 1
+
+   * - corner
+     - load range of the delay tables
+     - pin capacitance
+     - max_capacitance
+   * - slow_1p08V_3p0V_125C
+     - 1 to 10 pF
+     - 0.249 pF
+     - 2.215 pF
+   * - typ_1p2V_3p3V_25C
+     - 1 to 10 pF
+     - 0.241 pF
+     - 4.214 pF
+   * - fast_1p32V_3p6V_m40C
+     - 1 to 10 pF
+     - 0.235 pF
+     - 6.496 pF
+
+The characterization therefore covers a board load on spi_miso of up to about
+9.75 pF at every corner. The constraints assume 10 pF, which puts 10.25 pF on
+the pad pin, 0.25 pF beyond the tables, so the timing of spi_miso at that load
+is extrapolated. This is one of the electrical items still open. The
+max_capacitance values lie well below 10 pF, and sign-off holds the pad pins
+that face the board to their tables' range instead. irq and
+scan_out use sg13g2_IOPadOut4mA, whose tables also span 1 to 10 pF and whose
+pad pin has no capacitance of its own, so 10 pF lies on the tables' edge.
 
 
 Clocks
@@ -73,6 +157,39 @@ clock registers must be written again, and with them every prediction, since
 a stored prediction has the old correction removed. A CONTROL write sets every
 field, so the soft reset is written together with the intended search_enable,
 dwell and lane_limit.
+
+
+SPI timing at the pins
+======================
+
+The SPI timing that the processor must meet is given in the interface
+description (SPI, SPI timing at the pins). The constraints model it as below,
+with clk_spi defined on spi_sck at 100 ns and 3 ns of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - at the pins
+     - constraint
+     - r18, slow corner
+   * - spi_mosi and spi_cs_n change 0 to 40 ns after an SCK fall
+     - input delay 0 to 40 ns from the SCK rise
+     - setup slack 52.49 ns at spi_mosi, hold slack 2.54 ns
+   * - spi_miso valid at least 36 ns before the SCK rise that samples it
+     - output delay 36 ns (max) and 0 ns (min) from the SCK rise
+     - spi_miso valid 10.75 ns after the SCK fall, slack 0.25 ns
+   * - status bit 7 on spi_miso follows the core's ready level
+     - at most 44.68 ns from clk_core to spi_miso
+     - slack 2.37 ns
+
+Note that the input delay counts from the SCK rise while the processor
+shifts on the fall, 50 ns later at 10 MHz. Counted from the fall, the setup
+slack at spi_mosi is 2.49 ns, which still passes. Hold at the chip is 50 ns
+easier than the constraint assumes. The spi_miso figure includes the pad at
+the assumed 10 pF, so it rests on the extrapolation described under Board
+conditions. The r18 figures come from OpenSTA on the hand-off netlist with
+the sign-off SPEF and the func constraints.
 
 
 SPI examples
@@ -165,13 +282,20 @@ back to the walk. To read a consistent clock state, read FOUND and STATUS
 before and after the clock registers. If FOUND did not change and update_busy
 was 0 both times, no update fell between the reads.
 
-A prediction or covariance write while the search runs ends the dwell in
-progress and restarts the walk from shell 0 for every channel. Reload
-channels no more often than once per dwell and confirm time (2N ms), and
-group the writes for several channels into one burst within 1 ms. A walk that
-spans several dwells is only completed if reloads are that much further
-apart. Clock registers, dwell and lane_limit are written only with the search
-stopped (running = 0).
+A prediction or covariance write while the search runs takes only its own
+channel out of the dwell in progress, and that channel is searched again from
+the next dwell start. Between writes to one channel at least one dwell and
+confirm time (2N ms) must pass, or that channel is never confirmed. While the
+search runs, the covariance of at most one channel in the walk is written per
+dwell, because a second one ends the dwell of every channel, as a clock update
+does. The clock registers are written only while running = 0 and
+update_busy = 0, and dwell and lane_limit only while running = 0. RECORD and
+RECORD_BLOCK are written only for a channel that is found or not enabled,
+because the energy unit compares its candidates with the stored energy, and
+a code of 16,368 or more is never written. These rules are those of the
+interface description (Shared resources and ordering). The r18 layout was
+built before the restart became per channel, and in it any prediction or
+covariance write during a search ends the dwell of every channel.
 
 
 Memory BIST
@@ -216,27 +340,160 @@ Its clocks keep running while idle and only the gated units stop.
 Hand-off
 ========
 
-The hand-off views are built by make from the routed database of
-``kladno_chip``.
+The hand-off views are built by make from a finished layout build and are not
+kept in the repository. Each view is read back by its own tool, and a view
+that is missing or cannot be read fails the build. The figures read back are
+those of run r18.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 24 28 36
 
    * - view
-     - contents
+     - file
+     - made by
+     - read back on r18
    * - GDS
-     - the chip with pad ring, seal ring and fill
+     - kladno_chip.gds
+     - the flow's stream-out, with pad ring, bond pads, the kit's seal ring
+       and metal and active fill
+     - KLayout: top cell kladno_chip, 2,925.600 x 2,925.720 um, 58 layers,
+       324 cells
    * - LEF
-     - abstract of the chip
+     - kladno_chip.lef
+     - OpenROAD write_abstract_lef
+     - OpenROAD read_lef: 2,925.6 x 2,925.72 um, 34 pins on 50 bond pads,
+       obstructions on Metal1 to TopMetal2
    * - Liberty
-     - timing model of the chip at the sign-off corners
+     - kladno_chip_slow.lib, kladno_chip_typ.lib, kladno_chip_fast.lib
+     - OpenROAD write_timing_model in func
+     - OpenSTA read_liberty: cell kladno_chip with its 30 signal ports and 37
+       timing arc sets at each corner
    * - netlist
-     - final Verilog netlist
+     - kladno_chip.v, kladno_chip_pg.v (with supply pins)
+     - the flow's final netlists
+     - OpenROAD read_verilog and link_design: 736,946 instances, 77,132 nets
    * - SPEF
-     - extracted parasitics per corner
+     - kladno_chip_slow.spef, kladno_chip_typ.spef, kladno_chip_fast.spef
+     - the sign-off extraction
+     - OpenSTA read_spef: every net inside the pad ring annotated
    * - SDC
-     - constraints for the func, shift and bist modes
+     - kladno_chip_func.sdc, kladno_chip_shift.sdc, kladno_chip_bist.sdc
+     - the constraints of each mode with their sources inlined
+     - OpenROAD read_sdc on the netlist: clk_core 8.6806 ns, clk_sample
+       52.0833 ns and clk_spi 100 ns in func and bist, 40 ns each in shift
    * - pinout
-     - the pinout in the specification
-   * - power reports
-     - idle, partial and full load
+     - Pinout
+     - generated from the layout database
+     - 50 pads, each function checked against the constraints of its mode
+   * - power
+     - power_summary.txt and the reports of each window
+     - the testbench's idle, partial and workload runs on the netlist
+     - see Power reports
+
+GDS
+---
+
+The GDS is the flow's sign-off stream-out, copied unchanged. It holds the
+whole die, seal ring included, as one top cell.
+
+LEF
+---
+
+The abstract gives the outline, one pin for each signal port and one for each
+supply (VDD and VSS with six bond pads each, IOVDD and IOVSS with four), all on
+TopMetal2 bond pads of 70 um. Every layer that carries shapes is obstructed
+from 70 um to 2,855 um on both axes, which is all of the die inside the seal
+ring, bond pads included, because the chip is bonded and not routed to. The
+seal ring is added at stream-out and is not in the abstract. spi_miso is
+listed as OUTPUT, without TRISTATE, as in the layout database.
+
+Liberty
+-------
+
+Each corner's model is written in an OpenROAD session of its own, because
+with several corners loaded every model takes the slow corner's delays. The
+session reads the hand-off netlist, the SPEF of its corner and the func
+constraints with propagated clocks. The board's input transition and load are
+left out of those constraints, because through the clock pads they enter
+every arc (with them, the clk_core insertion delay of the slow model grows by
+0.6 ns). Setup and hold are therefore single values for ideal edges at the
+pads, and output delays are tabulated over 1 to 10 pF.
+
+A model covers what the func constraints time: setup and hold at the sample
+and SPI inputs, the rst_n setup, clock to output at spi_miso, irq and
+scan_out, the spi_cs_n enable of spi_miso and the insertion delay of each
+clock. scan_in, scan_en and test_mode are held by case analysis in func and
+have no arcs. There is no model of shift or bist.
+
+Netlist
+-------
+
+The netlists are the flow's final Verilog without and with supply pins. In
+the second, fill and antenna cells connect VDD and VSS, which their Liberty
+views do not list, so linking it warns once for each such pin. The read-back
+accepts that warning for supply pins alone.
+
+SPEF
+----
+
+The SPEF of each corner is the sign-off extraction of the layout, taken from
+the sign-off run's output. It is copied only if that run's report names the
+digest of the same layout database. For r18 it comes from the sign-off run
+on r18 with the layout checks (signoff run with --only), which extracted the
+routed database once with OpenRCX and the kit's IHP_rcx_patterns.rules, with
+the sign-off via resistances. The slow and fast files are that extraction with
+its capacitances scaled by 1.12 and 0.88 through C_UNIT, and the typical file
+is the extraction itself. The flow's own final.spef is the same nominal
+extraction. The 30 nets from the bond pads to the pad cells join by abutment
+and carry no wire, so they have no parasitics.
+
+SDC
+---
+
+Each mode's file is its constraint file with every sourced file inlined in
+place, headed by ``set ::clock_tree_built 1`` so that the clocks are
+propagated, as at sign-off. Loops and expressions stay in Tcl, as in the
+sources. The timing models use a further copy of func without the board
+conditions, which is kept beside the views as model_func.sdc.
+
+Power reports
+-------------
+
+The power reports come from scripts/power_ratios.py. It simulates the
+testbench's idle, partial and workload runs on the final netlist, and OpenSTA
+computes the power of each window at the slow corner with the nominal
+extraction of the layout. The idle and partial ratios count standard cells
+alone. power_summary.txt gives for each window the total, its split into
+internal, switching and leakage power, the SRAMs and pads, the ratios against
+15% and 40% and the idle SRAM rule, and lists the collected reports. The SRAM
+Liberty gives a fixed energy for each access at every corner, so every figure
+that includes the SRAMs is marked as an estimate.
+
+Rebuilding
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - command
+     - result
+   * - ``make views BUILD=build/NAME SIGNOFF_OUT=build/signoff/RUN``
+     - every view in VIEWS_DIR (build/NAME/views unless given), then the
+       read-back, whose results go to readback.txt and the tools' output to
+       readback.log
+   * - ``make power BUILD=build/NAME``
+     - the power run in POWER_DIR (build/NAME/power unless given) and its
+       power_summary.txt
+   * - ``make pinout BUILD=build/NAME``
+     - doc/pinout.rst
+   * - ``python3 scripts/views/check_views.py --file KIND=PATH``
+     - the read-back of one file, of kind gds, lef, liberty, netlist, spef or
+       sdc (spef and sdc also need ``--netlist``)
+
+None of these rebuilds the layout. They read the build folder as it stands,
+and a missing file fails them. SIGNOFF_OUT must name a sign-off run on the same
+layout database. The r18 views were written to a views folder outside
+build/r18, with SIGNOFF_OUT=build/signoff/only18, so that the build folder
+stayed as it was.

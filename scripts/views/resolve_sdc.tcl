@@ -1,4 +1,3 @@
-# usage: tclsh resolve_sdc.tcl MODE.sdc OUT.sdc ?-no_board?
 lassign $argv source_file output_file option
 set skip_board [expr {$option eq "-no_board"}]
 
