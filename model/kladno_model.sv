@@ -10,7 +10,7 @@ package kladno_model;
   localparam int CHIPS = 1023;
   localparam int CODE_MODULUS = 16368;
   localparam int SEARCH_I = 31;
-  localparam int SEARCH_J = 15;
+  localparam int SEARCH_DOPPLER = 240;
   localparam int CHANNELS = 16;
   localparam longint PROP_FACTOR = 21789;
   localparam longint CARRIER_FACTOR = 27962;
@@ -56,6 +56,8 @@ package kladno_model;
     int channel;
     int i;
     int j;
+    int dt;
+    int df;
     int code;
     int doppler;
     int shell;
@@ -99,6 +101,8 @@ package kladno_model;
     entry.channel = -1;
     entry.i = 0;
     entry.j = 0;
+    entry.dt = 0;
+    entry.df = 0;
     entry.code = 0;
     entry.doppler = 0;
     entry.shell = -1;
@@ -190,12 +194,33 @@ package kladno_model;
     det = a * c - b * b;
   endfunction
 
-  function automatic longint quad_form(longint a, longint b, longint c, int i, int j);
-    longint dt;
-    longint df;
-    dt = 8 * i;
-    df = 16 * j;
+  function automatic longint quad_form(longint a, longint b, longint c, longint dt, longint df);
     return c * dt * dt - 2 * b * dt * df + a * df * df;
+  endfunction
+
+  // Doppler step of a channel's rows, from 16 units for an upright ellipse to 1 for a thin
+  // tilted one, so that the chord centre moves by at most 4 code units per row
+  function automatic int doppler_step(longint b, longint c);
+    longint size;
+    size = (b < 0) ? -b : b;
+    if (4 * size <= c)
+      return 16;
+    if (2 * size <= c)
+      return 8;
+    if (size <= c)
+      return 4;
+    if (size <= 2 * c)
+      return 2;
+    return 1;
+  endfunction
+
+  // code offset of row j, the chord centre b df / c with halves rounded up
+  function automatic int row_anchor(longint b, longint c, int step, int j);
+    longint numerator;
+    longint denominator;
+    numerator = 2 * b * step * j + c;
+    denominator = 2 * c;
+    return int'((numerator >= 0) ? numerator / denominator : -((-numerator + denominator - 1) / denominator));
   endfunction
 
   // shell 0..8, or -1 outside the 3-sigma ellipse
@@ -230,14 +255,12 @@ package kladno_model;
     int slot_count;
     int lane_count;
     int box_i;
-    int box_j;
 
     function new();
       channel_count = CHANNELS;
       slot_count = SLOTS;
       lane_count = LANES;
       box_i = SEARCH_I;
-      box_j = SEARCH_J;
     endfunction
 
     // walk order of one dwell start; cells hold the code at the reference block
@@ -248,6 +271,7 @@ package kladno_model;
       longint c [CHANNELS];
       longint det [CHANNELS];
       bit eligible [CHANNELS];
+      cell_t cells [CHANNELS][$];
       walk.delete();
       degenerate = '0;
       for (int ch = 0; ch < channel_count; ch++) begin
@@ -256,32 +280,49 @@ package kladno_model;
         if (channels[ch].enable && !excluded[ch] && det[ch] <= 0)
           degenerate[ch] = 1'b1;
       end
-      for (int k = 0; k <= 8; k++)
-        for (int ch = 0; ch < channel_count; ch++) begin
-          int code;
-          int doppler;
-          if (!eligible[ch])
-            continue;
-          code = centre_code(channels[ch], clk, reference);
-          doppler = centre_doppler(channels[ch], clk);
-          for (int j = -box_j; j <= box_j; j++)
-            for (int i = -box_i; i <= box_i; i++) begin
-              cell_t entry;
-              if (shell_of(quad_form(a[ch], b[ch], c[ch], i, j), det[ch]) != k)
-                continue;
-              entry.valid = 1'b1;
-              entry.channel = ch;
-              entry.i = i;
-              entry.j = j;
-              entry.code = code_wrap(code + 8 * i);
-              entry.doppler = signed16(doppler + 16 * j);
-              entry.shell = k;
-              walk.push_back(entry);
-            end
+
+      // cells of each channel in row order, with their shells
+      for (int ch = 0; ch < channel_count; ch++) begin
+        int code;
+        int doppler;
+        int step;
+        int rows;
+        if (!eligible[ch])
+          continue;
+        code = centre_code(channels[ch], clk, reference);
+        doppler = centre_doppler(channels[ch], clk);
+        step = doppler_step(b[ch], c[ch]);
+        rows = SEARCH_DOPPLER / step;
+        for (int j = -rows; j <= rows; j++) begin
+          int anchor;
+          anchor = row_anchor(b[ch], c[ch], step, j);
+          for (int i = -box_i; i <= box_i; i++) begin
+            cell_t entry;
+            entry.dt = anchor + 8 * i;
+            entry.df = step * j;
+            entry.shell = shell_of(quad_form(a[ch], b[ch], c[ch], entry.dt, entry.df), det[ch]);
+            if (entry.shell < 0)
+              continue;
+            entry.valid = 1'b1;
+            entry.channel = ch;
+            entry.i = i;
+            entry.j = j;
+            entry.code = code_wrap(code + entry.dt);
+            entry.doppler = signed16(doppler + entry.df);
+            cells[ch].push_back(entry);
+          end
         end
+      end
+
+      for (int k = 0; k <= 8; k++)
+        for (int ch = 0; ch < channel_count; ch++)
+          foreach (cells[ch][n])
+            if (cells[ch][n].shell == k)
+              walk.push_back(cells[ch][n]);
     endfunction
 
-    // confirm group around a candidate, cells beyond the ellipse of the current centre dropped
+    // confirm group around a candidate, +/-8 code units and +/-h Doppler units with the step of
+    // the current dwell start, cells beyond the ellipse of the current centre dropped
     function void build_confirm(channel_t ch, clock_regs_t clk, int reference, int channel,
                                 int cand_code, int cand_doppler, ref cell_t group[$]);
       longint a;
@@ -290,22 +331,20 @@ package kladno_model;
       longint det;
       int code;
       int doppler;
+      int step;
       group.delete();
       effective_covariance(ch, clk, a, b, c, det);
       code = centre_code(ch, clk, reference);
       doppler = centre_doppler(ch, clk);
+      step = doppler_step(b, c);
       for (int dj = -1; dj <= 1; dj++)
         for (int di = -1; di <= 1; di++) begin
           cell_t entry;
-          longint dt;
-          longint df;
-          longint q;
           entry.code = code_wrap(cand_code + 8 * di);
-          entry.doppler = signed16(cand_doppler + 16 * dj);
-          dt = longint'(code_wrap(entry.code - code + CODE_MODULUS / 2)) - CODE_MODULUS / 2;
-          df = entry.doppler - doppler;
-          q = c * dt * dt - 2 * b * dt * df + a * df * df;
-          entry.valid = (det > 0) && (q <= 9 * det);
+          entry.doppler = signed16(cand_doppler + step * dj);
+          entry.dt = code_wrap(entry.code - code + CODE_MODULUS / 2) - CODE_MODULUS / 2;
+          entry.df = entry.doppler - doppler;
+          entry.valid = (det > 0) && (quad_form(a, b, c, entry.dt, entry.df) <= 9 * det);
           entry.channel = channel;
           entry.i = di;
           entry.j = dj;
@@ -316,17 +355,19 @@ package kladno_model;
     endfunction
 
     // Coverage of one channel's ellipse by its walk cells, on a grid of one code unit by one
-    // Doppler unit. A point inside the 3-sigma ellipse is covered when a cell centre lies
-    // within code_bound and doppler_bound of it. Cells beyond the ellipse are counted apart.
+    // Doppler unit. A point inside the 3-sigma ellipse is covered when a cell centre lies less
+    // than 8 + s code units and h + 4 Doppler units from it, with s = abs(b) h / c. Cells
+    // beyond the ellipse are counted apart.
     function void coverage(channel_t ch, clock_regs_t clk, int reference, int channel, ref cell_t walk[$],
-                           input int code_bound, input int doppler_bound,
-                           output int points, output int uncovered, output int outside);
+                           output int points, output int uncovered, output int outside,
+                           output real code_bound, output real doppler_bound);
       longint a;
       longint b;
       longint c;
       longint det;
       int code;
       int doppler;
+      int step;
       int span_code;
       int span_doppler;
       int cell_dt [$];
@@ -334,18 +375,23 @@ package kladno_model;
       points = 0;
       uncovered = 0;
       outside = 0;
+      code_bound = 0.0;
+      doppler_bound = 0.0;
       effective_covariance(ch, clk, a, b, c, det);
       if (det <= 0)
         return;
       code = centre_code(ch, clk, reference);
       doppler = centre_doppler(ch, clk);
+      step = doppler_step(b, c);
+      code_bound = 8.0 + real'((b < 0) ? -b : b) * real'(step) / real'(c);
+      doppler_bound = real'(step + 4);
       foreach (walk[n])
         if (walk[n].valid && walk[n].channel == channel) begin
           int dt;
           int df;
           dt = code_wrap(walk[n].code - code + CODE_MODULUS / 2) - CODE_MODULUS / 2;
           df = walk[n].doppler - doppler;
-          if (c * dt * dt - 2 * b * dt * df + a * df * df > 9 * det)
+          if (quad_form(a, b, c, dt, df) > 9 * det)
             outside++;
           cell_dt.push_back(dt);
           cell_df.push_back(df);
@@ -357,17 +403,27 @@ package kladno_model;
       for (int df = -span_doppler; df <= span_doppler; df++)
         for (int dt = -span_code; dt <= span_code; dt++) begin
           bit near;
-          if (c * dt * dt - 2 * b * dt * df + a * df * df > 9 * det)
+          if (quad_form(a, b, c, dt, df) > 9 * det)
             continue;
           points++;
           near = 1'b0;
           foreach (cell_dt[n])
-            if (cell_dt[n] - dt <= code_bound && dt - cell_dt[n] <= code_bound &&
-                cell_df[n] - df <= doppler_bound && df - cell_df[n] <= doppler_bound)
+            if (real'(cell_dt[n] - dt) < code_bound && real'(dt - cell_dt[n]) < code_bound &&
+                real'(cell_df[n] - df) < doppler_bound && real'(df - cell_df[n]) < doppler_bound)
               near = 1'b1;
           if (!near)
             uncovered++;
         end
+    endfunction
+
+    // A write to word 0 or 1 of a channel in the walk while the search runs takes that channel
+    // alone out of the dwell. Its cells from first_slot on stay idle in their slots and lanes,
+    // and every other channel keeps its mapping.
+    function void withdraw(ref cell_t slots[SLOTS][LANES], input int channel, input int first_slot);
+      for (int s = first_slot; s < slot_count; s++)
+        for (int l = 0; l < lane_count; l++)
+          if (slots[s][l].valid && slots[s][l].channel == channel)
+            slots[s][l].valid = 1'b0;
     endfunction
 
     // slot s holds walk cells s*Lu to (s+1)*Lu-1; a slot with a confirm group keeps lanes 0 to 8
