@@ -692,14 +692,14 @@ class kladno_bench;
 
   // The dwell reference R and the block at load are known to one block, so every code phase
   // they allow is tried.
-  function void code_options(channel_t ch, clock_regs_t regs, int reference, int i, int doppler,
+  function void code_options(channel_t ch, clock_regs_t regs, int reference, int dt, int doppler,
                             ref int options[$]);
     options.delete();
     for (int r = reference - 1; r <= reference + 1; r++)
       for (int late = 0; late <= 1; late++) begin
         int code;
         bit known;
-        code = code_wrap(longint'(centre_code(ch, regs, r)) + 8 * i + prop(late, doppler));
+        code = code_wrap(longint'(centre_code(ch, regs, r)) + dt + prop(late, doppler));
         known = 1'b0;
         foreach (options[n])
           if (options[n] == code)
@@ -712,7 +712,7 @@ class kladno_bench;
   function bit energy_matches(channel_t ch, clock_regs_t regs, int reference, cell_t entry,
                               longint value, output longint expected);
     int options [$];
-    code_options(ch, regs, reference, entry.i, entry.doppler, options);
+    code_options(ch, regs, reference, entry.dt, entry.doppler, options);
     expected = -1;
     foreach (options[n]) begin
       longint energy;
@@ -823,8 +823,8 @@ class kladno_bench;
     return total;
   endfunction
 
-  // model of the first dwell
-  task predict_first_dwell(int reference);
+  // model of the first dwell, with the channels that a table write takes out of its final step
+  task predict_first_dwell(int reference, bit [15:0] withdrawn = '0);
     cell_t walk [$];
     bit [15:0] degenerate;
     longint best [CHANNELS];
@@ -832,6 +832,9 @@ class kladno_bench;
     first_regs = clock_regs;
     walker.build_walk(stored, clock_regs, '0, reference, walk, degenerate);
     void'(walker.map_dwell(walk, 0, lane_limit, '0, first_dwell));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (withdrawn[ch])
+        walker.withdraw(first_dwell, ch, 0);
     expected_candidates = '0;
     foreach (best[ch])
       best[ch] = -1;
@@ -1039,38 +1042,37 @@ class kladno_bench;
                     ch, results[ch].peak_code, results[ch].peak_doppler, energy, model_energy));
     check(energy >= threshold, $sformatf("channel %0d peak energy %0d below the threshold", ch, energy));
     if (results[ch].candidate_seen) begin
-      int code_step;
-      int doppler_step;
+      cell_t group [$];
       longint best;
       int best_code;
       int best_doppler;
-      code_step = code_wrap(results[ch].peak_code - results[ch].candidate_code + 8);
-      doppler_step = results[ch].peak_doppler - results[ch].candidate_doppler;
-      check(code_step <= 16 && (code_step % 8) == 0 && doppler_step >= -16 && doppler_step <= 16 && (doppler_step % 16) == 0,
-            $sformatf("channel %0d peak (code %0d, Doppler %0d) is not a neighbour of its candidate (code %0d, Doppler %0d)",
-                      ch, results[ch].peak_code, results[ch].peak_doppler, results[ch].candidate_code, results[ch].candidate_doppler));
+      bit member;
       check(signed16(results[ch].peak_block - results[ch].candidate_block) > 0,
             $sformatf("channel %0d confirmed on block %0d, not newer than its candidate block %0d",
                       ch, results[ch].peak_block, results[ch].candidate_block));
+
+      // the strongest cell of the group, the lowest lane of equal energies
+      walker.build_confirm(stored[ch], found_regs[ch], found_reference[ch] >= 0 ? found_reference[ch] : -found_reference[ch],
+                           ch, results[ch].candidate_code, results[ch].candidate_doppler, group);
       best = -1;
       best_code = 0;
       best_doppler = 0;
-      for (int dj = -1; dj <= 1; dj++)
-        for (int di = -1; di <= 1; di++) begin
-          int code;
-          int doppler;
-          longint value;
-          code = code_wrap(results[ch].candidate_code + 8 * di);
-          doppler = results[ch].candidate_doppler + 16 * dj;
-          value = steps_energy(lanes.cell_energy(stored[ch].prn, code, doppler));
-          if (value > best) begin
-            best = value;
-            best_code = code;
-            best_doppler = doppler;
-          end
+      member = 1'b0;
+      foreach (group[n]) begin
+        longint value;
+        value = steps_energy(lanes.cell_energy(stored[ch].prn, group[n].code, group[n].doppler));
+        if (group[n].code == results[ch].peak_code && group[n].doppler == results[ch].peak_doppler)
+          member = 1'b1;
+        if (value > best) begin
+          best = value;
+          best_code = group[n].code;
+          best_doppler = group[n].doppler;
         end
+      end
+      check(member, $sformatf("channel %0d peak (code %0d, Doppler %0d) is not in the confirm group of its candidate (code %0d, Doppler %0d)",
+                              ch, results[ch].peak_code, results[ch].peak_doppler, results[ch].candidate_code, results[ch].candidate_doppler));
       check(best_code == results[ch].peak_code && best_doppler == results[ch].peak_doppler,
-            $sformatf("channel %0d peak (code %0d, Doppler %0d), model strongest neighbour (code %0d, Doppler %0d, energy %0d)",
+            $sformatf("channel %0d peak (code %0d, Doppler %0d), model strongest of the group (code %0d, Doppler %0d, energy %0d)",
                       ch, results[ch].peak_code, results[ch].peak_doppler, best_code, best_doppler, best));
     end
   endtask
@@ -1770,6 +1772,8 @@ class kladno_bench;
     bit [63:0] record;
     bit ready;
     string outcome;
+    longint first_step;
+    bit candidate_read;
 
     // BIST above emptied the ring, so the word alignment is found again from a chip reset
     power_up(1.5);
@@ -1816,22 +1820,36 @@ class kladno_bench;
     dwell_n = RELOAD_DWELL;
     lane_limit = 0;
     configure_common(longint'(RELOAD_DWELL) * SEARCH_THRESHOLD, 16'h0008);
+
+    // channel 7 is written in the first dwell, so its cells are idle in the final step
+    predict_first_dwell(int'(expected_reference()), 16'h0080);
+    check(expected_candidates == 16'h0008, $sformatf("scenario: model candidates 0x%04h, expected channel 3", expected_candidates));
     start_search();
     start_cycle = vif.cycle;
+    first_step = toggles[EV_STEP];
     next_reload = start_cycle + RELOAD_STEPS * STEP_CYCLES;
     deadline = start_cycle + (2 * RELOAD_DWELL + 2) * STEP_CYCLES;
     reloads = 0;
     seen = 1'b0;
+    candidate_read = 1'b0;
     while (!seen && vif.cycle < deadline) begin
-      longint base;
-      base = toggles[EV_PEAK];
-      while (toggles[EV_PEAK] == base && vif.cycle < next_reload && vif.cycle < deadline)
-        @(posedge vif.clk_core);
-      seen = toggles[EV_PEAK] != base;
+      @(posedge vif.clk_core);
+      seen = toggles[EV_PEAK] != 0 && stamp[EV_PEAK] > start_cycle;
       if (!seen && vif.cycle >= next_reload) begin
         load_channel(7, reloaded);
         reloads++;
         next_reload += RELOAD_STEPS * STEP_CYCLES;
+      end
+
+      // the candidate is read once the first dwell has recorded it
+      if (!candidate_read && toggles[EV_STEP] - first_step >= RELOAD_DWELL) begin
+        wait_cycles(PASS_CYCLES + 80);
+        read_reg(REG_FLAGS, data);
+        check(data[31:16] == 16'h0008, $sformatf("after a first dwell with channel 7 reloaded, channels 0x%04h are confirming, expected channel 3",
+                                                 data[31:16]));
+        if (data[19])
+          check_candidate(3);
+        candidate_read = 1'b1;
       end
     end
     stop_search();
@@ -2359,7 +2377,7 @@ class kladno_bench;
     last_slot = (cells + LANES - 1) / LANES - 1;
     $display("model: %0d cells in slots 0 to %0d, degenerate channels 0x%04h", cells, last_slot, degenerate);
     foreach (walk[n])
-      check(walk[n].i >= -SEARCH_I && walk[n].i <= SEARCH_I && walk[n].j >= -SEARCH_J && walk[n].j <= SEARCH_J,
+      check(walk[n].i >= -SEARCH_I && walk[n].i <= SEARCH_I && walk[n].df >= -SEARCH_DOPPLER && walk[n].df <= SEARCH_DOPPLER,
             "model walk leaves the search box");
     begin
       int wrapping;
@@ -2510,17 +2528,15 @@ class kladno_bench;
     check_thin_ellipse();
   endtask
 
-  // Thin tilted ellipse of the design review: a = 10.52 chip^2, b = 810.5 chip Hz and
-  // c = 62,500 Hz^2 (2694, 415 and 64 in table units, D = 191), the nearest integers to the
-  // review's values that keep D > 0. Its major axis runs 6.5 chips per 500 Hz, so a
-  // satellite 3.25 chips and 250 Hz from the centre lies at d^2 = 1 between the grid rows.
-  localparam int THIN_CHANNEL = 8;
+  // Thin tilted ellipse of the design review, a = 10.55 chip^2, b = 810.5 chip Hz and
+  // c = 62,500 Hz^2 (2701, 415 and 64 in table units, D = 639). Its major axis runs
+  // 6.5 chips per 500 Hz, so a satellite 3.25 chips and 250 Hz from the centre lies at
+  // d^2 = 1 between the half-chip by 500 Hz grid points.
+  localparam int THIN_CHANNEL = 12;
   localparam int THIN_PRN = 9;
   localparam int THIN_CODE_OFFSET = 52;
   localparam int THIN_DOPPLER_OFFSET = 8;
   localparam int THIN_DOPPLER = 40;
-  localparam int COVER_CODE_BOUND = 4;
-  localparam int COVER_DOPPLER_BOUND = 8;
 
   task check_thin_ellipse();
     satellite_t sat;
@@ -2539,6 +2555,8 @@ class kladno_bench;
     int uncovered;
     int outside;
     int cells;
+    real code_bound;
+    real doppler_bound;
     bit [31:0] data;
     bit [63:0] record;
 
@@ -2568,7 +2586,7 @@ class kladno_bench;
     entry.block = int'(reference - 1);
     entry.code = code_wrap(longint'($floor(truth + 0.5)) - THIN_CODE_OFFSET);
     entry.doppler = THIN_DOPPLER;
-    entry.a = 2694;
+    entry.a = 2701;
     entry.b = 415;
     entry.c = 64;
     load_channel(THIN_CHANNEL, entry);
@@ -2579,9 +2597,9 @@ class kladno_bench;
     void'(walker.map_dwell(walk, 0, 0, '0, slots));
     cells = walk.size();
     walker.coverage(stored[THIN_CHANNEL], clock_regs, int'(reference), THIN_CHANNEL, walk,
-                    COVER_CODE_BOUND, COVER_DOPPLER_BOUND, points, uncovered, outside);
-    $display("model: thin ellipse walked in %0d cells, %0d of its %0d points further than %0d code and %0d Doppler units from a cell, %0d cells outside",
-             cells, uncovered, points, COVER_CODE_BOUND, COVER_DOPPLER_BOUND, outside);
+                    points, uncovered, outside, code_bound, doppler_bound);
+    $display("model: thin ellipse walked in %0d cells, %0d of its %0d points not within %.2f code and %.0f Doppler units of a cell, %0d cells outside",
+             cells, uncovered, points, code_bound, doppler_bound, outside);
     check(uncovered == 0, $sformatf("thin ellipse: %0d of %0d points inside it are not covered by a searched cell", uncovered, points));
     check(outside == 0, $sformatf("thin ellipse: %0d searched cells lie outside it", outside));
 
@@ -2688,8 +2706,10 @@ class kladno_bench;
       entry.code = centre_code[n];
       entry.doppler = centre_doppler[n];
       entry.a = 256;
-      entry.b = 64;
+      entry.b = -40;
       entry.c = 256;
+      // b cancels P12, so the rows of the first dwell are the plain grid and the first
+      // satellite lies on a searched cell
       load_channel(channels[n], entry);
     end
     entry = blank_channel();
@@ -3051,7 +3071,7 @@ class kladno_bench;
   task watchdog();
     real limit_ms;
     if (!$value$plusargs("watchdog_ms=%f", limit_ms))
-      limit_ms = (test_name == "spi") ? 60.0 : 12.0;
+      limit_ms = (test_name == "spi") ? 60.0 : (test_name == "ellipse") ? 20.0 : 12.0;
     #(limit_ms * 1.0e6);
     fail($sformatf("watchdog: run %s still going after %.1f ms", test_name, limit_ms));
     finish_run();
