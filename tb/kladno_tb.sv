@@ -21,13 +21,14 @@ interface kladno_pins;
   longint sample_half_fs = 26041800;
   bit shift_clocks = 1'b0;
   bit sample_clock_on = 1'b1;
+  bit core_clock_on = 1'b1;
   longint cycle = 0;
 
   initial begin
     clk_core = 1'b0;
     forever begin
       #(real'(core_half_fs) / 1.0e6);
-      if (!shift_clocks)
+      if (!shift_clocks && core_clock_on)
         clk_core = ~clk_core;
     end
   end
@@ -1712,6 +1713,43 @@ class kladno_bench;
     tx = {8'h02, REG_THRESHOLD, 8'h33, 8'h44, 8'h55, 8'h66, 8'h77, 8'h88};
     spi_transfer(tx, rx, -1.0, -1);
     expect_reg(REG_THRESHOLD, 32'hffff_ffff, 32'h3344_5566, "write with two extra bytes");
+
+    // A write that crosses while the request port is still busy with the previous one must
+    // wait for it. SPI timing within the specification leaves no such overlap, so the core and
+    // sample clocks are stopped while the second frame is sent, 4 to 9 cycles after the first
+    // write's commit. By then the core has taken the first write from the hold registers.
+    for (int offset = 4; offset <= 9; offset++) begin
+      bit [63:0] back;
+      bit [31:0] low;
+      bit [31:0] high;
+      bit [31:0] value;
+      low = 32'h0101_0000 | 32'(offset);
+      high = 32'h0202_0000 | 32'(offset);
+      value = 32'h0303_0000 | 32'(offset);
+      write_reg(REG_THRESHOLD, 32'h0);
+      write_reg(REG_TABLE + 8'd20, low);
+      fork
+        write_reg(REG_TABLE + 8'd21, high);
+        begin
+          repeat (48)
+            @(posedge vif.spi_sck);
+          repeat (offset)
+            @(posedge vif.clk_core);
+          vif.core_clock_on = 1'b0;
+          vif.sample_clock_on = 1'b0;
+        end
+      join
+      write_reg(REG_THRESHOLD, value);
+      #(200.0);
+      vif.core_clock_on = 1'b1;
+      vif.sample_clock_on = 1'b1;
+      wait_cycles(20);
+      read_reg(REG_THRESHOLD, data);
+      table_read(10, back);
+      check(data == value && back == {high, low},
+            $sformatf("write sent with the core clock stopped %0d cycles after a table write: THRESHOLD 0x%08h, table word 10 0x%016h",
+                      offset, data, back));
+    end
 
     // table reads while the search runs
     wait_ring_ready(STEP_CYCLES, ready);
