@@ -15,6 +15,8 @@ module quadratic_form (
     input  wire [2:0]         operation,
     input  wire               advance,
     input  wire               step_back,
+    input  wire [2:0]         row_shift,
+    input  wire [1:0]         unit_shift,
     output wire               pending,
     output wire               slope_pending,
     input  wire [20:0]        coef_a,
@@ -29,7 +31,9 @@ module quadratic_form (
     output wire               in_ellipse,
     output wire               at_or_above_zero,
     output wire               descend_right,
-    output wire               descend_left
+    output wire               descend_left,
+    output wire [4:0]         anchor_right,
+    output wire [4:0]         anchor_left
 );
 
     localparam [2:0] OP_CLEAR   = 3'd0;
@@ -38,13 +42,15 @@ module quadratic_form (
     localparam [2:0] OP_COLUMN  = 3'd3;
     localparam [2:0] OP_ROW     = 3'd4;
     localparam [2:0] OP_JUMP    = 3'd5;
+    localparam [2:0] OP_UNIT    = 3'd6;
 
-    // q = C X^2 - 2 B X Y + A Y^2 is held at one cell with GX = 2 C X - 2 B Y and
-    // GY = 2 A Y - 2 B X, so that a move is three additions. A cell is 8 code and 16 Doppler
-    // units (C = 64c, B = 128b, A = 256a), and a jump of eight columns adds 8 GX + 64 C.
-    wire signed [29:0] cell_a = {1'b0, coef_a, 8'd0};
-    wire signed [29:0] cell_b = {{2{coef_b[20]}}, coef_b, 7'd0};
-    wire signed [29:0] cell_c = {3'd0, coef_c, 6'd0};
+    // q = c X^2 - 2 b X Y + a Y^2 is held at one point, X in code and Y in Doppler units,
+    // with GX = 2 c X - 2 b Y and GY = 2 a Y - 2 b X, so that a move is three additions.
+    // A column is 8 code units, a jump 64, a unit move n = 2^unit_shift, and a row
+    // h = 2^row_shift Doppler units, so a row adds h GY + h^2 a.
+    wire signed [29:0] cell_a = {9'd0, coef_a};
+    wire signed [29:0] cell_b = {{9{coef_b[20]}}, coef_b};
+    wire signed [29:0] cell_c = {9'd0, coef_c};
 
     // between moves the form register accumulates serial products x * Mx - y * My, sign bit
     // first, with the multiplicands held from the start
@@ -129,6 +135,8 @@ module quadratic_form (
     (* keep *) reg row_form_second;
     (* keep *) reg jump_form_first;
     (* keep *) reg jump_form_second;
+    (* keep *) reg unit_form_first;
+    (* keep *) reg unit_form_second;
     (* keep *) reg back_form;
     (* keep *) reg move_excess_base;
     (* keep *) reg move_excess_first;
@@ -136,11 +144,13 @@ module quadratic_form (
     (* keep *) reg move_gx;
     (* keep *) reg row_gx;
     (* keep *) reg jump_gx;
+    (* keep *) reg unit_gx;
     (* keep *) reg back_gx;
     (* keep *) reg clear_gx;
     (* keep *) reg move_gy;
     (* keep *) reg row_gy;
     (* keep *) reg jump_gy;
+    (* keep *) reg unit_gy;
     (* keep *) reg back_gy;
     (* keep *) reg clear_gy;
 
@@ -151,6 +161,8 @@ module quadratic_form (
             row_form_second    <= 1'b0;
             jump_form_first    <= 1'b0;
             jump_form_second   <= 1'b0;
+            unit_form_first    <= 1'b0;
+            unit_form_second   <= 1'b0;
             back_form          <= 1'b0;
             move_excess_base   <= 1'b0;
             move_excess_first  <= 1'b0;
@@ -158,11 +170,13 @@ module quadratic_form (
             move_gx            <= 1'b0;
             row_gx             <= 1'b0;
             jump_gx            <= 1'b0;
+            unit_gx            <= 1'b0;
             back_gx            <= 1'b0;
             clear_gx           <= 1'b0;
             move_gy            <= 1'b0;
             row_gy             <= 1'b0;
             jump_gy            <= 1'b0;
+            unit_gy            <= 1'b0;
             back_gy            <= 1'b0;
             clear_gy           <= 1'b0;
         end else begin
@@ -171,6 +185,8 @@ module quadratic_form (
             row_form_second    <= (operation == OP_ROW);
             jump_form_first    <= (operation == OP_JUMP);
             jump_form_second   <= (operation == OP_JUMP);
+            unit_form_first    <= (operation == OP_UNIT);
+            unit_form_second   <= (operation == OP_UNIT);
             back_form          <= step_back;
             move_excess_base   <= moving;
             move_excess_first  <= moving;
@@ -178,11 +194,13 @@ module quadratic_form (
             move_gx            <= moving;
             row_gx             <= (operation == OP_ROW);
             jump_gx            <= (operation == OP_JUMP);
+            unit_gx            <= (operation == OP_UNIT);
             back_gx            <= step_back;
             clear_gx           <= clearing;
             move_gy            <= moving;
             row_gy             <= (operation == OP_ROW);
             jump_gy            <= (operation == OP_JUMP);
+            unit_gy            <= (operation == OP_UNIT);
             back_gy            <= step_back;
             clear_gy           <= clearing;
         end
@@ -190,13 +208,89 @@ module quadratic_form (
 
     assign pending = move_form | clear_gx;
 
-    // move terms
-    wire signed [48:0] move_slope  = jump_form_first ? (gx <<< 3) : row_form_first ? gy : gx;
-    wire signed [48:0] move_first  = move_slope ^ {49{back_form}};
-    wire signed [48:0] move_second = jump_form_second ? (cell_c <<< 6) : row_form_second ? cell_a : cell_c;
+    // row terms, h GY, h^2 a, 2 h b and 2 h a
+    reg signed [48:0] row_slope;
+    reg signed [48:0] row_square;
+    reg signed [39:0] row_b;
+    reg signed [39:0] row_a;
 
-    wire signed [39:0] gx_term     = jump_gx ? (cell_c <<< 4) : row_gx ? (cell_b <<< 1) : (cell_c <<< 1);
-    wire signed [39:0] gy_term     = jump_gy ? (cell_b <<< 4) : row_gy ? (cell_a <<< 1) : (cell_b <<< 1);
+    always @(*) begin
+        case (row_shift)
+            3'd0: begin
+                row_slope  = gy;
+                row_square = cell_a;
+                row_b      = cell_b <<< 1;
+                row_a      = cell_a <<< 1;
+            end
+            3'd1: begin
+                row_slope  = gy <<< 1;
+                row_square = cell_a <<< 2;
+                row_b      = cell_b <<< 2;
+                row_a      = cell_a <<< 2;
+            end
+            3'd2: begin
+                row_slope  = gy <<< 2;
+                row_square = cell_a <<< 4;
+                row_b      = cell_b <<< 3;
+                row_a      = cell_a <<< 3;
+            end
+            3'd3: begin
+                row_slope  = gy <<< 3;
+                row_square = cell_a <<< 6;
+                row_b      = cell_b <<< 4;
+                row_a      = cell_a <<< 4;
+            end
+            default: begin
+                row_slope  = gy <<< 4;
+                row_square = cell_a <<< 8;
+                row_b      = cell_b <<< 5;
+                row_a      = cell_a <<< 5;
+            end
+        endcase
+    end
+
+    // unit terms, n GX, n^2 c, 2 n c and 2 n b
+    reg signed [48:0] unit_slope;
+    reg signed [48:0] unit_square;
+    reg signed [39:0] unit_c;
+    reg signed [39:0] unit_b;
+
+    always @(*) begin
+        case (unit_shift)
+            2'd0: begin
+                unit_slope  = gx;
+                unit_square = cell_c;
+                unit_c      = cell_c <<< 1;
+                unit_b      = cell_b <<< 1;
+            end
+            2'd1: begin
+                unit_slope  = gx <<< 1;
+                unit_square = cell_c <<< 2;
+                unit_c      = cell_c <<< 2;
+                unit_b      = cell_b <<< 2;
+            end
+            2'd2: begin
+                unit_slope  = gx <<< 2;
+                unit_square = cell_c <<< 4;
+                unit_c      = cell_c <<< 3;
+                unit_b      = cell_b <<< 3;
+            end
+            default: begin
+                unit_slope  = gx <<< 3;
+                unit_square = cell_c <<< 6;
+                unit_c      = cell_c <<< 4;
+                unit_b      = cell_b <<< 4;
+            end
+        endcase
+    end
+
+    // move terms
+    wire signed [48:0] move_slope  = jump_form_first ? (gx <<< 6) : row_form_first ? row_slope : unit_form_first ? unit_slope : (gx <<< 3);
+    wire signed [48:0] move_first  = move_slope ^ {49{back_form}};
+    wire signed [48:0] move_second = jump_form_second ? (cell_c <<< 12) : row_form_second ? row_square : unit_form_second ? unit_square : (cell_c <<< 6);
+
+    wire signed [39:0] gx_term     = jump_gx ? (cell_c <<< 7) : row_gx ? row_b : unit_gx ? unit_c : (cell_c <<< 4);
+    wire signed [39:0] gy_term     = jump_gy ? (cell_b <<< 7) : row_gy ? row_a : unit_gy ? unit_b : (cell_b <<< 4);
     wire               gx_subtract = back_gx ^ row_gx;
     wire               gy_subtract = back_gy ^ ~row_gy;
     wire signed [39:0] gx_step     = gx_term ^ {40{gx_subtract}};
@@ -259,7 +353,7 @@ module quadratic_form (
         .clk        (clk),
         .rst_n      (rst_n),
         .load       (clear_gx | load_gx),
-        .load_value (load_gx ? {form[35:0], 4'd0} : 40'd0),
+        .load_value (load_gx ? {form[38:0], 1'b0} : 40'd0),
         .enable     (move_gx),
         .base       (gx),
         .first      (gx_step),
@@ -274,7 +368,7 @@ module quadratic_form (
         .clk        (clk),
         .rst_n      (rst_n),
         .load       (clear_gy | load_gy),
-        .load_value (load_gy ? {form[34:0], 5'd0} : 40'd0),
+        .load_value (load_gy ? {form[38:0], 1'b0} : 40'd0),
         .enable     (move_gy),
         .base       (gy),
         .first      (gy_step),
@@ -283,10 +377,52 @@ module quadratic_form (
         .value      (gy)
     );
 
-    // The slope flags compare GX with C one cycle after GX settles, so after a move they
+    // A move of n code units to the right stays short of the chord centre rounded half up
+    // while q(x + n) <= q(x + n - 1), that is GX + (2n - 1) c <= 0, and one to the left
+    // while GX > (2n - 1) c. Flag bit p is for n = 1, 2, 4, 8 and 64.
+    reg signed [40:0] odd_c [0:4];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            odd_c[0] <= 41'sd0;
+            odd_c[1] <= 41'sd0;
+            odd_c[2] <= 41'sd0;
+            odd_c[3] <= 41'sd0;
+            odd_c[4] <= 41'sd0;
+        end else begin
+            odd_c[0] <= cell_c;
+            odd_c[1] <= (cell_c <<< 1) + cell_c;
+            odd_c[2] <= (cell_c <<< 3) - cell_c;
+            odd_c[3] <= (cell_c <<< 4) - cell_c;
+            odd_c[4] <= (cell_c <<< 7) - cell_c;
+        end
+    end
+
+    wire signed [40:0] gx_negated = 41'sd0 - gx;
+
+    reg [4:0] anchor_step_right;
+    reg [4:0] anchor_step_left;
+    integer   size;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            anchor_step_right <= 5'd0;
+            anchor_step_left  <= 5'd0;
+        end else begin
+            for (size = 0; size < 5; size = size + 1) begin
+                anchor_step_right[size] <= (gx_negated >= odd_c[size]);
+                anchor_step_left[size]  <= ($signed({gx[39], gx}) > odd_c[size]);
+            end
+        end
+    end
+
+    assign anchor_right = anchor_step_right;
+    assign anchor_left  = anchor_step_left;
+
+    // The slope flags compare GX with 8c one cycle after GX settles, so after a move they
     // follow a cycle later than the shell flags, and slope_pending covers that cycle.
     wire signed [40:0] gx_wide     = gx;
-    wire signed [40:0] cell_c_wide = cell_c;
+    wire signed [40:0] cell_c_wide = cell_c <<< 3;
     wire [40:0]        gx_plus_c;
     wire [40:0]        c_minus_gx;
 
@@ -332,7 +468,7 @@ module quadratic_form (
     assign in_ellipse       = excess[49];
     assign at_or_above_zero = ~form[48];
 
-    // q falls to the right when GX < -C and to the left when GX > C
+    // q falls a column to the right when GX < -8c and to the left when GX > 8c
     assign descend_right = slope_right;
     assign descend_left  = slope_left;
 

@@ -117,12 +117,12 @@ module scheduler #(
     reg [15:0] load_block;
 
     wire slot_loaded;
-    wire spi_channel_write;
+    wire mapping_lost;
 
     wire [4:0] steps_requested = (dwell_n == 5'd0) ? 5'd1 : (dwell_n > 5'd20) ? 5'd20 : dwell_n;
     wire [4:0] lanes_requested = ((lane_limit != 5'd0) && (lane_limit <= ALL_LANES)) ? lane_limit : ALL_LANES;
 
-    wire abort      = abort_pending | update_done | spi_channel_write;
+    wire abort      = abort_pending | update_done | mapping_lost;
     wire pass_due   = slot_ready & (pass_timer == 11'd0);
     wire dwell_ends = (fill_step == dwell_steps) | abort;
 
@@ -176,7 +176,7 @@ module scheduler #(
                     window_open <= 1'b1;
                 if (slot_loaded)
                     slot_ready <= 1'b1;
-                if (update_done | spi_channel_write)
+                if (update_done | mapping_lost)
                     abort_pending <= 1'b1;
 
                 if (pass_due) begin
@@ -213,6 +213,9 @@ module scheduler #(
     wire [5:0]  walk_addr;
     wire        walk_ack;
     wire [63:0] table_data;
+    wire        saved_valid;
+    wire [3:0]  saved_channel;
+    wire        saved_covariance;
 
     wire        cell_valid;
     wire        cell_end;
@@ -225,36 +228,40 @@ module scheduler #(
     wire        cell_taken;
 
     walk_engine u_walk (
-        .clk             (gated_clk),
-        .rst_n           (rst_n),
-        .enable          (running_flag),
-        .dwell_begin     (dwell_start),
-        .restart         (restart_walk),
-        .step_begin      (step_begin),
-        .lanes_in_use    (lanes_in_use),
-        .reference_block (reference_block),
-        .corr_bias       (corr_bias),
-        .corr_drift      (corr_drift),
-        .p11             (p11),
-        .p12             (p12),
-        .p22             (p22),
-        .found_mask      (found_mask),
-        .confirming_mask (confirming_mask),
-        .degenerate_mask (degenerate_mask),
-        .table_req       (walk_req),
-        .table_addr      (walk_addr),
-        .table_ack       (walk_ack),
-        .table_rdata     (table_data),
-        .cell_valid      (cell_valid),
-        .cell_end        (cell_end),
-        .cell_lane       (cell_lane),
-        .cell_kind       (cell_kind),
-        .cell_channel    (cell_channel),
-        .cell_code       (cell_code),
-        .cell_dopp       (cell_dopp),
-        .cell_prn        (cell_prn),
-        .cell_taken      (cell_taken),
-        .busy            (walk_busy)
+        .clk              (gated_clk),
+        .rst_n            (rst_n),
+        .enable           (running_flag),
+        .dwell_begin      (dwell_start),
+        .restart          (restart_walk),
+        .step_begin       (step_begin),
+        .lanes_in_use     (lanes_in_use),
+        .reference_block  (reference_block),
+        .corr_bias        (corr_bias),
+        .corr_drift       (corr_drift),
+        .p11              (p11),
+        .p12              (p12),
+        .p22              (p22),
+        .found_mask       (found_mask),
+        .confirming_mask  (confirming_mask),
+        .degenerate_mask  (degenerate_mask),
+        .table_req        (walk_req),
+        .table_addr       (walk_addr),
+        .table_ack        (walk_ack),
+        .table_rdata      (table_data),
+        .saved_valid      (saved_valid),
+        .saved_channel    (saved_channel),
+        .saved_covariance (saved_covariance),
+        .mapping_lost     (mapping_lost),
+        .cell_valid       (cell_valid),
+        .cell_end         (cell_end),
+        .cell_lane        (cell_lane),
+        .cell_kind        (cell_kind),
+        .cell_channel     (cell_channel),
+        .cell_code        (cell_code),
+        .cell_dopp        (cell_dopp),
+        .cell_prn         (cell_prn),
+        .cell_taken       (cell_taken),
+        .busy             (walk_busy)
     );
 
     cell_builder u_builder (
@@ -293,6 +300,7 @@ module scheduler #(
         .clk               (gated_clk),
         .rst_n             (rst_n),
         .hold              (bist_busy),
+        .keep_old          (running_flag),
         .walk_req          (walk_req),
         .walk_addr         (walk_addr),
         .walk_ack          (walk_ack),
@@ -310,7 +318,9 @@ module scheduler #(
         .eng_wdata         (teng_wdata),
         .eng_ack           (teng_ack),
         .read_data         (table_data),
-        .spi_channel_write (spi_channel_write),
+        .saved_valid       (saved_valid),
+        .saved_channel     (saved_channel),
+        .saved_covariance  (saved_covariance),
         .busy              (table_busy),
         .ram_men           (ram_men),
         .ram_wen           (ram_wen),

@@ -4,6 +4,7 @@ module table_arbiter (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        hold,
+    input  wire        keep_old,
 
     input  wire        walk_req,
     input  wire [5:0]  walk_addr,
@@ -26,7 +27,9 @@ module table_arbiter (
     output wire        eng_ack,
 
     output reg  [63:0] read_data,
-    output reg         spi_channel_write,
+    output wire        saved_valid,
+    output wire [3:0]  saved_channel,
+    output wire        saved_covariance,
     output wire        busy,
 
     output reg         ram_men,
@@ -46,6 +49,16 @@ module table_arbiter (
     reg [3:0] stage_capture;
     reg       read_pending;
 
+    // An SPI write to word 0 or 1 while the search runs first reads the old word, which
+    // the walk keeps for the rest of the dwell. The read is not acked, so the request
+    // stays up and is granted again as the write.
+    reg save_command;
+    reg save_output;
+    reg save_capture;
+    reg spi_saved;
+
+    wire spi_save = spi_we & ~spi_addr[1] & keep_old & ~spi_saved;
+
     wire [3:0] requests = {eng_req, upd_req, spi_req, walk_req};
     wire [3:0] eligible = requests & ~in_flight & {4{~hold}};
 
@@ -64,7 +77,7 @@ module table_arbiter (
         grant_write = 1'b0;
         grant_addr  = walk_addr;
         if (grant[1]) begin
-            grant_write = spi_we;
+            grant_write = spi_we & ~spi_save;
             grant_addr  = spi_addr;
         end else if (grant[2]) begin
             grant_addr  = upd_addr;
@@ -77,11 +90,15 @@ module table_arbiter (
     assign ram_din = stage_command[3] ? eng_wdata : spi_wdata;
 
     assign walk_ack = stage_capture[0];
-    assign spi_ack  = stage_capture[1];
+    assign spi_ack  = stage_capture[1] & ~save_capture;
     assign upd_ack  = stage_capture[2];
     assign eng_ack  = stage_capture[3];
 
     assign busy = |in_flight;
+
+    assign saved_valid = save_capture;
+    assign saved_channel    = spi_addr[5:2];
+    assign saved_covariance = spi_addr[0];
 
     // grant pipeline
     always @(posedge clk or negedge rst_n) begin
@@ -91,7 +108,10 @@ module table_arbiter (
             stage_output      <= 4'd0;
             stage_capture     <= 4'd0;
             read_pending      <= 1'b0;
-            spi_channel_write <= 1'b0;
+            save_command      <= 1'b0;
+            save_output       <= 1'b0;
+            save_capture      <= 1'b0;
+            spi_saved         <= 1'b0;
             ram_men           <= 1'b0;
             ram_wen           <= 1'b0;
             ram_ren           <= 1'b0;
@@ -101,10 +121,16 @@ module table_arbiter (
             stage_output      <= stage_command;
             stage_capture     <= stage_output;
             read_pending      <= ram_men & ram_ren;
-            spi_channel_write <= grant[1] & spi_we & ~spi_addr[1];
+            save_command      <= grant[1] & spi_save;
+            save_output       <= save_command;
+            save_capture      <= save_output;
             ram_men           <= granted;
             ram_wen           <= granted & grant_write;
             ram_ren           <= granted & ~grant_write;
+            if (save_capture)
+                spi_saved <= 1'b1;
+            else if (spi_ack)
+                spi_saved <= 1'b0;
         end
     end
 

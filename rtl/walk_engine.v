@@ -22,6 +22,10 @@ module walk_engine (
     output reg  [5:0]  table_addr,
     input  wire        table_ack,
     input  wire [63:0] table_rdata,
+    input  wire        saved_valid,
+    input  wire [3:0]  saved_channel,
+    input  wire        saved_covariance,
+    output reg         mapping_lost,
 
     output reg         cell_valid,
     output reg         cell_end,
@@ -86,6 +90,7 @@ module walk_engine (
     localparam [5:0] S_GROUP_Q       = 6'd41;
     localparam [5:0] S_GROUP_TEST    = 6'd42;
     localparam [5:0] S_GROUP_MOVE    = 6'd43;
+    localparam [5:0] S_SHIFT         = 6'd44;
 
     localparam [1:0] PURPOSE_SCAN  = 2'd0;
     localparam [1:0] PURPOSE_VISIT = 2'd1;
@@ -107,13 +112,14 @@ module walk_engine (
     localparam [2:0] OP_COLUMN  = 3'd3;
     localparam [2:0] OP_ROW     = 3'd4;
     localparam [2:0] OP_JUMP    = 3'd5;
+    localparam [2:0] OP_UNIT    = 3'd6;
 
     localparam [14:0] MODULUS      = 15'd16368;
     localparam [24:0] MODULUS_32   = 25'd523776;
     localparam [24:0] MODULUS_1024 = 25'd16760832;
 
-    // walk position {shell, channel, row, first column}
-    localparam [19:0] WALK_START = {4'd0, 4'd0, 5'b10001, 7'b1100001};
+    // walk position {shell, channel, row, first column}, from the lowest row any step allows
+    localparam [23:0] WALK_START = {4'd0, 4'd0, 9'h110, 7'b1100001};
 
     // a cell more than 4344 code or Doppler units from the centre is outside every ellipse,
     // because q <= 9D needs dt^2 <= 9a and a is below 2^21. A nearer candidate keeps all
@@ -136,34 +142,48 @@ module walk_engine (
     reg [15:0] found_dwell;
     reg [15:0] confirming_dwell;
     reg [15:0] walk_channels;
-    reg [19:0] dwell_position;
-    reg [19:0] next_position;
+    reg [23:0] dwell_position;
+    reg [23:0] next_position;
     reg        next_restart;
+
+    // channels written in this dwell, walked with their dwell-start enable and covariance
+    // so that the others keep their slots, with their own cells left idle
+    reg [15:0] dropped;
+    reg [15:0] held_valid;
+    reg [15:0] held_enable;
+    reg        shadow_valid;
+    reg [3:0]  shadow_channel;
+    reg [59:0] shadow_covariance;
 
     // channel values
     reg [20:0]        coef_a;
     reg signed [20:0] coef_b;
     reg [20:0]        coef_c;
     reg [45:0]        d_value;
-    reg [7:0]         row_limit;
+    reg [15:0]        row_limit;
+    reg [2:0]         row_shift;
+    reg               leap_ok;
+    reg               single_cell;
     reg [15:0]        code_centre;
     reg [15:0]        dopp_centre;
     reg [4:0]         prn;
     reg [30:0]        scale;
 
     // walk position
-    reg [3:0]        shell;
-    reg [3:0]        channel;
-    reg signed [4:0] row;
-    reg signed [5:0] column;
-    reg signed [4:0] visit_row;
-    reg signed [6:0] visit_column;
-    reg              live;
-    reg              exhausted;
-    reg              emitted_any;
-    reg [6:0]        slot;
-    reg [4:0]        lane;
-    reg [3:0]        scan_channel;
+    reg [3:0]         shell;
+    reg [3:0]         channel;
+    reg signed [8:0]  row;
+    reg signed [5:0]  column;
+    reg signed [13:0] row_offset;
+    reg signed [8:0]  visit_row;
+    reg signed [6:0]  visit_column;
+    reg [5:0]         shift_return;
+    reg               live;
+    reg               exhausted;
+    reg               emitted_any;
+    reg [6:0]         slot;
+    reg [4:0]         lane;
+    reg [3:0]         scan_channel;
 
     // confirm group
     reg [15:0]       group_code;
@@ -188,21 +208,35 @@ module walk_engine (
     wire [3:0] target = (purpose == PURPOSE_SCAN)  ? scan_channel
                       : (purpose == PURPOSE_GROUP) ? slot[3:0] : channel;
 
+    // words of a written channel as they stood at the dwell start; a confirm group reads
+    // its channel's current words
+    wire        enable_seen     = held_valid[target] ? held_enable[target] : table_word[63];
+    wire        shadow_hit      = shadow_valid & (shadow_channel == target) & (purpose != PURPOSE_GROUP);
+    wire [59:0] covariance_word = shadow_hit ? shadow_covariance : table_word[59:0];
+    wire        saved_walking   = ~found_dwell[saved_channel] & ~confirming_dwell[saved_channel];
+
     // cell fields around the centre or the candidate, the three sums of the code wrap side by side
     wire [15:0]        base_code     = group_mode ? group_code : {2'd0, code_centre[13:0]};
     wire [15:0]        base_dopp     = group_mode ? group_dopp : dopp_centre;
     wire signed [5:0]  step_column   = group_mode ? {{4{group_column[1]}}, group_column} : column;
-    wire signed [4:0]  step_row      = group_mode ? {{3{group_row[1]}}, group_row} : row;
-    wire signed [16:0] code_step     = {{8{step_column[5]}}, step_column, 3'd0};
+    wire signed [8:0]  step_row      = group_mode ? {{7{group_row[1]}}, group_row} : row;
+    wire signed [16:0] step_anchor   = group_mode ? 17'sd0 : {{3{row_offset[13]}}, row_offset};
+    wire signed [16:0] code_step     = {{8{step_column[5]}}, step_column, 3'd0} + step_anchor;
+    wire signed [15:0] step_dopp     = {{7{step_row[8]}}, step_row} <<< row_shift;
     wire signed [16:0] code_sum      = $signed({1'b0, base_code}) + code_step;
     wire signed [16:0] code_above    = $signed({1'b0, base_code}) + (code_step - $signed({2'd0, MODULUS}));
     wire signed [16:0] code_below    = $signed({1'b0, base_code}) + (code_step + $signed({2'd0, MODULUS}));
     wire [13:0]        cell_code_now = code_sum[16] ? code_below[13:0] : ~code_above[16] ? code_above[13:0] : code_sum[13:0];
-    wire [15:0]        cell_dopp_now = base_dopp + {{7{step_row[4]}}, step_row, 4'd0};
+    wire [15:0]        cell_dopp_now = base_dopp + step_dopp;
 
-    // a group row wraps in Doppler when the candidate is within one row of the end of the range
-    wire               group_row_wraps = (group_row == 2'sd1) ? (group_dopp[15:4] == 12'h7ff)
-                                       : (group_row == -2'sd1) ? (group_dopp[15:4] == 12'h800) : 1'b0;
+    // Doppler step h = 2^row_shift, and the row limit J = 240 / h
+    wire signed [16:0] row_step   = 17'sd1 <<< row_shift;
+    wire [8:0]         row_top    = 9'd15 << (3'd4 - row_shift);
+
+    // a group row wraps in Doppler when the candidate is within one step of the end of the range
+    wire signed [16:0] group_row_step  = (group_row == 2'sd1) ? row_step : (group_row == -2'sd1) ? (17'sd0 - row_step) : 17'sd0;
+    wire signed [16:0] group_dopp_next = $signed({group_dopp[15], group_dopp}) + group_row_step;
+    wire               group_row_wraps = group_dopp_next[16] ^ group_dopp_next[15];
     wire [3:0]         group_lane      = {group_row[1], group_row, 1'b0} + {{2{group_row[1]}}, group_row}
                                        + {{2{group_column[1]}}, group_column} + 4'd4;
 
@@ -215,9 +249,9 @@ module walk_engine (
     wire               group_near      = (offset_code >= -GROUP_CODE_REACH) & (offset_code <= GROUP_CODE_REACH)
                                        & (offset_dopp >= -GROUP_DOPP_REACH) & (offset_dopp <= GROUP_DOPP_REACH);
 
-    // first group cell, 8 code and 16 Doppler units below the candidate
+    // first group cell, 8 code and h Doppler units below the candidate
     wire signed [14:0] corner_code      = offset_code - 15'sd8;
-    wire signed [16:0] corner_dopp      = offset_dopp - 17'sd16;
+    wire signed [16:0] corner_dopp      = offset_dopp - row_step;
     wire signed [16:0] corner_dopp_back = 17'sd0 - corner_dopp;
 
     // group rows in serpentine order
@@ -290,8 +324,8 @@ module walk_engine (
             default: begin
                 mul_x      = {corner_code[13:0], 8'd0};
                 mul_y      = {corner_dopp_back[13:0], 8'd0};
-                mul_mx     = {{7{gx[39]}}, gx[39:4]};
-                mul_my     = {{8{gy[39]}}, gy[39:5]};
+                mul_mx     = {{4{gx[39]}}, gx[39:1]};
+                mul_my     = {{4{gy[39]}}, gy[39:1]};
             end
         endcase
     end
@@ -358,6 +392,9 @@ module walk_engine (
     reg        eval_back;
     wire       eval_pending;
     wire       slope_pending;
+    wire [4:0] anchor_right;
+    wire [4:0] anchor_left;
+    reg  [1:0] unit_shift;
     wire       in_ellipse;
     wire       emit;
     wire       descend_right;
@@ -376,6 +413,8 @@ module walk_engine (
         .operation        (eval_op),
         .advance          (eval_advance),
         .step_back        (eval_back),
+        .row_shift        (row_shift),
+        .unit_shift       (unit_shift),
         .pending          (eval_pending),
         .slope_pending    (slope_pending),
         .coef_a           (coef_a),
@@ -389,25 +428,59 @@ module walk_engine (
         .in_ellipse       (in_ellipse),
         .at_or_above_zero (emit),
         .descend_right    (descend_right),
-        .descend_left     (descend_left)
+        .descend_left     (descend_left),
+        .anchor_right     (anchor_right),
+        .anchor_left      (anchor_left)
     );
 
-    // row bounds: a row j can hold a cell of shell k only if 256 j^2 <= (k + 1) c
-    wire [4:0] row_magnitude  = row[4] ? (5'd0 - row) : row;
-    wire [4:0] row_outward    = row_magnitude + 5'd1;
-    wire [9:0] outward_square = row_outward * row_outward;
-    wire       outward_fits   = (outward_square <= {2'd0, row_limit});
-    wire       up_possible    = row[4] | outward_fits;
+    // row bounds: a row j can hold a cell of shell k only if j^2 h^2 <= (k + 1) c, and
+    // abs(j) <= J. The square is registered, and every state that reads it follows a move.
+    wire [8:0]  row_magnitude  = row[8] ? (9'd0 - row) : row;
+    wire [8:0]  row_outward    = row_magnitude + 9'd1;
+    wire [17:0] outward_square = row_outward * row_outward;
+    reg         outward_fits;
+    reg  [8:0]  square_row;
+    wire        square_pending = (square_row != row);
+    wire        up_possible    = row[8] | outward_fits;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            outward_fits <= 1'b0;
+            square_row   <= 9'd0;
+        end else begin
+            outward_fits <= (row_magnitude < row_top) & (outward_square <= {2'd0, row_limit});
+            square_row   <= row;
+        end
+    end
+
+    // (k + 1) c / h^2, kept within 16 bits
+    wire [25:0] limit_shifted = form[25:0] >> {row_shift, 1'b0};
+    wire [15:0] limit_value   = (limit_shifted[25:16] != 10'd0) ? 16'hffff : limit_shifted[15:0];
+
+    // Doppler step from the tilt: the largest h of 16, 8, 4 and 2 with abs(b) h <= 4c, else 1
+    wire [20:0] b_magnitude = coef_b[20] ? (21'd0 - coef_b) : coef_b;
+    wire [22:0] b_wide      = {2'd0, b_magnitude};
+    wire [22:0] c_wide      = {2'd0, coef_c};
+    wire [2:0]  step_choice = ((b_wide << 2) <= c_wide) ? 3'd4
+                            : ((b_wide << 1) <= c_wide) ? 3'd3
+                            : (b_wide <= c_wide)        ? 3'd2
+                            : (b_wide <= (c_wide << 1)) ? 3'd1 : 3'd0;
+
+    // Leaps of eight columns pay only when the chord is longer, D >= 128c. With 4D < 25c
+    // the chord is shorter than 15 units and a row holds no cell but its anchor.
+    wire [47:0] c_times_25   = {27'd0, coef_c} * 48'd25;
+    wire        chord_wide   = (form[45:0] >= {18'd0, coef_c, 7'd0});
+    wire        chord_narrow = ({form[45:0], 2'd0} < c_times_25);
 
     wire signed [6:0] first_column = (row == visit_row) ? visit_column : -7'sd31;
     wire signed [6:0] column_wide  = {column[5], column};
     wire              left_open    = (column_wide > first_column);
     wire              right_open   = (column != 6'sd31);
-    wire              left_leap    = (column_wide >= first_column + 7'sd8);
-    wire              right_leap   = (column <= 6'sd23);
+    wire              left_leap    = leap_ok & (column_wide >= first_column + 7'sd8);
+    wire              right_leap   = leap_ok & (column <= 6'sd23);
     wire              inner        = in_ellipse & ~emit;
 
-    wire [5:0] row_exit_state = ((row == 5'sd15) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
+    wire [5:0] row_exit_state = ((row == $signed(row_top)) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
     wire       slot_fills     = ((lane + 5'd1) == lanes_in_use);
 
     // channels out of the walk for this dwell are skipped without a table read
@@ -427,13 +500,22 @@ module walk_engine (
     wire reads_slope = (state == S_SEEK_DECIDE) | (state == S_SEEK_RIGHT) | (state == S_SEEK_LEFT_OUT);
     wire reads_flags = reads_slope | (state == S_SEEK_LEFT) | (state == S_SEEK_BACK) | (state == S_SCAN)
                      | (state == S_SKIP) | (state == S_SKIP_BACK) | (state == S_GROUP_TEST);
-    wire waiting     = (reads_flags & eval_pending) | (reads_slope & slope_pending);
+    wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_SHIFT);
+    wire waiting     = (reads_flags & eval_pending) | (reads_slope & slope_pending)
+                     | (reads_rows & (eval_pending | slope_pending | square_pending));
+
+    // the largest anchor move of 64, 8, 4, 2 or 1 units that stays short of the chord centre
+    wire [4:0]  anchor_flags = anchor_right[0] ? anchor_right : anchor_left;
+    wire        anchor_jump  = anchor_flags[4];
+    wire [1:0]  anchor_size  = anchor_flags[3] ? 2'd3 : anchor_flags[2] ? 2'd2 : anchor_flags[1] ? 2'd1 : 2'd0;
+    wire [13:0] anchor_units = anchor_jump ? 14'd64 : (14'd1 << anchor_size);
 
     // evaluator control from the current flags
     always @(*) begin
         eval_op      = OP_COLUMN;
         eval_advance = 1'b0;
         eval_back    = 1'b0;
+        unit_shift   = anchor_size;
         case (state)
             S_EVAL_CLEAR: begin
                 eval_op      = OP_CLEAR;
@@ -468,7 +550,7 @@ module walk_engine (
             end
             S_SCAN: begin
                 eval_op      = (~emit & right_leap) ? OP_JUMP : OP_COLUMN;
-                eval_advance = in_ellipse & ~(emit & cell_valid) & ~(emit & slot_fills) & right_open;
+                eval_advance = in_ellipse & ~(emit & cell_valid) & ~(emit & slot_fills) & right_open & ~single_cell;
             end
             S_SKIP: begin
                 eval_op      = OP_JUMP;
@@ -487,6 +569,11 @@ module walk_engine (
             S_ROW_UP: begin
                 eval_op      = OP_ROW;
                 eval_advance = 1'b1;
+            end
+            S_SHIFT: begin
+                eval_op      = anchor_jump ? OP_JUMP : OP_UNIT;
+                eval_back    = ~anchor_right[0];
+                eval_advance = anchor_right[0] | anchor_left[0];
             end
             S_GROUP_U: begin
                 eval_op      = OP_LOAD_GX;
@@ -511,69 +598,82 @@ module walk_engine (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state            <= S_IDLE;
-            purpose          <= PURPOSE_SCAN;
-            group_mode       <= 1'b0;
-            scan_pending     <= 1'b0;
-            p11_dwell        <= 20'd0;
-            p12_dwell        <= 20'd0;
-            p22_dwell        <= 20'd0;
-            drift_dopp       <= 16'd0;
-            bias_offset      <= 20'd0;
-            bias_latched     <= 25'd0;
-            prop_latched     <= 23'd0;
-            centre_ready     <= 1'b0;
-            found_dwell      <= 16'd0;
-            confirming_dwell <= 16'd0;
-            walk_channels    <= 16'd0;
-            dwell_position   <= WALK_START;
-            next_position    <= WALK_START;
-            next_restart     <= 1'b1;
-            degenerate_mask  <= 16'd0;
-            coef_a           <= 21'd0;
-            coef_b           <= 21'sd0;
-            coef_c           <= 21'd0;
-            d_value          <= 46'd0;
-            row_limit        <= 8'd0;
-            code_centre      <= 16'd0;
-            dopp_centre      <= 16'd0;
-            prn              <= 5'd0;
-            scale            <= 31'd0;
-            shell            <= 4'd0;
-            channel          <= 4'd0;
-            row              <= 5'sd0;
-            column           <= 6'sd0;
-            visit_row        <= 5'sd0;
-            visit_column     <= 7'sd0;
-            live             <= 1'b0;
-            exhausted        <= 1'b0;
-            emitted_any      <= 1'b0;
-            slot             <= 7'd0;
-            lane             <= 5'd0;
-            scan_channel     <= 4'd0;
-            group_code       <= 16'd0;
-            group_dopp       <= 16'd0;
-            group_row        <= 2'sd0;
-            group_column     <= 2'sd0;
-            offset_code      <= 15'sd0;
-            offset_dopp      <= 17'sd0;
-            mul_start        <= 1'b0;
-            mul_op           <= MUL_D;
-            table_req        <= 1'b0;
-            table_addr       <= 6'd0;
-            table_ready      <= 1'b0;
-            table_word       <= 64'd0;
-            cell_valid       <= 1'b0;
-            cell_end         <= 1'b0;
-            cell_lane        <= 4'd0;
-            cell_kind        <= 1'b0;
-            cell_channel     <= 4'd0;
-            cell_code        <= 14'd0;
-            cell_dopp        <= 16'd0;
-            cell_prn         <= 5'd0;
+            state             <= S_IDLE;
+            purpose           <= PURPOSE_SCAN;
+            group_mode        <= 1'b0;
+            scan_pending      <= 1'b0;
+            p11_dwell         <= 20'd0;
+            p12_dwell         <= 20'd0;
+            p22_dwell         <= 20'd0;
+            drift_dopp        <= 16'd0;
+            bias_offset       <= 20'd0;
+            bias_latched      <= 25'd0;
+            prop_latched      <= 23'd0;
+            centre_ready      <= 1'b0;
+            found_dwell       <= 16'd0;
+            confirming_dwell  <= 16'd0;
+            walk_channels     <= 16'd0;
+            dwell_position    <= WALK_START;
+            next_position     <= WALK_START;
+            next_restart      <= 1'b1;
+            degenerate_mask   <= 16'd0;
+            dropped           <= 16'd0;
+            held_valid        <= 16'd0;
+            held_enable       <= 16'd0;
+            shadow_valid      <= 1'b0;
+            shadow_channel    <= 4'd0;
+            shadow_covariance <= 60'd0;
+            mapping_lost      <= 1'b0;
+            coef_a            <= 21'd0;
+            coef_b            <= 21'sd0;
+            coef_c            <= 21'd0;
+            d_value           <= 46'd0;
+            row_limit         <= 16'd0;
+            row_shift         <= 3'd4;
+            leap_ok           <= 1'b1;
+            single_cell       <= 1'b0;
+            code_centre       <= 16'd0;
+            dopp_centre       <= 16'd0;
+            prn               <= 5'd0;
+            scale             <= 31'd0;
+            shell             <= 4'd0;
+            channel           <= 4'd0;
+            row               <= 9'sd0;
+            column            <= 6'sd0;
+            row_offset        <= 14'sd0;
+            visit_row         <= 9'sd0;
+            visit_column      <= 7'sd0;
+            shift_return      <= S_IDLE;
+            live              <= 1'b0;
+            exhausted         <= 1'b0;
+            emitted_any       <= 1'b0;
+            slot              <= 7'd0;
+            lane              <= 5'd0;
+            scan_channel      <= 4'd0;
+            group_code        <= 16'd0;
+            group_dopp        <= 16'd0;
+            group_row         <= 2'sd0;
+            group_column      <= 2'sd0;
+            offset_code       <= 15'sd0;
+            offset_dopp       <= 17'sd0;
+            mul_start         <= 1'b0;
+            mul_op            <= MUL_D;
+            table_req         <= 1'b0;
+            table_addr        <= 6'd0;
+            table_ready       <= 1'b0;
+            table_word        <= 64'd0;
+            cell_valid        <= 1'b0;
+            cell_end          <= 1'b0;
+            cell_lane         <= 4'd0;
+            cell_kind         <= 1'b0;
+            cell_channel      <= 4'd0;
+            cell_code         <= 14'd0;
+            cell_dopp         <= 16'd0;
+            cell_prn          <= 5'd0;
         end else begin
             mul_start    <= 1'b0;
             centre_ready <= 1'b0;
+            mapping_lost <= 1'b0;
             table_ready  <= table_ack;
             if (table_ack)
                 table_word <= table_rdata;
@@ -607,6 +707,9 @@ module walk_engine (
 
                     // bias reduction starts here
                     S_DWELL_MASKS: begin
+                        dropped          <= 16'd0;
+                        held_valid       <= 16'd0;
+                        shadow_valid     <= 1'b0;
                         found_dwell      <= found_mask;
                         confirming_dwell <= confirming_mask;
                         walk_channels    <= ~found_mask & ~confirming_mask;
@@ -623,9 +726,9 @@ module walk_engine (
                     end
 
                     S_STEP_START: begin
-                        shell        <= dwell_position[19:16];
-                        channel      <= dwell_position[15:12];
-                        visit_row    <= dwell_position[11:7];
+                        shell        <= dwell_position[23:20];
+                        channel      <= dwell_position[19:16];
+                        visit_row    <= dwell_position[15:7];
                         visit_column <= dwell_position[6:0];
                         slot         <= 7'd0;
                         live         <= 1'b0;
@@ -714,7 +817,7 @@ module walk_engine (
                             prn         <= table_word[52:48];
                             scale       <= {15'd0, reference_block - table_word[47:32]};
                             if ((purpose == PURPOSE_GROUP)
-                                || (table_word[63] && !found_dwell[target] && !confirming_dwell[target])) begin
+                                || (enable_seen && !found_dwell[target] && !confirming_dwell[target])) begin
                                 state <= S_READ1;
                             end else if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= 1'b0;
@@ -735,9 +838,9 @@ module walk_engine (
                         if (table_ack)
                             table_req <= 1'b0;
                         if (table_ready) begin
-                            coef_a    <= {1'b0, table_word[19:0]} + {1'b0, p11_dwell};
-                            coef_b    <= $signed({table_word[39], table_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
-                            coef_c    <= {1'b0, table_word[59:40]} + {1'b0, p22_dwell};
+                            coef_a    <= {1'b0, covariance_word[19:0]} + {1'b0, p11_dwell};
+                            coef_b    <= $signed({covariance_word[39], covariance_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
+                            coef_c    <= {1'b0, covariance_word[59:40]} + {1'b0, p22_dwell};
                             mul_op    <= MUL_D;
                             mul_start <= 1'b1;
                             state     <= S_MUL_D;
@@ -746,7 +849,10 @@ module walk_engine (
 
                     S_MUL_D: begin
                         if (mul_idle) begin
-                            d_value <= form[45:0];
+                            d_value     <= form[45:0];
+                            row_shift   <= step_choice;
+                            leap_ok     <= chord_wide;
+                            single_cell <= chord_narrow;
                             if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= ~form_positive;
                                 walk_channels[target]   <= form_positive;
@@ -795,7 +901,7 @@ module walk_engine (
 
                     S_MUL_ROW: begin
                         if (mul_idle) begin
-                            row_limit <= (form[48:16] != 33'd0) ? 8'hff : form[15:8];
+                            row_limit <= limit_value;
                             mul_op    <= MUL_OFFSET;
                             mul_start <= 1'b1;
                             state     <= S_MUL_OFFSET;
@@ -811,32 +917,45 @@ module walk_engine (
                     end
 
                     S_EVAL_CLEAR: begin
-                        row    <= 5'sd0;
-                        column <= 6'sd0;
-                        if (visit_row > 5'sd0)
+                        row        <= 9'sd0;
+                        column     <= 6'sd0;
+                        row_offset <= 14'sd0;
+                        if (visit_row > 9'sd0)
                             state <= S_NAV_UP;
-                        else if (visit_row < 5'sd0)
+                        else if (visit_row < 9'sd0)
                             state <= S_NAV_DOWN;
                         else
                             state <= S_ROW_START;
                     end
 
+                    // rows move at a fixed code, and the anchor moves once on the last row
                     S_NAV_UP: begin
-                        if (row == visit_row)
-                            state <= S_ROW_START;
-                        else if (up_possible)
-                            row <= row + 5'sd1;
-                        else
+                        if (row == visit_row) begin
+                            shift_return <= S_ROW_START;
+                            state        <= S_SHIFT;
+                        end else if (up_possible) begin
+                            row <= row + 9'sd1;
+                        end else begin
                             state <= S_NEXT_CHANNEL;
+                        end
                     end
 
                     S_NAV_DOWN: begin
-                        if (row == visit_row)
-                            state <= S_ROW_START;
-                        else if (outward_fits)
-                            row <= row - 5'sd1;
+                        if ((row != visit_row) && outward_fits) begin
+                            row <= row - 9'sd1;
+                        end else begin
+                            shift_return <= S_ROW_START;
+                            state        <= S_SHIFT;
+                        end
+                    end
+
+                    S_SHIFT: begin
+                        if (anchor_right[0])
+                            row_offset <= row_offset + $signed(anchor_units);
+                        else if (anchor_left[0])
+                            row_offset <= row_offset - $signed(anchor_units);
                         else
-                            state <= S_ROW_START;
+                            state <= shift_return;
                     end
 
                     S_ROW_START: begin
@@ -855,9 +974,12 @@ module walk_engine (
                             state <= S_SEEK_DECIDE;
                     end
 
+                    // a row of a channel with a single cell per row holds at most its anchor
                     S_SEEK_DECIDE: begin
                         if (in_ellipse)
-                            state <= left_open ? S_SEEK_LEFT : S_SCAN;
+                            state <= (left_open && !single_cell) ? S_SEEK_LEFT : S_SCAN;
+                        else if (single_cell)
+                            state <= row_exit_state;
                         else if (descend_right && right_open)
                             state <= S_SEEK_RIGHT;
                         else if (descend_left && left_open)
@@ -908,7 +1030,9 @@ module walk_engine (
                         if (!in_ellipse) begin
                             state <= row_exit_state;
                         end else if (!emit) begin
-                            if (right_leap) begin
+                            if (single_cell) begin
+                                state <= row_exit_state;
+                            end else if (right_leap) begin
                                 column <= column + 6'sd8;
                                 state  <= S_SKIP;
                             end else if (right_open) begin
@@ -917,7 +1041,7 @@ module walk_engine (
                                 state <= row_exit_state;
                             end
                         end else if (!cell_valid) begin
-                            cell_valid   <= 1'b1;
+                            cell_valid   <= ~dropped[channel];
                             cell_end     <= 1'b0;
                             cell_lane    <= lane[3:0];
                             cell_kind    <= 1'b0;
@@ -930,7 +1054,7 @@ module walk_engine (
                             if (slot_fills) begin
                                 live  <= 1'b1;
                                 state <= S_END_TOKEN;
-                            end else if (right_open) begin
+                            end else if (right_open && !single_cell) begin
                                 column <= column + 6'sd1;
                             end else begin
                                 state <= row_exit_state;
@@ -970,14 +1094,18 @@ module walk_engine (
                         end
                     end
 
+                    // the new row starts at column 0 on its anchor
                     S_ROW_UP: begin
-                        row   <= row + 5'sd1;
-                        state <= S_SEEK_DECIDE;
+                        row          <= row + 9'sd1;
+                        column       <= 6'sd0;
+                        row_offset   <= row_offset + {{5{column[5]}}, column, 3'd0};
+                        shift_return <= S_SEEK_DECIDE;
+                        state        <= S_SHIFT;
                     end
 
                     S_NEXT_CHANNEL: begin
                         live         <= 1'b0;
-                        visit_row    <= -5'sd15;
+                        visit_row    <= -9'sd240;
                         visit_column <= -7'sd31;
                         state        <= S_SLOT_WALK;
                         channel      <= next_channel;
@@ -1095,6 +1223,24 @@ module walk_engine (
 
                     default: state <= S_IDLE;
                 endcase
+            end
+
+            // a second channel's covariance cannot be kept, so the dwell ends
+            if (saved_valid) begin
+                dropped[saved_channel] <= 1'b1;
+                if (!saved_covariance && !held_valid[saved_channel]) begin
+                    held_valid[saved_channel]  <= 1'b1;
+                    held_enable[saved_channel] <= table_rdata[63];
+                end
+                if (saved_covariance && saved_walking) begin
+                    if (!shadow_valid) begin
+                        shadow_valid      <= 1'b1;
+                        shadow_channel    <= saved_channel;
+                        shadow_covariance <= table_rdata[59:0];
+                    end else if (shadow_channel != saved_channel) begin
+                        mapping_lost <= 1'b1;
+                    end
+                end
             end
         end
     end
