@@ -331,6 +331,50 @@ The power targets of the specification are set for three modes.
    * - idle
      - search stopped, sample buffer filling, SPI polling
 
+.. list-table:: Power at the slow corner, run r18 (make power)
+   :header-rows: 1
+
+   * - mode
+     - standard cells
+     - internal
+     - switching
+     - leakage
+     - SRAMs (estimate)
+     - ratio to full load
+     - limit
+   * - idle
+     - 7.176 mW
+     - 5.013 mW
+     - 2.086 mW
+     - 0.077 mW
+     - 0.040 mW
+     - 10.2%
+     - 15%
+   * - partial load
+     - 34.076 mW
+     - 24.536 mW
+     - 9.462 mW
+     - 0.078 mW
+     - 1.380 mW
+     - 48.5%, missed
+     - 40%
+   * - full load
+     - 70.252 mW
+     - 50.912 mW
+     - 19.261 mW
+     - 0.079 mW
+     - 1.390 mW
+     -
+     -
+
+The ratios count standard cells alone. In idle no energy SRAM was enabled and
+no buffer SRAM was enabled without a write, which meets the specification's
+idle SRAM rule. The clock tree takes 4.08, 13.08 and 24.49 mW of the three
+windows. At full load the core draws about 66 mA from VDD at 1.08 V, SRAMs
+included. These
+figures use the nominal extraction of the layout, and the SRAM power is an
+estimate because the SRAM Liberty gives a fixed energy for each access.
+
 With lane_limit = 3 the walk uses lanes 0 to 2, one quadrant of the lane bank,
 and the other quadrants stay gated. Confirm groups always use lanes 0 to 8,
 so partial load rises while a channel confirms. The chip has no sleep mode.
@@ -466,7 +510,11 @@ computes the power of each window at the slow corner with the nominal
 extraction of the layout. The idle and partial ratios count standard cells
 alone. power_summary.txt gives for each window the total, its split into
 internal, switching and leakage power, the SRAMs and pads, the ratios against
-15% and 40% and the idle SRAM rule, and lists the collected reports. The SRAM
+15% and 40% and the idle SRAM rule, and lists the collected reports.
+breakdown.txt splits the standard-cell power of each window by unit and the
+clock tree by clock and part, and report_power's own report of each window is
+kept beside it. make power fails when a ratio or the SRAM rule misses, as the
+partial ratio does on r18. The SRAM
 Liberty gives a fixed energy for each access at every corner, so every figure
 that includes the SRAMs is marked as an estimate.
 

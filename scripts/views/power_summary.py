@@ -41,7 +41,10 @@ def main():
     work = Path(args.work)
     out = Path(args.out)
     problems = []
-    lines = ["Power at the slow corner, final netlist with extracted parasitics", ""]
+    log = Path(args.log)
+    text = log.read_text(errors="replace") if log.is_file() else ""
+    inputs = [line for line in text.splitlines() if line.startswith("netlist ")]
+    lines = ["Power at the slow corner", *inputs[:1], ""]
 
     # standard cells, then the whole chip
     lines.append(f"{'window':<12} {'cells mW':>10} {'internal':>10} {'switching':>10} {'leakage':>10}"
@@ -69,12 +72,11 @@ def main():
                      f" {milliwatts(macros) + ' est':>12} {milliwatts(pads):>8} {milliwatts(chip) + ' est':>12}")
     lines.append("")
     lines.append("The ratios count the standard cells alone. Figures marked est include the")
-    lines.append("SRAMs, whose Liberty gives a fixed energy per access at every corner.")
+    lines.append("SRAMs, whose Liberty gives a fixed energy per access at every corner, and")
+    lines.append("the SRAM rows of the breakdown are estimates for the same reason.")
     lines.append("")
 
     # verdicts as the power-ratio script printed them
-    log = Path(args.log)
-    text = log.read_text(errors="replace") if log.is_file() else ""
     verdicts = [line for line in text.splitlines()
                 if re.match(r"^(idle_ratio|partial_ratio|full_load_mw|idle_energy_sram|idle_buffer_sram|POWER RATIOS)", line)]
     if not verdicts:
