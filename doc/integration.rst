@@ -513,10 +513,10 @@ internal, switching and leakage power, the SRAMs and pads, the ratios against
 15% and 40% and the idle SRAM rule, and lists the collected reports.
 breakdown.txt splits the standard-cell power of each window by unit and the
 clock tree by clock and part, and report_power's own report of each window is
-kept beside it. make power fails when a ratio or the SRAM rule misses, as the
-partial ratio does on r18. The SRAM
-Liberty gives a fixed energy for each access at every corner, so every figure
-that includes the SRAMs is marked as an estimate.
+kept beside it. The SRAM Liberty gives a fixed energy for each access at
+every corner, so every figure that includes the SRAMs is marked as an
+estimate. make power fails when a ratio or the SRAM rule misses, as the
+partial ratio does on r18.
 
 Rebuilding
 ----------
