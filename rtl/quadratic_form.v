@@ -138,6 +138,7 @@ module quadratic_form (
     (* keep *) reg unit_form_first;
     (* keep *) reg unit_form_second;
     (* keep *) reg back_form;
+    reg [1:0]      unit_size;
     (* keep *) reg move_excess_base;
     (* keep *) reg move_excess_first;
     (* keep *) reg move_excess_second;
@@ -164,6 +165,7 @@ module quadratic_form (
             unit_form_first    <= 1'b0;
             unit_form_second   <= 1'b0;
             back_form          <= 1'b0;
+            unit_size          <= 2'd0;
             move_excess_base   <= 1'b0;
             move_excess_first  <= 1'b0;
             move_excess_second <= 1'b0;
@@ -188,6 +190,7 @@ module quadratic_form (
             unit_form_first    <= (operation == OP_UNIT);
             unit_form_second   <= (operation == OP_UNIT);
             back_form          <= step_back;
+            unit_size          <= unit_shift;
             move_excess_base   <= moving;
             move_excess_first  <= moving;
             move_excess_second <= moving;
@@ -256,7 +259,7 @@ module quadratic_form (
     reg signed [39:0] unit_b;
 
     always @(*) begin
-        case (unit_shift)
+        case (unit_size)
             2'd0: begin
                 unit_slope  = gx;
                 unit_square = cell_c;
@@ -378,41 +381,59 @@ module quadratic_form (
     );
 
     // A move of n code units to the right stays short of the chord centre rounded half up
-    // while q(x + n) <= q(x + n - 1), that is GX + (2n - 1) c <= 0, and one to the left
-    // while GX > (2n - 1) c. Flag bit p is for n = 1, 2, 4, 8 and 64.
-    reg signed [40:0] odd_c [0:4];
+    // while GX + (2n - 1) c <= 0, that is c - GX >= 2n c, and one to the left while
+    // GX > (2n - 1) c, that is GX + c - 1 >= 2n c. Each sum is compared with c after a
+    // shift by log2(2n), and flag bit p is for n = 1, 2, 4, 8 and 64.
+    reg [20:0] c_less_one;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            odd_c[0] <= 41'sd0;
-            odd_c[1] <= 41'sd0;
-            odd_c[2] <= 41'sd0;
-            odd_c[3] <= 41'sd0;
-            odd_c[4] <= 41'sd0;
-        end else begin
-            odd_c[0] <= cell_c;
-            odd_c[1] <= (cell_c <<< 1) + cell_c;
-            odd_c[2] <= (cell_c <<< 3) - cell_c;
-            odd_c[3] <= (cell_c <<< 4) - cell_c;
-            odd_c[4] <= (cell_c <<< 7) - cell_c;
-        end
+        if (!rst_n)
+            c_less_one <= 21'd0;
+        else
+            c_less_one <= coef_c - 21'd1;
     end
 
-    wire signed [40:0] gx_negated = 41'sd0 - gx;
+    wire [40:0] right_sum;
+    wire [40:0] left_sum;
+
+    prefix_adder #(
+        .WIDTH (41)
+    ) u_right_sum (
+        .a         ({20'd0, coef_c}),
+        .b         (~{gx[39], gx}),
+        .carry_in  (1'b1),
+        .sum       (right_sum),
+        .carry_out ()
+    );
+
+    prefix_adder #(
+        .WIDTH (41)
+    ) u_left_sum (
+        .a         ({gx[39], gx}),
+        .b         ({20'd0, c_less_one}),
+        .carry_in  (1'b0),
+        .sum       (left_sum),
+        .carry_out ()
+    );
 
     reg [4:0] anchor_step_right;
     reg [4:0] anchor_step_left;
-    integer   size;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             anchor_step_right <= 5'd0;
             anchor_step_left  <= 5'd0;
         end else begin
-            for (size = 0; size < 5; size = size + 1) begin
-                anchor_step_right[size] <= (gx_negated >= odd_c[size]);
-                anchor_step_left[size]  <= ($signed({gx[39], gx}) > odd_c[size]);
-            end
+            anchor_step_right[0] <= ~right_sum[40] & (right_sum[39:1] >= {18'd0, coef_c});
+            anchor_step_right[1] <= ~right_sum[40] & (right_sum[39:2] >= {17'd0, coef_c});
+            anchor_step_right[2] <= ~right_sum[40] & (right_sum[39:3] >= {16'd0, coef_c});
+            anchor_step_right[3] <= ~right_sum[40] & (right_sum[39:4] >= {15'd0, coef_c});
+            anchor_step_right[4] <= ~right_sum[40] & (right_sum[39:7] >= {12'd0, coef_c});
+            anchor_step_left[0]  <= ~left_sum[40] & (left_sum[39:1] >= {18'd0, coef_c});
+            anchor_step_left[1]  <= ~left_sum[40] & (left_sum[39:2] >= {17'd0, coef_c});
+            anchor_step_left[2]  <= ~left_sum[40] & (left_sum[39:3] >= {16'd0, coef_c});
+            anchor_step_left[3]  <= ~left_sum[40] & (left_sum[39:4] >= {15'd0, coef_c});
+            anchor_step_left[4]  <= ~left_sum[40] & (left_sum[39:7] >= {12'd0, coef_c});
         end
     end
 

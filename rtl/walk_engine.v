@@ -466,11 +466,10 @@ module walk_engine (
                             : (b_wide <= c_wide)        ? 3'd2
                             : (b_wide <= (c_wide << 1)) ? 3'd1 : 3'd0;
 
-    // Leaps of eight columns pay only when the chord is longer, D >= 128c. With 4D < 25c
-    // the chord is shorter than 15 units and a row holds no cell but its anchor.
-    wire [47:0] c_times_25   = {27'd0, coef_c} * 48'd25;
-    wire        chord_wide   = (form[45:0] >= {18'd0, coef_c, 7'd0});
-    wire        chord_narrow = ({form[45:0], 2'd0} < c_times_25);
+    // Leaps of eight columns pay only when the chord is longer, D >= 128c. With D < 4c
+    // the chord is shorter than 12 units and a row holds no cell but its anchor.
+    wire        chord_wide   = (form[45:7] >= {18'd0, coef_c});
+    wire        chord_narrow = (form[45:2] < {23'd0, coef_c});
 
     wire signed [6:0] first_column = (row == visit_row) ? visit_column : -7'sd31;
     wire signed [6:0] column_wide  = {column[5], column};
