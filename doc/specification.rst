@@ -724,12 +724,24 @@ Walk throughput
 ~~~~~~~~~~~~~~~
 
 Each pass needs at most 16 new walk cells in the 1,200 cycles of the pass
-before, and the scheduler evaluates about one grid position every two cycles.
-It can therefore pass over about 37 positions for every cell it issues before
-a pass has to wait. A move to the next row also moves the code to the new
-anchor in single code units, one for every unit that o_j changes, which is at
-most 5 moves for h > 1. Rows are visited only as far as j^2 h^2 <= (k + 1) c,
-because a row beyond holds no cell of shell k.
+before, and within a row the scheduler evaluates about one grid position every
+two cycles. It can therefore pass over about 37 positions for every cell it
+issues before a pass has to wait. Each row starts on its anchor, and the
+code moves there from where the last row ended in steps of 64, 8, 4, 2 or 1
+code units, three cycles each. Each shell visits again every row with
+j^2 h^2 <= (k + 1) c, because a row beyond holds no cell of shell k, so a
+channel with few cells per row costs more cycles per cell. A channel with D < 4c has no cell in a row but the
+anchor, and the scheduler then tests the anchor alone.
+
+A thin tilted channel can therefore delay passes. In the ellipse run the thin
+tilted case above (99 cells) started five passes late, the longest interval
+between pass starts being 2,042 cycles, and in a simulation of the scheduler
+alone the same ellipse with a = 2,694 (D = 191, 47 cells) gave 2,869 cycles.
+In that simulation, ten random sets of about eight channels, with code and
+Doppler standard deviations of 1 to 60 and 1 to 40 units, gave intervals of
+up to 2,511 cycles. The fixed grid gave up to 3,697 cycles on the same sets,
+while the new walk searched 1.6 to 18 times as many cells in their first
+step. The workload runs without a late pass.
 
 A walk continues across dwells, each dwell taking the next 96 x Lu cells. A
 dwell that reaches the end of the walk leaves its remaining slots idle, and
@@ -838,7 +850,7 @@ dwell start's words.
        the dwell start, in the same dwell
      - The word is stored and the dwell in progress ends as on a clock update
        (next section).
-   * - further writes to a channel already written in this dwell
+   * - a word written again in the same dwell
      - stored, with no further effect on the dwell
    * - word 2 or 3
      - stored, and the search goes on
