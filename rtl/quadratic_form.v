@@ -30,8 +30,6 @@ module quadratic_form (
     output wire signed [39:0] gy,
     output wire               in_ellipse,
     output wire               at_or_above_zero,
-    output wire               descend_right,
-    output wire               descend_left,
     output wire [4:0]         anchor_right,
     output wire [4:0]         anchor_left
 );
@@ -440,58 +438,22 @@ module quadratic_form (
     assign anchor_right = anchor_step_right;
     assign anchor_left  = anchor_step_left;
 
-    // The slope flags compare GX with 8c one cycle after GX settles, so after a move they
-    // follow a cycle later than the shell flags, and slope_pending covers that cycle.
-    wire signed [40:0] gx_wide     = gx;
-    wire signed [40:0] cell_c_wide = cell_c <<< 3;
-    wire [40:0]        gx_plus_c;
-    wire [40:0]        c_minus_gx;
-
-    prefix_adder #(
-        .WIDTH (41)
-    ) u_gx_plus_c (
-        .a         (gx_wide),
-        .b         (cell_c_wide),
-        .carry_in  (1'b0),
-        .sum       (gx_plus_c),
-        .carry_out ()
-    );
-
-    prefix_adder #(
-        .WIDTH (41)
-    ) u_c_minus_gx (
-        .a         (cell_c_wide),
-        .b         (~gx_wide),
-        .carry_in  (1'b1),
-        .sum       (c_minus_gx),
-        .carry_out ()
-    );
-
-    reg slope_right;
-    reg slope_left;
+    // The anchor flags follow GX by a cycle, so after a move they settle a cycle later than
+    // the shell flags, and slope_pending covers that cycle.
     reg slope_settling;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            slope_right    <= 1'b0;
-            slope_left     <= 1'b0;
+        if (!rst_n)
             slope_settling <= 1'b0;
-        end else begin
-            slope_right    <= gx[39] & gx_plus_c[40];
-            slope_left     <= ~gx[39] & c_minus_gx[40];
+        else
             slope_settling <= move_gx | clear_gx;
-        end
     end
 
     assign slope_pending = move_gx | clear_gx | slope_settling;
 
-    // shell and slope flags
+    // shell flags
     assign in_ellipse       = excess[49];
     assign at_or_above_zero = ~form[48];
-
-    // q falls a column to the right when GX < -8c and to the left when GX > 8c
-    assign descend_right = slope_right;
-    assign descend_left  = slope_left;
 
 endmodule
 

@@ -67,8 +67,6 @@ module walk_engine (
     localparam [5:0] S_ROW_START     = 6'd20;
     localparam [5:0] S_SEEK_CLAMP    = 6'd21;
     localparam [5:0] S_SEEK_DECIDE   = 6'd22;
-    localparam [5:0] S_SEEK_RIGHT    = 6'd23;
-    localparam [5:0] S_SEEK_LEFT_OUT = 6'd24;
     localparam [5:0] S_SEEK_LEFT     = 6'd25;
     localparam [5:0] S_SEEK_BACK     = 6'd26;
     localparam [5:0] S_SCAN          = 6'd27;
@@ -397,8 +395,6 @@ module walk_engine (
     reg  [1:0] unit_shift;
     wire       in_ellipse;
     wire       emit;
-    wire       descend_right;
-    wire       descend_left;
 
     quadratic_form u_form (
         .clk              (clk),
@@ -427,8 +423,6 @@ module walk_engine (
         .gy               (gy),
         .in_ellipse       (in_ellipse),
         .at_or_above_zero (emit),
-        .descend_right    (descend_right),
-        .descend_left     (descend_left),
         .anchor_right     (anchor_right),
         .anchor_left      (anchor_left)
     );
@@ -496,12 +490,10 @@ module walk_engine (
     end
 
     // a state that reads the flags waits until they show the last command
-    wire reads_slope = (state == S_SEEK_DECIDE) | (state == S_SEEK_RIGHT) | (state == S_SEEK_LEFT_OUT);
-    wire reads_flags = reads_slope | (state == S_SEEK_LEFT) | (state == S_SEEK_BACK) | (state == S_SCAN)
+    wire reads_flags = (state == S_SEEK_DECIDE) | (state == S_SEEK_LEFT) | (state == S_SEEK_BACK) | (state == S_SCAN)
                      | (state == S_SKIP) | (state == S_SKIP_BACK) | (state == S_GROUP_TEST);
     wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_SHIFT);
-    wire waiting     = (reads_flags & eval_pending) | (reads_slope & slope_pending)
-                     | (reads_rows & (eval_pending | slope_pending | square_pending));
+    wire waiting     = (reads_flags & eval_pending) | (reads_rows & (eval_pending | slope_pending | square_pending));
 
     // the largest anchor move of 64, 8, 4, 2 or 1 units that stays short of the chord centre
     wire [4:0]  anchor_flags = anchor_right[0] ? anchor_right : anchor_left;
@@ -531,13 +523,6 @@ module walk_engine (
             end
             S_SEEK_CLAMP: begin
                 eval_advance = (column_wide < first_column);
-            end
-            S_SEEK_RIGHT: begin
-                eval_advance = ~in_ellipse & descend_right & right_open;
-            end
-            S_SEEK_LEFT_OUT: begin
-                eval_back    = 1'b1;
-                eval_advance = ~in_ellipse & descend_left & left_open;
             end
             S_SEEK_LEFT: begin
                 eval_op      = left_leap ? OP_JUMP : OP_COLUMN;
@@ -973,34 +958,12 @@ module walk_engine (
                             state <= S_SEEK_DECIDE;
                     end
 
-                    // a row of a channel with a single cell per row holds at most its anchor
+                    // A row starts on its anchor, where q is lowest, or right of the cells it
+                    // has issued, so a start beyond shell k ends the row. A channel with one
+                    // cell per row holds at most its anchor.
                     S_SEEK_DECIDE: begin
                         if (in_ellipse)
                             state <= (left_open && !single_cell) ? S_SEEK_LEFT : S_SCAN;
-                        else if (single_cell)
-                            state <= row_exit_state;
-                        else if (descend_right && right_open)
-                            state <= S_SEEK_RIGHT;
-                        else if (descend_left && left_open)
-                            state <= S_SEEK_LEFT_OUT;
-                        else
-                            state <= row_exit_state;
-                    end
-
-                    S_SEEK_RIGHT: begin
-                        if (in_ellipse)
-                            state <= S_SCAN;
-                        else if (descend_right && right_open)
-                            column <= column + 6'sd1;
-                        else
-                            state <= row_exit_state;
-                    end
-
-                    S_SEEK_LEFT_OUT: begin
-                        if (in_ellipse)
-                            state <= S_SEEK_LEFT;
-                        else if (descend_left && left_open)
-                            column <= column - 6'sd1;
                         else
                             state <= row_exit_state;
                     end
