@@ -54,15 +54,14 @@ proc macro_lefs {} {
 }
 
 # outline
-# The core holds 1.040 mm2 of SRAMs and 1.07 mm2 of synthesized cells, which
-# grow by 0.17 mm2 when the 11,850 flops become scan flops and by a further
-# 18% with the clock tree, repair and hold cells: 2.51 mm2 at 52% needs a
-# core of 2.2 mm square.
+# The outline is frozen at a core of 4,556 sites by 579 rows (2,186.88 x
+# 2,188.62 um), sized at 52% utilization from the routed cell area of run
+# r10, clock tree, repair and hold cells included.
 set target_utilization 0.52
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {4583 * $site_width}]
-set core_height [expr {582 * $row_height}]
+set core_width [expr {4556 * $site_width}]
+set core_height [expr {579 * $row_height}]
 
 # Seal ring, bond pad and pad cell stack up from the die edge, then a gap
 # holds the core ring. The core corner sits on a common multiple of the site

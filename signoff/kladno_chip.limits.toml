@@ -71,3 +71,10 @@ max = 48
 [[goal]]
 figure = "bench_update_cycles"
 max = 1200
+
+# outline fixed at RTL freeze: core 2,186.88 x 2,188.62 um at 52% utilization,
+# die 2,912.64 x 2,914.38 um with the pad ring, seal ring and margins
+[[goal]]
+figure = "die_area_um2"
+min = 8488000
+max = 8489000
