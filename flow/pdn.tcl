@@ -53,6 +53,142 @@ foreach master_name $sram_masters {
 
 pdngen
 
+# north and south supply pads
+# pdngen runs ring stubs only to the east and west pads. On the north and
+# south sides each core supply pad gets a stub of its own. A VDD pad has a
+# TopMetal2 pin at its core-side bus, which the stub from the outer VDD ring
+# overlaps. A VSS pad has its bus on TopMetal1 alone, so its stub runs on
+# TopMetal1 under the VDD ring and drops a via onto the inner VSS ring.
+set stub_width 18.0
+set ring_via [$block findVia via6_7_18000_8330_4_9_1960_1960]
+if {$ring_via eq "NULL"} {
+    error "no TopMetal1 to TopMetal2 via of the core ring to reuse for the pad stubs"
+}
+
+proc ring_segment {net_name side} {
+    # the horizontal ring segment of a net nearest the die edge on one side
+    set block [ord::get_db_block]
+    set found ""
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+            if {[$box xMax] - [$box xMin] < [[$block getDieArea] dx] / 2} continue
+            set y [$box yMin]
+            if {$found eq "" || ($side eq "north" && $y > [lindex $found 0]) || ($side eq "south" && $y < [lindex $found 0])} {
+                set found [list $y [$box yMax]]
+            }
+        }
+    }
+    if {$found eq ""} { error "no TopMetal2 ring segment of $net_name on the $side side" }
+    return $found
+}
+
+proc pin_boxes {inst pin_name layer_name} {
+    # a pad pin's shapes on one layer, in die coordinates, for R0 and MX pads
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x0 y0
+    set height [$master getHeight]
+    set boxes {}
+    foreach mpin [[$master findMTerm $pin_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne $layer_name} continue
+            if {[$inst getOrient] eq "MX"} {
+                lappend boxes [list [expr {$x0 + [$box xMin]}] [expr {$y0 + $height - [$box yMax]}] \
+                    [expr {$x0 + [$box xMax]}] [expr {$y0 + $height - [$box yMin]}]]
+            } else {
+                lappend boxes [list [expr {$x0 + [$box xMin]}] [expr {$y0 + [$box yMin]}] \
+                    [expr {$x0 + [$box xMax]}] [expr {$y0 + [$box yMax]}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set half_stub [expr {round($stub_width * $dbu / 2)}]
+set stubs 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} continue
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} continue
+    set side [expr {$orient eq "MX" ? "north" : "south"}]
+    set centre [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]
+    set x0 [expr {$centre - $half_stub}]
+    set x1 [expr {$centre + $half_stub}]
+    if {$master_name eq "sg13g2_IOPadVdd"} {
+        set net [$block findNet VDD]
+        lassign [ring_segment VDD $side] ring_y0 ring_y1
+        # the pin nearest the core
+        set pin ""
+        foreach box [pin_boxes $inst vdd TopMetal2] {
+            set pin_y [expr {$side eq "north" ? -[lindex $box 1] : [lindex $box 3]}]
+            if {$pin eq "" || $pin_y > [lindex $pin 0]} { set pin [list $pin_y $box] }
+        }
+        lassign [lindex $pin 1] -> pin_y0 -> pin_y1
+        set swire [odb::dbSWire_create $net ROUTED]
+        if {$side eq "north"} {
+            odb::dbSBox_create $swire $tm2 $x0 $ring_y0 $x1 $pin_y1 STRIPE
+        } else {
+            odb::dbSBox_create $swire $tm2 $x0 $pin_y0 $x1 $ring_y1 STRIPE
+        }
+    } else {
+        set net [$block findNet VSS]
+        lassign [ring_segment VSS $side] ring_y0 ring_y1
+        set pin ""
+        foreach box [pin_boxes $inst vss TopMetal1] {
+            set pin_y [expr {$side eq "north" ? -[lindex $box 1] : [lindex $box 3]}]
+            if {$pin eq "" || $pin_y > [lindex $pin 0]} { set pin [list $pin_y $box] }
+        }
+        lassign [lindex $pin 1] -> pin_y0 -> pin_y1
+        # The stub moves along the pad, at most 25 um off its centre, until
+        # it clears the VDD straps on TopMetal1 by 2 um.
+        set clearance [expr {round(2.0 * $dbu)}]
+        set y_low [expr {min($ring_y0, $pin_y0)}]
+        set y_high [expr {max($ring_y1, $pin_y1)}]
+        set vdd_straps {}
+        foreach swire [[$block findNet VDD] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
+                if {[$box yMax] > $y_low && [$box yMin] < $y_high} {
+                    lappend vdd_straps [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+        set placed_stub 0
+        foreach offset {0 -5 5 -10 10 -15 15 -20 20 -25 25} {
+            set shifted [expr {$centre + round($offset * $dbu)}]
+            set x0 [expr {$shifted - $half_stub}]
+            set x1 [expr {$shifted + $half_stub}]
+            set clear 1
+            foreach strap $vdd_straps {
+                if {[lindex $strap 1] + $clearance > $x0 && [lindex $strap 0] - $clearance < $x1} { set clear 0 }
+            }
+            if {$clear} {
+                set centre $shifted
+                set placed_stub 1
+                break
+            }
+        }
+        if {!$placed_stub} {
+            error "no room for the VSS stub of [$inst getName] between the VDD straps"
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        if {$side eq "north"} {
+            odb::dbSBox_create $swire $tm1 $x0 $ring_y0 $x1 $pin_y1 STRIPE
+        } else {
+            odb::dbSBox_create $swire $tm1 $x0 $pin_y0 $x1 $ring_y1 STRIPE
+        }
+        odb::dbSBox_create $swire $ring_via $centre [expr {($ring_y0 + $ring_y1) / 2}] STRIPE
+    }
+    incr stubs
+    puts "supply stub: [$inst getName] on the $side side at x [expr {$centre / double($dbu)}]"
+}
+if {$stubs != 6} {
+    error "$stubs north and south supply pads got stubs, 6 expected"
+}
+
 # Every supply net must reach the pads in one piece. Only pads and macros
 # are fixed yet, so the cells are checked again after placement.
 foreach net {VDD VSS} {

@@ -141,14 +141,16 @@ stage = "layout"
 reason = "the floorplan swaps every flop for its scan twin with scan_en on SCE, and placement stitches the chains from the scan_in pads to the scan_out muxes"
 
 # power and drop
-# Only the east and west supply pads meet the core ring: pdngen ran no stubs
-# from the north and south ring sides to their pads. Each source is the ring
-# stub beside its pad.
+# Every one of the twelve core supply pads feeds the core ring: pdngen's
+# stubs on the east and west sides, and flow/pdn.tcl's own stubs on the
+# north and south sides. Each source is the point where a pad meets its
+# stub or the stub beside it. The two lists below are written by
+# scripts/supply_sources.tcl from the power grid database.
 [power]
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
 mode = "func"
 corner = "slow_1p08V_125C"
-sources.VDD = [["TopMetal2", 311.44, 1120.495], ["TopMetal2", 311.44, 1711.495], ["TopMetal2", 2613.86, 1514.495]]
-sources.VSS = [["TopMetal2", 328.44, 1271.655], ["TopMetal2", 2596.86, 1074.655], ["TopMetal2", 2596.86, 1862.655]]
+sources.VDD = [["TopMetal2", 2632.000, 1504.330], ["TopMetal2", 904.000, 2613.250], ["TopMetal2", 1996.000, 2613.250], ["TopMetal2", 1372.000, 300.750], ["TopMetal2", 280.000, 1112.330], ["TopMetal2", 280.000, 1700.330]]
+sources.VSS = [["TopMetal2", 2602.000, 1070.655], ["TopMetal2", 2602.000, 1854.655], ["TopMetal1", 1372.000, 2604.000], ["TopMetal1", 904.000, 310.000], ["TopMetal1", 1986.000, 310.000], ["TopMetal2", 310.000, 1266.655]]
