@@ -233,8 +233,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Soft blockages over channels A, B and C and their mouths keep the global
 # placer's logic out of them. Every other net then reaches the SRAM pins
 # through the mouths, and no net is left with pins in two channels and no
-# path between them but over the macros (run r07). Ties, antenna diodes,
-# repair and hold buffers and the clock tree may still use the channels.
+# path between them but over the macros (run r07). The SRAM pin registers
+# are moved into the channels after global placement, and ties, antenna
+# diodes, repair and hold buffers and the clock tree may use them too.
 set spine_x1 [expr {$spine_x + $spine_width}]
 foreach channel $channels {
     lassign $channel bottom top

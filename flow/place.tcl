@@ -22,6 +22,71 @@ global_placement -timing_driven -routability_driven -density 0.60 \
     -pad_left 1 -pad_right 1
 puts "global placement: [expr {[clock seconds] - $start}] s"
 
+# SRAM pin registers
+# The registers that capture an SRAM's DOUT, and those that drive its
+# address, data and enables, move into the channel beside the pin they
+# serve, 20 um from the SRAM's pin edge, and legalisation packs them there.
+# Clock to DOUT takes 6.74 ns of the 8.68 ns period at the slow corner, so
+# the capture wire must stay short, and with the SRAM clock level with the
+# flops the launching wires must be short too. The soft blockage over the
+# channel keeps every other cell of the global placer out. A register that
+# serves several SRAMs (the sample buffer's write word feeds all five
+# banks) stays where the global placer put it.
+set dbu [$block getDbUnitsPerMicron]
+set pin_offset [expr {round(20.0 * $dbu)}]
+set sram_inputs {A_ADDR* A_DIN* A_MEN A_WEN A_REN}
+
+proc is_flop {inst} {
+    return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+# register name to a list of {SRAM pin} it serves
+set served {}
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        set input 0
+        foreach pattern $sram_inputs {
+            if {[string match $pattern $pin]} { set input 1 }
+        }
+        foreach other [$net getITerms] {
+            set register [$other getInst]
+            if {![is_flop $register]} continue
+            set other_pin [[$other getMTerm] getName]
+            if {([string match A_DOUT* $pin] && $other_pin eq "D") || ($input && $other_pin eq "Q")} {
+                dict lappend served [$register getName] [list $sram $iterm]
+            }
+        }
+    }
+}
+
+set moved {}
+set shared 0
+dict for {name pins} $served {
+    set srams [lsort -unique [lmap entry $pins {lindex $entry 0}]]
+    if {[llength $srams] > 1} {
+        incr shared
+        continue
+    }
+    set sram [lindex $srams 0]
+    set register [$block findInst $name]
+    lassign [[lindex $pins 0 1] getAvgXY] ok pin_x pin_y
+    if {[$sram getOrient] eq "MX"} {
+        set y [expr {[[$sram getBBox] yMax] + $pin_offset}]
+    } else {
+        set y [expr {[[$sram getBBox] yMin] - $pin_offset - [[$register getMaster] getHeight]}]
+    }
+    $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+    dict incr moved [$sram getName]
+}
+dict for {sram count} $moved {
+    puts [format "SRAM pin registers: %-44s %4d moved beside its pins" $sram $count]
+}
+puts "SRAM pin registers shared by several SRAMs, left in place: $shared"
+
 # one tie cell per load, placed beside it
 # Ties come after global placement, so that the ties of the SRAMs' A_BM
 # and A_BIST_BM pins stay beside their pins inside the channels, which the
@@ -167,14 +232,88 @@ set start [clock seconds]
 # test_mode is held at 0 by case analysis, which hides its own net from
 # repair: free it while slew, capacitance and fanout are repaired.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 puts "repair_design: [expr {[clock seconds] - $start}] s"
+
+# channel keep-out
+# The global placer keeps logic out of the channels, but its repair buffers
+# and the legaliser can still leave a few gates inside. Every cell in a
+# channel that is neither an SRAM pin register, a BIST collar cell of the
+# channel's SRAMs, nor a tie, buffer, inverter, delay cell or antenna diode
+# moves to the channel's nearer mouth before legalisation.
+proc channel_boxes {block} {
+    set spine {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && ([string match *u_buf_ram* [$inst getName]] ||
+            [string match *u_table_ram* [$inst getName]])} {
+            lappend spine [list [[$inst getBBox] yMin] $inst]
+        }
+    }
+    set boxes {}
+    set spine [lsort -integer -index 0 $spine]
+    for {set i 0} {$i < [llength $spine] - 1} {incr i} {
+        set lower [lindex $spine $i 1]
+        set upper [lindex $spine [expr {$i + 1}] 1]
+        if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0"} {
+            lappend boxes [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] \
+                [[$lower getBBox] xMax] [[$upper getBBox] yMin] [list $lower $upper]]
+        }
+    }
+    return $boxes
+}
+
+proc serves_channel {inst srams} {
+    set master [[$inst getMaster] getName]
+    foreach pattern {sg13g2_tie* sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp} {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    foreach sram $srams {
+        set prefix [string map {.u_macro ""} [$sram getName]]
+        if {[string match "$prefix.u_collar.*" [$inst getName]]} { return 1 }
+    }
+    if {![is_flop $inst]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            if {[lsearch -exact $srams [$other getInst]] >= 0} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc evict_from_channels {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set evicted 0
+    foreach channel [channel_boxes $block] {
+        lassign $channel x0 y0 x1 y1 srams
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isCore] || [$inst isFixed]} continue
+            lassign [$inst getLocation] x y
+            set width [[$inst getMaster] getWidth]
+            if {$x + $width <= $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+            if {[serves_channel $inst $srams]} continue
+            set mouth_x [expr {$x - $x0 < $x1 - $x ? $x0 - $width - round(20.0 * $dbu) : $x1 + round(20.0 * $dbu)}]
+            $inst setLocation $mouth_x $y
+            incr evicted
+        }
+    }
+    return $evicted
+}
+puts "channel keep-out: [evict_from_channels $block] cells moved to the mouths"
 
 # detailed placement
 set start [clock seconds]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+# legalisation can push a cell from a crowded mouth into a channel
+for {set round 1} {$round <= 3} {incr round} {
+    set evicted [evict_from_channels $block]
+    puts "channel keep-out after legalisation, round $round: $evicted cells moved to the mouths"
+    if {!$evicted} break
+    detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 puts "detailed placement: [expr {[clock seconds] - $start}] s"

@@ -96,9 +96,8 @@ foreach {lower upper channel} {u_buf_ram0 u_buf_ram1 A u_buf_ram2 u_buf_ram3 B u
         continue
     }
     set gap [microns [expr {[pin_edge $above] - [pin_edge $below]}]]
-    set mouth [expr {round($mouth_depth * $dbu)}]
-    lappend channel_boxes $channel [list [expr {[lindex [box $below] 0] - $mouth}] [pin_edge $below] \
-        [expr {[lindex [box $below] 2] + $mouth}] [pin_edge $above]]
+    lappend channel_boxes $channel [list [lindex [box $below] 0] [pin_edge $below] \
+        [lindex [box $below] 2] [pin_edge $above]] [list [$below getName] [$above getName]]
     if {[$below getOrient] ne "MX" || [$above getOrient] ne "R0" || abs($gap - $channel_height) > 10.0} {
         lappend facing [format "channel %s: %s %s below %s %s, %.1f um" $channel \
             [$below getName] [$below getOrient] [$above getName] [$above getOrient] $gap]
@@ -113,7 +112,9 @@ foreach index {0 1 2} {
 verdict channels [expr {![llength $facing]}] \
     "pins face across $channel_height um channels[expr {[llength $facing] ? ": [join $facing {; }]" : ""}]"
 
-# keep-outs: no cell inside a macro halo, each channel and its mouths under a soft blockage
+# keep-outs: no cell inside a macro halo, each channel's mouths under a soft
+# blockage, and inside a channel only the pin registers of its two SRAMs and
+# the cells that serve their pins
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0
 foreach inst $macros {
@@ -123,21 +124,69 @@ foreach inst $macros {
         if {[$cell isPlaced] && [overlaps $keepout [box $cell]]} { incr intruders }
     }
 }
-set open_channels {}
-foreach {channel wanted} $channel_boxes {
-    lassign $wanted wx0 wy0 wx1 wy1
-    set covered 0
-    foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} continue
-        set area [$blockage getBBox]
-        if {[$area xMin] <= $wx0 && [$area yMin] <= $wy0 && [$area xMax] >= $wx1 && [$area yMax] >= $wy1} {
-            set covered 1
+
+proc serves_pins {cell srams} {
+    set master [[$cell getMaster] getName]
+    foreach pattern {sg13g2_tie* sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp sg13g2_fill* sg13g2_decap*} {
+        if {[string match $pattern $master]} { return 1 }
+    }
+    foreach sram $srams {
+        # the BIST collar stands beside its SRAM
+        set prefix [string map {.u_macro ""} $sram]
+        if {[string match "$prefix.u_collar.*" [$cell getName]]} { return 1 }
+    }
+    # a cell with a net on one of the SRAMs' pins, directly or through
+    # buffers: the DOUT capture and pin registers, and the last gate of a
+    # pin's decode
+    return [reaches_sram $cell $srams 3]
+}
+
+proc reaches_sram {cell srams depth} {
+    foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $cell} continue
+            if {[lsearch -exact $srams [$inst getName]] >= 0} { return 1 }
+            if {$depth > 1 && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+                [reaches_sram $inst $srams [expr {$depth - 1}]]} {
+                return 1
+            }
         }
     }
-    if {!$covered} { lappend open_channels $channel }
+    return 0
 }
-verdict keep-outs [expr {$intruders == 0 && [llength $channel_boxes] == 6 && ![llength $open_channels]}] \
-    "$intruders cells inside a $macro_halo um macro halo, channels without a soft blockage over them and their mouths: [expr {[llength $open_channels] ? [join $open_channels {, }] : "none"}]"
+
+set open_mouths {}
+set intruding {}
+foreach {channel wanted srams} $channel_boxes {
+    lassign $wanted wx0 wy0 wx1 wy1
+    set mouth [expr {round($mouth_depth * $dbu)}]
+    foreach mouth_box [list [list [expr {$wx0 - $mouth}] $wy0 $wx0 $wy1] [list $wx1 $wy0 [expr {$wx1 + $mouth}] $wy1]] {
+        lassign $mouth_box mx0 my0 mx1 my1
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            if {![$blockage isSoft]} continue
+            set area [$blockage getBBox]
+            if {[$area xMin] <= $mx0 && [$area yMin] <= $my0 && [$area xMax] >= $mx1 && [$area yMax] >= $my1} {
+                set covered 1
+            }
+        }
+        if {!$covered} { lappend open_mouths $channel }
+    }
+    set count 0
+    foreach cell $cells {
+        if {![$cell isPlaced] || ![overlaps $wanted [box $cell]]} continue
+        if {![serves_pins $cell $srams]} {
+            incr count
+            if {$count <= 3} { lappend intruding "[$cell getName] ([[$cell getMaster] getName]) in $channel" }
+        }
+    }
+    if {$count > 3} { lappend intruding "[expr {$count - 3}] more in $channel" }
+}
+verdict keep-outs [expr {$intruders == 0 && [llength $channel_boxes] == 9 && ![llength $open_mouths] && ![llength $intruding]}] \
+    "$intruders cells inside a $macro_halo um macro halo, channel mouths without a soft blockage: [expr {[llength $open_mouths] ? [join [lsort -unique $open_mouths] {, }] : "none"}], other logic in the channels: [expr {[llength $intruding] ? [join $intruding {; }] : "none"}]"
 
 # pad sides
 set signal_side {
