@@ -1,88 +1,26 @@
-# Clock balancing after the tree, sourced by cts.tcl.
-#
-# clock_tree_synthesis builds one tree from the clk_core pad for the ungated
-# flops, one for the clock gates and SRAM clock pins, and one below each gate.
-# It does not balance them against each other: on the first tree the SRAM
-# clock pins came at 1.55 ns, the ungated flops at 2.2 to 2.5 ns and the
-# scheduler's gated flops at 3.2 to 3.7 ns (run r08), and the pad drove the
-# two roots 1.2 mm away through its own weak output (0.72 ns of slew).
-#
-# 1. A trunk buffer beside the pad drives the roots.
-# 2. Every group of sinks is delayed to the latest group: the sinks below
-#    each clock gate (delay ahead of the gate's CLK pin), the sinks of each
-#    root that drives no gate (delay ahead of the root) and each SRAM clock
-#    pin on its own (delay ahead of the pin, to a set advance on the rest). A group's arrival is its
-#    median sink; the chains are buffers, sized from the measured delay of
-#    one buffer, in two passes.
-# 3. Leaves that still come early get chains of their own.
+# Clock tree work after clock_tree_synthesis, sourced by cts.tcl.
 
-set balance_clock clk_core
-set balance_buffer sg13g2_buf_2
-set balance_trunk_buffer sg13g2_buf_16
-set balance_count 0
-
-# The SRAM clock pins stay this far ahead of the flops. Clock to DOUT is
-# 6.74 ns of the 8.68 ns period, and with the capture registers at the
-# channel mouths the DOUT paths missed by 0.46 ns once the pins were level
-# with the flops (run r09). An early SRAM clock also eases the SRAM input
-# hold, and the address and data inputs have several ns to spare.
-set balance_sram_advance 0.8
-
-proc clock_arrival {pin} {
+# the latest arrival at a clock pin from one source edge, counted from that edge
+proc clock_arrival {pin clock_name {edge "^"}} {
     sta::redirect_string_begin
     set failed [catch {report_arrival -scene slow -digits 4 $pin} message]
     set report [sta::redirect_string_end]
     if {$failed} { error "report_arrival [get_full_name $pin]: $message" }
+    set edge_time 0.0
+    if {$edge eq "v"} {
+        set edge_time [expr {[lindex [[get_clocks $clock_name] waveform] 1] * 1e9}]
+    }
+    set pattern [expr {$edge eq "v" ? "v" : "\\^"}]
     set latest ""
     foreach line [split $report "\n"] {
-        if {[regexp "^\\($::balance_clock \\^\\) r -?\[0-9.]+:(-?\[0-9.]+) f" $line -> value]} {
-            set latest $value
+        if {[regexp "^\\($clock_name $pattern\\) r -?\[0-9.]+:(-?\[0-9.]+) f" $line -> value]} {
+            set latest [expr {$value - $edge_time}]
         }
     }
     if {$latest eq ""} {
-        error "no rising $::balance_clock arrival at [get_full_name $pin]"
+        error "no $clock_name arrival at [get_full_name $pin]"
     }
     return $latest
-}
-
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
-# the group of a sink: the nearest clock gate above it, or the root buffer
-# that the pad drives
-proc clock_group {iterm} {
-    set net [$iterm getNet]
-    set previous ""
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_iterm $net]
-        if {$driver eq "NULL"} { return [list root $previous] }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match clk_core_trunk* [$inst getName]]} { return [list root $previous] }
-        if {[string match sg13g2_slgcp* $master]} { return [list gate $inst] }
-        if {[string match sg13g2_IOPad* $master] || [string match sg13g2_sdf* $master]} {
-            return [list root $previous]
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} { error "clock path through [$inst getName] ($master)" }
-        # buffers that repair_clock_nets put on the long wires from the trunk
-        # to the roots belong to the trunk
-        if {![string match wire* [$inst getName]] || $previous eq ""} { set previous $inst }
-        set net [$input getNet]
-    }
-    error "clock path above [[$iterm getInst] getName] is too deep"
-}
-
-# the STA pin of an ODB pin (ODB names keep their brackets escaped)
-proc sta_pin {iterm} {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    set pins [get_pins $name]
-    if {[llength $pins] != 1} { error "no single pin $name" }
-    return $pins
 }
 
 proc median {values} {
@@ -90,173 +28,234 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-proc insert_chain {load_iterm count} {
-    set block [ord::get_db_block]
-    set inst [$load_iterm getInst]
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set pin [sta_pin $load_iterm]
-    for {set i 0} {$i < $count} {incr i} {
-        incr ::balance_count
-        insert_buffer -buffer_cell $::balance_buffer -load_pins $pin \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name clock_balance_$::balance_count -net_name clock_balance_net_$::balance_count
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
+    return NULL
+}
+
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc load_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc sta_pin {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pins [get_pins $name]
+    if {[llength $pins] != 1} { error "no single pin $name" }
+    return $pins
 }
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# 1. trunk
+# clk_core trunk
+# A buffer beside the pad drives the top tree, since the pad's own output is
+# weak and the branch cells lie up to 1.5 mm away.
 set pad_iterm [[$block findInst u_pad_clk_core] findITerm p2c]
 lassign [$pad_iterm getAvgXY] ok pad_x pad_y
-set trunk_x [expr {$core_margin + 15.0}]
-set trunk_y [expr {double($pad_y) / $dbu}]
-insert_buffer -buffer_cell $balance_trunk_buffer -net [get_nets [[$pad_iterm getNet] getName]] \
-    -location [list $trunk_x $trunk_y] -buffer_name clk_core_trunk -net_name clk_core_trunk_net
-estimate_parasitics -placement
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$pad_iterm getNet] getName]] \
+    -location [list [expr {$core_margin + 15.0}] [expr {double($pad_y) / $dbu}]] \
+    -buffer_name clk_core_trunk -net_name clk_core_trunk_net
 
-# 2. groups
-set groups {}
-set sram_pins {}
-foreach pin [all_registers -clock $balance_clock -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    lassign [clock_group $iterm] kind anchor
-    set key [list $kind [$anchor getName]]
-    dict lappend groups $key $iterm
+# branch drivers
+# Each branch cell gets a strong buffer beside it, which drives the wire to
+# its subtree's root. In run r18 the replay gate drove 182 fF of wire at
+# 1.15 ns of slew, which cost 1.3 ns of insertion. The tree builder skips a
+# net that already has a buffer, so the drivers come after the tree.
+# the falling spi_sck branch cell: the inverter above the falling flops
+set spi_inverter ""
+set net [[sta::sta_to_db_pin [lindex [all_registers -fall_clock clk_spi -clock_pins] 0]] getNet]
+for {set depth 0} {$depth < 16 && $spi_inverter eq ""} {incr depth} {
+    set driver [output_driver $net]
+    if {$driver eq "NULL"} break
+    if {[string match sg13g2_inv* [[$driver getMaster] getName]]} {
+        set spi_inverter $driver
+    } else {
+        set net [[$driver findITerm A] getNet]
+    }
 }
+if {$spi_inverter eq ""} { error "no inverter above the falling-edge SPI flops" }
+
+set drivers 0
+set branch_drivers {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst findITerm A_CLK] ne "NULL"} {
-        set iterm [$inst findITerm A_CLK]
-        dict set groups [list sram [$inst getName]] [list $iterm]
+    set master_name [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master_name]} {
+        set output [$inst findITerm GCLK]
+    } elseif {[regexp {^(clk_core_free_branch|spi_sck_rising_branch)[0-9]*$} [$inst getName]]} {
+        set output [$inst findITerm X]
+    } elseif {$inst eq $spi_inverter} {
+        # the falling spi_sck branch
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+        set output [$inst findITerm Y]
+    } else {
+        continue
     }
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name "[$inst getName]_driver" -net_name "[$net getName]_driven"
+    dict set branch_drivers [$inst getName] [[lindex [load_iterms [$output getNet]] 0] getInst]
+    incr drivers
 }
+puts "clock branch drivers: $drivers"
 
-# the group's load pin where its delay goes in, and a sample of its sinks
-set anchors {}
-set samples {}
-dict for {key iterms} $groups {
-    lassign $key kind name
-    switch $kind {
-        gate { set load [[$block findInst $name] findITerm CLK] }
-        root { set load [[$block findInst $name] findITerm A] }
-        sram { set load [lindex $iterms 0] }
+# fanout
+# The tree builder gives the first level of a tree up to 16 loads. Such a
+# net is split into groups of at most clock_fanout_limit loads by position,
+# each behind a buffer of its own, which adds one level to all its loads.
+set split_nets 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set output [output_iterm $inst]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads [load_iterms $net]
+    if {[llength $loads] <= $clock_fanout_limit} continue
+    set positioned {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        lappend positioned [list $iterm $x $y]
     }
-    dict set anchors $key $load
-    set step [expr {max(1, [llength $iterms] / 15)}]
-    set sample {}
-    for {set i 0} {$i < [llength $iterms]} {incr i $step} {
-        set iterm [lindex $iterms $i]
-        lappend sample [sta_pin $iterm]
-    }
-    dict set samples $key $sample
-}
-
-proc group_arrivals {} {
-    set result {}
-    dict for {key sample} $::samples {
-        dict set result $key [median [lmap pin $sample { clock_arrival $pin }]]
-    }
-    return $result
-}
-
-# A root that drives clock gates or SRAMs as well as flops cannot be delayed
-# for its flops alone; such a group is left as it is and reported.
-proc delayable {key} {
-    lassign $key kind name
-    if {$kind ne "root"} { return 1 }
-    set out [[[ord::get_db_block] findInst $name] findITerm X]
-    foreach group [dict keys $::groups] {
-        if {[lindex $group 0] ne "root"} {
-            set load [dict get $::anchors $group]
-            # gates and SRAMs under this root share its output
-            set net [$load getNet]
-            for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-                if {$net eq [$out getNet]} { return 0 }
-                set driver [driver_iterm $net]
-                if {$driver eq "NULL"} break
-                set input [[$driver getInst] findITerm A]
-                if {$input eq "NULL"} break
-                set net [$input getNet]
-            }
+    set groups [expr {int(ceil(double([llength $loads]) / $clock_fanout_limit))}]
+    set positioned [lsort -integer -index 1 $positioned]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $positioned [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {![llength $members]} continue
+        set sum_x 0
+        set sum_y 0
+        set pins {}
+        foreach member $members {
+            lassign $member iterm x y
+            incr sum_x $x
+            incr sum_y $y
+            lappend pins [sta_pin $iterm]
         }
+        set count [llength $members]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -load_pins $pins \
+            -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+            -buffer_name "[$inst getName]_split$group" -net_name "[$net getName]_split$group"
     }
-    return 1
+    incr split_nets
 }
+puts "clock fanout: $split_nets nets split to at most $clock_fanout_limit loads"
+estimate_parasitics -placement
 
-set arrivals [group_arrivals]
-set target 0.0
-dict for {key arrival} $arrivals {
-    if {[lindex $key 0] ne "sram"} { set target [expr {max($target, $arrival)}] }
-}
-puts [format "clock balance: target %.3f ns (latest group median)" $target]
-
-set buffer_delay ""
-set chains {}
-foreach pass {1 2} {
-    set inserted 0
-    dict for {key arrival} $arrivals {
-        if {![delayable $key]} {
-            puts "clock balance: [join $key] left at [format %.3f $arrival] ns (its root also drives gates or SRAMs)"
-            continue
-        }
-        set gap [expr {$target - $arrival}]
-        if {[lindex $key 0] eq "sram"} {
-            set gap [expr {$gap - $balance_sram_advance}]
-        }
-        set per_buffer [expr {$buffer_delay eq "" ? 0.12 : $buffer_delay}]
-        set count [expr {int(floor($gap / $per_buffer + 0.5))}]
-        if {$count < 1} continue
-        insert_chain [dict get $anchors $key] $count
-        incr inserted $count
-        dict set chains $key [expr {[dict exists $chains $key] ? [dict get $chains $key] + $count : $count}]
+# spi_sck edges
+# The pad output falls 1.3 ns after its pad at the slow corner but rises
+# after 0.15 ns, and the falling flops see an inverter too. Delay cells go
+# in front of the rising branch buffer, one at a time, until its median
+# sink arrival is within half a cell of the falling branch's.
+set rising_pins [all_registers -rise_clock clk_spi -clock_pins]
+set falling_pins [all_registers -fall_clock clk_spi -clock_pins]
+set branch_input ""
+foreach inst [$block getInsts] {
+    if {[regexp {^spi_sck_rising_branch[0-9]*$} [$inst getName]]} {
+        set branch_input [get_pins "[$inst getName]/A"]
+        lassign [$inst getLocation] branch_x branch_y
     }
+}
+if {$branch_input eq ""} { error "no spi_sck rising branch buffer" }
+set count 0
+while {1} {
+    set rising [median [lmap pin $rising_pins { clock_arrival $pin clk_spi }]]
+    set falling [median [lmap pin $falling_pins { clock_arrival $pin clk_spi v }]]
+    puts [format "spi_sck edges: %d delay cells, rising branch %.3f ns, falling branch %.3f ns" $count $rising $falling]
+    if {$count > 0} { set cell_delay [expr {($rising - $first_rising) / $count}] }
+    if {$count == 0} {
+        set first_rising $rising
+        set cell_delay 1.0
+    }
+    if {$falling - $rising < $cell_delay / 2 || $count >= 4} break
+    set input_net [[sta::sta_to_db_pin $branch_input] getNet]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets [$input_net getName]] -load_pins $branch_input \
+        -location [list [expr {double($branch_x) / $dbu}] [expr {double($branch_y) / $dbu}]] \
+        -buffer_name spi_sck_rising_delay$count -net_name spi_sck_delayed$count
+    set delay_cell [output_driver [[sta::sta_to_db_pin $branch_input] getNet]]
+    set branch_input [get_pins "[$delay_cell getName]/A"]
+    incr count
     estimate_parasitics -placement
-    set before $arrivals
-    set arrivals [group_arrivals]
-    # measured delay per buffer from the groups that got the most
-    set ratios {}
-    dict for {key count} $chains {
-        set moved [expr {[dict get $arrivals $key] - [dict get $before $key]}]
-        if {$count >= 3 && $moved > 0} { lappend ratios [expr {$moved / $count}] }
-    }
-    if {[llength $ratios]} { set buffer_delay [median $ratios] }
-    puts [format "clock balance pass %d: %d buffers, %.3f ns each" $pass $inserted [expr {$buffer_delay eq "" ? 0 : $buffer_delay}]]
-    set chains {}
-}
-dict for {key arrival} $arrivals {
-    puts [format "clock balance: %-70s %.3f ns" [join $key] $arrival]
 }
 
-# 3. leaves
-# Within a group, leaves still differ by their wires. Each leaf buffer whose
-# first sink arrives more than a buffer's delay before the target gets a
-# chain ahead of its input. Late leaves are left as they are.
-set leaves {}
-foreach pin [all_registers -clock $balance_clock -clock_pins] {
+# clk_core branches
+# Each branch's median sink arrival is brought up to the latest branch's by
+# the choice of its one driver, tried from sg13g2_buf_16 through weaker
+# buffers to the delay cells, keeping the slowest that does not pass the
+# target. Small branches have fewer tree levels than the scheduler's or the
+# energy unit's, and this takes up the difference without a chain.
+proc branch_of {pin} {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    set driver [driver_iterm [$iterm getNet]]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    set input [$leaf findITerm A]
-    if {$input eq "NULL"} { set input [$leaf findITerm CLK] }
-    if {$input eq "NULL" || [string match clk_core_trunk* [$leaf getName]]} continue
-    if {![dict exists $leaves [$leaf getName]]} {
-        dict set leaves [$leaf getName] [list $input $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} { return "SRAM [[$iterm getInst] getName]" }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [output_driver $net]
+        if {$driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp* $master] || [regexp {^clk_core_free_branch[0-9]*$} [$driver getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
     }
+    return ""
 }
-set leaf_buffers 0
-set late_leaves 0
-dict for {name entry} $leaves {
-    lassign $entry input pin
-    set gap [expr {$target - [clock_arrival $pin]}]
-    if {$gap < -$buffer_delay} { incr late_leaves }
-    set count [expr {int(floor($gap / $buffer_delay))}]
-    if {$count < 1} continue
-    insert_chain $input $count
-    incr leaf_buffers $count
+
+set branches {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict lappend branches [branch_of $pin] $pin
+}
+set samples {}
+dict for {branch pins} $branches {
+    set step [expr {max(1, [llength $pins] / 15)}]
+    set sample {}
+    for {set i 0} {$i < [llength $pins]} {incr i $step} { lappend sample [lindex $pins $i] }
+    dict set samples $branch $sample
+}
+proc branch_median {branch} {
+    return [median [lmap pin [dict get $::samples $branch] { clock_arrival $pin clk_core }]]
+}
+
+set target 0.0
+dict for {branch sample} $samples {
+    set arrival [branch_median $branch]
+    dict set before $branch $arrival
+    if {![string match "SRAM *" $branch]} { set target [expr {max($target, $arrival)}] }
+}
+puts [format "clock branches: target %.3f ns, the latest branch median" $target]
+
+set driver_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+dict for {branch sample} $samples {
+    if {[string match "SRAM *" $branch] || $branch eq ""} continue
+    if {![dict exists $branch_drivers $branch]} { error "branch $branch has no driver" }
+    set driver [dict get $branch_drivers $branch]
+    set chosen sg13g2_buf_16
+    foreach cell $driver_cells {
+        $driver swapMaster [[ord::get_db] findMaster $cell]
+        if {[branch_median $branch] > $target + 0.05} break
+        set chosen $cell
+    }
+    $driver swapMaster [[ord::get_db] findMaster $chosen]
 }
 estimate_parasitics -placement
-puts [format "clock balance leaves: %d leaves, %d buffers, %d leaves later than the target" \
-    [dict size $leaves] $leaf_buffers $late_leaves]
+dict for {branch sample} $samples {
+    set cell [expr {[dict exists $branch_drivers $branch] ? [[[dict get $branch_drivers $branch] getMaster] getName] : ""}]
+    puts [format "clock branch %-58s %5d sinks %.3f -> %.3f ns %s" $branch \
+        [llength [dict get $branches $branch]] [dict get $before $branch] [branch_median $branch] $cell]
+}

@@ -17,26 +17,29 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $cell_dont_use
 
+# branch cells
+source [file join [file dirname [info script]] clock_branches.tcl]
+
 # clock tree
-# The kit's fanout limit of 8 binds the leaf clusters. The tree does not
-# balance gated branches against free ones, which clock_balance.tcl does.
-# Left to choose, the builder made 2,700 of its buffers sg13g2_buf_16 and
-# added dummy loads, and the tree drew 49 of the 95 mW at full load and 26 of
-# the 47 mW at partial load (run r10). Levels of sg13g2_buf_8, leaves of
-# sg13g2_buf_4 and no dummy loads cost 0.3 ns of insertion on placement
-# parasitics.
+# The kit's Liberty limits every output to a fanout of 8, clock buffers too,
+# and sign-off holds the tree to it whatever the SDC sets, so leaf clusters
+# are 8 sinks within 60 um, which the slew and capacitance limits would
+# allow at about 20. Levels of sg13g2_buf_8, leaves of sg13g2_buf_4 and no
+# dummy loads keep the tree's power down (it drew 49 of 95 mW at full load
+# with sg13g2_buf_16 levels in run r10).
+set clock_fanout_limit 8
 set start [clock seconds]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
     -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_enable -sink_clustering_size $clock_fanout_limit -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -repair_clock_nets
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
 # The tree builder sizes its wires to the estimate, which let one leaf net of
 # the replay clock run 1 mm from its buffer, and its far flops saw 816 ps of
 # slew at the typical corner after extraction (run r10). Longer clock wires
-# get buffers before the balancing.
+# get buffers.
 repair_clock_nets -max_wire_length 500
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -50,7 +53,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
 estimate_parasitics -placement
-report_clock_skew
+report_clock_latency -clock clk_core
 report_clock_latency -clock clk_core > $build_dir/cts_latency.rpt
 
 # repair at both corners
@@ -58,7 +61,7 @@ set start [clock seconds]
 # test_mode is held at 0 by case analysis, which hides its own net from
 # repair: free it while slew, capacitance and fanout are repaired.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
