@@ -42,6 +42,7 @@ exec env ECO_FROM=$eco_from ECO_NAME=$eco_name openroad -no_init -threads 4 -exi
 set scale_spef [file join $flow_dir scale_spef.py]
 exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_slow.spef 1.12
 exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_fast.spef 0.88
+exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_margin.spef [expr {1.12 / 0.85}]
 
 # Fill cells make way for new cells and come back after the repair. They go
 # before the estimate, whose state breaks on cells removed after it
@@ -151,6 +152,52 @@ if {$eco_round == 2} {
     }
 }
 
+# drivers near their limits on the extraction
+# repair_design judges the nets it may change on the placement estimate,
+# which gave one o21ai_1's 1.1 mm detour 64 fF where the extraction has
+# 210 fF, so run r18 ended with 16 slew and 24 capacitance misses at the
+# slow corner that the flow's own final report also showed. Here the slow
+# corner is read with every capacitance over 0.85 of its extracted value's
+# slow-corner scale, and each net that then breaks a slew or capacitance
+# limit gets a stronger driver: a buffer or inverter is sized up, and any
+# other driver gets an sg13g2_buf_8 beside it that takes over its loads.
+# SRAM outputs and pads are left as they are.
+read_spef -corner slow $build_dir/${eco_name}_margin.spef
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -corner slow
+set margin_report [sta::redirect_string_end]
+read_spef -corner slow $build_dir/${eco_name}_slow.spef
+set weak_nets {}
+foreach line [split $margin_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {![llength $pins]} continue
+    set net [get_nets -quiet -of_objects $pins]
+    if {![llength $net]} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    dict set weak_nets [$db_net getName] 1
+}
+set upsize [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4]
+set weak_sizes {}
+set weak_buffers {}
+dict for {net_name flag} $weak_nets {
+    set db_net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [[$driver getMaster] isPad]} continue
+    set master [[$driver getMaster] getName]
+    if {[dict exists $upsize $master]} {
+        dict set weak_sizes [$driver getName] [dict get $upsize $master]
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        dict set weak_buffers $net_name [$driver getName]
+    }
+}
+puts "nets over a limit with 0.85 of margin: [dict size $weak_nets]; drivers to size up: [dict size $weak_sizes]; drivers to buffer: [dict size $weak_buffers]"
+
 # The repair skips rebuffering: with the router's wires in place, this
 # OpenROAD's rebuffering stopped (RSZ-0074) or crashed in
 # makeBufferedNetGroute on the databases of runs r09 and r10, and on the
@@ -158,7 +205,7 @@ if {$eco_round == 2} {
 # and cloning took run r10's routed layout from -1.25 to -0.19 ns.
 set repaired 0
 if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_clock_drivers] > 0
-    || [dict size $clock_pin_groups] > 0} {
+    || [dict size $clock_pin_groups] > 0 || [dict size $weak_sizes] > 0 || [dict size $weak_buffers] > 0} {
     # The layout before the repair: each cell's master, place and orientation,
     # and each net's pins.
     set cells_before {}
@@ -206,6 +253,15 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     }
     puts "clock pin buffers inserted: $clock_pin_buffers"
     if {$clock_pin_buffers} { estimate_again $eco_name }
+    dict for {name master} $weak_sizes { replace_cell $name $master }
+    dict for {net_name driver_name} $weak_buffers {
+        lassign [[$block findInst $driver_name] getLocation] x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name strong_driver -net_name strong_driver_net]
+    }
+    puts "weak drivers sized up: [dict size $weak_sizes]; buffered: [dict size $weak_buffers]"
+    if {[dict size $weak_sizes] || [dict size $weak_buffers]} { estimate_again $eco_name }
     set chains [rebuffer_chains $block]
     puts "rebuffer cells in chains removed: [llength $chains]"
     if {[llength $chains]} { remove_buffers {*}$chains }

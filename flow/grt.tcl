@@ -102,7 +102,7 @@ global_route -start_incremental
 # test_mode is held at 0 by case analysis, which hides its own net from
 # repair: free it while slew, capacitance and fanout are repaired.
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -hold -hold_margin 0.10
 detailed_placement
