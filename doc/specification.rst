@@ -1042,9 +1042,9 @@ The core for 52% follows from that area:
      -
      - 8,488,540 um^2
 
-The trial core of run r10 is 1.1% larger in area, at 51.38% utilization. The
-outline above is the one proposed for the freeze. Pads per side are
-unchanged, since the die grows from the plan's 2.56 mm.
+The outline above is frozen from run r19 on. The trial core of runs r10 to
+r18 was 1.1% larger in area. Pads per side are unchanged, since the die grows
+from the plan's 2.56 mm.
 
 ::
 
@@ -1112,12 +1112,29 @@ rows, parts them.
 Soft blockages cover the three channels and their mouths, so the global
 placer puts no logic into them. With logic in the channels (runs r06 and r07)
 nets joined two channels with no path between them but over the macros, and
-global routing could not remove its overflow. Ties, antenna diodes, repair
-and hold buffers and the clock tree may still use the channels. The DOUT
-capture registers and the replay root therefore sit at the channel mouths
-rather than inside, which the DOUT paths can afford (6.74 ns of clock to DOUT
-in a period of 8.68 ns). Signals route on Metal2 to Metal5, and TopMetal1 and
-TopMetal2 carry the power grid.
+global routing could not remove its overflow.
+
+The channels belong to the SRAM pin registers. After global placement every
+register that captures a DOUT bit of one SRAM, or drives one SRAM's address,
+data or enable pins, is moved 20 um from that SRAM's pin edge, beside the pin
+it serves, and legalisation packs it there, so it stands within 50 um of the
+pin. A register that serves several SRAMs stays where the global placer put
+it. Ties, BIST collar cells, antenna diodes, repair, hold and clock buffers
+may also stand in the channels. Any other cell that legalisation would leave
+in a channel moves to the nearer mouth first. With the capture flop beside
+its pin, the DOUT path has 8.681 - 0.260 - 6.74 - 0.35 (setup) = 1.33 ns for
+about 20 um of wire, so the SRAM clock needs no lead over the flops.
+
+In the present RTL the five buffer SRAMs have their DOUT capture registers,
+64 to a bank, and buf0 also 29 input registers of its own, and energy SRAM 0
+has two. The buffer banks share one write-data register, and the other
+addresses and enables are decoded from shared registers, so those stay
+outside the channels. The energy and table SRAMs' DOUT reach logic before any
+register. Registering every SRAM's inputs and outputs per SRAM is an RTL
+change that is not made.
+
+Signals route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry the
+power grid.
 
 
 Clock tree and gating
@@ -1135,30 +1152,56 @@ ample for a registered enable. Clocking the enable registers at the branch
 point instead would put them 0.7 to 0.9 ns ahead of the flops they exchange
 data with and break the skew target.
 
-The tree is built from sg13g2_buf_8 levels and sg13g2_buf_4 leaves under an
-sg13g2_buf_16 root, with no dummy loads. Left to choose, the builder made
-nearly every buffer an sg13g2_buf_16, and the tree then drew half of the
-full-load power (run r10: 48.8 of 95.2 mW). Clock wires longer than 500 um
-get buffers before the balancing, because the builder's estimate let one
-leaf net run 1 mm and its far flops saw 816 ps of slew after extraction.
+Every clk_core sink hangs below one branch cell, and every branch cell sits at
+the same depth of the tree. A branch cell is a clock gate, or, for the
+free-running flops and the SRAM clock pins, a branch buffer (sg13g2_buf_1,
+of about a gate's drive) put in before the tree is built. The tree builder
+then makes one small top tree from a buffer beside the pad to the 25 to 30
+branch cells, and one subtree below each branch cell. After the tree every
+branch cell gets one driver beside it, which drives the wire to its
+subtree's root, so that no gate drives a long wire (in run r18 the replay
+gate drove 182 fF at 1.15 ns of slew, which cost 1.3 ns of insertion).
 
-The tree builder leaves the gates where placement puts them, beside their
-branches, because moving them to the root did not shorten the latest branch.
-It balances each gated branch on its own, and the SRAM clock pins against the
-gates' inputs rather than the flops below the gates, so on its own it misses
-both targets below (run r08: 3.705 ns insertion, 2.158 ns skew, with the SRAM
-clock pins first at 1.55 ns and the scheduler's gated flops last).
+Subtrees differ in size, from 51 sinks below the BIST gate to 1,538 below
+the scheduler's, and so in depth. Each branch's median sink arrival is
+brought up to the latest branch's by the choice of its one driver, from
+sg13g2_buf_16 through weaker buffers to sg13g2_dlygate4sd3_1, the slowest
+that does not pass the latest branch. No branch gets a chain of delay cells,
+so a branch more than one delay cell (about 0.5 ns on its wire) ahead of the
+latest stays ahead, and that sets the skew that remains.
 
-A balancing step after the tree (flow/clock_balance.tcl) puts a buffer beside
-the clk_core pad to drive the roots, which the pad's own output reached with
-0.72 ns of slew. It then measures the median arrival of each group of sinks
-(the flops below each gate, the flops of the ungated root, and each SRAM
-clock pin alone), delays every group to the latest group with a chain of
-buffers ahead of the gate, root or pin (buffers on the long wires between
-the trunk and the roots count as trunk), and finally lifts single leaves that
-still come early. Leaves on long wires inside a group come up to 0.5 ns late
-and cannot be hurried, so they set both the insertion delay and the skew
-that remain.
+Leaf clusters hold at most 8 sinks within 60 um. By slew and capacitance an
+sg13g2_buf_4 leaf could drive about 20 flop clock pins (2.75 fF each, about
+70 fF with 80 um of wire, under 0.2 ns of slew at the slow corner), but the
+kit's Liberty gives every output a default_max_fanout of 8, and sign-off
+holds clock buffers to it whatever the SDC sets: with set_max_fanout 20 in
+the SDC and max_fanout = 20 in the sign-off configuration the electrical
+check still held the tree to 8 (run r18, trial sign-off of the electrical
+check only). The SDC therefore sets 8. Levels are sg13g2_buf_8 with no dummy
+loads, because sg13g2_buf_16 levels made the tree draw half of the full-load
+power (run r10: 48.8 of 95.2 mW). The tree builder gives the first level of
+a subtree up to 16 loads, so any clock net over 8 loads is split afterwards
+into groups by position, each behind an sg13g2_buf_8, which adds one level
+to all its loads. Clock wires longer than 500 um get buffers, because the
+builder's estimate let one leaf net run 1 mm and its far flops saw 816 ps of
+slew after extraction (run r10).
+
+The SRAM clock pins are sinks of the free branch, balanced with the flops
+inside the skew target, and get no lead. The DOUT capture registers stand
+beside their pins (Floorplan), which leaves the DOUT paths 1.3 ns.
+
+spi_sck edges
+-------------
+
+The falling-edge SPI flops (the MISO shift register and the first part of
+scan chain 7) are clocked through the inverter that synthesis puts on
+spi_sck, and the pad's output falls 1.34 ns after its pad at the slow corner
+but rises after 0.15 ns. The rising-edge flops get a branch buffer of their
+own, and the inverter is sized to sg13g2_inv_4 with a driver like any branch
+cell. Delay cells (sg13g2_dlygate4sd3_1) go in front of the rising branch
+buffer, one at a time, until its median sink arrival is within half a cell
+of the falling branch's. The port registers of both edges then sit near the
+mean arrival, in shift as in func.
 
 Insertion delay is at most 3.5 ns from the clk_core pad at the slow corner
 (the pad itself takes 0.13 to 0.37 ns), and skew is at most 0.6 ns over every
@@ -1231,7 +1274,14 @@ Power grid
 
 Metal1 rails (horizontal) join vertical TopMetal1 straps through via stacks,
 and horizontal TopMetal2 straps run over the whole core, SRAMs included. A
-TopMetal1 and TopMetal2 core ring is fed by the twelve core supply pads. Over
+TopMetal1 and TopMetal2 core ring is fed by the twelve core supply pads, three
+on each side. pdngen's stubs join the ring on the east and west sides to the
+pad ring's supply buses. On the north and south sides each supply pad gets a
+stub of its own: a VDD pad's core-side pin on TopMetal2 is met by a TopMetal2
+stub from the outer VDD ring, and a VSS pad, whose core-side bus is on
+TopMetal1 only, by a TopMetal1 stub that passes under the VDD ring and drops
+a via onto the inner VSS ring. Every pad is a source of the IR analysis.
+Over
 each SRAM a macro grid of horizontal Metal5 straps crosses its upright Metal4
 pins VDD!, VDDARRAY! and VSS! and joins TopMetal1. VDDARRAY! covers only the
 upper 146 um of a macro placed R0 and the lower part of one placed MX, so the
