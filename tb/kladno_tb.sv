@@ -1790,6 +1790,8 @@ class kladno_bench;
 
   // Design review case: a 20 ms dwell, a strong satellite on channel 3 and channel 7
   // reloaded every 15 ms. Channel 3 must be confirmed within its search and confirm dwells.
+  // The reloads alternate channel 7's covariance between about 7 and 28 cells, so channel 3
+  // keeps its slots only if the walk goes on counting channel 7 from the dwell start's words.
   localparam int RELOAD_DWELL = 20;
   localparam int RELOAD_STEPS = 15;
   localparam int RELOAD_PRN = 17;
@@ -1874,6 +1876,8 @@ class kladno_bench;
       @(posedge vif.clk_core);
       seen = toggles[EV_PEAK] != 0 && stamp[EV_PEAK] > start_cycle;
       if (!seen && vif.cycle >= next_reload) begin
+        reloaded.a = (reloads % 2 == 0) ? 256 : 64;
+        reloaded.c = (reloads % 2 == 0) ? 64 : 16;
         load_channel(7, reloaded);
         reloads++;
         next_reload += RELOAD_STEPS * STEP_CYCLES;
