@@ -1126,12 +1126,12 @@ its pin, the DOUT path has 8.681 - 0.260 - 6.74 - 0.35 (setup) = 1.33 ns for
 about 20 um of wire, so the SRAM clock needs no lead over the flops.
 
 In the present RTL the five buffer SRAMs have their DOUT capture registers,
-64 to a bank, and buf0 also 29 input registers of its own, and energy SRAM 0
-has two. The buffer banks share one write-data register, and the other
-addresses and enables are decoded from shared registers, so those stay
-outside the channels. The energy and table SRAMs' DOUT reach logic before any
-register. Registering every SRAM's inputs and outputs per SRAM is an RTL
-change that is not made.
+64 to a bank, each energy SRAM one input register and the table nine. The
+buffer banks share one write-data register, and the other addresses, data
+and enables come from registers shared by several SRAMs or through logic, so
+107 registers stay outside the channels. The energy and table SRAMs' DOUT
+reach logic before any register. Registering every SRAM's inputs and outputs
+per SRAM is an RTL change that is not made.
 
 Signals route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry the
 power grid.

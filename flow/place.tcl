@@ -40,7 +40,30 @@ proc is_flop {inst} {
     return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# register name to a list of {SRAM pin} it serves
+# register name to a list of {SRAM pin} it serves, through the global
+# placer's buffers
+proc registers_behind {net upstream depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$upstream && [$iterm isOutputSignal]} {
+            if {[is_flop $inst]} {
+                lappend found $inst
+            } elseif {$depth > 0 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set found [concat $found [registers_behind [[$inst findITerm A] getNet] 1 [expr {$depth - 1}]]]
+            }
+        } elseif {!$upstream && [$iterm isInputSignal]} {
+            if {[is_flop $inst] && $pin eq "D"} {
+                lappend found $inst
+            } elseif {$depth > 0 && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set found [concat $found [registers_behind [[$inst findITerm X] getNet] 0 [expr {$depth - 1}]]]
+            }
+        }
+    }
+    return $found
+}
+
 set served {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
@@ -52,13 +75,15 @@ foreach sram [$block getInsts] {
         foreach pattern $sram_inputs {
             if {[string match $pattern $pin]} { set input 1 }
         }
-        foreach other [$net getITerms] {
-            set register [$other getInst]
-            if {![is_flop $register]} continue
-            set other_pin [[$other getMTerm] getName]
-            if {([string match A_DOUT* $pin] && $other_pin eq "D") || ($input && $other_pin eq "Q")} {
-                dict lappend served [$register getName] [list $sram $iterm]
-            }
+        if {[string match A_DOUT* $pin]} {
+            set registers [registers_behind $net 0 3]
+        } elseif {$input} {
+            set registers [registers_behind $net 1 3]
+        } else {
+            continue
+        }
+        foreach register $registers {
+            dict lappend served [$register getName] [list $sram $iterm]
         }
     }
 }
