@@ -2708,7 +2708,10 @@ class kladno_bench;
     dwell_n = requested_dwell;
     lane_limit = 0;
 
-    // satellites exactly on and off the grid, on either side of the code wrap
+    // Satellites exactly on and off the grid, on either side of the code wrap. The second lies
+    // near the edge of its ellipse, so that its confirm group leaves lanes out. Channel 6's
+    // update in the same step moves that ellipse away, so the group shows whether it is
+    // judged on the clock state of its dwell start.
     channels = '{6, 14};
     prns = '{11, 24};
     centre_code = '{16360, 4};
@@ -2720,7 +2723,7 @@ class kladno_bench;
     sat.amplitude = 0.15;
     satellites.push_back(sat);
     sat.prn = prns[1];
-    sat.code = real'(code_wrap(centre_code[1] - 8 + 3));
+    sat.code = real'(code_wrap(centre_code[1] - 72 + 3));
     sat.doppler_hz = 31.25 * real'(centre_doppler[1] + 8);
     sat.phase = 2.0;
     satellites.push_back(sat);
@@ -2781,6 +2784,10 @@ class kladno_bench;
       foreach (channels[n]) begin
         check_group(channels[n], stop_cycle, checked);
         whole += (checked == GROUP_LANES) ? 1 : 0;
+        if (n == 1)
+          check(checked > 0 && checked < GROUP_LANES,
+                $sformatf("scenario: channel %0d confirm group compared in %0d lanes, expected a group cut by its ellipse",
+                          channels[n], checked));
       end
       check(whole > 0, "no confirm group of nine cells was compared with the model");
     end
