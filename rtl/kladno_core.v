@@ -183,6 +183,7 @@ module kladno_core #(
     ) u_regs (
         .clk             (clk_core),
         .rst_n           (rst_core_n),
+        .test_mode       (test_mode),
         .req_valid       (req_valid),
         .req_write       (req_write),
         .req_addr        (req_addr),

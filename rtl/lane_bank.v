@@ -36,22 +36,36 @@ module lane_bank #(
 
     // load staging
     // loads are registered once so that the lane's clock enable can be raised a cycle ahead of the write
+    wire       stage_load = load_valid & search_running;
+    wire       stage_clk;
     reg        staged_valid;
     reg [3:0]  staged_lane;
     reg [64:0] staged_cell;
     reg [37:0] staged_tag;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             staged_valid <= 1'b0;
-            staged_lane  <= 4'd0;
-            staged_cell  <= 65'd0;
-            staged_tag   <= 38'd0;
+        else
+            staged_valid <= stage_load;
+    end
+
+    clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (stage_load),
+        .test_enable (test_mode),
+        .gclk        (stage_clk)
+    );
+
+    always @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            staged_lane <= 4'd0;
+            staged_cell <= 65'd0;
+            staged_tag  <= 38'd0;
         end else begin
-            staged_valid <= load_valid & search_running;
-            staged_lane  <= load_lane;
-            staged_cell  <= load_cell;
-            staged_tag   <= load_tag;
+            staged_lane <= load_lane;
+            staged_cell <= load_cell;
+            staged_tag  <= load_tag;
         end
     end
 
@@ -201,20 +215,36 @@ module lane_bank #(
     end
 
     // pass records
+    wire       start_clk;
+    wire       finish_clk;
     reg [13:0] run_info;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (quadrant_start),
+        .test_enable (test_mode),
+        .gclk        (start_clk)
+    );
+
+    always @(posedge start_clk or negedge rst_n) begin
         if (!rst_n)
             run_info <= 14'd0;
-        else if (quadrant_start)
+        else
             run_info <= pass_info;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_finish_gate (
+        .clk         (clk),
+        .enable      (root_finish),
+        .test_enable (test_mode),
+        .gclk        (finish_clk)
+    );
+
+    always @(posedge finish_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_info  <= 14'd0;
             res_block <= 16'd0;
-        end else if (root_finish) begin
+        end else begin
             res_info  <= run_info;
             res_block <= replay_block;
         end
@@ -250,7 +280,32 @@ module lane_bank #(
 
     wire [77:0] selected_record = padded_record[78*res_sel +: 78];
 
+    // A lane's record changes only on an edge of its own clock, so the output
+    // registers need an edge only when the select moves or the selected lane
+    // clocked on the previous edge. lane_clocked mirrors that lane's gate.
+    reg  [3:0]       held_sel;
+    reg  [15:0]      lane_clocked;
+    wire             record_clk;
+    wire             record_moved = (res_sel != held_sel) | lane_clocked[res_sel];
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held_sel     <= 4'd0;
+            lane_clocked <= 16'd0;
+        end else begin
+            held_sel     <= res_sel;
+            lane_clocked <= {{(16-LANES){1'b0}}, lane_enable};
+        end
+    end
+
+    clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (record_moved),
+        .test_enable (test_mode),
+        .gclk        (record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             res_i   <= 20'd0;
             res_q   <= 20'd0;

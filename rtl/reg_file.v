@@ -5,6 +5,7 @@ module reg_file #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     input  wire        req_valid,
     input  wire        req_write,
@@ -119,31 +120,52 @@ module reg_file #(
     assign req_ready = !tspi_req && !eread_req && !adjusting
                        && (soft_count == 4'd0) && !soft_reset;
 
+    // written registers
+    // The settings change only on a write, so they sit behind a gate that
+    // opens for write requests. It also opens while the reset is held, so
+    // that a clock edge clears them where rst_n starts low and never falls,
+    // as at the start of a simulation.
+    wire write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_request || !rst_n),
+        .test_enable (test_mode),
+        .gclk        (write_clk)
+    );
+
     // control register
     wire [4:0] dwell_written = req_wdata[12:8];
     wire       bist_allowed  = !search_enable && !running && !bist_busy && !req_wdata[0];
+    wire       control_write = write_request && (req_addr == ADDR_CONTROL);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             search_enable <= 1'b0;
             dwell_n       <= 5'd1;
             lane_limit    <= 5'd0;
-            bist_start    <= 1'b0;
-            soft_count    <= 4'd0;
-            soft_reset    <= 1'b0;
+        end else if (control_write) begin
+            search_enable <= req_wdata[0];
+            lane_limit    <= req_wdata[20:16];
+            if (dwell_written == 5'd0)
+                dwell_n <= 5'd1;
+            else if (dwell_written > 5'd20)
+                dwell_n <= 5'd20;
+            else
+                dwell_n <= dwell_written;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_start <= 1'b0;
+            soft_count <= 4'd0;
+            soft_reset <= 1'b0;
         end else begin
             bist_start <= 1'b0;
             soft_count <= {1'b0, soft_count[3:1]};
             soft_reset <= soft_count[0];
-            if (write_request && (req_addr == ADDR_CONTROL)) begin
-                search_enable <= req_wdata[0];
-                lane_limit    <= req_wdata[20:16];
-                if (dwell_written == 5'd0)
-                    dwell_n <= 5'd1;
-                else if (dwell_written > 5'd20)
-                    dwell_n <= 5'd20;
-                else
-                    dwell_n <= dwell_written;
+            if (control_write) begin
                 if (req_wdata[1])
                     soft_count <= 4'b1111;
                 if (req_wdata[2] && bist_allowed)
@@ -153,11 +175,23 @@ module reg_file #(
     end
 
     // plain registers
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold    <= 32'd0;
+            irq_mask     <= 16'd0;
+            energy_index <= 11'd0;
+        end else begin
+            case (req_addr)
+                ADDR_THRESHOLD:    threshold    <= req_wdata;
+                ADDR_IRQ_MASK:     irq_mask     <= req_wdata[15:0];
+                ADDR_ENERGY_INDEX: energy_index <= req_wdata[10:0];
+                default: ;
+            endcase
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            threshold      <= 32'd0;
-            irq_mask       <= 16'd0;
-            energy_index   <= 11'd0;
             bist_done_flag <= 1'b0;
             irq            <= 1'b0;
         end else begin
@@ -166,14 +200,6 @@ module reg_file #(
                 bist_done_flag <= 1'b0;
             else if (bist_done)
                 bist_done_flag <= 1'b1;
-            if (write_request) begin
-                case (req_addr)
-                    ADDR_THRESHOLD:    threshold    <= req_wdata;
-                    ADDR_IRQ_MASK:     irq_mask     <= req_wdata[15:0];
-                    ADDR_ENERGY_INDEX: energy_index <= req_wdata[10:0];
-                    default: ;
-                endcase
-            end
         end
     end
 
@@ -198,39 +224,55 @@ module reg_file #(
                                                          : digit_fold[9:0];
 
     // table port
-    always @(posedge clk or negedge rst_n) begin
+    wire table_write = write_request && table_access && !bist_blocked;
+    wire table_clk;
+
+    clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (table_write || adjusting || !rst_n),
+        .test_enable (test_mode),
+        .gclk        (table_clk)
+    );
+
+    always @(posedge table_clk or negedge rst_n) begin
         if (!rst_n) begin
             staged_low <= 32'd0;
             commit_low <= 32'd0;
             chip_high  <= 9'd0;
-            tspi_req   <= 1'b0;
-            adjusting  <= 1'b0;
         end else begin
-            adjusting <= 1'b0;
-
-            if (tspi_ack)
-                tspi_req <= 1'b0;
-
-            if (write_request && table_access && !bist_blocked) begin
+            if (table_write) begin
                 if (!high_half) begin
                     staged_low <= req_wdata;
                 end else if (table_word[1:0] == 2'd0) begin
                     commit_low <= {dopp_moved[23:8], code_moved[23:8]};
                     chip_high  <= code_moved[32:24];
-                    adjusting  <= 1'b1;
                 end else begin
                     commit_low <= staged_low;
-                    tspi_req   <= 1'b1;
                 end
             end
+            if (adjusting)
+                commit_low[15:4] <= {2'b00, chip_residue};
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tspi_req  <= 1'b0;
+            adjusting <= 1'b0;
+        end else begin
+            adjusting <= table_write && high_half && (table_word[1:0] == 2'd0);
+
+            if (tspi_ack)
+                tspi_req <= 1'b0;
+
+            if (table_write && high_half && (table_word[1:0] != 2'd0))
+                tspi_req <= 1'b1;
 
             if (read_request && table_access && !bist_blocked)
                 tspi_req <= 1'b1;
 
-            if (adjusting) begin
-                commit_low[15:4] <= {2'b00, chip_residue};
-                tspi_req         <= 1'b1;
-            end
+            if (adjusting)
+                tspi_req <= 1'b1;
         end
     end
 

@@ -252,20 +252,34 @@ module sample_buffer (
         .gclk        (replay_clk)
     );
 
-    // dout is registered right at each macro without an enable, because it
-    // only changes after a read and leaves no slack for a mux
-    reg [64*BANKS-1:0] pin_words;
+    // dout is registered right at each macro, because it only changes after a
+    // read and leaves no slack for a mux. Each bank's register has its own
+    // gate, opened by dout_select in the cycle after that bank's read, so only
+    // one of the five clocks in a pass.
+    wire [64*BANKS-1:0] pin_words;
+    reg  [BANKS-1:0]    dout_select;
 
     generate
         for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_pin
-            always @(posedge replay_clk) begin
-                pin_words[64*bank +: 64] <= bank_dout[bank];
+            wire       pin_clk;
+            reg [63:0] word;
+
+            clock_gate u_pin_gate (
+                .clk         (clk),
+                .enable      (dout_select[bank]),
+                .test_enable (test_mode),
+                .gclk        (pin_clk)
+            );
+
+            always @(posedge pin_clk) begin
+                word <= bank_dout[bank];
             end
+
+            assign pin_words[64*bank +: 64] = word;
         end
     endgenerate
 
     // replay flags, aligned with the pin and root registers
-    reg [BANKS-1:0] dout_select;
     reg             dout_valid;
     reg             dout_first;
     reg             dout_last;
