@@ -61,8 +61,8 @@ def require(path, what):
 def corner_libraries():
     script = f"source {ROOT / 'flow' / 'common.tcl'}; puts [corner_libs slow]"
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, cwd=ROOT)
-    if result.returncode != 0:
-        raise Unmeasurable(f"slow-corner libraries not found: {result.stderr.strip()}")
+    if result.returncode != 0 or not result.stdout.split():
+        raise Unmeasurable(f"slow-corner libraries not found: {result.stderr.strip() or 'corner_libs gave none'}")
     return [require(name, "Liberty") for name in result.stdout.split()]
 
 
