@@ -95,6 +95,13 @@ LEFS = $(shell echo 'source $(COMMON); puts [concat $$tech_lef $$cell_lef $$pad_
 $(BUILD)/placed.png: $(BUILD)/placed.odb $(STAMPS)/image.sha
 	$(call stage,image,klayout -zz -r flow/layout_image.py -rd def=$(BUILD)/placed.def -rd image=$@ -rd lefs="$(LEFS)")
 
+# placed cells coloured by unit, with the SRAMs outlined and named
+.PHONY: units
+units: $(BUILD)/placed_units.png
+
+$(BUILD)/placed_units.png: $(BUILD)/placed.odb scripts/unit_picture.py
+	$(call stage,units,klayout -zz -r scripts/unit_picture.py -rd def=$(BUILD)/placed.def -rd image=$@ -rd lefs="$(LEFS)")
+
 # timing of the placed design in every mode, with the constraint checks
 timing: $(foreach mode,$(MODES),$(BUILD)/timing_placed_$(mode).summary)
 
