@@ -280,10 +280,10 @@ def tabulate(powers, instances, share, tree):
         if name in tree:
             node = tree[name]
             if node["kind"] == "gate":
-                rows = {(node["root"], "clock gate cells", main_unit(share, name)): 1.0}
+                rows = {(node["root"], "clock gate cells", "all gates"): 1.0}
             else:
                 gated = main_unit(share, node["gate"]) if node["gate"] else None
-                region = f"gated by {gated}" if gated else "free tree"
+                region = f"{gated} subtree" if gated else "free tree"
                 if node["level"] == "trunk" and not gated:
                     rows = {(node["root"], "free tree trunk", "shared"): 1.0}
                 else:
@@ -345,18 +345,25 @@ def write_tables(windows, path, totals, title):
                          f"{milliwatts(amount)} {milliwatts(values[3])} {100 * amount / total:5.1f}%")
         lines.append("")
 
+    # windows side by side, internal, switching, leakage and total for each
     lines.append("Clock tree by part (mW); leaf and gated rows are shared out by the units of their sinks")
     lines.append("")
+    every = set()
     for window in names:
-        clocks = windows[window]["clocks"]
-        lines.append(f"window {window}")
-        lines.append(f"{'clock':13s} {'part':50s} {'unit':32s} {'internal':>9s} {'switching':>9s} "
-                     f"{'leakage':>9s} {'total':>9s}")
-        for key in sorted(clocks, key=lambda key: (key[0], key[1] != "free tree trunk", key[1], key[2])):
-            values = clocks[key]
-            lines.append(f"{key[0]:13s} {key[1]:50s} {key[2]:32s} {milliwatts(values[0])} {milliwatts(values[1])} "
-                         f"{milliwatts(values[2])} {milliwatts(sum(values))}")
-        lines.append("")
+        every.update(windows[window]["clocks"])
+    labels = {key: f"{key[0]}, {key[1]}" + ("" if key[1].startswith(key[2] + " ") else f", {key[2]}")
+              for key in every}
+    label = max([len(text) for text in labels.values()] + [20])
+    lines.append(f"{'':{label}s}" + "".join(f" {window:^31s}" for window in names))
+    lines.append(f"{'clock, part, unit':{label}s}" + f" {'int':>7s} {'sw':>7s} {'leak':>7s} {'total':>7s}" * len(names))
+    ranks = {"free tree trunk": 0, "free tree leaf": 1, "clock gate cells": 2}
+    for key in sorted(every, key=lambda key: (key[0], ranks.get(key[1], 3), key[1], key[2])):
+        row = f"{labels[key]:{label}s}"
+        for window in names:
+            values = windows[window]["clocks"].get(key, [0.0, 0.0, 0.0])
+            row += "".join(f" {value * 1e3:7.3f}" for value in list(values) + [sum(values)])
+        lines.append(row)
+    lines.append("")
 
     lines.append("Left out of the standard-cell total (mW)")
     lines.append("")
