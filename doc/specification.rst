@@ -1269,6 +1269,162 @@ tree or parasitics, so they are estimates:
      - 0
      - 0
 
+Power and clock gating
+======================
+
+Clock gates are ``clock_gate`` instances, an sg13g2_slgcp_1 with test_mode
+on its test enable. A unit gate closes its unit while the unit has nothing to
+do. Inside the lane bank, the replay path and the register file, demand
+gates go further: a register stage is clocked only in the cycles in which its
+word is needed by a lane that is searching, or in which its value changes.
+Every enable is a flop output or a small function of flop outputs in the
+gate's own clock domain, so it settles well before the gate's latch closes.
+
+Gated registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - open while
+   * - ``u_lanes.g_lane[n].u_lane_gate``
+     - all registers of lane n
+     - 461
+     - lane_enable[n]: the lane is busy, loads a cell, swaps at the start of
+       a pass, drains its last word or drops a cell after a stop
+   * - ``u_lanes.g_quadrant[q].u_quadrant_gate``
+     - word register of quadrant q
+     - 64
+     - quadrant_enable[q]: a lane of the quadrant is busy, holds a loaded
+       cell or is being loaded
+   * - ``u_lanes.u_stage_gate``
+     - load staging (staged_lane, staged_cell, staged_tag)
+     - 97
+     - load_valid with the search running
+   * - ``u_lanes.u_start_gate``
+     - run_info
+     - 9
+     - the cycle in which the first word of a pass leaves the quadrant flags
+   * - ``u_lanes.u_finish_gate``
+     - res_info, res_block
+     - 25
+     - the cycle in which the last word of a pass leaves the root register
+   * - ``u_lanes.u_record_gate``
+     - result select (res_i, res_q, res_tag)
+     - 67
+     - res_sel differs from its value one cycle earlier, or the lane it
+       selects was clocked on the previous edge
+   * - ``u_buffer.g_pin[b].u_pin_gate``
+     - pin register of buffer bank b
+     - 64
+     - dout_select[b], the cycle after bank b is read
+   * - ``u_buffer.u_replay_gate``
+     - replay root word, its flags and replay_block
+     - 83
+     - replay_clock_on, from the first read of a pass until the root word
+       has returned to zero after the last
+   * - ``u_buffer.u_write_gate``
+     - write buffer word
+     - 64
+     - wr_valid
+   * - ``u_regs.u_write_gate``
+     - CONTROL fields (search_enable, dwell_n, lane_limit), THRESHOLD,
+       IRQ_MASK, ENERGY_INDEX
+     - 70
+     - an SPI write request, and the reset
+   * - ``u_regs.u_table_gate``
+     - table write staging (staged_low, commit_low, chip_high)
+     - 73
+     - an SPI table write, the adjust cycle that follows a prediction
+       write, and the reset
+   * - ``u_energy.u_unit_gate``, ``u_scheduler.u_clock_gate``,
+       ``u_update.u_unit_gate``, ``u_mbist.u_bist_gate``
+     - the energy unit, the scheduler, the clock update and the BIST
+     -
+     - the unit's own busy and request terms
+   * - ``u_capture.u_hold_gate``, ``u_capture.u_word_gate``
+     - sample capture holding register (clk_sample) and word register
+     -
+     - hold_load, the sample that completes a word, and word_load, the
+       cycle the word crosses to clk_core
+
+The register file's gates also open while the core reset is held. Their
+registers then take the reset value on a clock edge as well, which matters
+where rst_n is low from the start and never falls, as at the start of a
+simulation.
+
+The remaining flops run on the free clock: the sample capture's assembly,
+the SPI logic, the register file's handshake and status flops (irq, the BIST
+flag, the soft reset count, the table and energy request flags), the sample
+buffer's reader and writer counters, the SRAM collars, the gate enable
+registers and the word flags that run beside the quadrant registers. They
+are small, and at least 90% of all flops sit behind gates.
+
+Replay path
+-----------
+
+Each buffer bank's pin register has its own gate. A bank is read in one
+cycle of five during a pass, so each pin register is clocked in one cycle of
+five, on the edge that takes the bank's data. The root mux reads only the
+register selected by pin_select, so the other four may hold old words. The
+replay root word has a single gate, which is open during a pass and closed
+otherwise, because every searching lane needs every word of the pass.
+
+Quadrant registers and lanes
+----------------------------
+
+Quadrant q holds lanes 3q to 3q + 2 (LANES / 4 rounded up). Its word register
+is clocked only while one of these lanes searches or is about to, and a lane
+is clocked only while it is busy or takes a load. The load staging registers
+take load_cell and load_tag only in the cycle of a load, so the load bus to
+the lanes is quiet between loads.
+
+The result select registers follow res_sel and the selected lane's record.
+A lane's record (res_i, res_q, res_tag) changes only on an edge of the lane's
+own clock, so when res_sel holds still and the selected lane was not clocked,
+the register would take the same value again and its edge is skipped. The
+check uses lane_enable delayed by one cycle, which is exactly the edge on
+which the lane's gate last passed a pulse.
+
+Partial load
+------------
+
+With CONTROL.lane_limit = Lu, walk cells go to lanes 0 to Lu - 1 (see Slot
+mapping). At Lu = 3 these are the lanes of quadrant 0 alone, so quadrants 1 to
+3 keep their word registers, and lanes 3 to 11 keep their clocks, stopped
+through the whole dwell. A confirm group uses lanes 0 to 8 in its slot and
+then opens quadrants 1 and 2 for that pass. The replay root still drives the
+data pins of all four quadrant registers, so a stopped quadrant draws the
+internal power of those pins (about 0.14 mW each at the slow corner on run
+r18), though its clock does not run.
+
+Idle
+----
+
+While the search is stopped (running = 0), the lane,
+quadrant, load staging, pass record, pin, replay root, energy, scheduler and
+update gates are closed. The record select gate stays closed because res_sel
+and every lane record hold still. The register file's gates open only for
+SPI writes. The buffer SRAMs are enabled only for writes, and the energy SRAMs
+are never enabled.
+
+Measurement
+-----------
+
+``scripts/power_ratios.py`` reports, beside the ratios of the Power targets
+section, each window's standard-cell power split into internal, switching and
+leakage power by unit and by clock-tree part. A cell whose name carries no
+hierarchy (Yosys and repair cells) belongs to the units of the named cells it
+drives, shared out equally. A clock buffer belongs to the free tree if no
+gate is above it, else to the subtree of the nearest gate above it, and it is
+a leaf when it drives a register or SRAM clock pin directly. Leaf and gated
+power is shared out by the units of the sinks below. Pads and SRAMs are listed
+apart and are not part of the standard-cell total.
+
+
 Power grid
 ==========
 
