@@ -675,8 +675,9 @@ at least 1/16 chip at a fixed Doppler), 3 sqrt(a) <= 248 and
 3 sqrt(c) <= 240. The table rule keeps s at or below 4 for h > 1, so the code
 error stays below 12 units (0.75 chip) unless h = 1. Note that near the edge
 of the ellipse no grid can keep within half a step: with a = 400, b = 0 and
-c = 1,600 the point (14.1, 28.3) has its nearest searched cells at (8, 32) and
-(16, 16), 6.1 code and 12.3 Doppler units away.
+c = 1,600 (h = 16) the point (29, 105) lies inside the ellipse, row 112 holds
+cells only up to 16 code units from the centre, and the nearest searched
+cell, (32, 96), is 9 Doppler units away, more than h / 2.
 
 The bound follows in the coordinates u = dt - b df / c and df, where the
 ellipse is c u^2 + D df^2 / c <= 9D. Its chord at Doppler df is
@@ -1067,8 +1068,11 @@ from the plan's 2.56 mm.
 The five buffer SRAMs form a vertical spine in the middle of the core. Pairs
 face each other across pin channels: buf0 and buf1 across channel A, buf2 and
 buf3 across channel B, and buf4 and the table across channel C. Macros are
-placed R0 or MX only. Channel B, in the middle, holds the replay root, so the
-four quadrant registers are equally far from it. The lanes fill the two
+placed R0 or MX only. Channel B holds the replay root. With the table on the
+north edge and the energy row on the south edge, channel B lies about 490 um
+north of the core's middle, so the southern quadrant registers are about
+800 um further from the root than the northern ones, which their full cycle
+per stage absorbs. The lanes fill the two
 flanks, three lanes to a quadrant. The energy SRAMs form a row on the south
 edge facing north, under the energy unit. The table sits on the north edge
 beside the scheduler and clock update. Sample capture is beside the west pads
@@ -1093,11 +1097,11 @@ and SPI beside the east pads.
      - 2 x 5
      - 10 um
    * - left for the energy unit band, gaps and edges
-     - 1,940 - 1,512.4 - 10
-     - 417.6 um
+     - 2,188.62 - 1,512.4 - 10
+     - 666.2 um
    * - flank width
-     - (1,940 - 784.48) / 2
-     - 577.8 um
+     - (2,186.88 - 784.48) / 2
+     - 701.2 um
    * - energy row width
      - 3 x 416.64 + 2 x 5 (gaps)
      - 1,259.9 um, 238 um into each flank
@@ -1389,14 +1393,62 @@ the register would take the same value again and its edge is skipped. The
 check uses lane_enable delayed by one cycle, which is exactly the edge on
 which the lane's gate last passed a pulse.
 
+Scheduler
+---------
+
+The walk engine runs ahead of the cell builder, so it spends most of a pass
+holding a cell that the builder has not taken yet, or waiting in S_IDLE for
+the next dwell or step. Its gate closes in these parked states. The walk is
+parked when it holds an untaken cell in S_SCAN, S_END_TOKEN or S_GROUP_TEST,
+waits in S_IDLE, or is stopped, with no product, reduction, form move, table
+access or saved word under way. No register of the walk changes in a parked
+cycle, except the flag and command registers of the quadratic form. These
+follow the frozen walk registers through at most three stages (c_less_one,
+the anchor flags, unit_size). The gate therefore closes only after three
+consecutive parked cycles in which the unit gate was open, as counted by
+park_count.
+
+The enable is a register, so it must rise a cycle before any input that
+ends a park can change. Each such input has an earlier sign:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input of the walk
+     - sign one cycle earlier
+   * - cell_taken
+     - the builder leaves ST_SCALE or ST_FINISH with its units idle
+       (ready_next)
+   * - dwell_begin, step_begin
+     - the search starts (running without started), or a pass in slot 95 is
+       due
+   * - enable
+     - run_request differs from running
+   * - table_ack, saved_valid
+     - a table access is in flight (the arbiter's busy)
+
+The cell builder is parked in ST_CLOSED with its multiplier, reducer and
+jump-ahead idle and no start or load pulse pending. This holds from the end
+of a slot's loads until the next load window, which is most of a
+partial-load pass. Only window_open ends the park, and it follows pass_timer
+reaching LOAD_OPENING by one edge.
+
+Both gates hang from the root, and their enable registers take the unit
+gate's enable as a factor, so they pass only edges that the unit gate
+passes. Every edge that they drop is one on which no register below them
+would change, which keeps the scheduler cycle-exact. The table read register
+loads only on the edge after a read, while the read still counts as in
+flight, so the unit gate is open on that edge as well.
+
 Partial load
 ------------
 
 With CONTROL.lane_limit = Lu, walk cells go to lanes 0 to Lu - 1 (see Slot
 mapping). At Lu = 3 these are the lanes of quadrant 0 alone, so quadrants 1 to
 3 keep their word registers, and lanes 3 to 11 keep their clocks, stopped
-through the whole dwell. A confirm group uses lanes 0 to 8 in its slot and
-then opens quadrants 1 and 2 for that pass. The replay root still drives the
+through the whole dwell. A confirm group uses lanes 0 to 8 in its slot, and
+the slot's walk cells take lanes 9 to 11, so a confirm pass opens all four
+quadrants. The replay root still drives the
 data pins of all four quadrant registers, so a stopped quadrant draws the
 internal power of those pins (about 0.14 mW each at the slow corner on run
 r18), though its clock does not run.
