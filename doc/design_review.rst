@@ -5,8 +5,10 @@ Design review
 The plan was reviewed against the requirements before design work. Every
 finding is a concrete case that fails under the plan as first written, and
 the plan was fixed before the RTL was started. A second reading of the fixed
-plan found six more cases (S1 to S6), two of which are still open. None of the
-covering runs or scripts exists yet, so every one is marked planned.
+plan found six more cases (S1 to S6). The changes after the first full pass
+(run r17) were read a third time against the requirements and the changed
+specification, which found nine cases (T1 to T9). A covering run marked
+planned does not exist yet.
 
 Plan review
 ===========
@@ -191,7 +193,8 @@ Second reading
        code unit, and a tilted ellipse gets a Doppler step of 8 to 1 units,
        so every point of the ellipse lies within 8 + s code and h + 4
        Doppler units of a searched cell, as the coverage sweep confirms.
-     - ellipse run, thin tilted case (planned), and the coverage sweep
+     - ellipse run, thin tilted case, and the coverage sweep
+       (scripts/search_coverage.py)
    * - S2
      - The shared clock correction was also added to predictions loaded
        after it was made, which moved their search by the correction.
@@ -219,7 +222,7 @@ Second reading
        dwell, with its cells idle in their slots, and the channel rejoins
        the walk at the next dwell start while the other channels' dwells go
        on.
-     - spi run, reload case (planned)
+     - spi run, reload case
    * - S5
      - Releasing rst_n during an SPI frame made the rest of the frame decode
        as a new command.
@@ -233,6 +236,98 @@ Second reading
      - major
      - Fixed in the specification. Neighbours with d^2 > 9 are left out.
      - ellipse run with a candidate at the edge of its ellipse (planned)
+
+Third reading
+=============
+
+The changes after the first full pass were read against the requirements by
+working concrete cases through the changed sections of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - status
+     - covered by
+   * - T1
+     - Partial load with the demand gating of the replay path, lane bank and
+       register file. On run r18's routed figures (70.25 mW full, 34.08 mW
+       partial) a saving S that applies to both windows meets 40% only for
+       S >= 9.96 mW, and those units draw about 6.5 mW in all. The
+       scheduler draws 9.65 mW in partial load against 9.72 mW in full.
+     - critical
+     - Open. The scheduler's datapath gets demand gates of its own, and the
+       lane share in the power targets is taken from the routed breakdown
+       rather than estimated.
+     - power ratios script on the final netlist
+   * - T2
+     - A word 1 write to a disabled channel and then to a walk channel in
+       one dwell. The disabled channel takes the one saved covariance slot,
+       so the second write ends the dwell, although the processor rule
+       allows one walk channel's reload per dwell.
+     - major
+     - Open. Only channels in the walk at the dwell start should take the
+       saved slot.
+     - spi run (planned)
+   * - T3
+     - Two covariance writes to walk channels in the final step of a dwell.
+       The second ends the dwell, but the rest of the final step can still
+       load cells of the new walk, whose energies then add a different cell
+       to the first steps' sums and can become candidates.
+     - major
+     - Open. Slots loaded after a dwell-ending write should stay idle and
+       make no detections, and the walk should keep the clock state of the
+       dwell start.
+     - spi run (planned)
+   * - T4
+     - A confirm group whose dwell ends early continues in the next dwell,
+       while the next dwell rebuilds its slot mapping from the confirm
+       reservations of its own start, so walk cells can add to the group's
+       sums.
+     - major
+     - Open. The confirm reservations should be frozen at the dwell start.
+     - update run (planned)
+   * - T5
+     - A confirm neighbour left out at step 1 (q > 9D) joins at step 2
+       after a word 1 write widens the ellipse, and adds to whatever its
+       cell held from an earlier dwell.
+     - major
+     - Open. A lane's first counted step in a group should write rather
+       than add.
+     - update run (planned)
+   * - T6
+     - Balancing clk_core branches by the choice of one driver. A 3-level
+       subtree is about 0.7 ns ahead of a 6-level one, and the slowest
+       single cell, sg13g2_dlygate4sd3_1, adds about 0.5 ns on its wire,
+       so small branches stay ahead and the skew target of 0.6 ns is not
+       met by this alone.
+     - major
+     - Open. Run r19 measured the spread of branch medians at about 1.0 ns
+       after balancing. Shallow subtrees need whole extra levels, which the
+       tree builder does not make.
+     - clock tree script on the final layout
+   * - T7
+     - At lane_limit = 3 a confirm slot puts its walk cells in lanes 9 to
+       11, so a confirm pass opens all four quadrants, not three.
+     - minor
+     - Fixed in the specification's partial-load text.
+     - power ratios script
+   * - T8
+     - The table of the spine and channels still used the plan's 1,940 um
+       core, where the frozen core is 2,186.88 x 2,188.62 um, and channel B
+       is not in the middle of the core.
+     - minor
+     - Fixed in the specification.
+     - none needed
+   * - T9
+     - The coverage example in the search section named a point that lies
+       well inside its ellipse.
+     - minor
+     - Fixed in the specification.
+     - coverage sweep
 
 Changes to the plan
 ===================
