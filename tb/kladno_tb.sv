@@ -1788,20 +1788,20 @@ class kladno_bench;
     check_reload_dwell();
   endtask
 
-  // Design review case: a 20 ms dwell, a strong satellite on channel 3 and channel 7
-  // reloaded every 15 ms. Channel 3 must be confirmed within its search and confirm dwells.
+  // Design review case at a smaller scale: a 4 ms dwell, a strong satellite on channel 3 and
+  // channel 7 reloaded every 3 ms, in the middle of steps 2 and 5. Channel 3 must be confirmed
+  // within its search and confirm dwells. The rule is the same at any dwell, and the review's
+  // 20 ms dwell would take about an hour per start in gate-level simulation.
   // The reloads alternate channel 7's covariance between about 7 and 28 cells, so channel 3
   // keeps its slots only if the walk goes on counting channel 7 from the dwell start's words.
-  localparam int RELOAD_DWELL = 20;
-  localparam int RELOAD_STEPS = 15;
+  localparam int RELOAD_DWELL = 4;
+  localparam int RELOAD_STEPS = 3;
   localparam int RELOAD_PRN = 17;
 
   task check_reload_dwell();
     satellite_t sat;
-    sample_pattern pattern;
     channel_t entry;
     channel_t reloaded;
-    bit done;
     bit seen;
     real truth;
     longint start_cycle;
@@ -1812,8 +1812,18 @@ class kladno_bench;
     bit [63:0] record;
     bit ready;
     string outcome;
+    string reload_steps;
     longint first_step;
     bit candidate_read;
+
+    satellites.delete();
+    sat.prn = RELOAD_PRN;
+    sat.code = 3333.0;
+    sat.doppler_hz = 31.25 * 64.0;
+    sat.phase = 0.3;
+    sat.amplitude = 0.2;
+    satellites.push_back(sat);
+    stream = make_stream(64'd405);
 
     // BIST above emptied the ring, so the word alignment is found again from a chip reset
     power_up(1.5);
@@ -1824,19 +1834,6 @@ class kladno_bench;
     set_sample_ratio(6.0);
     calibrate();
     if (!aligned)
-      return;
-    satellites.delete();
-    sat.prn = RELOAD_PRN;
-    sat.code = 3333.0;
-    sat.doppler_hz = 31.25 * 64.0;
-    sat.phase = 0.3;
-    sat.amplitude = 0.2;
-    satellites.push_back(sat);
-    pattern = make_stream(64'd405);
-    set_sample_ratio(1.5);
-    switch_stream(pattern, done);
-    set_sample_ratio(6.0);
-    if (!done)
       return;
 
     unload_all();
@@ -1867,9 +1864,10 @@ class kladno_bench;
     start_search();
     start_cycle = vif.cycle;
     first_step = toggles[EV_STEP];
-    next_reload = start_cycle + RELOAD_STEPS * STEP_CYCLES;
+    next_reload = start_cycle + RELOAD_STEPS * STEP_CYCLES - STEP_CYCLES / 2;
     deadline = start_cycle + (2 * RELOAD_DWELL + 2) * STEP_CYCLES;
     reloads = 0;
+    reload_steps = "";
     seen = 1'b0;
     candidate_read = 1'b0;
     while (!seen && vif.cycle < deadline) begin
@@ -1879,6 +1877,7 @@ class kladno_bench;
         reloaded.a = (reloads % 2 == 0) ? 256 : 64;
         reloaded.c = (reloads % 2 == 0) ? 64 : 16;
         load_channel(7, reloaded);
+        reload_steps = {reload_steps, $sformatf(" %0d", toggles[EV_STEP] - first_step)};
         reloads++;
         next_reload += RELOAD_STEPS * STEP_CYCLES;
       end
@@ -1896,7 +1895,8 @@ class kladno_bench;
     end
     stop_search();
     outcome = seen ? "confirmed" : "not confirmed";
-    $display("reloads of channel 7: %0d, channel 3 %s after %0d steps", reloads, outcome, (vif.cycle - start_cycle) / STEP_CYCLES);
+    $display("reloads of channel 7: %0d, in steps%s, channel 3 %s after %0d steps", reloads, reload_steps, outcome,
+             (vif.cycle - start_cycle) / STEP_CYCLES);
     check(reloads >= 2, $sformatf("scenario: channel 7 reloaded %0d times before channel 3 was confirmed", reloads));
     check(seen, $sformatf("channel 3 not confirmed within %0d steps of a %0d ms dwell while channel 7 is reloaded every %0d ms",
                           2 * RELOAD_DWELL + 2, RELOAD_DWELL, RELOAD_STEPS));
@@ -2349,6 +2349,7 @@ class kladno_bench;
     sat.phase = 0.4;
     sat.amplitude = 0.15;
     satellites.push_back(sat);
+    satellites.push_back(thin_satellite());
     stream = make_stream(64'd707);
 
     power_up(1.5);
@@ -2580,15 +2581,23 @@ class kladno_bench;
   localparam int THIN_DOPPLER_OFFSET = 8;
   localparam int THIN_DOPPLER = 40;
 
+  function satellite_t thin_satellite();
+    satellite_t sat;
+    sat.prn = THIN_PRN;
+    sat.code = 6100.0;
+    sat.doppler_hz = 31.25 * real'(THIN_DOPPLER + THIN_DOPPLER_OFFSET);
+    sat.phase = 0.9;
+    sat.amplitude = 0.2;
+    return sat;
+  endfunction
+
   task check_thin_ellipse();
     satellite_t sat;
-    sample_pattern pattern;
     clock_regs_t regs;
     channel_t entry;
     cell_t walk [$];
     cell_t slots [SLOTS][LANES];
     bit [15:0] degenerate;
-    bit done;
     bit seen;
     longint reference;
     longint value;
@@ -2602,21 +2611,10 @@ class kladno_bench;
     bit [31:0] data;
     bit [63:0] record;
 
-    satellites.delete();
-    sat.prn = THIN_PRN;
-    sat.code = 6100.0;
-    sat.doppler_hz = 31.25 * real'(THIN_DOPPLER + THIN_DOPPLER_OFFSET);
-    sat.phase = 0.9;
-    sat.amplitude = 0.2;
-    satellites.push_back(sat);
-    pattern = make_stream(64'd708);
+    // already in the run's stream, so the stream is not switched
+    sat = thin_satellite();
     unload_all();
     write_reg(REG_FOUND, 32'h0000_ffff);
-    set_sample_ratio(1.5);
-    switch_stream(pattern, done);
-    set_sample_ratio(6.0);
-    if (!done)
-      return;
 
     reference = expected_reference();
     regs = blank_clock();
@@ -3120,7 +3118,7 @@ class kladno_bench;
   task watchdog();
     real limit_ms;
     if (!$value$plusargs("watchdog_ms=%f", limit_ms))
-      limit_ms = (test_name == "spi") ? 60.0 : (test_name == "ellipse") ? 20.0 : 12.0;
+      limit_ms = (test_name == "spi" || test_name == "ellipse") ? 20.0 : 12.0;
     #(limit_ms * 1.0e6);
     fail($sformatf("watchdog: run %s still going after %.1f ms", test_name, limit_ms));
     finish_run();
