@@ -13,25 +13,20 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $cell_dont_use
 
-# global placement
-# Timing-driven weighting runs a virtual repair each time overflow crosses a
-# step, which takes the place of buffering the pre-placement netlist.
-# Routability mode is left on with the kit's default inflation.
-set start [clock seconds]
-global_placement -timing_driven -routability_driven -density 0.60 \
-    -pad_left 1 -pad_right 1
-puts "global placement: [expr {[clock seconds] - $start}] s"
-
 # SRAM pin registers
 # The registers that capture an SRAM's DOUT, and those that drive its
-# address, data and enables, move into the channel beside the pin they
-# serve, 20 um from the SRAM's pin edge, and legalisation packs them there.
+# address, data and enables, stand in the channel beside the pin they
+# serve, 20 um from the SRAM's pin edge, fixed while the global placer runs
+# and packed by legalisation afterwards. Moved after global placement, they
+# kept the placer's buffer trees for their scan enable, reset and clock,
+# whose wires then crossed the SRAMs (run r19b: 947 global-route overflows
+# against 196).
 # Clock to DOUT takes 6.74 ns of the 8.68 ns period at the slow corner, so
 # the capture wire must stay short, and with the SRAM clock level with the
 # flops the launching wires must be short too. The soft blockage over the
 # channel keeps every other cell of the global placer out. A register that
 # serves several SRAMs (the sample buffer's write word feeds all five
-# banks) stays where the global placer put it.
+# banks) is placed by the global placer.
 set dbu [$block getDbUnitsPerMicron]
 set pin_offset [expr {round(20.0 * $dbu)}]
 set sram_inputs {A_ADDR* A_DIN* A_MEN A_WEN A_REN}
@@ -40,8 +35,7 @@ proc is_flop {inst} {
     return [string match sg13g2_sdf* [[$inst getMaster] getName]]
 }
 
-# register name to a list of {SRAM pin} it serves, through the global
-# placer's buffers
+# register name to a list of {SRAM pin} it serves, through buffers
 proc registers_behind {net upstream depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -89,6 +83,7 @@ foreach sram [$block getInsts] {
 }
 
 set moved {}
+set pinned {}
 set shared 0
 dict for {name pins} $served {
     set srams [lsort -unique [lmap entry $pins {lindex $entry 0}]]
@@ -105,12 +100,26 @@ dict for {name pins} $served {
         set y [expr {[[$sram getBBox] yMin] - $pin_offset - [[$register getMaster] getHeight]}]
     }
     $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+    $register setPlacementStatus FIRM
+    lappend pinned $register
     dict incr moved [$sram getName]
 }
 dict for {sram count} $moved {
-    puts [format "SRAM pin registers: %-44s %4d moved beside its pins" $sram $count]
+    puts [format "SRAM pin registers: %-44s %4d beside its pins" $sram $count]
 }
-puts "SRAM pin registers shared by several SRAMs, left in place: $shared"
+puts "SRAM pin registers shared by several SRAMs, placed by the global placer: $shared"
+
+# global placement
+# Timing-driven weighting runs a virtual repair each time overflow crosses a
+# step, which takes the place of buffering the pre-placement netlist.
+# Routability mode is left on with the kit's default inflation.
+set start [clock seconds]
+global_placement -timing_driven -routability_driven -density 0.60 \
+    -pad_left 1 -pad_right 1
+puts "global placement: [expr {[clock seconds] - $start}] s"
+foreach register $pinned {
+    $register setPlacementStatus PLACED
+}
 
 # one tie cell per load, placed beside it
 # Ties come after global placement, so that the ties of the SRAMs' A_BM
