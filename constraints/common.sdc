@@ -9,6 +9,9 @@ set_timing_derate -late 1.05
 # board side of the pads
 set_input_transition 1.0 [all_inputs]
 set_load 10.0 [all_outputs]
+# The spi_miso pad's delay tables end at 10 pF on its pin, which holds 0.25 pF
+# of its own, so the board may add at most 9.75 pF there.
+set_load 9.7 [get_ports spi_miso]
 set_max_fanout 8 [current_design]
 
 # clock domain crossings

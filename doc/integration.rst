@@ -69,9 +69,12 @@ driving cell on any input.
    * - transition at every input pad
      - 1 ns
      - set_input_transition 1.0
-   * - load on every output pad
+   * - load on irq and scan_out
      - 10 pF
      - set_load 10.0
+   * - load on spi_miso
+     - 9.7 pF
+     - set_load 9.7
    * - on-chip variation
      - 5%
      - set_timing_derate 0.95 and 1.05
@@ -101,10 +104,10 @@ spi_miso (sg13g2_IOPadTriOut16mA) the kit's Liberty gives the values below.
      - 6.496 pF
 
 The characterization therefore covers a board load on spi_miso of up to about
-9.75 pF at every corner. The constraints assume 10 pF, which puts 10.25 pF on
-the pad pin, 0.25 pF beyond the tables, so the timing of spi_miso at that load
-is extrapolated. This is one of the electrical items still open. The
-max_capacitance values lie well below 10 pF, and sign-off holds the pad pins
+9.75 pF at every corner, and the board must keep the load on spi_miso at or
+below 9.7 pF, which the constraints assume. The layouts up to run r18 were
+signed off against 10 pF, which put 10.25 pF on the pad pin, beyond the
+tables. The max_capacitance values lie well below 10 pF, and sign-off holds the pad pins
 that face the board to their tables' range instead. irq and
 scan_out use sg13g2_IOPadOut4mA, whose tables also span 1 to 10 pF and whose
 pad pin has no capacitance of its own, so 10 pF lies on the tables' edge.

@@ -62,9 +62,14 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
-# board
+# board: spi_miso's pad tables end at 10 pF with 0.25 pF of the pad's own, so
+# its board load is 9.7 pF; every other output drives 10 pF
 [[timing.port]]
 name = ["*"]
+load_ff = 9700
+
+[[timing.port]]
+name = ["irq", "scan_out"]
 load_ff = 10000
 
 # scan ports, timed in shift only
@@ -76,7 +81,7 @@ output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
 name = ["u_pad_irq/pad", "u_pad_scan_out*/pad", "u_pad_spi_miso/pad"]
-reason = "the 10 pF board load lies above the output pads' Liberty capacitance limit (0.66 pF, 2.2 pF) but inside their delay tables"
+reason = "the board loads (10 pF on irq and scan_out, 9.7 pF on spi_miso) lie above the output pads' Liberty capacitance limit (0.66 pF, 2.2 pF) but inside their delay tables"
 
 # crossings
 [[crossing]]
