@@ -326,6 +326,12 @@ sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss. The supply pads carry ``(* keep *)``
 in ``kladno_chip``, which holds only the pads and ``u_core``. In all there are
 30 signal pads and 20 supply pads.
 
+The output pads' delay tables are indexed by the capacitance on the pad pin
+and end at 10 pF. sg13g2_IOPadTriOut16mA has 0.25 pF of its own on that pin,
+so the largest board load on spi_miso that its characterization covers is
+9.75 pF, and the constraints time spi_miso at 9.7 pF. sg13g2_IOPadOut4mA has
+none, so irq and scan_out are timed at 10 pF.
+
 
 Correlation
 ===========
