@@ -1153,8 +1153,10 @@ Clock tree and gating
 The clk_core pad is in the middle of the west side. A trunk runs from it to
 the root at the west mouth of channel B. The first level of the tree holds one
 gate per lane at its quadrant's branch point, and one each for the replay
-path, the energy unit, the scheduler, the clock update and the BIST. Gates are
-sg13g2_slgcp_1 behind ``clock_gate``, with test_mode on the test enable.
+path, the energy unit, the scheduler, the clock update and the BIST, and the
+scheduler's demand gates for its walk engine, cell builder and table read
+register. Gates are sg13g2_slgcp_1 behind ``clock_gate``, with test_mode on
+the test enable.
 
 Enable registers are ordinary leaf flops. Their path to a gate near the root
 has the period less the gate's advance on the leaves, about 5.5 ns, which is
@@ -1284,9 +1286,10 @@ Power and clock gating
 
 Clock gates are ``clock_gate`` instances, an sg13g2_slgcp_1 with test_mode
 on its test enable. A unit gate closes its unit while the unit has nothing to
-do. Inside the lane bank, the replay path and the register file, demand
-gates go further: a register stage is clocked only in the cycles in which its
-word is needed by a lane that is searching, or in which its value changes.
+do. Inside the lane bank, the replay path, the register file and the
+scheduler, demand gates go further: a register stage is clocked only in the
+cycles in which its word is needed by a lane that is searching, or in which
+its value changes.
 Every enable is a flop output or a small function of flop outputs in the
 gate's own clock domain, so it settles well before the gate's latch closes.
 
@@ -1350,6 +1353,20 @@ Gated registers
      - 73
      - an SPI table write, the adjust cycle that follows a prediction
        write, and the reset
+   * - ``u_scheduler.u_walk_gate``
+     - the walk engine with its quadratic form and code reducer
+     - 1,386
+     - walk_clock_enable: the unit gate is open, and the walk is not parked
+       or an input that ends the park may change (Scheduler)
+   * - ``u_scheduler.u_builder_gate``
+     - the cell builder with its multiplier, code reducer and jump-ahead
+     - 189
+     - builder_clock_enable: the unit gate is open, and the builder is not
+       parked or the load window opens on the next edge
+   * - ``u_scheduler.u_arbiter.u_read_gate``
+     - table read register (read_data)
+     - 64
+     - read_pending, the cycle in which the table SRAM's output is taken
    * - ``u_energy.u_unit_gate``, ``u_scheduler.u_clock_gate``,
        ``u_update.u_unit_gate``, ``u_mbist.u_bist_gate``
      - the energy unit, the scheduler, the clock update and the BIST

@@ -23,7 +23,9 @@ module cell_builder (
     output wire [3:0]  load_lane,
     output wire [64:0] load_cell,
     output wire [37:0] load_tag,
-    output wire        busy
+    output wire        busy,
+    output wire        parked,
+    output wire        ready_next
 );
 
     localparam [2:0] ST_CLOSED    = 3'd0;
@@ -127,6 +129,10 @@ module cell_builder (
     );
 
     wire units_idle = ~mul_busy & ~mul_start & ~reduce_busy & ~reduce_start & ~jump_busy & ~jump_start;
+
+    // closed with every unit idle, nothing changes until window_open
+    assign parked     = (state == ST_CLOSED) & ~window_open & units_idle & ~slot_loaded & ~load_valid;
+    assign ready_next = units_idle & ((state == ST_SCALE) | (state == ST_FINISH));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -76,10 +76,12 @@ module scheduler #(
     wire table_busy;
 
     // clock gate, enable from a leaf register
-    wire run_request = search_enable & ring_ready & ~bist_busy;
-
     reg running_flag;
     reg clock_enable;
+
+    wire run_request = search_enable & ring_ready & ~bist_busy;
+    wire unit_demand = run_request | running_flag | walk_busy | builder_busy | table_busy
+                     | tspi_req | tupd_req | teng_req;
 
     assign running = running_flag;
 
@@ -89,8 +91,7 @@ module scheduler #(
             clock_enable <= 1'b0;
         end else begin
             running_flag <= run_request;
-            clock_enable <= run_request | running_flag | walk_busy | builder_busy | table_busy
-                          | tspi_req | tupd_req | teng_req;
+            clock_enable <= unit_demand;
         end
     end
 
@@ -208,6 +209,54 @@ module scheduler #(
         end
     end
 
+    // demand gates of the walk and the cell builder
+    // Both hang from the ungated clock and open only on edges that the unit gate also
+    // passes. An enable is registered a cycle ahead, so it holds the gate open through
+    // the cycle before any input that ends a parked state can change.
+    wire walk_parked;
+    wire builder_parked;
+    wire builder_ready_next;
+    wire walk_clk;
+    wire builder_clk;
+
+    reg [1:0] park_count;
+    reg       walk_clock_enable;
+    reg       builder_clock_enable;
+
+    wire walk_settled = walk_parked & (park_count == 2'd3);
+    wire walk_wake    = (run_request ^ running_flag) | (running_flag & ~started)
+                      | (pass_due & (fill_slot == 7'd95)) | table_busy | builder_ready_next;
+    wire window_next  = (pass_timer == LOAD_OPENING);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            park_count           <= 2'd0;
+            walk_clock_enable    <= 1'b0;
+            builder_clock_enable <= 1'b0;
+        end else begin
+            if (walk_parked & clock_enable)
+                park_count <= (park_count == 2'd3) ? 2'd3 : (park_count + 2'd1);
+            else
+                park_count <= 2'd0;
+            walk_clock_enable    <= unit_demand & (~walk_settled | walk_wake);
+            builder_clock_enable <= unit_demand & (~builder_parked | window_next);
+        end
+    end
+
+    clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (walk_clock_enable),
+        .test_enable (test_mode),
+        .gclk        (walk_clk)
+    );
+
+    clock_gate u_builder_gate (
+        .clk         (clk),
+        .enable      (builder_clock_enable),
+        .test_enable (test_mode),
+        .gclk        (builder_clk)
+    );
+
     // walk and cell records
     wire        walk_req;
     wire [5:0]  walk_addr;
@@ -228,7 +277,7 @@ module scheduler #(
     wire        cell_taken;
 
     walk_engine u_walk (
-        .clk              (gated_clk),
+        .clk              (walk_clk),
         .rst_n            (rst_n),
         .enable           (running_flag),
         .dwell_begin      (dwell_start),
@@ -261,11 +310,12 @@ module scheduler #(
         .cell_dopp        (cell_dopp),
         .cell_prn         (cell_prn),
         .cell_taken       (cell_taken),
-        .busy             (walk_busy)
+        .busy             (walk_busy),
+        .parked           (walk_parked)
     );
 
     cell_builder u_builder (
-        .clk             (gated_clk),
+        .clk             (builder_clk),
         .rst_n           (rst_n),
         .enable          (running_flag),
         .window_open     (window_open),
@@ -285,7 +335,9 @@ module scheduler #(
         .load_lane       (load_lane),
         .load_cell       (load_cell),
         .load_tag        (load_tag),
-        .busy            (builder_busy)
+        .busy            (builder_busy),
+        .parked          (builder_parked),
+        .ready_next      (builder_ready_next)
     );
 
     // channel table
@@ -298,7 +350,9 @@ module scheduler #(
 
     table_arbiter u_arbiter (
         .clk               (gated_clk),
+        .root_clk          (clk),
         .rst_n             (rst_n),
+        .test_mode         (test_mode),
         .hold              (bist_busy),
         .keep_old          (running_flag),
         .walk_req          (walk_req),

@@ -2,7 +2,9 @@
 
 module table_arbiter (
     input  wire        clk,
+    input  wire        root_clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        hold,
     input  wire        keep_old,
 
@@ -138,8 +140,21 @@ module table_arbiter (
     always @(posedge clk) begin
         if (granted)
             ram_addr <= grant_addr;
-        if (read_pending)
-            read_data <= ram_dout;
+    end
+
+    // The read gate hangs from the ungated clock like the unit gate. A read always lands
+    // on an edge that the unit gate passes, because busy holds its enable high.
+    wire read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (root_clk),
+        .enable      (read_pending),
+        .test_enable (test_mode),
+        .gclk        (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_data <= ram_dout;
     end
 
 endmodule

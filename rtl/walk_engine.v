@@ -36,7 +36,8 @@ module walk_engine (
     output reg  [15:0] cell_dopp,
     output reg  [4:0]  cell_prn,
     input  wire        cell_taken,
-    output wire        busy
+    output wire        busy,
+    output wire        parked
 );
 
     // dwell and step control
@@ -579,6 +580,20 @@ module walk_engine (
         if (waiting)
             eval_advance = 1'b0;
     end
+
+    // Parked means that no register of the walk, the form or the reducer changes on this
+    // edge, except the form's flag and command registers, which settle within three edges
+    // of a parked state. A parked walk stays parked until cell_taken, dwell_begin,
+    // step_begin, enable, table_ack or saved_valid changes.
+    wire walk_quiet = ~mul_start & ~mul_busy & ~eval_pending & ~centre_ready & ~reduce_busy
+                    & ~mapping_lost & ~table_ack & ~table_ready & ~saved_valid & ~cell_taken;
+    wire holding    = cell_valid & ((state == S_END_TOKEN)
+                                  | ((state == S_SCAN) & in_ellipse & emit)
+                                  | ((state == S_GROUP_TEST) & in_ellipse & ~group_row_wraps));
+    wire waiting_start = (state == S_IDLE) & ~dwell_begin & ~step_begin;
+    wire stopped       = (state == S_IDLE) & ~table_req & ~cell_valid & ~group_mode;
+
+    assign parked = walk_quiet & (enable ? (waiting_start | holding) : stopped);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
