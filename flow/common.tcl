@@ -78,7 +78,9 @@ set die_height [expr {$core_height + 2 * $core_margin}]
 # floorplan rules
 set channel_height 100.0
 set macro_halo 10.0
-set mouth_depth 40.0
+# The mouths' keep-out leaves room for the pin registers' outputs to leave
+# the channels (grt.tcl).
+set mouth_depth 80.0
 set macro_orients {R0 MX}
 set signal_layers {Metal2 Metal5}
 set supply_layers {Metal1 TopMetal2}

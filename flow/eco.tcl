@@ -335,9 +335,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # -start_incremental before the repair) stopped in repair_timing on a net
     # whose guides miss one of its pins (GRT-0703, run r12's routed layout).
     set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal3 0.40
     set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.15
+    set_global_routing_layer_adjustment Metal5 0.10
     global_route -congestion_iterations 50 \
         -congestion_report_file $build_dir/${eco_name}_congestion.rpt
 

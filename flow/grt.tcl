@@ -77,11 +77,17 @@ global_connect
 
 # global route
 # Metal2 carries the cell pins and the SRAM pin escapes, so it keeps most
-# of its tracks in reserve. Metal5 is free of straps outside the SRAMs.
+# of its tracks in reserve. Metal5 is free of straps outside the SRAMs. With
+# the SRAM pin registers in the channels, every register's output leaves its
+# channel along Metal3 and Metal5 through a mouth. After five iterations the
+# mouths overflowed 829 times at 0.50 and 0.15 on those layers, 361 times at
+# 0.40 and 0.10, and 123 times with the mouths' keep-outs widened from 40 to
+# 80 um as well (run r19 trials; run r18, with the registers outside the
+# channels, 196).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 set start [clock seconds]
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build_dir/grt_congestion.rpt
