@@ -254,6 +254,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     puts "clock pin buffers inserted: $clock_pin_buffers"
     if {$clock_pin_buffers} { estimate_again $eco_name }
     dict for {name master} $weak_sizes { replace_cell $name $master }
+    if {[dict size $weak_sizes]} { estimate_again $eco_name }
     dict for {net_name driver_name} $weak_buffers {
         lassign [[$block findInst $driver_name] getLocation] x y
         set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
@@ -261,7 +262,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
             -buffer_name strong_driver -net_name strong_driver_net]
     }
     puts "weak drivers sized up: [dict size $weak_sizes]; buffered: [dict size $weak_buffers]"
-    if {[dict size $weak_sizes] || [dict size $weak_buffers]} { estimate_again $eco_name }
+    if {[dict size $weak_buffers]} { estimate_again $eco_name }
     set chains [rebuffer_chains $block]
     puts "rebuffer cells in chains removed: [llength $chains]"
     if {[llength $chains]} { remove_buffers {*}$chains }
