@@ -198,6 +198,20 @@ ENTRY = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ \d+\) \(TX \d+\)
 INSTANCE = re.compile(r"^\s*\(INSTANCE (\S+)\s*$")
 
 
+# Window bounds and the SAIF's times are in simulation ticks, whose size the
+# model prints (100 fs with the bench's timescale).
+def saif_timescale(parts):
+    ticks = {part["tick_fs"] for part in parts}
+    if len(ticks) != 1:
+        raise Unmeasurable(f"parts of one window report different time ticks: {sorted(ticks)} fs")
+    tick = ticks.pop()
+    for unit, size in (("ps", 1000), ("fs", 1)):
+        for count in (100, 10, 1):
+            if tick == count * size:
+                return f"{count}{unit}"
+    raise Unmeasurable(f"time tick of {tick} fs has no SAIF time scale")
+
+
 # Every part of a window comes from the same model, so its files list the
 # same entries in the same order and are read side by side.
 def merge_saif(parts, output):
@@ -210,7 +224,7 @@ def merge_saif(parts, output):
     stack = []
     entries = 0
     with open(output, "w") as merged:
-        merged.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DIVIDER / )\n(TIMESCALE 1ps)\n')
+        merged.write(f'(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DIVIDER / )\n(TIMESCALE {saif_timescale(parts)})\n')
         merged.write(f"(DURATION {duration})\n")
         in_net = False
         for lines in zip(*handles):
@@ -309,9 +323,13 @@ def trace_window(work, name, parts, reference):
         if not opened:
             raise Unmeasurable(f"{name} part {result['part']} traced no window, see {result['log']}")
         result["open_ps"], result["close_ps"] = int(opened.group(1)), int(opened.group(2))
+        tick = re.search(r"(?m)^ACTIVITY tick_fs (\d+)$", result["text"])
+        if not tick:
+            raise Unmeasurable(f"{name} part {result['part']} gave no time tick, see {result['log']}")
+        result["tick_fs"] = int(tick.group(1))
     for before, after in zip(parts, parts[1:]):
         if before["close_ps"] != after["open_ps"]:
-            raise Unmeasurable(f"{name} parts do not meet: {before['close_ps']} and {after['open_ps']} ps")
+            raise Unmeasurable(f"{name} parts do not meet: {before['close_ps']} and {after['open_ps']} ticks")
     saif = work / f"{name}.saif"
     entries = merge_saif(parts, saif)
     for result in parts:

@@ -2,6 +2,7 @@
 #include "verilated.h"
 #include "verilated_saif_c.h"
 
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -51,8 +52,16 @@ bool plusarg(VerilatedContext& context, const char* name, std::string& value) {
     return true;
 }
 
-uint64_t ns_to_ps(const std::string& text) {
-    return static_cast<uint64_t>(std::atof(text.c_str()) * 1000.0 + 0.5);
+// The simulation counts time in ticks of the finest precision that any
+// source declares (the bench's 100 fs), not in ps.
+uint64_t tick_fs = 1000;
+
+uint64_t ns_to_ticks(const std::string& text) {
+    return static_cast<uint64_t>(std::atof(text.c_str()) * 1.0e6 / tick_fs + 0.5);
+}
+
+unsigned long long ticks_to_ps(uint64_t ticks) {
+    return static_cast<unsigned long long>(ticks * tick_fs / 1000);
 }
 
 }  // namespace
@@ -85,6 +94,7 @@ int main(int argc, char** argv) {
     context->commandArgs(argc, argv);
     context->traceEverOn(true);
     auto top = std::make_unique<Vbench>(context.get(), "");
+    tick_fs = static_cast<uint64_t>(std::llround(std::pow(10.0, 15 + context->timeprecision())));
 
     std::string start_text;
     std::string end_text;
@@ -92,8 +102,8 @@ int main(int argc, char** argv) {
     const bool tracing = plusarg(*context, "window_start_ns", start_text)
                          && plusarg(*context, "window_end_ns", end_text)
                          && plusarg(*context, "saif", saif_path);
-    const uint64_t start_ps = tracing ? ns_to_ps(start_text) : 0;
-    const uint64_t end_ps = tracing ? ns_to_ps(end_text) : 0;
+    const uint64_t start_ps = tracing ? ns_to_ticks(start_text) : 0;
+    const uint64_t end_ps = tracing ? ns_to_ticks(end_text) : 0;
 
     // The SAIF writer counts the first value it records as a toggle from 0,
     // so the values at the window start are written to a file of their own
@@ -150,12 +160,13 @@ int main(int argc, char** argv) {
         std::printf("ACTIVITY window not reached before the run ended\n");
         return 1;
     }
+    std::printf("ACTIVITY tick_fs %llu\n", static_cast<unsigned long long>(tick_fs));
     std::printf("ACTIVITY window %llu %llu\n", static_cast<unsigned long long>(open_ps),
                 static_cast<unsigned long long>(close_ps));
     for (const Macro& macro : macros)
         std::printf("ACTIVITY macro %s enabled_ps %llu read_ps %llu read_edges %llu write_edges %llu\n",
-                    macro.path.c_str(), static_cast<unsigned long long>(macro.enabled_ps),
-                    static_cast<unsigned long long>(macro.read_ps),
+                    macro.path.c_str(), ticks_to_ps(macro.enabled_ps),
+                    ticks_to_ps(macro.read_ps),
                     static_cast<unsigned long long>(macro.read_edges),
                     static_cast<unsigned long long>(macro.write_edges));
     return 0;
