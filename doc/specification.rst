@@ -742,7 +742,7 @@ anchor, and the scheduler then tests the anchor alone.
 
 A thin tilted channel can therefore delay passes. In the ellipse run the thin
 tilted case above (99 cells) started five passes late, the longest interval
-between pass starts being 2,042 cycles, and in a simulation of the scheduler
+between pass starts being 2,041 cycles, and in a simulation of the scheduler
 alone the same ellipse with a = 2,694 (D = 191, 47 cells) gave 2,869 cycles.
 In that simulation, ten random sets of about eight channels, with code and
 Doppler standard deviations of 1 to 60 and 1 to 40 units, gave intervals of
@@ -1642,21 +1642,28 @@ strobes. It prints FIGURE pass_cycles, energy_cycles and update_cycles.
      - idle and partial-load power against full load
 
 Mutation testing draws 30 mutants over all modules and 20 from the control
-logic. The bench catches 27 of 30 and 18 of 20 at 12 lanes. The mutants below
-survive because their effect cannot be seen at the pins within this
-specification. They are weaknesses of the bench, listed here rather than
-hidden:
+logic. The bench catches 26 of 30 and 17 of 20 at 12 lanes (run r20, RTL of
+commit ``adcdc45``). The mutants below survive because their effect cannot be
+seen at the pins within this specification. They are weaknesses of the
+bench, listed here rather than hidden:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why the pins cannot show it
-   * - spi_slave write_seen
-     - A write is lost only if its toggle crosses while the request port is
-       busy, which lasts at most about 48 core cycles, while no frame can
-       commit a write sooner than 48 SCK periods after the last request at
-       10 MHz.
+   * - scheduler park_count, bit 0 of its increment inverted
+     - park_count stays 0, so the walk's demand gate follows the unit gate
+       and never closes. The walk then sees every edge the unit gate
+       passes, which changes power only, since the gate drops no edge on
+       which a walk register would change.
+   * - quadratic_form anchor_step_right, ~right_sum[40] held at 0
+     - The walk reaches the same anchors in smaller steps. In the ellipse
+       run one late pass starts 3 cycles later (2,044 against 2,041 cycles
+       between pass starts), and no figure of this specification bounds
+       that interval.
+   * - prefix_adder carry_propagate[137] in the form's right sum, held at 1
+     - That node's propagate term feeds no later stage and no sum bit.
    * - lane_bank load_hit held at 1 for lane 4
      - It keeps quadrant 1's word register clocked longer. It costs power
        only, because a lane reads the quadrant word only while its demand
@@ -1671,8 +1678,12 @@ hidden:
      - word_last is read only together with valid flags that are reset, and
        the first lane clock overwrites it.
 
-Coverage of the RTL by the twelve runs is 98.78% of lines and 97.77% of
-branches. The rest is unreachable defaults, saturations that need long
+The write_seen mutant of spi_slave, which earlier runs listed here, is
+caught by the SPI run's check with the core and sample clocks stopped 4 to 9
+cycles after a table write, which is outside the specified timing.
+
+Coverage of the RTL by the twelve runs is 98.74% of lines and 97.82% of
+branches (run r20). The rest is unreachable defaults, saturations that need long
 strong-signal dwells, the clock update's limits on P and the gain, a defective
 SRAM, and walk corner cases (a confirming channel with D <= 0, a saturated row
 limit, a candidate more than 4,352 units from the centre).
