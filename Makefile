@@ -165,6 +165,7 @@ checks: $(BUILD)/final.odb
 	ODB=$(FINAL).odb MAX_UTILIZATION=52 openroad -no_init -exit scripts/utilization.tcl || failed=1; \
 	ODB=$(FINAL).odb openroad -no_init -exit scripts/gated_flops.tcl || failed=1; \
 	python3 scripts/power_ratios.py --netlist $(FINAL).v --spef $(FINAL).spef --work build/power/final || failed=1; \
+	python3 scripts/bist_fault.py --netlist $(FINAL).v --work build/bist/final $(BIST_FAULTS) --jobs 2 || failed=1; \
 	exit $$failed
 
 # the whole rebuild, the sign-off command and the project's checks
@@ -223,3 +224,12 @@ power:
 # the pinout document, from the layout database and the pad functions
 pinout:
 	python3 scripts/pinout.py --odb $(BUILD)/final.odb --out doc/pinout.rst
+
+# memory BIST on the final netlist, clean and with a stuck cell in a buffer,
+# an energy and the table SRAM
+BIST_FAULTS := --fault u_core.u_buffer.u_buf_ram4 --fault u_core.u_energy.u_energy_ram1 \
+	--fault u_core.u_scheduler.u_table_ram
+
+.PHONY: bist-fault
+bist-fault:
+	python3 scripts/bist_fault.py --netlist $(BUILD)/final.v --work build/bist/final $(BIST_FAULTS) --jobs 2
