@@ -110,17 +110,20 @@ def fault_core(path):
 
 # A two-state start has no edge on a reset that is low from time zero, so a
 # flop behind a held reset would keep its random value until its clock runs.
-# Every flop with an asynchronous reset or set also wakes at power-on.
+# Every flop with an asynchronous reset or set also wakes at power-on. The
+# event is one package bit, because a bit in each instance slows the
+# simulation about a hundredfold.
 def power_on_reset(cells):
     text = cells.read_text()
     text, flops = re.subn(r"always @\(posedge CLK((?:, (?:pos|neg)edge \w+)+)\)",
-                          r"always @(posedge CLK\1, posedge power_on)", text)
+                          r"always @(posedge CLK\1, posedge cell_power::power_on)", text)
     if flops == 0:
         raise Unmeasurable(f"{cells}: no flop with an asynchronous reset found")
     modules = re.split(r"(?m)^(?=module\s)", text)
     for index, module in enumerate(modules):
-        if "posedge power_on" in module:
-            modules[index] = re.sub(r"\);\n", ");\n  bit power_on = 1'b0;\n  initial power_on = 1'b1;\n", module, count=1)
+        if "posedge cell_power::power_on" in module:
+            modules[index] = re.sub(r"\);\n", ");\n  initial cell_power::power_on = 1'b1;\n", module, count=1)
+    modules.insert(1, "package cell_power;\n  bit power_on = 1'b0;\nendpackage\n\n")
     cells.write_text("".join(modules))
 
 
