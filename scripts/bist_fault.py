@@ -253,7 +253,6 @@ def judge_fault(case, seen):
                         f"one in {case['fault']} expected")
     if seen["passed"]:
         problems.append("bench passed, so no start reported the failure")
-    reported = []
     for phase in range(BIST_STARTS):
         values = seen["results"].get(phase, [0])
         words = seen["status"].get(phase, [])
@@ -262,7 +261,6 @@ def judge_fault(case, seen):
         if len(words) != 1 or not (words[0] >> 2 & 1) or words[0] >> 3 & 1 or words[0] >> 1 & 1:
             problems.append(f"start {phase}: STATUS " + (", ".join(f"0x{word:08x}" for word in words)
                                                          or "with bist_pass set"))
-        reported += values
     if seen["strobes"]:
         problems.append(seen["strobes"][0])
     others = [line for line in seen["errors"]
