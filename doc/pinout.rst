@@ -2,12 +2,12 @@
 Pinout
 ======
 
-This file is generated from the layout database build/r18/final.odb by
+This file is generated from the layout database build/r20/final.odb by
 ``make pinout``, which runs
-``python3 scripts/pinout.py --odb build/r18/final.odb --out doc/pinout.rst``.
+``python3 scripts/pinout.py --odb build/r20/final.odb --out doc/pinout.rst``.
 It is not edited by hand.
 
-The die measures 2925.60 x 2925.72 um. Bond pad centres are given in um from the
+The die measures 2912.64 x 2914.38 um. Bond pad centres are given in um from the
 lower left corner of the die, seen from above. Pads are numbered
 anticlockwise from the north end of the west side, and the order counts
 along each side in the same direction.
@@ -32,7 +32,7 @@ along each side in the same direction.
      - IOVDD
      - supply
      - sg13g2_IOPadIOVdd
-     - 105.0, 2447.0
+     - 105.0, 2436.0
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
@@ -43,7 +43,7 @@ along each side in the same direction.
      - sample_i[0]
      - in
      - sg13g2_IOPadIn
-     - 105.0, 2250.0
+     - 105.0, 2240.0
      - sample I, magnitude bit
      - held low
      - sample I, magnitude bit (dropped while BIST runs)
@@ -54,7 +54,7 @@ along each side in the same direction.
      - sample_i[1]
      - in
      - sg13g2_IOPadIn
-     - 105.0, 2053.0
+     - 105.0, 2044.0
      - sample I, sign bit
      - held low
      - sample I, sign bit (dropped while BIST runs)
@@ -65,7 +65,7 @@ along each side in the same direction.
      - clk_sample
      - in
      - sg13g2_IOPadIn
-     - 105.0, 1856.0
+     - 105.0, 1848.0
      - sample clock from the front end, 19.2 MHz
      - clock of scan chain 6, 25 MHz
      - sample clock, 19.2 MHz
@@ -76,7 +76,7 @@ along each side in the same direction.
      - VDD
      - supply
      - sg13g2_IOPadVdd
-     - 105.0, 1659.0
+     - 105.0, 1652.0
      - core supply, 1.2 V
      - core supply, 1.2 V
      - core supply, 1.2 V
@@ -87,7 +87,7 @@ along each side in the same direction.
      - clk_core
      - in
      - sg13g2_IOPadIn
-     - 105.0, 1462.0
+     - 105.0, 1456.0
      - core clock, 115.2 MHz
      - clock of scan chains 0 to 5, 25 MHz
      - core clock, 115.2 MHz
@@ -98,7 +98,7 @@ along each side in the same direction.
      - VSS
      - supply
      - sg13g2_IOPadVss
-     - 105.0, 1265.0
+     - 105.0, 1260.0
      - core ground
      - core ground
      - core ground
@@ -109,7 +109,7 @@ along each side in the same direction.
      - VDD
      - supply
      - sg13g2_IOPadVdd
-     - 105.0, 1068.0
+     - 105.0, 1064.0
      - core supply, 1.2 V
      - core supply, 1.2 V
      - core supply, 1.2 V
@@ -120,7 +120,7 @@ along each side in the same direction.
      - sample_q[0]
      - in
      - sg13g2_IOPadIn
-     - 105.0, 871.0
+     - 105.0, 868.0
      - sample Q, magnitude bit
      - held low
      - sample Q, magnitude bit (dropped while BIST runs)
@@ -131,7 +131,7 @@ along each side in the same direction.
      - sample_q[1]
      - in
      - sg13g2_IOPadIn
-     - 105.0, 674.0
+     - 105.0, 672.0
      - sample Q, sign bit
      - held low
      - sample Q, sign bit (dropped while BIST runs)
@@ -142,7 +142,7 @@ along each side in the same direction.
      - IOVSS
      - supply
      - sg13g2_IOPadIOVss
-     - 105.0, 477.0
+     - 105.0, 476.0
      - pad ring ground
      - pad ring ground
      - pad ring ground
@@ -153,7 +153,7 @@ along each side in the same direction.
      - IOVSS
      - supply
      - sg13g2_IOPadIOVss
-     - 437.0, 105.0
+     - 436.0, 105.0
      - pad ring ground
      - pad ring ground
      - pad ring ground
@@ -164,7 +164,7 @@ along each side in the same direction.
      - scan_out[0]
      - out
      - sg13g2_IOPadOut4mA
-     - 594.0, 105.0
+     - 592.0, 105.0
      - event strobe: pass start
      - scan chain 0 output
      - event strobe: pass start
@@ -175,7 +175,7 @@ along each side in the same direction.
      - scan_out[1]
      - out
      - sg13g2_IOPadOut4mA
-     - 751.0, 105.0
+     - 748.0, 105.0
      - event strobe: last replay word of a pass
      - scan chain 1 output
      - event strobe: last replay word of a pass
@@ -186,7 +186,7 @@ along each side in the same direction.
      - VSS
      - supply
      - sg13g2_IOPadVss
-     - 908.0, 105.0
+     - 904.0, 105.0
      - core ground
      - core ground
      - core ground
@@ -197,7 +197,7 @@ along each side in the same direction.
      - scan_out[2]
      - out
      - sg13g2_IOPadOut4mA
-     - 1065.0, 105.0
+     - 1060.0, 105.0
      - event strobe: pass energies written and tested
      - scan chain 2 output
      - event strobe: pass energies written and tested
@@ -208,7 +208,7 @@ along each side in the same direction.
      - scan_out[3]
      - out
      - sg13g2_IOPadOut4mA
-     - 1222.0, 105.0
+     - 1216.0, 105.0
      - event strobe: candidate record written
      - scan chain 3 output
      - event strobe: candidate record written
@@ -219,7 +219,7 @@ along each side in the same direction.
      - VDD
      - supply
      - sg13g2_IOPadVdd
-     - 1379.0, 105.0
+     - 1372.0, 105.0
      - core supply, 1.2 V
      - core supply, 1.2 V
      - core supply, 1.2 V
@@ -230,7 +230,7 @@ along each side in the same direction.
      - test_mode
      - in
      - sg13g2_IOPadIn
-     - 1536.0, 105.0
+     - 1528.0, 105.0
      - held low
      - held high
      - held low
@@ -241,7 +241,7 @@ along each side in the same direction.
      - scan_out[4]
      - out
      - sg13g2_IOPadOut4mA
-     - 1693.0, 105.0
+     - 1684.0, 105.0
      - event strobe: confirmed peak
      - scan chain 4 output
      - event strobe: confirmed peak
@@ -252,7 +252,7 @@ along each side in the same direction.
      - scan_out[5]
      - out
      - sg13g2_IOPadOut4mA
-     - 1850.0, 105.0
+     - 1840.0, 105.0
      - event strobe: clock update done
      - scan chain 5 output
      - event strobe: clock update done
@@ -263,7 +263,7 @@ along each side in the same direction.
      - VSS
      - supply
      - sg13g2_IOPadVss
-     - 2007.0, 105.0
+     - 1996.0, 105.0
      - core ground
      - core ground
      - core ground
@@ -274,7 +274,7 @@ along each side in the same direction.
      - scan_out[6]
      - out
      - sg13g2_IOPadOut4mA
-     - 2164.0, 105.0
+     - 2152.0, 105.0
      - event strobe: BIST done
      - scan chain 6 output
      - event strobe: BIST done
@@ -285,7 +285,7 @@ along each side in the same direction.
      - scan_out[7]
      - out
      - sg13g2_IOPadOut4mA
-     - 2321.0, 105.0
+     - 2308.0, 105.0
      - event strobe: dwell step done
      - scan chain 7 output
      - event strobe: dwell step done
@@ -296,7 +296,7 @@ along each side in the same direction.
      - IOVDD
      - supply
      - sg13g2_IOPadIOVdd
-     - 2478.0, 105.0
+     - 2464.0, 105.0
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
@@ -307,7 +307,7 @@ along each side in the same direction.
      - IOVSS
      - supply
      - sg13g2_IOPadIOVss
-     - 2820.0, 477.0
+     - 2807.0, 476.0
      - pad ring ground
      - pad ring ground
      - pad ring ground
@@ -318,7 +318,7 @@ along each side in the same direction.
      - rst_n
      - in
      - sg13g2_IOPadIn
-     - 2820.0, 674.0
+     - 2807.0, 672.0
      - chip reset, active low
      - held high (every asynchronous reset comes from this pad)
      - chip reset, active low
@@ -329,7 +329,7 @@ along each side in the same direction.
      - irq
      - out
      - sg13g2_IOPadOut4mA
-     - 2820.0, 871.0
+     - 2807.0, 868.0
      - interrupt, high while an enabled FOUND bit is set
      - no test data
      - interrupt
@@ -340,7 +340,7 @@ along each side in the same direction.
      - VSS
      - supply
      - sg13g2_IOPadVss
-     - 2820.0, 1068.0
+     - 2807.0, 1064.0
      - core ground
      - core ground
      - core ground
@@ -351,7 +351,7 @@ along each side in the same direction.
      - spi_miso
      - out, tri-state
      - sg13g2_IOPadTriOut16mA
-     - 2820.0, 1265.0
+     - 2807.0, 1260.0
      - SPI data out, driven while spi_cs_n is low
      - driven, no test data
      - SPI data out, driven while spi_cs_n is low
@@ -362,7 +362,7 @@ along each side in the same direction.
      - VDD
      - supply
      - sg13g2_IOPadVdd
-     - 2820.0, 1462.0
+     - 2807.0, 1456.0
      - core supply, 1.2 V
      - core supply, 1.2 V
      - core supply, 1.2 V
@@ -373,7 +373,7 @@ along each side in the same direction.
      - spi_sck
      - in
      - sg13g2_IOPadIn
-     - 2820.0, 1659.0
+     - 2807.0, 1652.0
      - SPI clock, 10 MHz or slower
      - clock of scan chain 7, 25 MHz
      - SPI clock, 10 MHz or slower
@@ -384,7 +384,7 @@ along each side in the same direction.
      - VSS
      - supply
      - sg13g2_IOPadVss
-     - 2820.0, 1856.0
+     - 2807.0, 1848.0
      - core ground
      - core ground
      - core ground
@@ -395,7 +395,7 @@ along each side in the same direction.
      - spi_mosi
      - in
      - sg13g2_IOPadIn
-     - 2820.0, 2053.0
+     - 2807.0, 2044.0
      - SPI data in
      - held low
      - SPI data in
@@ -406,7 +406,7 @@ along each side in the same direction.
      - spi_cs_n
      - in
      - sg13g2_IOPadIn
-     - 2820.0, 2250.0
+     - 2807.0, 2240.0
      - SPI frame select, active low
      - held low (keeps spi_miso driven)
      - SPI frame select, active low
@@ -417,7 +417,7 @@ along each side in the same direction.
      - IOVDD
      - supply
      - sg13g2_IOPadIOVdd
-     - 2820.0, 2447.0
+     - 2807.0, 2436.0
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
@@ -428,7 +428,7 @@ along each side in the same direction.
      - IOVDD
      - supply
      - sg13g2_IOPadIOVdd
-     - 2478.0, 2820.0
+     - 2464.0, 2809.0
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
      - pad ring supply, 3.3 V
@@ -439,7 +439,7 @@ along each side in the same direction.
      - scan_in[7]
      - in
      - sg13g2_IOPadIn
-     - 2321.0, 2820.0
+     - 2308.0, 2809.0
      - held low
      - scan chain 7 input
      - held low
@@ -450,7 +450,7 @@ along each side in the same direction.
      - scan_in[6]
      - in
      - sg13g2_IOPadIn
-     - 2164.0, 2820.0
+     - 2152.0, 2809.0
      - held low
      - scan chain 6 input
      - held low
@@ -461,7 +461,7 @@ along each side in the same direction.
      - VDD
      - supply
      - sg13g2_IOPadVdd
-     - 2007.0, 2820.0
+     - 1996.0, 2809.0
      - core supply, 1.2 V
      - core supply, 1.2 V
      - core supply, 1.2 V
@@ -472,7 +472,7 @@ along each side in the same direction.
      - scan_in[5]
      - in
      - sg13g2_IOPadIn
-     - 1850.0, 2820.0
+     - 1840.0, 2809.0
      - held low
      - scan chain 5 input
      - held low
@@ -483,7 +483,7 @@ along each side in the same direction.
      - scan_in[4]
      - in
      - sg13g2_IOPadIn
-     - 1693.0, 2820.0
+     - 1684.0, 2809.0
      - held low
      - scan chain 4 input
      - held low
@@ -494,7 +494,7 @@ along each side in the same direction.
      - scan_en
      - in
      - sg13g2_IOPadIn
-     - 1536.0, 2820.0
+     - 1528.0, 2809.0
      - held low
      - held high (shift enable)
      - held low
@@ -505,7 +505,7 @@ along each side in the same direction.
      - VSS
      - supply
      - sg13g2_IOPadVss
-     - 1379.0, 2820.0
+     - 1372.0, 2809.0
      - core ground
      - core ground
      - core ground
@@ -516,7 +516,7 @@ along each side in the same direction.
      - scan_in[3]
      - in
      - sg13g2_IOPadIn
-     - 1222.0, 2820.0
+     - 1216.0, 2809.0
      - held low
      - scan chain 3 input
      - held low
@@ -527,7 +527,7 @@ along each side in the same direction.
      - scan_in[2]
      - in
      - sg13g2_IOPadIn
-     - 1065.0, 2820.0
+     - 1060.0, 2809.0
      - held low
      - scan chain 2 input
      - held low
@@ -538,7 +538,7 @@ along each side in the same direction.
      - VDD
      - supply
      - sg13g2_IOPadVdd
-     - 908.0, 2820.0
+     - 904.0, 2809.0
      - core supply, 1.2 V
      - core supply, 1.2 V
      - core supply, 1.2 V
@@ -549,7 +549,7 @@ along each side in the same direction.
      - scan_in[1]
      - in
      - sg13g2_IOPadIn
-     - 751.0, 2820.0
+     - 748.0, 2809.0
      - held low
      - scan chain 1 input
      - held low
@@ -560,7 +560,7 @@ along each side in the same direction.
      - scan_in[0]
      - in
      - sg13g2_IOPadIn
-     - 594.0, 2820.0
+     - 592.0, 2809.0
      - held low
      - scan chain 0 input
      - held low
@@ -571,7 +571,7 @@ along each side in the same direction.
      - IOVSS
      - supply
      - sg13g2_IOPadIOVss
-     - 437.0, 2820.0
+     - 436.0, 2809.0
      - pad ring ground
      - pad ring ground
      - pad ring ground
