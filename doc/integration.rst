@@ -19,11 +19,10 @@ levels at every pad are those of IOVDD. All 20 supply pads must be connected:
 six VDD and six VSS for the core, spread over the four sides, and one IOVDD and
 one IOVSS per side for the pad ring.
 
-The core ring is joined to the core supply pads of the east and west sides
-only. The north and south VDD and VSS pads reach the core through the pad
-ring inside the pad cells, so the static IR drop is analysed with the three
-east and west VDD pads and the three east and west VSS pads as its sources. A
-missing east or west core supply pad is not covered.
+Every one of the twelve core supply pads joins the core ring: the east and
+west pads through the ring's stubs to the pad ring's supply bus, the north
+and south pads through stubs of their own. The static IR drop is analysed
+with all twelve as its sources.
 
 .. list-table:: Static IR drop of the core grid
    :header-rows: 1
@@ -33,17 +32,18 @@ missing east or west core supply pad is not covered.
      - limit
      - run
    * - VDD
-     - 0.76% (8.26 mV)
+     - 0.54% (5.78 mV)
      - 1.6%
-     - r17, whole sign-off run
+     - r20, sign-off ir, twelve sources
    * - VSS
-     - 0.57% (6.11 mV)
+     - 0.45% (4.81 mV)
      - 1.6%
-     - r17, whole sign-off run
+     - r20, sign-off ir, twelve sources
 
 The drop is computed at the slow corner with the power of the full-load
 workload. The limit of 1.6% is the specification's 2% at 1.25 times full load.
-It was not analysed again on r18. The layout holds no decoupling cells, since
+Run r17, with only the six east and west pads as sources, gave 0.76% and
+0.57%. The layout holds no decoupling cells, since
 the gaps between cells are filled with sg13g2_fill_1 and sg13g2_fill_2 alone,
 so the core's supply current steps must be met by decoupling on the board or
 in the package, close to the VDD and VSS pads.
