@@ -1549,8 +1549,13 @@ parasitics and the workload's activity.
 
 If the lanes draw a fraction L of full-load power and the rest does not change
 with the load, partial load is 1 - 0.75L of full load. Meeting 40% needs
-L >= 0.8. The estimate is about 0.85, a thin margin, which is why partial load
-uses one whole quadrant and the other quadrants' fanout is gated.
+L >= 0.8. The routed layouts gave less: run r18's lanes, with their gated
+clock subtrees, drew about 0.69 of its 70.25 mW, and its partial load was
+48.5%. Partial load therefore uses one whole quadrant, and the rest of the
+chip is gated by demand (Power and clock gating), so that it also falls with
+the load. On run r20 partial load is 39.0% of full load (24.93 of 63.92 mW),
+with the scheduler at 54% and the lane bank's fanout at 50% of their
+full-load power.
 
 
 Test
