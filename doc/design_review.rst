@@ -259,9 +259,10 @@ working concrete cases through the changed sections of the specification.
        S >= 9.96 mW, and those units draw about 6.5 mW in all. The
        scheduler draws 9.65 mW in partial load against 9.72 mW in full.
      - critical
-     - Open. The scheduler's datapath gets demand gates of its own, and the
-       lane share in the power targets is taken from the routed breakdown
-       rather than estimated.
+     - Fixed. The scheduler's walk engine, cell builder and table read
+       register got demand gates of their own, and the power targets take
+       the lane share from the routed breakdown. Run r20: partial load
+       39.0% of full load.
      - power ratios script on the final netlist
    * - T2
      - A word 1 write to a disabled channel and then to a walk channel in
