@@ -143,16 +143,21 @@ foreach inst [$block getInsts] {
         }
         lassign [lindex $pin 1] -> pin_y0 -> pin_y1
         # The stub moves along the pad, at most 25 um off its centre, until
-        # it clears the VDD straps on TopMetal1 by 2 um.
+        # it clears the TopMetal1 straps of both nets by 2 um. Over a VSS
+        # strap its via met the strap's own via onto the ring, 24 TopVia2
+        # spacing errors on run r20.
         set clearance [expr {round(2.0 * $dbu)}]
         set y_low [expr {min($ring_y0, $pin_y0)}]
         set y_high [expr {max($ring_y1, $pin_y1)}]
         set vdd_straps {}
-        foreach swire [[$block findNet VDD] getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
-                if {[$box yMax] > $y_low && [$box yMin] < $y_high} {
-                    lappend vdd_straps [list [$box xMin] [$box xMax]]
+        foreach strap_net {VDD VSS} {
+            foreach swire [[$block findNet $strap_net] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $tm1} continue
+                    if {[$box yMax] - [$box yMin] < 100 * $dbu} continue
+                    if {[$box yMax] > $y_low && [$box yMin] < $y_high} {
+                        lappend vdd_straps [list [$box xMin] [$box xMax]]
+                    }
                 }
             }
         }
@@ -172,7 +177,7 @@ foreach inst [$block getInsts] {
             }
         }
         if {!$placed_stub} {
-            error "no room for the VSS stub of [$inst getName] between the VDD straps"
+            error "no room for the VSS stub of [$inst getName] between the TopMetal1 straps"
         }
         set swire [odb::dbSWire_create $net ROUTED]
         if {$side eq "north"} {

@@ -158,4 +158,4 @@ to_ns = "full_load_end_ns"
 mode = "func"
 corner = "slow_1p08V_125C"
 sources.VDD = [["TopMetal2", 2632.000, 1504.330], ["TopMetal2", 904.000, 2613.250], ["TopMetal2", 1996.000, 2613.250], ["TopMetal2", 1372.000, 300.750], ["TopMetal2", 280.000, 1112.330], ["TopMetal2", 280.000, 1700.330]]
-sources.VSS = [["TopMetal2", 2602.000, 1070.655], ["TopMetal2", 2602.000, 1854.655], ["TopMetal1", 1372.000, 2604.000], ["TopMetal1", 904.000, 310.000], ["TopMetal1", 1986.000, 310.000], ["TopMetal2", 310.000, 1266.655]]
+sources.VSS = [["TopMetal2", 2602.000, 1070.655], ["TopMetal2", 2602.000, 1854.655], ["TopMetal1", 1372.000, 2604.000], ["TopMetal1", 889.000, 310.000], ["TopMetal1", 1986.000, 310.000], ["TopMetal2", 310.000, 1266.655]]
