@@ -218,3 +218,25 @@ table.
      - 58,955
      - 2199.8 x 2200.0, 49.19% routed
      - r17_rebuild_and_whole_signoff.rst
+   * - r19
+     - 12
+     - trials on the frozen outline through global route: SRAM pin registers in the channels (fences, then moved beside their pins, then fixed during global placement), channel mouths of 40 and 80 um, clock tree by branch cells; stopped at global route
+     - not timed after the tree; setup +0.01 ns after the tree's repair (r19b, placement parasitics)
+     - not timed
+     - +0.09 ns after the tree's repair (r19b)
+     - 947, 829 and 123 after five iterations (r19b, r19c, r19d with the final settings)
+     - not routed
+     - 58,955
+     - 2186.9 x 2188.6, 49% after the tree (r19b)
+     - r19_structure_trials.rst
+   * - r20
+     - 12
+     - the closure changes from an empty build folder to the GDS; sign-off checks in parts with --only; project checks
+     - -1.043 / -1.043 (signoff slack, slow corner)
+     - -5.65 (flow's final report)
+     - -0.049 at the fast corner in shift and bist (signoff slack)
+     - 0
+     - router: 0; signoff routing passes; signoff drc 2 items (TV2.b at one supply stub, M2.j), extra rules not run
+     - 62,846
+     - 2186.9 x 2188.6, 51.79% routed
+     - r20_closure.rst
