@@ -20,8 +20,8 @@ cells. Its partial-load power now meets the specification (39.0% of full load
 against 40%), the clk_spi port skew passes and every project check but the
 clock tree passes. Its timing does not close: the BIST collars' compare after
 an SRAM's DOUT misses setup by 1.04 ns now that the SRAM clocks have no
-advance, one hold path misses by 0.05 ns, and 27 pins are over the slew
-limit. The whole `signoff` command was not run on r20 as one run; its checks
+advance, one hold path misses by 0.05 ns, 31 pins are over the slew
+limit, and DRC finds two items. The whole `signoff` command was not run on r20 as one run; its checks
 were run on r20's build in two `--only` runs and one earlier run of the
 functional checks on the same RTL (runs/r20_closure.rst), and make signoff
 was not run from a clean checkout. The last whole run, on run r17's layout of
@@ -40,10 +40,10 @@ unless the run column says otherwise.
 | pass length | 1,200 cycles, no gap | 1,200 | r20, signoff bench |
 | last replay word to energies written and tested | at most 48 cycles | 37 | r20, signoff bench |
 | confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r20, signoff bench |
-| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | **missed**: setup -1.043 ns in func and bist at the slow corner (19 endpoints, the BIST collars' compare after DOUT), hold -0.049 ns in shift and bist at the fast corner (one endpoint); run r18, on the older RTL, passed (setup +0.017 ns, hold +0.056 ns) | r20, signoff slack |
+| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | **missed**: setup -1.043 ns in func and bist at the slow corner (19 endpoints, the BIST collars' compare after DOUT), hold -0.049 ns in func, shift and bist at the fast corner (one endpoint); run r18, on the older RTL, passed (setup +0.017 ns, hold +0.056 ns) | r20, signoff slack |
 | global route overflow | 0 | 0 (after 18 extra iterations) | r20 |
 | detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r20 |
-| cells | about 31,000 planned (59,000 after the first full pass), ceiling 62,000 times 1.5 | 62,846 synthesized, 85,830 after layout; sign-off size passes | r20 |
+| cells | about 31,000 planned (59,000 after the first full pass); sign-off allows 1.5 times the limits' 62,000 | 62,846 synthesized, 85,830 after layout; sign-off size passes | r20 |
 | utilization | 52% | 51.79% on the routed layout | r20, scripts/utilization.tcl |
 | die area | 8,488,000 to 8,489,000 um^2 | 8,488,540 um^2 (2,912.64 x 2,914.38 um) | r20, signoff goals |
 | clk_core insertion, skew | 3.5 ns, 0.6 ns | **missed**: 4.449 ns and 1.714 ns, extracted (r18: 4.192 and 1.789 ns; r10: 3.671 and 1.618 ns) | r20, scripts/clock_tree.tcl |
