@@ -318,8 +318,9 @@ fill(zone - keepout, passes, [("Activ", ACTIV, (1, FILL)), ("GatPoly", GATPOLY, 
 # run along the layer's preferred direction. A last pass puts bars of the
 # minimum fill width of 1 um into those gaps. Metal2, which carries most of
 # the cells' pin access, was drawn at 13.4% and filled to 32.6% of the die
-# (run r12, 35% needed, M2.j): its coarse squares stand 1 um apart (69% where
-# they fill), since its densest 400 um tile was at 53%.
+# (run r12, 35% needed, M2.j): its coarse squares stand 0.8 um apart (74%
+# where they fill). At 1 um apart run r20 reached 34.8% and failed M2.j; on
+# r20's layout 0.9 um gave 35.2%, with the densest 400 um tile at 67.9%.
 # Metal5 fill over the SRAMs, which obstruct only Metal1 to Metal4, lifted
 # the two windows over the spine that stayed under 25% (run r12, M5Fil.h),
 # but put 83,392 of its squares off the 5 nm grid (333,568 off-grid edges in
@@ -329,7 +330,7 @@ fill(zone - keepout, passes, [("Activ", ACTIV, (1, FILL)), ("GatPoly", GATPOLY, 
 # (M5Fil.h). Metal5 fill now goes over the SRAMs again, and its region is
 # snapped to the 5 nm grid, after a keep-out 5 nm wider than the rule.
 VERTICAL = {"Metal2", "Metal4"}
-COARSE_PITCH = {"Metal2": 6.0}
+COARSE_PITCH = {"Metal2": 5.8}
 OVER_MACROS = {"Metal5"}
 for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]:
     number = METALS[name]
