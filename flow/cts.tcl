@@ -42,6 +42,63 @@ puts "clock tree: [expr {[clock seconds] - $start}] s"
 # get buffers.
 repair_clock_nets -max_wire_length 500
 set_propagated_clock [all_clocks]
+
+# clock buffers off the macros and channels
+# The tree builder puts a buffer at the middle of its sinks, and the
+# legaliser moves one that lands on an SRAM to the nearest row, often in a
+# channel. A clk_sample buffer of run r20 so stood in channel A and drove
+# flops beyond buf_ram0 over 1 mm of wire, with 258 ps of slew at a clock
+# pin against 150 ps. A clock buffer on a macro or in a channel whose loads
+# lie outside both moves to the middle of its loads.
+proc inside_any {x y boxes} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+
+proc move_clock_buffers {block} {
+    set boxes {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {![inside_any $x $y $boxes]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found load_x load_y
+            lappend xs $load_x
+            lappend ys $load_y
+        }
+        if {![llength $xs]} continue
+        set load_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set load_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        if {[inside_any $load_x $load_y $boxes]} continue
+        $inst setLocation [expr {$load_x - [[$inst getMaster] getWidth] / 2}] \
+            [expr {$load_y - [[$inst getMaster] getHeight] / 2}]
+        incr moved
+    }
+    return $moved
+}
+puts "clock buffers moved off macros and channels: [move_clock_buffers [ord::get_db_block]]"
 estimate_parasitics -placement
 detailed_placement
 write_db $build_dir/cts_tree.odb
@@ -51,6 +108,7 @@ set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
+puts "clock buffers moved off macros and channels: [move_clock_buffers [ord::get_db_block]]"
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
