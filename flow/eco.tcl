@@ -168,6 +168,7 @@ report_check_types -max_slew -max_capacitance -violators -corner slow
 set margin_report [sta::redirect_string_end]
 read_spef -corner slow $build_dir/${eco_name}_slow.spef
 set weak_nets {}
+set sram_input_pins {}
 foreach line [split $margin_report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
@@ -177,6 +178,10 @@ foreach line [split $margin_report "\n"] {
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "SIGNAL"} continue
     dict set weak_nets [$db_net getName] 1
+    set owner [sta::sta_to_db_inst [get_cells -of_objects $pins]]
+    if {[[$owner getMaster] isBlock] && [get_property $pins direction] eq "input"} {
+        dict lappend sram_input_pins [$db_net getName] [get_full_name $pins]
+    }
 }
 set upsize [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
     sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4]
@@ -194,9 +199,29 @@ dict for {net_name flag} $weak_nets {
         dict set weak_sizes [$driver getName] [dict get $upsize $master]
     } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
         dict set weak_buffers $net_name [$driver getName]
+    } elseif {$master eq "sg13g2_buf_8" && ![dict exists $sram_input_pins $net_name]} {
+        dict set weak_sizes [$driver getName] sg13g2_buf_16
     }
 }
 puts "nets over a limit with 0.85 of margin: [dict size $weak_nets]; drivers to size up: [dict size $weak_sizes]; drivers to buffer: [dict size $weak_buffers]"
+
+# SRAM input pins at the end of long wires
+# Run r20's shared write word reached buf_ram2 and buf_ram3 A_DIN[23] from
+# an sg13g2_buf_8 over 0.55 pF with 1.78 ns of slew against 0.60 ns, which
+# no driver size mends, since the wire's own resistance sets it. Such a pin
+# gets an sg13g2_buf_4 of its own 10 um in front of it in the channel.
+set pin_buffers {}
+dict for {net_name pin_names} $sram_input_pins {
+    foreach pin_name [lsort -unique $pin_names] {
+        set pin [get_pins $pin_name]
+        set sram [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [[$sram findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+        set step [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+        set y [expr {[$sram getOrient] eq "MX" ? $y + $step : $y - 2 * $step}]
+        lappend pin_buffers [list $net_name $pin_name $x $y]
+    }
+}
+puts "SRAM input pins to buffer: [llength $pin_buffers]"
 
 # The repair skips rebuffering: with the router's wires in place, this
 # OpenROAD's rebuffering stopped (RSZ-0074) or crashed in
@@ -205,7 +230,8 @@ puts "nets over a limit with 0.85 of margin: [dict size $weak_nets]; drivers to 
 # and cloning took run r10's routed layout from -1.25 to -0.19 ns.
 set repaired 0
 if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_clock_drivers] > 0
-    || [dict size $clock_pin_groups] > 0 || [dict size $weak_sizes] > 0 || [dict size $weak_buffers] > 0} {
+    || [dict size $clock_pin_groups] > 0 || [dict size $weak_sizes] > 0 || [dict size $weak_buffers] > 0
+    || [llength $pin_buffers] > 0} {
     # The layout before the repair: each cell's master, place and orientation,
     # and each net's pins.
     set cells_before {}
@@ -263,6 +289,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     }
     puts "weak drivers sized up: [dict size $weak_sizes]; buffered: [dict size $weak_buffers]"
     if {[dict size $weak_buffers]} { estimate_again $eco_name }
+    foreach entry $pin_buffers {
+        lassign $entry net_name pin_name x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -load_pins [get_pins $pin_name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_pin_buffer -net_name sram_pin_net
+    }
+    puts "SRAM input pins buffered: [llength $pin_buffers]"
+    if {[llength $pin_buffers]} { estimate_again $eco_name }
     set chains [rebuffer_chains $block]
     puts "rebuffer cells in chains removed: [llength $chains]"
     if {[llength $chains]} { remove_buffers {*}$chains }
