@@ -169,10 +169,16 @@ checks: $(BUILD)/final.odb
 	exit $$failed
 
 # the whole rebuild, the sign-off command and the project's checks
+# The project's checks run beside the sign-off command, which records its
+# figures in runs/signoff.csv for the record check.
+SIGNOFF_JOBS := 8
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out build/signoff/full || failed=1; \
-	$(MAKE) checks || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out build/signoff/full \
+		> build/signoff_full.log 2>&1 & judged=$$!; \
+	$(MAKE) checks > build/checks.log 2>&1 || failed=1; \
+	wait $$judged || failed=1; \
+	cat build/signoff_full.log build/checks.log; \
 	exit $$failed
 
 
