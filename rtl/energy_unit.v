@@ -139,6 +139,8 @@ module energy_unit #(
     reg [2:0]  eread_state;
     reg        eread_taken;
     reg [10:0] eread_cell;
+    reg [8:0]  eread_cell_row;
+    reg [1:0]  eread_cell_bank;
     reg [1:0]  eread_bank;
     reg        eread_hit;
 
@@ -154,10 +156,29 @@ module energy_unit #(
     // cell address, shared by window, record writer and energy reads
     wire        eread_active = eread_state != EREAD_IDLE;
     wire [3:0]  address_lane = (window_active && window_odd) ? c_lane : res_sel;
-    wire [10:0] window_cell = window_slot * LANES[10:0] + {7'd0, address_lane};
-    wire [10:0] address_cell = eread_active ? eread_cell : window_cell;
-    wire [10:0] address_row = address_cell / 11'd3;
-    wire [10:0] address_bank = address_cell % 11'd3;
+    wire [8:0]  address_row;
+    wire [1:0]  address_bank;
+
+    generate
+        if (LANES % 3 == 0) begin : lane_split
+            // A slot then starts on a row boundary, so the bank depends on the lane alone. The lane tables
+            // cover all sixteen codes, which keeps the row exact for any 4-bit lane.
+            wire [2:0] lane_row = address_lane / 4'd3;
+            wire [1:0] lane_bank = address_lane % 4'd3;
+            wire [8:0] window_row = window_slot * (LANES / 3) + lane_row;
+
+            assign address_row = eread_active ? eread_cell_row : window_row;
+            assign address_bank = eread_active ? eread_cell_bank : lane_bank;
+        end else begin : cell_divide
+            wire [10:0] window_cell = window_slot * LANES[10:0] + {7'd0, address_lane};
+            wire [10:0] address_cell = eread_active ? eread_cell : window_cell;
+            wire [10:0] cell_row = address_cell / 11'd3;
+            wire [10:0] cell_bank = address_cell % 11'd3;
+
+            assign address_row = cell_row[8:0];
+            assign address_bank = cell_bank[1:0];
+        end
+    endgenerate
 
     // lane sample decode
     wire [LANES-1:0] valid_shifted = res_valid >> res_sel;
@@ -364,7 +385,7 @@ module energy_unit #(
                 a_first <= lane_first;
                 a_detect <= lane_walk && window_last_step;
                 a_confirm <= lane_counted;
-                a_bank <= address_bank[1:0];
+                a_bank <= address_bank;
                 b_lane <= a_lane;
                 b_access <= a_access;
                 b_first <= a_first;
@@ -421,17 +442,17 @@ module energy_unit #(
             ram_ren <= 1'b0;
             ram_read_done <= ram_men & {3{ram_ren}};
             if (sample_cycle && lane_access && !lane_first) begin
-                ram_men[address_bank[1:0]] <= 1'b1;
+                ram_men[address_bank] <= 1'b1;
                 ram_ren <= 1'b1;
-                ram_addr <= address_row[8:0];
+                ram_addr <= address_row;
             end else if (test_cycle && c_access) begin
-                ram_men[address_bank[1:0]] <= 1'b1;
+                ram_men[address_bank] <= 1'b1;
                 ram_wen <= 1'b1;
-                ram_addr <= address_row[8:0];
+                ram_addr <= address_row;
             end else if (record_reread || (eread_state == EREAD_ADDRESS && eread_hit)) begin
-                ram_men[address_bank[1:0]] <= 1'b1;
+                ram_men[address_bank] <= 1'b1;
                 ram_ren <= 1'b1;
-                ram_addr <= address_row[8:0];
+                ram_addr <= address_row;
             end
         end
     end
@@ -621,7 +642,7 @@ module energy_unit #(
                     else if (record_step != 2'd0 || record_found || record_reread)
                         record_step <= record_step + 2'd1;
                     if (record_reread)
-                        record_bank <= address_bank[1:0];
+                        record_bank <= address_bank;
                     if (record_latch) begin
                         record_channel <= tag_channel;
                         record_position <= res_tag[31:0];
@@ -683,6 +704,8 @@ module energy_unit #(
             eread_state <= EREAD_IDLE;
             eread_taken <= 1'b0;
             eread_cell <= 11'd0;
+            eread_cell_row <= 9'd0;
+            eread_cell_bank <= 2'd0;
             eread_bank <= 2'd0;
             eread_hit <= 1'b0;
         end else begin
@@ -693,12 +716,14 @@ module energy_unit #(
                     if (eread_start) begin
                         eread_taken <= 1'b1;
                         eread_cell <= eread_index;
+                        eread_cell_row <= eread_index / 11'd3;
+                        eread_cell_bank <= eread_index % 11'd3;
                         eread_hit <= eread_index < CELL_LIMIT && !bist_en;
                         eread_state <= EREAD_ADDRESS;
                     end
                 end
                 EREAD_ADDRESS: begin
-                    eread_bank <= address_bank[1:0];
+                    eread_bank <= address_bank;
                     eread_state <= eread_hit ? EREAD_WAIT : EREAD_ANSWER;
                 end
                 EREAD_WAIT: begin
