@@ -138,7 +138,6 @@ module energy_unit #(
     // energy reads
     reg [2:0]  eread_state;
     reg        eread_taken;
-    reg [10:0] eread_cell;
     reg [8:0]  eread_cell_row;
     reg [1:0]  eread_cell_bank;
     reg [1:0]  eread_bank;
@@ -171,12 +170,11 @@ module energy_unit #(
             assign address_bank = eread_active ? eread_cell_bank : lane_bank;
         end else begin : cell_divide
             wire [10:0] window_cell = window_slot * LANES[10:0] + {7'd0, address_lane};
-            wire [10:0] address_cell = eread_active ? eread_cell : window_cell;
-            wire [10:0] cell_row = address_cell / 11'd3;
-            wire [10:0] cell_bank = address_cell % 11'd3;
+            wire [10:0] cell_row = window_cell / 11'd3;
+            wire [10:0] cell_bank = window_cell % 11'd3;
 
-            assign address_row = cell_row[8:0];
-            assign address_bank = cell_bank[1:0];
+            assign address_row = eread_active ? eread_cell_row : cell_row[8:0];
+            assign address_bank = eread_active ? eread_cell_bank : cell_bank[1:0];
         end
     endgenerate
 
@@ -703,7 +701,6 @@ module energy_unit #(
         if (!rst_n) begin
             eread_state <= EREAD_IDLE;
             eread_taken <= 1'b0;
-            eread_cell <= 11'd0;
             eread_cell_row <= 9'd0;
             eread_cell_bank <= 2'd0;
             eread_bank <= 2'd0;
@@ -715,7 +712,6 @@ module energy_unit #(
                 EREAD_IDLE: begin
                     if (eread_start) begin
                         eread_taken <= 1'b1;
-                        eread_cell <= eread_index;
                         eread_cell_row <= eread_index / 11'd3;
                         eread_cell_bank <= eread_index % 11'd3;
                         eread_hit <= eread_index < CELL_LIMIT && !bist_en;
