@@ -127,29 +127,45 @@ foreach inst [$block getInsts] {
 # 0.42 ns at the slow corner. In the second round each register clock pin
 # over 0.18 ns at the slow corner gets a buffer beside it, as its siblings on
 # leaf nets have. Pins of one net within 40 um of each other share a buffer.
+# The clock gates hang on the upper tree's nets, whose wires run further:
+# on run r20 one sg13g2_buf_8 drove 0.81 pF to five of them, and the
+# CLK pins of lane 3's and the capture word's gates saw 1.93 ns of slew at
+# the slow corner. A clock gate's CLK pin over 0.3 ns gets a buffer in both
+# rounds.
 set clock_pin_groups {}
-if {$eco_round == 2} {
-    foreach pin [all_registers -clock_pins] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {[[$inst getMaster] isBlock]} continue
-        set slew [get_property $pin slew_max]
-        if {$slew <= 0.18} continue
-        set net [get_full_name [get_nets -of_objects $pin]]
-        lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
-        set placed 0
-        set groups [expr {[dict exists $clock_pin_groups $net] ? [dict get $clock_pin_groups $net] : {}}]
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-            lassign [lindex $groups $index] gx gy pins
-            if {abs($gx - $x) + abs($gy - $y) <= 40000} {
-                lset groups $index [list $gx $gy [concat $pins [list [get_full_name $pin]]]]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} { lappend groups [list $x $y [list [get_full_name $pin]]] }
-        dict set clock_pin_groups $net $groups
-        puts [format "register clock pin %s: slew %.3f ns on %s" [get_full_name $pin] $slew $net]
+set clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend clock_pins [list [get_pins "[$inst getName]/CLK"] 0.3]
     }
+}
+if {$eco_round == 2} {
+    foreach pin [all_registers -clock_pins] { lappend clock_pins [list $pin 0.18] }
+}
+set seen_pins {}
+foreach entry $clock_pins {
+    lassign $entry pin limit
+    if {[dict exists $seen_pins [get_full_name $pin]]} continue
+    dict set seen_pins [get_full_name $pin] 1
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} continue
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    set placed 0
+    set groups [expr {[dict exists $clock_pin_groups $net] ? [dict get $clock_pin_groups $net] : {}}]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx gy pins
+        if {abs($gx - $x) + abs($gy - $y) <= 40000} {
+            lset groups $index [list $gx $gy [concat $pins [list [get_full_name $pin]]]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} { lappend groups [list $x $y [list [get_full_name $pin]]] }
+    dict set clock_pin_groups $net $groups
+    puts [format "clock pin %s: slew %.3f ns on %s" [get_full_name $pin] $slew $net]
 }
 
 # drivers near their limits on the extraction
