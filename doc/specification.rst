@@ -1129,8 +1129,14 @@ register that captures a DOUT bit of one SRAM, or drives one SRAM's address,
 data or enable pins, is moved 20 um from that SRAM's pin edge, beside the pin
 it serves, and legalisation packs it there, so it stands within 50 um of the
 pin. A register that serves several SRAMs stays where the global placer put
-it. Ties, BIST collar cells, antenna diodes, repair, hold and clock buffers
-may also stand in the channels. Any other cell that legalisation would leave
+it. Each BIST collar group register, which compares four DOUT bits with the
+background, is fixed 30 um from the pin edge, centred on its four pins,
+before global placement, so that the placer draws its compare gates into the
+channel between pins and register. Left to the placer, buf_ram1's group
+registers stood beyond buf_ram0 and at both mouths in run r20, and a compare
+gate at a mouth put 450 um of wire after clock to DOUT (setup -1.04 ns).
+Ties, BIST collar cells and their compare gates, antenna diodes, repair,
+hold and clock buffers may also stand in the channels. Any other cell that legalisation would leave
 in a channel moves to the nearer mouth first. With the capture flop beside
 its pin, the DOUT path has 8.681 - 0.260 - 6.74 - 0.35 (setup) = 1.33 ns for
 about 20 um of wire, so the SRAM clock needs no lead over the flops.
@@ -1197,6 +1203,17 @@ into groups by position, each behind an sg13g2_buf_8, which adds one level
 to all its loads. Clock wires longer than 500 um get buffers, because the
 builder's estimate let one leaf net run 1 mm and its far flops saw 816 ps of
 slew after extraction (run r10).
+
+The builder puts a buffer in the middle of its sinks, and where that falls on
+an SRAM the legaliser moves it to the nearest row, often in a channel. Such a
+clock buffer, on a macro or in a channel while its loads lie outside both,
+moves to the middle of its loads before legalisation. In run r20 a clk_sample
+buffer left in channel A drove flops beyond buf_ram0 over 1 mm of wire, and
+one clock pin had 258 ps of slew at the typical corner against 150 ps. After
+routing, the ECO puts a buffer beside every clock gate's CLK pin that sees
+more than 0.3 ns of slew at the slow corner (run r20: 1.93 ns at lane 3's
+gate, on a top-tree net of 0.81 pF), and in its second round beside every
+register clock pin over 0.18 ns.
 
 The SRAM clock pins are sinks of the free branch, balanced with the flops
 inside the skew target, and get no lead. The DOUT capture registers stand
