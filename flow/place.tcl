@@ -115,12 +115,18 @@ dict for {sram count} $moved {
 # gates to the mouths, so a 450 um wire after the SRAM's 6.96 ns clock to
 # DOUT missed setup by 1.04 ns. They stand 10 um further into the channel
 # than the pin registers, centred on their four DOUT pins, so that the
-# placer draws the compare gates into the channel between them.
+# placer draws the compare gates into the channel between them. Channel C,
+# which also holds the table SRAM's 73 pin registers, is left out: with its
+# two collars there, run r21's hold repair overflowed its mouths (GRT-0232),
+# and its collars met setup in run r20.
 set collar_offset [expr {round(30.0 * $dbu)}]
 set collar_registers 0
+set collar_prefixes {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock] || [$sram findITerm A_DOUT\[0\]] eq "NULL"} continue
+    if {[regexp {u_buf_ram4|u_table_ram} [$sram getName]]} continue
     set prefix [string map {.u_macro ""} [$sram getName]]
+    lappend collar_prefixes $prefix
     foreach register [$block getInsts] {
         if {![regexp {\.u_collar\.group_mismatch\\?\[([0-9]+)\\?\]} [$register getName] -> group]} continue
         if {![string match "$prefix.u_collar.*" [$register getName]]} continue
@@ -341,7 +347,7 @@ proc collar_cones {block} {
     set cones {}
     foreach register [$block getInsts] {
         if {![regexp {^(.*)\.u_collar\.group_mismatch} [$register getName] -> prefix]} continue
-        if {![is_flop $register]} continue
+        if {![is_flop $register] || $prefix ni $::collar_prefixes} continue
         set frontier [list [[$register findITerm D] getNet]]
         for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
             set next {}
