@@ -1129,10 +1129,13 @@ register that captures a DOUT bit of one SRAM, or drives one SRAM's address,
 data or enable pins, is moved 20 um from that SRAM's pin edge, beside the pin
 it serves, and legalisation packs it there, so it stands within 50 um of the
 pin. A register that serves several SRAMs stays where the global placer put
-it. Each BIST collar group register, which compares four DOUT bits with the
-background, is fixed 30 um from the pin edge, centred on its four pins,
-before global placement, so that the placer draws its compare gates into the
-channel between pins and register. Left to the placer, buf_ram1's group
+it. Each BIST collar group register of buf_ram0 to buf_ram3 and of the
+energy SRAMs, which compares four DOUT bits with the background, is fixed
+30 um from the pin edge, centred on its four pins, before global placement,
+so that the placer draws its compare gates into the channel between pins
+and register. Channel C is left out, since it also holds the table SRAM's
+73 pin registers, and with both its collars inside, its mouths overflowed in
+the hold repair after global routing (run r21). Left to the placer, buf_ram1's group
 registers stood beyond buf_ram0 and at both mouths in run r20, and a compare
 gate at a mouth put 450 um of wire after clock to DOUT (setup -1.04 ns).
 Ties, BIST collar cells and their compare gates, antenna diodes, repair,
