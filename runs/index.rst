@@ -240,3 +240,14 @@ table.
      - 62,846
      - 2186.9 x 2188.6, 51.79% routed
      - r20_closure.rst
+   * - r21
+     - 12
+     - trial on r20's netlist through global route: collar group registers beside their DOUT pins, clock buffers moved off macros and channels; stopped by GRT-0232 in the hold repair's incremental route
+     - -1.52 after placement, TNS -0.01 after the tree's repair (placement parasitics)
+     - -21.37 after placement
+     - not timed
+     - 0 after extra iterations; 20 cells at channel C's mouths after the hold repair
+     - not routed
+     - 62,846 (r20's netlist)
+     - 2186.9 x 2188.6, 48.1% after placement
+     - r21_collar_trial.rst
