@@ -124,7 +124,7 @@ set collar_registers 0
 set collar_prefixes {}
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock] || [$sram findITerm A_DOUT\[0\]] eq "NULL"} continue
-    if {[regexp {u_buf_ram4|u_table_ram} [$sram getName]]} continue
+    continue
     set prefix [string map {.u_macro ""} [$sram getName]]
     lappend collar_prefixes $prefix
     foreach register [$block getInsts] {
