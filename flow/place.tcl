@@ -107,51 +107,6 @@ dict for {name pins} $served {
 dict for {sram count} $moved {
     puts [format "SRAM pin registers: %-44s %4d beside its pins" $sram $count]
 }
-
-# BIST collar group registers
-# Each group register compares four DOUT bits with the expected background.
-# Left to the global placer, run r20 put buf_ram1's group registers beyond
-# buf_ram0 and on both mouths, and the channel keep-out moved their compare
-# gates to the mouths, so a 450 um wire after the SRAM's 6.96 ns clock to
-# DOUT missed setup by 1.04 ns. They stand 10 um further into the channel
-# than the pin registers, centred on their four DOUT pins, so that the
-# placer draws the compare gates into the channel between them. Channel C,
-# which also holds the table SRAM's 73 pin registers, is left out: with its
-# two collars there, run r21's hold repair overflowed its mouths (GRT-0232),
-# and its collars met setup in run r20.
-set collar_offset [expr {round(30.0 * $dbu)}]
-set collar_registers 0
-set collar_prefixes {}
-foreach sram [$block getInsts] {
-    if {![[$sram getMaster] isBlock] || [$sram findITerm A_DOUT\[0\]] eq "NULL"} continue
-    continue
-    set prefix [string map {.u_macro ""} [$sram getName]]
-    lappend collar_prefixes $prefix
-    foreach register [$block getInsts] {
-        if {![regexp {\.u_collar\.group_mismatch\\?\[([0-9]+)\\?\]} [$register getName] -> group]} continue
-        if {![string match "$prefix.u_collar.*" [$register getName]]} continue
-        if {![is_flop $register]} continue
-        set xs {}
-        for {set bit [expr {4 * $group}]} {$bit < 4 * $group + 4} {incr bit} {
-            set iterm [$sram findITerm "A_DOUT\[$bit\]"]
-            if {$iterm eq "NULL"} continue
-            lassign [$iterm getAvgXY] ok pin_x pin_y
-            lappend xs $pin_x
-        }
-        if {![llength $xs]} continue
-        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [[$register getMaster] getWidth] / 2}]
-        if {[$sram getOrient] eq "MX"} {
-            set y [expr {[[$sram getBBox] yMax] + $collar_offset}]
-        } else {
-            set y [expr {[[$sram getBBox] yMin] - $collar_offset - [[$register getMaster] getHeight]}]
-        }
-        $register setLocation $x $y
-        $register setPlacementStatus FIRM
-        lappend pinned $register
-        incr collar_registers
-    }
-}
-puts "BIST collar group registers beside their DOUT pins: $collar_registers"
 puts "SRAM pin registers shared by several SRAMs, placed by the global placer: $shared"
 
 # global placement
@@ -342,40 +297,8 @@ proc channel_boxes {block} {
     return $boxes
 }
 
-# compare gates between an SRAM's DOUT and its collar's group registers
-proc collar_cones {block} {
-    set cones {}
-    foreach register [$block getInsts] {
-        if {![regexp {^(.*)\.u_collar\.group_mismatch} [$register getName] -> prefix]} continue
-        if {![is_flop $register] || $prefix ni $::collar_prefixes} continue
-        set frontier [list [[$register findITerm D] getNet]]
-        for {set level 0} {$level < 6 && [llength $frontier]} {incr level} {
-            set next {}
-            foreach net $frontier {
-                if {$net eq "NULL"} continue
-                foreach iterm [$net getITerms] {
-                    if {![$iterm isOutputSignal]} continue
-                    set gate [$iterm getInst]
-                    if {[[$gate getMaster] isBlock] || [is_flop $gate]} continue
-                    dict set cones [$gate getName] "$prefix.u_macro"
-                    foreach input [$gate getITerms] {
-                        if {[$input isInputSignal]} { lappend next [$input getNet] }
-                    }
-                }
-            }
-            set frontier $next
-        }
-    }
-    return $cones
-}
-
 proc serves_channel {inst srams} {
     set master [[$inst getMaster] getName]
-    if {[dict exists $::collar_cone [$inst getName]]} {
-        foreach sram $srams {
-            if {[$sram getName] eq [dict get $::collar_cone [$inst getName]]} { return 1 }
-        }
-    }
     foreach pattern {sg13g2_tie* sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp} {
         if {[string match $pattern $master]} { return 1 }
     }
@@ -412,8 +335,6 @@ proc evict_from_channels {block} {
     }
     return $evicted
 }
-set collar_cone [collar_cones $block]
-puts "BIST collar compare gates allowed in the channels: [dict size $collar_cone]"
 puts "channel keep-out: [evict_from_channels $block] cells moved to the mouths"
 
 # detailed placement
