@@ -138,31 +138,7 @@ proc serves_pins {cell srams} {
     # a cell with a net on one of the SRAMs' pins, directly or through
     # buffers: the DOUT capture and pin registers, and the last gate of a
     # pin's decode
-    if {[reaches_sram $cell $srams 3]} { return 1 }
-    # a compare gate that feeds a collar register of these SRAMs
-    return [feeds_collar $cell $srams 4]
-}
-
-proc feeds_collar {cell srams depth} {
-    foreach iterm [$cell getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach other [$net getITerms] {
-            if {![$other isInputSignal]} continue
-            set inst [$other getInst]
-            foreach sram $srams {
-                set prefix [string map {.u_macro ""} $sram]
-                if {[string match "$prefix.u_collar.*" [$inst getName]]} { return 1 }
-            }
-            set master [[$inst getMaster] getName]
-            if {$depth > 1 && ![[$inst getMaster] isBlock] && ![string match sg13g2_sdf* $master] &&
-                [feeds_collar $inst $srams [expr {$depth - 1}]]} {
-                return 1
-            }
-        }
-    }
-    return 0
+    return [reaches_sram $cell $srams 3]
 }
 
 proc reaches_sram {cell srams depth} {
