@@ -1129,20 +1129,19 @@ register that captures a DOUT bit of one SRAM, or drives one SRAM's address,
 data or enable pins, is moved 20 um from that SRAM's pin edge, beside the pin
 it serves, and legalisation packs it there, so it stands within 50 um of the
 pin. A register that serves several SRAMs stays where the global placer put
-it. Each BIST collar group register of buf_ram0 to buf_ram3 and of the
-energy SRAMs, which compares four DOUT bits with the background, is fixed
-30 um from the pin edge, centred on its four pins, before global placement,
-so that the placer draws its compare gates into the channel between pins
-and register. Channel C is left out, since it also holds the table SRAM's
-73 pin registers, and with both its collars inside, its mouths overflowed in
-the hold repair after global routing (run r21). Left to the placer, buf_ram1's group
-registers stood beyond buf_ram0 and at both mouths in run r20, and a compare
-gate at a mouth put 450 um of wire after clock to DOUT (setup -1.04 ns).
-Ties, BIST collar cells and their compare gates, antenna diodes, repair,
-hold and clock buffers may also stand in the channels. Any other cell that legalisation would leave
-in a channel moves to the nearer mouth first. With the capture flop beside
-its pin, the DOUT path has 8.681 - 0.260 - 6.74 - 0.35 (setup) = 1.33 ns for
-about 20 um of wire, so the SRAM clock needs no lead over the flops.
+it. The BIST collars' group registers, each comparing four DOUT bits with the
+background, are also placed by the global placer, and their compare gates
+leave the channels with the other logic. Fixed beside their pins, with their
+compare gates kept in the channels, they cut the collar's DOUT wire (run r20:
+450 um after clock to DOUT, setup -1.04 ns), but global routing then needed
+over 50 rip-up iterations with the collars of channels A and B inside, and
+overflowed channel C's mouths with all of them (runs r21 and r22a), so the
+release flow leaves them to the placer. Ties, BIST collar cells, antenna
+diodes, repair, hold and clock buffers may also stand in the channels. Any
+other cell that legalisation would leave in a channel moves to the nearer
+mouth first. With the capture flop beside its pin, the DOUT path has 8.681 -
+0.260 - 6.74 - 0.35 (setup) = 1.33 ns for about 20 um of wire, so the SRAM
+clock needs no lead over the flops.
 
 In the present RTL the five buffer SRAMs have their DOUT capture registers,
 64 to a bank, each energy SRAM one input register and the table nine. The
