@@ -251,3 +251,14 @@ table.
      - 62,846 (r20's netlist)
      - 2186.9 x 2188.6, 48.1% after placement
      - r21_collar_trial.rst
+   * - r22a
+     - 12
+     - first release run from a clean checkout: collar group registers beside their pins in channels A and B and at the energy SRAMs; stopped in global route, not converged after 50 iterations
+     - -1.51 after placement; TNS -0.42 after the tree's repair (placement parasitics)
+     - -28.66 after placement
+     - not timed
+     - not converged
+     - not routed
+     - new energy unit RTL
+     - 2186.9 x 2188.6
+     - r21_collar_trial.rst

@@ -1,5 +1,5 @@
-Run r21: collar placement and clock buffer trials on run r20's netlist
-=====================================================================
+Runs r21 and r22a: collar placement and clock buffer trials
+===========================================================
 
 Run r21 took run r20's synthesized netlist and floorplan through the flow of
 commit ``4a0ee4a`` at 8 threads, to try three causes found in r20's routed
@@ -44,9 +44,28 @@ collars leave the channel::
      comment: capacity:22 usage:23 overflow:1
 
 Channel C's collars met setup in run r20 (buf_ram4 -0.03 ns after the ECO,
-the table's not listed), so the release flow fixes the collars of buf_ram0 to
-buf_ram3 and of the energy SRAMs only, and channel C keeps r20's placement
-rule.
+the table's not listed), so the next run fixed the collars of buf_ram0 to
+buf_ram3 and of the energy SRAMs only.
+
+Run r22a: collars outside channel C
+-----------------------------------
+
+Run r22a was the first release run, from a clean checkout of commit
+``15f6368`` with an empty build folder, on the new energy unit RTL. It fixed
+88 group registers and let 621 compare gates stay in channels A and B::
+
+   place       357 s; setup -1.51 ns, TNS -28.66 ns on placement parasitics,
+               the clock update's accumulator worst
+   cts         343 s; setup TNS -0.42 ns after the repair
+   grt         no convergence in 50 rip-up iterations; the router then
+               dropped the non-default rule of two clock nets and began
+               again, and was at iteration 39 of 50 after 30 minutes
+
+It was stopped there. The same commit with the pinning switched off (run r22)
+had started beside it and reached setup -1.31 ns and TNS -19.37 ns after
+placement and TNS 0.00 after the tree's repair, so run r22 became the release
+run and the pinning code was taken out. The collar's long DOUT wire stays an
+open cause (signoff/pending, kladno_chip:slack).
 
 ECO round on r20's layout
 -------------------------
