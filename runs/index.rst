@@ -259,6 +259,6 @@ table.
      - not timed
      - not converged
      - not routed
-     - new energy unit RTL
+     - 62,471
      - 2186.9 x 2188.6
      - r21_collar_trial.rst
