@@ -262,3 +262,14 @@ table.
      - 62,471
      - 2186.9 x 2188.6
      - r21_collar_trial.rst
+   * - r22
+     - 12
+     - the release run, make signoff from a clean checkout; stopped in the second ECO round's global route (GRT-0116, three cells at an overflow of one); no sign-off run
+     - -0.31 before and -0.08 after the second round's repair (flow's estimate on extracted parasitics)
+     - -5.13 before the second round's repair
+     - -0.08 before the second round's repair
+     - 0 in the first global route; three cells in the second ECO round
+     - router: 0 after routing and after the first ECO round
+     - 62,471
+     - 2186.9 x 2188.6
+     - r22_release_attempt.rst
