@@ -9,24 +9,25 @@ energy unit accumulates and confirms peaks, and a clock update recentres every
 other channel's ellipse after each confirmed peak. A navigation processor runs
 it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
-![placed cells of run r20 by unit](runs/r20_placed_units.png)
+![placed cells of run r22 by unit](runs/r22_placed_units.png)
 
-The design is **not signed off**. Run r20 is the present flow from an empty
-build folder on the RTL after the first full pass's changes: the walk's
-chord-centred rows and a table write that restarts only its own channel, the
-demand clock gating, the frozen outline, the SRAM pin registers in the
-channels, stubs to all twelve core supply pads and the clock tree by branch
-cells. Its partial-load power now meets the specification (39.0% of full load
-against 40%), the clk_spi port skew passes and every project check but the
-clock tree passes. Its timing does not close: the BIST collars' compare after
-an SRAM's DOUT misses setup by 1.04 ns now that the SRAM clocks have no
-advance, one hold path misses by 0.05 ns, 31 pins are over the slew
-limit, and DRC finds two items. The whole `signoff` command was not run on r20 as one run; its checks
-were run on r20's build in two `--only` runs and one earlier run of the
-functional checks on the same RTL (runs/r20_closure.rst), and make signoff
-was not run from a clean checkout. The last whole run, on run r17's layout of
-the older RTL, ended with SIGNOFF OPEN (runs/signoff.csv). Every open item is
-in `signoff/pending`. Timing is flat, because the chip is one level with no
+The design is **not signed off**, and release 1.0 has not been made. The
+last complete layout is run r20 (runs/r20_closure.rst), whose figures below
+come from `signoff` runs in parts and from the project's checks. The release
+run r22, `make signoff` from a clean checkout with an empty build folder,
+stopped in the second ECO round when that round's global route ended with
+three cells at an overflow of one (runs/r22_release_attempt.rst), so neither
+the whole `signoff` command nor `--release` ran on it. Up to that point r22
+had closed most of r20's timing gap in the flow's own estimate (setup -0.31 ns
+before the second round's repair and -0.08 ns after it, against r20's -0.85
+and -0.53 ns), with the energy unit's SRAM address no longer passing an 11-bit
+divide by 3. Commit `b22595a` lets the ECO's global route pass such congestion
+to the detailed router. r20's misses stand: the BIST collars' compare after
+an SRAM's DOUT misses setup by 1.04 ns, one hold path misses by 0.05 ns, 31
+pins are over the slew limit, one clock pin's slew is over its limit, the
+clock tree misses its insertion and skew, and DRC finds two items, for which
+r22 carries fixes that no sign-off run has judged yet. Every open item is in
+`signoff/pending`. Timing is flat, because the chip is one level with no
 hardened partitions.
 
 ## Targets and results
@@ -70,8 +71,9 @@ setup and hold (slack), slew and fanout (electrical), one clock pin's slew
 rebuffering, four table-write cases of the third design review (T2 to T5),
 late passes on thin channels, the clock update's noise for finer Doppler
 steps, and the SRAM pins whose registers the RTL shares. The kit's extra DRC
-rules were run on run r18's layout on their own (five of their six parts ended with no item after up to 3.5 hours on one core; the sixth was still running after 5 hours when this was written); they were not run
-on r20. SRAM power rests on the macros' Liberty, whose energy per access is
+rules, which whole runs leave out, ended on run r18's layout with no item
+(3 of 3, after 19,125 s on one core); their run on r20's layout was started
+in the background and had not ended when the runs were stopped. SRAM power rests on the macros' Liberty, whose energy per access is
 fixed, so the SRAM figures in the power reports are estimates; the ratios
 count standard cells only.
 
@@ -113,8 +115,9 @@ and unconnected supplies, the floorplan and scan-settings check, and
 ring and fill, one script per stage (synth, floorplan, pdn, place, cts, grt,
 route, two ECO rounds, final, gds), each restarting from its own saved
 database when its scripts change. `make checks` runs the project's own checks
-on the final database, and `make signoff` rebuilds everything, runs the whole
-`signoff` command and then the checks. Whole runs leave out the kit's extra
+on the final database, and `make signoff` rebuilds everything and runs the
+whole `signoff` command on 8 cores with `--record`, which renews
+runs/signoff.csv for its record check, with the project's checks beside it. Whole runs leave out the kit's extra
 DRC rules (`decks.extra_rules = false`), whose deck runs on one core for
 hours on this die; `signoff run signoff/kladno_chip_extra_rules.toml --only
 drc -D build=build/NAME` runs them on their own. Results go to `build/flow`,
@@ -132,18 +135,18 @@ says how each view is made and what it covers.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run r20, built by the flow of commit `adcdc45`
-from an empty build folder, with the sign-off and project checks of commit
-`dfaa350`. It is not signed off, and its open items are the pending list
-above. Commit `de5ac02` later moved one VSS pad's supply stub off a strap to
-clear r20's TopVia2 errors, so `make gds` at a later commit builds a layout
-that differs from r20 in that stub; checking out `adcdc45` and running
-`make gds BUILD=build/NAME` rebuilds r20 itself (about two and a half hours at
-8 threads). From such a build, `make views BUILD=build/NAME
-SIGNOFF_OUT=build/signoff/NAME` writes the hand-off views once a sign-off run
-of that build has written its parasitics, `make power` the power reports and
-`make pinout` the pinout. The release run that the hand-off asks for, `make
-signoff` from a clean checkout followed by `signoff run
-signoff/kladno_chip.toml --release`, was not made: the flow and a whole
-sign-off run take about four hours together, and r20's checks were run in the
-parts that runs/r20_closure.rst lists.
+Release 1.0 has not been made. The release run r22 (`make signoff` from a
+clean checkout of commit `197bb98` with an empty build folder) stopped in the
+second ECO round (runs/r22_release_attempt.rst), and an earlier attempt,
+r22a, was stopped in global route in favour of r22
+(runs/r21_collar_trial.rst). The next release run is `make signoff` from a
+clean checkout of the present commit, followed by `signoff run
+signoff/kladno_chip.toml --release -D build=build/flow` on the same build. The
+flow takes about three and a half hours at 8 threads and the sign-off command
+about an hour more. From that build, `make views` writes the hand-off views
+once the sign-off run has written its parasitics, `make power` the power
+reports and `make pinout` the pinout.
+
+The last complete layout, run r20, is rebuilt by checking out commit
+`adcdc45` and running `make gds BUILD=build/NAME`; its checks are the figures
+in the table above.
