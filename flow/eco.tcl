@@ -389,10 +389,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     set_global_routing_layer_adjustment Metal3 0.40
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.10
-    # Congestion that is left goes to the detailed router, whose violations
-    # are counted below: run r22's second round stopped with three cells at
-    # an overflow of one at channel A's east mouth (GRT-0116).
-    global_route -congestion_iterations 50 -allow_congestion \
+    global_route -congestion_iterations 50 \
         -congestion_report_file $build_dir/${eco_name}_congestion.rpt
 
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
