@@ -40,8 +40,19 @@ Stages::
 command nor the project's checks ran on r22, and ``signoff run
 signoff/kladno_chip.toml --release`` was not run.
 
-The ECO's global route now passes such congestion on to the detailed router,
-whose violations the stage counts and sign-off's routing check judges
-(commit ``b22595a``). The ECO's timing at each step is the flow's own
-estimate on extracted parasitics, so the figures above are not sign-off
-figures.
+The second round was then run again by hand from r22's eco.odb, in a
+folder of its own, with commit ``b22595a``, which let the round's global
+route pass its congestion on to the detailed router. The repair was the same
+(100 cells, 2,610 nets routed again), the detailed route ended with 0
+violations, and the antenna check found 18 violations. After
+repair_antennas the next detailed route stopped at once::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+So the overflow at channel A's east mouth stops the round either way, and
+``b22595a`` was reverted. The congestion there comes from the ECO's global
+route of every net after 2,610 nets lost their wires, beside the buffer
+banks' DOUT registers at that mouth (bank_dout[1][53] to [59] among the
+overflowing nets); it has not been read further. The ECO's timing at each
+step is the flow's own estimate on extracted parasitics, so the figures above
+are not sign-off figures.

@@ -21,8 +21,9 @@ the whole `signoff` command nor `--release` ran on it. Up to that point r22
 had closed most of r20's timing gap in the flow's own estimate (setup -0.31 ns
 before the second round's repair and -0.08 ns after it, against r20's -0.85
 and -0.53 ns), with the energy unit's SRAM address no longer passing an 11-bit
-divide by 3. Commit `b22595a` lets the ECO's global route pass such congestion
-to the detailed router. r20's misses stand: the BIST collars' compare after
+divide by 3. Letting that global route pass its congestion to the detailed
+router moved the stop to the antenna round's detailed route (DRT-0352), so
+the stop is open. r20's misses stand: the BIST collars' compare after
 an SRAM's DOUT misses setup by 1.04 ns, one hold path misses by 0.05 ns, 31
 pins are over the slew limit, one clock pin's slew is over its limit, the
 clock tree misses its insertion and skew, and DRC finds two items, for which
@@ -139,8 +140,9 @@ Release 1.0 has not been made. The release run r22 (`make signoff` from a
 clean checkout of commit `197bb98` with an empty build folder) stopped in the
 second ECO round (runs/r22_release_attempt.rst), and an earlier attempt,
 r22a, was stopped in global route in favour of r22
-(runs/r21_collar_trial.rst). The next release run is `make signoff` from a
-clean checkout of the present commit, followed by `signoff run
+(runs/r21_collar_trial.rst). Once the second ECO round's congestion at
+channel A's east mouth is removed, the next release run is `make signoff`
+from a clean checkout, followed by `signoff run
 signoff/kladno_chip.toml --release -D build=build/flow` on the same build. The
 flow takes about three and a half hours at 8 threads and the sign-off command
 about an hour more. From that build, `make views` writes the hand-off views
