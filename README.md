@@ -61,7 +61,7 @@ unless the run column says otherwise.
 | idle and partial power | 15% and 40% of full load | 8.0% and 39.0% (5.135 and 24.931 mW of 63.915 mW), pass; clock tree 35.1% of full load | r20, scripts/power_ratios.py, final netlist with extracted parasitics |
 | idle SRAM enables | energy never, buffer only on writes | met | r20, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.54% on VDD (5.78 mV) and 0.45% on VSS (4.81 mV), pass (run r17, with six sources: 0.76% and 0.57%) | r20, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | DRC (main deck and density): **2 items**, 24 TopVia2 spacing errors (TV2.b) at one supply stub, which commit `de5ac02` moves (not rebuilt), and the whole die's Metal2 density under 35% (M2.j); the kit's extra rules not run on r20. LVS passes (27 of 27 items) | r20, signoff drc and lvs |
+| DRC, LVS | clean | DRC (main deck and density): **2 items**, 24 TopVia2 spacing errors (TV2.b) at one supply stub, which commit `de5ac02` moves (built in r22, not judged), and the whole die's Metal2 density under 35% (M2.j, denser fill in r22, not judged); the kit's extra rules on r20 found the same two items and none of their own. LVS passes (27 of 27 items) | r20, signoff drc and lvs; extra rules by signoff/kladno_chip_extra_rules.toml |
 | gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24: every run on the synthesized and the final netlist from four starts); the final netlist matches the RTL (rtl, 6 of 6) and the synthesized netlist (equiv, 6 of 6) | r20, signoff gatesim and rtl |
 
 ## Open items
@@ -73,8 +73,9 @@ rebuffering, four table-write cases of the third design review (T2 to T5),
 late passes on thin channels, the clock update's noise for finer Doppler
 steps, and the SRAM pins whose registers the RTL shares. The kit's extra DRC
 rules, which whole runs leave out, ended on run r18's layout with no item
-(3 of 3, after 19,125 s on one core); their run on r20's layout was started
-in the background and had not ended when the runs were stopped. SRAM power rests on the macros' Liberty, whose energy per access is
+(3 of 3, after 19,125 s on one core). On run r20's layout, with the main
+deck and density included (863 rules, 18,961 s on one core), they found only
+the main deck's two items, M2.j and TV2.b, and nothing of their own. SRAM power rests on the macros' Liberty, whose energy per access is
 fixed, so the SRAM figures in the power reports are estimates; the ratios
 count standard cells only.
 
