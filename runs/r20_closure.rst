@@ -123,9 +123,18 @@ functional checks on the RTL of commit ``adcdc45``, which is r20's::
                 lvs passes (27 of 27); verdict SIGNOFF FAIL on drc, which
                 had no pending row when the run started
 
-Not run on r20: the kit's extra DRC rules, the record check (no whole run),
-make views and make power (make checks measured the same power). The
-pending rows for drc and clocks were added after these runs.
+Not run on r20: the record check (no whole run), make views and make power
+(make checks measured the same power). The pending rows for drc and clocks
+were added after these runs. The kit's extra DRC rules ran later on their
+own (run extra20, ``signoff run signoff/kladno_chip_extra_rules.toml --only
+drc``, one core)::
+
+   FAIL  drc   3 of 5 items passed, 18961 s
+         ran 863 KLayout rules, density
+         fail rule/M2.j: 1 (global Metal2 density under 35%)
+         fail rule/TV2.b: 24 (the supply stub above)
+
+They found no item of their own.
 
 Electrical at the slow corner: 31 pins over the slew limit and 12 over
 capacitance. Slack: setup -1.043 ns in func and bist at the slow corner,
