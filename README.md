@@ -26,8 +26,9 @@ router moved the stop to the antenna round's detailed route (DRT-0352), so
 the stop is open. r20's misses stand: the BIST collars' compare after
 an SRAM's DOUT misses setup by 1.04 ns, one hold path misses by 0.05 ns, 31
 pins are over the slew limit, one clock pin's slew is over its limit, the
-clock tree misses its insertion and skew, and DRC finds two items, for which
-r22 carries fixes that no sign-off run has judged yet. Every open item is in
+clock tree misses its insertion and skew, and DRC finds two items. r22
+carries fixes for the two DRC items, the shared write word's slew and the
+clock pin's slew that no sign-off run has judged yet. Every open item is in
 `signoff/pending`. Timing is flat, because the chip is one level with no
 hardened partitions.
 
