@@ -21,6 +21,7 @@ if {$eco_round == 1} {
 } else {
     error "ECO_ROUND must be 1 or 2, not $eco_round"
 }
+file delete -force $build_dir/${eco_name}_fallback.txt
 read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -385,44 +386,64 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # the wires that are left. An incremental global route (global_route
     # -start_incremental before the repair) stopped in repair_timing on a net
     # whose guides miss one of its pins (GRT-0703, run r12's routed layout).
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.40
-    set_global_routing_layer_adjustment Metal4 0.15
-    set_global_routing_layer_adjustment Metal5 0.10
-    global_route -congestion_iterations 50 \
-        -congestion_report_file $build_dir/${eco_name}_congestion.rpt
+    # The layer adjustments are lower than the first global route's (0.65,
+    # 0.40, 0.15 and 0.10), which keep room for a full detailed route: here
+    # the detailed router keeps every wire but those of the nets above. With
+    # the first route's values, run r22's second round ended with three cells
+    # at an overflow of one at channel A's east mouth (GRT-0116), on Metal3's
+    # and Metal5's horizontal capacity, where the SRAM input nets from the
+    # drivers east of the banks enter the channel.
+    # A round whose routing stops leaves the layout that it started from,
+    # and says so in its log and in ${eco_name}_fallback.txt; sign-off then
+    # judges that layout. Run r22's second round stopped in its global route
+    # (GRT-0116) and, with the congestion let through, in the antenna round's
+    # detailed route (DRT-0352), which ended make signoff with no layout.
+    if {[catch {
+        set_global_routing_layer_adjustment Metal2 0.50
+        set_global_routing_layer_adjustment Metal3 0.25
+        set_global_routing_layer_adjustment Metal4 0.10
+        set_global_routing_layer_adjustment Metal5 0.05
+        global_route -congestion_iterations 50 \
+            -congestion_report_file $build_dir/${eco_name}_congestion.rpt
 
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement
-
-    set start [clock seconds]
-    detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
-    puts "ECO detailed route: [expr {[clock seconds] - $start}] s"
-
-    # Antenna repair in up to three rounds: after one round, 2 of the 22 nets
-    # that the ECO's route left on run r12's routed layout still broke the
-    # rule.
-    check_antennas -report_file $build_dir/${eco_name}_antenna.rpt
-    set violations [ant::antenna_violation_count]
-    puts "antenna violations after the ECO: $violations"
-    for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
-        foreach inst [$block getInsts] {
-            if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        repair_antennas -iterations 5 -ratio_margin 10
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
         check_placement
+
+        set start [clock seconds]
         detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
+        puts "ECO detailed route: [expr {[clock seconds] - $start}] s"
+
+        # Antenna repair in up to three rounds: after one round, 2 of the 22 nets
+        # that the ECO's route left on run r12's routed layout still broke the
+        # rule.
         check_antennas -report_file $build_dir/${eco_name}_antenna.rpt
         set violations [ant::antenna_violation_count]
-        puts "antenna violations after repair round $round: $violations"
+        puts "antenna violations after the ECO: $violations"
+        for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+            foreach inst [$block getInsts] {
+                if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            repair_antennas -iterations 5 -ratio_margin 10
+            filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+            global_connect
+            check_placement
+            detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
+            check_antennas -report_file $build_dir/${eco_name}_antenna.rpt
+            set violations [ant::antenna_violation_count]
+            puts "antenna violations after repair round $round: $violations"
+        }
+    } route_error]} {
+        puts "ECO round $eco_round: routing stopped ($route_error); the layout of $eco_from.odb stands"
+        set fallback [open $build_dir/${eco_name}_fallback.txt w]
+        puts $fallback "ECO round $eco_round: routing stopped ($route_error); $eco_name.odb is a copy of $eco_from.odb"
+        close $fallback
+    } else {
+        write_db $build_dir/$eco_name.odb
+        set repaired 1
     }
-    write_db $build_dir/$eco_name.odb
-    set repaired 1
 } else {
     puts "no violation: the routed layout passes unchanged"
 }
