@@ -321,7 +321,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # test_mode is held at 0 by case analysis, which hides its own net from
     # repair: free it while slew, capacitance and fanout are repaired.
     #
-    # The repair's new buffers are sg13g2_buf_4 at the least. It judges them
+    # The repair's new buffers are sg13g2_buf_4 at the least, and no delay
+    # cell: with only the two smaller buffers barred, it took 27
+    # sg13g2_dlygate4sd3_1 as fanout buffers on the same database. It judges them
     # on the placement estimate, and in the second round run again on run
     # r22's eco.odb its fanout repair of busy's net (antenna diodes among its
     # twelve loads) put an sg13g2_buf_1 beside one load and gave it loads
@@ -329,9 +331,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # worst path after routing (-0.72 ns, from the BIST busy flag to the
     # table arbiter's address) where the estimate had -0.08 ns.
     unset_case_analysis [get_ports test_mode]
-    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
     repair_design -slew_margin 10 -cap_margin 10
-    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
     set_case_analysis 0 [get_ports test_mode]
     # The second round repairs setup to a margin of 0.05 ns: its own routing
     # moved setup from 0.00 to -0.04 ns in run r15.
