@@ -178,7 +178,7 @@ foreach entry $clock_pins {
 # slow-corner scale, and each net that then breaks a slew or capacitance
 # limit gets a stronger driver: a buffer or inverter is sized up, and any
 # other driver gets an sg13g2_buf_8 beside it that takes over its loads.
-# SRAM outputs and pads are left as they are.
+# Pads are left as they are; SRAM pins get buffers of their own (below).
 read_spef -corner slow $build_dir/${eco_name}_margin.spef
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators -corner slow
@@ -186,6 +186,7 @@ set margin_report [sta::redirect_string_end]
 read_spef -corner slow $build_dir/${eco_name}_slow.spef
 set weak_nets {}
 set sram_input_pins {}
+set sram_output_pins {}
 foreach line [split $margin_report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
@@ -198,6 +199,9 @@ foreach line [split $margin_report "\n"] {
     set owner [sta::sta_to_db_inst [get_cells -of_objects $pins]]
     if {[[$owner getMaster] isBlock] && [get_property $pins direction] eq "input"} {
         dict lappend sram_input_pins [$db_net getName] [get_full_name $pins]
+    }
+    if {[[$owner getMaster] isBlock] && [get_property $pins direction] eq "output"} {
+        dict set sram_output_pins [$db_net getName] [get_full_name $pins]
     }
 }
 set upsize [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
@@ -240,6 +244,23 @@ dict for {net_name pin_names} $sram_input_pins {
 }
 puts "SRAM input pins to buffer: [llength $pin_buffers]"
 
+# SRAM output pins over their capacitance
+# An SRAM's DOUT pin may drive 64 fF. The preview of run r23 (run r22's
+# second round run again) had four DOUT pins over it at the slow corner
+# (worst the table SRAM's A_DOUT[13], 75.3 fF), each at the end of a long
+# wire to its register. Such a pin gets an sg13g2_buf_4 of its own 10 um in
+# front of it in the channel, which takes over the net's loads.
+set out_buffers {}
+dict for {net_name pin_name} $sram_output_pins {
+    set pin [get_pins $pin_name]
+    set sram [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [[$sram findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+    set step [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+    set y [expr {[$sram getOrient] eq "MX" ? $y + $step : $y - 2 * $step}]
+    lappend out_buffers [list $net_name $pin_name $x $y]
+}
+puts "SRAM output pins to buffer: [llength $out_buffers]"
+
 # The repair skips rebuffering: with the router's wires in place, this
 # OpenROAD's rebuffering stopped (RSZ-0074) or crashed in
 # makeBufferedNetGroute on the databases of runs r09 and r10, and on the
@@ -248,7 +269,7 @@ puts "SRAM input pins to buffer: [llength $pin_buffers]"
 set repaired 0
 if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_clock_drivers] > 0
     || [dict size $clock_pin_groups] > 0 || [dict size $weak_sizes] > 0 || [dict size $weak_buffers] > 0
-    || [llength $pin_buffers] > 0} {
+    || [llength $pin_buffers] > 0 || [llength $out_buffers] > 0} {
     # The layout before the repair: each cell's master, place and orientation,
     # and each net's pins.
     set cells_before {}
@@ -314,6 +335,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     }
     puts "SRAM input pins buffered: [llength $pin_buffers]"
     if {[llength $pin_buffers]} { estimate_again $eco_name }
+    foreach entry $out_buffers {
+        lassign $entry net_name pin_name x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_out_buffer -net_name sram_out_net
+    }
+    puts "SRAM output pins buffered: [llength $out_buffers]"
+    if {[llength $out_buffers]} { estimate_again $eco_name }
     set chains [rebuffer_chains $block]
     puts "rebuffer cells in chains removed: [llength $chains]"
     if {[llength $chains]} { remove_buffers {*}$chains }
