@@ -32,17 +32,17 @@ with all twelve as its sources.
      - limit
      - run
    * - VDD
-     - 0.54% (5.78 mV)
+     - 0.56% (6.00 mV)
      - 1.6%
-     - r20, sign-off ir, twelve sources
+     - r23 (release), sign-off ir, twelve sources
    * - VSS
-     - 0.45% (4.81 mV)
+     - 0.42% (4.58 mV)
      - 1.6%
-     - r20, sign-off ir, twelve sources
+     - r23 (release), sign-off ir, twelve sources
 
 The drop is computed at the slow corner with the power of the full-load
 workload. The limit of 1.6% is the specification's 2% at 1.25 times full load.
-Run r17, with only the six east and west pads as sources, gave 0.76% and
+Run r20 gave 0.54% and 0.45%; run r17, with only the six east and west pads as sources, gave 0.76% and
 0.57%. The layout holds no decoupling cells, since
 the gaps between cells are filled with sg13g2_fill_1 and sg13g2_fill_2 alone,
 so the core's supply current steps must be met by decoupling on the board or

@@ -2,9 +2,9 @@
 Pinout
 ======
 
-This file is generated from the layout database build/r20/final.odb by
+This file is generated from the layout database build/flow/final.odb by
 ``make pinout``, which runs
-``python3 scripts/pinout.py --odb build/r20/final.odb --out doc/pinout.rst``.
+``python3 scripts/pinout.py --odb build/flow/final.odb --out doc/pinout.rst``.
 It is not edited by hand.
 
 The die measures 2912.64 x 2914.38 um. Bond pad centres are given in um from the
