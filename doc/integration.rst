@@ -334,7 +334,7 @@ The power targets of the specification are set for three modes.
    * - idle
      - search stopped, sample buffer filling, SPI polling
 
-.. list-table:: Power at the slow corner, run r18 (make power)
+.. list-table:: Power at the slow corner, run r23 (release, make power)
    :header-rows: 1
 
    * - mode
@@ -346,37 +346,38 @@ The power targets of the specification are set for three modes.
      - ratio to full load
      - limit
    * - idle
-     - 7.176 mW
-     - 5.013 mW
-     - 2.086 mW
-     - 0.077 mW
+     - 5.379 mW
+     - 3.412 mW
+     - 1.881 mW
+     - 0.086 mW
      - 0.040 mW
-     - 10.2%
+     - 8.42%
      - 15%
    * - partial load
-     - 34.076 mW
-     - 24.536 mW
-     - 9.462 mW
-     - 0.078 mW
+     - 25.008 mW
+     - 16.604 mW
+     - 8.317 mW
+     - 0.087 mW
      - 1.380 mW
-     - 48.5%, missed
+     - 39.15%
      - 40%
    * - full load
-     - 70.252 mW
-     - 50.912 mW
-     - 19.261 mW
-     - 0.079 mW
+     - 63.871 mW
+     - 44.843 mW
+     - 18.940 mW
+     - 0.088 mW
      - 1.390 mW
      -
      -
 
 The ratios count standard cells alone. In idle no energy SRAM was enabled and
 no buffer SRAM was enabled without a write, which meets the specification's
-idle SRAM rule. The clock tree takes 4.08, 13.08 and 24.49 mW of the three
-windows. At full load the core draws about 66 mA from VDD at 1.08 V, SRAMs
-included. These
-figures use the nominal extraction of the layout, and the SRAM power is an
-estimate because the SRAM Liberty gives a fixed energy for each access.
+idle SRAM rule. The clock tree takes 3.53, 9.96 and 22.87 mW of the three
+windows. With SRAMs and pads the chip draws 5.44, 26.42 and 65.30 mW (the
+SRAM share estimated); at full load that is about 60 mA from VDD at 1.08 V.
+These figures use the nominal extraction of the layout, and the SRAM power
+is an estimate because the SRAM Liberty gives a fixed energy for each access.
+Run r18 gave 10.2% and 48.5% (partial load missed) of 70.252 mW.
 
 With lane_limit = 3 the walk uses lanes 0 to 2, one quadrant of the lane bank,
 and the other quadrants stay gated. Confirm groups always use lanes 0 to 8,

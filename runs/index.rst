@@ -273,3 +273,25 @@ table.
      - 62,471
      - 2186.9 x 2188.6
      - r22_release_attempt.rst
+   * - r22c
+     - 12
+     - run r22's second ECO round again (lower global-route adjustments), final, GDS and a whole sign-off run: SIGNOFF FAIL (slack and electrical open; clocks and DRC failed only for pending rows with nothing under them)
+     - -0.717 / -0.717 (sign-off)
+     - sign-off: 18 endpoints, 2.218 ns in all
+     - met at every corner (sign-off)
+     - 0 in the second round's global route
+     - sign-off DRC clean (591 rules and density); LVS pass
+     - 62,442 (r22's netlist)
+     - 2186.9 x 2188.6
+     - r22c_eco_round_preview.rst
+   * - r23
+     - 12
+     - release 1.0: make signoff from a clean clone with an empty build folder (sources of ffb519f) and signoff --release on the same build; SIGNOFF FAIL
+     - -0.489 / -0.489 (sign-off)
+     - sign-off: 61 endpoints, 10.33 ns in all
+     - -0.277 at the fast corner, 100 endpoints (sign-off)
+     - 0 in the first global route and both ECO rounds
+     - sign-off DRC clean (main deck and density); LVS pass
+     - 62,442
+     - 2186.9 x 2188.6, 51.61% routed
+     - r23_release.rst

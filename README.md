@@ -9,76 +9,87 @@ energy unit accumulates and confirms peaks, and a clock update recentres every
 other channel's ellipse after each confirmed peak. A navigation processor runs
 it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
-![placed cells of run r22 by unit](runs/r22_placed_units.png)
+![placed cells by unit, run r23 (the placement of run r22, byte for byte)](runs/r22_placed_units.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The
-last complete layout is run r20 (runs/r20_closure.rst), whose figures below
-come from `signoff` runs in parts and from the project's checks. The release
-run r22, `make signoff` from a clean checkout with an empty build folder,
-stopped in the second ECO round when that round's global route ended with
-three cells at an overflow of one (runs/r22_release_attempt.rst), so neither
-the whole `signoff` command nor `--release` ran on it. Up to that point r22
-had closed most of r20's timing gap in the flow's own estimate (setup -0.31 ns
-before the second round's repair and -0.08 ns after it, against r20's -0.85
-and -0.53 ns), with the energy unit's SRAM address no longer passing an 11-bit
-divide by 3. Letting that global route pass its congestion to the detailed
-router moved the stop to the antenna round's detailed route (DRT-0352), so
-the stop is open. r20's misses stand: the BIST collars' compare after
-an SRAM's DOUT misses setup by 1.04 ns, one hold path misses by 0.05 ns, 31
-pins are over the slew limit, one clock pin's slew is over its limit, the
-clock tree misses its insertion and skew, and DRC finds two items. r22
-carries fixes for the two DRC items, the shared write word's slew and the
-clock pin's slew that no sign-off run has judged yet. Every open item is in
+The design is **not signed off**. Release 1.0 is run r23 (runs/r23_release.rst):
+`make signoff` from a clean clone with an empty build folder, every stage
+built from the sources of commit `ffb519f`, and `signoff run
+signoff/kladno_chip.toml --release` on the same build. Both verdicts are
+**SIGNOFF FAIL**. The release layout is complete: the GDS with pad ring,
+seal ring and fill passes DRC (main deck and density) and LVS, IR drop,
+power, routing and the gate-level and netlist-against-RTL checks pass, and
+the power ratios, scan shift, four-state reset and memory BIST on the final
+netlist pass. It misses setup by 0.489 ns and hold by 0.277 ns, seven to
+fifteen SRAM pins per corner break the slew or capacitance limit, the
+clk_core port skew at three port registers is over its limit, and the clock
+tree misses its insertion and skew targets. Most of that came from the
+layout's last step: the second ECO round's routing. Its antenna repair
+routed the free register branch's root net again, and one half of that
+branch now arrives about 0.5 ns late. The same round also routed every
+SRAM net again after its own check. Run r22c, the same layout up to that
+round with that round run once before the last changes, had hold and clocks
+met (runs/r22c_eco_round_preview.rst). Every open item is in
 `signoff/pending`. Timing is flat, because the chip is one level with no
 hardened partitions.
 
 ## Targets and results
 
-Figures are from run r20 (flow of commit `adcdc45`, sign-off and project
-checks at commit `dfaa350`, which changed no flow script, constraint or RTL)
-unless the run column says otherwise.
+Figures are from the release run r23 (sources of commit `ffb519f`): the
+sign-off command's `--release` run on the release build and the project's
+checks in `make signoff`, unless the run column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pass length | 1,200 cycles, no gap | 1,200 | r20, signoff bench |
-| last replay word to energies written and tested | at most 48 cycles | 37 | r20, signoff bench |
-| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r20, signoff bench |
-| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | **missed**: setup -1.043 ns in func and bist at the slow corner (19 endpoints, the BIST collars' compare after DOUT), hold -0.049 ns in func, shift and bist at the fast corner (one endpoint); run r18, on the older RTL, passed (setup +0.017 ns, hold +0.056 ns) | r20, signoff slack |
-| global route overflow | 0 | 0 (after 18 extra iterations) | r20 |
-| detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r20 |
-| cells | about 31,000 planned (59,000 after the first full pass); sign-off allows 1.5 times the limits' 62,000 | 62,846 synthesized, 85,830 after layout; sign-off size passes | r20 |
-| utilization | 52% | 51.79% on the routed layout | r20, scripts/utilization.tcl |
-| die area | 8,488,000 to 8,489,000 um^2 | 8,488,540 um^2 (2,912.64 x 2,914.38 um) | r20, signoff goals |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | **missed**: 4.449 ns and 1.714 ns, extracted (r18: 4.192 and 1.789 ns; r10: 3.671 and 1.618 ns) | r20, scripts/clock_tree.tcl |
-| clock pin slew | 150 ps at the typical corner | **missed** on one pin: 257.8 ps at a clk_sample flop in every mode, every other pin within | r20, signoff clocks |
-| port registers near the mean clock arrival | 3% of the period or 500 ps | passes, the clk_spi port skew in shift included (runs r17 and r18 missed it by 0.8 ns) | r20, signoff clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**: 31 pins over the slew limit and 12 over capacitance at the slow corner (worst 1.78 ns against 0.60 at the buffer banks' shared write data); the spi_miso pad, timed at a 9.7 pF board load, is within its tables | r20, signoff electrical |
-| flops behind clock gates | at least 90% | 94.5% (38 gates) | r20, scripts/gated_flops.tcl |
-| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r20, scripts/scan_shift.py |
-| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r20, scripts/reset_four_state.py |
-| memory BIST on the final netlist | passes, a planted fault detected | clean run passes at all 8 starts; a stuck cell in buf_ram4, energy_ram1 or the table is reported in BIST_RESULT at all 8 starts | r20, scripts/bist_fault.py |
-| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | signoff mutants on the RTL of r20 |
-| coverage | 90% of lines and branches | 98.74% of lines, 97.82% of branches | signoff coverage on the RTL of r20 |
-| idle and partial power | 15% and 40% of full load | 8.0% and 39.0% (5.135 and 24.931 mW of 63.915 mW), pass; clock tree 35.1% of full load | r20, scripts/power_ratios.py, final netlist with extracted parasitics |
-| idle SRAM enables | energy never, buffer only on writes | met | r20, scripts/power_ratios.py |
-| static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.54% on VDD (5.78 mV) and 0.45% on VSS (4.81 mV), pass (run r17, with six sources: 0.76% and 0.57%) | r20, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | DRC (main deck and density): **2 items**, 24 TopVia2 spacing errors (TV2.b) at one supply stub, which commit `de5ac02` moves (built in r22, not judged), and the whole die's Metal2 density under 35% (M2.j, denser fill in r22, not judged); the kit's extra rules on r20 found the same two items and none of their own. LVS passes (27 of 27 items) | r20, signoff drc and lvs; extra rules by signoff/kladno_chip_extra_rules.toml |
-| gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24: every run on the synthesized and the final netlist from four starts); the final netlist matches the RTL (rtl, 6 of 6) and the synthesized netlist (equiv, 6 of 6) | r20, signoff gatesim and rtl |
+| pass length | 1,200 cycles, no gap | 1,200 | r23, signoff bench |
+| last replay word to energies written and tested | at most 48 cycles | 37 | r23, signoff bench |
+| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r23, signoff bench |
+| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | **missed**: setup -0.489 ns in func and bist at the slow corner (61 endpoints, 10.33 ns in all); hold -0.277 ns at the fast corner (100 endpoints) and -0.193 ns at the typical corner (25 endpoints) in func, shift and bist. Run r22c met hold with setup -0.717 ns; run r18, on older RTL, passed (+0.017 ns) | r23, signoff slack |
+| global route overflow | 0 | 0 in the first global route and in both ECO rounds | r23 |
+| detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r23 |
+| cells | about 31,000 planned (59,000 after the first full pass); sign-off allows 1.5 times the limits' 62,000 | 62,442 synthesized (62,412 without buffers and ties), 85,041 standard cells after layout; sign-off size passes | r23 |
+| utilization | 52% | 51.61% on the routed layout | r23, scripts/utilization.tcl |
+| die area | 8,488,000 to 8,489,000 um^2 | 8,488,540 um^2 (2,912.64 x 2,914.38 um) | r23, signoff goals |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | **missed**: 5.175 ns and 2.308 ns, extracted (r20: 4.449 and 1.714 ns; r10: 3.671 and 1.618 ns) | r23, scripts/clock_tree.tcl |
+| clock pin slew | 150 ps at the typical corner | 103.5 ps at most in every mode, 0 of 10,866 pins over (r20: one pin at 257.8 ps) | r23, signoff clocks |
+| port registers near the mean clock arrival | 3% of the period or 500 ps; 1.2 ns in shift | **missed** for clk_core: spi_ready 0.754 ns at the slow corner and 0.582 ns at the typical corner in func and bist, the table collar's group_mismatch[2] 1.473 ns in shift; clk_sample and clk_spi pass. Run r22c passed every port | r23, signoff clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**, all at SRAM pins: slow corner 7 pins over slew (worst buf_ram1 A_DIN[19] 1.025 ns against 0.595) and 15 over capacitance (worst buf_ram1 A_DOUT[13] 83.05 fF against 64); typical 6 and 6, fast 8 and 1; fanout passes; the spi_miso pad, timed at a 9.7 pF board load, is within its tables | r23, signoff electrical |
+| flops behind clock gates | at least 90% | 94.5% (38 gates) | r23, scripts/gated_flops.tcl |
+| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r23, scripts/scan_shift.py |
+| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r23, scripts/reset_four_state.py |
+| memory BIST on the final netlist | passes, a planted fault detected | clean run passes at all 8 starts; a stuck cell in buf_ram4, energy_ram1 or the table is reported in BIST_RESULT at all 8 starts | r23, scripts/bist_fault.py |
+| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | r23, signoff mutants |
+| coverage | 90% of lines and branches | 98.74% of lines, 97.82% of branches | r23, signoff coverage |
+| idle and partial power | 15% and 40% of full load | 8.42% and 39.15% (5.379 and 25.008 mW of 63.871 mW), pass; clock tree 35.8% of full load (22.868 mW) | r23, scripts/power_ratios.py, final netlist with extracted parasitics |
+| idle SRAM enables | energy never, buffer only on writes | met | r23, scripts/power_ratios.py |
+| static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r23, signoff ir, all twelve core supply pads as sources |
+| DRC, LVS | clean | DRC (main deck and density): passes (run r20's TV2.b and M2.j are gone; first seen clean in r22c). LVS passes (27 of 27 items: 704,423 instances, 82,432 nets, 34 ports). The kit's extra rules were not run on r23 (on r20 they found only the main deck's two items) | r23, signoff drc and lvs |
+| gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24: every run on the synthesized and the final netlist from four starts); the final netlist matches the RTL (rtl, 6 of 6: 11,045 register next states, 10,940 clocks and resets, 2,166 macro inputs) and the synthesized netlist (equiv, 6 of 6) | r23, signoff gatesim and rtl |
 
 ## Open items
 
 The pending list (`signoff/pending`) holds each miss with its figure and run:
-setup and hold (slack), slew and fanout (electrical), one clock pin's slew
-(clocks), the clock tree's insertion and skew, the ECO's repair without
-rebuffering, four table-write cases of the third design review (T2 to T5),
-late passes on thin channels, the clock update's noise for finer Doppler
-steps, and the SRAM pins whose registers the RTL shares. The kit's extra DRC
-rules, which whole runs leave out, ended on run r18's layout with no item
-(3 of 3, after 19,125 s on one core). On run r20's layout, with the main
-deck and density included (863 rules, 18,961 s on one core), they found only
-the main deck's two items, M2.j and TV2.b, and nothing of their own. SRAM power rests on the macros' Liberty, whose energy per access is
-fixed, so the SRAM figures in the power reports are estimates; the ratios
-count standard cells only.
+setup and hold (slack), the SRAM pins' slew and capacitance (electrical), the
+clk_core port skew (clocks), the clock tree's insertion and skew, the ECO's
+repair without rebuffering and without a check after its own routing, four
+table-write cases of the third design review (T2 to T5), late passes on thin
+channels, the clock update's noise for finer Doppler steps, and the SRAM
+pins whose registers the RTL shares. The next step is the ECO: route again
+only the nets that a round changed (the guard against DRT-1010 dates from run
+r09), keep antenna diodes off the clock tree's root nets or route them on
+their own, and check the routed result before the round ends.
+
+The kit's extra DRC rules, which whole runs leave out, ended on run r18's
+layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
+layout (863 rules with the main deck and density, 18,961 s) found only the
+main deck's two items, M2.j and TV2.b, which r23 no longer has; they were not
+run on r23. The kit's antenna deck, changed as the sign-off command's notes
+give it so that a gate counts as protected only by a diode on its own net,
+found no item on r20's GDS (1 h 20 min on one core);
+that is one run of the kit's deck, not a project check, and it has not been
+seen to fail on a bad input. Its run on r23's GDS was stopped unfinished
+to free memory for the sign-off runs. SRAM power rests on the macros' Liberty, whose energy per
+access is fixed, so the SRAM figures in the power reports are estimates; the
+ratios count standard cells only.
 
 ## Layout of the repository
 
@@ -138,19 +149,28 @@ says how each view is made and what it covers.
 
 ## Release 1.0
 
-Release 1.0 has not been made. The release run r22 (`make signoff` from a
-clean checkout of commit `197bb98` with an empty build folder) stopped in the
-second ECO round (runs/r22_release_attempt.rst), and an earlier attempt,
-r22a, was stopped in global route in favour of r22
-(runs/r21_collar_trial.rst). Once the second ECO round's congestion at
-channel A's east mouth is removed, the next release run is `make signoff`
-from a clean checkout, followed by `signoff run
-signoff/kladno_chip.toml --release -D build=build/flow` on the same build. The
-flow takes about three and a half hours at 8 threads and the sign-off command
-about an hour more. From that build, `make views` writes the hand-off views
-once the sign-off run has written its parasitics, `make power` the power
-reports and `make pinout` the pinout.
+Release 1.0 is commit `ffb519f`, built as run r23 (runs/r23_release.rst).
+`make signoff` ran in a clean clone with an empty build folder: the flow
+from the RTL to the GDS, then the sign-off command with `--record` and the
+project's checks beside it. The clone was started at `cd2ff96` and moved
+forward to `ffb519f` while the flow ran; the commits in between change only
+the ECO script, the specification, the pending list and run records, and
+the ECO stages ran from `ffb519f`'s script, so every stage was built from
+`ffb519f`'s sources (the record gives the times). Its verdict:
+MAKE_VERDICT. `signoff run signoff/kladno_chip.toml --release -D
+build=build/flow` on the same build: **SIGNOFF FAIL**, 26 checks passed;
+slack, clocks and electrical failed, since a release run counts an open item
+as a failure, and record failed because runs/signoff.csv still held run
+r17's figures.
 
-The last complete layout, run r20, is rebuilt by checking out commit
-`adcdc45` and running `make gds BUILD=build/NAME`; its checks are the figures
-in the table above.
+To rebuild the release and its hand-off views:
+
+    git checkout ffb519f
+    make signoff            # flow, sign-off command and project checks
+    make views power pinout # from build/flow and build/signoff/full
+
+`make views` needs a sign-off run's report and parasitics, by default in
+build/signoff/full. For r23 the views were made with `make views
+SIGNOFF_OUT=build/signoff/release` from the `--release` run's parasitics, and
+every view was read back by its tool (VIEWS PASS). The flow takes about three hours at 8 threads and the
+sign-off command about an hour more.
