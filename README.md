@@ -14,8 +14,10 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 The design is **not signed off**. Release 1.0 is run r23 (runs/r23_release.rst):
 `make signoff` from a clean clone with an empty build folder, every stage
 built from the sources of commit `ffb519f`, and `signoff run
-signoff/kladno_chip.toml --release` on the same build. Both verdicts are
-**SIGNOFF FAIL**. The release layout is complete: the GDS with pad ring,
+signoff/kladno_chip.toml --release` on the same build. The `--release`
+verdict is **SIGNOFF FAIL**, and the sign-off run inside `make signoff`
+had failed its clocks check before this was written (Release 1.0, below).
+The release layout is complete: the GDS with pad ring,
 seal ring and fill passes DRC (main deck and density) and LVS, IR drop,
 power, routing and the gate-level and netlist-against-RTL checks pass, and
 the power ratios, scan shift, four-state reset and memory BIST on the final
@@ -26,9 +28,10 @@ tree misses its insertion and skew targets. Most of that came from the
 layout's last step: the second ECO round's routing. Its antenna repair
 routed the free register branch's root net again, and one half of that
 branch now arrives about 0.5 ns late. The same round also routed every
-SRAM net again after its own check. Run r22c, the same layout up to that
-round with that round run once before the last changes, had hold and clocks
-met (runs/r22c_eco_round_preview.rst). Every open item is in
+SRAM net again after its own check. Run r22c, the same layout up to the
+second round, whose second round ran with the ECO script before its last
+three changes, met hold and every clocks item
+(runs/r22c_eco_round_preview.rst). Every open item is in
 `signoff/pending`. Timing is flat, because the chip is one level with no
 hardened partitions.
 
@@ -87,8 +90,8 @@ give it so that a gate counts as protected only by a diode on its own net,
 found no item on r20's GDS (1 h 20 min on one core);
 that is one run of the kit's deck, not a project check, and it has not been
 seen to fail on a bad input. Its run on r23's GDS was stopped unfinished
-to free memory for the sign-off runs. SRAM power rests on the macros' Liberty, whose energy per
-access is fixed, so the SRAM figures in the power reports are estimates; the
+to free memory for the sign-off runs. SRAM power rests on the macros'
+Liberty, whose energy per access is fixed, so the SRAM figures in the power reports are estimates; the
 ratios count standard cells only.
 
 ## Layout of the repository
@@ -156,8 +159,16 @@ project's checks beside it. The clone was started at `cd2ff96` and moved
 forward to `ffb519f` while the flow ran; the commits in between change only
 the ECO script, the specification, the pending list and run records, and
 the ECO stages ran from `ffb519f`'s script, so every stage was built from
-`ffb519f`'s sources (the record gives the times). Its verdict:
-MAKE_VERDICT. `signoff run signoff/kladno_chip.toml --release -D
+`ffb519f`'s sources (the record gives the times). Its first sign-off run
+was killed by the kernel's out-of-memory killer, with two sign-off runs and
+the power simulations on the machine at once; `make signoff` was run again
+in the same clone, with every flow stage up to date. That second sign-off
+run had not ended when this release was written up: the 25 checks it had
+finished had the same counts of passed items and the same printed failures
+as the `--release` run (electrical and slack open, clocks failed, DRC, LVS,
+IR, routing and the rest passed), and
+gatesim, rtl and mutants were still running. Its project checks ended with
+clock_tree failing (insertion and skew) and every other check passing. `signoff run signoff/kladno_chip.toml --release -D
 build=build/flow` on the same build: **SIGNOFF FAIL**, 26 checks passed;
 slack, clocks and electrical failed, since a release run counts an open item
 as a failure, and record failed because runs/signoff.csv still held run
