@@ -76,12 +76,16 @@ together), after it had printed its electrical, slack, corners, grid and
 power results; the project's checks ran to their end. ``make signoff`` was
 started again at 11:25 in the same clone with the one-core run stopped; it
 found every stage of the flow up to date and ran the sign-off command and
-the checks again. The checks gave the same results as the first time. When
-this record was written the second sign-off run had finished 25 checks, with
-the same counts of passed items and the same printed failures as the
-``--release`` run below (electrical and slack open, clocks failed, the rest
-passed), and was still running gatesim, rtl and mutants; its verdict cannot
-be SIGNOFF PASS, since its clocks check failed.
+the checks again. The checks gave the same results as the first time. The
+second sign-off run ended::
+
+   SIGNOFF FAIL kladno_chip (not signed off): 26 passed; failed: clocks;
+   open: slack, electrical; not applicable: frozen, rebuilt, levels, faults,
+   record
+
+with the same counts of passed items and the same printed failures as the
+``--release`` run below, and renewed runs/signoff.csv with r23's figures
+(``--record``).
 
 ``--release`` on the release build (6,029 s)::
 

@@ -15,8 +15,8 @@ The design is **not signed off**. Release 1.0 is run r23 (runs/r23_release.rst):
 `make signoff` from a clean clone with an empty build folder, every stage
 built from the sources of commit `ffb519f`, and `signoff run
 signoff/kladno_chip.toml --release` on the same build. The `--release`
-verdict is **SIGNOFF FAIL**, and the sign-off run inside `make signoff`
-had failed its clocks check before this was written (Release 1.0, below).
+verdict is **SIGNOFF FAIL**, and so is that of the sign-off run inside
+`make signoff` (Release 1.0, below).
 The release layout is complete: the GDS with pad ring,
 seal ring and fill passes DRC (main deck and density) and LVS, IR drop,
 power, routing and the gate-level and netlist-against-RTL checks pass, and
@@ -162,12 +162,11 @@ the ECO stages ran from `ffb519f`'s script, so every stage was built from
 `ffb519f`'s sources (the record gives the times). Its first sign-off run
 was killed by the kernel's out-of-memory killer, with two sign-off runs and
 the power simulations on the machine at once; `make signoff` was run again
-in the same clone, with every flow stage up to date. That second sign-off
-run had not ended when this release was written up: the 25 checks it had
-finished had the same counts of passed items and the same printed failures
-as the `--release` run (electrical and slack open, clocks failed, DRC, LVS,
-IR, routing and the rest passed), and
-gatesim, rtl and mutants were still running. Its project checks ended with
+in the same clone, with every flow stage up to date. Its second sign-off
+run ended **SIGNOFF FAIL**: 26 passed; failed: clocks; open: slack,
+electrical (4,499 s for its longest check, rtl), with the same counts of
+passed items and the same printed failures as the `--release` run, and it
+renewed runs/signoff.csv with r23's figures. Its project checks ended with
 clock_tree failing (insertion and skew) and every other check passing. `signoff run signoff/kladno_chip.toml --release -D
 build=build/flow` on the same build: **SIGNOFF FAIL**, 26 checks passed;
 slack, clocks and electrical failed, since a release run counts an open item
