@@ -46,6 +46,7 @@ $(eval $(call source_stamp,grt,flow/grt.tcl $(SDC) $(COMMON)))
 $(eval $(call source_stamp,route,flow/route.tcl $(COMMON)))
 $(eval $(call source_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 $(eval $(call source_stamp,eco2,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
+$(eval $(call source_stamp,eco3,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 $(eval $(call source_stamp,final,flow/final.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 
 synth: $(BUILD)/synth.v
@@ -68,7 +69,7 @@ $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(STAMPS)/place.sha
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
-eco: $(BUILD)/eco2.odb
+eco: $(BUILD)/eco3.odb
 final: $(BUILD)/final.odb
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
@@ -87,7 +88,12 @@ $(BUILD)/eco.odb: $(BUILD)/routed.odb $(STAMPS)/eco.sha
 $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(STAMPS)/eco2.sha
 	$(call stage,eco2,ECO_ROUND=2 $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/eco2.odb $(STAMPS)/final.sha
+# a third repairs what the second round's routing moved, or copies eco2.odb
+# when nothing is left
+$(BUILD)/eco3.odb: $(BUILD)/eco2.odb $(STAMPS)/eco3.sha
+	$(call stage,eco3,ECO_ROUND=3 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/eco3.odb $(STAMPS)/final.sha
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 
 LEFS = $(shell echo 'source $(COMMON); puts [concat $$tech_lef $$cell_lef $$pad_lefs [macro_lefs]]' | tclsh)

@@ -8,19 +8,19 @@ define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
-# Two rounds: the first repairs the routed layout (routed.odb to eco.odb),
+# Three rounds: the first repairs the routed layout (routed.odb to eco.odb),
 # the second repairs what the first round's routing moved (eco.odb to
-# eco2.odb). ECO_ROUND picks the round; each round's files carry its name.
+# eco2.odb), and the third what the second's moved (eco2.odb to eco3.odb).
+# A round that finds nothing to repair copies its input. ECO_ROUND picks the
+# round; each round's files carry its name. The third round came in after
+# run r23, whose second round had no later check: its routing left hold,
+# port skew and SRAM pin misses that only sign-off saw.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round == 1} {
-    set eco_from routed
-    set eco_name eco
-} elseif {$eco_round == 2} {
-    set eco_from eco
-    set eco_name eco2
-} else {
-    error "ECO_ROUND must be 1 or 2, not $eco_round"
+if {$eco_round ni {1 2 3}} {
+    error "ECO_ROUND must be 1, 2 or 3, not $eco_round"
 }
+set eco_from [lindex {routed eco eco2} [expr {$eco_round - 1}]]
+set eco_name [lindex {eco eco2 eco3} [expr {$eco_round - 1}]]
 file delete -force $build_dir/${eco_name}_fallback.txt
 read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]
@@ -91,13 +91,13 @@ puts "slew, capacitance and fanout violators: $violators"
 # and on the long wire to the middle of the macro's edge buf_ram0's A_CLK
 # had 0.67 ns of slew at the slow corner (run r14, extracted), which delays
 # A_DOUT by about 0.15 ns and left its collar 0.09 ns short of setup. Such
-# drivers of SRAM clock pins over 0.3 ns become sg13g2_buf_8. The second
-# round takes the limit down to 0.18 ns, near sign-off's 0.15 ns for clock
-# pins at the typical corner, and makes an sg13g2_buf_8 there an
+# drivers of SRAM clock pins over 0.3 ns become sg13g2_buf_8. The later
+# rounds take the limit down to 0.18 ns, near sign-off's 0.15 ns for clock
+# pins at the typical corner, and make an sg13g2_buf_8 there an
 # sg13g2_buf_16.
-set sram_slew_limit [expr {$eco_round == 2 ? 0.18 : 0.3}]
+set sram_slew_limit [expr {$eco_round >= 2 ? 0.18 : 0.3}]
 set sizes [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8]
-if {$eco_round == 2} { dict set sizes sg13g2_buf_8 sg13g2_buf_16 }
+if {$eco_round >= 2} { dict set sizes sg13g2_buf_8 sg13g2_buf_16 }
 set sram_clock_drivers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
 # The tree builder hangs a few registers straight on the nets between its
 # levels, whose wires run far: on run r17 pin_words[21] had 0.33 ns of slew
 # at the typical corner, against sign-off's 0.15 ns for clock pins, and
-# 0.42 ns at the slow corner. In the second round each register clock pin
+# 0.42 ns at the slow corner. In the later rounds each register clock pin
 # over 0.18 ns at the slow corner gets a buffer beside it, as its siblings on
 # leaf nets have. Pins of one net within 40 um of each other share a buffer.
 # The clock gates hang on the upper tree's nets, whose wires run further:
@@ -140,7 +140,7 @@ foreach inst [$block getInsts] {
         lappend clock_pins [list [get_pins "[$inst getName]/CLK"] 0.3]
     }
 }
-if {$eco_round == 2} {
+if {$eco_round >= 2} {
     foreach pin [all_registers -clock_pins] { lappend clock_pins [list $pin 0.18] }
 }
 set seen_pins {}
@@ -364,9 +364,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     repair_design -slew_margin 10 -cap_margin 10
     unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
     set_case_analysis 0 [get_ports test_mode]
-    # The second round repairs setup to a margin of 0.05 ns: its own routing
+    # The later rounds repair setup to a margin of 0.05 ns: the routing
     # moved setup from 0.00 to -0.04 ns in run r15.
-    set setup_margin [expr {$eco_round == 2 ? 0.05 : 0.0}]
+    set setup_margin [expr {$eco_round >= 2 ? 0.05 : 0.0}]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
     # Routing after this repair moves hold: on run r12's routed layout the
     # worst hold went from +0.05 ns after it to -0.06 ns in the final report,
@@ -393,9 +393,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     report_worst_slack -min
 
     # A net is routed again when its pins changed, or a cell on it is new,
-    # resized or moved. Nets on SRAM and pad pins are routed again as well:
-    # an incremental detailed route over their old wires stopped on the
-    # router's own off-grid pin accesses there (DRT-1010, run r09).
+    # resized or moved; every other net keeps its wires. Until run r23 the
+    # nets on SRAM and pad pins were routed again in every round as well,
+    # since an incremental detailed route over their old wires had stopped on
+    # the router's own off-grid pin accesses there (DRT-1010, run r09). In
+    # run r23 that made 2,748
+    # nets for 164 changed cells, 11,563 violations in the router's first
+    # pass, and its search and repair routed the free register branch's root
+    # net again 60% longer (0.203 pF to 0.325 pF extracted).
     set changed_cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -412,10 +417,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
         set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
         foreach iterm [$net getITerms] {
             if {$dirty} break
-            set inst [$iterm getInst]
-            if {[dict exists $changed_cells [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] isPad]} {
-                set dirty 1
-            }
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set dirty 1 }
         }
         if {!$dirty} continue
         set wire [$net getWire]
