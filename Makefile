@@ -223,6 +223,24 @@ views:
 	python3 scripts/views/check_views.py --views $(VIEWS_DIR) --log $(VIEWS_DIR)/readback.log | tee $(VIEWS_DIR)/readback.txt; \
 		exit $${PIPESTATUS[0]}
 
+# SPI setup, hold and valid times at the pins from the views, one corner per
+# session as for the timing models
+SPI_DIR = $(VIEWS_DIR)
+VIEW_STA := sta -no_init -no_splash -threads 2 -exit
+
+.PHONY: spi-timing
+spi-timing:
+	@mkdir -p $(SPI_DIR)
+	@failed=0; \
+	for corner in slow typ fast; do \
+		rm -f $(SPI_DIR)/spi_timing_$$corner.txt; \
+		CORNER=$$corner NETLIST=$(VIEW_TOP).v SPEF=$(VIEW_TOP)_$$corner.spef SDC=$(VIEW_TOP)_func.sdc \
+			REPORT=$(SPI_DIR)/spi_timing_$$corner.txt $(VIEW_STA) scripts/views/spi_timing.tcl \
+			> $(SPI_DIR)/spi_timing_$$corner.log 2>&1 || failed=1; \
+		cat $(SPI_DIR)/spi_timing_$$corner.txt || { echo "FAIL no figures, see $(SPI_DIR)/spi_timing_$$corner.log"; failed=1; }; \
+	done; \
+	exit $$failed
+
 # idle, partial and full-load power from the testbench's runs on the netlist
 power:
 	@mkdir -p $(POWER_DIR)
