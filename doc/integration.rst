@@ -169,30 +169,56 @@ The SPI timing that the processor must meet is given in the interface
 description (SPI, SPI timing at the pins). The constraints model it as below,
 with clk_spi defined on spi_sck at 100 ns and 3 ns of setup uncertainty.
 
-.. list-table::
+.. list-table:: SPI slack in ns, run r23 (release views, make spi-timing)
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 16 16 16
 
    * - at the pins
      - constraint
-     - r18, slow corner
-   * - spi_mosi and spi_cs_n change 0 to 40 ns after an SCK fall
+     - slow
+     - typical
+     - fast
+   * - spi_mosi changes 0 to 40 ns after an SCK fall
      - input delay 0 to 40 ns from the SCK rise
-     - setup slack 52.49 ns at spi_mosi, hold slack 2.54 ns
+     - setup 53.64, hold 0.53
+     - setup 54.67, hold 0.27
+     - setup 55.26, hold 0.13
+   * - spi_cs_n changes 0 to 40 ns after an SCK fall
+     - input delay 0 to 40 ns from the SCK rise
+     - recovery 4.88, removal 0.58
+     - recovery 5.78, removal 0.49
+     - recovery 6.26, removal 0.42
    * - spi_miso valid at least 36 ns before the SCK rise that samples it
      - output delay 36 ns (max) and 0 ns (min) from the SCK rise
-     - spi_miso valid 10.75 ns after the SCK fall, slack 0.25 ns
+     - valid 9.40 ns after the SCK fall, slack 1.60
+     - valid 6.00 ns, slack 5.00
+     - valid 4.25 ns, slack 6.75
    * - status bit 7 on spi_miso follows the core's ready level
      - at most 44.68 ns from clk_core to spi_miso
-     - slack 2.37 ns
+     - 1.82
+     - 4.57
+     - 5.91
 
 Note that the input delay counts from the SCK rise while the processor
 shifts on the fall, 50 ns later at 10 MHz. Counted from the fall, the setup
-slack at spi_mosi is 2.49 ns, which still passes. Hold at the chip is 50 ns
-easier than the constraint assumes. The spi_miso figure includes the pad at
-the assumed 10 pF, so it rests on the extrapolation described under Board
-conditions. The r18 figures come from OpenSTA on the hand-off netlist with
-the sign-off SPEF and the func constraints.
+slack at spi_mosi is 3.64 ns at the slow corner, which still passes. Hold at
+the chip is 50 ns easier than the constraint assumes. spi_cs_n reaches the
+asynchronous resets of the SPI registers, so its figures are recovery and
+removal. The worst recovery check is at a shift_out register, which is
+clocked on the SCK fall 10 ns after the latest change that the constraint
+allows. The spi_miso figures include the pad at the assumed 10 pF, so they
+rest on the extrapolation described under Board conditions.
+
+The figures are written by ``make spi-timing``, which runs
+scripts/views/spi_timing.tcl in one OpenSTA session for each corner on the
+hand-off netlist with that corner's sign-off SPEF and the func constraints.
+Each corner's figures go to spi_timing_CORNER.txt in SPI_DIR (VIEWS_DIR unless
+given), and the target fails when a slack is negative or a path is not found.
+The r23 figures come from ``make spi-timing`` on the release build's views,
+with SPI_DIR outside the build folder. Run r18, read by hand from OpenSTA at
+the slow corner, gave a setup slack of 52.49 ns and a hold slack of 2.54 ns
+at spi_mosi, spi_miso valid 10.75 ns after the SCK fall with 0.25 ns of
+slack, and 2.37 ns on the status path.
 
 
 SPI examples
@@ -391,7 +417,8 @@ Hand-off
 The hand-off views are built by make from a finished layout build and are not
 kept in the repository. Each view is read back by its own tool, and a view
 that is missing or cannot be read fails the build. The figures read back are
-those of run r18.
+those of run r23, from ``make views SIGNOFF_OUT=build/signoff/release`` on
+the release build.
 
 .. list-table::
    :header-rows: 1
@@ -400,17 +427,17 @@ those of run r18.
    * - view
      - file
      - made by
-     - read back on r18
+     - read back on r23
    * - GDS
      - kladno_chip.gds
      - the flow's stream-out, with pad ring, bond pads, the kit's seal ring
        and metal and active fill
-     - KLayout: top cell kladno_chip, 2,925.600 x 2,925.720 um, 58 layers,
-       324 cells
+     - KLayout: top cell kladno_chip, 2,912.640 x 2,914.380 um, 58 layers,
+       327 cells
    * - LEF
      - kladno_chip.lef
      - OpenROAD write_abstract_lef
-     - OpenROAD read_lef: 2,925.6 x 2,925.72 um, 34 pins on 50 bond pads,
+     - OpenROAD read_lef: 2,912.64 x 2,914.38 um, 34 pins on 50 bond pads,
        obstructions on Metal1 to TopMetal2
    * - Liberty
      - kladno_chip_slow.lib, kladno_chip_typ.lib, kladno_chip_fast.lib
@@ -420,7 +447,7 @@ those of run r18.
    * - netlist
      - kladno_chip.v, kladno_chip_pg.v (with supply pins)
      - the flow's final netlists
-     - OpenROAD read_verilog and link_design: 736,946 instances, 77,132 nets
+     - OpenROAD read_verilog and link_design: 704,423 instances, 82,432 nets
    * - SPEF
      - kladno_chip_slow.spef, kladno_chip_typ.spef, kladno_chip_fast.spef
      - the sign-off extraction
@@ -449,12 +476,12 @@ LEF
 ---
 
 The abstract gives the outline, one pin for each signal port and one for each
-supply (VDD and VSS with six bond pads each, IOVDD and IOVSS with four), all on
-TopMetal2 bond pads of 70 um. Every layer that carries shapes is obstructed
-from 70 um to 2,855 um on both axes, which is all of the die inside the seal
-ring, bond pads included, because the chip is bonded and not routed to. The
-seal ring is added at stream-out and is not in the abstract. spi_miso is
-listed as OUTPUT, without TRISTATE, as in the layout database.
+supply (VDD and VSS with six bond pads each, IOVDD and IOVSS with four), all
+on TopMetal2 bond pads of 70 um. Every layer that carries shapes is obstructed
+from 70 um to 2,842 um in x and to 2,844 um in y, which is all of the die
+inside the seal ring, bond pads included, because the chip is bonded and not
+routed to. The seal ring is added at stream-out and is not in the abstract.
+spi_miso is listed as OUTPUT, without TRISTATE, as in the layout database.
 
 Liberty
 -------
@@ -487,14 +514,13 @@ SPEF
 
 The SPEF of each corner is the sign-off extraction of the layout, taken from
 the sign-off run's output. It is copied only if that run's report names the
-digest of the same layout database. For r18 it comes from the sign-off run
-on r18 with the layout checks (signoff run with --only), which extracted the
-routed database once with OpenRCX and the kit's IHP_rcx_patterns.rules, with
-the sign-off via resistances. The slow and fast files are that extraction with
-its capacitances scaled by 1.12 and 0.88 through C_UNIT, and the typical file
-is the extraction itself. The flow's own final.spef is the same nominal
-extraction. The 30 nets from the bond pads to the pad cells join by abutment
-and carry no wire, so they have no parasitics.
+digest of the same layout database. For r23 it comes from the sign-off run
+with --release on the release build, which extracted the routed database once
+with OpenRCX and the kit's IHP_rcx_patterns.rules. The slow and fast files are
+that extraction with its capacitances scaled by 1.12 and 0.88 through C_UNIT,
+and the typical file is the extraction itself. The flow's own final.spef is
+the same nominal extraction. The 30 nets from the bond pads to the pad cells
+join by abutment and carry no wire, so they have no parasitics.
 
 SDC
 ---
@@ -535,6 +561,9 @@ Rebuilding
      - every view in VIEWS_DIR (build/NAME/views unless given), then the
        read-back, whose results go to readback.txt and the tools' output to
        readback.log
+   * - ``make spi-timing BUILD=build/NAME``
+     - the SPI figures of each corner in SPI_DIR (VIEWS_DIR unless given), as
+       spi_timing_slow.txt, spi_timing_typ.txt and spi_timing_fast.txt
    * - ``make power BUILD=build/NAME``
      - the power run in POWER_DIR (build/NAME/power unless given) and its
        power_summary.txt
@@ -546,6 +575,6 @@ Rebuilding
 
 None of these rebuilds the layout. They read the build folder as it stands,
 and a missing file fails them. SIGNOFF_OUT must name a sign-off run on the same
-layout database. The r18 views were written to a views folder outside
-build/r18, with SIGNOFF_OUT=build/signoff/only18, so that the build folder
-stayed as it was.
+layout database. The r23 views were written to the release build's own views
+folder with SIGNOFF_OUT=build/signoff/release, because the second sign-off run
+of ``make signoff`` had not yet written its report.
