@@ -1154,24 +1154,31 @@ per SRAM is an RTL change that is not made.
 Signals route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry the
 power grid.
 
-Two ECO rounds repair the routed layout on its extracted parasitics, the
-second repairing what the first round's routing moved. Each round routes
-again only the nets whose pins changed or whose cells are new, resized or
-moved, and the nets on SRAM and pad pins, and the detailed router keeps every
-other wire. The round's global route therefore uses layer adjustments of
-0.50, 0.25, 0.10 and 0.05 on Metal2 to Metal5, below the first global
+Three ECO rounds repair the routed layout on its extracted parasitics, each
+repairing what the previous round's routing moved. A round that finds nothing
+to repair copies its input. Each round routes again only the nets whose pins
+changed or whose cells are new, resized or moved, and the detailed router
+keeps every other wire, although its search and repair still moves some
+neighbouring wires. The round's global route therefore uses layer adjustments
+of 0.50, 0.25, 0.10 and 0.05 on Metal2 to Metal5, below the first global
 route's 0.65, 0.40, 0.15 and 0.10, which keep room for a whole detailed
-route; with the first route's values run r22's second round ended with three
+route. With the first route's values run r22's second round ended with three
 cells at an overflow of one at channel A's east mouth and stopped. The
 round's repair_design takes no buffer under sg13g2_buf_4 and no delay cell,
-since it judges its new buffers on the placement estimate: in run r22's
+since it judges its new buffers on the placement estimate. In run r22's
 second round, run again, it put an sg13g2_buf_1 at one end of the BIST busy
 flag's net with loads 1.1 mm away (0.364 pF, 2.3 ns of slew once routed).
-An SRAM pin over its slew or capacitance limit on the extraction, read with
-a margin, gets an sg13g2_buf_4 of its own 10 um in front of it in the
-channel: an input so that the long wire ends at the buffer, and a DOUT pin
-(64 fF at most) so that the buffer drives the wire. A round whose routing
-stops leaves the layout that it started from and says so in its log.
+
+SRAM pins are judged with a wider margin than other nets, with every
+extracted capacitance taken at 1/0.75 of its slow-corner value against 1/0.85
+for the rest, because their nets run in the crowded channels where a later
+round's routing can lengthen them. An SRAM input pin over its slew or
+capacitance limit so judged gets an sg13g2_buf_4 of its own 10 um in front of
+it in the channel, so that the long wire ends at the buffer. A DOUT pin
+(64 fF at most) gets the same buffer, which takes over the loads more than
+50 um from the pin and leaves the capture register beside the pin on it. A
+round whose routing stops leaves the layout that it started from and says so
+in its log.
 
 
 Clock tree and gating

@@ -44,6 +44,7 @@ set scale_spef [file join $flow_dir scale_spef.py]
 exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_slow.spef 1.12
 exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_fast.spef 0.88
 exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_margin.spef [expr {1.12 / 0.85}]
+exec python3 $scale_spef $build_dir/${eco_name}_input.spef $build_dir/${eco_name}_sram_margin.spef [expr {1.12 / 0.75}]
 
 # Fill cells make way for new cells and come back after the repair. They go
 # before the estimate, whose state breaks on cells removed after it
@@ -179,31 +180,56 @@ foreach entry $clock_pins {
 # limit gets a stronger driver: a buffer or inverter is sized up, and any
 # other driver gets an sg13g2_buf_8 beside it that takes over its loads.
 # Pads are left as they are; SRAM pins get buffers of their own (below).
-read_spef -corner slow $build_dir/${eco_name}_margin.spef
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -corner slow
-set margin_report [sta::redirect_string_end]
-read_spef -corner slow $build_dir/${eco_name}_slow.spef
+proc margin_violations {spef} {
+    read_spef -corner slow $spef
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner slow
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {![llength $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
+        lappend pins $pin
+    }
+    return $pins
+}
+proc on_sram {pin} {
+    return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+}
 set weak_nets {}
 set sram_input_pins {}
 set sram_output_pins {}
-foreach line [split $margin_report "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-    if {![llength $pins]} continue
-    set net [get_nets -quiet -of_objects $pins]
-    if {![llength $net]} continue
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net getSigType] ne "SIGNAL"} continue
-    dict set weak_nets [$db_net getName] 1
-    set owner [sta::sta_to_db_inst [get_cells -of_objects $pins]]
-    if {[[$owner getMaster] isBlock] && [get_property $pins direction] eq "input"} {
-        dict lappend sram_input_pins [$db_net getName] [get_full_name $pins]
+foreach pin [margin_violations $build_dir/${eco_name}_margin.spef] {
+    set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    dict set weak_nets $net_name 1
+    if {[on_sram $pin] && [get_property $pin direction] eq "input"} {
+        dict lappend sram_input_pins $net_name [get_full_name $pin]
     }
-    if {[[$owner getMaster] isBlock] && [get_property $pins direction] eq "output"} {
-        dict set sram_output_pins [$db_net getName] [get_full_name $pins]
+    if {[on_sram $pin] && [get_property $pin direction] eq "output"} {
+        dict set sram_output_pins $net_name [get_full_name $pin]
     }
 }
+
+# SRAM pins with a wider margin
+# SRAM nets run in the crowded channels, where a later round's routing can
+# take them on a detour: in the preview of run r24 (run r23's second round
+# run again, then a third) 4 DIN pins ended over the slew limit and 12 DOUT
+# pins over 64 fF, none of which the 0.85 margin had shown before the
+# rounds' routing. SRAM pins are therefore judged at 0.75.
+foreach pin [margin_violations $build_dir/${eco_name}_sram_margin.spef] {
+    if {![on_sram $pin]} continue
+    set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+    if {[get_property $pin direction] eq "input"} {
+        dict lappend sram_input_pins $net_name [get_full_name $pin]
+    } else {
+        dict set sram_output_pins $net_name [get_full_name $pin]
+    }
+}
+read_spef -corner slow $build_dir/${eco_name}_slow.spef
 set upsize [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8 \
     sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4]
 set weak_sizes {}
@@ -249,7 +275,11 @@ puts "SRAM input pins to buffer: [llength $pin_buffers]"
 # second round run again) had four DOUT pins over it at the slow corner
 # (worst the table SRAM's A_DOUT[13], 75.3 fF), each at the end of a long
 # wire to its register. Such a pin gets an sg13g2_buf_4 of its own 10 um in
-# front of it in the channel, which takes over the net's loads.
+# front of it in the channel. The buffer takes over the loads more than
+# 50 um from the pin, so that the capture register beside the pin stays on
+# it: in the preview of run r24 each such DOUT net had its capture register
+# within 10 um and two gates about 180 um along the channel. With no load
+# that far, it takes over every load.
 set out_buffers {}
 dict for {net_name pin_name} $sram_output_pins {
     set pin [get_pins $pin_name]
@@ -335,11 +365,25 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     }
     puts "SRAM input pins buffered: [llength $pin_buffers]"
     if {[llength $pin_buffers]} { estimate_again $eco_name }
+    set near [expr {round(50.0 * [$block getDbUnitsPerMicron])}]
     foreach entry $out_buffers {
         lassign $entry net_name pin_name x y
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name sram_out_buffer -net_name sram_out_net
+        set pin_iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        lassign [$pin_iterm getAvgXY] found pin_x pin_y
+        set far_loads {}
+        foreach load [get_pins -of_objects [get_nets $net_name]] {
+            if {[get_property $load direction] ne "input"} continue
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+            if {abs($load_x - $pin_x) + abs($load_y - $pin_y) > $near} { lappend far_loads $load }
+        }
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        if {[llength $far_loads]} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] -load_pins $far_loads \
+                -location $location -buffer_name sram_out_buffer -net_name sram_out_net
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
+                -location $location -buffer_name sram_out_buffer -net_name sram_out_net
+        }
     }
     puts "SRAM output pins buffered: [llength $out_buffers]"
     if {[llength $out_buffers]} { estimate_again $eco_name }
