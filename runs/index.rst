@@ -295,3 +295,14 @@ table.
      - 62,442
      - 2186.9 x 2188.6, 51.61% routed
      - r23_release.rst
+   * - r24p
+     - 12
+     - run r23's second ECO round again with only changed nets routed again, a third round, final, GDS; sign-off stopped after its clocks check
+     - -0.110 / -0.110 (sign-off)
+     - sign-off: 9 endpoints, 0.312 ns in all
+     - met at every corner (sign-off)
+     - 0 in both rounds' global routes
+     - router: 0 after each round; sign-off DRC and LVS not run
+     - 62,442 (r23's netlist)
+     - 2186.9 x 2188.6
+     - r24p_eco_rounds_preview.rst
