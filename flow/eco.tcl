@@ -411,7 +411,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # The later rounds repair setup to a margin of 0.05 ns: the routing
     # moved setup from 0.00 to -0.04 ns in run r15.
     set setup_margin [expr {$eco_round >= 2 ? 0.05 : 0.0}]
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
+    # Buffer removal is left out as well: in run r24's third round its slew
+    # estimate crashed the resizer (signal 11 in
+    # GlobalRouter::getPinGridPositions, from makeBufferedNetGroute), and in
+    # the first two rounds it had removed no buffer.
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering \
+        -skip_buffer_removal
     # Routing after this repair moves hold: on run r12's routed layout the
     # worst hold went from +0.05 ns after it to -0.06 ns in the final report,
     # the fast corner's worst at a buf_ram2 pin, hence a margin of 0.1 ns.
