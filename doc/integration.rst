@@ -545,8 +545,8 @@ breakdown.txt splits the standard-cell power of each window by unit and the
 clock tree by clock and part, and report_power's own report of each window is
 kept beside it. The SRAM Liberty gives a fixed energy for each access at
 every corner, so every figure that includes the SRAMs is marked as an
-estimate. make power fails when a ratio or the SRAM rule misses, as the
-partial ratio does on r18.
+estimate. make power fails when a ratio or the SRAM rule misses. On run r23
+it passes, and on run r18 it failed on the partial ratio (48.5%).
 
 Rebuilding
 ----------
