@@ -391,6 +391,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     puts "rebuffer cells in chains removed: [llength $chains]"
     if {[llength $chains]} { remove_buffers {*}$chains }
 
+    # The global router must hold routes of its own before the repair: on
+    # run r24's second-round layout the resizer's edits reached the router's
+    # callbacks with none, and the third round crashed (signal 11 in
+    # GlobalRouter::addDirtyNet from swapMaster and from a pin swap). The
+    # routing below makes its own global route.
+    global_route -congestion_iterations 50
+    estimate_again $eco_name
+
     # test_mode is held at 0 by case analysis, which hides its own net from
     # repair: free it while slew, capacitance and fanout are repaired.
     #
