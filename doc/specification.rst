@@ -1167,7 +1167,9 @@ cells at an overflow of one at channel A's east mouth and stopped. The
 round's repair_design takes no buffer under sg13g2_buf_4 and no delay cell,
 since it judges its new buffers on the placement estimate. In run r22's
 second round, run again, it put an sg13g2_buf_1 at one end of the BIST busy
-flag's net with loads 1.1 mm away (0.364 pF, 2.3 ns of slew once routed).
+flag's net with loads 1.1 mm away (0.364 pF, 2.3 ns of slew once routed). The
+setup repair sizes cells up, swaps pins and clones gates, and neither inserts
+nor removes buffers.
 
 SRAM pins are judged with a wider margin than other nets, with every
 extracted capacitance taken at 1/0.75 of its slow-corner value against 1/0.85
