@@ -188,8 +188,12 @@ proc margin_violations {spef} {
     set pins {}
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-        if {![llength $pin]} continue
+        # An SRAM bus pin such as A_DIN[27] matches only as written. Until
+        # run r24 only the escaped name was tried, so no SRAM bus pin over a
+        # limit was ever buffered or had its driver sized up.
+        set pin [get_pins -quiet $pin_name]
+        if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]] }
+        if {[llength $pin] != 1} continue
         set net [get_nets -quiet -of_objects $pin]
         if {![llength $net]} continue
         if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} continue
