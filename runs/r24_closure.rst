@@ -1,0 +1,79 @@
+Run r24: the closure run, and r24f, its third ECO round again
+=============================================================
+
+Run r24 is ``make signoff`` in a clean clone of the repository with an empty
+build folder, at 8 threads, started at commit ``fa5ef0a`` at 13:09 UTC. It
+was stopped during placement and started again at ``d33341c`` (routing again
+only the nets that an ECO round changes, and a third round). The clone was
+fast-forwarded to ``35fd804`` (SRAM pins judged at a margin of 0.75, DOUT
+buffers taking only the far loads) while the detailed route ran, so both
+first ECO rounds ran from ``35fd804``'s script. The third round then crashed
+twice in the resizer (signal 11, first in GlobalRouter::getPinGridPositions
+from the buffer-removal move, then in GlobalRouter::addDirtyNet from a pin
+swap). Commit ``22d2d8c`` leaves buffer removal out of the setup repair and
+commit ``a8da418`` makes a global route before each round's repair; the third
+round, the final, sealring and GDS stages, the sign-off command and the
+project's checks ran from ``a8da418``, with ``make -o build/flow/eco.odb -o
+build/flow/eco2.odb`` so that the first two rounds were kept. The sources of
+synth to route are the same at every commit from ``fa5ef0a`` to ``a8da418``.
+The ECO script of the first two rounds differs from ``a8da418``'s by the
+buffer-removal flag, under which those rounds removed no buffer, and by the
+global route before the repair. So r24 is a whole run from an empty build
+folder, but not one made by a single ``make signoff`` at one commit. The
+sign-off command and the project's checks were started by hand with the
+arguments that ``make signoff`` gives them, since the checks' own ``make``
+would otherwise have redone the first two rounds.
+
+Stages::
+
+   synth       172 s
+   place       339 s
+   cts         286 s
+   grt         2,544 s; setup -1.21 ns, TNS -96.05 ns, hold -0.23 ns after
+               the repair (as r23)
+   route       2,511 s; 0 violations; routed.odb is byte for byte r23's
+   eco         2,746 s; before: setup -2.56, TNS -48.85, hold -0.15 ns, 342
+               violators; after the repair -0.17 / -0.39 / +0.10 ns; 514
+               cells new, resized or moved, 1,185 nets routed again (r23:
+               3,406); router's first pass 16,268 violations, then 0; 70
+               antenna violations, 2, then 0
+   eco2        2,369 s; before: -0.43 / -13.48 / -0.26 ns; after the repair
+               -0.02 / -0.02 / +0.10 ns; 273 cells, 734 nets; 5 antenna
+               violations, 1, then 0
+   eco3        839 s; before: -0.17 / -1.72 / +0.06 ns; after the repair
+               +0.05 / 0.00 / +0.10 ns; 24 cells, 138 nets; 0 antenna
+               violations
+   final       100 s; the flow's report on the extracted layout: setup
+               -0.12 ns, TNS -1.48 ns, hold +0.10 ns
+   gds         566 s
+
+Before the third round the flow's margin report had 58 SRAM pins over a
+limit at the 0.85 margin and 123 at 0.75, and the round buffered none. The
+margin check looked each reported pin up by its escaped name, which matches
+no SRAM bus pin such as A_DIN[27], so since the SRAM pin buffers came in
+only scalar pins (A_MEN, A_WEN and the like) were ever found. Commit
+``a86331f`` looks the name up as written first.
+
+Sign-off of r24
+---------------
+
+FILLED IN BELOW
+
+Run r24f
+--------
+
+Run r24f takes r24's eco2.odb and runs the third round again at commit
+``a86331f`` (``make BUILD=... -o .../eco.odb -o .../eco2.odb
+.../final.gds``), then the final, sealring and GDS stages; ``signoff run
+signoff/kladno_chip.toml -D build=... -j 6`` and ``make BUILD=... checks``
+judged it at the same commit. Its third round::
+
+   eco3        1,179 s; 63 nets over a limit at 0.85 of margin (11 drivers
+               sized up, 1 buffered); 54 SRAM input pins and 63 DOUT pins
+               buffered; after the repair -0.03 / +0.10 ns; 154 cells, 404
+               nets routed again; 0 antenna violations
+   final       setup -0.13 ns, TNS -0.66 ns, hold +0.09 ns; no slew or
+               capacitance miss outside the pads, whose board loads are
+               exempt
+
+FILLED IN BELOW
