@@ -57,7 +57,44 @@ only scalar pins (A_MEN, A_WEN and the like) were ever found. Commit
 Sign-off of r24
 ---------------
 
-FILLED IN BELOW
+The sign-off command (8 jobs, ``--record``) and the project's checks ran side
+by side from 17:17 UTC. As far as it has run::
+
+   slack       setup -0.121 ns at the slow corner in func and bist, 26 of
+               22,930 endpoints, 1.48 ns in all, worst the clock update's
+               multiplier[0] to accumulator_high[31]; hold passes at every
+               corner and mode (r23: -0.277 ns)
+   electrical  all at SRAM pins: slow 9 slew (buf_ram2 and buf_ram3
+               A_DIN[27] 1.168 ns against 0.595) and 12 capacitance
+               (buf_ram2 A_DOUT[55] 82.95 fF against 64); typical 7 and 4;
+               fast 7 and 2
+   clocks      30 of 33: clk_core port skew at spi_ready 0.586 ns at the
+               slow corner in func and bist (limit 0.5; the typical corner
+               passes), group_mismatch[2] 1.339 ns in shift (limit 1.2);
+               clock pin slew passes
+   passed      lock, design, size, structure, equiv, bench, crossings,
+               coverage, placement, antenna, parasitics, corners, grid,
+               constrained, exceptions, sdc
+
+Project checks (``make checks`` at ``a8da418``)::
+
+   scan shift        all 8 chains pass (0011, ones, zeros)
+   four-state reset  passes on the netlist and the RTL
+   clock tree        FAIL: insertion 5.014 ns (3.5), skew 2.139 ns (0.6),
+                     earliest sink 2.875 ns
+   utilization       51.64% of the 4.786 mm2 core (85,096 standard cells)
+   gated flops       94.5% (10,271 of 10,866)
+   power ratios      idle 8.40% (5.361 mW), partial 39.13% (24.988 mW) of
+                     63.855 mW; idle SRAM rules met; clock tree 22.835 mW
+   memory BIST       clean run passes; stuck cells in buf_ram4, energy_ram1
+                     and the table reported at all 8 starts
+
+The free register branch's root net, clknet_0_clk_core_free33560_regs, grew
+from 0.203 pF in the routed layout to 0.316 pF in the first ECO round, which
+put a diode on it, and stayed there (0.312 pF in the final layout). Its
+child clkbuf_1_1_0 leads to spi_ready, which is clocked 0.59 ns after the
+mean at the slow corner.
+
 
 Run r24f
 --------
@@ -76,4 +113,4 @@ judged it at the same commit. Its third round::
                capacitance miss outside the pads, whose board loads are
                exempt
 
-FILLED IN BELOW
+The sign-off run of r24f had not ended when this record was written.
