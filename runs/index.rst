@@ -306,3 +306,14 @@ table.
      - 62,442 (r23's netlist)
      - 2186.9 x 2188.6
      - r24p_eco_rounds_preview.rst
+   * - r24
+     - 12
+     - closure run from an empty build folder (synth to route unchanged from fa5ef0a, first two ECO rounds at 35fd804, the rest at a8da418); three ECO rounds routing again only changed nets; SIGNOFF OPEN (slack, clocks, electrical)
+     - -0.121 / -0.121 (sign-off)
+     - sign-off: 26 endpoints, 1.48 ns in all
+     - met at every corner (sign-off), +0.100 fast
+     - 0 in the first global route and each ECO round
+     - sign-off DRC clean (main deck and density); LVS pass
+     - 62,442
+     - 2186.9 x 2188.6, 51.64% routed
+     - r24_closure.rst

@@ -58,7 +58,14 @@ Sign-off of r24
 ---------------
 
 The sign-off command (8 jobs, ``--record``) and the project's checks ran side
-by side from 17:17 UTC. As far as it has run::
+by side from 17:17 UTC. The sign-off command ended after 5,260 s (its rtl
+check)::
+
+   SIGNOFF OPEN kladno_chip (not signed off): 26 passed; open: slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, faults,
+   record
+
+and renewed runs/signoff.csv with r24's figures. Its items::
 
    slack       setup -0.121 ns at the slow corner in func and bist, 26 of
                22,930 endpoints, 1.48 ns in all, worst the clock update's
@@ -72,9 +79,15 @@ by side from 17:17 UTC. As far as it has run::
                slow corner in func and bist (limit 0.5; the typical corner
                passes), group_mismatch[2] 1.339 ns in shift (limit 1.2);
                clock pin slew passes
-   passed      lock, design, size, structure, equiv, bench, crossings,
+   hold        func +0.200 ns slow, +0.147 ns typical, +0.100 ns fast
+   drc         3 of 3 (main deck and density); lvs 27 of 27; routing 6 of 6
+               (0 router violations)
+   ir          VDD 0.555% (6.00 mV), limit 1.6%
+   power       66.69 mW on the workload at the slow corner (clock 23.72 mW)
+   passed      also lock, design, size, structure, equiv, bench, crossings,
                coverage, placement, antenna, parasitics, corners, grid,
-               constrained, exceptions, sdc
+               constrained, exceptions, sdc, macros, gatesim (24 of 24),
+               mutants, rtl (6 of 6), goals
 
 Project checks (``make checks`` at ``a8da418``)::
 

@@ -16,24 +16,26 @@ The design is **not signed off**. Release 1.0 is run r23 (runs/r23_release.rst):
 built from the sources of commit `ffb519f`, and `signoff run
 signoff/kladno_chip.toml --release` on the same build. The `--release`
 verdict is **SIGNOFF FAIL**, and so is that of the sign-off run inside
-`make signoff` (Release 1.0, below).
-The release layout is complete: the GDS with pad ring,
-seal ring and fill passes DRC (main deck and density) and LVS, IR drop,
-power, routing and the gate-level and netlist-against-RTL checks pass, and
-the power ratios, scan shift, four-state reset and memory BIST on the final
-netlist pass. It misses setup by 0.489 ns and hold by 0.277 ns, seven to
-fifteen SRAM pins per corner break the slew or capacitance limit, the
-clk_core port skew at three port registers is over its limit, and the clock
-tree misses its insertion and skew targets. Most of that came from the
-layout's last step: the second ECO round's routing. Its antenna repair
-routed the free register branch's root net again, and one half of that
-branch now arrives about 0.5 ns late. The same round also routed every
-SRAM net again after its own check. Run r22c, the same layout up to the
-second round, whose second round ran with the ECO script before its last
-three changes, met hold and every clocks item
-(runs/r22c_eco_round_preview.rst). Every open item is in
-`signoff/pending`. Timing is flat, because the chip is one level with no
-hardened partitions.
+`make signoff` (Release 1.0, below). The targets table gives the release's
+figures.
+
+The latest whole run is r24 (runs/r24_closure.rst), built from an empty
+build folder with the ECO changes made after the release. It routes again
+only the nets that an ECO round changes, runs a third round, and judges SRAM
+pins at a wider margin. On r24 hold passes at every corner and mode, setup
+misses by 0.121 ns (26 endpoints), the clk_core port skew at spi_ready is
+0.586 ns against 0.5 at the slow corner, and 9 SRAM pins break the slew
+limit and 12 the capacitance limit at the slow corner. The SRAM pin misses
+came from a lookup in the ECO's margin check that matched no SRAM bus pin,
+which is now fixed; run r24f repeats r24's third ECO round with the fix
+(Closure runs, below). The port skew comes from the first ECO round's
+antenna repair, which routed the free register branch's root net again
+(0.203 to 0.316 pF). The layout is otherwise complete and clean: the GDS
+with pad ring, seal ring and fill, DRC, LVS, IR drop, power, and the
+project's checks on the final netlist pass on the release, and the clock
+tree misses its insertion and skew targets on every run. Every open item
+is in `signoff/pending`. Timing is flat, because the chip is one level with
+no hardened partitions.
 
 ## Targets and results
 
@@ -71,21 +73,23 @@ checks in `make signoff`, unless the run column names another run.
 ## Open items
 
 The pending list (`signoff/pending`) holds each miss with its figure and run:
-setup and hold (slack), the SRAM pins' slew and capacitance (electrical), the
+setup (slack), the SRAM pins' slew and capacitance (electrical), the
 clk_core port skew (clocks), the clock tree's insertion and skew, the ECO's
-repair without rebuffering and without a check after its own routing, four
-table-write cases of the third design review (T2 to T5), late passes on thin
-channels, the clock update's noise for finer Doppler steps, and the SRAM
-pins whose registers the RTL shares. The next step is the ECO: route again
-only the nets that a round changed (the guard against DRT-1010 dates from run
-r09), keep antenna diodes off the clock tree's root nets or route them on
-their own, and check the routed result before the round ends.
+repair without buffering, four table-write cases of the third design review
+(T2 to T5), late passes on thin channels, the clock update's noise for finer
+Doppler steps, and the SRAM pins whose registers the RTL shares. The next
+steps are to keep the clock tree's root nets out of the ECO's antenna repair
+(repair_antennas routes a net that gets a diode again from new guides; a
+diode of the ECO's own beside the pin did not clear the antenna check),
+to judge the nets that a round changes with parasitics closer to what its
+routing gives (each round's routing cost 0.1 to 0.3 ns of setup that its
+repair did not see), and then a whole `make signoff` at one commit.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
 layout (863 rules with the main deck and density, 18,961 s) found only the
 main deck's two items, M2.j and TV2.b, which r23 no longer has; they were not
-run on r23. The kit's antenna deck, changed as the sign-off command's notes
+run on r23 or r24 (a run takes about five hours on one core). The kit's antenna deck, changed as the sign-off command's notes
 give it so that a gate counts as protected only by a diode on its own net,
 found no item on r20's GDS (1 h 20 min on one core);
 that is one run of the kit's deck, not a project check, and it has not been
@@ -149,6 +153,35 @@ without supply pins, the sign-off SPEF and the SDC of each mode into
 idle, partial and full-load power reports; `make pinout` writes
 doc/pinout.rst; `make units` draws the placed cells by unit. doc/integration.rst
 says how each view is made and what it covers.
+
+## Closure runs
+
+Run r24 (runs/r24_closure.rst) ran from an empty build folder in a clean
+clone. Its stages up to detailed routing have the same sources at every
+commit from `fa5ef0a` to `a8da418` (its routed layout is byte for byte
+r23's); its first two ECO rounds ran from `35fd804`'s ECO script, and its
+third round, the final and GDS stages, the sign-off command and the project's
+checks from `a8da418`. Between those two commits the ECO script changed only
+to avoid two resizer crashes of the third round (buffer removal left out, a
+global route before the repair); the first two rounds removed no buffer.
+The sign-off command and the checks were started by hand with `make
+signoff`'s arguments, so that the first two rounds were kept.
+
+| item | r23 (release 1.0) | r24 | r24f |
+|---|---|---|---|
+| setup, slow corner | -0.489 ns, 61 endpoints | -0.121 ns, 26 endpoints | -0.13 ns in the flow's final report |
+| hold | -0.277 ns fast, -0.193 ns typical | met at every corner and mode | +0.09 ns in the flow's final report |
+| SRAM pin slew / capacitance, slow corner | 7 / 15 pins | 9 / 12 pins | none over in the flow's final report (slow and fast corners) |
+| clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | sign-off not ended |
+| clock tree insertion / skew | 5.175 / 2.308 ns | 5.014 / 2.139 ns | 5.024 / 2.146 ns |
+| idle / partial power | 8.42% / 39.15% | 8.40% / 39.13% of 63.855 mW | 8.40% / 39.16% of 63.879 mW |
+| sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | not ended when this table was written |
+
+Run r24f takes r24's layout after its second ECO round and runs the third
+round again at commit `a86331f`, whose margin check finds SRAM bus pins
+(54 input and 63 DOUT pins buffered), then the final and GDS stages, the
+sign-off command and `make checks`. It is a trial of that fix, not a run from
+an empty build folder.
 
 ## Release 1.0
 
