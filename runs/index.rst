@@ -317,3 +317,14 @@ table.
      - 62,442
      - 2186.9 x 2188.6, 51.64% routed
      - r24_closure.rst
+   * - r24f
+     - 12
+     - r24's third ECO round again with the margin check's SRAM bus-pin fix (a86331f), final, GDS, sign-off
+     - -0.131 / -0.131 (sign-off)
+     - sign-off: 15 endpoints, 0.66 ns in all
+     - met at every corner (sign-off)
+     - 0 in the round's global route
+     - router: 0; every electrical item passes
+     - 62,442 (r24's netlist)
+     - 2186.9 x 2188.6, 51.68% routed
+     - r24_closure.rst

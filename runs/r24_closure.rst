@@ -126,4 +126,18 @@ judged it at the same commit. Its third round::
                capacitance miss outside the pads, whose board loads are
                exempt
 
-The sign-off run of r24f had not ended when this record was written.
+Sign-off of r24f (``signoff run``, 6 jobs), as far as it had run when this
+record was written::
+
+   electrical  every slew, capacitance and fanout item passes at every
+               corner and mode; the check fails only because the pending
+               row kladno_chip:electrical has nothing under it
+   slack       setup -0.131 ns at the slow corner in func and bist, 15
+               endpoints, 0.66 ns in all, worst the energy unit's
+               square_carry[2] to energy_step[30]; hold passes at every
+               corner and mode
+   clocks      30 of 33: clk_core port skew at spi_ready 0.598 ns (slow,
+               func and bist), group_mismatch[2] 1.345 ns in shift
+   checks      scan shift, four-state reset, utilization (51.68%, 85,214
+               cells), gated flops, power ratios (8.40% and 39.16% of
+               63.879 mW) and memory BIST pass; clock tree 5.024 / 2.146 ns

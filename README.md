@@ -172,7 +172,7 @@ signoff`'s arguments, so that the first two rounds were kept.
 | setup, slow corner | -0.489 ns, 61 endpoints | -0.121 ns, 26 endpoints | -0.131 ns, 15 endpoints (0.66 ns in all) |
 | hold | -0.277 ns fast, -0.193 ns typical | met at every corner and mode | met at every corner and mode |
 | SRAM pin slew / capacitance, slow corner | 7 / 15 pins | 9 / 12 pins | none: every electrical item passes at every corner and mode |
-| clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | sign-off not ended |
+| clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | 0.598 ns; shift 1.345 ns |
 | clock tree insertion / skew | 5.175 / 2.308 ns | 5.014 / 2.139 ns | 5.024 / 2.146 ns |
 | idle / partial power | 8.42% / 39.15% | 8.40% / 39.13% of 63.855 mW | 8.40% / 39.16% of 63.879 mW |
 | sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | electrical fails only on its pending row, which has nothing under it; the rest of the run had not ended when this table was written |
