@@ -126,6 +126,8 @@ judged it at the same commit. Its third round::
                capacitance miss outside the pads, whose board loads are
                exempt
 
+The final layout of r24f is runs/r24f_final.png (``make ... final.png``).
+
 Sign-off of r24f (``signoff run``, 6 jobs), as far as it had run when this
 record was written::
 
