@@ -140,6 +140,8 @@ record was written::
                corner and mode
    clocks      30 of 33: clk_core port skew at spi_ready 0.598 ns (slow,
                func and bist), group_mismatch[2] 1.345 ns in shift
+   layout      drc 3 of 3 (main deck and density), lvs 27 of 27, routing
+               6 of 6, ir 2 of 2, power 5 of 5
    checks      scan shift, four-state reset, utilization (51.68%, 85,214
                cells), gated flops, power ratios (8.40% and 39.16% of
                63.879 mW) and memory BIST pass; clock tree 5.024 / 2.146 ns
