@@ -128,8 +128,13 @@ judged it at the same commit. Its third round::
 
 The final layout of r24f is runs/r24f_final.png (``make ... final.png``).
 
-Sign-off of r24f (``signoff run``, 6 jobs), as far as it had run when this
-record was written::
+Sign-off of r24f (``signoff run``, 6 jobs, 6,362 s) ended::
+
+   SIGNOFF FAIL kladno_chip (not signed off): 27 passed; failed:
+   electrical; open: slack, clocks; not applicable: frozen, rebuilt,
+   levels, faults
+
+Its items::
 
    electrical  every slew, capacitance and fanout item passes at every
                corner and mode; the check fails only because the pending
@@ -141,7 +146,8 @@ record was written::
    clocks      30 of 33: clk_core port skew at spi_ready 0.598 ns (slow,
                func and bist), group_mismatch[2] 1.345 ns in shift
    layout      drc 3 of 3 (main deck and density), lvs 27 of 27, routing
-               6 of 6, ir 2 of 2, power 5 of 5
+               6 of 6, ir 2 of 2, power 5 of 5; gatesim 24 of 24, mutants,
+               rtl 6 of 6 and record pass
    checks      scan shift, four-state reset, utilization (51.68%, 85,214
                cells), gated flops, power ratios (8.40% and 39.16% of
                63.879 mW) and memory BIST pass; clock tree 5.024 / 2.146 ns

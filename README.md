@@ -175,7 +175,7 @@ signoff`'s arguments, so that the first two rounds were kept.
 | clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | 0.598 ns; shift 1.345 ns |
 | clock tree insertion / skew | 5.175 / 2.308 ns | 5.014 / 2.139 ns | 5.024 / 2.146 ns |
 | idle / partial power | 8.42% / 39.15% | 8.40% / 39.13% of 63.855 mW | 8.40% / 39.16% of 63.879 mW |
-| sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | electrical fails only on its pending row, which has nothing under it; DRC, LVS, routing and IR pass; the gate-level, mutant and netlist checks had not ended when this table was written |
+| sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | SIGNOFF FAIL: 27 passed; failed: electrical, only because its pending row has nothing under it; open: slack, clocks (DRC, LVS, IR, gate-level and netlist checks pass) |
 
 Run r24f takes r24's layout after its second ECO round and runs the third
 round again at commit `a86331f`, whose margin check finds SRAM bus pins
