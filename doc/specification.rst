@@ -1182,6 +1182,27 @@ it in the channel, so that the long wire ends at the buffer. A DOUT pin
 round whose routing stops leaves the layout that it started from and says so
 in its log.
 
+Two clock edits in each round serve the port budgets and the longest paths.
+Sign-off holds every register on a port path to within 0.5 ns of clk_core's
+mean clock arrival in func and bist and within 1.2 ns in shift, and the free
+register branch is the deepest part of the tree: on run r24f's final layout
+spi_ready, the one clk_core register on a func port path (through
+spi_miso's enable), was clocked 0.60 ns after the mean and the first flop of
+scan chain 2 1.34 ns after it. A round therefore moves each such register
+that is later than the mean by more than 0.30 ns (func port paths) or
+0.90 ns (scan ports), on the extracted layout with the late derate, from its
+leaf net to the deepest net above it, through buffers only, whose loads
+arrive within that window and which has fewer than 8 loads. The register
+stays in its own branch and behind the same clock gate. After the setup
+repair, a register that captures a path still short of the repair's margin
+plus 0.15 ns gets a clock buffer of its own ahead of its clock pin
+(useful skew): the smallest of sg13g2_buf_1 and the three delay cells whose
+slow-corner delay reaches that margin, provided that the paths it launches
+keep the delay plus 0.10 ns of setup slack, its data pins the fast-corner
+delay plus 0.10 ns of hold slack, and its clock stays within the latest
+clk_core arrival, so that the tree's insertion and spread do not grow. At
+most 200 registers, those with the least slack, are taken in a round.
+
 
 Clock tree and gating
 =====================

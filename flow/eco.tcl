@@ -87,6 +87,96 @@ set hold_slack [worst_slack_of -min]
 set violators [violator_count]
 puts "slew, capacitance and fanout violators: $violators"
 
+# port registers on earlier taps
+# Sign-off holds each register on a port path to within 0.5 ns of clk_core's
+# mean clock arrival in func and bist, and to within 1.2 ns in shift. The
+# free register branch is the deepest part of the tree: run r24f's final
+# layout clocked its leaves up to 1.4 ns after the mean, and spi_ready (the
+# one clk_core register on a func port path, through spi_miso's enable)
+# 0.60 ns after it, the table collar's group_mismatch[2] (the first flop of
+# scan chain 2) 1.34 ns after it. Each round therefore takes every such
+# register that is later than the mean by more than a window (0.30 ns on
+# func paths, 0.90 ns on scan ports, each read with the constraints' late
+# derate on the extracted layout) off its leaf net and onto the deepest net
+# above it, through buffers only and so inside its own branch and behind the
+# same clock gate, whose loads arrive within the window and that has fewer
+# than 8 loads. A register earlier than the mean by more than the window is
+# only reported.
+proc lib_pin {cell name} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+    }
+    return ""
+}
+proc net_driver {net} {
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} { return $pin }
+    }
+    return ""
+}
+proc net_loads {net} {
+    set loads {}
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} { lappend loads $pin }
+    }
+    return $loads
+}
+set core_clock_pins [all_registers -clock clk_core -clock_pins]
+set core_clock_names {}
+set arrival_sum 0.0
+foreach pin $core_clock_pins {
+    dict set core_clock_names [get_full_name $pin] 1
+    set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$arrival_sum / [llength $core_clock_pins]}]
+puts [format "clk_core mean clock arrival: %.3f ns over %d clock pins" $core_mean [llength $core_clock_pins]]
+set port_registers {}
+foreach cell [get_fanin -to [get_ports spi_miso] -startpoints_only -flat -only_cells] {
+    dict set port_registers [get_full_name $cell] [list $cell 0.30]
+}
+for {set chain 0} {$chain < 6} {incr chain} {
+    set cells [concat [get_fanin -to [get_ports "scan_out\[$chain\]"] -startpoints_only -flat -only_cells] \
+        [get_fanout -from [get_ports "scan_in\[$chain\]"] -endpoints_only -flat -only_cells]]
+    foreach cell $cells {
+        if {![dict exists $port_registers [get_full_name $cell]]} {
+            dict set port_registers [get_full_name $cell] [list $cell 0.90]
+        }
+    }
+}
+set port_taps {}
+dict for {cell_name entry} $port_registers {
+    lassign $entry cell window
+    set clock_pin [lib_pin $cell CLK]
+    if {$clock_pin eq "" || ![dict exists $core_clock_names [get_full_name $clock_pin]]} continue
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $core_mean}]
+    puts [format "port register %s: clock %+.3f ns from the mean (window %.2f)" $cell_name $late $window]
+    if {$late < -$window} { puts "  earlier than the window; left as it is" }
+    if {$late <= $window} continue
+    set net [get_nets -of_objects $clock_pin]
+    set tap ""
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set driver_cell [get_cells -of_objects $driver]
+        if {![string match sg13g2_buf_* [get_property $driver_cell ref_name]]} break
+        set input [lib_pin $driver_cell A]
+        if {$input eq ""} break
+        set net [get_nets -of_objects $input]
+        set loads [net_loads $net]
+        if {[llength $loads] >= 8} continue
+        set load_late [expr {[get_property [lindex $loads 0] arrival_max_rise] - $core_mean}]
+        if {$load_late <= $window} {
+            set tap [list $net $load_late]
+            break
+        }
+    }
+    if {$tap eq ""} { puts "  no net above it within the window"; continue }
+    lassign $tap net load_late
+    puts [format "  to %s, whose loads arrive %+.3f ns from the mean" [get_full_name $net] $load_late]
+    lappend port_taps [list [sta::sta_to_db_pin $clock_pin] [sta::sta_to_db_net $net]]
+}
+puts "port registers to tap earlier: [llength $port_taps]"
+
 # SRAM clock pins
 # The last balancing buffer ahead of an SRAM clock pin is an sg13g2_buf_2,
 # and on the long wire to the middle of the macro's edge buf_ram0's A_CLK
@@ -302,6 +392,7 @@ puts "SRAM output pins to buffer: [llength $out_buffers]"
 # and cloning took run r10's routed layout from -1.25 to -0.19 ns.
 set repaired 0
 if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_clock_drivers] > 0
+    || [llength $port_taps] > 0
     || [dict size $clock_pin_groups] > 0 || [dict size $weak_sizes] > 0 || [dict size $weak_buffers] > 0
     || [llength $pin_buffers] > 0 || [llength $out_buffers] > 0} {
     # The layout before the repair: each cell's master, place and orientation,
@@ -335,6 +426,13 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
         }
     }
     set start [clock seconds]
+    foreach entry $port_taps {
+        lassign $entry clock net
+        $clock disconnect
+        $clock connect $net
+    }
+    puts "port registers tapped earlier: [llength $port_taps]"
+    if {[llength $port_taps]} { estimate_again $eco_name }
     dict for {name master} $sram_clock_drivers { replace_cell $name $master }
     puts "SRAM clock drivers sized up: [dict size $sram_clock_drivers]"
     if {[dict size $sram_clock_drivers]} { estimate_again $eco_name }
@@ -429,6 +527,185 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # the first two rounds it had removed no buffer.
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering \
         -skip_buffer_removal
+
+    # capture registers clocked later
+    # Sizing, pin swaps and cloning leave the longest arithmetic paths short:
+    # run r24f's third round ended its repair at -0.03 ns on the estimate
+    # (the energy unit's square_carry to energy_step) and at -0.13 ns once
+    # routed. A register that captures such a path and has room on its other
+    # sides gets a clock buffer of its own ahead of its clock pin. The cell
+    # is the smallest whose delay at the slow corner reaches the step's
+    # margin, from sg13g2_buf_1 (0.17 ns at the slow corner driving one flop,
+    # 0.08 ns at the fast corner) and the delay cells sg13g2_dlygate4sd1_1
+    # (0.27 and 0.13 ns), sd2 (0.36 and 0.17 ns) and sd3 (0.65 and
+    # 0.31 ns), as the kit's Liberty gives them for a 0.15 ns input slew and
+    # 5 fF. The paths that the register launches must keep that delay plus
+    # 0.10 ns of setup slack, its data pins the fast corner's delay plus
+    # 0.10 ns of hold slack, and its clock must stay within the latest
+    # clk_core arrival, so that the tree's insertion and spread do not grow.
+    # Slacks are read again for each register, so each choice sees the
+    # buffers placed before it. The step aims 0.15 ns above the repair's
+    # margin, since routing a round's changes took 0.10 ns of setup in run
+    # r24f's third round (-0.03 ns after the repair, -0.13 ns once routed);
+    # it takes the 200 registers with the least slack at most, so that it
+    # routes few clock nets again.
+    set skew_margin [expr {$setup_margin + 0.15}]
+    set skew_cells {
+        sg13g2_buf_1 0.17 0.08
+        sg13g2_dlygate4sd1_1 0.27 0.13
+        sg13g2_dlygate4sd2_1 0.36 0.17
+        sg13g2_dlygate4sd3_1 0.65 0.31
+    }
+    set latest_clock 0.0
+    foreach pin $core_clock_pins {
+        set latest_clock [expr {max($latest_clock, [get_property $pin arrival_max_rise])}]
+    }
+    proc pins_slack {pins kind} {
+        set worst 1e30
+        foreach pin $pins {
+            set slack [get_property $pin $kind]
+            if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+        }
+        return $worst
+    }
+    set short_pins {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= $skew_margin} continue
+        lappend short_pins [list $slack $pin]
+    }
+    set skew_candidates {}
+    foreach entry [lsort -real -index 0 $short_pins] {
+        set cell [get_cells -of_objects [lindex $entry 1]]
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+        if {[dict size $skew_candidates] < 200} { dict set skew_candidates [get_full_name $cell] $cell }
+    }
+    puts [format "registers under %.2f ns of setup slack after the repair: %d data pins, %d registers taken" \
+        $skew_margin [llength $short_pins] [dict size $skew_candidates]]
+    set skew_buffers 0
+    dict for {cell_name cell} $skew_candidates {
+        set clock_pin [lib_pin $cell CLK]
+        if {$clock_pin eq "" || ![dict exists $core_clock_names [get_full_name $clock_pin]]} continue
+        set data_pins {}
+        set output_pins {}
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend output_pins $pin
+            } elseif {[get_property $pin lib_pin_name] ni {CLK RESET_B SET_B}} {
+                lappend data_pins $pin
+            }
+        }
+        set capture [pins_slack $data_pins slack_max]
+        set launch [pins_slack $output_pins slack_max]
+        set hold [pins_slack $data_pins slack_min]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$capture >= $skew_margin} continue
+        set need [expr {$skew_margin - $capture + 0.02}]
+        set chosen ""
+        foreach {master slow fast} $skew_cells {
+            if {$slow < $need} continue
+            if {$launch - $slow >= 0.10 && $hold - $fast >= 0.10 && $arrival + $slow <= $latest_clock} {
+                set chosen $master
+            }
+            break
+        }
+        puts [format "useful skew %s: capture %.3f, launch %.3f, hold %.3f ns, clock %.3f ns: %s" $cell_name \
+            $capture $launch $hold $arrival [expr {$chosen eq "" ? "no cell serves" : $chosen}]]
+        if {$chosen eq ""} continue
+        lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name useful_skew -net_name useful_skew_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+        incr skew_buffers
+    }
+    puts "clock buffers for useful skew: $skew_buffers"
+    if {$skew_buffers} { estimate_again $eco_name }
+
+    # clock gate enables
+    # The setup repair leaves the gating checks at the clock gates' GATE
+    # pins alone: in run r24f the path from the SPI request register to the
+    # energy unit's gate stood at -0.11 ns from the second round to the
+    # final layout, behind an sg13g2_buf_1 that drove 8 loads (0.146 pF,
+    # 0.75 ns of slew) and gates that drove single long wires (0.18 pF,
+    # 0.89 ns). Each gate whose enable is short of the useful-skew step's
+    # margin has its worst path followed back to the launching register, and
+    # in up to three passes each cell on it with a stronger variant in the
+    # kit takes the strongest (buffers up to sg13g2_buf_8, inverters up to
+    # sg13g2_inv_4), and a cell with none whose output slew passes 0.4 ns at
+    # the slow corner gets an sg13g2_buf_8 beside it that takes over its
+    # loads.
+    set stronger {
+        sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8
+        sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4
+    }
+    foreach master [lsort -unique [lmap cell [get_lib_cells */sg13g2_*_1] { get_name $cell }]] {
+        regexp {^(.*)_1$} $master -> family
+        if {[dict exists $stronger $master]} continue
+        if {[llength [get_lib_cells -quiet */${family}_2]]} { dict set stronger $master ${family}_2 }
+    }
+    proc gate_enable_path {gate_pin} {
+        set cells {}
+        set pin $gate_pin
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} break
+            set driver [net_driver $net]
+            if {$driver eq ""} break
+            set cell [get_cells -of_objects $driver]
+            set db_master [[sta::sta_to_db_inst $cell] getMaster]
+            if {[$db_master isBlock] || [$db_master isPad] || [lib_pin $cell CLK] ne ""} break
+            lappend cells [list $cell $driver]
+            set worst ""
+            set worst_slack 1e30
+            foreach input [get_pins -of_objects $cell] {
+                if {[get_property $input direction] ne "input"} continue
+                set slack [get_property $input slack_max]
+                if {[string is double -strict $slack] && $slack < $worst_slack} {
+                    set worst $input
+                    set worst_slack $slack
+                }
+            }
+            if {$worst eq ""} break
+            set pin $worst
+        }
+        return $cells
+    }
+    set gate_pins {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+            lappend gate_pins [get_pins "[$inst getName]/GATE"]
+        }
+    }
+    set gate_edits 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set edits 0
+        foreach gate_pin $gate_pins {
+            set slack [get_property $gate_pin slack_max]
+            if {![string is double -strict $slack] || $slack >= $skew_margin} continue
+            set path [gate_enable_path $gate_pin]
+            puts [format "clock gate enable %s: %.3f ns, %d cells back to its register" [get_full_name $gate_pin] \
+                $slack [llength $path]]
+            foreach entry $path {
+                lassign $entry cell driver
+                set master [get_property $cell ref_name]
+                if {[dict exists $stronger $master]} {
+                    replace_cell [get_full_name $cell] [dict get $stronger $master]
+                    incr edits
+                } elseif {[get_property $driver slew_max] > 0.4} {
+                    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+                    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
+                        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                        -buffer_name enable_buffer -net_name enable_net
+                    incr edits
+                }
+            }
+        }
+        incr gate_edits $edits
+        if {!$edits} break
+        estimate_again $eco_name
+    }
+    puts "clock gate enable paths: $gate_edits cells sized up or buffered"
     # Routing after this repair moves hold: on run r12's routed layout the
     # worst hold went from +0.05 ns after it to -0.06 ns in the final report,
     # the fast corner's worst at a buf_ram2 pin, hence a margin of 0.1 ns.
