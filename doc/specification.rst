@@ -1197,7 +1197,8 @@ stays in its own branch and behind the same clock gate. After the setup
 repair, a register that captures a path still short of the repair's margin
 plus 0.15 ns gets a clock buffer of its own ahead of its clock pin
 (useful skew): the smallest of sg13g2_buf_1 and the three delay cells whose
-slow-corner delay reaches that margin, provided that the paths it launches
+slow-corner delay reaches that margin, or else the largest that the limits
+allow, provided that the paths it launches
 keep the delay plus 0.10 ns of setup slack, its data pins the fast-corner
 delay plus 0.10 ns of hold slack, and its clock stays within the latest
 clk_core arrival, so that the tree's insertion and spread do not grow. At

@@ -535,7 +535,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # routed. A register that captures such a path and has room on its other
     # sides gets a clock buffer of its own ahead of its clock pin. The cell
     # is the smallest whose delay at the slow corner reaches the step's
-    # margin, from sg13g2_buf_1 (0.17 ns at the slow corner driving one flop,
+    # margin, or else the largest that the limits below allow (in run r25's
+    # second round energy_step[30] stood at -0.175 ns, where only
+    # sg13g2_dlygate4sd3_1 reached the margin and its hold limit barred it,
+    # so that the register kept its clock), from sg13g2_buf_1 (0.17 ns at the slow corner driving one flop,
     # 0.08 ns at the fast corner) and the delay cells sg13g2_dlygate4sd1_1
     # (0.27 and 0.13 ns), sd2 (0.36 and 0.17 ns) and sd3 (0.65 and
     # 0.31 ns), as the kit's Liberty gives them for a 0.15 ns input slew and
@@ -603,11 +606,9 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
         set need [expr {$skew_margin - $capture + 0.02}]
         set chosen ""
         foreach {master slow fast} $skew_cells {
-            if {$slow < $need} continue
-            if {$launch - $slow >= 0.10 && $hold - $fast >= 0.10 && $arrival + $slow <= $latest_clock} {
-                set chosen $master
-            }
-            break
+            if {$launch - $slow < 0.10 || $hold - $fast < 0.10 || $arrival + $slow > $latest_clock} break
+            set chosen $master
+            if {$slow >= $need} break
         }
         puts [format "useful skew %s: capture %.3f, launch %.3f, hold %.3f ns, clock %.3f ns: %s" $cell_name \
             $capture $launch $hold $arrival [expr {$chosen eq "" ? "no cell serves" : $chosen}]]
