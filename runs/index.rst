@@ -328,3 +328,14 @@ table.
      - 62,442 (r24's netlist)
      - 2186.9 x 2188.6, 51.68% routed
      - r24_closure.rst
+   * - r25
+     - 12
+     - whole run from an empty build folder (synth to route at 93a3d83, make signoff at 7440472; third ECO round at 2766922); ECO rounds with earlier taps for port registers, useful skew and clock gate enable paths; SIGNOFF OPEN (slack)
+     - -0.072 / -0.072 (sign-off)
+     - sign-off: 2 endpoints, 0.134 ns in all
+     - met at every corner (sign-off), +0.091 fast
+     - 0 in the first global route; no ECO round's global route stopped on overflow
+     - sign-off DRC clean (main deck and density); LVS pass; every electrical and clock item passes
+     - 62,442
+     - 2186.9 x 2188.6, 51.67% routed
+     - r25_closure.rst

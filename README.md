@@ -19,23 +19,21 @@ verdict is **SIGNOFF FAIL**, and so is that of the sign-off run inside
 `make signoff` (Release 1.0, below). The targets table gives the release's
 figures.
 
-The latest whole run is r24 (runs/r24_closure.rst), built from an empty
-build folder with the ECO changes made after the release. It routes again
-only the nets that an ECO round changes, runs a third round, and judges SRAM
-pins at a wider margin. On r24 hold passes at every corner and mode, setup
-misses by 0.121 ns (26 endpoints), the clk_core port skew at spi_ready is
-0.586 ns against 0.5 at the slow corner, and 9 SRAM pins break the slew
-limit and 12 the capacitance limit at the slow corner. The SRAM pin misses
-came from a lookup in the ECO's margin check that matched no SRAM bus pin,
-which is now fixed; run r24f repeats r24's third ECO round with the fix
-(Closure runs, below). The port skew comes from the first ECO round's
-antenna repair, which routed the free register branch's root net again
-(0.203 to 0.316 pF). The layout is otherwise complete and clean: the GDS
-with pad ring, seal ring and fill, DRC, LVS, IR drop, power, and the
-project's checks on the final netlist pass on the release, and the clock
-tree misses its insertion and skew targets on every run. Every open item
-is in `signoff/pending`. Timing is flat, because the chip is one level with
-no hardened partitions.
+The latest whole run is r25 (runs/r25_closure.rst), built by `make
+signoff` from an empty build folder with ECO rounds that move port
+registers to earlier clock taps, give capture registers of the longest
+paths a clock buffer of their own (useful skew) and size up clock gate
+enable paths. On r25 the sign-off command passes the clocks check (the
+clk_core port registers now stand within the 0.5 ns and 1.2 ns windows),
+the electrical check (no slew, capacitance or fanout miss at any corner),
+hold at every corner and mode, DRC, LVS and IR drop; setup misses by
+0.072 ns (0.134 ns in all) at the slow corner in func and bist, on 2 of 22,930 endpoints (the
+clock update's accumulator_high[30] and the energy unit's
+energy_step[30]). Its sign-off run ended **SIGNOFF OPEN**: 28 checks passed, slack open. The third ECO round ran from a later ECO
+script than the first two (Closure runs, below). The clock tree misses its
+insertion and skew targets on every run. Every open item is in
+`signoff/pending`. Timing is flat, because the chip is one level with no
+hardened partitions.
 
 ## Targets and results
 
@@ -73,23 +71,25 @@ checks in `make signoff`, unless the run column names another run.
 ## Open items
 
 The pending list (`signoff/pending`) holds each miss with its figure and run:
-setup (slack), the SRAM pins' slew and capacitance (electrical), the
-clk_core port skew (clocks), the clock tree's insertion and skew, the ECO's
-repair without buffering, four table-write cases of the third design review
-(T2 to T5), late passes on thin channels, the clock update's noise for finer
-Doppler steps, and the SRAM pins whose registers the RTL shares. The next
-steps are to keep the clock tree's root nets out of the ECO's antenna repair
-(repair_antennas routes a net that gets a diode again from new guides; a
-diode of the ECO's own beside the pin did not clear the antenna check),
-to judge the nets that a round changes with parasitics closer to what its
-routing gives (each round's routing cost 0.1 to 0.3 ns of setup that its
-repair did not see), and then a whole `make signoff` at one commit.
+setup (slack), the clock tree's insertion and skew, the ECO's repair
+without buffering, four table-write cases of the third design review (T2 to
+T5), late passes on thin channels, the clock update's noise for finer
+Doppler steps, and the SRAM pins whose registers the RTL shares. The
+electrical and clocks rows went before run r25's sign-off, which passed
+both checks. The next step for setup is in the ECO's useful-skew step: it
+judges a register's room for hold by the worst of all its data pins, the
+scan input included, and so gave accumulator_high[30] (0.179 ns of hold
+slack against the 0.18 ns that the smallest buffer needs) no cell in any
+round, although the hold repair could pad its scan input without touching
+the functional path; then a whole `make signoff` at one commit.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
 layout (863 rules with the main deck and density, 18,961 s) found only the
 main deck's two items, M2.j and TV2.b, which r23 no longer has; they were not
-run on r23 or r24 (a run takes about five hours on one core). The kit's antenna deck, changed as the sign-off command's notes
+run to their end on r23, r24 or r25 (a run takes about five hours on one
+core: one started on r24f's layout beside run r25 was stopped unfinished
+after about three hours). The kit's antenna deck, changed as the sign-off command's notes
 give it so that a gate counts as protected only by a diode on its own net,
 found no item on r20's GDS (1 h 20 min on one core);
 that is one run of the kit's deck, not a project check, and it has not been
@@ -156,26 +156,30 @@ says how each view is made and what it covers.
 
 ## Closure runs
 
-Run r24 (runs/r24_closure.rst) ran from an empty build folder in a clean
-clone. Its stages up to detailed routing have the same sources at every
-commit from `fa5ef0a` to `a8da418` (its routed layout is byte for byte
-r23's); its first two ECO rounds ran from `35fd804`'s ECO script, and its
-third round, the final and GDS stages, the sign-off command and the project's
-checks from `a8da418`. Between those two commits the ECO script changed only
-to avoid two resizer crashes of the third round (buffer removal left out, a
-global route before the repair); the first two rounds removed no buffer.
-The sign-off command and the checks were started by hand with `make
-signoff`'s arguments, so that the first two rounds were kept.
+Run r25 (runs/r25_closure.rst) ran from an empty build folder in a clean
+clone: synth to route at `93a3d83`, then `make signoff` at `7440472`, which
+found those stages up to date (their sources are the same) and built the
+ECO rounds, the final and GDS stages and ran the sign-off command. Its
+first two ECO rounds ran from `7440472`'s ECO script and its third from
+`2766922`'s, which lets the useful-skew step take the largest allowed cell
+when none reaches its margin; the sign-off command ran at `4e30377`, which
+only takes the electrical and clocks rows out of the pending list. `make
+signoff`'s own `make checks` then began to build the ECO rounds again,
+since their script had changed; it was stopped before it wrote any layout,
+and the project's checks ran by hand on the run's layout with the rounds
+kept (`make -o` for each round and the final database). Run r24 (runs/r24_closure.rst) was built the same way, from
+`fa5ef0a` to `a8da418`, with its first two ECO rounds from `35fd804`'s
+script and the sign-off command and checks started by hand.
 
-| item | r23 (release 1.0) | r24 | r24f |
-|---|---|---|---|
-| setup, slow corner | -0.489 ns, 61 endpoints | -0.121 ns, 26 endpoints | -0.131 ns, 15 endpoints (0.66 ns in all) |
-| hold | -0.277 ns fast, -0.193 ns typical | met at every corner and mode | met at every corner and mode |
-| SRAM pin slew / capacitance, slow corner | 7 / 15 pins | 9 / 12 pins | none: every electrical item passes at every corner and mode |
-| clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | 0.598 ns; shift 1.345 ns |
-| clock tree insertion / skew | 5.175 / 2.308 ns | 5.014 / 2.139 ns | 5.024 / 2.146 ns |
-| idle / partial power | 8.42% / 39.15% | 8.40% / 39.13% of 63.855 mW | 8.40% / 39.16% of 63.879 mW |
-| sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | SIGNOFF FAIL: 27 passed; failed: electrical, only because its pending row has nothing under it; open: slack, clocks (DRC, LVS, IR, gate-level and netlist checks pass) |
+| item | r23 (release 1.0) | r24 | r24f | r25 |
+|---|---|---|---|---|
+| setup, slow corner | -0.489 ns, 61 endpoints | -0.121 ns, 26 endpoints | -0.131 ns, 15 endpoints (0.66 ns in all) | -0.072 ns, 2 endpoints (0.134 ns in all) |
+| hold | -0.277 ns fast, -0.193 ns typical | met at every corner and mode | met at every corner and mode | met at every corner and mode: +0.091 ns fast, +0.161 ns typical, +0.207 ns slow |
+| SRAM pin slew / capacitance, slow corner | 7 / 15 pins | 9 / 12 pins | none: every electrical item passes at every corner and mode | none: every electrical item passes |
+| clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | 0.598 ns; shift 1.345 ns | 0.270 ns (spi_ready); shift 0.804 ns (group_mismatch[12]); pass |
+| clock tree insertion / skew | 5.175 / 2.308 ns | 5.014 / 2.139 ns | 5.024 / 2.146 ns | 4.953 / 2.068 ns |
+| idle / partial power | 8.42% / 39.15% | 8.40% / 39.13% of 63.855 mW | 8.40% / 39.16% of 63.879 mW | 8.37% / 39.12% of 63.849 mW |
+| sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | SIGNOFF FAIL: 27 passed; failed: electrical, only because its pending row has nothing under it; open: slack, clocks (DRC, LVS, IR, gate-level and netlist checks pass) | SIGNOFF OPEN: 28 passed; open: slack (clocks, electrical, DRC, LVS, IR 0.555%, gate-level and netlist checks pass) |
 
 Run r24f takes r24's layout after its second ECO round and runs the third
 round again at commit `a86331f`, whose margin check finds SRAM bus pins
