@@ -1199,8 +1199,9 @@ plus 0.15 ns gets a clock buffer of its own ahead of its clock pin
 (useful skew): the smallest of sg13g2_buf_1 and the three delay cells whose
 slow-corner delay reaches that margin, or else the largest that the limits
 allow, provided that the paths it launches
-keep the delay plus 0.10 ns of setup slack, its data pins the fast-corner
-delay plus 0.10 ns of hold slack, and its clock stays within the latest
+keep the delay plus 0.10 ns of setup slack, its functional data pins the
+fast-corner delay plus 0.10 ns of hold slack (the scan input's hold is left
+to the hold repair), and its clock stays within the latest
 clk_core arrival, so that the tree's insertion and spread do not grow. At
 most 200 registers, those with the least slack, are taken in a round.
 

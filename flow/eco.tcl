@@ -543,15 +543,19 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     # (0.27 and 0.13 ns), sd2 (0.36 and 0.17 ns) and sd3 (0.65 and
     # 0.31 ns), as the kit's Liberty gives them for a 0.15 ns input slew and
     # 5 fF. The paths that the register launches must keep that delay plus
-    # 0.10 ns of setup slack, its data pins the fast corner's delay plus
-    # 0.10 ns of hold slack, and its clock must stay within the latest
+    # 0.10 ns of setup slack, its functional data pins the fast corner's
+    # delay plus 0.10 ns of hold slack, and its clock must stay within the latest
     # clk_core arrival, so that the tree's insertion and spread do not grow.
     # Slacks are read again for each register, so each choice sees the
     # buffers placed before it. The step aims 0.15 ns above the repair's
     # margin, since routing a round's changes took 0.10 ns of setup in run
     # r24f's third round (-0.03 ns after the repair, -0.13 ns once routed);
     # it takes the 200 registers with the least slack at most, so that it
-    # routes few clock nets again.
+    # routes few clock nets again. The scan input's hold is left to the hold
+    # repair, which can pad it without touching the functional path: in run
+    # r25 the scan input of accumulator_high[30] held the register at
+    # 0.179 ns of hold slack, 1 ps short of sg13g2_buf_1's 0.18 ns, and its
+    # setup miss of -0.072 ns stayed to sign-off.
     set skew_margin [expr {$setup_margin + 0.15}]
     set skew_cells {
         sg13g2_buf_1 0.17 0.08
@@ -600,7 +604,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
         }
         set capture [pins_slack $data_pins slack_max]
         set launch [pins_slack $output_pins slack_max]
-        set hold [pins_slack $data_pins slack_min]
+        set functional_pins {}
+        foreach pin $data_pins {
+            if {[get_property $pin lib_pin_name] ni {SCD SCE}} { lappend functional_pins $pin }
+        }
+        set hold [pins_slack $functional_pins slack_min]
         set arrival [get_property $clock_pin arrival_max_rise]
         if {$capture >= $skew_margin} continue
         set need [expr {$skew_margin - $capture + 0.02}]

@@ -339,3 +339,14 @@ table.
      - 62,442
      - 2186.9 x 2188.6, 51.67% routed
      - r25_closure.rst
+   * - r25t
+     - 12
+     - r25's third-round layout through one more ECO round with the scan input's hold left to the hold repair, final stage; no sign-off run
+     - +0.04 (flow's final report)
+     - 0.00 (flow)
+     - +0.09 (flow)
+     - the round's global route did not stop
+     - router: 0; no slew, capacitance or fanout miss outside the pads (flow)
+     - 62,442 (r25's netlist)
+     - 2186.9 x 2188.6
+     - r25_closure.rst

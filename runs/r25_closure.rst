@@ -150,3 +150,19 @@ planted fault in buf_ram4, energy_ram1 and the table at all 8 starts.
 
 The final layout is runs/r25_final.png (drawn from final.def by the flow's
 image script).
+
+Trial r25t: one more round with the scan input's hold left to the hold repair
+------------------------------------------------------------------------------
+
+After r25, the useful-skew step judges a register's room for hold by its
+functional data pins only, and leaves the scan input to the hold repair.
+Run r25t takes r25's third-round layout as the input of one more round with
+that script (8 threads), then the final stage. accumulator_high[30] (0.324 ns
+of hold on its functional pin) got an sg13g2_buf_1 and energy_step[30] an
+sg13g2_dlygate4sd1_1; 29 useful-skew cells in all; after the repair +0.06 ns
+on the estimate; 0 antenna violations. The flow's report on the extracted
+final layout: setup +0.04 ns, TNS 0.00 ns, hold +0.09 ns, no slew,
+capacitance or fanout miss outside the pads (r25: -0.07 ns, where sign-off
+read -0.072 ns). This is a trial of the script on a fourth round, not a
+sign-off run: the sign-off command was not run on it, and a whole run,
+whose third round is the last, has not been made with it.

@@ -81,7 +81,10 @@ judges a register's room for hold by the worst of all its data pins, the
 scan input included, and so gave accumulator_high[30] (0.179 ns of hold
 slack against the 0.18 ns that the smallest buffer needs) no cell in any
 round, although the hold repair could pad its scan input without touching
-the functional path; then a whole `make signoff` at one commit.
+the functional path. The ECO script now judges only the functional pins;
+trial r25t (one more round on r25's layout with it) gave +0.04 ns of setup
+and TNS 0 in the flow's final report, with hold +0.09 ns (runs/r25_closure.rst),
+without a sign-off run. Next is a whole `make signoff` at one commit.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
