@@ -350,3 +350,36 @@ table.
      - 62,442 (r25's netlist)
      - 2186.9 x 2188.6
      - r25_closure.rst
+   * - r26
+     - 12
+     - make signoff at 0d9047a from r25's synth-to-route results (same sources), sign-off command at 638c5ec; ECO rounds judging hold on the functional data pins; SIGNOFF PASS
+     - +0.079 / +0.079 (sign-off)
+     - 0.00 (sign-off)
+     - met at every corner (sign-off), +0.091 fast
+     - 0 in the first global route (r25's); no ECO round's global route stopped on overflow
+     - sign-off DRC clean (main deck and density); LVS pass; every electrical and clock item passes
+     - 62,442
+     - 2186.9 x 2188.6, 51.70% routed
+     - r26_closure.rst
+   * - r27
+     - 12
+     - make gds at 0d9047a from an empty build folder, stopped after global routing; synth.v and every database up to grt.odb byte-identical to r25's
+     - not timed
+     - not timed
+     - not timed
+     - not compared
+     - not run
+     - 62,442
+     - 2186.9 x 2188.6
+     - r26_closure.rst
+   * - r28
+     - 12
+     - make of routed.odb on the RTL with the fixes of design review cases T2, T3 and T5 (branch review-fixes); stopped in the grt stage's hold repair by GRT-0232 (routing congestion too high in the incremental global route); the first global route had 0 overflow
+     - not timed
+     - not timed
+     - hold -0.740 before its repair (flow)
+     - 0 in the first global route; the incremental route after repair stopped
+     - not run
+     - 63,444 in Yosys's count, against 62,471 for r26's netlist (14,159 um^2 more)
+     - 2186.9 x 2188.6; 48.4% placed in a CI run at the same sources (r26's sources: 48.0%)
+     - none

@@ -11,88 +11,93 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
 ![placed cells by unit, run r23 (the placement of run r22, byte for byte)](runs/r22_placed_units.png)
 
-The design is **not signed off**. Release 1.0 is run r23 (runs/r23_release.rst):
-`make signoff` from a clean clone with an empty build folder, every stage
-built from the sources of commit `ffb519f`, and `signoff run
-signoff/kladno_chip.toml --release` on the same build. The `--release`
-verdict is **SIGNOFF FAIL**, and so is that of the sign-off run inside
-`make signoff` (Release 1.0, below). The targets table gives the release's
-figures.
+Run r26 (runs/r26_closure.rst) is signed off: `make signoff` at commit
+`0d9047a` built the three ECO rounds, the final and GDS stages, and the
+sign-off command ended **SIGNOFF PASS** (29 checks passed, none open),
+with setup +0.079 ns and hold +0.091 ns at worst over every mode and
+corner. Its synth-to-route stages were taken from run r25's build folder,
+whose sources are the same; a rebuild from an empty build folder (run r27)
+gave byte-identical results up to global routing and was stopped there, so
+r26 is not itself a run from an empty build folder. Of the project's own
+checks, only the clock tree's insertion and skew targets miss (4.953 ns
+and 2.081 ns against 3.5 ns and 0.6 ns), as on every run, and they stay in
+`signoff/pending` with the other open items. Timing is flat, because the
+chip is one level with no hardened partitions.
 
-The latest whole run is r25 (runs/r25_closure.rst), built by `make
-signoff` from an empty build folder with ECO rounds that move port
-registers to earlier clock taps, give capture registers of the longest
-paths a clock buffer of their own (useful skew) and size up clock gate
-enable paths. On r25 the sign-off command passes the clocks check (the
-clk_core port registers now stand within the 0.5 ns and 1.2 ns windows),
-the electrical check (no slew, capacitance or fanout miss at any corner),
-hold at every corner and mode, DRC, LVS and IR drop; setup misses by
-0.072 ns (0.134 ns in all) at the slow corner in func and bist, on 2 of 22,930 endpoints (the
-clock update's accumulator_high[30] and the energy unit's
-energy_step[30]). Its sign-off run ended **SIGNOFF OPEN**: 28 checks passed, slack open. The third ECO round ran from a later ECO
-script than the first two (Closure runs, below). The clock tree misses its
-insertion and skew targets on every run. Every open item is in
-`signoff/pending`. Timing is flat, because the chip is one level with no
-hardened partitions.
+The signed-off RTL still has design review cases T2 to T5 (table writes
+during a dwell and confirm groups). Their fixes, with bench cases, are on
+branch `review-fixes`, which is not on main because the flow stops on its
+RTL at the global route's hold repair (run r28, Open items). Release 1.0
+(run r23, below) is the last `--release` run; no release run has been
+made on r26.
 
 ## Targets and results
 
-Figures are from the release run r23 (sources of commit `ffb519f`): the
-sign-off command's `--release` run on the release build and the project's
-checks in `make signoff`, unless the run column names another run.
+Figures are from run r26 (flow at commit `0d9047a`, sign-off command at
+`638c5ec`): the sign-off command's run in `make signoff` and the project's
+checks beside it, unless the run column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pass length | 1,200 cycles, no gap | 1,200 | r23, signoff bench |
-| last replay word to energies written and tested | at most 48 cycles | 37 | r23, signoff bench |
-| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r23, signoff bench |
-| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | **missed**: setup -0.489 ns in func and bist at the slow corner (61 endpoints, 10.33 ns in all); hold -0.277 ns at the fast corner (100 endpoints) and -0.193 ns at the typical corner (25 endpoints) in func, shift and bist. Run r22c met hold with setup -0.717 ns; run r18, on older RTL, passed (+0.017 ns) | r23, signoff slack |
-| global route overflow | 0 | 0 in the first global route and in both ECO rounds | r23 |
-| detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r23 |
-| cells | about 31,000 planned (59,000 after the first full pass); sign-off allows 1.5 times the limits' 62,000 | 62,442 synthesized (62,412 without buffers and ties), 85,041 standard cells after layout; sign-off size passes | r23 |
-| utilization | 52% | 51.61% on the routed layout | r23, scripts/utilization.tcl |
-| die area | 8,488,000 to 8,489,000 um^2 | 8,488,540 um^2 (2,912.64 x 2,914.38 um) | r23, signoff goals |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | **missed**: 5.175 ns and 2.308 ns, extracted (r20: 4.449 and 1.714 ns; r10: 3.671 and 1.618 ns) | r23, scripts/clock_tree.tcl |
-| clock pin slew | 150 ps at the typical corner | 103.5 ps at most in every mode, 0 of 10,866 pins over (r20: one pin at 257.8 ps) | r23, signoff clocks |
-| port registers near the mean clock arrival | 3% of the period or 500 ps; 1.2 ns in shift | **missed** for clk_core: spi_ready 0.754 ns at the slow corner and 0.582 ns at the typical corner in func and bist, the table collar's group_mismatch[2] 1.473 ns in shift; clk_sample and clk_spi pass. Run r22c passed every port | r23, signoff clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | **missed**, all at SRAM pins: slow corner 7 pins over slew (worst buf_ram1 A_DIN[19] 1.025 ns against 0.595) and 15 over capacitance (worst buf_ram1 A_DOUT[13] 83.05 fF against 64); typical 6 and 6, fast 8 and 1; fanout passes; the spi_miso pad, timed at a 9.7 pF board load, is within its tables | r23, signoff electrical |
-| flops behind clock gates | at least 90% | 94.5% (38 gates) | r23, scripts/gated_flops.tcl |
-| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r23, scripts/scan_shift.py |
-| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r23, scripts/reset_four_state.py |
-| memory BIST on the final netlist | passes, a planted fault detected | clean run passes at all 8 starts; a stuck cell in buf_ram4, energy_ram1 or the table is reported in BIST_RESULT at all 8 starts | r23, scripts/bist_fault.py |
-| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | r23, signoff mutants |
-| coverage | 90% of lines and branches | 98.74% of lines, 97.82% of branches | r23, signoff coverage |
-| idle and partial power | 15% and 40% of full load | 8.42% and 39.15% (5.379 and 25.008 mW of 63.871 mW), pass; clock tree 35.8% of full load (22.868 mW) | r23, scripts/power_ratios.py, final netlist with extracted parasitics |
-| idle SRAM enables | energy never, buffer only on writes | met | r23, scripts/power_ratios.py |
-| static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r23, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | DRC (main deck and density): passes (run r20's TV2.b and M2.j are gone; first seen clean in r22c). LVS passes (27 of 27 items: 704,423 instances, 82,432 nets, 34 ports). The kit's extra rules were not run on r23 (on r20 they found only the main deck's two items) | r23, signoff drc and lvs |
-| gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24: every run on the synthesized and the final netlist from four starts); the final netlist matches the RTL (rtl, 6 of 6: 11,045 register next states, 10,940 clocks and resets, 2,166 macro inputs) and the synthesized netlist (equiv, 6 of 6) | r23, signoff gatesim and rtl |
+| pass length | 1,200 cycles, no gap | 1,200 | r26, signoff bench |
+| last replay word to energies written and tested | at most 48 cycles | 37 | r26, signoff bench |
+| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r26, signoff bench |
+| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | met: setup +0.079 ns in func and bist at the slow corner (multiplicand[0] to accumulator_low[0] in the clock update), +3.329 ns typical, +5.063 ns fast; shift +5.079 ns slow; hold +0.220 ns slow, +0.167 ns typical, +0.091 ns fast in every mode. Run r25: setup -0.072 ns | r26, signoff slack |
+| global route overflow | 0 | 0 in the first global route and in every ECO round | r26 (first global route of r25's build) |
+| detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r26 |
+| cells | about 31,000 planned (59,000 after the first full pass); sign-off allows 1.5 times the limits' 62,000 | 62,442 synthesized (62,412 without buffers and ties), 85,472 standard cells after layout; sign-off size passes | r26 |
+| utilization | 52% | 51.70% on the routed layout | r26, scripts/utilization.tcl |
+| die area | 8,488,000 to 8,489,000 um^2 | 8,488,540 um^2 (2,912.64 x 2,914.38 um) | r26, signoff goals |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | **missed**: 4.953 ns and 2.081 ns, extracted (r20: 4.449 and 1.714 ns; r10: 3.671 and 1.618 ns) | r26, scripts/clock_tree.tcl |
+| clock pin slew | 150 ps at the typical corner | 122.3 ps at most in every mode, 0 of 10,866 pins over | r26, signoff clocks |
+| port registers near the mean clock arrival | 3% of the period or 500 ps; 1.2 ns in shift | met: clk_core spi_ready 0.143 ns at the slow corner in func and bist, the table collar's group_mismatch[12] 0.798 ns in shift; clk_sample and clk_spi pass | r26, signoff clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner and mode (0 pins over); the spi_miso pad, timed at a 9.7 pF board load, is within its tables | r26, signoff electrical |
+| flops behind clock gates | at least 90% | 94.5% (10,271 of 10,866) | r26, scripts/gated_flops.tcl |
+| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r26, scripts/scan_shift.py |
+| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r26, scripts/reset_four_state.py |
+| memory BIST on the final netlist | passes, a planted fault detected | clean run passes at all 8 starts; a stuck cell in buf_ram4, energy_ram1 or the table is reported in BIST_RESULT at all 8 starts | r26, scripts/bist_fault.py |
+| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | r26, signoff mutants |
+| coverage | 90% of lines and branches | 98.74% of lines, 97.82% of branches | r26, signoff coverage |
+| idle and partial power | 15% and 40% of full load | 8.35% and 39.12% (5.335 and 24.981 mW of 63.859 mW), pass; clock tree 35.7% of full load (22.827 mW) | r26, scripts/power_ratios.py, final netlist with extracted parasitics |
+| idle SRAM enables | energy never, buffer only on writes | met | r26, scripts/power_ratios.py |
+| static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r26, signoff ir, all twelve core supply pads as sources |
+| DRC, LVS | clean | DRC (main deck and density, 591 rules): passes. LVS passes (27 of 27 items: 703,702 instances, 82,868 nets, 34 ports). The kit's extra rules were not run on r26 (on r20 they found only the main deck's two items, which later runs no longer have) | r26, signoff drc and lvs |
+| gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6) and the synthesized netlist (equiv, 6 of 6) | r26, signoff gatesim and rtl |
 
 ## Open items
 
-The pending list (`signoff/pending`) holds each miss with its figure and run:
-setup (slack), the clock tree's insertion and skew, the ECO's repair
-without buffering, four table-write cases of the third design review (T2 to
-T5), late passes on thin channels, the clock update's noise for finer
-Doppler steps, and the SRAM pins whose registers the RTL shares. The
-electrical and clocks rows went before run r25's sign-off, which passed
-both checks. The next step for setup is in the ECO's useful-skew step: it
-judges a register's room for hold by the worst of all its data pins, the
-scan input included, and so gave accumulator_high[30] (0.179 ns of hold
-slack against the 0.18 ns that the smallest buffer needs) no cell in any
-round, although the hold repair could pad its scan input without touching
-the functional path. The ECO script now judges only the functional pins;
-trial r25t (one more round on r25's layout with it) gave +0.04 ns of setup
-and TNS 0 in the flow's final report, with hold +0.09 ns (runs/r25_closure.rst),
-without a sign-off run. Next is a whole `make signoff` at one commit.
+The pending list (`signoff/pending`) holds each open item with its figure
+and run: the clock tree's insertion and skew, the ECO's repair without
+buffering, four table-write cases of the third design review (T2 to T5),
+the specification's slot mapping beside a confirm slot, late passes on
+thin channels, the clock update's noise for finer Doppler steps, and the
+SRAM pins whose registers the RTL shares. None of them is a sign-off
+check, so r26's sign-off passes with them listed.
+
+Branch `review-fixes` holds the fixes of review cases T2, T3 and T5 in the
+walk engine and the energy unit, the specification's text for T2 to T5,
+and a bench case for each that fails on the signed-off RTL (T4 needed no
+RTL change, and its case fails on a walk that reserves slots from the live
+confirming mask). It also holds case T10: the specification and the
+reference model now fill the slots in walk order, as the RTL does, with
+bench checks at lane_limit 3 and 12. On that branch the bench, coverage and
+mutants pass (26 of 30, 17 of 20) and a CI run passes. Its flow does not:
+run r28 stopped in the global route stage's hold repair on GRT-0232
+(routing congestion too high in the incremental global route), although
+the first global route had no overflow, and the T5 fix's record of counted
+lanes (152 flops) raised the placed utilization from 48.0% to 48.4%, so
+the routed utilization would come close to 52%. The next step is to read
+that stage's congestion map and the hold repair's inserted cells on the
+branch before it goes to main.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
 layout (863 rules with the main deck and density, 18,961 s) found only the
 main deck's two items, M2.j and TV2.b, which r23 no longer has; they were not
-run to their end on r23, r24 or r25 (a run takes about five hours on one
-core: one started on r24f's layout beside run r25 was stopped unfinished
-after about three hours). The kit's antenna deck, changed as the sign-off command's notes
+run to their end on r23, r24, r25 or r26 (a run takes about five hours:
+one started on r24f's layout beside run r25 was stopped unfinished after
+about three hours, and one on r25's GDS, started beside run r26, had not
+ended after four and a half hours when r26 was recorded). The kit's antenna deck, changed as the sign-off command's notes
 give it so that a gate counts as protected only by a diode on its own net,
 found no item on r20's GDS (1 h 20 min on one core);
 that is one run of the kit's deck, not a project check, and it has not been
@@ -159,6 +164,16 @@ says how each view is made and what it covers.
 
 ## Closure runs
 
+Run r26 (runs/r26_closure.rst) is `make signoff` at `0d9047a` in a clean
+clone whose build folder held copies of run r25's synth-to-route results
+with their source stamps; make found those stages up to date and built the
+ECO rounds with the useful-skew step that judges hold on the functional
+data pins only, the final and GDS stages, then ran the sign-off command at
+`638c5ec` (which only takes the slack row out of the pending list) and the
+project's checks. No flow source changed during the run. Run r27 rebuilt
+synth to global route at `0d9047a` from an empty build folder, byte for
+byte the same as r25's, and was stopped there.
+
 Run r25 (runs/r25_closure.rst) ran from an empty build folder in a clean
 clone: synth to route at `93a3d83`, then `make signoff` at `7440472`, which
 found those stages up to date (their sources are the same) and built the
@@ -174,15 +189,15 @@ kept (`make -o` for each round and the final database). Run r24 (runs/r24_closur
 `fa5ef0a` to `a8da418`, with its first two ECO rounds from `35fd804`'s
 script and the sign-off command and checks started by hand.
 
-| item | r23 (release 1.0) | r24 | r24f | r25 |
-|---|---|---|---|---|
-| setup, slow corner | -0.489 ns, 61 endpoints | -0.121 ns, 26 endpoints | -0.131 ns, 15 endpoints (0.66 ns in all) | -0.072 ns, 2 endpoints (0.134 ns in all) |
-| hold | -0.277 ns fast, -0.193 ns typical | met at every corner and mode | met at every corner and mode | met at every corner and mode: +0.091 ns fast, +0.161 ns typical, +0.207 ns slow |
-| SRAM pin slew / capacitance, slow corner | 7 / 15 pins | 9 / 12 pins | none: every electrical item passes at every corner and mode | none: every electrical item passes |
-| clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | 0.598 ns; shift 1.345 ns | 0.270 ns (spi_ready); shift 0.804 ns (group_mismatch[12]); pass |
-| clock tree insertion / skew | 5.175 / 2.308 ns | 5.014 / 2.139 ns | 5.024 / 2.146 ns | 4.953 / 2.068 ns |
-| idle / partial power | 8.42% / 39.15% | 8.40% / 39.13% of 63.855 mW | 8.40% / 39.16% of 63.879 mW | 8.37% / 39.12% of 63.849 mW |
-| sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | SIGNOFF FAIL: 27 passed; failed: electrical, only because its pending row has nothing under it; open: slack, clocks (DRC, LVS, IR, gate-level and netlist checks pass) | SIGNOFF OPEN: 28 passed; open: slack (clocks, electrical, DRC, LVS, IR 0.555%, gate-level and netlist checks pass) |
+| item | r23 (release 1.0) | r24 | r24f | r25 | r26 |
+|---|---|---|---|---|---|
+| setup, slow corner | -0.489 ns, 61 endpoints | -0.121 ns, 26 endpoints | -0.131 ns, 15 endpoints (0.66 ns in all) | -0.072 ns, 2 endpoints (0.134 ns in all) | +0.079 ns |
+| hold | -0.277 ns fast, -0.193 ns typical | met at every corner and mode | met at every corner and mode | met at every corner and mode: +0.091 ns fast, +0.161 ns typical, +0.207 ns slow | met at every corner and mode: +0.091 ns fast, +0.167 ns typical, +0.220 ns slow |
+| SRAM pin slew / capacitance, slow corner | 7 / 15 pins | 9 / 12 pins | none: every electrical item passes at every corner and mode | none: every electrical item passes | none: every electrical item passes |
+| clk_core port skew, slow corner (limit 0.5 ns; shift 1.2 ns) | 0.754 ns; shift 1.473 ns | 0.586 ns; shift 1.339 ns | 0.598 ns; shift 1.345 ns | 0.270 ns (spi_ready); shift 0.804 ns (group_mismatch[12]); pass | 0.143 ns (spi_ready); shift 0.798 ns (group_mismatch[12]); pass |
+| clock tree insertion / skew | 5.175 / 2.308 ns | 5.014 / 2.139 ns | 5.024 / 2.146 ns | 4.953 / 2.068 ns | 4.953 / 2.081 ns |
+| idle / partial power | 8.42% / 39.15% | 8.40% / 39.13% of 63.855 mW | 8.40% / 39.16% of 63.879 mW | 8.37% / 39.12% of 63.849 mW | 8.35% / 39.12% of 63.859 mW |
+| sign-off verdict | SIGNOFF FAIL (clocks; open: slack, electrical) | SIGNOFF OPEN: 26 passed; open: slack, clocks, electrical (DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | SIGNOFF FAIL: 27 passed; failed: electrical, only because its pending row has nothing under it; open: slack, clocks (DRC, LVS, IR, gate-level and netlist checks pass) | SIGNOFF OPEN: 28 passed; open: slack (clocks, electrical, DRC, LVS, IR 0.555%, gate-level and netlist checks pass) | SIGNOFF PASS: 29 passed |
 
 Run r24f takes r24's layout after its second ECO round and runs the third
 round again at commit `a86331f`, whose margin check finds SRAM bus pins
