@@ -146,7 +146,8 @@ route, three ECO rounds, final, gds), each restarting from its own saved
 database when its scripts change. `make checks` runs the project's own checks
 on the final database, and `make signoff` rebuilds everything and runs the
 whole `signoff` command on 8 cores with `--record`, which renews
-runs/signoff.csv for its record check, with the project's checks beside it. Whole runs leave out the kit's extra
+runs/signoff.csv for its record check, with the project's checks beside it. Its recipe calls `$(MAKE) checks`, so even `make -n signoff` runs
+the sign-off command. Whole runs leave out the kit's extra
 DRC rules (`decks.extra_rules = false`), whose deck runs on one core for
 hours on this die; `signoff run signoff/kladno_chip_extra_rules.toml --only
 drc -D build=build/NAME` runs them on their own. Results go to `build/flow`,
