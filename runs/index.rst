@@ -383,3 +383,58 @@ table.
      - 63,444 in Yosys's count, against 62,471 for r26's netlist (14,159 um^2 more)
      - 2186.9 x 2188.6; 48.4% placed in a CI run at the same sources (r26's sources: 48.0%)
      - none
+   * - r29
+     - 12
+     - make signoff at beff373 from an empty build folder; every stage the same as r26's (SHA-1; the GDS apart from its time stamps); SIGNOFF_R29_INDEX
+     - +0.079 / +0.079 (sign-off)
+     - 0.00 (sign-off)
+     - met at every corner (sign-off), +0.091 fast
+     - 0 in the first global route; no ECO round's global route stopped on overflow
+     - sign-off DRC clean (main deck and density); LVS pass
+     - 62,442
+     - 2186.9 x 2188.6, 51.70% routed
+     - r29_empty_folder.rst
+   * - r30
+     - 12
+     - make signoff on the counted-lane record's RTL with -allow_congestion in the grt stage's incremental routes, from an empty build folder; stopped in the clock tree stage for the lighter T5 fix
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 63,444 in Yosys's count (r28's netlist, SHA-1)
+     - 2186.9 x 2188.6
+     - r31_lean_t5.rst
+   * - r31
+     - 12
+     - make signoff on branch lean-t5 (lighter T5 fix) from an empty build folder; stopped after 2 h 10 min in the grt stage's hold repair
+     - -0.46 after the tree (flow); -1.53 at global route
+     - -2.31 after the tree (flow)
+     - -1.554 before the grt stage's repair (flow), TNS -345.3
+     - 0 in the first global route (38 extra iterations)
+     - not run
+     - 67,153 in the unit table (2,776 um^2 more than r26's netlist)
+     - 2186.9 x 2188.6; placed 2,306,855 um^2 (r29: 2,299,759)
+     - r31_lean_t5.rst
+   * - r32
+     - 12
+     - as r31, with drivers of SRAM clock pins over 0.18 ns sized up in the grt stage; stopped on EST-0104 in repair_design
+     - -1.53 at global route (flow)
+     - not timed
+     - -1.30 after the sizing (flow)
+     - 0 in the first global route
+     - not run
+     - 67,153 (r31's netlist)
+     - 2186.9 x 2188.6
+     - r31_lean_t5.rst
+   * - x33
+     - 12
+     - trial on r31's placement: a buffer at each SRAM's clock pins after the tree (branch sram-clock-trial); judged at global route and stopped in the grt stage's hold repair
+     - -0.46 after the tree; -1.54 at global route (flow)
+     - -2.31 after the tree (flow)
+     - -0.924 before the grt stage's repair (flow), TNS -219.1
+     - 0 in the first global route (45 extra iterations)
+     - not run
+     - 67,153 (r31's netlist)
+     - 2186.9 x 2188.6
+     - r31_lean_t5.rst

@@ -11,58 +11,58 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
 ![placed cells by unit, run r23 (the placement of run r22, byte for byte)](runs/r22_placed_units.png)
 
-Run r26 (runs/r26_closure.rst) is signed off: `make signoff` at commit
-`0d9047a` built the three ECO rounds, the final and GDS stages, and the
-sign-off command ended **SIGNOFF PASS** (29 checks passed, none open),
-with setup +0.079 ns and hold +0.091 ns at worst over every mode and
-corner. Its synth-to-route stages were taken from run r25's build folder,
-whose sources are the same; a rebuild from an empty build folder (run r27)
-gave byte-identical results up to global routing and was stopped there, so
-r26 is not itself a run from an empty build folder. Of the project's own
-checks, only the clock tree's insertion and skew targets miss (4.953 ns
-and 2.081 ns against 3.5 ns and 0.6 ns), as on every run, and they stay in
-`signoff/pending` with the other open items. Timing is flat, because the
-chip is one level with no hardened partitions.
+Run r29 (runs/r29_empty_folder.rst) is signed off: `make signoff` at
+commit `beff373`, in a clean clone with an empty build folder, built the
+chip from the RTL and the sign-off command ended **SIGNOFF PASS** (29
+checks passed, none open), with setup +0.079 ns and hold +0.091 ns at
+worst over every mode and corner. Every stage's result is the same as run
+r26's (runs/r26_closure.rst), byte for byte up to the final database and
+netlist, and in the GDS apart from its time stamps, so the figures below
+hold for both runs. Of the project's own checks, only the clock tree's
+insertion and skew targets miss (4.953 ns and 2.081 ns against 3.5 ns and
+0.6 ns), as on every run, and they stay in `signoff/pending` with the other
+open items. Timing is flat, because the chip is one level with no hardened
+partitions.
 
 The signed-off RTL still has design review cases T2 to T5 (table writes
 during a dwell and confirm groups). Their fixes, with bench cases, are on
-branch `review-fixes`, which is not on main because the flow stops on its
-RTL at the global route's hold repair (run r28, Open items). Release 1.0
-(run r23, below) is the last `--release` run; no release run has been
-made on r26.
+branch `lean-t5`, whose layout has not yet reached sign-off (Open items).
+Release 1.0 (run r23, below) is the last `--release` run; no release run
+has been made on r26 or r29.
 
 ## Targets and results
 
-Figures are from run r26 (flow at commit `0d9047a`, sign-off command at
-`638c5ec`): the sign-off command's run in `make signoff` and the project's
-checks beside it, unless the run column names another run.
+Figures are from run r29 (`make signoff` at commit `beff373` from an empty
+build folder), whose layout is run r26's: the sign-off command's run in
+`make signoff` and the project's checks beside it, unless the run column
+names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pass length | 1,200 cycles, no gap | 1,200 | r26, signoff bench |
-| last replay word to energies written and tested | at most 48 cycles | 37 | r26, signoff bench |
-| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r26, signoff bench |
-| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | met: setup +0.079 ns in func and bist at the slow corner (multiplicand[0] to accumulator_low[0] in the clock update), +3.329 ns typical, +5.063 ns fast; shift +5.079 ns slow; hold +0.220 ns slow, +0.167 ns typical, +0.091 ns fast in every mode. Run r25: setup -0.072 ns | r26, signoff slack |
-| global route overflow | 0 | 0 in the first global route and in every ECO round | r26 (first global route of r25's build) |
-| detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r26 |
-| cells | about 31,000 planned (59,000 after the first full pass); sign-off allows 1.5 times the limits' 62,000 | 62,442 synthesized (62,412 without buffers and ties), 85,472 standard cells after layout; sign-off size passes | r26 |
-| utilization | 52% | 51.70% on the routed layout | r26, scripts/utilization.tcl |
-| die area | 8,488,000 to 8,489,000 um^2 | 8,488,540 um^2 (2,912.64 x 2,914.38 um) | r26, signoff goals |
-| clk_core insertion, skew | 3.5 ns, 0.6 ns | **missed**: 4.953 ns and 2.081 ns, extracted (r20: 4.449 and 1.714 ns; r10: 3.671 and 1.618 ns) | r26, scripts/clock_tree.tcl |
-| clock pin slew | 150 ps at the typical corner | 122.3 ps at most in every mode, 0 of 10,866 pins over | r26, signoff clocks |
-| port registers near the mean clock arrival | 3% of the period or 500 ps; 1.2 ns in shift | met: clk_core spi_ready 0.143 ns at the slow corner in func and bist, the table collar's group_mismatch[12] 0.798 ns in shift; clk_sample and clk_spi pass | r26, signoff clocks |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner and mode (0 pins over); the spi_miso pad, timed at a 9.7 pF board load, is within its tables | r26, signoff electrical |
-| flops behind clock gates | at least 90% | 94.5% (10,271 of 10,866) | r26, scripts/gated_flops.tcl |
-| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r26, scripts/scan_shift.py |
-| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r26, scripts/reset_four_state.py |
-| memory BIST on the final netlist | passes, a planted fault detected | clean run passes at all 8 starts; a stuck cell in buf_ram4, energy_ram1 or the table is reported in BIST_RESULT at all 8 starts | r26, scripts/bist_fault.py |
-| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | r26, signoff mutants |
-| coverage | 90% of lines and branches | 98.74% of lines, 97.82% of branches | r26, signoff coverage |
-| idle and partial power | 15% and 40% of full load | 8.35% and 39.12% (5.335 and 24.981 mW of 63.859 mW), pass; clock tree 35.7% of full load (22.827 mW) | r26, scripts/power_ratios.py, final netlist with extracted parasitics |
-| idle SRAM enables | energy never, buffer only on writes | met | r26, scripts/power_ratios.py |
-| static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r26, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | DRC (main deck and density, 591 rules): passes. LVS passes (27 of 27 items: 703,702 instances, 82,868 nets, 34 ports). The kit's extra rules were not run on r26 (on r20 they found only the main deck's two items, which later runs no longer have) | r26, signoff drc and lvs |
-| gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6) and the synthesized netlist (equiv, 6 of 6) | r26, signoff gatesim and rtl |
+| pass length | 1,200 cycles, no gap | 1,200 | r29, signoff bench |
+| last replay word to energies written and tested | at most 48 cycles | 37 | r29, signoff bench |
+| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r29, signoff bench |
+| clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | met: setup +0.079 ns in func and bist at the slow corner (multiplicand[0] to accumulator_low[0] in the clock update), +3.329 ns typical, +5.063 ns fast; shift +5.079 ns slow; hold +0.220 ns slow, +0.167 ns typical, +0.091 ns fast in every mode. Run r25: setup -0.072 ns | r29, signoff slack |
+| global route overflow | 0 | 0 in the first global route and in every ECO round | r29 |
+| detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r29 |
+| cells | about 31,000 planned (59,000 after the first full pass); sign-off allows 1.5 times the limits' 62,000 | 62,442 synthesized (62,412 without buffers and ties), 85,472 standard cells after layout; sign-off size passes | r29 |
+| utilization | 52% | 51.70% on the routed layout | r29, scripts/utilization.tcl |
+| die area | 8,488,000 to 8,489,000 um^2 | 8,488,540 um^2 (2,912.64 x 2,914.38 um) | r29, signoff goals |
+| clk_core insertion, skew | 3.5 ns, 0.6 ns | **missed**: 4.953 ns and 2.081 ns, extracted (r20: 4.449 and 1.714 ns; r10: 3.671 and 1.618 ns) | r29, scripts/clock_tree.tcl |
+| clock pin slew | 150 ps at the typical corner | 122.3 ps at most in every mode, 0 of 10,866 pins over | r29, signoff clocks |
+| port registers near the mean clock arrival | 3% of the period or 500 ps; 1.2 ns in shift | met: clk_core spi_ready 0.143 ns at the slow corner in func and bist, the table collar's group_mismatch[12] 0.798 ns in shift; clk_sample and clk_spi pass | r29, signoff clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner and mode (0 pins over); the spi_miso pad, timed at a 9.7 pF board load, is within its tables | r29, signoff electrical |
+| flops behind clock gates | at least 90% | 94.5% (10,271 of 10,866) | r29, scripts/gated_flops.tcl |
+| scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r29, scripts/scan_shift.py |
+| no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r29, scripts/reset_four_state.py |
+| memory BIST on the final netlist | passes, a planted fault detected | clean run passes at all 8 starts; a stuck cell in buf_ram4, energy_ram1 or the table is reported in BIST_RESULT at all 8 starts | r29, scripts/bist_fault.py |
+| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | r29, signoff mutants |
+| coverage | 90% of lines and branches | 98.74% of lines, 97.82% of branches | r29, signoff coverage |
+| idle and partial power | 15% and 40% of full load | 8.35% and 39.12% (5.335 and 24.981 mW of 63.859 mW), pass; clock tree 35.7% of full load (22.827 mW) | r29, scripts/power_ratios.py, final netlist with extracted parasitics |
+| idle SRAM enables | energy never, buffer only on writes | met | r29, scripts/power_ratios.py |
+| static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r29, signoff ir, all twelve core supply pads as sources |
+| DRC, LVS | clean | DRC (main deck and density, 591 rules): passes. LVS passes (27 of 27 items: 703,702 instances, 82,868 nets, 34 ports). EXTRA_RULES_CELL | r29, signoff drc and lvs |
+| gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6) and the synthesized netlist (equiv, 6 of 6) | r29, signoff gatesim and rtl |
 
 ## Open items
 
@@ -72,23 +72,43 @@ buffering, four table-write cases of the third design review (T2 to T5),
 the specification's slot mapping beside a confirm slot, late passes on
 thin channels, the clock update's noise for finer Doppler steps, and the
 SRAM pins whose registers the RTL shares. None of them is a sign-off
-check, so r26's sign-off passes with them listed.
+check, so r29's sign-off passes with them listed.
 
-Branch `review-fixes` holds the fixes of review cases T2, T3 and T5 in the
-walk engine and the energy unit, the specification's text for T2 to T5,
+Branch `lean-t5` holds the fixes of review cases T2 and T3 in the walk
+engine and of T5 in the energy unit, the specification's text for T2 to T5
 and a bench case for each that fails on the signed-off RTL (T4 needed no
 RTL change, and its case fails on a walk that reserves slots from the live
-confirming mask). It also holds case T10: the specification and the
-reference model now fill the slots in walk order, as the RTL does, with
-bench checks at lane_limit 3 and 12. On that branch the bench, coverage and
-mutants pass (26 of 30, 17 of 20) and a CI run passes. Its flow does not:
-run r28 stopped in the global route stage's hold repair on GRT-0232
-(routing congestion too high in the incremental global route), although
-the first global route had no overflow, and the T5 fix's record of counted
-lanes (152 flops) raised the placed utilization from 48.0% to 48.4%, so
-the routed utilization would come close to 52%. The next step is to read
-that stage's congestion map and the hold repair's inserted cells on the
-branch before it goes to main.
+confirming mask). T5 is fixed by a write of 0, in a confirm group's first
+counted step, to each of lanes 0 to 8 left out of the group (22 cells). A
+first fix kept a record of the lanes each channel had counted (152 flops,
+branch `review-fixes`); with it run r28's global route stage stopped on
+routing congestion in its hold repair, and the placed utilization rose
+from 48.0% to 48.4%. The branch also holds case T10: the specification and
+the reference model fill the slots in walk order, as the RTL does, with
+bench checks at lane_limit 3 and 12. On `lean-t5` the bench, coverage
+(98.89% of lines, 97.99% of branches) and mutants (26 of 30, 17 of 20)
+pass, and a CI run passes.
+
+Its layout has not reached sign-off (runs/r31_lean_t5.rst). Run r31,
+`make signoff` from an empty build folder, was stopped after 2 h 10 min in
+the global route stage's hold repair, which started at -1.554 ns (TNS
+-345 ns) on table_ram's inputs against -0.774 ns (TNS -112 ns) on r29. On
+the global routes one clock leaf serves the clock pins of four SRAMs at
+three times its estimated load, and table_ram's A_CLK sees 1.1 ns of slew,
+which raises the macro's hold time from 0.43 to 1.15 ns. Sizing that
+leaf's driver up (run r32) moved the hold only to -1.30 ns and stopped on
+EST-0104, and was taken out again. A buffer at each SRAM's clock pins
+after the tree (trial x33, branch `sram-clock-trial`) started the repair at -0.924 ns
+(TNS -219 ns). The next step is to give the SRAM clock pins leaves of
+their own in the tree, or to leave SRAM input hold to the ECO rounds,
+which repair it on extracted parasitics.
+
+Branch `grid-noise`, on top of `lean-t5`, makes the clock update's
+Doppler measurement noise follow the channel's Doppler step
+(R_D = h^2 / 3), with an update-run case at h = 1 that fails on the
+signed-off RTL. Bench, coverage and mutants pass on it. It adds 298 cells
+to the clock update and has not been through the flow, and the update run
+compares R_D with the model at h = 16 and h = 1 only.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
@@ -164,6 +184,12 @@ doc/pinout.rst; `make units` draws the placed cells by unit. doc/integration.rst
 says how each view is made and what it covers.
 
 ## Closure runs
+
+Run r29 (runs/r29_empty_folder.rst) is `make signoff` at `beff373` in a
+clean clone with an empty build folder. Its synthesized netlist, every
+layout database and the final netlist have the same SHA-1 as run r26's,
+and its GDS differs from r26's only in the time stamps of its records, so
+the r26 column below holds for r29 too.
 
 Run r26 (runs/r26_closure.rst) is `make signoff` at `0d9047a` in a clean
 clone whose build folder held copies of run r25's synth-to-route results
