@@ -385,7 +385,7 @@ table.
      - none
    * - r29
      - 12
-     - make signoff at beff373 from an empty build folder; every stage the same as r26's (SHA-1; the GDS apart from its time stamps); SIGNOFF_R29_INDEX
+     - make signoff at beff373 from an empty build folder; every stage the same as r26's (SHA-1; the GDS apart from its time stamps); SIGNOFF PASS (29 passed)
      - +0.079 / +0.079 (sign-off)
      - 0.00 (sign-off)
      - met at every corner (sign-off), +0.091 fast

@@ -28,4 +28,34 @@ Stages::
 Sign-off of r29
 ---------------
 
-SIGNOFF_RESULT
+The sign-off command (8 jobs, ``--record``, 13:00 to 14:30 UTC) ended
+**SIGNOFF PASS**: 29 checks passed; not applicable: frozen, rebuilt,
+levels, faults, record. Of its 133 figures all but one equal r26's, the
+exception being the rtl check's simulation time (46.2 s against 40.9 s),
+and runs/signoff.csv did not change. Excerpts::
+
+   PASS  slack        57 of 57 items passed, 1386 s
+   PASS  electrical   28 of 28 items passed, 1374 s
+   PASS  clocks       33 of 33 items passed, 2962 s
+   PASS  drc          3 of 3 items passed, 3428 s
+   PASS  ir           2 of 2 items passed, 3666 s
+   PASS  gatesim      24 of 24 items passed, 4406 s
+   PASS  lvs          27 of 27 items passed, 4529 s
+   PASS  mutants      2 of 2 items passed, 4677 s
+   PASS  rtl          6 of 6 items passed, 5560 s
+   SIGNOFF PASS kladno_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's checks beside it gave r26's figures: clock tree insertion
+4.953 ns and skew 2.081 ns (FAIL, pending), utilization 51.70% (85,472
+standard cells), gated flops 94.5%, idle 8.35% and partial 39.12% of full
+load, and scan shift, four-state reset and BIST with planted faults
+passing. So ``make signoff`` exits 1 on the clock tree check alone.
+
+The kit's extra DRC rules were not part of the run. They ran beside it on
+r26's GDS, which has r29's shapes: five of the six parts of the extra deck
+ended with no item, and the sixth (extra0) had not ended after 5.7 hours
+on one core when it was stopped.
+
+
+``make views`` on r26's build folder (the same layout) wrote the hand-off
+views and read each back, ending VIEWS PASS.

@@ -105,7 +105,7 @@ the macro's halo (15 buffers, branch ``sram-clock-trial``). The tree stage
 then inserted 2,629 hold buffers (r31: 2,595) with setup at -0.46 ns as
 in r31. The grt stage's hold repair started at -0.924 ns (TNS -219.1 ns,
 u_table_ram A_DIN[17]), against r31's -1.554 ns and r29's -0.774 ns
-(TNS -112.5 ns). Its repair had not ended when the trial was stopped. A
+(TNS -112.5 ns). Its repair had not ended after 1 h 40 min, when the trial was stopped. A
 leaf per SRAM in the tree itself, or a grt stage that leaves SRAM input
 hold to the ECO rounds, which repair it on extracted parasitics, are the
 candidates for the next run.

@@ -61,7 +61,7 @@ names another run.
 | idle and partial power | 15% and 40% of full load | 8.35% and 39.12% (5.335 and 24.981 mW of 63.859 mW), pass; clock tree 35.7% of full load (22.827 mW) | r29, scripts/power_ratios.py, final netlist with extracted parasitics |
 | idle SRAM enables | energy never, buffer only on writes | met | r29, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r29, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | DRC (main deck and density, 591 rules): passes. LVS passes (27 of 27 items: 703,702 instances, 82,868 nets, 34 ports). EXTRA_RULES_CELL | r29, signoff drc and lvs |
+| DRC, LVS | clean | DRC (main deck and density, 591 rules): passes. LVS passes (27 of 27 items: 703,702 instances, 82,868 nets, 34 ports). The kit's extra rules, run on r26's GDS (the same shapes) beside r29, ended with no item in five of their six parts; the sixth (extra0) had not ended after 5.7 h on one core (on r20 the whole set found only the main deck's two items, which later runs no longer have) | r29, signoff drc and lvs |
 | gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6) and the synthesized netlist (equiv, 6 of 6) | r29, signoff gatesim and rtl |
 
 ## Open items
@@ -113,11 +113,16 @@ compares R_D with the model at h = 16 and h = 1 only.
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
 layout (863 rules with the main deck and density, 18,961 s) found only the
-main deck's two items, M2.j and TV2.b, which r23 no longer has; they were not
-run to their end on r23, r24, r25 or r26 (a run takes about five hours:
-one started on r24f's layout beside run r25 was stopped unfinished after
-about three hours, and one on r25's GDS, started beside run r26, had not
-ended after four and a half hours when r26 was recorded). The kit's antenna deck, changed as the sign-off command's notes
+main deck's two items, M2.j and TV2.b, which r23 no longer has. On r26's
+GDS, whose shapes are r29's, `signoff run
+signoff/kladno_chip_extra_rules.toml --only drc` (6 jobs, started at 08:28
+UTC beside r29) ended five of the six parts of the extra deck with no item
+(extra1 to extra5, the last at 12:15 UTC), and the main deck's front-end,
+back-end, wells and density parts with no counted item (the back end's 653
+Pad.fR markers are the kit's bond pad against its I/O cell, which sign-off
+notes and does not count). The sixth part, extra0, runs flat on one core
+and had not ended after 5.7 hours, when the run was stopped for this
+record, so the extra rules have no verdict on a closure layout. The kit's antenna deck, changed as the sign-off command's notes
 give it so that a gate counts as protected only by a diode on its own net,
 found no item on r20's GDS (1 h 20 min on one core);
 that is one run of the kit's deck, not a project check, and it has not been
