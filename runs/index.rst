@@ -438,3 +438,58 @@ table.
      - 67,153 (r31's netlist)
      - 2186.9 x 2188.6
      - r31_lean_t5.rst
+   * - x34
+     - 12
+     - trial on r31's placement with a clock leaf for each SRAM (macro clusters of two pins within 20 um); judged at global route and stopped in the grt stage's hold repair
+     - -0.46 after the tree; -1.86 at global route (flow)
+     - -2.31 after the tree (flow)
+     - -0.738 before the grt stage's repair (flow), TNS -268.7
+     - 0 in the first global route
+     - not run
+     - 67,153 (r31's netlist)
+     - 2186.9 x 2188.6
+     - r35_sram_leaves.rst
+   * - r35
+     - 12
+     - make gds on branch gn-t5 (lean-t5, grid noise, a leaf for each SRAM, setup repair in the grt stage); final layout and GDS; make signoff on it fails slack (-0.114 ns) and electrical (buf_ram0's clock pins, 0.691 ns against 0.595 ns)
+     - -0.11 on the final layout (flow); -0.614 after the grt stage's setup repair
+     - -0.18 (flow)
+     - +0.10 (flow)
+     - 0 in the first global route; 0 gcells over after the grt stage's repairs
+     - sign-off DRC and LVS not yet ended at this record
+     - 63,410 in Yosys's count (1,011,377 um^2, r29: 1,005,375)
+     - 2186.9 x 2188.6; final area 2,473,535 um^2 (r29: 2,474,437)
+     - r35_sram_leaves.rst
+   * - x37
+     - 12
+     - make gds with a fourth ECO round from r35's routed layout; stopped in its second round for the SRAM clock buffer change
+     - not timed
+     - not timed
+     - not timed
+     - 0 (r35's routes)
+     - not run
+     - 63,410 (r35's netlist)
+     - 2186.9 x 2188.6
+     - r35_sram_leaves.rst
+   * - x38
+     - 12
+     - trial: a fourth ECO round with the SRAM clock buffer change, run by hand on r35's third-round layout, and the final stage by hand
+     - +0.12 (flow)
+     - 0.00 (flow)
+     - +0.06 (flow)
+     - 0 (ECO route)
+     - not run
+     - 63,410 (r35's netlist)
+     - 2186.9 x 2188.6; final area 2,473,706 um^2
+     - r35_sram_leaves.rst
+   * - r39
+     - 12
+     - make gds on gn-t5 at d3975be from r35's routed layout (four ECO rounds with the SRAM clock buffer change); in its first ECO round at this record
+     - not timed at this record
+     - not timed
+     - not timed
+     - 0 (r35's routes)
+     - not run
+     - 63,410 (r35's netlist)
+     - 2186.9 x 2188.6
+     - r35_sram_leaves.rst

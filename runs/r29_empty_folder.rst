@@ -54,7 +54,15 @@ passing. So ``make signoff`` exits 1 on the clock tree check alone.
 The kit's extra DRC rules were not part of the run. They ran beside it on
 r26's GDS, which has r29's shapes: five of the six parts of the extra deck
 ended with no item, and the sixth (extra0) had not ended after 5.7 hours
-on one core when it was stopped.
+on one core when it was stopped. A later run of the same configuration on
+r29's own GDS (``signoff run signoff/kladno_chip_extra_rules.toml --only
+drc -j 6``, started at 14:55 UTC after r29 ended, beside layout
+runs) ended all parts, extra0 after about 3 h 50 min::
+
+   PASS  drc          3 of 3 items passed, 14186 s
+         note: not counted: 653 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+So r29's layout is clean by the kit's main deck, density and extra rules.
 
 
 ``make views`` on r26's build folder (the same layout) wrote the hand-off

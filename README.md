@@ -26,7 +26,8 @@ partitions.
 
 The signed-off RTL still has design review cases T2 to T5 (table writes
 during a dwell and confirm groups). Their fixes, with bench cases, are on
-branch `lean-t5`, whose layout has not yet reached sign-off (Open items).
+branch `gn-t5`, whose layout (run r35) has not yet reached sign-off (Open
+items).
 Release 1.0 (run r23, below) is the last `--release` run; no release run
 has been made on r26 or r29.
 
@@ -61,7 +62,7 @@ names another run.
 | idle and partial power | 15% and 40% of full load | 8.35% and 39.12% (5.335 and 24.981 mW of 63.859 mW), pass; clock tree 35.7% of full load (22.827 mW) | r29, scripts/power_ratios.py, final netlist with extracted parasitics |
 | idle SRAM enables | energy never, buffer only on writes | met | r29, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r29, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | DRC (main deck and density, 591 rules): passes. LVS passes (27 of 27 items: 703,702 instances, 82,868 nets, 34 ports). The kit's extra rules, run on r26's GDS (the same shapes) beside r29, ended with no item in five of their six parts; the sixth (extra0) had not ended after 5.7 h on one core (on r20 the whole set found only the main deck's two items, which later runs no longer have) | r29, signoff drc and lvs |
+| DRC, LVS | clean | DRC (main deck and density, 591 rules): passes. LVS passes (27 of 27 items: 703,702 instances, 82,868 nets, 34 ports). The kit's extra rules on r29's GDS pass (3 of 3, 14,186 s, 6 jobs; the 653 Pad.fR markers of the kit's bond pad against its I/O cell are noted and not counted) | r29, signoff drc and lvs; extra rules: signoff/kladno_chip_extra_rules.toml on r29's GDS |
 | gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6) and the synthesized netlist (equiv, 6 of 6) | r29, signoff gatesim and rtl |
 
 ## Open items
@@ -89,40 +90,74 @@ bench checks at lane_limit 3 and 12. On `lean-t5` the bench, coverage
 (98.89% of lines, 97.99% of branches) and mutants (26 of 30, 17 of 20)
 pass, and a CI run passes.
 
-Its layout has not reached sign-off (runs/r31_lean_t5.rst). Run r31,
-`make signoff` from an empty build folder, was stopped after 2 h 10 min in
-the global route stage's hold repair, which started at -1.554 ns (TNS
--345 ns) on table_ram's inputs against -0.774 ns (TNS -112 ns) on r29. On
-the global routes one clock leaf serves the clock pins of four SRAMs at
-three times its estimated load, and table_ram's A_CLK sees 1.1 ns of slew,
-which raises the macro's hold time from 0.43 to 1.15 ns. Sizing that
-leaf's driver up (run r32) moved the hold only to -1.30 ns and stopped on
-EST-0104, and was taken out again. A buffer at each SRAM's clock pins
-after the tree (trial x33, branch `sram-clock-trial`) started the repair at -0.924 ns
-(TNS -219 ns). The next step is to give the SRAM clock pins leaves of
-their own in the tree, or to leave SRAM input hold to the ECO rounds,
-which repair it on extracted parasitics.
+Its layout had not reached sign-off in runs r31 to x33
+(runs/r31_lean_t5.rst): the global route stage's hold repair started at
+-1.554 ns (TNS -345 ns) on table_ram's inputs, because the tree builder's
+macro tree gave one clock leaf the clock pins of four SRAMs (its default is
+four pins within 1,569 um), and table_ram's A_CLK saw 1.1 ns of slew on the
+global routes. The clock tree stage now asks for macro clusters of two
+pins within 20 um, so each SRAM's A_CLK and A_BIST_CLK have a leaf of
+their own. On r31's placement that started the repair at -0.738 ns (trial
+x34, runs/r35_sram_leaves.rst).
 
-Branch `grid-noise`, on top of `lean-t5`, makes the clock update's
-Doppler measurement noise follow the channel's Doppler step
-(R_D = h^2 / 3), with an update-run case at h = 1 that fails on the
-signed-off RTL. Bench, coverage and mutants pass on it. It adds 298 cells
-to the clock update and has not been through the flow, and the update run
-compares R_D with the model at h = 16 and h = 1 only.
+Branch `gn-t5` carries `lean-t5`, the clock tree change, the grid-noise
+change below and three global route stage fixes, and is the candidate for
+the next sign-off. Its run r35 (runs/r35_sram_leaves.rst) read setup at
+-2.18 ns on its first global route (r29: -1.46 ns), so the grt stage now
+repairs setup on the global routes for the worst 5% of failing endpoints,
+which reached -0.614 ns. The stage's antenna repair takes
+`-allow_congestion`, without which it left the router with no usable
+routes (EST-0005), and its overflow count reads the congestion report that
+the router really writes. Its final layout and GDS read setup -0.11 ns
+(TNS -0.18 ns, two endpoints on buf_ram1's collar compare) and hold
++0.10 ns in the flow's report, at 2,473,535 um^2 of cells and macros
+(r29: 2,474,437). The sign-off command on that layout (run r35, beside
+the next runs) fails slack on the same two endpoints (-0.114 ns) and
+electrical on buf_ram0's A_CLK and A_BIST_CLK (0.691 ns against the macro's
+0.595 ns at the slow corner), because the tree builder hangs an SRAM whose
+clock pins form a cluster of their own straight on a macro tree net that
+runs on to other sinks. The ECO's SRAM clock pass now gives the clock pins
+of such an SRAM a buffer of their own outside the macro's halo; a fourth
+ECO round with it, run by hand on r35's third-round layout (trial x38),
+ended at setup +0.12 ns, TNS 0 and hold +0.06 ns in the flow's report.
+Run r39 (`make gds` with four ECO rounds from r35's routed layout) and its
+sign-off are the next step.
+
+Branch `gn-t5` also holds the grid-noise change: the clock update's
+Doppler measurement noise follows the channel's Doppler step
+(R_D = h^2 / 3, 298 cells), with update-run cases that compare the update
+with the model at h = 16, 8, 4, 2 and 1. At h = 8, 4, 2 and 1 a one-unit
+error in R_D fails the run; at h = 16 only an error of four units or more
+does (scripts/noise_sensitivity.py gives 0.64 tolerances as the best miss
+for one unit there). It holds a bist run with stuck bits planted in the
+SRAM model as well, which catches the mutant that holds buf_ram4's BIST
+background at 1. That run has a bench of its own, because the bind into the
+SRAM model reaches inside the design, and it counts for coverage and
+mutants only (27 of 30 and 17 of 20 with it, 26 of 30 and 17 of 20 by the
+main bench alone; 99.179% of lines and 98.24% of branches).
+
+Branch `walk-speed` is a first attempt at the late passes. Two probes per
+shell visit let the walk skip rows that cannot hold a cell of the shell,
+and a visit to the channel set up last reuses its table reads. The thin
+tilted case of the ellipse run then starts every pass on time (longest
+interval 1,716 cycles in the run, from its eight-channel case; 2,041
+before), and in a simulation of the scheduler alone (scripts/walk_timing.py
+on that branch) the a = 2,694 ellipse goes from 2,869 to 1,200 cycles. The
+spi run's longest interval rises from 2,001 to 2,103 cycles, random sets
+of eight channels still reach 2,349 cycles, and the scheduler grows by 154
+cells, so the branch is not part of `gn-t5`.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
 layout (863 rules with the main deck and density, 18,961 s) found only the
-main deck's two items, M2.j and TV2.b, which r23 no longer has. On r26's
-GDS, whose shapes are r29's, `signoff run
-signoff/kladno_chip_extra_rules.toml --only drc` (6 jobs, started at 08:28
-UTC beside r29) ended five of the six parts of the extra deck with no item
-(extra1 to extra5, the last at 12:15 UTC), and the main deck's front-end,
-back-end, wells and density parts with no counted item (the back end's 653
-Pad.fR markers are the kit's bond pad against its I/O cell, which sign-off
-notes and does not count). The sixth part, extra0, runs flat on one core
-and had not ended after 5.7 hours, when the run was stopped for this
-record, so the extra rules have no verdict on a closure layout. The kit's antenna deck, changed as the sign-off command's notes
+main deck's two items, M2.j and TV2.b, which r23 no longer has. On r29's
+GDS, `signoff run signoff/kladno_chip_extra_rules.toml --only drc` (6
+jobs) passed, 3 of 3, after 14,186 s: the extra deck's six parts, the main
+deck's front-end, back-end and wells parts and density found no counted
+item (the back end's 653 Pad.fR markers are the kit's bond pad against its
+I/O cell, which sign-off notes and does not count). A run on r26's GDS (the
+same shapes) beside r29's sign-off had ended five of the six parts with no
+item and was stopped with extra0 unfinished after 5.7 hours. The kit's antenna deck, changed as the sign-off command's notes
 give it so that a gate counts as protected only by a diode on its own net,
 found no item on r20's GDS (1 h 20 min on one core);
 that is one run of the kit's deck, not a project check, and it has not been
