@@ -12,7 +12,7 @@ the default behind that leaf::
 Each SRAM has A_CLK and A_BIST_CLK 1.5 um apart on its pin edge, so the
 clock tree stage now asks for macro clusters of two within 20 um
 (``-macro_clustering_size 2 -macro_clustering_max_diameter 20``). The
-builder then made 14 macro leaves for the 18 SRAM clock pins, none of
+builder then made 14 macro clusters of the 18 SRAM clock pins, none of
 which spans two SRAMs.
 
 Trial x34

@@ -96,9 +96,9 @@ Its layout had not reached sign-off in runs r31 to x33
 macro tree gave one clock leaf the clock pins of four SRAMs (its default is
 four pins within 1,569 um), and table_ram's A_CLK saw 1.1 ns of slew on the
 global routes. The clock tree stage now asks for macro clusters of two
-pins within 20 um, so each SRAM's A_CLK and A_BIST_CLK have a leaf of
-their own. On r31's placement that started the repair at -0.738 ns (trial
-x34, runs/r35_sram_leaves.rst).
+pins within 20 um, so that no cluster spans two SRAMs. On r31's placement
+that started the repair at -0.738 ns (trial x34,
+runs/r35_sram_leaves.rst).
 
 Branch `gn-t5` carries `lean-t5`, the clock tree change, the grid-noise
 change below and three global route stage fixes, and is the candidate for
