@@ -456,7 +456,7 @@ table.
      - -0.18 (flow)
      - +0.10 (flow)
      - 0 in the first global route; 0 gcells over after the grt stage's repairs
-     - sign-off DRC and LVS not yet ended at this record
+     - sign-off DRC clean (main deck and density); LVS pass (27 of 27)
      - 63,410 in Yosys's count (1,011,377 um^2, r29: 1,005,375)
      - 2186.9 x 2188.6; final area 2,473,535 um^2 (r29: 2,474,437)
      - r35_sram_leaves.rst
@@ -484,7 +484,7 @@ table.
      - r35_sram_leaves.rst
    * - r39
      - 12
-     - make gds on gn-t5 at d3975be from r35's routed layout (four ECO rounds with the SRAM clock buffer change); in its first ECO round at this record
+     - make gds on gn-t5 at d3975be from r35's routed layout (four ECO rounds with the SRAM clock buffer change); in its second ECO round at this record
      - not timed at this record
      - not timed
      - not timed

@@ -130,7 +130,9 @@ written::
 The slew misses are buf_ram0's two clock pins at every corner and mode.
 Lock, design, size, structure, bench, placement, antenna, equiv,
 crossings, coverage, grid, parasitics, corners, constrained, clocks,
-exceptions and sdc passed; the remaining checks were still running.
+exceptions, sdc, power, routing, ir, drc (main deck and density), lvs (27
+of 27) and macros passed by 3,741 s. Gatesim, mutants and rtl were still
+running when this record was written, so the run has no verdict here.
 
 The project's checks beside it (``make checks``) give:
 
@@ -178,5 +180,7 @@ with buf_ram4's collar (+0.123 ns) as the worst setup path. Trial x38 is
 not a flow run: its first three rounds are r35's, made without the change.
 
 Run r39 is ``make gds`` on ``gn-t5`` at ``d3975be`` from r35's routed layout
-(content stamps, so all four ECO rounds run with the change). It was in
-its first ECO round when this record was written.
+(content stamps, so all four ECO rounds run with the change). Its first
+round inserted the three SRAM clock buffers and ended its repair at
+-0.20 ns on the estimate, as r35's did, in 2,702 s beside the sign-off
+run; it was in its second round when this record was written.
