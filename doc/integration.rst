@@ -407,7 +407,8 @@ Run r18 gave 10.2% and 48.5% (partial load missed) of 70.252 mW.
 
 With lane_limit = 3 the walk uses lanes 0 to 2, one quadrant of the lane bank,
 and the other quadrants stay gated. Confirm groups always use lanes 0 to 8,
-so partial load rises while a channel confirms. The chip has no sleep mode.
+so a confirm pass opens quadrants 0 to 2 (its slot then holds no walk cells),
+and partial load rises while a channel confirms. The chip has no sleep mode.
 Its clocks keep running while idle and only the gated units stop.
 
 

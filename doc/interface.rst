@@ -333,8 +333,9 @@ of P11 and P22 per block.
 STATUS
 ------
 
-running is 1 while the search starts passes. It rises at the first pass start
-after search_enable is set with ring_ready = 1 and no BIST running. When
+running is 1 while the search starts passes. It rises one cycle after
+search_enable = 1, ring_ready = 1 and no BIST hold are all true, and the first
+pass starts a pass time (1,200 cycles) or more later. When
 search_enable is cleared no further pass starts, and running falls after the
 energies of the pass in progress are written. A later start begins a new dwell
 from shell 0. Stopping leaves candidates, confirming channels and FOUND as
@@ -360,7 +361,11 @@ FOUND
 -----
 
 A bit is set when its channel's peak is confirmed. Writing 1 clears it and
-returns the channel to the walk from the next dwell. Writing 1 to a bit that
+returns the channel to the walk from the next dwell start, which falls at the
+start of the pass of slot 95 of a dwell's last step (strobe 7), or when
+running rises for the first dwell (specification, Search limits and the shell
+walk). A clear after that point takes effect from the dwell after. Writing 1
+to a bit that
 is 0 has no effect, and a bit that is set in the same cycle stays set.
 
 ENERGY_DATA
@@ -473,9 +478,12 @@ cycles. Every 64-bit word is read or written in one access.
        step. The rest of that step may search cells of the new walk. Unless
        that step is the dwell's final one, the dwell records no candidates.
    * - SPI write to word 2 or 3
-     - the word is stored and the search goes on. Because the energy unit
-       compares candidates with the stored energy, these words should be
-       written only for a channel that is found or not enabled.
+     - the word is stored and the search goes on. The first detection of a
+       channel in a dwell's final step is written to its record whatever
+       word 2 holds, and later detections of that dwell are compared with
+       the recorded energy, so a stored energy from before the dwell never
+       blocks a candidate. These words should still be written only for a
+       channel that is found or not enabled.
    * - SPI read of a record word while the energy unit updates it (candidate
        or peak record)
      - the read returns the half of either the old or the new word, never a
@@ -490,7 +498,8 @@ cycles. Every 64-bit word is read or written in one access.
        in the cycle of the write
    * - any table access during BIST
      - refused from the cycle the BIST start is accepted until BIST is done.
-       Writes are dropped and reads return 0.
+       Writes are dropped, a TABLE write of either half too, so the staging
+       register keeps its value, and reads return 0.
 
 Other resources
 ---------------

@@ -580,23 +580,29 @@ Slot mapping
 ------------
 
 The number of lanes in use is Lu = CONTROL.lane_limit when that is 1 to
-LANES, else LANES. The mapping is count-based and the same in every step of a
-dwell: slot s holds walk cells s x Lu to (s + 1) x Lu - 1 of the dwell, in
-lanes 0 to Lu - 1. When the walk has fewer cells, the remaining lanes and
-slots stay idle with their clocks gated.
-
-Slots 0 to 15 first reserve lanes 0 to 8 for the confirm group of channel s
-when that channel is confirming. The slot's walk cells then take the other
-lanes in lane order. Confirm groups ignore lane_limit. With Lu larger than
-LANES - 9 (3 at 12 lanes), a slot holding a confirm group has room for only
-LANES - 9 of its walk cells, and the others are not searched until the walk
-next reaches them.
+LANES, else LANES. The slots are filled in walk order, and every step of a
+dwell repeats the mapping. A slot holds the next walk cells in lanes 0 to
+Lu - 1, except that in slots 0 to 15 the confirm group of channel s, when that
+channel is confirming, takes lanes 0 to 8 of slot s. The walk cells of that
+slot then take lanes 9 to Lu - 1, and none when Lu <= 9. No walk cell is
+skipped. With channel 0 confirming at Lu = 12, for example, slot 0 holds walk
+cells 0 to 2 in lanes 9 to 11 and slot 1 holds walk cells 3 to 14. Confirm
+groups ignore lane_limit. When the walk has fewer cells, the remaining lanes
+and slots stay idle with their clocks gated.
 
 Search limits and the shell walk
 --------------------------------
 
 All arithmetic uses the table units: code in 1/16 chip, Doppler in 31.25 Hz,
-covariance in their products. At the start of a dwell the scheduler takes the
+covariance in their products. The dwell start, at which the scheduler takes
+FOUND, the confirming channels, the table words and the clock state for the
+dwell, falls at the start of the pass of slot 95 of the previous dwell's last
+step (strobe 7), a pass or more before the dwell's first pass. For the first
+dwell after search_enable is set it falls when running rises. A FOUND clear or
+a table write after that point takes effect from the dwell after. "The next
+dwell start" and "from the next dwell" elsewhere refer to this point.
+
+At the start of a dwell the scheduler takes the
 reference block R, the newest complete block, and computes for each channel
 the centre of its search::
 
@@ -748,9 +754,11 @@ In that simulation, ten random sets of about eight channels, with code and
 Doppler standard deviations of 1 to 60 and 1 to 40 units, gave intervals of
 up to 2,511 cycles. The fixed grid gave up to 3,697 cycles on the same sets,
 while the new walk searched 1.6 to 18 times as many cells in their first
-step. The workload runs without a late pass.
+step. The workload runs without a late pass. These figures are for
+LANES = 12, and other lane counts are not characterized.
 
-A walk continues across dwells, each dwell taking the next 96 x Lu cells. A
+A walk continues across dwells, each dwell taking the next 96 x Lu cells,
+less 9 (or Lu when Lu <= 9) for each slot that holds a confirm group. A
 dwell that reaches the end of the walk leaves its remaining slots idle, and
 the next dwell starts the walk again from shell 0.
 
@@ -787,7 +795,10 @@ In the final step of a search dwell every walk cell with e_new >= THRESHOLD
 is a detection. Per channel the strongest detection becomes the candidate,
 and of equal energies the first in slot and lane order wins. The candidate is
 written to the channel's table words 2 and 3 with its code, Doppler, energy
-and the block its pass replayed. A dwell that ends early (see Ending a dwell
+and the block its pass replayed. The channel's first detection in the step is
+written whatever word 2 holds, and each later one is compared with the
+recorded energy, so an energy stored before the dwell never blocks a
+candidate. A dwell that ends early (see Ending a dwell
 early) records no candidates.
 
 At the next dwell start every channel with a candidate becomes confirming and
@@ -799,7 +810,9 @@ hj' (i' and j' each -1, 0 or +1). The neighbours follow the step so that a
 thin tilted ellipse, whose chord moves by s code units per row, keeps its
 Doppler neighbours near the chord. They are not shifted by the row anchors. A neighbour with q > 9D against the channel's current
 centre is left out and its lane stays idle, so a confirm group never searches
-outside the 3-sigma ellipse. Candidates are kept in absolute code phase and
+outside the 3-sigma ellipse. This holds for the candidate too. A group left
+with no cell ends the confirmation in its first pass, as failed, and the
+channel returns to the walk at the next dwell. Candidates are kept in absolute code phase and
 Doppler, and the group runs every step in slot ch whatever the walk does.
 
 The first counted confirm step writes the group's energies, and later ones
@@ -825,8 +838,11 @@ for the rest of the dwell, and that lane stays idle with its clock gated. The
 slot mapping of the other channels is unchanged, so their search steps and
 confirm groups go on and their dwells end as planned. At the next dwell start
 w rejoins the walk with its new words, at the walk's position like any other
-channel. Shells that the walk has already passed are searched for w when the
-walk next starts from shell 0.
+channel. When that position lies in w's own cells, the next dwell resumes at
+the start of the row in progress, rebuilt from the new words (at w's first
+row in the shell when the position was at its first cell), so a few cells can
+be searched twice and none is skipped. Shells that the walk has already
+passed are searched for w when the walk next starts from shell 0.
 
 The walk rebuilds the slot mapping at every step, so for the rest of the
 dwell it counts w's cells from the words as they stood at the dwell start.
@@ -844,8 +860,9 @@ dwell start's words.
      - outcome
    * - word 0 or 1 of a channel in the walk
      - The word is stored. The channel's cells issued after the write are
-       idle for the rest of the dwell. Cells loaded before it (the slot in
-       progress and at most the next one) still search the old cells. A
+       idle for the rest of the dwell. Cells issued before it (those of the
+       pass in progress, of the next slot and at most one of the slot after)
+       still search the old cells. A
        candidate found before the write, in the dwell's final step, is kept
        and confirmed against the new words.
    * - word 0 or 1 of a found or confirming channel, or one out of the walk
@@ -1539,9 +1556,9 @@ Partial load
 With CONTROL.lane_limit = Lu, walk cells go to lanes 0 to Lu - 1 (see Slot
 mapping). At Lu = 3 these are the lanes of quadrant 0 alone, so quadrants 1 to
 3 keep their word registers, and lanes 3 to 11 keep their clocks, stopped
-through the whole dwell. A confirm group uses lanes 0 to 8 in its slot, and
-the slot's walk cells take lanes 9 to 11, so a confirm pass opens all four
-quadrants. The replay root still drives the
+through the whole dwell. A confirm group uses lanes 0 to 8 in its slot, and at
+Lu = 3 that slot holds no walk cells, so a confirm pass opens quadrants 0 to 2.
+The replay root still drives the
 data pins of all four quadrant registers, so a stopped quadrant draws the
 internal power of those pins (about 0.14 mW each at the slow corner on run
 r18), though its clock does not run.
