@@ -314,7 +314,10 @@ working concrete cases through the changed sections of the specification.
      - At lane_limit = 3 a confirm slot puts its walk cells in lanes 9 to
        11, so a confirm pass opens all four quadrants, not three.
      - minor
-     - Fixed in the specification's partial-load text.
+     - Fixed in the specification's partial-load text and the integration
+       notes. The design fills slots in walk order, so at lane_limit = 3 a
+       confirm slot holds no walk cells and a confirm pass opens quadrants
+       0 to 2.
      - power ratios script
    * - T8
      - The table of the spine and channels still used the plan's 1,940 um
@@ -337,7 +340,9 @@ The specification changes the plan in two places. First, the scheduler's own
 walk reads have priority over SPI at the table SRAM, where the plan gave SPI
 priority. Every step of a dwell then sees the same cell timing, so the slot
 mapping stays fixed however the processor's accesses fall, and SPI still waits
-at most 16 cycles. Second, the slot mapping is count-based: slot s holds walk
-cells s x Lu to (s + 1) x Lu - 1. The mapping then depends only on the walk
-order and never on how fast the walk ran in a given step, and each step
-rebuilds it by walking again from the dwell's first cell.
+at most 16 cycles. Second, the slot mapping is count-based: the slots are
+filled with walk cells in walk order, Lu to a slot, with a confirm group in
+lanes 0 to 8 of its slot and that slot's walk cells in the lanes above. The
+mapping then depends only on the walk order and never on how fast the walk
+ran in a given step, and each step rebuilds it by walking again from the
+dwell's first cell.
