@@ -231,7 +231,8 @@ module energy_unit #(
     wire [63:0] tree_f0 = compress(tree_e0[31:0], tree_e0[63:32], tree_d1[63:32]);
     wire [31:0] square_total = square_sum + square_carry;
 
-    // One read port serves the capture registers. An energy read always ends before a new window first uses it.
+    // One read port serves the capture registers. An energy read that meets res_ready is dropped and starts
+    // again after the window, so it never holds the cell address or this select inside a window.
     wire [1:0]  capture_bank = eread_active ? eread_bank : window_active ? b_bank : record_bank;
     wire [31:0] capture_data = ram_capture[capture_bank];
     wire [32:0] energy_sum = {1'b0, energy_old} + {1'b0, energy_step};
@@ -269,6 +270,7 @@ module energy_unit #(
                         (peak_waiting || detect_mask != {LANES{1'b0}});
     wire eread_start = eread_state == EREAD_IDLE && eread_req && !eread_taken && !window_active && !res_ready &&
                        record_state != RECORD_SELECT;
+    wire eread_abort = res_ready && eread_active && eread_state != EREAD_ANSWER;
     wire record_reread = record_state == RECORD_SELECT && !record_found && record_step == 2'd0 &&
                          !eread_active && !res_ready;
     wire record_latch = record_state == RECORD_SELECT && !res_ready &&
@@ -447,7 +449,7 @@ module energy_unit #(
                 ram_men[address_bank] <= 1'b1;
                 ram_wen <= 1'b1;
                 ram_addr <= address_row;
-            end else if (record_reread || (eread_state == EREAD_ADDRESS && eread_hit)) begin
+            end else if (record_reread || (eread_state == EREAD_ADDRESS && eread_hit && !res_ready)) begin
                 ram_men[address_bank] <= 1'b1;
                 ram_ren <= 1'b1;
                 ram_addr <= address_row;
@@ -706,9 +708,11 @@ module energy_unit #(
             eread_bank <= 2'd0;
             eread_hit <= 1'b0;
         end else begin
-            if (!eread_req)
+            if (!eread_req || eread_abort)
                 eread_taken <= 1'b0;
-            case (eread_state)
+            if (eread_abort)
+                eread_state <= EREAD_IDLE;
+            else case (eread_state)
                 EREAD_IDLE: begin
                     if (eread_start) begin
                         eread_taken <= 1'b1;
