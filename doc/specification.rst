@@ -802,8 +802,15 @@ centre is left out and its lane stays idle, so a confirm group never searches
 outside the 3-sigma ellipse. Candidates are kept in absolute code phase and
 Doppler, and the group runs every step in slot ch whatever the walk does.
 
-The first counted confirm step writes the group's energies, and later ones
-add. After N counted steps the strongest group cell with e >= THRESHOLD (the
+In a counted confirm step a group lane writes its energy if the step is the
+group's first counted step, if the lane was left out of the previous counted
+step, or if its cell has moved since that step. Otherwise it adds. A group
+lane therefore sums only the steps of the cell it holds now, and a lane left
+out of a step keeps its energy word. The processor writes words 2 and 3 only
+for a found or disabled channel, so the candidate stays fixed while its group
+counts and the lanes of the candidate's row keep their cells. The lanes of
+the rows at +/-h move when h changes, which a clock update or a covariance
+write can cause, and they then start from 0 like a neighbour that joins. After N counted steps the strongest group cell with e >= THRESHOLD (the
 lowest lane of equal energies) is the confirmed peak. The channel is then
 found: its FOUND bit is set, words 2 and 3 hold the peak record with the found
 flag, strobe 4 toggles and the clock update starts. The record's block is the
@@ -852,7 +859,8 @@ dwell start's words.
        (disabled or D <= 0)
      - The word is stored and the dwell goes on. A confirm group is rebuilt
        at every step from the channel's current words, so after a write a
-       neighbour can leave or join its group and then sums fewer steps.
+       neighbour can leave or join its group or move with h. A neighbour
+       that joins or moves sums only its steps from then on.
    * - word 1 of a second channel that is neither found nor confirming at
        the dwell start, in the same dwell
      - The word is stored and the dwell in progress ends as on a clock update

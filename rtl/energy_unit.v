@@ -80,6 +80,9 @@ module energy_unit #(
     reg [15:0] last_block [0:15];
     reg [4:0]  confirm_count [0:15];
     reg [15:0] candidate_pending;
+    reg [8:0]  group_kept [0:15];
+    reg [3:0]  group_below [0:15];
+    reg [3:0]  group_above [0:15];
 
     // window sequencing
     reg        window_active;
@@ -90,6 +93,11 @@ module energy_unit #(
     reg        window_confirm;
     reg        window_counted;
     reg        window_confirm_first;
+    reg [8:0]  window_kept;
+    reg [3:0]  window_below;
+    reg [3:0]  window_above;
+    reg        below_moved;
+    reg        above_moved;
     reg        group_seen;
 
     wire       window_odd = window_cycle[0];
@@ -187,7 +195,21 @@ module energy_unit #(
     wire        lane_walk = lane_valid && !tag_confirm;
     wire        lane_counted = lane_group && window_confirm && window_counted;
     wire        lane_access = lane_walk || lane_counted;
-    wire        lane_first = lane_walk ? window_first_step : window_confirm_first;
+
+    // group lane against the last counted step of its channel
+    // Rows -1 and +1 lie h Doppler units from the candidate, and h is a power of two up to 16, so a
+    // change of h always shows in the low four bits of their Doppler. The window copies are updated
+    // lane by lane, and a row stays moved once one of its lanes differs.
+    wire        group_update = sample_cycle && window_confirm && window_counted && res_sel < 4'd9;
+    wire [3:0]  tag_dopp_low = res_tag[19:16];
+    wire        row_below = res_sel < 4'd3;
+    wire        row_above = res_sel >= 4'd6;
+    wire [15:0] kept_shifted = {7'd0, window_kept} >> res_sel;
+    wire        shift_below = lane_group && row_below && tag_dopp_low != window_below;
+    wire        shift_above = lane_group && row_above && tag_dopp_low != window_above;
+    wire        lane_moved = (row_below && below_moved) || (row_above && above_moved) || shift_below || shift_above;
+    wire        group_first = window_confirm_first || !kept_shifted[0] || lane_moved;
+    wire        lane_first = lane_walk ? window_first_step : group_first;
 
     // squarer
     // Each operand is held as its ones' complement magnitude v and a sign. A negative x gives x*x = v*v + 2v + 1.
@@ -311,6 +333,11 @@ module energy_unit #(
             window_confirm <= 1'b0;
             window_counted <= 1'b0;
             window_confirm_first <= 1'b0;
+            window_kept <= 9'd0;
+            window_below <= 4'd0;
+            window_above <= 4'd0;
+            below_moved <= 1'b0;
+            above_moved <= 1'b0;
             energy_done <= 1'b0;
         end else begin
             energy_done <= window_finish;
@@ -330,6 +357,22 @@ module energy_unit #(
                 window_confirm <= window_slot < 7'd16 && confirming_mask[slot_channel];
                 window_counted <= block_newer;
                 window_confirm_first <= slot_count == 5'd0;
+                window_kept <= group_kept[slot_channel];
+                window_below <= group_below[slot_channel];
+                window_above <= group_above[slot_channel];
+                below_moved <= 1'b0;
+                above_moved <= 1'b0;
+            end
+            if (group_update) begin
+                window_kept[res_sel] <= lane_group;
+                if (lane_group && row_below)
+                    window_below <= tag_dopp_low;
+                if (lane_group && row_above)
+                    window_above <= tag_dopp_low;
+                if (shift_below)
+                    below_moved <= 1'b1;
+                if (shift_above)
+                    above_moved <= 1'b1;
             end
         end
     end
@@ -569,6 +612,7 @@ module energy_unit #(
     wire [15:0] block_write = (step_counted ? slot_select : 16'd0) | (candidate_done ? record_select : 16'd0);
     wire [15:0] block_value = step_counted ? res_block : record_block;
     wire [15:0] count_write = (step_counted || confirm_empty) ? slot_select : 16'd0;
+    wire [15:0] group_write = (window_finish && window_confirm && window_counted) ? slot_select : 16'd0;
     wire [4:0]  count_value = (confirm_empty || confirm_complete) ? 5'd0 : count_next;
 
     always @(posedge gated_clk or negedge rst_n) begin
@@ -595,7 +639,15 @@ module energy_unit #(
                 if (!rst_n) begin
                     last_block[lane_channel] <= 16'd0;
                     confirm_count[lane_channel] <= 5'd0;
+                    group_kept[lane_channel] <= 9'd0;
+                    group_below[lane_channel] <= 4'd0;
+                    group_above[lane_channel] <= 4'd0;
                 end else begin
+                    if (group_write[lane_channel]) begin
+                        group_kept[lane_channel] <= window_kept;
+                        group_below[lane_channel] <= window_below;
+                        group_above[lane_channel] <= window_above;
+                    end
                     if (block_write[lane_channel])
                         last_block[lane_channel] <= block_value;
                     if (count_write[lane_channel])
