@@ -802,6 +802,19 @@ centre is left out and its lane stays idle, so a confirm group never searches
 outside the 3-sigma ellipse. Candidates are kept in absolute code phase and
 Doppler, and the group runs every step in slot ch whatever the walk does.
 
+The energy windows of slots 94 and 95 of the final step run after the pass
+of slot 95 has started, and so after the next dwell start. Their detections
+still belong to the dwell that ended and compete with the channel's
+candidate from the earlier slots, also when that candidate has already made
+the channel confirming. A candidate from slot 94 or 95 makes its channel
+confirming as soon as it is written, before the energy window of the new
+dwell's slot 0. The new dwell's slot 0 is loaded during the pass of slot 95,
+and its walk and slot mapping were fixed at its start, so the group of such
+a candidate starts at the following dwell start. Until then the channel
+keeps its cells in the walk of the dwell in progress, their detections are
+not recorded, and a group that the walk issues for the channel is not
+counted. The candidate's block stays that of its own pass.
+
 In a counted confirm step a group lane writes its energy if the step is the
 group's first counted step, if the lane was left out of the previous counted
 step, or if its cell has moved since that step. Otherwise it adds. A group

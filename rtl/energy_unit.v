@@ -80,6 +80,7 @@ module energy_unit #(
     reg [15:0] last_block [0:15];
     reg [4:0]  confirm_count [0:15];
     reg [15:0] candidate_pending;
+    reg [15:0] confirm_fresh;
     reg [8:0]  group_kept [0:15];
     reg [3:0]  group_below [0:15];
     reg [3:0]  group_above [0:15];
@@ -138,6 +139,7 @@ module energy_unit #(
     reg [1:0]  record_bank;
     reg [3:0]  record_channel;
     reg        record_found;
+    reg        record_late;
     reg [31:0] record_energy;
     reg [31:0] record_position;
     reg [15:0] record_block;
@@ -298,13 +300,18 @@ module energy_unit #(
     wire record_latch = record_state == RECORD_SELECT && !res_ready &&
                         (record_found ? record_step == 2'd1 : record_step == 2'd3);
     wire record_done = record_state == RECORD_WORD3 && teng_ack;
-    wire record_closed = found_mask[tag_channel] || confirming_mask[tag_channel];
-    wire record_compare = candidate_pending[tag_channel];
+
+    // Windows of slots 94 and 95 of a final step run after the next dwell start. Their detections still
+    // compete with the candidate of that step, also where it has already made the channel confirming.
+    wire window_late = window_slot >= 7'd94;
+    wire record_reopened = window_late && (confirm_fresh[tag_channel] || candidate_pending[tag_channel]);
+    wire record_closed = found_mask[tag_channel] || (confirming_mask[tag_channel] && !record_reopened);
+    wire record_compare = candidate_pending[tag_channel] || (window_late && confirming_mask[tag_channel]);
 
     // single write port on the per-channel block and count
     wire commit = (record_done && !record_found) || commit_waiting;
     wire commit_now = commit && !step_counted;
-    wire commit_allowed = !confirming_mask[record_channel];
+    wire commit_allowed = !confirming_mask[record_channel] || record_late;
 
     // unit clock gate
     // The enable uses only flops and request pulses that leave flops at their source, because the gate sits near
@@ -354,7 +361,7 @@ module energy_unit #(
                     window_active <= 1'b0;
             end
             if (window_active && window_cycle == 6'd1) begin
-                window_confirm <= window_slot < 7'd16 && confirming_mask[slot_channel];
+                window_confirm <= window_slot < 7'd16 && confirming_mask[slot_channel] && !candidate_pending[slot_channel];
                 window_counted <= block_newer;
                 window_confirm_first <= slot_count == 5'd0;
                 window_kept <= group_kept[slot_channel];
@@ -609,6 +616,7 @@ module energy_unit #(
     wire        confirm_stop = confirm_empty || (confirm_complete && !best_valid);
     wire        peak_done = record_done && record_found;
     wire        candidate_done = commit_now && commit_allowed;
+    wire [15:0] late_confirm = (candidate_done && record_late) ? record_select : 16'd0;
     wire [15:0] block_write = (step_counted ? slot_select : 16'd0) | (candidate_done ? record_select : 16'd0);
     wire [15:0] block_value = step_counted ? res_block : record_block;
     wire [15:0] count_write = (step_counted || confirm_empty) ? slot_select : 16'd0;
@@ -618,12 +626,18 @@ module energy_unit #(
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_pending <= 16'd0;
+            confirm_fresh <= 16'd0;
             confirming_mask <= 16'd0;
             found_mask <= 16'd0;
             commit_waiting <= 1'b0;
         end else begin
             candidate_pending <= (dwell_start ? 16'd0 : candidate_pending) | (candidate_done ? record_select : 16'd0);
-            confirming_mask <= (confirming_mask | confirm_start) & ~(confirm_stop ? slot_select : 16'd0) &
+            if (dwell_start)
+                confirm_fresh <= candidate_pending & ~confirming_mask;
+
+            // A late candidate confirms at once, and its pending bit holds the group uncounted until the
+            // next dwell start, because the walk of the dwell in progress was mapped without that group.
+            confirming_mask <= (confirming_mask | confirm_start | late_confirm) & ~(confirm_stop ? slot_select : 16'd0) &
                                ~(peak_done ? record_select : 16'd0);
             found_mask <= (found_mask & ~found_clear) | (peak_done ? record_select : 16'd0);
 
@@ -665,6 +679,7 @@ module energy_unit #(
             record_bank <= 2'd0;
             record_channel <= 4'd0;
             record_found <= 1'b0;
+            record_late <= 1'b0;
             record_energy <= 32'd0;
             record_position <= 32'd0;
             record_block <= 16'd0;
@@ -699,6 +714,7 @@ module energy_unit #(
                         record_channel <= tag_channel;
                         record_position <= res_tag[31:0];
                         record_block <= res_block;
+                        record_late <= window_late;
                         if (!record_found)
                             record_energy <= capture_data;
                         if (!record_found && record_closed) begin
