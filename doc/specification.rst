@@ -815,8 +815,28 @@ with no cell ends the confirmation in its first pass, as failed, and the
 channel returns to the walk at the next dwell. Candidates are kept in absolute code phase and
 Doppler, and the group runs every step in slot ch whatever the walk does.
 
-The first counted confirm step writes the group's energies, and later ones
-add. After N counted steps the strongest group cell with e >= THRESHOLD (the
+The energy windows of slots 94 and 95 of the final step run after the pass
+of slot 95 has started, and so after the next dwell start. Their detections
+still belong to the dwell that ended and compete with the channel's
+candidate from the earlier slots, also when that candidate has already made
+the channel confirming. A candidate from slot 94 or 95 makes its channel
+confirming as soon as it is written, before the energy window of the new
+dwell's slot 0. The new dwell's slot 0 is loaded during the pass of slot 95,
+and its walk and slot mapping were fixed at its start, so the group of such
+a candidate starts at the following dwell start. Until then the channel
+keeps its cells in the walk of the dwell in progress, their detections are
+not recorded, and a group that the walk issues for the channel is not
+counted. The candidate's block stays that of its own pass.
+
+In a counted confirm step a group lane writes its energy if the step is the
+group's first counted step, if the lane was left out of the previous counted
+step, or if its cell has moved since that step. Otherwise it adds. A group
+lane therefore sums only the steps of the cell it holds now, and a lane left
+out of a step keeps its energy word. The processor writes words 2 and 3 only
+for a found or disabled channel, so the candidate stays fixed while its group
+counts and the lanes of the candidate's row keep their cells. The lanes of
+the rows at +/-h move when h changes, which a clock update or a covariance
+write can cause, and they then start from 0 like a neighbour that joins. After N counted steps the strongest group cell with e >= THRESHOLD (the
 lowest lane of equal energies) is the confirmed peak. The channel is then
 found: its FOUND bit is set, words 2 and 3 hold the peak record with the found
 flag, strobe 4 toggles and the clock update starts. The record's block is the
@@ -869,7 +889,8 @@ dwell start's words.
        (disabled or D <= 0)
      - The word is stored and the dwell goes on. A confirm group is rebuilt
        at every step from the channel's current words, so after a write a
-       neighbour can leave or join its group and then sums fewer steps.
+       neighbour can leave or join its group or move with h. A neighbour
+       that joins or moves sums only its steps from then on.
    * - word 1 of a second channel that is neither found nor confirming at
        the dwell start, in the same dwell
      - The word is stored and the dwell in progress ends as on a clock update

@@ -80,6 +80,10 @@ module energy_unit #(
     reg [15:0] last_block [0:15];
     reg [4:0]  confirm_count [0:15];
     reg [15:0] candidate_pending;
+    reg [15:0] confirm_fresh;
+    reg [8:0]  group_kept [0:15];
+    reg [3:0]  group_below [0:15];
+    reg [3:0]  group_above [0:15];
 
     // window sequencing
     reg        window_active;
@@ -90,6 +94,11 @@ module energy_unit #(
     reg        window_confirm;
     reg        window_counted;
     reg        window_confirm_first;
+    reg [8:0]  window_kept;
+    reg [3:0]  window_below;
+    reg [3:0]  window_above;
+    reg        below_moved;
+    reg        above_moved;
     reg        group_seen;
 
     wire       window_odd = window_cycle[0];
@@ -130,6 +139,7 @@ module energy_unit #(
     reg [1:0]  record_bank;
     reg [3:0]  record_channel;
     reg        record_found;
+    reg        record_late;
     reg [31:0] record_energy;
     reg [31:0] record_position;
     reg [15:0] record_block;
@@ -187,7 +197,21 @@ module energy_unit #(
     wire        lane_walk = lane_valid && !tag_confirm;
     wire        lane_counted = lane_group && window_confirm && window_counted;
     wire        lane_access = lane_walk || lane_counted;
-    wire        lane_first = lane_walk ? window_first_step : window_confirm_first;
+
+    // group lane against the last counted step of its channel
+    // Rows -1 and +1 lie h Doppler units from the candidate, and h is a power of two up to 16, so a
+    // change of h always shows in the low four bits of their Doppler. The window copies are updated
+    // lane by lane, and a row stays moved once one of its lanes differs.
+    wire        group_update = sample_cycle && window_confirm && window_counted && res_sel < 4'd9;
+    wire [3:0]  tag_dopp_low = res_tag[19:16];
+    wire        row_below = res_sel < 4'd3;
+    wire        row_above = res_sel >= 4'd6;
+    wire [15:0] kept_shifted = {7'd0, window_kept} >> res_sel;
+    wire        shift_below = lane_group && row_below && tag_dopp_low != window_below;
+    wire        shift_above = lane_group && row_above && tag_dopp_low != window_above;
+    wire        lane_moved = (row_below && below_moved) || (row_above && above_moved) || shift_below || shift_above;
+    wire        group_first = window_confirm_first || !kept_shifted[0] || lane_moved;
+    wire        lane_first = lane_walk ? window_first_step : group_first;
 
     // squarer
     // Each operand is held as its ones' complement magnitude v and a sign. A negative x gives x*x = v*v + 2v + 1.
@@ -231,7 +255,8 @@ module energy_unit #(
     wire [63:0] tree_f0 = compress(tree_e0[31:0], tree_e0[63:32], tree_d1[63:32]);
     wire [31:0] square_total = square_sum + square_carry;
 
-    // One read port serves the capture registers. An energy read always ends before a new window first uses it.
+    // One read port serves the capture registers. An energy read that meets res_ready is dropped and starts
+    // again after the window, so it never holds the cell address or this select inside a window.
     wire [1:0]  capture_bank = eread_active ? eread_bank : window_active ? b_bank : record_bank;
     wire [31:0] capture_data = ram_capture[capture_bank];
     wire [32:0] energy_sum = {1'b0, energy_old} + {1'b0, energy_step};
@@ -269,18 +294,24 @@ module energy_unit #(
                         (peak_waiting || detect_mask != {LANES{1'b0}});
     wire eread_start = eread_state == EREAD_IDLE && eread_req && !eread_taken && !window_active && !res_ready &&
                        record_state != RECORD_SELECT;
+    wire eread_abort = res_ready && eread_active && eread_state != EREAD_ANSWER;
     wire record_reread = record_state == RECORD_SELECT && !record_found && record_step == 2'd0 &&
                          !eread_active && !res_ready;
     wire record_latch = record_state == RECORD_SELECT && !res_ready &&
                         (record_found ? record_step == 2'd1 : record_step == 2'd3);
     wire record_done = record_state == RECORD_WORD3 && teng_ack;
-    wire record_closed = found_mask[tag_channel] || confirming_mask[tag_channel];
-    wire record_compare = candidate_pending[tag_channel];
+
+    // Windows of slots 94 and 95 of a final step run after the next dwell start. Their detections still
+    // compete with the candidate of that step, also where it has already made the channel confirming.
+    wire window_late = window_slot >= 7'd94;
+    wire record_reopened = window_late && (confirm_fresh[tag_channel] || candidate_pending[tag_channel]);
+    wire record_closed = found_mask[tag_channel] || (confirming_mask[tag_channel] && !record_reopened);
+    wire record_compare = candidate_pending[tag_channel] || (window_late && confirming_mask[tag_channel]);
 
     // single write port on the per-channel block and count
     wire commit = (record_done && !record_found) || commit_waiting;
     wire commit_now = commit && !step_counted;
-    wire commit_allowed = !confirming_mask[record_channel];
+    wire commit_allowed = !confirming_mask[record_channel] || record_late;
 
     // unit clock gate
     // The enable uses only flops and request pulses that leave flops at their source, because the gate sits near
@@ -309,6 +340,11 @@ module energy_unit #(
             window_confirm <= 1'b0;
             window_counted <= 1'b0;
             window_confirm_first <= 1'b0;
+            window_kept <= 9'd0;
+            window_below <= 4'd0;
+            window_above <= 4'd0;
+            below_moved <= 1'b0;
+            above_moved <= 1'b0;
             energy_done <= 1'b0;
         end else begin
             energy_done <= window_finish;
@@ -325,9 +361,25 @@ module energy_unit #(
                     window_active <= 1'b0;
             end
             if (window_active && window_cycle == 6'd1) begin
-                window_confirm <= window_slot < 7'd16 && confirming_mask[slot_channel];
+                window_confirm <= window_slot < 7'd16 && confirming_mask[slot_channel] && !candidate_pending[slot_channel];
                 window_counted <= block_newer;
                 window_confirm_first <= slot_count == 5'd0;
+                window_kept <= group_kept[slot_channel];
+                window_below <= group_below[slot_channel];
+                window_above <= group_above[slot_channel];
+                below_moved <= 1'b0;
+                above_moved <= 1'b0;
+            end
+            if (group_update) begin
+                window_kept[res_sel] <= lane_group;
+                if (lane_group && row_below)
+                    window_below <= tag_dopp_low;
+                if (lane_group && row_above)
+                    window_above <= tag_dopp_low;
+                if (shift_below)
+                    below_moved <= 1'b1;
+                if (shift_above)
+                    above_moved <= 1'b1;
             end
         end
     end
@@ -447,7 +499,7 @@ module energy_unit #(
                 ram_men[address_bank] <= 1'b1;
                 ram_wen <= 1'b1;
                 ram_addr <= address_row;
-            end else if (record_reread || (eread_state == EREAD_ADDRESS && eread_hit)) begin
+            end else if (record_reread || (eread_state == EREAD_ADDRESS && eread_hit && !res_ready)) begin
                 ram_men[address_bank] <= 1'b1;
                 ram_ren <= 1'b1;
                 ram_addr <= address_row;
@@ -564,20 +616,28 @@ module energy_unit #(
     wire        confirm_stop = confirm_empty || (confirm_complete && !best_valid);
     wire        peak_done = record_done && record_found;
     wire        candidate_done = commit_now && commit_allowed;
+    wire [15:0] late_confirm = (candidate_done && record_late) ? record_select : 16'd0;
     wire [15:0] block_write = (step_counted ? slot_select : 16'd0) | (candidate_done ? record_select : 16'd0);
     wire [15:0] block_value = step_counted ? res_block : record_block;
     wire [15:0] count_write = (step_counted || confirm_empty) ? slot_select : 16'd0;
+    wire [15:0] group_write = (window_finish && window_confirm && window_counted) ? slot_select : 16'd0;
     wire [4:0]  count_value = (confirm_empty || confirm_complete) ? 5'd0 : count_next;
 
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_pending <= 16'd0;
+            confirm_fresh <= 16'd0;
             confirming_mask <= 16'd0;
             found_mask <= 16'd0;
             commit_waiting <= 1'b0;
         end else begin
             candidate_pending <= (dwell_start ? 16'd0 : candidate_pending) | (candidate_done ? record_select : 16'd0);
-            confirming_mask <= (confirming_mask | confirm_start) & ~(confirm_stop ? slot_select : 16'd0) &
+            if (dwell_start)
+                confirm_fresh <= candidate_pending & ~confirming_mask;
+
+            // A late candidate confirms at once, and its pending bit holds the group uncounted until the
+            // next dwell start, because the walk of the dwell in progress was mapped without that group.
+            confirming_mask <= (confirming_mask | confirm_start | late_confirm) & ~(confirm_stop ? slot_select : 16'd0) &
                                ~(peak_done ? record_select : 16'd0);
             found_mask <= (found_mask & ~found_clear) | (peak_done ? record_select : 16'd0);
 
@@ -593,7 +653,15 @@ module energy_unit #(
                 if (!rst_n) begin
                     last_block[lane_channel] <= 16'd0;
                     confirm_count[lane_channel] <= 5'd0;
+                    group_kept[lane_channel] <= 9'd0;
+                    group_below[lane_channel] <= 4'd0;
+                    group_above[lane_channel] <= 4'd0;
                 end else begin
+                    if (group_write[lane_channel]) begin
+                        group_kept[lane_channel] <= window_kept;
+                        group_below[lane_channel] <= window_below;
+                        group_above[lane_channel] <= window_above;
+                    end
                     if (block_write[lane_channel])
                         last_block[lane_channel] <= block_value;
                     if (count_write[lane_channel])
@@ -611,6 +679,7 @@ module energy_unit #(
             record_bank <= 2'd0;
             record_channel <= 4'd0;
             record_found <= 1'b0;
+            record_late <= 1'b0;
             record_energy <= 32'd0;
             record_position <= 32'd0;
             record_block <= 16'd0;
@@ -645,6 +714,7 @@ module energy_unit #(
                         record_channel <= tag_channel;
                         record_position <= res_tag[31:0];
                         record_block <= res_block;
+                        record_late <= window_late;
                         if (!record_found)
                             record_energy <= capture_data;
                         if (!record_found && record_closed) begin
@@ -706,9 +776,11 @@ module energy_unit #(
             eread_bank <= 2'd0;
             eread_hit <= 1'b0;
         end else begin
-            if (!eread_req)
+            if (!eread_req || eread_abort)
                 eread_taken <= 1'b0;
-            case (eread_state)
+            if (eread_abort)
+                eread_state <= EREAD_IDLE;
+            else case (eread_state)
                 EREAD_IDLE: begin
                     if (eread_start) begin
                         eread_taken <= 1'b1;
