@@ -2676,6 +2676,321 @@ class kladno_bench;
     end
   endtask
 
+  // model update with the code innovation wrapped into -8,184 .. 8,183. the prior bias is moved
+  // by whole code periods until the model's own innovation lies in that range, then moved back.
+  function clock_state_t wrapped_update(clock_regs_t prior, longint prior_block, channel_t ch,
+                                        int peak_code, int peak_doppler, int peak_block);
+    clock_state_t state;
+    real innovation;
+    real periods;
+    state = clock_from_regs(prior, int'(prior_block));
+    innovation = real'(code_wrap(longint'(peak_code) - ch.code - prop(peak_block - ch.block, ch.doppler) + CODE_MODULUS / 2)
+                       - CODE_MODULUS / 2)
+                 - (state.bias + CODE_PER_DOPPLER_BLOCK * real'(signed16(peak_block - prior_block)) * state.drift);
+    periods = $floor((innovation + real'(CODE_MODULUS / 2)) / real'(CODE_MODULUS));
+    state.bias += periods * real'(CODE_MODULUS);
+    state = kalman_update(state, real'(noise_bias), real'(noise_drift), ch, peak_code, peak_doppler, peak_block);
+    state.bias -= periods * real'(CODE_MODULUS);
+    return state;
+  endfunction
+
+  // bias correction beyond half a code period, with both satellites on their predictions
+  task check_innovation_wrap();
+    clock_regs_t regs;
+    clock_regs_t after;
+    longint after_block;
+    channel_t entry;
+    clock_state_t expected;
+    bit [63:0] record;
+    bit [31:0] block_word;
+    bit [31:0] found;
+    longint reference;
+    longint block;
+    longint base;
+    longint limit;
+    bit seen;
+    real apart;
+    real tolerance;
+    int channels [2];
+    int prns [2];
+    int codes [2];
+    int dopplers [2];
+
+    // the two satellites of the run's stream
+    channels = '{0, 8};
+    prns = '{11, 24};
+    codes = '{0, 16303};
+    dopplers = '{96, 108};
+
+    unload_all();
+    write_reg(REG_FOUND, 32'h0000_ffff);
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.bias = 10720 * 256;
+    regs.p11 = 4000;
+    regs.p22 = 200;
+    block = (reference - 1) & 16'hffff;
+    write_clock(regs, block, 0, 0);
+    configure_common(SEARCH_THRESHOLD, 16'h0000);
+    for (int n = 0; n < 2; n++) begin
+      entry = blank_channel();
+      entry.enable = n == 0;
+      entry.prn = prns[n];
+      entry.block = int'(reference - 1);
+      entry.code = codes[n];
+      entry.doppler = dopplers[n];
+      entry.a = 100;
+      entry.c = 100;
+      load_channel(channels[n], entry);
+    end
+    dwell_n = 1;
+    lane_limit = 0;
+    base = toggles[EV_UPDATE];
+    start_search();
+
+    // channel 8 joins at the second dwell start, so it confirms in the dwell after channel 0's update
+    wait_event(EV_PASS, 3 * PASS_CYCLES, seen);
+    entry.enable = 1'b1;
+    table_write(4 * channels[1], prediction_word(entry));
+
+    for (int n = 0; n < 2; n++) begin
+      limit = vif.cycle + (n == 0 ? 3 * STEP_CYCLES : 3 * STEP_CYCLES / 2);
+      while (toggles[EV_UPDATE] == base + n && vif.cycle < limit)
+        @(posedge vif.clk_core);
+      if (toggles[EV_UPDATE] == base + n)
+        break;
+      read_clock(after, after_block);
+      table_read(4 * channels[n] + 2, record);
+      read_reg(REG_TABLE + 8'(2 * (4 * channels[n] + 3)), block_word);
+
+      expected = wrapped_update(regs, block, stored[channels[n]], int'(record[15:0]), signed16(longint'(record[31:16])),
+                                int'(block_word[15:0]));
+      apart = real'(after.bias) / 256.0 - expected.bias;
+      apart -= real'(CODE_MODULUS) * $floor(apart / real'(CODE_MODULUS) + 0.5);
+      check(abs_real(apart) <= 1.0,
+            $sformatf("innovation wrap: channel %0d confirmed at code %0d with its prediction at %0d and CLK_BIAS %.3f code units; CLK_BIAS after the update %.3f, expected %.3f with the innovation wrapped into -8184 .. 8183 (%.3f code units apart mod 16368)",
+                      channels[n], record[15:0], loaded[channels[n]].code, real'(regs.bias) / 256.0,
+                      real'(after.bias) / 256.0, expected.bias, apart));
+      check(abs_real(real'(after.drift) / 256.0 - expected.drift) <= 1.0,
+            $sformatf("innovation wrap: channel %0d update: drift %.3f Doppler units, expected %.3f",
+                      channels[n], real'(after.drift) / 256.0, expected.drift));
+      tolerance = 0.01 * abs_real(expected.p11) + 1.0;
+      check(abs_real(real'(after.p11) - expected.p11) <= tolerance,
+            $sformatf("innovation wrap: channel %0d update: P11 %0d, expected %.2f", channels[n], after.p11, expected.p11));
+      tolerance = 0.01 * abs_real(expected.p12) + 1.0;
+      check(abs_real(real'(after.p12) - expected.p12) <= tolerance,
+            $sformatf("innovation wrap: channel %0d update: P12 %0d, expected %.2f", channels[n], after.p12, expected.p12));
+      tolerance = 0.01 * abs_real(expected.p22) + 1.0;
+      check(abs_real(real'(after.p22) - expected.p22) <= tolerance,
+            $sformatf("innovation wrap: channel %0d update: P22 %0d, expected %.2f", channels[n], after.p22, expected.p22));
+      regs = after;
+      block = after_block;
+    end
+    stop_search();
+
+    read_reg(REG_FOUND, found);
+    check(found[15:0] == 16'h0101,
+          $sformatf("innovation wrap: FOUND 0x%04h after %0d clock updates, expected 0x0101 (channel 8 still on its satellite after channel 0's update)",
+                    found[15:0], toggles[EV_UPDATE] - base));
+  endtask
+
+  // a clock register as an SPI read returns it
+  function bit [31:0] clock_field(clock_regs_t regs, longint block, bit [7:0] address);
+    case (address)
+      REG_CLK_BIAS: return 32'(regs.bias);
+      REG_CLK_DRIFT: return 32'(regs.drift);
+      REG_CLK_P11: return 32'(regs.p11) & 32'h000f_ffff;
+      REG_CLK_P12: return 32'(regs.p12) & 32'h000f_ffff;
+      REG_CLK_P22: return 32'(regs.p22) & 32'h000f_ffff;
+      default: return 32'(block) & 32'h0000_ffff;
+    endcase
+  endfunction
+
+  function string clock_name(bit [7:0] address);
+    case (address)
+      REG_CLK_BIAS: return "CLK_BIAS";
+      REG_CLK_DRIFT: return "CLK_DRIFT";
+      REG_CLK_P11: return "CLK_P11";
+      REG_CLK_P12: return "CLK_P12";
+      REG_CLK_P22: return "CLK_P22";
+      default: return "CLK_BLOCK";
+    endcase
+  endfunction
+
+  // reads back to back from the next confirmed peak until its update is done. a read is taken on
+  // the 16th SCK rise, 184 cycles into its frame.
+  task poll_clock_update(string label, bit [7:0] addresses [$], clock_regs_t prior, longint prior_block,
+                         output clock_regs_t after, output longint after_block);
+    bit [31:0] values [$];
+    bit [7:0] read_addresses [$];
+    longint offsets [$];
+    longint request_cycles;
+    longint peak_cycle;
+    longint update_cycles;
+    longint updates;
+    longint limit;
+    int covered;
+    bit seen;
+    after = prior;
+    after_block = prior_block;
+    request_cycles = longint'(32.0 * SPI_HALF / period_ns);
+    updates = toggles[EV_UPDATE];
+    wait_event(EV_PEAK, 2 * STEP_CYCLES, seen);
+    if (!seen) begin
+      fail($sformatf("%s: no confirmed peak", label));
+      return;
+    end
+    peak_cycle = stamp[EV_PEAK];
+    limit = vif.cycle + 2 * UPDATE_LIMIT;
+    for (int n = 0; toggles[EV_UPDATE] == updates && vif.cycle < limit; n++) begin
+      bit [31:0] data;
+      longint start;
+      start = vif.cycle;
+      read_reg(addresses[n % addresses.size()], data);
+      read_addresses.push_back(addresses[n % addresses.size()]);
+      values.push_back(data);
+      offsets.push_back(start + request_cycles - peak_cycle);
+    end
+    if (toggles[EV_UPDATE] == updates) begin
+      fail($sformatf("%s: no clock update done within %0d cycles of its confirmed peak", label, 2 * UPDATE_LIMIT));
+      return;
+    end
+    update_cycles = stamp[EV_UPDATE] - peak_cycle;
+    read_clock(after, after_block);
+
+    covered = 0;
+    foreach (values[n]) begin
+      bit [31:0] old_value;
+      bit [31:0] new_value;
+      old_value = clock_field(prior, prior_block, read_addresses[n]);
+      new_value = clock_field(after, after_block, read_addresses[n]);
+      if (offsets[n] > 0 && offsets[n] < update_cycles)
+        covered++;
+      check(values[n] == old_value || values[n] == new_value,
+            $sformatf("%s: %s read 0x%08h, requested about %0d cycles after strobe 4 (strobe 5 at %0d); a read during an update returns the value before it (0x%08h) or after it (0x%08h)",
+                      label, clock_name(read_addresses[n]), values[n], offsets[n], update_cycles, old_value, new_value));
+    end
+    check(covered > 0, $sformatf("scenario: %s has no read requested between strobes 4 and 5", label));
+  endtask
+
+  // channel 12's update takes 822 cycles, so a prediction committed 580 cycles after its peak
+  // lands in the part of the update where the correction is half written
+  localparam int PREDICTION_LEAD = 580;
+
+  // clock registers and the prediction adjust during updates. channels 0, 6 and 12 confirm in
+  // slots 0, 6 and 12 of one step, and a block completes between slots 0 and 6, so the first two
+  // updates propagate the clock state.
+  task check_update_commit();
+    clock_regs_t regs;
+    clock_regs_t prior [3];
+    longint prior_block [3];
+    clock_regs_t after;
+    longint after_block;
+    channel_t entry;
+    channel_t old_form;
+    channel_t new_form;
+    bit [63:0] word;
+    longint reference;
+    longint predicted_peak;
+    longint commit_cycle;
+    longint limit;
+    int channels [3];
+    int prns [3];
+    int codes [3];
+    int dopplers [3];
+    int code;
+    int doppler;
+    bit seen;
+
+    // predictions off their satellites, so that every update moves the correction
+    channels = '{0, 6, 12};
+    prns = '{11, 24, 11};
+    codes = '{16, 16319, 16352};
+    dopplers = '{112, 124, 64};
+
+    unload_all();
+    write_reg(REG_FOUND, 32'h0000_ffff);
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.bias = 300 * 256 + 77;
+    regs.drift = 40 * 256 + 50;
+    regs.p11 = 400;
+    regs.p22 = 100;
+    write_clock(regs, reference - 40, 20, 10);
+    configure_common(SEARCH_THRESHOLD, 16'h0000);
+    for (int n = 0; n < 3; n++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = prns[n];
+      entry.block = int'(reference - 1);
+      entry.code = codes[n];
+      entry.doppler = dopplers[n];
+      entry.a = 256;
+      entry.c = 256;
+      load_channel(channels[n], entry);
+    end
+
+    // prediction for disabled channel 3, its low half staged now
+    entry = blank_channel();
+    entry.prn = 5;
+    entry.block = int'(reference);
+    entry.code = 14195;
+    entry.doppler = -810;
+    word = prediction_word(entry);
+    write_reg(REG_TABLE + 8'(2 * 4 * 3), word[31:0]);
+    read_clock(prior[0], prior_block[0]);
+    dwell_n = 1;
+    lane_limit = 0;
+
+    // start so that a block completes while slot 3 runs
+    begin
+      longint cycles_per_edge;
+      longint end_edge;
+      longint start_at;
+      cycles_per_edge = vif.sample_half_fs / vif.core_half_fs;
+      end_edge = longint'(alignment) + SAMPLES * (newest_block_at(sample_edges) + 2);
+      start_at = vif.cycle + cycles_per_edge * (end_edge - sample_edges) - start_latency - 7 * PASS_CYCLES / 2;
+      if (start_at < vif.cycle + 100)
+        start_at += cycles_per_edge * SAMPLES;
+      wait_cycles(start_at - vif.cycle);
+    end
+    start_search();
+
+    poll_clock_update("clock update of channel 0", '{REG_CLK_BIAS, REG_CLK_P11}, prior[0], prior_block[0],
+                      prior[1], prior_block[1]);
+    predicted_peak = stamp[EV_PEAK] + 6 * PASS_CYCLES;
+    poll_clock_update("clock update of channel 6", '{REG_CLK_P22, REG_CLK_P12}, prior[1], prior_block[1],
+                      prior[2], prior_block[2]);
+    predicted_peak += 6 * PASS_CYCLES;
+    check(prior_block[2] != prior_block[1],
+          $sformatf("scenario: channels 0 and 6 confirmed on the same block %0d, so the second update does not propagate", prior_block[1]));
+
+    // the high half goes out before channel 12's peak, which is six passes after channel 6's
+    limit = predicted_peak + PREDICTION_LEAD - longint'(96.0 * SPI_HALF / period_ns);
+    if (vif.cycle < limit)
+      wait_cycles(limit - vif.cycle);
+    commit_cycle = vif.cycle + longint'(96.0 * SPI_HALF / period_ns);
+    write_reg(REG_TABLE + 8'(2 * 4 * 3 + 1), word[63:32]);
+    wait_event(EV_UPDATE, 2 * UPDATE_LIMIT, seen);
+    read_clock(after, after_block);
+    table_read(4 * 3, word);
+    stop_search();
+
+    code = int'(word[15:0]);
+    doppler = signed16(longint'(word[31:16]));
+    old_form = stored_form(entry, prior[2]);
+    new_form = stored_form(entry, after);
+    check(old_form.code != new_form.code && old_form.doppler != new_form.doppler,
+          $sformatf("scenario: the update of channel 12 leaves the rounded correction at code %0d or Doppler %0d",
+                    old_form.code, old_form.doppler));
+    check(seen && commit_cycle > stamp[EV_PEAK] && commit_cycle < stamp[EV_UPDATE],
+          "scenario: the prediction was not written during the update of channel 12");
+    check((code == old_form.code && doppler == old_form.doppler) || (code == new_form.code && doppler == new_form.doppler),
+          $sformatf("prediction (code %0d, Doppler %0d) written %0d cycles before strobe 5 of channel 12's update is stored as (%0d, %0d); it must take the correction before the update (%0d, %0d) or after it (%0d, %0d) as a whole",
+                    entry.code, entry.doppler, stamp[EV_UPDATE] - commit_cycle, code, doppler,
+                    old_form.code, old_form.doppler, new_form.code, new_form.doppler));
+  endtask
+
   // clock update
   task run_update();
     satellite_t sat;
@@ -2796,6 +3111,8 @@ class kladno_bench;
     check(updates_checked == 2, $sformatf("%0d updates compared with the model, expected 2", updates_checked));
     check_found_clear(6);
     check(update_intervals == 2 && update_max <= UPDATE_LIMIT, $sformatf("update latency %0d cycles", update_max));
+    if (requested_dwell == 1) check_innovation_wrap();
+    if (requested_dwell == 2) check_update_commit();
   endtask
 
   // clock ratio
