@@ -1520,6 +1520,190 @@ class kladno_bench;
     check(data == ID_VALUE, $sformatf("ID 0x%08h", data));
   endtask
 
+  // search state cleared and every channel disabled, with the word alignment kept
+  task clear_search();
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_SOFT_RESET);
+    clock_regs = blank_clock();
+    unload_all();
+  endtask
+
+  task wait_passes(longint base, int count);
+    longint limit;
+    limit = vif.cycle + (count + 4) * PASS_CYCLES;
+    while (toggles[EV_PASS] - base < count && vif.cycle < limit)
+      @(posedge vif.clk_core);
+  endtask
+
+  // first-dwell cell summed over a number of steps, at every code phase the reference allows
+  function bit sum_matches(cell_t searched, longint value, int steps, output longint single);
+    int options [$];
+    code_options(stored[searched.channel], first_regs, first_reference, searched.dt, searched.doppler, options);
+    single = -1;
+    foreach (options[n]) begin
+      longint energy;
+      energy = lanes.cell_energy(stored[searched.channel].prn, options[n], searched.doppler);
+      if (n == 0)
+        single = energy;
+      if (value == steps * energy)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // channel 6 is disabled, so its covariance write must not take the one covariance the dwell
+  // keeps, and walk channel 1 written ten passes later leaves the dwell alone
+  task check_disabled_covariance();
+    channel_t entry;
+    longint pass_base;
+    longint step_base;
+    longint limit;
+    int misses;
+    int compared;
+
+    if (!aligned) begin
+      fail("covariance write to a disabled channel not checked, the word alignment is unknown");
+      return;
+    end
+    clear_search();
+    for (int ch = 0; ch < 5; ch++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = 10 + ch;
+      entry.code = 3000 * ch + 500;
+      entry.doppler = (ch == 4) ? 200 : 20 * ch + 10;
+      entry.block = int'(expected_reference() - 1);
+      entry.a = (ch == 4) ? 6400 : 64;
+      entry.c = (ch == 4) ? 3600 : 16;
+      load_channel(ch, entry);
+    end
+    entry = blank_channel();
+    entry.prn = 16;
+    entry.code = 8000;
+    load_channel(6, entry);
+    configure_common(32'hffff_ffff, '0);
+    dwell_n = 2;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+
+    start_search();
+    pass_base = toggles[EV_PASS];
+    step_base = toggles[EV_STEP];
+    wait_passes(pass_base, 20);
+    stored[6].a = 300;
+    stored[6].c = 300;
+    table_write(4 * 6 + 1, covariance_word(stored[6]));
+    wait_passes(pass_base, 30);
+    stored[1].a = 200;
+    stored[1].c = 250;
+    table_write(4 * 1 + 1, covariance_word(stored[1]));
+
+    limit = vif.cycle + STEP_CYCLES;
+    while (toggles[EV_STEP] == step_base && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    wait_cycles(stamp[EV_STEP] + 2 * PASS_CYCLES + 100 - vif.cycle);
+    misses = 0;
+    compared = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      cell_t searched;
+      longint value;
+      longint single;
+      int steps;
+      searched = first_dwell[0][lane];
+      if (!searched.valid)
+        continue;
+      read_energy(lane, value);
+      compared++;
+      steps = (searched.channel == 1) ? 1 : dwell_n;
+      if (!sum_matches(searched, value, steps, single)) begin
+        misses++;
+        if (misses <= 3)
+          fail($sformatf("covariance writes to disabled channel 6 and then walk channel 1 in the first step of a %0d ms dwell: slot 0 lane %0d (channel %0d) reads %0d after the second step, expected %0d, its cell summed over %0d step(s); only channel 1 may leave the dwell",
+                         dwell_n, lane, searched.channel, value, steps * single, steps));
+      end
+    end
+    check(misses == 0, $sformatf("%0d of %0d lanes of slot 0 did not go on with the dwell after the covariance writes to channels 6 and 1",
+                                 misses, compared));
+    stop_search();
+    dwell_n = 1;
+  endtask
+
+  // two walk channels' covariances written in the final step end the dwell, which still
+  // completes on its own cells; a lane that goes idle after the writes keeps the first step's sum
+  task check_final_step_writes();
+    channel_t entry;
+    longint step_base;
+    longint limit;
+    longint final_start;
+    int misses;
+    int compared;
+
+    if (!aligned) begin
+      fail("covariance writes in a final step not checked, the word alignment is unknown");
+      return;
+    end
+    clear_search();
+    for (int ch = 0; ch < 7; ch++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = 2 * ch + 3;
+      entry.code = 2300 * ch + 700;
+      entry.doppler = (ch == 6) ? 300 : 40 + 10 * ch;
+      entry.block = int'(expected_reference() - 1);
+      entry.a = (ch == 6) ? 6400 : 400;
+      entry.c = (ch == 6) ? 3600 : 100;
+      load_channel(ch, entry);
+    end
+    configure_common(32'hffff_ffff, '0);
+    dwell_n = 2;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+
+    start_search();
+    step_base = toggles[EV_STEP];
+    limit = vif.cycle + 2 * STEP_CYCLES;
+    while (toggles[EV_STEP] == step_base && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    final_start = stamp[EV_STEP] + PASS_CYCLES;
+
+    // the high halves commit in the middle of the passes of slots 10 and 13
+    wait_cycles(final_start + 10 * PASS_CYCLES - 535 - vif.cycle);
+    entry = stored[2];
+    entry.a = 1600;
+    entry.c = 400;
+    table_write(4 * 2 + 1, covariance_word(entry));
+    wait_cycles(final_start + 13 * PASS_CYCLES - 535 - vif.cycle);
+    entry = stored[4];
+    entry.a = 1600;
+    entry.c = 400;
+    table_write(4 * 4 + 1, covariance_word(entry));
+    wait_cycles(final_start + 37 * PASS_CYCLES + 100 - vif.cycle);
+    stop_search();
+
+    // one lane of each slot from 12 to 35, every lane twice
+    misses = 0;
+    compared = 0;
+    for (int slot = 12; slot < 36; slot++) begin
+      cell_t searched;
+      longint value;
+      longint single;
+      int lane;
+      lane = (5 * slot) % LANES;
+      searched = first_dwell[slot][lane];
+      if (!searched.valid)
+        continue;
+      read_energy(slot * LANES + lane, value);
+      compared++;
+      if (!sum_matches(searched, value, dwell_n, single) && !sum_matches(searched, value, 1, single)) begin
+        misses++;
+        if (misses <= 3)
+          fail($sformatf("covariance writes of walk channels 2 and 4 in the final step: cell %0d (slot %0d, lane %0d) reads %0d, expected its channel %0d cell's %0d-step sum %0d, or %0d if the lane went idle",
+                         slot * LANES + lane, slot, lane, value, searched.channel, dwell_n, dwell_n * single, single));
+      end
+    end
+    check(misses == 0, $sformatf("%0d of %0d energies read after the final step mix two cells", misses, compared));
+    dwell_n = 1;
+  endtask
+
   // registers and frames
   task run_spi();
     bit [31:0] data;
@@ -1786,6 +1970,8 @@ class kladno_bench;
     check(!data[STATUS_RUNNING], "STATUS shows the search running after it was stopped");
 
     check_reload_dwell();
+    check_disabled_covariance();
+    check_final_step_writes();
   endtask
 
   // Design review case at a smaller scale: a 4 ms dwell, a strong satellite on channel 3 and
@@ -2217,6 +2403,112 @@ class kladno_bench;
     check(irq_level === 1'b0, {"irq, ", context_text});
   endtask
 
+  // stop committed about 150 cycles into a pass, so that the previous pass's energies are
+  // written and the pass in progress has most of its replay to go
+  task stop_in_pass(output longint commit, output longint energy_base, output longint pass_base);
+    bit seen;
+    wait_event(EV_PASS, 3 * PASS_CYCLES, seen);
+    wait_cycles(PASS_CYCLES - 410);
+    pass_watch = 1'b0;
+    fork
+      write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit));
+      begin
+        repeat (48)
+          @(posedge vif.spi_sck);
+        commit = vif.cycle;
+        energy_base = toggles[EV_ENERGY];
+        pass_base = toggles[EV_PASS];
+      end
+    join
+  endtask
+
+  task read_status_at(output bit [31:0] status, output longint request);
+    fork
+      read_status(status);
+      begin
+        repeat (16)
+          @(posedge vif.spi_sck);
+        request = vif.cycle;
+      end
+    join
+  endtask
+
+  task check_running_after_stop();
+    bit [31:0] data;
+    bit [63:0] back;
+    longint commit;
+    longint energy_base;
+    longint pass_base;
+    longint written;
+    longint early;
+    longint request;
+    longint bist_base;
+    longint bist_commit;
+    bit energy_after;
+    int polls;
+    bit running;
+
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+    dwell_n = 1;
+    lane_limit = 0;
+
+    // running against strobe 2 of the cut pass
+    start_search();
+    stop_in_pass(commit, energy_base, pass_base);
+    written = -1;
+    early = -1;
+    running = 1'b1;
+    polls = 0;
+    while (running && polls < 6) begin
+      read_status_at(data, request);
+      polls++;
+      if (written < 0 && toggles[EV_ENERGY] != energy_base && stamp[EV_ENERGY] <= request)
+        written = stamp[EV_ENERGY];
+      running = data[STATUS_RUNNING];
+      if (!running && written < 0)
+        early = request;
+    end
+    if (running)
+      fail($sformatf("running still 1 at cycle %0d, %0d cycles after search_enable was cleared (strobe 2 of the pass in progress at cycle %0d)",
+                     request, request - commit, written));
+    wait_cycles(PASS_CYCLES);
+    if (early >= 0)
+      fail($sformatf("running read 0 at cycle %0d, %0d cycles after search_enable was cleared at cycle %0d, but strobe 2 of the pass in progress came at cycle %0d; running must stay 1 until those energies are written",
+                     early, early - commit, commit, toggles[EV_ENERGY] != energy_base ? stamp[EV_ENERGY] : -1));
+    check(toggles[EV_PASS] == pass_base,
+          $sformatf("%0d passes started after search_enable was cleared", toggles[EV_PASS] - pass_base));
+    check(toggles[EV_ENERGY] - energy_base == 1,
+          $sformatf("strobe 2 toggled %0d times after search_enable was cleared, expected once for the pass in progress",
+                    toggles[EV_ENERGY] - energy_base));
+
+    // a BIST start sent in the frame after the stop comes before running falls
+    start_search();
+    stop_in_pass(commit, energy_base, pass_base);
+    bist_base = toggles[EV_BIST];
+    fork
+      write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit) | CONTROL_BIST);
+      begin
+        repeat (48)
+          @(posedge vif.spi_sck);
+        bist_commit = vif.cycle;
+        energy_after = toggles[EV_ENERGY] != energy_base;
+      end
+    join
+    read_status(data);
+    check(!data[STATUS_BIST_BUSY],
+          $sformatf("BIST accepted at cycle %0d, %0d cycles after search_enable was cleared and %s strobe 2 of the pass in progress; bist_start must be ignored while running is 1",
+                    bist_commit, bist_commit - commit, energy_after ? "after" : "before"));
+    wait_cycles(8000);
+    read_status(data);
+    check(toggles[EV_BIST] == bist_base && !data[STATUS_BIST_DONE] && data[STATUS_RING_READY],
+          $sformatf("after a BIST start sent before running fell: %0d BIST done strobes, STATUS 0x%08h, expected none and ring_ready kept",
+                    toggles[EV_BIST] - bist_base, data));
+    table_read(4, back);
+    check(back == prediction_word(stored[1]),
+          $sformatf("table word 4 reads 0x%016h after a BIST start sent before running fell, expected 0x%016h",
+                    back, prediction_word(stored[1])));
+  endtask
+
   // memory BIST
   task run_bist();
     bit [31:0] data;
@@ -2261,6 +2553,7 @@ class kladno_bench;
     table_read(4, back);
     check(back == prediction_word(stored[1]), "table changed by a refused BIST");
     stop_search();
+    check_running_after_stop();
 
     // BIST at eight phases of the buffer write
     for (int phase = 0; phase < 8; phase++) begin
