@@ -506,6 +506,7 @@ package kladno_model;
                - CODE_MODULUS / 2);
     z1 = real'(signed16(peak_doppler - ch.doppler));
     y0 = z0 - state.bias;
+    y0 -= real'(CODE_MODULUS) * $floor((y0 + real'(CODE_MODULUS / 2)) / real'(CODE_MODULUS));
     y1 = z1 - state.drift;
 
     // gain

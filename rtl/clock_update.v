@@ -58,7 +58,6 @@ module clock_update (
     localparam BUS_P12_NEXT    = 5'd7;
     localparam BUS_QB          = 5'd8;
     localparam BUS_QD          = 5'd9;
-    localparam BUS_RATE        = 5'd10;
     localparam BUS_DIFFERENCE  = 5'd11;
     localparam BUS_PRED_DOPP   = 5'd12;
     localparam BUS_COVARIANCE  = 5'd13;
@@ -95,17 +94,17 @@ module clock_update (
     localparam STORE_GAIN       = 4'd8;
     localparam STORE_CORRECTION = 4'd9;
     localparam STORE_PAIR       = 4'd10;
+    localparam STORE_DIVIDEND   = 4'd11;
 
     // load and store shifts
     localparam SHIFT_0  = 2'd0;
     localparam SHIFT_24 = 2'd1;
     localparam SHIFT_26 = 2'd2;
 
-    localparam STEP_PROPAGATED = 7'd30;
     localparam STEP_MEASURE    = 7'd31;
     localparam STEP_COVARIANCE = 7'd65;
     localparam STEP_GAIN       = 7'd75;
-    localparam STEP_COMMIT     = 7'd116;
+    localparam STEP_CORRECTION = 7'd106;
     localparam STEP_FINISH     = 7'd117;
 
     localparam [33:0] GAIN_LIMIT = {1'b0, {33{1'b1}}};
@@ -139,7 +138,10 @@ module clock_update (
     reg [15:0] measured_dopp;
     reg [15:0] measured_block;
     reg [59:0] table_word;
-    reg [30:0] rate;
+    reg [31:0] bias_work;
+    reg [15:0] block_work;
+    reg [23:0] p11_work;
+    reg [23:0] p22_work;
     reg [23:0] p11_next;
     reg [23:0] p12_next;
     reg [25:0] y1;
@@ -214,7 +216,7 @@ module clock_update (
                 decoded_load_round = 1'b1;
             end
             7'd6: begin
-                decoded_bus_source = BUS_RATE;
+                decoded_bus_source = BUS_GAIN_A;
                 decoded_load_multiplicand = 1'b1;
             end
             7'd7: begin
@@ -238,7 +240,7 @@ module clock_update (
                 decoded_load_round = 1'b1;
             end
             7'd11: begin
-                decoded_bus_source = BUS_RATE;
+                decoded_bus_source = BUS_GAIN_A;
                 decoded_load_multiplicand = 1'b1;
             end
             7'd12: begin
@@ -263,7 +265,7 @@ module clock_update (
                 decoded_load_round = 1'b1;
             end
             7'd16: begin
-                decoded_bus_source = BUS_RATE;
+                decoded_bus_source = BUS_GAIN_A;
                 decoded_load_multiplicand = 1'b1;
             end
             7'd17: begin
@@ -275,7 +277,7 @@ module clock_update (
                 decoded_steps = 6'd13;
             end
             7'd19: begin
-                decoded_bus_source = BUS_RATE;
+                decoded_bus_source = BUS_GAIN_A;
                 decoded_load_multiplicand = 1'b1;
             end
             7'd20: begin
@@ -332,7 +334,7 @@ module clock_update (
                 decoded_store_shift = SHIFT_26;
             end
 
-            // code error modulo 16368, prop rounded down
+            // code innovation 256 (code - prop) - bias modulo 16368 x 256, prop rounded down
             7'd31: begin decoded_op = OP_READ; end
             7'd32: begin
                 decoded_bus_source = BUS_IMMEDIATE;
@@ -353,6 +355,7 @@ module clock_update (
                 decoded_op = OP_STORE;
                 decoded_store_target = STORE_RATE;
             end
+            // 1024 periods keep the dividend positive for any bias
             7'd36: begin
                 decoded_bus_source = BUS_DIFFERENCE;
                 decoded_difference_select = DIFF_CODE;
@@ -362,21 +365,21 @@ module clock_update (
             end
             7'd37: begin
                 decoded_bus_source = BUS_IMMEDIATE;
-                decoded_immediate = 34'd16368;
+                decoded_immediate = 34'd16760832;
                 decoded_load_multiplicand = 1'b1;
                 decoded_load_shift = SHIFT_26;
             end
             7'd38: begin
                 decoded_bus_source = BUS_IMMEDIATE;
-                decoded_immediate = 34'd32;
+                decoded_immediate = 34'd1;
                 decoded_load_multiplier = 1'b1;
             end
             7'd39: begin
                 decoded_op = OP_MAC;
-                decoded_steps = 6'd4;
+                decoded_steps = 6'd1;
             end
             7'd40: begin
-                decoded_bus_source = BUS_RATE;
+                decoded_bus_source = BUS_GAIN_A;
                 decoded_load_multiplicand = 1'b1;
             end
             7'd41: begin
@@ -394,60 +397,59 @@ module clock_update (
                 decoded_store_shift = SHIFT_26;
             end
             7'd44: begin
-                decoded_bus_source = BUS_IMMEDIATE;
-                decoded_immediate = 34'd16368;
+                decoded_bus_source = BUS_Y1;
                 decoded_load_multiplicand = 1'b1;
                 decoded_clear_accumulator = 1'b1;
             end
             7'd45: begin
-                decoded_bus_source = BUS_Y1;
-                decoded_load_multiplier = 1'b1;
-            end
-            7'd46: begin
-                decoded_op = OP_DIVIDE;
-                decoded_steps = 6'd34;
-            end
-            7'd47: begin
-                decoded_op = OP_STORE;
-                decoded_store_target = STORE_Y1;
-            end
-
-            // innovation in 1/256 units
-            7'd48: begin
-                decoded_bus_source = BUS_Y1;
-                decoded_load_multiplicand = 1'b1;
-                decoded_clear_accumulator = 1'b1;
-            end
-            7'd49: begin
                 decoded_bus_source = BUS_IMMEDIATE;
                 decoded_immediate = 34'd256;
                 decoded_load_multiplier = 1'b1;
             end
-            7'd50: begin
+            7'd46: begin
                 decoded_op = OP_MAC;
                 decoded_steps = 6'd5;
             end
-            7'd51: begin
-                decoded_bus_source = BUS_IMMEDIATE;
-                decoded_immediate = 34'd16368;
-                decoded_load_multiplicand = 1'b1;
-            end
-            7'd52: begin
-                decoded_bus_source = BUS_IMMEDIATE;
-                decoded_immediate = (y1 >= 26'd8184) ? -34'sd256 : 34'd0;
-                decoded_load_multiplier = 1'b1;
-            end
-            7'd53: begin
-                decoded_op = OP_MAC;
-                decoded_steps = 6'd5;
-            end
-            7'd54: begin
+            7'd47: begin
                 decoded_bus_source = BUS_BIAS;
                 decoded_load_multiplicand = 1'b1;
             end
-            7'd55: begin
+            7'd48: begin
                 decoded_bus_source = BUS_IMMEDIATE;
                 decoded_immediate = {34{1'b1}};
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd49: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd1;
+            end
+            7'd50: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_DIVIDEND;
+            end
+            7'd51: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd4190208;
+                decoded_load_multiplicand = 1'b1;
+                decoded_clear_accumulator = 1'b1;
+            end
+            7'd52: begin
+                decoded_bus_source = BUS_GAIN_B;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd53: begin
+                decoded_op = OP_DIVIDE;
+                decoded_steps = 6'd34;
+            end
+            7'd54: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_Y1;
+            end
+
+            // into -8184 .. 8183 code units, the divisor still in the multiplicand
+            7'd55: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = {34{y1 >= 26'd2095104}};
                 decoded_load_multiplier = 1'b1;
             end
             7'd56: begin
@@ -458,6 +460,8 @@ module clock_update (
                 decoded_op = OP_STORE;
                 decoded_store_target = STORE_Y1;
             end
+
+            // Doppler innovation in 1/256 units
             7'd58: begin
                 decoded_bus_source = BUS_DIFFERENCE;
                 decoded_difference_select = DIFF_DOPP;
@@ -586,72 +590,68 @@ module clock_update (
                 decoded_store_target = STORE_GAIN;
             end
 
-            // correction plus y - Y y
+            // new P as Y P, (1,1) in the first row and (2,2) in the second
             7'd90: begin
-                decoded_bus_source = row ? BUS_DRIFT : BUS_BIAS;
-                decoded_load_accumulator = 1'b1;
-                decoded_load_shift = SHIFT_24;
-                decoded_load_round = 1'b1;
-            end
-            7'd91: begin
-                decoded_bus_source = row ? BUS_Y2 : BUS_Y1;
-                decoded_load_multiplicand = 1'b1;
-                decoded_load_shift = SHIFT_24;
-            end
-            7'd92: begin
-                decoded_bus_source = BUS_IMMEDIATE;
-                decoded_immediate = 34'd1;
-                decoded_load_multiplier = 1'b1;
-            end
-            7'd93: begin
-                decoded_op = OP_MAC;
-                decoded_steps = 6'd1;
-            end
-            7'd94: begin
-                decoded_bus_source = BUS_GAIN_A;
-                decoded_load_multiplicand = 1'b1;
-            end
-            7'd95: begin
-                decoded_bus_source = BUS_Y1;
-                decoded_load_multiplier = 1'b1;
-            end
-            7'd96: begin
-                decoded_op = OP_MAC;
-                decoded_steps = 6'd13;
-                decoded_subtract = 1'b1;
-            end
-            7'd97: begin
-                decoded_bus_source = BUS_GAIN_B;
-                decoded_load_multiplicand = 1'b1;
-            end
-            7'd98: begin
-                decoded_bus_source = BUS_Y2;
-                decoded_load_multiplier = 1'b1;
-            end
-            7'd99: begin
-                decoded_op = OP_MAC;
-                decoded_steps = 6'd13;
-                decoded_subtract = 1'b1;
-            end
-            7'd100: begin
-                decoded_op = OP_STORE;
-                decoded_store_target = STORE_CORRECTION;
-                decoded_store_shift = SHIFT_24;
-            end
-
-            // first column of Y P
-            7'd101: begin
                 decoded_bus_source = BUS_ZERO;
                 decoded_load_accumulator = 1'b1;
                 decoded_load_shift = SHIFT_24;
                 decoded_load_round = 1'b1;
             end
-            7'd102: begin
+            7'd91: begin
                 decoded_bus_source = BUS_GAIN_A;
                 decoded_load_multiplicand = 1'b1;
             end
-            7'd103: begin
+            7'd92: begin
+                decoded_bus_source = row ? BUS_P12_NEXT : BUS_P11;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd93: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd94: begin
+                decoded_bus_source = BUS_GAIN_B;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd95: begin
+                decoded_bus_source = row ? BUS_P22 : BUS_P12_NEXT;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd96: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd97: begin
+                decoded_op = OP_STORE;
+                decoded_store_target = STORE_PAIR;
+                decoded_store_shift = SHIFT_24;
+            end
+
+            // (2,1) of Y P, second row only
+            7'd98: begin
+                decoded_bus_source = BUS_ZERO;
+                decoded_load_accumulator = 1'b1;
+                decoded_load_shift = SHIFT_24;
+                decoded_load_round = 1'b1;
+            end
+            7'd99: begin
+                decoded_bus_source = BUS_GAIN_A;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd100: begin
                 decoded_bus_source = BUS_P11;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd101: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd13;
+            end
+            7'd102: begin
+                decoded_bus_source = BUS_GAIN_B;
+                decoded_load_multiplicand = 1'b1;
+            end
+            7'd103: begin
+                decoded_bus_source = BUS_P12_NEXT;
                 decoded_load_multiplier = 1'b1;
             end
             7'd104: begin
@@ -659,57 +659,61 @@ module clock_update (
                 decoded_steps = 6'd13;
             end
             7'd105: begin
-                decoded_bus_source = BUS_GAIN_B;
-                decoded_load_multiplicand = 1'b1;
-            end
-            7'd106: begin
-                decoded_bus_source = BUS_P12;
-                decoded_load_multiplier = 1'b1;
-            end
-            7'd107: begin
-                decoded_op = OP_MAC;
-                decoded_steps = 6'd13;
-            end
-            7'd108: begin
                 decoded_op = OP_STORE;
-                decoded_store_target = STORE_PAIR;
+                decoded_store_target = STORE_P12_NEXT;
                 decoded_store_shift = SHIFT_24;
             end
 
-            // P22 from Y P, the last use of the old P
-            7'd109: begin
-                decoded_bus_source = BUS_ZERO;
+            // correction plus y - Y y, the second row commits
+            7'd106: begin
+                decoded_bus_source = row ? BUS_DRIFT : BUS_BIAS;
                 decoded_load_accumulator = 1'b1;
                 decoded_load_shift = SHIFT_24;
                 decoded_load_round = 1'b1;
+            end
+            7'd107: begin
+                decoded_bus_source = row ? BUS_Y2 : BUS_Y1;
+                decoded_load_multiplicand = 1'b1;
+                decoded_load_shift = SHIFT_24;
+            end
+            7'd108: begin
+                decoded_bus_source = BUS_IMMEDIATE;
+                decoded_immediate = 34'd1;
+                decoded_load_multiplier = 1'b1;
+            end
+            7'd109: begin
+                decoded_op = OP_MAC;
+                decoded_steps = 6'd1;
             end
             7'd110: begin
                 decoded_bus_source = BUS_GAIN_A;
                 decoded_load_multiplicand = 1'b1;
             end
             7'd111: begin
-                decoded_bus_source = BUS_P12;
+                decoded_bus_source = BUS_Y1;
                 decoded_load_multiplier = 1'b1;
             end
             7'd112: begin
                 decoded_op = OP_MAC;
                 decoded_steps = 6'd13;
+                decoded_subtract = 1'b1;
             end
             7'd113: begin
                 decoded_bus_source = BUS_GAIN_B;
                 decoded_load_multiplicand = 1'b1;
             end
             7'd114: begin
-                decoded_bus_source = BUS_P22;
+                decoded_bus_source = BUS_Y2;
                 decoded_load_multiplier = 1'b1;
             end
             7'd115: begin
                 decoded_op = OP_MAC;
                 decoded_steps = 6'd13;
+                decoded_subtract = 1'b1;
             end
             7'd116: begin
                 decoded_op = OP_STORE;
-                decoded_store_target = STORE_P22;
+                decoded_store_target = STORE_CORRECTION;
                 decoded_store_shift = SHIFT_24;
             end
             default: begin decoded_op = OP_FINISH; end
@@ -847,15 +851,15 @@ module clock_update (
         case (term)
             2'd0: begin
                 covariance_field = {3'd0, channel_a, 4'd0} + 27'd336;
-                covariance_p = {3'd0, p11_state};
+                covariance_p = {3'd0, p11_work};
             end
             2'd2: begin
                 covariance_field = {3'd0, channel_c, 4'd0} + 27'd1360;
-                covariance_p = {3'd0, p22_state};
+                covariance_p = {3'd0, p22_work};
             end
             default: begin
                 covariance_field = {{3{channel_b[19]}}, channel_b, 4'd0};
-                covariance_p = {{3{p12_state[23]}}, p12_state};
+                covariance_p = {{3{p12_next[23]}}, p12_next};
             end
         endcase
     end
@@ -885,15 +889,14 @@ module clock_update (
     always @* begin
         case (bus_source)
             BUS_IMMEDIATE:  bus = immediate;
-            BUS_BIAS:       bus = {{2{corr_bias[31]}}, corr_bias};
+            BUS_BIAS:       bus = {{2{bias_work[31]}}, bias_work};
             BUS_DRIFT:      bus = {{2{corr_drift[31]}}, corr_drift};
-            BUS_P11:        bus = {10'd0, p11_state};
+            BUS_P11:        bus = {10'd0, p11_work};
             BUS_P12:        bus = {{10{p12_state[23]}}, p12_state};
-            BUS_P22:        bus = {10'd0, p22_state};
+            BUS_P22:        bus = {10'd0, p22_work};
             BUS_P12_NEXT:   bus = {{10{p12_next[23]}}, p12_next};
             BUS_QB:         bus = {14'd0, noise[15:0], 4'd0};
             BUS_QD:         bus = {14'd0, noise[31:16], 4'd0};
-            BUS_RATE:       bus = {{3{rate[30]}}, rate};
             BUS_DIFFERENCE: bus = {{17{difference_held[16]}}, difference_held};
             BUS_PRED_DOPP:  bus = {{18{table_word[31]}}, table_word[31:16]};
             BUS_COVARIANCE: bus = {{7{covariance_held[26]}}, covariance_held};
@@ -1001,6 +1004,7 @@ module clock_update (
     wire        det_large = accumulator_high != 32'd0 || accumulator_low[31];
     wire [5:0]  align_steps = {1'b0, det_shift} + 6'd10;
     wire        peak_fields_free = !active || step > STEP_GAIN;
+    wire        commit = (op == OP_STORE && store_target == STORE_CORRECTION && row) || op == OP_FINISH;
 
     // sequencer and datapath
     always @(posedge gated_clk or negedge rst_n) begin
@@ -1024,7 +1028,10 @@ module clock_update (
             measured_dopp <= 16'd0;
             measured_block <= 16'd0;
             table_word <= 60'd0;
-            rate <= 31'd0;
+            bias_work <= 32'd0;
+            block_work <= 16'd0;
+            p11_work <= 24'd0;
+            p22_work <= 24'd0;
             p11_next <= 24'd0;
             p12_next <= 24'd0;
             y1 <= 26'd0;
@@ -1141,12 +1148,17 @@ module clock_update (
                     end
                 end
 
+                // Rates and the dividend go to the gain registers, which are free until the gains are formed.
+                // P11 is stored twice so that p11_next holds the propagated value if S is singular.
                 if (op == OP_STORE) begin
                     case (store_target)
-                        STORE_RATE:       rate <= accumulator[30:0];
-                        STORE_BIAS:       corr_bias <= result_signed32;
+                        STORE_RATE:       gain_a <= accumulator[33:0];
+                        STORE_BIAS:       bias_work <= result_signed32;
                         STORE_P12_NEXT:   p12_next <= result_signed24;
-                        STORE_P11:        p11_state <= result_unsigned24;
+                        STORE_P11: begin
+                            p11_work <= result_unsigned24;
+                            p11_next <= result_unsigned24;
+                        end
                         STORE_Y1:         y1 <= result_signed26;
                         STORE_Y2:         y2 <= result_signed26;
                         STORE_DET:        det <= accumulator[30:0];
@@ -1156,50 +1168,64 @@ module clock_update (
                             else
                                 gain_a <= accumulator[33:0];
                         end
+                        STORE_DIVIDEND:   gain_b <= accumulator[33:0];
                         STORE_CORRECTION: begin
-                            if (row)
-                                corr_drift <= result_signed32;
-                            else
-                                corr_bias <= result_signed32;
+                            if (!row)
+                                bias_work <= result_signed32;
                         end
                         STORE_PAIR: begin
                             if (row)
-                                p12_next <= result_signed24;
+                                p22_work <= result_unsigned24;
                             else
                                 p11_next <= result_unsigned24;
                         end
-                        STORE_P22:        p22_state <= result_unsigned24;
+                        STORE_P22:        p22_work <= result_unsigned24;
                         default: ;
                     endcase
                     step <= step + 7'd1;
 
-                    // end of propagation
-                    if (step == STEP_PROPAGATED) begin
-                        p12_state <= p12_next;
-                        clock_block <= measured_block;
-                    end
-
-                    // gain rows loop for their second entry and for the second row
+                    // gain entries loop for the second entry of a row
                     if (store_target == STORE_GAIN) begin
                         gain_index <= gain_index + 2'd1;
                         if (!gain_index[0])
                             step <= STEP_GAIN;
                     end
-                    if (store_target == STORE_PAIR && !row) begin
+
+                    // the first row skips (2,1) and then loops for the second row
+                    if (store_target == STORE_PAIR && !row)
+                        step <= STEP_CORRECTION;
+                    if (store_target == STORE_CORRECTION && !row) begin
                         row <= 1'b1;
                         step <= STEP_GAIN;
                     end
-                    if (step == STEP_COMMIT) begin
-                        p11_state <= p11_next;
-                        p12_state <= p12_next;
-                    end
                 end
 
-                if (op == OP_ELAPSED)
+                // working copies, so the clock registers hold until the commit
+                if (op == OP_ELAPSED) begin
+                    bias_work <= corr_bias;
+                    block_work <= step_forward_block ? measured_block : clock_block;
+                    p11_work <= p11_state;
+                    p11_next <= p11_state;
+                    p12_next <= p12_state;
+                    p22_work <= p22_state;
                     step <= step_forward_block ? 7'd1 : STEP_MEASURE;
+                end
 
                 if (op == OP_SOLVABLE)
                     step <= det_positive ? step + 7'd1 : STEP_FINISH;
+
+                // SPI, the prediction adjust and the walk read the clock registers at any time,
+                // so the whole state is taken in one cycle. The finish step takes it again,
+                // which changes nothing after the second row and commits the propagated state if S is singular.
+                if (commit) begin
+                    corr_bias <= bias_work;
+                    if (op == OP_STORE)
+                        corr_drift <= result_signed32;
+                    p11_state <= p11_next;
+                    p12_state <= p12_next;
+                    p22_state <= p22_work;
+                    clock_block <= block_work;
+                end
 
                 if (op == OP_NORMALIZE) begin
                     if (det_large) begin
