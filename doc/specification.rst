@@ -907,9 +907,10 @@ prediction and (a_j, b_j, c_j) its covariance:
 
 2. Measure::
 
-      z_code = C_p - (code_j + prop(m - block_j, dopp_j))   wrapped into -8,184 .. 8,183
+      z_code = C_p - (code_j + prop(m - block_j, dopp_j))
       z_dopp = F_p - dopp_j
-      y = z - (corr_bias / 256, corr_drift / 256)
+      y_code = z_code - corr_bias / 256   wrapped into -8,184 <= y_code < 8,184
+      y_dopp = z_dopp - corr_drift / 256
 
 3. Update, with S = C_j + P + R, C_j = [[a_j, b_j], [b_j, c_j]] and
    R = diag(21, 85), the variance of an error spread evenly over one grid
@@ -927,6 +928,12 @@ bias and one Doppler unit of drift of the exact real-valued update from the
 same inputs, with each P element within 1% + 1 LSB. The processor must not set
 CLK_BLOCK newer than the newest complete block. The update for a negative n
 is not specified.
+
+The update works on copies of the clock state. CLK_BIAS, CLK_DRIFT, CLK_P11,
+CLK_P12, CLK_P22 and CLK_BLOCK keep their values while it runs and take the
+result together in one cycle, at most two cycles before the update_done pulse
+that drives strobe 5. SPI reads, the prediction adjust and the walk therefore
+see either the whole state from before the update or the whole result.
 
 
 Budgets and margins
@@ -952,7 +959,7 @@ From a confirmed peak (strobe 4) to the update done (strobe 5) is at most
 1,200 cycles, one pass, so every other channel's ellipse is updated before
 the next confirmation can arrive. The update's sequencer registers its step
 decode, so every step spends its first cycle idle while the decoded fields,
-the covariance sum and the differences are formed. An update takes 961
+the covariance sum and the differences are formed. An update takes 954
 cycles in the workload run.
 
 SRAM timing
