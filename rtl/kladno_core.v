@@ -81,6 +81,7 @@ module kladno_core #(
     wire        dwell_start;
     wire        step_done;
     wire        running;
+    wire        search_active;
     wire [15:0] degenerate_mask;
 
     // lanes to energy unit
@@ -294,6 +295,8 @@ module kladno_core #(
         .dwell_start     (dwell_start),
         .step_done       (step_done),
         .running         (running),
+        .search_active   (search_active),
+        .energy_done     (energy_done),
         .found_mask      (found_mask),
         .confirming_mask (confirming_mask),
         .degenerate_mask (degenerate_mask),
@@ -346,7 +349,7 @@ module kladno_core #(
         .load_lane    (load_lane),
         .load_cell    (load_cell),
         .load_tag     (load_tag),
-        .search_running (running),
+        .search_running (search_active),
         .res_ready    (res_ready),
         .res_info     (res_info),
         .res_block    (res_block),

@@ -23,6 +23,8 @@ module scheduler #(
     output reg         dwell_start,
     output reg         step_done,
     output wire        running,
+    output wire        search_active,
+    input  wire        energy_done,
 
     input  wire [15:0] found_mask,
     input  wire [15:0] confirming_mask,
@@ -76,22 +78,35 @@ module scheduler #(
     wire table_busy;
 
     // clock gate, enable from a leaf register
-    reg running_flag;
-    reg clock_enable;
+    reg       running_flag;
+    reg       clock_enable;
+    reg [1:0] passes_open;
 
     wire run_request = search_enable & ring_ready & ~bist_busy;
     wire unit_demand = run_request | running_flag | walk_busy | builder_busy | table_busy
                      | tspi_req | tupd_req | teng_req;
 
-    assign running = running_flag;
+    // STATUS.running holds from the last pass start to the end of its energy window. A
+    // window overlaps the start of the next pass, so up to two passes are open, and
+    // pass_start counts in its own cycle because running_flag can fall on that edge.
+    // A window that ends after a search reset finds no open pass and is not counted.
+    wire window_closed = energy_done & (passes_open != 2'd0);
+
+    assign running       = running_flag | pass_start | (passes_open != 2'd0);
+    assign search_active = running_flag;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running_flag <= 1'b0;
             clock_enable <= 1'b0;
+            passes_open  <= 2'd0;
         end else begin
             running_flag <= run_request;
             clock_enable <= unit_demand;
+            if (pass_start & ~window_closed)
+                passes_open <= passes_open + 2'd1;
+            else if (~pass_start & window_closed)
+                passes_open <= passes_open - 2'd1;
         end
     end
 
