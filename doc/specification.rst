@@ -1457,8 +1457,9 @@ The remaining flops run on the free clock: the sample capture's assembly,
 the SPI logic, the register file's handshake and status flops (irq, the BIST
 flag, the soft reset count, the table and energy request flags), the sample
 buffer's reader and writer counters, the SRAM collars, the gate enable
-registers and the word flags that run beside the quadrant registers. They
-are small, and at least 90% of all flops sit behind gates.
+registers, the scheduler's count of open passes and the word flags that run
+beside the quadrant registers. They are small, and at least 90% of all flops
+sit behind gates.
 
 Replay path
 -----------
@@ -1513,10 +1514,10 @@ ends a park can change. Each such input has an earlier sign:
      - the builder leaves ST_SCALE or ST_FINISH with its units idle
        (ready_next)
    * - dwell_begin, step_begin
-     - the search starts (running without started), or a pass in slot 95 is
-       due
+     - the search starts (running_flag without started), or a pass in slot
+       95 is due
    * - enable
-     - run_request differs from running
+     - run_request differs from running_flag
    * - table_ack, saved_valid
      - a table access is in flight (the arbiter's busy)
 
