@@ -467,11 +467,15 @@ cycles. Every 64-bit word is read or written in one access.
        the channel rejoins the walk at the next dwell start. The table
        arbiter reads the old word before the write, so such a write takes
        two table accesses.
-   * - SPI write to word 1 of a second channel within one dwell, both
-       neither found nor confirming at the dwell start
+   * - SPI write to word 1 of a second channel within one dwell, both in
+       the walk at the dwell start
      - the word is stored and the dwell in progress ends with its current
-       step. The rest of that step may search cells of the new walk. Unless
-       that step is the dwell's final one, the dwell records no candidates.
+       step. The walk cells issued after the write stay idle for the rest of
+       that step, and confirm groups go on. In the dwell's final step only
+       the cells loaded before the write can give candidates, and after an
+       earlier step the dwell records none. Until the pass of the dwell's
+       slot 2 starts, a channel that is neither found nor confirming may
+       count as in the walk.
    * - SPI write to word 2 or 3
      - the word is stored and the search goes on. Because the energy unit
        compares candidates with the stored energy, these words should be

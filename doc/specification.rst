@@ -832,9 +832,11 @@ The walk rebuilds the slot mapping at every step, so for the rest of the
 dwell it counts w's cells from the words as they stood at the dwell start.
 Before storing the word, the table arbiter reads the old one. The scheduler
 keeps the old enable bit of every written channel, and the old covariance
-word of one channel per dwell, the first whose word 1 is written while it is
-neither found nor confirming at the dwell start. FLAGS likewise reports the
-dwell start's words.
+word of one channel per dwell, the first in the walk at the dwell start whose
+word 1 is written. FLAGS likewise reports the dwell start's words. Until the
+walk has read the words of a channel that is neither found nor confirming,
+which it does before it fills slot 2, that channel counts as in the walk. A
+covariance kept for it is released when it proves to be out of the walk.
 
 .. list-table::
    :header-rows: 1
@@ -853,10 +855,10 @@ dwell start's words.
      - The word is stored and the dwell goes on. A confirm group is rebuilt
        at every step from the channel's current words, so after a write a
        neighbour can leave or join its group and then sums fewer steps.
-   * - word 1 of a second channel that is neither found nor confirming at
-       the dwell start, in the same dwell
-     - The word is stored and the dwell in progress ends as on a clock update
-       (next section).
+   * - word 1 of a second channel in the walk at the dwell start, in the
+       same dwell
+     - The word is stored and the dwell in progress ends with its current
+       step (next section).
    * - a word written again in the same dwell
      - stored, with no further effect on the dwell
    * - word 2 or 3
@@ -870,6 +872,12 @@ ends the dwell in progress with its current step. The next dwell starts at the
 next slot 0 from shell 0, with the updated centres and ellipses. If the
 current step is the dwell's final step, the dwell completes normally. Confirm
 groups keep counting across the restart.
+
+After a covariance write that ends the dwell, the walk can no longer rebuild
+the dwell's slot mapping. Every walk cell that it issues for the rest of the
+step therefore stays idle in its slot and lane, while the cells loaded before
+the write and the confirm groups are searched as usual. In a final step only
+those cells can give candidates.
 
 Predictions and the clock correction
 ------------------------------------

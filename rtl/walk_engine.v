@@ -212,7 +212,8 @@ module walk_engine (
     wire        enable_seen     = held_valid[target] ? held_enable[target] : table_word[63];
     wire        shadow_hit      = shadow_valid & (shadow_channel == target) & (purpose != PURPOSE_GROUP);
     wire [59:0] covariance_word = shadow_hit ? shadow_covariance : table_word[59:0];
-    wire        saved_walking   = ~found_dwell[saved_channel] & ~confirming_dwell[saved_channel];
+    wire        saved_walking   = walk_channels[saved_channel];
+    wire        shadow_free     = ~shadow_valid | ~walk_channels[shadow_channel];
 
     // cell fields around the centre or the candidate, the three sums of the code wrap side by side
     wire [15:0]        base_code     = group_mode ? group_code : {2'd0, code_centre[13:0]};
@@ -1202,7 +1203,15 @@ module walk_engine (
                 endcase
             end
 
-            // a second channel's covariance cannot be kept, so the dwell ends
+            // Until the FLAGS scan or a visit has read a channel, walk_channels counts it in the
+            // walk when it is neither found nor confirming. A covariance kept for a channel that
+            // then turns out to be out of the walk is given back.
+            if (shadow_valid & ~walk_channels[shadow_channel])
+                shadow_valid <= 1'b0;
+
+            // a second walk channel's covariance cannot be kept, so the dwell ends, and the
+            // walk cells issued for the rest of the step stay idle because the slot mapping
+            // can no longer be rebuilt
             if (saved_valid) begin
                 dropped[saved_channel] <= 1'b1;
                 if (!saved_covariance && !held_valid[saved_channel]) begin
@@ -1210,12 +1219,13 @@ module walk_engine (
                     held_enable[saved_channel] <= table_rdata[63];
                 end
                 if (saved_covariance && saved_walking) begin
-                    if (!shadow_valid) begin
+                    if (shadow_free) begin
                         shadow_valid      <= 1'b1;
                         shadow_channel    <= saved_channel;
                         shadow_covariance <= table_rdata[59:0];
                     end else if (shadow_channel != saved_channel) begin
                         mapping_lost <= 1'b1;
+                        dropped      <= 16'hffff;
                     end
                 end
             end
