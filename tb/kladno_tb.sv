@@ -1520,6 +1520,96 @@ class kladno_bench;
     check(data == ID_VALUE, $sformatf("ID 0x%08h", data));
   endtask
 
+  // An ENERGY_DATA read requested as a pass hands over its results must wait for the window and
+  // leave it alone. One read per pass of the dwell's second step, its 16th SCK rise moved by one
+  // cycle each time across strobe 1. Lane 0 of every slot then adds its step to an old sum.
+  localparam int WINDOW_READS = 12;
+  localparam int WINDOW_READ_FIRST = -8;
+  localparam int WINDOW_READ_CELL = LANES;
+
+  task check_read_at_window();
+    channel_t entry;
+    cell_t read_entry;
+    longint read_expected;
+    longint last_word_base;
+    longint first_strobe;
+    longint limit;
+    longint returned [WINDOW_READS];
+    real period;
+    bit [7:0] status;
+    bit [31:0] data;
+
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (loaded[ch].enable)
+        load_channel(ch, blank_channel());
+    write_clock(blank_clock(), expected_reference() - 1, 0, 0);
+
+    // two rows of 63 cells at Doppler 0, so every cell keeps its code from step to step
+    for (int ch = 0; ch < 2; ch++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = 5 + ch;
+      entry.code = 2000 + 7000 * ch;
+      entry.block = int'(expected_reference() - 1);
+      entry.a = 7000;
+      entry.c = 1;
+      load_channel(ch, entry);
+    end
+    configure_common(64'hffff_ffff, '0);
+    dwell_n = 2;
+    lane_limit = 1;
+    predict_first_dwell(int'(expected_reference()));
+    read_entry = first_dwell[WINDOW_READ_CELL / LANES][0];
+    read_expected = steps_energy(lanes.cell_energy(stored[read_entry.channel].prn, read_entry.code, read_entry.doppler));
+    write_reg(REG_ENERGY_INDEX, WINDOW_READ_CELL);
+
+    // strobe 1 of slot 2 in the second step, then one every 1,200 cycles
+    last_word_base = toggles[EV_LAST_WORD];
+    start_search();
+    limit = vif.cycle + 2 * STEP_CYCLES;
+    while (toggles[EV_LAST_WORD] - last_word_base < SLOTS + 3 && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    first_strobe = stamp[EV_LAST_WORD] + PASS_CYCLES;
+    period = real'(vif.core_half_fs) * 2.0e-6;
+
+    // The frame starts 1,600 ns before its 16th rise. A quarter cycle keeps the rise off the
+    // clk_core edges.
+    for (int n = 0; n < WINDOW_READS; n++) begin
+      longint strobe;
+      strobe = first_strobe + PASS_CYCLES * n;
+      while (vif.cycle < strobe - 200)
+        @(negedge vif.clk_core);
+      #(period * (real'(strobe - vif.cycle) - 0.5 + real'(WINDOW_READ_FIRST + n) + 0.25) - 1600.0);
+      spi_read(REG_ENERGY_DATA, data, status);
+      returned[n] = longint'(data);
+    end
+    check(toggles[EV_LAST_WORD] - last_word_base == SLOTS + 3 + WINDOW_READS &&
+          stamp[EV_LAST_WORD] == first_strobe + PASS_CYCLES * (WINDOW_READS - 1),
+          "scenario: the reads did not meet strobe 1 of slots 3 and on at 1,200-cycle intervals");
+    stop_search();
+
+    for (int n = 0; n < WINDOW_READS; n++) begin
+      cell_t lane_entry;
+      longint value;
+      longint step_value;
+      real offset;
+      int slot;
+      slot = 3 + n;
+      offset = real'(WINDOW_READ_FIRST + n) + 0.25;
+      lane_entry = first_dwell[slot][0];
+      read_energy(slot * LANES, value);
+      step_value = lanes.cell_energy(stored[lane_entry.channel].prn, lane_entry.code, lane_entry.doppler);
+      check(value == steps_energy(step_value),
+            $sformatf("reads have no side effects: with the 16th SCK rise of an ENERGY_DATA read of cell %0d at %.2f cycles from strobe 1 of slot %0d, lane 0 of that window (cell %0d) sums to %0d, expected e_old + e_step = %0d + %0d = %0d",
+                      WINDOW_READ_CELL, offset, slot, slot * LANES, value, step_value, step_value, steps_energy(step_value)));
+      check(returned[n] == read_expected,
+            $sformatf("ENERGY_DATA read of cell %0d with its 16th SCK rise at %.2f cycles from strobe 1 of slot %0d returned %0d, expected its sum %0d",
+                      WINDOW_READ_CELL, offset, slot, returned[n], read_expected));
+    end
+    dwell_n = 1;
+    lane_limit = 0;
+  endtask
+
   // registers and frames
   task run_spi();
     bit [31:0] data;
@@ -1786,6 +1876,7 @@ class kladno_bench;
     check(!data[STATUS_RUNNING], "STATUS shows the search running after it was stopped");
 
     check_reload_dwell();
+    check_read_at_window();
   endtask
 
   // Design review case at a smaller scale: a 4 ms dwell, a strong satellite on channel 3 and
@@ -2322,6 +2413,215 @@ class kladno_bench;
     write_reg(REG_THRESHOLD, 32'hffff_ffff);
   endtask
 
+  // Detections in the walk cells of slots 94 and 95 of a dwell's final step are tested after the
+  // next dwell has started, and must still give the candidate that confirms at that dwell start.
+  // One channel with lane_limit 1 puts walk cell k in slot k. Its cells i = 2 to 5 of row j = -2
+  // in shell 7 are walk cells 92 to 95, so a satellite on cell 94 has its code neighbour, a
+  // weaker detection, in slot 93.
+  task check_late_candidates(satellite_t sat);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (loaded[ch].enable)
+        load_channel(ch, blank_channel());
+    check_late_candidate(sat, 94, 1'b0);
+    check_late_candidate(sat, 95, 1'b1);
+  endtask
+
+  task check_late_candidate(satellite_t sat, int late_slot, bit alone);
+    channel_t entry;
+    channel_t trial [CHANNELS];
+    cell_t walk [$];
+    cell_t late;
+    bit [15:0] degenerate;
+    bit [31:0] flags;
+    bit [31:0] found;
+    bit [63:0] record;
+    longint late_energy;
+    longint other_energy;
+    longint reference;
+    longint energy_base;
+    longint candidate_base;
+    longint peak_base;
+    longint limit;
+    bit earlier;
+    bit seen;
+
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_SOFT_RESET);
+    reference = expected_reference();
+    write_clock(blank_clock(), reference - 1, 0, 0);
+
+    // walk offsets do not depend on the centre, which is then moved onto the satellite
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = sat.prn;
+    entry.block = int'(reference - 1);
+    entry.a = 2100;
+    entry.c = 144;
+    foreach (trial[ch])
+      trial[ch] = blank_channel();
+    trial[0] = entry;
+    walker.build_walk(trial, clock_regs, '0, int'(reference), walk, degenerate);
+    entry.code = code_wrap(longint'($floor(chip_frame_code(sat.code) + 0.5)) - walk[late_slot].dt);
+    entry.doppler = int'(sat.doppler_hz / 31.25) - walk[late_slot].df;
+    load_channel(0, entry);
+
+    reference = expected_reference();
+    walker.build_walk(stored, clock_regs, '0, int'(reference), walk, degenerate);
+    late = walk[late_slot];
+    late_energy = lanes.cell_energy(sat.prn, late.code, late.doppler);
+    other_energy = 0;
+    earlier = 1'b0;
+    for (int s = 0; s < SLOTS && s < walk.size(); s++)
+      if (s != late_slot) begin
+        longint energy;
+        energy = lanes.cell_energy(sat.prn, walk[s].code, walk[s].doppler);
+        other_energy = (energy > other_energy) ? energy : other_energy;
+        earlier |= s < late_slot && energy >= SEARCH_THRESHOLD;
+      end
+
+    // alone, the threshold lies halfway between the late cell and the strongest other one
+    configure_common(alone ? (late_energy + other_energy) / 2 : SEARCH_THRESHOLD, 16'h0001);
+    dwell_n = 1;
+    lane_limit = 1;
+    predict_first_dwell(int'(reference));
+    check(expected_candidates == 16'h0001 && expected_slot[0] == late_slot && late_energy > other_energy &&
+          (alone || earlier),
+          $sformatf("scenario: model candidate in slot %0d, expected slot %0d with %s", expected_slot[0], late_slot,
+                    alone ? "no other detection" : "a weaker detection before it"));
+
+    // The late windows follow the pass start of slot 95, which starts the next dwell. RECORD is
+    // read once the late candidate is written, or 600 cycles after its window without one.
+    peak_base = toggles[EV_PEAK];
+    start_search();
+    wait_event(EV_STEP, STEP_CYCLES + 4 * PASS_CYCLES, seen);
+    energy_base = toggles[EV_ENERGY];
+    candidate_base = toggles[EV_CANDIDATE];
+    limit = vif.cycle + 3 * PASS_CYCLES;
+    while (toggles[EV_ENERGY] - energy_base < late_slot - 93 && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    limit = vif.cycle + PASS_CYCLES / 2;
+    while (toggles[EV_CANDIDATE] == candidate_base && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    table_read(2, record);
+    read_reg(REG_FLAGS, flags);
+    read_reg(REG_FOUND, found);
+    check(record[15:0] == 16'(late.code) && signed16(longint'(record[31:16])) == late.doppler &&
+          longint'(record[63:32]) == late_energy,
+          $sformatf("the strongest detection of the final step is the candidate: after the dwell channel 0 RECORD holds code %0d Doppler %0d energy %0d, expected slot %0d lane 0 (code %0d, Doppler %0d, energy %0d)",
+                    record[15:0], signed16(longint'(record[31:16])), record[63:32], late_slot, late.code, late.doppler,
+                    late_energy));
+    check(flags[16] || found[0],
+          $sformatf("a channel with a candidate confirms at the next dwell start: with its candidate in slot %0d, channel 0 is neither confirming nor found after it (FLAGS 0x%08h, FOUND 0x%04h)",
+                    late_slot, flags, found[15:0]));
+
+    // a candidate of slot 94 is confirmed on the same cell, which is the strongest of its group
+    if (!alone) begin
+      limit = vif.cycle + STEP_CYCLES + 4 * PASS_CYCLES;
+      while (toggles[EV_PEAK] == peak_base && vif.cycle < limit)
+        @(posedge vif.clk_core);
+      table_read(2, record);
+      read_reg(REG_FOUND, found);
+      check(found[0] && record[15:0] == 16'(late.code) && signed16(longint'(record[31:16])) == late.doppler,
+            $sformatf("channel 0 with its candidate in slot %0d: FOUND 0x%04h, peak code %0d Doppler %0d, expected code %0d Doppler %0d",
+                      late_slot, found[15:0], record[15:0], signed16(longint'(record[31:16])), late.code, late.doppler));
+    end
+    stop_search();
+    lane_limit = 0;
+  endtask
+
+  // A confirm lane that joins its group after a covariance write sums only its own steps. Channel
+  // 0 with a = c = 1 keeps the candidate alone in lane 4, while the lanes around it hold the walk
+  // sums of the dwell before. Widened to a = c = 400 after the first counted step, the group takes
+  // all nine lanes in the second.
+  task check_joined_neighbours(satellite_t sat);
+    channel_t entry;
+    cell_t group [$];
+    bit [31:0] flags;
+    bit [31:0] found;
+    bit [63:0] record;
+    longint reference;
+    longint step_base;
+    longint energy_base;
+    longint limit;
+    longint peak_energy;
+    bit seen;
+
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_SOFT_RESET);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (loaded[ch].enable)
+        load_channel(ch, blank_channel());
+    reference = expected_reference();
+    write_clock(blank_clock(), reference - 1, 0, 0);
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = sat.prn;
+    entry.block = int'(reference - 1);
+    entry.code = code_wrap(longint'($floor(chip_frame_code(sat.code) + 0.5)));
+    entry.doppler = int'(sat.doppler_hz / 31.25);
+    entry.a = 1;
+    entry.c = 1;
+    load_channel(0, entry);
+    entry.prn = 3;
+    entry.code = code_wrap(entry.code + 5000);
+    entry.doppler = 20;
+    entry.a = 256;
+    entry.c = 256;
+    load_channel(1, entry);
+    configure_common(2 * SEARCH_THRESHOLD, 16'h0001);
+    dwell_n = 2;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+    check(expected_candidates == 16'h0001 && expected_slot[0] == 0 && first_dwell[0][LANES - 1].valid,
+          $sformatf("scenario: model candidates 0x%04h, channel 0 candidate in slot %0d, slot 0 %s",
+                    expected_candidates, expected_slot[0], first_dwell[0][LANES - 1].valid ? "full" : "not full"));
+
+    // the first counted step runs in slot 0 after the pass of slot 95 that starts the second dwell
+    step_base = toggles[EV_STEP];
+    start_search();
+    limit = vif.cycle + 3 * STEP_CYCLES;
+    while (toggles[EV_STEP] - step_base < dwell_n && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    energy_base = toggles[EV_ENERGY];
+    while (toggles[EV_ENERGY] - energy_base < 3 && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    read_reg(REG_FLAGS, flags);
+    check(flags[16], $sformatf("scenario: channel 0 not confirming in the second dwell (FLAGS 0x%08h)", flags));
+    loaded[0].a = 400;
+    loaded[0].c = 400;
+    stored[0].a = 400;
+    stored[0].c = 400;
+    table_write(1, covariance_word(loaded[0]));
+    wait_event(EV_PEAK, STEP_CYCLES + 4 * PASS_CYCLES, seen);
+    stop_search();
+    read_reg(REG_FOUND, found);
+    check(seen && found[0], $sformatf("channel 0 not confirmed in the second dwell (FOUND 0x%04h)", found[15:0]));
+
+    walker.build_confirm(stored[0], first_regs, first_reference, 0, expected_code[0], expected_doppler[0], group);
+    check(group.size() == GROUP_LANES, $sformatf("scenario: %0d lanes in the widened group, expected %0d", group.size(), GROUP_LANES));
+    foreach (group[n]) begin
+      int lane;
+      int steps;
+      longint value;
+      longint model_value;
+      lane = 3 * (group[n].j + 1) + group[n].i + 1;
+      steps = (lane == GROUP_LANES / 2) ? dwell_n : 1;
+      model_value = steps * lanes.cell_energy(sat.prn, group[n].code, group[n].doppler);
+      read_energy(lane, value);
+      check(value == model_value,
+            $sformatf("a confirm lane sums only the steps of the cell it holds: channel 0 lane %0d (code %0d, Doppler %0d), %s, sums to %0d, expected %0d from %s",
+                      lane, group[n].code, group[n].doppler,
+                      steps == 1 ? "joined at the second counted step" : "the candidate", value, model_value,
+                      steps == 1 ? "that step alone" : "both counted steps"));
+    end
+    table_read(2, record);
+    peak_energy = steps_energy(lanes.cell_energy(sat.prn, expected_code[0], expected_doppler[0]));
+    check(record[15:0] == 16'(expected_code[0]) && signed16(longint'(record[31:16])) == expected_doppler[0] &&
+          longint'(record[63:32]) == peak_energy,
+          $sformatf("the confirmed peak is the strongest group cell: channel 0 peak code %0d Doppler %0d energy %0d, expected the candidate cell (code %0d, Doppler %0d, energy %0d)",
+                    record[15:0], signed16(longint'(record[31:16])), record[63:32], expected_code[0], expected_doppler[0],
+                    peak_energy));
+    dwell_n = 1;
+  endtask
+
   // walk order and ellipse limits
   task run_ellipse();
     satellite_t sat;
@@ -2569,6 +2869,8 @@ class kladno_bench;
     end
 
     check_thin_ellipse();
+    check_late_candidates(sat);
+    check_joined_neighbours(sat);
   endtask
 
   // Thin tilted ellipse of the design review, a = 10.55 chip^2, b = 810.5 chip Hz and
