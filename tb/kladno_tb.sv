@@ -2485,8 +2485,8 @@ class kladno_bench;
     predict_first_dwell(int'(reference));
     check(expected_candidates == 16'h0001 && expected_slot[0] == late_slot && late_energy > other_energy &&
           (alone || earlier),
-          $sformatf("scenario: model candidate in slot %0d, expected slot %0d with %s", expected_slot[0], late_slot,
-                    alone ? "no other detection" : "a weaker detection before it"));
+          $sformatf("scenario: model candidate in slot %0d, expected slot %0d (late cell %0d, strongest other %0d, weaker detection before it %0b)",
+                    expected_slot[0], late_slot, late_energy, other_energy, earlier));
 
     // The late windows follow the pass start of slot 95, which starts the next dwell. RECORD is
     // read once the late candidate is written, or 600 cycles after its window without one.
@@ -2571,8 +2571,8 @@ class kladno_bench;
     lane_limit = 0;
     predict_first_dwell(int'(expected_reference()));
     check(expected_candidates == 16'h0001 && expected_slot[0] == 0 && first_dwell[0][LANES - 1].valid,
-          $sformatf("scenario: model candidates 0x%04h, channel 0 candidate in slot %0d, slot 0 %s",
-                    expected_candidates, expected_slot[0], first_dwell[0][LANES - 1].valid ? "full" : "not full"));
+          $sformatf("scenario: model candidates 0x%04h, channel 0 candidate in slot %0d, slot 0 full %0b",
+                    expected_candidates, expected_slot[0], first_dwell[0][LANES - 1].valid));
 
     // the first counted step runs in slot 0 after the pass of slot 95 that starts the second dwell
     step_base = toggles[EV_STEP];
@@ -2599,18 +2599,23 @@ class kladno_bench;
     check(group.size() == GROUP_LANES, $sformatf("scenario: %0d lanes in the widened group, expected %0d", group.size(), GROUP_LANES));
     foreach (group[n]) begin
       int lane;
-      int steps;
       longint value;
       longint model_value;
+      string role;
+      string steps;
       lane = 3 * (group[n].j + 1) + group[n].i + 1;
-      steps = (lane == GROUP_LANES / 2) ? dwell_n : 1;
-      model_value = steps * lanes.cell_energy(sat.prn, group[n].code, group[n].doppler);
+      model_value = lanes.cell_energy(sat.prn, group[n].code, group[n].doppler);
+      role = "joined at the second counted step";
+      steps = "that step alone";
+      if (lane == GROUP_LANES / 2) begin
+        model_value = steps_energy(model_value);
+        role = "the candidate";
+        steps = "both counted steps";
+      end
       read_energy(lane, value);
       check(value == model_value,
             $sformatf("a confirm lane sums only the steps of the cell it holds: channel 0 lane %0d (code %0d, Doppler %0d), %s, sums to %0d, expected %0d from %s",
-                      lane, group[n].code, group[n].doppler,
-                      steps == 1 ? "joined at the second counted step" : "the candidate", value, model_value,
-                      steps == 1 ? "that step alone" : "both counted steps"));
+                      lane, group[n].code, group[n].doppler, role, value, model_value, steps));
     end
     table_read(2, record);
     peak_energy = steps_energy(lanes.cell_energy(sat.prn, expected_code[0], expected_doppler[0]));
