@@ -355,7 +355,8 @@ their current values. A dwell of 0 is stored as 1 and a dwell above 20 as 20.
 lane_limit 1 to LANES sets the number of lanes the walk uses, and 0 or a value
 above LANES selects all of them. soft_reset starts the 4-cycle search reset.
 bist_start is accepted only if search_enable is 0 both in the register and in
-the written value, running is 0 and no BIST runs, and is ignored otherwise.
+the written value, running is 0, update_busy is 0, the last pass's candidate
+and peak records are written and no BIST runs, and is ignored otherwise.
 
 FOUND
 -----
@@ -471,7 +472,8 @@ cycles. Every 64-bit word is read or written in one access.
        and lanes, the other channels' search and confirm dwells go on, and
        the channel rejoins the walk at the next dwell start. The table
        arbiter reads the old word before the write, so such a write takes
-       two table accesses.
+       two table accesses. Once search_enable is cleared it takes one, also
+       while running is still 1.
    * - SPI write to word 1 of a second channel within one dwell, both in
        the walk at the dwell start
      - the word is stored and the dwell in progress ends with its current

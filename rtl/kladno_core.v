@@ -123,6 +123,7 @@ module kladno_core #(
     wire [31:0] noise;
     wire        update_done;
     wire        update_busy;
+    wire        energy_busy;
 
     // table ports
     wire        tspi_req;
@@ -211,6 +212,7 @@ module kladno_core #(
         .confirming_mask (confirming_mask),
         .degenerate_mask (degenerate_mask),
         .update_busy     (update_busy),
+        .energy_busy     (energy_busy),
         .corr_bias       (corr_bias),
         .corr_drift      (corr_drift),
         .p11             (p11),
@@ -395,7 +397,7 @@ module kladno_core #(
         .energy_done      (energy_done),
         .candidate_event  (candidate_event),
         .confirmed_event  (confirmed_event),
-        .busy             (),
+        .busy             (energy_busy),
         .eread_req        (eread_req),
         .eread_index      (eread_index),
         .eread_ack        (eread_ack),

@@ -36,6 +36,7 @@ module reg_file #(
     input  wire [15:0] degenerate_mask,
 
     input  wire        update_busy,
+    input  wire        energy_busy,
     input  wire [31:0] corr_bias,
     input  wire [31:0] corr_drift,
     input  wire [19:0] p11,
@@ -136,7 +137,9 @@ module reg_file #(
 
     // control register
     wire [4:0] dwell_written = req_wdata[12:8];
-    wire       bist_allowed  = !search_enable && !running && !bist_busy && !req_wdata[0];
+    // the last pass's records and clock update use the table, so bist waits for them too
+    wire       bist_allowed  = !search_enable && !running && !bist_busy && !update_busy &&
+                               !energy_busy && !req_wdata[0];
     wire       control_write = write_request && (req_addr == ADDR_CONTROL);
 
     always @(posedge write_clk or negedge rst_n) begin
