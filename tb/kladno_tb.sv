@@ -2600,6 +2600,145 @@ class kladno_bench;
                     back, prediction_word(stored[1])));
   endtask
 
+  // Strobe 4 comes about 50 cycles into the pass after the confirm pass, so a stop after it
+  // would keep running at 1 until after the update. The stop is therefore committed late in
+  // the confirm pass itself, and running falls with that pass's energies just before strobe 4.
+  task check_bist_during_update();
+    bit [31:0] data;
+    bit [31:0] block_word;
+    bit [31:0] found;
+    bit [63:0] record;
+    bit [63:0] back;
+    clock_regs_t regs;
+    clock_regs_t after;
+    clock_state_t model_state;
+    channel_t entry;
+    longint prior_block;
+    longint after_block;
+    longint lead;
+    longint confirm_pass;
+    longint stop_commit;
+    longint bist_commit;
+    longint pass_base;
+    longint peak_base;
+    longint update_base;
+    longint bist_base;
+    bit in_update;
+    bit seen;
+    int channel;
+
+    // channel 2 alone, confirmed on noise at threshold 0
+    channel = 2;
+    read_status(data);
+    prior_block = (longint'(data[31:16]) - 1) & 16'hffff;
+    regs = blank_clock();
+    regs.bias = 20 * 256 + 40;
+    regs.drift = -(3 * 256);
+    regs.p11 = 400;
+    regs.p12 = 30;
+    regs.p22 = 100;
+    write_clock(regs, prior_block, 3, 2);
+    for (int ch = 0; ch < 4; ch++) begin
+      entry = loaded[ch];
+      entry.enable = ch == channel;
+      entry.block = int'(prior_block);
+      load_channel(ch, entry);
+    end
+    write_reg(REG_THRESHOLD, 32'h0);
+    dwell_n = 1;
+    lane_limit = 0;
+    start_search();
+
+    // a candidate from slot 94 or 95 is written after the dwell start and confirms a dwell later
+    wait_event(EV_STEP, 2 * STEP_CYCLES, seen);
+    wait_cycles(PASS_CYCLES + 100);
+    if (stamp[EV_CANDIDATE] > stamp[EV_STEP])
+      wait_event(EV_STEP, STEP_CYCLES, seen);
+    if (!seen) begin
+      fail("BIST during an update: no dwell start after the first dwell");
+      stop_search();
+      return;
+    end
+    confirm_pass = stamp[EV_STEP] + (channel + 1) * PASS_CYCLES;
+
+    // stop committed 150 cycles before the next pass would start
+    lead = longint'(96.0 * SPI_HALF / period_ns);
+    wait_cycles(confirm_pass + PASS_CYCLES - 150 - lead - vif.cycle);
+    pass_watch = 1'b0;
+    pass_base = toggles[EV_PASS];
+    peak_base = toggles[EV_PEAK];
+    update_base = toggles[EV_UPDATE];
+    bist_base = toggles[EV_BIST];
+    check(stamp[EV_PASS] == confirm_pass,
+          $sformatf("scenario: the pass in progress started at cycle %0d, the confirm pass of channel %0d at %0d",
+                    stamp[EV_PASS], channel, confirm_pass));
+    stop_commit = vif.cycle + lead;
+    write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit));
+
+    // STATUS is read after the start, because from a read request to the commit of the next
+    // write takes about 1,040 cycles, longer than the update
+    fork
+      write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit) | CONTROL_BIST);
+      begin
+        repeat (48)
+          @(posedge vif.spi_sck);
+        bist_commit = vif.cycle;
+        in_update = toggles[EV_PEAK] == peak_base + 1 && toggles[EV_UPDATE] == update_base;
+      end
+    join
+    read_status(data);
+    check(in_update && toggles[EV_PASS] == pass_base,
+          $sformatf("scenario: BIST start committed at cycle %0d, strobe 4 at %0d, %0d passes after the stop at %0d, expected it between strobes 4 and 5 with no pass",
+                    bist_commit, toggles[EV_PEAK] != peak_base ? stamp[EV_PEAK] : -1, toggles[EV_PASS] - pass_base, stop_commit));
+    check(!data[STATUS_RUNNING] && data[STATUS_UPDATE_BUSY],
+          $sformatf("scenario: STATUS 0x%08h right after the BIST start, expected running 0 and update_busy 1", data));
+    check(!data[STATUS_BIST_BUSY],
+          $sformatf("BIST accepted at cycle %0d, %0d cycles after strobe 4, with running 0 and a clock update in progress (STATUS 0x%08h); bist_start must be ignored while update_busy is 1",
+                    bist_commit, bist_commit - stamp[EV_PEAK], data));
+
+    // the update completes on its own SRAM data
+    while (toggles[EV_UPDATE] == update_base && vif.cycle < stamp[EV_PEAK] + UPDATE_LIMIT)
+      @(posedge vif.clk_core);
+    check(toggles[EV_UPDATE] != update_base,
+          $sformatf("no clock update done within %0d cycles of strobe 4 at cycle %0d", UPDATE_LIMIT, stamp[EV_PEAK]));
+    read_clock(after, after_block);
+    read_reg(REG_FOUND, found);
+    table_read(4 * channel + 2, record);
+    read_reg(REG_TABLE + 8'(2 * (4 * channel + 3)), block_word);
+    table_read(4 * channel, back);
+    read_status(data);
+    check(toggles[EV_BIST] == bist_base && !data[STATUS_BIST_BUSY] && !data[STATUS_BIST_DONE],
+          $sformatf("after a BIST start during an update: %0d BIST done strobes, STATUS 0x%08h, expected none",
+                    toggles[EV_BIST] - bist_base, data));
+    check(found[channel] && block_word[16] && longint'(block_word[15:0]) == after_block && back == prediction_word(stored[channel]),
+          $sformatf("after a BIST start during an update: FOUND 0x%04h, peak record 0x%016h block word 0x%08h, CLK_BLOCK %0d, prediction 0x%016h (expected 0x%016h)",
+                    found[15:0], record, block_word, after_block, back, prediction_word(stored[channel])));
+    model_state = kalman_update(clock_from_regs(regs, int'(prior_block)), real'(noise_bias), real'(noise_drift), stored[channel],
+                                int'(record[15:0]), signed16(longint'(record[31:16])), int'(block_word[15:0]));
+    check(abs_real(real'(after.bias) / 256.0 - model_state.bias) <= 1.0
+          && abs_real(real'(after.drift) / 256.0 - model_state.drift) <= 1.0
+          && abs_real(real'(after.p11) - model_state.p11) <= 0.01 * abs_real(model_state.p11) + 1.0
+          && abs_real(real'(after.p12) - model_state.p12) <= 0.01 * abs_real(model_state.p12) + 1.0
+          && abs_real(real'(after.p22) - model_state.p22) <= 0.01 * abs_real(model_state.p22) + 1.0,
+          $sformatf("update after a BIST start during it: bias %.3f drift %.3f P %0d %0d %0d, model from the peak record read back %.3f %.3f %.1f %.1f %.1f",
+                    real'(after.bias) / 256.0, real'(after.drift) / 256.0, after.p11, after.p12, after.p22,
+                    model_state.bias, model_state.drift, model_state.p11, model_state.p12, model_state.p22));
+
+    // accepted once update_busy has fallen
+    if (toggles[EV_BIST] == bist_base && data[STATUS_BIST_BUSY])
+      wait_event(EV_BIST, 200000, seen);
+    bist_base = toggles[EV_BIST];
+    write_reg(REG_CONTROL, control_word(1'b0, dwell_n, lane_limit) | CONTROL_BIST);
+    read_status(data);
+    check(data[STATUS_BIST_BUSY] && !data[STATUS_UPDATE_BUSY],
+          $sformatf("BIST start after the update not accepted, STATUS 0x%08h", data));
+    wait_event(EV_BIST, 200000, seen);
+    check(seen && toggles[EV_BIST] - bist_base == 1,
+          $sformatf("%0d BIST done strobes after a start with update_busy 0", toggles[EV_BIST] - bist_base));
+    write_reg(REG_FOUND, 32'h0000_ffff);
+    write_reg(REG_THRESHOLD, 32'hffff_ffff);
+  endtask
+
   // memory BIST
   task run_bist();
     bit [31:0] data;
@@ -2645,6 +2784,7 @@ class kladno_bench;
     check(back == prediction_word(stored[1]), "table changed by a refused BIST");
     stop_search();
     check_running_after_stop();
+    check_bist_during_update();
 
     // BIST at eight phases of the buffer write
     for (int phase = 0; phase < 8; phase++) begin
