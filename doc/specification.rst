@@ -826,7 +826,9 @@ and its walk and slot mapping were fixed at its start, so the group of such
 a candidate starts at the following dwell start. Until then the channel
 keeps its cells in the walk of the dwell in progress, their detections are
 not recorded, and a group that the walk issues for the channel is not
-counted. The candidate's block stays that of its own pass.
+counted. For table writes the channel counts as it stood at the dwell start,
+although FLAGS shows it confirming. The candidate's block stays that of its
+own pass.
 
 In a counted confirm step a group lane writes its energy if the step is the
 group's first counted step, if the lane was left out of the previous counted
