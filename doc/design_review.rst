@@ -270,19 +270,18 @@ working concrete cases through the changed sections of the specification.
        so the second write ends the dwell, although the processor rule
        allows one walk channel's reload per dwell.
      - major
-     - Open. Only channels in the walk at the dwell start should take the
-       saved slot.
-     - spi run (planned)
+     - Fixed. Only a channel in the walk at the dwell start takes the saved
+       slot.
+     - spi run (a word 1 write to a disabled channel, then to a walk channel)
    * - T3
      - Two covariance writes to walk channels in the final step of a dwell.
        The second ends the dwell, but the rest of the final step can still
        load cells of the new walk, whose energies then add a different cell
        to the first steps' sums and can become candidates.
      - major
-     - Open. Slots loaded after a dwell-ending write should stay idle and
-       make no detections, and the walk should keep the clock state of the
-       dwell start.
-     - spi run (planned)
+     - Fixed. After a dwell-ending write in the final step, the walk cells
+       issued for the rest of that step stay idle.
+     - spi run (two walk covariance writes in a dwell's final step)
    * - T4
      - A confirm group whose dwell ends early continues in the next dwell,
        while the next dwell rebuilds its slot mapping from the confirm
@@ -296,9 +295,10 @@ working concrete cases through the changed sections of the specification.
        after a word 1 write widens the ellipse, and adds to whatever its
        cell held from an earlier dwell.
      - major
-     - Open. A lane's first counted step in a group should write rather
-       than add.
-     - update run (planned)
+     - Fixed. A lane left out of a counted step is written with 0, and a
+       lane whose cell moved writes rather than adds, so every group lane
+       sums only the steps of the cell it holds.
+     - ellipse run (neighbours that join after a widening write)
    * - T6
      - Balancing clk_core branches by the choice of one driver. A 3-level
        subtree is about 0.7 ns ahead of a 6-level one, and the slowest
