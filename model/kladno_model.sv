@@ -426,29 +426,25 @@ package kladno_model;
             slots[s][l].valid = 1'b0;
     endfunction
 
-    // slot s holds walk cells s*Lu to (s+1)*Lu-1; a slot with a confirm group keeps lanes 0 to 8
-    // for it and gives its first LANES-9 walk cells the other lanes
+    // slots take walk cells in walk order, Lu to a slot. a slot with a confirm group keeps lanes 0
+    // to 8 for it and takes walk cells only in lanes 9 to Lu-1, and no walk cell is skipped
     function int map_dwell(ref cell_t walk[$], input int first, input int lane_limit,
                            input bit [15:0] confirming, ref cell_t slots[SLOTS][LANES]);
       int used;
+      int position;
       used = lanes_in_use(lane_limit);
+      position = first;
       for (int s = 0; s < slot_count; s++) begin
         bit reserved;
-        int lane;
         reserved = s < CHANNELS && confirming[s];
         for (int l = 0; l < lane_count; l++)
           slots[s][l] = blank_cell();
-        lane = reserved ? GROUP_LANES : 0;
-        for (int n = 0; n < used; n++) begin
-          int position;
-          position = first + s * used + n;
-          if (position >= walk.size() || lane >= lane_count)
-            break;
-          slots[s][lane] = walk[position];
-          lane++;
+        for (int l = reserved ? GROUP_LANES : 0; l < used && position < walk.size(); l++) begin
+          slots[s][l] = walk[position];
+          position++;
         end
       end
-      return first + slot_count * used;
+      return position;
     endfunction
   endclass
 
