@@ -289,7 +289,8 @@ working concrete cases through the changed sections of the specification.
        sums.
      - major
      - Open. The confirm reservations should be frozen at the dwell start.
-     - update run (planned)
+     - update run (a confirm group across a dwell ended by two covariance
+       writes)
    * - T5
      - A confirm neighbour left out at step 1 (q > 9D) joins at step 2
        after a word 1 write widens the ellipse, and adds to whatever its

@@ -3731,6 +3731,111 @@ class kladno_bench;
                     old_form.code, old_form.doppler, new_form.code, new_form.doppler));
   endtask
 
+  // channel 2 confirms in a 2 ms dwell that two walk covariance writes end after its first counted
+  // step. its second step falls in the restarted dwell, whose walk must leave lanes 0 to 8 of slot 2
+  // to the group and put its own cells in lanes 9 to 11 and in slot 3.
+  task check_group_across_restart();
+    channel_t entry;
+    cell_t walk [$];
+    cell_t slots [SLOTS][LANES];
+    bit [15:0] degenerate;
+    bit [31:0] flags;
+    longint reference;
+    longint step_base;
+    longint update_base;
+    longint limit;
+    longint stop_cycle;
+    int checked;
+    int compared;
+
+    unload_all();
+    write_reg(REG_FOUND, 32'h0000_ffff);
+    reference = expected_reference();
+    write_clock(blank_clock(), reference - 1, 0, 0);
+    configure_common(SEARCH_THRESHOLD, 16'h0000);
+
+    // channel 2 on the PRN 11 satellite, walk channels 0 and 1 on PRNs absent from the stream
+    for (int ch = 0; ch < 3; ch++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = (ch == 2) ? 11 : 5 + 4 * ch;
+      entry.block = int'(reference - 1);
+      entry.code = (ch == 2) ? 0 : 4000 + 5000 * ch;
+      entry.doppler = (ch == 2) ? 96 : 30 * ch - 40;
+      entry.a = (ch == 2) ? 100 : 400;
+      entry.c = 100;
+      load_channel(ch, entry);
+    end
+    dwell_n = 2;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+    check(expected_candidates == 16'h0004, $sformatf("scenario: model candidates 0x%04h, expected channel 2 alone", expected_candidates));
+
+    start_search();
+    step_base = toggles[EV_STEP];
+    update_base = toggles[EV_UPDATE];
+    limit = vif.cycle + 3 * STEP_CYCLES;
+    while (toggles[EV_STEP] - step_base < 2 && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    wait_cycles(PASS_CYCLES + 80);
+    read_reg(REG_FLAGS, flags);
+    check(flags[31:16] == 16'h0004, $sformatf("after the first dwell channels 0x%04h are confirming, expected channel 2", flags[31:16]));
+    check_candidate(2);
+
+    // second kept covariance ends the dwell
+    stored[0].a = 900;
+    loaded[0].a = 900;
+    table_write(4 * 0 + 1, covariance_word(stored[0]));
+    stored[1].a = 1600;
+    loaded[1].a = 1600;
+    table_write(4 * 1 + 1, covariance_word(stored[1]));
+    dwell_cut = 1'b1;
+    check(toggles[EV_STEP] - step_base == 2, "scenario: the covariance writes missed the first step of the confirm dwell");
+
+    limit = vif.cycle + 2 * STEP_CYCLES;
+    while (toggles[EV_UPDATE] == update_base && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    if (toggles[EV_UPDATE] == update_base) begin
+      fail("channel 2 never confirmed across the restarted dwell");
+      stop_search();
+      dwell_n = 1;
+      return;
+    end
+    check(toggles[EV_STEP] - step_base == 3,
+          $sformatf("scenario: channel 2 confirmed after %0d step ends, expected its second step in the first step of the restarted dwell",
+                    toggles[EV_STEP] - step_base));
+    wait_cycles(8);
+    check_update();
+    stop_cycle = vif.cycle;
+    stop_search();
+
+    // group lanes hold two steps of their own cells
+    check_group(2, stop_cycle, checked);
+    check(checked == GROUP_LANES, $sformatf("channel 2 confirm group compared in %0d lanes, expected %0d", checked, GROUP_LANES));
+
+    // restarted walk from the new words, one step each
+    reference = found_reference[2] >= 0 ? found_reference[2] : -found_reference[2];
+    walker.build_walk(stored, found_regs[2], 16'h0004, int'(reference), walk, degenerate);
+    void'(walker.map_dwell(walk, 0, lane_limit, 16'h0004, slots));
+    compared = 0;
+    for (int s = 2; s <= 3; s++)
+      for (int l = (s == 2) ? GROUP_LANES : 0; l < LANES; l++) begin
+        longint value;
+        longint model_value;
+        if (!slots[s][l].valid) begin
+          fail($sformatf("scenario: the restarted walk leaves slot %0d lane %0d idle", s, l));
+          continue;
+        end
+        read_energy(s * LANES + l, value);
+        compared++;
+        if (!energy_matches(stored[slots[s][l].channel], found_regs[2], int'(reference), slots[s][l], value, model_value))
+          fail($sformatf("restarted dwell, slot %0d lane %0d: energy %0d, model %0d for channel %0d cell (%0d, %0d) of its first step",
+                         s, l, value, model_value, slots[s][l].channel, slots[s][l].i, slots[s][l].j));
+      end
+    $display("group across a restart: %0d group lanes and %0d walk lanes of the restarted dwell compared", checked, compared);
+    dwell_n = 1;
+  endtask
+
   // clock update
   task run_update();
     satellite_t sat;
@@ -3853,6 +3958,7 @@ class kladno_bench;
     check(update_intervals == 2 && update_max <= UPDATE_LIMIT, $sformatf("update latency %0d cycles", update_max));
     if (requested_dwell == 1) check_innovation_wrap();
     if (requested_dwell == 2) check_update_commit();
+    if (requested_dwell == 1) check_group_across_restart();
   endtask
 
   // clock ratio
