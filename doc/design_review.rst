@@ -288,7 +288,9 @@ working concrete cases through the changed sections of the specification.
        reservations of its own start, so walk cells can add to the group's
        sums.
      - major
-     - Open. The confirm reservations should be frozen at the dwell start.
+     - Met without an RTL change. The walk takes a dwell's confirm
+       reservations at its start, and a group keeps counting across the
+       restart with its own cells.
      - update run (a confirm group across a dwell ended by two covariance
        writes)
    * - T5
