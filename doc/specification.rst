@@ -809,8 +809,9 @@ step at the current dwell start, in lanes 0 to 8 of slot ch, lane
 hj' (i' and j' each -1, 0 or +1). The neighbours follow the step so that a
 thin tilted ellipse, whose chord moves by s code units per row, keeps its
 Doppler neighbours near the chord. They are not shifted by the row anchors. A neighbour with q > 9D against the channel's current
-centre is left out and its lane stays idle, so a confirm group never searches
-outside the 3-sigma ellipse. This holds for the candidate too. A group left
+centre is left out. Its lane correlates nothing, so a confirm group never
+searches outside the 3-sigma ellipse, and the lane's energy word is cleared
+as described below. This holds for the candidate too. A group left
 with no cell ends the confirmation in its first pass, as failed, and the
 channel returns to the walk at the next dwell. Candidates are kept in absolute code phase and
 Doppler, and the group runs every step in slot ch whatever the walk does.
@@ -828,15 +829,18 @@ keeps its cells in the walk of the dwell in progress, their detections are
 not recorded, and a group that the walk issues for the channel is not
 counted. The candidate's block stays that of its own pass.
 
-In a counted confirm step a group lane writes its energy if the step is the
-group's first counted step, if the lane was left out of the previous counted
-step, or if its cell has moved since that step. Otherwise it adds. A group
-lane therefore sums only the steps of the cell it holds now, and a lane left
-out of a step keeps its energy word. The processor writes words 2 and 3 only
-for a found or disabled channel, so the candidate stays fixed while its group
-counts and the lanes of the candidate's row keep their cells. The lanes of
-the rows at +/-h move when h changes, which a clock update or a covariance
-write can cause, and they then start from 0 like a neighbour that joins. After N counted steps the strongest group cell with e >= THRESHOLD (the
+In every counted confirm step the energy word of each left-out group lane is
+written with 0, in that lane's own cycles of the energy window. A present
+group lane writes its energy if the step is the group's first counted step
+or if its cell has moved since the channel's last counted step, and
+otherwise adds. A lane that joins therefore adds to 0, and every group lane
+sums only the steps of the cell it holds now. The processor writes words 2
+and 3 only for a found or disabled channel, so the candidate stays fixed
+while its group counts and the lanes of the candidate's row keep their
+cells. The lanes of the rows at +/-h move when h changes. The walk reads the
+channel's current word 1 at every group build, so h can change at any step
+after a clock update or a covariance write. A step whose group has no cell
+is not counted and writes no lane. After N counted steps the strongest group cell with e >= THRESHOLD (the
 lowest lane of equal energies) is the confirmed peak. The channel is then
 found: its FOUND bit is set, words 2 and 3 hold the peak record with the found
 flag, strobe 4 toggles and the clock update starts. The record's block is the
@@ -892,7 +896,8 @@ covariance kept for it is released when it proves to be out of the walk.
      - The word is stored and the dwell goes on. A confirm group is rebuilt
        at every step from the channel's current words, so after a write a
        neighbour can leave or join its group or move with h. A neighbour
-       that joins or moves sums only its steps from then on.
+       that leaves holds 0, and one that joins or moves sums only its steps
+       from then on.
    * - word 1 of a second channel in the walk at the dwell start, in the
        same dwell
      - The word is stored and the dwell in progress ends with its current

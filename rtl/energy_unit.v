@@ -81,7 +81,6 @@ module energy_unit #(
     reg [4:0]  confirm_count [0:15];
     reg [15:0] candidate_pending;
     reg [15:0] confirm_fresh;
-    reg [8:0]  group_kept [0:15];
     reg [3:0]  group_below [0:15];
     reg [3:0]  group_above [0:15];
 
@@ -94,7 +93,6 @@ module energy_unit #(
     reg        window_confirm;
     reg        window_counted;
     reg        window_confirm_first;
-    reg [8:0]  window_kept;
     reg [3:0]  window_below;
     reg [3:0]  window_above;
     reg        below_moved;
@@ -196,21 +194,22 @@ module energy_unit #(
     wire        lane_group = lane_valid && tag_confirm && tag_channel == window_slot[3:0];
     wire        lane_walk = lane_valid && !tag_confirm;
     wire        lane_counted = lane_group && window_confirm && window_counted;
-    wire        lane_access = lane_walk || lane_counted;
+    wire        lane_blank = window_confirm && window_counted && res_sel < 4'd9 && !lane_valid;
+    wire        lane_access = lane_walk || lane_counted || lane_blank;
 
-    // group lane against the last counted step of its channel
+    // group rows against the last counted step of the channel
     // Rows -1 and +1 lie h Doppler units from the candidate, and h is a power of two up to 16, so a
     // change of h always shows in the low four bits of their Doppler. The window copies are updated
-    // lane by lane, and a row stays moved once one of its lanes differs.
+    // lane by lane, and a row stays moved once one of its lanes differs. A row with no lane in the
+    // last counted step may compare against an older h, which is harmless because its words hold 0.
     wire        group_update = sample_cycle && window_confirm && window_counted && res_sel < 4'd9;
     wire [3:0]  tag_dopp_low = res_tag[19:16];
     wire        row_below = res_sel < 4'd3;
     wire        row_above = res_sel >= 4'd6;
-    wire [15:0] kept_shifted = {7'd0, window_kept} >> res_sel;
     wire        shift_below = lane_group && row_below && tag_dopp_low != window_below;
     wire        shift_above = lane_group && row_above && tag_dopp_low != window_above;
     wire        lane_moved = (row_below && below_moved) || (row_above && above_moved) || shift_below || shift_above;
-    wire        group_first = window_confirm_first || !kept_shifted[0] || lane_moved;
+    wire        group_first = window_confirm_first || lane_moved || lane_blank;
     wire        lane_first = lane_walk ? window_first_step : group_first;
 
     // squarer
@@ -340,7 +339,6 @@ module energy_unit #(
             window_confirm <= 1'b0;
             window_counted <= 1'b0;
             window_confirm_first <= 1'b0;
-            window_kept <= 9'd0;
             window_below <= 4'd0;
             window_above <= 4'd0;
             below_moved <= 1'b0;
@@ -362,16 +360,16 @@ module energy_unit #(
             end
             if (window_active && window_cycle == 6'd1) begin
                 window_confirm <= window_slot < 7'd16 && confirming_mask[slot_channel] && !candidate_pending[slot_channel];
-                window_counted <= block_newer;
+                // The step of an empty group is not counted and must not clear its lanes. Lanes 0 to 8 of a
+                // confirm slot hold group cells only, so their valid bits show an empty group before any write.
+                window_counted <= block_newer && res_valid[8:0] != 9'd0;
                 window_confirm_first <= slot_count == 5'd0;
-                window_kept <= group_kept[slot_channel];
                 window_below <= group_below[slot_channel];
                 window_above <= group_above[slot_channel];
                 below_moved <= 1'b0;
                 above_moved <= 1'b0;
             end
             if (group_update) begin
-                window_kept[res_sel] <= lane_group;
                 if (lane_group && row_below)
                     window_below <= tag_dopp_low;
                 if (lane_group && row_above)
@@ -447,11 +445,12 @@ module energy_unit #(
                 c_detect <= b_detect;
                 c_confirm <= b_confirm;
             end
+            // a left-out group lane squares zero and so writes 0 to its word
             if (sample_cycle) begin
-                i_negative <= res_i[19];
-                q_negative <= res_q[19];
-                i_magnitude <= res_i[19] ? ~res_i[18:4] : res_i[18:4];
-                q_magnitude <= res_q[19] ? ~res_q[18:4] : res_q[18:4];
+                i_negative <= res_i[19] && !lane_blank;
+                q_negative <= res_q[19] && !lane_blank;
+                i_magnitude <= lane_blank ? 15'd0 : res_i[19] ? ~res_i[18:4] : res_i[18:4];
+                q_magnitude <= lane_blank ? 15'd0 : res_q[19] ? ~res_q[18:4] : res_q[18:4];
             end
         end
     end
@@ -653,12 +652,10 @@ module energy_unit #(
                 if (!rst_n) begin
                     last_block[lane_channel] <= 16'd0;
                     confirm_count[lane_channel] <= 5'd0;
-                    group_kept[lane_channel] <= 9'd0;
                     group_below[lane_channel] <= 4'd0;
                     group_above[lane_channel] <= 4'd0;
                 end else begin
                     if (group_write[lane_channel]) begin
-                        group_kept[lane_channel] <= window_kept;
                         group_below[lane_channel] <= window_below;
                         group_above[lane_channel] <= window_above;
                     end
