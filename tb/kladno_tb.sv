@@ -1007,26 +1007,43 @@ class kladno_bench;
     else
       references = '{-found_reference[ch] - 1, -found_reference[ch]};
 
-    // a lane left out keeps an older energy, so a wrong membership shows in the lanes compared
+    // a lane left out of the last counted step holds 0, so a wrong membership shows in every lane
     foreach (references[r]) begin
       string text [$];
+      string left_out [$];
+      bit [GROUP_LANES-1:0] members;
       walker.build_confirm(stored[ch], found_regs[ch], references[r], ch,
                            results[ch].candidate_code, results[ch].candidate_doppler, group);
+      members = '0;
       foreach (group[n]) begin
         int lane;
         longint model_value;
         lane = 3 * (group[n].j + 1) + group[n].i + 1;
+        members[lane] = 1'b1;
         model_value = steps_energy(lanes.cell_energy(stored[ch].prn, group[n].code, group[n].doppler));
         if (value[lane] != model_value)
           text.push_back($sformatf("channel %0d confirm lane %0d (code %0d, Doppler %0d): energy %0d, model %0d",
                                    ch, lane, group[n].code, group[n].doppler, value[lane], model_value));
       end
-      if (text.size() == 0) begin
+      for (int lane = 0; lane < GROUP_LANES; lane++)
+        if (!members[lane] && value[lane] != 0)
+          left_out.push_back($sformatf("channel %0d confirm lane %0d, left out of the group, holds %0d after the counted steps, expected 0",
+                                       ch, lane, value[lane]));
+      if (text.size() == 0 && left_out.size() == 0) begin
         checked = group.size();
         return;
       end
-      if (r == 0)
+
+      // the lanes in the group pick the reference, and its left-out lanes are then reported
+      if (text.size() == 0 && checked == 0) begin
+        checked = group.size();
+        misses = left_out;
+      end
+      if (r == 0 && checked == 0) begin
         misses = text;
+        foreach (left_out[n])
+          misses.push_back(left_out[n]);
+      end
     end
     foreach (misses[n])
       fail(misses[n]);
@@ -2962,9 +2979,9 @@ class kladno_bench;
   endtask
 
   // A confirm lane that joins its group after a covariance write sums only its own steps. Channel
-  // 0 with a = c = 1 keeps the candidate alone in lane 4, while the lanes around it hold the walk
-  // sums of the dwell before. Widened to a = c = 400 after the first counted step, the group takes
-  // all nine lanes in the second.
+  // 0 with a = c = 1 keeps the candidate alone in lane 4, and the first counted step writes 0 to
+  // the lanes around it over the walk sums of the dwell before. Widened to a = c = 400 after that
+  // step, the group takes all nine lanes in the second, where the joined lanes add to 0.
   task check_joined_neighbours(satellite_t sat);
     channel_t entry;
     cell_t group [$];
@@ -3018,6 +3035,18 @@ class kladno_bench;
       @(posedge vif.clk_core);
     read_reg(REG_FLAGS, flags);
     check(flags[16], $sformatf("scenario: channel 0 not confirming in the second dwell (FLAGS 0x%08h)", flags));
+    walker.build_confirm(stored[0], first_regs, first_reference, 0, expected_code[0], expected_doppler[0], group);
+    check(group.size() == 1 && group[0].i == 0 && group[0].j == 0,
+          $sformatf("scenario: %0d lanes in the narrow group, expected the candidate alone", group.size()));
+
+    // lanes left out of the first counted step
+    for (int lane = 0; lane < GROUP_LANES; lane++)
+      if (lane != GROUP_LANES / 2) begin
+        longint value;
+        read_energy(lane, value);
+        check(value == 0, $sformatf("channel 0 confirm lane %0d, left out of the first counted step, holds %0d, expected 0",
+                                    lane, value));
+      end
     loaded[0].a = 400;
     loaded[0].c = 400;
     stored[0].a = 400;
@@ -3233,20 +3262,19 @@ class kladno_bench;
       check(value == idle_before[n], $sformatf("idle cell %0d changed from %0d to %0d", idle_index[n], idle_before[n], value));
     end
 
-    // Channel 7 confirms at the edge of its ellipse. Lanes of cells beyond it stay idle and keep
-    // the walk energies of the first dwell.
+    // Channel 7 confirms at the edge of its ellipse. Lanes of cells beyond it stay idle, and the
+    // counted confirm step writes 0 over the walk energies of the first dwell.
     begin
       cell_t group [$];
       longint group_energy [GROUP_LANES];
-      bit kept [GROUP_LANES];
+      bit [GROUP_LANES-1:0] kept;
       longint best;
       int best_code;
       int candidate_code;
       bit [63:0] record;
       bit [63:0] block_word;
       int confirm_reference;
-      foreach (kept[l])
-        kept[l] = 1'b0;
+      kept = '0;
       candidate_code = code_wrap(longint'(stored[7].code) + 24);
       walker.build_confirm(stored[7], clock_regs, int'(reference), 7, candidate_code, stored[7].doppler, group);
       best = -1;
@@ -3277,14 +3305,34 @@ class kladno_bench;
       table_read(4 * 7 + 3, block_word);
       check(block_word[16] && record[15:0] == 16'(best_code) && record[63:32] == 32'(best),
             $sformatf("channel 7 peak code %0d energy %0d, model code %0d energy %0d", record[15:0], record[63:32], best_code, best));
+
+      // With N = 1 the peak follows one counted step, whose dwell reference lies between the
+      // first reference and the block at the peak. The group must be the same on every block
+      // of that range, so that each lane outside it was left out of the counted step.
+      for (int block = int'(reference) + 1; block <= confirm_reference; block++) begin
+        cell_t later [$];
+        bit [GROUP_LANES-1:0] members;
+        walker.build_confirm(stored[7], clock_regs, block, 7, candidate_code, stored[7].doppler, later);
+        members = '0;
+        foreach (later[n])
+          members[3 * (later[n].j + 1) + later[n].i + 1] = 1'b1;
+        check(members == kept,
+              $sformatf("scenario: channel 7 confirm group lanes 0x%03h on block %0d, 0x%03h on block %0d",
+                        kept, reference, members, block));
+      end
+      $display("model: confirm group of channel 7 on lanes 0x%03h for blocks %0d to %0d", kept, reference, confirm_reference);
+
       for (int l = 0; l < GROUP_LANES; l++) begin
         longint model_value;
         read_energy(7 * LANES + l, value);
         if (kept[l])
           check(value == group_energy[l], $sformatf("confirm lane %0d: energy %0d, model %0d", l, value, group_energy[l]));
-        else if (slots[7][l].valid) begin
-          if (!energy_matches(stored[slots[7][l].channel], clock_regs, int'(reference), slots[7][l], value, model_value))
-            fail($sformatf("confirm lane %0d, outside the ellipse, holds %0d instead of the walk energy %0d", l, value, model_value));
+        else if (value != 0) begin
+          string origin;
+          origin = "";
+          if (slots[7][l].valid && energy_matches(stored[slots[7][l].channel], clock_regs, int'(reference), slots[7][l], value, model_value))
+            origin = " (the walk energy of the first dwell)";
+          fail($sformatf("confirm lane %0d, outside the ellipse, holds %0d after the counted confirm step, expected 0%s", l, value, origin));
         end
       end
       read_reg(REG_FOUND, data);
