@@ -47,6 +47,7 @@ $(eval $(call source_stamp,route,flow/route.tcl $(COMMON)))
 $(eval $(call source_stamp,eco,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 $(eval $(call source_stamp,eco2,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 $(eval $(call source_stamp,eco3,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
+$(eval $(call source_stamp,eco4,flow/eco.tcl flow/eco_extract.tcl flow/rebuffer_chains.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 $(eval $(call source_stamp,final,flow/final.tcl flow/scale_spef.py $(SDC) $(COMMON)))
 
 synth: $(BUILD)/synth.v
@@ -69,7 +70,7 @@ $(BUILD)/placed.odb: $(BUILD)/pdn.odb $(STAMPS)/place.sha
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
-eco: $(BUILD)/eco3.odb
+eco: $(BUILD)/eco4.odb
 final: $(BUILD)/final.odb
 
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(STAMPS)/cts.sha
@@ -93,7 +94,11 @@ $(BUILD)/eco2.odb: $(BUILD)/eco.odb $(STAMPS)/eco2.sha
 $(BUILD)/eco3.odb: $(BUILD)/eco2.odb $(STAMPS)/eco3.sha
 	$(call stage,eco3,ECO_ROUND=3 $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/eco3.odb $(STAMPS)/final.sha
+# a fourth repairs what the third round's routing moved, or copies eco3.odb
+$(BUILD)/eco4.odb: $(BUILD)/eco3.odb $(STAMPS)/eco4.sha
+	$(call stage,eco4,ECO_ROUND=4 $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/final.odb: $(BUILD)/eco4.odb $(STAMPS)/final.sha
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 
 LEFS = $(shell echo 'source $(COMMON); puts [concat $$tech_lef $$cell_lef $$pad_lefs [macro_lefs]]' | tclsh)

@@ -1154,7 +1154,7 @@ per SRAM is an RTL change that is not made.
 Signals route on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry the
 power grid.
 
-Three ECO rounds repair the routed layout on its extracted parasitics, each
+Four ECO rounds repair the routed layout on its extracted parasitics, each
 repairing what the previous round's routing moved. A round that finds nothing
 to repair copies its input. Each round routes again only the nets whose pins
 changed or whose cells are new, resized or moved, and the detailed router

@@ -8,19 +8,21 @@ define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
-# Three rounds: the first repairs the routed layout (routed.odb to eco.odb),
-# the second repairs what the first round's routing moved (eco.odb to
-# eco2.odb), and the third what the second's moved (eco2.odb to eco3.odb).
-# A round that finds nothing to repair copies its input. ECO_ROUND picks the
-# round; each round's files carry its name. The third round came in after
-# run r23, whose second round had no later check: its routing left hold,
-# port skew and SRAM pin misses that only sign-off saw.
+# Four rounds: the first repairs the routed layout (routed.odb to eco.odb),
+# and each later one repairs what the round before it moved in its routing
+# (eco.odb to eco2.odb, eco2.odb to eco3.odb, eco3.odb to eco4.odb). A round
+# that finds nothing to repair copies its input. ECO_ROUND picks the round;
+# each round's files carry its name, and rounds 2 to 4 use the same limits.
+# The third round came in after run r23, whose second round had no later
+# check: its routing left hold, port skew and SRAM pin misses that only
+# sign-off saw. The fourth came in after run r35, whose third round's
+# routing left setup at -0.11 ns.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round ni {1 2 3}} {
-    error "ECO_ROUND must be 1, 2 or 3, not $eco_round"
+if {$eco_round ni {1 2 3 4}} {
+    error "ECO_ROUND must be 1, 2, 3 or 4, not $eco_round"
 }
-set eco_from [lindex {routed eco eco2} [expr {$eco_round - 1}]]
-set eco_name [lindex {eco eco2 eco3} [expr {$eco_round - 1}]]
+set eco_from [lindex {routed eco eco2 eco3} [expr {$eco_round - 1}]]
+set eco_name [lindex {eco eco2 eco3 eco4} [expr {$eco_round - 1}]]
 file delete -force $build_dir/${eco_name}_fallback.txt
 read_db $build_dir/$eco_from.odb
 set block [ord::get_db_block]

@@ -8,7 +8,7 @@ define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/eco3.odb
+read_db $build_dir/eco4.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 

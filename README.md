@@ -202,7 +202,7 @@ and unconnected supplies, the floorplan and scan-settings check, and
 
 `make gds` builds the chip from the RTL to the GDS with the pad ring, seal
 ring and fill, one script per stage (synth, floorplan, pdn, place, cts, grt,
-route, three ECO rounds, final, gds), each restarting from its own saved
+route, four ECO rounds, final, gds), each restarting from its own saved
 database when its scripts change. `make checks` runs the project's own checks
 on the final database, and `make signoff` rebuilds everything and runs the
 whole `signoff` command on 8 cores with `--record`, which renews
