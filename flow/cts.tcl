@@ -27,12 +27,22 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 # allow at about 20. Levels of sg13g2_buf_8, leaves of sg13g2_buf_4 and no
 # dummy loads keep the tree's power down (it drew 49 of 95 mW at full load
 # with sg13g2_buf_16 levels in run r10).
+#
+# Macro clock pins are clustered two at a time within 20 um. The builder's
+# default of four pins within 1,569 um (CTS-0029) gave one sg13g2_buf_4 leaf
+# the clock pins of buf_ram2, buf_ram3, buf_ram4 and table_ram, and the grt
+# stage's hold repair then ran for hours (runs r31 to x33). An SRAM's A_CLK
+# and A_BIST_CLK lie 1.5 um apart, so no cluster now spans two SRAMs. An
+# SRAM whose two pins form a cluster of their own gets no leaf buffer,
+# though, and hangs on a macro tree net; the ECO's SRAM clock pass buffers
+# such pins when their slew is over its limit.
 set clock_fanout_limit 8
 set start [clock seconds]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
     -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size $clock_fanout_limit -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 2 -macro_clustering_max_diameter 20 \
     -distance_between_buffers 200 -repair_clock_nets
 puts "clock tree: [expr {[clock seconds] - $start}] s"
 
