@@ -88,21 +88,66 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
+
+# overflow count
+# The router writes its congestion report only when a gcell is over
+# capacity, and an incremental route writes it to the file named at the
+# first global route, whatever name it is given. Each route is therefore
+# judged by GRT-0115 in its own log, and the report is read only then. A
+# report left over from an earlier route is removed first.
+set congestion_report $build_dir/grt_congestion.rpt
+proc routed_overflow {step script} {
+    global congestion_report
+    file delete -force $congestion_report
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $script} message options]
+    set log [utl::teeStringEnd]
+    if {$failed} { return -options $options $message }
+
+    if {![string match *GRT-0115* $log]} {
+        puts "global route overflow after the $step: 0"
+        return 0
+    }
+    if {![file exists $congestion_report] || [file size $congestion_report] == 0} {
+        error "the $step logged GRT-0115, but $congestion_report is missing or empty"
+    }
+    set handle [open $congestion_report]
+    set report [read $handle]
+    close $handle
+    set gcells [regexp -all -line {^violation type:} $report]
+    set overflow 0
+    foreach {match tracks} [regexp -all -inline {overflow:(-?[0-9]+)} $report] {
+        incr overflow $tracks
+    }
+    if {!$gcells} {
+        error "the $step logged GRT-0115, but $congestion_report names no gcell"
+    }
+    file copy -force $congestion_report [file rootname $congestion_report]_[string map {" " _} $step].rpt
+    puts "global route overflow after the $step: $gcells gcells, $overflow tracks over"
+    return $gcells
+}
+
 set start [clock seconds]
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $build_dir/grt_congestion.rpt
+routed_overflow "first route" {
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion_report
+}
 puts "global route: [expr {[clock seconds] - $start}] s"
 write_db $build_dir/grt_first.odb
 
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build_dir/grt_first_setup.rpt
 
 # repair on the routed estimate
-# Setup is not repaired here: global-route parasitics read setup about
-# 0.6 ns worse than extraction does, and a setup repair at this stage strung
-# 50 rebuffer cells on one lane path that detailed placement then spread
-# (-1.18 ns). Setup left after extraction is repaired on the routed layout.
+# Setup is repaired here for the worst 5% of failing endpoints only, at no
+# margin and within the utilization target. Run r35's first global route
+# read -2.18 ns (a clock gate enable from SPI's req_addr over nets of
+# 0.3 to 0.5 pF, then the walk's coefficient logic), and the repair took
+# 285 s to reach -0.614 ns. Global-route parasitics read setup about 0.6 ns
+# worse than extraction, and a full repair here once strung 50 rebuffer
+# cells on one lane path, so the rest is left to the ECO rounds.
 set start [clock seconds]
 global_route -start_incremental
 # test_mode is held at 0 by case analysis, which hides its own net from
@@ -110,16 +155,26 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_utilization 52
 repair_timing -hold -hold_margin 0.10
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
+routed_overflow "repair route" {
+    global_route -end_incremental -verbose
+}
 puts "repair after global route: [expr {[clock seconds] - $start}] s"
 
 # antennas
 # The sign-off check found a net at a ratio of 236 (limit 200) that this
 # check passed after a repair at a margin of 10% (run r10), so the repair on
 # the global routes keeps 30% in hand.
-repair_antennas -iterations 5 -ratio_margin 30
+#
+# Without -allow_congestion the repair clears the router's leave to pass
+# through congestion. In run r35 its own route then left three gcells one
+# track over, the router held its routes as unusable, and
+# estimate_parasitics stopped on EST-0005.
+routed_overflow "antenna repair" {
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+}
 check_placement
 
 estimate_parasitics -global_routing
