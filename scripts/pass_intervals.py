@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Longest interval between pass starts and late passes of the scheduler, on
+narrow and thin channels, at 12 and 16 lanes.
+
+The scheduler runs alone under Verilator with N = 1, every lane in use, no
+clock correction and no detection, which is what the chip does with THRESHOLD
+above every energy.
+"""
+
+import argparse
+import math
+import os
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
+SRAM_DIR = PDK_ROOT / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+
+RTL = ["scheduler", "walk_engine", "cell_builder", "quadratic_form", "prefix_adder",
+       "code_reducer", "serial_multiplier", "jump_ahead", "table_arbiter",
+       "sram_64x64", "mbist_collar", "clock_gate"]
+MODELS = [SRAM_DIR / "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+          SRAM_DIR / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+          ROOT / "scripts" / "power" / "sg13g2_slgcp_1.v"]
+
+LANE_COUNTS = [12, 16]
+NARROW_SEEDS = range(1, 11)
+PASS_CYCLES = 1200
+
+
+def build(out, lanes):
+    folder = out / f"lanes{lanes}"
+    binary = folder / "Vpass_intervals_tb"
+    sources = [ROOT / "scripts" / "sim" / "pass_intervals_tb.sv"]
+    sources += [ROOT / "rtl" / f"{name}.v" for name in RTL] + MODELS
+    newest = max(path.stat().st_mtime for path in sources)
+    if binary.exists() and binary.stat().st_mtime > newest:
+        return binary
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--build-jobs", "2",
+               "-O3", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MODDUP",
+               "-Wno-TIMESCALEMOD", "-Wno-UNOPTFLAT", "-DFUNCTIONAL",
+               "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", "pass_intervals_tb", f"-GLANES={lanes}",
+               "--Mdir", str(folder)] + [str(path) for path in sources]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(result.stdout[-3000:] + result.stderr[-3000:])
+    return binary
+
+
+def narrow_set(seed):
+    """6 to 15 channels, code sd 1 to 6 units, Doppler sd 1 to 20 units."""
+    draw = random.Random(seed)
+    count = draw.randint(6, 15)
+    lines = []
+    for channel in draw.sample(range(16), count):
+        while True:
+            a = round(draw.uniform(1.0, 6.0) ** 2)
+            c = round(draw.uniform(1.0, 20.0) ** 2)
+            b = round(draw.uniform(-0.99, 0.99) * math.sqrt(a * c))
+            if a * c - b * b > 0:
+                break
+        code = draw.randrange(16368)
+        doppler = draw.randint(-160, 160)
+        prn = draw.randint(1, 32)
+        lines.append((channel, code, doppler, prn, a, b, c))
+    return lines
+
+
+def cases():
+    for seed in NARROW_SEEDS:
+        yield f"a{seed}", narrow_set(seed), 8.0
+    yield "b", [(0, 5000, 40, 7, 2701, -415, 64)], 6.0
+    yield "c", [(0, 5000, 40, 7, 2701, 415, 64)], 6.0
+
+
+def state_names():
+    text = (ROOT / "rtl" / "walk_engine.v").read_text()
+    return {int(number): name for name, number in
+            re.findall(r"localparam \[5:0\] (S_\w+)\s*= 6'd(\d+);", text)}
+
+
+def run(binary, case_file, ms, trace, profile):
+    command = [str(binary), f"+case={case_file}", f"+ms={ms}"]
+    if trace:
+        command.append("+trace")
+    if profile:
+        command.append("+profile")
+    result = subprocess.run(command, capture_output=True, text=True)
+    if trace:
+        print("".join(line + "\n" for line in result.stdout.splitlines() if line.startswith("late")), end="")
+    if profile:
+        names = state_names()
+        rows = [tuple(map(int, found)) for found in
+                re.findall(r"state (\d+) busy (\d+) starved (\d+)", result.stdout)]
+        total = sum(row[2] for row in rows)
+        print(f"walk states while the builder waits, {total} cycles in all")
+        for state, busy, starved in sorted(rows, key=lambda row: -row[2]):
+            if starved:
+                print(f"  {names.get(state, state):16} {starved:8} {100.0 * starved / total:5.1f} %")
+    found = re.search(r"passes (\d+) cells (\d+) late (\d+) longest (\d+) slot (\d+)", result.stdout)
+    if result.returncode != 0 or not found:
+        sys.exit(f"{binary} {case_file}: no result\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    passes, cells, late, longest, slot = map(int, found.groups())
+    return passes, cells, late, longest
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="/tmp/pass_intervals", help="build and case folder")
+    parser.add_argument("--only", help="run one case, e.g. a3, b or c")
+    parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, help="one lane count")
+    parser.add_argument("--trace", action="store_true", help="list every late pass")
+    parser.add_argument("--profile", action="store_true",
+                        help="walk states in the cycles in which the builder waits for a cell")
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    lane_counts = [args.lanes] if args.lanes else LANE_COUNTS
+    binaries = {lanes: build(out, lanes) for lanes in lane_counts}
+
+    print(f"{'case':6} {'ch':>3} {'ms':>3}" + "".join(
+        f" {f'late@{lanes}':>8} {f'max@{lanes}':>8}" for lanes in lane_counts))
+    worst = {lanes: (0, "") for lanes in lane_counts}
+    for name, lines, ms in cases():
+        if args.only and name != args.only:
+            continue
+        case_file = out / f"{name}.txt"
+        case_file.write_text("".join(" ".join(map(str, line)) + "\n" for line in lines))
+        row = f"{name:6} {len(lines):3} {ms:3.0f}"
+        for lanes in lane_counts:
+            passes, cells, late, longest = run(binaries[lanes], case_file, ms, args.trace, args.profile)
+            row += f" {late:8} {longest:8}"
+            if longest > worst[lanes][0]:
+                worst[lanes] = (longest, name)
+        print(row, flush=True)
+    for lanes in lane_counts:
+        longest, name = worst[lanes]
+        print(f"{lanes} lanes: longest interval {longest} cycles ({name})")
+
+
+if __name__ == "__main__":
+    main()
