@@ -29,14 +29,15 @@ MODELS = [SRAM_DIR / "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
 
 LANE_COUNTS = [12, 16]
 NARROW_SEEDS = range(1, 11)
+WIDE_SEEDS = range(1, 6)
 PASS_CYCLES = 1200
 
 
-def build(out, lanes):
+def build(out, lanes, rtl):
     folder = out / f"lanes{lanes}"
     binary = folder / "Vpass_intervals_tb"
     sources = [ROOT / "scripts" / "sim" / "pass_intervals_tb.sv"]
-    sources += [ROOT / "rtl" / f"{name}.v" for name in RTL] + MODELS
+    sources += [rtl / f"{name}.v" for name in RTL] + MODELS
     newest = max(path.stat().st_mtime for path in sources)
     if binary.exists() and binary.stat().st_mtime > newest:
         return binary
@@ -52,15 +53,14 @@ def build(out, lanes):
     return binary
 
 
-def narrow_set(seed):
-    """6 to 15 channels, code sd 1 to 6 units, Doppler sd 1 to 20 units."""
+def channel_set(seed, fewest, most, code_sd, dopp_sd):
     draw = random.Random(seed)
-    count = draw.randint(6, 15)
+    count = draw.randint(fewest, most)
     lines = []
     for channel in draw.sample(range(16), count):
         while True:
-            a = round(draw.uniform(1.0, 6.0) ** 2)
-            c = round(draw.uniform(1.0, 20.0) ** 2)
+            a = round(draw.uniform(1.0, code_sd) ** 2)
+            c = round(draw.uniform(1.0, dopp_sd) ** 2)
             b = round(draw.uniform(-0.99, 0.99) * math.sqrt(a * c))
             if a * c - b * b > 0:
                 break
@@ -73,9 +73,11 @@ def narrow_set(seed):
 
 def cases():
     for seed in NARROW_SEEDS:
-        yield f"a{seed}", narrow_set(seed), 8.0
+        yield f"a{seed}", channel_set(seed, 6, 15, 6.0, 20.0), 8.0
     yield "b", [(0, 5000, 40, 7, 2701, -415, 64)], 6.0
     yield "c", [(0, 5000, 40, 7, 2701, 415, 64)], 6.0
+    for seed in WIDE_SEEDS:
+        yield f"w{seed}", channel_set(100 + seed, 7, 9, 60.0, 40.0), 4.0
 
 
 def state_names():
@@ -84,8 +86,10 @@ def state_names():
             re.findall(r"localparam \[5:0\] (S_\w+)\s*= 6'd(\d+);", text)}
 
 
-def run(binary, case_file, ms, trace, profile):
+def run(binary, case_file, ms, trace, profile, cells):
     command = [str(binary), f"+case={case_file}", f"+ms={ms}"]
+    if cells:
+        command.append(f"+cells={cells}")
     if trace:
         command.append("+trace")
     if profile:
@@ -109,12 +113,27 @@ def run(binary, case_file, ms, trace, profile):
     return passes, cells, late, longest
 
 
+def same_cells(mine, other):
+    """Cells of the passes that both runs completed, in pass and lane order."""
+    rows = []
+    for path in (mine, other):
+        rows.append([line.split() for line in path.read_text().splitlines()])
+    last = min(int(rows[0][-1][0]), int(rows[1][-1][0])) - 1
+    kept = [[row for row in table if int(row[0]) < last] for table in rows]
+    return kept[0] == kept[1], len(kept[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="/tmp/pass_intervals", help="build and case folder")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder")
     parser.add_argument("--only", help="run one case, e.g. a3, b or c")
     parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, help="one lane count")
     parser.add_argument("--trace", action="store_true", help="list every late pass")
+    parser.add_argument("--cells", action="store_true",
+                        help="hold the block count, so that intervals differ a little, and write the cells "
+                             "loaded in each pass to CASE_LANES.cells in the out folder")
+    parser.add_argument("--compare", help="with --cells, an out folder of another RTL tree to compare cells with")
     parser.add_argument("--profile", action="store_true",
                         help="walk states in the cycles in which the builder waits for a cell")
     args = parser.parse_args()
@@ -122,11 +141,12 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     lane_counts = [args.lanes] if args.lanes else LANE_COUNTS
-    binaries = {lanes: build(out, lanes) for lanes in lane_counts}
+    binaries = {lanes: build(out, lanes, Path(args.rtl)) for lanes in lane_counts}
 
     print(f"{'case':6} {'ch':>3} {'ms':>3}" + "".join(
         f" {f'late@{lanes}':>8} {f'max@{lanes}':>8}" for lanes in lane_counts))
     worst = {lanes: (0, "") for lanes in lane_counts}
+    mismatches = 0
     for name, lines, ms in cases():
         if args.only and name != args.only:
             continue
@@ -134,14 +154,22 @@ def main():
         case_file.write_text("".join(" ".join(map(str, line)) + "\n" for line in lines))
         row = f"{name:6} {len(lines):3} {ms:3.0f}"
         for lanes in lane_counts:
-            passes, cells, late, longest = run(binaries[lanes], case_file, ms, args.trace, args.profile)
+            passes, cells, late, longest = run(binaries[lanes], case_file, ms, args.trace, args.profile,
+                                               out / f"{name}_{lanes}.cells" if args.cells else None)
             row += f" {late:8} {longest:8}"
+            if args.compare:
+                same, count = same_cells(out / f"{name}_{lanes}.cells", Path(args.compare) / f"{name}_{lanes}.cells")
+                row += " same" if same else " CELLS DIFFER"
+                mismatches += not same
             if longest > worst[lanes][0]:
                 worst[lanes] = (longest, name)
         print(row, flush=True)
     for lanes in lane_counts:
         longest, name = worst[lanes]
         print(f"{lanes} lanes: longest interval {longest} cycles ({name})")
+    if args.compare:
+        print(f"{mismatches} runs load other cells than {args.compare}")
+        sys.exit(1 if mismatches else 0)
 
 
 if __name__ == "__main__":

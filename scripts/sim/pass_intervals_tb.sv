@@ -96,9 +96,15 @@ module pass_intervals_tb;
 
     longint cycle = 0;
 
+    // with +cells the block count stands still, so that the cells do not depend on timing
+    bit frozen;
+
+    initial
+        frozen = $test$plusargs("cells");
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        if (search_enable && (cycle % BLOCK_CYCLES == 0))
+        if (search_enable && !frozen && (cycle % BLOCK_CYCLES == 0))
             newest_block <= newest_block + 16'd1;
     end
 
@@ -148,6 +154,13 @@ module pass_intervals_tb;
             starved[u_scheduler.u_walk.state] <= starved[u_scheduler.u_walk.state] + 1;
     end
 
+    // cells loaded per pass, to compare two versions of the walk
+    int cell_file = 0;
+
+    always @(posedge clk)
+        if (load_valid && cell_file != 0)
+            $fdisplay(cell_file, "%0d %0d %h", passes, load_lane, load_tag);
+
     task automatic table_write(int word, logic [63:0] value);
         @(negedge clk);
         tspi_req   = 1'b1;
@@ -161,6 +174,7 @@ module pass_intervals_tb;
     // case lines: channel code doppler prn a b c
     initial begin
         string  case_name;
+        string  cells_name;
         real    run_ms;
         int     file;
         int     channel, code, doppler, prn, a, b, c;
@@ -171,6 +185,8 @@ module pass_intervals_tb;
         if (!$value$plusargs("ms=%f", run_ms))
             run_ms = 8.0;
         trace = $test$plusargs("trace");
+        if ($value$plusargs("cells=%s", cells_name))
+            cell_file = $fopen(cells_name, "w");
 
         for (int k = 0; k < 64; k++)
             words[k] = 64'd0;
