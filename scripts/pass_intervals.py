@@ -76,6 +76,7 @@ def cases():
         yield f"a{seed}", channel_set(seed, 6, 15, 6.0, 20.0), 8.0
     yield "b", [(0, 5000, 40, 7, 2701, -415, 64)], 6.0
     yield "c", [(0, 5000, 40, 7, 2701, 415, 64)], 6.0
+    yield "d", [(0, 5000, 40, 7, 2694, 415, 64)], 6.0
     for seed in WIDE_SEEDS:
         yield f"w{seed}", channel_set(100 + seed, 7, 9, 60.0, 40.0), 4.0
 
