@@ -3089,6 +3089,121 @@ class kladno_bench;
     dwell_n = 1;
   endtask
 
+  // a confirm group whose Doppler step changes between its two counted steps. channel 0 with
+  // a = c = 400 and b = 0 counts its first step at h = 16, then b = 300 gives h = 4. the lanes
+  // of the rows at -h and +h then hold new cells and must write the second step, while the
+  // candidate row adds it to the first. only the first lane of a row sees its own Doppler
+  // change, so lanes 1, 2, 7 and 8 rely on the row being marked as moved.
+  task check_moved_neighbours(satellite_t sat);
+    channel_t entry;
+    cell_t group [$];
+    bit [31:0] flags;
+    bit [31:0] found;
+    bit [63:0] record;
+    longint reference;
+    longint step_base;
+    longint energy_base;
+    longint limit;
+    longint best;
+    int best_cell;
+    bit seen;
+
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_SOFT_RESET);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (loaded[ch].enable)
+        load_channel(ch, blank_channel());
+    reference = expected_reference();
+    write_clock(blank_clock(), reference - 1, 0, 0);
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = sat.prn;
+    entry.block = int'(reference - 1);
+    entry.code = code_wrap(longint'($floor(chip_frame_code(sat.code) + 0.5)));
+    entry.doppler = int'(sat.doppler_hz / 31.25);
+    entry.a = 400;
+    entry.c = 400;
+    load_channel(0, entry);
+    configure_common(2 * SEARCH_THRESHOLD, 16'h0001);
+    dwell_n = 2;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+    check(expected_candidates == 16'h0001,
+          $sformatf("scenario: model candidates 0x%04h, expected channel 0 alone", expected_candidates));
+
+    // first counted step at h = 16
+    step_base = toggles[EV_STEP];
+    start_search();
+    limit = vif.cycle + 3 * STEP_CYCLES;
+    while (toggles[EV_STEP] - step_base < dwell_n && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    energy_base = toggles[EV_ENERGY];
+    while (toggles[EV_ENERGY] - energy_base < 3 && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    read_reg(REG_FLAGS, flags);
+    check(flags[16], $sformatf("scenario: channel 0 not confirming in the second dwell (FLAGS 0x%08h)", flags));
+    walker.build_confirm(stored[0], first_regs, first_reference, 0, expected_code[0], expected_doppler[0], group);
+    check(group.size() == GROUP_LANES,
+          $sformatf("scenario: %0d lanes in the group at h = 16, expected %0d", group.size(), GROUP_LANES));
+    foreach (group[n]) begin
+      int lane;
+      longint value;
+      longint model_value;
+      lane = 3 * (group[n].j + 1) + group[n].i + 1;
+      model_value = lanes.cell_energy(sat.prn, group[n].code, group[n].doppler);
+      read_energy(lane, value);
+      check(value == model_value && value > 0,
+            $sformatf("scenario: channel 0 lane %0d (code %0d, Doppler %0d) holds %0d after the first counted step, expected %0d and above 0",
+                      lane, group[n].code, group[n].doppler, value, model_value));
+    end
+
+    // h = 4 from the second counted step
+    loaded[0].b = 300;
+    stored[0].b = 300;
+    table_write(1, covariance_word(loaded[0]));
+    wait_event(EV_PEAK, STEP_CYCLES + 4 * PASS_CYCLES, seen);
+    stop_search();
+    read_reg(REG_FOUND, found);
+    check(seen && found[0], $sformatf("channel 0 not confirmed in the second dwell (FOUND 0x%04h)", found[15:0]));
+
+    walker.build_confirm(stored[0], first_regs, first_reference, 0, expected_code[0], expected_doppler[0], group);
+    check(group.size() == GROUP_LANES && doppler_step(stored[0].b, stored[0].c) == 4,
+          $sformatf("scenario: %0d lanes in the group at h = %0d, expected %0d at h = 4",
+                    group.size(), doppler_step(stored[0].b, stored[0].c), GROUP_LANES));
+    best = -1;
+    best_cell = 0;
+    foreach (group[n]) begin
+      int lane;
+      longint value;
+      longint model_value;
+      string role;
+      lane = 3 * (group[n].j + 1) + group[n].i + 1;
+      model_value = lanes.cell_energy(sat.prn, group[n].code, group[n].doppler);
+      case (group[n].j)
+        -1: role = "in the row at -h, moved for the second step, expected that step alone";
+        1: role = "in the row at +h, moved for the second step, expected that step alone";
+        default: begin
+          model_value = steps_energy(model_value);
+          role = "in the candidate row, expected both counted steps";
+        end
+      endcase
+      if (model_value >= threshold && model_value > best) begin
+        best = model_value;
+        best_cell = n;
+      end
+      read_energy(lane, value);
+      check(value == model_value,
+            $sformatf("a confirm lane sums only the steps of the cell it holds: channel 0 lane %0d (code %0d, Doppler %0d), %s, sums to %0d, expected %0d",
+                      lane, group[n].code, group[n].doppler, role, value, model_value));
+    end
+    table_read(2, record);
+    check(best >= 0 && record[15:0] == 16'(group[best_cell].code) &&
+          signed16(longint'(record[31:16])) == group[best_cell].doppler && longint'(record[63:32]) == best,
+          $sformatf("the confirmed peak is the strongest group cell after the move: channel 0 peak code %0d Doppler %0d energy %0d, expected code %0d Doppler %0d energy %0d",
+                    record[15:0], signed16(longint'(record[31:16])), record[63:32], group[best_cell].code,
+                    group[best_cell].doppler, best));
+    dwell_n = 1;
+  endtask
+
   // walk order and ellipse limits
   task run_ellipse();
     satellite_t sat;
@@ -3357,6 +3472,7 @@ class kladno_bench;
     check_thin_ellipse();
     check_late_candidates(sat);
     check_joined_neighbours(sat);
+    check_moved_neighbours(sat);
   endtask
 
   // Thin tilted ellipse of the design review, a = 10.55 chip^2, b = 810.5 chip Hz and
