@@ -746,16 +746,47 @@ j^2 h^2 <= (k + 1) c, because a row beyond holds no cell of shell k, so a
 channel with few cells per row costs more cycles per cell. A channel with D < 4c has no cell in a row but the
 anchor, and the scheduler then tests the anchor alone.
 
-A thin tilted channel can therefore delay passes. In the ellipse run the thin
-tilted case above (99 cells) started five passes late, the longest interval
-between pass starts being 2,041 cycles, and in a simulation of the scheduler
-alone the same ellipse with a = 2,694 (D = 191, 47 cells) gave 2,869 cycles.
-In that simulation, ten random sets of about eight channels, with code and
-Doppler standard deviations of 1 to 60 and 1 to 40 units, gave intervals of
-up to 2,511 cycles. The fixed grid gave up to 3,697 cycles on the same sets,
-while the new walk searched 1.6 to 18 times as many cells in their first
-step. The workload runs without a late pass. These figures are for
-LANES = 12, and other lane counts are not characterized.
+Narrow and thin channels can therefore delay passes. The walk sets a channel
+up once per shell visit, with two table reads and five serial products, about
+86 cycles, and a narrow channel's visits often find one cell or none. A thin
+tilted channel's rows hold one cell each, so every shell walks its inner rows
+and their anchor moves again.
+
+``scripts/pass_intervals.py`` runs the scheduler alone with N = 1, every lane
+in use, no clock correction and no detection, at 12 and 16 lanes. Its narrow
+sets are ten seeded sets of 6 to 15 channels with code standard deviations of
+1 to 6 units and Doppler standard deviations of 1 to 20 units (8 ms), its wide
+sets five seeded sets of 7 to 9 channels with 1 to 60 and 1 to 40 units
+(4 ms), and its thin tilted channels run alone for 6 ms. It gives these
+longest intervals between pass starts, in cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - 12 lanes
+     - 16 lanes
+   * - narrow sets, worst of ten
+     - 4,602
+     - 4,861
+   * - a = 2,701, b = 415, c = 64 (above)
+     - 2,051
+     - 2,168
+   * - a = 2,701, b = -415, c = 64
+     - 2,855
+     - 2,807
+   * - a = 2,694, b = 415, c = 64 (D = 191, 47 cells)
+     - 2,869
+     - 3,701
+   * - wide sets, worst of five
+     - 2,928
+     - 3,451
+
+On the narrow sets the channel setup takes about half of the cycles in which
+the cell builder waits for a cell. In the bench the ellipse run starts five
+passes late (longest interval 2,041 cycles) and the spi run three (2,001
+cycles). The workload runs without a late pass. Lane counts of 13 to 15 are
+not characterized.
 
 A walk continues across dwells, each dwell taking the next 96 x Lu cells,
 less 9 (or Lu when Lu <= 9) for each slot that holds a confirm group. A
