@@ -784,8 +784,8 @@ longest intervals between pass starts, in cycles:
 
 On the narrow sets the channel setup takes about half of the cycles in which
 the cell builder waits for a cell. In the bench the ellipse run starts five
-passes late (longest interval 2,041 cycles) and the spi run three (2,001
-cycles). The workload runs without a late pass. Lane counts of 13 to 15 are
+passes late (longest interval 2,041 cycles), the spi run three (2,001
+cycles) and the update run at dwell 1 two (1,280 cycles). The workload runs without a late pass. Lane counts of 13 to 15 are
 not characterized.
 
 A walk continues across dwells, each dwell taking the next 96 x Lu cells,
