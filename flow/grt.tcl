@@ -158,8 +158,11 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_utilization 52
 repair_timing -hold -hold_margin 0.10
 detailed_placement
+# The repairs can leave a few gcells over capacity, which detailed routing
+# absorbs. Without -allow_congestion the incremental route stops the stage
+# on GRT-0232 instead, so the count below reports them.
 routed_overflow "repair route" {
-    global_route -end_incremental -verbose
+    global_route -end_incremental -allow_congestion -verbose
 }
 puts "repair after global route: [expr {[clock seconds] - $start}] s"
 
