@@ -149,7 +149,10 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 # worse than extraction, and a full repair here once strung 50 rebuffer
 # cells on one lane path, so the rest is left to the ECO rounds.
 set start [clock seconds]
-global_route -start_incremental
+# The hold repair reroutes its nets incrementally and, without
+# -allow_congestion, stops on GRT-0232 where its buffers crowd a channel
+# mouth (a probe of this flow on the previous RTL, beside table_ram).
+global_route -start_incremental -allow_congestion
 # test_mode is held at 0 by case analysis, which hides its own net from
 # repair: free it while slew, capacitance and fanout are repaired.
 unset_case_analysis [get_ports test_mode]
@@ -159,8 +162,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 5 -max_utilization 52
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 # The repairs can leave a few gcells over capacity, which detailed routing
-# absorbs. Without -allow_congestion the incremental route stops the stage
-# on GRT-0232 instead, so the count below reports them.
+# absorbs, so the count below reports them rather than the route stopping.
 routed_overflow "repair route" {
     global_route -end_incremental -allow_congestion -verbose
 }
