@@ -88,6 +88,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
+
 set start [clock seconds]
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $build_dir/grt_congestion.rpt
@@ -97,12 +98,17 @@ write_db $build_dir/grt_first.odb
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $build_dir/grt_first_setup.rpt
 
 # repair on the routed estimate
-# Setup is not repaired here: global-route parasitics read setup about
-# 0.6 ns worse than extraction does, and a setup repair at this stage strung
-# 50 rebuffer cells on one lane path that detailed placement then spread
-# (-1.18 ns). Setup left after extraction is repaired on the routed layout.
+# Setup is repaired here for the worst 5% of failing endpoints only, at no
+# margin and within the utilization target. Run r35's first global route
+# read -2.18 ns (a clock gate enable from SPI's req_addr over nets of
+# 0.3 to 0.5 pF, then the walk's coefficient logic), and the repair took
+# 285 s to reach -0.614 ns. Global-route parasitics read setup about 0.6 ns
+# worse than extraction, and a full repair here once strung 50 rebuffer
+# cells on one lane path, so the rest is left to the ECO rounds.
 set start [clock seconds]
 global_route -start_incremental
 # test_mode is held at 0 by case analysis, which hides its own net from
@@ -110,6 +116,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_utilization 52
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
