@@ -89,9 +89,48 @@ set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
+# overflow count
+# The router writes its congestion report only when a gcell is over
+# capacity, and an incremental route writes it to the file named at the
+# first global route, whatever name it is given. Each route is therefore
+# judged by GRT-0115 in its own log, and the report is read only then. A
+# report left over from an earlier route is removed first.
+set congestion_report $build_dir/grt_congestion.rpt
+proc routed_overflow {step script} {
+    global congestion_report
+    file delete -force $congestion_report
+    utl::teeStringBegin
+    set failed [catch {uplevel #0 $script} message options]
+    set log [utl::teeStringEnd]
+    if {$failed} { return -options $options $message }
+
+    if {![string match *GRT-0115* $log]} {
+        puts "global route overflow after the $step: 0"
+        return 0
+    }
+    if {![file exists $congestion_report] || [file size $congestion_report] == 0} {
+        error "the $step logged GRT-0115, but $congestion_report is missing or empty"
+    }
+    set handle [open $congestion_report]
+    set report [read $handle]
+    close $handle
+    set gcells [regexp -all -line {^violation type:} $report]
+    set overflow 0
+    foreach {match tracks} [regexp -all -inline {overflow:(-?[0-9]+)} $report] {
+        incr overflow $tracks
+    }
+    if {!$gcells} {
+        error "the $step logged GRT-0115, but $congestion_report names no gcell"
+    }
+    file copy -force $congestion_report [file rootname $congestion_report]_[string map {" " _} $step].rpt
+    puts "global route overflow after the $step: $gcells gcells, $overflow tracks over"
+    return $gcells
+}
+
 set start [clock seconds]
-global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $build_dir/grt_congestion.rpt
+routed_overflow "first route" {
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $congestion_report
+}
 puts "global route: [expr {[clock seconds] - $start}] s"
 write_db $build_dir/grt_first.odb
 
@@ -119,14 +158,18 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_utilization 52
 repair_timing -hold -hold_margin 0.10
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_repair.rpt
+routed_overflow "repair route" {
+    global_route -end_incremental -verbose
+}
 puts "repair after global route: [expr {[clock seconds] - $start}] s"
 
 # antennas
 # The sign-off check found a net at a ratio of 236 (limit 200) that this
 # check passed after a repair at a margin of 10% (run r10), so the repair on
 # the global routes keeps 30% in hand.
-repair_antennas -iterations 5 -ratio_margin 30
+routed_overflow "antenna repair" {
+    repair_antennas -iterations 5 -ratio_margin 30
+}
 check_placement
 
 estimate_parasitics -global_routing
