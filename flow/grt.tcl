@@ -167,8 +167,13 @@ puts "repair after global route: [expr {[clock seconds] - $start}] s"
 # The sign-off check found a net at a ratio of 236 (limit 200) that this
 # check passed after a repair at a margin of 10% (run r10), so the repair on
 # the global routes keeps 30% in hand.
+#
+# Without -allow_congestion the repair clears the router's leave to pass
+# through congestion. In run r35 its own route then left three gcells one
+# track over, the router held its routes as unusable, and
+# estimate_parasitics stopped on EST-0005.
 routed_overflow "antenna repair" {
-    repair_antennas -iterations 5 -ratio_margin 30
+    repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 }
 check_placement
 
