@@ -191,7 +191,17 @@ puts "port registers to tap earlier: [llength $port_taps]"
 set sram_slew_limit [expr {$eco_round >= 2 ? 0.18 : 0.3}]
 set sizes [dict create sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8]
 if {$eco_round >= 2} { dict set sizes sg13g2_buf_8 sg13g2_buf_16 }
+#
+# The tree builder hangs an SRAM whose two clock pins form a macro cluster of
+# their own straight on a net of its macro tree. In run r35's final layout
+# buf_ram0's pins shared such a net with buf_ram1's leaf buffer 320 um
+# away, and A_CLK saw 0.691 ns against the macro's 0.595 ns at the slow
+# corner, which no driver size mends. An SRAM with a clock pin over the
+# limit on a net that clocks other sinks as well (antenna diodes aside)
+# therefore gets an sg13g2_buf_8 of its own just outside its halo, which
+# takes over its clock pins on that net and the diodes nearest to them.
 set sram_clock_drivers {}
+set sram_clock_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -201,6 +211,60 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} continue
         set slew [get_property [get_pins [$inst getName]/$pin_name] slew_max]
         if {$slew <= $sram_slew_limit} continue
+
+        set own_pins {}
+        set diodes {}
+        set other_sinks 0
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_inst [$load getInst]
+            if {$load_inst eq $inst} {
+                if {[[$load getMTerm] getName] in {A_CLK A_BIST_CLK}} { lappend own_pins $load }
+            } elseif {[[$load_inst getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes $load
+            } else {
+                incr other_sinks
+            }
+        }
+        if {$other_sinks} {
+            set key [list [$inst getName] [$net getName]]
+            if {[dict exists $sram_clock_buffers $key]} continue
+            set pin_names {}
+            set xs {}
+            foreach pin $own_pins {
+                lappend pin_names "[$inst getName]/[[$pin getMTerm] getName]"
+                lassign [$pin getAvgXY] found x y
+                lappend xs $x
+            }
+            # legalisation can move a diode 20 um or more from its pin
+            foreach diode $diodes {
+                lassign [[$diode getInst] getLocation] diode_x diode_y
+                set nearest ""
+                set nearest_distance 0
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+                    lassign [$load getAvgXY] found x y
+                    set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
+                    if {$nearest eq "" || $distance < $nearest_distance} {
+                        set nearest [$load getInst]
+                        set nearest_distance $distance
+                    }
+                }
+                if {$nearest eq $inst} { lappend pin_names "[[$diode getInst] getName]/[[$diode getMTerm] getName]" }
+            }
+            set macro_box [$inst getBBox]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            if {[$inst getOrient] eq "MX"} {
+                set y [expr {[$macro_box yMax] + round(($macro_halo + 5.0) * [$block getDbUnitsPerMicron])}]
+            } else {
+                set y [expr {[$macro_box yMin] - round(($macro_halo + 8.0) * [$block getDbUnitsPerMicron])}]
+            }
+            puts [format "SRAM clock pins %s: slew %.3f ns at %s on %s with %d other sinks, %d loads to a buffer of their own" \
+                [$inst getName] $slew $pin_name [$net getName] $other_sinks [llength $pin_names]]
+            dict set sram_clock_buffers $key [list $pin_names $x $y]
+            continue
+        }
+
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal]} continue
             set cell [$driver getInst]
@@ -394,6 +458,7 @@ puts "SRAM output pins to buffer: [llength $out_buffers]"
 # and cloning took run r10's routed layout from -1.25 to -0.19 ns.
 set repaired 0
 if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_clock_drivers] > 0
+    || [dict size $sram_clock_buffers] > 0
     || [llength $port_taps] > 0
     || [dict size $clock_pin_groups] > 0 || [dict size $weak_sizes] > 0 || [dict size $weak_buffers] > 0
     || [llength $pin_buffers] > 0 || [llength $out_buffers] > 0} {
@@ -438,6 +503,16 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     dict for {name master} $sram_clock_drivers { replace_cell $name $master }
     puts "SRAM clock drivers sized up: [dict size $sram_clock_drivers]"
     if {[dict size $sram_clock_drivers]} { estimate_again $eco_name }
+    dict for {key entry} $sram_clock_buffers {
+        lassign $key sram_name net_name
+        lassign $entry pin_names x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins [get_pins $pin_names] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_clock_buffer -net_name sram_clock_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    }
+    puts "SRAM clock pins buffered: [dict size $sram_clock_buffers]"
+    if {[dict size $sram_clock_buffers]} { estimate_again $eco_name }
     set clock_pin_buffers 0
     dict for {net groups} $clock_pin_groups {
         foreach group $groups {
