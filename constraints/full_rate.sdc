@@ -22,9 +22,12 @@ set_input_delay -clock clk_sample -max 24.0 $sample_ports
 
 # SPI in mode 0
 # The processor samples spi_miso on the rising edge of SCK, and the chip
-# launches it from registers on the falling edge.
-set_input_delay -clock clk_spi -min 0.0 [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock clk_spi -max 40.0 [get_ports {spi_mosi spi_cs_n}]
+# launches it from registers on the falling edge. spi_mosi and spi_cs_n
+# change 0 to 40 ns after an SCK fall, so their delays count from the fall,
+# and spi_mosi taken on the next rise has 10 ns at the pin, 7 ns after the
+# setup uncertainty.
+set_input_delay -clock clk_spi -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -clock_fall -max 40.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 set_output_delay -clock clk_spi -max 36.0 [get_ports spi_miso]
 
@@ -35,6 +38,13 @@ set_output_delay -clock clk_spi -max 36.0 [get_ports spi_miso]
 set_max_delay [expr {36.0 + 8.6806}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_ports spi_miso]
 set_max_delay [expr {40.0 + 8.6806}] -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+
+# Status bit 7 follows spi_cs_n falling, which comes at least 100 ns before
+# the first SCK rise. Timed from an SCK fall, that path would miss by 36 ns
+# whatever its delay. Its bound adds the 100 ns to the 40 ns input delay,
+# which leaves 61 ns from pin to pin after the 36 ns output delay and the
+# setup uncertainty.
+set_max_delay [expr {40.0 + 100.0}] -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 
 # reset
 # rst_n is asynchronous to every clock and is released through the reset
