@@ -11,38 +11,48 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
 ![placed cells by unit, run r23 (the placement of run r22, byte for byte)](runs/r22_placed_units.png)
 
-Run r29 (runs/r29_empty_folder.rst) is signed off: `make signoff` at
-commit `beff373`, in a clean clone with an empty build folder, built the
-chip from the RTL and the sign-off command ended **SIGNOFF PASS** (29
-checks passed, none open), with setup +0.079 ns and hold +0.091 ns at
-worst over every mode and corner. Every stage's result is the same as run
-r26's (runs/r26_closure.rst), byte for byte up to the final database and
-netlist, and in the GDS apart from its time stamps, so the figures below
-hold for both runs. Of the project's own checks, only the clock tree's
-insertion and skew targets miss (4.953 ns and 2.081 ns against 3.5 ns and
-0.6 ns), as on every run, and they stay in `signoff/pending` with the other
-open items. Timing is flat, because the chip is one level with no hardened
-partitions.
+The RTL of this commit carries the repairs of run r40 (runs/r40_repairs.rst)
+and has **not yet been signed off**. The repairs are: detections in slots 94
+and 95 of a dwell's final step become candidates; an ENERGY_DATA read no
+longer disturbs the energy window it meets; a confirm-group lane sums only
+the steps of the cell it holds (review case T5); the clock update wraps its
+code innovation into one code period and commits the whole clock state in
+one cycle; running stays 1 until the last pass's energies are written, and
+BIST starts only once the clock update and the last records are done; a
+covariance write to a channel out of the walk no longer takes the dwell's
+kept covariance (T2); and after a dwell-ending write in a final step the
+rest of that step stays idle (T3). The SPI input delays now count from the
+SCK fall. The bench has a directed case for each, which fails on the earlier
+RTL. Run r40's layout stopped in its global route stage, and its rerun r40b
+had reached the stage given under Closure runs when this was written.
 
-The signed-off RTL still has design review cases T2 to T5 (table writes
-during a dwell and confirm groups). Their fixes, with bench cases, are on
-branch `gn-t5`, whose layout (run r35) has not yet reached sign-off (Open
-items).
-Release 1.0 (run r23, below) is the last `--release` run; no release run
-has been made on r26 or r29.
+The last signed-off layout is run r29 (runs/r29_empty_folder.rst): `make
+signoff` at commit `beff373`, in a clean clone with an empty build folder,
+ended **SIGNOFF PASS** (29 checks passed, none open), with setup +0.079 ns
+and hold +0.091 ns at worst over every mode and corner. Its RTL still has
+the faults listed above. Of the project's own checks on it, only the clock
+tree's insertion and skew targets miss (4.953 ns and 2.081 ns against
+3.5 ns and 0.6 ns), as on every run. Timing is flat, because the chip is
+one level with no hardened partitions. Release 1.0 (run r23, below) is the
+last `--release` run.
 
 ## Targets and results
 
-Figures are from run r29 (`make signoff` at commit `beff373` from an empty
-build folder), whose layout is run r26's: the sign-off command's run in
-`make signoff` and the project's checks beside it, unless the run column
-names another run.
+The first rows are the RTL of this commit, from run v40 (`signoff run
+signoff/kladno_chip.toml --only lock,design,bench,coverage,mutants` at
+commit `c741747`, whose RTL and bench are this commit's). The layout rows
+are run r29's (`make signoff` at commit `beff373` from an empty build
+folder, whose layout is run r26's), with the earlier RTL: the sign-off
+command's run in `make signoff` and the project's checks beside it, unless
+the run column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pass length | 1,200 cycles, no gap | 1,200 | r29, signoff bench |
-| last replay word to energies written and tested | at most 48 cycles | 37 | r29, signoff bench |
-| confirmed peak to every ellipse updated | at most 1,200 cycles | 961 | r29, signoff bench |
+| pass length | 1,200 cycles, no gap | 1,200 in the workload; passes start late on narrow and thin channels (Open items) | v40, signoff bench |
+| last replay word to energies written and tested | at most 48 cycles | 37 | v40, signoff bench |
+| confirmed peak to every ellipse updated | at most 1,200 cycles | 954 | v40, signoff bench |
+| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | v40, signoff mutants |
+| coverage | 90% of lines and branches | 98.91% of lines, 97.96% of branches | v40, signoff coverage |
 | clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | met: setup +0.079 ns in func and bist at the slow corner (multiplicand[0] to accumulator_low[0] in the clock update), +3.329 ns typical, +5.063 ns fast; shift +5.079 ns slow; hold +0.220 ns slow, +0.167 ns typical, +0.091 ns fast in every mode. Run r25: setup -0.072 ns | r29, signoff slack |
 | global route overflow | 0 | 0 in the first global route and in every ECO round | r29 |
 | detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r29 |
@@ -57,8 +67,6 @@ names another run.
 | scan shift, 8 chains | 0011, all-ones, all-zeros | passes on the final netlist | r29, scripts/scan_shift.py |
 | no control output unknown after reset | four-state simulation | passes on the RTL and the final netlist | r29, scripts/reset_four_state.py |
 | memory BIST on the final netlist | passes, a planted fault detected | clean run passes at all 8 starts; a stuck cell in buf_ram4, energy_ram1 or the table is reported in BIST_RESULT at all 8 starts | r29, scripts/bist_fault.py |
-| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | r29, signoff mutants |
-| coverage | 90% of lines and branches | 98.74% of lines, 97.82% of branches | r29, signoff coverage |
 | idle and partial power | 15% and 40% of full load | 8.35% and 39.12% (5.335 and 24.981 mW of 63.859 mW), pass; clock tree 35.7% of full load (22.827 mW) | r29, scripts/power_ratios.py, final netlist with extracted parasitics |
 | idle SRAM enables | energy never, buffer only on writes | met | r29, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load (1.6% at the workload) | 0.56% on VDD (6.00 mV) and 0.42% on VSS (4.58 mV), pass | r29, signoff ir, all twelve core supply pads as sources |
@@ -69,83 +77,43 @@ names another run.
 
 The pending list (`signoff/pending`) holds each open item with its figure
 and run: the clock tree's insertion and skew, the ECO's repair without
-buffering, four table-write cases of the third design review (T2 to T5),
-the specification's slot mapping beside a confirm slot, late passes on
-thin channels, the clock update's noise for finer Doppler steps, and the
-SRAM pins whose registers the RTL shares. None of them is a sign-off
-check, so r29's sign-off passes with them listed.
+buffering, late passes on narrow and thin channels, the clock update's
+noise for finer Doppler steps, and the SRAM pins whose registers the RTL
+shares. None of them is a sign-off check.
 
-Branch `lean-t5` holds the fixes of review cases T2 and T3 in the walk
-engine and of T5 in the energy unit, the specification's text for T2 to T5
-and a bench case for each that fails on the signed-off RTL (T4 needed no
-RTL change, and its case fails on a walk that reserves slots from the live
-confirming mask). T5 is fixed by a write of 0, in a confirm group's first
-counted step, to each of lanes 0 to 8 left out of the group (22 cells). A
-first fix kept a record of the lanes each channel had counted (152 flops,
-branch `review-fixes`); with it run r28's global route stage stopped on
-routing congestion in its hold repair, and the placed utilization rose
-from 48.0% to 48.4%. The branch also holds case T10: the specification and
-the reference model fill the slots in walk order, as the RTL does, with
-bench checks at lane_limit 3 and 12. On `lean-t5` the bench, coverage
-(98.89% of lines, 97.99% of branches) and mutants (26 of 30, 17 of 20)
-pass, and a CI run passes.
+Passes start late on narrow and thin channels (specification, Walk
+throughput). `scripts/pass_intervals.py`, which runs the scheduler alone at
+12 and 16 lanes, gives a longest interval between pass starts of 4,602 and
+4,861 cycles against 1,200, on a set of 15 channels with code standard
+deviations of 1 to 6 units. Most of the wait is the channel setup of each
+shell visit, and on thin tilted channels the rows that every shell walks
+again. Trial x41 (runs/x41_walk_speed.rst, with its RTL as a patch) brings
+those figures to 2,363 and 2,623 cycles and the worst thin channel from
+2,869 and 3,701 to 2,700 and 3,428 cycles, for 875 scheduler cells that
+the utilization target leaves no room for, so it is not in the layout.
 
-Its layout had not reached sign-off in runs r31 to x33
-(runs/r31_lean_t5.rst): the global route stage's hold repair started at
--1.554 ns (TNS -345 ns) on table_ram's inputs, because the tree builder's
-macro tree gave one clock leaf the clock pins of four SRAMs (its default is
-four pins within 1,569 um), and table_ram's A_CLK saw 1.1 ns of slew on the
-global routes. The clock tree stage now asks for macro clusters of two
-pins within 20 um, so that no cluster spans two SRAMs. On r31's placement
-that started the repair at -0.738 ns (trial x34,
-runs/r35_sram_leaves.rst).
+Weak points of the current design and bench, found while the repairs of
+this RTL were made:
 
-Branch `gn-t5` carries `lean-t5`, the clock tree change, the grid-noise
-change below and three global route stage fixes, and is the candidate for
-the next sign-off. Its run r35 (runs/r35_sram_leaves.rst) read setup at
--2.18 ns on its first global route (r29: -1.46 ns), so the grt stage now
-repairs setup on the global routes for the worst 5% of failing endpoints,
-which reached -0.614 ns. The stage's antenna repair takes
-`-allow_congestion`, without which it left the router with no usable
-routes (EST-0005), and its overflow count reads the congestion report that
-the router really writes. Its final layout and GDS read setup -0.11 ns
-(TNS -0.18 ns, two endpoints on buf_ram1's collar compare) and hold
-+0.10 ns in the flow's report, at 2,473,535 um^2 of cells and macros
-(r29: 2,474,437). The sign-off command on that layout (run r35, beside
-the next runs) fails slack on the same two endpoints (-0.114 ns) and
-electrical on buf_ram0's A_CLK and A_BIST_CLK (0.691 ns against the macro's
-0.595 ns at the slow corner), because the tree builder hangs an SRAM whose
-clock pins form a cluster of their own straight on a macro tree net that
-runs on to other sinks. The ECO's SRAM clock pass now gives the clock pins
-of such an SRAM a buffer of their own outside the macro's halo; a fourth
-ECO round with it, run by hand on r35's third-round layout (trial x38),
-ended at setup +0.12 ns, TNS 0 and hold +0.06 ns in the flow's report.
-Run r39 (`make gds` with four ECO rounds from r35's routed layout) and its
-sign-off are the next step.
-
-Branch `gn-t5` also holds the grid-noise change: the clock update's
-Doppler measurement noise follows the channel's Doppler step
-(R_D = h^2 / 3, 298 cells), with update-run cases that compare the update
-with the model at h = 16, 8, 4, 2 and 1. At h = 8, 4, 2 and 1 a one-unit
-error in R_D fails the run; at h = 16 only an error of four units or more
-does (scripts/noise_sensitivity.py gives 0.64 tolerances as the best miss
-for one unit there). It holds a bist run with stuck bits planted in the
-SRAM model as well, which catches the mutant that holds buf_ram4's BIST
-background at 1. That run has a bench of its own, because the bind into the
-SRAM model reaches inside the design, and it counts for coverage and
-mutants only (27 of 30 and 17 of 20 with it, 26 of 30 and 17 of 20 by the
-main bench alone; 99.179% of lines and 98.24% of branches).
-
-Branch `walk-speed` is a first attempt at the late passes. Two probes per
-shell visit let the walk skip rows that cannot hold a cell of the shell,
-and a visit to the channel set up last reuses its table reads. The thin
-tilted case of the ellipse run then starts every pass on time (longest
-interval 1,716 cycles in the run, from its eight-channel case; 2,041
-before), and in a simulation of the scheduler alone (scripts/walk_timing.py
-on that branch) the a = 2,694 ellipse goes from 2,869 to 1,200 cycles. The
-spi run's longest interval rises from 2,001 to 2,103 cycles, random sets
-of eight channels still reach 2,349 cycles, and the scheduler grows by 154
-cells, so the branch is not part of `gn-t5`.
+- A candidate from slot 94 or 95 of a dwell's final step makes its channel
+  confirming at once, but its group counts only from the dwell start after
+  the next, so it confirms one dwell later than other candidates. In the
+  dwell between, the channel's walk cells are still searched, and for table
+  writes it counts as it stood at that dwell start although FLAGS shows it
+  confirming (specification, Candidates and confirmation).
+- The T4 case in the update run catches a walk that reserves confirm slots
+  only for channels that have just become confirming, but not one that reads
+  the live confirming mask; no run changes the mask within a dwell after a
+  confirm slot.
+- The ENERGY_DATA read case sweeps the read across the energy window's start
+  in whole cycles; two of its twelve offsets met the fault on the faulty
+  RTL. The moved-row case covers a change of h from 16 to 4 by a covariance
+  write, not one made by a clock update.
+- The clock-register case reads two registers during each update (CLK_BIAS
+  and CLK_P11, then CLK_P22 and CLK_P12); CLK_DRIFT and CLK_BLOCK are read
+  only before and after it.
+- The bench's twelve runs take about 67 s together, against the 40 s that
+  sign-off's note asks for, which slows gate simulation and mutants.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
 layout with no item (3 of 3, after 19,125 s on one core), and on run r20's
