@@ -166,10 +166,18 @@ SPI timing at the pins
 ======================
 
 The SPI timing that the processor must meet is given in the interface
-description (SPI, SPI timing at the pins). The constraints model it as below,
-with clk_spi defined on spi_sck at 100 ns and 3 ns of setup uncertainty.
+description (SPI, SPI timing at the pins). The constraints model it with
+clk_spi defined on spi_sck at 100 ns and 3 ns of setup uncertainty. The
+input delays of spi_mosi and spi_cs_n count from the SCK fall, 0 to 40 ns,
+so spi_mosi taken on the next rise has 10 ns at the pin, 7 ns after the
+setup uncertainty. spi_cs_n to spi_miso (status bit 7) is bounded by 140 ns,
+the 40 ns input delay and the 100 ns from the spi_cs_n fall to the first SCK
+rise. The table below is from release 1.0's layout, which was timed with
+the input delays counted from the SCK rise. It has not yet been made again
+with the constraints above, because no layout of this RTL has reached its
+final stage.
 
-.. list-table:: SPI slack in ns, run r23 (release views, make spi-timing)
+.. list-table:: SPI slack in ns, run r23 (release views, make spi-timing, input delays from the SCK rise)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -199,10 +207,12 @@ with clk_spi defined on spi_sck at 100 ns and 3 ns of setup uncertainty.
      - 4.57
      - 5.91
 
-Note that the input delay counts from the SCK rise while the processor
-shifts on the fall, 50 ns later at 10 MHz. Counted from the fall, the setup
-slack at spi_mosi is 3.64 ns at the slow corner, which still passes. Hold at
-the chip is 50 ns easier than the constraint assumes. spi_cs_n reaches the
+Counted from the fall, as the constraints now do, the setup slack at
+spi_mosi on release 1.0's layout is 3.64 ns at the slow corner. On the
+first global route of this RTL (run r40), with the flow's parasitics
+estimate, it reads 6.73 ns at the slow corner and 6.51 ns at the fast one,
+and spi_cs_n's recovery and removal read 4.58 and 1.49 ns (slow) and 5.56
+and 0.58 ns (fast). spi_cs_n reaches the
 asynchronous resets of the SPI registers, so its figures are recovery and
 removal. The worst recovery check is at a shift_out register, which is
 clocked on the SCK fall 10 ns after the latest change that the constraint
