@@ -34,8 +34,8 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 # stage's hold repair then ran for hours (runs r31 to x33). An SRAM's A_CLK
 # and A_BIST_CLK lie 1.5 um apart, so no cluster now spans two SRAMs. An
 # SRAM whose two pins form a cluster of their own gets no leaf buffer,
-# though, and hangs on a macro tree net; the ECO's SRAM clock pass buffers
-# such pins when their slew is over its limit.
+# though, and hangs on a macro tree net; such pins get a buffer of their own
+# below.
 set clock_fanout_limit 8
 set start [clock seconds]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
@@ -52,6 +52,67 @@ puts "clock tree: [expr {[clock seconds] - $start}] s"
 # get buffers.
 repair_clock_nets -max_wire_length 500
 set_propagated_clock [all_clocks]
+
+# SRAM clock pins on macro tree nets
+# An SRAM whose two clock pins form a macro cluster of their own hangs
+# straight on a net of its macro tree, beside sinks far away. In run r40's
+# first global route buf_ram4's and table_ram's pins shared one such net
+# with 0.92 ns of slew, and the grt stage's hold repair spent about 80 min
+# padding the SRAM data paths that this late, slow clock left short. Each
+# SRAM whose clock pins share a net with any sink over 100 um away therefore
+# gets an sg13g2_buf_8 of its own just outside its halo here, before the
+# tree is balanced, as the ECO rounds do for the pins they find slow.
+proc buffer_sram_clock_pins {block} {
+    set far [expr {round(100.0 * [$block getDbUnitsPerMicron])}]
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {A_CLK A_BIST_CLK}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set key [list [$inst getName] [$net getName]]
+            if {[dict exists $groups $key]} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set own_pins {}
+            set xs {}
+            set far_sinks 0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                if {[$load getInst] eq $inst} {
+                    if {[[$load getMTerm] getName] in {A_CLK A_BIST_CLK}} {
+                        lappend own_pins "[$inst getName]/[[$load getMTerm] getName]"
+                        lassign [$load getAvgXY] found x y
+                        lappend xs $x
+                    }
+                    continue
+                }
+                lassign [$load getAvgXY] found x y
+                if {abs($x - $pin_x) + abs($y - $pin_y) > $far} { incr far_sinks }
+            }
+            if {!$far_sinks} continue
+            set macro_box [$inst getBBox]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            if {[$inst getOrient] eq "MX"} {
+                set y [expr {[$macro_box yMax] + round(($::macro_halo + 5.0) * [$block getDbUnitsPerMicron])}]
+            } else {
+                set y [expr {[$macro_box yMin] - round(($::macro_halo + 8.0) * [$block getDbUnitsPerMicron])}]
+            }
+            puts [format "SRAM clock pins %s: on %s with %d sinks beyond 100 um" [$inst getName] [$net getName] $far_sinks]
+            dict set groups $key [list $own_pins $x $y]
+        }
+    }
+    dict for {key entry} $groups {
+        lassign $key sram_name net_name
+        lassign $entry pin_names x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins [get_pins $pin_names] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name sram_clock_buffer -net_name sram_clock_net]
+        [[[sta::sta_to_db_inst $buffer] findITerm X] getNet] setSigType CLOCK
+    }
+    return [dict size $groups]
+}
+puts "SRAM clock pins buffered: [buffer_sram_clock_pins $block]"
 
 # clock buffers off the macros and channels
 # The tree builder puts a buffer at the middle of its sinks, and the
