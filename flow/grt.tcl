@@ -90,11 +90,13 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
 # overflow count
-# The router writes its congestion report only when a gcell is over
-# capacity, and an incremental route writes it to the file named at the
-# first global route, whatever name it is given. Each route is therefore
-# judged by GRT-0115 in its own log, and the report is read only then. A
-# report left over from an earlier route is removed first.
+# Each route is judged by its own log: GRT-0115 and the total overflow of
+# the router's final congestion table. The router's congestion report names
+# the gcells, but an incremental route writes it only to the file named at
+# the first global route, and not every time (a probe with one track over
+# after the repairs left no file). The report is read only where the log
+# has no table (antenna repair). A report left over from an earlier route
+# is removed first.
 set congestion_report $build_dir/grt_congestion.rpt
 proc routed_overflow {step script} {
     global congestion_report
@@ -108,23 +110,24 @@ proc routed_overflow {step script} {
         puts "global route overflow after the $step: 0"
         return 0
     }
-    if {![file exists $congestion_report] || [file size $congestion_report] == 0} {
-        error "the $step logged GRT-0115, but $congestion_report is missing or empty"
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log]
+    set overflow [expr {[llength $totals] ? [lindex $totals end] : ""}]
+    if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+        file copy -force $congestion_report [file rootname $congestion_report]_[string map {" " _} $step].rpt
+        if {$overflow eq ""} {
+            set handle [open $congestion_report]
+            set overflow 0
+            foreach {match tracks} [regexp -all -inline {overflow:(-?[0-9]+)} [read $handle]] {
+                incr overflow $tracks
+            }
+            close $handle
+        }
     }
-    set handle [open $congestion_report]
-    set report [read $handle]
-    close $handle
-    set gcells [regexp -all -line {^violation type:} $report]
-    set overflow 0
-    foreach {match tracks} [regexp -all -inline {overflow:(-?[0-9]+)} $report] {
-        incr overflow $tracks
+    if {$overflow eq ""} {
+        error "the $step logged GRT-0115, but neither a final congestion table nor $congestion_report gives its overflow"
     }
-    if {!$gcells} {
-        error "the $step logged GRT-0115, but $congestion_report names no gcell"
-    }
-    file copy -force $congestion_report [file rootname $congestion_report]_[string map {" " _} $step].rpt
-    puts "global route overflow after the $step: $gcells gcells, $overflow tracks over"
-    return $gcells
+    puts "global route overflow after the $step: $overflow tracks over"
+    return $overflow
 }
 
 set start [clock seconds]
