@@ -153,6 +153,8 @@ module walk_engine (
     reg        shadow_valid;
     reg [3:0]  shadow_channel;
     reg [59:0] shadow_covariance;
+    reg        enable_check;
+    reg        check_read;
 
     // channel values
     reg [20:0]        coef_a;
@@ -587,7 +589,8 @@ module walk_engine (
     // of a parked state. A parked walk stays parked until cell_taken, dwell_begin,
     // step_begin, enable, table_ack or saved_valid changes.
     wire walk_quiet = ~mul_start & ~mul_busy & ~eval_pending & ~centre_ready & ~reduce_busy
-                    & ~mapping_lost & ~table_ack & ~table_ready & ~saved_valid & ~cell_taken;
+                    & ~mapping_lost & ~table_ack & ~table_ready & ~saved_valid & ~cell_taken
+                    & ~enable_check & ~check_read;
     wire holding    = cell_valid & ((state == S_END_TOKEN)
                                   | ((state == S_SCAN) & in_ellipse & emit)
                                   | ((state == S_GROUP_TEST) & in_ellipse & ~group_row_wraps));
@@ -623,6 +626,8 @@ module walk_engine (
             shadow_valid      <= 1'b0;
             shadow_channel    <= 4'd0;
             shadow_covariance <= 60'd0;
+            enable_check      <= 1'b0;
+            check_read        <= 1'b0;
             mapping_lost      <= 1'b0;
             coef_a            <= 21'd0;
             coef_b            <= 21'sd0;
@@ -681,10 +686,12 @@ module walk_engine (
                 cell_valid <= 1'b0;
 
             if (!enable) begin
-                state      <= S_IDLE;
-                table_req  <= 1'b0;
-                cell_valid <= 1'b0;
-                group_mode <= 1'b0;
+                state        <= S_IDLE;
+                table_req    <= 1'b0;
+                cell_valid   <= 1'b0;
+                group_mode   <= 1'b0;
+                enable_check <= 1'b0;
+                check_read   <= 1'b0;
             end else if (!waiting) begin
                 case (state)
                     S_IDLE: begin
@@ -710,6 +717,7 @@ module walk_engine (
                         dropped          <= 16'd0;
                         held_valid       <= 16'd0;
                         shadow_valid     <= 1'b0;
+                        enable_check     <= 1'b0;
                         found_dwell      <= found_mask;
                         confirming_dwell <= confirming_mask;
                         walk_channels    <= ~found_mask & ~confirming_mask;
@@ -811,7 +819,7 @@ module walk_engine (
                         end
                         if (table_ack)
                             table_req <= 1'b0;
-                        if (table_ready) begin
+                        if (table_ready && !check_read) begin
                             code_centre <= table_word[15:0];
                             dopp_centre <= table_word[31:16];
                             prn         <= table_word[52:48];
@@ -837,7 +845,7 @@ module walk_engine (
                         end
                         if (table_ack)
                             table_req <= 1'b0;
-                        if (table_ready) begin
+                        if (table_ready && !check_read) begin
                             coef_a    <= {1'b0, covariance_word[19:0]} + {1'b0, p11_dwell};
                             coef_b    <= $signed({covariance_word[39], covariance_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
                             coef_c    <= {1'b0, covariance_word[59:40]} + {1'b0, p22_dwell};
@@ -1117,7 +1125,7 @@ module walk_engine (
                         end
                         if (table_ack)
                             table_req <= 1'b0;
-                        if (table_ready) begin
+                        if (table_ready && !check_read) begin
                             group_code   <= table_word[15:0];
                             group_dopp   <= table_word[31:16];
                             group_row    <= -2'sd1;
@@ -1204,8 +1212,27 @@ module walk_engine (
             end
 
             // Until the FLAGS scan or a visit has read a channel, walk_channels counts it in the
-            // walk when it is neither found nor confirming. A covariance kept for a channel that
-            // then turns out to be out of the walk is given back.
+            // walk when it is neither found nor confirming. The kept covariance's channel has its
+            // word 0 read at once, between the walk's own reads, so that a channel disabled at the
+            // dwell start gives the covariance back long before another SPI write can arrive.
+            if (check_read) begin
+                if (table_ack)
+                    table_req <= 1'b0;
+                if (table_ready) begin
+                    check_read <= 1'b0;
+                    if (enable_check && (table_addr[5:2] == shadow_channel)) begin
+                        enable_check <= 1'b0;
+                        if (held_valid[shadow_channel] ? !held_enable[shadow_channel] : !table_word[63])
+                            walk_channels[shadow_channel] <= 1'b0;
+                    end
+                end
+            end else if (enable && enable_check && !table_req && !table_ack && !table_ready
+                         && (state != S_READ0) && (state != S_READ1) && (state != S_READ2)) begin
+                table_req  <= 1'b1;
+                table_addr <= {shadow_channel, 2'd0};
+                check_read <= 1'b1;
+            end
+
             if (shadow_valid & ~walk_channels[shadow_channel])
                 shadow_valid <= 1'b0;
 
@@ -1223,6 +1250,7 @@ module walk_engine (
                         shadow_valid      <= 1'b1;
                         shadow_channel    <= saved_channel;
                         shadow_covariance <= table_rdata[59:0];
+                        enable_check      <= 1'b1;
                     end else if (shadow_channel != saved_channel) begin
                         mapping_lost <= 1'b1;
                         dropped      <= 16'hffff;
