@@ -156,6 +156,18 @@ module walk_engine (
     reg        enable_check;
     reg        check_read;
 
+    // D of the kept covariance with the dwell's clock covariance, a c - b^2 from one
+    // multiplier bit of a and of b every two cycles
+    reg        check_d;
+    reg        check_load;
+    reg        check_second;
+    reg [4:0]  check_count;
+    reg [1:0]  check_carry;
+    reg [20:0] check_c;
+    reg [20:0] check_b;
+    reg [23:0] check_sum;
+    reg        check_sticky;
+
     // channel values
     reg [20:0]        coef_a;
     reg signed [20:0] coef_b;
@@ -216,6 +228,37 @@ module walk_engine (
     wire [59:0] covariance_word = shadow_hit ? shadow_covariance : table_word[59:0];
     wire        saved_walking   = walk_channels[saved_channel];
     wire        shadow_free     = ~shadow_valid | ~walk_channels[shadow_channel];
+    wire        dwell_start     = enable & (state == S_DWELL_MASKS);
+
+    // c = c_ch + P22 and b = b_ch + P12 are loaded bit by bit, then a = a_ch + P11 is added
+    // bit by bit as the multiplier of c
+    wire [19:0] shadow_b = shadow_covariance[39:20];
+    wire [19:0] shadow_c = shadow_covariance[59:40];
+    wire [20:0] shadow_a = {1'b0, shadow_covariance[19:0]};
+    wire [20:0] p11_wide = {1'b0, p11_dwell};
+
+    wire c_x = shadow_c[check_count];
+    wire c_y = p22_dwell[check_count];
+    wire b_x = shadow_b[check_count];
+    wire b_y = p12_dwell[check_count];
+    wire a_x = shadow_a[check_count];
+    wire a_y = p11_wide[check_count];
+
+    wire c_bit   = c_x ^ c_y ^ check_carry[0];
+    wire c_carry = (c_x & c_y) | (check_carry[0] & (c_x ^ c_y));
+    wire b_load  = b_x ^ b_y ^ check_carry[1];
+    wire b_carry = (b_x & b_y) | (check_carry[1] & (b_x ^ b_y));
+    wire a_bit   = a_x ^ a_y ^ check_carry[0];
+    wire a_carry = (a_x & a_y) | (check_carry[0] & (a_x ^ a_y));
+
+    // b^2 is subtracted, except for the sign bit of b, whose weight is negative
+    wire        b_bit      = check_b[check_count];
+    wire        b_subtract = (check_count != 5'd20);
+    wire [23:0] c_term     = {3'd0, check_c};
+    wire [23:0] b_term     = {{3{check_b[20]}}, check_b};
+    wire [23:0] d_addend   = !check_second ? (a_bit ? c_term : 24'd0)
+                           : !b_bit ? 24'd0 : b_subtract ? ~b_term : b_term;
+    wire [23:0] d_next     = check_sum + d_addend + {23'd0, check_second & b_bit & b_subtract};
 
     // cell fields around the centre or the candidate, the three sums of the code wrap side by side
     wire [15:0]        base_code     = group_mode ? group_code : {2'd0, code_centre[13:0]};
@@ -590,7 +633,7 @@ module walk_engine (
     // step_begin, enable, table_ack or saved_valid changes.
     wire walk_quiet = ~mul_start & ~mul_busy & ~eval_pending & ~centre_ready & ~reduce_busy
                     & ~mapping_lost & ~table_ack & ~table_ready & ~saved_valid & ~cell_taken
-                    & ~enable_check & ~check_read;
+                    & ~enable_check & ~check_read & ~check_d;
     wire holding    = cell_valid & ((state == S_END_TOKEN)
                                   | ((state == S_SCAN) & in_ellipse & emit)
                                   | ((state == S_GROUP_TEST) & in_ellipse & ~group_row_wraps));
@@ -628,6 +671,15 @@ module walk_engine (
             shadow_covariance <= 60'd0;
             enable_check      <= 1'b0;
             check_read        <= 1'b0;
+            check_d           <= 1'b0;
+            check_load        <= 1'b0;
+            check_second      <= 1'b0;
+            check_count       <= 5'd0;
+            check_carry       <= 2'd0;
+            check_c           <= 21'd0;
+            check_b           <= 21'd0;
+            check_sum         <= 24'd0;
+            check_sticky      <= 1'b0;
             mapping_lost      <= 1'b0;
             coef_a            <= 21'd0;
             coef_b            <= 21'sd0;
@@ -692,6 +744,7 @@ module walk_engine (
                 group_mode   <= 1'b0;
                 enable_check <= 1'b0;
                 check_read   <= 1'b0;
+                check_d      <= 1'b0;
             end else if (!waiting) begin
                 case (state)
                     S_IDLE: begin
@@ -718,6 +771,7 @@ module walk_engine (
                         held_valid       <= 16'd0;
                         shadow_valid     <= 1'b0;
                         enable_check     <= 1'b0;
+                        check_d          <= 1'b0;
                         found_dwell      <= found_mask;
                         confirming_dwell <= confirming_mask;
                         walk_channels    <= ~found_mask & ~confirming_mask;
@@ -862,10 +916,10 @@ module walk_engine (
                             leap_ok     <= chord_wide;
                             single_cell <= chord_narrow;
                             if (purpose == PURPOSE_SCAN) begin
-                                degenerate_mask[target] <= ~form_positive;
-                                walk_channels[target]   <= form_positive;
+                                degenerate_mask[target] <= ~form_positive | ~walk_channels[target];
+                                walk_channels[target]   <= form_positive & walk_channels[target];
                                 state                   <= S_SCAN_NEXT;
-                            end else if (!form_positive) begin
+                            end else if (!form_positive || ((purpose == PURPOSE_VISIT) && !walk_channels[target])) begin
                                 group_mode <= 1'b0;
                                 if (purpose == PURPOSE_GROUP) begin
                                     state <= S_SLOT_WALK;
@@ -1212,15 +1266,16 @@ module walk_engine (
             end
 
             // Until the FLAGS scan or a visit has read a channel, walk_channels counts it in the
-            // walk when it is neither found nor confirming. The kept covariance's channel has its
-            // word 0 read at once, between the walk's own reads, so that a channel disabled at the
-            // dwell start gives the covariance back long before another SPI write can arrive.
+            // walk when it is neither found nor confirming. The kept covariance's channel is
+            // therefore checked at once for its enable bit, read from word 0 between the walk's
+            // own reads, and for D > 0, so that a channel out of the walk at the dwell start gives
+            // the covariance back long before another SPI write can arrive.
             if (check_read) begin
                 if (table_ack)
                     table_req <= 1'b0;
                 if (table_ready) begin
                     check_read <= 1'b0;
-                    if (enable_check && (table_addr[5:2] == shadow_channel)) begin
+                    if (enable_check && (table_addr[5:2] == shadow_channel) && !dwell_start) begin
                         enable_check <= 1'b0;
                         if (held_valid[shadow_channel] ? !held_enable[shadow_channel] : !table_word[63])
                             walk_channels[shadow_channel] <= 1'b0;
@@ -1231,6 +1286,33 @@ module walk_engine (
                 table_req  <= 1'b1;
                 table_addr <= {shadow_channel, 2'd0};
                 check_read <= 1'b1;
+            end
+
+            if (check_d) begin
+                if (check_load) begin
+                    check_c     <= {c_carry, c_bit, check_c[19:1]};
+                    check_b     <= {b_x ^ b_y ^ b_carry, b_load, check_b[19:1]};
+                    check_carry <= {b_carry, c_carry};
+                    check_count <= check_count + 5'd1;
+                    if (check_count == 5'd19) begin
+                        check_load  <= 1'b0;
+                        check_count <= 5'd0;
+                        check_carry <= 2'd0;
+                    end
+                end else if (check_count == 5'd21) begin
+                    check_d <= 1'b0;
+                    if (!dwell_start && (check_sum[23] || ((check_sum == 24'd0) && !check_sticky)))
+                        walk_channels[shadow_channel] <= 1'b0;
+                end else if (!check_second) begin
+                    check_sum      <= d_next;
+                    check_carry[0] <= a_carry;
+                    check_second   <= 1'b1;
+                end else begin
+                    check_sum    <= {d_next[23], d_next[23:1]};
+                    check_sticky <= check_sticky | d_next[0];
+                    check_second <= 1'b0;
+                    check_count  <= check_count + 5'd1;
+                end
             end
 
             if (shadow_valid & ~walk_channels[shadow_channel])
@@ -1251,6 +1333,13 @@ module walk_engine (
                         shadow_channel    <= saved_channel;
                         shadow_covariance <= table_rdata[59:0];
                         enable_check      <= 1'b1;
+                        check_d           <= 1'b1;
+                        check_load        <= 1'b1;
+                        check_second      <= 1'b0;
+                        check_count       <= 5'd0;
+                        check_carry       <= 2'd0;
+                        check_sum         <= 24'd0;
+                        check_sticky      <= 1'b0;
                     end else if (shadow_channel != saved_channel) begin
                         mapping_lost <= 1'b1;
                         dropped      <= 16'hffff;
