@@ -480,9 +480,7 @@ cycles. Every 64-bit word is read or written in one access.
        step. The walk cells issued after the write stay idle for the rest of
        that step, and confirm groups go on. In the dwell's final step only
        the cells loaded before the write can give candidates, and after an
-       earlier step the dwell records none. Until the pass of the dwell's
-       slot 2 starts, an enabled channel with D <= 0 that is neither found
-       nor confirming may count as in the walk.
+       earlier step the dwell records none.
    * - SPI write to word 2 or 3
      - the word is stored and the search goes on. The first detection of a
        channel in a dwell's final step is written to its record whatever

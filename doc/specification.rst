@@ -906,14 +906,14 @@ dwell it counts w's cells from the words as they stood at the dwell start.
 Before storing the word, the table arbiter reads the old one. The scheduler
 keeps the old enable bit of every written channel, and the old covariance
 word of one channel per dwell, the first in the walk at the dwell start whose
-word 1 is written. FLAGS likewise reports the dwell start's words. Right
-after a covariance is kept, the walk reads word 0 of its channel between its
-own reads, and a channel that was disabled at the dwell start releases the
-covariance within a few cycles, well before another SPI write can arrive.
-Whether D > 0 at the dwell start is known only once the walk has read the
-channel's covariance, which it does before it fills slot 2. Until then an
-enabled channel that is neither found nor confirming counts as in the walk,
-and a covariance kept for it is released when its D proves to be 0 or less.
+word 1 is written. FLAGS likewise reports the dwell start's words. For the
+kept covariance, a channel is in the walk exactly when it was enabled, not
+found, not confirming and had D > 0 at the dwell start. While no walk channel
+holds it, the old word is kept at first for any channel that is neither found
+nor confirming. Its enable bit and D are then checked against the dwell
+start's words, and a channel out of the walk releases the word within 65
+clk_core cycles of the read of the old word, long before another SPI write
+can arrive. Such a channel stays out of the walk for the rest of the dwell.
 
 .. list-table::
    :header-rows: 1
