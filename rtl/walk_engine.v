@@ -230,29 +230,29 @@ module walk_engine (
     wire        shadow_free     = ~shadow_valid | ~walk_channels[shadow_channel];
     wire        dwell_start     = enable & (state == S_DWELL_MASKS);
 
-    // c = c_ch + P22 and b = b_ch + P12 are loaded bit by bit, then a = a_ch + P11 is added
-    // bit by bit as the multiplier of c
-    wire [19:0] shadow_b = shadow_covariance[39:20];
+    // c = c_ch + P22 and b = b_ch + P12 are loaded bit by bit, then a and b are added again
+    // bit by bit as the multipliers of c and b
+    wire [20:0] shadow_b = {shadow_covariance[39], shadow_covariance[39:20]};
     wire [19:0] shadow_c = shadow_covariance[59:40];
     wire [20:0] shadow_a = {1'b0, shadow_covariance[19:0]};
     wire [20:0] p11_wide = {1'b0, p11_dwell};
+    wire [20:0] p12_wide = {p12_dwell[19], p12_dwell};
 
     wire c_x = shadow_c[check_count];
     wire c_y = p22_dwell[check_count];
     wire b_x = shadow_b[check_count];
-    wire b_y = p12_dwell[check_count];
+    wire b_y = p12_wide[check_count];
     wire a_x = shadow_a[check_count];
     wire a_y = p11_wide[check_count];
 
     wire c_bit   = c_x ^ c_y ^ check_carry[0];
     wire c_carry = (c_x & c_y) | (check_carry[0] & (c_x ^ c_y));
-    wire b_load  = b_x ^ b_y ^ check_carry[1];
+    wire b_bit   = b_x ^ b_y ^ check_carry[1];
     wire b_carry = (b_x & b_y) | (check_carry[1] & (b_x ^ b_y));
     wire a_bit   = a_x ^ a_y ^ check_carry[0];
     wire a_carry = (a_x & a_y) | (check_carry[0] & (a_x ^ a_y));
 
     // b^2 is subtracted, except for the sign bit of b, whose weight is negative
-    wire        b_bit      = check_b[check_count];
     wire        b_subtract = (check_count != 5'd20);
     wire [23:0] c_term     = {3'd0, check_c};
     wire [23:0] b_term     = {{3{check_b[20]}}, check_b};
@@ -1291,7 +1291,7 @@ module walk_engine (
             if (check_d) begin
                 if (check_load) begin
                     check_c     <= {c_carry, c_bit, check_c[19:1]};
-                    check_b     <= {b_x ^ b_y ^ b_carry, b_load, check_b[19:1]};
+                    check_b     <= {b_x ^ b_y ^ b_carry, b_bit, check_b[19:1]};
                     check_carry <= {b_carry, c_carry};
                     check_count <= check_count + 5'd1;
                     if (check_count == 5'd19) begin
@@ -1308,10 +1308,11 @@ module walk_engine (
                     check_carry[0] <= a_carry;
                     check_second   <= 1'b1;
                 end else begin
-                    check_sum    <= {d_next[23], d_next[23:1]};
-                    check_sticky <= check_sticky | d_next[0];
-                    check_second <= 1'b0;
-                    check_count  <= check_count + 5'd1;
+                    check_sum      <= {d_next[23], d_next[23:1]};
+                    check_sticky   <= check_sticky | d_next[0];
+                    check_carry[1] <= b_carry;
+                    check_second   <= 1'b0;
+                    check_count    <= check_count + 5'd1;
                 end
             end
 
