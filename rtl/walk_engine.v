@@ -153,6 +153,20 @@ module walk_engine (
     reg        shadow_valid;
     reg [3:0]  shadow_channel;
     reg [59:0] shadow_covariance;
+    reg        enable_check;
+    reg        check_read;
+
+    // D of the kept covariance with the dwell's clock covariance, a c - b^2 from one
+    // multiplier bit of a and of b every two cycles
+    reg        check_d;
+    reg        check_load;
+    reg        check_second;
+    reg [4:0]  check_count;
+    reg [1:0]  check_carry;
+    reg [20:0] check_c;
+    reg [20:0] check_b;
+    reg [23:0] check_sum;
+    reg        check_sticky;
 
     // channel values
     reg [20:0]        coef_a;
@@ -214,6 +228,37 @@ module walk_engine (
     wire [59:0] covariance_word = shadow_hit ? shadow_covariance : table_word[59:0];
     wire        saved_walking   = walk_channels[saved_channel];
     wire        shadow_free     = ~shadow_valid | ~walk_channels[shadow_channel];
+    wire        dwell_start     = enable & (state == S_DWELL_MASKS);
+
+    // c = c_ch + P22 and b = b_ch + P12 are loaded bit by bit, then a and b are added again
+    // bit by bit as the multipliers of c and b
+    wire [20:0] shadow_b = {shadow_covariance[39], shadow_covariance[39:20]};
+    wire [19:0] shadow_c = shadow_covariance[59:40];
+    wire [20:0] shadow_a = {1'b0, shadow_covariance[19:0]};
+    wire [20:0] p11_wide = {1'b0, p11_dwell};
+    wire [20:0] p12_wide = {p12_dwell[19], p12_dwell};
+
+    wire c_x = shadow_c[check_count];
+    wire c_y = p22_dwell[check_count];
+    wire b_x = shadow_b[check_count];
+    wire b_y = p12_wide[check_count];
+    wire a_x = shadow_a[check_count];
+    wire a_y = p11_wide[check_count];
+
+    wire c_bit   = c_x ^ c_y ^ check_carry[0];
+    wire c_carry = (c_x & c_y) | (check_carry[0] & (c_x ^ c_y));
+    wire b_bit   = b_x ^ b_y ^ check_carry[1];
+    wire b_carry = (b_x & b_y) | (check_carry[1] & (b_x ^ b_y));
+    wire a_bit   = a_x ^ a_y ^ check_carry[0];
+    wire a_carry = (a_x & a_y) | (check_carry[0] & (a_x ^ a_y));
+
+    // b^2 is subtracted, except for the sign bit of b, whose weight is negative
+    wire        b_subtract = (check_count != 5'd20);
+    wire [23:0] c_term     = {3'd0, check_c};
+    wire [23:0] b_term     = {{3{check_b[20]}}, check_b};
+    wire [23:0] d_addend   = !check_second ? (a_bit ? c_term : 24'd0)
+                           : !b_bit ? 24'd0 : b_subtract ? ~b_term : b_term;
+    wire [23:0] d_next     = check_sum + d_addend + {23'd0, check_second & b_bit & b_subtract};
 
     // cell fields around the centre or the candidate, the three sums of the code wrap side by side
     wire [15:0]        base_code     = group_mode ? group_code : {2'd0, code_centre[13:0]};
@@ -587,7 +632,8 @@ module walk_engine (
     // of a parked state. A parked walk stays parked until cell_taken, dwell_begin,
     // step_begin, enable, table_ack or saved_valid changes.
     wire walk_quiet = ~mul_start & ~mul_busy & ~eval_pending & ~centre_ready & ~reduce_busy
-                    & ~mapping_lost & ~table_ack & ~table_ready & ~saved_valid & ~cell_taken;
+                    & ~mapping_lost & ~table_ack & ~table_ready & ~saved_valid & ~cell_taken
+                    & ~enable_check & ~check_read & ~check_d;
     wire holding    = cell_valid & ((state == S_END_TOKEN)
                                   | ((state == S_SCAN) & in_ellipse & emit)
                                   | ((state == S_GROUP_TEST) & in_ellipse & ~group_row_wraps));
@@ -623,6 +669,17 @@ module walk_engine (
             shadow_valid      <= 1'b0;
             shadow_channel    <= 4'd0;
             shadow_covariance <= 60'd0;
+            enable_check      <= 1'b0;
+            check_read        <= 1'b0;
+            check_d           <= 1'b0;
+            check_load        <= 1'b0;
+            check_second      <= 1'b0;
+            check_count       <= 5'd0;
+            check_carry       <= 2'd0;
+            check_c           <= 21'd0;
+            check_b           <= 21'd0;
+            check_sum         <= 24'd0;
+            check_sticky      <= 1'b0;
             mapping_lost      <= 1'b0;
             coef_a            <= 21'd0;
             coef_b            <= 21'sd0;
@@ -681,10 +738,13 @@ module walk_engine (
                 cell_valid <= 1'b0;
 
             if (!enable) begin
-                state      <= S_IDLE;
-                table_req  <= 1'b0;
-                cell_valid <= 1'b0;
-                group_mode <= 1'b0;
+                state        <= S_IDLE;
+                table_req    <= 1'b0;
+                cell_valid   <= 1'b0;
+                group_mode   <= 1'b0;
+                enable_check <= 1'b0;
+                check_read   <= 1'b0;
+                check_d      <= 1'b0;
             end else if (!waiting) begin
                 case (state)
                     S_IDLE: begin
@@ -710,6 +770,8 @@ module walk_engine (
                         dropped          <= 16'd0;
                         held_valid       <= 16'd0;
                         shadow_valid     <= 1'b0;
+                        enable_check     <= 1'b0;
+                        check_d          <= 1'b0;
                         found_dwell      <= found_mask;
                         confirming_dwell <= confirming_mask;
                         walk_channels    <= ~found_mask & ~confirming_mask;
@@ -811,7 +873,7 @@ module walk_engine (
                         end
                         if (table_ack)
                             table_req <= 1'b0;
-                        if (table_ready) begin
+                        if (table_ready && !check_read) begin
                             code_centre <= table_word[15:0];
                             dopp_centre <= table_word[31:16];
                             prn         <= table_word[52:48];
@@ -837,7 +899,7 @@ module walk_engine (
                         end
                         if (table_ack)
                             table_req <= 1'b0;
-                        if (table_ready) begin
+                        if (table_ready && !check_read) begin
                             coef_a    <= {1'b0, covariance_word[19:0]} + {1'b0, p11_dwell};
                             coef_b    <= $signed({covariance_word[39], covariance_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
                             coef_c    <= {1'b0, covariance_word[59:40]} + {1'b0, p22_dwell};
@@ -854,10 +916,10 @@ module walk_engine (
                             leap_ok     <= chord_wide;
                             single_cell <= chord_narrow;
                             if (purpose == PURPOSE_SCAN) begin
-                                degenerate_mask[target] <= ~form_positive;
-                                walk_channels[target]   <= form_positive;
+                                degenerate_mask[target] <= ~form_positive | ~walk_channels[target];
+                                walk_channels[target]   <= form_positive & walk_channels[target];
                                 state                   <= S_SCAN_NEXT;
-                            end else if (!form_positive) begin
+                            end else if (!form_positive || ((purpose == PURPOSE_VISIT) && !walk_channels[target])) begin
                                 group_mode <= 1'b0;
                                 if (purpose == PURPOSE_GROUP) begin
                                     state <= S_SLOT_WALK;
@@ -1117,7 +1179,7 @@ module walk_engine (
                         end
                         if (table_ack)
                             table_req <= 1'b0;
-                        if (table_ready) begin
+                        if (table_ready && !check_read) begin
                             group_code   <= table_word[15:0];
                             group_dopp   <= table_word[31:16];
                             group_row    <= -2'sd1;
@@ -1204,8 +1266,56 @@ module walk_engine (
             end
 
             // Until the FLAGS scan or a visit has read a channel, walk_channels counts it in the
-            // walk when it is neither found nor confirming. A covariance kept for a channel that
-            // then turns out to be out of the walk is given back.
+            // walk when it is neither found nor confirming. The kept covariance's channel is
+            // therefore checked at once for its enable bit, read from word 0 between the walk's
+            // own reads, and for D > 0, so that a channel out of the walk at the dwell start gives
+            // the covariance back long before another SPI write can arrive.
+            if (check_read) begin
+                if (table_ack)
+                    table_req <= 1'b0;
+                if (table_ready) begin
+                    check_read <= 1'b0;
+                    if (enable_check && (table_addr[5:2] == shadow_channel) && !dwell_start) begin
+                        enable_check <= 1'b0;
+                        if (held_valid[shadow_channel] ? !held_enable[shadow_channel] : !table_word[63])
+                            walk_channels[shadow_channel] <= 1'b0;
+                    end
+                end
+            end else if (enable && enable_check && !table_req && !table_ack && !table_ready
+                         && (state != S_READ0) && (state != S_READ1) && (state != S_READ2)) begin
+                table_req  <= 1'b1;
+                table_addr <= {shadow_channel, 2'd0};
+                check_read <= 1'b1;
+            end
+
+            if (check_d) begin
+                if (check_load) begin
+                    check_c     <= {c_carry, c_bit, check_c[19:1]};
+                    check_b     <= {b_x ^ b_y ^ b_carry, b_bit, check_b[19:1]};
+                    check_carry <= {b_carry, c_carry};
+                    check_count <= check_count + 5'd1;
+                    if (check_count == 5'd19) begin
+                        check_load  <= 1'b0;
+                        check_count <= 5'd0;
+                        check_carry <= 2'd0;
+                    end
+                end else if (check_count == 5'd21) begin
+                    check_d <= 1'b0;
+                    if (!dwell_start && (check_sum[23] || ((check_sum == 24'd0) && !check_sticky)))
+                        walk_channels[shadow_channel] <= 1'b0;
+                end else if (!check_second) begin
+                    check_sum      <= d_next;
+                    check_carry[0] <= a_carry;
+                    check_second   <= 1'b1;
+                end else begin
+                    check_sum      <= {d_next[23], d_next[23:1]};
+                    check_sticky   <= check_sticky | d_next[0];
+                    check_carry[1] <= b_carry;
+                    check_second   <= 1'b0;
+                    check_count    <= check_count + 5'd1;
+                end
+            end
+
             if (shadow_valid & ~walk_channels[shadow_channel])
                 shadow_valid <= 1'b0;
 
@@ -1223,6 +1333,14 @@ module walk_engine (
                         shadow_valid      <= 1'b1;
                         shadow_channel    <= saved_channel;
                         shadow_covariance <= table_rdata[59:0];
+                        enable_check      <= 1'b1;
+                        check_d           <= 1'b1;
+                        check_load        <= 1'b1;
+                        check_second      <= 1'b0;
+                        check_count       <= 5'd0;
+                        check_carry       <= 2'd0;
+                        check_sum         <= 24'd0;
+                        check_sticky      <= 1'b0;
                     end else if (shadow_channel != saved_channel) begin
                         mapping_lost <= 1'b1;
                         dropped      <= 16'hffff;
