@@ -1553,8 +1553,13 @@ class kladno_bench;
 
   // first-dwell cell summed over a number of steps, at every code phase the reference allows
   function bit sum_matches(cell_t searched, longint value, int steps, output longint single);
+    return dwell_sum_matches(searched, first_regs, first_reference, value, steps, single);
+  endfunction
+
+  function bit dwell_sum_matches(cell_t searched, clock_regs_t regs, int reference, longint value, int steps,
+                                 output longint single);
     int options [$];
-    code_options(stored[searched.channel], first_regs, first_reference, searched.dt, searched.doppler, options);
+    code_options(stored[searched.channel], regs, reference, searched.dt, searched.doppler, options);
     single = -1;
     foreach (options[n]) begin
       longint energy;
@@ -1641,6 +1646,183 @@ class kladno_bench;
     check(misses == 0, $sformatf("%0d of %0d lanes of slot 0 did not go on with the dwell after the covariance writes to channels 6 and 1",
                                  misses, compared));
     stop_search();
+    dwell_n = 1;
+  endtask
+
+  // Channel 14 is disabled at the dwell start, so its covariance written just after that start
+  // must not take the one covariance the dwell keeps, although the walk has not yet read its words.
+  // Walk channel 1 written a pass later is then the dwell's first kept covariance, and the other
+  // channels go on with the dwell. The dwell is the second of the search, which continues the walk
+  // of the first.
+  localparam int EARLY_OUT_CHANNEL = 14;
+  localparam int EARLY_WALK_CHANNEL = 1;
+  localparam int EARLY_LARGE_CHANNEL = 12;
+  localparam int EARLY_OUT_RISE = 150;
+  localparam int EARLY_WALK_RISE = 1150;
+  localparam int EARLY_CELL = 20;
+
+  task check_early_disabled_covariance();
+    channel_t entry;
+    channel_t start_words [CHANNELS];
+    cell_t walk [$];
+    cell_t planned [SLOTS][LANES];
+    cell_t searched [SLOTS][LANES];
+    bit [15:0] degenerate;
+    bit [63:0] word;
+    int position;
+    int last_slot;
+    int second_reference;
+    int frame_lead;
+    int misses;
+    int compared;
+    longint pass_base;
+    longint step_base;
+    longint dwell_start;
+    longint limit;
+    longint rise [2];
+    string writes;
+
+    if (!aligned) begin
+      fail("covariance write to a disabled channel early in a dwell not checked, the word alignment is unknown");
+      return;
+    end
+    clear_search();
+    for (int ch = 0; ch < 4; ch++) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.prn = 20 + ch;
+      entry.code = 3100 * ch + 900;
+      entry.doppler = 15 * ch + 30;
+      entry.block = int'(expected_reference() - 1);
+      entry.a = 64;
+      entry.c = 16;
+      load_channel(ch, entry);
+    end
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = 26;
+    entry.code = 14000;
+    entry.doppler = 300;
+    entry.block = int'(expected_reference() - 1);
+    entry.a = 6000;
+    entry.c = 6000;
+    load_channel(EARLY_LARGE_CHANNEL, entry);
+    entry = blank_channel();
+    entry.prn = 27;
+    entry.code = 5000;
+    load_channel(EARLY_OUT_CHANNEL, entry);
+    configure_common(32'hffff_ffff, '0);
+    dwell_n = 2;
+    lane_limit = 0;
+    predict_first_dwell(int'(expected_reference()));
+    start_words = stored;
+
+    // both writes share the staged low half, a = 300 and b = 0
+    entry = stored[EARLY_OUT_CHANNEL];
+    entry.a = 300;
+    entry.b = 0;
+    entry.c = 300;
+    word = covariance_word(entry);
+    write_reg(REG_TABLE + 8'(2 * (4 * EARLY_OUT_CHANNEL + 1)), word[31:0]);
+
+    // T0 is the pass start of slot 95 in the first dwell's second step
+    start_search();
+    pass_base = toggles[EV_PASS];
+    step_base = toggles[EV_STEP];
+    limit = vif.cycle + 3 * STEP_CYCLES;
+    while (toggles[EV_PASS] - pass_base < 2 * SLOTS - 1 && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    dwell_start = stamp[EV_PASS] + PASS_CYCLES;
+    // the 48th SCK rise of a frame comes 4,750 ns after spi_cs_n falls
+    frame_lead = int'(4750.0 / (real'(vif.core_half_fs) * 2.0e-6));
+
+    for (int n = 0; n < 2; n++) begin
+      int ch;
+      ch = (n == 0) ? EARLY_OUT_CHANNEL : EARLY_WALK_CHANNEL;
+      entry = stored[ch];
+      entry.a = 300;
+      entry.b = 0;
+      entry.c = (n == 0) ? 300 : 250;
+      word = covariance_word(entry);
+      wait_cycles(dwell_start + ((n == 0) ? EARLY_OUT_RISE : EARLY_WALK_RISE) - frame_lead - vif.cycle);
+      fork
+        write_reg(REG_TABLE + 8'(2 * (4 * ch + 1) + 1), word[63:32]);
+        begin
+          repeat (48)
+            @(posedge vif.spi_sck);
+          rise[n] = vif.cycle;
+        end
+      join
+      stored[ch] = entry;
+    end
+    check(toggles[EV_STEP] - step_base == 2 && stamp[EV_STEP] >= dwell_start - 4 && stamp[EV_STEP] <= dwell_start + 4,
+          $sformatf("scenario: the second dwell started at cycle %0d, expected %0d", stamp[EV_STEP], dwell_start));
+    dwell_start = stamp[EV_STEP];
+    second_reference = (dwell_reference < 0) ? -dwell_reference : dwell_reference;
+    writes = $sformatf("covariance writes to disabled channel %0d at T0 + %0d and walk channel %0d at T0 + %0d, T0 a dwell start",
+                       EARLY_OUT_CHANNEL, rise[0] - dwell_start, EARLY_WALK_CHANNEL, rise[1] - dwell_start);
+    check(rise[0] - dwell_start >= 20 && rise[0] - dwell_start <= 320 &&
+          rise[1] - dwell_start >= 900 && rise[1] - dwell_start <= 1400,
+          $sformatf("scenario: %s, expected T0 + 20 to 320 and T0 + 900 to 1,400", writes));
+
+    // both steps of the second dwell, stopped before the third dwell writes its first slots
+    limit = vif.cycle + 2 * STEP_CYCLES;
+    while (toggles[EV_PASS] - pass_base < 3 * SLOTS + 20 && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    stop_search();
+
+    // the second dwell goes on from where the first left the walk, with channel 1 idle after its write
+    walker.build_walk(start_words, clock_regs, '0, second_reference, walk, degenerate);
+    position = walker.map_dwell(walk, 0, lane_limit, '0, planned);
+    if (position >= walk.size())
+      position = 0;
+    void'(walker.map_dwell(walk, position, lane_limit, '0, planned));
+    searched = planned;
+    walker.withdraw(searched, EARLY_WALK_CHANNEL, 2);
+    last_slot = (walk.size() - position + LANES - 1) / LANES - 1;
+    check(position > 0 && last_slot >= 2 && last_slot < SLOTS - 20,
+          $sformatf("scenario: the second dwell holds walk cells %0d to %0d", position, walk.size() - 1));
+    check(searched[EARLY_CELL / LANES][EARLY_CELL % LANES].valid &&
+          searched[EARLY_CELL / LANES][EARLY_CELL % LANES].channel == EARLY_LARGE_CHANNEL,
+          $sformatf("scenario: cell %0d of the second dwell is not a channel %0d cell", EARLY_CELL, EARLY_LARGE_CHANNEL));
+
+    // slot 1 whole, one lane of each later slot, and channel 1's idle lanes
+    misses = 0;
+    compared = 0;
+    for (int slot = 0; slot <= last_slot; slot++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        cell_t cell_entry;
+        longint value;
+        longint single;
+        bit idle;
+        idle = planned[slot][lane].valid && !searched[slot][lane].valid;
+        if (!(slot == 1 || lane == (5 * slot) % LANES || idle))
+          continue;
+        read_energy(slot * LANES + lane, value);
+        compared++;
+        if (idle) begin
+          cell_entry = first_dwell[slot][lane];
+          if (cell_entry.valid && !sum_matches(cell_entry, value, dwell_n, single)) begin
+            misses++;
+            if (misses <= 2)
+              fail($sformatf("%s: cell %0d (slot %0d, lane %0d), idle after channel %0d's write, reads %0d, expected the first dwell's sum %0d",
+                             writes, slot * LANES + lane, slot, lane, EARLY_WALK_CHANNEL, value, dwell_n * single));
+          end
+          continue;
+        end
+        cell_entry = searched[slot][lane];
+        if (!cell_entry.valid)
+          continue;
+        if (!dwell_sum_matches(cell_entry, clock_regs, second_reference, value, dwell_n, single)) begin
+          misses++;
+          if (misses <= 2 || slot * LANES + lane == EARLY_CELL)
+            fail($sformatf("%s: cell %0d (slot %0d, lane %0d, channel %0d) reads %0d after the dwell's %0d steps, expected %0d; channel %0d may not take the dwell's kept covariance, and only channel %0d may leave the dwell",
+                           writes, slot * LANES + lane, slot, lane, cell_entry.channel, value, dwell_n, dwell_n * single,
+                           EARLY_OUT_CHANNEL, EARLY_WALK_CHANNEL));
+        end
+      end
+    check(misses == 0, $sformatf("%0d of %0d energies of the second dwell are not its two steps after the covariance writes to disabled channel %0d and walk channel %0d; the dwell must go on with channel %0d alone idle",
+                                 misses, compared, EARLY_OUT_CHANNEL, EARLY_WALK_CHANNEL, EARLY_WALK_CHANNEL));
     dwell_n = 1;
   endtask
 
@@ -2078,6 +2260,7 @@ class kladno_bench;
 
     check_reload_dwell();
     check_disabled_covariance();
+    check_early_disabled_covariance();
     check_final_step_writes();
     check_read_at_window();
   endtask
@@ -4445,7 +4628,7 @@ class kladno_bench;
   task watchdog();
     real limit_ms;
     if (!$value$plusargs("watchdog_ms=%f", limit_ms))
-      limit_ms = (test_name == "spi" || test_name == "ellipse") ? 20.0 : 12.0;
+      limit_ms = (test_name == "spi") ? 25.0 : (test_name == "ellipse") ? 20.0 : 12.0;
     #(limit_ms * 1.0e6);
     fail($sformatf("watchdog: run %s still going after %.1f ms", test_name, limit_ms));
     finish_run();
