@@ -3656,6 +3656,104 @@ class kladno_bench;
     check_late_candidates(sat);
     check_joined_neighbours(sat);
     check_moved_neighbours(sat);
+    check_passes_on_time();
+  endtask
+
+  // Passes start every 1,200 cycles, also while the walk sets up a narrow channel at each shell
+  // visit or walks the inner rows of a thin tilted channel again. Late passes of such walks come
+  // in the first slots of a dwell, so the first twelve passes of the search are watched.
+  localparam int ON_TIME_PASSES = 12;
+
+  // channel, code, Doppler, PRN, a, b, c of 15 narrow channels
+  localparam int NARROW_SET [15][7] = '{
+    '{0, 10923, 121, 29, 14, -30, 246},
+    '{1, 730, 55, 9, 5, 42, 365},
+    '{3, 13829, 96, 11, 10, 1, 5},
+    '{4, 2452, -103, 7, 9, 47, 360},
+    '{5, 5712, 61, 27, 10, -38, 386},
+    '{6, 11058, -26, 30, 16, -14, 68},
+    '{7, 7486, -38, 29, 4, -4, 46},
+    '{8, 3955, 108, 18, 9, 18, 307},
+    '{9, 2195, -61, 20, 17, -7, 3},
+    '{10, 82, 118, 3, 12, -3, 58},
+    '{11, 15450, -71, 12, 5, 5, 46},
+    '{12, 14010, -119, 10, 26, 5, 182},
+    '{13, 520, 94, 20, 27, -52, 377},
+    '{14, 7340, 47, 11, 7, -16, 50},
+    '{15, 8550, -69, 8, 10, -31, 194}
+  };
+
+  task watch_pass_starts(string label);
+    longint saved_min;
+    longint saved_max;
+    longint saved_intervals;
+    longint saved_gaps;
+    longint base;
+    longint limit;
+
+    saved_min = pass_min;
+    saved_max = pass_max;
+    saved_intervals = pass_intervals;
+    saved_gaps = pass_gaps;
+    pass_min = 0;
+    pass_max = 0;
+    pass_intervals = 0;
+    pass_gaps = 0;
+    configure_common(32'hffff_ffff, '0);
+    dwell_n = 1;
+    lane_limit = 0;
+    start_search();
+    base = toggles[EV_PASS];
+    limit = vif.cycle + 6 * ON_TIME_PASSES * PASS_CYCLES;
+    while (toggles[EV_PASS] - base < ON_TIME_PASSES && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    stop_search();
+    $display("%s: pass starts %0d to %0d cycles apart in slots 0 to %0d", label, pass_min, pass_max, ON_TIME_PASSES - 1);
+    check(pass_intervals == ON_TIME_PASSES - 1 && pass_gaps == 0,
+          $sformatf("passes start late: with %s, %0d of %0d intervals between the first %0d pass starts of the search exceed 1,200 cycles, the longest %0d cycles",
+                    label, pass_gaps, pass_intervals, ON_TIME_PASSES, pass_max));
+
+    if (saved_intervals > 0 && (pass_intervals == 0 || saved_min < pass_min))
+      pass_min = saved_min;
+    if (saved_max > pass_max)
+      pass_max = saved_max;
+    pass_intervals += saved_intervals;
+    pass_gaps += saved_gaps;
+  endtask
+
+  task check_passes_on_time();
+    channel_t entry;
+
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_SOFT_RESET);
+    clock_regs = blank_clock();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (loaded[ch].enable)
+        load_channel(ch, blank_channel());
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = 7;
+    entry.code = 5000;
+    entry.doppler = 40;
+    entry.block = int'(expected_reference() - 1);
+    entry.a = 2701;
+    entry.b = -415;
+    entry.c = 64;
+    load_channel(0, entry);
+    watch_pass_starts("a thin tilted channel alone (a = 2,701, b = -415, c = 64)");
+
+    foreach (NARROW_SET[n]) begin
+      entry = blank_channel();
+      entry.enable = 1'b1;
+      entry.code = NARROW_SET[n][1];
+      entry.doppler = NARROW_SET[n][2];
+      entry.prn = NARROW_SET[n][3];
+      entry.block = int'(expected_reference() - 1);
+      entry.a = NARROW_SET[n][4];
+      entry.b = NARROW_SET[n][5];
+      entry.c = NARROW_SET[n][6];
+      load_channel(NARROW_SET[n][0], entry);
+    end
+    watch_pass_starts("15 narrow channels (code standard deviations of 2.0 to 5.2 units)");
   endtask
 
   // Thin tilted ellipse of the design review, a = 10.55 chip^2, b = 810.5 chip Hz and
@@ -4628,7 +4726,7 @@ class kladno_bench;
   task watchdog();
     real limit_ms;
     if (!$value$plusargs("watchdog_ms=%f", limit_ms))
-      limit_ms = (test_name == "spi") ? 25.0 : (test_name == "ellipse") ? 20.0 : 12.0;
+      limit_ms = (test_name == "spi" || test_name == "ellipse") ? 25.0 : 12.0;
     #(limit_ms * 1.0e6);
     fail($sformatf("watchdog: run %s still going after %.1f ms", test_name, limit_ms));
     finish_run();
