@@ -1649,11 +1649,11 @@ class kladno_bench;
     dwell_n = 1;
   endtask
 
-  // Channel 14 is disabled at the dwell start, so its covariance written just after that start
-  // must not take the one covariance the dwell keeps, although the walk has not yet read its words.
-  // Walk channel 1 written a pass later is then the dwell's first kept covariance, and the other
-  // channels go on with the dwell. The dwell is the second of the search, which continues the walk
-  // of the first.
+  // Channel 14 is out of the walk at the dwell start, either disabled or enabled with D <= 0, so its
+  // covariance written just after that start must not take the one covariance the dwell keeps,
+  // although the walk has not yet read its words. Walk channel 1 written a pass later is then the
+  // dwell's first kept covariance, and the other channels go on with the dwell. The dwell is the
+  // second of the search, which continues the walk of the first.
   localparam int EARLY_OUT_CHANNEL = 14;
   localparam int EARLY_WALK_CHANNEL = 1;
   localparam int EARLY_LARGE_CHANNEL = 12;
@@ -1661,13 +1661,14 @@ class kladno_bench;
   localparam int EARLY_WALK_RISE = 1150;
   localparam int EARLY_CELL = 20;
 
-  task check_early_disabled_covariance();
+  task check_early_out_covariance(bit degenerate_out);
     channel_t entry;
     channel_t start_words [CHANNELS];
     cell_t walk [$];
     cell_t planned [SLOTS][LANES];
     cell_t searched [SLOTS][LANES];
     bit [15:0] degenerate;
+    string out_state;
     bit [63:0] word;
     int position;
     int last_slot;
@@ -1682,8 +1683,9 @@ class kladno_bench;
     longint rise [2];
     string writes;
 
+    out_state = degenerate_out ? "enabled with D <= 0" : "disabled";
     if (!aligned) begin
-      fail("covariance write to a disabled channel early in a dwell not checked, the word alignment is unknown");
+      fail($sformatf("covariance write early in a dwell to a channel %s not checked, the word alignment is unknown", out_state));
       return;
     end
     clear_search();
@@ -1710,6 +1712,13 @@ class kladno_bench;
     entry = blank_channel();
     entry.prn = 27;
     entry.code = 5000;
+    if (degenerate_out) begin
+      entry.enable = 1'b1;
+      entry.block = int'(expected_reference() - 1);
+      entry.a = 100;
+      entry.b = 200;
+      entry.c = 100;
+    end
     load_channel(EARLY_OUT_CHANNEL, entry);
     configure_common(32'hffff_ffff, '0);
     dwell_n = 2;
@@ -1759,8 +1768,8 @@ class kladno_bench;
           $sformatf("scenario: the second dwell started at cycle %0d, expected %0d", stamp[EV_STEP], dwell_start));
     dwell_start = stamp[EV_STEP];
     second_reference = (dwell_reference < 0) ? -dwell_reference : dwell_reference;
-    writes = $sformatf("covariance writes to disabled channel %0d at T0 + %0d and walk channel %0d at T0 + %0d, T0 a dwell start",
-                       EARLY_OUT_CHANNEL, rise[0] - dwell_start, EARLY_WALK_CHANNEL, rise[1] - dwell_start);
+    writes = $sformatf("covariance writes to channel %0d (%s) at T0 + %0d and walk channel %0d at T0 + %0d, T0 a dwell start",
+                       EARLY_OUT_CHANNEL, out_state, rise[0] - dwell_start, EARLY_WALK_CHANNEL, rise[1] - dwell_start);
     check(rise[0] - dwell_start >= 20 && rise[0] - dwell_start <= 320 &&
           rise[1] - dwell_start >= 900 && rise[1] - dwell_start <= 1400,
           $sformatf("scenario: %s, expected T0 + 20 to 320 and T0 + 900 to 1,400", writes));
@@ -1773,6 +1782,9 @@ class kladno_bench;
 
     // the second dwell goes on from where the first left the walk, with channel 1 idle after its write
     walker.build_walk(start_words, clock_regs, '0, second_reference, walk, degenerate);
+    check(degenerate == (degenerate_out ? 16'(1 << EARLY_OUT_CHANNEL) : 16'h0000),
+          $sformatf("scenario: channels 0x%04h have D <= 0 at the dwell start, expected channel %0d %s",
+                    degenerate, EARLY_OUT_CHANNEL, out_state));
     position = walker.map_dwell(walk, 0, lane_limit, '0, planned);
     if (position >= walk.size())
       position = 0;
@@ -1821,8 +1833,8 @@ class kladno_bench;
                            EARLY_OUT_CHANNEL, EARLY_WALK_CHANNEL));
         end
       end
-    check(misses == 0, $sformatf("%0d of %0d energies of the second dwell are not its two steps after the covariance writes to disabled channel %0d and walk channel %0d; the dwell must go on with channel %0d alone idle",
-                                 misses, compared, EARLY_OUT_CHANNEL, EARLY_WALK_CHANNEL, EARLY_WALK_CHANNEL));
+    check(misses == 0, $sformatf("%0d of %0d energies of the second dwell are not its two steps after the covariance writes to channel %0d (%s) and walk channel %0d; the dwell must go on with channel %0d alone idle",
+                                 misses, compared, EARLY_OUT_CHANNEL, out_state, EARLY_WALK_CHANNEL, EARLY_WALK_CHANNEL));
     dwell_n = 1;
   endtask
 
@@ -2260,7 +2272,8 @@ class kladno_bench;
 
     check_reload_dwell();
     check_disabled_covariance();
-    check_early_disabled_covariance();
+    check_early_out_covariance(1'b0);
+    check_early_out_covariance(1'b1);
     check_final_step_writes();
     check_read_at_window();
   endtask
