@@ -270,9 +270,12 @@ working concrete cases through the changed sections of the specification.
        so the second write ends the dwell, although the processor rule
        allows one walk channel's reload per dwell.
      - major
-     - Fixed. Only a channel in the walk at the dwell start takes the saved
-       slot.
-     - spi run (a word 1 write to a disabled channel, then to a walk channel)
+     - Fixed. Only a channel that was enabled, not found, not confirming
+       and had D > 0 at the dwell start keeps the saved slot. The walk reads
+       a written channel's word 0 and computes the sign of D from the saved
+       covariance at once, and gives the slot back within 65 cycles.
+     - spi run (a word 1 write early in a dwell to a disabled channel and
+       to one with D <= 0, each followed by a walk channel's)
    * - T3
      - Two covariance writes to walk channels in the final step of a dwell.
        The second ends the dwell, but the rest of the final step can still
