@@ -113,6 +113,7 @@ module cell_builder (
         .clk       (clk),
         .rst_n     (rst_n),
         .start     (reduce_start),
+        .low_value (1'b0),
         .value     (code_sum),
         .remainder (reduced_code),
         .busy      (reduce_busy)

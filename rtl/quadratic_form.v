@@ -41,6 +41,7 @@ module quadratic_form (
     localparam [2:0] OP_ROW     = 3'd4;
     localparam [2:0] OP_JUMP    = 3'd5;
     localparam [2:0] OP_UNIT    = 3'd6;
+    localparam [2:0] OP_REFLECT = 3'd7;
 
     // q = c X^2 - 2 b X Y + a Y^2 is held at one point, X in code and Y in Doppler units,
     // with GX = 2 c X - 2 b Y and GY = 2 a Y - 2 b X, so that a move is three additions.
@@ -68,6 +69,17 @@ module quadratic_form (
 
     assign busy = active;
 
+    // In the cycle after the start, leading multiplier bits that only repeat the sign are
+    // dropped four at a time, up to twelve, both lanes alike, so that a short operand takes
+    // fewer cycles. One bit always stays.
+    reg         trimming;
+
+    wire [20:0] sign_repeats = ~((bits_x[21:1] ^ bits_x[20:0]) | (bits_y[21:1] ^ bits_y[20:0]));
+    wire        repeats_4    = &sign_repeats[20:17] & (remaining > 5'd4);
+    wire        repeats_8    = &sign_repeats[20:13] & (remaining > 5'd8);
+    wire        repeats_12   = &sign_repeats[20:9] & (remaining > 5'd12);
+    wire [4:0]  dropped_bits = repeats_12 ? 5'd12 : repeats_8 ? 5'd8 : repeats_4 ? 5'd4 : 5'd0;
+
     wire signed [48:0] wide_x = held_x;
     wire signed [48:0] wide_y = held_y;
     wire               take_x = bits_x[21];
@@ -79,6 +91,7 @@ module quadratic_form (
             bits_y          <= 22'd0;
             remaining       <= 5'd0;
             active          <= 1'b0;
+            trimming        <= 1'b0;
             multiply_form   <= 1'b0;
             multiply_first  <= 1'b0;
             multiply_second <= 1'b0;
@@ -91,13 +104,22 @@ module quadratic_form (
             bits_y          <= multiplier_y;
             remaining       <= length;
             active          <= (length != 5'd0);
-            multiply_form   <= (length != 5'd0);
-            multiply_first  <= (length != 5'd0);
-            multiply_second <= (length != 5'd0);
+            trimming        <= (length != 5'd0);
+            multiply_form   <= 1'b0;
+            multiply_first  <= 1'b0;
+            multiply_second <= 1'b0;
             sign_x          <= 1'b1;
             sign_y          <= 1'b1;
             held_x          <= multiplicand_x;
             held_y          <= multiplicand_y;
+        end else if (trimming) begin
+            bits_x          <= bits_x << dropped_bits;
+            bits_y          <= bits_y << dropped_bits;
+            remaining       <= remaining - dropped_bits;
+            trimming        <= 1'b0;
+            multiply_form   <= 1'b1;
+            multiply_first  <= 1'b1;
+            multiply_second <= 1'b1;
         end else if (active) begin
             bits_x          <= {bits_x[20:0], 1'b0};
             bits_y          <= {bits_y[20:0], 1'b0};
@@ -119,7 +141,10 @@ module quadratic_form (
     wire load_gy  = idle & (operation == OP_LOAD_GY);
     wire clearing = idle & (operation == OP_CLEAR);
     wire moving   = idle & advance & (operation != OP_CLEAR) & (operation != OP_LOAD_GX)
-                  & (operation != OP_LOAD_GY);
+                  & (operation != OP_LOAD_GY) & (operation != OP_REFLECT);
+
+    // a reflection through the centre keeps q and negates GX and GY
+    wire reflecting = idle & advance & (operation == OP_REFLECT);
 
     // The walk decides a move from the flags of the present cell, and the wide additions
     // would follow in the same cycle behind a decision that fans out to every register bit.
@@ -146,12 +171,14 @@ module quadratic_form (
     (* keep *) reg unit_gx;
     (* keep *) reg back_gx;
     (* keep *) reg clear_gx;
+    (* keep *) reg reflect_gx;
     (* keep *) reg move_gy;
     (* keep *) reg row_gy;
     (* keep *) reg jump_gy;
     (* keep *) reg unit_gy;
     (* keep *) reg back_gy;
     (* keep *) reg clear_gy;
+    (* keep *) reg reflect_gy;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -173,12 +200,14 @@ module quadratic_form (
             unit_gx            <= 1'b0;
             back_gx            <= 1'b0;
             clear_gx           <= 1'b0;
+            reflect_gx         <= 1'b0;
             move_gy            <= 1'b0;
             row_gy             <= 1'b0;
             jump_gy            <= 1'b0;
             unit_gy            <= 1'b0;
             back_gy            <= 1'b0;
             clear_gy           <= 1'b0;
+            reflect_gy         <= 1'b0;
         end else begin
             move_form          <= moving;
             row_form_first     <= (operation == OP_ROW);
@@ -192,18 +221,20 @@ module quadratic_form (
             move_excess_base   <= moving;
             move_excess_first  <= moving;
             move_excess_second <= moving;
-            move_gx            <= moving;
+            move_gx            <= moving | reflecting;
             row_gx             <= (operation == OP_ROW);
             jump_gx            <= (operation == OP_JUMP);
             unit_gx            <= (operation == OP_UNIT);
             back_gx            <= step_back;
             clear_gx           <= clearing;
-            move_gy            <= moving;
+            reflect_gx         <= reflecting;
+            move_gy            <= moving | reflecting;
             row_gy             <= (operation == OP_ROW);
             jump_gy            <= (operation == OP_JUMP);
             unit_gy            <= (operation == OP_UNIT);
             back_gy            <= step_back;
             clear_gy           <= clearing;
+            reflect_gy         <= reflecting;
         end
     end
 
@@ -290,9 +321,11 @@ module quadratic_form (
     wire signed [48:0] move_first  = move_slope ^ {49{back_form}};
     wire signed [48:0] move_second = jump_form_second ? (cell_c <<< 12) : row_form_second ? row_square : unit_form_second ? unit_square : (cell_c <<< 6);
 
-    wire signed [39:0] gx_term     = jump_gx ? (cell_c <<< 7) : row_gx ? row_b : unit_gx ? unit_c : (cell_c <<< 4);
-    wire signed [39:0] gy_term     = jump_gy ? (cell_b <<< 7) : row_gy ? row_a : unit_gy ? unit_b : (cell_b <<< 4);
-    wire               gx_subtract = back_gx ^ row_gx;
+    wire signed [39:0] gx_term     = reflect_gx ? (gx <<< 1) : jump_gx ? (cell_c <<< 7) : row_gx ? row_b
+                                   : unit_gx ? unit_c : (cell_c <<< 4);
+    wire signed [39:0] gy_term     = reflect_gy ? (gy <<< 1) : jump_gy ? (cell_b <<< 7) : row_gy ? row_a
+                                   : unit_gy ? unit_b : (cell_b <<< 4);
+    wire               gx_subtract = back_gx ^ row_gx ^ reflect_gx;
     wire               gy_subtract = back_gy ^ ~row_gy;
     wire signed [39:0] gx_step     = gx_term ^ {40{gx_subtract}};
     wire signed [39:0] gy_step     = gy_term ^ {40{gy_subtract}};

@@ -68,6 +68,8 @@ module walk_engine (
     localparam [5:0] S_ROW_START     = 6'd20;
     localparam [5:0] S_SEEK_CLAMP    = 6'd21;
     localparam [5:0] S_SEEK_DECIDE   = 6'd22;
+    localparam [5:0] S_MUL_SIDES     = 6'd23;
+    localparam [5:0] S_GLIDE         = 6'd24;
     localparam [5:0] S_SEEK_LEFT     = 6'd25;
     localparam [5:0] S_SEEK_BACK     = 6'd26;
     localparam [5:0] S_SCAN          = 6'd27;
@@ -90,6 +92,8 @@ module walk_engine (
     localparam [5:0] S_GROUP_TEST    = 6'd42;
     localparam [5:0] S_GROUP_MOVE    = 6'd43;
     localparam [5:0] S_SHIFT         = 6'd44;
+    localparam [5:0] S_REFLECT       = 6'd45;
+    localparam [5:0] S_REFLECTED     = 6'd46;
 
     localparam [1:0] PURPOSE_SCAN  = 2'd0;
     localparam [1:0] PURPOSE_VISIT = 2'd1;
@@ -104,6 +108,7 @@ module walk_engine (
     localparam [3:0] MUL_U      = 4'd6;
     localparam [3:0] MUL_W      = 4'd7;
     localparam [3:0] MUL_Q      = 4'd8;
+    localparam [3:0] MUL_SIDES  = 4'd9;
 
     localparam [2:0] OP_CLEAR   = 3'd0;
     localparam [2:0] OP_LOAD_GX = 3'd1;
@@ -112,6 +117,7 @@ module walk_engine (
     localparam [2:0] OP_ROW     = 3'd4;
     localparam [2:0] OP_JUMP    = 3'd5;
     localparam [2:0] OP_UNIT    = 3'd6;
+    localparam [2:0] OP_REFLECT = 3'd7;
 
     localparam [14:0] MODULUS      = 15'd16368;
     localparam [24:0] MODULUS_32   = 25'd523776;
@@ -163,6 +169,8 @@ module walk_engine (
     reg [2:0]         row_shift;
     reg               leap_ok;
     reg               single_cell;
+    reg               sides_test;
+    reg               anchors_next;
     reg [15:0]        code_centre;
     reg [15:0]        dopp_centre;
     reg [4:0]         prn;
@@ -174,6 +182,9 @@ module walk_engine (
     reg signed [8:0]  row;
     reg signed [5:0]  column;
     reg signed [13:0] row_offset;
+    reg signed [13:0] anchor_code;
+    reg signed [13:0] anchor_delta;
+    reg signed [14:0] glide_left;
     reg signed [8:0]  visit_row;
     reg signed [6:0]  visit_column;
     reg [5:0]         shift_return;
@@ -321,6 +332,13 @@ module walk_engine (
                 mul_y      = {corner_code[13:0], 8'd0};
                 mul_mx     = {22'd0, coef_a};
             end
+            MUL_SIDES: begin
+                mul_x      = {7'd56, 15'd0};
+                mul_y      = {2'd0, shell_plus_one, 15'd0};
+                mul_length = 5'd7;
+                mul_mx     = {22'd0, coef_c};
+                mul_my     = {1'b0, d_value[41:0]};
+            end
             default: begin
                 mul_x      = {corner_code[13:0], 8'd0};
                 mul_y      = {corner_dopp_back[13:0], 8'd0};
@@ -374,11 +392,13 @@ module walk_engine (
 
     code_reducer #(
         .VALUE_WIDTH (25),
-        .TOP_SHIFT   (10)
+        .TOP_SHIFT   (10),
+        .LOW_SHIFT   (5)
     ) u_reducer (
         .clk       (clk),
         .rst_n     (rst_n),
         .start     (reduce_start),
+        .low_value (state != S_DWELL_MASKS),
         .value     ((state == S_DWELL_MASKS) ? bias_value : centre_value),
         .remainder (reduced),
         .busy      (reduce_busy)
@@ -453,6 +473,23 @@ module walk_engine (
     wire [25:0] limit_shifted = form[25:0] >> {row_shift, 1'b0};
     wire [15:0] limit_value   = (limit_shifted[25:16] != 10'd0) ? 16'hffff : limit_shifted[15:0];
 
+    // (k + 2) c / h^2 for the test of the next shell's rows, kept in scale, which is free
+    // once the centre is known
+    wire [25:0] next_scaled;
+
+    prefix_adder #(
+        .WIDTH (26)
+    ) u_next_adder (
+        .a         (form[25:0]),
+        .b         ({5'd0, coef_c}),
+        .carry_in  (1'b0),
+        .sum       (next_scaled),
+        .carry_out ()
+    );
+
+    wire [26:0] next_shifted = {1'b0, next_scaled} >> {row_shift, 1'b0};
+    wire [15:0] next_value   = (next_shifted[26:16] != 11'd0) ? 16'hffff : next_shifted[15:0];
+
     // Doppler step from the tilt: the largest h of 16, 8, 4 and 2 with abs(b) h <= 4c, else 1
     wire [20:0] b_magnitude = coef_b[20] ? (21'd0 - coef_b) : coef_b;
     wire [22:0] b_wide      = {2'd0, b_magnitude};
@@ -491,17 +528,41 @@ module walk_engine (
                 next_channel = choice[3:0];
     end
 
-    // a state that reads the flags waits until they show the last command
+    // A state that reads the flags waits until they show the last command. Row moves
+    // between rows at a fixed code read only the row bound, not the anchor flags.
     wire reads_flags = (state == S_SEEK_DECIDE) | (state == S_SEEK_LEFT) | (state == S_SEEK_BACK) | (state == S_SCAN)
                      | (state == S_SKIP) | (state == S_SKIP_BACK) | (state == S_GROUP_TEST);
-    wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_SHIFT);
-    wire waiting     = (reads_flags & eval_pending) | (reads_rows & (eval_pending | slope_pending | square_pending));
+    wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_REFLECTED);
+    wire waiting     = (reads_flags & eval_pending) | (reads_rows & (eval_pending | square_pending))
+                     | ((state == S_SHIFT) & (eval_pending | slope_pending | square_pending));
 
     // the largest anchor move of 64, 8, 4, 2 or 1 units that stays short of the chord centre
     wire [4:0]  anchor_flags = anchor_right[0] ? anchor_right : anchor_left;
     wire        anchor_jump  = anchor_flags[4];
     wire [1:0]  anchor_size  = anchor_flags[3] ? 2'd3 : anchor_flags[2] ? 2'd2 : anchor_flags[1] ? 2'd1 : 2'd0;
     wire [13:0] anchor_units = anchor_jump ? 14'd64 : (14'd1 << anchor_size);
+
+    // Inner rows of a shell that holds anchors only. The anchor of row j has
+    // D (hj)^2 / c <= q < D (hj)^2 / c + c / 4, so when q + c / 4 < kD at the anchor of a row
+    // below the centre, no row from there to its mirror row holds a cell of shell k. The
+    // test uses the power of two at or above c / 4.
+    reg [47:0] quarter_mask;
+    integer    bit_index;
+
+    always @(*) begin
+        quarter_mask = 48'd0;
+        for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1)
+            quarter_mask[bit_index] = (({11'd0, coef_c} - 32'd1) >> (bit_index + 2)) == 32'd0;
+    end
+
+    wire deep_inner = form[48] & (|(~form[47:0] & quarter_mask));
+
+    // moves of known length towards the predicted anchor, one per cycle
+    wire [14:0] glide_magnitude = glide_left[14] ? (15'd0 - glide_left) : glide_left;
+    wire        glide_jump      = (glide_magnitude >= 15'd64);
+    wire [1:0]  glide_size      = (glide_magnitude >= 15'd8) ? 2'd3 : (glide_magnitude >= 15'd4) ? 2'd2
+                                : (glide_magnitude >= 15'd2) ? 2'd1 : 2'd0;
+    wire [13:0] glide_units     = glide_jump ? 14'd64 : (14'd1 << glide_size);
 
     // evaluator control from the current flags
     always @(*) begin
@@ -556,6 +617,16 @@ module walk_engine (
                 eval_op      = OP_ROW;
                 eval_advance = 1'b1;
             end
+            S_REFLECT: begin
+                eval_op      = OP_REFLECT;
+                eval_advance = 1'b1;
+            end
+            S_GLIDE: begin
+                eval_op      = glide_jump ? OP_JUMP : OP_UNIT;
+                unit_shift   = glide_size;
+                eval_back    = glide_left[14];
+                eval_advance = (glide_left != 15'sd0);
+            end
             S_SHIFT: begin
                 eval_op      = anchor_jump ? OP_JUMP : OP_UNIT;
                 eval_back    = ~anchor_right[0];
@@ -596,6 +667,54 @@ module walk_engine (
 
     assign parked = walk_quiet & (enable ? (waiting_start | holding) : stopped);
 
+    // Empty shells. q grows along a row away from the anchor, and row j holds no q below
+    // D (hj)^2 / c. A whole visit of shell k whose first cells beyond the shell all have
+    // q > (k + 2) D, and whose row J + 1 lies beyond (k + 2) c, leaves shell k + 1 empty, and
+    // the walk passes over that visit. Channels with D >= 2^22 are always visited.
+    reg  [15:0] next_clear;
+    reg         visit_whole;
+    reg         next_reached;
+    reg         exit_from_row;
+
+    wire        visit_fresh   = (visit_row == -9'sd240) & (visit_column == -7'sd31);
+    wire        boundary_seen = ~in_ellipse & ((state == S_SEEK_DECIDE) | (state == S_SEEK_BACK) | (state == S_SCAN));
+    wire        within_two    = (form[48:23] == 26'd0) & (form[22:0] <= {d_value[21:0], 1'b0});
+    wire        last_row      = (row == $signed(row_top));
+    wire        rows_end      = last_row | ({2'd0, outward_square} > {4'd0, scale[15:0]});
+    wire        clear_found   = visit_whole & (d_value[45:22] == 24'd0) & (shell != 4'd8) & ~next_reached & rows_end
+                              & (~single_cell | anchors_next);
+
+    wire        walk_skips = (state == S_SLOT_WALK) & (lane < lanes_in_use) & ~exhausted & ~live
+                           & walk_channels[channel] & next_clear[channel];
+    wire        walk_wraps = (state == S_NEXT_CHANNEL) & (channels_above == 16'd0)
+                           & ((shell == 4'd8) | (walk_channels == 16'd0));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_clear    <= 16'd0;
+            visit_whole   <= 1'b0;
+            next_reached  <= 1'b0;
+            exit_from_row <= 1'b0;
+        end else if (!enable || (state == S_STEP_START) || (state == S_DWELL_MASKS) || saved_valid) begin
+            next_clear  <= 16'd0;
+            visit_whole <= 1'b0;
+        end else if (!waiting) begin
+            exit_from_row <= (state == S_ROW_START) | (state == S_SEEK_DECIDE) | (state == S_SCAN) | (state == S_RESUME);
+            if ((state == S_EVAL_CLEAR) && visit_fresh) begin
+                visit_whole  <= 1'b1;
+                next_reached <= 1'b0;
+            end
+            if (boundary_seen)
+                next_reached <= next_reached | within_two;
+            if (walk_skips)
+                next_clear[channel] <= 1'b0;
+            if ((state == S_NEXT_CHANNEL) && exit_from_row)
+                next_clear[channel] <= clear_found;
+            if (walk_wraps)
+                next_clear <= 16'd0;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= S_IDLE;
@@ -632,6 +751,8 @@ module walk_engine (
             row_shift         <= 3'd4;
             leap_ok           <= 1'b1;
             single_cell       <= 1'b0;
+            sides_test        <= 1'b0;
+            anchors_next      <= 1'b1;
             code_centre       <= 16'd0;
             dopp_centre       <= 16'd0;
             prn               <= 5'd0;
@@ -641,6 +762,9 @@ module walk_engine (
             row               <= 9'sd0;
             column            <= 6'sd0;
             row_offset        <= 14'sd0;
+            anchor_code       <= 14'sd0;
+            anchor_delta      <= 14'sd0;
+            glide_left        <= 15'sd0;
             visit_row         <= 9'sd0;
             visit_column      <= 7'sd0;
             shift_return      <= S_IDLE;
@@ -774,7 +898,7 @@ module walk_engine (
                             state <= S_END_TOKEN;
                         end else if (live) begin
                             state <= S_RESUME;
-                        end else if (!walk_channels[channel]) begin
+                        end else if (!walk_channels[channel] || next_clear[channel]) begin
                             state <= S_NEXT_CHANNEL;
                         end else begin
                             purpose <= PURPOSE_VISIT;
@@ -818,7 +942,9 @@ module walk_engine (
                             scale       <= {15'd0, reference_block - table_word[47:32]};
                             if ((purpose == PURPOSE_GROUP)
                                 || (enable_seen && !found_dwell[target] && !confirming_dwell[target])) begin
-                                state <= S_READ1;
+                                mul_op    <= MUL_SCALE;
+                                mul_start <= 1'b1;
+                                state     <= S_READ1;
                             end else if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= 1'b0;
                                 walk_channels[target]   <= 1'b0;
@@ -841,6 +967,14 @@ module walk_engine (
                             coef_a    <= {1'b0, covariance_word[19:0]} + {1'b0, p11_dwell};
                             coef_b    <= $signed({covariance_word[39], covariance_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
                             coef_c    <= {1'b0, covariance_word[59:40]} + {1'b0, p22_dwell};
+                            state     <= S_MUL_SCALE;
+                        end
+                    end
+
+                    // the scale product runs during the covariance read
+                    S_MUL_SCALE: begin
+                        if (mul_idle) begin
+                            scale     <= form[30:0];
                             mul_op    <= MUL_D;
                             mul_start <= 1'b1;
                             state     <= S_MUL_D;
@@ -849,10 +983,12 @@ module walk_engine (
 
                     S_MUL_D: begin
                         if (mul_idle) begin
-                            d_value     <= form[45:0];
-                            row_shift   <= step_choice;
-                            leap_ok     <= chord_wide;
-                            single_cell <= chord_narrow;
+                            d_value      <= form[45:0];
+                            row_shift    <= step_choice;
+                            leap_ok      <= chord_wide;
+                            single_cell  <= chord_narrow;
+                            sides_test   <= ~chord_narrow & ~chord_wide;
+                            anchors_next <= 1'b1;
                             if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= ~form_positive;
                                 walk_channels[target]   <= form_positive;
@@ -866,19 +1002,10 @@ module walk_engine (
                                     state                 <= S_NEXT_CHANNEL;
                                 end
                             end else begin
-                                mul_op    <= MUL_SCALE;
+                                mul_op    <= MUL_PROP;
                                 mul_start <= 1'b1;
-                                state     <= S_MUL_SCALE;
+                                state     <= S_MUL_PROP;
                             end
-                        end
-                    end
-
-                    S_MUL_SCALE: begin
-                        if (mul_idle) begin
-                            scale     <= form[30:0];
-                            mul_op    <= MUL_PROP;
-                            mul_start <= 1'b1;
-                            state     <= S_MUL_PROP;
                         end
                     end
 
@@ -902,9 +1029,29 @@ module walk_engine (
                     S_MUL_ROW: begin
                         if (mul_idle) begin
                             row_limit <= limit_value;
-                            mul_op    <= MUL_OFFSET;
+                            scale     <= {15'd0, next_value};
                             mul_start <= 1'b1;
-                            state     <= S_MUL_OFFSET;
+                            if (sides_test) begin
+                                mul_op <= MUL_SIDES;
+                                state  <= S_MUL_SIDES;
+                            end else begin
+                                mul_op <= MUL_OFFSET;
+                                state  <= S_MUL_OFFSET;
+                            end
+                        end
+                    end
+
+                    // A cell beside the anchor lies 7.5 units or more from the chord centre, so
+                    // q >= 56.25c there. The form holds 56c - (k + 1) D. Above 0 the shell holds
+                    // anchors only and the walk tests one cell per row, and above 2D the next
+                    // shell does too, which the shell skip relies on.
+                    S_MUL_SIDES: begin
+                        if (mul_idle) begin
+                            single_cell  <= form_positive;
+                            anchors_next <= ~within_two;
+                            mul_op       <= MUL_OFFSET;
+                            mul_start    <= 1'b1;
+                            state        <= S_MUL_OFFSET;
                         end
                     end
 
@@ -920,6 +1067,8 @@ module walk_engine (
                         row        <= 9'sd0;
                         column     <= 6'sd0;
                         row_offset <= 14'sd0;
+                        anchor_code  <= 14'sd0;
+                        anchor_delta <= 14'sd0;
                         if (visit_row > 9'sd0)
                             state <= S_NAV_UP;
                         else if (visit_row < 9'sd0)
@@ -954,8 +1103,37 @@ module walk_engine (
                             row_offset <= row_offset + $signed(anchor_units);
                         else if (anchor_left[0])
                             row_offset <= row_offset - $signed(anchor_units);
-                        else
+                        else begin
+                            anchor_code <= row_offset;
+                            if (shift_return == S_SEEK_DECIDE)
+                                anchor_delta <= row_offset - anchor_code;
                             state <= shift_return;
+                        end
+                    end
+
+                    // the walk goes on from the mirror row, at the mirror point
+                    S_REFLECT: begin
+                        row         <= 9'sd0 - row;
+                        column      <= 6'sd0 - column;
+                        row_offset  <= 14'sd0 - row_offset;
+                        anchor_code <= 14'sd0 - row_offset;
+                        state       <= S_REFLECTED;
+                    end
+
+                    S_REFLECTED: begin
+                        state <= row_exit_state;
+                    end
+
+                    S_GLIDE: begin
+                        if (glide_left == 15'sd0) begin
+                            state <= S_SHIFT;
+                        end else if (glide_left[14]) begin
+                            row_offset <= row_offset - $signed(glide_units);
+                            glide_left <= glide_left + $signed({1'b0, glide_units});
+                        end else begin
+                            row_offset <= row_offset + $signed(glide_units);
+                            glide_left <= glide_left - $signed({1'b0, glide_units});
+                        end
                     end
 
                     S_ROW_START: begin
@@ -1008,7 +1186,9 @@ module walk_engine (
                         if (!in_ellipse) begin
                             state <= row_exit_state;
                         end else if (!emit) begin
-                            if (single_cell) begin
+                            if (single_cell && row[8] && deep_inner) begin
+                                state <= S_REFLECT;
+                            end else if (single_cell) begin
                                 state <= row_exit_state;
                             end else if (right_leap) begin
                                 column <= column + 6'sd8;
@@ -1072,13 +1252,16 @@ module walk_engine (
                         end
                     end
 
-                    // the new row starts at column 0 on its anchor
+                    // The new row starts at column 0 on its anchor. The code first moves back to
+                    // the last anchor plus the last anchor step without reading the flags, and
+                    // the shift then corrects the guess, so any guess gives the same anchor.
                     S_ROW_UP: begin
                         row          <= row + 9'sd1;
                         column       <= 6'sd0;
                         row_offset   <= row_offset + {{5{column[5]}}, column, 3'd0};
+                        glide_left   <= {anchor_delta[13], anchor_delta} - {{6{column[5]}}, column, 3'd0};
                         shift_return <= S_SEEK_DECIDE;
-                        state        <= S_SHIFT;
+                        state        <= S_GLIDE;
                     end
 
                     S_NEXT_CHANNEL: begin
