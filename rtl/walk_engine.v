@@ -94,6 +94,7 @@ module walk_engine (
     localparam [5:0] S_SHIFT         = 6'd44;
     localparam [5:0] S_REFLECT       = 6'd45;
     localparam [5:0] S_REFLECTED     = 6'd46;
+    localparam [5:0] S_GUIDE         = 6'd47;
 
     localparam [1:0] PURPOSE_SCAN  = 2'd0;
     localparam [1:0] PURPOSE_VISIT = 2'd1;
@@ -185,6 +186,15 @@ module walk_engine (
     reg signed [13:0] anchor_code;
     reg signed [13:0] anchor_delta;
     reg signed [14:0] glide_left;
+    reg signed [6:0]  left_guess;
+    reg signed [6:0]  skip_guess;
+    reg               left_known;
+    reg               skip_known;
+    reg               guided_left;
+    reg               guided_skip;
+    reg               past_inner;
+    reg signed [6:0]  guide_target;
+    reg [5:0]         guide_return;
     reg signed [8:0]  visit_row;
     reg signed [6:0]  visit_column;
     reg [5:0]         shift_return;
@@ -508,8 +518,19 @@ module walk_engine (
     wire signed [6:0] column_wide  = {column[5], column};
     wire              left_open    = (column_wide > first_column);
     wire              right_open   = (column != 6'sd31);
-    wire              left_leap    = leap_ok & (column_wide >= first_column + 7'sd8);
-    wire              right_leap   = leap_ok & (column <= 6'sd23);
+    wire              left_leap    = leap_ok & ~guided_left & (column_wide >= first_column + 7'sd8);
+    wire              right_leap   = leap_ok & ~guided_skip & (column <= 6'sd23);
+
+    // A row's first inside column and the end of its inner cells lie near those of the row
+    // before, so the walk moves there in column steps without reading the flags and then
+    // searches one column at a time. The cells inside shell k + 1 form one run in a row, and
+    // those inside shell k one run within it, so the search from any column finds the same
+    // ends.
+    wire signed [6:0] skip_target  = skip_guess - 7'sd1;
+    wire              left_guide   = left_known & (left_guess < column_wide) & (left_guess >= first_column);
+    wire              skip_guide   = skip_known & ~guided_skip & (skip_target > column_wide + 7'sd1);
+    wire signed [6:0] guide_span   = guide_target - column_wide;
+    wire              guide_jump   = (guide_span >= 7'sd8) | (guide_span <= -7'sd8);
     wire              inner        = in_ellipse & ~emit;
 
     wire [5:0] row_exit_state = ((row == $signed(row_top)) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
@@ -595,8 +616,13 @@ module walk_engine (
             S_SEEK_BACK: begin
                 eval_advance = ~in_ellipse;
             end
+            S_GUIDE: begin
+                eval_op      = guide_jump ? OP_JUMP : OP_COLUMN;
+                eval_back    = guide_span[6];
+                eval_advance = (guide_span != 7'sd0);
+            end
             S_SCAN: begin
-                eval_op      = (~emit & right_leap) ? OP_JUMP : OP_COLUMN;
+                eval_op      = (~emit & right_leap & ~skip_guide) ? OP_JUMP : OP_COLUMN;
                 eval_advance = in_ellipse & ~(emit & cell_valid) & ~(emit & slot_fills) & right_open & ~single_cell;
             end
             S_SKIP: begin
@@ -765,6 +791,15 @@ module walk_engine (
             anchor_code       <= 14'sd0;
             anchor_delta      <= 14'sd0;
             glide_left        <= 15'sd0;
+            left_guess        <= 7'sd0;
+            skip_guess        <= 7'sd0;
+            left_known        <= 1'b0;
+            skip_known        <= 1'b0;
+            guided_left       <= 1'b0;
+            guided_skip       <= 1'b0;
+            past_inner        <= 1'b0;
+            guide_target      <= 7'sd0;
+            guide_return      <= S_IDLE;
             visit_row         <= 9'sd0;
             visit_column      <= 7'sd0;
             shift_return      <= S_IDLE;
@@ -1069,6 +1104,11 @@ module walk_engine (
                         row_offset <= 14'sd0;
                         anchor_code  <= 14'sd0;
                         anchor_delta <= 14'sd0;
+                        left_known   <= 1'b0;
+                        skip_known   <= 1'b0;
+                        guided_left  <= 1'b0;
+                        guided_skip  <= 1'b0;
+                        past_inner   <= 1'b0;
                         if (visit_row > 9'sd0)
                             state <= S_NAV_UP;
                         else if (visit_row < 9'sd0)
@@ -1104,6 +1144,9 @@ module walk_engine (
                         else if (anchor_left[0])
                             row_offset <= row_offset - $signed(anchor_units);
                         else begin
+                            guided_left <= 1'b0;
+                            guided_skip <= 1'b0;
+                            past_inner  <= 1'b0;
                             anchor_code <= row_offset;
                             if (shift_return == S_SEEK_DECIDE)
                                 anchor_delta <= row_offset - anchor_code;
@@ -1156,10 +1199,27 @@ module walk_engine (
                     // has issued, so a start beyond shell k ends the row. A channel with one
                     // cell per row holds at most its anchor.
                     S_SEEK_DECIDE: begin
-                        if (in_ellipse)
-                            state <= (left_open && !single_cell) ? S_SEEK_LEFT : S_SCAN;
-                        else
+                        if (!in_ellipse) begin
                             state <= row_exit_state;
+                        end else if (!left_open || single_cell) begin
+                            state <= S_SCAN;
+                        end else if (left_guide) begin
+                            guided_left  <= 1'b1;
+                            guide_target <= left_guess;
+                            guide_return <= S_SEEK_LEFT;
+                            state        <= S_GUIDE;
+                        end else begin
+                            state <= S_SEEK_LEFT;
+                        end
+                    end
+
+                    S_GUIDE: begin
+                        if (guide_span == 7'sd0)
+                            state <= guide_return;
+                        else if (guide_jump)
+                            column <= guide_span[6] ? (column - 6'sd8) : (column + 6'sd8);
+                        else
+                            column <= guide_span[6] ? (column - 6'sd1) : (column + 6'sd1);
                     end
 
                     // leap left while inside, then step back to the first inside column
@@ -1170,19 +1230,31 @@ module walk_engine (
                             column <= column - 6'sd8;
                         else if (left_open)
                             column <= column - 6'sd1;
-                        else
-                            state <= S_SCAN;
+                        else begin
+                            left_guess <= column_wide;
+                            left_known <= 1'b1;
+                            state      <= S_SCAN;
+                        end
                     end
 
                     S_SEEK_BACK: begin
-                        if (in_ellipse)
-                            state <= S_SCAN;
-                        else
+                        if (in_ellipse) begin
+                            left_guess <= column_wide;
+                            left_known <= 1'b1;
+                            state      <= S_SCAN;
+                        end else
                             column <= column + 6'sd1;
                     end
 
                     // leap over the inner ellipse
                     S_SCAN: begin
+                        if ((!in_ellipse || emit) && past_inner) begin
+                            skip_guess <= column_wide;
+                            skip_known <= 1'b1;
+                            past_inner <= 1'b0;
+                        end
+                        if (in_ellipse && !emit && !single_cell)
+                            past_inner <= 1'b1;
                         if (!in_ellipse) begin
                             state <= row_exit_state;
                         end else if (!emit) begin
@@ -1190,6 +1262,12 @@ module walk_engine (
                                 state <= S_REFLECT;
                             end else if (single_cell) begin
                                 state <= row_exit_state;
+                            end else if (skip_guide) begin
+                                column       <= column + 6'sd1;
+                                guided_skip  <= 1'b1;
+                                guide_target <= skip_target;
+                                guide_return <= S_SKIP;
+                                state        <= S_GUIDE;
                             end else if (right_leap) begin
                                 column <= column + 6'sd8;
                                 state  <= S_SKIP;
