@@ -171,7 +171,6 @@ module walk_engine (
     reg               leap_ok;
     reg               single_cell;
     reg               sides_test;
-    reg               anchors_next;
     reg [15:0]        code_centre;
     reg [15:0]        dopp_centre;
     reg [4:0]         prn;
@@ -483,8 +482,7 @@ module walk_engine (
     wire [25:0] limit_shifted = form[25:0] >> {row_shift, 1'b0};
     wire [15:0] limit_value   = (limit_shifted[25:16] != 10'd0) ? 16'hffff : limit_shifted[15:0];
 
-    // (k + 2) c / h^2 for the test of the next shell's rows, kept in scale, which is free
-    // once the centre is known
+    // (k + 2) c for the empty shell count, kept in scale, which is free once the centre is known
     wire [25:0] next_scaled;
 
     prefix_adder #(
@@ -497,8 +495,6 @@ module walk_engine (
         .carry_out ()
     );
 
-    wire [26:0] next_shifted = {1'b0, next_scaled} >> {row_shift, 1'b0};
-    wire [15:0] next_value   = (next_shifted[26:16] != 11'd0) ? 16'hffff : next_shifted[15:0];
 
     // Doppler step from the tilt: the largest h of 16, 8, 4 and 2 with abs(b) h <= 4c, else 1
     wire [20:0] b_magnitude = coef_b[20] ? (21'd0 - coef_b) : coef_b;
@@ -554,8 +550,31 @@ module walk_engine (
     wire reads_flags = (state == S_SEEK_DECIDE) | (state == S_SEEK_LEFT) | (state == S_SEEK_BACK) | (state == S_SCAN)
                      | (state == S_SKIP) | (state == S_SKIP_BACK) | (state == S_GROUP_TEST);
     wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_REFLECTED);
+    // empty shells
+    reg  [63:0] skip_until;
+    reg         visit_whole;
+    reg         exit_from_row;
+    reg  [25:0] outside_least;
+    reg         counting;
+    reg         count_done;
+    reg  [3:0]  count_shell;
+    reg  [25:0] count_d;
+    reg  [25:0] count_c;
+
+    wire        visit_fresh   = (visit_row == -9'sd240) & (visit_column == -7'sd31);
+    wire        boundary_seen = ~in_ellipse & ((state == S_SEEK_DECIDE) | (state == S_SEEK_BACK) | (state == S_SCAN));
+    wire        count_start   = (state == S_NEXT_CHANNEL) & exit_from_row & visit_whole & ~counting & ~count_done
+                              & (d_value[45:22] == 24'd0) & (shell != 4'd8);
+    wire [25:0] outward_reach = {8'd0, outward_square} << {row_shift, 1'b0};
+    wire        count_clears  = (count_shell <= 4'd8) & (outside_least > count_d)
+                              & ((row == $signed(row_top)) | (outward_reach > count_c));
+    wire        skip_channel  = (shell < skip_until[4 * channel +: 4]);
+    wire        walk_wraps    = (state == S_NEXT_CHANNEL) & (channels_above == 16'd0)
+                              & ((shell == 4'd8) | (walk_channels == 16'd0));
+
     wire waiting     = (reads_flags & eval_pending) | (reads_rows & (eval_pending | square_pending))
-                     | ((state == S_SHIFT) & (eval_pending | slope_pending | square_pending));
+                     | ((state == S_SHIFT) & (eval_pending | slope_pending | square_pending))
+                     | count_start | counting;
 
     // the largest anchor move of 64, 8, 4, 2 or 1 units that stays short of the chord centre
     wire [4:0]  anchor_flags = anchor_right[0] ? anchor_right : anchor_left;
@@ -693,51 +712,64 @@ module walk_engine (
 
     assign parked = walk_quiet & (enable ? (waiting_start | holding) : stopped);
 
-    // Empty shells. q grows along a row away from the anchor, and row j holds no q below
-    // D (hj)^2 / c. A whole visit of shell k whose first cells beyond the shell all have
-    // q > (k + 2) D, and whose row J + 1 lies beyond (k + 2) c, leaves shell k + 1 empty, and
-    // the walk passes over that visit. Channels with D >= 2^22 are always visited.
-    reg  [15:0] next_clear;
-    reg         visit_whole;
-    reg         next_reached;
-    reg         exit_from_row;
-
-    wire        visit_fresh   = (visit_row == -9'sd240) & (visit_column == -7'sd31);
-    wire        boundary_seen = ~in_ellipse & ((state == S_SEEK_DECIDE) | (state == S_SEEK_BACK) | (state == S_SCAN));
-    wire        within_two    = (form[48:23] == 26'd0) & (form[22:0] <= {d_value[21:0], 1'b0});
-    wire        last_row      = (row == $signed(row_top));
-    wire        rows_end      = last_row | ({2'd0, outward_square} > {4'd0, scale[15:0]});
-    wire        clear_found   = visit_whole & (d_value[45:22] == 24'd0) & (shell != 4'd8) & ~next_reached & rows_end
-                              & (~single_cell | anchors_next);
-
-    wire        walk_skips = (state == S_SLOT_WALK) & (lane < lanes_in_use) & ~exhausted & ~live
-                           & walk_channels[channel] & next_clear[channel];
-    wire        walk_wraps = (state == S_NEXT_CHANNEL) & (channels_above == 16'd0)
-                           & ((shell == 4'd8) | (walk_channels == 16'd0));
-
+    // Empty shells, as seen from a whole visit of shell k, with the form at q - kD. Each row is
+    // convex in q, so the first cells outside the shell on either side are its lowest
+    // outside it, and a row beyond the last one walked holds no q below D (h (J + 1))^2 / c.
+    // Shell k + 1 + t is empty when every such cell has q - kD > (t + 2) D and
+    // (h (J + 1))^2 > (k + 2 + t) c, and in a shell of anchors only the other cells count
+    // with 56c - (k + 1) D. After the visit the walk counts the empty shells, one a cycle,
+    // and passes over the channel until the first shell it could not clear. Channels with
+    // D >= 2^22 are always visited.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_clear    <= 16'd0;
+            skip_until    <= 64'd0;
             visit_whole   <= 1'b0;
-            next_reached  <= 1'b0;
             exit_from_row <= 1'b0;
+            outside_least <= 26'h3ffffff;
+            counting      <= 1'b0;
+            count_done    <= 1'b0;
+            count_shell   <= 4'd0;
+            count_d       <= 26'd0;
+            count_c       <= 26'd0;
         end else if (!enable || (state == S_STEP_START) || (state == S_DWELL_MASKS) || saved_valid) begin
-            next_clear  <= 16'd0;
+            skip_until  <= 64'd0;
             visit_whole <= 1'b0;
-        end else if (!waiting) begin
-            exit_from_row <= (state == S_ROW_START) | (state == S_SEEK_DECIDE) | (state == S_SCAN) | (state == S_RESUME);
-            if ((state == S_EVAL_CLEAR) && visit_fresh) begin
-                visit_whole  <= 1'b1;
-                next_reached <= 1'b0;
+            counting    <= 1'b0;
+            count_done  <= 1'b0;
+        end else begin
+            if (!waiting) begin
+                exit_from_row <= (state == S_ROW_START) | (state == S_SEEK_DECIDE) | (state == S_SCAN)
+                               | (state == S_RESUME) | (state == S_REFLECTED);
+                if ((state == S_EVAL_CLEAR) && visit_fresh)
+                    visit_whole <= 1'b1;
+                if ((state == S_MUL_ROW) && visit_fresh)
+                    outside_least <= 26'h3ffffff;
+                if ((state == S_MUL_SIDES) && visit_fresh && mul_idle && form_positive && (form[48:26] == 23'd0))
+                    outside_least <= form[25:0];
+                if (boundary_seen && (form[48:26] == 23'd0) && (form[25:0] < outside_least))
+                    outside_least <= form[25:0];
+                if (state != S_NEXT_CHANNEL)
+                    count_done <= 1'b0;
+                if (walk_wraps)
+                    skip_until <= 64'd0;
             end
-            if (boundary_seen)
-                next_reached <= next_reached | within_two;
-            if (walk_skips)
-                next_clear[channel] <= 1'b0;
-            if ((state == S_NEXT_CHANNEL) && exit_from_row)
-                next_clear[channel] <= clear_found;
-            if (walk_wraps)
-                next_clear <= 16'd0;
+
+            if (count_start) begin
+                counting    <= 1'b1;
+                count_shell <= shell + 4'd1;
+                count_d     <= {d_value[24:0], 1'b0};
+                count_c     <= scale[25:0];
+            end else if (counting) begin
+                if (count_clears) begin
+                    count_shell <= count_shell + 4'd1;
+                    count_d     <= count_d + d_value[25:0];
+                    count_c     <= count_c + {5'd0, coef_c};
+                end else begin
+                    skip_until[4 * channel +: 4] <= count_shell;
+                    counting                     <= 1'b0;
+                    count_done                   <= 1'b1;
+                end
+            end
         end
     end
 
@@ -778,7 +810,6 @@ module walk_engine (
             leap_ok           <= 1'b1;
             single_cell       <= 1'b0;
             sides_test        <= 1'b0;
-            anchors_next      <= 1'b1;
             code_centre       <= 16'd0;
             dopp_centre       <= 16'd0;
             prn               <= 5'd0;
@@ -933,7 +964,7 @@ module walk_engine (
                             state <= S_END_TOKEN;
                         end else if (live) begin
                             state <= S_RESUME;
-                        end else if (!walk_channels[channel] || next_clear[channel]) begin
+                        end else if (!walk_channels[channel] || skip_channel) begin
                             state <= S_NEXT_CHANNEL;
                         end else begin
                             purpose <= PURPOSE_VISIT;
@@ -1023,7 +1054,6 @@ module walk_engine (
                             leap_ok      <= chord_wide;
                             single_cell  <= chord_narrow;
                             sides_test   <= ~chord_narrow & ~chord_wide;
-                            anchors_next <= 1'b1;
                             if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= ~form_positive;
                                 walk_channels[target]   <= form_positive;
@@ -1064,7 +1094,7 @@ module walk_engine (
                     S_MUL_ROW: begin
                         if (mul_idle) begin
                             row_limit <= limit_value;
-                            scale     <= {15'd0, next_value};
+                            scale     <= {5'd0, next_scaled};
                             mul_start <= 1'b1;
                             if (sides_test) begin
                                 mul_op <= MUL_SIDES;
@@ -1078,12 +1108,10 @@ module walk_engine (
 
                     // A cell beside the anchor lies 7.5 units or more from the chord centre, so
                     // q >= 56.25c there. The form holds 56c - (k + 1) D. Above 0 the shell holds
-                    // anchors only and the walk tests one cell per row, and above 2D the next
-                    // shell does too, which the shell skip relies on.
+                    // anchors only and the walk tests one cell per row.
                     S_MUL_SIDES: begin
                         if (mul_idle) begin
                             single_cell  <= form_positive;
-                            anchors_next <= ~within_two;
                             mul_op       <= MUL_OFFSET;
                             mul_start    <= 1'b1;
                             state        <= S_MUL_OFFSET;
