@@ -16,7 +16,7 @@ module quadratic_form (
     input  wire               advance,
     input  wire               step_back,
     input  wire [2:0]         row_shift,
-    input  wire [1:0]         unit_shift,
+    input  wire [2:0]         unit_shift,
     output wire               pending,
     output wire               slope_pending,
     input  wire [20:0]        coef_a,
@@ -161,7 +161,7 @@ module quadratic_form (
     (* keep *) reg unit_form_first;
     (* keep *) reg unit_form_second;
     (* keep *) reg back_form;
-    reg [1:0]      unit_size;
+    reg [2:0]      unit_size;
     (* keep *) reg move_excess_base;
     (* keep *) reg move_excess_first;
     (* keep *) reg move_excess_second;
@@ -190,7 +190,7 @@ module quadratic_form (
             unit_form_first    <= 1'b0;
             unit_form_second   <= 1'b0;
             back_form          <= 1'b0;
-            unit_size          <= 2'd0;
+            unit_size          <= 3'd0;
             move_excess_base   <= 1'b0;
             move_excess_first  <= 1'b0;
             move_excess_second <= 1'b0;
@@ -289,29 +289,41 @@ module quadratic_form (
 
     always @(*) begin
         case (unit_size)
-            2'd0: begin
+            3'd0: begin
                 unit_slope  = gx;
                 unit_square = cell_c;
                 unit_c      = cell_c <<< 1;
                 unit_b      = cell_b <<< 1;
             end
-            2'd1: begin
+            3'd1: begin
                 unit_slope  = gx <<< 1;
                 unit_square = cell_c <<< 2;
                 unit_c      = cell_c <<< 2;
                 unit_b      = cell_b <<< 2;
             end
-            2'd2: begin
+            3'd2: begin
                 unit_slope  = gx <<< 2;
                 unit_square = cell_c <<< 4;
                 unit_c      = cell_c <<< 3;
                 unit_b      = cell_b <<< 3;
             end
-            default: begin
+            3'd3: begin
                 unit_slope  = gx <<< 3;
                 unit_square = cell_c <<< 6;
                 unit_c      = cell_c <<< 4;
                 unit_b      = cell_b <<< 4;
+            end
+            3'd4: begin
+                unit_slope  = gx <<< 4;
+                unit_square = cell_c <<< 8;
+                unit_c      = cell_c <<< 5;
+                unit_b      = cell_b <<< 5;
+            end
+            default: begin
+                unit_slope  = gx <<< 5;
+                unit_square = cell_c <<< 10;
+                unit_c      = cell_c <<< 6;
+                unit_b      = cell_b <<< 6;
             end
         endcase
     end

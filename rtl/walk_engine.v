@@ -423,7 +423,7 @@ module walk_engine (
     wire       slope_pending;
     wire [4:0] anchor_right;
     wire [4:0] anchor_left;
-    reg  [1:0] unit_shift;
+    reg  [2:0] unit_shift;
     wire       in_ellipse;
     wire       emit;
 
@@ -526,7 +526,10 @@ module walk_engine (
     wire              left_guide   = left_known & (left_guess < column_wide) & (left_guess >= first_column);
     wire              skip_guide   = skip_known & ~guided_skip & (skip_target > column_wide + 7'sd1);
     wire signed [6:0] guide_span   = guide_target - column_wide;
-    wire              guide_jump   = (guide_span >= 7'sd8) | (guide_span <= -7'sd8);
+    wire [6:0]        guide_length = guide_span[6] ? (7'd0 - guide_span) : guide_span;
+    wire              guide_jump   = (guide_length >= 7'd8);
+    wire [2:0]        guide_size   = (guide_length >= 7'd4) ? 3'd5 : (guide_length >= 7'd2) ? 3'd4 : 3'd3;
+    wire [5:0]        guide_step   = guide_jump ? 6'd8 : (6'd1 << (guide_size - 3'd3));
     wire              inner        = in_ellipse & ~emit;
 
     wire [5:0] row_exit_state = ((row == $signed(row_top)) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
@@ -600,8 +603,9 @@ module walk_engine (
     // moves of known length towards the predicted anchor, one per cycle
     wire [14:0] glide_magnitude = glide_left[14] ? (15'd0 - glide_left) : glide_left;
     wire        glide_jump      = (glide_magnitude >= 15'd64);
-    wire [1:0]  glide_size      = (glide_magnitude >= 15'd8) ? 2'd3 : (glide_magnitude >= 15'd4) ? 2'd2
-                                : (glide_magnitude >= 15'd2) ? 2'd1 : 2'd0;
+    wire [2:0]  glide_size      = (glide_magnitude >= 15'd32) ? 3'd5 : (glide_magnitude >= 15'd16) ? 3'd4
+                                : (glide_magnitude >= 15'd8) ? 3'd3 : (glide_magnitude >= 15'd4) ? 3'd2
+                                : (glide_magnitude >= 15'd2) ? 3'd1 : 3'd0;
     wire [13:0] glide_units     = glide_jump ? 14'd64 : (14'd1 << glide_size);
 
     // evaluator control from the current flags
@@ -609,7 +613,7 @@ module walk_engine (
         eval_op      = OP_COLUMN;
         eval_advance = 1'b0;
         eval_back    = 1'b0;
-        unit_shift   = anchor_size;
+        unit_shift   = {1'b0, anchor_size};
         case (state)
             S_EVAL_CLEAR: begin
                 eval_op      = OP_CLEAR;
@@ -636,7 +640,8 @@ module walk_engine (
                 eval_advance = ~in_ellipse;
             end
             S_GUIDE: begin
-                eval_op      = guide_jump ? OP_JUMP : OP_COLUMN;
+                eval_op      = guide_jump ? OP_JUMP : OP_UNIT;
+                unit_shift   = guide_size;
                 eval_back    = guide_span[6];
                 eval_advance = (guide_span != 7'sd0);
             end
@@ -1244,10 +1249,8 @@ module walk_engine (
                     S_GUIDE: begin
                         if (guide_span == 7'sd0)
                             state <= guide_return;
-                        else if (guide_jump)
-                            column <= guide_span[6] ? (column - 6'sd8) : (column + 6'sd8);
                         else
-                            column <= guide_span[6] ? (column - 6'sd1) : (column + 6'sd1);
+                            column <= guide_span[6] ? (column - $signed(guide_step)) : (column + $signed(guide_step));
                     end
 
                     // leap left while inside, then step back to the first inside column
