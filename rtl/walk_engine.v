@@ -584,6 +584,9 @@ module walk_engine (
     wire        anchor_jump  = anchor_flags[4];
     wire [1:0]  anchor_size  = anchor_flags[3] ? 2'd3 : anchor_flags[2] ? 2'd2 : anchor_flags[1] ? 2'd1 : 2'd0;
     wire [13:0] anchor_units = anchor_jump ? 14'd64 : (14'd1 << anchor_size);
+    wire signed [13:0] shift_offset = anchor_right[0] ? (row_offset + $signed(anchor_units))
+                                    : anchor_left[0]  ? (row_offset - $signed(anchor_units)) : row_offset;
+    wire        shift_final  = ~(anchor_right[0] | anchor_left[0]) | (~anchor_jump & (anchor_size == 2'd0));
 
     // Inner rows of a shell that holds anchors only. The anchor of row j has
     // D (hj)^2 / c <= q < D (hj)^2 / c + c / 4, so when q + c / 4 < kD at the anchor of a row
@@ -1171,18 +1174,16 @@ module walk_engine (
                         end
                     end
 
+                    // a move of one unit that may not be followed by a second one ends on the anchor
                     S_SHIFT: begin
-                        if (anchor_right[0])
-                            row_offset <= row_offset + $signed(anchor_units);
-                        else if (anchor_left[0])
-                            row_offset <= row_offset - $signed(anchor_units);
-                        else begin
+                        row_offset <= shift_offset;
+                        if (shift_final) begin
                             guided_left <= 1'b0;
                             guided_skip <= 1'b0;
                             past_inner  <= 1'b0;
-                            anchor_code <= row_offset;
+                            anchor_code <= shift_offset;
                             if (shift_return == S_SEEK_DECIDE)
-                                anchor_delta <= row_offset - anchor_code;
+                                anchor_delta <= shift_offset - anchor_code;
                             state <= shift_return;
                         end
                     end
