@@ -518,12 +518,13 @@ module walk_engine (
     wire              right_leap   = leap_ok & ~guided_skip & (column <= 6'sd23);
 
     // A row's first inside column and the end of its inner cells lie near those of the row
-    // before, so the walk moves there in column steps without reading the flags and then
-    // searches one column at a time. The cells inside shell k + 1 form one run in a row, and
+    // before, so the walk moves next to them in column steps without reading the flags and
+    // then searches one column at a time. The cells inside shell k + 1 form one run in a row, and
     // those inside shell k one run within it, so the search from any column finds the same
     // ends.
     wire signed [6:0] skip_target  = skip_guess - 7'sd1;
-    wire              left_guide   = left_known & (left_guess < column_wide) & (left_guess >= first_column);
+    wire signed [6:0] left_target  = (left_guess > first_column) ? (left_guess - 7'sd1) : left_guess;
+    wire              left_guide   = left_known & (left_target < column_wide) & (left_target >= first_column);
     wire              skip_guide   = skip_known & ~guided_skip & (skip_target > column_wide + 7'sd1);
     wire signed [6:0] guide_span   = guide_target - column_wide;
     wire [6:0]        guide_length = guide_span[6] ? (7'd0 - guide_span) : guide_span;
@@ -1239,7 +1240,7 @@ module walk_engine (
                             state <= S_SCAN;
                         end else if (left_guide) begin
                             guided_left  <= 1'b1;
-                            guide_target <= left_guess;
+                            guide_target <= left_target;
                             guide_return <= S_SEEK_LEFT;
                             state        <= S_GUIDE;
                         end else begin
