@@ -564,14 +564,16 @@ module walk_engine (
     reg  [3:0]  count_shell;
     reg  [25:0] count_d;
     reg  [25:0] count_c;
+    reg  [16:0] reach_held;
+    reg         rows_done;
 
     wire        visit_fresh   = (visit_row == -9'sd240) & (visit_column == -7'sd31);
     wire        boundary_seen = ~in_ellipse & ((state == S_SEEK_DECIDE) | (state == S_SEEK_BACK) | (state == S_SCAN));
     wire        count_start   = (state == S_NEXT_CHANNEL) & exit_from_row & visit_whole & ~counting & ~count_done
                               & (d_value[45:22] == 24'd0) & (shell != 4'd8);
-    wire [25:0] outward_reach = {8'd0, outward_square} << {row_shift, 1'b0};
+    wire [16:0] outward_reach = outward_square[16:0] << {row_shift, 1'b0};
     wire        count_clears  = (count_shell <= 4'd8) & (outside_least > count_d)
-                              & ((row == $signed(row_top)) | (outward_reach > count_c));
+                              & (rows_done | ({9'd0, reach_held} > count_c));
     wire        skip_channel  = (shell < skip_until[4 * channel +: 4]);
     wire        walk_wraps    = (state == S_NEXT_CHANNEL) & (channels_above == 16'd0)
                               & ((shell == 4'd8) | (walk_channels == 16'd0));
@@ -740,6 +742,8 @@ module walk_engine (
             count_shell   <= 4'd0;
             count_d       <= 26'd0;
             count_c       <= 26'd0;
+            reach_held    <= 17'd0;
+            rows_done     <= 1'b0;
         end else if (!enable || (state == S_STEP_START) || (state == S_DWELL_MASKS) || saved_valid) begin
             skip_until  <= 64'd0;
             visit_whole <= 1'b0;
@@ -768,6 +772,8 @@ module walk_engine (
                 count_shell <= shell + 4'd1;
                 count_d     <= {d_value[24:0], 1'b0};
                 count_c     <= scale[25:0];
+                reach_held  <= outward_reach;
+                rows_done   <= (row == $signed(row_top));
             end else if (counting) begin
                 if (count_clears) begin
                     count_shell <= count_shell + 4'd1;
