@@ -737,20 +737,46 @@ Walk throughput
 ~~~~~~~~~~~~~~~
 
 Each pass needs at most 16 new walk cells in the 1,200 cycles of the pass
-before, and within a row the scheduler evaluates about one grid position every
-two cycles. It can therefore pass over about 37 positions for every cell it
-issues before a pass has to wait. Each row starts on its anchor, and the
-code moves there from where the last row ended in steps of 64, 8, 4, 2 or 1
-code units, three cycles each. Each shell visits again every row with
-j^2 h^2 <= (k + 1) c, because a row beyond holds no cell of shell k, so a
-channel with few cells per row costs more cycles per cell. A channel with D < 4c has no cell in a row but the
-anchor, and the scheduler then tests the anchor alone.
+before, and the cell builder takes about 45 cycles for each of them. The walk
+holds one cell ahead of the builder, so any stretch of more than about 480
+cycles at 16 lanes (660 at 12) in which the walk issues no cell delays a pass.
+The walk evaluates about one grid position every two cycles.
 
-Narrow and thin channels can therefore delay passes. The walk sets a channel
-up once per shell visit, with two table reads and five serial products, about
-86 cycles, and a narrow channel's visits often find one cell or none. A thin
-tilted channel's rows hold one cell each, so every shell walks its inner rows
-and their anchor moves again.
+A shell visit starts with the channel setup: two table reads and the serial
+products for D, the centre, (k + 1) c, -kD and, when 4c <= D < 128c, the
+anchor-only test 56c - (k + 1) D. A product drops the leading multiplier bits
+that only repeat the sign, four at a time, and the block product runs during
+the covariance read. A visit takes every row with j^2 h^2 <= (k + 1) c.
+
+Rows are reached as follows:
+
+* A row starts from the previous row's anchor plus the last anchor step. The
+  code moves there in moves of 64, 32, 16, 8, 4, 2 or 1 code units, one per
+  cycle, without reading the flags. The anchor search then corrects the
+  guess, so the anchor does not depend on it. A search move takes three
+  cycles, and a final move of one unit ends the search at once.
+* The row's first inside column and the end of its inner cells (q < kD) are
+  taken from the row before. The walk moves in column steps to one column
+  left of the first and to the last inner column, and then searches one
+  column at a time.
+* In a shell that holds anchors only (D < 4c, or 56c > (k + 1) D), the anchor
+  of row j has D (hj)^2 / c <= q < D (hj)^2 / c + c / 4. When an anchor below
+  the centre has q + c / 4 < kD, no row from there to its mirror row holds a
+  cell of shell k, and the walk goes on from the mirror row. The point
+  reflection keeps q and negates GX and GY. The test uses the power of two at
+  or above c / 4.
+
+After a visit of shell k that the walk has followed from its first row, the
+walk counts the shells that are shown to be empty and passes over the
+channel in them. The lowest q - kD among the first cells outside the shell on
+either side of each row (the anchor when the whole row is outside) is kept.
+In a shell of anchors only, 56c - (k + 1) D also counts. Shell k + 1 + t is
+empty when that lowest value exceeds (t + 2) D and (h (J + 1))^2 > (k + 2 + t) c
+for the last row J that the visit walked, or J is the row limit. The count
+runs one shell per cycle, only for D < 2^22, and it is cleared at every step
+start, at every write of word 0 or 1 while the search runs and when the walk starts
+again from shell 0. The walk order and the cells are those of the shell walk
+above.
 
 ``scripts/pass_intervals.py`` runs the scheduler alone with N = 1, every lane
 in use, no clock correction and no detection, at 12 and 16 lanes. Its narrow
@@ -767,26 +793,27 @@ longest intervals between pass starts, in cycles:
      - 12 lanes
      - 16 lanes
    * - narrow sets, worst of ten
-     - 4,602
-     - 4,861
+     - 1,559
+     - 1,888
    * - a = 2,701, b = 415, c = 64 (above)
-     - 2,051
-     - 2,168
+     - 1,200
+     - 1,356
    * - a = 2,701, b = -415, c = 64
-     - 2,855
-     - 2,807
+     - 1,200
+     - 1,473
    * - a = 2,694, b = 415, c = 64 (D = 191, 47 cells)
-     - 2,869
-     - 3,701
+     - 1,200
+     - 1,200
    * - wide sets, worst of five
-     - 2,928
-     - 3,451
+     - 1,522
+     - 1,796
 
-On the narrow sets the channel setup takes about half of the cycles in which
-the cell builder waits for a cell. In the bench the ellipse run starts five
-passes late (longest interval 2,041 cycles), the spi run three (2,001
-cycles) and the update run at dwell 1 two (1,280 cycles). The workload runs without a late pass. Lane counts of 13 to 15 are
-not characterized.
+Passes therefore still start late on some sets, mostly at 16 lanes. On a
+narrow set with 15 channels the channel setup of the visits that hold cells
+takes about half of the cycles in which the builder waits. On wide and
+tilted channels the late passes follow shells whose inner rows hold no cell
+of the shell, at 25 to 30 cycles per row. The workload runs without a late
+pass. Lane counts of 13 to 15 are not characterized.
 
 A walk continues across dwells, each dwell taking the next 96 x Lu cells,
 less 9 (or Lu when Lu <= 9) for each slot that holds a confirm group. A

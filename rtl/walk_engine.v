@@ -519,8 +519,8 @@ module walk_engine (
 
     // A row's first inside column and the end of its inner cells lie near those of the row
     // before, so the walk moves next to them in column steps without reading the flags and
-    // then searches one column at a time. The cells inside shell k + 1 form one run in a row, and
-    // those inside shell k one run within it, so the search from any column finds the same
+    // then searches one column at a time. The cells with q < (k + 1) D form one run in a row,
+    // and those with q < kD one run within it, so the search from any column finds the same
     // ends.
     wire signed [6:0] skip_target  = skip_guess - 7'sd1;
     wire signed [6:0] left_target  = (left_guess > first_column) ? (left_guess - 7'sd1) : left_guess;

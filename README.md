@@ -81,16 +81,21 @@ buffering, late passes on narrow and thin channels, the clock update's
 noise for finer Doppler steps, and the SRAM pins whose registers the RTL
 shares. None of them is a sign-off check.
 
-Passes start late on narrow and thin channels (specification, Walk
-throughput). `scripts/pass_intervals.py`, which runs the scheduler alone at
-12 and 16 lanes, gives a longest interval between pass starts of 4,602 and
-4,861 cycles against 1,200, on a set of 15 channels with code standard
-deviations of 1 to 6 units. Most of the wait is the channel setup of each
-shell visit, and on thin tilted channels the rows that every shell walks
-again. Trial x41 (runs/x41_walk_speed.rst, with its RTL as a patch) brings
-those figures to 2,363 and 2,623 cycles and the worst thin channel from
-2,869 and 3,701 to 2,700 and 3,428 cycles, for 875 scheduler cells that
-the utilization target leaves no room for, so it is not in the layout.
+Passes still start late on some narrow, wide and thin tilted channel sets,
+mostly at 16 lanes (specification, Walk throughput). The walk of this commit
+starts each row from the last anchor step, reuses the previous row's column
+ends, leaves out the inner rows of shells that hold anchors only and passes
+over shells that a visit has shown empty, on top of trial x41's shorter
+products. `scripts/pass_intervals.py`, which runs the scheduler alone, gives
+a longest interval between pass starts of 1,559 cycles at 12 lanes and 1,888
+at 16 lanes (narrow set a6), against 1,200 and down from 4,602 and 4,861, and
+the a = 2,694 thin tilted channel now runs on time at both lane counts. The
+remaining wait is the channel setup of the visits that hold cells, and rows
+without a cell of the shell on wide and tilted channels. Synthesized alone
+with the flow's settings, the scheduler grows from 17,258 to 20,827 cells
+(223,105 to 263,663 um^2, 1,781 to 2,029 flops), which the 52% utilization
+target has not been checked against, and its logic has only been timed
+unplaced (no negative slack at the slow corner, worst +0.67 ns).
 
 Weak points of the current design and bench, found while the repairs of
 this RTL were made:
