@@ -68,6 +68,8 @@ module walk_engine (
     localparam [5:0] S_ROW_START     = 6'd20;
     localparam [5:0] S_SEEK_CLAMP    = 6'd21;
     localparam [5:0] S_SEEK_DECIDE   = 6'd22;
+    localparam [5:0] S_MUL_SIDES     = 6'd23;
+    localparam [5:0] S_GLIDE         = 6'd24;
     localparam [5:0] S_SEEK_LEFT     = 6'd25;
     localparam [5:0] S_SEEK_BACK     = 6'd26;
     localparam [5:0] S_SCAN          = 6'd27;
@@ -90,6 +92,9 @@ module walk_engine (
     localparam [5:0] S_GROUP_TEST    = 6'd42;
     localparam [5:0] S_GROUP_MOVE    = 6'd43;
     localparam [5:0] S_SHIFT         = 6'd44;
+    localparam [5:0] S_REFLECT       = 6'd45;
+    localparam [5:0] S_REFLECTED     = 6'd46;
+    localparam [5:0] S_GUIDE         = 6'd47;
 
     localparam [1:0] PURPOSE_SCAN  = 2'd0;
     localparam [1:0] PURPOSE_VISIT = 2'd1;
@@ -104,6 +109,7 @@ module walk_engine (
     localparam [3:0] MUL_U      = 4'd6;
     localparam [3:0] MUL_W      = 4'd7;
     localparam [3:0] MUL_Q      = 4'd8;
+    localparam [3:0] MUL_SIDES  = 4'd9;
 
     localparam [2:0] OP_CLEAR   = 3'd0;
     localparam [2:0] OP_LOAD_GX = 3'd1;
@@ -112,6 +118,7 @@ module walk_engine (
     localparam [2:0] OP_ROW     = 3'd4;
     localparam [2:0] OP_JUMP    = 3'd5;
     localparam [2:0] OP_UNIT    = 3'd6;
+    localparam [2:0] OP_REFLECT = 3'd7;
 
     localparam [14:0] MODULUS      = 15'd16368;
     localparam [24:0] MODULUS_32   = 25'd523776;
@@ -177,6 +184,7 @@ module walk_engine (
     reg [2:0]         row_shift;
     reg               leap_ok;
     reg               single_cell;
+    reg               sides_test;
     reg [15:0]        code_centre;
     reg [15:0]        dopp_centre;
     reg [4:0]         prn;
@@ -188,6 +196,18 @@ module walk_engine (
     reg signed [8:0]  row;
     reg signed [5:0]  column;
     reg signed [13:0] row_offset;
+    reg signed [13:0] anchor_code;
+    reg signed [13:0] anchor_delta;
+    reg signed [14:0] glide_left;
+    reg signed [6:0]  left_guess;
+    reg signed [6:0]  skip_guess;
+    reg               left_known;
+    reg               skip_known;
+    reg               guided_left;
+    reg               guided_skip;
+    reg               past_inner;
+    reg signed [6:0]  guide_target;
+    reg [5:0]         guide_return;
     reg signed [8:0]  visit_row;
     reg signed [6:0]  visit_column;
     reg [5:0]         shift_return;
@@ -366,6 +386,13 @@ module walk_engine (
                 mul_y      = {corner_code[13:0], 8'd0};
                 mul_mx     = {22'd0, coef_a};
             end
+            MUL_SIDES: begin
+                mul_x      = {7'd56, 15'd0};
+                mul_y      = {2'd0, shell_plus_one, 15'd0};
+                mul_length = 5'd7;
+                mul_mx     = {22'd0, coef_c};
+                mul_my     = {1'b0, d_value[41:0]};
+            end
             default: begin
                 mul_x      = {corner_code[13:0], 8'd0};
                 mul_y      = {corner_dopp_back[13:0], 8'd0};
@@ -419,11 +446,13 @@ module walk_engine (
 
     code_reducer #(
         .VALUE_WIDTH (25),
-        .TOP_SHIFT   (10)
+        .TOP_SHIFT   (10),
+        .LOW_SHIFT   (5)
     ) u_reducer (
         .clk       (clk),
         .rst_n     (rst_n),
         .start     (reduce_start),
+        .low_value (state != S_DWELL_MASKS),
         .value     ((state == S_DWELL_MASKS) ? bias_value : centre_value),
         .remainder (reduced),
         .busy      (reduce_busy)
@@ -439,7 +468,7 @@ module walk_engine (
     wire       slope_pending;
     wire [4:0] anchor_right;
     wire [4:0] anchor_left;
-    reg  [1:0] unit_shift;
+    reg  [2:0] unit_shift;
     wire       in_ellipse;
     wire       emit;
 
@@ -498,6 +527,20 @@ module walk_engine (
     wire [25:0] limit_shifted = form[25:0] >> {row_shift, 1'b0};
     wire [15:0] limit_value   = (limit_shifted[25:16] != 10'd0) ? 16'hffff : limit_shifted[15:0];
 
+    // (k + 2) c for the empty shell count, kept in scale, which is free once the centre is known
+    wire [25:0] next_scaled;
+
+    prefix_adder #(
+        .WIDTH (26)
+    ) u_next_adder (
+        .a         (form[25:0]),
+        .b         ({5'd0, coef_c}),
+        .carry_in  (1'b0),
+        .sum       (next_scaled),
+        .carry_out ()
+    );
+
+
     // Doppler step from the tilt: the largest h of 16, 8, 4 and 2 with abs(b) h <= 4c, else 1
     wire [20:0] b_magnitude = coef_b[20] ? (21'd0 - coef_b) : coef_b;
     wire [22:0] b_wide      = {2'd0, b_magnitude};
@@ -516,8 +559,23 @@ module walk_engine (
     wire signed [6:0] column_wide  = {column[5], column};
     wire              left_open    = (column_wide > first_column);
     wire              right_open   = (column != 6'sd31);
-    wire              left_leap    = leap_ok & (column_wide >= first_column + 7'sd8);
-    wire              right_leap   = leap_ok & (column <= 6'sd23);
+    wire              left_leap    = leap_ok & ~guided_left & (column_wide >= first_column + 7'sd8);
+    wire              right_leap   = leap_ok & ~guided_skip & (column <= 6'sd23);
+
+    // A row's first inside column and the end of its inner cells lie near those of the row
+    // before, so the walk moves next to them in column steps without reading the flags and
+    // then searches one column at a time. The cells with q < (k + 1) D form one run in a row,
+    // and those with q < kD one run within it, so the search from any column finds the same
+    // ends.
+    wire signed [6:0] skip_target  = skip_guess - 7'sd1;
+    wire signed [6:0] left_target  = (left_guess > first_column) ? (left_guess - 7'sd1) : left_guess;
+    wire              left_guide   = left_known & (left_target < column_wide) & (left_target >= first_column);
+    wire              skip_guide   = skip_known & ~guided_skip & (skip_target > column_wide + 7'sd1);
+    wire signed [6:0] guide_span   = guide_target - column_wide;
+    wire [6:0]        guide_length = guide_span[6] ? (7'd0 - guide_span) : guide_span;
+    wire              guide_jump   = (guide_length >= 7'd8);
+    wire [2:0]        guide_size   = (guide_length >= 7'd4) ? 3'd5 : (guide_length >= 7'd2) ? 3'd4 : 3'd3;
+    wire [5:0]        guide_step   = guide_jump ? 6'd8 : (6'd1 << (guide_size - 3'd3));
     wire              inner        = in_ellipse & ~emit;
 
     wire [5:0] row_exit_state = ((row == $signed(row_top)) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
@@ -536,24 +594,77 @@ module walk_engine (
                 next_channel = choice[3:0];
     end
 
-    // a state that reads the flags waits until they show the last command
+    // A state that reads the flags waits until they show the last command. Row moves
+    // between rows at a fixed code read only the row bound, not the anchor flags.
     wire reads_flags = (state == S_SEEK_DECIDE) | (state == S_SEEK_LEFT) | (state == S_SEEK_BACK) | (state == S_SCAN)
                      | (state == S_SKIP) | (state == S_SKIP_BACK) | (state == S_GROUP_TEST);
-    wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_SHIFT);
-    wire waiting     = (reads_flags & eval_pending) | (reads_rows & (eval_pending | slope_pending | square_pending));
+    wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_REFLECTED);
+    // empty shells
+    reg  [63:0] skip_until;
+    reg         visit_whole;
+    reg         exit_from_row;
+    reg  [25:0] outside_least;
+    reg         counting;
+    reg         count_done;
+    reg  [3:0]  count_shell;
+    reg  [25:0] count_d;
+    reg  [25:0] count_c;
+    reg  [16:0] reach_held;
+    reg         rows_done;
+
+    wire        visit_fresh   = (visit_row == -9'sd240) & (visit_column == -7'sd31);
+    wire        boundary_seen = ~in_ellipse & ((state == S_SEEK_DECIDE) | (state == S_SEEK_BACK) | (state == S_SCAN));
+    wire        count_start   = (state == S_NEXT_CHANNEL) & exit_from_row & visit_whole & ~counting & ~count_done
+                              & (d_value[45:22] == 24'd0) & (shell != 4'd8);
+    wire [16:0] outward_reach = outward_square[16:0] << {row_shift, 1'b0};
+    wire        count_clears  = (count_shell <= 4'd8) & (outside_least > count_d)
+                              & (rows_done | ({9'd0, reach_held} > count_c));
+    wire        skip_channel  = (shell < skip_until[4 * channel +: 4]);
+    wire        walk_wraps    = (state == S_NEXT_CHANNEL) & (channels_above == 16'd0)
+                              & ((shell == 4'd8) | (walk_channels == 16'd0));
+
+    wire waiting     = (reads_flags & eval_pending) | (reads_rows & (eval_pending | square_pending))
+                     | ((state == S_SHIFT) & (eval_pending | slope_pending | square_pending))
+                     | count_start | counting;
 
     // the largest anchor move of 64, 8, 4, 2 or 1 units that stays short of the chord centre
     wire [4:0]  anchor_flags = anchor_right[0] ? anchor_right : anchor_left;
     wire        anchor_jump  = anchor_flags[4];
     wire [1:0]  anchor_size  = anchor_flags[3] ? 2'd3 : anchor_flags[2] ? 2'd2 : anchor_flags[1] ? 2'd1 : 2'd0;
     wire [13:0] anchor_units = anchor_jump ? 14'd64 : (14'd1 << anchor_size);
+    wire signed [13:0] shift_offset = anchor_right[0] ? (row_offset + $signed(anchor_units))
+                                    : anchor_left[0]  ? (row_offset - $signed(anchor_units)) : row_offset;
+    wire        shift_final  = ~(anchor_right[0] | anchor_left[0]) | (~anchor_jump & (anchor_size == 2'd0));
+
+    // Inner rows of a shell that holds anchors only. The anchor of row j has
+    // D (hj)^2 / c <= q < D (hj)^2 / c + c / 4, so when q + c / 4 < kD at the anchor of a row
+    // below the centre, no row from there to its mirror row holds a cell of shell k. The
+    // test uses the power of two at or above c / 4.
+    reg [47:0] quarter_mask;
+    integer    bit_index;
+
+    always @(*) begin
+        quarter_mask = 48'd0;
+        for (bit_index = 0; bit_index < 48; bit_index = bit_index + 1)
+            quarter_mask[bit_index] = (({11'd0, coef_c} - 32'd1) >> (bit_index + 2)) == 32'd0;
+    end
+
+    wire deep_inner = form[48] & (|(~form[47:0] & quarter_mask));
+
+    // moves of known length towards the predicted anchor, one per cycle
+    wire [14:0] glide_magnitude = glide_left[14] ? (15'd0 - glide_left) : glide_left;
+    wire        glide_jump      = (glide_magnitude >= 15'd64);
+    wire [2:0]  glide_size      = (glide_magnitude >= 15'd32) ? 3'd5 : (glide_magnitude >= 15'd16) ? 3'd4
+                                : (glide_magnitude >= 15'd8) ? 3'd3 : (glide_magnitude >= 15'd4) ? 3'd2
+                                : (glide_magnitude >= 15'd2) ? 3'd1 : 3'd0;
+    wire [13:0] glide_units     = glide_jump ? 14'd64 : (14'd1 << glide_size);
 
     // evaluator control from the current flags
     always @(*) begin
         eval_op      = OP_COLUMN;
         eval_advance = 1'b0;
         eval_back    = 1'b0;
-        unit_shift   = anchor_size;
+        unit_shift   = {1'b0, anchor_size};
         case (state)
             S_EVAL_CLEAR: begin
                 eval_op      = OP_CLEAR;
@@ -579,8 +690,14 @@ module walk_engine (
             S_SEEK_BACK: begin
                 eval_advance = ~in_ellipse;
             end
+            S_GUIDE: begin
+                eval_op      = guide_jump ? OP_JUMP : OP_UNIT;
+                unit_shift   = guide_size;
+                eval_back    = guide_span[6];
+                eval_advance = (guide_span != 7'sd0);
+            end
             S_SCAN: begin
-                eval_op      = (~emit & right_leap) ? OP_JUMP : OP_COLUMN;
+                eval_op      = (~emit & right_leap & ~skip_guide) ? OP_JUMP : OP_COLUMN;
                 eval_advance = in_ellipse & ~(emit & cell_valid) & ~(emit & slot_fills) & right_open & ~single_cell;
             end
             S_SKIP: begin
@@ -600,6 +717,16 @@ module walk_engine (
             S_ROW_UP: begin
                 eval_op      = OP_ROW;
                 eval_advance = 1'b1;
+            end
+            S_REFLECT: begin
+                eval_op      = OP_REFLECT;
+                eval_advance = 1'b1;
+            end
+            S_GLIDE: begin
+                eval_op      = glide_jump ? OP_JUMP : OP_UNIT;
+                unit_shift   = glide_size;
+                eval_back    = glide_left[14];
+                eval_advance = (glide_left != 15'sd0);
             end
             S_SHIFT: begin
                 eval_op      = anchor_jump ? OP_JUMP : OP_UNIT;
@@ -641,6 +768,71 @@ module walk_engine (
     wire stopped       = (state == S_IDLE) & ~table_req & ~cell_valid & ~group_mode;
 
     assign parked = walk_quiet & (enable ? (waiting_start | holding) : stopped);
+
+    // Empty shells, as seen from a whole visit of shell k, with the form at q - kD. Each row is
+    // convex in q, so the first cells outside the shell on either side are its lowest
+    // outside it, and a row beyond the last one walked holds no q below D (h (J + 1))^2 / c.
+    // Shell k + 1 + t is empty when every such cell has q - kD > (t + 2) D and
+    // (h (J + 1))^2 > (k + 2 + t) c, and in a shell of anchors only the other cells count
+    // with 56c - (k + 1) D. After the visit the walk counts the empty shells, one a cycle,
+    // and passes over the channel until the first shell it could not clear. Channels with
+    // D >= 2^22 are always visited.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skip_until    <= 64'd0;
+            visit_whole   <= 1'b0;
+            exit_from_row <= 1'b0;
+            outside_least <= 26'h3ffffff;
+            counting      <= 1'b0;
+            count_done    <= 1'b0;
+            count_shell   <= 4'd0;
+            count_d       <= 26'd0;
+            count_c       <= 26'd0;
+            reach_held    <= 17'd0;
+            rows_done     <= 1'b0;
+        end else if (!enable || (state == S_STEP_START) || (state == S_DWELL_MASKS) || saved_valid) begin
+            skip_until  <= 64'd0;
+            visit_whole <= 1'b0;
+            counting    <= 1'b0;
+            count_done  <= 1'b0;
+        end else begin
+            if (!waiting) begin
+                exit_from_row <= (state == S_ROW_START) | (state == S_SEEK_DECIDE) | (state == S_SCAN)
+                               | (state == S_RESUME) | (state == S_REFLECTED);
+                if ((state == S_EVAL_CLEAR) && visit_fresh)
+                    visit_whole <= 1'b1;
+                if ((state == S_MUL_ROW) && visit_fresh)
+                    outside_least <= 26'h3ffffff;
+                if ((state == S_MUL_SIDES) && visit_fresh && mul_idle && form_positive && (form[48:26] == 23'd0))
+                    outside_least <= form[25:0];
+                if (boundary_seen && (form[48:26] == 23'd0) && (form[25:0] < outside_least))
+                    outside_least <= form[25:0];
+                if (state != S_NEXT_CHANNEL)
+                    count_done <= 1'b0;
+                if (walk_wraps)
+                    skip_until <= 64'd0;
+            end
+
+            if (count_start) begin
+                counting    <= 1'b1;
+                count_shell <= shell + 4'd1;
+                count_d     <= {d_value[24:0], 1'b0};
+                count_c     <= scale[25:0];
+                reach_held  <= outward_reach;
+                rows_done   <= (row == $signed(row_top));
+            end else if (counting) begin
+                if (count_clears) begin
+                    count_shell <= count_shell + 4'd1;
+                    count_d     <= count_d + d_value[25:0];
+                    count_c     <= count_c + {5'd0, coef_c};
+                end else begin
+                    skip_until[4 * channel +: 4] <= count_shell;
+                    counting                     <= 1'b0;
+                    count_done                   <= 1'b1;
+                end
+            end
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -689,6 +881,7 @@ module walk_engine (
             row_shift         <= 3'd4;
             leap_ok           <= 1'b1;
             single_cell       <= 1'b0;
+            sides_test        <= 1'b0;
             code_centre       <= 16'd0;
             dopp_centre       <= 16'd0;
             prn               <= 5'd0;
@@ -698,6 +891,18 @@ module walk_engine (
             row               <= 9'sd0;
             column            <= 6'sd0;
             row_offset        <= 14'sd0;
+            anchor_code       <= 14'sd0;
+            anchor_delta      <= 14'sd0;
+            glide_left        <= 15'sd0;
+            left_guess        <= 7'sd0;
+            skip_guess        <= 7'sd0;
+            left_known        <= 1'b0;
+            skip_known        <= 1'b0;
+            guided_left       <= 1'b0;
+            guided_skip       <= 1'b0;
+            past_inner        <= 1'b0;
+            guide_target      <= 7'sd0;
+            guide_return      <= S_IDLE;
             visit_row         <= 9'sd0;
             visit_column      <= 7'sd0;
             shift_return      <= S_IDLE;
@@ -836,7 +1041,7 @@ module walk_engine (
                             state <= S_END_TOKEN;
                         end else if (live) begin
                             state <= S_RESUME;
-                        end else if (!walk_channels[channel]) begin
+                        end else if (!walk_channels[channel] || skip_channel) begin
                             state <= S_NEXT_CHANNEL;
                         end else begin
                             purpose <= PURPOSE_VISIT;
@@ -880,7 +1085,9 @@ module walk_engine (
                             scale       <= {15'd0, reference_block - table_word[47:32]};
                             if ((purpose == PURPOSE_GROUP)
                                 || (enable_seen && !found_dwell[target] && !confirming_dwell[target])) begin
-                                state <= S_READ1;
+                                mul_op    <= MUL_SCALE;
+                                mul_start <= 1'b1;
+                                state     <= S_READ1;
                             end else if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= 1'b0;
                                 walk_channels[target]   <= 1'b0;
@@ -903,6 +1110,14 @@ module walk_engine (
                             coef_a    <= {1'b0, covariance_word[19:0]} + {1'b0, p11_dwell};
                             coef_b    <= $signed({covariance_word[39], covariance_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
                             coef_c    <= {1'b0, covariance_word[59:40]} + {1'b0, p22_dwell};
+                            state     <= S_MUL_SCALE;
+                        end
+                    end
+
+                    // the scale product runs during the covariance read
+                    S_MUL_SCALE: begin
+                        if (mul_idle) begin
+                            scale     <= form[30:0];
                             mul_op    <= MUL_D;
                             mul_start <= 1'b1;
                             state     <= S_MUL_D;
@@ -911,10 +1126,11 @@ module walk_engine (
 
                     S_MUL_D: begin
                         if (mul_idle) begin
-                            d_value     <= form[45:0];
-                            row_shift   <= step_choice;
-                            leap_ok     <= chord_wide;
-                            single_cell <= chord_narrow;
+                            d_value      <= form[45:0];
+                            row_shift    <= step_choice;
+                            leap_ok      <= chord_wide;
+                            single_cell  <= chord_narrow;
+                            sides_test   <= ~chord_narrow & ~chord_wide;
                             if (purpose == PURPOSE_SCAN) begin
                                 degenerate_mask[target] <= ~form_positive | ~walk_channels[target];
                                 walk_channels[target]   <= form_positive & walk_channels[target];
@@ -928,19 +1144,10 @@ module walk_engine (
                                     state                 <= S_NEXT_CHANNEL;
                                 end
                             end else begin
-                                mul_op    <= MUL_SCALE;
+                                mul_op    <= MUL_PROP;
                                 mul_start <= 1'b1;
-                                state     <= S_MUL_SCALE;
+                                state     <= S_MUL_PROP;
                             end
-                        end
-                    end
-
-                    S_MUL_SCALE: begin
-                        if (mul_idle) begin
-                            scale     <= form[30:0];
-                            mul_op    <= MUL_PROP;
-                            mul_start <= 1'b1;
-                            state     <= S_MUL_PROP;
                         end
                     end
 
@@ -964,9 +1171,27 @@ module walk_engine (
                     S_MUL_ROW: begin
                         if (mul_idle) begin
                             row_limit <= limit_value;
-                            mul_op    <= MUL_OFFSET;
+                            scale     <= {5'd0, next_scaled};
                             mul_start <= 1'b1;
-                            state     <= S_MUL_OFFSET;
+                            if (sides_test) begin
+                                mul_op <= MUL_SIDES;
+                                state  <= S_MUL_SIDES;
+                            end else begin
+                                mul_op <= MUL_OFFSET;
+                                state  <= S_MUL_OFFSET;
+                            end
+                        end
+                    end
+
+                    // A cell beside the anchor lies 7.5 units or more from the chord centre, so
+                    // q >= 56.25c there. The form holds 56c - (k + 1) D. Above 0 the shell holds
+                    // anchors only and the walk tests one cell per row.
+                    S_MUL_SIDES: begin
+                        if (mul_idle) begin
+                            single_cell  <= form_positive;
+                            mul_op       <= MUL_OFFSET;
+                            mul_start    <= 1'b1;
+                            state        <= S_MUL_OFFSET;
                         end
                     end
 
@@ -982,6 +1207,13 @@ module walk_engine (
                         row        <= 9'sd0;
                         column     <= 6'sd0;
                         row_offset <= 14'sd0;
+                        anchor_code  <= 14'sd0;
+                        anchor_delta <= 14'sd0;
+                        left_known   <= 1'b0;
+                        skip_known   <= 1'b0;
+                        guided_left  <= 1'b0;
+                        guided_skip  <= 1'b0;
+                        past_inner   <= 1'b0;
                         if (visit_row > 9'sd0)
                             state <= S_NAV_UP;
                         else if (visit_row < 9'sd0)
@@ -1011,13 +1243,43 @@ module walk_engine (
                         end
                     end
 
+                    // a move of one unit that may not be followed by a second one ends on the anchor
                     S_SHIFT: begin
-                        if (anchor_right[0])
-                            row_offset <= row_offset + $signed(anchor_units);
-                        else if (anchor_left[0])
-                            row_offset <= row_offset - $signed(anchor_units);
-                        else
+                        row_offset <= shift_offset;
+                        if (shift_final) begin
+                            guided_left <= 1'b0;
+                            guided_skip <= 1'b0;
+                            past_inner  <= 1'b0;
+                            anchor_code <= shift_offset;
+                            if (shift_return == S_SEEK_DECIDE)
+                                anchor_delta <= shift_offset - anchor_code;
                             state <= shift_return;
+                        end
+                    end
+
+                    // the walk goes on from the mirror row, at the mirror point
+                    S_REFLECT: begin
+                        row         <= 9'sd0 - row;
+                        column      <= 6'sd0 - column;
+                        row_offset  <= 14'sd0 - row_offset;
+                        anchor_code <= 14'sd0 - row_offset;
+                        state       <= S_REFLECTED;
+                    end
+
+                    S_REFLECTED: begin
+                        state <= row_exit_state;
+                    end
+
+                    S_GLIDE: begin
+                        if (glide_left == 15'sd0) begin
+                            state <= S_SHIFT;
+                        end else if (glide_left[14]) begin
+                            row_offset <= row_offset - $signed(glide_units);
+                            glide_left <= glide_left + $signed({1'b0, glide_units});
+                        end else begin
+                            row_offset <= row_offset + $signed(glide_units);
+                            glide_left <= glide_left - $signed({1'b0, glide_units});
+                        end
                     end
 
                     S_ROW_START: begin
@@ -1040,10 +1302,25 @@ module walk_engine (
                     // has issued, so a start beyond shell k ends the row. A channel with one
                     // cell per row holds at most its anchor.
                     S_SEEK_DECIDE: begin
-                        if (in_ellipse)
-                            state <= (left_open && !single_cell) ? S_SEEK_LEFT : S_SCAN;
-                        else
+                        if (!in_ellipse) begin
                             state <= row_exit_state;
+                        end else if (!left_open || single_cell) begin
+                            state <= S_SCAN;
+                        end else if (left_guide) begin
+                            guided_left  <= 1'b1;
+                            guide_target <= left_target;
+                            guide_return <= S_SEEK_LEFT;
+                            state        <= S_GUIDE;
+                        end else begin
+                            state <= S_SEEK_LEFT;
+                        end
+                    end
+
+                    S_GUIDE: begin
+                        if (guide_span == 7'sd0)
+                            state <= guide_return;
+                        else
+                            column <= guide_span[6] ? (column - $signed(guide_step)) : (column + $signed(guide_step));
                     end
 
                     // leap left while inside, then step back to the first inside column
@@ -1054,24 +1331,44 @@ module walk_engine (
                             column <= column - 6'sd8;
                         else if (left_open)
                             column <= column - 6'sd1;
-                        else
-                            state <= S_SCAN;
+                        else begin
+                            left_guess <= column_wide;
+                            left_known <= 1'b1;
+                            state      <= S_SCAN;
+                        end
                     end
 
                     S_SEEK_BACK: begin
-                        if (in_ellipse)
-                            state <= S_SCAN;
-                        else
+                        if (in_ellipse) begin
+                            left_guess <= column_wide;
+                            left_known <= 1'b1;
+                            state      <= S_SCAN;
+                        end else
                             column <= column + 6'sd1;
                     end
 
                     // leap over the inner ellipse
                     S_SCAN: begin
+                        if ((!in_ellipse || emit) && past_inner) begin
+                            skip_guess <= column_wide;
+                            skip_known <= 1'b1;
+                            past_inner <= 1'b0;
+                        end
+                        if (in_ellipse && !emit && !single_cell)
+                            past_inner <= 1'b1;
                         if (!in_ellipse) begin
                             state <= row_exit_state;
                         end else if (!emit) begin
-                            if (single_cell) begin
+                            if (single_cell && row[8] && deep_inner) begin
+                                state <= S_REFLECT;
+                            end else if (single_cell) begin
                                 state <= row_exit_state;
+                            end else if (skip_guide) begin
+                                column       <= column + 6'sd1;
+                                guided_skip  <= 1'b1;
+                                guide_target <= skip_target;
+                                guide_return <= S_SKIP;
+                                state        <= S_GUIDE;
                             end else if (right_leap) begin
                                 column <= column + 6'sd8;
                                 state  <= S_SKIP;
@@ -1134,13 +1431,16 @@ module walk_engine (
                         end
                     end
 
-                    // the new row starts at column 0 on its anchor
+                    // The new row starts at column 0 on its anchor. The code first moves back to
+                    // the last anchor plus the last anchor step without reading the flags, and
+                    // the shift then corrects the guess, so any guess gives the same anchor.
                     S_ROW_UP: begin
                         row          <= row + 9'sd1;
                         column       <= 6'sd0;
                         row_offset   <= row_offset + {{5{column[5]}}, column, 3'd0};
+                        glide_left   <= {anchor_delta[13], anchor_delta} - {{6{column[5]}}, column, 3'd0};
                         shift_return <= S_SEEK_DECIDE;
-                        state        <= S_SHIFT;
+                        state        <= S_GLIDE;
                     end
 
                     S_NEXT_CHANNEL: begin
