@@ -493,3 +493,36 @@ table.
      - 63,410 (r35's netlist)
      - 2186.9 x 2188.6
      - r35_sram_leaves.rst
+   * - r40
+     - 12
+     - make gds in a clean clone at 843345e from an empty build folder (the RTL repairs); stopped in global route by GRT-0116 (3 tracks over) after the repairs
+     - -1.205 (flow, after the global route's setup repair)
+     - not read
+     - -0.759 (flow)
+     - 3 after the repairs
+     - not routed
+     - 63,173
+     - 2186.9 x 2188.6
+     - r40_repairs.rst
+   * - r40b
+     - 12
+     - make gds from r40's clock tree (copied) with 8601523's global route and 0785e64's ECO; GDS written, no sign-off
+     - -0.39 (flow, final)
+     - -1.53 (flow, final)
+     - +0.08 (flow, final)
+     - 2 after the repairs; 0 after the antenna repair
+     - 0 (router, every round)
+     - 63,173
+     - 2186.9 x 2188.6, 52.34% (final)
+     - r40_repairs.rst
+   * - x40c
+     - 12
+     - trial: r40's placement with SRAM clock pins on far macro tree nets buffered in the clock tree stage; global route stopped by its own overflow count (no congestion report for 1 track over)
+     - -1.233 (flow, after setup repair)
+     - -43.0 (flow)
+     - -0.040 (flow, from -0.699 with 2 buffers)
+     - 1 after the repairs
+     - not routed
+     - 63,173
+     - 2186.9 x 2188.6
+     - r40_repairs.rst
