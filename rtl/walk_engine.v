@@ -601,6 +601,7 @@ module walk_engine (
     wire reads_rows  = (state == S_NAV_UP) | (state == S_NAV_DOWN) | (state == S_REFLECTED);
     // empty shells
     reg  [63:0] skip_until;
+    integer     skip_index;
     reg         visit_whole;
     reg         exit_from_row;
     reg  [25:0] outside_least;
@@ -619,7 +620,8 @@ module walk_engine (
     wire [16:0] outward_reach = outward_square[16:0] << {row_shift, 1'b0};
     wire        count_clears  = (count_shell <= 4'd8) & (outside_least > count_d)
                               & (rows_done | ({9'd0, reach_held} > count_c));
-    wire        skip_channel  = (shell < skip_until[4 * channel +: 4]);
+    wire [63:0] skip_shifted  = skip_until >> {channel, 2'b00};
+    wire        skip_channel  = (shell < skip_shifted[3:0]);
     wire        walk_wraps    = (state == S_NEXT_CHANNEL) & (channels_above == 16'd0)
                               & ((shell == 4'd8) | (walk_channels == 16'd0));
 
@@ -826,7 +828,9 @@ module walk_engine (
                     count_d     <= count_d + d_value[25:0];
                     count_c     <= count_c + {5'd0, coef_c};
                 end else begin
-                    skip_until[4 * channel +: 4] <= count_shell;
+                    for (skip_index = 0; skip_index < 16; skip_index = skip_index + 1)
+                        if (channel == skip_index)
+                            skip_until[4 * skip_index +: 4] <= count_shell;
                     counting                     <= 1'b0;
                     count_done                   <= 1'b1;
                 end
