@@ -526,3 +526,14 @@ table.
      - 63,173
      - 2186.9 x 2188.6
      - r40_repairs.rst
+   * - x42
+     - 12
+     - trial: x40c's clock tree from d42ed30 with the overflow count of 780ecd9, through global route; stopped there
+     - -1.23 (flow)
+     - -29.34 (flow)
+     - -0.06 (flow)
+     - 1 after the repairs; 0 after the antenna repair
+     - not routed
+     - 63,173
+     - 2186.9 x 2188.6; placed area 2,475,099 um^2
+     - r40_repairs.rst

@@ -144,6 +144,36 @@ release_stage2 to a lane word register. The GDS was written (660 s), and
 neither the sign-off command nor the project's checks were run on it,
 because the RTL had already moved on.
 
+Trials x40c and x42 take r40's placement through a clock tree stage that
+gives each SRAM whose clock pins share a macro tree net with sinks over
+100 um away an sg13g2_buf_8 of its own outside its halo (``d42ed30``). Five
+SRAMs get one (buf_ram0, buf_ram3, buf_ram4, energy_ram1 and table_ram).
+The global route's hold repair then starts from -0.699 ns instead of
+-0.924 ns and ends at -0.040 ns with two buffers and four resized cells::
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% |  -0.699 | -37.347 | u_core.u_buffer.u_buf_ram1.u_macro/A_DIN[58]
+       final |       4 |       2 |            0 |    +0.7% |  -0.040 |  -0.040 | u_core.u_buffer.u_buf_ram1.u_collar.group_mismatch[8]$_DFF_P_/SCD
+
+x40c's repair route left one track over and no congestion report, and the
+stage's own overflow count stopped on the missing file. The count now reads
+the router's final congestion table in the log (``780ecd9``), and x42 ran
+the same stage through:
+
+=========================  ===============  ===============
+grt stage                  r40b             x42
+=========================  ===============  ===============
+time                       5,232 s          2,454 s
+repairs                    4,547 s          2,203 s
+overflow after repairs     2 tracks         1 track
+setup                      -1.24 ns         -1.23 ns
+setup TNS                  -46.97 ns        -29.34 ns
+hold                       -0.76 ns         -0.06 ns
+area                       2,484,853 um^2   2,475,099 um^2
+=========================  ===============  ===============
+
+x42 was stopped after its global route, since the RTL had moved on.
+
 SPI input delays from the SCK fall, on r40's first global route with the
 flow's estimate: spi_mosi setup +6.73 ns (slow) and +6.51 ns (fast), hold
 +47.8 ns; spi_cs_n recovery +4.58 ns and removal +1.49 ns (slow), +5.56
