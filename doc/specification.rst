@@ -1840,8 +1840,8 @@ strobes. It prints FIGURE pass_cycles, energy_cycles and update_cycles.
      - idle and partial-load power against full load
 
 Mutation testing draws 30 mutants over all modules and 20 from the control
-logic. The bench catches 26 of 30 and 17 of 20 at 12 lanes (run r20, RTL of
-commit ``adcdc45``). The mutants below survive because their effect cannot be
+logic. The bench catches 26 of 30 and 18 of 20 at 12 lanes (run v43, RTL of
+commit ``cb811f1``). The mutants below survive because their effect cannot be
 seen at the pins within this specification. They are weaknesses of the
 bench, listed here rather than hidden:
 
@@ -1855,11 +1855,6 @@ bench, listed here rather than hidden:
        and never closes. The walk then sees every edge the unit gate
        passes, which changes power only, since the gate drops no edge on
        which a walk register would change.
-   * - quadratic_form anchor_step_right, ~right_sum[40] held at 0
-     - The walk reaches the same anchors in smaller steps. In the ellipse
-       run one late pass starts 3 cycles later (2,044 against 2,041 cycles
-       between pass starts), and no figure of this specification bounds
-       that interval.
    * - prefix_adder carry_propagate[137] in the form's right sum, held at 1
      - That node's propagate term feeds no later stage and no sum bit.
    * - lane_bank load_hit held at 1 for lane 4
@@ -1872,16 +1867,18 @@ bench, listed here rather than hidden:
    * - lane active held by a stuck word_valid (lane 10)
      - Only the lane's clock enable changes, because no valid word arrives
        between a pass's last word and the next start.
-   * - lane word_last without reset
-     - word_last is read only together with valid flags that are reset, and
-       the first lane clock overwrites it.
+   * - walk_engine left_guess, bit 5 inverted in its test against first_column
+     - The test picks the column from which a row's search starts. The search
+       then moves one column at a time to the same first inside column, so
+       only the cycles of the walk change, too few to delay a pass start in
+       the ellipse run's late-pass case.
 
 The write_seen mutant of spi_slave, which earlier runs listed here, is
 caught by the SPI run's check with the core and sample clocks stopped 4 to 9
 cycles after a table write, which is outside the specified timing.
 
-Coverage of the RTL by the twelve runs is 98.74% of lines and 97.82% of
-branches (run r20). The rest is unreachable defaults, saturations that need long
+Coverage of the RTL by the twelve runs is 99.00% of lines and 98.00% of
+branches (run v43). The rest is unreachable defaults, saturations that need long
 strong-signal dwells, the clock update's limits on P and the gain, a defective
 SRAM, and walk corner cases (a confirming channel with D <= 0, a saturated row
 limit, a candidate more than 4,352 units from the centre).

@@ -11,20 +11,24 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
 ![placed cells by unit, run r23 (the placement of run r22, byte for byte)](runs/r22_placed_units.png)
 
-The RTL of this commit carries the repairs of run r40 (runs/r40_repairs.rst)
-and has **not yet been signed off**. The repairs are: detections in slots 94
+The RTL of this commit has **not yet been laid out or signed off**. Since
+the last signed-off layout it carries these repairs: detections in slots 94
 and 95 of a dwell's final step become candidates; an ENERGY_DATA read no
 longer disturbs the energy window it meets; a confirm-group lane sums only
 the steps of the cell it holds (review case T5); the clock update wraps its
 code innovation into one code period and commits the whole clock state in
 one cycle; running stays 1 until the last pass's energies are written, and
 BIST starts only once the clock update and the last records are done; a
-covariance write to a channel out of the walk no longer takes the dwell's
-kept covariance (T2); and after a dwell-ending write in a final step the
-rest of that step stays idle (T3). The SPI input delays now count from the
-SCK fall. The bench has a directed case for each, which fails on the earlier
-RTL. Run r40's layout stopped in its global route stage, and its rerun r40b
-had reached the stage given under Closure runs when this was written.
+covariance write to a channel that was disabled or had D <= 0 at the dwell
+start gives the dwell's kept covariance back at once (T2); after a
+dwell-ending write in a final step the rest of that step stays idle (T3);
+and the walk is faster on narrow and thin channels, although some passes
+still start late (Open items). The SPI input delays count from the SCK
+fall. The bench has a directed case for each, which fails on the earlier
+RTL. The repairs up to T3 were laid out as runs r40 and r40b
+(runs/r40_repairs.rst), r40b to the GDS without sign-off. Run r43, `make
+signoff` of this commit's RTL from an empty build folder, had reached the
+stage given under Closure runs when this was written.
 
 The last signed-off layout is run r29 (runs/r29_empty_folder.rst): `make
 signoff` at commit `beff373`, in a clean clone with an empty build folder,
@@ -91,11 +95,17 @@ a longest interval between pass starts of 1,559 cycles at 12 lanes and 1,888
 at 16 lanes (narrow set a6), against 1,200 and down from 4,602 and 4,861, and
 the a = 2,694 thin tilted channel now runs on time at both lane counts. The
 remaining wait is the channel setup of the visits that hold cells, and rows
-without a cell of the shell on wide and tilted channels. Synthesized alone
-with the flow's settings, the scheduler grows from 17,258 to 20,827 cells
-(223,105 to 263,663 um^2, 1,781 to 2,029 flops), which the 52% utilization
-target has not been checked against, and its logic has only been timed
-unplaced (no negative slack at the slow corner, worst +0.67 ns).
+without a cell of the shell on wide and tilted channels. This is the third
+attempt on record (the pending list gives all three), so the item stays
+open with these figures.
+
+The walk and the kept-covariance check cost area. Run r43's synthesis
+gives 68,944 cells and 1,079,063 um^2 against 63,173 cells and 1,022,178
+um^2 for the earlier repairs (run r40), the scheduler growing from 17,240
+to 21,681 cells. Run r40b's layout of the earlier repairs already ended at
+52.34% of the fixed core, so this RTL's layout is expected to exceed the
+52% utilization target. The new walk logic has been timed only on an
+unplaced netlist of the scheduler (worst +0.67 ns at the slow corner).
 
 Weak points of the current design and bench, found while the repairs of
 this RTL were made:
@@ -117,7 +127,21 @@ this RTL were made:
 - The clock-register case reads two registers during each update (CLK_BIAS
   and CLK_P11, then CLK_P22 and CLK_P12); CLK_DRIFT and CLK_BLOCK are read
   only before and after it.
-- The bench's twelve runs take about 67 s together, against the 40 s that
+- The late-pass case in the ellipse run checks only the first 12 pass
+  starts of the search, at the chip's 12 lanes, with a thin tilted channel
+  alone and with a set of 15 narrow channels. Later dwells and 16 lanes are
+  measured only by `scripts/pass_intervals.py`, and the bench's other runs
+  do not report their pass intervals.
+- The empty-shell count and the inner-row reflection of the walk rest on the
+  argument in the specification and on comparing the cells of this walk
+  with the earlier one (`pass_intervals.py --cells --compare`, every case
+  at both lane counts); they are not proven.
+- The kept-covariance check adds a walk read of the written channel's word
+  0 right after an SPI word 1 write. That no SPI access then waits more than
+  16 cycles rests on the length of an SPI frame; no run measures it.
+- The early-write cases check the chip's energies only; the bench cannot see
+  walk_channels or mapping_lost.
+- The bench's twelve runs take about 70 s together, against the 40 s that
   sign-off's note asks for, which slows gate simulation and mutants.
 
 The kit's extra DRC rules, which whole runs leave out, ended on run r18's
@@ -197,6 +221,19 @@ doc/pinout.rst; `make units` draws the placed cells by unit. doc/integration.rst
 says how each view is made and what it covers.
 
 ## Closure runs
+
+Run r43 is `make signoff` of this RTL at `cb811f1` in a clean clone with
+an empty build folder, with the clock tree stage's own SRAM clock buffers
+and the global route's overflow count from its log (trial x42 on the earlier
+RTL: the grt stage in 2,454 s against r40b's 5,232 s, hold -0.06 ns against
+-0.76 ns after its repairs; runs/r40_repairs.rst). STAGE_R43
+
+Runs r40 and r40b (runs/r40_repairs.rst) laid out the earlier repairs, up
+to T3, at `843345e`. r40 stopped in its global route stage, and r40b, rerun
+from r40's clock tree with the later global route and ECO scripts, reached
+the GDS with setup -0.39 ns (TNS -1.53 ns) and hold +0.08 ns in the flow's
+own timing and 52.34% utilization. Neither was given to the sign-off
+command, because the RTL had moved on.
 
 Run r29 (runs/r29_empty_folder.rst) is `make signoff` at `beff373` in a
 clean clone with an empty build folder. Its synthesized netlist, every
