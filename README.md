@@ -42,9 +42,9 @@ last `--release` run.
 
 ## Targets and results
 
-The first rows are the RTL of this commit, from run v40 (`signoff run
+The first rows are the RTL of this commit, from run v43 (`signoff run
 signoff/kladno_chip.toml --only lock,design,bench,coverage,mutants` at
-commit `c741747`, whose RTL and bench are this commit's). The layout rows
+commit `cb811f1`, whose RTL and bench are this commit's). The layout rows
 are run r29's (`make signoff` at commit `beff373` from an empty build
 folder, whose layout is run r26's), with the earlier RTL: the sign-off
 command's run in `make signoff` and the project's checks beside it, unless
@@ -52,11 +52,11 @@ the run column names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pass length | 1,200 cycles, no gap | 1,200 in the workload; passes start late on narrow and thin channels (Open items) | v40, signoff bench |
-| last replay word to energies written and tested | at most 48 cycles | 37 | v40, signoff bench |
-| confirmed peak to every ellipse updated | at most 1,200 cycles | 954 | v40, signoff bench |
-| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20); the seven survivors cannot be seen at the pins (specification, Verification) | v40, signoff mutants |
-| coverage | 90% of lines and branches | 98.91% of lines, 97.96% of branches | v40, signoff coverage |
+| pass length | 1,200 cycles, no gap | 1,200 in the workload; passes start late on some narrow, wide and thin channel sets (Open items) | v43, signoff bench |
+| last replay word to energies written and tested | at most 48 cycles | 37 | v43, signoff bench |
+| confirmed peak to every ellipse updated | at most 1,200 cycles | 954 | v43, signoff bench |
+| mutants | 85% of all, 70% of control | 86.7% and 90% (26 of 30, 18 of 20); the six survivors cannot be seen at the pins (specification, Verification) | v43, signoff mutants |
+| coverage | 90% of lines and branches | 99.00% of lines, 98.00% of branches | v43, signoff coverage |
 | clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | met: setup +0.079 ns in func and bist at the slow corner (multiplicand[0] to accumulator_low[0] in the clock update), +3.329 ns typical, +5.063 ns fast; shift +5.079 ns slow; hold +0.220 ns slow, +0.167 ns typical, +0.091 ns fast in every mode. Run r25: setup -0.072 ns | r29, signoff slack |
 | global route overflow | 0 | 0 in the first global route and in every ECO round | r29 |
 | detailed route violations | 0 | 0 in the router after routing and each ECO round; sign-off routing passes (6 of 6) | r29 |
