@@ -82,8 +82,9 @@ the run column names another run.
 The pending list (`signoff/pending`) holds each open item with its figure
 and run: the clock tree's insertion and skew, the ECO's repair without
 buffering, late passes on narrow and thin channels, the clock update's
-noise for finer Doppler steps, and the SRAM pins whose registers the RTL
-shares. None of them is a sign-off check.
+noise for finer Doppler steps, the SRAM pins whose registers the RTL
+shares, and the utilization, over 52% since the repairs. None of them is a
+sign-off check.
 
 Passes still start late on some narrow, wide and thin tilted channel sets,
 mostly at 16 lanes (specification, Walk throughput). The walk of this commit
