@@ -209,8 +209,8 @@ final stage.
 
 Counted from the fall, as the constraints now do, the setup slack at
 spi_mosi on release 1.0's layout is 3.64 ns at the slow corner. On the
-first global route of this RTL (run r40), with the flow's parasitics
-estimate, it reads 6.73 ns at the slow corner and 6.51 ns at the fast one,
+first global route of run r40 (the RTL before the kept-covariance check
+and the faster walk), with the flow's parasitics estimate, it reads 6.73 ns at the slow corner and 6.51 ns at the fast one,
 and spi_cs_n's recovery and removal read 4.58 and 1.49 ns (slow) and 5.56
 and 0.58 ns (fast). spi_cs_n reaches the
 asynchronous resets of the SPI registers, so its figures are recovery and

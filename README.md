@@ -140,6 +140,11 @@ this RTL were made:
 - The kept-covariance check adds a walk read of the written channel's word
   0 right after an SPI word 1 write. That no SPI access then waits more than
   16 cycles rests on the length of an SPI frame; no run measures it.
+- The SPI input delays from the SCK fall and the spi_cs_n to spi_miso bound
+  have been timed only on run r40's first global route (integration notes,
+  SPI timing). The hand-off SDC and the integration notes' SPI table are
+  still release 1.0's, timed from the SCK rise, until a layout of this RTL
+  is signed off.
 - The early-write cases check the chip's energies only; the bench cannot see
   walk_channels or mapping_lost.
 - The bench's twelve runs take about 70 s together, against the 40 s that
