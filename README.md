@@ -142,9 +142,9 @@ this RTL were made:
   16 cycles rests on the length of an SPI frame; no run measures it.
 - The SPI input delays from the SCK fall and the spi_cs_n to spi_miso bound
   have been timed only on run r40's first global route (integration notes,
-  SPI timing). The hand-off SDC and the integration notes' SPI table are
-  still release 1.0's, timed from the SCK rise, until a layout of this RTL
-  is signed off.
+  SPI timing). The integration notes' SPI table is still release 1.0's,
+  timed from the SCK rise, and no hand-off SDC has been written from a
+  layout of this RTL.
 - The early-write cases check the chip's energies only; the bench cannot see
   walk_channels or mapping_lost.
 - The bench's twelve runs take about 70 s together, against the 40 s that
