@@ -145,7 +145,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 
 # repair on the routed estimate
 # Setup is repaired here for the worst 5% of failing endpoints only, at no
-# margin and within the utilization target. Run r35's first global route
+# margin. Run r35's first global route
 # read -2.18 ns (a clock gate enable from SPI's req_addr over nets of
 # 0.3 to 0.5 pF, then the walk's coefficient logic), and the repair took
 # 285 s to reach -0.614 ns. Global-route parasitics read setup about 0.6 ns
@@ -161,7 +161,10 @@ global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0 -repair_tns 5 -max_utilization 52
+# The cap sits above the 52% target, since this RTL is already over it
+# after the tree (52.07% in run r43), where a cap of 52 stopped the stage
+# with RSZ-0025.
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_utilization 55
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 # The repairs can leave a few gcells over capacity, which detailed routing
