@@ -763,9 +763,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
             lappend gate_pins [get_pins "[$inst getName]/GATE"]
         }
     }
+    # The cells of every short path are chosen first and edited after, sizes
+    # before buffers, each kind with the estimate made again: a buffer
+    # inserted after a resize on the same path stopped run r43's first round
+    # with EST-0104.
     set gate_edits 0
     for {set pass 1} {$pass <= 3} {incr pass} {
-        set edits 0
+        set resizes {}
+        set buffers {}
         foreach gate_pin $gate_pins {
             set slack [get_property $gate_pin slack_max]
             if {![string is double -strict $slack] || $slack >= $skew_margin} continue
@@ -776,20 +781,25 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
                 lassign $entry cell driver
                 set master [get_property $cell ref_name]
                 if {[dict exists $stronger $master]} {
-                    replace_cell [get_full_name $cell] [dict get $stronger $master]
-                    incr edits
+                    dict set resizes [get_full_name $cell] [dict get $stronger $master]
                 } elseif {[get_property $driver slew_max] > 0.4} {
                     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-                    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
-                        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                        -buffer_name enable_buffer -net_name enable_net
-                    incr edits
+                    dict set buffers [get_full_name [get_nets -of_objects $driver]] [list $x $y]
                 }
             }
         }
+        dict for {name master} $resizes { replace_cell $name $master }
+        if {[dict size $resizes]} { estimate_again $eco_name }
+        dict for {net location} $buffers {
+            lassign $location x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name enable_buffer -net_name enable_net
+        }
+        if {[dict size $buffers]} { estimate_again $eco_name }
+        set edits [expr {[dict size $resizes] + [dict size $buffers]}]
         incr gate_edits $edits
         if {!$edits} break
-        estimate_again $eco_name
     }
     puts "clock gate enable paths: $gate_edits cells sized up or buffered"
     # Routing after this repair moves hold: on run r12's routed layout the
