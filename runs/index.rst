@@ -537,3 +537,14 @@ table.
      - 63,173
      - 2186.9 x 2188.6; placed area 2,475,099 um^2
      - r40_repairs.rst
+   * - r43
+     - 12
+     - make signoff in a clean clone from an empty build folder: synth to cts at cb811f1, grt at 5c609a7 (setup repair cap 55%), route, then the ECO rounds at b218182 after an EST-0104 stop; in its first ECO round at this record
+     - -2.25 (routed, extracted, before the ECO)
+     - -385.09
+     - -0.07
+     - 16 after the repairs; 0 after the antenna repair
+     - 0 (router); 1 antenna net
+     - 68,944
+     - 2186.9 x 2188.6, 53.11% after grt
+     - r43_layout.rst

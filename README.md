@@ -27,8 +27,8 @@ still start late (Open items). The SPI input delays count from the SCK
 fall. The bench has a directed case for each, which fails on the earlier
 RTL. The repairs up to T3 were laid out as runs r40 and r40b
 (runs/r40_repairs.rst), r40b to the GDS without sign-off. Run r43, `make
-signoff` of this commit's RTL from an empty build folder, had reached the
-stage given under Closure runs when this was written.
+signoff` of this RTL from an empty build folder, had reached its first ECO
+round when this was written (Closure runs).
 
 The last signed-off layout is run r29 (runs/r29_empty_folder.rst): `make
 signoff` at commit `beff373`, in a clean clone with an empty build folder,
@@ -228,11 +228,19 @@ says how each view is made and what it covers.
 
 ## Closure runs
 
-Run r43 is `make signoff` of this RTL at `cb811f1` in a clean clone with
-an empty build folder, with the clock tree stage's own SRAM clock buffers
-and the global route's overflow count from its log (trial x42 on the earlier
-RTL: the grt stage in 2,454 s against r40b's 5,232 s, hold -0.06 ns against
--0.76 ns after its repairs; runs/r40_repairs.rst). STAGE_R43
+Run r43 (runs/r43_layout.rst) is `make signoff` of this RTL in a clean
+clone with an empty build folder. Synthesis to the clock tree ran at
+`cb811f1`, with the clock tree stage's own SRAM clock buffers (trial x42 on
+the earlier RTL: the grt stage in 2,454 s against r40b's 5,232 s, hold
+-0.06 ns against -0.76 ns after its repairs; runs/r40_repairs.rst). Its grt
+stage stopped on RSZ-0025, because this RTL is over 52% after the tree and
+the setup repair was capped there, and ran again at `5c609a7` with a cap of
+55%. Its first ECO round stopped on EST-0104 in the clock gate enable pass,
+and the run went on from its routed database at `b218182`. When this was
+written it had routed with no DRC violation (setup -2.25 ns, TNS -385 ns,
+hold -0.07 ns on the extracted routes before the ECO, 53.11% after the grt
+stage) and was in its first ECO round; nothing of this RTL has been given
+to the sign-off command.
 
 Runs r40 and r40b (runs/r40_repairs.rst) laid out the earlier repairs, up
 to T3, at `843345e`. r40 stopped in its global route stage, and r40b, rerun
