@@ -328,5 +328,6 @@ To rebuild the release and its hand-off views:
 `make views` needs a sign-off run's report and parasitics, by default in
 build/signoff/full. For r23 the views were made with `make views
 SIGNOFF_OUT=build/signoff/release` from the `--release` run's parasitics, and
-every view was read back by its tool (VIEWS PASS). The flow takes about three hours at 8 threads and the
-sign-off command about an hour more.
+every view was read back by its tool (VIEWS PASS). The flow took about 4.7 hours at 8 threads in runs r40 and
+r40b (synthesis to the clock tree in r40, the rest in r40b), and the
+sign-off command takes about an hour more.
