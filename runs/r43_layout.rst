@@ -81,5 +81,9 @@ The pass sized and buffered the cells of one path in turn, and a buffer
 inserted after a resize met a stale estimate. It now chooses the cells of
 every short path first, sizes them, makes the estimate again, and then
 buffers (``b218182``). The run went on from its routed database with that
-commit's ECO script, and was still in its first ECO round when this record
-was written. Nothing of it has been given to the sign-off command.
+commit's ECO script, whose first round then passed the same point::
+
+   clock gate enable u_core.u_energy.u_unit_gate.u_cell/GATE: -0.015 ns, 6 cells back to its register
+   clock gate enable paths: 6 cells sized up or buffered
+
+It was still in that round when this record was written. Nothing of it has been given to the sign-off command.
