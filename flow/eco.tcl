@@ -493,12 +493,26 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
         }
     }
     set start [clock seconds]
+    # A register that an earlier round gave a clock pin buffer of its own
+    # leaves that buffer without a load when it moves to an earlier tap. The
+    # buffer and its net go: the global router gives a net of one pin no
+    # guide, and the detailed router stops on its output pin (DRT-0222, run
+    # r43's third and fourth rounds).
+    set unloaded 0
     foreach entry $port_taps {
         lassign $entry clock net
+        set old_net [$clock getNet]
         $clock disconnect
         $clock connect $net
+        if {$old_net eq "NULL" || [llength [$old_net getBTerms]] || [llength [$old_net getITerms]] != 1} continue
+        set driver [[lindex [$old_net getITerms] 0] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        puts "buffer without a load removed: [$driver getName] on [$old_net getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        incr unloaded
     }
-    puts "port registers tapped earlier: [llength $port_taps]"
+    puts "port registers tapped earlier: [llength $port_taps]; buffers without a load removed: $unloaded"
     if {[llength $port_taps]} { estimate_again $eco_name }
     dict for {name master} $sram_clock_drivers { replace_cell $name $master }
     puts "SRAM clock drivers sized up: [dict size $sram_clock_drivers]"
@@ -928,6 +942,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
 # An unchanged layout is copied, not written again: extract_parasitics drops
 # the router's patches, and the copy written after it broke the minimum area
 # rule in 19,000 places (run r10).
+# The copy takes the time of its writing, since file copy keeps the
+# source's and make would then build the round again (run r43's third round,
+# rebuilt by make checks beside the sign-off command).
 if {!$repaired} {
     file copy -force $build_dir/$eco_from.odb $build_dir/$eco_name.odb
+    file mtime $build_dir/$eco_name.odb [clock seconds]
 }
