@@ -619,6 +619,56 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering \
         -skip_buffer_removal
 
+    # slow drivers on short paths
+    # The repair sizes, swaps pins and clones but buffers nothing, so a cell
+    # that has no larger size keeps its long net: in run r43's fourth round an
+    # sg13g2_nand4_1 in the walk's operand select drove 0.085 pF with 1.54 ns
+    # of slew at the slow corner, 1.33 ns of the path to coef_c[18], which
+    # ended at -0.13 ns. On each path that ends under the repair's margin
+    # plus 0.10 ns, a driver whose output slew is over 0.6 ns is sized up
+    # if it is a buffer or an inverter (as above) and gets an sg13g2_buf_8
+    # beside it that takes over its loads if it is any other cell. Sizes
+    # come first and buffers after them, each with the estimate made again.
+    set path_margin [expr {$setup_margin + 0.10}]
+    set path_sizes {}
+    set path_buffers {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $path_margin -sort_by_slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew <= 0.6} continue
+            set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[[$driver getMaster] isBlock] || [[$driver getMaster] isPad]} continue
+            set net_name [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+            if {[[$block findNet $net_name] getSigType] ne "SIGNAL"} continue
+            set master [[$driver getMaster] getName]
+            if {[dict exists $upsize $master]} {
+                dict set path_sizes [$driver getName] [dict get $upsize $master]
+            } elseif {$master eq "sg13g2_buf_8"} {
+                dict set path_sizes [$driver getName] sg13g2_buf_16
+            } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+                dict set path_buffers $net_name [$driver getName]
+            } else {
+                continue
+            }
+            puts [format "slow driver %s (%s): slew %.3f ns on %s, path slack %.3f ns" [$driver getName] $master \
+                $slew $net_name [get_property $path slack]]
+        }
+    }
+    dict for {name master} $path_sizes { replace_cell $name $master }
+    if {[dict size $path_sizes]} { estimate_again $eco_name }
+    dict for {net_name driver_name} $path_buffers {
+        lassign [[$block findInst $driver_name] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name path_driver -net_name path_driver_net
+    }
+    if {[dict size $path_buffers]} { estimate_again $eco_name }
+    puts "slow drivers on short paths: [dict size $path_sizes] sized up, [dict size $path_buffers] buffered"
+    report_worst_slack -max
+
     # capture registers clocked later
     # Sizing, pin swaps and cloning leave the longest arithmetic paths short:
     # run r24f's third round ended its repair at -0.03 ns on the estimate
