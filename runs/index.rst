@@ -539,12 +539,23 @@ table.
      - r40_repairs.rst
    * - r43
      - 12
-     - make signoff in a clean clone from an empty build folder: synth to cts at cb811f1, grt at 5c609a7 (setup repair cap 55%), route, then the ECO rounds at b218182 after an EST-0104 stop; in its first ECO round at this record
-     - -2.25 (routed, extracted, before the ECO)
-     - -385.09
-     - -0.07
+     - make signoff in a clean clone from an empty build folder: synth to cts at cb811f1, grt at 5c609a7 (setup repair cap 55%), route, ECO rounds 1 and 2 at b218182 after an EST-0104 stop, rounds 3 and 4 at 73c5e86 after a DRT-0222 stop, final and GDS; sign-off started by hand and stopped unfinished by the end of the session (no verdict)
+     - -0.13 (flow, final); -2.25 routed before the ECO
+     - -0.26 (flow, final)
+     - +0.10 (flow, final)
      - 16 after the repairs; 0 after the antenna repair
-     - 0 (router); 1 antenna net
+     - 0 (router, every round)
      - 68,944
-     - 2186.9 x 2188.6, 53.11% after grt
+     - 2186.9 x 2188.6, 53% (final report)
+     - r43_layout.rst
+   * - x44
+     - 12
+     - trial: r43's fourth ECO round again by hand on its third round's layout, with the slow-driver step of 7687bf5; routed, final timing not read (build folder lost)
+     - +0.20 (estimate after the round's repair; -0.134 before the step)
+     - not read
+     - not read
+     - not read
+     - not read; 1 antenna net
+     - 68,944
+     - 2186.9 x 2188.6
      - r43_layout.rst

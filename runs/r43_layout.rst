@@ -86,4 +86,80 @@ commit's ECO script, whose first round then passed the same point::
    clock gate enable u_core.u_energy.u_unit_gate.u_cell/GATE: -0.015 ns, 6 cells back to its register
    clock gate enable paths: 6 cells sized up or buffered
 
-It was still in that round when this record was written. Nothing of it has been given to the sign-off command.
+The four ECO rounds then ran (``make signoff`` at ``77cc803``, whose ECO
+script is ``b218182``'s):
+
+- Round 1, 2,774 s: -2.25 ns (TNS -385.09 ns) extracted before it, -0.74 ns
+  on the estimate after its repair; 224 drivers sized up, 83 buffered, 159
+  SRAM pins buffered, 52 useful-skew cells; 894 cells new, resized or
+  moved, 1,830 nets routed again.
+- Round 2, 1,685 s: -0.80 ns (TNS -3.77 ns) before, -0.15 ns after; 58
+  useful-skew cells; 145 cells, 326 nets.
+- Round 3: -0.40 ns (TNS -1.16 ns) before, +0.03 ns after; its routing
+  stopped (DRT-0222).
+- Round 4: the same input and the same stop.
+
+Hold stood at +0.10 ns (+0.07 ns before the first round). The third and
+fourth rounds' detailed route stopped at once::
+
+   [ERROR DRT-0222] Pin clock_pin_buffer43260/X is not visited by any guide
+   ECO round 4: routing stopped (DRT-0222); the layout of eco3.odb stands
+
+so the layout of the second round stood. The second round had given the
+SPI read register read_data[23] a clock pin buffer of its own (0.203 ns of
+slew); the third round's port window moved that register back to the
+buffer's input net (+0.94 ns from the mean clock arrival), which left the
+buffer with no load and its net with one pin, and the global router gives
+such a net no guide. The third round's copy of the second round's layout
+kept that layout's file time, so ``make checks``, started beside the
+sign-off command, began to build the third round again; the sign-off
+command and the checks were stopped before either had judged the layout.
+
+The ECO script now removes a buffer that a tapped register leaves without a
+load, with its net, and gives a round's copy the time of its writing
+(``73c5e86``). The third and fourth rounds ran again from the second
+round's layout with that script (``make -o build/flow/eco.odb -o
+build/flow/eco2.odb``, since the first two rounds' script differs from it
+only in that step, and a buffer left without a load would have stopped
+their routing as it stopped the third round's):
+
+- Round 3, 1,040 s: -0.40 ns (TNS -1.16 ns) before, +0.03 ns on the
+  estimate after; clock_pin_buffer43260 removed, 25 useful-skew cells; 37
+  cells, 97 nets; no antenna violation after its routing.
+- Round 4, 1,588 s: -0.17 ns (TNS -0.46 ns) before, -0.14 ns after; 5
+  useful-skew cells and 7 pin swaps; one antenna net, repaired.
+
+The final stage (75 s) and the GDS (491 s) followed. The flow's final
+report on the final layout::
+
+   Design area 2558834 um^2 53% utilization.
+   tns max -0.26
+   worst slack max -0.13
+   worst slack min 0.10
+
+The worst path runs from the walk's purpose[1] to coef_c[18] (-0.128 ns),
+through the cell builder's operand select, where an sg13g2_nand4_1 drives
+0.085 pF with 1.54 ns of slew (1.33 ns of the path), and a carry chain. The
+kit has no larger nand4, the slew is under its limit, so the weak-driver
+pass leaves it, and the setup repair buffers nothing; the useful-skew step
+gave coef_c[18] two delay cells in the earlier rounds and no more in the
+fourth, since its clock (4.90 ns) is already at the latest clk_core
+arrival.
+
+The sign-off command (``signoff run signoff/kladno_chip.toml -D
+build=build/flow -j 8 --record``) and ``make checks`` were then started by
+hand on this layout, with the first two rounds kept (``make -o``). When
+the session ended they had passed lock, design, size, structure, bench (17
+of 17), equiv (6 of 6), antenna, placement and grid (11 of 11) and written
+the sign-off parasitics; the end of the session stopped both before any
+other check ended, and the build folder did not survive it. Run r43 has no
+sign-off verdict.
+
+Trial x44 ran the fourth round again by hand on the third round's layout
+with the ECO script's slow-driver step (``7687bf5``): the step gave the
+sg13g2_nand4_1 above an sg13g2_buf_8, the estimate went from -0.134 ns to
++0.11 ns, and the repair after it ended at +0.20 ns; its detailed route
+took 540 s and left one antenna net. Its final timing was not read before
+its build folder was lost, so x44 gives no routed figure. Run r44 is the
+layout of this RTL from an empty build folder with that step in every
+round (runs/r44_layout.rst).
