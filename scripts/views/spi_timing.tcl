@@ -93,4 +93,19 @@ if {[catch {
     fail "clk_core to spi_miso: $message"
 }
 
+# spi_cs_n to the status bit on spi_miso, and to the ready synchronizer in
+# clk_core, each bounded by a max delay
+foreach {name to} {
+    "cs_n to spi_miso" {get_ports spi_miso}
+    "cs_n to clk_core" {get_clocks clk_core}
+} {
+    if {[catch {
+        set end [worst_end "from spi_cs_n $name" -from [get_ports spi_cs_n] -to [eval $to] -path_delay max]
+        if {![$end is_path_delay]} { error "the path is not bounded by a max delay" }
+        judge $name $end "max delay to [get_full_name [get_property $end endpoint]]"
+    } message]} {
+        fail "spi_cs_n $name: $message"
+    }
+}
+
 finish
