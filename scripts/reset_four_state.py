@@ -114,7 +114,11 @@ def rtl_flops(sources, work, timeout):
                 if path in by_path:
                     live.append(reference(list(path), by_path[path], module["netnames"][wire]["bits"].index(bit)))
                     continue
-            if "$bitselwrite$pos" in wire:
+            # Yosys's own temporaries: the bit position of a variable
+            # bit-select write, and the address or data of a memory read that
+            # mem2reg turns into logic; each is written and read in the same
+            # cycle of its block, so it holds no state of the RTL.
+            if "$bitselwrite$pos" in wire or re.search(r"\$mem2reg_rd\$.*_(ADDR|DATA)$", wire):
                 temporaries += 1
                 continue
             raise Unmeasurable(f"register bit {bit} of {cell} has no name that the simulator can reach")
@@ -162,7 +166,7 @@ def main():
         else:
             flops, temporaries = rtl_flops(sources, work, arguments.timeout)
             print(f"info {label}: {len(flops)} register bits have a reset or set "
-                  f"({temporaries} Yosys bit-select temporaries without an RTL name left out)")
+                  f"({temporaries} bits of Yosys temporaries without an RTL name left out)")
         write_checks(work / "reset_flops.vh", flops)
 
         image = work / "reset_four_state.vvp"
