@@ -172,12 +172,10 @@ input delays of spi_mosi and spi_cs_n count from the SCK fall, 0 to 40 ns,
 so spi_mosi taken on the next rise has 10 ns at the pin, 7 ns after the
 setup uncertainty. spi_cs_n to spi_miso (status bit 7) is bounded by 140 ns,
 the 40 ns input delay and the 100 ns from the spi_cs_n fall to the first SCK
-rise. The table below is from release 1.0's layout, which was timed with
-the input delays counted from the SCK rise. It has not yet been made again
-with the constraints above, because no layout of this RTL has reached its
-final stage.
+rise, and spi_cs_n to the ready synchronizer in clk_core by 48.68 ns (the
+input delay and one clk_core period).
 
-.. list-table:: SPI slack in ns, run r23 (release views, make spi-timing, input delays from the SCK rise)
+.. list-table:: SPI slack in ns, run r44 (hand-off netlist, sign-off SPEF of each corner, func constraints)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -187,48 +185,55 @@ final stage.
      - typical
      - fast
    * - spi_mosi changes 0 to 40 ns after an SCK fall
-     - input delay 0 to 40 ns from the SCK rise
-     - setup 53.64, hold 0.53
-     - setup 54.67, hold 0.27
-     - setup 55.26, hold 0.13
+     - input delay 0 to 40 ns from the SCK fall
+     - setup 7.27, hold 47.76
+     - setup 6.92, hold 48.52
+     - setup 6.77, hold 48.96
    * - spi_cs_n changes 0 to 40 ns after an SCK fall
-     - input delay 0 to 40 ns from the SCK rise
-     - recovery 4.88, removal 0.58
-     - recovery 5.78, removal 0.49
-     - recovery 6.26, removal 0.42
+     - input delay 0 to 40 ns from the SCK fall
+     - recovery 4.38, removal 1.07
+     - recovery 5.26, removal 0.47
+     - recovery 5.77, removal 0.16
    * - spi_miso valid at least 36 ns before the SCK rise that samples it
      - output delay 36 ns (max) and 0 ns (min) from the SCK rise
-     - valid 9.40 ns after the SCK fall, slack 1.60
-     - valid 6.00 ns, slack 5.00
-     - valid 4.25 ns, slack 6.75
+     - valid 9.58 ns after the SCK fall, slack 1.42
+     - valid 6.14 ns, slack 4.86
+     - valid 4.33 ns, slack 6.67
    * - status bit 7 on spi_miso follows the core's ready level
      - at most 44.68 ns from clk_core to spi_miso
-     - 1.82
-     - 4.57
-     - 5.91
+     - 2.35
+     - 4.86
+     - 6.07
+   * - status bit 7 on spi_miso after the spi_cs_n fall
+     - at most 140 ns from spi_cs_n to spi_miso
+     - 52.87
+     - 55.79
+     - 57.27
+   * - spi_cs_n into the ready synchronizer
+     - at most 48.68 ns from spi_cs_n to clk_core
+     - 6.75
+     - 7.19
+     - 7.48
 
-Counted from the fall, as the constraints now do, the setup slack at
-spi_mosi on release 1.0's layout is 3.64 ns at the slow corner. On the
-first global route of run r40 (the RTL before the kept-covariance check
-and the faster walk), with the flow's parasitics estimate, it reads 6.73 ns at the slow corner and 6.51 ns at the fast one,
-and spi_cs_n's recovery and removal read 4.58 and 1.49 ns (slow) and 5.56
-and 0.58 ns (fast). spi_cs_n reaches the
+Every SPI slack is positive at every corner. spi_cs_n reaches the
 asynchronous resets of the SPI registers, so its figures are recovery and
-removal. The worst recovery check is at a shift_out register, which is
-clocked on the SCK fall 10 ns after the latest change that the constraint
-allows. The spi_miso figures include the pad at the assumed 10 pF, so they
-rest on the extrapolation described under Board conditions.
+removal. The worst recovery check is at a shift_in register, and the worst
+removal at the started register, which is clocked on the SCK fall. The
+spi_mosi hold figures are large because the data changes after an SCK fall
+and is taken on the next rise. The spi_miso figures include the pad at the
+assumed 10 pF, so they rest on the extrapolation described under Board
+conditions.
 
 The figures are written by ``make spi-timing``, which runs
 scripts/views/spi_timing.tcl in one OpenSTA session for each corner on the
 hand-off netlist with that corner's sign-off SPEF and the func constraints.
 Each corner's figures go to spi_timing_CORNER.txt in SPI_DIR (VIEWS_DIR unless
-given), and the target fails when a slack is negative or a path is not found.
-The r23 figures come from ``make spi-timing`` on the release build's views,
-with SPI_DIR outside the build folder. Run r18, read by hand from OpenSTA at
-the slow corner, gave a setup slack of 52.49 ns and a hold slack of 2.54 ns
-at spi_mosi, spi_miso valid 10.75 ns after the SCK fall with 0.25 ns of
-slack, and 2.37 ns on the status path.
+given), and the target fails when a slack is negative or a path is not found;
+tests/cases/spi_timing_tight_bound.sdc, whose spi_cs_n to spi_miso bound is
+5 ns, makes it fail. Release 1.0 (run r23) was timed with the input delays
+counted from the SCK rise, which gave spi_mosi 50 ns more setup slack than
+the interface leaves; counted from the fall its slow-corner setup slack was
+3.64 ns.
 
 
 SPI examples
@@ -370,7 +375,7 @@ The power targets of the specification are set for three modes.
    * - idle
      - search stopped, sample buffer filling, SPI polling
 
-.. list-table:: Power at the slow corner, run r23 (release, make power)
+.. list-table:: Power at the slow corner, run r44 (make power)
    :header-rows: 1
 
    * - mode
@@ -382,38 +387,39 @@ The power targets of the specification are set for three modes.
      - ratio to full load
      - limit
    * - idle
-     - 5.379 mW
-     - 3.412 mW
-     - 1.881 mW
-     - 0.086 mW
+     - 4.611 mW
+     - 2.948 mW
+     - 1.572 mW
+     - 0.091 mW
      - 0.040 mW
-     - 8.42%
+     - 7.27%
      - 15%
    * - partial load
-     - 25.008 mW
-     - 16.604 mW
-     - 8.317 mW
-     - 0.087 mW
+     - 24.584 mW
+     - 16.251 mW
+     - 8.242 mW
+     - 0.091 mW
      - 1.380 mW
-     - 39.15%
+     - 38.77%
      - 40%
    * - full load
-     - 63.871 mW
-     - 44.843 mW
-     - 18.940 mW
-     - 0.088 mW
+     - 63.407 mW
+     - 44.267 mW
+     - 19.047 mW
+     - 0.092 mW
      - 1.390 mW
      -
      -
 
 The ratios count standard cells alone. In idle no energy SRAM was enabled and
 no buffer SRAM was enabled without a write, which meets the specification's
-idle SRAM rule. The clock tree takes 3.53, 9.96 and 22.87 mW of the three
-windows. With SRAMs and pads the chip draws 5.44, 26.42 and 65.30 mW (the
+idle SRAM rule. The clock tree takes 2.75, 9.34 and 22.27 mW of the three
+windows. With SRAMs and pads the chip draws 4.67, 26.00 and 64.84 mW (the
 SRAM share estimated); at full load that is about 60 mA from VDD at 1.08 V.
 These figures use the nominal extraction of the layout, and the SRAM power
 is an estimate because the SRAM Liberty gives a fixed energy for each access.
-Run r18 gave 10.2% and 48.5% (partial load missed) of 70.252 mW.
+Release 1.0 (run r23) gave 8.42% and 39.15% of 63.871 mW, and run r18 10.2%
+and 48.5% (partial load missed) of 70.252 mW.
 
 With lane_limit = 3 the walk uses lanes 0 to 2, one quadrant of the lane bank,
 and the other quadrants stay gated. Confirm groups always use lanes 0 to 8,
@@ -556,7 +562,7 @@ breakdown.txt splits the standard-cell power of each window by unit and the
 clock tree by clock and part, and report_power's own report of each window is
 kept beside it. The SRAM Liberty gives a fixed energy for each access at
 every corner, so every figure that includes the SRAMs is marked as an
-estimate. make power fails when a ratio or the SRAM rule misses. On run r23
+estimate. make power fails when a ratio or the SRAM rule misses. On run r44
 it passes, and on run r18 it failed on the partial ratio (48.5%).
 
 Rebuilding
