@@ -559,3 +559,14 @@ table.
      - 68,944
      - 2186.9 x 2188.6
      - r43_layout.rst
+   * - r44
+     - 12
+     - make signoff at 7687bf5 in a clean clone from an empty build folder (this RTL, the ECO's slow-driver step); synth to route as r43; GDS; sign-off SIGNOFF FAIL: 28 passed, drc failed on M2.j (Metal2 global density 34.70%, at least 35%)
+     - +0.200 / +0.200 (signoff)
+     - 0 (signoff)
+     - +0.100 fast (signoff)
+     - 16 after the repairs; 0 after the antenna repair
+     - 0 (router, every round)
+     - 68,944
+     - 2186.9 x 2188.6, 53.48% (routed)
+     - r44_layout.rst

@@ -62,5 +62,37 @@ The final stage (101 s) reported::
    worst slack max 0.20
    worst slack min 0.10
 
-@SIGNOFF@
+The GDS stage took 536 s; the flow took 15,261 s from synthesis to the GDS.
+
+The sign-off command (started 05:05 UTC, 6,521 s for its longest check,
+rtl) ended::
+
+   FAIL  drc          3 of 4 items passed, 4441 s
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.'
+   SIGNOFF FAIL kladno_chip (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+Its density table gives Metal2 34.70% (at least 35%); every other layer is
+within its limits. slack passed 57 of 57 items: setup +0.200 ns in func and
+bist at the slow corner (the walk's c_less_one[1] to anchor_step_left[1]),
++3.340 ns typical, +5.058 ns fast, shift +5.593 ns slow; hold +0.198 ns
+slow, +0.146 ns typical, +0.100 ns fast. electrical 28 of 28, clocks 33 of
+33, lvs 27 of 27, ir 2 of 2, routing 6 of 6, gatesim 24 of 24, rtl 6 of 6,
+equiv 6 of 6, bench 17 of 17 (energy 37 cycles, update 954, pass 1,200),
+mutants 2 of 2 and coverage 3 of 3 passed. It renewed runs/signoff.csv.
+
+The project's checks beside it (``make checks``): scan shift passes (8
+chains), four-state reset passes on the netlist, gated flops 94.8% (10,816
+of 11,413), power ratios pass (idle 7.27%, partial 38.77% of 63.407 mW),
+memory BIST with planted faults passes; the clock tree fails (insertion
+4.793 ns, skew 1.977 ns) and utilization fails (53.48%). The RTL four-state
+run stopped unmeasured on a register of Yosys's own (the address of the
+energy unit's group_below read, made by mem2reg); with ``4f8bea0``, which
+leaves such temporaries out, it passes on the same RTL (11,236 register
+bits).
+
+``make power`` on the final layout passed (the integration notes' power
+table). ``make views`` was not run. The SPI figures of the integration
+notes come from scripts/views/spi_timing.tcl run by hand at each corner on
+the final netlist and the sign-off SPEF files; every slack is positive.
+
 
