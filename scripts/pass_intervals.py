@@ -2,9 +2,11 @@
 """Longest interval between pass starts and late passes of the scheduler, on
 narrow and thin channels, at 12 and 16 lanes.
 
-The scheduler runs alone under Verilator with N = 1, every lane in use, no
-clock correction and no detection, which is what the chip does with THRESHOLD
-above every energy.
+The scheduler runs alone under Verilator with N = 1, every lane in use and no
+detection, which is what the chip does with THRESHOLD above every energy. The
+clock cases drive the clock state into the scheduler as the register file
+does and write the predictions as the chip stores them. The other cases run
+without clock correction.
 """
 
 import argparse
@@ -31,6 +33,30 @@ LANE_COUNTS = [12, 16]
 NARROW_SEEDS = range(1, 11)
 WIDE_SEEDS = range(1, 6)
 PASS_CYCLES = 1200
+CODE_MODULUS = 16368
+
+# bias, drift, P11, P12, P22 and the newest block at the start
+NO_CLOCK = (0, 0, 0, 0, 0, 100)
+
+# Near-singular clock covariance (correlation 0.994). CLK_NOISE and CLK_BLOCK reach
+# only the clock update. The search starts in block 1, so the reference block
+# reaches 8 in the eighth dwell, where the block product of a channel setup takes
+# four multiplier steps more than below 8.
+NEAR_SINGULAR_CLOCK = (0xFFE01B77, 0xFFFE09F0, 1833, 18592, 190745, 1)
+
+# channel, word 1, word 0, as written over SPI
+CLOCK_FOUR = [
+    (2, 0x00018A00_00000145, 0x80010000_FAD1064D),
+    (3, 0x00008800_0000016D, 0x80020000_0378361B),
+    (5, 0x00004100_0000026B, 0x801DC367_F6F01315),
+    (6, 0x00024FFF_FF30015B, 0x80150000_FC6F3A17),
+]
+CLOCK_EIGHT = CLOCK_FOUR + [
+    (0, 0x00014400_000000C3, 0x801C0000_FFB70015),
+    (1, 0x00007BFF_FEC00141, 0x80110000_F5F135EF),
+    (4, 0x00008500_005000D0, 0x800C0000_079E001D),
+    (7, 0x0000F900_0000020B, 0x80020000_06673D2F),
+]
 
 
 def build(out, lanes, rtl):
@@ -71,14 +97,42 @@ def channel_set(seed, fewest, most, code_sd, dopp_sd):
     return lines
 
 
+def table_words(lines):
+    words = {}
+    for channel, code, doppler, prn, a, b, c in lines:
+        words[4 * channel] = 1 << 63 | (prn - 1) << 48 | 100 << 32 | (doppler & 0xFFFF) << 16 | code
+        words[4 * channel + 1] = c << 40 | (b & 0xFFFFF) << 20 | a
+    return words
+
+
+def rounded(register):
+    """round(x / 256) of a signed 32-bit correction, as floor((x + 128) / 256)."""
+    value = register - (1 << 32) if register >> 31 else register
+    return (value + 128) >> 8
+
+
+def written_words(channels, clock):
+    """Table words as the chip stores them: word 0 less the correction in force."""
+    bias, drift = clock[:2]
+    words = {}
+    for channel, covariance, prediction in channels:
+        code = (prediction & 0xFFFF) - rounded(bias)
+        doppler = (prediction >> 16 & 0xFFFF) - rounded(drift)
+        words[4 * channel + 1] = covariance
+        words[4 * channel] = prediction & ~0xFFFFFFFF | (doppler & 0xFFFF) << 16 | code % CODE_MODULUS
+    return words
+
+
 def cases():
     for seed in NARROW_SEEDS:
-        yield f"a{seed}", channel_set(seed, 6, 15, 6.0, 20.0), 8.0
-    yield "b", [(0, 5000, 40, 7, 2701, -415, 64)], 6.0
-    yield "c", [(0, 5000, 40, 7, 2701, 415, 64)], 6.0
-    yield "d", [(0, 5000, 40, 7, 2694, 415, 64)], 6.0
+        yield f"a{seed}", NO_CLOCK, table_words(channel_set(seed, 6, 15, 6.0, 20.0)), 8.0
+    yield "b", NO_CLOCK, table_words([(0, 5000, 40, 7, 2701, -415, 64)]), 6.0
+    yield "c", NO_CLOCK, table_words([(0, 5000, 40, 7, 2701, 415, 64)]), 6.0
+    yield "d", NO_CLOCK, table_words([(0, 5000, 40, 7, 2694, 415, 64)]), 6.0
     for seed in WIDE_SEEDS:
-        yield f"w{seed}", channel_set(100 + seed, 7, 9, 60.0, 40.0), 4.0
+        yield f"w{seed}", NO_CLOCK, table_words(channel_set(100 + seed, 7, 9, 60.0, 40.0)), 4.0
+    yield "clock4", NEAR_SINGULAR_CLOCK, written_words(CLOCK_FOUR, NEAR_SINGULAR_CLOCK), 8.0
+    yield "clock8", NEAR_SINGULAR_CLOCK, written_words(CLOCK_EIGHT, NEAR_SINGULAR_CLOCK), 8.0
 
 
 def state_names():
@@ -128,7 +182,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="/tmp/pass_intervals", help="build and case folder")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder")
-    parser.add_argument("--only", help="run one case, e.g. a3, b or c")
+    parser.add_argument("--only", help="run one case, e.g. a3, b, c or clock4")
     parser.add_argument("--lanes", type=int, choices=LANE_COUNTS, help="one lane count")
     parser.add_argument("--trace", action="store_true", help="list every late pass")
     parser.add_argument("--cells", action="store_true",
@@ -148,12 +202,16 @@ def main():
         f" {f'late@{lanes}':>8} {f'max@{lanes}':>8}" for lanes in lane_counts))
     worst = {lanes: (0, "") for lanes in lane_counts}
     mismatches = 0
-    for name, lines, ms in cases():
+    for name, clock, words, ms in cases():
         if args.only and name != args.only:
             continue
         case_file = out / f"{name}.txt"
-        case_file.write_text("".join(" ".join(map(str, line)) + "\n" for line in lines))
-        row = f"{name:6} {len(lines):3} {ms:3.0f}"
+        bias, drift, p11, p12, p22, block = clock
+        lines = [f"{bias:x} {drift:x} {p11:x} {p12 & 0xFFFFF:x} {p22:x} {block:x}"]
+        lines += [f"{index:x} {value:016x}" for index, value in sorted(words.items())]
+        case_file.write_text("\n".join(lines) + "\n")
+        channels = sum(1 for index in words if index % 4 == 0)
+        row = f"{name:6} {channels:3} {ms:3.0f}"
         for lanes in lane_counts:
             passes, cells, late, longest = run(binaries[lanes], case_file, ms, args.trace, args.profile,
                                                out / f"{name}_{lanes}.cells" if args.cells else None)

@@ -15,6 +15,13 @@ module pass_intervals_tb;
     logic        search_enable = 1'b0;
     logic [15:0] newest_block = 16'd100;
 
+    // clock state as the register file and the clock update drive it
+    logic [31:0] corr_bias = 32'd0;
+    logic [31:0] corr_drift = 32'd0;
+    logic [19:0] p11 = 20'd0;
+    logic [19:0] p12 = 20'd0;
+    logic [19:0] p22 = 20'd0;
+
     logic        tspi_req = 1'b0;
     logic [5:0]  tspi_addr = 6'd0;
     logic [63:0] tspi_wdata = 64'd0;
@@ -61,11 +68,11 @@ module pass_intervals_tb;
         .found_mask      (16'd0),
         .confirming_mask (16'd0),
         .degenerate_mask (degenerate_mask),
-        .corr_bias       (32'd0),
-        .corr_drift      (32'd0),
-        .p11             (20'd0),
-        .p12             (20'd0),
-        .p22             (20'd0),
+        .corr_bias       (corr_bias),
+        .corr_drift      (corr_drift),
+        .p11             (p11),
+        .p12             (p12),
+        .p22             (p22),
         .update_done     (1'b0),
         .tspi_req        (tspi_req),
         .tspi_we         (1'b1),
@@ -115,21 +122,28 @@ module pass_intervals_tb;
     int     passes = 0;
     int     cells = 0;
     int     longest_slot = 0;
+    int     longest_dwell = 0;
+    int     dwell = 0;
     bit     trace;
+
+    wire [6:0]  slot_now  = pass_info[6:0];
+    wire [31:0] dwell_now = (pass_info[13] && slot_now == 7'd0) ? dwell + 1 : dwell;
 
     always @(posedge clk) begin
         if (load_valid)
             cells <= cells + 1;
         if (pass_start) begin
+            dwell <= dwell_now;
             if (last_start >= 0) begin
                 if (cycle - last_start > PASS_CYCLES) begin
                     late <= late + 1;
                     if (trace)
-                        $display("late pass: slot %0d, %0d cycles", pass_info[6:0], cycle - last_start);
+                        $display("late pass: slot %0d of dwell %0d, %0d cycles", slot_now, dwell_now, cycle - last_start);
                 end
                 if (cycle - last_start > longest) begin
-                    longest      <= cycle - last_start;
-                    longest_slot <= pass_info[6:0];
+                    longest       <= cycle - last_start;
+                    longest_slot  <= slot_now;
+                    longest_dwell <= dwell_now;
                 end
             end
             last_start <= cycle;
@@ -171,13 +185,17 @@ module pass_intervals_tb;
         tspi_req = 1'b0;
     endtask
 
-    // case lines: channel code doppler prn a b c
+    // case file: a line of clock state (bias, drift, P11, P12, P22, first block),
+    // then one line per table word (index, value), all in hex
     initial begin
         string  case_name;
         string  cells_name;
         real    run_ms;
         int     file;
-        int     channel, code, doppler, prn, a, b, c;
+        logic [31:0] bias, drift, first_block;
+        logic [19:0] covariance [3];
+        logic [5:0]  index;
+        logic [63:0] value;
         logic [63:0] words [64];
 
         if (!$value$plusargs("case=%s", case_name))
@@ -193,10 +211,17 @@ module pass_intervals_tb;
         file = $fopen(case_name, "r");
         if (file == 0)
             $fatal(1, "cannot open %s", case_name);
-        while ($fscanf(file, "%d %d %d %d %d %d %d", channel, code, doppler, prn, a, b, c) == 7) begin
-            words[4 * channel]     = {1'b1, 10'd0, 5'(prn - 1), 16'd100, 16'(doppler), 16'(code)};
-            words[4 * channel + 1] = {4'd0, 20'(c), 20'(b), 20'(a)};
-        end
+        if ($fscanf(file, "%h %h %h %h %h %h", bias, drift, covariance[0], covariance[1], covariance[2],
+                    first_block) != 6)
+            $fatal(1, "%s: no clock line", case_name);
+        corr_bias    = bias;
+        corr_drift   = drift;
+        p11          = covariance[0];
+        p12          = covariance[1];
+        p22          = covariance[2];
+        newest_block = first_block[15:0];
+        while ($fscanf(file, "%h %h", index, value) == 2)
+            words[index] = value;
         $fclose(file);
 
         repeat (4) @(posedge clk);
@@ -212,8 +237,8 @@ module pass_intervals_tb;
             for (int k = 0; k < 64; k++)
                 if (busy_cycles[k] != 0)
                     $display("state %0d busy %0d starved %0d", k, busy_cycles[k], starved[k]);
-        $display("lanes %0d passes %0d cells %0d late %0d longest %0d slot %0d",
-                 LANES, passes, cells, late, longest, longest_slot);
+        $display("lanes %0d passes %0d cells %0d late %0d longest %0d slot %0d dwell %0d",
+                 LANES, passes, cells, late, longest, longest_slot, longest_dwell);
         $finish;
     end
 
