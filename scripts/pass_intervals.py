@@ -202,6 +202,7 @@ def main():
         f" {f'late@{lanes}':>8} {f'max@{lanes}':>8}" for lanes in lane_counts))
     worst = {lanes: (0, "") for lanes in lane_counts}
     mismatches = 0
+    late_runs = []
     for name, clock, words, ms in cases():
         if args.only and name != args.only:
             continue
@@ -222,13 +223,19 @@ def main():
                 mismatches += not same
             if longest > worst[lanes][0]:
                 worst[lanes] = (longest, name)
+            if longest > PASS_CYCLES:
+                late_runs.append(f"{name}@{lanes}")
         print(row, flush=True)
     for lanes in lane_counts:
         longest, name = worst[lanes]
         print(f"{lanes} lanes: longest interval {longest} cycles ({name})")
     if args.compare:
         print(f"{mismatches} runs load other cells than {args.compare}")
-        sys.exit(1 if mismatches else 0)
+    if late_runs:
+        print(f"FAIL passes start more than {PASS_CYCLES} cycles apart in {len(late_runs)} runs: {' '.join(late_runs)}")
+    else:
+        print(f"ok every pass starts within {PASS_CYCLES} cycles of the last")
+    sys.exit(1 if mismatches or late_runs else 0)
 
 
 if __name__ == "__main__":
