@@ -150,6 +150,9 @@ MACRO_GDS = $(shell echo 'source $(COMMON); puts [concat $$io_dir/gds/sg13g2_io.
 $(eval $(call source_stamp,sealring,$(COMMON)))
 $(eval $(call source_stamp,gds,flow/gds.py $(COMMON)))
 
+# the global and window density limits of the kit's density deck
+DENSITY_RULES := $(KLAYOUT_TECH)/tech/drc/rule_decks/sg13g2_tech_default.json
+
 .PHONY: gds
 gds: $(BUILD)/final.gds $(BUILD)/final.png
 
@@ -161,7 +164,7 @@ $(BUILD)/sealring.gds: $(STAMPS)/sealring.sha
 	$(call stage,sealring,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd width=$(word 2,$(DIE)) -rd height=$(word 1,$(DIE)) -rd output=$(abspath $@))
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/sealring.gds $(STAMPS)/gds.sha
-	$(call stage,gds,klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(LEFS)" -rd cells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds -rd macros="$(MACRO_GDS)" -rd seal=$(BUILD)/sealring.gds -rd out=$@)
+	$(call stage,gds,klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(LEFS)" -rd cells=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds -rd macros="$(MACRO_GDS)" -rd seal=$(BUILD)/sealring.gds -rd rules=$(DENSITY_RULES) -rd out=$@)
 
 # the project's own checks on the final layout and netlist
 FINAL := $(BUILD)/final

@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import sys
@@ -12,7 +13,9 @@ lef_files = globals().get("lefs", "").split()
 cell_gds = globals().get("cells", "").split()
 macro_gds = globals().get("macros", "").split()
 seal_file = globals().get("seal")
+rules_file = globals().get("rules")
 out_file = globals().get("out")
+densify = globals().get("densify", "1") != "0"
 
 
 # KLayout ends with status 0 on sys.exit with a message, so errors print and exit with 1.
@@ -21,9 +24,26 @@ def fail(text):
     sys.exit(1)
 
 
-if not all([def_file, tech_file, layer_map, lef_files, cell_gds, seal_file, out_file]):
+if not all([def_file, tech_file, layer_map, lef_files, cell_gds, seal_file, rules_file, out_file]):
     fail("usage: klayout -zz -r flow/gds.py -rd def=DEF -rd tech=LYT -rd layer_map=MAP -rd lefs='LEF ...' "
-         "-rd cells='GDS ...' -rd macros='GDS ...' -rd seal=GDS -rd out=GDS")
+         "-rd cells='GDS ...' -rd macros='GDS ...' -rd seal=GDS -rd rules=JSON -rd out=GDS [-rd densify=0]")
+
+# global density limits of the kit's density deck, (minimum, maximum)
+with open(rules_file) as text:
+    rules = json.load(text)["drc_rules"]
+GLOBAL_LIMITS = {"Activ": (rules["AFil_g"], rules["AFil_g1"]), "GatPoly": (rules["GFil_g"], 1.0),
+                 "Metal1": (rules["M1_j"], rules["M1_k"]), "TopMetal1": (rules["TM1_c"], rules["TM1_d"]),
+                 "TopMetal2": (rules["TM2_c"], rules["TM2_d"])}
+for name in ["Metal2", "Metal3", "Metal4", "Metal5"]:
+    GLOBAL_LIMITS[name] = (rules["Mn_j"], rules["Mn_k"])
+WINDOW_LIMITS = {name: (rules["MFil_h"], rules["MFil_k"]) for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]}
+WINDOW_LIMITS["Activ"] = (rules["AFil_g2"], rules["AFil_g3"])
+
+# The stage's figures spread each macro's metal evenly over its outline and
+# count route ends over pad pins twice, so a layer is filled to half a point
+# over the global minimum, and its densest window kept a point under the maximum.
+GLOBAL_MARGIN = 0.005
+WINDOW_MARGIN = 0.01
 
 # The SRAMs' bit cell frames carry no shapes of their own.
 ALLOW_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
@@ -283,13 +303,65 @@ def fill(region, passes, layers, target, floor, drawn, aligned=True):
     if not aligned:
         drop_close_fill(index(*fill_layer), passes[0][4])
         drop_off_grid(index(*fill_layer))
+    result = {}
     for name, layer, fill_layer in layers:
         if layer != layers[0][1]:
             base = drawn_tiles(drawn[layer].merged(), layer)
         density = tile_density(base, fill_layer, fill_cells)
         overall = sum(value * tile.area() for value, tile in zip(density, tiles)) / die.area()
-        print(f"density {name:9} {100 * overall:5.1f}% over the die, {100 * min(density):5.1f}% to "
-              f"{100 * max(density):5.1f}% in 400 um tiles")
+        windows = window_density(density)
+        print(f"density {name:9} {100 * overall:5.2f}% over the die, {100 * min(density):5.1f}% to "
+              f"{100 * max(density):5.1f}% in 400 um tiles, {100 * min(windows):5.1f}% to "
+              f"{100 * max(windows):5.1f}% in 800 um windows", flush=True)
+        result[name] = (overall, min(windows), max(windows))
+    return result, fill_cells
+
+
+def window_density(density):
+    """Density of each 800 um window, made of up to four tiles."""
+    tiles_up = (die.height() + TILE - 1) // TILE
+    tiles_across = len(tiles) // tiles_up
+    windows = []
+    for column in range(max(tiles_across - 1, 1)):
+        for row in range(max(tiles_up - 1, 1)):
+            members = [(column + dx) * tiles_up + row + dy for dx in (0, 1) for dy in (0, 1)
+                       if column + dx < tiles_across and row + dy < tiles_up]
+            area = sum(tiles[at].area() for at in members)
+            windows.append(sum(density[at] * tiles[at].area() for at in members) / area)
+    return windows
+
+
+def clear_fill(fill_layers, fill_cells):
+    """Take out one round of fill, placed as cells or as shapes in the top cell."""
+    for cell_index in fill_cells:
+        layout.delete_cell(cell_index)
+    for fill_layer in fill_layers:
+        top.shapes(index(*fill_layer)).clear()
+
+
+# A layer short of its global minimum is filled again with its coarse squares
+# 0.1 um closer, down to the fill spacing, as long as its densest window stays
+# under the maximum.
+PITCH_STEP = 0.1
+figures = {}
+
+
+def fill_layer(region, make_passes, pitch, least_pitch, layers, target, floor, drawn, aligned=True):
+    name = layers[0][0]
+    low = GLOBAL_LIMITS[name][0]
+    window_high = WINDOW_LIMITS.get(name, (0.0, 1.0))[1]
+    while True:
+        layer_figures, fill_cells = fill(region.dup(), make_passes(pitch), layers, target, floor, drawn, aligned)
+        overall, _, densest = layer_figures[name]
+        closer = round(pitch - PITCH_STEP, 3)
+        if (overall >= low + GLOBAL_MARGIN or not densify or closer < least_pitch
+                or densest > window_high - WINDOW_MARGIN):
+            break
+        step(f"{name} at {100 * overall:.2f}%, under {100 * (low + GLOBAL_MARGIN):.1f}%: "
+             f"coarse pitch {pitch:.2f} um to {closer:.2f} um")
+        clear_fill([layer[2] for layer in layers], fill_cells)
+        pitch = closer
+    figures.update(layer_figures)
 
 
 # Activ and GatPoly fill
@@ -300,35 +372,34 @@ def fill(region, passes, layers, target, floor, drawn, aligned=True):
 keepout = cells.sized(round(1.2 * um)) + macros.sized(round(1.5 * um))
 keepout += own(FRONT_END).sized(round(1.1 * um)) + own([PWELL_BLOCK]).sized(round(1.5 * um))
 keepout += own([(1, NOFILL), (5, NOFILL)])
-passes = []
-for size, footprint, activ, poly, pitch in [
-        ("coarse", (5.4, 5.0), (0.2, 0.0, 5.2, 5.0), (0.0, 0.8, 5.4, 4.2), (6.6, 6.2)),
-        ("medium", (2.4, 2.4), (0.2, 0.0, 2.2, 2.4), (0.0, 0.3, 2.4, 2.1), (3.6, 3.6)),
-        ("fine", (1.4, 1.1), (0.2, 0.0, 1.2, 1.1), (0.0, 0.2, 1.4, 0.9), (2.6, 2.3))]:
-    passes.append((f"activ_{size}", [((1, FILL), activ), ((5, FILL), poly)], footprint, pitch, 1.2))
-fill(zone - keepout, passes, [("Activ", ACTIV, (1, FILL)), ("GatPoly", GATPOLY, (5, FILL))], 0.45, 0.35,
-     {ACTIV: flat([ACTIV]), GATPOLY: flat([GATPOLY])})
+
+
+def activ_passes(pitch):
+    passes = []
+    for size, footprint, activ, poly, size_pitch in [
+            ("coarse", (5.4, 5.0), (0.2, 0.0, 5.2, 5.0), (0.0, 0.8, 5.4, 4.2), (pitch, pitch - 0.4)),
+            ("medium", (2.4, 2.4), (0.2, 0.0, 2.2, 2.4), (0.0, 0.3, 2.4, 2.1), (3.6, 3.6)),
+            ("fine", (1.4, 1.1), (0.2, 0.0, 1.2, 1.1), (0.0, 0.2, 1.4, 0.9), (2.6, 2.3))]:
+        passes.append((f"activ_{size}", [((1, FILL), activ), ((5, FILL), poly)], footprint, size_pitch, 1.2))
+    return passes
+
+
+# the coarse Activ squares already stand at the 1.2 um keep-out
+fill_layer(zone - keepout, activ_passes, 6.6, 6.6, [("Activ", ACTIV, (1, FILL)), ("GatPoly", GATPOLY, (5, FILL))],
+           0.45, 0.35, {ACTIV: flat([ACTIV]), GATPOLY: flat([GATPOLY])})
 
 # metal fill
 # Squares of 5, 2 and 1.2 um, 0.42 um from the layer's own metal and 1 um
 # from TRANS. The coarse pass keeps 2 um between squares, so a filled area
-# stays near 51%, well under the 75% window limit. Squares alone left
-# Metal2, Metal3 and Metal5 under the 25% window minimum over the core and
-# Metal2 at 28.7% of the die (run r10b), because the gaps between routes
-# run along the layer's preferred direction. A last pass puts bars of the
-# minimum fill width of 1 um into those gaps. Metal2, which carries most of
-# the cells' pin access, was drawn at 13.4% and filled to 32.6% of the die
-# (run r12, 35% needed, M2.j): its coarse squares stand 0.8 um apart (74%
-# where they fill). At 1 um apart run r20 reached 34.8% and failed M2.j; on
-# r20's layout 0.9 um gave 35.2%, with the densest 400 um tile at 67.9%.
-# Metal5 fill over the SRAMs, which obstruct only Metal1 to Metal4, lifted
-# the two windows over the spine that stayed under 25% (run r12, M5Fil.h),
-# but put 83,392 of its squares off the 5 nm grid (333,568 off-grid edges in
-# sign-off's DRC of run r14; on r16, 18,064 of them over the SRAMs and 64,750
-# elsewhere), since fill that is not aligned takes each polygon's own grid.
-# With the SRAMs kept out, run r17 had two 800 um windows of Metal5 under 25%
-# (M5Fil.h). Metal5 fill now goes over the SRAMs again, and its region is
-# snapped to the 5 nm grid, after a keep-out 5 nm wider than the rule.
+# stays near 51%, well under the 75% window limit. The gaps between routes
+# run along the layer's preferred direction, so a last pass puts bars of the
+# minimum fill width of 1 um into them. Metal2 carries most of the cells' pin
+# access and is drawn at about 13% of the die, so its coarse squares start
+# 0.8 um apart and close up from there until the die reaches its minimum.
+# Metal5 fill goes over the SRAMs, which obstruct only Metal1 to Metal4, to
+# hold the windows over the spine over 25%. Fill that is not aligned takes
+# each polygon's own grid, so the Metal5 region is snapped to the 5 nm grid,
+# after a keep-out 5 nm wider than the rule.
 VERTICAL = {"Metal2", "Metal4"}
 COARSE_PITCH = {"Metal2": 5.8}
 OVER_MACROS = {"Metal5"}
@@ -343,16 +414,21 @@ for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]:
         keepout += macros.sized(round(0.42 * um))
     keepout += flat([TRANS]).sized(um) + flat([(number, NOFILL)])
     step(f"{name} keep-out")
-    passes = [(f"{name.lower()}_{size}", [((number, FILL), (0, 0, edge, edge))], (edge, edge), (pitch, pitch), 0.42)
-              for size, edge, pitch in [("coarse", 5.0, COARSE_PITCH.get(name, 7.0)), ("medium", 2.0, 2.42),
-                                        ("fine", 1.2, 1.62)]]
-    bar = (1.0, 3.0) if name in VERTICAL else (3.0, 1.0)
-    passes.append((f"{name.lower()}_bar", [((number, FILL), (0, 0, *bar))], bar, (bar[0] + 0.42, bar[1] + 0.42), 0.42))
+
+    def metal_passes(pitch, name=name, number=number):
+        passes = [(f"{name.lower()}_{size}", [((number, FILL), (0, 0, edge, edge))], (edge, edge),
+                   (size_pitch, size_pitch), 0.42)
+                  for size, edge, size_pitch in [("coarse", 5.0, pitch), ("medium", 2.0, 2.42), ("fine", 1.2, 1.62)]]
+        bar = (1.0, 3.0) if name in VERTICAL else (3.0, 1.0)
+        passes.append((f"{name.lower()}_bar", [((number, FILL), (0, 0, *bar))], bar,
+                       (bar[0] + 0.42, bar[1] + 0.42), 0.42))
+        return passes
+
     region = zone - keepout
     if name in OVER_MACROS:
         region = region.snapped(GRID, GRID)
-    fill(region, passes, [(name, (number, DRAWING), (number, FILL))], 0.45, 0.35, {(number, DRAWING): drawn},
-         aligned=False)
+    fill_layer(region, metal_passes, COARSE_PITCH.get(name, 7.0), 5.42, [(name, (number, DRAWING), (number, FILL))],
+               0.45, 0.35, {(number, DRAWING): drawn}, aligned=False)
 
 # TopMetal1 and TopMetal2 take squares of 10 and 5 um, 3 um apart and 3 um
 # from their own metal, 4.9 um from TRANS.
@@ -362,9 +438,30 @@ for name in ["TopMetal1", "TopMetal2"]:
     keepout = (drawn + flat([(number, PIN)])).sized(3 * um) + macros.sized(3 * um)
     keepout += flat([TRANS]).sized(round(4.9 * um)) + flat([(number, NOFILL)])
     step(f"{name} keep-out")
-    passes = [(f"{name.lower()}_{size}", [((number, FILL), (0, 0, edge, edge))], (edge, edge), (pitch, pitch), 3.0)
-              for size, edge, pitch in [("coarse", 10.0, 14.0), ("medium", 5.0, 8.0)]]
-    fill(zone - keepout, passes, [(name, (number, DRAWING), (number, FILL))], 0.40, 0.35, {(number, DRAWING): drawn})
+
+    def top_metal_passes(pitch, name=name, number=number):
+        return [(f"{name.lower()}_{size}", [((number, FILL), (0, 0, edge, edge))], (edge, edge),
+                 (size_pitch, size_pitch), 3.0)
+                for size, edge, size_pitch in [("coarse", 10.0, pitch), ("medium", 5.0, 8.0)]]
+
+    fill_layer(zone - keepout, top_metal_passes, 14.0, 13.0, [(name, (number, DRAWING), (number, FILL))],
+               0.40, 0.35, {(number, DRAWING): drawn})
+
+# global density against the kit's limits
+# The GDS is written only when every layer is within them, so that make
+# does not take a short layout for a finished stage.
+short = []
+for name, (overall, _, densest) in figures.items():
+    low, high = GLOBAL_LIMITS[name]
+    window_high = WINDOW_LIMITS.get(name, (0.0, 1.0))[1]
+    if overall < low + GLOBAL_MARGIN:
+        short.append(f"{name} at {100 * overall:.2f}% of the die, under {100 * low:.0f}% plus the stage's margin")
+    if overall > high:
+        short.append(f"{name} at {100 * overall:.2f}% of the die, over {100 * high:.0f}%")
+    if densest > window_high:
+        short.append(f"{name} at {100 * densest:.1f}% in its densest 800 um window, over {100 * window_high:.0f}%")
+if short:
+    fail("\nerror: ".join(short))
 
 layout.write(out_file)
 step(f"wrote {out_file}")
