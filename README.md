@@ -49,7 +49,7 @@ a check's item count, its figures were not read from the run's reports.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| pass length | 1,200 cycles, no gap | 1,200 in the workload; passes start late on some narrow, wide and thin channel sets (Open items) | r44, signoff bench |
+| pass length | 1,200 cycles, no gap | 1,200 in the workload; passes start late under a nearly singular clock covariance (2,886 cycles, pass_intervals.py case clock4) and on some narrow, wide and thin channel sets (Open items) | r44, signoff bench |
 | last replay word to energies written and tested | at most 48 cycles | 37 | r44, signoff bench |
 | confirmed peak to every ellipse updated | at most 1,200 cycles | 954 | r44, signoff bench |
 | mutants | 85% of all, 70% of control | 86.7% and 90% (26 of 30, 18 of 20) in v43; r44's mutants check passes (2 of 2 items); the six survivors cannot be seen at the pins (specification, Verification) | v43 and r44, signoff mutants |
@@ -89,17 +89,25 @@ noise for finer Doppler steps, the SRAM pins whose registers the RTL
 shares, and the utilization, over 52% since the repairs. None of them is a
 sign-off check.
 
-Passes still start late on some narrow, wide and thin tilted channel sets,
-mostly at 16 lanes (specification, Walk throughput). The walk of this commit
-starts each row from the last anchor step, reuses the previous row's column
-ends, leaves out the inner rows of shells that hold anchors only and passes
-over shells that a visit has shown empty, on top of trial x41's shorter
-products. `scripts/pass_intervals.py`, which runs the scheduler alone, gives
-a longest interval between pass starts of 1,559 cycles at 12 lanes and 1,888
-at 16 lanes (narrow set a6), against 1,200 and down from 4,602 and 4,861, and
-the a = 2,694 thin tilted channel now runs on time at both lane counts. The
-remaining wait is the channel setup of the visits that hold cells, and rows
-without a cell of the shell on wide and tilted channels. This is the third
+Passes start late where a nearly singular clock covariance makes every
+channel's ellipse thin, tilted and long in Doppler, and on some narrow, wide
+and thin tilted channel sets (specification, Walk throughput).
+`scripts/pass_intervals.py` runs the scheduler alone and fails when a pass
+starts more than 1,200 cycles after the one before. Its case clock4 (CLK_P11
+1,833, CLK_P12 18,592 and CLK_P22 190,745, correlation 0.994, with four
+channels) gives 2,886 cycles at 12 lanes and 4,674 at 16 lanes, more than
+the 2,869 cycles of the thin tilted channel before the walk's speed-ups,
+and clock8 (eight channels) gives 2,732 and 3,524. On those ellipses each
+shell visit spends most of its cycles in the walk's glide, guide, scan and
+seek states and yields 0 to 2 cells. The walk of this commit starts each row
+from the last anchor step, reuses the previous row's column ends, leaves out
+the inner rows of shells that hold anchors only and passes over shells that
+a visit has shown empty, on top of trial x41's shorter products. On the other
+sets the script gives 1,559 cycles at 12 lanes and 1,888 at 16 lanes (narrow
+set a6), down from 4,602 and 4,861, and the a = 2,694 thin tilted channel
+runs on time at both lane counts. The remaining wait there is the channel
+setup of the visits that hold cells, and rows without a cell of the shell on
+wide and tilted channels. This is the third
 attempt on record (the pending list gives all three), so the item stays
 open with these figures.
 
