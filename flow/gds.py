@@ -39,9 +39,12 @@ for name in ["Metal2", "Metal3", "Metal4", "Metal5"]:
 WINDOW_LIMITS = {name: (rules["MFil_h"], rules["MFil_k"]) for name in ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]}
 WINDOW_LIMITS["Activ"] = (rules["AFil_g2"], rules["AFil_g3"])
 
-# The stage's figures spread each macro's metal evenly over its outline and
-# count route ends over pad pins twice, so a layer is filled to half a point
-# over the global minimum, and its densest window kept a point under the maximum.
+# The stage's figures count top-level shapes over a macro's own shapes twice.
+# On the placed database, against the kit's density deck, that put Metal4 0.5
+# and TopMetal2 3.0 points high and left the other layers within 0.01, so a
+# layer is filled to half a point over its global minimum. Each macro's metal
+# is spread evenly over its outline, so the densest window keeps a point of
+# room under the window maximum.
 GLOBAL_MARGIN = 0.005
 WINDOW_MARGIN = 0.01
 
