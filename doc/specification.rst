@@ -773,10 +773,25 @@ either side of each row (the anchor when the whole row is outside) is kept.
 In a shell of anchors only, 56c - (k + 1) D also counts. Shell k + 1 + t is
 empty when that lowest value exceeds (t + 2) D and (h (J + 1))^2 > (k + 2 + t) c
 for the last row J that the visit walked, or J is the row limit. The count
-runs one shell per cycle, only for D < 2^22, and it is cleared at every step
-start, at every write of word 0 or 1 while the search runs and when the walk starts
-again from shell 0. The walk order and the cells are those of the shell walk
-above.
+runs one shell per cycle, only for D < 2^22.
+
+A channel with D >= 2^22 keeps a row band instead. After such a visit of
+shell k, a row can hold a cell of shell k + 1 only if one of those first cells
+has q - kD <= 2D, or if it lies beyond the last row J and
+(h (J + 1))^2 <= (k + 2) c. The band is the range of abs(j) over these rows,
+saturated at 15, and a band top of 15 sets no bound. The visit of shell k + 1
+walks only the rows of the band. It stops above the band, and when the band
+starts at m > 0 it goes on from row -m to row m by the point reflection. A
+shell with no such row is passed over. The rows that a visit held to a band
+leaves out count as rows of the next band. The comparison with 2D drops the
+16 lowest bits of both sides, which can only widen the band.
+
+The empty shells and the bands are cleared at every step start within a
+dwell, at every write of word 0 or 1 while the search runs, when the walk
+starts again from shell 0 and when the clock covariance differs from that of
+the last dwell. A dwell that goes on from where the last one ended keeps them,
+and the visit in progress, except for the channels written in the last dwell.
+The walk order and the cells are those of the shell walk above.
 
 ``scripts/pass_intervals.py`` runs the scheduler alone with N = 1, every lane
 in use, no clock correction and no detection, at 12 and 16 lanes. Its narrow

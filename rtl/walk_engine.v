@@ -149,6 +149,7 @@ module walk_engine (
     reg [15:0] confirming_dwell;
     reg [15:0] walk_channels;
     reg [23:0] dwell_position;
+    reg        shells_kept;
     reg [23:0] next_position;
     reg        next_restart;
 
@@ -189,6 +190,8 @@ module walk_engine (
     reg [15:0]        dopp_centre;
     reg [4:0]         prn;
     reg [30:0]        scale;
+    reg [3:0]         band_low;
+    reg [3:0]         band_high;
 
     // walk position
     reg [3:0]         shell;
@@ -211,6 +214,7 @@ module walk_engine (
     reg signed [8:0]  visit_row;
     reg signed [6:0]  visit_column;
     reg [5:0]         shift_return;
+    reg               leaping;
     reg               live;
     reg               exhausted;
     reg               emitted_any;
@@ -505,20 +509,26 @@ module walk_engine (
 
     // row bounds: a row j can hold a cell of shell k only if j^2 h^2 <= (k + 1) c, and
     // abs(j) <= J. The square is registered, and every state that reads it follows a move.
+    // A visit with a row band from the visit before also stops above abs(j) = band_high
+    // (15 sets no bound), and leaves from row -band_low to its mirror row when band_low > 0.
     wire [8:0]  row_magnitude  = row[8] ? (9'd0 - row) : row;
     wire [8:0]  row_outward    = row_magnitude + 9'd1;
     wire [17:0] outward_square = row_outward * row_outward;
     reg         outward_fits;
+    reg         leap_row;
     reg  [8:0]  square_row;
     wire        square_pending = (square_row != row);
     wire        up_possible    = row[8] | outward_fits;
+    wire        below_band     = (band_high == 4'd15) | (row_magnitude < {5'd0, band_high});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             outward_fits <= 1'b0;
+            leap_row     <= 1'b0;
             square_row   <= 9'd0;
         end else begin
-            outward_fits <= (row_magnitude < row_top) & (outward_square <= {2'd0, row_limit});
+            outward_fits <= (row_magnitude < row_top) & (outward_square <= {2'd0, row_limit}) & below_band;
+            leap_row     <= row[8] & (row_magnitude == {5'd0, band_low});
             square_row   <= row;
         end
     end
@@ -578,7 +588,8 @@ module walk_engine (
     wire [5:0]        guide_step   = guide_jump ? 6'd8 : (6'd1 << (guide_size - 3'd3));
     wire              inner        = in_ellipse & ~emit;
 
-    wire [5:0] row_exit_state = ((row == $signed(row_top)) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
+    wire [5:0] row_exit_state = leap_row ? S_REFLECT
+                              : ((row == $signed(row_top)) | ~up_possible) ? S_NEXT_CHANNEL : S_ROW_UP;
     wire       slot_fills     = ((lane + 5'd1) == lanes_in_use);
 
     // channels out of the walk for this dwell are skipped without a table read
@@ -613,15 +624,37 @@ module walk_engine (
     reg  [16:0] reach_held;
     reg         rows_done;
 
+    // row bands of the next shell, for D >= 2^22
+    reg  [63:0] band_lows;
+    reg  [63:0] band_highs;
+    reg         near_seen;
+    reg  [3:0]  seen_band;
+    reg         near_any;
+    reg  [3:0]  near_low;
+    reg  [3:0]  near_high;
+
+    wire        wide_d        = (d_value[45:22] != 24'd0);
+    wire        step_again    = (state == S_IDLE) & step_begin & ~dwell_begin;
     wire        visit_fresh   = (visit_row == -9'sd240) & (visit_column == -7'sd31);
     wire        boundary_seen = ~in_ellipse & ((state == S_SEEK_DECIDE) | (state == S_SEEK_BACK) | (state == S_SCAN));
     wire        count_start   = (state == S_NEXT_CHANNEL) & exit_from_row & visit_whole & ~counting & ~count_done
-                              & (d_value[45:22] == 24'd0) & (shell != 4'd8);
+                              & (~wide_d | ~single_cell) & (shell != 4'd8);
     wire [16:0] outward_reach = outward_square[16:0] << {row_shift, 1'b0};
-    wire        count_clears  = (count_shell <= 4'd8) & (outside_least > count_d)
-                              & (rows_done | ({9'd0, reach_held} > count_c));
+    wire        rows_beyond   = ~rows_done & ({9'd0, reach_held} <= count_c);
+    wire        count_clears  = (count_shell <= 4'd8) & (outside_least > count_d) & ~rows_beyond;
     wire [63:0] skip_shifted  = skip_until >> {channel, 2'b00};
     wire        skip_channel  = (shell < skip_shifted[3:0]);
+
+    wire [3:0]  row_band       = (row_magnitude >= 9'd15) ? 4'd15 : row_magnitude[3:0];
+    wire [3:0]  outward_band   = (row_outward >= 9'd15) ? 4'd15 : row_outward[3:0];
+    wire        near_next      = ~form[48] & (form[47:16] <= {1'b0, d_value[45:15]});
+    wire        band_any       = near_any | rows_beyond;
+    wire [3:0]  band_low_seen  = (rows_beyond && (outward_band < near_low)) ? outward_band : near_low;
+    wire [63:0] lows_shifted   = band_lows >> {channel, 2'b00};
+    wire [63:0] highs_shifted  = band_highs >> {channel, 2'b00};
+    wire        band_known     = wide_d & (shell != 4'd0) & (skip_shifted[3:0] == shell);
+    wire [3:0]  band_low_next  = band_known ? lows_shifted[3:0] : 4'd0;
+    wire [3:0]  band_high_next = band_known ? highs_shifted[3:0] : 4'd15;
     wire        walk_wraps    = (state == S_NEXT_CHANNEL) & (channels_above == 16'd0)
                               & ((shell == 4'd8) | (walk_channels == 16'd0));
 
@@ -718,7 +751,7 @@ module walk_engine (
             end
             S_ROW_UP: begin
                 eval_op      = OP_ROW;
-                eval_advance = 1'b1;
+                eval_advance = ~leaping;
             end
             S_REFLECT: begin
                 eval_op      = OP_REFLECT;
@@ -777,8 +810,19 @@ module walk_engine (
     // Shell k + 1 + t is empty when every such cell has q - kD > (t + 2) D and
     // (h (J + 1))^2 > (k + 2 + t) c, and in a shell of anchors only the other cells count
     // with 56c - (k + 1) D. After the visit the walk counts the empty shells, one a cycle,
-    // and passes over the channel until the first shell it could not clear. Channels with
-    // D >= 2^22 are always visited.
+    // and passes over the channel until the first shell it could not clear.
+    //
+    // The empty shells are a property of the channel's covariance with the clock covariance.
+    // A dwell that goes on from the last one keeps them, and the visit in progress, except
+    // for a channel written in the last dwell. A step that walks the dwell's cells again
+    // drops them.
+    //
+    // Channels with D >= 2^22 are not counted. A row of such a channel can hold a cell of
+    // shell k + 1 only if one of those first cells has q - kD <= 2D, or if it lies beyond the
+    // last row walked and (h (J + 1))^2 <= (k + 2) c. The band of abs(j) over such rows,
+    // saturated at 15, is kept with the channel, and the visit of shell k + 1 walks only the
+    // rows within it. With no such row shell k + 1 is passed over. The inner rows that a
+    // visit leaves out count as rows of the next band, and the outer ones as rows beyond.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             skip_until    <= 64'd0;
@@ -792,9 +836,23 @@ module walk_engine (
             count_c       <= 26'd0;
             reach_held    <= 17'd0;
             rows_done     <= 1'b0;
-        end else if (!enable || (state == S_STEP_START) || (state == S_DWELL_MASKS) || saved_valid) begin
+            band_lows     <= 64'd0;
+            band_highs    <= 64'd0;
+            near_seen     <= 1'b0;
+            seen_band     <= 4'd0;
+            near_any      <= 1'b0;
+            near_low      <= 4'd0;
+            near_high     <= 4'd0;
+        end else if (!enable || step_again || saved_valid) begin
             skip_until  <= 64'd0;
             visit_whole <= 1'b0;
+            counting    <= 1'b0;
+            count_done  <= 1'b0;
+        end else if (state == S_DWELL_MASKS) begin
+            for (skip_index = 0; skip_index < 16; skip_index = skip_index + 1)
+                if (!shells_kept || dropped[skip_index])
+                    skip_until[4 * skip_index +: 4] <= 4'd0;
+            visit_whole <= visit_whole & shells_kept & ~dropped[channel];
             counting    <= 1'b0;
             count_done  <= 1'b0;
         end else begin
@@ -805,6 +863,11 @@ module walk_engine (
                     visit_whole <= 1'b1;
                 if ((state == S_MUL_ROW) && visit_fresh)
                     outside_least <= 26'h3ffffff;
+                if ((state == S_EVAL_CLEAR) && visit_fresh) begin
+                    near_any  <= (band_low != 4'd0);
+                    near_low  <= (band_low != 4'd0) ? 4'd0 : 4'd15;
+                    near_high <= (band_low != 4'd0) ? (band_low - 4'd1) : 4'd0;
+                end
                 if ((state == S_MUL_SIDES) && visit_fresh && mul_idle && form_positive && (form[48:26] == 23'd0))
                     outside_least <= form[25:0];
                 if (boundary_seen && (form[48:26] == 23'd0) && (form[25:0] < outside_least))
@@ -815,6 +878,17 @@ module walk_engine (
                     skip_until <= 64'd0;
             end
 
+            // the comparison is registered ahead of the band update
+            near_seen <= ~waiting & boundary_seen & near_next;
+            seen_band <= row_band;
+            if (near_seen) begin
+                near_any <= 1'b1;
+                if (seen_band < near_low)
+                    near_low <= seen_band;
+                if (seen_band > near_high)
+                    near_high <= seen_band;
+            end
+
             if (count_start) begin
                 counting    <= 1'b1;
                 count_shell <= shell + 4'd1;
@@ -822,6 +896,15 @@ module walk_engine (
                 count_c     <= scale[25:0];
                 reach_held  <= outward_reach;
                 rows_done   <= (row == $signed(row_top));
+            end else if (counting && wide_d) begin
+                for (skip_index = 0; skip_index < 16; skip_index = skip_index + 1)
+                    if (channel == skip_index) begin
+                        skip_until[4 * skip_index +: 4] <= band_any ? (shell + 4'd1) : (shell + 4'd2);
+                        band_lows[4 * skip_index +: 4]  <= band_any ? band_low_seen : 4'd0;
+                        band_highs[4 * skip_index +: 4] <= (band_any && !rows_beyond) ? near_high : 4'd15;
+                    end
+                counting   <= 1'b0;
+                count_done <= 1'b1;
             end else if (counting) begin
                 if (count_clears) begin
                     count_shell <= count_shell + 4'd1;
@@ -856,6 +939,7 @@ module walk_engine (
             confirming_dwell  <= 16'd0;
             walk_channels     <= 16'd0;
             dwell_position    <= WALK_START;
+            shells_kept       <= 1'b0;
             next_position     <= WALK_START;
             next_restart      <= 1'b1;
             degenerate_mask   <= 16'd0;
@@ -890,6 +974,8 @@ module walk_engine (
             dopp_centre       <= 16'd0;
             prn               <= 5'd0;
             scale             <= 31'd0;
+            band_low          <= 4'd0;
+            band_high         <= 4'd15;
             shell             <= 4'd0;
             channel           <= 4'd0;
             row               <= 9'sd0;
@@ -910,6 +996,7 @@ module walk_engine (
             visit_row         <= 9'sd0;
             visit_column      <= 7'sd0;
             shift_return      <= S_IDLE;
+            leaping           <= 1'b0;
             live              <= 1'b0;
             exhausted         <= 1'b0;
             emitted_any       <= 1'b0;
@@ -959,6 +1046,7 @@ module walk_engine (
                     S_IDLE: begin
                         if (dwell_begin) begin
                             dwell_position <= (restart | next_restart) ? WALK_START : next_position;
+                            shells_kept    <= ~(restart | next_restart);
                             state          <= S_DWELL_LATCH;
                         end else if (step_begin) begin
                             state <= S_STEP_START;
@@ -969,6 +1057,7 @@ module walk_engine (
                         p11_dwell    <= p11;
                         p12_dwell    <= p12;
                         p22_dwell    <= p22;
+                        shells_kept  <= shells_kept & (p11 == p11_dwell) & (p12 == p12_dwell) & (p22 == p22_dwell);
                         drift_dopp   <= drift_rounded;
                         bias_latched <= corr_bias[31:7];
                         state        <= S_DWELL_MASKS;
@@ -1203,6 +1292,8 @@ module walk_engine (
                     S_MUL_OFFSET: begin
                         if (mul_idle && !reduce_busy) begin
                             code_centre <= {2'd0, reduced};
+                            band_low    <= band_low_next;
+                            band_high   <= band_high_next;
                             state       <= S_EVAL_CLEAR;
                         end
                     end
@@ -1267,11 +1358,13 @@ module walk_engine (
                         column      <= 6'sd0 - column;
                         row_offset  <= 14'sd0 - row_offset;
                         anchor_code <= 14'sd0 - row_offset;
+                        leaping     <= leap_row;
                         state       <= S_REFLECTED;
                     end
 
+                    // after a leap the mirror row is walked from its anchor
                     S_REFLECTED: begin
-                        state <= row_exit_state;
+                        state <= leaping ? S_ROW_UP : row_exit_state;
                     end
 
                     S_GLIDE: begin
@@ -1437,12 +1530,16 @@ module walk_engine (
 
                     // The new row starts at column 0 on its anchor. The code first moves back to
                     // the last anchor plus the last anchor step without reading the flags, and
-                    // the shift then corrects the guess, so any guess gives the same anchor.
+                    // the shift then corrects the guess, so any guess gives the same anchor. A
+                    // leap stays on the mirror row and aims at the mirror anchor, which differs
+                    // from the row's own anchor only by a tie in the rounding.
                     S_ROW_UP: begin
-                        row          <= row + 9'sd1;
+                        if (!leaping)
+                            row <= row + 9'sd1;
                         column       <= 6'sd0;
                         row_offset   <= row_offset + {{5{column[5]}}, column, 3'd0};
-                        glide_left   <= {anchor_delta[13], anchor_delta} - {{6{column[5]}}, column, 3'd0};
+                        glide_left   <= (leaping ? 15'sd0 : {anchor_delta[13], anchor_delta}) - {{6{column[5]}}, column, 3'd0};
+                        leaping      <= 1'b0;
                         shift_return <= S_SEEK_DECIDE;
                         state        <= S_GLIDE;
                     end
