@@ -3670,6 +3670,7 @@ class kladno_bench;
     check_joined_neighbours(sat);
     check_moved_neighbours(sat);
     check_passes_on_time();
+    check_clock_bands();
   endtask
 
   // Passes start every 1,200 cycles, also while the walk sets up a narrow channel at each shell
@@ -3696,7 +3697,7 @@ class kladno_bench;
     '{15, 8550, -69, 8, 10, -31, 194}
   };
 
-  task watch_pass_starts(string label);
+  task watch_pass_starts(string label, int passes);
     longint saved_min;
     longint saved_max;
     longint saved_intervals;
@@ -3717,14 +3718,14 @@ class kladno_bench;
     lane_limit = 0;
     start_search();
     base = toggles[EV_PASS];
-    limit = vif.cycle + 6 * ON_TIME_PASSES * PASS_CYCLES;
-    while (toggles[EV_PASS] - base < ON_TIME_PASSES && vif.cycle < limit)
+    limit = vif.cycle + 6 * passes * PASS_CYCLES;
+    while (toggles[EV_PASS] - base < passes && vif.cycle < limit)
       @(posedge vif.clk_core);
     stop_search();
-    $display("%s: pass starts %0d to %0d cycles apart in slots 0 to %0d", label, pass_min, pass_max, ON_TIME_PASSES - 1);
-    check(pass_intervals == ON_TIME_PASSES - 1 && pass_gaps == 0,
+    $display("%s: pass starts %0d to %0d cycles apart in slots 0 to %0d", label, pass_min, pass_max, passes - 1);
+    check(pass_intervals == passes - 1 && pass_gaps == 0,
           $sformatf("passes start late: with %s, %0d of %0d intervals between the first %0d pass starts of the search exceed 1,200 cycles, the longest %0d cycles",
-                    label, pass_gaps, pass_intervals, ON_TIME_PASSES, pass_max));
+                    label, pass_gaps, pass_intervals, passes, pass_max));
 
     if (saved_intervals > 0 && (pass_intervals == 0 || saved_min < pass_min))
       pass_min = saved_min;
@@ -3752,7 +3753,7 @@ class kladno_bench;
     entry.b = -415;
     entry.c = 64;
     load_channel(0, entry);
-    watch_pass_starts("a thin tilted channel alone (a = 2,701, b = -415, c = 64)");
+    watch_pass_starts("a thin tilted channel alone (a = 2,701, b = -415, c = 64)", ON_TIME_PASSES);
 
     foreach (NARROW_SET[n]) begin
       entry = blank_channel();
@@ -3766,7 +3767,85 @@ class kladno_bench;
       entry.c = NARROW_SET[n][6];
       load_channel(NARROW_SET[n][0], entry);
     end
-    watch_pass_starts("15 narrow channels (code standard deviations of 2.0 to 5.2 units)");
+    watch_pass_starts("15 narrow channels (code standard deviations of 2.0 to 5.2 units)", ON_TIME_PASSES);
+  endtask
+
+  // A thin clock covariance (correlation 0.994) gives every channel D >= 2^22, so the walk
+  // holds each shell to the row band that the shell before leaves. This channel has cells of
+  // shell 3 only in rows +/-15 and of shell 7 only in rows +/-1, so both visits leap over the
+  // inner rows. Walked row by row, these shells started two passes late, by up to 290 cycles.
+  task check_clock_bands();
+    clock_regs_t regs;
+    channel_t entry;
+    cell_t walk [$];
+    cell_t slots [SLOTS][LANES];
+    bit [15:0] degenerate;
+    longint reference;
+    longint value;
+    int first_slot;
+    int last_slot;
+    int band_cells;
+    int other_cells;
+
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_SOFT_RESET);
+    clock_regs = blank_clock();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (loaded[ch].enable)
+        load_channel(ch, blank_channel());
+
+    reference = expected_reference();
+    regs = blank_clock();
+    regs.p11 = 1833;
+    regs.p12 = 18592;
+    regs.p22 = 190745;
+    write_clock(regs, reference - 1, 0, 0);
+    entry = blank_channel();
+    entry.enable = 1'b1;
+    entry.prn = 3;
+    entry.block = int'(reference - 1);
+    entry.code = 13851;
+    entry.doppler = 888;
+    entry.a = 365;
+    entry.b = 0;
+    entry.c = 136;
+    load_channel(3, entry);
+
+    reference = expected_reference();
+    walker.build_walk(stored, clock_regs, '0, int'(reference), walk, degenerate);
+    void'(walker.map_dwell(walk, 0, 0, '0, slots));
+    last_slot = (walk.size() + LANES - 1) / LANES - 1;
+    first_slot = last_slot;
+    band_cells = 0;
+    other_cells = 0;
+    foreach (walk[n]) begin
+      if (walk[n].shell >= 3 && n / LANES < first_slot)
+        first_slot = n / LANES;
+      if (walk[n].shell == 3 || walk[n].shell == 7) begin
+        if ((walk[n].shell == 3) ? (walk[n].j == 15 || walk[n].j == -15) : (walk[n].j == 1 || walk[n].j == -1))
+          band_cells++;
+        else
+          other_cells++;
+      end
+    end
+    $display("model: clock band walk of %0d cells in slots 0 to %0d, shell 3 from slot %0d, %0d cells in shells 3 and 7",
+             walk.size(), last_slot, first_slot, band_cells + other_cells);
+    check(band_cells > 0 && other_cells == 0 && last_slot < SLOTS - 1,
+          $sformatf("scenario: shells 3 and 7 hold %0d cells in rows +/-15 and +/-1 and %0d in other rows, the walk ends in slot %0d",
+                    band_cells, other_cells, last_slot));
+
+    watch_pass_starts("channel 3 with a thin clock covariance (P11 = 1,833, P12 = 18,592, P22 = 190,745)", last_slot + 2);
+
+    // shells 0 to 2 are walked whole, and reading them too would add 3 ms to a run with a 25 ms watchdog
+    for (int s = first_slot; s <= last_slot; s++)
+      for (int l = 0; l < LANES; l++) begin
+        longint model_value;
+        if (!slots[s][l].valid)
+          continue;
+        read_energy(s * LANES + l, value);
+        if (!energy_matches(stored[slots[s][l].channel], clock_regs, int'(reference), slots[s][l], value, model_value))
+          fail($sformatf("clock band slot %0d lane %0d: energy %0d, model %0d for cell (%0d, %0d) of shell %0d",
+                         s, l, value, model_value, slots[s][l].i, slots[s][l].j, slots[s][l].shell));
+      end
   endtask
 
   // Thin tilted ellipse of the design review, a = 10.55 chip^2, b = 810.5 chip Hz and
