@@ -89,26 +89,28 @@ noise for finer Doppler steps, the SRAM pins whose registers the RTL
 shares, and the utilization, over 52% since the repairs. None of them is a
 sign-off check.
 
-Passes start late where a nearly singular clock covariance makes every
-channel's ellipse thin, tilted and long in Doppler, and on some narrow, wide
-and thin tilted channel sets (specification, Walk throughput).
-`scripts/pass_intervals.py` runs the scheduler alone and fails when a pass
-starts more than 1,200 cycles after the one before. Its case clock4 (CLK_P11
-1,833, CLK_P12 18,592 and CLK_P22 190,745, correlation 0.994, with four
-channels) gives 2,886 cycles at 12 lanes and 4,674 at 16 lanes, more than
-the 2,869 cycles of the thin tilted channel before the walk's speed-ups,
-and clock8 (eight channels) gives 2,732 and 3,524. On those ellipses each
-shell visit spends most of its cycles in the walk's glide, guide, scan and
-seek states and yields 0 to 2 cells. The walk of this commit starts each row
-from the last anchor step, reuses the previous row's column ends, leaves out
-the inner rows of shells that hold anchors only and passes over shells that
-a visit has shown empty, on top of trial x41's shorter products. On the other
-sets the script gives 1,559 cycles at 12 lanes and 1,888 at 16 lanes (narrow
-set a6), down from 4,602 and 4,861, and the a = 2,694 thin tilted channel
-runs on time at both lane counts. The remaining wait there is the channel
-setup of the visits that hold cells, and rows without a cell of the shell on
-wide and tilted channels. This is the third
-attempt on record (the pending list gives all three), so the item stays
+Passes still start late on some narrow, wide and thin tilted channel sets,
+mostly at 16 lanes, and on one set under a nearly singular clock covariance
+at 16 lanes (specification, Walk throughput). `scripts/pass_intervals.py`
+runs the scheduler alone and fails when a pass starts more than 1,200
+cycles after the one before. Such a clock covariance (CLK_P11 1,833,
+CLK_P12 18,592 and CLK_P22 190,745, correlation 0.994) makes every
+channel's ellipse thin, tilted and long in Doppler. The walk at `b96ae8e`
+keeps, for each such channel, the band of rows that can hold a cell of the
+next shell, and walks only that band. On case clock4 (four channels) the
+script then gives 1,200 cycles at both lane counts, against 2,886 and 4,674
+before, and on clock8 (eight channels) 1,200 at 12 lanes and 1,614 at 16
+lanes, against 2,732 and 3,524. This walk is in the RTL only and in no
+layout. The walk also starts each row from the last anchor step, reuses the
+previous row's column ends, leaves out the inner rows of shells that hold
+anchors only and passes over shells that a visit has shown empty, on top of
+trial x41's shorter products. On the other sets the script gives 1,559
+cycles at 12 lanes and 1,888 at 16 lanes (narrow set a6), down from 4,602
+and 4,861, and the a = 2,694 thin tilted channel runs on time at both lane
+counts. The remaining wait is the channel setup of the visits that hold
+cells, and rows without a cell of the shell on wide and tilted channels.
+The row bands are the fourth
+attempt on record (the pending list gives all four), so the item stays
 open with these figures.
 
 The walk and the kept-covariance check cost area. Run r44's synthesis
@@ -138,15 +140,22 @@ this RTL were made:
 - The clock-register case reads two registers during each update (CLK_BIAS
   and CLK_P11, then CLK_P22 and CLK_P12); CLK_DRIFT and CLK_BLOCK are read
   only before and after it.
-- The late-pass case in the ellipse run checks only the first 12 pass
+- The late-pass cases in the ellipse run check only the first 12 pass
   starts of the search, at the chip's 12 lanes, with a thin tilted channel
-  alone and with a set of 15 narrow channels. Later dwells and 16 lanes are
-  measured only by `scripts/pass_intervals.py`, and the bench's other runs
-  do not report their pass intervals.
-- The empty-shell count and the inner-row reflection of the walk rest on the
-  argument in the specification and on comparing the cells of this walk
-  with the earlier one (`pass_intervals.py --cells --compare`, every case
-  at both lane counts); they are not proven.
+  alone and with a set of 15 narrow channels, and the first 40 with one
+  channel under the nearly singular clock covariance. Later dwells and 16
+  lanes are measured only by `scripts/pass_intervals.py`, and the bench's
+  other runs do not report their pass intervals. No chip-level run has the
+  eight channels of case clock8 with detections and clock updates, in which
+  the walk holds four of them in a confirm dwell.
+- The empty-shell count, the row bands and the inner-row reflection of the
+  walk rest on the argument in the specification and on comparing the cells
+  of this walk with the earlier one (`pass_intervals.py --cells --compare`,
+  every case at both lane counts, and for the row bands also 40 random sets
+  under thin clock covariances with dwells of 1 to 3 ms, run once outside
+  the repository); they are not proven. One control mutant of the row bands
+  (the band's top loaded in every cycle of its state rather than at the
+  state's exit) ends with the same value and cannot be seen.
 - The kept-covariance check adds a walk read of the written channel's word
   0 right after an SPI word 1 write. That no SPI access then waits more than
   16 cycles rests on the length of an SPI frame; no run measures it.
