@@ -1855,8 +1855,9 @@ strobes. It prints FIGURE pass_cycles, energy_cycles and update_cycles.
      - idle and partial-load power against full load
 
 Mutation testing draws 30 mutants over all modules and 20 from the control
-logic. The bench catches 26 of 30 and 18 of 20 at 12 lanes (run v43, RTL of
-commit ``cb811f1``). The mutants below survive because their effect cannot be
+logic. The bench catches 26 of 30 and 17 of 20 at 12 lanes (the sign-off
+command's mutants check on the RTL with the walk's row bands, commit
+``d1a970e``). The mutants below survive because their effect cannot be
 seen at the pins within this specification. They are weaknesses of the
 bench, listed here rather than hidden:
 
@@ -1887,13 +1888,17 @@ bench, listed here rather than hidden:
        then moves one column at a time to the same first inside column, so
        only the cycles of the walk change, too few to delay a pass start in
        the ellipse run's late-pass case.
+   * - walk_engine band_high, its load condition held at 1
+     - The band's top is then loaded in every cycle of the state that
+       computes it instead of only at the state's exit. The last load is the
+       same value, so the band and the walk are unchanged.
 
 The write_seen mutant of spi_slave, which earlier runs listed here, is
 caught by the SPI run's check with the core and sample clocks stopped 4 to 9
 cycles after a table write, which is outside the specified timing.
 
-Coverage of the RTL by the twelve runs is 99.00% of lines and 98.00% of
-branches (run v43). The rest is unreachable defaults, saturations that need long
+Coverage of the RTL by the twelve runs is 99.02% of lines and 97.92% of
+branches (the sign-off command's coverage check at commit ``d1a970e``). The rest is unreachable defaults, saturations that need long
 strong-signal dwells, the clock update's limits on P and the gain, a defective
 SRAM, and walk corner cases (a confirming channel with D <= 0, a saturated row
 limit, a candidate more than 4,352 units from the centre).
