@@ -12,9 +12,9 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 ![placed cells by unit, run r23 (the placement of run r22, byte for byte)](runs/r22_placed_units.png)
 
 The repairs in the RTL of this commit are in **no signed-off layout**. Run
-r44 (runs/r44_layout.rst), `make signoff` of this RTL at commit `7687bf5` in a
-clean clone with an empty build folder, reached the GDS and ended **SIGNOFF
-FAIL**: 28 checks passed, and drc failed on one rule, M2.j, the die's global
+r44 (runs/r44_layout.rst), `make signoff` at commit `7687bf5` in a clean
+clone with an empty build folder, whose RTL is this commit's without the
+walk's row bands (`b96ae8e`), reached the GDS and ended **SIGNOFF FAIL**: 28 checks passed, and drc failed on one rule, M2.j, the die's global
 Metal2 density of 34.70% against at least 35%. Timing is met on that layout
 in every mode and at every corner (setup +0.200 ns, hold +0.100 ns at
 worst), and LVS, IR drop, gate-level simulation and the netlist checks pass.
@@ -28,7 +28,9 @@ clock update and the last records are done; a covariance write to a channel
 that was disabled or had D <= 0 at the dwell start gives the dwell's kept
 covariance back at once (T2); after a dwell-ending write in a final step the
 rest of that step stays idle (T3); and the walk is faster on narrow and thin
-channels, although some passes still start late (Open items). The SPI input
+channels, although some passes still start late (Open items). The walk's
+row bands, which keep passes on time under a nearly singular clock
+covariance, are in the RTL only and in no layout. The SPI input
 delays count from the SCK fall. The bench has a directed case for each,
 which fails on the earlier RTL.
 
@@ -42,7 +44,8 @@ one level with no hardened partitions. Release 1.0 (run r23) is the last
 ## Targets and results
 
 Every row is run r44 (`make signoff` at commit `7687bf5` from an empty
-build folder, whose RTL and bench are this commit's, SIGNOFF FAIL on drc):
+build folder, whose RTL and bench are this commit's without the walk's row
+bands and their bench case, SIGNOFF FAIL on drc):
 the sign-off command's run in `make signoff` and the project's checks
 beside it, unless the run column names another run. Where a cell gives only
 a check's item count, its figures were not read from the run's reports.
