@@ -570,3 +570,14 @@ table.
      - 68,944
      - 2186.9 x 2188.6, 53.48% (routed)
      - r44_layout.rst
+   * - r45
+     - 12
+     - make final at 5b69012 in a clean clone from an empty build folder (r44's RTL and flow), then make gds at afc20be with the fill to the density minimum (Metal2 35.77% by the stage, at a 5.6 um pitch; 34.70% at r44's 5.8 um) and the hand-off views; sign-off not run
+     - +0.20 (flow, final)
+     - 0 (flow, final)
+     - +0.10 (flow, final)
+     - 16 after the repairs; 0 after the antenna repair
+     - 0 (router, every round)
+     - 68,944
+     - 2186.9 x 2188.6, 53% (final report)
+     - r45_layout.rst

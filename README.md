@@ -14,10 +14,17 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 The repairs in the RTL of this commit are in **no signed-off layout**. Run
 r44 (runs/r44_layout.rst), `make signoff` at commit `7687bf5` in a clean
 clone with an empty build folder, whose RTL is this commit's without the
-walk's row bands (`b96ae8e`), reached the GDS and ended **SIGNOFF FAIL**: 28 checks passed, and drc failed on one rule, M2.j, the die's global
+walk's row bands (`b96ae8e`), reached the GDS and ended **SIGNOFF FAIL**:
+28 checks passed, and drc failed on one rule, M2.j, the die's global
 Metal2 density of 34.70% against at least 35%. Timing is met on that layout
 in every mode and at every corner (setup +0.200 ns, hold +0.100 ns at
 worst), and LVS, IR drop, gate-level simulation and the netlist checks pass.
+Run r45 (runs/r45_layout.rst) built the same layout again, stage for stage
+(`make final` at `5b69012`, `make gds` at `afc20be`), and the GDS stage,
+which now fills each layer to the kit's global density minimum, closed the
+Metal2 fill from a 5.8 um to a 5.6 um pitch and gave 35.77% of Metal2 by its
+own figures (34.70%, r44's figure in sign-off, with the old pitch). The
+sign-off command has not been run on r45, so it is not signed off either.
 The repairs are: detections in slots 94 and 95 of a dwell's final step
 become candidates; an ENERGY_DATA read no longer disturbs the energy window
 it meets; a confirm-group lane sums only the steps of the cell it holds
@@ -74,16 +81,16 @@ a check's item count, its figures were not read from the run's reports.
 | idle and partial power | 15% and 40% of full load | 7.27% and 38.77% (4.611 and 24.584 mW of 63.407 mW), pass; clock tree 35.1% of full load (22.266 mW) | r44, scripts/power_ratios.py, final netlist with extracted parasitics |
 | idle SRAM enables | energy never, buffer only on writes | met | r44, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load (1.6% at the workload) | passes (2 of 2 items) | r44, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | **DRC fails** on M2.j: the die's global Metal2 density is 34.70%, at least 35% required (3 of 4 items pass: the other density rules and the main deck). LVS passes (27 of 27). The kit's extra rules have not been run on r44's GDS; on r29's GDS they pass | r44, signoff drc and lvs; extra rules: signoff/kladno_chip_extra_rules.toml on r29's GDS |
+| DRC, LVS | clean | **DRC fails** on M2.j: the die's global Metal2 density is 34.70%, at least 35% required (3 of 4 items pass: the other density rules and the main deck). LVS passes (27 of 27). Run r45's GDS of the same layout, whose Metal2 fill gives 35.77% by the GDS stage's figures, has not been through sign-off. The kit's extra rules have not been run on r44's or r45's GDS; on r29's GDS they pass | r44, signoff drc and lvs; extra rules: signoff/kladno_chip_extra_rules.toml on r29's GDS |
 | gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6); the final netlist matches the synthesized netlist (equiv, 6 of 6) | r44, signoff gatesim, rtl and equiv |
 
 ## Open items
 
-Sign-off of this RTL's layout (run r44) fails drc on M2.j: the die's global
-Metal2 density is 34.70%, against at least 35%. The GDS stage's Metal2 fill
-has to give more, and the GDS and the sign-off run have to be made again;
-until then the repairs of this RTL are in no signed-off layout. The hand-off
-views of r44 were not written by `make views`.
+The layout of run r45, r44's with the new fill, needs the sign-off
+command's whole run (`make signoff` on its build folder, which finds every
+stage up to date). Until a run of it passes, the repairs of this RTL are in
+no signed-off layout. The walk's row bands (`b96ae8e`) are in the RTL only;
+they need a layout of their own and a sign-off.
 
 The pending list (`signoff/pending`) holds each open item with its figure
 and run: the clock tree's insertion and skew, the ECO's repair without
@@ -245,6 +252,16 @@ doc/pinout.rst; `make units` draws the placed cells by unit. doc/integration.rst
 says how each view is made and what it covers.
 
 ## Closure runs
+
+Run r45 (runs/r45_layout.rst) is `make final` at commit `5b69012` in a
+clean clone with an empty build folder, then `make gds` and the hand-off
+views at `afc20be`, whose only change to the flow is the GDS stage's fill
+to the density minimum. Every stage gave run r44's figures (setup +0.20 ns,
+hold +0.10 ns in the final report), as the flow is deterministic at 8
+threads, but took 25,745 s (7.2 hours) on this machine against r44's
+15,261 s. The GDS stage closed the Metal2 fill to a 5.6 um pitch (35.77% of
+the die by its figures, against 34.70% at 5.8 um). The sign-off command was
+not run on it.
 
 Run r44 (runs/r44_layout.rst) is `make signoff` at commit `7687bf5` in a
 clean clone with an empty build folder: the flow from the RTL to the GDS,
