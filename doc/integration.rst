@@ -438,8 +438,9 @@ Hand-off
 The hand-off views are built by make from a finished layout build and are not
 kept in the repository. Each view is read back by its own tool, and a view
 that is missing or cannot be read fails the build. The figures read back are
-those of run r23, from ``make views SIGNOFF_OUT=build/signoff/release`` on
-the release build.
+those of run r45, from ``make views SIGNOFF_OUT=build/signoff/spef``, where
+that folder holds the sign-off command's extraction of r45's layout alone
+(``--only parasitics``). r45 is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -448,13 +449,13 @@ the release build.
    * - view
      - file
      - made by
-     - read back on r23
+     - read back on r45
    * - GDS
      - kladno_chip.gds
      - the flow's stream-out, with pad ring, bond pads, the kit's seal ring
        and metal and active fill
      - KLayout: top cell kladno_chip, 2,912.640 x 2,914.380 um, 58 layers,
-       327 cells
+       329 cells
    * - LEF
      - kladno_chip.lef
      - OpenROAD write_abstract_lef
@@ -468,7 +469,7 @@ the release build.
    * - netlist
      - kladno_chip.v, kladno_chip_pg.v (with supply pins)
      - the flow's final netlists
-     - OpenROAD read_verilog and link_design: 704,423 instances, 82,432 nets
+     - OpenROAD read_verilog and link_design: 688,638 instances, 90,283 nets
    * - SPEF
      - kladno_chip_slow.spef, kladno_chip_typ.spef, kladno_chip_fast.spef
      - the sign-off extraction
@@ -535,8 +536,8 @@ SPEF
 
 The SPEF of each corner is the sign-off extraction of the layout, taken from
 the sign-off run's output. It is copied only if that run's report names the
-digest of the same layout database. For r23 it comes from the sign-off run
-with --release on the release build, which extracted the routed database once
+digest of the same layout database. For r45 it comes from a sign-off run
+with --only parasitics on r45's build, which extracted the routed database once
 with OpenRCX and the kit's IHP_rcx_patterns.rules. The slow and fast files are
 that extraction with its capacitances scaled by 1.12 and 0.88 through C_UNIT,
 and the typical file is the extraction itself. The flow's own final.spef is
