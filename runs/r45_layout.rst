@@ -128,8 +128,11 @@ The sign-off command was not run on this layout: the flow took 25,745 s
 hours more. ``signoff run signoff/kladno_chip.toml -D build=build/flow
 --only parasitics`` extracted the layout for the views (SIGNOFF PARTIAL, the
 one check passed), and ``make views SIGNOFF_OUT`` from that run wrote the
-hand-off views; their read-back had not ended when this record was
-written.
+hand-off views, and every view was read back by its tool (VIEWS PASS)::
+
+   ok gds build/flow/views/kladno_chip.gds: top kladno_chip, 2912.640 x 2914.380 um, 58 layers, 329 cells
+   ok netlist build/flow/views/kladno_chip.v: linked, 688638 instances, 90283 nets
+   ok liberty build/flow/views/kladno_chip_slow.lib: library kladno_chip_slow_1p08V_125C, cell kladno_chip, 37 timing arc sets
 
 Not run
 -------
