@@ -175,7 +175,7 @@ the 40 ns input delay and the 100 ns from the spi_cs_n fall to the first SCK
 rise, and spi_cs_n to the ready synchronizer in clk_core by 48.68 ns (the
 input delay and one clk_core period).
 
-.. list-table:: SPI slack in ns, run r44 (final netlist, sign-off SPEF of each corner, func constraints)
+.. list-table:: SPI slack in ns, run r45 (make spi-timing: hand-off netlist, sign-off extraction of each corner, func constraints)
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -224,11 +224,8 @@ and is taken on the next rise. The spi_miso figures include the pad at the
 assumed 10 pF, so they rest on the extrapolation described under Board
 conditions.
 
-The r44 figures come from scripts/views/spi_timing.tcl run by hand, one
-OpenSTA session for each corner, on r44's final netlist with the sign-off
-run's SPEF files and the resolved func constraints, the same inputs that
-``make views`` copies; ``make views`` and ``make spi-timing`` were not run on
-r44, whose sign-off failed on drc. ``make spi-timing`` runs
+The r45 figures, which equal those of r44's final netlist, come from
+``make spi-timing`` on r45's views, and r45 is not signed off. ``make spi-timing`` runs
 scripts/views/spi_timing.tcl in one OpenSTA session for each corner on the
 hand-off netlist with that corner's sign-off SPEF and the func constraints.
 Each corner's figures go to spi_timing_CORNER.txt in SPI_DIR (VIEWS_DIR unless

@@ -141,5 +141,6 @@ The sign-off command's whole run, ``make checks`` and the kit's extra DRC
 rules were not run on r45, so its GDS has been through no DRC or LVS run
 of the sign-off command. The figures above are the GDS stage's own, and
 its Metal2 figure at the old pitch equals r44's sign-off figure on the same
-layout. ``make power`` and ``make spi-timing`` on r45 did not finish in
-time to be read here.
+layout. ``make spi-timing`` on the views passed with every SPI slack of r44's
+final netlist (the integration notes' table); ``make power`` on r45 did not
+finish in time to be read here.
