@@ -376,7 +376,7 @@ The power targets of the specification are set for three modes.
    * - idle
      - search stopped, sample buffer filling, SPI polling
 
-.. list-table:: Power at the slow corner, run r44 (make power)
+.. list-table:: Power at the slow corner, run r45 (make power; r44 gave the same figures)
    :header-rows: 1
 
    * - mode
@@ -564,7 +564,7 @@ breakdown.txt splits the standard-cell power of each window by unit and the
 clock tree by clock and part, and report_power's own report of each window is
 kept beside it. The SRAM Liberty gives a fixed energy for each access at
 every corner, so every figure that includes the SRAMs is marked as an
-estimate. make power fails when a ratio or the SRAM rule misses. On run r44
+estimate. make power fails when a ratio or the SRAM rule misses. On run r45
 it passes, and on run r18 it failed on the partial ratio (48.5%).
 
 Rebuilding
