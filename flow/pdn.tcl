@@ -13,8 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring in TopMetal1 and TopMetal2 is fed by the twelve core supply pads.
 # Metal1 rails reach the vertical TopMetal1 straps through via stacks, and
 # the horizontal TopMetal2 straps run over the whole core, SRAMs included.
+# The ring's lines are 10 um wide and run the length of the core, so the two
+# nets are spaced by the kit's rule TM2.bR (5.0 um beside a TopMetal2 line
+# wider than 5.0 um over a run of more than 50 um), not by TM2.b alone.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
