@@ -124,6 +124,8 @@ $(BUILD)/timing_placed_%.summary: $(BUILD)/placed.odb $(STAMPS)/timing.sha
 ci-flow: $(BUILD)/placed.odb timing
 	$(call stage,check_floorplan,openroad -no_init -exit scripts/check_floorplan.tcl)
 	@cat $(BUILD)/check_floorplan.log | grep -E '^(ok|FAIL)'
+	python3 tests/cases/tm2_wide_space_cases.py $(KIT_RULES)
+	python3 scripts/tm2_wide_space.py --def $(BUILD)/placed.def --lefs "$(LEFS)" --map $(PLATFORM_DIR)/sg13g2.map --top kladno_chip --rules $(KIT_RULES)
 
 # functional checks: specification lock, design description and testbench
 SIGNOFF_CONFIG := signoff/kladno_chip.toml
@@ -150,8 +152,10 @@ MACRO_GDS = $(shell echo 'source $(COMMON); puts [concat $$io_dir/gds/sg13g2_io.
 $(eval $(call source_stamp,sealring,$(COMMON)))
 $(eval $(call source_stamp,gds,flow/gds.py $(COMMON)))
 
-# the global and window density limits of the kit's density deck
-DENSITY_RULES := $(KLAYOUT_TECH)/tech/drc/rule_decks/sg13g2_tech_default.json
+# the kit's DRC rule values: the global and window density limits of its
+# density deck, and TM2.bR's space, width and run
+KIT_RULES := $(KLAYOUT_TECH)/tech/drc/rule_decks/sg13g2_tech_default.json
+DENSITY_RULES := $(KIT_RULES)
 
 .PHONY: gds
 gds: $(BUILD)/final.gds $(BUILD)/final.png
@@ -170,8 +174,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/sealring.gds $(STAMPS)/gds.sha
 FINAL := $(BUILD)/final
 .PHONY: checks signoff
 
-checks: $(BUILD)/final.odb
+checks: $(BUILD)/final.odb $(BUILD)/final.gds
 	@failed=0; \
+	python3 scripts/tm2_wide_space.py --gds $(BUILD)/final.gds --top kladno_chip --rules $(KIT_RULES) || failed=1; \
 	python3 scripts/scan_shift.py $(FINAL).v $(BUILD)/scan_chains.txt || failed=1; \
 	python3 scripts/reset_four_state.py netlist $(FINAL).v || failed=1; \
 	python3 scripts/reset_four_state.py rtl $(RTL) || failed=1; \

@@ -1714,7 +1714,11 @@ Power grid
 Metal1 rails (horizontal) join vertical TopMetal1 straps through via stacks,
 and horizontal TopMetal2 straps run over the whole core, SRAMs included. A
 TopMetal1 and TopMetal2 core ring is fed by the twelve core supply pads, three
-on each side. pdngen's stubs join the ring on the east and west sides to the
+on each side. Its VSS line lies 6 um outside the core and its VDD line outside
+that; both are 10 um wide and 5.0 um apart, the kit's recommended space TM2.bR
+beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um, which
+the ring's north and south TopMetal2 segments have over their whole length.
+pdngen's stubs join the ring on the east and west sides to the
 pad ring's supply buses. On the north and south sides each supply pad gets a
 stub of its own: a VDD pad's core-side pin on TopMetal2 is met by a TopMetal2
 stub from the outer VDD ring, and a VSS pad, whose core-side bus is on

@@ -25,6 +25,10 @@ which now fills each layer to the kit's global density minimum, closed the
 Metal2 fill from a 5.8 um to a 5.6 um pitch and gave 35.77% of Metal2 by its
 own figures (34.70%, r44's figure in sign-off, with the old pitch). The
 sign-off command has not been run on r45, so it is not signed off either.
+In every finished layout, r29's signed-off one included, the core ring's two
+TopMetal2 lines are 4.0 um apart, against the kit's recommended rule TM2.bR
+(5.0 um), which the sign-off command does not show (Known issues); the flow
+now spaces them 5.0 um apart, and no layout with that ring is finished.
 The repairs are: detections in slots 94 and 95 of a dwell's final step
 become candidates; an ENERGY_DATA read no longer disturbs the energy window
 it meets; a confirm-group lane sums only the steps of the cell it holds
@@ -81,8 +85,29 @@ a check's item count, its figures were not read from the run's reports.
 | idle and partial power | 15% and 40% of full load | 7.27% and 38.77% (4.611 and 24.584 mW of 63.407 mW), pass; clock tree 35.1% of full load (22.266 mW) | r44, scripts/power_ratios.py, final netlist with extracted parasitics |
 | idle SRAM enables | energy never, buffer only on writes | met | r44, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load (1.6% at the workload) | passes (2 of 2 items) | r44, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | **DRC fails** on M2.j: the die's global Metal2 density is 34.70%, at least 35% required (3 of 4 items pass: the other density rules and the main deck). LVS passes (27 of 27). Run r45's GDS of the same layout, whose Metal2 fill gives 35.77% by the GDS stage's figures, has not been through sign-off. The kit's extra rules have not been run on r44's or r45's GDS; on r29's GDS they pass | r44, signoff drc and lvs; extra rules: signoff/kladno_chip_extra_rules.toml on r29's GDS |
+| DRC, LVS | clean | **DRC fails** on M2.j: the die's global Metal2 density is 34.70%, at least 35% required (3 of 4 items pass: the other density rules and the main deck). LVS passes (27 of 27). Run r45's GDS of the same layout, whose Metal2 fill gives 35.77% by the GDS stage's figures, has not been through sign-off. The kit's extra rules have not been run on r44's or r45's GDS; on r29's GDS they pass. **TM2.bR missed**: the core ring's TopMetal2 lines are 4.0 um apart in every finished layout, 2 markers against the kit's recommended 5.0 um, which the sign-off command does not show (Known issues) | r44, signoff drc and lvs; extra rules: signoff/kladno_chip_extra_rules.toml on r29's GDS |
 | gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6); the final netlist matches the synthesized netlist (equiv, 6 of 6) | r44, signoff gatesim, rtl and equiv |
+
+## Known issues
+
+Misses against the kit's rules or the project's limits that the sign-off
+command does not show, by the name of the check that finds them:
+
+- `kladno_chip:drc:rule/TM2.bR`: 2 markers in every layout built so far,
+  run r29's signed-off one and runs r44 and r45 among them, at (1456.32,
+  344.88) and (1456.32, 2569.50). They are the gaps between the core ring's
+  VDD and VSS lines on TopMetal2 along the south and north sides: 4.0 um
+  between two 10 um lines over 2,219 um, where the kit's recommended rule
+  asks 5.0 um beside a line wider than 5.0 um over a run of more than
+  50 um. The kit's deck (topmetal2 table) does not mark them, since it
+  checks the rule as a separation between TopMetal2 and its wide parts,
+  which leaves out two wide lines; `scripts/tm2_wide_space.py` checks the
+  rule as written and gives these 2 markers on the PDN stage of commit
+  `807ea6c`, whose power grid script, floorplan and outline are those of
+  r29, r44 and r45 (run r46, runs/r46_ring_spacing.rst). The flow now
+  spaces the ring's lines 5.0 um apart, and the same check gives no marker
+  on its PDN stage (r46); no layout with that ring has been routed, so
+  the miss stands for every finished layout until one is.
 
 ## Open items
 
@@ -202,7 +227,7 @@ ratios count standard cells only.
 | `tb/`, `model/` | self-checking testbench and its reference model |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `bist.sdc`, and `flow.sdc` for the flow's repair |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | project checks: floorplan and scan settings, scan shift, four-state reset, clock tree, utilization, gated flops, power ratios, memory BIST with a planted fault; hand-off views, pinout, unit picture, IR sources |
+| `scripts/` | project checks: floorplan and scan settings, TopMetal2 space beside wide lines (TM2.bR), scan shift, four-state reset, clock tree, utilization, gated flops, power ratios, memory BIST with a planted fault; hand-off views, pinout, unit picture, IR sources |
 | `tests/cases/` | bad inputs on which each project check is seen to fail |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, pinout, design review |
@@ -225,14 +250,15 @@ The test command, which CI runs, is
 It runs `signoff run signoff/kladno_chip.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement with
 its checks for unconstrained endpoints, unmatched constraints, illegal macros
-and unconnected supplies, the floorplan and scan-settings check, and
-`signoff run --early` on the placed database.
+and unconnected supplies, the floorplan and scan-settings check, the
+TopMetal2 wide-line space check (TM2.bR) on its bad and good cases and on
+the placed database's DEF, and `signoff run --early` on the placed database.
 
 `make gds` builds the chip from the RTL to the GDS with the pad ring, seal
 ring and fill, one script per stage (synth, floorplan, pdn, place, cts, grt,
 route, four ECO rounds, final, gds), each restarting from its own saved
 database when its scripts change. `make checks` runs the project's own checks
-on the final database, and `make signoff` rebuilds everything and runs the
+on the final database and GDS, the TopMetal2 wide-line space among them, and `make signoff` rebuilds everything and runs the
 whole `signoff` command on 8 cores with `--record`, which renews
 runs/signoff.csv for its record check, with the project's checks beside it. Its recipe calls `$(MAKE) checks`, so even `make -n signoff` runs
 the sign-off command. Whole runs leave out the kit's extra
