@@ -1,0 +1,71 @@
+Run r46: core ring space for TM2.bR
+===================================
+
+Every layout built so far had the core ring's VDD and VSS lines 4.0 um
+apart. Both are 10 um wide, and on the north and south sides both run on
+TopMetal2 for 2,219 um side by side, where the kit's recommended rule TM2.bR
+asks at least 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of
+more than 50 um. The sign-off command does not show the rule. Commit
+``2743942`` spaces the ring's lines 5.0 um apart (flow/pdn.tcl), and commit
+``3cc24c3`` adds the project's own check of the rule,
+``scripts/tm2_wide_space.py``, to ``make ci`` (on the placed database's DEF)
+and ``make checks`` (on the final GDS).
+
+PDN stage before and after
+--------------------------
+
+``make pdn`` ran in a clean clone of commit ``807ea6c`` with an empty build
+folder (synth 215 s, floorplan 15 s, pdn 10 s), and the pdn stage ran again
+with flow/pdn.tcl of ``2743942`` (10 s). Each PDN database was written to a
+DEF by OpenROAD and streamed to a GDS with the pads', bond pads' and SRAMs'
+own GDS, without fill and seal ring, by a KLayout script outside the
+repository.
+
+The two DEFs differ only in net VDD: the outer ring line lies 1 um further
+out, the north and south VDD pad stubs are 1 um shorter, and the VDD rails,
+straps and via stacks that end on the ring reach 1 um further. The inner
+VSS line keeps its 6 um from the core, so the rows, the SRAM grids and
+each shape inside the core is where it was.
+
+================================  ================  ================
+check, on the PDN stage's GDS     ``807ea6c``       ``2743942``
+================================  ================  ================
+kit deck, ``run_drc.py --table    no marker         no marker
+topmetal2`` (TM2.a, TM2.b,        (20 s)            (19 s)
+TM2.bR executed)
+``scripts/tm2_wide_space.py``     2 TM2.bR, exit 1  none, exit 0
+on the GDS
+the same on the DEF with LEF      2 TM2.bR, exit 1  none, exit 0
+================================  ================  ================
+
+The two markers of ``807ea6c``::
+
+   TM2.bR at (1456.32, 344.88): 4.000 um apart, edges of 2224.9 um
+   TM2.bR at (1456.32, 2569.50): 4.000 um apart, edges of 2224.9 um
+
+These are the ring gaps along the south and north sides. The kit's deck
+checks TM2.bR as a separation between TopMetal2 and TopMetal2's wide parts;
+KLayout's two-layer separation does not report these gaps between two wide
+lines, so the deck gives no marker there. A KLayout space check on the wide
+parts alone, with the same run limit, finds both. flow/pdn.tcl, the
+floorplan and the outline of ``807ea6c`` are those of runs r29
+(``beff373``), r44 and r45, so their layouts hold the same two gaps.
+
+``tests/cases/tm2_wide_space_cases.py`` draws ten cases of the rule (two
+wide lines 4.0 and 5.0 um apart; a wide and a thin line 4.0 um apart over
+200, 50 and 40 um; two thin lines; a line of exactly 5.0 um; a wide line
+with an arm of its own; an 18 um stub across a wide line beside a thin one;
+two wide lines over an inductor, which the kit's rule leaves out) and a
+missing GDS, and each gives the expected markers and exit status.
+
+On the placed database of this run (``make gds`` in the same clone at
+``2743942``, place 499 s) the check on the DEF gives no marker.
+
+Layout
+------
+
+``make gds`` at ``2743942`` was started in the same clone right after the
+pdn stage, at 8 threads. On this machine the whole flow took 25,745 s for
+run r45, more than a session leaves for it and the sign-off command
+together, so this record gives only the stages that ended before the
+session's work was committed.
