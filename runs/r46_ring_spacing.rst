@@ -65,7 +65,10 @@ Layout
 ------
 
 ``make gds`` at ``2743942`` was started in the same clone right after the
-pdn stage, at 8 threads. On this machine the whole flow took 25,745 s for
+pdn stage, at 8 threads. Its RTL holds the walk's row bands (``b96ae8e``),
+which no earlier layout has: synthesis gave 69,813 cells and
+1,096,343 um^2, against run r44's 68,944 cells and 1,079,063 um^2, and the
+placement stage ended at 2,413,439 um^2 (50%) by its own report. On this machine the whole flow took 25,745 s for
 run r45, more than a session leaves for it and the sign-off command
 together, so this record gives only the stages that ended before the
 session's work was committed.

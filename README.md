@@ -111,11 +111,16 @@ command does not show, by the name of the check that finds them:
 
 ## Open items
 
-The layout of run r45, r44's with the new fill, needs the sign-off
-command's whole run (`make signoff` on its build folder, which finds every
-stage up to date). Until a run of it passes, the repairs of this RTL are in
-no signed-off layout. The walk's row bands (`b96ae8e`) are in the RTL only;
-they need a layout of their own and a sign-off.
+The repairs of this RTL are in no signed-off layout. The next layout
+carries the core ring's 5.0 um space (TM2.bR, Known issues) and the GDS
+stage's fill to the density minimum, and needs the whole flow and the
+sign-off command's whole run (`make signoff` from an empty build folder);
+run r46 is that layout at `2743942`, not finished
+(runs/r46_ring_spacing.rst). Run r45's layout (r44's with the new fill)
+was not given to the sign-off command, and its ring has the 4.0 um gaps.
+The walk's row bands (`b96ae8e`) are in no finished layout; r46 is the
+first to hold them (69,813 cells and 1,096,343 um^2 synthesized, against
+r44's 68,944 and 1,079,063 um^2).
 
 The pending list (`signoff/pending`) holds each open item with its figure
 and run: the clock tree's insertion and skew, the ECO's repair without
