@@ -581,3 +581,14 @@ table.
      - 68,944
      - 2186.9 x 2188.6, 53% (final report)
      - r45_layout.rst
+   * - r46
+     - 12
+     - make gds at 2743942 in a clean clone from an empty build folder (the 5.0 um core ring space and the walk's row bands); detailed route reached, the first ECO round unfinished when recorded; no GDS, sign-off not run
+     - -4.53 / not timed (extracted, before the ECO)
+     - -380.31 (extracted, before the ECO)
+     - -0.50 (extracted, before the ECO)
+     - 2 after the repairs; 0 after the antenna repair
+     - 0 (router)
+     - 69,813
+     - 2186.9 x 2188.6, 54% (grt report)
+     - r46_ring_spacing.rst

@@ -68,7 +68,39 @@ Layout
 pdn stage, at 8 threads. Its RTL holds the walk's row bands (``b96ae8e``),
 which no earlier layout has: synthesis gave 69,813 cells and
 1,096,343 um^2, against run r44's 68,944 cells and 1,079,063 um^2, and the
-placement stage ended at 2,413,439 um^2 (50%) by its own report. On this machine the whole flow took 25,745 s for
+placement stage ended at 2,413,439 um^2 (50%) by its own report. A CI dry
+run (``.ci/run`` in a clean clone of ``9b97b01``, 1,678 s, passed) ran
+beside the clock tree stage and the start of the global route.
+
+=========  =======  =======  ==============================================
+stage      r46      r44      r46's result (flow reports); r44's in brackets
+=========  =======  =======  ==============================================
+synth        215 s    176 s  69,813 cells, 1,096,343 um^2 (68,944 cells)
+floorplan     15 s     11 s
+pdn           10 s      9 s
+place        499 s    398 s  2,413,439 um^2 (50%)
+cts        1,110 s    610 s  2,529,758 um^2 (53%), setup -0.52 ns,
+                             TNS -3.22 ns, hold +0.08 ns (2,492,436 um^2,
+                             -0.73 ns, TNS -5.08 ns, +0.08 ns)
+grt        6,667 s  3,787 s  first global route: overflow 0, setup
+                             -2.25 ns, hold -1.14 ns; after the repairs
+                             -1.68 ns (TNS -69.10 ns), hold -0.21 ns, 2
+                             tracks over after the repair route and 0
+                             after the antenna repair; 2,575,414 um^2
+                             (54%) (-1.24 ns, TNS -41.54 ns, hold
+                             -0.19 ns, 16 tracks and 0; 53%)
+route      3,955 s  2,129 s  no DRC violation after the router's last
+                             pass, 3 nets with antenna violations left to
+                             the ECO; extracted, at the first ECO round's
+                             start: setup -4.53 ns (TNS -380.31 ns), hold
+                             -0.50 ns (-2.25 ns, TNS -385.09 ns, hold
+                             -0.07 ns)
+=========  =======  =======  ==============================================
+
+After the global route's repairs the design is 33,389 um^2 larger than
+r44's (0.7 points of the 4.786 mm^2 core), and its worst path is slower: the first ECO round starts from
+-4.53 ns, against r44's -2.25 ns, with slow drivers of up to 1.47 ns of
+slew on paths near the margin. On this machine the whole flow took 25,745 s for
 run r45, more than a session leaves for it and the sign-off command
 together, so this record gives only the stages that ended before the
 session's work was committed.

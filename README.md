@@ -106,8 +106,9 @@ command does not show, by the name of the check that finds them:
   `807ea6c`, whose power grid script, floorplan and outline are those of
   r29, r44 and r45 (run r46, runs/r46_ring_spacing.rst). The flow now
   spaces the ring's lines 5.0 um apart, and the same check gives no marker
-  on its PDN stage (r46); no layout with that ring has been routed, so
-  the miss stands for every finished layout until one is.
+  on its PDN stage and placed database (r46). Run r46 has been routed with
+  that ring, but its ECO rounds, GDS and sign-off are not done, so the miss
+  stands for every finished layout until one is.
 
 ## Open items
 
@@ -283,6 +284,13 @@ doc/pinout.rst; `make units` draws the placed cells by unit. doc/integration.rst
 says how each view is made and what it covers.
 
 ## Closure runs
+
+Run r46 (runs/r46_ring_spacing.rst) is `make gds` at commit `2743942` in a
+clean clone with an empty build folder: the core ring's 5.0 um space and
+the walk's row bands, whose RTL synthesizes to 69,813 cells. Its detailed
+route has no DRC violation and starts the ECO at setup -4.53 ns (TNS
+-380.31 ns) and hold -0.50 ns on extracted parasitics, against r44's
+-2.25 ns; the ECO rounds had not ended when this record was written.
 
 Run r45 (runs/r45_layout.rst) is `make final` at commit `5b69012` in a
 clean clone with an empty build folder, then `make gds` and the hand-off
