@@ -583,7 +583,7 @@ table.
      - r45_layout.rst
    * - r46
      - 12
-     - make gds at 2743942 in a clean clone from an empty build folder (the 5.0 um core ring space and the walk's row bands); detailed route reached, the first ECO round unfinished when recorded; no GDS, sign-off not run
+     - make gds at 2743942 in a clean clone from an empty build folder (the 5.0 um core ring space and the walk's row bands); first ECO round reached (estimate -1.37 ns, TNS -23.20 ns, hold +0.10 ns), the second stopped unfinished; no GDS, sign-off not run
      - -4.53 / not timed (extracted, before the ECO)
      - -380.31 (extracted, before the ECO)
      - -0.50 (extracted, before the ECO)

@@ -97,10 +97,20 @@ route      3,955 s  2,129 s  no DRC violation after the router's last
                              -0.07 ns)
 =========  =======  =======  ==============================================
 
+ECO round 1 (5,297 s): -4.53 ns before, 420 nets over the round's slew,
+capacitance or fanout margin; 224 weak drivers sized up and 97 buffered,
+164 SRAM pins buffered, 53 rebuffer cells in chains removed, 7 slow drivers
+sized up and 19 buffered, 197 useful-skew cells; the round's estimate after
+its edits is setup -1.37 ns (TNS -23.20 ns) and hold +0.10 ns (r44's first
+round: +0.06 ns). 1,731 cells new, resized or moved, 3,388 nets routed
+again; 84 antenna violations after its routing, 0 after two repairs.
+
 After the global route's repairs the design is 33,389 um^2 larger than
-r44's (0.7 points of the 4.786 mm^2 core), and its worst path is slower: the first ECO round starts from
--4.53 ns, against r44's -2.25 ns, with slow drivers of up to 1.47 ns of
-slew on paths near the margin. On this machine the whole flow took 25,745 s for
-run r45, more than a session leaves for it and the sign-off command
-together, so this record gives only the stages that ended before the
-session's work was committed.
+r44's (0.7 points of the 4.786 mm^2 core), and its worst path is slower:
+the first ECO round starts from -4.53 ns, against r44's -2.25 ns, with slow
+drivers of up to 1.47 ns of slew on paths near the margin.
+
+On this machine the whole flow took 25,745 s for run r45, more than a
+session leaves for it and the sign-off command together. The second ECO
+round was running when the session's work was committed, and the
+session's end stops it, so r46 has no final database, GDS or sign-off.

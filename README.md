@@ -93,7 +93,7 @@ a check's item count, its figures were not read from the run's reports.
 Misses against the kit's rules or the project's limits that the sign-off
 command does not show, by the name of the check that finds them:
 
-- `kladno_chip:drc:rule/TM2.bR`: 2 markers in every layout built so far,
+- `kladno_chip:drc:rule/TM2.bR`: 2 markers in every finished layout,
   run r29's signed-off one and runs r44 and r45 among them, at (1456.32,
   344.88) and (1456.32, 2569.50). They are the gaps between the core ring's
   VDD and VSS lines on TopMetal2 along the south and north sides: 4.0 um
@@ -107,7 +107,7 @@ command does not show, by the name of the check that finds them:
   r29, r44 and r45 (run r46, runs/r46_ring_spacing.rst). The flow now
   spaces the ring's lines 5.0 um apart, and the same check gives no marker
   on its PDN stage and placed database (r46). Run r46 has been routed with
-  that ring, but its ECO rounds, GDS and sign-off are not done, so the miss
+  that ring, through one ECO round, but has no GDS or sign-off, so the miss
   stands for every finished layout until one is.
 
 ## Open items
@@ -290,7 +290,9 @@ clean clone with an empty build folder: the core ring's 5.0 um space and
 the walk's row bands, whose RTL synthesizes to 69,813 cells. Its detailed
 route has no DRC violation and starts the ECO at setup -4.53 ns (TNS
 -380.31 ns) and hold -0.50 ns on extracted parasitics, against r44's
--2.25 ns; the ECO rounds had not ended when this record was written.
+-2.25 ns. Its first ECO round ended at -1.37 ns (TNS -23.20 ns) and hold
++0.10 ns on the round's own estimate (r44: +0.06 ns); the second was
+stopped unfinished, so r46 has no final database, GDS or sign-off.
 
 Run r45 (runs/r45_layout.rst) is `make final` at commit `5b69012` in a
 clean clone with an empty build folder, then `make gds` and the hand-off
