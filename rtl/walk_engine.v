@@ -633,8 +633,22 @@ module walk_engine (
     reg  [3:0]  near_low;
     reg  [3:0]  near_high;
 
+    // the same as they stood at the dwell start, for the later steps of the dwell
+    reg  [63:0] kept_until;
+    reg  [63:0] kept_lows;
+    reg  [63:0] kept_highs;
+    reg         kept_whole;
+    reg  [25:0] kept_least;
+    reg         kept_near_any;
+    reg  [3:0]  kept_near_low;
+    reg  [3:0]  kept_near_high;
+    reg  [15:0] covariance_written;
+
     wire        wide_d        = (d_value[45:22] != 24'd0);
     wire        step_again    = (state == S_IDLE) & step_begin & ~dwell_begin;
+    wire        mapping_clear = saved_valid & saved_covariance & saved_walking & ~shadow_free
+                              & (shadow_channel != saved_channel);
+    wire        kept_visit    = visit_whole & shells_kept & ~covariance_written[channel];
     wire        visit_fresh   = (visit_row == -9'sd240) & (visit_column == -7'sd31);
     wire        boundary_seen = ~in_ellipse & ((state == S_SEEK_DECIDE) | (state == S_SEEK_BACK) | (state == S_SCAN));
     wire        count_start   = (state == S_NEXT_CHANNEL) & exit_from_row & visit_whole & ~counting & ~count_done
@@ -814,8 +828,10 @@ module walk_engine (
     //
     // The empty shells are a property of the channel's covariance with the clock covariance.
     // A dwell that goes on from the last one keeps them, and the visit in progress, except
-    // for a channel written in the last dwell. A step that walks the dwell's cells again
-    // drops them.
+    // for a channel whose word 1 was written in the last dwell. Within a dwell the walk
+    // keeps each written channel's dwell-start words, so a write changes none of them until
+    // the next dwell start, unless it loses the slot mapping. A later step of the dwell
+    // walks its cells again from the dwell start, so it starts from the values kept there.
     //
     // Channels with D >= 2^22 are not counted. A row of such a channel can hold a cell of
     // shell k + 1 only if one of those first cells has q - kD <= 2D, or if it lies beyond the
@@ -843,18 +859,50 @@ module walk_engine (
             near_any      <= 1'b0;
             near_low      <= 4'd0;
             near_high     <= 4'd0;
-        end else if (!enable || step_again || saved_valid) begin
+            kept_until     <= 64'd0;
+            kept_lows      <= 64'd0;
+            kept_highs     <= 64'd0;
+            kept_whole     <= 1'b0;
+            kept_least     <= 26'h3ffffff;
+            kept_near_any  <= 1'b0;
+            kept_near_low  <= 4'd0;
+            kept_near_high <= 4'd0;
+        end else if (!enable || mapping_clear) begin
             skip_until  <= 64'd0;
             visit_whole <= 1'b0;
             counting    <= 1'b0;
             count_done  <= 1'b0;
+            kept_until  <= 64'd0;
+            kept_whole  <= 1'b0;
+        end else if (step_again) begin
+            skip_until    <= kept_until;
+            band_lows     <= kept_lows;
+            band_highs    <= kept_highs;
+            visit_whole   <= kept_whole;
+            outside_least <= kept_least;
+            near_any      <= kept_near_any;
+            near_low      <= kept_near_low;
+            near_high     <= kept_near_high;
+            counting      <= 1'b0;
+            count_done    <= 1'b0;
         end else if (state == S_DWELL_MASKS) begin
             for (skip_index = 0; skip_index < 16; skip_index = skip_index + 1)
-                if (!shells_kept || dropped[skip_index])
+                if (!shells_kept || covariance_written[skip_index]) begin
                     skip_until[4 * skip_index +: 4] <= 4'd0;
-            visit_whole <= visit_whole & shells_kept & ~dropped[channel];
-            counting    <= 1'b0;
-            count_done  <= 1'b0;
+                    kept_until[4 * skip_index +: 4] <= 4'd0;
+                end else begin
+                    kept_until[4 * skip_index +: 4] <= skip_until[4 * skip_index +: 4];
+                end
+            kept_lows      <= band_lows;
+            kept_highs     <= band_highs;
+            visit_whole    <= kept_visit;
+            kept_whole     <= kept_visit;
+            kept_least     <= outside_least;
+            kept_near_any  <= near_any;
+            kept_near_low  <= near_low;
+            kept_near_high <= near_high;
+            counting       <= 1'b0;
+            count_done     <= 1'b0;
         end else begin
             if (!waiting) begin
                 exit_from_row <= (state == S_ROW_START) | (state == S_SEEK_DECIDE) | (state == S_SCAN)
@@ -876,6 +924,13 @@ module walk_engine (
                     count_done <= 1'b0;
                 if (walk_wraps)
                     skip_until <= 64'd0;
+
+                // the step began with nothing to walk past its start, so the walk
+                // starts again from shell 0 and so will the later steps
+                if (walk_wraps && !emitted_any) begin
+                    kept_until <= 64'd0;
+                    kept_whole <= 1'b0;
+                end
             end
 
             // the comparison is registered ahead of the band update
@@ -918,6 +973,21 @@ module walk_engine (
                     count_done                   <= 1'b1;
                 end
             end
+        end
+    end
+
+    // covariance writes of this dwell, whose channels drop their empty shells at the next
+    // dwell start; a write that loses the slot mapping counts for every channel
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            covariance_written <= 16'd0;
+        end else begin
+            if (dwell_start)
+                covariance_written <= 16'd0;
+            if (mapping_clear)
+                covariance_written <= 16'hffff;
+            else if (saved_valid && saved_covariance)
+                covariance_written[saved_channel] <= 1'b1;
         end
     end
 
