@@ -786,12 +786,17 @@ shell with no such row is passed over. The rows that a visit held to a band
 leaves out count as rows of the next band. The comparison with 2D drops the
 16 lowest bits of both sides, which can only widen the band.
 
-The empty shells and the bands are cleared at every step start within a
-dwell, at every write of word 0 or 1 while the search runs, when the walk
-starts again from shell 0 and when the clock covariance differs from that of
-the last dwell. A dwell that goes on from where the last one ended keeps them,
-and the visit in progress, except for the channels written in the last dwell.
-The walk order and the cells are those of the shell walk above.
+The empty shells and the bands depend only on the channel's covariance and
+the clock covariance. A dwell that goes on from where the last one ended keeps
+them, and the visit in progress, except for the channels whose word 1 was
+written in the last dwell. They are cleared when the walk starts again from
+shell 0, when the clock covariance differs from that of the last dwell, when
+the search stops and when a write loses the slot mapping. Within a dwell the
+walk uses the dwell-start words of a written channel, so a table write clears
+nothing. Each later step of a dwell starts from the empty shells, bands and
+visit state that the dwell started with, so it passes over the same shells
+and rows as the first step. The walk order and the cells are those of the shell
+walk above.
 
 ``scripts/pass_intervals.py`` runs the scheduler alone with N = 1, every lane
 in use, no clock correction and no detection, at 12 and 16 lanes. Its narrow
