@@ -172,6 +172,7 @@ class kladno_bench;
   longint pass_last;
   longint pass_min;
   longint pass_max;
+  longint pass_max_index;
   longint pass_intervals;
   longint last_word_stamp;
   bit last_word_open;
@@ -213,8 +214,10 @@ class kladno_bench;
             interval = vif.cycle - pass_last;
             if (pass_intervals == 0 || interval < pass_min)
               pass_min = interval;
-            if (interval > pass_max)
+            if (interval > pass_max) begin
               pass_max = interval;
+              pass_max_index = pass_intervals + 1;
+            end
             pass_intervals++;
             if (interval < PASS_CYCLES || (interval > PASS_CYCLES && gap_free))
               strobe_error($sformatf("pass start %0d cycles after the previous one, expected %0d", interval, PASS_CYCLES));
@@ -3671,6 +3674,8 @@ class kladno_bench;
     check_moved_neighbours(sat);
     check_passes_on_time();
     check_clock_bands();
+    check_shells_after_write();
+    check_shells_across_steps();
   endtask
 
   // Passes start every 1,200 cycles, also while the walk sets up a narrow channel at each shell
@@ -3846,6 +3851,218 @@ class kladno_bench;
           fail($sformatf("clock band slot %0d lane %0d: energy %0d, model %0d for cell (%0d, %0d) of shell %0d",
                          s, l, value, model_value, slots[s][l].i, slots[s][l].j, slots[s][l].shell));
       end
+  endtask
+
+  // A step start within a dwell and a table write during the search must keep the empty shells
+  // and row bands that the walk has found. Passes may still start late, but by no more than the
+  // 2,869 cycles of the thin tilted channel with a = 2,694 before the walk's speed-ups.
+  localparam int KEPT_SHELLS_LIMIT = 2869;
+
+  // clock registers bias, drift, P11, P12, P22 and noise, then words 1 and 0 from channel 0 up
+  localparam bit [31:0] REWRITE_CLOCK [6] = '{
+    32'hffc9_00ff, 32'h0001_6587, 32'h0000_0621, 32'h000f_9806, 32'h0007_569c, 32'h002f_002e
+  };
+  localparam bit [63:0] REWRITE_WORDS [8][2] = '{
+    '{64'h00011e00_0000021e, 64'h800b0000_0706223d},
+    '{64'h0001c700_00000276, 64'h80160000_fed03d59},
+    '{64'h00008b00_00000293, 64'h80090000_07442715},
+    '{64'h00020a00_00000157, 64'h80150000_f5063a96},
+    '{64'h000107ff_ff500060, 64'h800b0000_0b6e185b},
+    '{64'h000049ff_ff900050, 64'h80130000_07f73023},
+    '{64'h00029500_00000188, 64'h80160000_074217a1},
+    '{64'h0000a200_00300184, 64'h80190000_ff02070d}
+  };
+
+  localparam bit [31:0] STEPS_CLOCK [6] = '{
+    32'hffc5_6b2e, 32'hfffe_947b, 32'h0000_048c, 32'h000f_c36d, 32'h0003_326c, 32'h0020_0002
+  };
+  localparam bit [63:0] STEPS_WORDS [10][2] = '{
+    '{64'h0001d800_0100009e, 64'h80060000_09b41bcc},
+    '{64'h00010600_000001f0, 64'h801f0000_f7b438e1},
+    '{64'h0001f200_000001b2, 64'h80000000_f50d3312},
+    '{64'h0000c600_00000061, 64'h80010000_f6f900da},
+    '{64'h0001bf00_000000f2, 64'h800e0000_fa232132},
+    '{64'h00024000_00000127, 64'h80020000_f5c028f1},
+    '{64'h0001c800_000000fd, 64'h80010000_00da2b13},
+    '{64'h0001a700_00000197, 64'h80000000_ff212d19},
+    '{64'h0001ef00_00000282, 64'h00140000_f69f0fd9},
+    '{64'h00017400_000001bd, 64'h001b0000_030434cb}
+  };
+
+  // cycle of the commit after the first pass start, table word, value
+  localparam bit [63:0] STEPS_WRITES [7][3] = '{
+    '{64'd98903, 64'd5, 64'h00012700_000000c0},
+    '{64'd142417, 64'd20, 64'h80020000_f5be28da},
+    '{64'd203557, 64'd28, 64'h80000000_ff282d02},
+    '{64'd225360, 64'd16, 64'h000e0000_fa2a2158},
+    '{64'd327804, 64'd8, 64'h00000000_f5103316},
+    '{64'd354446, 64'd36, 64'h001b0000_02ff34cd},
+    '{64'd407599, 64'd1, 64'h00028800_010000a7}
+  };
+
+  longint commit_cycle;
+
+  task load_clock_registers(bit [31:0] words [6]);
+    clock_regs_t regs;
+    regs.bias = signed32(longint'(words[0]));
+    regs.drift = signed32(longint'(words[1]));
+    regs.p11 = longint'(words[2]);
+    regs.p12 = signed20(longint'(words[3]));
+    regs.p22 = longint'(words[4]);
+    write_clock(regs, 0, longint'(words[5][15:0]), longint'(words[5][31:16]));
+  endtask
+
+  task load_channel_words(int ch, bit [63:0] covariance, bit [63:0] prediction);
+    table_write(4 * ch + 1, covariance);
+    table_write(4 * ch, prediction);
+    loaded[ch] = blank_channel();
+    loaded[ch].enable = prediction[63];
+  endtask
+
+  task note_commit(real delay);
+    #(delay);
+    commit_cycle = vif.cycle;
+  endtask
+
+  // The high half commits the word on the 48th SCK rise, 4,800 ns after spi_cs_n falls. The
+  // frame is started so that this rise comes 1 ns after the rising clk_core edge of the cycle.
+  task table_write_at(int word, bit [63:0] value, longint commit);
+    real period;
+    real lead;
+    real delay;
+    longint lead_cycles;
+
+    period = real'(vif.core_half_fs) * 2.0e-6;
+    lead = 96.0 * SPI_HALF;
+    lead_cycles = longint'($ceil(lead / period));
+    while (vif.cycle < commit - lead_cycles - 800)
+      @(posedge vif.clk_core);
+    write_reg(REG_TABLE + 8'(2 * word), value[31:0]);
+
+    do
+      @(posedge vif.clk_core);
+    while (vif.cycle < commit - lead_cycles - 1);
+    #(1.0);
+    delay = real'(commit - vif.cycle) * period - lead;
+    check(delay >= 0.0, $sformatf("scenario: the write of table word %0d cannot commit on cycle %0d", word, commit));
+    if (delay > 0.0)
+      #(delay);
+    fork
+      note_commit(lead);
+    join_none
+    write_reg(REG_TABLE + 8'(2 * word + 1), value[63:32]);
+    if (word % 4 < 2)
+      dwell_cut = 1'b1;
+    if (word % 4 == 0)
+      loaded[word / 4].enable = value[63];
+  endtask
+
+  // search with N steps up to a given pass, with table writes at given cycles after the first
+  // pass start
+  task watch_walk_writes(string label, int steps, int last_pass, longint write_at [$], int write_word [$],
+                         bit [63:0] write_value [$]);
+    longint saved_min;
+    longint saved_max;
+    longint saved_intervals;
+    longint saved_gaps;
+    longint base;
+    longint first;
+    longint limit;
+    int step_passes;
+    bit ready;
+
+    saved_min = pass_min;
+    saved_max = pass_max;
+    saved_intervals = pass_intervals;
+    saved_gaps = pass_gaps;
+    pass_min = 0;
+    pass_max = 0;
+    pass_intervals = 0;
+    pass_gaps = 0;
+    pass_max_index = 0;
+    configure_common(32'hffff_ffff, '0);
+    wait_ring_ready(STEP_CYCLES, ready);
+    dwell_n = steps;
+    lane_limit = 0;
+    base = toggles[EV_PASS];
+    start_search();
+    limit = vif.cycle + 4 * PASS_CYCLES;
+    while (toggles[EV_PASS] == base && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    first = stamp[EV_PASS];
+
+    foreach (write_at[n]) begin
+      table_write_at(write_word[n], write_value[n], first + write_at[n]);
+      $display("%s: table word %0d = 0x%016h committed %0d cycles after the first pass start, in pass %0d",
+               label, write_word[n], write_value[n], commit_cycle - first, toggles[EV_PASS] - base - 1);
+    end
+
+    limit = vif.cycle + 3 * (last_pass + 1) * PASS_CYCLES;
+    while (toggles[EV_PASS] - base <= last_pass && vif.cycle < limit)
+      @(posedge vif.clk_core);
+    stop_search();
+
+    step_passes = SLOTS * steps;
+    $display("%s: %0d passes, the longest interval %0d cycles before slot %0d of step %0d of dwell %0d",
+             label, pass_intervals + 1, pass_max, pass_max_index % SLOTS, (pass_max_index % step_passes) / SLOTS + 1,
+             pass_max_index / step_passes + 1);
+    check(pass_intervals >= last_pass && pass_max <= KEPT_SHELLS_LIMIT,
+          $sformatf("passes start late: with %s, %0d of the first %0d passes start, the longest interval %0d cycles (pass %0d), limit %0d",
+                    label, pass_intervals + 1, last_pass + 1, pass_max, pass_max_index, KEPT_SHELLS_LIMIT));
+
+    if (saved_intervals > 0 && (pass_intervals == 0 || saved_min < pass_min))
+      pass_min = saved_min;
+    if (saved_max > pass_max)
+      pass_max = saved_max;
+    pass_intervals += saved_intervals;
+    pass_gaps += saved_gaps;
+  endtask
+
+  task clear_walk_channels();
+    write_reg(REG_CONTROL, control_word(1'b0, 1, 0) | CONTROL_SOFT_RESET);
+    clock_regs = blank_clock();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (loaded[ch].enable)
+        load_channel(ch, blank_channel());
+  endtask
+
+  // Channel 7 is written again with its own word 0 in slot 10 of the fourth dwell, while the
+  // walk continues across dwells. A write that cleared every channel's shells would start
+  // slot 16 almost 4,000 cycles after slot 15.
+  task check_shells_after_write();
+    longint write_at [$];
+    int write_word [$];
+    bit [63:0] write_value [$];
+
+    clear_walk_channels();
+    load_clock_registers(REWRITE_CLOCK);
+    foreach (REWRITE_WORDS[ch])
+      load_channel_words(ch, REWRITE_WORDS[ch][0], REWRITE_WORDS[ch][1]);
+    write_at = '{358073};
+    write_word = '{4 * 7};
+    write_value = '{REWRITE_WORDS[7][1]};
+    watch_walk_writes("channel 7 written again with its own word 0", 1, 3 * SLOTS + 16, write_at, write_word, write_value);
+  endtask
+
+  // The walk continues across the first three dwells, with four table writes in the first and
+  // three in the second. Step 2 of the third dwell searches the cells of step 1 with the same
+  // words. Cleared shells at the step start would put slot 8 about 4,000 cycles after slot 7,
+  // against 1,700 in step 1.
+  task check_shells_across_steps();
+    longint write_at [$];
+    int write_word [$];
+    bit [63:0] write_value [$];
+
+    clear_walk_channels();
+    load_clock_registers(STEPS_CLOCK);
+    foreach (STEPS_WORDS[ch])
+      load_channel_words(ch, STEPS_WORDS[ch][0], STEPS_WORDS[ch][1]);
+    foreach (STEPS_WRITES[n]) begin
+      write_at.push_back(longint'(STEPS_WRITES[n][0]));
+      write_word.push_back(int'(STEPS_WRITES[n][1]));
+      write_value.push_back(STEPS_WRITES[n][2]);
+    end
+    watch_walk_writes("dwells of two steps", 2, 5 * SLOTS + 8, write_at, write_word, write_value);
   endtask
 
   // Thin tilted ellipse of the design review, a = 10.55 chip^2, b = 810.5 chip Hz and
@@ -4818,7 +5035,7 @@ class kladno_bench;
   task watchdog();
     real limit_ms;
     if (!$value$plusargs("watchdog_ms=%f", limit_ms))
-      limit_ms = (test_name == "spi" || test_name == "ellipse") ? 25.0 : 12.0;
+      limit_ms = (test_name == "ellipse") ? 36.0 : (test_name == "spi") ? 25.0 : 12.0;
     #(limit_ms * 1.0e6);
     fail($sformatf("watchdog: run %s still going after %.1f ms", test_name, limit_ms));
     finish_run();
