@@ -40,8 +40,8 @@ that was disabled or had D <= 0 at the dwell start gives the dwell's kept
 covariance back at once (T2); after a dwell-ending write in a final step the
 rest of that step stays idle (T3); and the walk is faster on narrow and thin
 channels, although some passes still start late (Open items). The walk's
-row bands, which keep passes on time under a nearly singular clock
-covariance, are in the RTL only and in no layout. The SPI input
+row bands, and its keeping of empty shells and bands across step starts
+and table writes, are in the RTL only and in no finished layout. The SPI input
 delays count from the SCK fall. The bench has a directed case for each,
 which fails on the earlier RTL.
 
@@ -131,8 +131,8 @@ shares, and the utilization, over 52% since the repairs. None of them is a
 sign-off check.
 
 Passes still start late on some narrow, wide and thin tilted channel sets,
-mostly at 16 lanes, and on one set under a nearly singular clock covariance
-at 16 lanes (specification, Walk throughput). `scripts/pass_intervals.py`
+mostly at 16 lanes, and on sets under a nearly singular clock covariance
+(specification, Walk throughput). `scripts/pass_intervals.py`
 runs the scheduler alone and fails when a pass starts more than 1,200
 cycles after the one before. Such a clock covariance (CLK_P11 1,833,
 CLK_P12 18,592 and CLK_P22 190,745, correlation 0.994) makes every
@@ -141,8 +141,14 @@ keeps, for each such channel, the band of rows that can hold a cell of the
 next shell, and walks only that band. On case clock4 (four channels) the
 script then gives 1,200 cycles at both lane counts, against 2,886 and 4,674
 before, and on clock8 (eight channels) 1,200 at 12 lanes and 1,614 at 16
-lanes, against 2,732 and 3,524. This walk is in the RTL only and in no
-layout. The walk also starts each row from the last anchor step, reuses the
+lanes, against 2,732 and 3,524. A later step of a dwell starts from the
+empty shells and bands kept at the dwell start, and a table write clears
+none of them within the dwell. In the bench's ellipse run (make ci at
+`d0bb7b0`, 12 lanes) eight channels whose word 0 is written again during
+the search (correlation 0.969) give 1,785 cycles, and ten channels in
+dwells of two steps after written dwells (0.993) give 1,739, against 3,990
+and 4,063 when both were cleared. This walk is in the RTL only and in no
+finished layout. The walk also starts each row from the last anchor step, reuses the
 previous row's column ends, leaves out the inner rows of shells that hold
 anchors only and passes over shells that a visit has shown empty, on top of
 trial x41's shorter products. On the other sets the script gives 1,559
@@ -202,6 +208,17 @@ this RTL were made:
   16 cycles rests on the length of an SPI frame; no run measures it.
 - The early-write cases check the chip's energies only; the bench cannot see
   walk_channels or mapping_lost.
+- The two cases of kept shells and bands (a word 0 written again, dwells of
+  two steps) reach the fault only because of where their walks stand at the
+  writes and step starts: without its writes the second case peaks at 1,550
+  cycles. A change of walk speed or order can move that point, and the bench
+  does not check that the late visit depends on the kept records. Their
+  limit of 2,869 cycles (the thin tilted channel with a = 2,694 before the
+  walk's speed-ups) is loose against the 1,739 and 1,785 cycles of this RTL,
+  so a partial loss of the kept records would pass. The first case has a
+  pass of 1,773 cycles without its write as well. The 1,550 and 1,773 cycles
+  come from runs of the same inputs from a fresh start, made outside the
+  repository with a bench that is not committed.
 - The bench's twelve runs take about 70 s together, against the 40 s that
   sign-off's note asks for, which slows gate simulation and mutants.
 
