@@ -75,6 +75,21 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# clock nets without the tree's non-default rules
+# When the first route takes a congested clock net's rule off (GRT-0273),
+# the repair's incremental reroutes later take more usage off an edge than
+# the net had put on, and the edge count wraps (GRT-0228, usage 65535, in
+# run r47's setup repair). The clock nets are therefore routed at the
+# default width and spacing from the start.
+set rules_removed 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules_removed
+    }
+}
+puts "clock nets without their non-default rule: $rules_removed"
+
 # global route
 # Metal2 carries the cell pins and the SRAM pin escapes, so it keeps most
 # of its tracks in reserve. Metal5 is free of straps outside the SRAMs. With
