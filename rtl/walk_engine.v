@@ -250,6 +250,41 @@ module walk_engine (
     wire        enable_seen     = held_valid[target] ? held_enable[target] : table_word[63];
     wire        shadow_hit      = shadow_valid & (shadow_channel == target) & (purpose != PURPOSE_GROUP);
     wire [59:0] covariance_word = shadow_hit ? shadow_covariance : table_word[59:0];
+
+    // channel coefficients with the dwell's clock covariance
+    wire [20:0] coef_a_next;
+    wire [20:0] coef_b_next;
+    wire [20:0] coef_c_next;
+
+    prefix_adder #(
+        .WIDTH (21)
+    ) u_coef_a_adder (
+        .a         ({1'b0, covariance_word[19:0]}),
+        .b         ({1'b0, p11_dwell}),
+        .carry_in  (1'b0),
+        .sum       (coef_a_next),
+        .carry_out ()
+    );
+
+    prefix_adder #(
+        .WIDTH (21)
+    ) u_coef_b_adder (
+        .a         ({covariance_word[39], covariance_word[39:20]}),
+        .b         ({p12_dwell[19], p12_dwell}),
+        .carry_in  (1'b0),
+        .sum       (coef_b_next),
+        .carry_out ()
+    );
+
+    prefix_adder #(
+        .WIDTH (21)
+    ) u_coef_c_adder (
+        .a         ({1'b0, covariance_word[59:40]}),
+        .b         ({1'b0, p22_dwell}),
+        .carry_in  (1'b0),
+        .sum       (coef_c_next),
+        .carry_out ()
+    );
     wire        saved_walking   = walk_channels[saved_channel];
     wire        shadow_free     = ~shadow_valid | ~walk_channels[shadow_channel];
     wire        dwell_start     = enable & (state == S_DWELL_MASKS);
@@ -282,7 +317,17 @@ module walk_engine (
     wire [23:0] b_term     = {{3{check_b[20]}}, check_b};
     wire [23:0] d_addend   = !check_second ? (a_bit ? c_term : 24'd0)
                            : !b_bit ? 24'd0 : b_subtract ? ~b_term : b_term;
-    wire [23:0] d_next     = check_sum + d_addend + {23'd0, check_second & b_bit & b_subtract};
+    wire [23:0] d_next;
+
+    prefix_adder #(
+        .WIDTH (24)
+    ) u_check_adder (
+        .a         (check_sum),
+        .b         (d_addend),
+        .carry_in  (check_second & b_bit & b_subtract),
+        .sum       (d_next),
+        .carry_out ()
+    );
 
     // cell fields around the centre or the candidate, the three sums of the code wrap side by side
     wire [15:0]        base_code     = group_mode ? group_code : {2'd0, code_centre[13:0]};
@@ -1270,9 +1315,9 @@ module walk_engine (
                         if (table_ack)
                             table_req <= 1'b0;
                         if (table_ready && !check_read) begin
-                            coef_a    <= {1'b0, covariance_word[19:0]} + {1'b0, p11_dwell};
-                            coef_b    <= $signed({covariance_word[39], covariance_word[39:20]}) + $signed({p12_dwell[19], p12_dwell});
-                            coef_c    <= {1'b0, covariance_word[59:40]} + {1'b0, p22_dwell};
+                            coef_a    <= coef_a_next;
+                            coef_b    <= $signed(coef_b_next);
+                            coef_c    <= coef_c_next;
                             state     <= S_MUL_SCALE;
                         end
                     end
