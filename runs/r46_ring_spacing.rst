@@ -110,7 +110,39 @@ r44's (0.7 points of the 4.786 mm^2 core), and its worst path is slower:
 the first ECO round starts from -4.53 ns, against r44's -2.25 ns, with slow
 drivers of up to 1.47 ns of slew on paths near the margin.
 
-On this machine the whole flow took 25,745 s for run r45, more than a
-session leaves for it and the sign-off command together. The second ECO
-round was running when the session's work was committed, and the
-session's end stops it, so r46 has no final database, GDS or sign-off.
+The second ECO round was stopped by the end of the session that started
+the run. The next session resumed the run in a new clone of ``21ce599``
+(the same flow and RTL as ``2743942``) over the same build folder, whose
+stamps let ``make gds`` start again at the second round.
+
+=====  =======  ============================  ========================  =============================
+round  time     before the round (extracted)  the round's own estimate  edits
+=====  =======  ============================  ========================  =============================
+2      5,250 s  -1.93 ns (TNS -19.59 ns),     -0.41 ns (TNS -1.80 ns),  501 cells new, resized or
+                hold -0.52 ns                 hold +0.10 ns             moved, 63 useful-skew cells,
+                                                                        1,106 nets routed again;
+                                                                        16 antenna violations, 0
+                                                                        after two repairs
+3      3,127 s  -0.41 ns (TNS -12.24 ns),     -0.06 ns (TNS -0.09 ns),  57 cells, 34 useful-skew
+                hold +0.10 ns                 hold +0.10 ns             cells, 159 nets; 2 antenna
+                                                                        violations, 0 after one
+                                                                        repair
+4      about    -0.11 ns (TNS -0.19 ns),      -0.06 ns (TNS -0.06 ns),  7 cells, 3 useful-skew
+       1,600 s  hold +0.10 ns                 hold +0.10 ns             cells, 53 nets; no antenna
+                                                                        violation
+=====  =======  ============================  ========================  =============================
+
+The fourth round's time is taken from its files, because the make that
+ran it was stopped while the round went on. The final stage read setup
+-0.05 ns (TNS -0.05 ns) and hold +0.10 ns. The failing path is the walk's
+kept-covariance check, from check_count[1] to check_sum[18]: a 21-to-1
+selection of the covariance bit, one full-adder bit and a 24-bit carry
+chain, 8.2 ns of logic, with useful-skew cells already on the capture
+clock.
+
+``scripts/eco/extra_round.sh`` (commit ``b24df11``) runs the fourth round
+once more on eco4.odb in a folder of its own and puts its result in place
+of eco4.odb. It ran on this build folder in the same clone: -0.05 ns
+before, four pin swaps on the two failing paths, +0.10 ns by its own
+estimate, 8 nets routed again. The final stage and the GDS stage were then
+run again by ``make gds``.
