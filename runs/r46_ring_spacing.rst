@@ -144,5 +144,17 @@ clock.
 once more on eco4.odb in a folder of its own and puts its result in place
 of eco4.odb. It ran on this build folder in the same clone: -0.05 ns
 before, four pin swaps on the two failing paths, +0.10 ns by its own
-estimate, 8 nets routed again. The final stage and the GDS stage were then
-run again by ``make gds``.
+estimate, 8 nets routed again (1,504 s). The final stage then read
+-0.01 ns (TNS -0.01 ns) and hold +0.10 ns, again on check_sum[18].
+
+A sixth round by the same script (1,638 s) started from -0.01 ns, swapped
+pins on four cells and added two useful-skew cells (+0.07 ns by its
+estimate), then one hold buffer on a scan input beside them, and ended at
+-0.04 ns by its own estimate, 14 nets routed again. The final stage read
+-0.05 ns. The rounds had stopped converging, so the sixth round's database
+was set aside (eco4_round6.odb in the build folder), the fifth round's was
+put back, and ``make gds`` ran the final stage (183 s, -0.01 ns as before)
+and the GDS stage on it. The failing path needs the logic itself to be
+shorter, which the ECO's sizing, buffering and useful skew cannot give:
+the capture clock already carries useful-skew cells and "no cell serves"
+for more.

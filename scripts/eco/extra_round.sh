@@ -23,4 +23,4 @@ test -f "$work/eco4.odb" || { echo "the extra ECO round wrote no database"; exit
 
 test -f "$build/eco4_round4.odb" || cp -p "$build/eco4.odb" "$build/eco4_round4.odb"
 cp "$work/eco4.odb" "$build/eco4.odb"
-echo "eco5 $(( $(date +%s) - start )) s" | tee -a "$build/runtimes.txt"
+echo "extra ECO round $(( $(date +%s) - start )) s" | tee -a "$build/runtimes.txt"

@@ -11,24 +11,14 @@ it over SPI. The chip is one flat core with nine SRAMs inside a 50-pad ring.
 
 ![placed cells by unit, run r23 (the placement of run r22, byte for byte)](runs/r22_placed_units.png)
 
-The repairs in the RTL of this commit are in **no signed-off layout**. Run
-r44 (runs/r44_layout.rst), `make signoff` at commit `7687bf5` in a clean
-clone with an empty build folder, whose RTL is this commit's without the
-walk's row bands (`b96ae8e`), reached the GDS and ended **SIGNOFF FAIL**:
-28 checks passed, and drc failed on one rule, M2.j, the die's global
-Metal2 density of 34.70% against at least 35%. Timing is met on that layout
-in every mode and at every corner (setup +0.200 ns, hold +0.100 ns at
-worst), and LVS, IR drop, gate-level simulation and the netlist checks pass.
-Run r45 (runs/r45_layout.rst) built the same layout again, stage for stage
-(`make final` at `5b69012`, `make gds` at `afc20be`), and the GDS stage,
-which now fills each layer to the kit's global density minimum, closed the
-Metal2 fill from a 5.8 um to a 5.6 um pitch and gave 35.77% of Metal2 by its
-own figures (34.70%, r44's figure in sign-off, with the old pitch). The
-sign-off command has not been run on r45, so it is not signed off either.
-In every finished layout, r29's signed-off one included, the core ring's two
-TopMetal2 lines are 4.0 um apart, against the kit's recommended rule TM2.bR
-(5.0 um), which the sign-off command does not show (Known issues); the flow
-now spaces them 5.0 um apart, and no layout with that ring is finished.
+The repairs in the RTL of this commit are in **no signed-off layout**. The
+last finished and signed-off layout is run r29 (runs/r29_empty_folder.rst):
+`make signoff` at commit `beff373`, in a clean clone with an empty build
+folder, ended **SIGNOFF PASS**. Its RTL has every fault that the repairs
+below mend, and its core ring has the 4.0 um TopMetal2 gaps of Known
+issues. Timing is flat, because the chip is one level with no hardened
+partitions. Release 1.0 (run r23) is the last `--release` run.
+
 The repairs are: detections in slots 94 and 95 of a dwell's final step
 become candidates; an ENERGY_DATA read no longer disturbs the energy window
 it meets; a confirm-group lane sums only the steps of the cell it holds
@@ -38,25 +28,34 @@ until the last pass's energies are written, and BIST starts only once the
 clock update and the last records are done; a covariance write to a channel
 that was disabled or had D <= 0 at the dwell start gives the dwell's kept
 covariance back at once (T2); after a dwell-ending write in a final step the
-rest of that step stays idle (T3); and the walk is faster on narrow and thin
-channels, although some passes still start late (Open items). The walk's
-row bands, and its keeping of empty shells and bands across step starts
-and table writes, are in the RTL only and in no finished layout. The SPI input
-delays count from the SCK fall. The bench has a directed case for each,
-which fails on the earlier RTL.
+rest of that step stays idle (T3); the walk is faster on narrow and thin
+channels, although some passes still start late (Open items); and a later
+step of a dwell, or the rest of a dwell after a table write, keeps the
+empty shells and row bands that still hold. The SPI input delays count from
+the SCK fall. The bench has a directed case for each, which fails on the
+earlier RTL.
 
-The last finished and signed-off layout is run r29
-(runs/r29_empty_folder.rst): `make signoff` at commit `beff373`, in a clean
-clone with an empty build folder, ended **SIGNOFF PASS**. Its RTL still has
-every fault that the repairs above mend. Timing is flat, because the chip is
-one level with no hardened partitions. Release 1.0 (run r23) is the last
-`--release` run.
+Run r48 (runs/r48_walk_adders.rst) lays out this commit's RTL from an empty
+build folder and is not finished. Its global route's setup repair ended at
+-2.955 ns on the walk's coefficient loads. Run r46
+(runs/r46_ring_spacing.rst) is the layout of commit `2743942`, whose RTL
+holds every repair above except the kept shells and bands. It reached the
+GDS, the first finished layout with the 5.0 um core ring and the GDS
+stage's fill to the density minimum, and its final report misses setup by
+0.01 ns at the slow corner, on the walk's kept-covariance check (hold
++0.10 ns). Run r44 (runs/r44_layout.rst), the layout of the RTL before the
+walk's row bands (`7687bf5`), ended **SIGNOFF FAIL** on M2.j alone (the
+die's Metal2 density, 34.70% against at least 35%) with timing met in every
+mode and at every corner. Run r45 (runs/r45_layout.rst) is r44's layout
+with the GDS stage's new fill (35.77% of Metal2 by the stage's figures) and
+was not given to the sign-off command.
 
 ## Targets and results
 
 Every row is run r44 (`make signoff` at commit `7687bf5` from an empty
 build folder, whose RTL and bench are this commit's without the walk's row
-bands and their bench case, SIGNOFF FAIL on drc):
+bands, its kept shells and bands and its prefix adders, and without their
+bench cases, SIGNOFF FAIL on drc):
 the sign-off command's run in `make signoff` and the project's checks
 beside it, unless the run column names another run. Where a cell gives only
 a check's item count, its figures were not read from the run's reports.
@@ -106,22 +105,28 @@ command does not show, by the name of the check that finds them:
   `807ea6c`, whose power grid script, floorplan and outline are those of
   r29, r44 and r45 (run r46, runs/r46_ring_spacing.rst). The flow now
   spaces the ring's lines 5.0 um apart, and the same check gives no marker
-  on its PDN stage and placed database (r46). Run r46 has been routed with
-  that ring, through one ECO round, but has no GDS or sign-off, so the miss
-  stands for every finished layout until one is.
+  on r46's PDN stage, placed database and GDS (the GDS of its fourth ECO
+  round). No signed-off layout has that ring, so the miss stands for the
+  layout to be handed over until one is.
 
 ## Open items
 
-The repairs of this RTL are in no signed-off layout. The next layout
-carries the core ring's 5.0 um space (TM2.bR, Known issues) and the GDS
-stage's fill to the density minimum, and needs the whole flow and the
-sign-off command's whole run (`make signoff` from an empty build folder);
-run r46 is that layout at `2743942`, not finished
-(runs/r46_ring_spacing.rst). Run r45's layout (r44's with the new fill)
-was not given to the sign-off command, and its ring has the 4.0 um gaps.
-The walk's row bands (`b96ae8e`) are in no finished layout; r46 is the
-first to hold them (69,813 cells and 1,096,343 um^2 synthesized, against
-r44's 68,944 and 1,079,063 um^2).
+The repairs of this RTL are in no signed-off layout. Its layout, run r48
+(`make gds` at `5e4beb3` from an empty build folder), is not finished, and
+needs the rest of the flow and the sign-off command's whole run. Its global
+route's setup repair ended at -2.955 ns on the walk's coefficient loads,
+against -0.95 ns in run r46, whose RTL lacks the kept shells and bands:
+the walk's registers and its clock branch spread further (1.47 ns on one
+buffered wire of the covariance select, 1.18 ns on a clock wire buffer),
+and the sum on that path still passes about 25 cells after the select,
+although the RTL builds it from the prefix adder, which suggests that the
+synthesis mapping at its delay target restructures the adder; this was not
+checked further (runs/r48_walk_adders.rst). Whether its ECO rounds close
+timing is open. Run r46, the layout of `2743942`, reached the GDS with the
+5.0 um ring and the new fill. Its final report read -0.05 ns after the
+flow's four ECO rounds, -0.01 ns after a fifth and -0.05 ns after a sixth,
+so the rounds stop converging there, and the layout after the fifth round
+is the one taken on (runs/r46_ring_spacing.rst).
 
 The pending list (`signoff/pending`) holds each open item with its figure
 and run: the clock tree's insertion and skew, the ECO's repair without
@@ -302,14 +307,34 @@ says how each view is made and what it covers.
 
 ## Closure runs
 
+Run r48 (runs/r48_walk_adders.rst) is `make gds` at commit `5e4beb3` in a
+clean clone with an empty build folder, the layout of this commit's RTL.
+It synthesizes to 70,795 cells and 1,114,233 um^2; the clock tree stage
+read setup -0.22 ns and hold +0.07 ns, and the global route's setup repair
+ended at -2.955 ns on the walk's coefficient loads. It was still running
+when this commit was made.
+
+Run r47 (runs/r47_walk_mend.rst) is `make gds` at `98728cb`, the RTL with
+the kept shells and bands before the prefix adders (71,018 cells). Its
+global route stopped on GRT-0228, an edge's usage wrapped to 65535 in the
+setup repair after the first route had taken one clock net's non-default
+rule off (GRT-0273). Since `55b9a9b` the grt stage takes the clock tree's
+223 non-default rules off before the first route. The second attempt, at
+`55b9a9b` in the same clone, ended the setup repair at -3.146 ns on the
+walk's coef_a[19], and the run was stopped there for r48.
+
 Run r46 (runs/r46_ring_spacing.rst) is `make gds` at commit `2743942` in a
-clean clone with an empty build folder: the core ring's 5.0 um space and
-the walk's row bands, whose RTL synthesizes to 69,813 cells. Its detailed
-route has no DRC violation and starts the ECO at setup -4.53 ns (TNS
--380.31 ns) and hold -0.50 ns on extracted parasitics, against r44's
--2.25 ns. Its first ECO round ended at -1.37 ns (TNS -23.20 ns) and hold
-+0.10 ns on the round's own estimate (r44: +0.06 ns); the second was
-stopped unfinished, so r46 has no final database, GDS or sign-off.
+clean clone with an empty build folder, resumed at its second ECO round in
+a clone of `21ce599` (the same RTL and flow) over the same build folder:
+the core ring's 5.0 um space and the walk's row bands, whose RTL
+synthesizes to 69,813 cells. Its detailed route has no DRC violation and
+starts the ECO at setup -4.53 ns (TNS -380.31 ns) on extracted parasitics.
+The four ECO rounds reached -1.93, -0.41 and -0.11 ns at the starts of
+rounds 2 to 4, and the final report read -0.05 ns (TNS -0.05 ns), hold
++0.10 ns. A fifth round by `scripts/eco/extra_round.sh` (commit `b24df11`,
+outside the flow and CI, run on this build folder) swapped pins on the two
+failing paths and left -0.01 ns; a sixth left -0.05 ns and was set aside.
+The GDS stage then ran on the fifth round's layout.
 
 Run r45 (runs/r45_layout.rst) is `make final` at commit `5b69012` in a
 clean clone with an empty build folder, then `make gds` and the hand-off
