@@ -583,12 +583,34 @@ table.
      - r45_layout.rst
    * - r46
      - 12
-     - make gds at 2743942 in a clean clone from an empty build folder (the 5.0 um core ring space and the walk's row bands); first ECO round reached (estimate -1.37 ns, TNS -23.20 ns, hold +0.10 ns), the second stopped unfinished; no GDS, sign-off not run
-     - -4.53 / not timed (extracted, before the ECO)
-     - -380.31 (extracted, before the ECO)
-     - -0.50 (extracted, before the ECO)
+     - make gds at 2743942 in a clean clone from an empty build folder (the 5.0 um core ring space and the walk's row bands), resumed at its second ECO round at 21ce599 (same RTL and flow); four ECO rounds, then scripts/eco/extra_round.sh once (a sixth round's -0.05 ns set aside); GDS
+     - -0.01 / not read (flow, final)
+     - -0.01 (flow, final)
+     - +0.10 (flow, final)
      - 2 after the repairs; 0 after the antenna repair
-     - 0 (router)
+     - 0 (router, every round)
      - 69,813
-     - 2186.9 x 2188.6, 54% (grt report)
+     - 2186.9 x 2188.6, 55% (final report)
      - r46_ring_spacing.rst
+   * - r47
+     - 12
+     - make gds at 98728cb in a clean clone from an empty build folder (the walk's kept shells and bands); grt stopped on GRT-0228, run again at 55b9a9b without the clock tree's non-default rules; stopped in that grt stage's hold repair for r48
+     - -3.146 (grt stage's setup repair, global-route estimate)
+     - not read
+     - not read
+     - 0 in both first routes
+     - not routed
+     - 71,018
+     - 2186.9 x 2188.6, 54% (cts report)
+     - r47_walk_mend.rst
+   * - r48
+     - 12
+     - make gds at 5e4beb3 in a clean clone from an empty build folder (the walk's coefficient loads and check sum on prefix adders); through the grt stage's setup repair when recorded
+     - -2.955 (grt stage's setup repair, global-route estimate)
+     - not read
+     - not read
+     - 0 in the first route
+     - not routed
+     - 70,795
+     - 2186.9 x 2188.6, 54% (cts report)
+     - r48_walk_adders.rst
