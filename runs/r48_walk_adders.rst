@@ -39,3 +39,41 @@ cts        1,258 s  1,571 s  2,567,138 um^2 (54%), setup -0.22 ns,
 After the tree the worst path is the walk's coef_b[19] load at -0.22 ns
 (r47: coef_c[19] at -1.69 ns), then the walk's anchor_delta and the BIST
 compare of buf_ram1.
+
+Global route
+------------
+
+The first route ended with no overflow in 526 s (the clock nets without
+their non-default rules, 223 of them), and its estimate read setup
+-3.35 ns and hold -0.73 ns. The setup repair started at -3.354 ns on the
+walk's coef_b[19] (699 endpoints) and gave up at -2.955 ns on coef_c[20]
+(257 endpoints, TNS -125.8 ns), against r47's -3.146 ns. The prefix adders
+gained 1.47 ns after the clock tree and almost nothing at global route.
+
+The path to coef_b[19] at the first route (slack -3.354 ns):
+
+=====================================================  ========
+part                                                   time
+=====================================================  ========
+launch clock at channel[2], through a wire buffer of   6.26 ns
+1.18 ns; the capture clock at coef_b[19] arrives at
+4.27 ns, both below the walk's clock gate
+channel[2] to the kept-covariance select (decode,      2.69 ns
+shadow compare, a buffer on 0.44 pF and a nor2 at
+0.82 ns)
+the select's buffer tree (one sg13g2_buf_16 at         2.11 ns
+1.47 ns on a long wire)
+the sum after the select                               4.94 ns
+=====================================================  ========
+
+The 2.0 ns between the launch and capture clocks of two registers below
+the same clock gate is the clock tree's spread (the pending list's
+clock_tree item), which no change of the RTL removes. The RTL builds the sum from the prefix adder, but the mapped path still
+passes about 25 cells, which suggests that the synthesis mapping at its
+delay target restructures the adder; this was not checked further. The
+select and its long wire come before the sum. Commit ``3d0079e`` therefore
+puts the kept covariance in place of word 1 as the table word is taken, one
+cycle before the walk uses it, so that the sums start from a register. The
+bench passes on it (17 of 17), and with the replacement held off it fails
+(the spi run's dwell after a covariance write). Run r48 was stopped in the
+grt stage's hold repair, and run r49 lays out that RTL.
