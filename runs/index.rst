@@ -605,7 +605,7 @@ table.
      - r47_walk_mend.rst
    * - r48
      - 12
-     - make gds at 5e4beb3 in a clean clone from an empty build folder (the walk's coefficient loads and check sum on prefix adders); through the grt stage's setup repair when recorded
+     - make gds at 5e4beb3 in a clean clone from an empty build folder (the walk's coefficient loads and check sum on prefix adders); stopped in the grt stage's hold repair for r49
      - -2.955 (grt stage's setup repair, global-route estimate)
      - not read
      - not read
@@ -614,3 +614,14 @@ table.
      - 70,795
      - 2186.9 x 2188.6, 54% (cts report)
      - r48_walk_adders.rst
+   * - r49
+     - 12
+     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); running when recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not routed
+     - not reached
+     - 2186.9 x 2188.6
+     - r49_walk_word.rst

@@ -35,9 +35,10 @@ empty shells and row bands that still hold. The SPI input delays count from
 the SCK fall. The bench has a directed case for each, which fails on the
 earlier RTL.
 
-Run r48 (runs/r48_walk_adders.rst) lays out this commit's RTL from an empty
-build folder and is not finished. Its global route's setup repair ended at
--2.955 ns on the walk's coefficient loads. Run r46
+Run r49 (runs/r49_walk_word.rst) lays out this commit's RTL from an empty
+build folder and is not finished. Runs r47 and r48, of the two RTL commits
+before it, ended their global routes' setup repairs at -3.146 and -2.955 ns
+on the walk's coefficient loads and were stopped. Run r46
 (runs/r46_ring_spacing.rst) is the layout of commit `2743942`, whose RTL
 holds every repair above except the kept shells and bands. It reached the
 GDS, the first finished layout with the 5.0 um core ring and the GDS
@@ -111,18 +112,20 @@ command does not show, by the name of the check that finds them:
 
 ## Open items
 
-The repairs of this RTL are in no signed-off layout. Its layout, run r48
-(`make gds` at `5e4beb3` from an empty build folder), is not finished, and
-needs the rest of the flow and the sign-off command's whole run. Its global
-route's setup repair ended at -2.955 ns on the walk's coefficient loads,
-against -0.95 ns in run r46, whose RTL lacks the kept shells and bands:
-the walk's registers and its clock branch spread further (1.47 ns on one
-buffered wire of the covariance select, 1.18 ns on a clock wire buffer),
-and the sum on that path still passes about 25 cells after the select,
-although the RTL builds it from the prefix adder, which suggests that the
-synthesis mapping at its delay target restructures the adder; this was not
-checked further (runs/r48_walk_adders.rst). Whether its ECO rounds close
-timing is open. Run r46, the layout of `2743942`, reached the GDS with the
+The repairs of this RTL are in no signed-off layout. Its layout, run r49
+(`make gds` at `3d0079e` from an empty build folder), is not finished, and
+needs the rest of the flow and the sign-off command's whole run. Whether
+its ECO rounds close timing is open. The run before it, r48 at `5e4beb3`,
+ended its global route's setup repair at -2.955 ns on the walk's
+coefficient loads, against -0.95 ns in run r46, whose RTL lacks the kept
+shells and bands. On that path the launch clock arrives 2.0 ns after the
+capture clock, although both registers hang below the walk's clock gate
+(the clock tree's spread, pending list), one buffered wire of the
+kept-covariance select takes 1.47 ns, and the sum after the select still
+passes about 25 cells, although the RTL builds it from the prefix adder;
+the synthesis mapping at its delay target probably restructures the
+adder, which was not checked further (runs/r48_walk_adders.rst). r49 takes
+the select off that path. Run r46, the layout of `2743942`, reached the GDS with the
 5.0 um ring and the new fill. Its final report read -0.05 ns after the
 flow's four ECO rounds, -0.01 ns after a fifth and -0.05 ns after a sixth,
 so the rounds stop converging there, and the layout after the fifth round
@@ -307,12 +310,16 @@ says how each view is made and what it covers.
 
 ## Closure runs
 
-Run r48 (runs/r48_walk_adders.rst) is `make gds` at commit `5e4beb3` in a
+Run r49 (runs/r49_walk_word.rst) is `make gds` at commit `3d0079e` in a
 clean clone with an empty build folder, the layout of this commit's RTL.
-It synthesizes to 70,795 cells and 1,114,233 um^2; the clock tree stage
-read setup -0.22 ns and hold +0.07 ns, and the global route's setup repair
-ended at -2.955 ns on the walk's coefficient loads. It was still running
-when this commit was made.
+It was still running when this commit was made.
+
+Run r48 (runs/r48_walk_adders.rst) is `make gds` at commit `5e4beb3`, the
+walk's coefficient sums and the kept-covariance check's sum on the prefix
+adder. It synthesizes to 70,795 cells and 1,114,233 um^2; the clock tree
+stage read setup -0.22 ns and hold +0.07 ns, and the global route's setup
+repair ended at -2.955 ns on the walk's coefficient loads. It was stopped in
+the grt stage's hold repair for r49.
 
 Run r47 (runs/r47_walk_mend.rst) is `make gds` at `98728cb`, the RTL with
 the kept shells and bands before the prefix adders (71,018 cells). Its
