@@ -249,7 +249,13 @@ module walk_engine (
     // its channel's current words
     wire        enable_seen     = held_valid[target] ? held_enable[target] : table_word[63];
     wire        shadow_hit      = shadow_valid & (shadow_channel == target) & (purpose != PURPOSE_GROUP);
-    wire [59:0] covariance_word = shadow_hit ? shadow_covariance : table_word[59:0];
+    wire [59:0] covariance_word = table_word[59:0];
+
+    // The kept covariance replaces word 1 as the word is taken, one cycle before the walk
+    // uses it, so the coefficient sums start from a register. The kept word is set by the
+    // arbiter's save read, which comes before the write's grant, so a read that returns
+    // the new word is acked after the kept word is in place.
+    wire        shadow_word     = shadow_hit & (table_addr[1:0] == 2'd1);
 
     // channel coefficients with the dwell's clock covariance
     wire [20:0] coef_a_next;
@@ -1144,7 +1150,7 @@ module walk_engine (
             mapping_lost <= 1'b0;
             table_ready  <= table_ack;
             if (table_ack)
-                table_word <= table_rdata;
+                table_word <= shadow_word ? {table_rdata[63:60], shadow_covariance} : table_rdata;
             if (cell_taken)
                 cell_valid <= 1'b0;
 
