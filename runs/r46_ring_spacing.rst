@@ -158,3 +158,15 @@ and the GDS stage on it. The failing path needs the logic itself to be
 shorter, which the ECO's sizing, buffering and useful skew cannot give:
 the capture clock already carries useful-skew cells and "no cell serves"
 for more.
+
+GDS
+---
+
+The GDS stage took 1,480 s on the fifth round's layout and gives Metal2
+35.55% of the die by its own figures (at least 35% asked, M2.j), Metal1
+46.01%, Metal3 to Metal5 45.68% to 52.92%, TopMetal1 42.03% and TopMetal2
+42.13%. ``scripts/tm2_wide_space.py`` gave no TM2.bR marker on the GDS of
+the fourth round's layout, the first finished layout with the 5.0 um ring
+(265 wide TopMetal2 parts checked). The sign-off command's whole run and
+the project's checks (``make signoff``) were started on the GDS at
+16:19 UTC, beside run r49's flow and a CI dry run.
