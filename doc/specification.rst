@@ -1865,8 +1865,7 @@ strobes. It prints FIGURE pass_cycles, energy_cycles and update_cycles.
 
 Mutation testing draws 30 mutants over all modules and 20 from the control
 logic. The bench catches 26 of 30 and 17 of 20 at 12 lanes (the sign-off
-command's mutants check in ``make ci`` at commit ``d0bb7b0``, whose walk
-keeps its empty shells and bands across step starts and table writes). The mutants below survive because their effect cannot be
+command's mutants check in ``make ci`` at commit ``3d0079e``). The mutants below survive because their effect cannot be
 seen at the pins within this specification. They are weaknesses of the
 bench, listed here rather than hidden:
 

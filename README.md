@@ -66,8 +66,8 @@ a check's item count, its figures were not read from the run's reports.
 | pass length | 1,200 cycles, no gap | 1,200 in the workload; passes start late under a nearly singular clock covariance (2,886 cycles, pass_intervals.py case clock4) and on some narrow, wide and thin channel sets (Open items) | r44, signoff bench |
 | last replay word to energies written and tested | at most 48 cycles | 37 | r44, signoff bench |
 | confirmed peak to every ellipse updated | at most 1,200 cycles | 954 | r44, signoff bench |
-| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20) on this commit's RTL; the seven survivors cannot be seen at the pins (specification, Verification); r44's check passes on its RTL (2 of 2 items) | make ci at `d0bb7b0` and r44, signoff mutants |
-| coverage | 90% of lines and branches | 99.03% of lines, 98.14% of branches on this commit's RTL; r44's check passes on its RTL (3 of 3 items) | make ci at `d0bb7b0` and r44, signoff coverage |
+| mutants | 85% of all, 70% of control | 86.7% and 85% (26 of 30, 17 of 20) on this commit's RTL; the seven survivors cannot be seen at the pins (specification, Verification); r44's check passes on its RTL (2 of 2 items) | make ci at `3d0079e` and r44, signoff mutants |
+| coverage | 90% of lines and branches | 99.03% of lines, 98.14% of branches on this commit's RTL; r44's check passes on its RTL (3 of 3 items) | make ci at `3d0079e` and r44, signoff coverage |
 | clk_core 8.6806 ns, timing closed in every mode | no negative slack at the slow and fast corners | met: setup +0.200 ns in func and bist at the slow corner (the walk's c_less_one[1] to anchor_step_left[1]), +3.340 ns typical, +5.058 ns fast; shift +5.593 ns slow; hold +0.198 ns slow, +0.146 ns typical, +0.100 ns fast (57 of 57 items) | r44, signoff slack |
 | global route overflow | 0 | 0 in the first global route and after the grt stage's antenna repair (16 tracks over after its repair route) | r44, flow |
 | detailed route violations | 0 | 0 in the router after routing and after each ECO round; sign-off routing passes (6 of 6) | r44 |
@@ -152,7 +152,7 @@ before, and on clock8 (eight channels) 1,200 at 12 lanes and 1,614 at 16
 lanes, against 2,732 and 3,524. A later step of a dwell starts from the
 empty shells and bands kept at the dwell start, and a table write clears
 none of them within the dwell. In the bench's ellipse run (make ci at
-`d0bb7b0`, 12 lanes) eight channels whose word 0 is written again during
+`d0bb7b0` and again at `3d0079e`, 12 lanes) eight channels whose word 0 is written again during
 the search (correlation 0.969) give 1,785 cycles, and ten channels in
 dwells of two steps after written dwells (0.993) give 1,739, against 3,990
 and 4,063 when both were cleared. This walk is in the RTL only and in no
