@@ -17,3 +17,21 @@ Layout
 
 ``make gds`` at ``3d0079e`` in a clean clone with an empty build folder,
 at 8 threads, beside run r46's GDS stage and sign-off and a CI dry run.
+
+=========  =======  =======  ==============================================
+stage      r49      r48      r49's result (flow reports); r48's in brackets
+=========  =======  =======  ==============================================
+synth        304 s    293 s  70,636 cells, 1,113,843 um^2 (70,795 cells,
+                             1,114,233 um^2)
+floorplan     19 s     13 s
+pdn           11 s     12 s
+place        657 s    595 s  2,441,734 um^2 (51%) (2,440,963 um^2, 51%)
+cts        1,084 s  1,258 s  2,556,782 um^2 (53%), setup -0.70 ns,
+                             TNS -4.07 ns, hold +0.09 ns, 2,486 hold
+                             buffers (54%, -0.22 ns, TNS -1.25 ns,
+                             +0.07 ns, 3,122)
+=========  =======  =======  ==============================================
+
+After the tree the five worst paths run from the clock update's multiplier
+to its accumulators (-0.70 ns); the walk's coefficient loads are not among
+them.
