@@ -170,3 +170,7 @@ the fourth round's layout, the first finished layout with the 5.0 um ring
 (265 wide TopMetal2 parts checked). The sign-off command's whole run and
 the project's checks (``make signoff``) were started on the GDS at
 16:19 UTC, beside run r49's flow and a CI dry run.
+
+.. image:: r46_final.png
+
+The final layout after the fifth ECO round (flow/layout_image.py).
