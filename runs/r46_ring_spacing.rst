@@ -174,3 +174,20 @@ the project's checks (``make signoff``) were started on the GDS at
 .. image:: r46_final.png
 
 The final layout after the fifth ECO round (flow/layout_image.py).
+
+Sign-off
+--------
+
+``make signoff`` in the same clone (``21ce599`` with the extra-round
+script) started at 16:19 UTC. Its slack check fails on the one path that
+the final report showed::
+
+   FAIL  slack        55 of 57 items passed, 2045 s
+           fail setup/func/slow_1p08V_125C: -0.007831 ns (at least 0), u_core.u_scheduler.u_walk.check_count[1]$_DFF_PN0_/Q to u_core.u_scheduler.u_walk.check_sum[18]$_DFF_PN0_/D; 1 of 24330 endpoints miss, by 0.007831 ns in all
+           fail setup/bist/slow_1p08V_125C: -0.007831 ns (at least 0), (the same path)
+
+Within the first 2,363 s, lock, design, size, structure, bench, antenna,
+crossings, equiv, coverage, placement, grid, parasitics, electrical,
+corners, exceptions, clocks, constrained and sdc passed. The project's
+power ratios passed on its final netlist (idle 7.07%, partial 39.07% of
+64.706 mW).
