@@ -616,12 +616,12 @@ table.
      - r48_walk_adders.rst
    * - r49
      - 12
-     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); running when recorded
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); in the grt stage's hold repair when recorded
+     - -1.290 (grt stage's setup repair, global-route estimate)
+     - -78.8 (the same)
+     - not read
+     - 0 in the first route
      - not routed
-     - not reached
-     - 2186.9 x 2188.6
+     - 70,636
+     - 2186.9 x 2188.6, 53% (cts report)
      - r49_walk_word.rst

@@ -35,3 +35,11 @@ cts        1,084 s  1,258 s  2,556,782 um^2 (53%), setup -0.70 ns,
 After the tree the five worst paths run from the clock update's multiplier
 to its accumulators (-0.70 ns); the walk's coefficient loads are not among
 them.
+
+The first global route ended with no overflow in 1,030 s, and its estimate
+read setup -2.34 ns and hold -0.93 ns (r48: -3.35 and -0.73 ns). The setup
+repair started at -1.943 ns on the walk's scale[8] (1,310 endpoints) and
+gave up at -1.290 ns on the clock update's accumulator_high[30] (170
+endpoints, TNS -78.8 ns), against r48's -2.955 ns and r46's -0.952 ns. The
+walk's coefficient loads are no longer at the top. The run was in the grt
+stage's hold repair when this record was written.
