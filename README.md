@@ -127,7 +127,9 @@ kept-covariance select takes 1.47 ns, and the sum after the select still
 passes about 25 cells, although the RTL builds it from the prefix adder;
 the synthesis mapping at its delay target probably restructures the
 adder, which was not checked further (runs/r48_walk_adders.rst). r49 takes
-the select off that path. Run r46, the layout of `2743942`, reached the GDS with the
+the select off that path, and its global route's setup repair ended at
+-1.290 ns on the clock update's accumulator, with the walk's loads no
+longer at the top (runs/r49_walk_word.rst). Run r46, the layout of `2743942`, reached the GDS with the
 5.0 um ring and the new fill. Its final report read -0.05 ns after the
 flow's four ECO rounds, -0.01 ns after a fifth and -0.05 ns after a sixth,
 so the rounds stop converging there, and the layout after the fifth round
