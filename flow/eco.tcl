@@ -610,8 +610,12 @@ if {$setup_slack < 0 || $hold_slack < 0 || $violators > 0 || [dict size $sram_cl
     unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
     set_case_analysis 0 [get_ports test_mode]
     # The later rounds repair setup to a margin of 0.05 ns: the routing
-    # moved setup from 0.00 to -0.04 ns in run r15.
+    # moved setup from 0.00 to -0.04 ns in run r15. ECO_SETUP_MARGIN sets
+    # another margin for a round run by hand (scripts/eco/extra_round.sh).
     set setup_margin [expr {$eco_round >= 2 ? 0.05 : 0.0}]
+    if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+        set setup_margin $::env(ECO_SETUP_MARGIN)
+    }
     # Buffer removal is left out as well: in run r24's third round its slew
     # estimate crashed the resizer (signal 11 in
     # GlobalRouter::getPinGridPositions, from makeBufferedNetGroute), and in

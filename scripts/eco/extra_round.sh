@@ -3,7 +3,8 @@
 # flow/eco.tcl's fourth round runs again with eco4.odb as its input, in a
 # folder of its own, and its result replaces eco4.odb, so that make then
 # rebuilds the final database and the GDS from it. The fourth round's own
-# result is kept as eco4_round4.odb.
+# result is kept as eco4_round4.odb. ECO_SETUP_MARGIN, when set, gives the
+# round's setup repair its margin.
 set -euo pipefail
 
 build=${1:-build/flow}
