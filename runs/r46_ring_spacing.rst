@@ -159,6 +159,18 @@ shorter, which the ECO's sizing, buffering and useful skew cannot give:
 the capture clock already carries useful-skew cells and "no cell serves"
 for more.
 
+A seventh round, run from ``2b7a577``'s flow (whose ECO script takes the
+setup margin from ECO_SETUP_MARGIN; the script is otherwise that of
+``21ce599``) with a margin of 0.15 ns, started from -0.008 ns, swapped
+pins on ten cells (+0.122 ns by its estimate), sized up or buffered slow
+drivers near the wider margin and ended at -0.02 ns by its own estimate,
+85 cells new, resized or moved and 185 nets routed again (2,331 s). The
+final stage, run on it in a folder of its own, read -0.07 ns. It was set
+aside as well (eco4_round7.odb), and the fifth round's database stays in
+place under the final database and the GDS. Three extra rounds have moved
+the worst path between -0.07 and -0.01 ns without closing it, so r46
+needs a shorter path in the RTL, which runs r48 and r49 carry.
+
 GDS
 ---
 
