@@ -133,9 +133,10 @@ the select off that path, and its global route's setup repair ended at
 -1.290 ns on the clock update's accumulator, with the walk's loads no
 longer at the top (runs/r49_walk_word.rst). Run r46, the layout of `2743942`, reached the GDS with the
 5.0 um ring and the new fill. Its final report read -0.05 ns after the
-flow's four ECO rounds, -0.01 ns after a fifth and -0.05 ns after a sixth,
-so the rounds stop converging there, and the layout after the fifth round
-is the one taken on (runs/r46_ring_spacing.rst).
+flow's four ECO rounds, -0.01 ns after a fifth, -0.05 ns after a sixth and
+-0.07 ns after a seventh with a wider margin, so the rounds stop converging
+there, and the layout after the fifth round is the one taken on
+(runs/r46_ring_spacing.rst).
 
 The pending list (`signoff/pending`) holds each open item with its figure
 and run: the clock tree's insertion and skew, the ECO's repair without
@@ -349,7 +350,9 @@ The four ECO rounds reached -1.93, -0.41 and -0.11 ns at the starts of
 rounds 2 to 4, and the final report read -0.05 ns (TNS -0.05 ns), hold
 +0.10 ns. A fifth round by `scripts/eco/extra_round.sh` (commit `b24df11`,
 outside the flow and CI, run on this build folder) swapped pins on the two
-failing paths and left -0.01 ns; a sixth left -0.05 ns and was set aside.
+failing paths and left -0.01 ns; a sixth left -0.05 ns and a seventh,
+with a setup margin of 0.15 ns (ECO_SETUP_MARGIN, commit `2b7a577`),
+-0.07 ns, and both were set aside.
 The GDS stage then ran on the fifth round's layout.
 
 Run r45 (runs/r45_layout.rst) is `make final` at commit `5b69012` in a
