@@ -76,11 +76,12 @@ check_placement -verbose
 global_connect
 
 # clock nets without the tree's non-default rules
-# When the first route takes a congested clock net's rule off (GRT-0273),
-# the repair's incremental reroutes later take more usage off an edge than
-# the net had put on, and the edge count wraps (GRT-0228, usage 65535, in
-# run r47's setup repair). The clock nets are therefore routed at the
-# default width and spacing from the start.
+# With the rules, run r47's first route needed 100 extra iterations and took
+# one clock net's rule off (GRT-0273) after 39 minutes, and the setup repair
+# then stopped on GRT-0228 (an edge's usage wrapped to 65535). Without them
+# the first route took 9 to 17 minutes in runs r47 to r49. The usage can
+# still wrap in the repair route (run r49: edges at 65,5xx tracks, cleared by
+# the antenna repair's reroute), so the rules are not the whole cause.
 set rules_removed 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {

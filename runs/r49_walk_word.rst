@@ -43,3 +43,13 @@ gave up at -1.290 ns on the clock update's accumulator_high[30] (170
 endpoints, TNS -78.8 ns), against r48's -2.955 ns and r46's -0.952 ns. The
 walk's coefficient loads are no longer at the top. The run was in the grt
 stage's hold repair when this record was written.
+
+The hold repair and the repair route took the stage to 3,038 s. The repair
+route's congestion table shows edges at 65,5xx tracks on Metal2 to Metal5
+(total overflow 1,113,885, demand 2,142,058 against 1,045,184 at the first
+route), the wrapped usage count of run r47's GRT-0228, this time without
+any non-default rule and without stopping the stage. The antenna repair
+that follows (572 diodes and 93 jumpers in its first iteration) routed
+again with no overflow, and the stage went on to detailed routing.
+Whether the guides of the nets routed in between are sound shows only in
+the detailed route.
