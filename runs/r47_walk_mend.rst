@@ -84,7 +84,9 @@ The stage then stopped in the setup repair's first iteration::
 The usage of 65535 is a count that went below zero: the repair's
 incremental reroute took more usage off an edge than its net had put on.
 Run r46, whose first route changed no rule, passed the same repair, so the
-changed rule is the likely cause; the edge's nets were not traced. The tree
+changed rule looked the likely cause; the edge's nets were not traced. Run
+r49 later showed the same wrapped usage in its repair route with no rule
+at all (runs/r49_walk_word.rst), so the rule is not the whole cause. The tree
 gives 223 clock nets a non-default rule. Commit ``55b9a9b`` takes these
 rules off before the first route, so that every clock net is routed at the
 default width and spacing, and the grt stage ran again from the same

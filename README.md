@@ -336,7 +336,8 @@ the kept shells and bands before the prefix adders (71,018 cells). Its
 global route stopped on GRT-0228, an edge's usage wrapped to 65535 in the
 setup repair after the first route had taken one clock net's non-default
 rule off (GRT-0273). Since `55b9a9b` the grt stage takes the clock tree's
-223 non-default rules off before the first route. The second attempt, at
+223 non-default rules off before the first route, which shortens it; run
+r49's repair route still wrapped edge usages, without stopping. The second attempt, at
 `55b9a9b` in the same clone, ended the setup repair at -3.146 ns on the
 walk's coef_a[19], and the run was stopped there for r48.
 
