@@ -616,11 +616,11 @@ table.
      - r48_walk_adders.rst
    * - r49
      - 12
-     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); in the grt stage's hold repair when recorded
-     - -1.290 (grt stage's setup repair, global-route estimate)
-     - -78.8 (the same)
-     - not read
-     - 0 in the first route
+     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); in the detailed route when recorded
+     - -1.36 (end of the grt stage, global-route estimate)
+     - -325.95 (the same)
+     - -0.23 (the same)
+     - 0 in the first route; wrapped usages in the repair route; 0 after the antenna repair
      - not routed
      - 70,636
      - 2186.9 x 2188.6, 53% (cts report)

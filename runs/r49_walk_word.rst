@@ -53,3 +53,7 @@ that follows (572 diodes and 93 jumpers in its first iteration) routed
 again with no overflow, and the stage went on to detailed routing.
 Whether the guides of the nets routed in between are sound shows only in
 the detailed route.
+
+The grt stage ended after 4,333 s at setup -1.36 ns (TNS -325.95 ns) and
+hold -0.23 ns on its global-route estimate (r46: -1.68 ns, TNS -69.10 ns,
+hold -0.21 ns). The detailed route started next.
