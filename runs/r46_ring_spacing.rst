@@ -198,8 +198,33 @@ the final report showed::
            fail setup/func/slow_1p08V_125C: -0.007831 ns (at least 0), u_core.u_scheduler.u_walk.check_count[1]$_DFF_PN0_/Q to u_core.u_scheduler.u_walk.check_sum[18]$_DFF_PN0_/D; 1 of 24330 endpoints miss, by 0.007831 ns in all
            fail setup/bist/slow_1p08V_125C: -0.007831 ns (at least 0), (the same path)
 
-Within the first 2,363 s, lock, design, size, structure, bench, antenna,
-crossings, equiv, coverage, placement, grid, parasitics, electrical,
-corners, exceptions, clocks, constrained and sdc passed. The project's
-power ratios passed on its final netlist (idle 7.07%, partial 39.07% of
-64.706 mW).
+Lock, design, size, structure, bench, antenna, crossings, equiv,
+coverage, placement, grid, parasitics, electrical, corners, exceptions,
+clocks, constrained, sdc, power, routing, ir, gatesim and mutants passed,
+and so did drc and lvs::
+
+   PASS  drc          3 of 3 items passed, 7116 s
+   PASS  lvs          27 of 27 items passed, 7409 s
+
+so the GDS stage's fill closes M2.j, on which run r44 failed, and the main
+deck finds nothing on the 5.0 um ring.
+
+The project's checks beside it (``make checks``):
+
+================================  ===========================================
+check                             result on r46's final layout
+================================  ===========================================
+TM2.bR (scripts/tm2_wide_space)   no marker, 265 wide TopMetal2 parts
+scan shift, 8 chains              passes (11,566 flops)
+reset, four-state                 passes on the netlist and on the RTL
+clock tree (clk_core)             FAIL: insertion 6.409 ns (at most 3.5),
+                                  skew 3.346 ns (at most 0.6); the latest
+                                  sinks are walk registers behind useful-skew
+                                  cells (r44: 4.793 and 1.977 ns)
+utilization                       FAIL: 54.56% of the 4.786 mm^2 core
+                                  (95,451 standard cells, 1.571 mm^2)
+gated flops                       94.8% (10,969 of 11,566), passes
+power ratios                      idle 7.07%, partial 39.07% of 64.706 mW,
+                                  passes
+BIST fault                        passes
+================================  ===========================================
