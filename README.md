@@ -114,8 +114,8 @@ command does not show, by the name of the check that finds them:
   `807ea6c`, whose power grid script, floorplan and outline are those of
   r29, r44 and r45 (run r46, runs/r46_ring_spacing.rst). The flow now
   spaces the ring's lines 5.0 um apart, and the same check gives no marker
-  on r46's PDN stage, placed database and GDS (the GDS of its fourth ECO
-  round). No signed-off layout has that ring, so the miss stands for the
+  on r46's PDN stage, placed database and GDS (after its fourth ECO round
+  and its final one). No signed-off layout has that ring, so the miss stands for the
   layout to be handed over until one is.
 
 ## Open items
