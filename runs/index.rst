@@ -583,9 +583,9 @@ table.
      - r45_layout.rst
    * - r46
      - 12
-     - make gds at 2743942 in a clean clone from an empty build folder (the 5.0 um core ring space and the walk's row bands), resumed at its second ECO round at 21ce599 (same RTL and flow); four ECO rounds, then scripts/eco/extra_round.sh once (a sixth round's -0.05 ns set aside); GDS
-     - -0.01 / not read (flow, final)
-     - -0.01 (flow, final)
+     - make gds at 2743942 in a clean clone from an empty build folder (the 5.0 um core ring space and the walk's row bands), resumed at its second ECO round at 21ce599 (same RTL and flow); four ECO rounds, then scripts/eco/extra_round.sh once (a sixth round's -0.05 ns and a seventh's -0.07 ns set aside); GDS; make signoff: SIGNOFF FAIL, 28 passed, slack failed (-0.008 ns setup, 1 endpoint); drc 3 of 3 and lvs 27 of 27 pass
+     - -0.008 / -0.008 (signoff)
+     - -0.008 (signoff)
      - +0.10 (flow, final)
      - 2 after the repairs; 0 after the antenna repair
      - 0 (router, every round)

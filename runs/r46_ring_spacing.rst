@@ -191,17 +191,21 @@ Sign-off
 --------
 
 ``make signoff`` in the same clone (``21ce599`` with the extra-round
-script) started at 16:19 UTC. Its slack check fails on the one path that
-the final report showed::
+script) ran from 16:19 to 18:47 UTC beside run r49's flow, and ended::
+
+   PASS  rtl          6 of 6 items passed, 8866 s
+   SIGNOFF FAIL kladno_chip (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Its slack check fails on the one path that the final report showed::
 
    FAIL  slack        55 of 57 items passed, 2045 s
            fail setup/func/slow_1p08V_125C: -0.007831 ns (at least 0), u_core.u_scheduler.u_walk.check_count[1]$_DFF_PN0_/Q to u_core.u_scheduler.u_walk.check_sum[18]$_DFF_PN0_/D; 1 of 24330 endpoints miss, by 0.007831 ns in all
            fail setup/bist/slow_1p08V_125C: -0.007831 ns (at least 0), (the same path)
 
-Lock, design, size, structure, bench, antenna, crossings, equiv,
-coverage, placement, grid, parasitics, electrical, corners, exceptions,
-clocks, constrained, sdc, power, routing, ir, gatesim and mutants passed,
-and so did drc and lvs::
+Every other check passed: lock, design, size, structure, bench, antenna,
+crossings, equiv, coverage, placement, grid, parasitics, electrical,
+corners, exceptions, clocks, constrained, sdc, power, routing, ir, gatesim,
+mutants (the seven listed survivors), rtl, goals, and drc and lvs::
 
    PASS  drc          3 of 3 items passed, 7116 s
    PASS  lvs          27 of 27 items passed, 7409 s
@@ -228,3 +232,7 @@ power ratios                      idle 7.07%, partial 39.07% of 64.706 mW,
                                   passes
 BIST fault                        passes
 ================================  ===========================================
+
+The command's ``--record`` figures stayed in that clone; runs/signoff.csv
+keeps run r44's, the last recorded run of this repository's sign-off at a
+commit on its main line.

@@ -46,10 +46,10 @@ stage's fill to the density minimum, and its final report misses setup by
 0.01 ns at the slow corner, on the walk's kept-covariance check (hold
 +0.10 ns). The sign-off command's slack check on it reads -0.008 ns in
 func and bist at the slow corner, 1 of 24,330 endpoints (check_count[1] to
-check_sum[18]), so r46 cannot be signed off as it stands. In the same run
-drc (3 of 3, M2.j among them) and lvs (27 of 27) pass on its GDS, with
-every other check that had ended when this commit was made, and the
-project's TM2.bR check finds no marker; the clock tree (insertion 6.409 ns,
+check_sum[18]), and `make signoff` on it ended **SIGNOFF FAIL** with 28
+checks passed and slack failed alone. drc (3 of 3, M2.j among them), lvs
+(27 of 27), ir, gatesim and rtl pass on it, and the project's TM2.bR check
+finds no marker; the clock tree (insertion 6.409 ns,
 skew 3.346 ns) and the 52% utilization (54.56%) fail as before. Three ECO rounds
 after the flow's four, the last with a wider setup margin, moved that path
 between -0.07 and -0.01 ns without closing it. Run r44 (runs/r44_layout.rst), the layout of the RTL before the
