@@ -93,7 +93,7 @@ a check's item count, its figures were not read from the run's reports.
 | idle and partial power | 15% and 40% of full load | 7.27% and 38.77% (4.611 and 24.584 mW of 63.407 mW), pass; clock tree 35.1% of full load (22.266 mW) | r44, scripts/power_ratios.py, final netlist with extracted parasitics |
 | idle SRAM enables | energy never, buffer only on writes | met | r44, scripts/power_ratios.py |
 | static IR drop | 2% at 1.25x full load (1.6% at the workload) | passes (2 of 2 items) | r44, signoff ir, all twelve core supply pads as sources |
-| DRC, LVS | clean | **DRC fails** on M2.j: the die's global Metal2 density is 34.70%, at least 35% required (3 of 4 items pass: the other density rules and the main deck). LVS passes (27 of 27). Run r45's GDS of the same layout, whose Metal2 fill gives 35.77% by the GDS stage's figures, has not been through sign-off. The kit's extra rules have not been run on r44's or r45's GDS; on r29's GDS they pass. **TM2.bR missed**: the core ring's TopMetal2 lines are 4.0 um apart in r44, r45 and every signed-off layout, 2 markers against the kit's recommended 5.0 um, which the sign-off command does not show (Known issues); run r46's GDS, with the 5.0 um ring, has none | r44, signoff drc and lvs; extra rules: signoff/kladno_chip_extra_rules.toml on r29's GDS |
+| DRC, LVS | clean | **DRC fails** on M2.j: the die's global Metal2 density is 34.70%, at least 35% required (3 of 4 items pass: the other density rules and the main deck). LVS passes (27 of 27). Run r45's GDS of the same layout, whose Metal2 fill gives 35.77% by the GDS stage's figures, has not been through sign-off. Run r46's GDS (the new fill, 35.55% of Metal2 by the stage, and the 5.0 um ring) passes drc (3 of 3: GDS against the database for wires and cells, and the main deck of 591 KLayout rules with density, 0 markers; the extra rules not run) and lvs (27 of 27) in its own sign-off, which fails on slack. The kit's extra rules have not been run on r44's or r45's GDS; on r29's GDS they pass. **TM2.bR missed**: the core ring's TopMetal2 lines are 4.0 um apart in r44, r45 and every signed-off layout, 2 markers against the kit's recommended 5.0 um, which the sign-off command does not show (Known issues); run r46's GDS, with the 5.0 um ring, has none | r44, signoff drc and lvs; extra rules: signoff/kladno_chip_extra_rules.toml on r29's GDS |
 | gate-level simulation, netlist against RTL | every run on both netlists; proof or random cycles | gate simulation passes (24 of 24); the final netlist matches the RTL (rtl, 6 of 6); the final netlist matches the synthesized netlist (equiv, 6 of 6) | r44, signoff gatesim, rtl and equiv |
 
 ## Known issues
