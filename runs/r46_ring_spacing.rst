@@ -210,8 +210,12 @@ mutants (the seven listed survivors), rtl, goals, and drc and lvs::
    PASS  drc          3 of 3 items passed, 7116 s
    PASS  lvs          27 of 27 items passed, 7409 s
 
-so the GDS stage's fill closes M2.j, on which run r44 failed, and the main
-deck finds nothing on the 5.0 um ring.
+The drc items are the GDS against the database (no missing shape, no
+differing cell) and the main deck, 591 KLayout rules with density, with
+no counted marker; the 653 markers where bond pads meet their I/O cells
+lie inside the kit's cells and are not counted, and the kit's extra rules
+were not run. So the GDS stage's fill closes M2.j, on which run r44
+failed, and the main deck finds nothing on the 5.0 um ring.
 
 The project's checks beside it (``make checks``):
 
