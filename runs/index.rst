@@ -616,12 +616,12 @@ table.
      - r48_walk_adders.rst
    * - r49
      - 12
-     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); in the detailed route when recorded
+     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); detailed route with 0 violations, in its antenna reroute when recorded
      - -1.36 (end of the grt stage, global-route estimate)
      - -325.95 (the same)
      - -0.23 (the same)
      - 0 in the first route; wrapped usages in the repair route; 0 after the antenna repair
-     - not routed
+     - 0 (router, first run)
      - 70,636
      - 2186.9 x 2188.6, 53% (cts report)
      - r49_walk_word.rst

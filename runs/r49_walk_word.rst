@@ -57,3 +57,9 @@ the detailed route.
 The grt stage ended after 4,333 s at setup -1.36 ns (TNS -325.95 ns) and
 hold -0.23 ns on its global-route estimate (r46: -1.68 ns, TNS -69.10 ns,
 hold -0.21 ns). The detailed route started next.
+
+The detailed route ended with no violation (30,457, 5,046, 4,099, 37, 2,
+2 and 0 after its passes), so the guides from the global route with the
+wrapped usages routed. It left 53 antenna violations, which one repair
+took to 0 before the router's second run; that run was going on when
+this record was written, and the ECO rounds follow it.

@@ -326,8 +326,9 @@ clean clone with an empty build folder, the layout of this commit's RTL
 (70,636 cells, 1,113,843 um^2). The clock tree stage read setup -0.70 ns
 and hold +0.09 ns, and the global route's setup repair ended at -1.290 ns
 on the clock update's accumulator (r46: -0.952 ns). The grt stage ended at
--1.36 ns (TNS -325.95 ns) and hold -0.23 ns on its estimate, and the run
-was in the detailed route when this commit was made.
+-1.36 ns (TNS -325.95 ns) and hold -0.23 ns on its estimate. The detailed
+route ended with no violation, and the run was in the route stage's
+antenna reroute when this commit was made.
 
 Run r48 (runs/r48_walk_adders.rst) is `make gds` at commit `5e4beb3`, the
 walk's coefficient sums and the kept-covariance check's sum on the prefix
