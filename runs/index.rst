@@ -616,10 +616,10 @@ table.
      - r48_walk_adders.rst
    * - r49
      - 12
-     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); detailed route with 0 violations, in its antenna reroute when recorded
-     - -1.36 (end of the grt stage, global-route estimate)
-     - -325.95 (the same)
-     - -0.23 (the same)
+     - make gds at 3d0079e in a clean clone from an empty build folder (the kept covariance taken with the table word); routed with 0 violations and 0 antenna violations; in the first ECO round when recorded
+     - -3.03 / not read (extracted, before the ECO)
+     - -1761.74 (extracted, before the ECO)
+     - -0.60 (extracted, before the ECO)
      - 0 in the first route; wrapped usages in the repair route; 0 after the antenna repair
      - 0 (router, first run)
      - 70,636

@@ -63,3 +63,10 @@ The detailed route ended with no violation (30,457, 5,046, 4,099, 37, 2,
 wrapped usages routed. It left 53 antenna violations, which one repair
 took to 0 before the router's second run; that run was going on when
 this record was written, and the ECO rounds follow it.
+
+The route stage took 4,622 s and ended with no antenna violation. The first
+ECO round's extraction reads setup -3.03 ns (TNS -1,761.74 ns) and hold
+-0.60 ns at its start, against r46's -4.53 ns (TNS -380.31 ns) and
+-0.50 ns: a better worst path, but far more failing endpoints. The round
+was running when this record was written; the build folder's stamps let
+``make gds`` in the same clone go on from it.

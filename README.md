@@ -327,8 +327,10 @@ clean clone with an empty build folder, the layout of this commit's RTL
 and hold +0.09 ns, and the global route's setup repair ended at -1.290 ns
 on the clock update's accumulator (r46: -0.952 ns). The grt stage ended at
 -1.36 ns (TNS -325.95 ns) and hold -0.23 ns on its estimate. The detailed
-route ended with no violation, and the run was in the route stage's
-antenna reroute when this commit was made.
+route ended with no violation, and the first ECO round starts from setup
+-3.03 ns (TNS -1,761.74 ns) and hold -0.60 ns on extracted parasitics
+(r46: -4.53 ns, TNS -380.31 ns). That round was running when this commit
+was made.
 
 Run r48 (runs/r48_walk_adders.rst) is `make gds` at commit `5e4beb3`, the
 walk's coefficient sums and the kept-covariance check's sum on the prefix
